@@ -1,0 +1,312 @@
+// Bank manager for the two SRAMs.
+// Cameras write the write bank and tile reads go to the read bank. Capture
+// words are taken round robin, and each camera's line-start marker sets the
+// row it writes. At a frame event we drain what the capture FIFOs hold, pause
+// a few cycles so no SRAM turns from write to read back to back, then swap
+// the banks and hand on which cameras wrote a complete frame.
+module pingpong (
+  input  logic             clk,
+  input  logic             por_n,
+  input  logic             rst_n,
+
+  input  logic [3:0]       cap_empty,
+  output logic [3:0]       cap_rd_en,
+  input  logic [3:0][35:0] cap_data,
+
+  output logic             sram_a_req_valid,
+  output logic             sram_a_req_write,
+  output logic [20:0]      sram_a_req_addr,
+  output logic [31:0]      sram_a_req_wdata,
+  input  logic             sram_a_rsp_valid,
+  input  logic [31:0]      sram_a_rsp_data,
+  input  logic             sram_a_rsp_perr,
+
+  output logic             sram_b_req_valid,
+  output logic             sram_b_req_write,
+  output logic [20:0]      sram_b_req_addr,
+  output logic [31:0]      sram_b_req_wdata,
+  input  logic             sram_b_rsp_valid,
+  input  logic [31:0]      sram_b_rsp_data,
+  input  logic             sram_b_rsp_perr,
+
+  input  logic             tile_rd_req,
+  input  logic [20:0]      tile_rd_addr,
+  output logic             tile_rsp_valid,
+  output logic [31:0]      tile_rsp_data,
+  output logic             tile_rsp_perr,
+
+  input  logic             event_valid,
+  input  logic [7:0]       event_frame,
+
+  output logic             swap,
+  output logic [7:0]       frame_no,
+
+  output logic             swap_done_send,
+  input  logic             swap_done_busy,
+  output logic [7:0]       swap_done_frame,
+  output logic [3:0]       swap_done_complete,
+
+  output logic             status_send,
+  input  logic             status_busy,
+  output logic [3:0]       status_complete,
+  output logic [15:0]      status_parity_a,
+  output logic [15:0]      status_parity_b,
+
+  input  logic [10:0]      cam_width,
+  input  logic [9:0]       cam_height
+);
+
+  import svm_pkg::*;
+
+  // Idle cycles between the last camera write and the swap. Two of them keep
+  // a free cycle between a write and the first tile read of the same SRAM.
+  localparam int PAUSE_CYCLES = 3;
+
+  typedef enum logic [1:0] {RUN, DRAIN, PAUSE, SWAP} phase_t;
+
+  phase_t     phase;
+  logic [1:0] pause_count;
+  logic [3:0] drained;
+  logic       running;
+  logic       write_bank;   // 0: cameras write SRAM A, tiles read SRAM B
+  logic [3:0] write_complete;
+  logic [7:0] event_frame_held;
+
+  // camera arbitration
+  logic [1:0] next_camera;
+  logic [1:0] pick;
+  logic       pick_valid;
+  logic       popping;
+
+  always_comb begin
+    pick       = next_camera;
+    pick_valid = 1'b0;
+    for (int i = 3; i >= 0; i--)
+      if (!cap_empty[2'(next_camera + 2'(i))]) begin
+        pick       = 2'(next_camera + 2'(i));
+        pick_valid = 1'b1;
+      end
+  end
+
+  assign popping = running && (phase == RUN || phase == DRAIN) && pick_valid;
+
+  always_comb begin
+    cap_rd_en = '0;
+    cap_rd_en[pick] = popping;
+  end
+
+  logic        taken_valid;
+  logic [1:0]  taken_camera;
+  logic [35:0] taken_word;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      running     <= 1'b0;
+      next_camera <= '0;
+      taken_valid <= 1'b0;
+    end else begin
+      running     <= 1'b1;
+      taken_valid <= popping;
+      if (popping) next_camera <= pick + 2'd1;
+    end
+
+  always_ff @(posedge clk) begin
+    taken_camera <= pick;
+    taken_word   <= cap_data[pick];
+  end
+
+  // per-camera frame state
+  logic [3:0]       active;
+  logic [3:0]       line_ok;
+  logic [3:0][18:0] line_base;
+  logic [3:0][9:0]  word_count;
+  logic [3:0][9:0]  lines_done;
+
+  logic [1:0]  kind;
+  logic [1:0]  cam;
+  logic [9:0]  line_index;
+  logic [9:0]  count;
+  logic        pixel_write;
+  logic        line_full;
+
+  assign kind        = taken_word[35:34];
+  assign cam         = taken_camera;
+  assign line_index  = taken_word[9:0];
+  assign count       = word_count[cam];
+  assign pixel_write = taken_valid && kind == CAP_PIXELS && active[cam] && line_ok[cam]
+                       && count < cam_width[10:1];
+  assign line_full   = count + 10'd1 == cam_width[10:1];
+
+  // cam_width is even and every marker leaves bits 33:32 at zero
+  logic unused;
+  assign unused = ^{cam_width[0], taken_word[33:32]};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active         <= '0;
+      line_ok        <= '0;
+      write_complete <= '0;
+    end else if (phase == SWAP) begin
+      active         <= '0;
+      write_complete <= '0;
+    end else if (taken_valid) begin
+      case (kind)
+        CAP_FRAME_START: begin
+          active[cam]         <= 1'b1;
+          line_ok[cam]        <= 1'b0;
+          write_complete[cam] <= 1'b0;
+        end
+        CAP_LINE_START:
+          line_ok[cam] <= line_index < cam_height;
+        CAP_FRAME_END: begin
+          if (active[cam] && lines_done[cam] == cam_height) write_complete[cam] <= 1'b1;
+          active[cam] <= 1'b0;
+        end
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk)
+    if (taken_valid)
+      case (kind)
+        CAP_FRAME_START: lines_done[cam] <= '0;
+        CAP_LINE_START: begin
+          // ROW_STRIDE is 640, so the row base is two shifts and an add
+          line_base[cam]  <= {line_index, 9'd0} + {2'd0, line_index, 7'd0};
+          word_count[cam] <= '0;
+        end
+        CAP_PIXELS: if (pixel_write) begin
+          word_count[cam] <= count + 10'd1;
+          if (line_full) lines_done[cam] <= lines_done[cam] + 10'd1;
+        end
+        default: ;
+      endcase
+
+  // camera write request
+  logic        camera_valid;
+  logic [20:0] camera_addr;
+  logic [31:0] camera_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) camera_valid <= 1'b0;
+    else        camera_valid <= pixel_write;
+
+  always_ff @(posedge clk) begin
+    camera_addr <= {cam, line_base[cam] + 19'(count)};
+    camera_data <= taken_word[31:0];
+  end
+
+  // tile read request
+  logic        tile_valid;
+  logic [20:0] tile_addr;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) tile_valid <= 1'b0;
+    else        tile_valid <= tile_rd_req;
+
+  always_ff @(posedge clk)
+    tile_addr <= tile_rd_addr;
+
+  // bank ports
+  assign sram_a_req_valid = write_bank ? tile_valid : camera_valid;
+  assign sram_a_req_write = !write_bank;
+  assign sram_a_req_addr  = write_bank ? tile_addr : camera_addr;
+  assign sram_a_req_wdata = camera_data;
+  assign sram_b_req_valid = write_bank ? camera_valid : tile_valid;
+  assign sram_b_req_write = write_bank;
+  assign sram_b_req_addr  = write_bank ? camera_addr : tile_addr;
+  assign sram_b_req_wdata = camera_data;
+
+  // Both controllers have the same fixed latency and only the read bank
+  // reads, so the responses come back in issue order across a swap.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) tile_rsp_valid <= 1'b0;
+    else        tile_rsp_valid <= sram_a_rsp_valid || sram_b_rsp_valid;
+
+  always_ff @(posedge clk) begin
+    tile_rsp_data <= sram_a_rsp_valid ? sram_a_rsp_data : sram_b_rsp_data;
+    tile_rsp_perr <= sram_a_rsp_valid ? sram_a_rsp_perr : sram_b_rsp_perr;
+  end
+
+  // parity counts, kept through an sram_clk reset
+  logic [15:0] parity_a, parity_b;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
+      parity_a <= '0;
+      parity_b <= '0;
+    end else begin
+      if (sram_a_rsp_valid && sram_a_rsp_perr && parity_a != 16'hffff) parity_a <= parity_a + 16'd1;
+      if (sram_b_rsp_valid && sram_b_rsp_perr && parity_b != 16'hffff) parity_b <= parity_b + 16'd1;
+    end
+
+  // swap sequence
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase            <= RUN;
+      pause_count      <= '0;
+      drained          <= '0;
+      write_bank       <= 1'b0;
+      swap             <= 1'b0;
+      frame_no         <= '0;
+      event_frame_held <= '0;
+    end else begin
+      swap <= 1'b0;
+      case (phase)
+        RUN: if (event_valid) begin
+          phase            <= DRAIN;
+          drained          <= '0;
+          event_frame_held <= event_frame;
+        end
+        DRAIN: begin
+          drained <= drained | cap_empty;
+          if (&(drained | cap_empty)) begin
+            phase       <= PAUSE;
+            pause_count <= '0;
+          end
+        end
+        PAUSE: begin
+          pause_count <= pause_count + 2'd1;
+          if (pause_count == 2'(PAUSE_CYCLES - 1)) phase <= SWAP;
+        end
+        SWAP: begin
+          phase         <= RUN;
+          write_bank    <= !write_bank;
+          swap          <= 1'b1;
+          frame_no      <= event_frame_held;
+        end
+        default: phase <= RUN;
+      endcase
+    end
+
+  // swap_done and status messages
+  logic swap_done_pending, status_pending;
+
+  assign swap_done_send = swap_done_pending && !swap_done_busy;
+  assign status_send    = status_pending && !status_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      swap_done_pending  <= 1'b0;
+      status_pending     <= 1'b0;
+      swap_done_frame    <= '0;
+      swap_done_complete <= '0;
+      status_complete    <= '0;
+      status_parity_a    <= '0;
+      status_parity_b    <= '0;
+    end else begin
+      if (phase == SWAP) begin
+        swap_done_pending  <= 1'b1;
+        status_pending     <= 1'b1;
+        swap_done_frame    <= event_frame_held;
+        swap_done_complete <= write_complete;
+        status_complete    <= write_complete;
+        status_parity_a    <= parity_a;
+        status_parity_b    <= parity_b;
+      end else begin
+        if (swap_done_send) swap_done_pending <= 1'b0;
+        if (status_send)    status_pending    <= 1'b0;
+      end
+    end
+
+endmodule
