@@ -1,0 +1,3 @@
+`verilator_config
+// shared package constants are used by other units
+lint_off -rule UNUSEDPARAM -file "*svm_pkg.sv"
