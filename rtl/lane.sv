@@ -1,0 +1,203 @@
+// Warp lane: ray generator, projection, tile cache and blend, with the ring
+// write port and the strip messages to the display
+//
+// The lane keeps the last need message and uses it only while its frame tag
+// matches the frame being rendered. Pixels still in flight when a new start
+// arrives are counted and dropped at the blend output, so that they never
+// write the ring or raise a done of the new frame.
+module lane
+  import svm_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        por_n,
+  input  logic        rst_n,
+
+  input  logic        const_we,
+  input  logic [3:0]  const_lanes,
+  input  logic [7:0]  const_addr,
+  input  logic [47:0] const_data,
+
+  input  logic        start,
+  input  logic [3:0]  frame_tag,
+  input  logic [3:0]  cam_valid,
+
+  input  logic        need_valid,
+  input  strip_msg_t  need,
+  output logic        done_send,
+  input  logic        done_busy,
+  output strip_msg_t  done,
+
+  output logic        req_wr_en,
+  output logic [35:0] req_wr_data,
+  input  logic        req_full,
+  output logic        fill_rd_en,
+  input  logic [35:0] fill_rd_data,
+  input  logic        fill_empty,
+
+  output logic        ring_we,
+  output logic [13:0] ring_addr,
+  output logic [23:0] ring_data,
+
+  output logic        busy,
+  output logic        stall
+);
+
+  // lane constants
+  logic        const_hit;
+  logic [23:0] hatch_rgb, uncovered_rgb;
+  logic [11:0] lane_base;
+  logic [8:0]  width_load;
+
+  assign const_hit = const_we && const_lanes[LANE];
+
+  always_ff @(posedge clk)
+    if (const_hit) begin
+      if (const_addr == 8'(LC_HATCH))      hatch_rgb     <= const_data[23:0];
+      if (const_addr == 8'(LC_UNCOVERED))  uncovered_rgb <= const_data[23:0];
+      if (const_addr == 8'(LC_LANE_BASE))  lane_base     <= const_data[11:0];
+      if (const_addr == 8'(LC_LANE_WIDTH)) width_load    <= const_data[8:0];
+    end
+
+  // frame state
+  logic [3:0] frame_tag_run;
+  logic [3:0] cam_valid_run;
+  logic [8:0] last_col;
+  logic       need_seen;
+  logic [3:0] need_tag;
+  logic [7:0] need_strip;
+  logic       need_known;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_tag_run <= '0;
+      cam_valid_run <= '0;
+      last_col      <= '0;
+      need_seen     <= 1'b0;
+      need_tag      <= '0;
+      need_strip    <= '0;
+    end else begin
+      if (start) begin
+        frame_tag_run <= frame_tag;
+        cam_valid_run <= cam_valid;
+        last_col      <= width_load - 9'd1;
+      end
+      if (need_valid) begin
+        need_seen  <= 1'b1;
+        need_tag   <= need.frame_tag;
+        need_strip <= need.strip;
+      end
+    end
+
+  assign need_known = need_seen && need_tag == frame_tag_run;
+
+  // datapath
+  ray_sample_t  ray;
+  proj_sample_t projected;
+  tap_sample_t  taps;
+  lane_pixel_t  pixel;
+  logic         ray_valid, ray_ready, ray_busy;
+  logic         proj_valid, proj_ready;
+  logic         taps_valid;
+  logic         pixel_valid;
+
+  ray_gen rays (
+    .clk, .rst_n,
+    .const_we(const_hit), .const_addr, .const_data,
+    .start, .need_known, .need_strip,
+    .out_valid(ray_valid), .out_ready(ray_ready), .out_sample(ray),
+    .busy(ray_busy)
+  );
+
+  project projection (
+    .clk, .rst_n,
+    .const_we(const_hit), .const_addr, .const_data,
+    .in_valid(ray_valid), .in_ready(ray_ready), .in_sample(ray),
+    .out_valid(proj_valid), .out_ready(proj_ready), .out_sample(projected)
+  );
+
+  tile_cache cache (
+    .clk, .por_n, .rst_n,
+    .frame_start(start), .frame_tag, .cam_valid,
+    .in_valid(proj_valid), .in_ready(proj_ready), .in_sample(projected),
+    .out_valid(taps_valid), .out_sample(taps),
+    .req_wr_en, .req_wr_data, .req_full,
+    .fill_rd_en, .fill_rd_data, .fill_empty,
+    .stall
+  );
+
+  blend blender (
+    .clk, .por_n, .rst_n,
+    .in_valid(taps_valid), .in_sample(taps), .cam_valid(cam_valid_run),
+    .hatch_rgb, .uncovered_rgb, .lane_base,
+    .out_valid(pixel_valid), .out_pixel(pixel)
+  );
+
+  // pixels in flight, counted from their first sample to the blend output
+  logic [9:0] in_flight, in_flight_next;
+  logic [9:0] stale;
+  logic       entered;
+  logic       current;
+
+  assign entered        = ray_valid && ray_ready && ray.first;
+  assign in_flight_next = in_flight + 10'(entered) - 10'(pixel_valid);
+  assign current        = pixel_valid && stale == 0 && !start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      in_flight <= '0;
+      stale     <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+      if (start)                         stale <= in_flight_next;
+      else if (pixel_valid && stale != 0) stale <= stale - 10'd1;
+    end
+
+  // ring write
+  logic [7:0]  pixel_strip;
+  logic [13:0] slot_base;
+  logic        strip_end, strip_end_q;
+
+  assign pixel_strip = pixel.line[10:3];
+  assign strip_end   = current && pixel.col == last_col && pixel.line[2:0] == 3'd7;
+
+  always_comb
+    case (pixel_strip % 8'd3)
+      8'd0:    slot_base = 14'd0;
+      8'd1:    slot_base = 14'd3840;
+      default: slot_base = 14'd7680;
+    endcase
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ring_we     <= 1'b0;
+      strip_end_q <= 1'b0;
+    end else begin
+      ring_we     <= current;
+      strip_end_q <= strip_end;
+    end
+
+  always_ff @(posedge clk)
+    if (current) begin
+      ring_addr <= slot_base + 14'(pixel.line[2:0]) * 14'd480 + 14'(pixel.col);
+      ring_data <= pixel.rgb;
+    end
+
+  always_ff @(posedge clk)
+    if (strip_end) done <= '{frame_tag: frame_tag_run, strip: pixel_strip};
+
+  // done message, sent once the ring write has happened
+  logic done_pending;
+
+  assign done_send = done_pending && !done_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           done_pending <= 1'b0;
+    else if (start)       done_pending <= 1'b0;
+    else if (strip_end_q) done_pending <= 1'b1;
+    else if (done_send)   done_pending <= 1'b0;
+
+  assign busy = ray_busy || in_flight != 0;
+
+endmodule

@@ -1,0 +1,430 @@
+// Projection of one camera sample into its source image
+//
+// Every sample runs down a fixed 36-stage pipeline: normalize by the leading
+// one of Z, reciprocal by exact division, normalized coordinates, cone test,
+// radial polynomial, intrinsics and image bounds, with the weight path (exact
+// square root and division) beside the polynomial. All stages move on one
+// registered enable, which only drops when the small output queue fills
+// because tile_cache stalls. Fields that the record only needs for in-range
+// samples (ui, vi, fx, fy, w) are exact whenever the sample is in its cone.
+module project
+  import svm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         const_we,
+  input  logic [7:0]   const_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]  const_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  ray_sample_t  in_sample,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output proj_sample_t out_sample
+);
+
+  localparam int LATENCY = 36;
+
+  typedef struct packed {
+    logic [1:0]  cam;
+    logic        first;
+    logic        last;
+    logic        none;
+    logic [8:0]  col;
+    logic [10:0] line;
+  } side_t;
+
+  // camera constants
+  logic [15:0] focal_x [NUM_CAMS];
+  logic [15:0] focal_y [NUM_CAMS];
+  logic [15:0] centre_x [NUM_CAMS];
+  logic [15:0] centre_y [NUM_CAMS];
+  logic signed [15:0] k1 [NUM_CAMS];
+  logic signed [15:0] k2 [NUM_CAMS];
+  logic signed [15:0] k3 [NUM_CAMS];
+  logic [15:0] r2max [NUM_CAMS];
+  logic [10:0] cam_width;
+  logic [9:0]  cam_height;
+
+  always_ff @(posedge clk) begin
+    if (const_we && const_addr >= 8'(LC_INTRINSICS)) begin
+      case (const_addr[2:0])
+        3'd0: focal_x[const_addr[4:3]]  <= const_data[15:0];
+        3'd1: focal_y[const_addr[4:3]]  <= const_data[15:0];
+        3'd2: centre_x[const_addr[4:3]] <= const_data[15:0];
+        3'd3: centre_y[const_addr[4:3]] <= const_data[15:0];
+        3'd4: k1[const_addr[4:3]]       <= const_data[15:0];
+        3'd5: k2[const_addr[4:3]]       <= const_data[15:0];
+        3'd6: k3[const_addr[4:3]]       <= const_data[15:0];
+        default: r2max[const_addr[4:3]] <= const_data[15:0];
+      endcase
+    end
+    if (const_we && const_addr == 8'(LC_CAM_WIDTH))  cam_width  <= const_data[10:0];
+    if (const_we && const_addr == 8'(LC_CAM_HEIGHT)) cam_height <= const_data[9:0];
+  end
+
+  // pipeline enable and output queue
+  logic                 advance;
+  logic [LATENCY:1]     valid;
+  proj_sample_t         result;
+  proj_sample_t         queue [4];
+  logic [1:0]           queue_head, queue_tail;
+  logic [2:0]           queue_count, queue_count_next;
+  logic                 push, pop;
+
+  assign in_ready  = advance;
+  assign push      = advance && valid[LATENCY];
+  assign pop       = out_valid && out_ready;
+  assign out_valid = queue_count != 0;
+  assign out_sample = queue[queue_head];
+  assign queue_count_next = queue_count + 3'(push) - 3'(pop);
+
+  // The enable is registered and only allows a push while the queue keeps
+  // one free entry, so the large fanout never sees tile_cache's ready.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      advance     <= 1'b0;
+      valid       <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      advance     <= queue_count_next < 3'd4;
+      queue_count <= queue_count_next;
+      if (advance) valid <= {valid[LATENCY-1:1], in_valid};
+      if (push) queue_tail <= queue_tail + 2'd1;
+      if (pop)  queue_head <= queue_head + 2'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (push) queue[queue_tail] <= result;
+
+  // stage 1: input
+  side_t              side_1;
+  logic signed [47:0] x_1, y_1, z_1;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      side_1 <= '{cam: in_sample.cam, first: in_sample.first, last: in_sample.last,
+                  none: in_sample.none, col: in_sample.col, line: in_sample.line};
+      x_1 <= in_sample.x;
+      y_1 <= in_sample.y;
+      z_1 <= in_sample.z;
+    end
+
+  // stage 2: leading one of Z
+  logic [5:0]         lead_2;
+  logic signed [47:0] x_2, y_2, z_2;
+  logic [5:0]         lead;
+
+  always_comb begin
+    lead = '0;
+    for (int i = 0; i < 47; i++)
+      if (z_1[i]) lead = 6'(i);
+  end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      lead_2 <= lead;
+      x_2 <= x_1;
+      y_2 <= y_1;
+      z_2 <= z_1;
+    end
+
+  // stage 3: shift to 18 significant bits of Z
+  logic signed [47:0] x_3, y_3;
+  logic [17:0]        zm_3;
+  logic [5:0]         shift;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]        z_shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign shift     = lead_2 - 6'd17;
+  assign z_shifted = z_2 >> shift;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      x_3  <= x_2 >>> shift;
+      y_3  <= y_2 >>> shift;
+      zm_3 <= z_shifted[17:0];
+    end
+
+  // stage 4: saturate Xm and Ym
+  logic signed [21:0] xm_4, ym_4;
+
+  function automatic logic signed [21:0] saturate22(logic signed [47:0] value);
+    if (value > 48'sd2097151)       return 22'sh1FFFFF;
+    else if (value < -48'sd2097152) return 22'sh200000;
+    else                            return value[21:0];
+  endfunction
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      xm_4 <= saturate22(x_3);
+      ym_4 <= saturate22(y_3);
+    end
+
+  // stages 4 to 12: reciprocal
+  // R is at least 2**17 for every Z >= 2**24, so bit 17 is always set
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] recip_12;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  front_divide #(.WIDTH(18), .Q_BITS(18), .FILL(1'b1)) reciprocal (
+    .clk, .en(advance), .remainder_in(18'h1FFFF), .divisor_in(zm_3), .quotient(recip_12)
+  );
+
+  logic signed [21:0] xm_12, ym_12;
+
+  front_delay #(.WIDTH(44), .DEPTH(8)) xm_delay (
+    .clk, .en(advance), .d({xm_4, ym_4}), .q({xm_12, ym_12})
+  );
+
+  // stages 13 to 15: xn = Xm * R >> 18, with R = 2**17 + R'
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [39:0] xn_full_15, yn_full_15;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [21:0] xn_15, yn_15;
+
+  front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22)) xn_mul (
+    .clk, .en(advance), .a(xm_12), .b(recip_12[16:0]), .addend(xm_12), .p(xn_full_15)
+  );
+  front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22)) yn_mul (
+    .clk, .en(advance), .a(ym_12), .b(recip_12[16:0]), .addend(ym_12), .p(yn_full_15)
+  );
+
+  assign xn_15 = xn_full_15[39:18];
+  assign yn_15 = yn_full_15[39:18];
+
+  // stage 16: clamp for the square and the distortion product
+  // Both clamps only touch samples that are far outside any cone, whose
+  // squared radius stays above the largest R2MAX after clamping.
+  logic signed [17:0] xs_16, ys_16;
+  logic signed [20:0] xc_16, yc_16;
+
+  function automatic logic signed [17:0] clamp18(logic signed [18:0] value);
+    if (value > 19'sd131071)       return 18'sd131071;
+    else if (value < -19'sd131071) return -18'sd131071;
+    else                           return value[17:0];
+  endfunction
+
+  function automatic logic signed [20:0] clamp21(logic signed [21:0] value);
+    if (value > 22'sd1048575)       return 21'sd1048575;
+    else if (value < -22'sd1048575) return -21'sd1048575;
+    else                            return value[20:0];
+  endfunction
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      xs_16 <= clamp18(xn_15[21:3]);
+      ys_16 <= clamp18(yn_15[21:3]);
+      xc_16 <= clamp21(xn_15);
+      yc_16 <= clamp21(yn_15);
+    end
+
+  // stage 17: squares
+  logic [35:0] sqx_17, sqy_17;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      sqx_17 <= 36'(xs_16 * xs_16);
+      sqy_17 <= 36'(ys_16 * ys_16);
+    end
+
+  // stage 18: r2q
+  logic [22:0] r2q_18;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [36:0] square_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign square_sum = {1'b0, sqx_17} + {1'b0, sqy_17};
+
+  always_ff @(posedge clk)
+    if (advance) r2q_18 <= square_sum[35:13];
+
+  // side fields, one copy per stage that indexes camera constants
+  side_t side_18, side_19, side_20, side_24, side_28, side_29, side_32, side_35;
+
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(17)) side_delay_18 (
+    .clk, .en(advance), .d(side_1), .q(side_18));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(1)) side_delay_19 (
+    .clk, .en(advance), .d(side_18), .q(side_19));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(1)) side_delay_20 (
+    .clk, .en(advance), .d(side_19), .q(side_20));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(4)) side_delay_24 (
+    .clk, .en(advance), .d(side_20), .q(side_24));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(4)) side_delay_28 (
+    .clk, .en(advance), .d(side_24), .q(side_28));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(1)) side_delay_29 (
+    .clk, .en(advance), .d(side_28), .q(side_29));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(3)) side_delay_32 (
+    .clk, .en(advance), .d(side_29), .q(side_32));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(3)) side_delay_35 (
+    .clk, .en(advance), .d(side_32), .q(side_35));
+
+  // stage 19: cone test and clamped radii
+  // r2h keeps 17 bits instead of 18, which is exact inside every cone since
+  // R2MAX << 3 is below 2**19.
+  logic        in_cone_19;
+  logic [16:0] r2h_19;
+  logic [18:0] r2w_19;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      in_cone_19 <= r2q_18 <= {4'b0, r2max[side_18.cam], 3'b0};
+      r2h_19     <= (r2q_18[22:2] > 21'h1FFFF) ? 17'h1FFFF : r2q_18[18:2];
+      r2w_19     <= (r2q_18 > 23'h7FFFF) ? 19'h7FFFF : r2q_18[18:0];
+    end
+
+  // stage 20: K3 * r2h
+  logic signed [33:0] k3_product_20;
+
+  always_ff @(posedge clk)
+    if (advance) k3_product_20 <= k3[side_19.cam] * $signed({1'b0, r2h_19});
+
+  // stage 21: h2
+  logic signed [18:0] h2_21;
+
+  always_ff @(posedge clk)
+    if (advance) h2_21 <= 19'(k3_product_20 >>> 15) + 19'(k2[side_20.cam]);
+
+  logic [16:0] r2h_21, r2h_25;
+
+  front_delay #(.WIDTH(17), .DEPTH(2)) r2h_delay_21 (
+    .clk, .en(advance), .d(r2h_19), .q(r2h_21));
+  front_delay #(.WIDTH(17), .DEPTH(4)) r2h_delay_25 (
+    .clk, .en(advance), .d(r2h_21), .q(r2h_25));
+
+  // stages 22 to 24: h2 * r2h
+  logic signed [36:0] h2_product_24;
+
+  front_mul #(.A_WIDTH(19), .B_WIDTH(17)) h2_mul (
+    .clk, .en(advance), .a(h2_21), .b(r2h_21), .addend(1'b0), .p(h2_product_24)
+  );
+
+  // stage 25: h1
+  logic signed [22:0] h1_25;
+
+  always_ff @(posedge clk)
+    if (advance) h1_25 <= 23'(h2_product_24 >>> 13) + 23'($signed({k1[side_24.cam], 2'b00}));
+
+  // stages 26 to 28: h1 * r2h
+  logic signed [40:0] h1_product_28;
+
+  front_mul #(.A_WIDTH(23), .B_WIDTH(17), .HIGH_DSP(1)) h1_mul (
+    .clk, .en(advance), .a(h1_25), .b(r2h_25), .addend(1'b0), .p(h1_product_28)
+  );
+
+  // stage 29: p saturates to 18 bits
+  logic [17:0]        poly_29;
+  logic signed [28:0] poly_raw;
+
+  assign poly_raw = 29'(h1_product_28 >>> 13) + 29'sd65536;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      if (poly_raw < 0)                  poly_29 <= '0;
+      else if (poly_raw > 29'sd262143)   poly_29 <= 18'h3FFFF;
+      else                               poly_29 <= poly_raw[17:0];
+    end
+
+  logic signed [20:0] xc_29, yc_29;
+
+  front_delay #(.WIDTH(42), .DEPTH(13)) xc_delay (
+    .clk, .en(advance), .d({xc_16, yc_16}), .q({xc_29, yc_29})
+  );
+
+  // stages 30 to 32: xd = xn * p >> 16, the top bit of p as a term at 2**17
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [38:0] xd_full_32, yd_full_32;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [22:0] xd_32, yd_32;
+
+  front_mul #(.A_WIDTH(21), .B_WIDTH(17), .ADD_WIDTH(21)) xd_mul (
+    .clk, .en(advance), .a(xc_29), .b(poly_29[16:0]),
+    .addend(poly_29[17] ? xc_29 : 21'sd0), .p(xd_full_32)
+  );
+  front_mul #(.A_WIDTH(21), .B_WIDTH(17), .ADD_WIDTH(21)) yd_mul (
+    .clk, .en(advance), .a(yc_29), .b(poly_29[16:0]),
+    .addend(poly_29[17] ? yc_29 : 21'sd0), .p(yd_full_32)
+  );
+
+  assign xd_32 = xd_full_32[38:16];
+  assign yd_32 = yd_full_32[38:16];
+
+  // stages 33 to 35: u = (FX * xd >> 15) + (CX << 2), with CX as a term at 2**17
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [39:0] u_full_35, v_full_35;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [24:0] u_35, v_35;
+
+  front_mul #(.A_WIDTH(23), .B_WIDTH(16), .ADD_WIDTH(17), .HIGH_DSP(1)) u_mul (
+    .clk, .en(advance), .a(xd_32), .b(focal_x[side_32.cam]),
+    .addend($signed({1'b0, centre_x[side_32.cam]})), .p(u_full_35)
+  );
+  front_mul #(.A_WIDTH(23), .B_WIDTH(16), .ADD_WIDTH(17), .HIGH_DSP(1)) v_mul (
+    .clk, .en(advance), .a(yd_32), .b(focal_y[side_32.cam]),
+    .addend($signed({1'b0, centre_y[side_32.cam]})), .p(v_full_35)
+  );
+
+  assign u_35 = u_full_35[39:15];
+  assign v_35 = v_full_35[39:15];
+
+  // stages 20 to 28: weight root
+  logic [16:0] root_28;
+
+  front_isqrt #(.ROOT_BITS(17)) weight_root (
+    .clk, .en(advance), .value({r2w_19, 15'b0}), .root(root_28)
+  );
+
+  // stage 29: floor of the distance
+  logic [16:0] distance_29;
+
+  always_ff @(posedge clk)
+    if (advance) distance_29 <= (root_28 < 17'd2048) ? 17'd2048 : root_28;
+
+  // stages 30 to 35: w = 2**22 / distance
+  logic [11:0] weight_35;
+
+  front_divide #(.WIDTH(17), .Q_BITS(12), .FILL(1'b0)) weight_divide (
+    .clk, .en(advance), .remainder_in(17'd1024), .divisor_in(distance_29), .quotient(weight_35)
+  );
+
+  logic in_cone_35;
+
+  front_delay #(.WIDTH(1), .DEPTH(16)) cone_delay (
+    .clk, .en(advance), .d(in_cone_19), .q(in_cone_35)
+  );
+
+  // stage 36: image bounds and the record
+  logic        in_image;
+  logic [16:0] u_limit;
+  logic [16:0] v_limit;
+
+  assign u_limit  = {cam_width - 11'd2, 6'b0};
+  assign v_limit  = {1'b0, cam_height - 10'd1, 6'b0};
+  assign in_image = !u_35[24] && !v_35[24] && u_35 < $signed({8'b0, u_limit}) &&
+                    v_35 < $signed({8'b0, v_limit});
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      result.cam      <= side_35.cam;
+      result.first    <= side_35.first;
+      result.last     <= side_35.last;
+      result.none     <= side_35.none;
+      result.col      <= side_35.col;
+      result.line     <= side_35.line;
+      result.in_range <= in_cone_35 && in_image && !side_35.none;
+      result.ui       <= u_35[16:6];
+      result.vi       <= v_35[15:6];
+      result.fx       <= u_35[5:0];
+      result.fy       <= v_35[5:0];
+      result.w        <= weight_35;
+    end
+
+endmodule

@@ -1,0 +1,156 @@
+// Lane wrapper test with stand-ins for tile_cache and blend: ring writes, done messages, restart
+#include <cstdio>
+#include <random>
+#include <set>
+#include <vector>
+
+#include "Vlane.h"
+#include "verilated.h"
+
+namespace {
+
+int failures = 0;
+
+#define CHECK(cond, ...)                                 \
+  do {                                                   \
+    if (!(cond)) {                                       \
+      if (failures < 20) {                               \
+        std::printf("FAIL %s:%d: ", __FILE__, __LINE__); \
+        std::printf(__VA_ARGS__);                        \
+        std::printf("\n");                               \
+      }                                                  \
+      failures++;                                        \
+    }                                                    \
+  } while (0)
+
+constexpr int kLane = 2, kWidth = 16, kLines = 48, kBase = 960;
+
+struct Bench {
+  Vlane* top;
+  std::mt19937 rng{7};
+  void tick() {
+    top->clk = 1;
+    top->eval();
+    top->clk = 0;
+    top->eval();
+  }
+  void write(int addr, int64_t value, int lanes = 1 << kLane) {
+    top->const_we = 1;
+    top->const_lanes = lanes;
+    top->const_addr = addr;
+    top->const_data = static_cast<uint64_t>(value) & 0xFFFFFFFFFFFFull;
+    tick();
+    top->const_we = 0;
+  }
+};
+
+// runs one frame from start, returns the strips reported done
+std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& writes_seen) {
+  Vlane* top = b.top;
+  top->start = 1;
+  top->frame_tag = tag;
+  top->cam_valid = 0xF;
+  b.tick();
+  top->start = 0;
+
+  std::vector<int> done;
+  std::set<int> written;
+  int need = -1, busy_count = 0, idle = 0;
+  writes_seen = 0;
+  for (int cycle = 0; cycle < 200000; cycle++) {
+    if (restart_after_writes >= 0 && writes_seen == restart_after_writes) return done;
+    // the display shows one strip behind the last done strip
+    top->need_valid = 0;
+    int want = done.empty() ? 0 : done.back();
+    if (want > need && b.rng() % 8 == 0) {
+      need = want;
+      top->need_valid = 1;
+      top->need = (tag << 8) | need;
+    }
+    top->done_busy = busy_count > 0;
+    top->eval();
+    if (top->ring_we) {
+      int line = (top->ring_data >> 16) & 0xFF, col = (top->ring_data >> 8) & 0xFF;
+      int address = ((line / 8) % 3) * 3840 + (line % 8) * 480 + col;
+      CHECK(static_cast<int>(top->ring_addr) == address, "ring address %d for col %d line %d",
+            top->ring_addr, col, line);
+      CHECK((top->ring_data & 0xFF) == (kBase & 0xFF), "lane base");
+      CHECK(written.insert(line * kWidth + col).second, "pixel col %d line %d written twice", col,
+            line);
+      writes_seen++;
+    }
+    if (top->done_send) {
+      CHECK(busy_count == 0, "done sent while busy");
+      int msg_tag = (top->done >> 8) & 0xF, strip = top->done & 0xFF;
+      CHECK(msg_tag == tag, "done tag %d, expected %d", msg_tag, tag);
+      for (int line = 8 * strip; line < 8 * strip + 8; line++)
+        for (int col = 0; col < kWidth; col++)
+          CHECK(written.count(line * kWidth + col), "done %d before col %d line %d", strip, col, line);
+      done.push_back(strip);
+      busy_count = 3 + b.rng() % 12;
+    } else if (busy_count > 0) {
+      busy_count--;
+    }
+    b.tick();
+    idle = top->busy ? 0 : idle + 1;
+    if (idle > 100 && busy_count == 0 && !top->done_send) break;
+  }
+  CHECK(static_cast<int>(written.size()) == kWidth * kLines, "%zu pixels written",
+        written.size());
+  return done;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Bench b{new Vlane};
+  Vlane* top = b.top;
+  top->rst_n = 0;
+  top->por_n = 0;
+  top->clk = 0;
+  top->eval();
+  b.tick();
+  top->rst_n = 1;
+  top->por_n = 1;
+  b.tick();
+
+  // a camera straight ahead on both planes, other lanes' constants interleaved
+  const int64_t one = int64_t{1} << 32;
+  for (int q = 0; q < 2; q++) {
+    b.write(q * 16 + 0, one / 200);
+    b.write(q * 16 + 4, one / 200);
+    b.write(q * 16 + 6, -one / 20);
+    b.write(q * 16 + 7, -one / 20);
+    b.write(q * 16 + 8, one);
+    b.write(q * 16 + 8, 5, 1 << ((kLane + 1) % 4));
+  }
+  b.write(130, 1);
+  b.write(136, 10);
+  b.write(140, 1);
+  b.write(143, kBase);
+  b.write(144, kWidth);
+  b.write(144, 480, 1 << ((kLane + 1) % 4));
+  b.write(145, kLines);
+  b.write(146, 1280);
+  b.write(147, 800);
+  int intrinsics[8] = {4800, 4800, 10240, 6400, 0, 0, 0, 4 * 4096};
+  for (int i = 0; i < 8; i++) b.write(160 + i, intrinsics[i]);
+
+  int writes = 0;
+  std::vector<int> done = run_frame(b, 5, -1, writes);
+  CHECK(done.size() == kLines / 8, "%zu done messages", done.size());
+  for (size_t i = 0; i < done.size(); i++) CHECK(done[i] == static_cast<int>(i), "done order");
+  std::printf("frame: %d ring writes, %zu done\n", writes, done.size());
+
+  // restart in mid-frame, then a clean frame with a new tag
+  run_frame(b, 6, 200, writes);
+  done = run_frame(b, 7, -1, writes);
+  CHECK(done.size() == kLines / 8 && done.front() == 0, "after restart: %zu done", done.size());
+  std::printf("after restart: %d ring writes, %zu done\n", writes, done.size());
+
+  top->final();
+  delete top;
+  std::printf("%s: %d failures\n", failures ? "FAILED" : "PASSED", failures);
+  return failures ? 1 : 0;
+}

@@ -1,0 +1,30 @@
+// Stand-in for blend: one pixel at each last sample, colour from its position
+module blend
+  import svm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        por_n,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  tap_sample_t in_sample,
+  input  logic [3:0]  cam_valid,
+  input  logic [23:0] hatch_rgb,
+  input  logic [23:0] uncovered_rgb,
+  input  logic [11:0] lane_base,
+  output logic        out_valid,
+  output lane_pixel_t out_pixel
+);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) out_valid <= 1'b0;
+    else        out_valid <= in_valid && in_sample.s.last;
+
+  always_ff @(posedge clk) begin
+    out_pixel.col  <= in_sample.s.col;
+    out_pixel.line <= in_sample.s.line;
+    out_pixel.rgb  <= {in_sample.s.line[7:0], in_sample.s.col[7:0], 8'(lane_base)};
+  end
+
+  wire unused = &{1'b0, por_n, in_sample, cam_valid, hatch_rgb, uncovered_rgb, lane_base[11:8]};
+
+endmodule
