@@ -1,0 +1,57 @@
+# Top-level testbench: svm_top with camera, SRAM, SPI and display models against the bit-exact model
+TB_DIR := $(BUILD)/tb
+TB_JOBS ?= 6
+TB_SV := tb/models/cam_model.sv tb/models/nobl_sram.sv tb/models/spi_master.sv tb/models/video_sink.sv tb/top/tb_top.sv
+TB_DEPS := $(RTL_SRC) sim/ecp5_cells.sv $(TB_SV) tb/top/tb_probes.svh tb/top/tb_harness.cpp $(MODEL_HDR) $(MODEL_LIB)
+TB_VERILATOR = verilator --binary --timing --top-module tb_top -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	--x-assign unique --x-initial unique +incdir+tb/top \
+	-CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" -LDFLAGS "$(CURDIR)/$(MODEL_LIB)"
+TB_SOURCES = $(RTL_SRC) sim/ecp5_cells.sv $(TB_SV) tb/top/tb_harness.cpp
+
+# short frames for CI, and a larger size for tb-full
+TB_SHORT := +lane_width=16 +v_active=32 +cam_width=64 +cam_height=40
+TB_LARGE := +lane_width=64 +v_active=64 +cam_width=128 +cam_height=80
+
+# a run passes only if its last line is the summary with no failure
+define tb_run
+	@mkdir -p $(2)
+	@rm -f $(2)/*.ppm
+	timeout $(3) $(1) +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(2) $(4) > $(2)/run.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) ' $(2)/run.log; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(2)/run.log | tail -n 1); \
+	[ "$$(tail -n 1 $(2)/run.log)" = "$$summary" ] || summary="run ended without its summary"; echo "$$summary"; \
+	if [ $$status -ne 0 ] || ! echo "$$summary" | grep -Eq '^[0-9]+ passed, 0 failed$$'; then \
+	  echo "testbench failed (exit $$status), log $(2)/run.log"; exit 1; fi
+endef
+
+.PHONY: tb tb-full tb-cov
+TEST_TARGETS += tb
+TEST_PREREQS += $(MODEL_LIB)
+
+$(TB_DIR)/obj/tb_sim: $(TB_DEPS)
+	@test -n "$(MODEL_LIB)" || { echo "model library target missing"; exit 1; }
+	@mkdir -p $(TB_DIR)
+	$(TB_VERILATOR) -Mdir $(TB_DIR)/obj -o tb_sim $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 || \
+	  { tail -n 40 $(TB_DIR)/build.log; exit 1; }
+
+$(TB_DIR)/cov/tb_sim: $(TB_DEPS)
+	@mkdir -p $(TB_DIR)
+	$(TB_VERILATOR) --coverage-line -Mdir $(TB_DIR)/cov -o tb_sim $(TB_SOURCES) > $(TB_DIR)/cov_build.log 2>&1 || \
+	  { tail -n 40 $(TB_DIR)/cov_build.log; exit 1; }
+
+tb: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/short,600,$(TB_SHORT))
+
+tb-full: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/large,7200,$(TB_LARGE))
+
+# Coverage is reported whether or not the tests pass, and the target fails below the release bar.
+tb-cov: $(TB_DIR)/cov/tb_sim
+	@mkdir -p $(TB_DIR)/cov_run
+	rm -f $(TB_DIR)/cov_run/coverage.dat
+	timeout 900 $< +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(TB_DIR)/cov_run \
+	  +verilator+coverage+file+$(TB_DIR)/cov_run/coverage.dat $(TB_SHORT) > $(TB_DIR)/cov_run/run.log 2>&1; \
+	  tail -n 1 $(TB_DIR)/cov_run/run.log
+	python3 tb/top/coverage_report.py --data $(TB_DIR)/cov_run/coverage.dat --root $(CURDIR) \
+	  --bar 90 $(filter-out $(RTL_PKG),$(RTL_SRC)) > $(TB_DIR)/coverage.txt; status=$$?; \
+	  cat $(TB_DIR)/coverage.txt; exit $$status

@@ -1,0 +1,490 @@
+// Model side of the top-level testbench, called from SystemVerilog through DPI
+#include <cstdint>
+#include <cstdio>
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <map>
+#include <memory>
+#include <stdexcept>
+#include <string>
+#include <tuple>
+#include <vector>
+
+#include "svm_geometry.hpp"
+#include "svm_model.hpp"
+#include "svm_scene.hpp"
+
+namespace {
+
+struct Render {
+  svm::Image image;
+  uint32_t fill = 0;
+};
+
+struct CamFrame {
+  int id = 0;
+  double start = 0, end = -1;
+  bool complete = false;
+};
+
+enum DisruptionKind { kCamReset, kCamStop, kSramReset, kWarpReset, kPixReset, kRegReset };
+
+struct Disruption {
+  int kind = 0, cam = -1;
+  double start = 0, end = 0;
+};
+
+struct Display {
+  double first_pixel = 0, event = 0;
+  bool broken = false;
+  int result = -1, matched = -1, fill_strips = 0, mode = 0, must = 0, either = 0, snapshot = 0;
+};
+
+struct Harness {
+  std::array<std::vector<CamFrame>, 4> cam_frames;
+  std::array<std::vector<double>, 4> triggers;
+  std::vector<Disruption> disruptions;
+  std::vector<std::pair<double, int>> flips;
+  std::vector<int> fill_snapshots;
+  std::vector<Display> displays;
+  double line_time = 0, lead_time = 0, frame_time = 0, active_time = 0, run_time = 0;
+  std::vector<std::pair<svm::RegisterFile, unsigned>> views;
+  svm::RegisterFile rig;       // camera content is rendered from these registers
+  svm::RegisterFile written;   // setup and shadow page as the port should hold them
+  std::vector<svm::RegisterFile> snapshots;
+  std::map<std::pair<int, int>, std::shared_ptr<svm::CameraWords>> camera_frames;
+  std::map<std::tuple<int, int, int, int, int, unsigned>, std::shared_ptr<Render>> renders;
+  svm::CameraWords blank = svm::CameraWords(svm::kCamWordsMax, 0);
+  svm::Image captured;
+  std::string out_dir = ".";
+};
+
+Harness& harness() {
+  static Harness h;
+  return h;
+}
+
+// Camera content moves a little from frame to frame, so a frame shown from stale
+// bank contents never matches the expected one.
+constexpr int kContentVariants = 8;
+
+const svm::CameraWords& camera_frame(int cam, int id) {
+  Harness& h = harness();
+  if (id < 0) return h.blank;
+  int variant = id % kContentVariants;
+  auto key = std::make_pair(cam, variant);
+  auto it = h.camera_frames.find(key);
+  if (it != h.camera_frames.end()) return *it->second;
+  svm::RegisterFile regs = h.rig;
+  uint16_t& yaw = regs.reg[svm::reg::cam(cam, svm::reg::kYaw)];
+  yaw = static_cast<uint16_t>(yaw + 91 * variant);
+  auto words = std::make_shared<svm::CameraWords>(svm::render_camera(regs, cam));
+  h.camera_frames[key] = words;
+  return *words;
+}
+
+std::shared_ptr<Render> render(int snapshot, const int ids[4], unsigned cam_valid) {
+  Harness& h = harness();
+  auto key = std::make_tuple(snapshot, ids[0], ids[1], ids[2], ids[3], cam_valid);
+  auto it = h.renders.find(key);
+  if (it != h.renders.end()) return it->second;
+  const svm::RegisterFile& regs = h.snapshots.at(snapshot);
+  std::array<const svm::CameraWords*, 4> cams;
+  for (int c = 0; c < 4; c++) cams[c] = &camera_frame(c, ids[c]);
+  svm::FrameConstants constants = svm::frame_setup(regs);
+  auto result = std::make_shared<Render>();
+  result->image = svm::render_frame(regs, constants, cams, cam_valid);
+  result->fill = constants.fill_rgb;
+  h.renders[key] = result;
+  return result;
+}
+
+uint32_t pixel(const svm::Image& image, int x, int y) {
+  const uint8_t* p = &image.rgb[(static_cast<size_t>(y) * image.width + x) * 3];
+  return (uint32_t{p[0]} << 16) | (uint32_t{p[1]} << 8) | p[2];
+}
+
+void dump(const std::string& name, const svm::Image& image) {
+  try {
+    svm::write_ppm(harness().out_dir + "/" + name, image);
+  } catch (const std::exception& e) {
+    std::fprintf(stderr, "tb_harness: %s\n", e.what());
+  }
+}
+
+}  // namespace
+
+extern "C" {
+
+// views and rig from the testbench case file, camera and display sizes applied
+int tb_load_views(const char* path, const char* out_dir, int cam_width, int cam_height) {
+  Harness& h = harness();
+  h.out_dir = out_dir;
+  try {
+    svm::SceneSize size;
+    size.cam_width = cam_width;
+    size.cam_height = cam_height;
+    h.views = svm::read_case(path, size);
+  } catch (const std::exception& e) {
+    std::fprintf(stderr, "tb_harness: %s\n", e.what());
+    return -1;
+  }
+  h.rig = h.views.at(0).first;
+  h.written = svm::default_registers();
+  return static_cast<int>(h.views.size());
+}
+
+int tb_view_value(int view, int address) {
+  return harness().views.at(static_cast<size_t>(view)).first.reg.at(static_cast<size_t>(address));
+}
+
+// a register write as the port must have taken it
+void tb_note_write(int address, int value) {
+  harness().written.reg.at(static_cast<size_t>(address)) = static_cast<uint16_t>(value);
+}
+
+int tb_written_value(int address) { return harness().written.reg.at(static_cast<size_t>(address)); }
+
+// the registers a frame renders with once the pending flip lands
+int tb_snapshot() {
+  Harness& h = harness();
+  h.snapshots.push_back(h.written);
+  return static_cast<int>(h.snapshots.size()) - 1;
+}
+
+int tb_cam_word(int cam, int id, int line, int word) {
+  return static_cast<int>(camera_frame(cam, id).at(static_cast<size_t>(line) * svm::kRowStride + word));
+}
+
+void tb_frame_begin(int width, int height) {
+  svm::Image& image = harness().captured;
+  image.width = width;
+  image.height = height;
+  image.rgb.assign(static_cast<size_t>(width) * height * 3, 0);
+}
+
+void tb_pixel(int x, int y, int rgb) {
+  svm::Image& image = harness().captured;
+  if (x < 0 || y < 0 || x >= image.width || y >= image.height) return;
+  uint8_t* p = &image.rgb[(static_cast<size_t>(y) * image.width + x) * 3];
+  p[0] = static_cast<uint8_t>(rgb >> 16);
+  p[1] = static_cast<uint8_t>(rgb >> 8);
+  p[2] = static_cast<uint8_t>(rgb);
+}
+
+int tb_expected_pixel(int snapshot, int id0, int id1, int id2, int id3, int cam_valid, int x, int y) {
+  const int ids[4] = {id0, id1, id2, id3};
+  auto r = render(snapshot, ids, static_cast<unsigned>(cam_valid));
+  if (x < 0 || y < 0 || x >= r->image.width || y >= r->image.height) return -1;
+  return static_cast<int>(pixel(r->image, x, y));
+}
+
+// Compares the captured frame against the renders of every allowed cam_valid.
+// mode 0: the frame equals one render, where allow_fill lets whole lane strips
+// show the fill colour instead. mode 1: every pixel equals one of the renders or
+// the fill colour. Returns 1 on a match, with the render's mask, the fill strips
+// and the pixels that differ from the best render.
+int tb_frame_check(int number, int snapshot, int id0, int id1, int id2, int id3, int must_valid,
+                   int either, int mode, int allow_fill, int* matched, int* fill_strips, int* mismatches) {
+  Harness& h = harness();
+  const int ids[4] = {id0, id1, id2, id3};
+  const svm::Image& got = h.captured;
+  std::vector<unsigned> masks;
+  for (unsigned sub = 0; sub < 16; sub++)
+    if ((sub & ~static_cast<unsigned>(either)) == 0) masks.push_back(static_cast<unsigned>(must_valid) | sub);
+
+  std::vector<std::shared_ptr<Render>> candidates;
+  for (unsigned mask : masks) candidates.push_back(render(snapshot, ids, mask));
+  const svm::Image& first = candidates[0]->image;
+  *matched = -1;
+  *fill_strips = 0;
+  *mismatches = got.width * got.height;
+  if (got.width != first.width || got.height != first.height) {
+    std::fprintf(stderr, "frame %d: captured %dx%d, expected %dx%d\n", number, got.width, got.height,
+                 first.width, first.height);
+    return 0;
+  }
+  int lane_width = first.width / 4;
+  int strips = (first.height + 7) / 8;
+  uint32_t fill = candidates[0]->fill;
+  size_t best = 0;
+
+  if (mode == 0) {
+    for (size_t i = 0; i < candidates.size(); i++) {
+      const svm::Image& want = candidates[i]->image;
+      int differing = 0, filled = 0;
+      for (int lane = 0; lane < 4; lane++) {
+        for (int strip = 0; strip < strips; strip++) {
+          int exact = 0, as_fill = 0, total = 0;
+          for (int y = strip * 8; y < std::min(first.height, strip * 8 + 8); y++) {
+            for (int x = lane * lane_width; x < (lane + 1) * lane_width; x++) {
+              uint32_t value = pixel(got, x, y);
+              exact += value == pixel(want, x, y);
+              as_fill += value == fill;
+              total++;
+            }
+          }
+          if (exact == total) continue;
+          if (allow_fill && as_fill == total) {
+            filled++;
+            continue;
+          }
+          differing += total - exact;
+        }
+      }
+      if (differing < *mismatches) {
+        *mismatches = differing;
+        *fill_strips = filled;
+        best = i;
+      }
+    }
+  } else {
+    int differing = 0;
+    for (int y = 0; y < first.height; y++) {
+      for (int x = 0; x < first.width; x++) {
+        uint32_t value = pixel(got, x, y);
+        bool ok = value == fill;
+        for (auto& c : candidates) ok = ok || value == pixel(c->image, x, y);
+        differing += !ok;
+      }
+    }
+    *mismatches = differing;
+  }
+
+  if (*mismatches == 0) {
+    *matched = static_cast<int>(masks[best]);
+    return 1;
+  }
+  char name[64];
+  std::snprintf(name, sizeof name, "frame%03d_got.ppm", number);
+  dump(name, got);
+  std::snprintf(name, sizeof name, "frame%03d_want.ppm", number);
+  dump(name, candidates[best]->image);
+  int shown = 0;
+  const svm::Image& want = candidates[best]->image;
+  for (int y = 0; y < first.height && shown < 4; y++) {
+    for (int x = 0; x < first.width && shown < 4; x++) {
+      if (pixel(got, x, y) != pixel(want, x, y)) {
+        std::fprintf(stderr, "frame %d: pixel (%d, %d) is %06x, expected %06x (cam_valid %x)\n", number, x, y,
+                     pixel(got, x, y), pixel(want, x, y), masks[best]);
+        shown++;
+      }
+    }
+  }
+  return 0;
+}
+
+// display timing in ns, for the frame event estimate
+void tb_timing(double line_time, int event_lead, int v_total, int v_active) {
+  Harness& h = harness();
+  h.line_time = line_time;
+  h.lead_time = line_time * event_lead;
+  h.frame_time = line_time * v_total;
+  h.active_time = line_time * v_active;
+}
+
+void tb_run_started(double time) {
+  harness().run_time = time;
+  harness().displays.clear();
+}
+
+void tb_cam_start(int cam, int id, double time) {
+  auto& frames = harness().cam_frames.at(static_cast<size_t>(cam));
+  if (static_cast<int>(frames.size()) <= id) frames.resize(static_cast<size_t>(id) + 1);
+  frames[static_cast<size_t>(id)] = CamFrame{id, time, -1, false};
+}
+
+void tb_cam_end(int cam, int id, double time, int complete) {
+  auto& frames = harness().cam_frames.at(static_cast<size_t>(cam));
+  if (id < 0 || id >= static_cast<int>(frames.size())) return;
+  frames[static_cast<size_t>(id)].end = time;
+  frames[static_cast<size_t>(id)].complete = complete != 0;
+}
+
+void tb_cam_trigger(int cam, double time) { harness().triggers.at(static_cast<size_t>(cam)).push_back(time); }
+
+void tb_disruption(int kind, int cam, double start, double end) {
+  harness().disruptions.push_back(Disruption{kind, cam, start, end});
+}
+
+void tb_flip(double time, int snapshot) { harness().flips.emplace_back(time, snapshot); }
+
+void tb_allow_fill(int snapshot) { harness().fill_snapshots.push_back(snapshot); }
+
+double tb_event_time(int n) {
+  const auto& d = harness().displays;
+  return n >= 0 && n < static_cast<int>(d.size()) ? d[static_cast<size_t>(n)].event : -1;
+}
+
+int tb_result(int n, int field) {
+  const auto& d = harness().displays;
+  if (n < 0 || n >= static_cast<int>(d.size())) return -2;
+  const Display& x = d[static_cast<size_t>(n)];
+  switch (field) {
+    case 0: return x.result;
+    case 1: return x.matched;
+    case 2: return x.fill_strips;
+    case 3: return x.mode;
+    case 4: return x.must;
+    case 5: return x.either;
+    default: return x.snapshot;
+  }
+}
+
+// cameras with exactly one trigger and one frame start between two first pixels
+int tb_one_frame_each(int n) {
+  Harness& h = harness();
+  if (n < 1 || n >= static_cast<int>(h.displays.size())) return 0;
+  double from = h.displays[static_cast<size_t>(n) - 1].first_pixel, to = h.displays[static_cast<size_t>(n)].first_pixel;
+  int mask = 0;
+  for (int c = 0; c < 4; c++) {
+    int triggers = 0, starts = 0;
+    for (double t : h.triggers[static_cast<size_t>(c)]) triggers += t > from && t <= to;
+    for (const CamFrame& f : h.cam_frames[static_cast<size_t>(c)]) starts += f.start > from && f.start <= to;
+    if (triggers == 1 && starts == 1) mask |= 1 << c;
+  }
+  return mask;
+}
+
+// display line of the latest trigger of a camera before a first pixel, lines counted from line 0
+int tb_trigger_line(int cam, int n, int v_total) {
+  Harness& h = harness();
+  if (n < 0 || n >= static_cast<int>(h.displays.size())) return -1;
+  double first = h.displays[static_cast<size_t>(n)].first_pixel, latest = -1;
+  for (double t : h.triggers[static_cast<size_t>(cam)])
+    if (t <= first) latest = t;
+  if (latest < 0) return -1;
+  return v_total - static_cast<int>(std::ceil((first - latest) / h.line_time));
+}
+
+// pixels of a colour kind (0 outline, 1 hatch) in one half of a snapshot's render
+int tb_render_count(int snapshot, int cam_valid, int kind, int right_half) {
+  Harness& h = harness();
+  const int ids[4] = {0, 0, 0, 0};
+  auto r = render(snapshot, ids, static_cast<unsigned>(cam_valid));
+  svm::FrameConstants constants = svm::frame_setup(h.snapshots.at(static_cast<size_t>(snapshot)));
+  const svm::RegisterFile& regs = h.snapshots.at(static_cast<size_t>(snapshot));
+  uint32_t colour = kind == 0 ? constants.outline_rgb
+                              : (uint32_t{regs.reg[svm::reg::kHatchRg]} << 8) | (regs.reg[svm::reg::kHatchB] & 0xFF);
+  int count = 0, half = r->image.width / 2;
+  for (int y = 0; y < r->image.height; y++)
+    for (int x = right_half ? half : 0; x < (right_half ? r->image.width : half); x++) count += pixel(r->image, x, y) == colour;
+  return count;
+}
+
+// pixels whose outline colour differs between two snapshots' renders
+int tb_outline_moved(int first, int second) {
+  Harness& h = harness();
+  const int ids[4] = {0, 0, 0, 0};
+  auto a = render(first, ids, 15), b = render(second, ids, 15);
+  uint32_t ca = svm::frame_setup(h.snapshots.at(static_cast<size_t>(first))).outline_rgb;
+  uint32_t cb = svm::frame_setup(h.snapshots.at(static_cast<size_t>(second))).outline_rgb;
+  int moved = 0;
+  for (int y = 0; y < std::min(a->image.height, b->image.height); y++)
+    for (int x = 0; x < std::min(a->image.width, b->image.width); x++)
+      moved += (pixel(a->image, x, y) == ca) != (pixel(b->image, x, y) == cb);
+  return moved;
+}
+
+// Works out what display frame n may show from the camera, reset and flip logs,
+// then checks the captured frame. Returns 1 pass, 0 fail, 2 not checked.
+int tb_display_frame(int n, double first_pixel, int broken) {
+  Harness& h = harness();
+  if (static_cast<int>(h.displays.size()) <= n) h.displays.resize(static_cast<size_t>(n) + 1);
+  Display& d = h.displays[static_cast<size_t>(n)];
+  d.first_pixel = first_pixel;
+  d.event = first_pixel - h.lead_time;
+  d.broken = broken != 0;
+  if (d.broken) {
+    d.result = 2;
+    return 2;
+  }
+
+  double margin = 3 * h.line_time;
+  double e_now = d.event;
+  bool first = n == 0;
+  if (e_now < h.run_time) {
+    std::fprintf(stderr, "frame %d: shown before any frame event since RUN, not checked\n", n);
+    d.result = 2;
+    return 2;
+  }
+  double e_prev = first ? h.run_time : h.displays[static_cast<size_t>(n) - 1].event;
+  double shown_end = first_pixel + h.active_time + margin;
+  auto overlaps = [](const Disruption& x, double from, double to) { return x.start < to && x.end > from; };
+
+  // page in use
+  d.snapshot = -1;
+  for (auto& [time, snapshot] : h.flips) {
+    if (std::fabs(time - e_now) < h.line_time) {
+      std::fprintf(stderr, "frame %d: flip request %.0f ns from the frame event, cannot tell its frame\n", n,
+                   time - e_now);
+      d.result = 0;
+      return 0;
+    }
+    if (time < e_now) d.snapshot = snapshot;
+  }
+  if (d.snapshot < 0) {
+    std::fprintf(stderr, "frame %d: no page flipped before its frame event\n", n);
+    d.result = 0;
+    return 0;
+  }
+
+  // cameras
+  int ids[4] = {-1, -1, -1, -1};
+  d.must = 0;
+  d.either = 0;
+  bool voided = false;
+  for (const Disruption& x : h.disruptions)
+    if ((x.kind == kSramReset || x.kind == kPixReset) && overlaps(x, e_prev, e_now)) voided = true;
+
+  for (int c = 0; c < 4; c++) {
+    bool valid = false, unsure = first;
+    double disrupted = -1e30;
+    for (const Disruption& x : h.disruptions)
+      if (x.cam == c && (x.kind == kCamReset || x.kind == kCamStop)) disrupted = std::max(disrupted, x.end);
+    for (const CamFrame& f : h.cam_frames[static_cast<size_t>(c)]) {
+      if (f.start > e_now + margin) break;
+      bool open = f.end < 0;
+      if (!open && !f.complete) disrupted = std::max(disrupted, f.end);
+      bool hit = false;
+      for (const Disruption& x : h.disruptions)
+        if (x.cam == c && (x.kind == kCamReset || x.kind == kCamStop) && x.start < (open ? e_now : f.end) &&
+            x.end > f.start)
+          hit = true;
+      if (std::fabs(f.start - e_prev) <= margin || (!open && std::fabs(f.end - e_now) <= margin) ||
+          (open && f.start < e_now))
+        unsure = true;
+      if (!open && f.complete && !hit && f.end < e_now + margin) ids[c] = f.id;
+      if (!open && f.complete && !hit && f.start > e_prev + margin && f.end < e_now - margin) valid = true;
+    }
+    if (valid && e_prev < disrupted + 2 * h.frame_time) unsure = true;
+    if (voided) continue;
+    if (unsure) d.either |= 1 << c;
+    else if (valid) d.must |= 1 << c;
+  }
+
+  // frames during a reset of the memory, warp, display or register side
+  d.mode = 0;
+  int allow_fill = first;
+  for (const Disruption& x : h.disruptions) {
+    if (x.kind == kCamReset || x.kind == kCamStop) continue;
+    if (overlaps(x, e_now - margin, shown_end) || (x.kind != kWarpReset && overlaps(x, e_prev, e_now))) {
+      d.mode = 1;
+      allow_fill = 1;
+    }
+  }
+  for (int s : h.fill_snapshots) allow_fill |= s == d.snapshot;
+
+  int matched = -1, fill = 0, mismatches = 0;
+  d.result = tb_frame_check(n, d.snapshot, ids[0], ids[1], ids[2], ids[3], d.must, d.either, d.mode, allow_fill,
+                            &matched, &fill, &mismatches);
+  d.matched = matched;
+  d.fill_strips = fill;
+  if (!d.result)
+    std::fprintf(stderr, "frame %d: %d pixels differ (page %d, must %x, either %x, mode %d, fill %d)\n", n,
+                 mismatches, d.snapshot, d.must, d.either, d.mode, allow_fill);
+  return d.result;
+}
+
+}  // extern "C"

@@ -1,0 +1,699 @@
+// Top-level testbench of svm_top
+`timescale 1ns / 1ps
+`include "tb_probes.svh"
+
+module tb_top;
+
+  import "DPI-C" function int tb_load_views(input string path, input string out_dir, input int cam_width,
+                                            input int cam_height);
+  import "DPI-C" function int tb_view_value(input int view, input int address);
+  import "DPI-C" function void tb_note_write(input int address, input int value);
+  import "DPI-C" function int tb_written_value(input int address);
+  import "DPI-C" function int tb_snapshot();
+  import "DPI-C" function void tb_timing(input real line_time, input int event_lead, input int v_total,
+                                         input int v_active);
+  import "DPI-C" function void tb_run_started(input real time_ns);
+  import "DPI-C" function void tb_disruption(input int kind, input int cam, input real start_ns, input real end_ns);
+  import "DPI-C" function void tb_flip(input real time_ns, input int snapshot);
+  import "DPI-C" function void tb_allow_fill(input int snapshot);
+  import "DPI-C" function real tb_event_time(input int n);
+  import "DPI-C" function int tb_result(input int n, input int field);
+  import "DPI-C" function int tb_one_frame_each(input int n);
+  import "DPI-C" function int tb_trigger_line(input int cam, input int n, input int v_total);
+  import "DPI-C" function int tb_render_count(input int snapshot, input int cam_valid, input int kind,
+                                              input int right_half);
+  import "DPI-C" function int tb_outline_moved(input int first, input int second);
+  import "DPI-C" function int tb_display_frame(input int n, input real first_pixel, input int broken);
+
+  // register addresses
+  localparam int ID = 'h000, CONTROL = 'h001, STATUS = 'h002, STATUS_CLEAR = 'h003, IRQ_ENABLE = 'h004;
+  localparam int SOFT_RESET = 'h005, FRAME_COUNT = 'h006, UNDERFLOW_COUNT = 'h007;
+  localparam int PARITY_COUNT_A = 'h008, PARITY_COUNT_B = 'h009;
+  localparam int LANE_WIDTH = 'h010, H_TOTAL = 'h011, H_SYNC_START = 'h012, H_SYNC_END = 'h013;
+  localparam int V_ACTIVE = 'h014, V_TOTAL = 'h015, V_SYNC_START = 'h016, V_SYNC_END = 'h017;
+  localparam int EVENT_LEAD = 'h018, SYNC_POLARITY = 'h019, TRIGGER_LINE = 'h020, TRIGGER_WIDTH = 'h024;
+  localparam int TRIGGER_POLARITY = 'h028, CAM_WIDTH = 'h030, CAM_HEIGHT = 'h031;
+  localparam int BEV_X = 'h180;
+
+  // disruption kinds of the model side
+  localparam int CAM_RESET = 0, CAM_STOP = 1, SRAM_RESET = 2, WARP_RESET = 3, PIX_RESET = 4, REG_RESET = 5;
+
+  localparam real PIX_NS = 1000.0 / 74.25;
+
+  // board
+  logic        clk25 = 1'b0;
+  logic        clk27 = 1'b0;
+  logic        reset_n = 1'b0;
+  wire  [3:0]  cam_pclk;
+  wire  [63:0] cam_d;
+  wire  [3:0]  cam_hsync;
+  wire  [3:0]  cam_vsync;
+  wire  [3:0]  cam_trigger;
+  wire         sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n;
+  wire  [20:0] sram_a_addr;
+  wire  [35:0] sram_a_dq;
+  wire         sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n;
+  wire  [20:0] sram_b_addr;
+  wire  [35:0] sram_b_dq;
+  wire         vid_clk, vid_de, vid_hsync, vid_vsync;
+  wire  [7:0]  vid_r, vid_g, vid_b;
+  wire         spi_sck, spi_cs_n, spi_mosi, spi_miso;
+  wire         irq_n;
+  wire  [3:0]  led;
+
+  pullup (spi_miso);
+
+  always #20.0 clk25 = ~clk25;
+  always #18.518518 clk27 = ~clk27;
+
+  svm_top dut (
+    .clk25, .clk27, .reset_n,
+    .cam_pclk, .cam_d, .cam_hsync, .cam_vsync, .cam_trigger,
+    .sram_a_clk, .sram_a_addr, .sram_a_dq, .sram_a_ce_n, .sram_a_we_n, .sram_a_adv_ld_n,
+    .sram_b_clk, .sram_b_addr, .sram_b_dq, .sram_b_ce_n, .sram_b_we_n, .sram_b_adv_ld_n,
+    .vid_clk, .vid_r, .vid_g, .vid_b, .vid_de, .vid_hsync, .vid_vsync,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
+    .irq_n, .led
+  );
+
+  cam_model #(.CAM(0)) cam0 (.pclk(cam_pclk[0]), .d(cam_d[15:0]), .hsync(cam_hsync[0]), .vsync(cam_vsync[0]),
+                             .trigger(cam_trigger[0]));
+  cam_model #(.CAM(1)) cam1 (.pclk(cam_pclk[1]), .d(cam_d[31:16]), .hsync(cam_hsync[1]), .vsync(cam_vsync[1]),
+                             .trigger(cam_trigger[1]));
+  cam_model #(.CAM(2)) cam2 (.pclk(cam_pclk[2]), .d(cam_d[47:32]), .hsync(cam_hsync[2]), .vsync(cam_vsync[2]),
+                             .trigger(cam_trigger[2]));
+  cam_model #(.CAM(3)) cam3 (.pclk(cam_pclk[3]), .d(cam_d[63:48]), .hsync(cam_hsync[3]), .vsync(cam_vsync[3]),
+                             .trigger(cam_trigger[3]));
+
+  nobl_sram #(.NAME("sram_a")) sram_a (.clk(sram_a_clk), .addr(sram_a_addr), .dq(sram_a_dq), .ce_n(sram_a_ce_n),
+                                       .we_n(sram_a_we_n), .adv_ld_n(sram_a_adv_ld_n));
+  nobl_sram #(.NAME("sram_b")) sram_b (.clk(sram_b_clk), .addr(sram_b_addr), .dq(sram_b_dq), .ce_n(sram_b_ce_n),
+                                       .we_n(sram_b_we_n), .adv_ld_n(sram_b_adv_ld_n));
+
+  spi_master spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+  video_sink sink (.vid_clk, .vid_r, .vid_g, .vid_b, .vid_de, .vid_hsync, .vid_vsync);
+
+  // sizes and display timing
+  int lane_width = 16;
+  int v_active = 32;
+  int cam_width = 64;
+  int cam_height = 40;
+  int h_total, v_total, event_lead, frame_ns;
+  int trigger_line [4];
+  int trigger_width [4];
+  logic [3:0] trigger_polarity = 4'b0111;
+  logic [1:0] sync_polarity = 2'b01;
+
+  // state the testbench keeps of the port
+  bit running = 1'b0;
+  bit flip_pending = 1'b0;
+  int frames_done = 0;
+  int passed = 0;
+  int failed = 0;
+  int snapshot_view [8];
+  string out_dir = "build/tb";
+
+  function automatic void report(string name, bit ok, string detail = "");
+    if (ok) passed++;
+    else failed++;
+    $display("%s %s%s", ok ? "PASS" : "FAIL", name, detail == "" ? "" : {": ", detail});
+  endfunction
+
+  // camera pins and their reset watchers
+  task automatic configure_cameras();
+    real periods [4] = '{25.2, 25.9, 26.5, 26.9};
+    cam0.period = periods[0];
+    cam1.period = periods[1];
+    cam2.period = periods[2];
+    cam3.period = periods[3];
+    cam0.drift = 0.10;
+    cam1.drift = 0.08;
+    cam2.drift = 0.12;
+    cam3.drift = 0.10;
+    cam0.drift_cycles = 30000;
+    cam1.drift_cycles = 47000;
+    cam2.drift_cycles = 23000;
+    cam3.drift_cycles = 61000;
+    cam0.active_high = trigger_polarity[0];
+    cam1.active_high = trigger_polarity[1];
+    cam2.active_high = trigger_polarity[2];
+    cam3.active_high = trigger_polarity[3];
+    cam0.width = cam_width;
+    cam1.width = cam_width;
+    cam2.width = cam_width;
+    cam3.width = cam_width;
+    cam0.height = cam_height;
+    cam1.height = cam_height;
+    cam2.height = cam_height;
+    cam3.height = cam_height;
+  endtask
+
+  // one-domain resets as the top applies them
+  bit watch_resets = 1'b0;
+
+  logic rst_sram, rst_warp, rst_pix, rst_reg;
+  logic [3:0] rst_cam;
+  assign rst_sram = `TB_RST_SRAM;
+  assign rst_warp = `TB_RST_WARP;
+  assign rst_pix = `TB_RST_PIX;
+  assign rst_reg = `TB_RST_REG;
+  assign rst_cam = {`TB_RST_CAM(3), `TB_RST_CAM(2), `TB_RST_CAM(1), `TB_RST_CAM(0)};
+
+  realtime reset_start [8];
+  always @(negedge rst_sram) reset_start[0] = $realtime;
+  always @(posedge rst_sram) if (watch_resets) tb_disruption(SRAM_RESET, -1, reset_start[0], $realtime);
+  always @(negedge rst_warp) reset_start[1] = $realtime;
+  always @(posedge rst_warp) if (watch_resets) tb_disruption(WARP_RESET, -1, reset_start[1], $realtime);
+  always @(negedge rst_pix) reset_start[2] = $realtime;
+  always @(posedge rst_pix) if (watch_resets) tb_disruption(PIX_RESET, -1, reset_start[2], $realtime);
+  always @(negedge rst_reg) reset_start[3] = $realtime;
+  always @(posedge rst_reg) if (watch_resets) tb_disruption(REG_RESET, -1, reset_start[3], $realtime);
+  for (genvar c = 0; c < 4; c++) begin : cam_resets
+    always @(negedge rst_cam[c]) reset_start[4 + c] = $realtime;
+    always @(posedge rst_cam[c]) if (watch_resets) tb_disruption(CAM_RESET, c, reset_start[4 + c], $realtime);
+  end
+
+  // camera clock stops are logged as the testbench makes them
+  realtime stop_start [4];
+  task automatic stop_camera(int c, bit stop);
+    case (c)
+      0: cam0.stop_clock = stop;
+      1: cam1.stop_clock = stop;
+      2: cam2.stop_clock = stop;
+      default: cam3.stop_clock = stop;
+    endcase
+    if (stop) stop_start[c] = $realtime;
+    else tb_disruption(CAM_STOP, c, stop_start[c], $realtime);
+  endtask
+
+  // trigger pulse widths, in pixel clocks
+  int trigger_width_errors = 0;
+  for (genvar c = 0; c < 4; c++) begin : trigger_pulses
+    realtime rise;
+    always @(cam_trigger[c]) begin
+      if (cam_trigger[c] == trigger_polarity[c]) rise = $realtime;
+      else if (running && rise > 0.0) begin
+        automatic int width = int'(($realtime - rise) / PIX_NS + 0.5);
+        if (width < trigger_width[c] - 1 || width > trigger_width[c] + 1) begin
+          trigger_width_errors++;
+          $display("[%0t] trigger %0d: pulse of %0d pixel clocks, TRIGGER_WIDTH is %0d", $realtime, c, width,
+                   trigger_width[c]);
+        end
+      end
+    end
+  end
+
+  // every displayed frame against the model
+  int bank_errors = 0;
+  always @(sink.frame_done) begin
+    automatic int n = sink.done_frame;
+    automatic int result = tb_display_frame(n, sink.first_pixel[n % sink.LOG], int'(sink.broken[n % sink.LOG]));
+    $display("[%0t] frame %0d: %0s page %0d cam_valid %0x (must %0x either %0x) mode %0d fill strips %0d", $realtime, n,
+             result == 1 ? "match" : result == 2 ? "not checked" : "MISMATCH", tb_result(n, 6), tb_result(n, 1),
+             tb_result(n, 4), tb_result(n, 5), tb_result(n, 3), tb_result(n, 2));
+    check_banks(n);
+    frames_done++;
+  end
+
+  // a bank is never read and written between two frame events
+  function automatic void check_banks(int n);
+    real from, to;
+    if (n < 1) return;
+    from = tb_event_time(n - 1) + 1000.0;
+    to = tb_event_time(n) - 1000.0;
+    for (int s = 0; s < 2; s++) begin
+      longint reads = 0, writes = 0;
+      for (int b = int'(from / 1000.0) + 1; b < int'(to / 1000.0); b++) begin
+        if (b < 0 || b >= sram_a.BINS) continue;
+        reads += s == 0 ? sram_a.read_bins[b] : sram_b.read_bins[b];
+        writes += s == 0 ? sram_a.write_bins[b] : sram_b.write_bins[b];
+      end
+      if (reads > 0 && writes > 0) begin
+        bank_errors++;
+        $display("[%0t] frame %0d: SRAM %s read %0d times and written %0d times in one frame", $realtime, n,
+                 s == 0 ? "A" : "B", reads, writes);
+      end
+    end
+  endfunction
+
+  // register port
+  task automatic reg_read(int address, output int value);
+    logic [15:0] data;
+    spi.read(15'(address), data);
+    value = int'(data);
+  endtask
+
+  // setup writes count only while stopped, page writes only with no flip pending
+  task automatic reg_write(int address, int value);
+    spi.write(15'(address), 16'(value));
+    if (address >= 'h100 ? !flip_pending : (address >= 'h010 && !running)) tb_note_write(address, value);
+  endtask
+
+  function automatic bit page_register(int address);
+    int offset = address - 'h100;
+    if (offset >= 0 && offset < 'h80) return (offset & 'h1F) <= 'h0E;
+    return (address >= 'h180 && address <= 'h183) || (address >= 'h188 && address <= 'h18E) ||
+           (address >= 'h190 && address <= 'h197) || address == 'h19F || (address >= 'h1A0 && address <= 'h1AF);
+  endfunction
+
+  // page writes in auto-increment bursts over runs of changed registers
+  task automatic write_view(int view, bit changed_only);
+    int address = 'h100;
+    while (address < 'h200) begin
+      int last = address;
+      logic [15:0] unused;
+      if (!page_register(address) || (changed_only && tb_view_value(view, address) == tb_written_value(address))) begin
+        address++;
+        continue;
+      end
+      while (last + 1 < 'h200 && page_register(last + 1) &&
+             !(changed_only && tb_view_value(view, last + 1) == tb_written_value(last + 1)))
+        last++;
+      spi.start();
+      spi.word(16'(address), unused);
+      for (int a = address; a <= last; a++) begin
+        spi.word(16'(tb_view_value(view, a)), unused);
+        tb_note_write(a, tb_view_value(view, a));
+      end
+      spi.stop();
+      address = last + 1;
+    end
+  endtask
+
+  task automatic write_setup();
+    reg_write(LANE_WIDTH, lane_width);
+    reg_write(H_TOTAL, h_total);
+    reg_write(H_SYNC_START, 4 * lane_width + 16);
+    reg_write(H_SYNC_END, 4 * lane_width + 48);
+    reg_write(V_ACTIVE, v_active);
+    reg_write(V_TOTAL, v_total);
+    reg_write(V_SYNC_START, v_active + 2);
+    reg_write(V_SYNC_END, v_active + 4);
+    reg_write(EVENT_LEAD, event_lead);
+    reg_write(SYNC_POLARITY, sync_polarity);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(TRIGGER_LINE + c, trigger_line[c]);
+      reg_write(TRIGGER_WIDTH + c, trigger_width[c]);
+    end
+    reg_write(TRIGGER_POLARITY, trigger_polarity);
+    reg_write(CAM_WIDTH, cam_width);
+    reg_write(CAM_HEIGHT, cam_height);
+    sink.width = 4 * lane_width;
+    sink.lines = v_active;
+    sink.h_total = h_total;
+    sink.h_sync_start = 4 * lane_width + 16;
+    sink.h_sync_end = 4 * lane_width + 48;
+    sink.v_total = v_total;
+    sink.v_sync_start = v_active + 2;
+    sink.v_sync_end = v_active + 4;
+    sink.hsync_high = sync_polarity[0];
+    sink.vsync_high = sync_polarity[1];
+  endtask
+
+  // frames
+  task automatic wait_first_pixel();
+    int seen = sink.frames;
+    wait (sink.frames > seen);
+  endtask
+
+  task automatic wait_frames(int count);
+    int target = frames_done + count;
+    wait (frames_done >= target);
+  endtask
+
+  // A flip is requested just after a first pixel, so that it is far from the next frame event.
+  task automatic flip(int view, output int snapshot, input bit at_once = 1'b0);
+    if (running && !at_once) wait_first_pixel();
+    spi.write(15'(CONTROL), running ? 16'h0003 : 16'h0002);
+    snapshot = tb_snapshot();
+    snapshot_view[snapshot] = view;
+    tb_flip($realtime, snapshot);
+    flip_pending = 1'b1;
+  endtask
+
+  task automatic wait_flip(output bit seen_pending, output bit cleared);
+    int status;
+    reg_read(STATUS, status);
+    seen_pending = status[8];
+    cleared = 1'b0;
+    for (int i = 0; i < 3 && !cleared; i++) begin
+      wait_first_pixel();
+      reg_read(STATUS, status);
+      cleared = !status[8];
+    end
+    flip_pending = !cleared;
+  endtask
+
+  function automatic bit frames_pass(int first, int last, int need_valid = -1);
+    for (int n = first; n <= last; n++) begin
+      if (tb_result(n, 0) == 2 && need_valid < 0) continue;
+      if (tb_result(n, 0) != 1) return 1'b0;
+      if (need_valid >= 0 && tb_result(n, 1) != need_valid) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string frames_text(int first, int last);
+    string text = "";
+    for (int n = first; n <= last; n++)
+      text = {text, $sformatf(" %0d:%0s/%0x", n, tb_result(n, 0) == 1 ? "ok" : tb_result(n, 0) == 2 ? "skip" : "bad",
+                              tb_result(n, 1))};
+    return {"frames", text};
+  endfunction
+
+  // tests
+  int view_a, view_b, view_heavy;
+
+  task automatic test_spi_port();
+    int value, errors = 0;
+    reg_read(ID, value);
+    if (value != 'h5356) errors++;
+    reg_write(LANE_WIDTH, 24);
+    reg_read(LANE_WIDTH, value);
+    if (value != 24) errors++;
+    write_setup();
+    for (int a = LANE_WIDTH; a <= CAM_HEIGHT; a++) begin
+      if ((a > SYNC_POLARITY && a < TRIGGER_LINE) || (a > TRIGGER_POLARITY && a < CAM_WIDTH)) continue;
+      reg_read(a, value);
+      if (value != tb_written_value(a)) begin
+        errors++;
+        $display("register %03x reads %04x, written %04x", a, value, tb_written_value(a));
+      end
+    end
+    report("spi_port", errors == 0 && spi.idle_errors == 0, $sformatf("%0d read-back errors", errors));
+  endtask
+
+  task automatic start_display();
+    int snapshot;
+    bit seen, cleared;
+    write_view(0, 1'b0);
+    flip(0, view_a);
+    tb_run_started($realtime);
+    watch_resets = 1'b1;
+    reg_write(CONTROL, 1);
+    running = 1'b1;
+    sink.check_timing = 1'b1;
+    wait_flip(seen, cleared);
+    report("first_flip", seen && cleared, $sformatf("flip pending %0d, then %0d", seen, !cleared));
+  endtask
+
+  task automatic test_view_change();
+    int first, value, status;
+    bit seen, cleared;
+    wait_frames(2);
+    first = frames_done;
+    wait_frames(1);
+    write_view(1, 1'b1);
+    flip(1, view_b);
+
+    // a page write while the flip is pending is dropped
+    reg_write(BEV_X, 16'h1234);
+    reg_read(STATUS, status);
+    wait_flip(seen, cleared);
+    wait_frames(3);
+    report("view_change", seen && cleared && frames_pass(first, frames_done - 1, 'hF) &&
+           tb_result(frames_done - 1, 6) == view_b && tb_result(first, 6) == view_a,
+           $sformatf("flip pending %0d then %0d, %s", seen, !cleared, frames_text(first, frames_done - 1)));
+    report("page_write_rejected", status[12] == 1'b1, $sformatf("STATUS %04x", status));
+    reg_write(STATUS_CLEAR, 'h1000);
+    reg_read(STATUS, status);
+    report("status_clear", status[12] == 1'b0, $sformatf("STATUS %04x", status));
+  endtask
+
+  task automatic test_triggers();
+    int first = frames_done, status, lines_ok = 1, status_ok = 1, mask = 'hF;
+    for (int i = 0; i < 4; i++) begin
+      wait_first_pixel();
+      reg_read(STATUS, status);
+      if (status[7:0] != 8'hF0) status_ok = 0;
+      wait_frames(1);
+    end
+    for (int n = first; n < frames_done; n++) begin
+      mask &= tb_one_frame_each(n);
+      for (int c = 0; c < 4; c++)
+        if (tb_trigger_line(c, n, v_total) - trigger_line[c] > 1 || trigger_line[c] - tb_trigger_line(c, n, v_total) > 1)
+          lines_ok = 0;
+    end
+    report("triggers_one_frame_each", mask == 'hF && frames_pass(first, frames_done - 1, 'hF) &&
+           cam0.missed_triggers + cam1.missed_triggers + cam2.missed_triggers + cam3.missed_triggers == 0,
+           $sformatf("cameras %0x with one trigger and one frame each, %s", mask, frames_text(first, frames_done - 1)));
+    report("trigger_timing", lines_ok && trigger_width_errors == 0 && status_ok,
+           $sformatf("lines %0s, %0d width errors, STATUS camera bits %0s", lines_ok ? "ok" : "wrong",
+                     trigger_width_errors, status_ok ? "ok" : "wrong"));
+  endtask
+
+  task automatic test_outline();
+    int left = tb_render_count(view_a, 'hF, 0, 0), right = tb_render_count(view_a, 'hF, 0, 1);
+    int moved = tb_outline_moved(view_a, view_b);
+    report("outline_both_views", left > 0 && right > 0 && moved > 0,
+           $sformatf("outline pixels %0d left, %0d right, %0d moved by the view change", left, right, moved));
+  endtask
+
+  task automatic test_camera_stop();
+    int first, stop_frame, status, lost_seen = 0, lost_cleared = 0, hatch_frame = -1, back = -1;
+    first = frames_done;
+    wait_first_pixel();
+    stop_camera(2, 1'b1);
+    stop_frame = frames_done;
+    for (int i = 0; i < 3; i++) begin
+      wait_frames(1);
+      reg_read(STATUS, status);
+      if (status[2]) lost_seen = 1;
+    end
+    stop_camera(2, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      wait_frames(1);
+      reg_read(STATUS, status);
+      if (lost_seen && !status[2]) lost_cleared = 1;
+    end
+    for (int n = stop_frame; n < frames_done; n++) begin
+      if (hatch_frame < 0 && tb_result(n, 0) == 1 && tb_result(n, 1) == 'hB) hatch_frame = n;
+      if (hatch_frame >= 0 && back < 0 && tb_result(n, 0) == 1 && tb_result(n, 1) == 'hF) back = n;
+    end
+    report("camera_clock_stop", frames_pass(first, frames_done - 1) && hatch_frame >= 0 &&
+           hatch_frame - stop_frame <= 3 && lost_seen && lost_cleared && back >= 0 &&
+           frames_pass(back, frames_done - 1, 'hF) && tb_render_count(view_b, 'hB, 1, 0) + tb_render_count(view_b, 'hB, 1, 1) > 0,
+           $sformatf("hatch from frame %0d, back from %0d, CAM_LOST seen %0d cleared %0d, %s", hatch_frame, back,
+                     lost_seen, lost_cleared, frames_text(first, frames_done - 1)));
+  endtask
+
+  task automatic test_vsync_drop();
+    int first = frames_done, dropped = -1, back = -1;
+    cam1.skip_vsync = 1'b1;
+    wait_frames(4);
+    for (int n = first; n < frames_done; n++) begin
+      if (dropped < 0 && tb_result(n, 0) == 1 && tb_result(n, 1) == 'hD) dropped = n;
+      if (dropped >= 0 && back < 0 && tb_result(n, 0) == 1 && tb_result(n, 1) == 'hF) back = n;
+    end
+    report("camera_vsync_drop", frames_pass(first, frames_done - 1) && dropped >= 0 && back >= 0 &&
+           frames_pass(back, frames_done - 1, 'hF),
+           $sformatf("camera 1 invalid in frame %0d, back from %0d, %s", dropped, back, frames_text(first, frames_done - 1)));
+  endtask
+
+  task automatic test_underflow();
+    int first, count_before, count_after, status, fill = 0, heavy = -1, last_row = 0, snapshot;
+    bit seen, cleared, irq_low;
+    reg_write(IRQ_ENABLE, 'h0200);
+    reg_read(UNDERFLOW_COUNT, count_before);
+    write_view(2, 1'b1);
+    flip(2, view_heavy);
+    tb_allow_fill(view_heavy);
+    wait_flip(seen, cleared);
+    first = frames_done;
+    write_view(1, 1'b1);
+    flip(1, snapshot, 1'b1);
+    wait_flip(seen, cleared);
+    wait_frames(2);
+    for (int n = first; n < frames_done; n++)
+      if (tb_result(n, 6) == view_heavy) begin
+        heavy = n;
+        fill += tb_result(n, 2);
+      end
+    irq_low = !irq_n;
+    reg_read(STATUS, status);
+    reg_read(UNDERFLOW_COUNT, count_after);
+    reg_write(STATUS_CLEAR, 'h0200);
+    report("underflow_fill", heavy >= 0 && fill > 0 && frames_pass(first, frames_done - 1) && status[9] &&
+           count_after - count_before == fill && irq_low,
+           $sformatf("%0d fill strips, UNDERFLOW_COUNT +%0d, STATUS %04x, irq_n %0d, %s", fill,
+                     count_after - count_before, status, !irq_low, frames_text(first, frames_done - 1)));
+    report("underflow_recovers", heavy >= 0 && tb_result(heavy + 1, 0) == 1 && tb_result(heavy + 1, 2) == 0 &&
+           tb_result(heavy + 1, 1) == 'hF && irq_n,
+           $sformatf("frame after the heavy view %0s", tb_result(heavy + 1, 0) == 1 ? "matches" : "differs"));
+    reg_write(IRQ_ENABLE, 0);
+  endtask
+
+  // SOFT_RESET bits, mid-frame
+  task automatic soft_reset(int bits);
+    wait_first_pixel();
+    #(real'(frame_ns) * 0.1);
+    reg_write(SOFT_RESET, bits);
+  endtask
+
+  task automatic test_reset_camera(int c);
+    int first = frames_done, missed = -1, back = -1;
+    soft_reset(1 << c);
+    wait_frames(4);
+    for (int n = first; n < frames_done; n++) begin
+      if (missed < 0 && tb_result(n, 0) == 1 && tb_result(n, 1) == ('hF & ~(1 << c))) missed = n;
+      if (back < 0 && missed >= 0 && tb_result(n, 1) == 'hF) back = n;
+    end
+    report($sformatf("reset_camera%0d", c), frames_pass(first, frames_done - 1) && back >= 0 &&
+           frames_pass(back, frames_done - 1, 'hF),
+           $sformatf("camera out in frame %0d, back from %0d, %s", missed, back, frames_text(first, frames_done - 1)));
+  endtask
+
+  task automatic test_reset_sram();
+    int first = frames_done;
+    soft_reset('h10);
+    wait_frames(4);
+    report("reset_sram_clk", frames_pass(first, frames_done - 1) && tb_result(first + 1, 1) == 0 &&
+           frames_pass(first + 2, frames_done - 1, 'hF) && bank_errors == 0,
+           $sformatf("%s, %0d bank errors", frames_text(first, frames_done - 1), bank_errors));
+  endtask
+
+  task automatic test_reset_warp();
+    int first = frames_done, snapshot;
+    bit seen, cleared;
+    write_view(2, 1'b1);
+    flip(2, snapshot);
+    tb_allow_fill(snapshot);
+    wait_flip(seen, cleared);
+    soft_reset('h20);
+    write_view(1, 1'b1);
+    flip(1, snapshot, 1'b1);
+    wait_flip(seen, cleared);
+    wait_frames(2);
+    report("reset_warp_clk", frames_pass(first, frames_done - 1) && frames_pass(frames_done - 2, frames_done - 1, 'hF),
+           frames_text(first, frames_done - 1));
+  endtask
+
+  task automatic test_reset_pix();
+    int first = frames_done;
+    sink.check_timing = 1'b0;
+    soft_reset('h40);
+    wait_frames(2);
+    sink.check_timing = 1'b1;
+    wait_frames(2);
+    report("reset_pix_clk", frames_pass(first + 1, frames_done - 1) && frames_pass(frames_done - 2, frames_done - 1, 'hF),
+           frames_text(first, frames_done - 1));
+  endtask
+
+  task automatic test_reset_reg();
+    int first = frames_done, id = 0, control, width;
+    bit done = 1'b0;
+    fork
+      begin
+        @(posedge rst_reg);
+        @(posedge `TB_CLK_REG);
+        reg_read(ID, id);
+        done = 1'b1;
+      end
+    join_none
+    soft_reset('h80);
+    wait (done);
+    reg_read(CONTROL, control);
+    reg_read(LANE_WIDTH, width);
+    $display("after the reg_clk reset: CONTROL %04x, LANE_WIDTH %0d", control, width);
+    wait_frames(4);
+    report("reset_reg_clk", id == 'h5356 && control[0] && width == lane_width &&
+           frames_pass(frames_done - 2, frames_done - 1, 'hF),
+           $sformatf("ID %04x in the first cycle after the reset, %s", id, frames_text(first, frames_done - 1)));
+  endtask
+
+  task automatic final_checks();
+    int parity_a, parity_b, count;
+    reg_read(PARITY_COUNT_A, parity_a);
+    reg_read(PARITY_COUNT_B, parity_b);
+    reg_read(FRAME_COUNT, count);
+    report("sram_bus", sram_a.errors + sram_b.errors == 0 && parity_a == 0 && parity_b == 0,
+           $sformatf("model errors %0d and %0d, contention %0d and %0d, parity counts %0d and %0d, %0d and %0d reads",
+                     sram_a.errors, sram_b.errors, sram_a.contention, sram_b.contention, parity_a, parity_b,
+                     sram_a.reads, sram_b.reads));
+    report("bank_separation", bank_errors == 0, $sformatf("%0d frames with one bank read and written", bank_errors));
+    report("video_timing", sink.timing_errors == 0, $sformatf("%0d timing errors", sink.timing_errors));
+    report("all_frames", frames_pass(0, frames_done - 1), $sformatf("%0d frames shown", frames_done));
+  endtask
+
+  // sizes, then the test sequence
+  initial begin
+    string views = "tb/top/tb_views.txt";
+    string tests = "all";
+    real line_ns, cam_ns;
+    void'($value$plusargs("lane_width=%d", lane_width));
+    void'($value$plusargs("v_active=%d", v_active));
+    void'($value$plusargs("cam_width=%d", cam_width));
+    void'($value$plusargs("cam_height=%d", cam_height));
+    void'($value$plusargs("views=%s", views));
+    void'($value$plusargs("out=%s", out_dir));
+    void'($value$plusargs("tests=%s", tests));
+
+    // The display frame must hold a whole camera frame between two frame events.
+    h_total = 4 * lane_width + 96;
+    event_lead = 16;
+    line_ns = real'(h_total) * PIX_NS;
+    cam_ns = 27.1 * (70.0 + real'(cam_height) * (real'(cam_width) * 1.2 + 26.0));
+    v_total = int'(cam_ns / line_ns + 0.5) + 14;
+    if (v_total < v_active + event_lead + 8) v_total = v_active + event_lead + 8;
+    frame_ns = int'(line_ns * real'(v_total));
+    for (int c = 0; c < 4; c++) begin
+      trigger_line[c] = v_total - event_lead + 4 + c % 3;
+      trigger_width[c] = 8 + 4 * c;
+    end
+    tb_timing(line_ns, event_lead, v_total, v_active);
+    $display("sizes: lanes of %0d, %0d lines, H_TOTAL %0d, V_TOTAL %0d, cameras %0dx%0d, frame %0d us", lane_width,
+             v_active, h_total, v_total, cam_width, cam_height, frame_ns / 1000);
+
+    if (tb_load_views(views, out_dir, cam_width, cam_height) < 3) begin
+      report("views", 1'b0, {"cannot read ", views});
+      $finish;
+    end
+    configure_cameras();
+
+    reset_n = 1'b0;
+    #(1000.0);
+    reset_n = 1'b1;
+    #(20000.0);
+
+    test_spi_port();
+    start_display();
+    test_view_change();
+    test_triggers();
+    test_outline();
+    if (tests == "all") begin
+      test_camera_stop();
+      test_vsync_drop();
+      test_underflow();
+      test_reset_warp();
+      for (int c = 0; c < 4; c++) test_reset_camera(c);
+      test_reset_sram();
+      test_reset_pix();
+      test_reset_reg();
+    end
+    final_checks();
+    finish();
+  end
+
+  // The summary is printed last, after the simulator's own $finish line, and make judges the run by it.
+  task automatic finish();
+    $finish;
+  endtask
+
+  final $display("%0d passed, %0d failed", passed, failed);
+
+  // no video for five frame times ends the run
+  initial begin
+    int seen;
+    wait (running);
+    forever begin
+      seen = sink.frames;
+      #(5.0 * real'(frame_ns));
+      if (sink.frames == seen) begin
+        report("video_running", 1'b0, "no frame for five frame times");
+        finish();
+      end
+    end
+  end
+
+endmodule
