@@ -206,16 +206,16 @@ For a sample with camera coordinates X, Y, Z (Z >= 2**24):
    (15 fraction bits).
 #. ``in_cone = r2q <= (R2MAX << 3)``.
 #. ``r2h = min(r2q >> 2, 2**18 - 1)`` (13 fraction bits).
-#. ``h2 = ((K3 * r2h) >> 15) + K2``;
-   ``h1 = ((h2 * r2h) >> 13) + (K1 << 2)``;
-   ``p = ((h1 * r2h) >> 13) + 2**16``, then p saturates to
+#. ``h2 = ((K3 * r2h) >> 11) + (K2 << 4)``;
+   ``h1 = ((h2 * r2h) >> 13) + (K1 << 6)`` (both 20 fraction bits);
+   ``p = ((((h1 * r2h) >> 13) + 8) >> 4) + 2**16``, then p saturates to
    ``[0, 2**18 - 1]`` (16 fraction bits).
 #. ``xd = (xn * p) >> 16``, ``yd = (yn * p) >> 16``.
 #. ``u = ((FX * xd) >> 15) + (CX << 2)``,
    ``v = ((FY * yd) >> 15) + (CY << 2)`` (6 fraction bits).
 #. ``in_image = 0 <= u < (W - 2) << 6`` and ``0 <= v < (H - 1) << 6``, with
    W and H the camera size registers.
-#. ``rq = isqrt(r2q << 15)``; ``w = 2**22 / max(rq, 2048)`` (12 bits).
+#. ``rq = isqrt(r2q << 15)``; ``w = 2**26 / max(rq, 2048)`` (16 bits).
 
 The sample is ``in_range`` if ``in_cone`` and ``in_image``. It carries the
 integer parts ``ui = u >> 6``, ``vi = v >> 6`` and the fractions
@@ -242,13 +242,14 @@ right by 4 (8 fraction bits).
 
 Per pixel, over the in-range samples:
 
-#. The heaviest sample is the first one with the largest w.
+#. The heaviest sample is the first one with the largest w (all 16 bits).
 #. No in-range sample: the pixel takes the uncovered colour.
 #. Heaviest sample of a camera that is invalid in this frame: the pixel takes
    the hatch, the hatch colour where ``((xg + y) & 16) != 0`` and black
    elsewhere.
-#. Otherwise, over the in-range samples of valid cameras, ``W = sum(w)``,
-   ``SY = sum(w * Yb)`` and likewise SU and SV; ``Yn = SY / W``,
+#. Otherwise, over the in-range samples of valid cameras and with the
+   blend weight ``wb = w >> 4`` (12 bits), ``W = sum(wb)``,
+   ``SY = sum(wb * Yb)`` and likewise SU and SV; ``Yn = SY / W``,
    ``Un = SU / W``, ``Vn = SV / W`` (8 fraction bits).
 
 Colour conversion uses full-range BT.601 with 12-bit coefficients. With
@@ -264,10 +265,10 @@ Outline overlay
 
 ``frame_setup`` maps the outline polygon into both views and gives
 ``video_out`` up to 8 edges per view, each with an enable bit, first and last
-line ``ys <= ye``, start column ``x0`` and slope ``dx`` (signed, 8 fraction
-bits, in global columns). On line y in ``[ys, ye]`` the edge is at
+line ``ys <= ye``, start column ``x0`` and slope ``dx`` (signed, 16
+fraction bits, in global columns). On line y in ``[ys, ye]`` the edge is at
 ``xc = x0 + (y - ys) * dx`` and covers the columns from
-``(min(xc, xc + dx) >> 8) - 1`` to ``(max(xc, xc + dx) >> 8) + 1``, limited
+``(min(xc, xc + dx) >> 16) - 1`` to ``(max(xc, xc + dx) >> 16) + 1``, limited
 to its own view's half. Covered pixels take the outline colour.
 
 Unit boundaries
@@ -318,3 +319,698 @@ strip on display changes, and before line 0 with strip 0. A lane sends
 ``done`` when the last pixel of a strip is in the ring. Both travel as held
 data behind a toggle and acknowledge, never as Gray counts. The frame tag is
 the low four bits of the frame number.
+
+Lane front end
+--------------
+
+Each lane contains ``ray_gen``, ``project``, ``tile_cache`` and ``blend`` in
+``lane.sv``. The front end (``ray_gen`` and ``project``) turns the lane
+constants into one projected sample per cycle. It stalls only when
+``tile_cache`` does.
+
+Ray stepping
+~~~~~~~~~~~~
+
+``ray_gen`` holds 25 accumulators of 48 bits: X, Y and Z of every camera on
+both planes, and the selector S. Each accumulator adds one entry of its own
+increment table per step, so its value stays exactly equal to the closed
+form. The tables are derived from the loaded A, B and C after every
+``start``, which takes 17 cycles per value (425 cycles in all).
+
+============ =================== ==========================================
+Entry        Value               Used for
+============ =================== ==========================================
+line         B                   next line of the same column
+column       A - 7B              line 7 of a column to line 0 of the next
+strip        B - (L-1)A          last pixel of a strip to the next strip
+seed         C                   after clearing, at (0, 0)
+eight lines  8B                  seeking to the first pixel of a strip
+============ =================== ==========================================
+
+A seek to strip t clears the accumulators and adds the seed and then t
+times the eight-line entry, so it takes t + 3 cycles. It is used at the
+start of a frame (t = 0) and when the lane drops strips.
+
+The pre-select runs in five stages on the top 24 bits of the selected
+plane's values, while the full values wait in an eight-slot memory. The
+comparison ``|Xh| <= lim + 1`` is evaluated as
+``8*(|Xh| - 1) - M <= Zh*M``, which is the same test for integers. A pixel
+with n passing cameras holds the issue stage for n cycles and one with none
+for one cycle.
+
+Strip sequencing
+~~~~~~~~~~~~~~~~
+
+The lane keeps the last ``need`` message. It counts only while its frame tag
+equals the tag given at ``start``, so a message of the old frame is ignored
+and one of the new frame that arrives before ``start`` is kept. With n the
+strip of that message:
+
+* strip s may begin only if ``s <= n + 2``, or ``s <= 1`` while the lane has
+  no message of this frame,
+* if ``n > s`` while strip s is being rendered or is the next to begin, the
+  lane drops the rest of s and seeks to strip n + 1, or stops if that is
+  past the last strip,
+* the lane stops after strip ``V_ACTIVE/8 - 1``.
+
+The strip tests are registered, so the lane acts on a message two cycles
+after ``need_valid``, and one cycle later after its own strip changes.
+
+Samples of a dropped strip that have not yet left ``ray_gen`` are
+discarded. A pixel whose first sample has already gone to ``project`` is
+finished, so the stages behind never see a pixel without its last sample.
+For example, with ``LANE_WIDTH`` 16 and n = 3 arriving at pixel (5, 10), the
+pixel after (5, 10) is (0, 32), and no pixel of strips 1 to 3 follows.
+
+A ``start`` aborts the frame in the same way and seeks to strip 0. The lane
+counts pixels between their first sample and the output of ``blend``, and
+the pixels that were in flight at ``start`` are discarded at the ``blend``
+output without a ring write or a ``done``. This relies on ``tile_cache`` and
+``blend`` giving exactly one output pixel for every pixel they accept, across
+``frame_start`` too.
+
+A strip is done when the pixel at column ``LANE_WIDTH - 1`` and line
+``8s + 7`` has been written to the ring. ``done`` is sent in the cycle after
+that write, or as soon as the handshake is free. If a second strip finishes
+while the first ``done`` still waits, the newer strip replaces it, because
+strip numbers only grow within a frame.
+
+Projection pipeline
+~~~~~~~~~~~~~~~~~~~
+
+``project`` is a fixed pipeline of 36 stages followed by a four-entry output
+queue. All stages advance together on a registered enable that is held low
+while the queue could not take one more sample. The reciprocal, the
+square root and the weight division are restoring units that give two
+result bits per stage.
+
+The record fields ``ui``, ``vi``, ``fx``, ``fy`` and ``w`` are exact
+whenever the sample is inside its cone, and carry no meaning otherwise.
+This allows narrower products. Inside a cone, ``r2q <= 8 * 65535``, so
+``|xs| <= 2**16``, ``|xn| < 2**20`` and ``r2h < 2**17``. We therefore clamp
+``xs`` to 18 bits, ``xn`` to 21 bits for the distortion product and ``r2h``
+to 17 bits. A clamped ``xs`` still gives ``r2q`` above every cone, so
+``in_cone`` and ``in_range`` are exact for every sample.
+
+Multipliers
+~~~~~~~~~~~
+
+A product with a signed operand above 18 bits uses one MULT18X18D for its
+low 17 bits. The rest is taken either by a second multiplier or by a few
+gated adders where only two to seven bits are left.
+
+=========================== ==================== ===========
+Product                     Operands             MULT18X18D
+=========================== ==================== ===========
+``(Zh)*M``, per camera      24 x 6 bits          4
+``Xm*R``, ``Ym*R``          22 x 17 bits         2
+``xs*xs``, ``ys*ys``        18 x 18 bits         2
+``K3*r2h``                  16 x 17 bits         1
+``h2*r2h``                  19 x 17 bits         1
+``h1*r2h``                  23 x 17 bits         2
+``xn*p``, ``yn*p``          21 x 18 bits         2
+``FX*xd``, ``FY*yd``        23 x 16 bits         4
+Total                                            18
+=========================== ==================== ===========
+
+This leaves 9 of the lane's 27 multipliers for ``blend``.
+
+Blend and video output
+----------------------
+
+Blend
+~~~~~
+
+``blend`` takes one tap sample per cycle and gives one pixel per sample
+flagged ``last``. It never stalls, and every pixel leaves 28 ``warp_clk``
+cycles after its last sample entered. Hatch and uncovered pixels travel the
+same pipeline as blended ones, so pixels leave in the order they came.
+
+=============== ====== ====================================================
+Step            Cycles Work
+=============== ====== ====================================================
+taps            3      tap choice by ``ui`` parity, ``b - a`` and the
+                       fraction products as shifted adds
+vertical lerp   2      ``(bot - top) * fy`` on a multiplier, then the sum
+weighting       1      ``w * Yb``, ``w * Ub``, ``w * Vb`` on multipliers
+accumulation    1      sums of the open pixel, heaviest sample
+division        17     three restoring dividers sharing W, one quotient
+                       bit a stage
+colour          3      BT.601 products as shifted adds, sums, clamp
+output          1      choice of blended, hatch or uncovered colour
+=============== ====== ====================================================
+
+The sums need 14 bits for W and 30 bits for SY, SU and SV with at most four
+samples of a 12-bit w. Each quotient has 16 bits, because SY is a weighted
+mean of values below 2**16 and so is below W * 2**16. The top 14 bits of a
+sum are therefore already a remainder below W, and 16 stages finish the
+division. An in-range sample has ``w >= 32`` (``r2q <= 8 * 65535``), so W is
+never zero where it is used.
+
+We made these choices where the blend formulas leave room:
+
+* A sample counts as in range only if ``in_range`` is set and ``none`` is
+  not.
+* The ``cam_valid`` bit of a sample is taken as the sample enters.
+  ``hatch_rgb``, ``uncovered_rgb`` and ``lane_base`` are taken as the pixel
+  leaves, so they must not change while a frame is rendered.
+* A sample that is not ``first`` and does not belong to an open pixel is
+  dropped. This only happens after a ``warp_clk`` reset that cut a pixel in
+  two. Pixels in the pipeline at a reset are lost.
+
+The requirements' table gives the blend 1,500 LUTs and 6 multipliers a lane.
+The unit uses 6 multipliers and about 4,100 LUT positions (run record
+``runs/ooc/blend.txt``), so it is well over its LUT share. Most of it is the
+48 divider stages and the 6 fraction products.
+
+Display timing
+~~~~~~~~~~~~~~
+
+``video_out`` counts columns h from 0 to H_TOTAL - 1 and lines v from 0 to
+V_TOTAL - 1 while ``run`` is set. DE is high for ``h < 4 * LANE_WIDTH`` and
+``v < V_ACTIVE``, and R, G and B are 0 while DE is low. HSYNC is active for
+``H_SYNC_START <= h < H_SYNC_END``. VSYNC is active on lines V_SYNC_START to
+V_SYNC_END - 1, and its edges fall at column H_SYNC_START, with the leading
+edge of HSYNC, as in the CEA-861 progressive formats. SYNC_POLARITY gives
+the active levels.
+
+While ``run`` is 0 the counters wait at column 0 of line V_ACTIVE, the first
+blanking line, and count from there when ``run`` rises. The first frame
+event therefore comes before the first picture. The video outputs and both
+trigger outputs lag the counters by the same 4 ``pix_clk`` cycles, so a
+trigger pulse starts in the clock that carries column 0 of its line on the
+video outputs. The top level registers them once more in the pads.
+
+At column 0 of a line, ``video_out`` does the following:
+
+=========================== ==============================================
+Line                        Action
+=========================== ==============================================
+V_TOTAL - EVENT_LEAD        frame event with frame number n; the frame tag
+                            becomes n mod 16; done states are cleared;
+                            need (tag, 0) to every lane
+8s, for s < V_ACTIVE / 8    strip decision for every lane; need (tag, s)
+                            to every lane for s >= 1
+V_ACTIVE                    underflow message (frame number, strips), if
+                            the frame was shown from line 0
+V_TOTAL - 1                 a pending overlay record becomes active
+TRIGGER_LINE[c]             trigger c pulses for TRIGGER_WIDTH[c] clocks
+                            and ``trigger_toggle[c]`` flips; a width of 0
+                            disables the trigger
+=========================== ==============================================
+
+The frame number has 8 bits and steps at each event. Only the power-up reset
+clears it, because a late done message of a frame cut by a ``pix_clk`` reset
+must never match the tag of the next one.
+
+Strips and underflow
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane has its own part of the reorder ring, 3 strips of 8 lines by 480
+columns of 24 bits. A lane writes strip s at
+``(s % 3) * 3840 + (line % 8) * 480 + col`` in ``warp_clk``. It may write
+strip s only after it has been told need (tag, n) with ``s <= n + 2``, so
+that it never overwrites the slot on display. The ring has no reset.
+
+A done message counts only if its tag is the current frame tag, and the last
+one that counts is kept per lane. At column 0 of line 8s, lane k's part of
+strip s is shown from the ring if that lane's last done strip is at least s.
+Otherwise it is drawn in the fill colour for all 8 lines, and the strip
+counts as one underflow. A done message that comes later does not change the
+decision. The count per frame saturates at 255. For example, if lane 2 is
+late with strip 40 and catches up during strip 41, lines 320 to 327 show
+fill in columns 960 to 1439 and the frame reports one strip.
+
+Each message (event, need per lane, underflow) is held until its handshake
+is free. A newer need replaces one that is still waiting, since a lane only
+needs the latest strip.
+
+Outline
+~~~~~~~
+
+An overlay record is latched when ``overlay_valid`` arrives and becomes
+active at column 0 of line V_TOTAL - 1. A record that arrives before then is
+drawn from line 0 of the next frame, and a later one a frame after that. The
+outline colour is drawn over both the ring picture and the fill.
+
+The spans of line y are worked out during horizontal blanking of line y - 1,
+one edge per cycle from column ``4 * LANE_WIDTH + 8``, and are ready 20
+cycles later. Each edge keeps its position ``xc``. It is loaded with ``x0``
+on line ys and steps by ``dx`` on every later active line, which gives the
+closed form of the outline rule without a multiplier. Positions are 32 bits
+wide, enough for ``|x0| < 2**20`` and ``|dx| < 2**20`` over 1,080 lines.
+
+Setup rules
+~~~~~~~~~~~
+
+``video_out`` relies on these rules for the setup registers while ``run`` is
+set. They are not checked in hardware.
+
+* ``H_TOTAL >= 4 * LANE_WIDTH + 32``, so that the spans are ready in time.
+* ``V_TOTAL - EVENT_LEAD >= V_ACTIVE``, so that the event falls in vertical
+  blanking.
+* ``H_SYNC_END <= H_TOTAL``, ``V_SYNC_END <= V_TOTAL`` and every
+  ``TRIGGER_LINE[c] < V_TOTAL``.
+
+Reset of ``pix_clk`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counters restart as when ``run`` rises, so the next frame event comes
+before the next picture. The frame tag, the done states, pending messages
+and a trigger pulse in progress are cleared. The active overlay is cleared
+(no outline, black fill) until the next record becomes active. The frame
+number, the trigger toggles and the ring contents are kept.
+
+Unit tests
+~~~~~~~~~~
+
+``make back-test`` lints both units with Verilator (``-Wall``), elaborates
+them with Icarus Verilog and runs both Verilator testbenches. The blend testbench
+compares every pixel and its latency with a C++ model of the blend formulas
+over about 36,000 pixels for each of two seeds. The video testbench runs a
+cycle model of the rules above against ``video_out`` at two short frame
+sizes, with lanes that fill the ring in ``warp_clk``.
+
+================ ========================================================
+Testbench        Cases
+================ ========================================================
+``tb_blend``     random taps, fractions and weights with ties, 1 to 4
+                 samples a pixel, gaps and full rate, invalid cameras,
+                 none samples, corner taps (0 and 255) and fractions (0 and
+                 63), a reset cutting a pixel and a sample in the first cycle
+                 after it
+``tb_video_out`` every output pin each cycle, the event, need and underflow
+                 values, send only when not busy, strip decisions with late
+                 and wrong-tag done messages, underflow fill and count,
+                 overlay spans and timing, triggers wider than a line,
+                 ``H_TOTAL`` at its minimum, two ``pix_clk`` resets in
+                 mid-frame with an overlay in the first cycle after, and
+                 ``run`` dropped in mid-frame
+================ ========================================================
+
+The underflow count saturation at 255 is not reached by these tests.
+
+Frame setup
+-----------
+
+``frame_setup`` turns the active page and the setup registers into the lane
+constants and the outline overlay of a frame. On ``go`` it runs a fixed
+microprogram on a small datapath, one operation per warp cycle, with every
+constant write going out on the lane constant bus in program order. When the
+program has drained it sends the overlay to ``video_out`` as soon as
+``overlay_busy`` is low, and it pulses ``lane_start`` once ``swap_done`` of the
+same frame number has arrived (before or after ``go``), with the low four
+bits of the frame number as tag and ``cam_valid`` equal to the complete flags
+AND the camera enables. A ``go`` that arrives while the program runs or while
+the unit waits restarts it with the new frame. The constants change between
+``go`` and ``lane_start``, so a lane must not read them in that window.
+
+The program is generated by ``scripts/gen_fs_program.py``, which also writes
+the C++ description that the model interprets (``model/frame_setup.cpp``), so
+the RTL and the model run the same operations on the same integers. The
+program has 3,320 operations and no idle slots, and ``lane_start`` follows
+``go`` by 3,331 cycles (37 us at 90 MHz) when ``swap_done`` is already in.
+
+Datapath
+~~~~~~~~
+
+Registers are 64-bit two's complement, and register 0 reads as zero. Results
+are written back 7 slots after issue. There are no interlocks because the
+generator spaces every dependent pair and keeps one division or square root
+in flight at a time.
+
+========== ===============================================================
+Operation  Result
+========== ===============================================================
+LDI        16-bit signed immediate shifted left
+LDP, LDS   page register (zero- or sign-extended) or setup field
+ADD .. XOR 64-bit wrap-around arithmetic and logic, ABS, MIN, MAX
+SLT        -1 if a < b, else 0
+MSKN, MSKP a if b < 0 (MSKN) or b >= 0 (MSKP), else 0
+SHL, SRA   shift by an immediate
+SHV        ``a << s`` for ``s >= 0``, ``a >> -s`` otherwise, s the low 7 bits
+           of b as a signed number
+MUL        ``(a * b) >> imm`` on the low 35 bits of a and b as signed numbers
+MSB        index of the highest one, 0 for 0
+SIN, COS   Q30 sine or cosine of the low 16 bits of a
+DIVS, DIVR quotient ``q = (abs(a) << sh) / b`` on a 96-bit dividend and a
+           48-bit divisor, ``2**qbits - 1`` when ``(abs(a) << sh) >> qbits
+           >= b`` (so also for b = 0), negated for a signed division of a
+           negative a
+SQRS, DIVR ``isqrt`` of the low 16 bits of a
+WRC        lane constant write of the low 48 bits of ``SHV(a, b)``
+WRO        overlay field write
+========== ===============================================================
+
+The multiplier is four 18x18 products. The divider is radix 4 and takes
+``ceil(qbits/2) + 4`` slots, the square root 11.
+
+Sine and cosine use one table pair for the first octant, as in the Panoptic
+camera thesis, section 4.2.2.1. Entry i (0 to 511) holds ``sin`` and ``cos``
+of ``(16i + 7.5)`` angle units, rounded to Q30. An angle is folded into the
+octant (``t`` or ``8191 - t`` in odd octants) and the result is taken from the
+table pair at the same address with the step ``delta``, an odd multiple of
+half an angle unit between -7.5 and 8.5 units:
+
+* ``value = base + ((slope >> 13) * D) >> 14 - ((base >> 20) * H) >> 18``
+
+where base, slope and D are (S, C, D) for the sine of the reduced angle and
+(C, S, -D) for its cosine, ``D = round(delta * 2**27)`` and
+``H = round(delta**2 / 2 * 2**38)`` (delta in radians). The octant then
+selects sine or cosine and the sign. The largest error over all 65,536 angles
+is 7 Q30 units (6.7e-9).
+
+Lane constants
+~~~~~~~~~~~~~~
+
+Every triplet of a camera, plane and view is computed in a fixed internal
+format and written with one power-of-two scale, chosen from a bound on
+``|X|``, ``|Y|`` and ``|Z|`` over the whole view (both lanes). With the bound
+in the units shown, its highest one at bit m and the internal values in Q32
+(bird's-eye) or Q24 (perspective), the written value is the internal one
+shifted left by ``21 - m`` or ``33 - m``, so every Q of the view stays below
+``2**46``.
+
+================= ============================ ======================================== ==========
+Constants         Internal format              Bound                                    Shift
+================= ============================ ======================================== ==========
+Bird's-eye, q = 0 Q32 metres                   ``|B - T|_1 + S(2L + V)``, Q8            ``21 - m``
+Ground, q = 0     Q24 metre-pixels, scale -d.z ``(|E - T|_1 + |Ez|)(F + L + V/2)``, Q12 ``33 - m``
+Backdrop, q = 1   Q24 metre-pixels, scale d.n  ``(|E - T|_1 + D)(F + L + V/2)``, Q12    ``33 - m``
+Selector          Q24                          ``(D + |Ez|)(F + L + V/2)``, Q12         ``33 - m``
+================= ============================ ======================================== ==========
+
+Here B is the bird's-eye centre with zero height, T the camera and E the eye.
+The bird's-eye lanes get a zero selector and zero plane-1 triplets. In the
+perspective lanes ``As`` is zero because the view has no roll. On the test
+views the smallest Z of a visible sample is ``2**35.5``.
+
+The slope ``M[c]`` is ``(ceil(sqrt(R2MAX)) + 7) / 8 + 1`` through the integer
+square root. ``LC_INTRINSICS`` holds the page values, K1 to K3 sign-extended
+and the others zero-extended. ``LC_ENABLE`` holds bit 0 of each camera's
+ENABLE register, and the hatch and uncovered colours are
+``RG << 8 | B[7:0]``.
+
+Outline
+~~~~~~~
+
+Vertices at or past ``min(OUTLINE_COUNT, 8)`` are replaced by vertex 0, and
+edge i runs from vertex i to vertex i+1 (edge 7 back to vertex 0), so that
+the last edge closes the polygon. Edge i is enabled only for i below the
+count and when some of it survives clipping. In the bird's-eye view a vertex
+maps to ``px = L + a/S`` and ``py = V/2 - b/S`` (with a, b the vertex in view
+axes), through a Q18 reciprocal of BEV_SCALE. In the perspective view it maps
+to eye coordinates and ``px = 3L + F*Xe/Ze``, ``py = V/2 + F*Ye/Ze``.
+
+Each edge is clipped by Liang-Barsky with a Q24 parameter against the view
+half (``0 <= px <= 2L`` or ``2L <= px <= 4L``, and ``0 <= py <= V``). In
+the perspective view the same is done in eye coordinates, with a near plane
+at ``Ze = 1/16`` m in addition, so a part behind or beside the eye is
+dropped before the division. An edge whose entry and exit parameters meet is
+disabled. From the clipped ends (Q8 pixels), ``ys`` and ``ye`` are the lines
+of the upper and lower end (limited to ``0..V-1``), ``x0`` is the column of
+the upper end, and ``dx = (x_lower - x_upper) / (ye - ys + 1)``, truncated.
+The lines of an edge therefore cover its whole column range once.
+
+Verification
+~~~~~~~~~~~~
+
+``make fsetup-test`` runs the model against a double-precision computation of
+the same geometry (``model/fs_reference.cpp``) on the standard view, a short
+frame and 300 random sets of registers. The random sets move every camera by
+up to 0.5 m and 20 degrees, pitch 25 to 65 degrees, K1 -0.35 to -0.2, K2
+0.02 to 0.08, K3 -0.006 to 0, R2MAX 2 to 7, bird's-eye scale 0.008 to 0.05
+m/pixel, eye height 1.5 to 12 m, backdrop 8 to 80 m, focal 350 to 1,400
+pixels, and up to 8 outline vertices within 10 m, at full size or at random
+short sizes. It fails on any operand that leaves the datapath widths.
+
+==================================== ============
+Result (302 sets, 728,137 samples)   Value
+==================================== ============
+largest source position error        0.0012 pixel
+same, 5,002 sets, near ``r2 = 5``    0.0083 pixel
+relative error of X/Z and Y/Z        2.3e-6
+outline start column, slopes under 4 0.015 column
+plane choice or Z sign different     none
+==================================== ============
+
+The source error grows at large angles off axis, where Z is a small
+difference of large terms. ``make fsetup-rtl-test`` runs the RTL in Verilator
+against the model on 62 register sets, a restart in mid-run, a ``swap_done``
+of another frame with a busy overlay port, and a warp reset in mid-run, and
+compares every constant write, the overlay and ``lane_start`` bit for bit.
+Register values outside the tested ranges were not run, and a range fault
+there is reported by the model only.
+
+Capture, SRAM and bank swap
+---------------------------
+
+Capture
+~~~~~~~
+
+A trigger toggle seen in ``cam_pclk`` arms the capture unit, and the next
+rising edge of VSYNC starts a frame with a frame-start marker. A trigger that
+arrives during a frame arms the next one. Every HSYNC period inside the frame
+is one line. It sends a line-start marker with its index, then one word for
+every two pixels, up to ``CAM_WIDTH`` pixels. Pixels past that are dropped,
+and an odd last pixel of a short line is dropped too. After ``CAM_HEIGHT``
+lines the unit sends the frame-end marker and ignores further lines until the
+next VSYNC. A VSYNC inside a frame ends that frame without a frame-end
+marker. Frames without a trigger are ignored. The unit never resets itself
+on a bad frame. Only its domain reset, held while the pixel clock is stopped,
+clears the arming and the frame in progress.
+
+A word that finds the FIFO full is dropped and sets ``overflow``, which stays
+set until the next ``cam_pclk`` reset.
+
+SRAM controller
+~~~~~~~~~~~~~~~
+
+``sram_ctrl`` accepts one request every cycle. A read returns
+``rsp_valid`` exactly 6 cycles after the cycle of its request
+(``READ_LATENCY``). The derivation and the pad timing are in the SRAM
+timing budget (doc/sram_budget.rst). ``rsp_perr`` is set when any byte of the
+word fails its even parity, and the data is passed on as read.
+
+A write must not be followed by a read on the same SRAM in the next cycle,
+because the two drivers would overlap on DQ. ``pingpong`` guarantees this.
+
+Bank swap
+~~~~~~~~~
+
+``pingpong`` takes capture words round robin and writes pixel words into the
+write bank at ``c * 2**19 + line * 640 + word``, where the line comes from the
+last line-start marker. A pixel word is written only if the camera has a
+frame open (a frame-start marker since the last swap), the line index is
+below ``CAM_HEIGHT`` and the line holds fewer than ``CAM_WIDTH / 2`` words. A
+line counts as done when its ``CAM_WIDTH / 2``-th word is written. A camera
+frame is complete if its frame-end marker arrives while the frame is open and
+``CAM_HEIGHT`` lines are done.
+
+On a frame event ``pingpong`` keeps taking words until every capture FIFO has
+been seen empty, pauses 3 cycles, and then swaps. At the swap the write
+bank's complete flags go out with ``swap_done`` and ``status``, every open
+frame is closed, and the flags of the new write bank start at zero. Events
+that arrive while a swap is in progress are ignored. Tile reads are accepted
+in every cycle, and ``tile_rsp_valid`` follows the request by 8 cycles across
+a swap as well.
+
+The parity counts saturate at 0xFFFF and are cleared only by the power-up
+reset. An ``sram_clk`` reset closes every open frame, clears the complete
+flags, drops reads in flight, and makes SRAM A the write bank. The next
+``swap_done`` therefore reports no complete camera unless a whole frame was
+written after the reset.
+
+Crossing rules
+~~~~~~~~~~~~~~
+
+``cdc_fifo`` clears its pointers with a request and acknowledge in each
+direction. A reset of one side blocks that side's port at once and raises its
+request. The other side blocks its port when the request arrives through its
+synchronizer, clears its own pointer a cycle later and acknowledges. The reset
+side then clears its pointer, and both ports open once both handshakes have
+returned to zero. A Gray pointer therefore changes only by a normal step or
+while the far port is blocked. Words not yet read when either side is reset
+are lost, and words written after both ports reopen are all delivered. If the
+writer's clock is stopped during its reset, the read port stays empty until
+that clock runs again.
+
+``cdc_handshake`` acknowledges and drops a message that arrives while the
+receiver is in reset, so the sender never waits on a receiver held in reset.
+A message whose valid pulse is cut short by a receiver reset is lost as well.
+
+Reference model and sizing
+--------------------------
+
+The bit-exact model (``model/``) renders a frame from the lane constants of
+``frame_setup`` and the four camera frames as SRAM words, with the
+arithmetic of this specification and nothing more. The testbench compares
+the RTL with it bit for bit. A second renderer computes the same geometry in
+double precision straight from the registers and rounds once, to 8-bit RGB.
+We hold the bit-exact model to at least 45 dB PSNR against it on every test
+view at full size, over the whole frame with the outline drawn, and we check
+on every pixel and enabled camera of every test view that the pre-select
+passes each sample that the exact cone test accepts.
+
+Reference renderer
+~~~~~~~~~~~~~~~~~~
+
+The reference follows the geometry section literally, with the exact BT.601
+coefficients (1.402, 0.344136, 0.714136, 1.772). Where this specification is
+silent we decided as follows, and the bit-exact model agrees with each
+choice.
+
+* The chroma of SRAM word w sits on luma column 2w, as
+  ``fc = (u & 127) >> 1`` implies, so the reference samples chroma at u/2.
+* A ray that meets no plane (the ground is selected but the ray does not
+  descend, or the backdrop is selected but the ray points away from it)
+  shows the uncovered colour. In the lane constants such a ray has a
+  negative hit divisor, so every camera sees Z below zero and is rejected.
+* The outline follows the mapping of ``frame_setup``. Positions are
+  pixel-edge coordinates (pixel x spans x to x + 1), each vertex pair is
+  clipped 1/16 m in front of the eye and to its own half, ``ys`` and ``ye``
+  are the floors of the end lines, ``x0`` is the column of the upper end and
+  ``dx`` is the column span divided by ``ye - ys + 1``. The reference draws
+  these edges unrounded with the covering rule.
+* The exhaustive pre-select check also applies the cone test for
+  ``0 < Z < 2**24``, where the normalization shifts left. The RTL never
+  projects such a sample.
+
+Test scenes
+~~~~~~~~~~~
+
+The scene generator renders a yard 28 m by 40 m with 5 m brick walls and a
+sky, seen from a machine 3.5 m wide and 7 m long that faces north. The ground
+has yellow marks every 2.5 m, white bars every 4 m, a red ring and a
+band-limited texture. Every texture term is attenuated by the footprint of
+the camera pixel that sees it, so the camera frames carry no aliasing. Each
+camera pixel is traced along the ray that the calibration in the registers
+gives, with chroma co-sited on the even pixel and filtered 1/4, 1/2, 1/4.
+
+============ ====================== ======= ======= ==============================
+Camera       Position (m)           Yaw     Pitch   Lens
+============ ====================== ======= ======= ==============================
+0, front     (0, 3.6, 2.6)          0       40      fx = fy = 560 px,
+1, rear      (0, -3.6, 2.4)         180     40      centre (639.5, 399.5),
+2, left      (-1.85, 0.5, 2.8)      90      50      k1 = -0.30, k2 = 0.05,
+3, right     (1.85, 0.5, 2.8)       270     50      k3 = -0.003, r2max 5.0
+============ ====================== ======= ======= ==============================
+
+================ ===============================================================
+Case             View
+================ ===============================================================
+``bev_rear``     bird's-eye 1.85 cm/px around the machine, rear perspective
+                 from 3.5 m (focal 700 px, backdrop 12 m)
+``overview``     bird's-eye 3 cm/px, perspective from 12 m high and 14 m behind
+                 (focal 450 px); cameras 2 and 3 sit on the front corners at
+                 (-1.75, 3.0, 3.0) and (1.75, 3.0, 3.0), yaw 40 and 320,
+                 cameras 0, 2 and 3 pitched 20, so three cameras overlap ahead
+                 on 66,401 bird's-eye and 25,314 perspective pixels
+``corner_fold``  rear right corner, r2max 6.30 at the fold (r = 2.51); ground
+                 at 71.6 degrees off axis would land on the 28 degree ray
+``lost_camera``  ``bev_rear`` with camera 2 invalid
+``sweep``        eight frames, view yaw, eye and bird's-eye rotation and scale
+                 change every frame
+================ ===============================================================
+
+The polynomial of the test lenses is not monotonic below its fold. It has a
+local maximum at r = 1.505 (56.4 degrees, rd 0.8159) and a local minimum at
+r = 1.826 (61.3 degrees, rd 0.8114) before the peak at r = 2.511. With an
+r2max above 2.27, three rays therefore share a ring 2.5 px wide at
+fx = 560. Both renderers see the same frames, so PSNR is not affected, but
+the picture shows a narrow smeared band there. An r2max at or below the
+first maximum (2.27) avoids it at the cost of 12 degrees of field.
+
+Results
+~~~~~~~
+
+Full size with the generated ``frame_setup``, from ``make model-full``. The
+last PSNR column leaves out pixels that either outline covers.
+
+=============== ========== ============== =========== ===============
+Case, frame     PSNR (dB)  No outline     Pre-select  Bar
+                           (dB)           misses
+=============== ========== ============== =========== ===============
+bev_rear        51.70      52.07          0           met
+overview        47.85      48.63          0           met
+corner_fold     42.09      42.09          0           not met
+lost_camera     41.41      41.46          0           not met
+sweep 0 to 2    45.06 to   51.32 to       0           met
+                51.70      52.13
+sweep 3 to 7    39.69 to   49.01 to       0           not met
+                44.64      50.48
+=============== ========== ============== =========== ===============
+
+Three causes account for every miss.
+
+* The Horner stages floor at 16 fraction bits, which moves ``u`` inwards by
+  0.10 px on average at r = 2 and 0.80 px at r = 2.5. With ``h2`` and
+  ``h1`` at 20 fraction bits and ``p`` rounded once
+  (``h2 = ((K3*r2h) >> 11) + (K2 << 4)``,
+  ``h1 = ((h2*r2h) >> 13) + (K1 << 6)``,
+  ``p = ((((h1*r2h) >> 13) + 8) >> 4) + 2**16``) the model reaches
+  56.57 dB on ``corner_fold``. This change is not in the arithmetic above.
+* The outline slope has 8 fraction bits, so an edge of N lines drifts by up
+  to N/512 columns. On tilted edges this flips hundreds of pixels per frame.
+* The hatch is drawn where the heaviest camera is invalid, and the integer
+  weight decides that boundary in steps of about 1% near r = 1, so the
+  boundary moves by a few pixels against the reference.
+
+Lane and display race
+~~~~~~~~~~~~~~~~~~~~~
+
+The race model walks each lane's samples in the order of ``ray_gen``, one
+sample a lane cycle, through a tile cache per lane and one SRAM read queue
+shared by the four lanes, and plays this against the display. These are its
+rules and derated rates.
+
+=============================== ===============================================
+Item                            Value
+=============================== ===============================================
+Lane clock                      67.5 MHz (75% of 90 MHz)
+Tile reads                      65.6 Mword/s shared (75% of 70% of 125 MHz)
+Tile                            4 words by 4 lines (8x4 pixels), 16 words a fill
+Cache                           8,192 words (4 banks of 2,048), 512 tiles,
+                                4 ways, LRU, set ``(tx + 3*ty + 11*cam) % 128``
+Misses outstanding              4, a fill is ready 14 lane cycles after its
+                                last word leaves the queue
+Latency FIFO                    32 samples
+Lane start                      2,000 warp cycles after the frame event
+Ring slot of strip s            free once the display has finished strip s - 3
+Deadline of strip s, lane k     display reaches line 8s, column 480k
+Late strip                      dropped when the display passes it, the lane
+                                jumps to the strip on display next
+=============================== ===============================================
+
+Tile demand (words a frame, counted without timing) and late lane-strips
+(of 540) with these rules:
+
+============= =========== ============ ============ ============ ===========
+Case          8-line      Worst 8-line Late,        2-line       Late,
+              demand      strip        8-line       demand       2-line
+============= =========== ============ ============ ============ ===========
+bev_rear      1,668,736   22,512       61           1,743,072    322
+overview      2,455,184   62,912       167          2,899,168    739
+corner_fold   652,384     11,056       0            664,336      0
+lost_camera   1,299,040   17,536       7            1,398,944    115
+sweep 0 to 2  1.50 M to   18,352 to    19 to 61     1.70 M to    153 to 322
+              1.67 M      22,512                    1.74 M
+sweep 3 to 7  1.29 M to   14,144 to    0            1.25 M to    0 to 68
+              1.45 M      16,320                    1.66 M
+============= =========== ============ ============ ============ ===========
+
+One strip time of derated reads is 15,556 words over the four lanes. The
+bird's-eye half at 1.85 cm/px samples the near field of each camera, where a
+camera pixel covers about 0.5 cm, so a strip beside the machine needs up to
+22,512 words. The bar (every strip in time with 25% margin) is therefore not
+met on ``bev_rear``, ``overview``, ``lost_camera`` and the first three
+``sweep`` frames. It is met on ``corner_fold`` with 112% of a strip time to
+spare. At 87 Mword/s, the rate without derating, ``bev_rear`` still loses
+7 lane-strips, and at 160 Mword/s none. Lane cycles are not the limit,
+since no strip of these views issues more than 9,200 samples against
+16,000 lane cycles.
+
+Two-line strips fetch between 3% fewer and 18% more words than 8-line
+strips on these views, and the three-strip ring then holds only six lines,
+so they lose far more strips. The 8-line strip and its ring of 24 lines a
+lane stand.

@@ -18,7 +18,7 @@ struct RegisterFile {
 struct Edge {
   bool en = false;
   int ys = 0, ye = 0;
-  int32_t x0 = 0, dx = 0;  // global columns, 8 fraction bits
+  int32_t x0 = 0, dx = 0;  // global columns, 16 fraction bits
 };
 
 // what frame_setup loads, per lane by the lane constant map of svm_pkg

@@ -61,7 +61,7 @@ package svm_pkg;
     logic [9:0]  vi;
     logic [5:0]  fx;
     logic [5:0]  fy;
-    logic [11:0] w;
+    logic [15:0] w;
   } proj_sample_t;
 
   // tile_cache to blend: taps d00 d01 d10 d11, first index line, second column
@@ -86,13 +86,13 @@ package svm_pkg;
     logic [7:0] strip;
   } strip_msg_t;
 
-  // outline edge for video_out, columns global with 8 fraction bits
+  // outline edge for video_out, columns global with 16 fraction bits
   typedef struct packed {
     logic               en;
     logic [10:0]        ys;
     logic [10:0]        ye;
-    logic signed [20:0] x0;
-    logic signed [20:0] dx;
+    logic signed [28:0] x0;
+    logic signed [28:0] dx;
   } edge_t;
 
   localparam int NUM_EDGES = 16;  // 0 to 7 bird's-eye, 8 to 15 perspective

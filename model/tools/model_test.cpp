@@ -1,0 +1,316 @@
+// Unit tests of the bit-exact arithmetic, the case reader and the reference geometry
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <stdexcept>
+#include <string>
+
+#include "../lane_pixel.hpp"
+#include "../svm_arith.hpp"
+#include "../svm_geometry.hpp"
+#include "../svm_scene.hpp"
+
+using namespace svm;
+using namespace svm::arith;
+
+namespace {
+
+int failures = 0, checks = 0;
+
+void expect(bool condition, const std::string& what) {
+  checks++;
+  if (!condition) {
+    failures++;
+    std::printf("FAIL %s\n", what.c_str());
+  }
+}
+
+void expect_eq(int64_t got, int64_t want, const std::string& what) {
+  expect(got == want, what + ": got " + std::to_string(got) + ", want " + std::to_string(want));
+}
+
+// calibration of the test rig in register units
+Intrinsics rig_lens(unsigned r2max) {
+  Intrinsics k;
+  k.fx = 8960;
+  k.fy = 8960;
+  k.cx = 10232;
+  k.cy = 6392;
+  k.k1 = -4915;
+  k.k2 = 3277;
+  k.k3 = -786;
+  k.r2max = r2max;
+  return k;
+}
+
+void test_stepping() {
+  const int64_t top = (int64_t{1} << 47) - 1;
+  expect_eq(wrap48(static_cast<uint64_t>(top)), top, "wrap48 keeps the largest value");
+  expect_eq(wrap48(static_cast<uint64_t>(top) + 1), -(int64_t{1} << 47), "wrap48 wraps past the top");
+  expect_eq(step48(top, 1, 0, 1, 0), -(int64_t{1} << 47), "step48 wraps modulo 2**48");
+  expect_eq(step48(100, -3, 7, 479, 1079), 100 - 3 * 479 + 7 * 1079, "step48 closed form");
+  expect_eq(step48(-5, 0, 0, 0, 0), -5, "step48 negative constant");
+  expect_eq(int64_t{-5} >> 1, -3, "signed shift floors");
+}
+
+void test_isqrt_and_weight() {
+  expect_eq(isqrt(0), 0, "isqrt 0");
+  expect_eq(isqrt(15), 3, "isqrt 15");
+  expect_eq(isqrt(16), 4, "isqrt 16");
+  expect_eq(isqrt(uint64_t{1} << 62), int64_t{1} << 31, "isqrt 2**62");
+  expect_eq(isqrt(~uint64_t{0}), 0xFFFFFFFFLL, "isqrt 2**64 - 1");
+  expect_eq(weight(0), 2048, "weight at the axis takes the 1/16 floor");
+  expect_eq(weight(32768), 128, "weight at r = 1");
+  expect_eq(weight(4 * 32768), 64, "weight at r = 2");
+  expect_eq(weight(32768 / 256), 2048, "weight at r = 1/16");
+}
+
+void test_preselect() {
+  expect_eq(slope_for(0), 1, "slope for r2max 0");
+  expect_eq(slope_for(20480), 19, "slope for r2max 5.0");
+  expect_eq(slope_for(25805), 22, "slope for r2max 6.30");
+  expect_eq(slope_for(65535), 33, "slope for the largest r2max");
+  const int64_t unit = int64_t{1} << 24;
+  expect(!preselect(0, 0, unit - 1, 8), "pre-select rejects Z below 2**24");
+  expect(preselect(0, 0, unit, 8), "pre-select passes Z at 2**24");
+  expect(preselect(6 * unit, 0, 4 * unit, 8), "pre-select passes |Xh| = lim + 1");
+  expect(!preselect(7 * unit, 0, 4 * unit, 8), "pre-select rejects |Xh| = lim + 2");
+  expect(preselect(-6 * unit, 0, 4 * unit, 8), "pre-select passes Xh = -(lim + 1)");
+  expect(!preselect(-6 * unit - 1, 0, 4 * unit, 8), "pre-select floors a negative X");
+  expect(!preselect(0, 7 * unit, 4 * unit, 8), "pre-select checks Y");
+}
+
+void test_normalize() {
+  Normalized n = normalize(3LL << 40, -(1LL << 45), 1LL << 40);
+  expect_eq(n.zm, 1 << 17, "normalize Zm");
+  expect_eq(n.xm, 3 << 17, "normalize Xm");
+  expect_eq(n.ym, -(1 << 21), "normalize saturates Ym low");
+  n = normalize(1LL << 46, 0, 1LL << 30);
+  expect_eq(n.xm, (1 << 21) - 1, "normalize saturates Xm high");
+  expect_eq(reciprocal(1 << 17), (1 << 18) - 1, "reciprocal of the smallest Zm");
+  expect_eq(reciprocal((1 << 18) - 1), 131072, "reciprocal of the largest Zm");
+}
+
+struct ProjectionCase {
+  int64_t x, y, z;
+  unsigned r2max;
+  int64_t xn_r2q, p, u, v;
+  bool in_cone;
+  int w;
+};
+
+void test_projection() {
+  // values worked with unbounded integers, outside this code
+  const ProjectionCase cases[] = {
+      {0, 0, 8589934592LL, 20480, 0, 65536, 40928, 25568, true, 2048},
+      {8589934592LL, 0, 8589934592LL, 20480, 32764, 48957, 67701, 25568, true, 128},
+      {-3221225472LL, 2684354560LL, 6442463289LL, 20480, 13879, 57783, 25127, 38734, true, 196},
+      {12884901888LL, 0, 4294967296LL, 25805, 294900, 10737, 58543, 25568, false, 42},
+      {2283674619LL, 0, 4294967296LL, 25805, 9262, 60237, 58443, 25568, true, 240},
+      {123456789012LL, -98765432109LL, 234567890123LL, 25805, 14886, 57263, 57409, 12382, true, 189},
+  };
+  int index = 0;
+  for (const ProjectionCase& c : cases) {
+    std::string name = "projection case " + std::to_string(index++);
+    Intrinsics lens = rig_lens(c.r2max);
+    Projection p = project(c.x, c.y, c.z, lens, 1280, 800);
+    expect_eq(p.r2q, c.xn_r2q, name + " r2q");
+    expect_eq(radial_poly(p.r2q, lens.k1, lens.k2, lens.k3), c.p, name + " poly");
+    expect_eq(p.u, c.u, name + " u");
+    expect_eq(p.v, c.v, name + " v");
+    expect(p.in_cone == c.in_cone, name + " in_cone");
+    expect_eq(p.w, c.w, name + " weight");
+    expect_eq(p.ui, c.u >> 6, name + " ui");
+    expect_eq(p.fx, c.u & 63, name + " fx");
+  }
+
+  // The fold: 71.6 degrees off axis lands within 2 px of the 28 degree ray and the cone rejects it.
+  Projection far = project(12884901888LL, 0, 4294967296LL, rig_lens(25805), 1280, 800);
+  Projection near = project(2283674619LL, 0, 4294967296LL, rig_lens(25805), 1280, 800);
+  expect(std::llabs(far.u - near.u) < 2 * 64 && !far.in_cone && near.in_cone, "fold ghost rejected by r2max");
+
+  // image bounds: u must stay below (W - 2) << 6
+  Intrinsics centre = rig_lens(20480);
+  centre.cx = (1278 << 4);
+  expect(!project(0, 0, 1LL << 33, centre, 1280, 800).in_image, "u at W - 2 is outside");
+  centre.cx = (1278 << 4) - 1;
+  expect(project(0, 0, 1LL << 33, centre, 1280, 800).in_image, "u just below W - 2 is inside");
+  centre.cx = 0;
+  expect(project(0, 0, 1LL << 33, centre, 1280, 800).in_image, "u at 0 is inside");
+  centre.cy = (799 << 4);
+  expect(!project(0, 0, 1LL << 33, centre, 1280, 800).in_image, "v at H - 1 is outside");
+}
+
+void test_blend() {
+  expect_eq(bilinear(10, 200, 30, 70, 17, 45), 11908, "bilinear worked value");
+  expect_eq(bilinear(255, 0, 0, 255, 63, 63), 63271, "bilinear corner weights");
+  expect_eq(bilinear(0, 255, 0, 255, 32, 0), 32640, "bilinear half way");
+  expect_eq(bilinear(77, 1, 2, 3, 0, 0), 77 * 256, "bilinear at the first tap");
+
+  uint32_t d00 = 0x10203040, d01 = 0x50607080, d10 = 0x11213141, d11 = 0x51617181;
+  Yuv16 even = sample_taps(d00, d01, d10, d11, 100, 0, 0, 0);
+  expect_eq(even.y, 0x10 * 256, "even column takes Y0");
+  Yuv16 odd = sample_taps(d00, d01, d10, d11, 101, 0, 0, 64);
+  expect_eq(odd.y, 0x30 * 256, "odd column takes Y1");
+  expect_eq(odd.u, bilinear(0x20, 0x60, 0x21, 0x61, 32, 0), "chroma fraction from u & 127");
+  Yuv16 right = sample_taps(d00, d01, d10, d11, 101, 63, 0, 127);
+  expect_eq(right.y, bilinear(0x30, 0x50, 0x31, 0x51, 63, 0), "odd column right tap is Y0 of d01");
+
+  auto rgb = [](uint32_t value) { return std::to_string(value >> 16) + "," + std::to_string((value >> 8) & 255) + "," + std::to_string(value & 255); };
+  expect(yuv_to_rgb(20000, 30000, 40000) == (118u << 16 | 62u << 8 | 59u), "BT.601 worked value " + rgb(yuv_to_rgb(20000, 30000, 40000)));
+  expect(yuv_to_rgb(60000, 10000, 60000) == (255u << 16 | 189u << 8 | 77u), "BT.601 clamps high");
+  expect(yuv_to_rgb(128 * 256, 32768, 32768) == 0x808080u, "grey stays grey");
+
+  // each vector sits on a rounding step of at least one coefficient
+  const int conversions[][6] = {{35007, 37349, 16309, 47, 177, 168}, {25009, 41306, 24063, 50, 110, 157},
+                                {53486, 2945, 11142, 90, 255, 3},    {60612, 13367, 4969, 85, 255, 102},
+                                {22546, 51036, 60774, 241, 0, 215}};
+  for (const auto& c : conversions) {
+    uint32_t want = uint32_t(c[3]) << 16 | uint32_t(c[4]) << 8 | uint32_t(c[5]);
+    expect(yuv_to_rgb(c[0], c[1], c[2]) == want, "BT.601 step vector " + rgb(yuv_to_rgb(c[0], c[1], c[2])));
+  }
+  expect_eq(clamp_channel(-1000), 0, "channel clamps low");
+  expect_eq(clamp_channel(127), 0, "channel rounds 127/256 down");
+  expect_eq(clamp_channel(128), 1, "channel rounds 128/256 up");
+
+  expect(hatch_on(16, 0) && !hatch_on(15, 0) && hatch_on(0, 31) && !hatch_on(32, 0), "hatch period 32");
+}
+
+void test_overlay_span() {
+  int first = 0, last = 0;
+  edge_span(100 * 256, 128, 10, 12, first, last);
+  expect(first == 100 && last == 102, "edge span, slope 0.5");
+  edge_span(100 * 256, -512, 10, 10, first, last);
+  expect(first == 97 && last == 101, "edge span, slope -2");
+  edge_span(-300, 0, 0, 0, first, last);
+  expect(first == -3 && last == -1, "edge span floors negative columns");
+}
+
+void test_geometry() {
+  Axes north = make_axes(0, 0, 0);
+  expect(std::fabs(north.forward.y - 1) < 1e-12 && std::fabs(north.right.x - 1) < 1e-12 &&
+             std::fabs(north.down.z + 1) < 1e-12,
+         "yaw 0 looks north, right is east, down is down");
+  Axes left = make_axes(16384, 0, 0);
+  expect(std::fabs(left.forward.x + 1) < 1e-12, "yaw 90 degrees looks west");
+  Axes down = make_axes(0, 8192, 0);
+  expect(std::fabs(down.forward.z + std::sqrt(0.5)) < 1e-12, "pitch 45 degrees looks down");
+
+  expect_eq(encode_register(reg::cam(0, reg::kK1), -0.30), static_cast<uint16_t>(-4915), "K1 format");
+  expect_eq(encode_register(reg::cam(0, reg::kR2Max), 5.0), 20480, "R2MAX format");
+  expect_eq(encode_register(reg::kViewYaw, 180.0), 32768, "angle format");
+  expect_eq(encode_register(reg::kBevScale, 0.0185), 1212, "BEV scale format");
+}
+
+void test_case_reader() {
+  std::string dir = std::string(std::getenv("TMPDIR") ? std::getenv("TMPDIR") : "/tmp");
+  auto write = [&](const std::string& name, const std::string& text) {
+    std::ofstream(dir + "/" + name) << text;
+    return dir + "/" + name;
+  };
+  auto throws = [](const std::string& path) {
+    try {
+      read_case(path);
+    } catch (const std::runtime_error&) {
+      return true;
+    }
+    return false;
+  };
+  expect(throws(write("model_test_bad1.txt", "CAM9.YAW 1\n")), "unknown register is an error");
+  expect(throws(write("model_test_bad2.txt", "CAM0.YAW 1.5x\n")), "bad value is an error");
+  expect(throws(write("model_test_bad3.txt", "CAM0.YAW\n")), "missing value is an error");
+  expect(throws(write("model_test_bad4.txt", "valid 0x1F\n")), "camera mask over 4 bits is an error");
+  expect(throws(dir + "/model_test_missing.txt"), "missing file is an error");
+
+  auto frames = read_case(write("model_test_good.txt",
+                                "CAM1.PITCH 40deg\nHATCH_RGB 0x123456\nvalid 0x5\nframe\nVIEW_YAW 0x4000\n"));
+  expect(frames.size() == 2, "frame starts a second register set");
+  expect_eq(frames[0].first.reg[reg::cam(1, reg::kPitch)], 7282, "angle in degrees");
+  expect_eq(frames[0].first.reg[reg::kHatchRg], 0x1234, "colour pair RG");
+  expect_eq(frames[0].first.reg[reg::kHatchB], 0x56, "colour pair B");
+  expect_eq(frames[0].second, 5, "valid mask");
+  expect_eq(frames[1].first.reg[reg::kViewYaw], 0x4000, "raw hex value");
+  expect_eq(frames[1].first.reg[reg::cam(1, reg::kPitch)], 7282, "later frame keeps earlier registers");
+  expect_eq(frames[1].first.reg[reg::kLaneWidth], 480, "reset values by default");
+
+  SceneSize size{320, 200, 64, 144};
+  auto scaled = read_case(write("model_test_size.txt", "CAM0.FX 560.0px\nCAM0.CX 639.5px\nBEV_SCALE 0.0185\n"), size);
+  expect_eq(scaled[0].first.reg[reg::cam(0, reg::kFx)], 2240, "focal length follows the camera width");
+  expect_eq(scaled[0].first.reg[reg::kVActive], 144, "V_ACTIVE override");
+  expect_eq(scaled[0].first.reg[reg::kBevScale], std::lround(1212 * 1080.0 / 144), "BEV scale follows V_ACTIVE");
+}
+
+// render_frame against the per-pixel functions on one hand-built lane
+void test_render_lane() {
+  FrameConstants constants;
+  for (int k = 0; k < 4; k++) {
+    auto& words = constants.lane[k];
+    words[lc::kLaneWidth] = 8;
+    words[lc::kVActive] = 8;
+    words[lc::kLaneBase] = 8 * k;
+    words[lc::kCamWidth] = 64;
+    words[lc::kCamHeight] = 40;
+    words[lc::kUncovered] = 0x102030;
+    words[lc::kHatch] = 0xFFFF00;
+  }
+  // lane 1, camera 2 only: X = xl/8 + 0.25, Y = y/8, Z = 1 (32 fraction bits)
+  auto& words = constants.lane[1];
+  words[lc::kEnable] = 4;
+  words[lc::kSlope + 2] = 33;
+  words[lc::triplet(2, 0, 0)] = int64_t{1} << 29;
+  words[lc::triplet(2, 0, 4)] = int64_t{1} << 29;
+  words[lc::triplet(2, 0, 6)] = int64_t{1} << 30;
+  words[lc::triplet(2, 0, 8)] = int64_t{1} << 32;
+  int64_t* lens = &words[lc::kIntrinsics + 2 * 8];
+  lens[0] = 16 * 16;  // FX 16 px
+  lens[1] = 16 * 16;
+  lens[2] = 8 * 16;   // CX 8
+  lens[3] = 4 * 16;   // CY 4
+  lens[7] = 4096 * 4;
+
+  CameraWords camera(kCamWordsMax, 0);
+  for (int line = 0; line < 40; line++)
+    for (int w = 0; w < 32; w++)
+      camera[line * kRowStride + w] = (uint32_t(4 * w) << 24) | (0x80u << 16) | (uint32_t(4 * w + 2) << 8) | 0x80u;
+  std::array<const CameraWords*, 4> cams = {nullptr, nullptr, &camera, nullptr};
+
+  Image image = render_frame(RegisterFile{}, constants, cams, 0xF);
+  expect(image.width == 32 && image.height == 8, "image size from the lane constants");
+  expect(image.rgb[0] == 0x10 && image.rgb[1] == 0x20 && image.rgb[2] == 0x30, "lane 0 has no camera, uncovered");
+
+  // pixel (xl 2, y 0): X = 0.5, Y = 0 so xn = 0.5, u = 8 + 16 * 0.5 * p
+  LaneConstants lane = unpack_lane(constants.lane[1]);
+  std::array<LaneSample, 4> samples;
+  int count = pixel_samples(lane, 2, 0, samples);
+  expect(count == 1 && samples[0].cam == 2 && samples[0].proj.in_range, "one in-range sample for camera 2");
+  int64_t p = radial_poly(samples[0].proj.r2q, 0, 0, 0);
+  expect_eq(p, 65536, "no distortion with zero coefficients");
+  // the reciprocal of 2**35 - 1 leaves exact ratios one step short
+  expect_eq(samples[0].proj.u, (8 << 6) + 16 * 32 - 1, "u of the hand-built lane");
+  // luma ramps 2 per column, so Y at u = 16 is 32 and the output is grey 32
+  const uint8_t* pixel = &image.rgb[(0 * 32 + 8 + 2) * 3];
+  expect(pixel[0] == 32 && pixel[1] == 32 && pixel[2] == 32, "render_frame grey ramp value");
+
+  Image hatched = render_frame(RegisterFile{}, constants, cams, 0xB);
+  const uint8_t* hatch_pixel = &hatched.rgb[(0 * 32 + 8 + 2) * 3];
+  expect(hatch_pixel[0] == 0 && hatch_pixel[2] == 0, "invalid heaviest camera draws black off the hatch");
+  const uint8_t* hatch_on_pixel = &hatched.rgb[(7 * 32 + 8 + 2) * 3];
+  expect(hatch_on_pixel[0] == 0xFF && hatch_on_pixel[1] == 0xFF && hatch_on_pixel[2] == 0, "hatch colour where (xg + y) & 16");
+}
+
+}  // namespace
+
+int main() {
+  test_stepping();
+  test_isqrt_and_weight();
+  test_preselect();
+  test_normalize();
+  test_projection();
+  test_blend();
+  test_overlay_span();
+  test_geometry();
+  test_case_reader();
+  test_render_lane();
+  std::printf("%d checks, %d failed\n", checks, failures);
+  return failures ? 1 : 0;
+}

@@ -1,0 +1,91 @@
+// Runs the lane and display race on test cases and prints the per-case summary
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <string>
+
+#include "../svm_race.hpp"
+#include "../svm_scene.hpp"
+
+using namespace svm;
+
+int main(int argc, char** argv) {
+  CacheShape cache;
+  RaceClocks clocks;
+  SceneSize size;
+  std::string strips_csv;
+  std::vector<std::string> cases;
+  for (int i = 1; i < argc; i++) {
+    std::string arg = argv[i];
+    auto number = [&]() {
+      if (i + 1 >= argc) {
+        std::fprintf(stderr, "svm_race: %s needs a value\n", arg.c_str());
+        std::exit(2);
+      }
+      return std::atoi(argv[++i]);
+    };
+    if (arg == "--tile") {
+      cache.tile_words = number();
+      cache.tile_lines = number();
+    } else if (arg == "--ways") cache.ways = number();
+    else if (arg == "--misses") cache.misses_outstanding = number();
+    else if (arg == "--parked") cache.parked_samples = number();
+    else if (arg == "--capacity") cache.capacity_words = number();
+    else if (arg == "--csv" && i + 1 < argc) strips_csv = argv[++i];
+    else if (arg == "--lane-mhz") clocks.lane_hz = number() * 1e6;
+    else if (arg == "--read-mwords") clocks.tile_words_per_second = number() * 1e6;
+    else if (arg == "--size") {
+      size.cam_width = number();
+      size.cam_height = number();
+      size.lane_width = number();
+      size.v_active = number();
+    } else if (!arg.empty() && arg[0] == '-') {
+      std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--ways N] [--misses N] [--parked N]\n"
+                           "                [--capacity WORDS] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
+                           "                [--csv FILE] CASE.txt...\n");
+      return 2;
+    } else cases.push_back(arg);
+  }
+
+  std::ofstream csv;
+  if (!strips_csv.empty()) {
+    csv.open(strips_csv);
+    csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,stall_cycles,start_us,done_us,deadline_us\n";
+  }
+
+  int late = 0;
+  std::printf("%-12s %5s %5s %8s %9s %10s %10s %9s %11s %9s %7s %5s\n", "case", "frame", "lines", "passes",
+              "demand", "demand_max", "strip_bdgt", "fetched", "busy_cycles", "margin_us", "margin", "late");
+  for (const std::string& path : cases) {
+    std::vector<std::pair<RegisterFile, unsigned>> frames;
+    try {
+      frames = read_case(path, size);
+    } catch (const std::exception& e) {
+      std::fprintf(stderr, "svm_race: %s\n", e.what());
+      return 1;
+    }
+    std::string name = path.substr(path.find_last_of('/') + 1);
+    if (name.size() > 4 && name.compare(name.size() - 4, 4, ".txt") == 0) name.resize(name.size() - 4);
+    for (size_t f = 0; f < frames.size(); f++) {
+      FrameConstants constants = frame_setup(frames[f].first);
+      for (int lines : {8, 2}) {
+        RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines);
+        double budget = r.strip_seconds * clocks.tile_words_per_second;
+        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %10.0f %9ld %11.0f %9.1f %6.0f%% %5ld\n", name.c_str(), f, lines,
+                    r.total_passes, r.demand_words, r.demand_worst_strip, budget, r.total_tile_words,
+                    r.worst_strip_busy, r.worst_margin * 1e6, 100 * r.worst_margin / r.strip_seconds, r.late_strips);
+        if (lines == 8) late += static_cast<int>(r.late_strips);
+        for (const StripRecord& s : r.strips) {
+          if (!csv.is_open()) break;
+          csv << name << ',' << f << ',' << lines << ',' << s.lane << ',' << s.strip << ',' << s.dropped << ','
+              << s.samples << ','
+              << s.passes << ',' << s.in_range << ',' << s.tile_words << ',' << s.stall_cycles << ','
+              << s.start * 1e6 << ',' << s.done * 1e6 << ',' << s.deadline * 1e6 << '\n';
+        }
+      }
+    }
+  }
+  std::fflush(stdout);
+  if (late) std::fprintf(stderr, "svm_race: %d late strip(s) with 8-line strips\n", late);
+  return late ? 1 : 0;
+}

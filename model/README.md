@@ -1,0 +1,70 @@
+# Reference model
+
+This folder holds the bit-exact model of the per-pixel path, a double-precision
+renderer of the same geometry, the synthetic test scenes and the lane and
+display race. The specification describes them in its section "Reference
+model and sizing".
+
+| Target | Does |
+|---|---|
+| `make model-lib` | builds `build/model/libsvm_model.a` and the tools |
+| `make model-test` | unit tests, three cases at 320x200 cameras and 256x144 output against the 45 dB bar and the pre-select check, one short race (about 2 s) |
+| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt` (about 90 s) |
+
+The library links the generated `frame_setup` once `model/frame_setup.cpp`
+and `model/fs_program.hpp` are both present, and the stand-in in
+`standin_frame_setup.cpp` before that. `make MODEL_FS=standin ...` forces
+the stand-in, which computes the lane constants in double precision.
+
+| Tool | Use |
+|---|---|
+| `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline) and pre-select misses, writes PPM and PGM files, fails below the bar |
+| `svm_race [--tile WORDS LINES] [--ways N] [--misses N] [--read-mwords F] [--csv FILE] CASE...` | tile demand and the race per strip, fails on a late 8-line strip |
+| `svm_psnr A.ppm B.ppm [MIN_DB]` | PSNR of two pictures, whole and per half, fails below the bar when one is given |
+| `model_test` | unit tests |
+
+## Using the library
+
+A testbench links `build/model/libsvm_model.a` and includes
+`model/svm_model.hpp` and `model/svm_scene.hpp`. The library is plain C++17
+and needs no other library. A short frame of a test case is made like this:
+
+```cpp
+svm::SceneSize size{320, 200, 64, 144};  // camera W, H, LANE_WIDTH, V_ACTIVE
+svm::Scene scene = svm::make_scene("tests/cases/bev_rear.txt", size);
+const svm::SceneFrame& frame = scene.frames[0];
+svm::FrameConstants constants = svm::frame_setup(frame.regs);
+svm::Image expected = svm::render_frame(frame.regs, constants, frame.camera_pointers(), frame.cam_valid);
+```
+
+`frame.regs` holds every register (reset values where the case sets none),
+so the testbench can write them over SPI as they are. Camera frames are
+`CameraWords` of 800 x 640 words, line-major with the SRAM row stride, so
+word `line * 640 + column / 2` is what the camera bus delivers for that pixel
+pair. A size of 0 keeps the case's own value. When the camera size shrinks,
+the focal lengths and principal points shrink with it, and when `V_ACTIVE`
+shrinks, the bird's-eye scale and the view focal length follow, so a short
+frame shows the same scene coarser.
+
+## Test cases
+
+A case file in `tests/cases/` is a list of register settings, one a line:
+
+| Line | Meaning |
+|---|---|
+| `NAME value` | register by its name in the interface description; cameras are `CAM0.YAW` and so on, vertices `OUTLINE_X0`, triggers `TRIGGER_LINE0` |
+| `NAME_RGB 0xRRGGBB` | both registers of a colour pair (`HATCH_RGB` sets `HATCH_RG` and `HATCH_B`) |
+| `include file` | reads another case file, relative to this one |
+| `valid mask` | cameras complete in the frame, bit c for camera c (default 0xF) |
+| `frame` | starts the next frame of a sequence from the registers so far |
+
+An integer value (decimal or `0x` hex) is written raw. A value with a decimal
+point or a unit (`deg`, `m`, `px`) is converted to the register's own format,
+so `CAM0.PITCH 40deg` and `CAM0.K1 -0.30` do what they say. Files starting
+with `rig_` or `lens_` are only included by other cases.
+
+The world is a textured yard 28 m by 40 m with 5 m brick walls and a sky.
+The ground carries yellow lane marks every 2.5 m, white bars every 4 m and a
+red ring, over a band-limited texture. Every texture term is attenuated by
+the footprint of the camera pixel that sees it, so the camera frames are free
+of aliasing and bilinear sampling between their pixels is meaningful.
