@@ -1,0 +1,775 @@
+#!/usr/bin/env python3
+# Frame setup microprogram generator: writes rtl/fs_program.sv and model/fs_program.hpp
+import argparse
+import math
+import sys
+
+# opcodes
+OPS = ['NOP', 'LDI', 'LDP', 'LDS', 'ADD', 'SUB', 'AND', 'ANDN', 'OR', 'XOR',
+       'ABS', 'MIN', 'MAX', 'SLT', 'SHL', 'SRA', 'SHV', 'MUL', 'MSB', 'SIN',
+       'COS', 'DIVS', 'SQRS', 'DIVR', 'WRC', 'WRO', 'MSKN', 'MSKP']
+OPCODE = {name: i for i, name in enumerate(OPS)}
+
+# pipeline figures shared with rtl/frame_setup.sv
+LATENCY = 7          # issue slots from a write to the first slot that reads it
+SQRT_BITS = 8
+NUM_REGS = 256       # register 0 reads as zero
+ROM_DEPTH = 4096
+
+# setup fields readable by LDS
+SETUP_LANE_WIDTH, SETUP_V_ACTIVE, SETUP_CAM_WIDTH, SETUP_CAM_HEIGHT = range(4)
+
+# lane constant map (svm_pkg)
+LC_SEL_A, LC_SEL_B, LC_SEL_C = 128, 129, 130
+LC_SLOPE, LC_ENABLE, LC_HATCH, LC_UNCOVERED = 136, 140, 141, 142
+LC_LANE_BASE, LC_LANE_WIDTH, LC_V_ACTIVE = 143, 144, 145
+LC_CAM_WIDTH, LC_CAM_HEIGHT, LC_INTRINSICS = 146, 147, 160
+
+# overlay targets of WRO
+EDGE_EN, EDGE_YS, EDGE_YE, EDGE_X0, EDGE_DX = range(5)
+OVL_FILL, OVL_OUTLINE = 128, 129
+
+# page offsets from 0x100
+CAM_BLOCK = 0x20
+CAM_YAW, CAM_PITCH, CAM_ROLL, CAM_POS_X, CAM_POS_Y, CAM_POS_Z = range(6)
+CAM_FX, CAM_ENABLE = 6, 14
+BEV_X, BEV_Y, BEV_SCALE, BEV_ROTATION = 0x80, 0x81, 0x82, 0x83
+EYE_X, EYE_Y, EYE_Z, VIEW_YAW, VIEW_PITCH, VIEW_FOCAL, BACKDROP = range(0x88, 0x8F)
+FILL_RG, HATCH_RG, UNCOVERED_RG, OUTLINE_RG = 0x90, 0x92, 0x94, 0x96
+OUTLINE_COUNT, OUTLINE_XY = 0x9F, 0xA0
+
+NEAR_Q16 = 4096      # perspective near plane, 1/16 m
+T_BITS = 24          # fraction bits of the clip parameter
+
+
+def div_slots(op):
+    # radix-4 division steps after three setup cycles, or one root bit a cycle
+    if op.name == 'SQRS':
+        return SQRT_BITS + 3
+    return (op.dst_field + 1) // 2 + 4
+
+
+class Op:
+    def __init__(self, name, dst=None, srcs=(), imm=0, a_field=0, b_field=0, dst_field=0):
+        self.name = name
+        self.dst = dst
+        self.srcs = list(srcs)
+        self.imm = imm
+        self.a_field = a_field
+        self.b_field = b_field
+        self.dst_field = dst_field
+        self.pair = None       # DIVS <-> DIVR
+        self.succ = []
+        self.npred = 0
+        self.prio = 0
+        self.slot = None
+
+
+class Program:
+    def __init__(self):
+        self.ops = []
+        self.nvals = 1         # value 0 is the zero register
+        self.const_cache = {}
+
+    def _val(self):
+        self.nvals += 1
+        return self.nvals - 1
+
+    def emit(self, name, srcs=(), **kw):
+        op = Op(name, self._val(), srcs, **kw)
+        self.ops.append(op)
+        return op.dst
+
+    def sink(self, name, srcs=(), **kw):
+        op = Op(name, None, srcs, **kw)
+        self.ops.append(op)
+
+    # loads
+    def ldi(self, value):
+        if value == 0:
+            return 0
+        if value in self.const_cache:
+            return self.const_cache[value]
+        shift = 0
+        while value % 2 == 0 and not -32768 <= value <= 32767:
+            value //= 2
+            shift += 1
+        assert -32768 <= value <= 32767, value
+        field = value & 0xFFFF
+        v = self.emit('LDI', imm=shift, a_field=field >> 8, b_field=field & 0xFF)
+        self.const_cache[value << shift] = v
+        return v
+
+    def ldp(self, offset, signed=False):
+        return self.emit('LDP', imm=1 if signed else 0, a_field=offset)
+
+    def lds(self, index):
+        return self.emit('LDS', a_field=index)
+
+    # arithmetic
+    def add(self, a, b):
+        return self.emit('ADD', [a, b])
+
+    def sub(self, a, b):
+        return self.emit('SUB', [a, b])
+
+    def neg(self, a):
+        return self.emit('SUB', [0, a])
+
+    def and_(self, a, b):
+        return self.emit('AND', [a, b])
+
+    def andn(self, a, b):
+        return self.emit('ANDN', [a, b])
+
+    def or_(self, a, b):
+        return self.emit('OR', [a, b])
+
+    def xor(self, a, b):
+        return self.emit('XOR', [a, b])
+
+    def abs_(self, a):
+        return self.emit('ABS', [a])
+
+    def min_(self, a, b):
+        return self.emit('MIN', [a, b])
+
+    def max_(self, a, b):
+        return self.emit('MAX', [a, b])
+
+    def slt(self, a, b):
+        return self.emit('SLT', [a, b])
+
+    def shl(self, a, n):
+        return a if n == 0 else self.emit('SHL', [a], imm=n)
+
+    def sra(self, a, n):
+        return a if n == 0 else self.emit('SRA', [a], imm=n)
+
+    def mul(self, a, b, shift):
+        return self.emit('MUL', [a, b], imm=shift)
+
+    def msb(self, a):
+        return self.emit('MSB', [a])
+
+    def sin(self, a):
+        return self.emit('SIN', [a])
+
+    def cos(self, a):
+        return self.emit('COS', [a])
+
+    def mskn(self, a, b):
+        return self.emit('MSKN', [a, b])
+
+    def mskp(self, a, b):
+        return self.emit('MSKP', [a, b])
+
+    def div(self, a, b, shift, qbits, signed=False):
+        start = Op('DIVS', None, [a, b], imm=shift | (64 if signed else 0), dst_field=qbits)
+        self.ops.append(start)
+        result = Op('DIVR', self._val())
+        start.pair, result.pair = result, start
+        self.ops.append(result)
+        return result.dst
+
+    def isqrt(self, a):
+        start = Op('SQRS', None, [a], dst_field=SQRT_BITS)
+        self.ops.append(start)
+        result = Op('DIVR', self._val())
+        start.pair, result.pair = result, start
+        self.ops.append(result)
+        return result.dst
+
+    # composites
+    def sel(self, mask, a, b):
+        if mask == 0:
+            return b
+        if a == b:
+            return a
+        return self.or_(self.and_(a, mask), self.andn(b, mask))
+
+    def sel_neg(self, cond, a, b):
+        # a where cond < 0, else b
+        return self.add(b, self.mskn(self.sub(a, b), cond))
+
+    def sign_apply(self, value, mask):
+        return self.sub(self.xor(value, mask), mask)
+
+    def dot(self, u, v, shift):
+        terms = [self.mul(x, y, shift) for x, y in zip(u, v) if x != 0 and y != 0]
+        if not terms:
+            return 0
+        total = terms[0]
+        for t in terms[1:]:
+            total = self.add(total, t)
+        return total
+
+    def sdiv(self, a, b, shift, qbits):
+        # signed numerator, positive divisor, quotient truncated toward zero
+        return self.div(a, b, shift, qbits, True)
+
+    # outputs
+    def wrc(self, lanes, addr, value, shift=0):
+        self.sink('WRC', [value, shift], imm=lanes, dst_field=addr)
+
+    def wro(self, target, value):
+        self.sink('WRO', [value], dst_field=target)
+
+
+def build(p):
+    ZERO = 0
+    L = p.lds(SETUP_LANE_WIDTH)
+    V = p.lds(SETUP_V_ACTIVE)
+    one = p.ldi(1)
+
+    # shared sizes
+    two_l = p.shl(L, 1)
+    lane_bases = [ZERO, L, two_l, p.add(two_l, L)]
+    for k in range(4):
+        p.wrc(1 << k, LC_LANE_BASE, lane_bases[k])
+    p.wrc(15, LC_LANE_WIDTH, L)
+    p.wrc(15, LC_V_ACTIVE, V)
+    p.wrc(15, LC_CAM_WIDTH, p.lds(SETUP_CAM_WIDTH))
+    p.wrc(15, LC_CAM_HEIGHT, p.lds(SETUP_CAM_HEIGHT))
+
+    # colours
+    def colour(offset):
+        rg = p.ldp(offset)
+        b = p.and_(p.ldp(offset + 1), p.ldi(0xFF))
+        return p.or_(p.shl(rg, 8), b)
+
+    p.wrc(15, LC_HATCH, colour(HATCH_RG))
+    p.wrc(15, LC_UNCOVERED, colour(UNCOVERED_RG))
+    p.wro(OVL_FILL, colour(FILL_RG))
+    p.wro(OVL_OUTLINE, colour(OUTLINE_RG))
+
+    # bird's-eye view, Q30 trig, Q24 metres
+    bev_s = p.ldp(BEV_SCALE)
+    rot = p.ldp(BEV_ROTATION)
+    cr, sr = p.cos(rot), p.sin(rot)
+    bx, by = p.ldp(BEV_X, True), p.ldp(BEV_Y, True)
+    s32 = p.shl(bev_s, 16)
+    # column and line steps of the ground point, Q32 metres
+    ex = (p.mul(s32, cr, 30), p.mul(s32, sr, 30))
+    ey = (ex[1], p.neg(ex[0]))
+    bs7 = p.shl(bev_s, 7)
+    a0 = [p.mul(p.sub(one, two_l), bs7, 0), bs7]
+    b0 = p.mul(p.sub(V, one), bs7, 0)
+    bx24, by24 = p.shl(bx, 16), p.shl(by, 16)
+    p0 = []
+    for k in range(2):
+        px = p.sub(p.add(bx24, p.mul(a0[k], cr, 30)), p.mul(b0, sr, 30))
+        py = p.add(p.add(by24, p.mul(a0[k], sr, 30)), p.mul(b0, cr, 30))
+        p0.append((px, py))
+    # view term of the bound, Q8 metres: S * (2L + V) + 1
+    bev_extent = p.add(p.sra(p.mul(bev_s, p.add(two_l, V), 0), 8), one)
+
+    # perspective view
+    vyaw, vpitch = p.ldp(VIEW_YAW), p.ldp(VIEW_PITCH)
+    cpsi, spsi = p.cos(vyaw), p.sin(vyaw)
+    cth, sth = p.cos(vpitch), p.sin(vpitch)
+    focal = p.ldp(VIEW_FOCAL)
+    eye = [p.ldp(EYE_X, True), p.ldp(EYE_Y, True), p.ldp(EYE_Z, True)]
+    backdrop = p.ldp(BACKDROP)
+    f0v = [p.neg(p.mul(spsi, cth, 30)), p.mul(cpsi, cth, 30), p.neg(sth)]
+    rightv = [cpsi, spsi, ZERO]
+    downv = [p.mul(sth, spsi, 30), p.neg(p.mul(sth, cpsi, 30)), p.neg(cth)]
+    # ray at lane column 0, line 0 of lanes 2 and 3, Q20 pixels
+    one_m_2l = p.sub(one, two_l)
+    one_m_v = p.sub(one, V)
+    d0 = []
+    for k in range(2):
+        vec = []
+        for axis in range(3):
+            term = p.mul(focal, f0v[axis], 14)
+            if rightv[axis] != ZERO:
+                xo = p.mul(one_m_2l, rightv[axis], 11) if k == 0 else p.sra(rightv[axis], 11)
+                term = p.add(term, xo)
+            term = p.add(term, p.mul(one_m_v, downv[axis], 11))
+            vec.append(term)
+        d0.append(vec)
+    # d0.n, the same for both lanes
+    dn0 = p.add(p.mul(focal, cth, 14), p.mul(p.sub(V, one), sth, 11))
+    ez24 = p.shl(eye[2], 16)
+    dist24 = p.shl(backdrop, 16)
+    # ray length bound, Q4 pixels
+    dmax = p.add(p.add(focal, p.shl(L, 4)), p.shl(V, 3))
+    abs_ez = p.abs_(eye[2])
+
+    # selector, Q24 before scaling
+    sel_b = p.add(p.mul(dist24, cth, 30), p.mul(ez24, sth, 30))
+    neg_d0z = p.neg(d0[0][2])
+    sel_c = p.sub(p.mul(dist24, neg_d0z, 20), p.mul(ez24, dn0, 20))
+    sel_bound = p.mul(p.add(backdrop, abs_ez), dmax, 0)
+    sel_shift = p.sub(p.ldi(33), p.msb(sel_bound))
+    p.wrc(3, LC_SEL_A, ZERO)
+    p.wrc(3, LC_SEL_B, ZERO)
+    p.wrc(3, LC_SEL_C, ZERO)
+    p.wrc(12, LC_SEL_A, ZERO)
+    p.wrc(12, LC_SEL_B, sel_b, sel_shift)
+    p.wrc(12, LC_SEL_C, sel_c, sel_shift)
+
+    # the overlay goes first so that its divisions overlap the camera work
+    build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s,
+                  f0v, rightv, downv, eye, focal)
+
+    # cameras
+    enable_bits = ZERO
+    c33 = p.ldi(33)
+    c21 = p.ldi(21)
+    for c in range(4):
+        base = CAM_BLOCK * c
+        yaw, pitch, roll = p.ldp(base + CAM_YAW), p.ldp(base + CAM_PITCH), p.ldp(base + CAM_ROLL)
+        pos = [p.ldp(base + CAM_POS_X + i, True) for i in range(3)]
+        cy_, sy_ = p.cos(yaw), p.sin(yaw)
+        ct, st = p.cos(pitch), p.sin(pitch)
+        cf, sf = p.cos(roll), p.sin(roll)
+        st_sy, st_cy = p.mul(st, sy_, 30), p.mul(st, cy_, 30)
+        f0 = [p.neg(p.mul(sy_, ct, 30)), p.mul(cy_, ct, 30), p.neg(st)]
+        right = [p.add(p.mul(cf, cy_, 30), p.mul(sf, st_sy, 30)),
+                 p.sub(p.mul(cf, sy_, 30), p.mul(sf, st_cy, 30)),
+                 p.neg(p.mul(sf, ct, 30))]
+        down = [p.sub(p.mul(cf, st_sy, 30), p.mul(sf, cy_, 30)),
+                p.neg(p.add(p.mul(sf, sy_, 30), p.mul(cf, st_cy, 30))),
+                p.neg(p.mul(cf, ct, 30))]
+        axes = [right, down, f0]
+
+        # bird's-eye, internal Q32 metres
+        tz24 = p.shl(pos[2], 16)
+        rel = [p.sub(bx, pos[0]), p.sub(by, pos[1])]
+        e1 = p.add(p.add(p.abs_(rel[0]), p.abs_(rel[1])), p.abs_(pos[2]))
+        shift = p.sub(c21, p.msb(p.add(e1, bev_extent)))
+        tx24, ty24 = p.shl(pos[0], 16), p.shl(pos[1], 16)
+        diff = [(p.sub(p0[k][0], tx24), p.sub(p0[k][1], ty24), p.neg(tz24)) for k in range(2)]
+        for i, u in enumerate(axes):
+            a_val = p.dot(u[:2], ex, 30)
+            b_val = p.dot(u[:2], ey, 30)
+            p.wrc(3, c * 32 + i, a_val, shift)
+            p.wrc(3, c * 32 + 3 + i, b_val, shift)
+            for k in range(2):
+                p.wrc(1 << k, c * 32 + 6 + i, p.dot(u, diff[k], 22), shift)
+        for i in range(9):
+            p.wrc(3, c * 32 + 16 + i, ZERO)
+
+        # perspective, internal Q24 metre-pixels
+        et = [p.sub(eye[i], pos[i]) for i in range(3)]
+        e1p = p.add(p.add(p.abs_(et[0]), p.abs_(et[1])), p.abs_(et[2]))
+        shift_g = p.sub(c33, p.msb(p.mul(p.add(e1p, abs_ez), dmax, 0)))
+        shift_b = p.sub(c33, p.msb(p.mul(p.add(e1p, backdrop), dmax, 0)))
+        for i, u in enumerate(axes):
+            w = p.dot(u, et, 14)
+            udx = p.dot(u, rightv, 30)
+            udy = p.dot(u, downv, 30)
+            ud0 = [p.dot(u, d0[k], 30) for k in range(2)]
+            # ground, homogeneous scale -d.z
+            p.wrc(12, c * 32 + i, p.mul(ez24, udx, 30), shift_g)
+            p.wrc(12, c * 32 + 3 + i, p.add(p.mul(cth, w, 30), p.mul(ez24, udy, 30)), shift_g)
+            wz = p.mul(neg_d0z, w, 20)
+            for k in range(2):
+                p.wrc(4 << k, c * 32 + 6 + i, p.add(wz, p.mul(ez24, ud0[k], 20)), shift_g)
+            # backdrop, homogeneous scale d.n
+            p.wrc(12, c * 32 + 16 + i, p.mul(dist24, udx, 30), shift_b)
+            p.wrc(12, c * 32 + 19 + i,
+                  p.sub(p.mul(dist24, udy, 30), p.mul(sth, w, 30)), shift_b)
+            wn = p.mul(dn0, w, 20)
+            for k in range(2):
+                p.wrc(4 << k, c * 32 + 22 + i, p.add(wn, p.mul(dist24, ud0[k], 20)), shift_b)
+
+        # pre-select slope, one more than ceil(sqrt(R2MAX) / 8)
+        r2max = p.ldp(base + 0x0D)
+        root = p.isqrt(r2max)
+        short = p.slt(p.mul(root, root, 0), r2max)
+        ceil_root = p.sub(root, short)
+        slope = p.add(p.sra(p.add(ceil_root, p.ldi(7)), 3), one)
+        p.wrc(15, LC_SLOPE + c, slope)
+
+        # intrinsics
+        for k in range(8):
+            p.wrc(15, LC_INTRINSICS + 8 * c + k, p.ldp(base + CAM_FX + k, 4 <= k <= 6))
+
+        en = p.and_(p.ldp(base + CAM_ENABLE), one)
+        enable_bits = p.or_(enable_bits, p.shl(en, c)) if enable_bits != ZERO else en
+    p.wrc(15, LC_ENABLE, enable_bits)
+
+
+
+def clip_edge(p, fa, fb, one):
+    # Liang-Barsky on inside functions f >= 0, t in Q24; t0 >= t1 rejects
+    t0, t1 = 0, one
+    for a, b in zip(fa, fb):
+        abs_a = p.abs_(a)
+        t = p.div(abs_a, p.add(abs_a, p.abs_(b)), T_BITS, T_BITS + 1)
+        t0 = p.max_(t0, p.mskn(t, a))
+        t1 = p.min_(t1, p.add(t, p.mskp(one, b)))
+    return t0, t1
+
+
+def clip_points(p, qa, qb, t0, t1):
+    first, second = [], []
+    for a, b in zip(qa, qb):
+        span = p.sub(b, a)
+        first.append(p.add(a, p.mul(t0, span, T_BITS)))
+        second.append(p.add(a, p.mul(t1, span, T_BITS)))
+    return first, second
+
+
+def edge_lines(p, edge, x1, y1, x2, y2, visible, vmax):
+    # lines from the upper end down, dx spread evenly over them
+    rise = p.sub(y2, y1)
+    run = p.sub(x2, x1)
+    x0 = p.add(x1, p.mskn(run, rise))
+    run = p.sub(run, p.shl(p.mskn(run, rise), 1))
+    ys = p.min_(p.max_(p.sra(p.min_(y1, y2), 8), 0), vmax)
+    ye = p.min_(p.max_(p.sra(p.max_(y1, y2), 8), 0), vmax)
+    lines = p.add(p.sub(ye, ys), p.ldi(1))
+    # edges carry 16 fraction bits, the clipped ends 8
+    dx = p.sdiv(run, lines, 8, 28)
+    x0 = p.shl(x0, 8)
+    p.wro(edge * 8 + EDGE_EN, visible)
+    p.wro(edge * 8 + EDGE_YS, ys)
+    p.wro(edge * 8 + EDGE_YE, ye)
+    p.wro(edge * 8 + EDGE_X0, x0)
+    p.wro(edge * 8 + EDGE_DX, dx)
+
+
+def build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s, f0v, rightv, downv, eye, focal):
+    count = p.min_(p.ldp(OUTLINE_COUNT), p.ldi(8))
+    vmax = p.sub(V, one)
+    one16 = p.ldi(1 << T_BITS)
+
+    # vertices past the count repeat vertex 0, so edge i always ends at vertex i+1
+    first = (p.ldp(OUTLINE_XY, True), p.ldp(OUTLINE_XY + 1, True))
+    verts = [first]
+    for i in range(1, 8):
+        beyond = p.sub(p.ldi(i), count)
+        verts.append(tuple(p.sel_neg(beyond, p.ldp(OUTLINE_XY + 2 * i + k, True), first[k])
+                           for k in range(2)))
+    verts.append(first)
+    live = [p.sub(p.ldi(i), count) for i in range(8)]
+
+    # bird's-eye: Q8 pixels through the reciprocal scale (Q18 pixels per metre)
+    inv_s = p.div(p.ldi(1), bev_s, 34, 34)
+    l256, v128 = p.shl(L, 8), p.shl(V, 7)
+    x_hi, y_hi = p.shl(L, 9), p.shl(V, 8)
+    bev_pts, bev_inside = [], []
+    for vx, vy in verts[:8]:
+        rx, ry = p.sub(vx, bx), p.sub(vy, by)
+        a = p.add(p.mul(rx, cr, 22), p.mul(ry, sr, 22))
+        b = p.sub(p.mul(ry, cr, 22), p.mul(rx, sr, 22))
+        q = (p.add(l256, p.mul(a, inv_s, 26)), p.sub(v128, p.mul(b, inv_s, 26)))
+        bev_pts.append(q)
+        bev_inside.append([q[0], p.sub(x_hi, q[0]), q[1], p.sub(y_hi, q[1])])
+    bev_pts.append(bev_pts[0])
+    bev_inside.append(bev_inside[0])
+    for i in range(8):
+        t0, t1 = clip_edge(p, bev_inside[i], bev_inside[i + 1], one16)
+        visible = p.mskn(one, p.and_(live[i], p.sub(t0, t1)))
+        (x1, y1), (x2, y2) = clip_points(p, bev_pts[i], bev_pts[i + 1], t0, t1)
+        edge_lines(p, i, x1, y1, x2, y2, visible, vmax)
+
+    # perspective: eye coordinates in Q16 metres, planes in Q20 pixel-metres
+    near = p.ldi(NEAR_Q16)
+    l16, v8 = p.shl(L, 4), p.shl(V, 3)
+    l3_256 = p.shl(p.add(two_l, L), 8)
+    eye_pts, eye_inside = [], []
+    for vx, vy in verts[:8]:
+        rel = [p.sub(vx, eye[0]), p.sub(vy, eye[1]), p.neg(eye[2])]
+        q = tuple(p.dot(axis, rel, 22) for axis in (rightv, downv, f0v))
+        fx, fy = p.mul(focal, q[0], 0), p.mul(focal, q[1], 0)
+        lz, vz = p.mul(l16, q[2], 0), p.mul(v8, q[2], 0)
+        eye_pts.append(q)
+        eye_inside.append([p.sub(q[2], near), p.add(fx, lz), p.sub(lz, fx), p.add(fy, vz), p.sub(vz, fy)])
+    eye_pts.append(eye_pts[0])
+    eye_inside.append(eye_inside[0])
+    for i in range(8):
+        t0, t1 = clip_edge(p, eye_inside[i], eye_inside[i + 1], one16)
+        visible = p.mskn(one, p.and_(live[i], p.sub(t0, t1)))
+        pts = []
+        for q in clip_points(p, eye_pts[i], eye_pts[i + 1], t0, t1):
+            z = p.max_(q[2], near)
+            x = p.add(l3_256, p.sdiv(p.mul(focal, q[0], 0), z, 4, 18))
+            y = p.add(v128, p.sdiv(p.mul(focal, q[1], 0), z, 4, 18))
+            pts.append((x, y))
+        edge_lines(p, 8 + i, pts[0][0], pts[0][1], pts[1][0], pts[1][1], visible, vmax)
+
+
+def schedule(p, live_limit):
+    ops = p.ops
+    for index, op in enumerate(ops):
+        op.index = index
+    writer = {}
+    readers = {}
+    for op in ops:
+        if op.dst is not None:
+            writer[op.dst] = op
+        for v in set(op.srcs):
+            if v != 0:
+                readers[v] = readers.get(v, 0) + 1
+    preds = {id(op): [] for op in ops}
+    for op in ops:
+        for s in op.srcs:
+            if s != 0:
+                w = writer[s]
+                w.succ.append((op, LATENCY))
+                preds[id(op)].append(w)
+        if op.name == 'DIVR':
+            start = op.pair
+            start.succ.append((op, div_slots(start)))
+            preds[id(op)].append(start)
+    for op in ops:
+        op.npred = len(preds[id(op)])
+
+    # priority: longest path to the end
+    for op in reversed(ops):
+        best = 0
+        for s, lat in op.succ:
+            best = max(best, s.prio + lat)
+        op.prio = best + 1
+
+    ready_at = {id(op): 0 for op in ops}
+    remaining = {id(op): op.npred for op in ops}
+    pending_reads = dict(readers)
+    ready = [op for op in ops if op.npred == 0]
+    slot = 0
+    order = []
+    unit_busy = None
+    live = 0
+
+    def pressure(op):
+        freed = sum(1 for v in set(op.srcs) if v != 0 and pending_reads[v] == 1)
+        return (1 if op.dst is not None else 0) - freed
+
+    while len(order) < len(ops):
+        best = None
+        for op in ready:
+            if ready_at[id(op)] > slot:
+                continue
+            if op.name in ('DIVS', 'SQRS') and unit_busy is not None:
+                continue
+            # near the limit the oldest operation goes first, as in the written order
+            if live >= live_limit:
+                key = (True, -op.index)
+            else:
+                key = (op.name in ('DIVS', 'SQRS'), op.prio)
+            if best is None or key > best_key:
+                best, best_key = op, key
+        if best is None:
+            slot += 1
+            continue
+        ready.remove(best)
+        live += pressure(best)
+        for v in set(best.srcs):
+            if v != 0:
+                pending_reads[v] -= 1
+        best.slot = slot
+        order.append(best)
+        if best.name in ('DIVS', 'SQRS'):
+            unit_busy = best
+        elif best.name == 'DIVR':
+            unit_busy = None
+        for s, lat in best.succ:
+            ready_at[id(s)] = max(ready_at[id(s)], slot + lat)
+            remaining[id(s)] -= 1
+            if remaining[id(s)] == 0:
+                ready.append(s)
+        slot += 1
+    return order, slot
+
+
+def allocate(order):
+    last_read = {}
+    for op in order:
+        for s in op.srcs:
+            if s != 0:
+                last_read[s] = max(last_read.get(s, -1), op.slot)
+    free_at = {r: -1 for r in range(1, NUM_REGS)}
+    phys = {0: 0}
+    live = []
+    for op in order:
+        if op.dst is None:
+            continue
+        if op.dst not in last_read:
+            raise SystemExit(f'value written by {op.name} at slot {op.slot} is never read')
+        # a register is reusable once its last reader has issued
+        choices = [r for r, t in free_at.items() if t <= op.slot]
+        if not choices:
+            return None
+        reg = min(choices, key=lambda r: (free_at[r], r))
+        phys[op.dst] = reg
+        free_at[reg] = last_read[op.dst]
+    return phys
+
+
+def encode(op, phys):
+    def f(v):
+        return phys[v] if v is not None else 0
+    code = OPCODE[op.name]
+    dst = op.dst_field if op.dst is None else f(op.dst)
+    a = op.a_field
+    b = op.b_field
+    if op.srcs:
+        a = f(op.srcs[0])
+    if len(op.srcs) > 1:
+        b = f(op.srcs[1])
+    if op.name in ('DIVS', 'SQRS'):
+        dst = op.dst_field
+    return (code << 31) | ((dst & 0xFF) << 23) | ((a & 0xFF) << 15) | ((b & 0xFF) << 7) | (op.imm & 0x7F)
+
+
+def nop(count):
+    return (OPCODE['NOP'] << 31) | (((count >> 8) & 0xFF) << 15) | ((count & 0xFF) << 7)
+
+
+def assemble(order, phys):
+    words = []
+    slot = 0
+    for op in order:
+        gap = op.slot - slot
+        while gap > 0:
+            n = min(gap, 0xFFFF)
+            words.append(nop(n))
+            gap -= n
+        words.append(encode(op, phys))
+        slot = op.slot + 1
+    return words
+
+
+def trig_tables():
+    sin_t, cos_t = [], []
+    for i in range(512):
+        beta = (16 * i + 7.5) * 2 * math.pi / 65536
+        sin_t.append(round(math.sin(beta) * (1 << 30)))
+        cos_t.append(round(math.cos(beta) * (1 << 30)))
+    delta = [round((2 * j - 15) * math.pi * 2048) for j in range(17)]
+    # half the squared step, Q38
+    half_square = [round(((2 * j - 15) * math.pi / 65536) ** 2 / 2 * 2 ** 38) for j in range(17)]
+    return sin_t, cos_t, delta, half_square
+
+
+def write_hpp(path, words, cycles, regs_used):
+    sin_t, cos_t, delta, half_square = trig_tables()
+    lines = ['// Generated by scripts/gen_fs_program.py, do not edit',
+             '#pragma once', '#include <cstdint>', '', 'namespace svm::fs {', '',
+             f'constexpr int kProgramLength = {len(words)};',
+             f'constexpr int kProgramSlots = {cycles};',
+             f'constexpr int kRegistersUsed = {regs_used};',
+             f'constexpr int kLatency = {LATENCY};',
+             f'constexpr int kSqrtBits = {SQRT_BITS};', '']
+    lines.append('enum Opcode {')
+    lines.append('  ' + ', '.join(f'k{n.title()}' for n in OPS))
+    lines.append('};')
+    lines.append('')
+    lines.append('constexpr uint64_t kProgram[kProgramLength] = {')
+    for i in range(0, len(words), 4):
+        lines.append('  ' + ' '.join(f'0x{w:09x}ull,' for w in words[i:i + 4]))
+    lines.append('};')
+    lines.append('')
+    for name, table in (('kSinTable', sin_t), ('kCosTable', cos_t)):
+        lines.append(f'constexpr int64_t {name}[512] = {{')
+        for i in range(0, 512, 8):
+            lines.append('  ' + ' '.join(f'{v},' for v in table[i:i + 8]))
+        lines.append('};')
+        lines.append('')
+    lines.append('constexpr int64_t kDeltaTable[17] = {')
+    lines.append('  ' + ' '.join(f'{v},' for v in delta))
+    lines.append('};')
+    lines.append('')
+    lines.append('constexpr int64_t kHalfSquareTable[17] = {')
+    lines.append('  ' + ' '.join(f'{v},' for v in half_square))
+    lines.append('};')
+    lines.append('')
+    lines.append('}  // namespace svm::fs')
+    with open(path, 'w') as f:
+        f.write('\n'.join(lines) + '\n')
+
+
+def write_rom(path, words, cycles):
+    out = ['// Generated by scripts/gen_fs_program.py, do not edit', '',
+           'module fs_program_rom (',
+           '  input  logic        clk,',
+           '  input  logic        en,',
+           '  input  logic [11:0] addr,',
+           '  output logic [35:0] data,',
+           '  output logic        last',
+           ');', '',
+           f'  // {len(words)} words, {cycles} issue slots', '',
+           f"  assign last = addr == 12'd{len(words) - 1};", '',
+           '  always_ff @(posedge clk)',
+           '    if (en)',
+           '      case (addr)']
+    for i, w in enumerate(words):
+        out.append(f"        12'd{i}: data <= 36'h{w:09x};")
+    out += [f"        default: data <= 36'h{nop(1):09x};",
+            '      endcase', '', 'endmodule']
+    with open(path, 'w') as f:
+        f.write('\n'.join(out) + '\n')
+
+
+def write_trig(path):
+    sin_t, cos_t, delta, half_square = trig_tables()
+    out = ['// Generated by scripts/gen_fs_program.py, do not edit', '',
+           'module fs_trig_rom (',
+           '  input  logic               clk,',
+           '  input  logic        [8:0]  addr,',
+           '  input  logic        [4:0]  step,',
+           '  output logic        [30:0] sin_q,',
+           '  output logic        [30:0] cos_q,',
+           '  output logic signed [17:0] delta,',
+           '  output logic signed [17:0] delta_neg,',
+           '  output logic        [16:0] half_square',
+           ');', '']
+    for name, table in (('sin_q', sin_t), ('cos_q', cos_t)):
+        out += ['  always_ff @(posedge clk)', '    case (addr)']
+        for i, v in enumerate(table):
+            out.append(f"      9'd{i}: {name} <= 31'd{v};")
+        out += [f"      default: {name} <= 31'd0;", '    endcase', '']
+    out += ['  always_comb', '    case (step)']
+    for j, v in enumerate(delta):
+        sign = '-' if v < 0 else ''
+        out.append(f"      5'd{j}: delta = {sign}18'sd{abs(v)};")
+    out += ["      default: delta = 18'sd0;", '    endcase', '']
+    out += ['  always_comb', '    case (step)']
+    for j, v in enumerate(delta):
+        sign = '-' if -v < 0 else ''
+        out.append(f"      5'd{j}: delta_neg = {sign}18'sd{abs(v)};")
+    out += ["      default: delta_neg = 18'sd0;", '    endcase', '']
+    out += ['  always_comb', '    case (step)']
+    for j, v in enumerate(half_square):
+        out.append(f"      5'd{j}: half_square = 17'd{v};")
+    out += ["      default: half_square = 17'd0;", '    endcase', '', 'endmodule']
+    with open(path, 'w') as f:
+        f.write('\n'.join(out) + '\n')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--rom', required=True)
+    parser.add_argument('--trig', required=True)
+    parser.add_argument('--hpp', required=True)
+    parser.add_argument('--live-limit', type=int, default=128)
+    args = parser.parse_args()
+
+    # a lower limit on live values trades a few slots for registers
+    for limit in range(args.live_limit, 32, -8):
+        p = Program()
+        build(p)
+        order, cycles = schedule(p, limit)
+        phys = allocate(order)
+        if phys is not None:
+            break
+    else:
+        raise SystemExit('no schedule fits the register file')
+    words = assemble(order, phys)
+    if len(words) > ROM_DEPTH:
+        raise SystemExit(f'program of {len(words)} words does not fit {ROM_DEPTH}')
+    regs_used = len(set(phys.values()))
+    write_hpp(args.hpp, words, cycles, regs_used)
+    write_rom(args.rom, words, cycles)
+    write_trig(args.trig)
+    ndiv = sum(1 for op in order if op.name == 'DIVS')
+    print(f'{len(order)} operations, {len(words)} words, {cycles} slots, '
+          f'{ndiv} divisions, {regs_used} registers')
+
+
+if __name__ == '__main__':
+    main()

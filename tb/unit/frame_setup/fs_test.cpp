@@ -1,0 +1,103 @@
+// Frame setup model against double-precision geometry
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <random>
+#include <string>
+
+#include "fs_cases.hpp"
+#include "fs_machine.hpp"
+#include "fs_program.hpp"
+#include "fs_reference.hpp"
+
+namespace {
+
+constexpr double kPixelLimit = 0.01;
+constexpr double kMinVisibleZ = 1073741824.0;  // 2**30
+constexpr int kSlotLimit = 8000;
+
+struct Totals {
+  int cases = 0, failed = 0, samples = 0;
+  double pixel = 0, relative = 0, edge = 0, min_z = INFINITY;
+};
+
+std::string verdict(const svm::fs::RunResult& run, const svm::fs::Precision& p) {
+  if (run.faults) return "datapath range: " + run.first_fault;
+  if (p.max_pixel_error > kPixelLimit) return "source position error " + std::to_string(p.max_pixel_error);
+  if (p.plane_mismatches || p.sign_mismatches || p.slope_errors || p.edge_errors) return p.first_error;
+  if (p.samples && p.min_visible_z < kMinVisibleZ) return "visible Z too small " + std::to_string(p.min_visible_z);
+  return "";
+}
+
+bool check(const char* name, const svm::RegisterFile& regs, Totals* totals, int grid) {
+  const svm::fs::RunResult run = svm::fs::run(regs);
+  const svm::fs::Precision p = svm::fs::compare_with_double(regs, run.constants, grid);
+  const std::string problem = verdict(run, p);
+  ++totals->cases;
+  totals->samples += p.samples;
+  totals->pixel = std::max(totals->pixel, p.max_pixel_error);
+  totals->relative = std::max(totals->relative, p.max_relative_error);
+  totals->edge = std::max(totals->edge, p.max_edge_error);
+  if (p.samples) totals->min_z = std::min(totals->min_z, p.min_visible_z);
+  if (!problem.empty()) {
+    ++totals->failed;
+    std::printf("FAIL %s: %s\n", name, problem.c_str());
+    return false;
+  }
+  return true;
+}
+
+// each corruption must be caught, or the comparison itself is broken
+bool detects(const char* name, const svm::RegisterFile& regs, svm::fs::RunResult run) {
+  const svm::fs::Precision p = svm::fs::compare_with_double(regs, run.constants, 24);
+  const bool caught = !verdict(run, p).empty();
+  std::printf("%s corruption %s\n", caught ? "caught" : "MISSED", name);
+  return caught;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  const int random_cases = argc > 1 ? std::atoi(argv[1]) : 200;
+  bool ok = true;
+  if (svm::fs::kProgramSlots > kSlotLimit) {
+    std::printf("FAIL program takes %d slots\n", svm::fs::kProgramSlots);
+    ok = false;
+  }
+
+  Totals totals;
+  ok &= check("standard view", fs_cases::standard_view(), &totals, 64);
+  ok &= check("standard view, short frame", fs_cases::standard_view(64, 48), &totals, 32);
+  std::mt19937 rng(20240611);
+  for (int i = 0; i < random_cases; ++i) {
+    const std::string name = "random view " + std::to_string(i);
+    ok &= check(name.c_str(), fs_cases::random_view(rng), &totals, 24);
+  }
+  std::printf("%d cases, %d failed, %d samples; max source error %.5f px, max relative error %.2e, "
+              "max edge error %.4f px (slopes under 4), min visible Z 2**%.1f, program %d slots\n",
+              totals.cases, totals.failed, totals.samples, totals.pixel, totals.relative, totals.edge,
+              std::log2(totals.min_z), svm::fs::kProgramSlots);
+
+  // corrupted constants
+  const svm::RegisterFile regs = fs_cases::standard_view();
+  const svm::fs::RunResult good = svm::fs::run(regs);
+  svm::fs::RunResult bad = good;
+  bad.constants.lane[0][6] += bad.constants.lane[0][8] / 2000;
+  ok &= detects("of a C.X constant by 1/2000 of Z", regs, bad);
+  bad = good;
+  bad.constants.lane[2][32 + 16 + 4] += bad.constants.lane[2][32 + 16 + 4] / 4000 + 1;
+  ok &= detects("of a backdrop B.Y constant by 1/4000", regs, bad);
+  bad = good;
+  bad.constants.lane[1][137] += 1;
+  ok &= detects("of a pre-select slope", regs, bad);
+  bad = good;
+  bad.constants.edges[9].x0 += 8192;
+  ok &= detects("of an edge start column by 1/8 pixel", regs, bad);
+  bad = good;
+  bad.faults = 1;
+  bad.first_fault = "planted";
+  ok &= detects("flagged as a range fault", regs, bad);
+
+  std::printf("%s\n", ok ? "PASS" : "FAIL");
+  return ok ? 0 : 1;
+}
