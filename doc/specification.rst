@@ -331,11 +331,18 @@ constants into one projected sample per cycle. It stalls only when
 Ray stepping
 ~~~~~~~~~~~~
 
-``ray_gen`` holds 25 accumulators of 48 bits: X, Y and Z of every camera on
-both planes, and the selector S. Each accumulator adds one entry of its own
-increment table per step, so its value stays exactly equal to the closed
-form. The tables are derived from the loaded A, B and C after every
-``start``, which takes 17 cycles per value (425 cycles in all).
+``ray_gen`` holds one 48-bit accumulator for X, Y and Z of every camera on
+each plane it renders. Lanes 2 and 3 render both planes and also step the
+selector S, which makes 25 accumulators. Lanes 0 and 1 show only the
+bird's-eye view, for which ``frame_setup`` writes a zero selector and zero
+plane-1 triplets, so they hold the 12 accumulators of plane 0 and use plane 0
+for every pixel. They ignore the selector and plane-1 constants, and a
+bird's-eye lane loaded with anything else would differ from the closed form.
+
+Each accumulator adds one entry of its own increment table per step, so its
+value stays exactly equal to the closed form. The tables are derived from the
+loaded A, B and C after every ``start``, which takes 17 cycles per value (425
+cycles in lanes 2 and 3, 204 in lanes 0 and 1).
 
 ============ =================== ==========================================
 Entry        Value               Used for
@@ -351,12 +358,13 @@ A seek to strip t clears the accumulators and adds the seed and then t
 times the eight-line entry, so it takes t + 3 cycles. It is used at the
 start of a frame (t = 0) and when the lane drops strips.
 
-The pre-select runs in five stages on the top 24 bits of the selected
-plane's values, while the full values wait in an eight-slot memory. The
-comparison ``|Xh| <= lim + 1`` is evaluated as
+The pre-select runs in four stages on the top 24 bits of the selected
+plane's values, while bits 47 to 7 of the values wait in an eight-slot
+memory. The comparison ``|Xh| <= lim + 1`` is evaluated as
 ``8*(|Xh| - 1) - M <= Zh*M``, which is the same test for integers. A pixel
 with n passing cameras holds the issue stage for n cycles and one with none
-for one cycle.
+for one cycle. The samples carry bits 47 to 7 of X, Y and Z and zeros below,
+because ``project`` shifts right by at least 7 (``Z >= 2**24``).
 
 Strip sequencing
 ~~~~~~~~~~~~~~~~
@@ -402,38 +410,75 @@ Projection pipeline
 queue. All stages advance together on a registered enable that is held low
 while the queue could not take one more sample. The reciprocal, the
 square root and the weight division are restoring units that give two
-result bits per stage.
+result bits per stage. The reciprocal skips its first step, because R is
+above ``2**17`` for every Zm.
+
+``Xm`` saturates exactly when a bit of X from ``e + 4`` upwards differs from
+the sign, so the normalization shifts out a 22-bit window and decides the
+saturation from a mask of Z's leading one, without shifting all 48 bits.
 
 The record fields ``ui``, ``vi``, ``fx``, ``fy`` and ``w`` are exact
 whenever the sample is inside its cone, and carry no meaning otherwise.
-This allows narrower products. Inside a cone, ``r2q <= 8 * 65535``, so
+This allows narrower values. Inside a cone, ``r2q <= 8 * 65535``, so
 ``|xs| <= 2**16``, ``|xn| < 2**20`` and ``r2h < 2**17``. We therefore clamp
-``xs`` to 18 bits, ``xn`` to 21 bits for the distortion product and ``r2h``
-to 17 bits. A clamped ``xs`` still gives ``r2q`` above every cone, so
-``in_cone`` and ``in_range`` are exact for every sample.
+``xs`` to 18 bits, and keep only the low 21 bits of ``xn`` for the
+distortion product, the low 17 bits of ``r2h`` and the low 19 bits of
+``r2q`` for the square root. A clamped ``xs`` still gives ``r2q`` above
+every cone, so ``in_cone`` and ``in_range`` are exact for every sample. The
+Horner values need their full widths (``h2`` 23 bits, ``h1`` 28 bits),
+because K1 to K3 are not bounded by the cone.
 
 Multipliers
 ~~~~~~~~~~~
 
 A product with a signed operand above 18 bits uses one MULT18X18D for its
 low 17 bits. The rest is taken either by a second multiplier or by a few
-gated adders where only two to seven bits are left.
+gated adders where only two to seven bits are left. The pre-select splits
+Zh (below ``2**23`` wherever it is used) at bit 18 in the same way.
 
 =========================== ==================== ===========
 Product                     Operands             MULT18X18D
 =========================== ==================== ===========
-``(Zh)*M``, per camera      24 x 6 bits          4
+``Zh*M``, per camera        23 x 6 bits          4
 ``Xm*R``, ``Ym*R``          22 x 17 bits         2
 ``xs*xs``, ``ys*ys``        18 x 18 bits         2
 ``K3*r2h``                  16 x 17 bits         1
-``h2*r2h``                  19 x 17 bits         1
-``h1*r2h``                  23 x 17 bits         2
+``h2*r2h``                  23 x 17 bits         1
+``h1*r2h``                  28 x 17 bits         2
 ``xn*p``, ``yn*p``          21 x 18 bits         2
 ``FX*xd``, ``FY*yd``        23 x 16 bits         4
 Total                                            18
 =========================== ==================== ===========
 
 This leaves 9 of the lane's 27 multipliers for ``blend``.
+
+Verification
+~~~~~~~~~~~~
+
+``make front-lint`` lints both lane types with Verilator (``-Wall``) against
+stand-ins for ``tile_cache`` and ``blend``, and again against the real units.
+``make front-test`` runs ``ray_gen`` and ``project`` against a C++ reference
+of the formulas above, once with two planes and once with one.
+``make front-lane-test`` runs lanes 0 and 2 with the stand-ins.
+
+=================== ==========================================================
+Test                Cases
+=================== ==========================================================
+``project``         21,844 samples with a random ready, random and boundary
+                    values of the cone, the image, p (both saturations), Xm
+                    saturation (``X = +-2**(e+4)`` and one below), ``Z =
+                    2**24``, ``w = 2**15``, extreme K1 to K3
+``ray_gen``         frames of 8 to 24 columns and 16 to 64 lines, pre-select
+                    limits on both sides with Zh below and above ``2**18``,
+                    Z crossing ``2**24``, Z wrapping modulo ``2**48``, disabled
+                    cameras, drops, a drop past the last strip and a restart
+``lane``            ring addresses, one write per pixel, done order and its
+                    handshake, a restart in mid-frame
+=================== ==========================================================
+
+The reference checks every field of every sample. Coordinates are compared
+on bits 47 to 7, and ``project`` is checked on the exact closed-form values.
+A lane with the real ``tile_cache`` and ``blend`` is not simulated here.
 
 Blend and video output
 ----------------------

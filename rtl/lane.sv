@@ -102,7 +102,8 @@ module lane
   logic         taps_valid;
   logic         pixel_valid;
 
-  ray_gen rays (
+  // Lanes 0 and 1 render only the bird's-eye view, which is all on plane 0.
+  ray_gen #(.PLANES(LANE < 2 ? 1 : 2)) rays (
     .clk, .rst_n,
     .const_we(const_hit), .const_addr, .const_data,
     .start, .need_known, .need_strip,

@@ -104,85 +104,93 @@ module project
   always_ff @(posedge clk)
     if (push) queue[queue_tail] <= result;
 
-  // stage 1: input
+  // stage 1: input, bits 47:7 only since the shift below is at least 7
   side_t              side_1;
-  logic signed [47:0] x_1, y_1, z_1;
+  logic signed [40:0] x_1, y_1, z_1;
 
   always_ff @(posedge clk)
     if (advance) begin
       side_1 <= '{cam: in_sample.cam, first: in_sample.first, last: in_sample.last,
                   none: in_sample.none, col: in_sample.col, line: in_sample.line};
-      x_1 <= in_sample.x;
-      y_1 <= in_sample.y;
-      z_1 <= in_sample.z;
+      x_1 <= in_sample.x[47:7];
+      y_1 <= in_sample.y[47:7];
+      z_1 <= in_sample.z[47:7];
     end
 
-  // stage 2: leading one of Z
-  logic [5:0]         lead_2;
-  logic signed [47:0] x_2, y_2, z_2;
-  logic [5:0]         lead;
+  // stage 2: leading one of Z and the saturation of Xm and Ym
+  // X >> sh leaves 22 bits exactly when no bit from e + 4 up differs from the
+  // sign, with e the leading one of Z. The mask marks those bits from 28 to
+  // 46, which is all that can matter with e >= 24.
+  logic [4:0]         offset, offset_2;
+  logic [18:0]        above;
+  logic               x_over_2, y_over_2;
+  logic signed [40:0] x_2, y_2;
+  logic [39:0]        z_2;
 
   always_comb begin
-    lead = '0;
-    for (int i = 0; i < 47; i++)
-      if (z_1[i]) lead = 6'(i);
+    offset = '0;
+    for (int i = 0; i < 23; i++)
+      if (z_1[17 + i]) offset = 5'(i);
+  end
+
+  always_comb begin
+    logic seen;
+    seen = |z_1[39:37];
+    for (int j = 18; j >= 0; j--) begin
+      seen     = seen || z_1[18 + j];
+      above[j] = !seen;
+    end
   end
 
   always_ff @(posedge clk)
     if (advance) begin
-      lead_2 <= lead;
-      x_2 <= x_1;
-      y_2 <= y_1;
-      z_2 <= z_1;
+      offset_2 <= offset;
+      x_over_2 <= |((x_1[39:21] ^ {19{x_1[40]}}) & above);
+      y_over_2 <= |((y_1[39:21] ^ {19{y_1[40]}}) & above);
+      x_2      <= x_1;
+      y_2      <= y_1;
+      z_2      <= z_1[39:0];
     end
 
-  // stage 3: shift to 18 significant bits of Z
-  logic signed [47:0] x_3, y_3;
+  // stage 3: Xm, Ym and the 18 significant bits of Z
+  logic signed [21:0] xm_3, ym_3;
   logic [17:0]        zm_3;
-  logic [5:0]         shift;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0]        z_shifted;
+  logic signed [40:0] x_window, y_window;
+  logic [39:0]        z_window;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign shift     = lead_2 - 6'd17;
-  assign z_shifted = z_2 >> shift;
+  assign x_window = x_2 >>> offset_2;
+  assign y_window = y_2 >>> offset_2;
+  assign z_window = z_2 >> offset_2;
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      x_3  <= x_2 >>> shift;
-      y_3  <= y_2 >>> shift;
-      zm_3 <= z_shifted[17:0];
-    end
-
-  // stage 4: saturate Xm and Ym
-  logic signed [21:0] xm_4, ym_4;
-
-  function automatic logic signed [21:0] saturate22(logic signed [47:0] value);
-    if (value > 48'sd2097151)       return 22'sh1FFFFF;
-    else if (value < -48'sd2097152) return 22'sh200000;
-    else                            return value[21:0];
+  function automatic logic signed [21:0] saturate(logic over, logic negative,
+                                                  logic signed [21:0] window);
+    if (!over)         return window;
+    else if (negative) return 22'sh200000;
+    else               return 22'sh1FFFFF;
   endfunction
 
   always_ff @(posedge clk)
     if (advance) begin
-      xm_4 <= saturate22(x_3);
-      ym_4 <= saturate22(y_3);
+      xm_3 <= saturate(x_over_2, x_2[40], x_window[21:0]);
+      ym_3 <= saturate(y_over_2, y_2[40], y_window[21:0]);
+      zm_3 <= z_window[17:0];
     end
 
   // stages 4 to 12: reciprocal
-  // R is at least 2**17 for every Z >= 2**24, so bit 17 is always set
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] recip_12;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // R is above 2**17 for every Zm, so its top bit is known and the division
+  // starts after it with the remainder 2**18 - 1 - Zm.
+  logic [16:0] recip_12;
 
-  front_divide #(.WIDTH(18), .Q_BITS(18), .FILL(1'b1)) reciprocal (
-    .clk, .en(advance), .remainder_in(18'h1FFFF), .divisor_in(zm_3), .quotient(recip_12)
+  front_divide #(.WIDTH(18), .Q_BITS(17), .FILL(1'b1)) reciprocal (
+    .clk, .en(advance), .remainder_in(~zm_3), .divisor_in(zm_3), .quotient(recip_12)
   );
 
   logic signed [21:0] xm_12, ym_12;
 
-  front_delay #(.WIDTH(44), .DEPTH(8)) xm_delay (
-    .clk, .en(advance), .d({xm_4, ym_4}), .q({xm_12, ym_12})
+  front_delay #(.WIDTH(44), .DEPTH(9)) xm_delay (
+    .clk, .en(advance), .d({xm_3, ym_3}), .q({xm_12, ym_12})
   );
 
   // stages 13 to 15: xn = Xm * R >> 18, with R = 2**17 + R'
@@ -192,18 +200,19 @@ module project
   logic signed [21:0] xn_15, yn_15;
 
   front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22)) xn_mul (
-    .clk, .en(advance), .a(xm_12), .b(recip_12[16:0]), .addend(xm_12), .p(xn_full_15)
+    .clk, .en(advance), .a(xm_12), .b(recip_12), .addend(xm_12), .p(xn_full_15)
   );
   front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22)) yn_mul (
-    .clk, .en(advance), .a(ym_12), .b(recip_12[16:0]), .addend(ym_12), .p(yn_full_15)
+    .clk, .en(advance), .a(ym_12), .b(recip_12), .addend(ym_12), .p(yn_full_15)
   );
 
   assign xn_15 = xn_full_15[39:18];
   assign yn_15 = yn_full_15[39:18];
 
-  // stage 16: clamp for the square and the distortion product
-  // Both clamps only touch samples that are far outside any cone, whose
-  // squared radius stays above the largest R2MAX after clamping.
+  // stage 16: clamp for the square, and xn for the distortion product
+  // The clamp only touches samples far outside any cone, whose squared radius
+  // stays above the largest R2MAX after clamping. The distortion product only
+  // needs in-cone values, where |xn| < 2**20.
   logic signed [17:0] xs_16, ys_16;
   logic signed [20:0] xc_16, yc_16;
 
@@ -213,18 +222,12 @@ module project
     else                           return value[17:0];
   endfunction
 
-  function automatic logic signed [20:0] clamp21(logic signed [21:0] value);
-    if (value > 22'sd1048575)       return 21'sd1048575;
-    else if (value < -22'sd1048575) return -21'sd1048575;
-    else                            return value[20:0];
-  endfunction
-
   always_ff @(posedge clk)
     if (advance) begin
       xs_16 <= clamp18(xn_15[21:3]);
       ys_16 <= clamp18(yn_15[21:3]);
-      xc_16 <= clamp21(xn_15);
-      yc_16 <= clamp21(yn_15);
+      xc_16 <= xn_15[20:0];
+      yc_16 <= yn_15[20:0];
     end
 
   // stage 17: squares
@@ -267,18 +270,16 @@ module project
   front_delay #(.WIDTH($bits(side_t)), .DEPTH(3)) side_delay_35 (
     .clk, .en(advance), .d(side_32), .q(side_35));
 
-  // stage 19: cone test and clamped radii
-  // r2h keeps 17 bits instead of 18, which is exact inside every cone since
-  // R2MAX << 3 is below 2**19.
+  // stage 19: cone test and r2h
+  // r2h keeps 17 bits, which is exact inside every cone since R2MAX << 3 is
+  // below 2**19.
   logic        in_cone_19;
   logic [16:0] r2h_19;
-  logic [18:0] r2w_19;
 
   always_ff @(posedge clk)
     if (advance) begin
       in_cone_19 <= r2q_18 <= {4'b0, r2max[side_18.cam], 3'b0};
-      r2h_19     <= (r2q_18[22:2] > 21'h1FFFF) ? 17'h1FFFF : r2q_18[18:2];
-      r2w_19     <= (r2q_18 > 23'h7FFFF) ? 19'h7FFFF : r2q_18[18:0];
+      r2h_19     <= r2q_18[18:2];
     end
 
   // stage 20: K3 * r2h
@@ -288,10 +289,10 @@ module project
     if (advance) k3_product_20 <= k3[side_19.cam] * $signed({1'b0, r2h_19});
 
   // stage 21: h2
-  logic signed [18:0] h2_21;
+  logic signed [22:0] h2_21;
 
   always_ff @(posedge clk)
-    if (advance) h2_21 <= 19'(k3_product_20 >>> 15) + 19'(k2[side_20.cam]);
+    if (advance) h2_21 <= 23'(k3_product_20 >>> 11) + 23'($signed({k2[side_20.cam], 4'b0}));
 
   logic [16:0] r2h_21, r2h_25;
 
@@ -301,22 +302,22 @@ module project
     .clk, .en(advance), .d(r2h_21), .q(r2h_25));
 
   // stages 22 to 24: h2 * r2h
-  logic signed [36:0] h2_product_24;
+  logic signed [40:0] h2_product_24;
 
-  front_mul #(.A_WIDTH(19), .B_WIDTH(17)) h2_mul (
+  front_mul #(.A_WIDTH(23), .B_WIDTH(17)) h2_mul (
     .clk, .en(advance), .a(h2_21), .b(r2h_21), .addend(1'b0), .p(h2_product_24)
   );
 
   // stage 25: h1
-  logic signed [22:0] h1_25;
+  logic signed [27:0] h1_25;
 
   always_ff @(posedge clk)
-    if (advance) h1_25 <= 23'(h2_product_24 >>> 13) + 23'($signed({k1[side_24.cam], 2'b00}));
+    if (advance) h1_25 <= 28'(h2_product_24 >>> 13) + 28'($signed({k1[side_24.cam], 6'b0}));
 
   // stages 26 to 28: h1 * r2h
-  logic signed [40:0] h1_product_28;
+  logic signed [45:0] h1_product_28;
 
-  front_mul #(.A_WIDTH(23), .B_WIDTH(17), .HIGH_DSP(1)) h1_mul (
+  front_mul #(.A_WIDTH(28), .B_WIDTH(17), .HIGH_DSP(1)) h1_mul (
     .clk, .en(advance), .a(h1_25), .b(r2h_25), .addend(1'b0), .p(h1_product_28)
   );
 
@@ -324,7 +325,7 @@ module project
   logic [17:0]        poly_29;
   logic signed [28:0] poly_raw;
 
-  assign poly_raw = 29'(h1_product_28 >>> 13) + 29'sd65536;
+  assign poly_raw = 29'((33'(h1_product_28 >>> 13) + 33'sd8) >>> 4) + 29'sd65536;
 
   always_ff @(posedge clk)
     if (advance) begin
@@ -375,24 +376,22 @@ module project
   assign u_35 = u_full_35[39:15];
   assign v_35 = v_full_35[39:15];
 
-  // stages 20 to 28: weight root
-  logic [16:0] root_28;
+  // stages 19 to 27: weight root
+  // Only in-cone weights matter, and there r2q is below 2**19.
+  logic [16:0] root_27;
 
   front_isqrt #(.ROOT_BITS(17)) weight_root (
-    .clk, .en(advance), .value({r2w_19, 15'b0}), .root(root_28)
+    .clk, .en(advance), .value({r2q_18[18:0], 15'b0}), .root(root_27)
   );
 
-  // stage 29: floor of the distance
-  logic [16:0] distance_29;
+  // stages 28 to 35: w = 2**26 / max(rq, 2048)
+  logic [16:0] distance;
+  logic [15:0] weight_35;
 
-  always_ff @(posedge clk)
-    if (advance) distance_29 <= (root_28 < 17'd2048) ? 17'd2048 : root_28;
+  assign distance = (root_27[16:11] == 0) ? 17'd2048 : root_27;
 
-  // stages 30 to 35: w = 2**22 / distance
-  logic [11:0] weight_35;
-
-  front_divide #(.WIDTH(17), .Q_BITS(12), .FILL(1'b0)) weight_divide (
-    .clk, .en(advance), .remainder_in(17'd1024), .divisor_in(distance_29), .quotient(weight_35)
+  front_divide #(.WIDTH(17), .Q_BITS(16), .FILL(1'b0)) weight_divide (
+    .clk, .en(advance), .remainder_in(17'd1024), .divisor_in(distance), .quotient(weight_35)
   );
 
   logic in_cone_35;

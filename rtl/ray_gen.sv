@@ -1,15 +1,17 @@
 // Ray generator of one lane
 //
-// We keep one 48-bit accumulator for each camera coordinate on both planes
-// and for the plane selector, 25 in all, and step them by a per-value table
-// of increments (next line, next column, next strip, seed and eight lines),
-// so every value equals C + xl*A + y*B modulo 2**48. The tables are derived
-// from the loaded A, B and C after each start. A five-stage pre-select runs
-// on the high bits while the full coordinates wait in a small slot memory,
-// and the issue stage sends one sample per passing camera.
+// We keep one 48-bit accumulator for each camera coordinate of every plane
+// and, with two planes, for the plane selector, and step them by a per-value
+// table of increments (next line, next column, next strip, seed and eight
+// lines), so every value equals C + xl*A + y*B modulo 2**48. The tables are
+// derived from the loaded A, B and C after each start. A four-stage
+// pre-select runs on the high bits while the coordinates wait in a small slot
+// memory, and the issue stage sends one sample per passing camera.
 module ray_gen
   import svm_pkg::*;
-(
+#(
+  parameter int PLANES = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -28,8 +30,14 @@ module ray_gen
   output logic        busy
 );
 
-  localparam int VALUES   = 25;
-  localparam int SELECTOR = 24;
+  // With one plane there is no selector, and every pixel uses plane 0.
+  localparam int COORDS   = NUM_CAMS * 3;
+  localparam int VALUES   = COORDS * PLANES + (PLANES > 1 ? 1 : 0);
+  localparam int SELECTOR = COORDS * PLANES;
+  localparam int LAST     = VALUES - 1;
+
+  // project never reads the low 7 bits, because Z >= 2**24 gives sh >= 7
+  localparam int KEEP = 41;
 
   // increment table entries
   localparam logic [2:0] STEP_LINE   = 3'd0;  // B
@@ -127,12 +135,14 @@ module ray_gen
   logic [4:0]  setup_step;
   logic [47:0] setup_a, setup_b, setup_c, setup_sum;
   logic        setup_done;
+  logic        setup_selector;
 
   logic        table_we;
   logic [2:0]  table_entry;
   logic [47:0] table_data;
 
-  assign setup_done = setup_value == 5'(SELECTOR) && setup_step == 5'd16;
+  assign setup_selector = PLANES > 1 && setup_value == 5'(SELECTOR);
+  assign setup_done     = setup_value == 5'(LAST) && setup_step == 5'd16;
 
   always_comb begin
     logic [7:0] offset;
@@ -141,7 +151,7 @@ module ray_gen
       5'd1:    offset = 8'd3;
       default: offset = 8'd6;
     endcase
-    if (setup_value == 5'(SELECTOR))
+    if (setup_selector)
       store_addr = 8'(LC_SEL_A) + offset / 8'd3;
     else
       store_addr = {1'b0, setup_cam, setup_plane, 4'b0} + 8'(setup_axis) + offset;
@@ -211,24 +221,18 @@ module ray_gen
       setup_value <= setup_value + 5'd1;
       setup_axis  <= (setup_axis == 2'd2) ? 2'd0 : setup_axis + 2'd1;
       if (setup_axis == 2'd2) begin
-        setup_plane <= !setup_plane;
-        if (setup_plane) setup_cam <= setup_cam + 2'd1;
+        if (PLANES > 1) setup_plane <= !setup_plane;
+        if (PLANES == 1 || setup_plane) setup_cam <= setup_cam + 2'd1;
       end
     end
 
   // accumulators
+  // op_select is a register, set one cycle ahead of the step it serves,
+  // because it addresses the increment tables of every value.
   logic [2:0]  op_select;
   logic        acc_clear;
   logic        acc_add;
   logic [47:0] acc [VALUES];
-
-  always_comb begin
-    case (state)
-      SEEK_BASE: op_select = SEED;
-      SEEK_STEP: op_select = STEP_EIGHT;
-      default:   op_select = !line_last ? STEP_LINE : !col_last ? STEP_COLUMN : STEP_STRIP;
-    endcase
-  end
 
   assign acc_clear = state == SEEK_CLEAR;
   assign acc_add   = emit || state == SEEK_BASE || (state == SEEK_STEP && seek_count != 0);
@@ -257,6 +261,13 @@ module ray_gen
   end
 
   // walk
+  logic       line_last_next, col_last_next;
+  logic [2:0] run_select;
+
+  assign line_last_next = line_in_strip == 3'd6;
+  assign col_last_next  = line_last ? col + 9'd1 == last_col : col_last;
+  assign run_select     = !line_last_next ? STEP_LINE : !col_last_next ? STEP_COLUMN : STEP_STRIP;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state         <= IDLE;
@@ -268,6 +279,7 @@ module ray_gen
       line_last     <= 1'b0;
       col_last      <= 1'b0;
       strip_fresh   <= 1'b0;
+      op_select     <= SEED;
     end else if (start) begin
       state  <= SETUP;
       target <= '0;
@@ -276,11 +288,14 @@ module ray_gen
       case (state)
         SETUP:
           if (setup_done) state <= SEEK_CLEAR;
-        SEEK_CLEAR:
-          state <= SEEK_BASE;
+        SEEK_CLEAR: begin
+          state     <= SEEK_BASE;
+          op_select <= SEED;
+        end
         SEEK_BASE: begin
           state      <= SEEK_STEP;
           seek_count <= target;
+          op_select  <= STEP_EIGHT;
         end
         SEEK_STEP:
           if (seek_count != 0) seek_count <= seek_count - 8'd1;
@@ -299,7 +314,8 @@ module ray_gen
             col           <= '0;
             line_in_strip <= '0;
             line_last     <= 1'b0;
-            col_last      <= 1'b0;
+            col_last      <= last_col == 0;
+            op_select     <= STEP_LINE;
           end
         RUN:
           if (drop) begin
@@ -307,10 +323,11 @@ module ray_gen
             state  <= (jump >= {1'b0, strips}) ? IDLE : SEEK_CLEAR;
           end else if (emit) begin
             line_in_strip <= line_in_strip + 3'd1;
-            line_last     <= line_in_strip == 3'd6;
+            line_last     <= line_last_next;
+            col_last      <= col_last_next;
+            op_select     <= run_select;
             if (line_last) begin
-              col      <= col + 9'd1;
-              col_last <= col + 9'd1 == last_col;
+              col <= col + 9'd1;
               if (col_last) begin
                 strip       <= strip + 8'd1;
                 strip_fresh <= 1'b1;
@@ -324,30 +341,44 @@ module ray_gen
 
   // plane selection
   logic [NUM_CAMS-1:0][2:0][47:0] coords;
-  logic                           plane;
 
-  assign plane = acc[SELECTOR][47];
+  if (PLANES > 1) begin : g_two_planes
+    logic plane;
+
+    assign plane = acc[SELECTOR][47];
+
+    always_comb
+      for (int c = 0; c < NUM_CAMS; c++)
+        for (int k = 0; k < 3; k++)
+          coords[c][k] = acc[c*6 + (plane ? 3 : 0) + k];
+  end else begin : g_one_plane
+    always_comb
+      for (int c = 0; c < NUM_CAMS; c++)
+        for (int k = 0; k < 3; k++)
+          coords[c][k] = acc[c*3 + k];
+  end
+
+  // Coordinates wait in an eight-slot memory, indexed by a slot number that
+  // travels with the pixel. At most five pixels are between emit and the end
+  // of issue, so a slot is never rewritten while it is still read.
+  logic [NUM_CAMS-1:0][2:0][KEEP-1:0] kept;
+  logic [NUM_CAMS*3*KEEP-1:0]         slots [8];
+  logic [2:0]                         write_slot;
 
   always_comb
     for (int c = 0; c < NUM_CAMS; c++)
       for (int k = 0; k < 3; k++)
-        coords[c][k] = acc[c*6 + (plane ? 3 : 0) + k];
-
-  // Full coordinates wait in an eight-slot memory, indexed by a slot number
-  // that travels with the pixel. At most six pixels are between emit and the
-  // end of issue, so a slot is never rewritten while it is still read.
-  logic [NUM_CAMS*3*48-1:0] slots [8];
-  logic [2:0]               write_slot;
+        kept[c][k] = coords[c][k][47 -: KEEP];
 
   always_ff @(posedge clk)
-    if (emit) slots[write_slot] <= coords;
+    if (emit) slots[write_slot] <= kept;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)    write_slot <= '0;
     else if (emit) write_slot <= write_slot + 3'd1;
 
   // pre-select stage 1: high parts
-  logic [5:1]                       valid;
+  logic [4:1]                       valid;
   logic [NUM_CAMS-1:0][23:0]        xh_1, yh_1, zh_1;
   logic [2:0]                       slot_1;
   logic [8:0]                       col_1;
@@ -365,13 +396,23 @@ module ray_gen
       line_1 <= {strip, line_in_strip};
     end
 
-  // stage 2: 8*(|h| - 1) - M as the left side of 8*(|h| - 1) <= Zh*M + M
-  logic [NUM_CAMS-1:0][27:0] x_side_2, y_side_2, x_side_4, y_side_4;
-  logic [NUM_CAMS-1:0]       z_ok_2, z_ok_5;
+  // stage 2: 8*(|h| - 1) - M as the left side of 8*(|h| - 1) <= Zh*M + M,
+  // and Zh*M in two parts, the low 18 bits of Zh on a multiplier
+  logic [NUM_CAMS-1:0][27:0] x_side_2, y_side_2, x_side_3, y_side_3;
+  logic [NUM_CAMS-1:0]       z_ok_2, z_ok_4;
+  logic [NUM_CAMS-1:0][23:0] low_2;
+  logic [NUM_CAMS-1:0][7:0]  pair_a_2, pair_b_2;
+  logic [NUM_CAMS-1:0][5:0]  top_2;
 
   function automatic logic [27:0] left_side(logic [23:0] high, logic [5:0] m, logic [6:0] m8);
-    if (high[23]) return {1'b0, ~high, 3'b0} - 28'(m);
-    else          return {1'b0, high, 3'b0} - 28'(m8);
+    return {1'b0, high ^ {24{high[23]}}, 3'b0} - 28'(high[23] ? 7'(m) : m8);
+  endfunction
+
+  // The five bits of Zh above 2**18 stay out of the multipliers. Their
+  // product with M is summed as gated shifts, in pairs here and in two adder
+  // levels in the next stage.
+  function automatic logic [7:0] pair(logic [1:0] bits, logic [5:0] m);
+    return (bits[0] ? 8'(m) : 8'd0) + (bits[1] ? 8'(m) << 1 : 8'd0);
   endfunction
 
   always_ff @(posedge clk)
@@ -380,44 +421,48 @@ module ray_gen
         x_side_2[c] <= left_side(xh_1[c], slope[c], slope_eight[c]);
         y_side_2[c] <= left_side(yh_1[c], slope[c], slope_eight[c]);
         z_ok_2[c]   <= !zh_1[c][23] && zh_1[c] != 0 && enable[c];
+        low_2[c]    <= zh_1[c][17:0] * slope[c];
+        pair_a_2[c] <= pair(zh_1[c][19:18], slope[c]);
+        pair_b_2[c] <= pair(zh_1[c][21:20], slope[c]);
+        top_2[c]    <= zh_1[c][22] ? slope[c] : 6'd0;
       end
 
-  front_delay #(.WIDTH(NUM_CAMS*56), .DEPTH(2)) side_delay (
-    .clk, .en(advance), .d({x_side_2, y_side_2}), .q({x_side_4, y_side_4})
+  // stage 3: Zh*M (Zh below 2**23 wherever z_ok is set)
+  logic [NUM_CAMS-1:0][28:0] limit_3;
+
+  always_ff @(posedge clk)
+    if (advance)
+      for (int c = 0; c < NUM_CAMS; c++) begin
+        limit_3[c]  <= {(11'(low_2[c][23:18]) + 11'(pair_a_2[c])) +
+                        ((11'(pair_b_2[c]) << 2) + (11'(top_2[c]) << 4)), low_2[c][17:0]};
+        x_side_3[c] <= x_side_2[c];
+        y_side_3[c] <= y_side_2[c];
+      end
+
+  front_delay #(.WIDTH(NUM_CAMS), .DEPTH(2)) z_delay (
+    .clk, .en(advance), .d(z_ok_2), .q(z_ok_4)
   );
-  front_delay #(.WIDTH(NUM_CAMS), .DEPTH(3)) z_delay (
-    .clk, .en(advance), .d(z_ok_2), .q(z_ok_5)
-  );
 
-  // stages 2 to 4: Zh * M
-  logic [NUM_CAMS-1:0][30:0] limit_4;
-
-  for (genvar c = 0; c < NUM_CAMS; c++) begin : g_limit
-    front_mul #(.A_WIDTH(24), .B_WIDTH(6)) limit_mul (
-      .clk, .en(advance), .a(zh_1[c]), .b(slope[c]), .addend(1'b0), .p(limit_4[c])
-    );
-  end
-
-  // stage 5: compare
-  logic [NUM_CAMS-1:0] pass_5;
-  logic [2:0]          slot_5;
-  logic [8:0]          col_5;
-  logic [10:0]         line_5;
+  // stage 4: compare
+  logic [NUM_CAMS-1:0] pass_4;
+  logic [2:0]          slot_4;
+  logic [8:0]          col_4;
+  logic [10:0]         line_4;
 
   always_ff @(posedge clk)
     if (advance)
       for (int c = 0; c < NUM_CAMS; c++)
-        pass_5[c] <= $signed(31'($signed(x_side_4[c]))) <= $signed(limit_4[c]) &&
-                     $signed(31'($signed(y_side_4[c]))) <= $signed(limit_4[c]);
+        pass_4[c] <= $signed(30'($signed(x_side_3[c]))) <= $signed({1'b0, limit_3[c]}) &&
+                     $signed(30'($signed(y_side_3[c]))) <= $signed({1'b0, limit_3[c]});
 
-  front_delay #(.WIDTH(23), .DEPTH(4)) pixel_delay (
-    .clk, .en(advance), .d({slot_1, col_1, line_1}), .q({slot_5, col_5, line_5})
+  front_delay #(.WIDTH(23), .DEPTH(3)) pixel_delay (
+    .clk, .en(advance), .d({slot_1, col_1, line_1}), .q({slot_4, col_4, line_4})
   );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        valid <= '0;
     else if (flush)    valid <= '0;
-    else if (advance)  valid <= {valid[4:1], emit};
+    else if (advance)  valid <= {valid[3:1], emit};
 
   // issue
   logic                issue_valid;
@@ -430,7 +475,7 @@ module ray_gen
   logic                issue_last;
   logic [1:0]          issue_cam;
   logic [NUM_CAMS-1:0] issue_lowest;
-  logic [NUM_CAMS*3*48-1:0] issue_coords;
+  logic [NUM_CAMS-1:0][2:0][KEEP-1:0] issue_coords;
 
   always_comb begin
     issue_cam = '0;
@@ -466,7 +511,7 @@ module ray_gen
       issue_valid   <= keep;
       issue_started <= keep;
     end else if (load) begin
-      issue_valid   <= valid[5];
+      issue_valid   <= valid[4];
       issue_started <= 1'b0;
     end else if (fire) begin
       issue_started <= 1'b1;
@@ -474,11 +519,11 @@ module ray_gen
 
   always_ff @(posedge clk)
     if (load) begin
-      issue_mask <= pass_5 & z_ok_5;
-      issue_last <= single(pass_5 & z_ok_5);
-      issue_slot <= slot_5;
-      issue_col  <= col_5;
-      issue_line <= line_5;
+      issue_mask <= pass_4 & z_ok_4;
+      issue_last <= single(pass_4 & z_ok_4);
+      issue_slot <= slot_4;
+      issue_col  <= col_4;
+      issue_line <= line_4;
     end else if (fire) begin
       issue_mask <= issue_mask & ~issue_lowest;
       issue_last <= single(issue_mask & ~issue_lowest);
@@ -494,9 +539,9 @@ module ray_gen
     out_sample.none  = issue_none;
     out_sample.col   = issue_col;
     out_sample.line  = issue_line;
-    out_sample.x     = issue_coords[(32'(issue_cam)*3 + 0)*48 +: 48];
-    out_sample.y     = issue_coords[(32'(issue_cam)*3 + 1)*48 +: 48];
-    out_sample.z     = issue_coords[(32'(issue_cam)*3 + 2)*48 +: 48];
+    out_sample.x     = {issue_coords[issue_cam][0], 7'b0};
+    out_sample.y     = {issue_coords[issue_cam][1], 7'b0};
+    out_sample.z     = {issue_coords[issue_cam][2], 7'b0};
   end
 
   assign busy = state != IDLE || valid != 0 || issue_valid;

@@ -68,9 +68,9 @@ inline Result project(int64_t x, int64_t y, int64_t z, const Camera& cam, int wi
   r.in_cone = r.r2q <= (int64_t{cam.r2max} << 3);
   int64_t r2h = r.r2q >> 2;
   if (r2h > (int64_t{1} << 18) - 1) r2h = (int64_t{1} << 18) - 1;
-  int64_t h2 = ((int64_t{cam.k3} * r2h) >> 15) + cam.k2;
-  int64_t h1 = ((h2 * r2h) >> 13) + (int64_t{cam.k1} * 4);
-  r.p = clamp(((h1 * r2h) >> 13) + 65536, 0, (int64_t{1} << 18) - 1);
+  int64_t h2 = ((int64_t{cam.k3} * r2h) >> 11) + int64_t{cam.k2} * 16;
+  int64_t h1 = ((h2 * r2h) >> 13) + int64_t{cam.k1} * 64;
+  r.p = clamp(((((h1 * r2h) >> 13) + 8) >> 4) + 65536, 0, (int64_t{1} << 18) - 1);
   int64_t xd = (xn * r.p) >> 16, yd = (yn * r.p) >> 16;
   r.u = ((int64_t{cam.fx} * xd) >> 15) + int64_t{cam.cx} * 4;
   r.v = ((int64_t{cam.fy} * yd) >> 15) + int64_t{cam.cy} * 4;
@@ -82,7 +82,7 @@ inline Result project(int64_t x, int64_t y, int64_t z, const Camera& cam, int wi
   r.fx = static_cast<int>(r.u & 63);
   r.fy = static_cast<int>(r.v & 63);
   int64_t rq = floor_sqrt(static_cast<uint64_t>(r.r2q) << 15);
-  r.w = static_cast<int>((int64_t{1} << 22) / (rq > 2048 ? rq : 2048));
+  r.w = static_cast<int>((int64_t{1} << 26) / (rq > 2048 ? rq : 2048));
   return r;
 }
 

@@ -1,7 +1,9 @@
 // ray_gen and project under test, with project fed either by ray_gen or directly
 module front_tb
   import svm_pkg::*;
-(
+#(
+  parameter int PLANES = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -49,14 +51,14 @@ module front_tb
   output logic [9:0]   proj_vi,
   output logic [5:0]   proj_fx,
   output logic [5:0]   proj_fy,
-  output logic [11:0]  proj_w
+  output logic [15:0]  proj_w
 );
 
   ray_sample_t  ray, direct_sample, project_in;
   proj_sample_t proj;
   logic         ray_out_ready, project_in_valid, project_in_ready;
 
-  ray_gen rays (
+  ray_gen #(.PLANES(PLANES)) rays (
     .clk, .rst_n, .const_we, .const_addr, .const_data,
     .start, .need_known, .need_strip,
     .out_valid(ray_valid), .out_ready(ray_out_ready), .out_sample(ray),

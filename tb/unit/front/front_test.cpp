@@ -119,11 +119,17 @@ struct Bench {
 
 int64_t fixed32(double value) { return static_cast<int64_t>(value * 4294967296.0); }
 
+// A one-plane ray_gen (bird's-eye lanes) ignores the selector and plane 1.
+#ifndef FRONT_PLANES
+#define FRONT_PLANES 2
+#endif
+constexpr int kPlanes = FRONT_PLANES;
+
 // samples that ray_gen should issue for one pixel
 std::vector<RaySample> pixel_samples(const Lane& lane, int col, int line) {
   std::vector<RaySample> out;
   int64_t s = front_ref::closed_form(lane.sel_c, lane.sel_a, lane.sel_b, col, line);
-  int plane = s >= 0 ? 0 : 1;
+  int plane = kPlanes == 1 || s >= 0 ? 0 : 1;
   for (int c = 0; c < 4; c++) {
     int64_t v[3];
     for (int k = 0; k < 3; k++)
@@ -216,6 +222,17 @@ void test_project(Bench& bench) {
     inputs.push_back({c, false, 7, (int64_t{1} << 47) - 1, (int64_t{1} << 47) - 1});
     inputs.push_back({c, false, 0, 0, (int64_t{1} << 47) - 1});
     inputs.push_back({c, true, 0, 0, 0});
+    // Xm and Ym just inside and just outside saturation, e the leading one of Z
+    for (int e = 24; e <= 43; e += 19 - c) {
+      int64_t z = (int64_t{1} << e) + 3 * c;
+      int64_t edge = int64_t{1} << (e + 4);
+      for (int64_t d = -1; d <= 0; d++) {
+        inputs.push_back({c, false, edge + d, 0, z});
+        inputs.push_back({c, false, -edge + d, 0, z});
+        inputs.push_back({c, false, 0, edge + d, z});
+        inputs.push_back({c, false, 0, -edge + d, z});
+      }
+    }
   }
 
   // boundary of a predicate along x (or y), found by bisection
@@ -288,7 +305,8 @@ void test_project(Bench& bench) {
   }
 
   // coverage of the corner classes
-  long at_limit = 0, p_high = 0, p_low = 0, u_edge = 0, z_min = 0, saturated = 0;
+  long at_limit = 0, p_high = 0, p_low = 0, u_edge = 0, z_min = 0, saturated = 0, sat_edge = 0;
+  long w_top = 0;
   for (const Input& in : inputs) {
     if (in.none) continue;
     Result r = front_ref::project(in.x, in.y, in.z, lane.cam[in.cam], kCamWidth, kCamHeight);
@@ -300,10 +318,15 @@ void test_project(Bench& bench) {
     z_min += in.z == (int64_t{1} << 24);
     int sh = 63 - __builtin_clzll(static_cast<uint64_t>(in.z)) - 17;
     saturated += (in.x >> sh) >= (int64_t{1} << 21) || (in.x >> sh) < -(int64_t{1} << 21);
+    sat_edge += (in.x >> sh) == (int64_t{1} << 21) || (in.x >> sh) == (int64_t{1} << 21) - 1 ||
+                (in.x >> sh) == -(int64_t{1} << 21) || (in.x >> sh) == -(int64_t{1} << 21) - 1;
+    w_top += r.in_cone && r.w == (1 << 15);
   }
   std::printf("project corner inputs: r2q at limit %ld, p saturated high %ld low %ld, u at edge %ld, "
-              "Z = 2**24 %ld, Xm saturated %ld\n", at_limit, p_high, p_low, u_edge, z_min, saturated);
-  CHECK(at_limit > 0 && p_high > 0 && p_low > 0 && u_edge > 0 && z_min > 0 && saturated > 0,
+              "Z = 2**24 %ld, Xm saturated %ld, Xm at saturation edge %ld, w = 2**15 %ld\n",
+              at_limit, p_high, p_low, u_edge, z_min, saturated, sat_edge, w_top);
+  CHECK(at_limit > 0 && p_high > 0 && p_low > 0 && u_edge > 0 && z_min > 0 && saturated > 0 &&
+            sat_edge > 0 && w_top > 0,
         "a corner class has no input");
 
   ProjectionChecker checker;
@@ -412,6 +435,24 @@ Lane edge_lane(Bench& bench) {
   return lane;
 }
 
+// pre-select limits with Zh above 2**18, where Zh*M leaves the multiplier
+Lane far_edge_lane(Bench& bench) {
+  Lane lane = edge_lane(bench);
+  const int64_t unit = int64_t{1} << 24;
+  for (int q = 0; q < 2; q++) {
+    // (Zh + 1) * 5 >> 3 = 655363 with Zh = 2**20 + 5, so |Xh| = 655364 passes and 655365 fails
+    lane.c[0][q][2] = ((int64_t{1} << 20) + 5) * unit + 999;
+    lane.c[0][q][0] = 655360 * unit;
+    lane.c[0][q][1] = 655358 * unit;
+    // (Zh + 1) * 1 >> 3 = 524288 with Zh = 2**22 + 3
+    lane.c[1][q][2] = ((int64_t{1} << 22) + 3) * unit;
+    lane.c[1][q][0] = -524280 * unit - 1;
+    lane.c[1][q][1] = -524285 * unit;
+  }
+  lane.slope[1] = 1;
+  return lane;
+}
+
 struct Event {
   uint64_t at_pixel;   // pixels seen before the event is applied
   bool restart;        // new start
@@ -511,18 +552,27 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
         pixels++;
         successor(s.col, s.line, expect_col, expect_line);
       }
+      // project is checked on the exact closed-form coordinates
+      RaySample exact = s;
       if (sample_index < current.size()) {
         const RaySample& e = current[sample_index];
+        if (!e.none) {
+          exact.x = e.x;
+          exact.y = e.y;
+          exact.z = e.z;
+        }
         CHECK(s.cam == e.cam && s.first == e.first && s.last == e.last && s.none == e.none &&
                   s.col == e.col && s.line == e.line,
               "%s: sample flags at col %d line %d cam %d/%d first %d/%d last %d/%d none %d/%d", name,
               s.col, s.line, s.cam, e.cam, s.first, e.first, s.last, e.last, s.none, e.none);
+        // ray_gen carries bits 47:7 and zeros below
         if (!e.none)
-          CHECK(s.x == e.x && s.y == e.y && s.z == e.z,
+          CHECK(s.x == (e.x & ~int64_t{127}) && s.y == (e.y & ~int64_t{127}) &&
+                    s.z == (e.z & ~int64_t{127}),
                 "%s: coordinates at col %d line %d cam %d", name, s.col, s.line, s.cam);
       }
       sample_index++;
-      checker.accept(s);
+      checker.accept(exact);
       // display follows one strip behind the lane
       int strip = s.line / 8;
       if (jump_col < 0 && !ended && strip - 1 > need) need = strip - 1;
@@ -559,6 +609,7 @@ int main(int argc, char** argv) {
   test_project(bench);
 
   test_chain(bench, edge_lane(bench), {}, "pre-select edges");
+  test_chain(bench, far_edge_lane(bench), {}, "pre-select edges, far");
   test_chain(bench, random_lane(bench, 16, 48, 0xF), {}, "frame 16x48");
   test_chain(bench, random_lane(bench, 8, 32, 0x5), {}, "frame 8x32");
   test_chain(bench, random_lane(bench, 24, 16, 0x0), {}, "all disabled");

@@ -23,7 +23,11 @@ int failures = 0;
     }                                                    \
   } while (0)
 
-constexpr int kLane = 2, kWidth = 16, kLines = 48, kBase = 960;
+#ifndef LANE_INDEX
+#define LANE_INDEX 2
+#endif
+
+constexpr int kLane = LANE_INDEX, kWidth = 16, kLines = 48, kBase = 960;
 
 struct Bench {
   Vlane* top;

@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*/blend.sv"
+lint_off -file "*/tile_cache.sv"
