@@ -1,0 +1,100 @@
+# Register bank test, pin plan, lint, synthesis, packing, place and route
+
+TOP_BUILD := $(BUILD)/top
+SYNTH_BUILD := $(BUILD)/synth
+PNR_BUILD := $(BUILD)/pnr
+
+# extra sources, for example stand-ins for units that are not written yet
+TOP_EXTRA ?=
+# primitives that synthesis keeps as cells, declared in the simulation models
+ECP5_CELLS := EHXPLLL IFS1P3DX OFS1P3DX OFS1P3BX ODDRX1F IDDRX1F BB
+
+DEVICE := --85k --package CABGA554 --speed 8
+LPF := constraints/svm.lpf
+PNR_SEED ?= 1
+PNR_SEEDS ?= 1 2 3 4
+PNR_PLACER ?= heap
+PNR_ROUTER ?= router1
+
+.PHONY: pins pins-check regbank-test regbank-ooc lint synth pack pnr pnr-seeds bitstream FORCE
+# pack runs synthesis first, and the two are one check so that parallel
+# checks never build the netlist twice at once
+TEST_TARGETS += pins-check regbank-test lint pack
+
+# pin plan
+pins:
+	python3 scripts/pins.py --lpf $(LPF) --table doc/pins_table.rst
+
+pins-check:
+	@mkdir -p $(TOP_BUILD)/pins
+	python3 scripts/pins.py --lpf $(TOP_BUILD)/pins/svm.lpf --table $(TOP_BUILD)/pins/pins_table.rst
+	diff -u $(LPF) $(TOP_BUILD)/pins/svm.lpf
+	diff -u doc/pins_table.rst $(TOP_BUILD)/pins/pins_table.rst
+	python3 scripts/pins_check.py --lpf $(LPF) --top rtl/svm_top.sv
+	bash scripts/pins_selftest.sh $(LPF) $(TOP_BUILD)/pins
+
+# register bank unit test
+REGBANK_SRC := rtl/svm_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv rtl/spi_slave.sv rtl/regbank.sv \
+	tb/unit/regbank/regbank_tb.sv
+
+regbank-test: $(TOP_BUILD)/regbank/regbank_tb
+	$(TOP_BUILD)/regbank/regbank_tb
+
+$(TOP_BUILD)/regbank/regbank_tb: $(REGBANK_SRC)
+	@mkdir -p $(TOP_BUILD)/regbank
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module regbank_tb -Mdir $(TOP_BUILD)/regbank/obj -o ../regbank_tb -j 4 $(REGBANK_SRC)
+
+# whole design
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module svm_top \
+		scripts/lint.vlt $(RTL_SRC) sim/ecp5_cells.sv $(TOP_EXTRA)
+
+# Synthesis reruns only when the content of its inputs changes.
+SYNTH_INPUTS := $(RTL_SRC) sim/ecp5_cells.sv scripts/synth.tcl $(TOP_EXTRA)
+
+$(SYNTH_BUILD)/inputs.sha: FORCE
+	@mkdir -p $(SYNTH_BUILD)
+	@{ yosys -V; sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(SYNTH_BUILD)/svm_top.json: $(SYNTH_BUILD)/inputs.sha
+	printf '%s\n' $(foreach cell,$(ECP5_CELLS),--blackboxed-module $(cell)) \
+		sim/ecp5_cells.sv $(RTL_SRC) $(TOP_EXTRA) > $(SYNTH_BUILD)/sources.f
+	SYNTH_BUILD=$(SYNTH_BUILD) yosys -q -l $(SYNTH_BUILD)/synth.log -c scripts/synth.tcl
+	python3 scripts/pnr_report.py synth $(SYNTH_BUILD)/synth.log
+
+synth: $(SYNTH_BUILD)/svm_top.json
+
+pack: $(SYNTH_BUILD)/svm_top.json
+	@mkdir -p $(PNR_BUILD)
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -q -l $(PNR_BUILD)/pack.log
+	python3 scripts/pnr_report.py pack $(PNR_BUILD)/pack.log --lpf $(LPF)
+
+# full place and route, outside CI
+pnr: $(PNR_BUILD)/seed$(PNR_SEED)/svm.config
+
+$(PNR_BUILD)/seed%/svm.config: $(SYNTH_BUILD)/svm_top.json $(LPF)
+	bash scripts/pnr.sh $< $(LPF) $* $(PNR_PLACER) $(PNR_ROUTER) $(PNR_BUILD)/seed$*
+
+pnr-seeds: $(SYNTH_BUILD)/svm_top.json
+	for seed in $(PNR_SEEDS); do \
+		bash scripts/pnr.sh $< $(LPF) $$seed $(PNR_PLACER) $(PNR_ROUTER) $(PNR_BUILD)/seed$$seed > /dev/null 2>&1 & \
+	done; wait
+	python3 scripts/pnr_report.py seeds $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed))
+
+bitstream: $(PNR_BUILD)/seed$(PNR_SEED)/svm.config
+	ecppack --compress $< $(PNR_BUILD)/svm.bit
+
+FORCE:
+
+# register bank alone, out of context at a third above reg_clk
+REGBANK_RTL := rtl/svm_pkg.sv rtl/cdc_sync.sv rtl/spi_slave.sv rtl/regbank.sv
+
+regbank-ooc: $(REGBANK_RTL)
+	@mkdir -p $(TOP_BUILD)/ooc
+	yosys -q -l $(TOP_BUILD)/ooc/synth.log -p "read_slang $(REGBANK_RTL) --top regbank; \
+		synth_ecp5 -top regbank -json $(TOP_BUILD)/ooc/regbank.json"
+	nextpnr-ecp5 $(DEVICE) --json $(TOP_BUILD)/ooc/regbank.json --out-of-context --freq 33 --seed 1 \
+		-q -l $(TOP_BUILD)/ooc/pnr.log
+	grep -E "Max frequency|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:" $(TOP_BUILD)/ooc/pnr.log

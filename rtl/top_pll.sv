@@ -1,0 +1,67 @@
+// EHXPLLL with feedback from CLKOP and an optional CLKOS copy
+module top_pll #(
+  parameter int    CLKI_DIV     = 1,
+  parameter int    CLKFB_DIV    = 1,
+  parameter int    CLKOP_DIV    = 8,
+  parameter int    CLKOP_CPHASE = 0,
+  parameter     CLKOS_ENABLE = "DISABLED",
+  parameter int    CLKOS_DIV    = 8,
+  parameter int    CLKOS_CPHASE = 0,
+  parameter int    CLKOS_FPHASE = 0
+) (
+  input  logic clk_in,
+  output logic clk_out,
+  output logic clk_phase,
+  output logic lock
+);
+
+  logic unused_os2, unused_os3, unused_intlock, unused_refclk, unused_intfb;
+
+  // loop filter settings as ecppll gives them for all three PLLs
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (CLKI_DIV),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (CLKOP_DIV),
+    .CLKOP_CPHASE    (CLKOP_CPHASE),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    (CLKOS_ENABLE),
+    .CLKOS_DIV       (CLKOS_DIV),
+    .CLKOS_CPHASE    (CLKOS_CPHASE),
+    .CLKOS_FPHASE    (CLKOS_FPHASE),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKFB_DIV       (CLKFB_DIV)
+  ) pll (
+    .CLKI         (clk_in),
+    .CLKFB        (clk_out),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (clk_out),
+    .CLKOS        (clk_phase),
+    .CLKOS2       (unused_os2),
+    .CLKOS3       (unused_os3),
+    .LOCK         (lock),
+    .INTLOCK      (unused_intlock),
+    .REFCLK       (unused_refclk),
+    .CLKINTFB     (unused_intfb)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+// SRAM data pads with output, enable and input registers in every pad.
+// A pad's IOLOGIC takes one clock, so all three registers run on sram_clk.
+// The input is an IDDRX1F whose Q1 is the sample taken on the falling edge of
+// sram_clk, the instant of the sram_clk_ph rising edge that clocks the SRAM.
+// It reaches the fabric one sram_clk cycle after a flop on sram_clk_ph would.
+// The data output is an ODDRX1F fed the same bit on both halves, because the
+// IOLOGIC then runs in one DDR mode for both directions.
+module top_sram_dq #(
+  parameter int WIDTH = 36
+) (
+  input  logic             clk,
+  input  logic             clear,
+  input  logic [WIDTH-1:0] dq_o,
+  input  logic             dq_oe,
+  output logic [WIDTH-1:0] dq_i,
+  inout  wire  [WIDTH-1:0] pad
+);
+
+  for (genvar i = 0; i < WIDTH; i++) begin : bits
+    logic out_q, release_q, pad_in, rise_unused;
+
+    ODDRX1F out_ff (.SCLK(clk), .RST(clear), .D0(dq_o[i]), .D1(dq_o[i]), .Q(out_q));
+    OFS1P3BX enable_ff (.D(~dq_oe), .SP(1'b1), .SCLK(clk), .PD(clear), .Q(release_q));
+    BB buffer (.I(out_q), .T(release_q), .O(pad_in), .B(pad[i]));
+    IDDRX1F in_ff (.D(pad_in), .SCLK(clk), .RST(clear), .Q0(rise_unused), .Q1(dq_i[i]));
+  end
+
+endmodule

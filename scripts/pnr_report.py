@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Reads yosys and nextpnr logs, prints the figures and fails on anything missing or unmet"""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+# clocks that every routed design must report, by the net name in svm_top
+CLOCKS = ["clk25", "sram_clk", "warp_clk", "pix_clk",
+          "cam_pclk[0]", "cam_pclk[1]", "cam_pclk[2]", "cam_pclk[3]"]
+
+# ports without an I/O register: clock inputs, the reset and the slow reg_clk pins
+UNREGISTERED = re.compile(r"^(clk25|clk27|reset_n|cam_pclk\[\d\]|spi_\w+|irq_n|led\[\d\])$")
+
+
+def fail(message):
+    print("pnr_report: FAIL %s" % message)
+    sys.exit(1)
+
+
+def read(path):
+    if not os.path.exists(path):
+        fail("%s does not exist" % path)
+    with open(path, errors="replace") as f:
+        return f.read()
+
+
+def utilisation(text, what):
+    """Cell counts of nextpnr's last device utilisation section"""
+    sections = text.split("Device utilisation:")
+    if len(sections) < 2:
+        fail("no device utilisation section in the %s log" % what)
+    counts = {}
+    for line in sections[-1].splitlines()[1:]:
+        m = re.match(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", line)
+        if not m:
+            if counts:
+                break
+            continue
+        counts[m.group(1)] = (int(m.group(2)), int(m.group(3)))
+    if not counts:
+        fail("device utilisation section of the %s log has no cell lines" % what)
+    return counts
+
+
+def synth(args):
+    text = read(args.log)
+    if "Printing statistics" not in text:
+        fail("no statistics in %s" % args.log)
+    stats = text.split("Printing statistics")[-1]
+    cells = {}
+    for name in ["LUT4", "TRELLIS_FF", "TRELLIS_COMB", "CCU2C", "DP16KD", "PDPW16KD",
+                 "MULT18X18D", "ALU54B", "EHXPLLL", "TRELLIS_IO", "ODDRX1F", "IDDRX1F"]:
+        m = re.search(r"^\s+(\d+)\s+%s\s*$" % name, stats, re.M)
+        cells[name] = int(m.group(1)) if m else 0
+    if cells["LUT4"] == 0 or cells["TRELLIS_FF"] == 0:
+        fail("statistics show no LUT4 or TRELLIS_FF cells")
+    if cells["EHXPLLL"] != 3:
+        fail("%d EHXPLLL cells, the design has 3" % cells["EHXPLLL"])
+    print("synth: " + ", ".join("%s %d" % kv for kv in cells.items() if kv[1]))
+
+
+def pack(args):
+    text = read(args.log)
+    counts = utilisation(text, "pack")
+    ports = re.findall(r'LOCATE COMP "([^"]+)"', read(args.lpf))
+    registered = [p for p in ports if not UNREGISTERED.match(p)]
+    io = counts.get("TRELLIS_IO", (0, 0))[0]
+    iologic = counts.get("IOLOGIC", (0, 0))[0] + counts.get("SIOLOGIC", (0, 0))[0]
+    plls = counts.get("EHXPLLL", (0, 0))[0]
+    print("pack: TRELLIS_IO %d, IOLOGIC and SIOLOGIC %d, EHXPLLL %d, TRELLIS_COMB %d, TRELLIS_FF %d, DP16KD %d, MULT18X18D %d"
+          % (io, iologic, plls, counts.get("TRELLIS_COMB", (0, 0))[0], counts.get("TRELLIS_FF", (0, 0))[0],
+             counts.get("DP16KD", (0, 0))[0], counts.get("MULT18X18D", (0, 0))[0]))
+    for cell, (used, available) in counts.items():
+        if used > available:
+            fail("%s needs %d cells, the device has %d" % (cell, used, available))
+    if io != len(ports):
+        fail("%d I/O cells for %d located ports" % (io, len(ports)))
+    if iologic < len(registered):
+        fail("%d pad registers packed, %d ports need one" % (iologic, len(registered)))
+    if plls != 3:
+        fail("%d PLLs packed, the design has 3" % plls)
+
+
+def clock_table(text):
+    """Last reported Fmax of every clock: name -> (achieved, target, passed)"""
+    table = {}
+    for m in re.finditer(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
+        table[m.group(1)] = (float(m.group(2)), float(m.group(4)), m.group(3) == "PASS")
+    return table
+
+
+def find_clock(table, name):
+    pattern = re.compile(r"(^|\$)%s(\$|$)" % re.escape(name))
+    hits = [k for k in table if pattern.search(k)]
+    return hits[0] if len(hits) == 1 else None
+
+
+def route_result(log, report):
+    text = read(log)
+    table = clock_table(text)
+    if not table:
+        return None, "no Fmax lines in %s" % log
+    rows, problems = [], []
+    for name in CLOCKS:
+        key = find_clock(table, name)
+        if key is None:
+            problems.append("clock %s not reported" % name)
+            continue
+        achieved, target, passed = table[key]
+        rows.append((name, achieved, target, passed))
+        if not passed:
+            problems.append("clock %s at %.2f MHz, needs %.2f MHz" % (name, achieved, target))
+    if "Routing complete" not in text and "Router2 time" not in text:
+        problems.append("routing did not complete")
+    if os.path.exists(report):
+        with open(report) as f:
+            data = json.load(f)
+        if "fmax" not in data:
+            problems.append("report has no fmax section")
+    return rows, problems
+
+
+def crossings(text):
+    """Last reported worst delay of every pair of clocks, for the crossing check"""
+    pairs = {}
+    for m in re.finditer(r"Max delay posedge \$glbnet\$(\S+?)(?:\$TRELLIS_IO_IN)?\s+->\s+"
+                         r"posedge \$glbnet\$(\S+?)(?:\$TRELLIS_IO_IN)?\s*: ([\d.]+) ns", text):
+        pairs[(m.group(1), m.group(2))] = float(m.group(3))
+    return pairs
+
+
+def route(args):
+    rows, problems = route_result(args.log, args.report)
+    if rows is None:
+        fail(problems)
+    print("%-12s %10s %10s  %s" % ("clock", "Fmax MHz", "target", "result"))
+    for name, achieved, target, passed in rows:
+        print("%-12s %10.2f %10.2f  %s" % (name, achieved, target, "PASS" if passed else "FAIL"))
+    print("worst delay between clocks (ns), checked against the crossing bounds elsewhere:")
+    for (source, sink), delay in sorted(crossings(read(args.log)).items()):
+        print("  %-12s -> %-12s %6.2f" % (source, sink, delay))
+    for p in problems:
+        print("pnr_report: FAIL %s" % p)
+    sys.exit(1 if problems else 0)
+
+
+def seeds(args):
+    results = []
+    for folder in args.folders:
+        rows, problems = route_result(os.path.join(folder, "pnr.log"), os.path.join(folder, "report.json"))
+        seconds = read(os.path.join(folder, "seconds")).strip() if os.path.exists(os.path.join(folder, "seconds")) else "?"
+        results.append((folder, rows or [], problems if rows is not None else [problems], seconds))
+    print("%-12s" % "clock" + "".join("%14s" % os.path.basename(r[0]) for r in results))
+    for name in CLOCKS:
+        line = "%-12s" % name
+        for _, rows, _, _ in results:
+            match = [r for r in rows if r[0] == name]
+            line += "%14s" % ("%.2f%s" % (match[0][1], "" if match[0][3] else " F") if match else "..")
+        print(line)
+    print("%-12s" % "seconds" + "".join("%14s" % r[3] for r in results))
+    passed = [not r[2] for r in results]
+    for folder, _, problems, _ in results:
+        for p in problems:
+            print("pnr_report: %s: %s" % (os.path.basename(folder), p))
+    if not passed[0]:
+        fail("the committed seed does not meet timing")
+    if not any(passed[1:]):
+        fail("none of the other seeds meets timing")
+    print("pnr_report: committed seed and %d of %d others meet timing" % (sum(passed[1:]), len(passed) - 1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="mode", required=True)
+    p = sub.add_parser("synth")
+    p.add_argument("log")
+    p = sub.add_parser("pack")
+    p.add_argument("log")
+    p.add_argument("--lpf", required=True)
+    p = sub.add_parser("route")
+    p.add_argument("log")
+    p.add_argument("--report", default="")
+    p = sub.add_parser("seeds")
+    p.add_argument("folders", nargs="+")
+    args = parser.parse_args()
+    {"synth": synth, "pack": pack, "route": route, "seeds": seeds}[args.mode](args)
+
+
+if __name__ == "__main__":
+    main()

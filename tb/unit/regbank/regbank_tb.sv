@@ -1,0 +1,362 @@
+// Register bank unit test with an SPI master model
+
+module regbank_tb;
+  import svm_pkg::*;
+
+  localparam real REG_HALF  = 20.0;   // 25 MHz
+  localparam real WARP_HALF = 5.556;  // 90 MHz
+  localparam real SCK_HALF  = 120.0;  // reg_clk / 6
+
+  logic clk = 1'b0, warp_clk = 1'b0;
+  logic por_n = 1'b0, hard_rst_n = 1'b0;
+  logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
+  wire  spi_miso, spi_miso_oe;
+  setup_t setup;
+  logic run;
+  logic [7:0] page_addr = '0;
+  logic [15:0] page_data;
+  logic event_valid = 1'b0;
+  logic [7:0] event_frame = '0;
+  logic go_send, go_busy = 1'b0;
+  logic [7:0] go_frame;
+  logic status_valid = 1'b0;
+  logic [3:0] status_complete = '0;
+  logic [15:0] status_parity_a = '0, status_parity_b = '0;
+  logic underflow_valid = 1'b0;
+  logic [7:0] underflow_strips = '0;
+  logic [3:0] cap_overflow = '0;
+  logic [3:0] pclk_div = '0;
+  logic [3:0] cam_clk_lost;
+  logic [7:0] soft_reset;
+  logic irq_n;
+  logic [3:0] led;
+  logic rst_n;
+
+  always #(REG_HALF) clk = ~clk;
+  always #(WARP_HALF) warp_clk = ~warp_clk;
+
+  // bit 7 of SOFT_RESET resets the bank through the same path as in svm_top
+  reset_sync reg_reset (.clk(clk), .arst_n(hard_rst_n & ~soft_reset[7]), .rst_n(rst_n));
+
+  regbank dut (.*);
+
+  // camera clocks divided by two, each running unless stopped
+  logic [3:0] cam_running = 4'hF;
+  real cam_half [4] = '{13.0, 14.7, 12.4, 16.1};
+
+  for (genvar c = 0; c < 4; c++) begin : cams
+    initial forever begin
+      #(cam_half[c] * 2.0);
+      if (cam_running[c]) pclk_div[c] = ~pclk_div[c];
+    end
+  end
+
+  int passed = 0, failed = 0;
+
+  task automatic check(input string what, input logic [15:0] got, input logic [15:0] want);
+    if (got === want) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s: got %h, expected %h", what, got, want);
+    end
+  endtask
+
+  // SPI master, mode 0, MSB first
+  logic [15:0] miso_word;
+
+  task automatic spi_word(input logic [15:0] out, output logic [15:0] in);
+    for (int i = 15; i >= 0; i--) begin
+      spi_mosi = out[i];
+      #(SCK_HALF);
+      spi_sck = 1'b1;
+      in[i] = spi_miso;
+      #(SCK_HALF);
+      spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_begin();
+    spi_cs_n = 1'b0;
+    #(SCK_HALF);
+  endtask
+
+  task automatic spi_end();
+    #(SCK_HALF);
+    spi_cs_n = 1'b1;
+    #(SCK_HALF * 2.0);
+  endtask
+
+  task automatic reg_write(input logic [14:0] addr, input logic [15:0] value);
+    logic [15:0] unused;
+    spi_begin();
+    spi_word({1'b0, addr}, unused);
+    spi_word(value, unused);
+    spi_end();
+  endtask
+
+  task automatic reg_read(input logic [14:0] addr, output logic [15:0] value);
+    logic [15:0] unused;
+    spi_begin();
+    spi_word({1'b1, addr}, unused);
+    spi_word(16'h0000, value);
+    spi_end();
+  endtask
+
+  task automatic expect_reg(input string what, input logic [14:0] addr, input logic [15:0] want);
+    logic [15:0] value;
+    reg_read(addr, value);
+    check(what, value, want);
+  endtask
+
+  task automatic frame_event(input logic [7:0] frame);
+    @(posedge clk);
+    event_frame <= frame;
+    event_valid <= 1'b1;
+    @(posedge clk);
+    event_valid <= 1'b0;
+  endtask
+
+  // waits for go and returns its frame, or 16'hFFFF on a time-out
+  task automatic wait_go(output logic [15:0] frame);
+    frame = 16'hFFFF;
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk);
+      if (go_send) begin
+        frame = {8'd0, go_frame};
+        break;
+      end
+    end
+  endtask
+
+  task automatic read_active(input logic [7:0] addr, output logic [15:0] value);
+    @(posedge warp_clk);
+    page_addr <= addr;
+    @(posedge warp_clk);
+    @(posedge warp_clk);
+    value = page_data;
+  endtask
+
+  logic [15:0] page_model [256];
+  logic [15:0] value, frame;
+  int errors;
+
+  initial begin
+    for (int i = 0; i < 256; i++) page_model[i] = '0;
+    #(REG_HALF * 7);
+    por_n = 1'b1;
+    hard_rst_n = 1'b1;
+    #(REG_HALF * 10);
+
+    // identity, defaults and MISO tristate
+    check("MISO released while CS# high", {15'd0, spi_miso_oe}, 16'd0);
+    expect_reg("ID", 15'h000, 16'h5356);
+    expect_reg("H_TOTAL reset", 15'h011, 16'd2200);
+    expect_reg("TRIGGER_LINE[3] reset", 15'h023, 16'd1109);
+    expect_reg("CAM_HEIGHT reset", 15'h031, 16'd800);
+    check("setup.h_total", {4'd0, setup.h_total}, 16'd2200);
+    check("setup.trigger_polarity", {12'd0, setup.trigger_polarity}, 16'h000F);
+
+    // burst read with auto-increment
+    begin
+      logic [15:0] words [3];
+      logic [15:0] unused;
+      reg_write(15'h004, 16'h1234);
+      spi_begin();
+      spi_word(16'h8003, unused);
+      for (int i = 0; i < 3; i++) spi_word(16'h0000, words[i]);
+      spi_end();
+      check("burst STATUS_CLEAR", words[0], 16'h0000);
+      check("burst IRQ_ENABLE", words[1], 16'h1234);
+      check("burst SOFT_RESET", words[2], 16'h0000);
+      reg_write(15'h004, 16'h0000);
+    end
+
+    // setup writes, then rejection while running
+    reg_write(15'h011, 16'd300);
+    expect_reg("H_TOTAL written", 15'h011, 16'd300);
+    check("setup.h_total follows", {4'd0, setup.h_total}, 16'd300);
+    reg_write(15'h004, 16'h1000);
+    reg_write(15'h001, 16'h0001);
+    check("run", {15'd0, run}, 16'd1);
+    reg_write(15'h011, 16'd999);
+    expect_reg("H_TOTAL kept while running", 15'h011, 16'd300);
+    expect_reg("STATUS write rejected", 15'h002, 16'h1000);
+    check("irq on reject", {15'd0, irq_n}, 16'd0);
+    reg_write(15'h003, 16'h1000);
+    expect_reg("STATUS cleared", 15'h002, 16'h0000);
+    repeat (3) @(posedge clk);
+    check("irq released", {15'd0, irq_n}, 16'd1);
+
+    // burst write of the shadow page, read back
+    begin
+      logic [15:0] unused;
+      spi_begin();
+      spi_word(16'h0100, unused);
+      for (int i = 0; i < 40; i++) begin
+        spi_word(16'hA000 + 16'(i), unused);
+        page_model[i] = 16'hA000 + 16'(i);
+      end
+      spi_end();
+    end
+    expect_reg("shadow 0x105", 15'h105, 16'hA005);
+    read_active(8'h05, value);
+    check("active untouched before flip", value, 16'h0000);
+
+    // flip: pending, writes rejected, copy at the event, go after it
+    reg_write(15'h001, 16'h0003);
+    expect_reg("FLIP_PENDING", 15'h002, 16'h0100);
+    expect_reg("CONTROL FLIP reads 0", 15'h001, 16'h0001);
+    reg_write(15'h106, 16'hDEAD);
+    expect_reg("STATUS pending and rejected", 15'h002, 16'h1100);
+    expect_reg("shadow kept", 15'h106, 16'hA006);
+    reg_write(15'h003, 16'h1000);
+    frame_event(8'h21);
+    wait_go(frame);
+    check("go after copy", frame, 16'h0021);
+    expect_reg("flip done", 15'h002, 16'h0000);
+    errors = 0;
+    for (int i = 0; i < 256; i++) begin
+      read_active(8'(i), value);
+      if (value !== page_model[i]) errors++;
+    end
+    check("active page equals shadow", 16'(errors), 16'd0);
+
+    // partial update keeps every register not written
+    reg_write(15'h1A3, 16'h7777);
+    page_model[8'hA3] = 16'h7777;
+    reg_write(15'h001, 16'h0003);
+    frame_event(8'h22);
+    wait_go(frame);
+    check("go after second flip", frame, 16'h0022);
+    errors = 0;
+    for (int i = 0; i < 256; i++) begin
+      read_active(8'(i), value);
+      if (value !== page_model[i]) errors++;
+    end
+    check("partial update", 16'(errors), 16'd0);
+
+    // go without flip waits for busy to drop
+    go_busy = 1'b1;
+    frame_event(8'h23);
+    repeat (20) @(posedge clk);
+    check("go held while busy", {15'd0, go_send}, 16'd0);
+    go_busy = 1'b0;
+    wait_go(frame);
+    check("go without flip", frame, 16'h0023);
+    expect_reg("FRAME_COUNT", 15'h006, 16'd3);
+
+    // reads during a copy still see the shadow page
+    reg_write(15'h001, 16'h0003);
+    frame_event(8'h24);
+    expect_reg("shadow read during copy", 15'h1A3, 16'h7777);
+    wait_go(frame);
+    check("go after read during copy", frame, 16'h0024);
+
+    // Reset in mid-transfer: the rest of the transfer is ignored. Decoded out
+    // of step from the reset on, these words would write 0x00AA to IRQ_ENABLE.
+    begin
+      logic [15:0] unused;
+      reg_write(15'h001, 16'h0000);
+      spi_begin();
+      fork
+        spi_word(16'h7F00, unused);
+        begin
+          #(SCK_HALF * 15);
+          hard_rst_n = 1'b0;
+          #(REG_HALF * 6);
+          hard_rst_n = 1'b1;
+        end
+      join
+      spi_word(16'h0400, unused);
+      spi_word(16'hAA00, unused);
+      spi_end();
+      expect_reg("IRQ_ENABLE after reset in transfer", 15'h004, 16'h0000);
+      expect_reg("H_TOTAL back to reset value", 15'h011, 16'd2200);
+      reg_write(15'h004, 16'h0055);
+      expect_reg("first transfer after reset", 15'h004, 16'h0055);
+    end
+
+    // clock monitor: a stopped camera is lost and rejoins
+    repeat (100) @(posedge clk);
+    check("all clocks present", {12'd0, cam_clk_lost}, 16'd0);
+    cam_running[2] = 1'b0;
+    repeat (70) @(posedge clk);
+    check("camera 2 clock lost", {12'd0, cam_clk_lost}, 16'h0004);
+    expect_reg("STATUS camera 2 lost", 15'h002, 16'h0004);
+    check("irq on lost camera", {15'd0, irq_n}, 16'd0);
+    cam_running[2] = 1'b1;
+    repeat (40) @(posedge clk);
+    check("camera 2 clock back", {12'd0, cam_clk_lost}, 16'h0000);
+
+    // frame health from pingpong status
+    @(posedge clk);
+    status_complete <= 4'b1011;
+    status_parity_b <= 16'd5;
+    status_valid    <= 1'b1;
+    @(posedge clk);
+    status_valid    <= 1'b0;
+    expect_reg("STATUS frame lost, valid, parity B", 15'h002, 16'h08B4);
+    expect_reg("PARITY_COUNT_B", 15'h009, 16'd5);
+    reg_write(15'h003, 16'h0800);
+    @(posedge clk);
+    status_complete <= 4'b1111;
+    status_valid    <= 1'b1;
+    @(posedge clk);
+    status_valid    <= 1'b0;
+    expect_reg("STATUS camera complete again, no new parity error", 15'h002, 16'h00F0);
+    expect_reg("PARITY_COUNT_B kept", 15'h009, 16'd5);
+    @(posedge clk);
+    status_parity_b <= 16'd7;
+    status_valid    <= 1'b1;
+    @(posedge clk);
+    status_valid    <= 1'b0;
+    expect_reg("STATUS new parity errors", 15'h002, 16'h08F0);
+    expect_reg("PARITY_COUNT_B follows", 15'h009, 16'd7);
+
+    // underflow and capture overflow
+    repeat (2) begin
+      @(posedge clk);
+      underflow_strips <= 8'd3;
+      underflow_valid  <= 1'b1;
+      @(posedge clk);
+      underflow_valid  <= 1'b0;
+    end
+    cap_overflow[1] = 1'b1;
+    repeat (4) @(posedge clk);
+    cap_overflow[1] = 1'b0;
+    expect_reg("UNDERFLOW_COUNT", 15'h007, 16'd6);
+    expect_reg("STATUS sticky bits", 15'h002, 16'h2AF0);
+    reg_write(15'h003, 16'h3E00);
+    expect_reg("STATUS sticky cleared", 15'h002, 16'h00F0);
+
+    // soft resets are stretched, and bit 7 resets the bank itself
+    fork
+      reg_write(15'h005, 16'h0021);
+      begin
+        @(posedge soft_reset[5]);
+        for (int i = 0; i < 8; i++) begin
+          @(posedge clk);
+          if (soft_reset != 8'h21) errors = 100;
+        end
+        check("soft reset stretched", 16'(errors), 16'd0);
+      end
+    join
+    repeat (30) @(posedge clk);
+    check("soft reset released", {8'd0, soft_reset}, 16'd0);
+    reg_write(15'h005, 16'h0080);
+    repeat (40) @(posedge clk);
+    expect_reg("IRQ_ENABLE after bank soft reset", 15'h004, 16'h0000);
+    expect_reg("ID after bank soft reset", 15'h000, 16'h5356);
+
+    $display("regbank_tb: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "regbank_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "regbank_tb: time-out");
+  end
+
+endmodule
