@@ -1,0 +1,185 @@
+// Tile server for the four lanes' caches. It takes tile requests round robin,
+// reads the 64 words of each tile from the read bank through pingpong, and
+// writes a header and the words into the requesting lane's fill FIFO. Every
+// word in flight holds a place in a 32-entry queue, so responses always have
+// room while a fill FIFO is full. After its own reset the server first writes
+// a restart word to every lane, which makes the lanes re-send what was lost.
+module tile_server
+  import svm_pkg::*;
+(
+  input  logic              clk,
+  input  logic              por_n,
+  input  logic              rst_n,
+
+  input  logic [3:0]        req_empty,
+  output logic [3:0]        req_rd_en,
+  input  logic [3:0][35:0]  req_data,
+
+  output logic [3:0]        fill_wr_en,
+  output logic [3:0][35:0]  fill_data,
+  input  logic [3:0]        fill_full,
+
+  output logic              rd_req,
+  output logic [20:0]       rd_addr,
+  input  logic              rsp_valid,
+  input  logic [31:0]       rsp_data,
+  input  logic              rsp_perr,
+
+  input  logic              swap,
+  input  logic [7:0]        frame_no
+);
+
+  localparam int QUEUE_BITS  = 5;
+  localparam int QUEUE_DEPTH = 2 ** QUEUE_BITS;
+
+  localparam logic [1:0] FILL_HEADER  = 2'b10;
+  localparam logic [1:0] FILL_RESTART = 2'b11;
+
+  // restart words
+  logic [3:0] restart_pending;
+  logic [3:0] restart_write;
+
+  assign restart_write = restart_pending & ~fill_full;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) restart_pending <= 4'b1111;
+    else        restart_pending <= restart_pending & ~restart_write;
+
+  // queue of words in flight: headers, and reads waiting for their response
+  typedef struct packed {
+    logic [1:0] lane;
+    logic       header;
+    logic [3:0] epoch;
+    logic [1:0] id;
+  } entry_t;
+
+  entry_t          queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS:0] queue_wr, queue_rd, queue_count;
+  logic            queue_push, queue_pop;
+  entry_t          queue_in, head;
+
+  assign queue_count = queue_wr - queue_rd;
+  assign head        = queue[queue_rd[QUEUE_BITS-1:0]];
+
+  always_ff @(posedge clk)
+    if (queue_push) queue[queue_wr[QUEUE_BITS-1:0]] <= queue_in;
+
+  // read responses, at most one per queued read
+  logic [32:0]         response [QUEUE_DEPTH];
+  logic [QUEUE_BITS:0] response_wr, response_rd;
+  logic                response_ready;
+
+  assign response_ready = response_wr != response_rd;
+
+  always_ff @(posedge clk)
+    if (rsp_valid) response[response_wr[QUEUE_BITS-1:0]] <= {rsp_perr, rsp_data};
+
+  // issue: one request at a time, header first, then 8 lines of 8 words
+  logic        busy, header_done;
+  logic [1:0]  lane, last_lane, pick;
+  logic        pick_valid;
+  logic [3:0]  epoch;
+  logic [1:0]  id;
+  logic [20:0] line_base;
+  logic [5:0]  word;
+  logic [3:0]  eligible;
+  logic        room;
+
+  assign eligible = ~req_empty & ~restart_pending;
+  assign room     = queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick       = last_lane;
+    for (int step = 4; step >= 1; step--)
+      if (eligible[2'(last_lane + 2'(step))]) begin
+        pick_valid = 1'b1;
+        pick       = 2'(last_lane + 2'(step));
+      end
+  end
+
+  always_comb begin
+    req_rd_en = '0;
+    if (!busy && pick_valid) req_rd_en[pick] = 1'b1;
+  end
+
+  assign queue_push = busy && room;
+  assign rd_req     = queue_push && header_done;
+  assign rd_addr    = {line_base[20:3], word[2:0]};
+
+  always_comb begin
+    queue_in.lane   = lane;
+    queue_in.header = !header_done;
+    queue_in.epoch  = epoch;
+    queue_in.id     = id;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      busy      <= 1'b0;
+      last_lane <= 2'd3;
+    end else if (!busy) begin
+      if (pick_valid) begin
+        busy      <= 1'b1;
+        last_lane <= pick;
+      end
+    end else if (rd_req && word == 6'd63) begin
+      busy <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (!busy) begin
+      lane        <= pick;
+      epoch       <= req_data[pick][35:32];
+      id          <= req_data[pick][31:30];
+      line_base   <= req_data[pick][20:0];
+      word        <= '0;
+      header_done <= 1'b0;
+    end else if (queue_push) begin
+      header_done <= 1'b1;
+      if (rd_req) begin
+        word <= word + 1'b1;
+        if (word[2:0] == 3'd7) line_base <= line_base + 21'(ROW_STRIDE);
+      end
+    end
+
+  // output: the queue head goes to its lane once its word is here
+  logic        out_write;
+  logic [35:0] out_word;
+
+  assign out_write = queue_count != '0 && (head.header || response_ready) && !fill_full[head.lane];
+  assign queue_pop = out_write;
+
+  always_comb
+    if (head.header)
+      out_word = {FILL_HEADER, 2'b00, head.epoch, head.id, 26'd0};
+    else
+      out_word = {1'b0, response[response_rd[QUEUE_BITS-1:0]][32], 2'b00,
+                  response[response_rd[QUEUE_BITS-1:0]][31:0]};
+
+  always_comb
+    for (int l = 0; l < 4; l++) begin
+      fill_wr_en[l] = restart_write[l] || (out_write && head.lane == 2'(l));
+      fill_data[l]  = restart_write[l] ? {FILL_RESTART, 34'd0} : out_word;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+      response_wr <= '0;
+      response_rd <= '0;
+    end else begin
+      if (queue_push) queue_wr <= queue_wr + 1'b1;
+      if (queue_pop)  queue_rd <= queue_rd + 1'b1;
+      if (rsp_valid)  response_wr <= response_wr + 1'b1;
+      if (queue_pop && !head.header) response_rd <= response_rd + 1'b1;
+    end
+
+  // The swap needs no action here: requests sent before a lane's frame start
+  // carry that lane's old epoch and are dropped by the lane.
+  logic unused;
+  assign unused = ^{por_n, swap, frame_no, req_data[0][29:21], req_data[1][29:21],
+                    req_data[2][29:21], req_data[3][29:21]};
+
+endmodule

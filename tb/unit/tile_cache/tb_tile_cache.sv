@@ -1,0 +1,370 @@
+// Two lanes' tile caches, their crossing FIFOs and the tile server on a bank model
+`timescale 1ns / 1ps
+module tb_tile_cache;
+  import svm_pkg::*;
+
+  localparam int LANES   = 2;
+  localparam int LATENCY = 7;
+
+  logic warp_clk = 0, sram_clk = 0;
+  logic warp_por_n = 0, warp_rst_n = 0, sram_por_n = 0, sram_rst_n = 0;
+
+  always #5.55 warp_clk = !warp_clk;
+  always #4.0  sram_clk = !sram_clk;
+
+  // bank contents: a word depends on its address, the frame and nothing else
+  int unsigned bank_frame = 0;
+
+  function automatic logic [31:0] image_word(input int unsigned frame, input int unsigned address);
+    logic [31:0] x;
+    x = address * 32'h9E3779B1 ^ (frame + 1) * 32'h85EBCA77;
+    x = x ^ (x >> 15);
+    return x * 32'hC2B2AE3D;
+  endfunction
+
+  // lane side
+  logic [3:0]   cam_valid = 4'b1011;
+  logic         frame_start = 0;
+  logic [3:0]   frame_tag = 0;
+  logic         in_valid [LANES];
+  logic         in_ready [LANES];
+  proj_sample_t in_sample [LANES];
+  logic         out_valid [LANES];
+  tap_sample_t  out_sample [LANES];
+  logic         stall [LANES];
+
+  logic [3:0]        req_empty, req_rd_en, fill_wr_en, fill_full;
+  logic [3:0][35:0]  req_data, fill_data;
+
+  logic        rd_req, rsp_valid, rsp_perr;
+  logic [20:0] rd_addr;
+  logic [31:0] rsp_data;
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    logic        req_wr_en, req_full, fill_rd_en, fill_empty;
+    logic [35:0] req_wr_data, fill_rd_data;
+
+    tile_cache cache (
+      .clk(warp_clk), .por_n(warp_por_n), .rst_n(warp_rst_n),
+      .frame_start, .frame_tag, .cam_valid,
+      .in_valid(in_valid[l]), .in_ready(in_ready[l]), .in_sample(in_sample[l]),
+      .out_valid(out_valid[l]), .out_sample(out_sample[l]),
+      .req_wr_en, .req_wr_data, .req_full,
+      .fill_rd_en, .fill_rd_data, .fill_empty,
+      .stall(stall[l])
+    );
+
+    cdc_fifo request (
+      .wr_clk(warp_clk), .wr_rst_n(warp_rst_n), .wr_en(req_wr_en), .wr_data(req_wr_data), .wr_full(req_full),
+      .rd_clk(sram_clk), .rd_rst_n(sram_rst_n), .rd_en(req_rd_en[l]), .rd_data(req_data[l]), .rd_empty(req_empty[l])
+    );
+
+    cdc_fifo fill (
+      .wr_clk(sram_clk), .wr_rst_n(sram_rst_n), .wr_en(fill_wr_en[l]), .wr_data(fill_data[l]), .wr_full(fill_full[l]),
+      .rd_clk(warp_clk), .rd_rst_n(warp_rst_n), .rd_en(fill_rd_en), .rd_data(fill_rd_data), .rd_empty(fill_empty)
+    );
+  end
+
+  for (genvar l = LANES; l < 4; l++) begin : idle_lane
+    assign req_empty[l] = 1'b1;
+    assign req_data[l]  = '0;
+    assign fill_full[l] = 1'b0;
+  end
+
+  tile_server server (
+    .clk(sram_clk), .por_n(sram_por_n), .rst_n(sram_rst_n),
+    .req_empty, .req_rd_en, .req_data, .fill_wr_en, .fill_data, .fill_full,
+    .rd_req, .rd_addr, .rsp_valid, .rsp_data, .rsp_perr,
+    .swap(1'b0), .frame_no(8'd0)
+  );
+
+  // tile read port with a fixed latency, parity errors on every 97th word
+  logic [LATENCY-1:0] pipe_valid;
+  logic [20:0]        pipe_addr [LATENCY];
+
+  always_ff @(posedge sram_clk or negedge sram_rst_n)
+    if (!sram_rst_n) pipe_valid <= '0;
+    else             pipe_valid <= {pipe_valid[LATENCY-2:0], rd_req};
+
+  always_ff @(posedge sram_clk) begin
+    pipe_addr[0] <= rd_addr;
+    for (int i = 1; i < LATENCY; i++) pipe_addr[i] <= pipe_addr[i-1];
+  end
+
+  assign rsp_valid = pipe_valid[LATENCY-1];
+  assign rsp_data  = image_word(bank_frame, 32'(pipe_addr[LATENCY-1]));
+  assign rsp_perr  = pipe_addr[LATENCY-1] % 97 == 0;
+
+  // expected samples per lane
+  typedef struct {
+    proj_sample_t s;
+    logic         fetch;
+  } expect_t;
+
+  expect_t expected [LANES][$];
+  int      checked = 0, fetched = 0, errors = 0, idle_cycles [LANES];
+  int      stall_cycles = 0;
+  bit      expired = 0;
+
+  function automatic logic [31:0] tap(input proj_sample_t s, input int dl, input int dw);
+    int unsigned address;
+    address = s.cam * 2 ** 19 + (s.vi + dl) * ROW_STRIDE + s.ui / 2 + dw;
+    return image_word(bank_frame, address);
+  endfunction
+
+  always @(posedge warp_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (out_valid[l]) begin
+        expect_t e;
+        if (expected[l].size() == 0) begin
+          $display("ERROR lane %0d: output with nothing expected", l);
+          errors++;
+        end else begin
+          e = expected[l].pop_front();
+          if (out_sample[l].s != e.s) begin
+            $display("ERROR lane %0d: sample out of order, col %0d line %0d cam %0d", l,
+                     out_sample[l].s.col, out_sample[l].s.line, out_sample[l].s.cam);
+            errors++;
+          end else if (e.fetch && !expired) begin
+            if (out_sample[l].d00 != tap(e.s, 0, 0) || out_sample[l].d01 != tap(e.s, 0, 1) ||
+                out_sample[l].d10 != tap(e.s, 1, 0) || out_sample[l].d11 != tap(e.s, 1, 1)) begin
+              $display("ERROR lane %0d: taps wrong at ui %0d vi %0d cam %0d", l,
+                       e.s.ui, e.s.vi, e.s.cam);
+              errors++;
+            end
+          end else if (!e.fetch && {out_sample[l].d00, out_sample[l].d01,
+                                    out_sample[l].d10, out_sample[l].d11} != '0) begin
+            $display("ERROR lane %0d: pass-through sample with taps", l);
+            errors++;
+          end
+          checked++;
+          if (e.fetch) fetched++;
+        end
+      end
+      if (in_valid[l] && in_ready[l])
+        expected[l].push_back('{in_sample[l], in_sample[l].in_range && !in_sample[l].none &&
+                                cam_valid[in_sample[l].cam]});
+      // held samples come out after a frame start without taps
+      if (frame_start)
+        foreach (expected[l][i]) expected[l][i].fetch = 1'b0;
+      if (!warp_rst_n) expected[l].delete();
+      if (expected[l].size() != 0 && !out_valid[l]) idle_cycles[l]++;
+      else idle_cycles[l] = 0;
+      if (idle_cycles[l] > 3000) begin
+        $display("ERROR lane %0d: no output for 3000 cycles with %0d samples waiting", l,
+                 expected[l].size());
+        if (l == 0)
+          $display("lane 0: b1 %b fetch %b ready %b slots %h %h %h %h busy %b reissue %b fill %0d c2 %b missing %b alloc %b stall %b epoch %0d req_full %b fill_empty %b",
+            lane[0].cache.b1_valid, lane[0].cache.b1_fetch, lane[0].cache.b1_ready,
+            lane[0].cache.b1_slot[0], lane[0].cache.b1_slot[1], lane[0].cache.b1_slot[2], lane[0].cache.b1_slot[3],
+            lane[0].cache.miss_busy, lane[0].cache.reissue, lane[0].cache.fill_state, lane[0].cache.c2_valid,
+            lane[0].cache.missing, lane[0].cache.allocate, lane[0].cache.stall, lane[0].cache.epoch,
+            lane[0].req_full, lane[0].fill_empty);
+        $fatal(1);
+      end
+      if (stall[l]) stall_cycles++;
+    end
+  end
+
+  // sample streams
+  int window_size = 64;
+  int centre_u [LANES], centre_v [LANES];
+  bit sending = 0;
+  int sequence_no = 0;
+
+  function automatic proj_sample_t random_sample(input int l);
+    proj_sample_t s;
+    int u, v;
+    s        = '0;
+    s.cam    = 2'($urandom_range(3));
+    s.col    = 9'(sequence_no);
+    s.line   = 11'(sequence_no >> 9);
+    s.first  = 1'b1;
+    s.last   = 1'b1;
+    s.none   = $urandom_range(31) == 0;
+    s.in_range = $urandom_range(15) != 0;
+    u = centre_u[l] + $urandom_range(window_size) - window_size / 2;
+    v = centre_v[l] + $urandom_range(window_size / 2) - window_size / 4;
+    if (window_size > 2000) begin
+      u = $urandom_range(1277);
+      v = $urandom_range(798);
+    end
+    // tiles four apart in both directions share a set
+    if (window_size == 0) begin
+      u = (4 * $urandom_range(19)) * 16 + 4 + $urandom_range(6);
+      v = (4 * $urandom_range(24)) * 8 + 2 + $urandom_range(3);
+    end
+    if (u < 0) u = 0;
+    if (u > 1277) u = 1277;
+    if (v < 0) v = 0;
+    if (v > 798) v = 798;
+    s.ui = 11'(u);
+    s.vi = 10'(v);
+    s.fx = 6'($urandom);
+    s.fy = 6'($urandom);
+    s.w  = 12'($urandom);
+    return s;
+  endfunction
+
+  for (genvar l = 0; l < LANES; l++) begin : source
+    always @(posedge warp_clk) begin
+      if (in_valid[l] && in_ready[l]) begin
+        in_valid[l] <= 1'b0;
+        sequence_no++;
+      end
+      if (sending && (!in_valid[l] || in_ready[l]) && $urandom_range(7) != 0) begin
+        in_valid[l]  <= 1'b1;
+        in_sample[l] <= random_sample(l);
+        if ($urandom_range(15) == 0) begin
+          centre_u[l] = (centre_u[l] + 1) % 1280;
+          if (centre_u[l] == 0) centre_v[l] = (centre_v[l] + 16) % 800;
+        end
+      end
+      if (!sending || frame_start || !warp_rst_n) in_valid[l] <= 1'b0;
+    end
+  end
+
+  // steps
+  task automatic warp_cycles(input int n);
+    repeat (n) @(posedge warp_clk);
+  endtask
+
+  task automatic new_frame();
+    sending = 0;
+    warp_cycles(4);
+    bank_frame++;
+    expired = 1;
+    warp_cycles(2);
+    @(negedge warp_clk) frame_start = 1;
+    @(negedge warp_clk) frame_start = 0;
+    frame_tag = frame_tag + 1;
+    expired = 0;
+  endtask
+
+  // a swap and frame start while misses are outstanding
+  task automatic new_frame_in_flight();
+    warp_cycles($urandom_range(5, 60));
+    bank_frame++;
+    expired = 1;
+    @(negedge warp_clk) frame_start = 1;
+    @(negedge warp_clk) frame_start = 0;
+    expired = 0;
+  endtask
+
+  task automatic run(input string name, input int cycles);
+    int start_count;
+    start_count = checked;
+    sending = 1;
+    warp_cycles(cycles);
+    $display("%-34s %7d samples out, %0d errors so far", name, checked - start_count, errors);
+  endtask
+
+  task automatic drain();
+    sending = 0;
+    for (int i = 0; i < 4000; i++) begin
+      if (expected[0].size() == 0 && expected[1].size() == 0) break;
+      warp_cycles(1);
+    end
+    if (expected[0].size() != 0 || expected[1].size() != 0) begin
+      $display("ERROR: samples still waiting after drain");
+      errors++;
+    end
+  endtask
+
+  initial begin
+    int seed;
+    for (int l = 0; l < LANES; l++) begin
+      in_valid[l] = 0;
+      in_sample[l] = '0;
+      centre_u[l] = 100 + 500 * l;
+      centre_v[l] = 200 + 100 * l;
+    end
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    #30 warp_por_n = 1; sram_por_n = 1;
+    #40 @(posedge warp_clk) warp_rst_n <= 1;
+    @(posedge sram_clk) sram_rst_n <= 1;
+    warp_cycles(40);
+    new_frame();
+
+    run("local window", 6000);
+    drain();
+    window_size = 8;
+    run("two misses on one tile", 3000);
+    drain();
+    window_size = 1200;
+    run("scattered, evictions", 8000);
+    drain();
+    window_size = 4000;
+    run("whole image", 8000);
+    drain();
+    window_size = 0;
+    run("one set, many tags", 6000);
+    drain();
+    window_size = 64;
+
+    sending = 1;
+    for (int i = 0; i < 8; i++) begin
+      window_size = 400;
+      new_frame_in_flight();
+      run("frame start with fills in flight", 1500);
+    end
+    drain();
+    new_frame();
+
+    // warp reset alone with requests queued
+    for (int i = 0; i < 4; i++) begin
+      sending = 1;
+      warp_cycles($urandom_range(20, 200));
+      @(posedge warp_clk) warp_rst_n <= 0;
+      sending = 0;
+      warp_cycles($urandom_range(2, 30));
+      @(posedge warp_clk) warp_rst_n <= 1;
+      warp_cycles(20);
+      new_frame();
+      run("after warp reset", 2000);
+    end
+    drain();
+
+    // sram reset alone in mid-traffic, the lanes keep their frame
+    for (int i = 0; i < 4; i++) begin
+      sending = 1;
+      warp_cycles($urandom_range(20, 300));
+      @(posedge sram_clk) sram_rst_n <= 0;
+      repeat ($urandom_range(2, 40)) @(posedge sram_clk);
+      @(posedge sram_clk) sram_rst_n <= 1;
+      run("across sram reset", 3000);
+    end
+    drain();
+
+    // first cycle after each reset ends
+
+    @(posedge warp_clk) warp_rst_n <= 0;
+    warp_cycles(3);
+    @(posedge warp_clk) warp_rst_n <= 1;
+    new_frame();
+    sending = 1;
+    @(posedge sram_clk) sram_rst_n <= 0;
+    repeat (3) @(posedge sram_clk);
+    @(posedge sram_clk) sram_rst_n <= 1;
+    run("access right after resets", 2000);
+    drain();
+
+    $display("checked %0d samples (%0d with taps), %0d stall cycles, %0d errors",
+             checked, fetched, stall_cycles, errors);
+    if (errors != 0 || fetched < 1500) begin
+      $display("FAIL");
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("ERROR: time-out");
+    $fatal(1);
+  end
+
+endmodule
