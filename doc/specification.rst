@@ -487,32 +487,49 @@ Blend
 ~~~~~
 
 ``blend`` takes one tap sample per cycle and gives one pixel per sample
-flagged ``last``. It never stalls, and every pixel leaves 28 ``warp_clk``
-cycles after its last sample entered. Hatch and uncovered pixels travel the
-same pipeline as blended ones, so pixels leave in the order they came.
+flagged ``last``. It never stalls, and every pixel leaves 33 ``warp_clk``
+cycles after its last sample entered. Hatch, uncovered and single-sample
+pixels travel alongside the dividers, so pixels leave in the order they came.
 
 =============== ====== ====================================================
 Step            Cycles Work
 =============== ====== ====================================================
-taps            3      tap choice by ``ui`` parity, ``b - a`` and the
-                       fraction products as shifted adds
-vertical lerp   2      ``(bot - top) * fy`` on a multiplier, then the sum
-weighting       1      ``w * Yb``, ``w * Ub``, ``w * Vb`` on multipliers
-accumulation    1      sums of the open pixel, heaviest sample
-division        17     three restoring dividers sharing W, one quotient
-                       bit a stage
-colour          3      BT.601 products as shifted adds, sums, clamp
+input           1      sample register, ``cam_valid`` bit of the camera
+horizontal lerp 5      tap choice and ``b - a``, three times the step,
+                       base-4 digit products, two partial sums, the lerp
+vertical lerp   2      ``(bot - top) * fy`` on a multiplier, then
+                       ``4 * top + (product >> 4)``
+weighting       1      ``wb * Yb``, ``wb * Ub``, ``wb * Vb`` on multipliers
+accumulation    1      sums of the open pixel, heaviest sample, contributors
+division        17     two restoring dividers, one quotient bit a stage,
+                       and one cycle for V to catch up
+selection       1      quotients or the single sample's values
+colour          4      ``du + 2 dv`` and ``7 dv``, products, sums, clamp
 output          1      choice of blended, hatch or uncovered colour
 =============== ====== ====================================================
 
-The sums need 14 bits for W and 30 bits for SY, SU and SV with at most four
-samples of a 12-bit w. Each quotient has 16 bits, because SY is a weighted
-mean of values below 2**16 and so is below W * 2**16. The top 14 bits of a
-sum are therefore already a remainder below W, and 16 stages finish the
-division. An in-range sample has ``w >= 32`` (``r2q <= 8 * 65535``), so W is
-never zero where it is used.
+A pixel with one contributing sample needs no division, because SY / W is
+then Yb exactly, so it keeps that sample's Yb, Ub and Vb. Only a pixel with
+two or more contributing samples is divided, and since its samples take a
+cycle each, such pixels end at least two cycles apart. Divider 0 therefore
+takes Y in the cycle after the pixel ends and V in the cycle after that,
+while divider 1 takes U, and a request never finds a divider busy. For
+example, with two-sample pixels ending at cycles 10, 12 and 14, divider 0
+starts Y, V, Y, V, Y, V in cycles 11 to 16 and divider 1 starts U in cycles
+11, 13 and 15.
 
-We made these choices where the blend formulas leave room:
+An in-range sample has ``512 <= w <= 2**15`` (``rq`` is between 2,048 and
+``2**17``), so ``32 <= wb <= 2**11`` and W is at most ``2**13`` with four
+samples. The sums need 14 bits for W and 29 bits for SY, SU and SV. Each
+quotient has 16 bits, because SY is a weighted mean of values below
+``2**16`` and so is below ``W * 2**16``. The top 13 bits of a sum are
+therefore already a remainder below W, and 16 stages of a 14-bit trial
+subtraction finish the division.
+
+The pixel state (sums, heaviest sample, contributor count) is cleared while
+the first sample of the next pixel is one stage before the accumulation, so
+the adders need no select. We made these choices where the blend formulas
+leave room:
 
 * A sample counts as in range only if ``in_range`` is set and ``none`` is
   not.
@@ -521,12 +538,22 @@ We made these choices where the blend formulas leave room:
   leaves, so they must not change while a frame is rendered.
 * A sample that is not ``first`` and does not belong to an open pixel is
   dropped. This only happens after a ``warp_clk`` reset that cut a pixel in
-  two. Pixels in the pipeline at a reset are lost.
+  two. Pixels in the pipeline at a reset are lost. A ``first`` sample while a
+  pixel is open starts a new pixel, and the open one is never output.
+
+The blend uses the 9 multipliers that the lane leaves it: three for the
+vertical lerps, three for the weighting and three for the colour products.
+The green term is computed as ``1410 * (du + 2 dv) + 105 dv`` with
+``105 dv = 16 * 7 dv - 7 dv``, which is the same integer as
+``1410 du + 2925 dv``. The six horizontal lerps are therefore built in
+fabric from the base-4 digits of the fraction, with ``3 * (b - a)``
+precomputed.
 
 The requirements' table gives the blend 1,500 LUTs and 6 multipliers a lane.
-The unit uses 6 multipliers and about 4,100 LUT positions (run record
-``runs/ooc/blend.txt``), so it is well over its LUT share. Most of it is the
-48 divider stages and the 6 fraction products.
+The unit uses 9 multipliers and about 2,500 LUT positions (run record
+``runs/ooc/blend.txt``), so the LUT share is not met. The two dividers take
+about 950 positions (32 stages of a 14-bit subtraction and a 13-bit select)
+and the six lerps about 670.
 
 Display timing
 ~~~~~~~~~~~~~~
@@ -577,6 +604,11 @@ columns of 24 bits. A lane writes strip s at
 strip s only after it has been told need (tag, n) with ``s <= n + 2``, so
 that it never overwrites the slot on display. The ring has no reset.
 
+A lane's part is 18 EBRs in 4K by 4 mode, three blocks of 4,096 words by six
+nibbles. A block that is not read in a cycle holds its output register at
+zero, so the twelve blocks of the four lanes are combined with an OR
+instead of a select.
+
 A done message counts only if its tag is the current frame tag, and the last
 one that counts is kept per lane. At column 0 of line 8s, lane k's part of
 strip s is shown from the ring if that lane's last done strip is at least s.
@@ -602,8 +634,10 @@ The spans of line y are worked out during horizontal blanking of line y - 1,
 one edge per cycle from column ``4 * LANE_WIDTH + 8``, and are ready 20
 cycles later. Each edge keeps its position ``xc``. It is loaded with ``x0``
 on line ys and steps by ``dx`` on every later active line, which gives the
-closed form of the outline rule without a multiplier. Positions are 32 bits
-wide, enough for ``|x0| < 2**20`` and ``|dx| < 2**20`` over 1,080 lines.
+closed form of the outline rule without a multiplier. Positions have 16
+fraction bits like ``x0`` and ``dx`` and are 32 bits wide. The edge of each
+step is picked from the active record with a one-hot AND-OR, which maps to
+about 10 LUTs a bit against 14 for an indexed select.
 
 Setup rules
 ~~~~~~~~~~~
@@ -616,6 +650,11 @@ set. They are not checked in hardware.
   blanking.
 * ``H_SYNC_END <= H_TOTAL``, ``V_SYNC_END <= V_TOTAL`` and every
   ``TRIGGER_LINE[c] < V_TOTAL``.
+
+The overlay record has one rule of its own. On every line of an enabled
+edge, ``xc`` and ``xc + dx`` must lie within 32,768 columns of column 0, so
+that the 32-bit positions hold them. The edges of ``frame_setup`` are
+clipped to their half, which keeps both within -960 and 2,880 columns.
 
 Reset of ``pix_clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,27 +669,33 @@ Unit tests
 ~~~~~~~~~~
 
 ``make back-test`` lints both units with Verilator (``-Wall``), elaborates
-them with Icarus Verilog and runs both Verilator testbenches. The blend testbench
-compares every pixel and its latency with a C++ model of the blend formulas
-over about 36,000 pixels for each of two seeds. The video testbench runs a
-cycle model of the rules above against ``video_out`` at two short frame
-sizes, with lanes that fill the ring in ``warp_clk``.
+them with Icarus Verilog and runs both Verilator testbenches. The blend
+testbench compares every pixel and its latency with a C++ model of the blend
+formulas over about 38,000 pixels for each of two seeds. It also fails if a
+division request arrives in the cycle in which divider 0 takes the V of the
+request before, and it requires at least 1,000 requests two cycles apart.
+The video testbench runs a cycle model of the rules above against
+``video_out`` at three frame sizes, with lanes that fill the ring in
+``warp_clk``.
 
 ================ ========================================================
 Testbench        Cases
 ================ ========================================================
-``tb_blend``     random taps, fractions and weights with ties, 1 to 4
-                 samples a pixel, gaps and full rate, invalid cameras,
-                 none samples, corner taps (0 and 255) and fractions (0 and
-                 63), a reset cutting a pixel and a sample in the first cycle
+``tb_blend``     random taps, fractions and weights with ties, including
+                 weights that tie only in ``wb``, 1 to 4 samples a pixel,
+                 gaps and full rate, invalid cameras, none samples, corner
+                 taps (0 and 255) and fractions (0 and 63), two-sample
+                 pixels at full rate with one-sample pixels between, a
+                 reset cutting a pixel and a sample in the first cycle
                  after it
 ``tb_video_out`` every output pin each cycle, the event, need and underflow
                  values, send only when not busy, strip decisions with late
                  and wrong-tag done messages, underflow fill and count,
                  overlay spans and timing, triggers wider than a line,
-                 ``H_TOTAL`` at its minimum, two ``pix_clk`` resets in
-                 mid-frame with an overlay in the first cycle after, and
-                 ``run`` dropped in mid-frame
+                 ``H_TOTAL`` at its minimum, a 480-column lane that writes
+                 every ring address, two ``pix_clk`` resets in mid-frame
+                 with an overlay in the first cycle after, and ``run``
+                 dropped in mid-frame
 ================ ========================================================
 
 The underflow count saturation at 255 is not reached by these tests.
@@ -917,7 +962,8 @@ choice.
   clipped 1/16 m in front of the eye and to its own half, ``ys`` and ``ye``
   are the floors of the end lines, ``x0`` is the column of the upper end and
   ``dx`` is the column span divided by ``ye - ys + 1``. The reference draws
-  these edges unrounded with the covering rule.
+  these edges unrounded with the covering rule, and the model takes ``x0``
+  and ``dx`` with their 16 fraction bits.
 * The exhaustive pre-select check also applies the cone test for
   ``0 < Z < 2**24``, where the normalization shifts left. The RTL never
   projects such a sample.
@@ -939,7 +985,8 @@ Camera       Position (m)           Yaw     Pitch   Lens
 0, front     (0, 3.6, 2.6)          0       40      fx = fy = 560 px,
 1, rear      (0, -3.6, 2.4)         180     40      centre (639.5, 399.5),
 2, left      (-1.85, 0.5, 2.8)      90      50      k1 = -0.30, k2 = 0.05,
-3, right     (1.85, 0.5, 2.8)       270     50      k3 = -0.003, r2max 5.0
+3, right     (1.85, 0.5, 2.8)       270     50      k3 = -0.003,
+                                                    R2MAX 9270 (r2max 2.263)
 ============ ====================== ======= ======= ==============================
 
 ================ ===============================================================
@@ -951,112 +998,329 @@ Case             View
                  (focal 450 px); cameras 2 and 3 sit on the front corners at
                  (-1.75, 3.0, 3.0) and (1.75, 3.0, 3.0), yaw 40 and 320,
                  cameras 0, 2 and 3 pitched 20, so three cameras overlap ahead
-                 on 66,401 bird's-eye and 25,314 perspective pixels
-``corner_fold``  rear right corner, r2max 6.30 at the fold (r = 2.51); ground
-                 at 71.6 degrees off axis would land on the 28 degree ray
+                 on 27,438 bird's-eye and 8,192 perspective pixels
+``corner_fold``  rear right corner, bird's-eye 1.2 cm/px and a perspective
+                 from (2.2, -4.0, 2.5) looking south-east past the corner,
+                 where much of the ground lies beyond the first lens maximum
+                 of cameras 1, 2 and 3
 ``lost_camera``  ``bev_rear`` with camera 2 invalid
 ``sweep``        eight frames, view yaw, eye and bird's-eye rotation and scale
                  change every frame
 ================ ===============================================================
 
-The polynomial of the test lenses is not monotonic below its fold. It has a
-local maximum at r = 1.505 (56.4 degrees, rd 0.8159) and a local minimum at
-r = 1.826 (61.3 degrees, rd 0.8114) before the peak at r = 2.511. With an
-r2max above 2.27, three rays therefore share a ring 2.5 px wide at
-fx = 560. Both renderers see the same frames, so PSNR is not affected, but
-the picture shows a narrow smeared band there. An r2max at or below the
-first maximum (2.27) avoids it at the cost of 12 degrees of field.
+The test lens is not monotonic. Its image radius r·p(r) has a first
+maximum at r = 1.505 (56.4 degrees, rd 0.8159), a local minimum at r = 1.826
+(rd 0.8114) and its peak at r = 2.511 (68.3 degrees, rd 0.8643). Past the
+first maximum a ray lands on the pixel of a ray nearer the axis, so every
+test lens has its cone just inside that maximum (R2MAX 9270, where the
+maximum is at 9279). Parts of the corners between the cameras are then
+uncovered. With the machine's own footprint, 8.8% of the bird's-eye half of
+``bev_rear`` and 14.3% of ``corner_fold`` show the uncovered colour.
+
+``corner_fold`` shows the fold-back case of the design review. The cone
+rejects 411,997 samples of it that pass the pre-select and land inside the
+image (the ``folded`` column below), and ``make model-test`` requires more
+than 1,000 of them at its short size. With r2max 6.30, the value used before,
+the same view blends 464,566 pixels with a sample in the dip between
+r = 1.505 and r = 1.999 (56.4 to 63.4 degrees), where the camera pixel shows
+the ground of a ray nearer the axis. In 192,357 of them that sample is the
+heaviest. Both renderers read the same camera frames, so PSNR does not show
+this (56.75 dB), but the picture has a smeared ring along the cone edge. The
+ground point at 71.6 degrees off axis lands on the pixel of the 28.3 degree
+ray and is rejected at either r2max. The unit tests check both pairs.
 
 Results
 ~~~~~~~
 
 Full size with the generated ``frame_setup``, from ``make model-full``. The
-last PSNR column leaves out pixels that either outline covers.
+``No outline`` column leaves out the pixels that either outline covers, and
+``Folded`` counts the samples that only the cone keeps out.
 
-=============== ========== ============== =========== ===============
-Case, frame     PSNR (dB)  No outline     Pre-select  Bar
+=============== ========== ============== =========== ========= ======
+Case, frame     PSNR (dB)  No outline     Pre-select  Folded    Bar
                            (dB)           misses
-=============== ========== ============== =========== ===============
-bev_rear        51.70      52.07          0           met
-overview        47.85      48.63          0           met
-corner_fold     42.09      42.09          0           not met
-lost_camera     41.41      41.46          0           not met
-sweep 0 to 2    45.06 to   51.32 to       0           met
-                51.70      52.13
-sweep 3 to 7    39.69 to   49.01 to       0           not met
-                44.64      50.48
-=============== ========== ============== =========== ===============
+=============== ========== ============== =========== ========= ======
+bev_rear        54.71      54.70          0           182,869   met
+overview        54.12      54.12          0           228,458   met
+corner_fold     54.79      54.78          0           411,997   met
+lost_camera     53.24      53.24          0           182,869   met
+sweep 0         54.71      54.70          0           182,869   met
+sweep 1         56.51      56.80          0           197,616   met
+sweep 2         54.96      55.44          0           257,615   met
+sweep 3         54.54      56.07          0           300,905   met
+sweep 4         54.38      55.29          0           299,514   met
+sweep 5         56.02      57.44          0           293,870   met
+sweep 6         55.40      57.81          0           304,708   met
+sweep 7         54.89      55.07          0           338,604   met
+=============== ========== ============== =========== ========= ======
 
-Three causes account for every miss.
-
-* The Horner stages floor at 16 fraction bits, which moves ``u`` inwards by
-  0.10 px on average at r = 2 and 0.80 px at r = 2.5. With ``h2`` and
-  ``h1`` at 20 fraction bits and ``p`` rounded once
-  (``h2 = ((K3*r2h) >> 11) + (K2 << 4)``,
-  ``h1 = ((h2*r2h) >> 13) + (K1 << 6)``,
-  ``p = ((((h1*r2h) >> 13) + 8) >> 4) + 2**16``) the model reaches
-  56.57 dB on ``corner_fold``. This change is not in the arithmetic above.
-* The outline slope has 8 fraction bits, so an edge of N lines drifts by up
-  to N/512 columns. On tilted edges this flips hundreds of pixels per frame.
-* The hatch is drawn where the heaviest camera is invalid, and the integer
-  weight decides that boundary in steps of about 1% near r = 1, so the
-  boundary moves by a few pixels against the reference.
+In the first frame of each case, every pixel but 33 to 48 is within 16 of
+the reference in each channel, and 31 to 44 differ by more than 64 (207 at
+most). The
+outline costs up to 2.4 dB on the rotated ``sweep`` frames, although only 2
+to 14 of its 2,900 to 7,500 pixels differ from the reference. ``frame_setup``
+clips the edge ends in Q8 pixels, which moves a tilted edge by one column on
+a few lines, and each such pixel is off by about 200 in a channel.
 
 Lane and display race
 ~~~~~~~~~~~~~~~~~~~~~
 
 The race model walks each lane's samples in the order of ``ray_gen``, one
-sample a lane cycle, through a tile cache per lane and one SRAM read queue
-shared by the four lanes, and plays this against the display. These are its
-rules and derated rates.
+sample a lane cycle, through a model of its ``tile_cache`` and one SRAM read
+queue shared by the four lanes, and plays this against the display. The
+cache is organised as the section "Tile cache and fill protocol" states (128
+tiles of 8 words by 8 lines, 2 ways, 4 miss slots, 128 parked samples), and
+a sample with k misses takes k + 1 cycles. These are the other rules and the
+derated rates.
 
 =============================== ===============================================
 Item                            Value
 =============================== ===============================================
 Lane clock                      67.5 MHz (75% of 90 MHz)
 Tile reads                      65.6 Mword/s shared (75% of 70% of 125 MHz)
-Tile                            4 words by 4 lines (8x4 pixels), 16 words a fill
-Cache                           8,192 words (4 banks of 2,048), 512 tiles,
-                                4 ways, LRU, set ``(tx + 3*ty + 11*cam) % 128``
-Misses outstanding              4, a fill is ready 14 lane cycles after its
-                                last word leaves the queue
-Latency FIFO                    32 samples
-Lane start                      2,000 warp cycles after the frame event
-Ring slot of strip s            free once the display has finished strip s - 3
-Deadline of strip s, lane k     display reaches line 8s, column 480k
-Late strip                      dropped when the display passes it, the lane
-                                jumps to the strip on display next
+Fill timing                     a tile starts at the earliest 6 lane cycles
+                                after its allocation and is ready 14 lane
+                                cycles after its last word leaves the queue,
+                                but the lane writes at most one fill word a
+                                cycle
+Lane start                      3,347 lane cycles after the frame event
+Ring slot                       strip s may start once strip s - 2 is on
+                                display
+Deadline of strip s             column 0 of line 8s, less 0.2 us for the
+                                ``done`` message
+Late strip                      shown as fill; a lane still on strip s when
+                                s + 1 is on display drops it and seeks past
+                                the strip on display
 =============================== ===============================================
 
-Tile demand (words a frame, counted without timing) and late lane-strips
-(of 540) with these rules:
+The model releases a pinned tile when its last parked sample leaves, while
+the RTL releases pins by FIFO generation, a little later. The model is
+therefore slightly optimistic on replacement stalls.
 
-============= =========== ============ ============ ============ ===========
-Case          8-line      Worst 8-line Late,        2-line       Late,
-              demand      strip        8-line       demand       2-line
-============= =========== ============ ============ ============ ===========
-bev_rear      1,668,736   22,512       61           1,743,072    322
-overview      2,455,184   62,912       167          2,899,168    739
-corner_fold   652,384     11,056       0            664,336      0
-lost_camera   1,299,040   17,536       7            1,398,944    115
-sweep 0 to 2  1.50 M to   18,352 to    19 to 61     1.70 M to    153 to 322
-              1.67 M      22,512                    1.74 M
-sweep 3 to 7  1.29 M to   14,144 to    0            1.25 M to    0 to 68
-              1.45 M      16,320                    1.66 M
-============= =========== ============ ============ ============ ===========
+In the table, demand is the tile words of the whole frame with nothing
+dropped, and the floor is the largest number of tap words that any one
+strip index (four lanes) needs for the first time in the frame, which no
+cache can fetch in fewer words. One strip time of reads is 15,556 words at
+65.6 Mword/s and 21,547 words at 90.9 Mword/s. Late counts are lane-strips
+of 540.
 
-One strip time of derated reads is 15,556 words over the four lanes. The
-bird's-eye half at 1.85 cm/px samples the near field of each camera, where a
-camera pixel covers about 0.5 cm, so a strip beside the machine needs up to
-22,512 words. The bar (every strip in time with 25% margin) is therefore not
-met on ``bev_rear``, ``overview``, ``lost_camera`` and the first three
-``sweep`` frames. It is met on ``corner_fold`` with 112% of a strip time to
-spare. At 87 Mword/s, the rate without derating, ``bev_rear`` still loses
-7 lane-strips, and at 160 Mword/s none. Lane cycles are not the limit,
-since no strip of these views issues more than 9,200 samples against
-16,000 lane cycles.
+============= =========== ============ ========= ============ ============
+Case          Demand      Worst strip  Floor     Late at      Late at
+              (words)     (words)      (words)   65.6 Mword/s 90.9 Mword/s
+============= =========== ============ ========= ============ ============
+bev_rear      2,654,016   35,584       14,255    233          116
+overview      3,504,384   92,928       36,108    236          181
+corner_fold   1,373,952   19,264       7,628     17           0
+lost_camera   2,024,320   24,384       10,465    83           12
+sweep 0 to 7  2.65 M to   27,840 to    11,975 to 233 to 314   76 to 125
+              2.77 M      35,584       14,255
+============= =========== ============ ========= ============ ============
 
-Two-line strips fetch between 3% fewer and 18% more words than 8-line
-strips on these views, and the three-strip ring then holds only six lines,
-so they lose far more strips. The 8-line strip and its ring of 24 lines a
-lane stand.
+The bar (every strip in time at the derated rates) is not met on any test
+view. Lane cycles are not the limit, since no lane-strip issues more than
+8,657 samples against 16,000 lane cycles. Three things add up.
+
+* The views themselves. Where an output pixel steps over more than one
+  camera word, every sample needs fresh words. In ``overview`` the
+  bird's-eye lanes read the front camera at 3.2 and the corner cameras at
+  1.8 words a sample, and the perspective lanes at 1.4 to 1.6. Its floor of
+  36,108 words a strip is above what the SRAM delivers at its full 125 MHz
+  (29,630 words a strip), so no cache meets it. In ``bev_rear`` the side
+  cameras see the ground beside the machine at about 0.5 cm a camera pixel,
+  and the 1.85 cm output pixels need 2.0 words a sample. Its floor of 14,255
+  words is 92% of the derated budget.
+* The tile shape. An 8-line tile is much taller than the band that an
+  8-line strip covers in a side camera, and 32 tiles a camera do not hold a
+  band across the image, so the worst strip of ``bev_rear`` fetches 35,584
+  words against its floor of 14,255.
+* The read rate. ``tile_server`` spends 66 cycles on a 64-word tile (the
+  pick, the header and one read a cycle), and a lane's 4 tiles of 65 fill
+  words never fill its 512-word FIFO, so it reaches 97% of 125 MHz
+  (121.2 Mword/s), not the 70% assumed. With the same 25% margin that is
+  90.9 Mword/s, the last column of the table.
+
+The same model with other organisations of the same or double size gives
+these late lane-strips over all 12 frames. Each runs at the read rate that
+``tile_server`` would reach with that tile size, if it kept its two cycles
+of overhead a tile, and 25% margin.
+
+========================================== ========== ======= =============================
+Organisation                               Reads      Late    Frames met
+                                           (Mword/s)
+========================================== ========== ======= =============================
+8x8 words, 2 ways (RTL)                    90.9       1,120   ``corner_fold``
+8x4 words, 4 ways, 64 sets                 88.2       748     ``corner_fold``,
+                                                              ``lost_camera``
+4x4 words, 4 ways, 128 sets                83.3       288     ``corner_fold``,
+                                                              ``lost_camera``,
+                                                              ``sweep`` 4 to 6
+4x4 words, 4 ways, 256 sets (16,384 words) 83.3       229     ``corner_fold``,
+                                                              ``lost_camera``,
+                                                              ``sweep`` 2 to 7
+8x8 words, 2 ways (RTL), no margin         121.2      268     ``corner_fold``,
+                                                              ``lost_camera``,
+                                                              ``sweep`` 5 and 6
+4x4 words, 4 ways, 128 sets, no margin     111.1      109     all but ``overview``
+========================================== ========== ======= =============================
+
+Tiles of 4 words by 4 lines in the same 8,192 words therefore come closest,
+but meet the bar on ``bev_rear`` only without the read margin, and nothing
+that a cache can do meets ``overview``. That view needs fewer camera words
+per output pixel, for example a camera frame decimated by two for the
+minified parts of a view, or a limit on the view registers.
+
+Two-line strips fetch 2.1 to 2.7 times the words of 8-line strips with
+these tiles and lose 1,111 to 1,937 of their 2,160 lane-strips, so the
+8-line strip stands.
+
+Output latency
+~~~~~~~~~~~~~~
+
+A camera pixel written just after a swap is read after the next swap, one
+frame period later, and the last display line that can use it is line
+1,079 of the frame that starts 16 lines after that swap. Taking the swap at
+the frame event, that is 1,125 + 16 + 1,079 lines and 1,920 columns, plus 5
+clocks to the pads: 2,220.9 lines or 65.80 ms, against two camera frame
+periods of 66.67 ms. The margin is 29.1 lines. ``EVENT_LEAD`` of 45 lines
+still meets the limit by 275 pixel clocks (3.7 us), which leaves no room
+for delay in the camera and its link, so 44 lines is the practical limit.
+The real swap comes a few microseconds after the event (the crossing and
+the capture FIFO drain), which only shortens the latency. ``svm_race``
+prints this figure from the registers of each case.
+
+Tile cache and fill protocol
+----------------------------
+
+Each lane's ``tile_cache`` checks the tags of a sample as soon as it arrives,
+sends a request for every missing tile, and parks the sample in an in-order
+latency FIFO. The sample leaves the FIFO once every tile it needs has been
+filled, reads its four words and passes the crossbar. A sample that is not
+in range, is ``none`` or belongs to a camera whose ``cam_valid`` bit is 0 goes
+through the same FIFO without a fetch, so order is kept, and leaves with zero
+taps. Hits cost no stall, and one sample leaves per cycle.
+
+A tile is 8 words by 8 lines (16 by 8 pixels), 64 words. The four taps of a
+sample lie in four different banks, chosen by the line parity and the
+word-column parity, so bank ``2*(line % 2) + (word % 2)`` holds 16 words of
+every tile and each bank is read once per sample. For example, a sample at
+``ui`` 37, ``vi`` 10 reads word column 18 and 19 of lines 10 and 11, and d00
+(line 10, word 18) is in bank 0, d01 in bank 1, d10 in bank 2 and d11 in
+bank 3.
+
+================== ============================================================
+Item               Value
+================== ============================================================
+Slots              128 tiles, 2 ways, 64 sets
+Set of a tile      ``{cam, ty % 4, tx % 4}`` with ``ty = line / 8``,
+                   ``tx = word / 8``
+Tag                ``(ty / 4) * 20 + tx / 4`` (9 bits), one copy per bank
+Victim             an invalid way, else the set's next way, else the other
+                   way, if it is filled and no parked sample refers to it
+Miss slots         4, one request each
+Latency FIFO       128 samples
+Hit latency        9 cycles from acceptance to ``out_valid``, counted
+                   from the stages and not measured
+================== ============================================================
+
+The pipeline has three lookup stages. C0 addresses the tag memories and reads
+the valid flags, C1 compares, and C2 allocates at most one tile per cycle or
+parks the sample. An allocation writes one way of the tag word and is
+applied, one cycle later, to the hit bits held in C1 and C2, since those were
+read before it. A sample that needs several tiles stays in C2 for one cycle
+per allocation. Parked samples are pinned in two generations of slot flags.
+A generation is cleared when the FIFO has moved past its last sample, so a
+slot is never replaced while a parked sample refers to it. A second sample
+that needs a tile being filled hits it and waits for the same fill.
+
+Requests and fills
+~~~~~~~~~~~~~~~~~~
+
+Requests travel through each lane's ``cdc_fifo`` to ``tile_server``.
+
+=========== ====================================================================
+Bits        Request word
+=========== ====================================================================
+35:32       epoch
+31:30       miss slot
+29:21       zero
+20:0        word address of the tile's first word,
+            ``cam * 2**19 + ty * 5120 + tx * 8``
+=========== ====================================================================
+
+``tile_server`` takes requests round robin, one at a time, reads the 64 words
+line by line from pingpong's tile read port, and writes the fill into the
+lane's fill FIFO. A fill is a header followed by 64 data words in the same
+order. Every word in flight holds one of 32 queue entries, so read responses
+always have room while a fill FIFO is full.
+
+=========== ============== =====================================================
+Bits 35:34  Kind           Other bits
+=========== ============== =====================================================
+00          data           31:0 SRAM data word, 33:32 zero
+01          data, parity   as data; the word is used as read and the error is
+            error          counted by ``pingpong``
+10          header         31:28 epoch, 27:26 miss slot, others zero
+11          restart        zero
+=========== ============== =====================================================
+
+The lane accepts a header only if its epoch is the lane's own and its miss
+slot is busy. Otherwise it drops the header and the data words after it, and
+the miss slot is not freed. Data words that arrive without a header are
+dropped, which happens after a lane reset when the server finishes a tile.
+
+Epochs, frame start and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch is a 4-bit counter in each ``tile_cache``. It is cleared by the
+power-up reset only and steps on ``frame_start``, on a restart word, and once
+when a ``warp_clk`` reset releases. ``frame_tag`` is not used by the cache.
+
+On ``frame_start`` the cache invalidates every tile, frees every miss slot,
+clears the pins and steps the epoch, so every fill in flight is dropped.
+Samples it already holds still come out, in order and with zero taps, because
+the lane counts one output for every sample it hands over. ``in_ready`` is low
+in the ``frame_start`` cycle.
+
+The data of a frame is right only if the lanes' ``frame_start`` for a frame
+follows pingpong's swap for it, which the frame-start order gives
+(``swap_done`` reaches ``frame_setup`` before it starts the lanes). A tile read
+that overlaps the next swap can hold words of the next frame. This happens
+only after the frame event, when the display has passed the frame's last
+line, and the next ``frame_start`` invalidates the tile. ``tile_server``
+therefore takes no action on ``swap`` and ignores ``frame_no``.
+
+A ``warp_clk`` reset clears the cache and both crossing FIFOs of every lane.
+The tile server may still finish a tile into the cleared fill FIFO. Its data
+words have no header and its later headers carry the old epoch, so the lane
+drops them. The lanes then wait for the next ``frame_start``.
+
+An ``sram_clk`` reset clears the server, pingpong and both crossing FIFOs, so
+queued requests and partly sent fills are lost. After the reset the server
+writes one restart word into every lane's fill FIFO before it serves that
+lane. A lane that reads it steps its epoch, abandons a partly received fill
+and sends every busy miss slot again, with the new epoch. A request sent
+between the reset and the restart word is then served twice, and the copy
+with the old epoch is dropped. The lane keeps rendering its frame, with the
+data that pingpong serves after its reset. A miss is not allocated in the
+cycle of a restart word, because it would carry the old epoch.
+
+Checking
+~~~~~~~~
+
+The fill protocol and the lookup pipeline were model-checked before the RTL
+(``make model``, record in ``runs/model_check.md``). The epoch does not wrap
+in the models. In the RTL an old fill would be accepted only after 16 epoch
+steps while the tile server holds it, and the server holds a tile only while
+a fill FIFO is blocked by one reset.
+
+The unit testbench (``make cache-test``) runs two lanes, their crossing
+FIFOs and the tile server on a bank model with a read latency of 7 cycles and
+a parity error on every 97th word. It checks the order of every sample and
+the taps of every fetching sample against the bank image, with local, tight,
+scattered, whole-image and single-set streams, frame starts with fills in
+flight, ``warp_clk`` and ``sram_clk`` resets in mid-traffic, and traffic in
+the first cycles after both resets.
+
+The race model in this specification assumed 4-word by 4-line tiles, 512
+tiles in 4 ways and a 32-sample FIFO. The RTL uses the sizes above, and its
+rates have not been run through the race model.

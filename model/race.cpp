@@ -4,8 +4,10 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <unordered_set>
 
 #include "lane_pixel.hpp"
+#include "svm_geometry.hpp"
 #include "svm_race.hpp"
 
 namespace svm {
@@ -20,39 +22,67 @@ struct TileKey {
 struct Line {
   bool valid = false;
   TileKey key{0, 0, 0};
-  double ready = 0;
-  long used = 0;
+  double ready = 0;       // fill complete
+  double pinned = 0;      // last parked sample that uses it leaves the FIFO
 };
 
-// set-associative tile store with LRU replacement
+// Set-associative tile store. The sets are split between the cameras and
+// indexed by the low bits of tile row and column, as in the RTL. A miss takes
+// an invalid way first, then the set's victim, then any other usable way. A
+// way is usable once its fill is complete and no parked sample needs it.
 class TileCache {
  public:
-  TileCache(const CacheShape& shape)
-      : ways_(shape.ways), sets_(std::max(1, shape.capacity_words / (shape.tile_words * shape.tile_lines) / shape.ways)),
-        lines_(static_cast<size_t>(ways_) * sets_) {}
+  explicit TileCache(const CacheShape& shape)
+      : ways_(std::max(1, shape.ways)), sets_(std::max(1, shape.sets)),
+        lines_(static_cast<size_t>(ways_) * sets_), victim_(sets_, 0) {
+    per_camera_ = sets_ % 4 == 0 ? sets_ / 4 : sets_;
+    columns_ = 1;
+    while (columns_ * columns_ < per_camera_) columns_ *= 2;
+    columns_ = std::min(columns_, per_camera_);
+    rows_ = per_camera_ / columns_;
+  }
 
   Line* find(const TileKey& key) {
-    Line* set = &lines_[static_cast<size_t>(set_of(key)) * ways_];
+    Line* set = set_of(key);
     for (int w = 0; w < ways_; w++)
       if (set[w].valid && set[w].key == key) return &set[w];
     return nullptr;
   }
 
-  Line* victim(const TileKey& key) {
-    Line* set = &lines_[static_cast<size_t>(set_of(key)) * ways_];
-    Line* best = &set[0];
-    for (int w = 0; w < ways_; w++) {
-      if (!set[w].valid) return &set[w];
-      if (set[w].used < best->used) best = &set[w];
+  // way to allocate at time now, or nullptr with the time one becomes usable
+  Line* allocate(const TileKey& key, double now, double& usable_at) {
+    int index = set_index(key);
+    Line* set = &lines_[static_cast<size_t>(index) * ways_];
+    int chosen = -1;
+    for (int w = 0; w < ways_ && chosen < 0; w++)
+      if (!set[w].valid) chosen = w;
+    usable_at = 1e30;
+    for (int step = 0; step < ways_ && chosen < 0; step++) {
+      int w = (victim_[index] + step) % ways_;
+      double free_at = std::max(set[w].ready, set[w].pinned);
+      if (free_at <= now) chosen = w;
+      else usable_at = std::min(usable_at, free_at);
     }
-    return best;
+    if (chosen < 0) return nullptr;
+    victim_[index] = (chosen + 1) % ways_;
+    Line* line = &set[chosen];
+    line->valid = true;
+    line->key = key;
+    line->pinned = 0;
+    return line;
   }
 
  private:
-  int set_of(const TileKey& key) const { return (key.x + 3 * key.y + 11 * key.cam) % sets_; }
+  int set_index(const TileKey& key) const {
+    int row = ((key.y % rows_) + rows_) % rows_, column = ((key.x % columns_) + columns_) % columns_;
+    int base = sets_ % 4 == 0 ? key.cam * per_camera_ : 0;
+    return base + row * columns_ + column;
+  }
+  Line* set_of(const TileKey& key) { return &lines_[static_cast<size_t>(set_index(key)) * ways_]; }
 
-  int ways_, sets_;
+  int ways_, sets_, per_camera_ = 1, columns_ = 1, rows_ = 1;
   std::vector<Line> lines_;
+  std::vector<int> victim_;
 };
 
 struct Sample {
@@ -70,7 +100,7 @@ struct LaneState {
   double last_retire = 0;
   std::deque<double> parked;  // retire times of samples still in the latency FIFO
   std::vector<double> outstanding;
-  long use_counter = 0;
+  double fill_port_free = 0;  // the lane writes one fill word a cycle
   bool started = false;
 };
 
@@ -84,10 +114,13 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   const double word_time = 1 / clocks.tile_words_per_second;
   const double line_time = clocks.h_total / clocks.pix_hz;
   const double line0 = clocks.event_lead * line_time;
+  const int tile_size = cache.tile_words * cache.tile_lines;
   result.strip_seconds = strip_lines * line_time;
 
   // sample streams in walk order
   std::array<LaneState, 4> lanes;
+  std::unordered_set<uint64_t> words_seen;
+  std::map<int, long> floor_by_strip;
   for (int k = 0; k < 4; k++) {
     LaneState& lane = lanes[k];
     lane.constants = unpack_lane(constants.lane[k]);
@@ -109,6 +142,9 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
               int wc = in.proj.ui >> 1, vi = in.proj.vi;
               for (int dy = 0; dy < 2; dy++) {
                 for (int dx = 0; dx < 2; dx++) {
+                  uint64_t word = uint64_t(k) << 40 | uint64_t(in.cam) << 32 | uint64_t(vi + dy) << 16 |
+                                  uint64_t(wc + dx);
+                  if (words_seen.insert(word).second) floor_by_strip[s]++;
                   TileKey key{in.cam, (wc + dx) / cache.tile_words, (vi + dy) / cache.tile_lines};
                   bool seen = false;
                   for (int t = 0; t < out.tiles; t++) seen = seen || out.keys[t] == key;
@@ -127,26 +163,30 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   std::map<int, long> demand_by_strip;
   for (int k = 0; k < 4; k++) {
     TileCache store(cache);
-    long counter = 0;
+    double unused = 0;
     for (size_t s = 0; s < lanes[k].strips.size(); s++) {
       for (const Sample& sample : lanes[k].strips[s]) {
         for (int t = 0; t < sample.tiles; t++) {
-          Line* line = store.find(sample.keys[t]);
-          if (line == nullptr) {
-            line = store.victim(sample.keys[t]);
-            line->valid = true;
-            line->key = sample.keys[t];
-            demand_by_strip[static_cast<int>(s)] += cache.tile_words * cache.tile_lines;
-          }
-          line->used = ++counter;
+          if (store.find(sample.keys[t]) != nullptr) continue;
+          store.allocate(sample.keys[t], 0, unused);
+          demand_by_strip[static_cast<int>(s)] += tile_size;
         }
       }
     }
   }
+  for (auto& [strip, words] : floor_by_strip) result.floor_worst_strip = std::max(result.floor_worst_strip, words);
   for (auto& [strip, words] : demand_by_strip) {
     result.demand_words += words;
     result.demand_worst_strip = std::max(result.demand_worst_strip, words);
   }
+
+  // display timing; need n is the strip on display
+  auto deadline_of = [&](int strip) { return line0 + strip * strip_lines * line_time; };
+  auto strip_on_display = [&](double at) {
+    return at < line0 + clocks.message_seconds
+               ? 0
+               : static_cast<int>(std::floor((at - line0 - clocks.message_seconds) / result.strip_seconds));
+  };
 
   // lanes run side by side; the next event is always the lane with the earliest issue time
   std::array<TileCache, 4> caches = {TileCache(cache), TileCache(cache), TileCache(cache), TileCache(cache)};
@@ -163,43 +203,41 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     }
     if (next < 0) break;
     LaneState& lane = lanes[next];
-    const LaneConstants& c = lane.constants;
     StripRecord& record = open[{next, lane.strip}];
+    const int strips = static_cast<int>(lane.strips.size());
 
-    // A strip starts once its ring slot is free, three strips behind the
-    // display. A lane that has to wait only moves its clock and yields, so
-    // the shared SRAM queue always sees requests in time order.
+    // A strip starts once its ring slot is free (s <= n + 2). A lane that
+    // has to wait only moves its clock and yields, so the shared SRAM queue
+    // always sees requests in time order.
     if (lane.index == 0 && !lane.started) {
       lane.started = true;
-      double slot_free = lane.strip >= 3 ? line0 + (lane.strip - 2) * strip_lines * line_time : 0;
+      double slot_free = lane.strip >= 3 ? deadline_of(lane.strip - 2) + clocks.message_seconds : 0;
       lane.now = std::max(lane.now, slot_free);
       record.lane = next;
       record.strip = lane.strip;
       record.start = lane.now;
-      record.deadline = line0 + lane.strip * strip_lines * line_time + c.base / clocks.pix_hz;
+      record.deadline = deadline_of(lane.strip) - clocks.message_seconds;
       continue;
     }
 
-    // The display has passed this strip, so the lane drops it and jumps to
-    // the strip on display next, as the RTL does on a newer need.
-    if (lane.now > record.deadline) {
+    // A need with n > s drops the rest of strip s and seeks to n + 1.
+    int shown = strip_on_display(lane.now);
+    if (shown > lane.strip) {
       record.dropped = true;
       record.done = lane.now;
       records.push_back(record);
       open.erase({next, lane.strip});
-      int strips = static_cast<int>(lane.strips.size());
-      int jump = lane.strip + 1;
-      while (jump < strips && line0 + jump * strip_lines * line_time + c.base / clocks.pix_hz < lane.now) {
-        StripRecord skipped;
-        skipped.lane = next;
-        skipped.strip = jump;
-        skipped.dropped = true;
-        skipped.start = skipped.done = lane.now;
-        skipped.deadline = line0 + jump * strip_lines * line_time + c.base / clocks.pix_hz;
-        records.push_back(skipped);
-        jump++;
+      for (int skipped = lane.strip + 1; skipped <= shown && skipped < strips; skipped++) {
+        StripRecord fill;
+        fill.lane = next;
+        fill.strip = skipped;
+        fill.dropped = true;
+        fill.start = fill.done = lane.now;
+        fill.deadline = deadline_of(skipped) - clocks.message_seconds;
+        records.push_back(fill);
       }
-      lane.strip = jump;
+      lane.now += (shown + 1 + 3) * cycle;
+      lane.strip = shown + 1;
       lane.index = 0;
       lane.started = false;
       continue;
@@ -217,48 +255,57 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       continue;
     }
 
-    // misses, one slot each; a sample that finds no free slot waits and is looked up again
+    // Misses are allocated one a cycle in tap order. A sample that finds no
+    // free miss slot or no usable way waits and is looked up again, keeping
+    // the tiles it has already allocated.
     const Sample& sample = lane.strips[lane.strip][lane.index];
     lane.outstanding.erase(std::remove_if(lane.outstanding.begin(), lane.outstanding.end(),
                                           [&](double f) { return f <= lane.now; }),
                            lane.outstanding.end());
-    double ready = lane.now + cycle;
-    bool waiting = false;
-    for (int t = 0; t < sample.tiles && !waiting; t++) {
-      Line* line = caches[next].find(sample.keys[t]);
-      if (line == nullptr) {
-        if (lane.outstanding.size() >= static_cast<size_t>(cache.misses_outstanding)) {
-          waiting = true;
-          break;
-        }
-        int words = cache.tile_words * cache.tile_lines;
-        double start = std::max(lane.now, server_free);
-        server_free = start + words * word_time;
-        line = caches[next].victim(sample.keys[t]);
-        line->valid = true;
-        line->key = sample.keys[t];
-        line->ready = server_free + cache.fill_latency * cycle;
-        lane.outstanding.push_back(line->ready);
-        record.tile_words += words;
+    Line* lines[4] = {nullptr, nullptr, nullptr, nullptr};
+    int allocations = 0;
+    double wait = 0;
+    for (int t = 0; t < sample.tiles && wait == 0; t++) {
+      double at = lane.now + allocations * cycle;
+      lines[t] = caches[next].find(sample.keys[t]);
+      if (lines[t] != nullptr) continue;
+      if (lane.outstanding.size() >= static_cast<size_t>(cache.misses_outstanding)) {
+        wait = std::max(at, *std::min_element(lane.outstanding.begin(), lane.outstanding.end()));
+        break;
       }
-      line->used = ++lane.use_counter;
-      ready = std::max(ready, line->ready);
+      double usable_at = 0;
+      lines[t] = caches[next].allocate(sample.keys[t], at, usable_at);
+      if (lines[t] == nullptr) {
+        wait = std::max(at + cycle, usable_at);
+        break;
+      }
+      double start = std::max(at + cache.request_latency * cycle, server_free);
+      server_free = start + tile_size * word_time;
+      lines[t]->ready = std::max(server_free + cache.fill_latency * cycle,
+                                 lane.fill_port_free + (tile_size + 1) * cycle);
+      lane.fill_port_free = lines[t]->ready;
+      lane.outstanding.push_back(lines[t]->ready);
+      record.tile_words += tile_size;
+      allocations++;
     }
-    if (waiting) {
-      stall_until(*std::min_element(lane.outstanding.begin(), lane.outstanding.end()));
+    if (wait > 0) {
+      stall_until(wait);
       continue;
     }
 
+    double ready = lane.now + allocations * cycle;
+    for (int t = 0; t < sample.tiles; t++) ready = std::max(ready, lines[t]->ready);
     double retire = std::max(lane.last_retire + cycle, ready);
+    for (int t = 0; t < sample.tiles; t++) lines[t]->pinned = std::max(lines[t]->pinned, retire);
     lane.last_retire = retire;
     lane.parked.push_back(retire);
     record.samples++;
     record.passes += sample.pass;
     record.in_range += sample.in_range;
-    lane.now += cycle;
+    lane.now += (1 + allocations) * cycle;
 
     if (++lane.index == lane.strips[lane.strip].size()) {
-      record.done = lane.last_retire;
+      record.done = lane.last_retire + cache.tail_cycles * cycle;
       records.push_back(record);
       open.erase({next, lane.strip});
       lane.strip++;
@@ -284,6 +331,25 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   });
   result.strips = std::move(records);
   return result;
+}
+
+Latency output_latency(const RegisterFile& regs, double pix_hz) {
+  const auto& r = regs.reg;
+  double h_total = r[reg::kHTotal], v_total = r[reg::kVTotal];
+  double lead = r[reg::kEventLead], v_active = r[reg::kVActive], width = 4.0 * r[reg::kLaneWidth];
+
+  // The pixel enters the read bank at the next swap, a frame after it was
+  // written. The lanes render from that event, and the last active pixel of
+  // line V_ACTIVE - 1 leaves the pads 5 clocks after its count.
+  double clocks = v_total * h_total + (lead + v_active - 1) * h_total + width + 5;
+  double limit = 2 * v_total * h_total;
+  Latency out;
+  out.lines = clocks / h_total;
+  out.seconds = clocks / pix_hz;
+  out.limit_seconds = limit / pix_hz;
+  out.margin_lines = (limit - clocks) / h_total;
+  out.largest_lead = static_cast<int>(lead + std::floor(out.margin_lines));
+  return out;
 }
 
 }  // namespace svm

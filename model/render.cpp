@@ -97,10 +97,11 @@ uint32_t shade_pixel(const LaneConstants& lane, int xl, int y, const std::array<
     Yuv16 value = sample_taps(tap_word(words, p.vi, wc), tap_word(words, p.vi, wc + 1),
                               tap_word(words, p.vi + 1, wc), tap_word(words, p.vi + 1, wc + 1), p.ui,
                               p.fx, p.fy, static_cast<int>(p.u & 127));
-    total_w += p.w;
-    sum_y += int64_t{p.w} * value.y;
-    sum_u += int64_t{p.w} * value.u;
-    sum_v += int64_t{p.w} * value.v;
+    int64_t weight = blend_weight(p.w);
+    total_w += weight;
+    sum_y += weight * value.y;
+    sum_u += weight * value.u;
+    sum_v += weight * value.v;
   }
   return yuv_to_rgb(sum_y / total_w, sum_u / total_w, sum_v / total_w);
 }

@@ -103,7 +103,7 @@ FrameConstants frame_setup(const RegisterFile& regs) {
     words[lc::kCamHeight] = regs.reg[reg::kCamHeight];
   }
 
-  // outline edges with 8 fraction bits
+  // outline edges with 16 fraction bits
   std::array<Segment, 16> segments;
   std::array<bool, 16> present = outline_segments(regs, segments);
   for (int e = 0; e < 16; e++) {
@@ -113,8 +113,8 @@ FrameConstants frame_setup(const RegisterFile& regs) {
     edge.en = lines_of.en;
     edge.ys = lines_of.ys;
     edge.ye = lines_of.ye;
-    edge.dx = static_cast<int32_t>(std::lround(lines_of.dx * 256));
-    edge.x0 = static_cast<int32_t>(std::lround(lines_of.x0 * 256));
+    edge.dx = static_cast<int32_t>(std::lround(lines_of.dx * 65536));
+    edge.x0 = static_cast<int32_t>(std::lround(lines_of.x0 * 65536));
   }
   out.fill_rgb = rgb_register(regs, reg::kFillRg);
   out.outline_rgb = rgb_register(regs, reg::kOutlineRg);

@@ -90,9 +90,9 @@ inline int64_t radius2(int64_t xn, int64_t yn) {
 
 inline int64_t radial_poly(int64_t r2q, int k1, int k2, int k3) {
   int64_t r2h = std::min<int64_t>(r2q >> 2, (int64_t{1} << 18) - 1);
-  int64_t h2 = ((int64_t{k3} * r2h) >> 15) + k2;
-  int64_t h1 = ((h2 * r2h) >> 13) + (int64_t{k1} << 2);
-  int64_t p = ((h1 * r2h) >> 13) + (int64_t{1} << 16);
+  int64_t h2 = ((int64_t{k3} * r2h) >> 11) + (int64_t{k2} << 4);
+  int64_t h1 = ((h2 * r2h) >> 13) + (int64_t{k1} << 6);
+  int64_t p = ((((h1 * r2h) >> 13) + 8) >> 4) + (int64_t{1} << 16);
   return saturate(p, 0, (int64_t{1} << 18) - 1);
 }
 
@@ -104,8 +104,10 @@ inline int64_t to_pixel(int64_t focal, int64_t xd, int64_t centre) {
 
 inline int weight(int64_t r2q) {
   int64_t rq = isqrt(static_cast<uint64_t>(r2q) << 15);
-  return static_cast<int>((int64_t{1} << 22) / std::max<int64_t>(rq, 2048));
+  return static_cast<int>((int64_t{1} << 26) / std::max<int64_t>(rq, 2048));
 }
+
+inline int blend_weight(int w) { return w >> 4; }
 
 struct Intrinsics {
   int fx = 0, fy = 0, cx = 0, cy = 0;  // u16, 4 fraction bits
@@ -194,8 +196,8 @@ inline bool hatch_on(int xg, int y) { return ((xg + y) & 16) != 0; }
 inline void edge_span(int32_t x0, int32_t dx, int ys, int y, int& first, int& last) {
   int64_t xc = int64_t{x0} + int64_t{y - ys} * dx;
   int64_t low = std::min(xc, xc + dx), high = std::max(xc, xc + dx);
-  first = static_cast<int>((low >> 8) - 1);
-  last = static_cast<int>((high >> 8) + 1);
+  first = static_cast<int>((low >> 16) - 1);
+  last = static_cast<int>((high >> 16) + 1);
 }
 
 }  // namespace svm::arith

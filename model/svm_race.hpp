@@ -8,14 +8,17 @@
 
 namespace svm {
 
+// Defaults are the organisation of rtl/tile_cache.sv.
 struct CacheShape {
-  int tile_words = 4;          // words across a tile (8 pixels)
-  int tile_lines = 4;
-  int capacity_words = 8192;   // 4 banks of 2,048 words
-  int ways = 4;
+  int tile_words = 8;          // words across a tile (16 pixels)
+  int tile_lines = 8;
+  int sets = 64;               // a quarter of them per camera
+  int ways = 2;
   int misses_outstanding = 4;
-  int parked_samples = 32;     // latency FIFO
-  int fill_latency = 14;       // lane cycles from the last word leaving the queue to use
+  int parked_samples = 128;    // latency FIFO
+  int request_latency = 6;     // lane cycles from allocation until the tile server can start the tile
+  int fill_latency = 14;       // lane cycles from the last word leaving the SRAM queue to use
+  int tail_cycles = 32;        // last sample out of the cache to its pixel in the ring
 };
 
 struct RaceClocks {
@@ -23,7 +26,8 @@ struct RaceClocks {
   double tile_words_per_second = 0.75 * 0.70 * 125e6;  // shared by the four lanes
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;
-  double setup_seconds = 2000 / 90e6;  // frame_setup before the lanes start
+  double setup_seconds = 3347 / (0.75 * 90e6);  // go to lane_start in frame_setup
+  double message_seconds = 0.2e-6;              // a done or need message through its handshake
 };
 
 struct StripRecord {
@@ -42,6 +46,7 @@ struct RaceResult {
   long total_passes = 0;          // pre-select passes of the whole frame, dropped strips included
   long demand_words = 0;           // tile words of the frame with no strip dropped
   long demand_worst_strip = 0;     // the same for the worst strip index, four lanes
+  long floor_worst_strip = 0;      // tap words first needed in a strip, worst strip index: no cache does better
   long total_tile_words = 0;
   long worst_strip_words = 0;     // tile words of one strip index over the four lanes
   double worst_strip_busy = 0;    // lane cycles, done - start of the slowest strip
@@ -49,5 +54,14 @@ struct RaceResult {
 
 RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const CacheShape& cache,
                     const RaceClocks& clocks, int strip_lines);
+
+// Worst latency from a camera pixel written just after the swap to the end of
+// the last active line that can use it, in display lines and seconds.
+struct Latency {
+  double lines = 0, seconds = 0, limit_seconds = 0, margin_lines = 0;
+  int largest_lead = 0;  // EVENT_LEAD that still meets the limit
+};
+
+Latency output_latency(const RegisterFile& regs, double pix_hz);
 
 }  // namespace svm

@@ -59,16 +59,20 @@ void test_isqrt_and_weight() {
   expect_eq(isqrt(16), 4, "isqrt 16");
   expect_eq(isqrt(uint64_t{1} << 62), int64_t{1} << 31, "isqrt 2**62");
   expect_eq(isqrt(~uint64_t{0}), 0xFFFFFFFFLL, "isqrt 2**64 - 1");
-  expect_eq(weight(0), 2048, "weight at the axis takes the 1/16 floor");
-  expect_eq(weight(32768), 128, "weight at r = 1");
-  expect_eq(weight(4 * 32768), 64, "weight at r = 2");
-  expect_eq(weight(32768 / 256), 2048, "weight at r = 1/16");
+  expect_eq(weight(0), 32768, "weight at the axis takes the 1/16 floor");
+  expect_eq(weight(32768), 2048, "weight at r = 1");
+  expect_eq(weight(4 * 32768), 1024, "weight at r = 2");
+  expect_eq(weight(32768 / 256), 32768, "weight at r = 1/16");
+  expect_eq(weight(8 * 65535), 512, "weight at the widest cone");
+  expect_eq(blend_weight(weight(8 * 65535)), 32, "blend weight at the widest cone");
+  expect_eq(blend_weight(weight(0)), 2048, "blend weight at the axis");
 }
 
 void test_preselect() {
   expect_eq(slope_for(0), 1, "slope for r2max 0");
   expect_eq(slope_for(20480), 19, "slope for r2max 5.0");
   expect_eq(slope_for(25805), 22, "slope for r2max 6.30");
+  expect_eq(slope_for(9270), 14, "slope for r2max 2.263");
   expect_eq(slope_for(65535), 33, "slope for the largest r2max");
   const int64_t unit = int64_t{1} << 24;
   expect(!preselect(0, 0, unit - 1, 8), "pre-select rejects Z below 2**24");
@@ -102,12 +106,14 @@ struct ProjectionCase {
 void test_projection() {
   // values worked with unbounded integers, outside this code
   const ProjectionCase cases[] = {
-      {0, 0, 8589934592LL, 20480, 0, 65536, 40928, 25568, true, 2048},
-      {8589934592LL, 0, 8589934592LL, 20480, 32764, 48957, 67701, 25568, true, 128},
-      {-3221225472LL, 2684354560LL, 6442463289LL, 20480, 13879, 57783, 25127, 38734, true, 196},
-      {12884901888LL, 0, 4294967296LL, 25805, 294900, 10737, 58543, 25568, false, 42},
-      {2283674619LL, 0, 4294967296LL, 25805, 9262, 60237, 58443, 25568, true, 240},
-      {123456789012LL, -98765432109LL, 234567890123LL, 25805, 14886, 57263, 57409, 12382, true, 189},
+      {0, 0, 8589934592LL, 9270, 0, 65536, 40928, 25568, true, 32768},
+      {8589934592LL, 0, 8589934592LL, 9270, 32764, 48958, 67701, 25568, true, 2048},
+      {-3221225472LL, 2684354560LL, 6442463289LL, 9270, 13879, 57783, 25127, 38734, true, 3146},
+      {12884901888LL, 0, 4294967296LL, 9270, 294900, 10787, 58625, 25568, false, 682},
+      {2283674619LL, 0, 4294967296LL, 9270, 9262, 60237, 58443, 25568, true, 3852},
+      {123456789012LL, -98765432109LL, 234567890123LL, 9270, 14886, 57264, 57409, 12381, true, 3038},
+      {6461348800LL, 0, 4294967296LL, 9270, 74154, 35550, 70175, 25568, true, 1361},
+      {6463925780LL, 0, 4294967296LL, 9270, 74214, 35536, 70175, 25568, false, 1360},
   };
   int index = 0;
   for (const ProjectionCase& c : cases) {
@@ -124,10 +130,14 @@ void test_projection() {
     expect_eq(p.fx, c.u & 63, name + " fx");
   }
 
-  // The fold: 71.6 degrees off axis lands within 2 px of the 28 degree ray and the cone rejects it.
-  Projection far = project(12884901888LL, 0, 4294967296LL, rig_lens(25805), 1280, 800);
-  Projection near = project(2283674619LL, 0, 4294967296LL, rig_lens(25805), 1280, 800);
-  expect(std::llabs(far.u - near.u) < 2 * 64 && !far.in_cone && near.in_cone, "fold ghost rejected by r2max");
+  // Rays past the first maximum of r * poly(r) land on the pixel of a ray nearer the
+  // axis: 71.6 degrees on the 28.3 degree ray, and r = 1.7 in the dip on r = 1.375.
+  Projection far = project(12884901888LL, 0, 4294967296LL, rig_lens(9270), 1280, 800);
+  Projection near = project(2312306688LL, 0, 4294967296LL, rig_lens(9270), 1280, 800);
+  expect(far.u == near.u && !far.in_cone && near.in_cone, "fold ghost rejected by r2max");
+  Projection dip = project(7301444403LL, 0, 4294967296LL, rig_lens(9270), 1280, 800);
+  Projection inner = project(5906071552LL, 0, 4294967296LL, rig_lens(9270), 1280, 800);
+  expect(dip.u == inner.u && !dip.in_cone && inner.in_cone, "dip ghost rejected by r2max");
 
   // image bounds: u must stay below (W - 2) << 6
   Intrinsics centre = rig_lens(20480);
@@ -178,12 +188,16 @@ void test_blend() {
 
 void test_overlay_span() {
   int first = 0, last = 0;
-  edge_span(100 * 256, 128, 10, 12, first, last);
+  edge_span(100 << 16, 1 << 15, 10, 12, first, last);
   expect(first == 100 && last == 102, "edge span, slope 0.5");
-  edge_span(100 * 256, -512, 10, 10, first, last);
+  edge_span(100 << 16, -(2 << 16), 10, 10, first, last);
   expect(first == 97 && last == 101, "edge span, slope -2");
-  edge_span(-300, 0, 0, 0, first, last);
+  edge_span(-(300 << 8), 0, 0, 0, first, last);
   expect(first == -3 && last == -1, "edge span floors negative columns");
+  edge_span((100 << 16) - 500, 1, 0, 500, first, last);
+  expect(first == 99 && last == 101, "edge span, 16 fraction bits reach the column");
+  edge_span((100 << 16) - 500, 1, 0, 499, first, last);
+  expect(first == 98 && last == 101, "edge span, one step short of the column");
 }
 
 void test_geometry() {
@@ -298,6 +312,33 @@ void test_render_lane() {
   expect(hatch_on_pixel[0] == 0xFF && hatch_on_pixel[1] == 0xFF && hatch_on_pixel[2] == 0, "hatch colour where (xg + y) & 16");
 }
 
+// heaviest sample on the full weight, sums on the blend weight
+void test_shade_weights() {
+  LaneConstants lane{};
+  lane.hatch = 0xFFB000;
+  lane.uncovered = 0x303030;
+  CameraWords dark(kCamWordsMax, 0x00800080u), bright(kCamWordsMax, 0xFF80FF80u);
+  std::array<const CameraWords*, 4> cams = {&dark, &bright, nullptr, nullptr};
+
+  std::array<LaneSample, 4> samples{};
+  for (int i = 0; i < 2; i++) {
+    samples[i].cam = i;
+    samples[i].proj.in_range = true;
+  }
+  samples[0].proj.w = 512;
+  samples[1].proj.w = 527;
+
+  // both blend weights are 32, so the mean is exactly half; full weights would give 129
+  expect(shade_pixel(lane, 0, 0, samples, 2, cams, 0x3) == 0x808080u, "sums use w >> 4");
+  // camera 1 is heavier only in the low bits of w, and invalid
+  expect(shade_pixel(lane, 16, 0, samples, 2, cams, 0x1) == 0xFFB000u, "heaviest on all 16 bits of w");
+  samples[1].proj.w = 512;
+  expect(shade_pixel(lane, 16, 0, samples, 2, cams, 0x1) == 0x000000u, "a tie goes to the first, valid sample");
+  samples[0].proj.in_range = false;
+  samples[1].proj.in_range = false;
+  expect(shade_pixel(lane, 16, 0, samples, 2, cams, 0x3) == 0x303030u, "no in-range sample, uncovered");
+}
+
 }  // namespace
 
 int main() {
@@ -311,6 +352,7 @@ int main() {
   test_geometry();
   test_case_reader();
   test_render_lane();
+  test_shade_weights();
   std::printf("%d checks, %d failed\n", checks, failures);
   return failures ? 1 : 0;
 }

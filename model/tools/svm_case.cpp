@@ -17,13 +17,19 @@ namespace {
 void usage() {
   std::fprintf(stderr,
                "usage: svm_case [--out DIR] [--size CAM_W CAM_H LANE_W V_ACTIVE] [--min-psnr DB]\n"
-               "                [--no-images] CASE.txt...\n");
+               "                [--min-folded N] [--no-images] CASE.txt...\n");
   std::exit(2);
 }
 
-// exact cone test against the pre-select on every pixel and enabled camera
-long preselect_misses(const FrameConstants& constants, long& accepted) {
-  long misses = 0;
+struct ConeCounts {
+  long accepted = 0, misses = 0, folded = 0;
+};
+
+// Exact cone test against the pre-select on every pixel and enabled camera.
+// A folded sample passes the pre-select and lands in the image but lies
+// outside the cone, so only r2max keeps it from being drawn.
+ConeCounts cone_counts(const FrameConstants& constants) {
+  ConeCounts counts;
   for (int k = 0; k < 4; k++) {
     LaneConstants lane = unpack_lane(constants.lane[k]);
     for (int y = 0; y < lane.lines; y++) {
@@ -34,14 +40,18 @@ long preselect_misses(const FrameConstants& constants, long& accepted) {
           camera_coordinates(lane, c, xl, y, x, yc, z);
           if (z <= 0) continue;
           arith::Projection p = arith::project(x, yc, z, lane.cam[c], lane.cam_width, lane.cam_height);
-          if (!p.in_cone) continue;
-          accepted++;
-          if (!arith::preselect(x, yc, z, lane.slope[c])) misses++;
+          bool passed = arith::preselect(x, yc, z, lane.slope[c]);
+          if (!p.in_cone) {
+            counts.folded += passed && p.in_image;
+            continue;
+          }
+          counts.accepted++;
+          counts.misses += !passed;
         }
       }
     }
   }
-  return misses;
+  return counts;
 }
 
 // pixels that either renderer's outline covers
@@ -80,6 +90,7 @@ int main(int argc, char** argv) {
   std::string out_dir = "build/model";
   SceneSize size;
   double min_psnr = 45.0;
+  long min_folded = 0;
   bool images = true;
   std::vector<std::string> cases;
   for (int i = 1; i < argc; i++) {
@@ -91,6 +102,7 @@ int main(int argc, char** argv) {
       size.lane_width = std::atoi(argv[++i]);
       size.v_active = std::atoi(argv[++i]);
     } else if (arg == "--min-psnr" && i + 1 < argc) min_psnr = std::atof(argv[++i]);
+    else if (arg == "--min-folded" && i + 1 < argc) min_folded = std::atol(argv[++i]);
     else if (arg == "--no-images") images = false;
     else if (!arg.empty() && arg[0] == '-') usage();
     else cases.push_back(arg);
@@ -98,8 +110,8 @@ int main(int argc, char** argv) {
   if (cases.empty()) usage();
 
   int failures = 0;
-  std::printf("%-12s %5s %8s %8s %8s %9s %7s %8s %11s %11s\n", "case", "frame", "psnr_dB", "left_dB",
-              "right_dB", "no_ovl_dB", "max_err", "differ", "cone_accept", "presel_miss");
+  std::printf("%-12s %5s %8s %8s %8s %9s %7s %8s %11s %11s %9s\n", "case", "frame", "psnr_dB", "left_dB",
+              "right_dB", "no_ovl_dB", "max_err", "differ", "cone_accept", "presel_miss", "folded");
   for (const std::string& path : cases) {
     Scene scene;
     try {
@@ -117,14 +129,13 @@ int main(int argc, char** argv) {
       Psnr quality = psnr(exact, reference);
       std::vector<uint8_t> mask = overlay_mask(frame.regs, constants, exact.width, exact.height);
       Psnr picture = psnr(exact, reference, &mask);
-      long accepted = 0;
-      long misses = preselect_misses(constants, accepted);
+      ConeCounts cone = cone_counts(constants);
 
-      bool pass = quality.whole >= min_psnr && misses == 0 && accepted > 0;
+      bool pass = quality.whole >= min_psnr && cone.misses == 0 && cone.accepted > 0 && cone.folded >= min_folded;
       if (!pass) failures++;
-      std::printf("%-12s %5zu %8.2f %8.2f %8.2f %9.2f %7.0f %8ld %11ld %11ld%s\n", scene.name.c_str(), f,
+      std::printf("%-12s %5zu %8.2f %8.2f %8.2f %9.2f %7.0f %8ld %11ld %11ld %9ld%s\n", scene.name.c_str(), f,
                   quality.whole, quality.left, quality.right, picture.whole, quality.max_error, quality.differing,
-                  accepted, misses, pass ? "" : "  FAIL");
+                  cone.accepted, cone.misses, cone.folded, pass ? "" : "  FAIL");
 
       if (images) {
         std::string stem = out_dir + "/" + scene.name + "_f" + std::to_string(f);

@@ -14,6 +14,7 @@ int main(int argc, char** argv) {
   RaceClocks clocks;
   SceneSize size;
   std::string strips_csv;
+  std::vector<int> strip_heights = {8, 2};
   std::vector<std::string> cases;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -24,16 +25,24 @@ int main(int argc, char** argv) {
       }
       return std::atoi(argv[++i]);
     };
+    auto real = [&]() {
+      if (i + 1 >= argc) {
+        std::fprintf(stderr, "svm_race: %s needs a value\n", arg.c_str());
+        std::exit(2);
+      }
+      return std::atof(argv[++i]);
+    };
     if (arg == "--tile") {
       cache.tile_words = number();
       cache.tile_lines = number();
     } else if (arg == "--ways") cache.ways = number();
     else if (arg == "--misses") cache.misses_outstanding = number();
     else if (arg == "--parked") cache.parked_samples = number();
-    else if (arg == "--capacity") cache.capacity_words = number();
+    else if (arg == "--sets") cache.sets = number();
+    else if (arg == "--strip-lines") strip_heights.assign(1, number());
     else if (arg == "--csv" && i + 1 < argc) strips_csv = argv[++i];
-    else if (arg == "--lane-mhz") clocks.lane_hz = number() * 1e6;
-    else if (arg == "--read-mwords") clocks.tile_words_per_second = number() * 1e6;
+    else if (arg == "--lane-mhz") clocks.lane_hz = real() * 1e6;
+    else if (arg == "--read-mwords") clocks.tile_words_per_second = real() * 1e6;
     else if (arg == "--size") {
       size.cam_width = number();
       size.cam_height = number();
@@ -41,7 +50,7 @@ int main(int argc, char** argv) {
       size.v_active = number();
     } else if (!arg.empty() && arg[0] == '-') {
       std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--ways N] [--misses N] [--parked N]\n"
-                           "                [--capacity WORDS] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
+                           "                [--sets N] [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
                            "                [--csv FILE] CASE.txt...\n");
       return 2;
     } else cases.push_back(arg);
@@ -54,8 +63,9 @@ int main(int argc, char** argv) {
   }
 
   int late = 0;
-  std::printf("%-12s %5s %5s %8s %9s %10s %10s %9s %11s %9s %7s %5s\n", "case", "frame", "lines", "passes",
-              "demand", "demand_max", "strip_bdgt", "fetched", "busy_cycles", "margin_us", "margin", "late");
+  std::vector<Latency> latencies;
+  std::printf("%-12s %5s %5s %8s %9s %10s %9s %10s %9s %11s %9s %7s %5s\n", "case", "frame", "lines", "passes",
+              "demand", "demand_max", "floor_max", "strip_bdgt", "fetched", "busy_cycles", "margin_us", "margin", "late");
   for (const std::string& path : cases) {
     std::vector<std::pair<RegisterFile, unsigned>> frames;
     try {
@@ -68,13 +78,16 @@ int main(int argc, char** argv) {
     if (name.size() > 4 && name.compare(name.size() - 4, 4, ".txt") == 0) name.resize(name.size() - 4);
     for (size_t f = 0; f < frames.size(); f++) {
       FrameConstants constants = frame_setup(frames[f].first);
-      for (int lines : {8, 2}) {
+      Latency latency = output_latency(frames[f].first, clocks.pix_hz);
+      if (latencies.empty() || latency.seconds != latencies.back().seconds) latencies.push_back(latency);
+      for (int lines : strip_heights) {
         RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines);
         double budget = r.strip_seconds * clocks.tile_words_per_second;
-        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %10.0f %9ld %11.0f %9.1f %6.0f%% %5ld\n", name.c_str(), f, lines,
-                    r.total_passes, r.demand_words, r.demand_worst_strip, budget, r.total_tile_words,
+        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %5ld\n", name.c_str(), f,
+                    lines, r.total_passes, r.demand_words, r.demand_worst_strip, r.floor_worst_strip, budget,
+                    r.total_tile_words,
                     r.worst_strip_busy, r.worst_margin * 1e6, 100 * r.worst_margin / r.strip_seconds, r.late_strips);
-        if (lines == 8) late += static_cast<int>(r.late_strips);
+        if (lines == strip_heights.front()) late += static_cast<int>(r.late_strips);
         for (const StripRecord& s : r.strips) {
           if (!csv.is_open()) break;
           csv << name << ',' << f << ',' << lines << ',' << s.lane << ',' << s.strip << ',' << s.dropped << ','
@@ -85,7 +98,14 @@ int main(int argc, char** argv) {
       }
     }
   }
+  for (const Latency& l : latencies)
+    std::printf("latency: camera pixel after the swap to the last active pixel %.1f lines, %.2f ms, limit %.2f ms, "
+                "margin %.1f lines, EVENT_LEAD up to %d\n",
+                l.lines, l.seconds * 1e3, l.limit_seconds * 1e3, l.margin_lines, l.largest_lead);
+  int slow = 0;
+  for (const Latency& l : latencies) slow += l.margin_lines < 0;
   std::fflush(stdout);
-  if (late) std::fprintf(stderr, "svm_race: %d late strip(s) with 8-line strips\n", late);
-  return late ? 1 : 0;
+  if (slow) std::fprintf(stderr, "svm_race: output latency over two frame periods\n");
+  if (late) std::fprintf(stderr, "svm_race: %d late strip(s) with %d-line strips\n", late, strip_heights.front());
+  return late || slow ? 1 : 0;
 }

@@ -8,8 +8,8 @@ model and sizing".
 | Target | Does |
 |---|---|
 | `make model-lib` | builds `build/model/libsvm_model.a` and the tools |
-| `make model-test` | unit tests, three cases at 320x200 cameras and 256x144 output against the 45 dB bar and the pre-select check, one short race (about 2 s) |
-| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt` (about 90 s) |
+| `make model-test` | unit tests, three cases at 320x200 cameras and 256x144 output against the 45 dB bar, the pre-select check and the fold count, one short race (about 20 s with the build) |
+| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt` (about 80 s) |
 
 The library links the generated `frame_setup` once `model/frame_setup.cpp`
 and `model/fs_program.hpp` are both present, and the stand-in in
@@ -18,8 +18,8 @@ the stand-in, which computes the lane constants in double precision.
 
 | Tool | Use |
 |---|---|
-| `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline) and pre-select misses, writes PPM and PGM files, fails below the bar |
-| `svm_race [--tile WORDS LINES] [--ways N] [--misses N] [--read-mwords F] [--csv FILE] CASE...` | tile demand and the race per strip, fails on a late 8-line strip |
+| `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--min-folded N] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline), pre-select misses and folded samples, writes PPM and PGM files, fails below the bars |
+| `svm_race [--tile WORDS LINES] [--sets N] [--ways N] [--misses N] [--parked N] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor and the race per strip with the cache of `rtl/tile_cache.sv` unless told otherwise, and the output latency; fails on a late strip of the first strip height (8 lines by default, then 2) |
 | `svm_psnr A.ppm B.ppm [MIN_DB]` | PSNR of two pictures, whole and per half, fails below the bar when one is given |
 | `model_test` | unit tests |
 
@@ -61,7 +61,9 @@ A case file in `tests/cases/` is a list of register settings, one a line:
 An integer value (decimal or `0x` hex) is written raw. A value with a decimal
 point or a unit (`deg`, `m`, `px`) is converted to the register's own format,
 so `CAM0.PITCH 40deg` and `CAM0.K1 -0.30` do what they say. Files starting
-with `rig_` or `lens_` are only included by other cases.
+with `rig_` or `lens_` are only included by other cases. The test lens keeps
+its cone just inside the first maximum of r·p(r), so `lens_standard.txt`
+writes R2MAX as the raw value 9270 (r2 = 2.263).
 
 The world is a textured yard 28 m by 40 m with 5 m brick walls and a sky.
 The ground carries yellow lane marks every 2.5 m, white bars every 4 m and a

@@ -23,6 +23,8 @@ The polynomial dips between r = 1.505 (56.4 degrees, rd 0.8159) and
 r = 1.826 (61.3 degrees, rd 0.8114), so with any r2max above 2.27 three rays
 share a ring 2.5 px wide at fx = 560. Both renderers read the same frames,
 so PSNR does not see it, but the picture shows a narrow smeared band there.
+The cone now ends at that first maximum (see "Cone at the first lens
+maximum" below).
 
 ## Horner precision at the edge of the cone
 
@@ -47,8 +49,7 @@ with three variants of the polynomial stage alone:
 
 The third variant is `h2 = ((K3*r2h) >> 11) + (K2 << 4)`,
 `h1 = ((h2*r2h) >> 13) + (K1 << 6)`, `p = ((((h1*r2h) >> 13) + 8) >> 4) + 2**16`.
-It was not adopted, because the arithmetic is shared with `project` and the
-change belongs to the specification.
+The specification has since adopted it, and the model follows.
 
 ## Outline slope
 
@@ -58,7 +59,8 @@ columns and its boundary columns flip along the way. With the stand-in
 frame_setup, starting the edge so that the drift is zero at its middle line
 moved `sweep` frame 5 from 41.14 dB to 43.59 dB. The real frame_setup starts
 each edge at its upper end. Without the outline pixels every `sweep` frame
-is at 48.9 dB or better with either frame_setup.
+is at 48.9 dB or better with either frame_setup. The specification now gives
+`x0` and `dx` 16 fraction bits, and the model takes them so.
 
 ## Lane and display race
 
@@ -85,8 +87,9 @@ of 540). This sweep ran on the first `overview` rig, described below:
 | 4x4 | 4 | 4 | 1.54 M, 27 | 2.42 M, 200 | 0.68 M, 0 |
 | 4x4 | 8 | 4 | 1.41 M, 25 | 2.37 M, 189 | 0.63 M, 0 |
 
-We took 8x4-pixel tiles (4 words by 4 lines, 16 words a fill), 4 ways and
-4 misses outstanding. Smaller tiles save about 8% of the words but double
+We proposed 8x4-pixel tiles (4 words by 4 lines, 16 words a fill), 4 ways and
+4 misses outstanding. The RTL was built with 16x8-pixel tiles in 2 ways
+instead, and the race now models that (below). Smaller tiles save about 8% of the words but double
 the requests and the tag checks per sample. More ways or misses change
 little, because the limit is the read rate. With 8x4 tiles and 8 misses,
 `bev_rear` has 7 late lane-strips at 87 Mword/s (no margin) and none at
@@ -107,17 +110,130 @@ forward and pitched cameras 0, 2 and 3 at 20 degrees in that case only.
 With the fold lenses (r2max 6.30) on top, the same view fell to 39.21 dB
 through the Horner error above, so it keeps the standard lenses.
 
+## Arithmetic changes A to C
+
+The specification took over three fixes for the misses above: the Horner stages
+with 20 fraction bits and one rounding, the outline with 16 fraction bits,
+and a 16-bit weight `2**26 / max(rq, 2048)` that chooses the heaviest sample,
+with `w >> 4` in the sums. The unit tests were reworked with values computed
+outside the model from the specification's formulas. Each change, undone
+alone in a copy of the model, fails them: the Horner stages 8 checks, the
+weight scale 15, the sums on `w` instead of `w >> 4` 1, the heaviest choice
+on `w >> 4` 1 and the outline at 8 fraction bits 5. We ran the full cases once with the old cone (R2MAX 5.0) to
+separate these changes from the new cone, and once with the 12-bit weight
+put back.
+
+| Case | Before | A to C, r2max 5.0 | A to C, r2max 2.263 | same, 12-bit weight |
+|---|---|---|---|---|
+| bev_rear | 51.70 dB | 56.65 dB | 54.71 dB | |
+| overview | 47.85 dB | | 54.12 dB | |
+| corner_fold | 42.09 dB (r2max 6.30) | 56.75 dB (r2max 6.30) | 54.79 dB | |
+| lost_camera | 41.41 dB | 52.07 dB | 53.24 dB | 44.88 dB |
+| sweep, worst frame | 39.69 dB | 55.19 dB | 54.38 dB | |
+
+The hatch edge of `lost_camera` was the weight: with 12 bits the heaviest
+camera changed in steps of about 1% near r = 1, and the boundary moved by a
+few pixels against the reference. The outline now differs from the
+reference in 2 to 14 pixels a `sweep` frame, from the Q8 ends of the real
+`frame_setup`. With the cone at the first maximum, fewer pixels are covered
+and more lie on coverage edges, which costs up to 2 dB against r2max 5.0 but
+leaves every view 8 dB above the bar.
+
+## Cone at the first lens maximum
+
+Every test lens now has R2MAX 9270 (r2 = 2.263, r = 1.504), just inside the
+first maximum of r·p(r) at 9279. `lens_fold.txt` (r2max 6.30) is gone, and
+`corner_fold` uses the standard lens. The view reaches past the first
+maximum of cameras 1, 2 and 3, and the cone rejects 411,997 samples that pass
+the pre-select and land in the image. `svm_case` prints that count, and
+`make model-test` fails when `corner_fold` has fewer than 1,000 at its short
+size (7,323 there).
+
+What r2max 6.30 would show, from a case with the four R2MAX lines added and
+a count of the samples used per pixel (`corner_fold`, full size):
+
+| Figure | r2max 2.263 | r2max 6.30 |
+|---|---|---|
+| PSNR | 54.79 dB | 56.75 dB |
+| pixels covered by some camera | 1,717,146 | 1,968,926 |
+| pixels with a sample past r = 1.505 | 0 | 821,985 |
+| pixels with a sample in the dip, r = 1.505 to 1.999 | 0 | 464,566 |
+| the same, where that sample is the heaviest | 0 | 192,357 |
+
+A sample in the dip reads the camera pixel of a ray nearer the axis, so
+those pixels show the wrong ground. PSNR does not see it because both
+renderers read the same frames. The price of the smaller cone is uncovered
+wedges at the machine corners (8.8% of the bird's-eye half of `bev_rear`
+and 14.3% of `corner_fold` with the machine footprint). The three-camera
+overlap of `overview` shrank from 66,401 and 25,314 pixels to 27,438 and
+8,192.
+
+## Race with the tile cache of the RTL
+
+The race now models the cache of `rtl/tile_cache.sv`: 64-word tiles of 8
+lines, 64 sets of 2 ways split by camera, replacement of the way allocated
+less recently and only when filled and unpinned, one allocation a cycle,
+4 misses, 128 parked samples. It also drops a late strip the way the lane
+does (only when the display has moved past it), takes the deadline at
+column 0 of the strip's first line, and lets a lane write one fill word a
+cycle. It adds the floor, the tap words that a
+strip needs for the first time in the frame, which no cache fetches in fewer
+words.
+
+```
+case         frame lines   passes    demand demand_max floor_max strip_bdgt   fetched busy_cycles margin_us  margin  late
+bev_rear         0     8  2208467   2654016      35584     14255      15556   1888320       32418    -246.0   -104%   233
+overview         0     8  2158333   3504384      92928     36108      15556   1769664       38474    -249.3   -105%   236
+corner_fold      0     8  2166247   1373952      19264      7628      15556   1361728       24775    -238.0   -100%    17
+```
+
+Every view misses at 65.6 Mword/s. `tile_server` spends 66 cycles on a
+64-word tile, so it reaches 121.2 Mword/s and 90.9 Mword/s with the margin.
+We ran other organisations at the rate that `tile_server` would reach with
+their tile size (`svm_race --tile --sets --ways --read-mwords`), late
+lane-strips over the 12 frames:
+
+| Organisation | Reads | bev_rear | overview | corner_fold | lost_camera | sweep 0 to 7 | Total |
+|---|---|---|---|---|---|---|---|
+| 8x8 words, 2 ways (RTL) | 65.6 | 233 | 236 | 17 | 83 | 233 to 314 | 2,807 |
+| 8x8 words, 2 ways (RTL) | 90.9 | 116 | 181 | 0 | 12 | 76 to 125 | 1,120 |
+| 8x8 words, 2 ways, 128 sets (16,384 words) | 90.9 | 56 | 170 | 0 | 0 | 20 to 59 | 555 |
+| 8x4 words, 4 ways, 64 sets | 88.2 | 68 | 162 | 0 | 0 | 55 to 75 | 748 |
+| 4x4 words, 4 ways, 128 sets | 83.3 | 34 | 157 | 0 | 0 | 0 to 34 | 288 |
+| 4x4 words, 4 ways, 128 sets, 8 misses | 83.3 | 33 | 156 | 0 | 0 | 0 to 33 | 282 |
+| 4x2 words, 4 ways, 256 sets | 75.0 | 49 | 142 | 0 | 0 | 3 to 49 | 371 |
+| 4x4 words, 4 ways, 256 sets (16,384 words) | 83.3 | 31 | 137 | 0 | 0 | 0 to 31 | 229 |
+| 8x8 words, 2 ways (RTL), no margin | 121.2 | 25 | 131 | 0 | 0 | 0 to 29 | 268 |
+| 4x4 words, 4 ways, 128 sets, no margin | 111.1 | 0 | 109 | 0 | 0 | 0 | 109 |
+
+The floor explains the rest. `overview` needs 36,108 fresh words in one
+strip, more than the SRAM gives at 125 MHz (29,630), because its bird's-eye
+lanes step over 3.2 words of the front camera per sample and its perspective
+lanes over 1.4 to 1.6. `bev_rear` needs 14,255, 92% of the derated budget,
+since the side cameras see the ground beside the machine at about 0.5 cm a
+pixel. No lane-strip issues more than 8,657 samples, so lane cycles are not
+the limit.
+
+## Output latency
+
+`svm_race` now prints the worst latency from the registers: 2,220.9 lines,
+65.80 ms against 66.67 ms, a margin of 29.1 lines. `EVENT_LEAD` 45 would
+still meet the limit by 3.7 us. The swap is taken at the frame event, which
+overstates the latency by the few microseconds of the crossing and the FIFO
+drain.
+
 ## Not met, not run
 
-* 45 dB on `corner_fold` (Horner precision), on `lost_camera` (hatch edges
-  follow 12-bit weights, 41.4 dB) and on several `sweep` frames (outline
-  slope). See `quality.txt`.
-* Every strip before its deadline with 25% margin on `bev_rear`,
-  `overview`, `lost_camera` and most `sweep` frames. The worst 8-line strip
-  of `bev_rear` needs 22,512 tile words over the four lanes against 15,556
-  that the derated reads give in one strip time. See `race.txt`.
-* The cache model replaces the least recently used way even if a parked
-  sample still needs it, and does not model bank conflicts or the request
-  and fill FIFOs. The lanes start 2,000 warp cycles after the frame event,
-  an assumed frame_setup time.
+* The race bar on every test view. See `race.txt` and the section above.
+  With the RTL's organisation and the tile_server's own read rate less 25%,
+  only `corner_fold` meets it. `overview` cannot meet it with any cache.
+* The race model releases a pin when the last parked sample that needs the
+  tile leaves. The RTL keeps pins by FIFO generation, a little longer, so
+  the model is slightly optimistic on replacement stalls. The request and
+  fill crossings are a fixed latency, and bank conflicts do not exist in
+  this cache.
+* The frame_setup time (3,347 cycles) and the fill latencies are taken from
+  the specification and the RTL's stages, not measured.
+* The 45 dB bar and the pre-select check pass on every test view at full
+  size (`quality.txt`), with the real `frame_setup`.
 * No comparison with the RTL was run here; that is the top-level testbench.
