@@ -1,10 +1,11 @@
 // Bilinear sample, inverse-distance blend and colour conversion for one lane
 //
-// Every tap sample is interpolated to Y, U and V with 8 fraction bits, weighted by
-// its w and summed into the open pixel. At the last sample of a pixel the three
-// sums go through exact restoring dividers that share the weight sum, and the
-// quotients are converted to RGB. The hatch and uncovered cases ride the same
-// pipeline, so every pixel has the same latency and nothing ever stalls.
+// Every tap sample is interpolated to Y, U and V and its weighted values are
+// summed into the open pixel. A pixel with a single contributing sample keeps
+// that sample's values, because SY / W is then Yb exactly, and only pixels
+// with two or more go through division. Those end at most every other cycle,
+// so divider 0 takes Y and then V one cycle later while divider 1 takes U.
+// Every pixel has the same latency, hatch and uncovered ones included.
 module blend
   import svm_pkg::*;
 (
@@ -25,11 +26,18 @@ module blend
   output lane_pixel_t out_pixel
 );
 
-  localparam int QUOTIENT_BITS = 16;
+  // An in-range sample has w <= 2**15, so wb <= 2**11 and W <= 2**13 with four
+  // samples. Every sum is below W * 2**16 and every remainder below 2**13.
+  localparam int QUOTIENT_BITS  = 16;
+  localparam int WEIGHT_BITS    = 14;
+  localparam int SUM_BITS       = 29;
+  localparam int REMAINDER_BITS = 13;
+  localparam int BYPASS_STAGES  = QUOTIENT_BITS + 1;
 
-  localparam logic [1:0] PIXEL_BLEND     = 2'd0;
-  localparam logic [1:0] PIXEL_HATCH     = 2'd1;
-  localparam logic [1:0] PIXEL_UNCOVERED = 2'd2;
+  localparam logic [1:0] PIXEL_SINGLE    = 2'd0;
+  localparam logic [1:0] PIXEL_DIVIDE    = 2'd1;
+  localparam logic [1:0] PIXEL_HATCH     = 2'd2;
+  localparam logic [1:0] PIXEL_UNCOVERED = 2'd3;
 
   // input register
   logic        in_valid_q;
@@ -74,156 +82,185 @@ module blend
     chroma_fx = {sample_q.s.ui[0], sample_q.s.fx[5:1]};
   end
 
-  // lerp steps
+  // sample flags and weight
   typedef struct packed {
     logic        first;
     logic        last;
     logic        counts;
     logic        cam_ok;
-    logic [11:0] w;
+    logic [15:0] w;
     logic [8:0]  col;
     logic [10:0] line;
   } sample_info_t;
 
-  // lerps 0 to 5: Y top, Y bottom, U top, U bottom, V top, V bottom
-  logic              step_valid;
-  sample_info_t      step_info;
-  logic [5:0]        step_fy;
-  logic [7:0]        step_base [6];
-  logic signed [8:0] step_size [6];
-  logic [5:0]        step_fraction [6];
+  sample_info_t info_in;
+
+  always_comb begin
+    info_in.first  = sample_q.s.first;
+    info_in.last   = sample_q.s.last;
+    info_in.counts = sample_q.s.in_range && !sample_q.s.none;
+    info_in.cam_ok = cam_ok_q;
+    info_in.w      = sample_q.s.w;
+    info_in.col    = sample_q.s.col;
+    info_in.line   = sample_q.s.line;
+  end
+
+  // Horizontal lerps 0 to 5 are Y top, Y bottom, U top, U bottom, V top and
+  // V bottom. Each product of a tap difference and a 6-bit fraction is built
+  // from three base-4 digits in fabric, because the multipliers are all taken.
+  localparam int LERPS = 6;
+  localparam int HORIZONTAL_STAGES = 5;
+
+  logic               h_valid [HORIZONTAL_STAGES];
+  sample_info_t       h_info  [HORIZONTAL_STAGES];
+  logic [5:0]         h_fy    [HORIZONTAL_STAGES];
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) step_valid <= 1'b0;
-    else        step_valid <= in_valid_q;
+    if (!rst_n) for (int s = 0; s < HORIZONTAL_STAGES; s++) h_valid[s] <= 1'b0;
+    else begin
+      h_valid[0] <= in_valid_q;
+      for (int s = 1; s < HORIZONTAL_STAGES; s++) h_valid[s] <= h_valid[s-1];
+    end
 
   always_ff @(posedge clk) begin
-    step_info.first  <= sample_q.s.first;
-    step_info.last   <= sample_q.s.last;
-    step_info.counts <= sample_q.s.in_range && !sample_q.s.none;
-    step_info.cam_ok <= cam_ok_q;
-    step_info.w      <= sample_q.s.w;
-    step_info.col    <= sample_q.s.col;
-    step_info.line   <= sample_q.s.line;
-    step_fy          <= sample_q.s.fy;
-    for (int i = 0; i < 2; i++) begin
-      step_base[i]       <= y_tap[2*i];
-      step_size[i]       <= $signed({1'b0, y_tap[2*i+1]}) - $signed({1'b0, y_tap[2*i]});
-      step_fraction[i]   <= sample_q.s.fx;
-      step_base[2+i]     <= u_tap[2*i];
-      step_size[2+i]     <= $signed({1'b0, u_tap[2*i+1]}) - $signed({1'b0, u_tap[2*i]});
-      step_fraction[2+i] <= chroma_fx;
-      step_base[4+i]     <= v_tap[2*i];
-      step_size[4+i]     <= $signed({1'b0, v_tap[2*i+1]}) - $signed({1'b0, v_tap[2*i]});
-      step_fraction[4+i] <= chroma_fx;
+    h_info[0] <= info_in;
+    h_fy[0]   <= sample_q.s.fy;
+    for (int s = 1; s < HORIZONTAL_STAGES; s++) begin
+      h_info[s] <= h_info[s-1];
+      h_fy[s]   <= h_fy[s-1];
     end
   end
 
-  // step times fraction in two halves
-  // These small products are shifted adds, so that the multipliers stay free
-  // for the wide products further on.
-  function automatic logic signed [15:0] times_bits(input logic signed [8:0] value,
-                                                    input logic [2:0] bits, input int shift);
-    logic signed [15:0] sum;
-    sum = '0;
-    for (int i = 0; i < 3; i++)
-      if (bits[i]) sum = sum + (16'(value) <<< (i + shift));
-    return sum;
+  // tap step
+  logic [7:0]        base_a [LERPS];
+  logic signed [8:0] step_a [LERPS];
+  logic [5:0]        fraction_a [LERPS];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 2; i++) begin
+      base_a[i]       <= y_tap[2*i];
+      step_a[i]       <= $signed({1'b0, y_tap[2*i+1]}) - $signed({1'b0, y_tap[2*i]});
+      fraction_a[i]   <= sample_q.s.fx;
+      base_a[2+i]     <= u_tap[2*i];
+      step_a[2+i]     <= $signed({1'b0, u_tap[2*i+1]}) - $signed({1'b0, u_tap[2*i]});
+      fraction_a[2+i] <= chroma_fx;
+      base_a[4+i]     <= v_tap[2*i];
+      step_a[4+i]     <= $signed({1'b0, v_tap[2*i+1]}) - $signed({1'b0, v_tap[2*i]});
+      fraction_a[4+i] <= chroma_fx;
+    end
+
+  // three times the step
+  logic [7:0]         base_b [LERPS];
+  logic signed [8:0]  step_b [LERPS];
+  logic signed [10:0] triple_b [LERPS];
+  logic [5:0]         fraction_b [LERPS];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LERPS; i++) begin
+      base_b[i]     <= base_a[i];
+      step_b[i]     <= step_a[i];
+      triple_b[i]   <= 11'(step_a[i]) + (11'(step_a[i]) <<< 1);
+      fraction_b[i] <= fraction_a[i];
+    end
+
+  // digit products
+  function automatic logic signed [10:0] digit_product(input logic [1:0] digit, input logic signed [8:0] step,
+                                                       input logic signed [10:0] triple);
+    case (digit)
+      2'd0:    return '0;
+      2'd1:    return 11'(step);
+      2'd2:    return 11'(step) <<< 1;
+      default: return triple;
+    endcase
   endfunction
 
-  logic               part_valid;
-  sample_info_t       part_info;
-  logic [5:0]         part_fy;
-  logic [7:0]         part_base [6];
-  logic signed [15:0] part_low  [6];
-  logic signed [15:0] part_high [6];
+  logic [7:0]         base_c [LERPS];
+  logic signed [10:0] digit_c [LERPS][3];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) part_valid <= 1'b0;
-    else        part_valid <= step_valid;
-
-  always_ff @(posedge clk) begin
-    part_info <= step_info;
-    part_fy   <= step_fy;
-    for (int i = 0; i < 6; i++) begin
-      part_base[i] <= step_base[i];
-      part_low[i]  <= times_bits(step_size[i], step_fraction[i][2:0], 0);
-      part_high[i] <= times_bits(step_size[i], step_fraction[i][5:3], 3);
+  always_ff @(posedge clk)
+    for (int i = 0; i < LERPS; i++) begin
+      base_c[i] <= base_b[i];
+      for (int k = 0; k < 3; k++)
+        digit_c[i][k] <= digit_product(fraction_b[i][2*k +: 2], step_b[i], triple_b[i]);
     end
-  end
 
-  // horizontal lerp
-  logic         lerp_valid;
-  sample_info_t lerp_info;
-  logic [5:0]   lerp_fy;
-  logic [15:0]  lerp [6];
+  // partial sums
+  logic signed [12:0] low_d  [LERPS];
+  logic signed [15:0] high_d [LERPS];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LERPS; i++) begin
+      low_d[i]  <= 13'(digit_c[i][0]) + (13'(digit_c[i][1]) <<< 2);
+      high_d[i] <= $signed({2'b0, base_c[i], 6'd0}) + (16'(digit_c[i][2]) <<< 4);
+    end
+
+  // horizontal lerp, 0 to 16,320
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [15:0] lerp_sum [LERPS];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0]        lerp_e [LERPS];
+
+  always_comb
+    for (int i = 0; i < LERPS; i++) lerp_sum[i] = high_d[i] + 16'(low_d[i]);
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LERPS; i++) lerp_e[i] <= lerp_sum[i][13:0];
+
+  // vertical step times fy on a multiplier
+  logic               vertical_valid;
+  sample_info_t       vertical_info;
+  logic [13:0]        vertical_top [3];
+  logic signed [20:0] vertical_product [3];
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) lerp_valid <= 1'b0;
-    else        lerp_valid <= part_valid;
+    if (!rst_n) vertical_valid <= 1'b0;
+    else        vertical_valid <= h_valid[HORIZONTAL_STAGES-1];
 
-  always_ff @(posedge clk) begin
-    lerp_info <= part_info;
-    lerp_fy   <= part_fy;
-    for (int i = 0; i < 6; i++)
-      lerp[i] <= 16'($signed({2'b0, part_base[i], 6'd0}) + part_low[i] + part_high[i]);
-  end
-
-  // vertical step product
-  function automatic logic signed [22:0] times_fy(input logic [15:0] top, input logic [15:0] bottom,
+  function automatic logic signed [20:0] times_fy(input logic [13:0] top, input logic [13:0] bottom,
                                                   input logic [5:0] fraction);
-    logic signed [16:0] step;
+    logic signed [14:0] step;
     logic signed [6:0]  factor;
     step   = $signed({1'b0, bottom}) - $signed({1'b0, top});
     factor = $signed({1'b0, fraction});
     return step * factor;
   endfunction
 
-  logic               vstep_valid;
-  sample_info_t       vstep_info;
-  logic [15:0]        vstep_top [3];
-  logic signed [22:0] vstep_product [3];
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) vstep_valid <= 1'b0;
-    else        vstep_valid <= lerp_valid;
-
   always_ff @(posedge clk) begin
-    vstep_info <= lerp_info;
-    for (int i = 0; i < 3; i++) begin
-      vstep_top[i]     <= lerp[2*i];
-      vstep_product[i] <= times_fy(lerp[2*i], lerp[2*i+1], lerp_fy);
+    vertical_info <= h_info[HORIZONTAL_STAGES-1];
+    for (int c = 0; c < 3; c++) begin
+      vertical_top[c]     <= lerp_e[2*c];
+      vertical_product[c] <= times_fy(lerp_e[2*c], lerp_e[2*c+1], h_fy[HORIZONTAL_STAGES-1]);
     end
   end
 
-  // vertical lerp
+  // bilinear values, 8 fraction bits; the top term has no bits below 2**4
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [15:0] finish_lerp(input logic [15:0] top, input logic signed [22:0] product);
-    logic signed [23:0] sum;
-    sum = $signed({2'b0, top, 6'd0}) + 24'(product);
-    return sum[19:4];
-  endfunction
+  logic [16:0]  bil_sum [3];
   /* verilator lint_on UNUSEDSIGNAL */
-
   logic         bil_valid;
   sample_info_t bil_info;
-  logic [15:0]  y_bil, u_bil, v_bil;
+  logic [15:0]  bil [3];
+  logic [11:0]  bil_weight;
+
+  always_comb
+    for (int c = 0; c < 3; c++) bil_sum[c] = 17'({vertical_top[c], 2'b0} + 17'(vertical_product[c] >>> 4));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) bil_valid <= 1'b0;
-    else        bil_valid <= vstep_valid;
+    else        bil_valid <= vertical_valid;
 
   always_ff @(posedge clk) begin
-    bil_info <= vstep_info;
-    y_bil    <= finish_lerp(vstep_top[0], vstep_product[0]);
-    u_bil    <= finish_lerp(vstep_top[1], vstep_product[1]);
-    v_bil    <= finish_lerp(vstep_top[2], vstep_product[2]);
+    bil_info   <= vertical_info;
+    bil_weight <= vertical_info.counts && vertical_info.cam_ok ? vertical_info.w[15:4] : 12'd0;
+    for (int c = 0; c < 3; c++) bil[c] <= bil_sum[c][15:0];
   end
 
-  // weighted samples
+  // weighted values on multipliers; a sample that does not add has weight zero
   logic         weighted_valid;
   sample_info_t weighted_info;
-  logic [27:0]  y_weighted, u_weighted, v_weighted;
+  logic [11:0]  weighted_wb;
+  logic [15:0]  weighted_bil [3];
+  logic [27:0]  weighted [3];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) weighted_valid <= 1'b0;
@@ -231,44 +268,48 @@ module blend
 
   always_ff @(posedge clk) begin
     weighted_info <= bil_info;
-    y_weighted    <= bil_info.w * y_bil;
-    u_weighted    <= bil_info.w * u_bil;
-    v_weighted    <= bil_info.w * v_bil;
+    weighted_wb   <= bil_weight;
+    for (int c = 0; c < 3; c++) begin
+      weighted_bil[c] <= bil[c];
+      weighted[c]     <= bil_weight * bil[c];
+    end
   end
 
   // pixel accumulation
-  // A sample that is neither first nor part of an open pixel is dropped, which
-  // only happens after a reset that cut a pixel in two.
-  logic        pixel_open;
-  logic        have_heaviest;
-  logic [11:0] heaviest_w;
-  logic        heaviest_ok;
-  logic [13:0] weight_sum;
-  logic [29:0] y_sum, u_sum, v_sum;
+  // The pixel state is cleared while the first sample of the next pixel is one
+  // stage away, which keeps the sums free of a select. A sample that is neither
+  // first nor part of an open pixel is dropped, which only happens after a
+  // reset that cut a pixel in two.
+  logic                      pixel_open;
+  logic                      have_heaviest;
+  logic                      heaviest_ok;
+  logic [15:0]               heaviest_w;
+  logic [1:0]                contributors;
+  logic [WEIGHT_BITS-1:0]    weight_sum;
+  logic [SUM_BITS-1:0]       sum [3];
+  logic [2:0][15:0]          single;
 
-  logic        take;
-  logic        adds;
-  logic        heavier;
-  logic        next_have;
-  logic        next_ok;
-  logic [11:0] next_w;
-  logic [13:0] next_weight_sum;
-  logic [29:0] next_y_sum, next_u_sum, next_v_sum;
+  logic                      restart;
+  logic                      take;
+  logic                      adds;
+  logic                      heavier;
+  logic                      next_have;
+  logic                      next_ok;
+  logic [1:0]                next_contributors;
+  logic [WEIGHT_BITS-1:0]    next_weight_sum;
+  logic [SUM_BITS-1:0]       next_sum [3];
 
   always_comb begin
+    restart = bil_valid && bil_info.first;
     take    = weighted_valid && (weighted_info.first || pixel_open);
     adds    = weighted_info.counts && weighted_info.cam_ok;
-    heavier = weighted_info.counts &&
-              (weighted_info.first || !have_heaviest || weighted_info.w > heaviest_w);
+    heavier = weighted_info.counts && (!have_heaviest || weighted_info.w > heaviest_w);
 
-    next_have = weighted_info.counts || (!weighted_info.first && have_heaviest);
-    next_w    = heavier ? weighted_info.w : heaviest_w;
-    next_ok   = heavier ? weighted_info.cam_ok : heaviest_ok;
-
-    next_weight_sum = (weighted_info.first ? 14'd0 : weight_sum) + (adds ? 14'(weighted_info.w) : 14'd0);
-    next_y_sum      = (weighted_info.first ? 30'd0 : y_sum) + (adds ? 30'(y_weighted) : 30'd0);
-    next_u_sum      = (weighted_info.first ? 30'd0 : u_sum) + (adds ? 30'(u_weighted) : 30'd0);
-    next_v_sum      = (weighted_info.first ? 30'd0 : v_sum) + (adds ? 30'(v_weighted) : 30'd0);
+    next_have         = have_heaviest || weighted_info.counts;
+    next_ok           = heavier ? weighted_info.cam_ok : heaviest_ok;
+    next_contributors = adds && contributors != 2'd2 ? contributors + 2'd1 : contributors;
+    next_weight_sum   = weight_sum + WEIGHT_BITS'(weighted_wb);
+    for (int c = 0; c < 3; c++) next_sum[c] = sum[c] + SUM_BITS'(weighted[c]);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -276,160 +317,238 @@ module blend
     else if (take) pixel_open <= !weighted_info.last;
 
   always_ff @(posedge clk)
-    if (take) begin
+    if (restart) begin
+      have_heaviest <= 1'b0;
+      contributors  <= '0;
+      weight_sum    <= '0;
+      for (int c = 0; c < 3; c++) sum[c] <= '0;
+    end else if (take) begin
       have_heaviest <= next_have;
-      heaviest_w    <= next_w;
-      heaviest_ok   <= next_ok;
+      contributors  <= next_contributors;
       weight_sum    <= next_weight_sum;
-      y_sum         <= next_y_sum;
-      u_sum         <= next_u_sum;
-      v_sum         <= next_v_sum;
+      for (int c = 0; c < 3; c++) sum[c] <= next_sum[c];
     end
 
-  // divider input
+  always_ff @(posedge clk)
+    if (take && heavier) begin
+      heaviest_w  <= weighted_info.w;
+      heaviest_ok <= weighted_info.cam_ok;
+    end
+
+  always_ff @(posedge clk)
+    if (take && adds && contributors == 2'd0)
+      for (int c = 0; c < 3; c++) single[c] <= weighted_bil[c];
+
+  // pixel end
   typedef struct packed {
     logic [1:0]  kind;
     logic [8:0]  col;
     logic [10:0] line;
   } pixel_info_t;
 
-  // Each channel keeps its partial remainder and one word that shifts the
-  // dividend bits out at the top while the quotient bits come in at the bottom.
-  typedef struct packed {
-    logic [13:0] remainder;
-    logic [15:0] bits;
-  } division_t;
-
-  logic        div_valid [QUOTIENT_BITS+1];
-  pixel_info_t div_info  [QUOTIENT_BITS+1];
-  logic [13:0] div_by    [QUOTIENT_BITS+1];
-  division_t   div_y     [QUOTIENT_BITS+1];
-  division_t   div_u     [QUOTIENT_BITS+1];
-  division_t   div_v     [QUOTIENT_BITS+1];
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) div_valid[0] <= 1'b0;
-    else        div_valid[0] <= take && weighted_info.last;
-
-  // The sums are below W * 2**16 because each is a weighted mean of values below
-  // 2**16, so the top 14 bits already form a remainder smaller than W.
+  logic        pixel_end;
   pixel_info_t pixel_entry;
 
   always_comb begin
+    pixel_end        = take && weighted_info.last;
     pixel_entry.col  = weighted_info.col;
     pixel_entry.line = weighted_info.line;
-    if (!next_have)    pixel_entry.kind = PIXEL_UNCOVERED;
-    else if (!next_ok) pixel_entry.kind = PIXEL_HATCH;
-    else               pixel_entry.kind = PIXEL_BLEND;
+    if (!next_have)                  pixel_entry.kind = PIXEL_UNCOVERED;
+    else if (!next_ok)               pixel_entry.kind = PIXEL_HATCH;
+    else if (next_contributors == 2'd2) pixel_entry.kind = PIXEL_DIVIDE;
+    else                             pixel_entry.kind = PIXEL_SINGLE;
   end
 
-  always_ff @(posedge clk) begin
-    div_info[0] <= pixel_entry;
-    div_by[0] <= next_weight_sum;
-    div_y[0]  <= next_y_sum;
-    div_u[0]  <= next_u_sum;
-    div_v[0]  <= next_v_sum;
-  end
+  // division requests
+  // A request holds divider 0 for two cycles (Y, then V) and divider 1 for
+  // one (U). Pixels that divide have two samples or more, so the next request
+  // comes two cycles later at the earliest and finds both dividers free.
+  logic                   div_request;
+  logic                   v_turn;
+  logic [WEIGHT_BITS-1:0] div_w;
+  logic [SUM_BITS-1:0]    div_sum [3];
 
-  // restoring division
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      div_request <= 1'b0;
+      v_turn      <= 1'b0;
+    end else begin
+      div_request <= pixel_end && pixel_entry.kind == PIXEL_DIVIDE;
+      v_turn      <= div_request;
+    end
+
+  always_ff @(posedge clk)
+    if (pixel_end && pixel_entry.kind == PIXEL_DIVIDE) begin
+      div_w <= next_weight_sum;
+      for (int c = 0; c < 3; c++) div_sum[c] <= next_sum[c];
+    end
+
+  // restoring division, one quotient bit a stage
+  // Each word holds the partial remainder and the dividend bits that are still
+  // to come, which the quotient bits replace from the bottom.
+  typedef struct packed {
+    logic [REMAINDER_BITS-1:0] remainder;
+    logic [QUOTIENT_BITS-1:0]  bits;
+  } division_t;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic division_t divide_step(input division_t current, input logic [13:0] divisor);
-    logic [14:0] trial;
-    logic [15:0] difference;
-    logic        fits;
-    division_t   next;
-    trial      = {current.remainder, current.bits[15]};
-    difference = {1'b0, trial} - {2'b0, divisor};
-    fits       = !difference[15];
-    next.remainder = fits ? difference[13:0] : trial[13:0];
-    next.bits      = {current.bits[14:0], fits};
+  function automatic division_t divide_step(input division_t current, input logic [WEIGHT_BITS-1:0] divisor);
+    logic [REMAINDER_BITS:0]   trial;
+    logic [REMAINDER_BITS+1:0] difference;
+    logic                      fits;
+    division_t                 next;
+    trial      = {current.remainder, current.bits[QUOTIENT_BITS-1]};
+    difference = {1'b0, trial} - {1'b0, divisor};
+    fits       = !difference[REMAINDER_BITS+1];
+    next.remainder = fits ? difference[REMAINDER_BITS-1:0] : trial[REMAINDER_BITS-1:0];
+    next.bits      = {current.bits[QUOTIENT_BITS-2:0], fits};
     return next;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar stage = 0; stage < QUOTIENT_BITS; stage++) begin : g_divide
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) div_valid[stage+1] <= 1'b0;
-      else        div_valid[stage+1] <= div_valid[stage];
+  division_t              divider_0 [QUOTIENT_BITS];
+  division_t              divider_1 [QUOTIENT_BITS];
+  logic [WEIGHT_BITS-1:0] divisor   [QUOTIENT_BITS-1];
 
-    always_ff @(posedge clk) begin
-      div_info[stage+1] <= div_info[stage];
-      div_by[stage+1]   <= div_by[stage];
-      div_y[stage+1]    <= divide_step(div_y[stage], div_by[stage]);
-      div_u[stage+1]    <= divide_step(div_u[stage], div_by[stage]);
-      div_v[stage+1]    <= divide_step(div_v[stage], div_by[stage]);
+  always_ff @(posedge clk) begin
+    divider_0[0] <= divide_step(v_turn ? division_t'(div_sum[2]) : division_t'(div_sum[0]), div_w);
+    divider_1[0] <= divide_step(division_t'(div_sum[1]), div_w);
+    divisor[0]   <= div_w;
+    for (int s = 1; s < QUOTIENT_BITS; s++) begin
+      divider_0[s] <= divide_step(divider_0[s-1], divisor[s-1]);
+      divider_1[s] <= divide_step(divider_1[s-1], divisor[s-1]);
+    end
+    for (int s = 1; s < QUOTIENT_BITS - 1; s++) divisor[s] <= divisor[s-1];
+  end
+
+  // Y and U wait one cycle for V
+  /* verilator lint_off UNUSEDSIGNAL */
+  division_t   done_0, done_1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] y_quotient, u_quotient;
+
+  assign done_0 = divider_0[QUOTIENT_BITS-1];
+  assign done_1 = divider_1[QUOTIENT_BITS-1];
+
+  always_ff @(posedge clk) begin
+    y_quotient <= done_0.bits;
+    u_quotient <= done_1.bits;
+  end
+
+  // pixel info and single values alongside the dividers
+  // The single values are taken one stage after the info, once the last
+  // sample of the pixel is in.
+  logic        bypass_valid  [BYPASS_STAGES+1];
+  pixel_info_t bypass_info   [BYPASS_STAGES+1];
+  logic [2:0][15:0] bypass_single [BYPASS_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) for (int s = 0; s <= BYPASS_STAGES; s++) bypass_valid[s] <= 1'b0;
+    else begin
+      bypass_valid[0] <= pixel_end;
+      for (int s = 1; s <= BYPASS_STAGES; s++) bypass_valid[s] <= bypass_valid[s-1];
+    end
+
+  always_ff @(posedge clk) begin
+    bypass_info[0]   <= pixel_entry;
+    bypass_single[0] <= single;
+    for (int s = 1; s <= BYPASS_STAGES; s++) bypass_info[s] <= bypass_info[s-1];
+    for (int s = 1; s < BYPASS_STAGES; s++) bypass_single[s] <= bypass_single[s-1];
+  end
+
+  // normalized values
+  pixel_info_t      bypass_done;
+  logic [2:0][15:0] single_done;
+
+  assign bypass_done = bypass_info[BYPASS_STAGES];
+  assign single_done = bypass_single[BYPASS_STAGES-1];
+
+  logic        norm_valid;
+  pixel_info_t norm_info;
+  logic [15:0] norm_y, norm_u, norm_v;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) norm_valid <= 1'b0;
+    else        norm_valid <= bypass_valid[BYPASS_STAGES];
+
+  always_ff @(posedge clk) begin
+    norm_info <= bypass_done;
+    if (bypass_done.kind == PIXEL_DIVIDE) begin
+      norm_y <= y_quotient;
+      norm_u <= u_quotient;
+      norm_v <= done_0.bits;
+    end else begin
+      norm_y <= single_done[0];
+      norm_u <= single_done[1];
+      norm_v <= single_done[2];
     end
   end
 
-  // colour products
-  // The BT.601 constants are fixed shift-and-add sums, each split in two:
-  // 5743 = 4096 + 2048 - 512 + 128 - 16 - 1, 1410 = 1024 + 256 + 128 + 2,
-  // 2925 = 2048 + 1024 - 128 - 16 - 2 - 1, 7258 = 8192 - 1024 + 128 - 32 - 8 + 2.
+  // colour conversion
+  // The green term is 1410 * (du + 2 dv) + 105 dv, with 105 dv = 15 * 7 dv, so
+  // that the three channels need three multipliers.
   logic               chroma_valid;
   pixel_info_t        chroma_info;
-  logic [15:0]        chroma_y;
-  logic signed [30:0] red_part [2];
-  logic signed [30:0] green_part [4];
-  logic signed [30:0] blue_part [2];
-  logic signed [30:0] du, dv;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  division_t y_done, u_done, v_done;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign y_done = div_y[QUOTIENT_BITS];
-  assign u_done = div_u[QUOTIENT_BITS];
-  assign v_done = div_v[QUOTIENT_BITS];
-  assign du     = 31'($signed({1'b0, u_done.bits}) - 17'sd32768);
-  assign dv     = 31'($signed({1'b0, v_done.bits}) - 17'sd32768);
+  logic [16:0]        chroma_y;
+  logic signed [15:0] chroma_du, chroma_dv;
+  logic signed [17:0] chroma_mix;
+  logic signed [18:0] chroma_seven;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) chroma_valid <= 1'b0;
-    else        chroma_valid <= div_valid[QUOTIENT_BITS];
+    else        chroma_valid <= norm_valid;
 
   always_ff @(posedge clk) begin
-    chroma_info   <= div_info[QUOTIENT_BITS];
-    chroma_y      <= y_done.bits;
-    red_part[0]   <= (dv <<< 12) + (dv <<< 11) - (dv <<< 9);
-    red_part[1]   <= (dv <<< 7) - (dv <<< 4) - dv;
-    green_part[0] <= (du <<< 10) + (du <<< 8);
-    green_part[1] <= (du <<< 7) + (du <<< 1);
-    green_part[2] <= (dv <<< 11) + (dv <<< 10) - (dv <<< 7);
-    green_part[3] <= -(dv <<< 4) - (dv <<< 1) - dv;
-    blue_part[0]  <= (du <<< 13) - (du <<< 10) + (du <<< 7);
-    blue_part[1]  <= -(du <<< 5) - (du <<< 3) + (du <<< 1);
+    chroma_info  <= norm_info;
+    chroma_y     <= 17'(norm_y) + 17'd128;
+    chroma_du    <= $signed({~norm_u[15], norm_u[14:0]});
+    chroma_dv    <= $signed({~norm_v[15], norm_v[14:0]});
+    chroma_mix   <= 18'($signed({~norm_u[15], norm_u[14:0]})) + (18'($signed({~norm_v[15], norm_v[14:0]})) <<< 1);
+    chroma_seven <= (19'($signed({~norm_v[15], norm_v[14:0]})) <<< 3) - 19'($signed({~norm_v[15], norm_v[14:0]}));
   end
 
   logic               product_valid;
   pixel_info_t        product_info;
-  logic [15:0]        product_y;
-  logic signed [30:0] red_product, green_product, blue_product;
+  logic [16:0]        product_y;
+  logic signed [29:0] red_product, blue_product, green_mix, green_rest;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) product_valid <= 1'b0;
     else        product_valid <= chroma_valid;
 
   always_ff @(posedge clk) begin
-    product_info  <= chroma_info;
-    product_y     <= chroma_y;
-    red_product   <= red_part[0] + red_part[1];
-    green_product <= (green_part[0] + green_part[1]) + (green_part[2] + green_part[3]);
-    blue_product  <= blue_part[0] + blue_part[1];
+    product_info <= chroma_info;
+    product_y    <= chroma_y;
+    red_product  <= 30'(chroma_dv * 14'sd5743);
+    blue_product <= 30'(chroma_du * 14'sd7258);
+    green_mix    <= 30'(chroma_mix * 12'sd1410);
+    green_rest   <= (30'(chroma_seven) <<< 4) - 30'(chroma_seven);
   end
 
-  // channel sums and clamp
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [7:0] clamp_channel(input logic [15:0] luma, input logic signed [30:0] product,
-                                               input logic negate);
-    logic signed [19:0] offset;
-    logic signed [19:0] value;
-    offset = 20'(product >>> 12);
-    value  = $signed({4'b0, luma}) + (negate ? -offset : offset) + 20'sd128;
+  logic               sum_valid;
+  pixel_info_t        sum_info;
+  logic [16:0]        sum_y;
+  logic signed [18:0] red_value, blue_value;
+  logic signed [29:0] green_product;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) sum_valid <= 1'b0;
+    else        sum_valid <= product_valid;
+
+  always_ff @(posedge clk) begin
+    sum_info      <= product_info;
+    sum_y         <= product_y;
+    red_value     <= $signed({2'b0, product_y}) + 19'(red_product >>> 12);
+    blue_value    <= $signed({2'b0, product_y}) + 19'(blue_product >>> 12);
+    green_product <= green_mix + green_rest;
+  end
+
+  // clamp
+  function automatic logic [7:0] clamp_channel(input logic signed [18:0] value);
     if (value < 0)                return 8'd0;
-    else if (value >= 20'sd65536) return 8'd255;
+    else if (value >= 19'sd65536) return 8'd255;
     else                          return value[15:8];
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        rgb_valid;
   pixel_info_t rgb_info;
@@ -437,13 +556,13 @@ module blend
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) rgb_valid <= 1'b0;
-    else        rgb_valid <= product_valid;
+    else        rgb_valid <= sum_valid;
 
   always_ff @(posedge clk) begin
-    rgb_info  <= product_info;
-    rgb_blend <= {clamp_channel(product_y, red_product, 1'b0),
-                  clamp_channel(product_y, green_product, 1'b1),
-                  clamp_channel(product_y, blue_product, 1'b0)};
+    rgb_info  <= sum_info;
+    rgb_blend <= {clamp_channel(red_value),
+                  clamp_channel($signed({2'b0, sum_y}) - 19'(green_product >>> 12)),
+                  clamp_channel(blue_value)};
   end
 
   // pixel colour

@@ -1,4 +1,4 @@
-// One lane's reorder ring: three strips of 8 lines by 480 columns, written in warp_clk, read in pix_clk
+// One lane's reorder ring, written in warp_clk and read in pix_clk, as 4K by 4 EBR blocks
 module reorder_ring
   import svm_pkg::*;
 (
@@ -7,18 +7,44 @@ module reorder_ring
   input  logic [13:0] waddr,
   input  logic [23:0] wdata,
   input  logic        rd_clk,
+  input  logic        rd_en,
   input  logic [13:0] raddr,
   output logic [23:0] rdata
 );
 
-  localparam int WORDS = RING_STRIPS * STRIP_LINES * LANE_COLS_MAX;
+  localparam int BLOCK_WORDS = 4096;
+  localparam int BLOCKS      = (RING_STRIPS * STRIP_LINES * LANE_COLS_MAX + BLOCK_WORDS - 1) / BLOCK_WORDS;
+  localparam int NIBBLES     = 6;
 
-  logic [23:0] ram [WORDS];
+  // A block that is not read holds its output register at zero, so the
+  // blocks and lanes combine with an OR instead of a select.
+  logic [23:0] block_data [BLOCKS];
 
-  always_ff @(posedge wr_clk)
-    if (we) ram[waddr] <= wdata;
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+    logic block_we;
+    logic block_read;
 
-  always_ff @(posedge rd_clk)
-    rdata <= ram[raddr];
+    assign block_we   = we && waddr[13:12] == 2'(b);
+    assign block_read = rd_en && raddr[13:12] == 2'(b);
+
+    for (genvar n = 0; n < NIBBLES; n++) begin : g_nibble
+      logic [3:0] ram [BLOCK_WORDS];
+      logic [3:0] nibble;
+
+      always_ff @(posedge wr_clk)
+        if (block_we) ram[waddr[11:0]] <= wdata[4*n +: 4];
+
+      always_ff @(posedge rd_clk)
+        if (!block_read) nibble <= '0;
+        else             nibble <= ram[raddr[11:0]];
+
+      assign block_data[b][4*n +: 4] = nibble;
+    end
+  end
+
+  always_comb begin
+    rdata = '0;
+    for (int b = 0; b < BLOCKS; b++) rdata |= block_data[b];
+  end
 
 endmodule

@@ -345,8 +345,10 @@ module video_out
   // The edge position is kept per edge and stepped once a line, starting from x0
   // on line ys. The positions are held in a ring that turns by one edge per step,
   // so that edge e is always read at the same place.
+  logic               next_active;
   logic               span_run;
   logic [3:0]         span_index;
+  logic [15:0]        span_hot;
   logic [10:0]        span_line;
   logic signed [31:0] position [NUM_EDGES];
   edge_t              current_edge;
@@ -356,27 +358,41 @@ module video_out
     if (!rst_n) begin
       span_run   <= 1'b0;
       span_index <= '0;
+      span_hot   <= '0;
       span_line  <= '0;
-    end else if (counting && h == span_column && next_v < setup.v_active) begin
+    end else if (counting && h == span_column && next_active) begin
       span_run   <= 1'b1;
       span_index <= '0;
+      span_hot   <= 16'd1;
       span_line  <= next_v;
     end else if (span_run) begin
       span_run   <= span_index != 4'd15;
       span_index <= span_index + 4'd1;
+      span_hot   <= span_hot << 1;
     end
 
+  // next_v only changes at the end of a line, so the registered test is
+  // current long before span_column.
+  always_ff @(posedge clk) next_active <= next_v < setup.v_active;
+
+  // The edge is picked with a one-hot AND-OR, which maps to about two thirds
+  // of the LUTs of an indexed select.
   logic [NUM_EDGES*$bits(edge_t)-1:0] active_edges;
 
   assign active_edges = active_overlay.edges;
-  assign current_edge = active_edges[span_index*$bits(edge_t) +: $bits(edge_t)];
+
+  always_comb begin
+    current_edge = '0;
+    for (int e = 0; e < NUM_EDGES; e++)
+      current_edge |= active_edges[e*$bits(edge_t) +: $bits(edge_t)] & {$bits(edge_t){span_hot[e]}};
+  end
 
   logic               fetch_valid;
   logic [3:0]         fetch_index;
   logic               fetch_reload;
   logic               fetch_lines;
-  logic signed [20:0] fetch_x0;
-  logic signed [20:0] fetch_dx;
+  logic signed [28:0] fetch_x0;
+  logic signed [28:0] fetch_dx;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fetch_valid <= 1'b0;
@@ -403,7 +419,7 @@ module video_out
   logic [3:0]         span1_index;
   logic               span1_lines;
   logic signed [31:0] span1_position;
-  logic signed [20:0] span1_dx;
+  logic signed [28:0] span1_dx;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) span1_valid <= 1'b0;
@@ -437,8 +453,8 @@ module video_out
   always_ff @(posedge clk) begin
     span2_index <= span1_index;
     span2_lines <= span1_lines;
-    span2_first <= 25'(span1_low >>> 8) - 25'sd1;
-    span2_last  <= 25'(span1_high >>> 8) + 25'sd1;
+    span2_first <= 25'(span1_low >>> 16) - 25'sd1;
+    span2_last  <= 25'(span1_high >>> 16) + 25'sd1;
   end
 
   // clip to the edge's own half
@@ -468,6 +484,7 @@ module video_out
   logic [1:0]  lane_a;
   logic [11:0] column_a;
   logic [13:0] read_addr;
+  logic [3:0]  read_lane;
   logic        hsync_a;
   logic        vsync_a;
   logic [3:0]  trigger_a;
@@ -493,6 +510,7 @@ module video_out
     lane_a    <= lane;
     column_a  <= h;
     read_addr <= row_base + 14'(lane_col);
+    for (int k = 0; k < 4; k++) read_lane[k] <= lane == 2'(k);
   end
 
   // ring read
@@ -505,6 +523,7 @@ module video_out
       .waddr (ring_addr[k]),
       .wdata (ring_data[k]),
       .rd_clk(clk),
+      .rd_en (read_lane[k]),
       .raddr (read_addr),
       .rdata (ring_rdata[k])
     );
@@ -568,7 +587,7 @@ module video_out
     end
 
   always_ff @(posedge clk) begin
-    word_c    <= ring_rdata[lane_b];
+    word_c    <= ring_rdata[0] | ring_rdata[1] | ring_rdata[2] | ring_rdata[3];
     covered_c <= covered_b;
     show_c    <= show[lane_b];
   end

@@ -35,7 +35,7 @@ struct Expected {
   long cycle;  // cycle in which the last sample was driven
 };
 
-constexpr long kLatency = 28;
+constexpr long kLatency = 33;
 
 // reference
 
@@ -64,6 +64,7 @@ uint32_t shade(const Pixel& pixel, const Config& config) {
     int xg = config.lane_base + pixel.col;
     return ((xg + pixel.line) & 16) ? config.hatch : 0;
   }
+  // the heaviest is chosen on all 16 bits of w, the sums use wb = w >> 4
   int64_t weight = 0, sy = 0, su = 0, sv = 0;
   for (const Sample& s : pixel.samples) {
     if (!s.in_range || s.none || !((config.cam_valid >> s.cam) & 1)) continue;
@@ -76,10 +77,11 @@ uint32_t shade(const Pixel& pixel, const Config& config) {
     int fc = u_full >> 1;
     int64_t u = bil(byte_of(s.d00, 2), byte_of(s.d01, 2), byte_of(s.d10, 2), byte_of(s.d11, 2), fc, s.fy);
     int64_t v = bil(byte_of(s.d00, 0), byte_of(s.d01, 0), byte_of(s.d10, 0), byte_of(s.d11, 0), fc, s.fy);
-    weight += s.w;
-    sy += s.w * y;
-    su += s.w * u;
-    sv += s.w * v;
+    int64_t wb = s.w >> 4;
+    weight += wb;
+    sy += wb * y;
+    su += wb * u;
+    sv += wb * v;
   }
   int64_t yn = sy / weight, un = su / weight, vn = sv / weight;
   int64_t du = un - 32768, dv = vn - 32768;
@@ -150,6 +152,8 @@ class Bench {
   }
 
   long checked() const { return checked_; }
+  long requests() const { return requests_; }
+  long tight_requests() const { return tight_requests_; }
   std::mt19937& rng() { return rng_; }
 
  private:
@@ -178,6 +182,12 @@ class Bench {
     top_.clk = 1;
     top_.eval();
     cycle_++;
+    if (top_.slot_clash) fail("division request while divider 0 holds the V of the previous one");
+    if (top_.division_request) {
+      if (cycle_ - last_request_ == 2) tight_requests_++;
+      last_request_ = cycle_;
+      requests_++;
+    }
     if (top_.out_valid && top_.rst_n) check();
     top_.clk = 0;
     top_.eval();
@@ -210,7 +220,17 @@ class Bench {
   long cycle_ = 0;
   long last_driven_ = 0;
   long checked_ = 0;
+  long requests_ = 0, tight_requests_ = 0, last_request_ = -100;
 };
+
+// An in-range sample has 512 <= w <= 32768. The short list gives ties, and
+// pairs such as 1000 and 1001 that tie only in wb = w >> 4.
+int random_weight(std::mt19937& rng, bool in_range) {
+  static const int kTies[] = {512, 1000, 1001, 4096, 32767, 32768};
+  if (!in_range) return static_cast<int>(rng() & 0xffff);
+  if (rng() % 4 == 0) return kTies[rng() % 6];
+  return 512 + static_cast<int>(rng() % (32768 - 512 + 1));
+}
 
 uint32_t random_word(std::mt19937& rng, int mode) {
   switch (mode) {
@@ -224,13 +244,11 @@ Sample random_sample(std::mt19937& rng, int cam, bool corner) {
   Sample s;
   s.cam = cam;
   s.in_range = rng() % 10 < 8;
+  s.w = random_weight(rng, s.in_range);
   s.ui = rng() % 2048;
   s.vi = rng() % 1024;
   s.fx = corner ? (rng() % 2) * 63 : rng() % 64;
   s.fy = corner ? (rng() % 2) * 63 : rng() % 64;
-  // weights from a short list give ties, the rest cover the 12-bit range
-  static const int kTies[] = {32, 512, 2048, 4095};
-  s.w = rng() % 4 == 0 ? kTies[rng() % 4] : 1 + rng() % 4095;
   int mode = corner ? rng() % 3 : 2;
   s.d00 = random_word(rng, mode);
   s.d01 = random_word(rng, corner ? rng() % 3 : 2);
@@ -248,7 +266,7 @@ Pixel random_pixel(std::mt19937& rng, int max_samples, bool corner) {
     s.none = true;
     s.in_range = rng() % 2;
     s.cam = rng() % 4;
-    s.w = rng() % 4096;
+    s.w = static_cast<int>(rng() & 0xffff);
     p.samples.push_back(s);
     return p;
   }
@@ -266,6 +284,13 @@ Config random_config(std::mt19937& rng) {
   c.uncovered = rng() & 0xffffff;
   c.lane_base = (rng() % 4) * 480;
   return c;
+}
+
+[[noreturn]] void bench_fail(const char* format, long value) {
+  std::printf("FAIL tb_blend: ");
+  std::printf(format, value);
+  std::printf("\n");
+  std::exit(1);
 }
 
 }  // namespace
@@ -300,6 +325,33 @@ int main(int argc, char** argv) {
     bench.drain();
   }
 
+  // Worst case for the dividers: every pixel has two contributing samples, at
+  // full rate, so a request comes every other cycle. Then one-sample pixels in
+  // between, which never divide.
+  long before = bench.tight_requests();
+  Config valid = random_config(rng);
+  valid.cam_valid = 0xf;
+  bench.apply(valid);
+  for (int i = 0; i < 3000; i++) {
+    Pixel p = random_pixel(rng, 4, i % 2);
+    if (p.samples.size() < 2) continue;
+    p.samples.resize(2);
+    for (Sample& s : p.samples) {
+      s.none = false;
+      s.in_range = true;
+      s.w = random_weight(rng, true);
+    }
+    bench.feed(p, 0);
+    if (i % 500 > 400) {
+      Pixel single = random_pixel(rng, 1, false);
+      single.samples[0].none = false;
+      bench.feed(single, 0);
+    }
+  }
+  bench.drain();
+  if (bench.tight_requests() - before < 1000)
+    bench_fail("only %ld division requests two cycles apart", bench.tight_requests() - before);
+
   // reset in mid-traffic, a pixel cut by it, and a sample in the first cycle after
   for (int round = 0; round < 20; round++) {
     bench.apply(random_config(rng));
@@ -313,6 +365,7 @@ int main(int argc, char** argv) {
     bench.drain();
   }
 
-  std::printf("PASS tb_blend seed %u: %ld pixels checked\n", seed, bench.checked());
+  std::printf("PASS tb_blend seed %u: %ld pixels checked, %ld divisions, %ld two cycles apart\n", seed,
+              bench.checked(), bench.requests(), bench.tight_requests());
   return 0;
 }

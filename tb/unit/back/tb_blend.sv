@@ -17,7 +17,7 @@ module tb_blend
   input  logic [9:0]  vi,
   input  logic [5:0]  fx,
   input  logic [5:0]  fy,
-  input  logic [11:0] w,
+  input  logic [15:0] w,
   input  logic [31:0] d00,
   input  logic [31:0] d01,
   input  logic [31:0] d10,
@@ -29,7 +29,9 @@ module tb_blend
   output logic        out_valid,
   output logic [8:0]  out_col,
   output logic [10:0] out_line,
-  output logic [23:0] out_rgb
+  output logic [23:0] out_rgb,
+  output logic        division_request,
+  output logic        slot_clash
 );
 
   tap_sample_t sample;
@@ -62,5 +64,9 @@ module tb_blend
   assign out_col  = pixel.col;
   assign out_line = pixel.line;
   assign out_rgb  = pixel.rgb;
+
+  // A request while divider 0 takes the V of the one before would lose a channel.
+  assign division_request = dut.div_request;
+  assign slot_clash       = dut.div_request && dut.v_turn;
 
 endmodule

@@ -169,19 +169,19 @@ class Bench {
   }
 
   void drive_overlay(const Overlay& overlay) {
-    std::array<uint32_t, 34> words{};
+    std::array<uint32_t, 42> words{};
     set_bits(words, 0, 24, overlay.outline);
     set_bits(words, 24, 24, overlay.fill);
     for (int e = 0; e < 16; e++) {
       const EdgeSpec& edge = overlay.edges[e];
-      int base = 48 + 65 * e;
-      set_bits(words, base, 21, static_cast<uint32_t>(edge.dx) & 0x1fffff);
-      set_bits(words, base + 21, 21, static_cast<uint32_t>(edge.x0) & 0x1fffff);
-      set_bits(words, base + 42, 11, edge.ye);
-      set_bits(words, base + 53, 11, edge.ys);
-      set_bits(words, base + 64, 1, edge.en);
+      int base = 48 + 81 * e;
+      set_bits(words, base, 29, static_cast<uint32_t>(edge.dx) & 0x1fffffff);
+      set_bits(words, base + 29, 29, static_cast<uint32_t>(edge.x0) & 0x1fffffff);
+      set_bits(words, base + 58, 11, edge.ye);
+      set_bits(words, base + 69, 11, edge.ys);
+      set_bits(words, base + 80, 1, edge.en);
     }
-    for (int i = 0; i < 34; i++) top_.overlay[i] = words[i];
+    for (int i = 0; i < 42; i++) top_.overlay[i] = words[i];
   }
 
   // lanes
@@ -315,7 +315,7 @@ class Bench {
       if (!edge.en || y < edge.ys || y > edge.ye) continue;
       int64_t xc = edge.x0 + static_cast<int64_t>(y - edge.ys) * edge.dx;
       int64_t low = std::min(xc, xc + edge.dx), high = std::max(xc, xc + edge.dx);
-      int64_t first = (low >> 8) - 1, last = (high >> 8) + 1;
+      int64_t first = (low >> 16) - 1, last = (high >> 16) + 1;
       int64_t half_low = e < 8 ? 0 : half, half_high = e < 8 ? half - 1 : 2 * half - 1;
       first = std::max(first, half_low);
       last = std::min(last, half_high);
@@ -559,8 +559,8 @@ Overlay random_overlay(std::mt19937& rng, const Setup& s) {
     edge.en = rng() % 5 != 0;
     edge.ys = static_cast<int>(rng() % (s.v_active + 4));
     edge.ye = std::max(0, edge.ys - 2 + static_cast<int>(rng() % (s.v_active + 6)));
-    edge.x0 = static_cast<int32_t>(rng() % ((width + 20) * 256)) - 10 * 256;
-    edge.dx = static_cast<int32_t>(rng() % (8 * 256)) - 4 * 256;
+    edge.x0 = static_cast<int32_t>(rng() % ((width + 20) * 65536)) - 10 * 65536;
+    edge.dx = static_cast<int32_t>(rng() % (8 * 65536)) - 4 * 65536;
     if (rng() % 6 == 0) edge.dx *= 12;
   }
   return o;
@@ -606,7 +606,10 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Setup small{8, 64, 40, 46, 24, 34, 26, 28, 5, 2, {29, 31, 0, 33}, {5, 150, 1, 0}, 0x5};
   Setup wide{16, 100, 70, 80, 40, 48, 42, 44, 4, 1, {44, 10, 47, 2}, {3, 20, 100, 7}, 0xa};
+  // full lane width, so that the ring is written at every address, with H_TOTAL at its minimum
+  Setup full{480, 1952, 1930, 1940, 24, 30, 25, 27, 3, 3, {26, 0, 29, 12}, {40, 2000, 0, 1}, 0x6};
   run_setup(small, 1);
   run_setup(wide, 2);
+  run_setup(full, 3);
   return 0;
 }
