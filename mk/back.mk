@@ -3,7 +3,7 @@ BACK_BUILD := $(BUILD)/back
 BACK_LINT_CONFIG := tb/unit/back/lint.vlt
 BACK_VERILATOR := verilator --cc --exe --build -O2 -Wall -CFLAGS "-O2 -std=c++17" -j 4
 
-BLEND_SRC := $(RTL_PKG) rtl/blend.sv
+BLEND_SRC := $(RTL_PKG) rtl/front_delay.sv rtl/blend.sv
 VIDEO_OUT_SRC := $(RTL_PKG) rtl/reorder_ring.sv rtl/video_out.sv
 
 TEST_TARGETS += back-test
@@ -14,7 +14,7 @@ back-lint:
 	verilator --lint-only -Wall $(BACK_LINT_CONFIG) $(BLEND_SRC) --top-module blend
 	verilator --lint-only -Wall $(BACK_LINT_CONFIG) $(VIDEO_OUT_SRC) --top-module video_out
 	mkdir -p $(BACK_BUILD)
-	iverilog -g2012 -o $(BACK_BUILD)/elaborate.vvp $(RTL_PKG) rtl/blend.sv rtl/reorder_ring.sv rtl/video_out.sv \
+	iverilog -g2012 -o $(BACK_BUILD)/elaborate.vvp $(RTL_PKG) rtl/front_delay.sv rtl/blend.sv rtl/reorder_ring.sv rtl/video_out.sv \
 	  2> $(BACK_BUILD)/iverilog.log || { cat $(BACK_BUILD)/iverilog.log; exit 1; }
 
 back-test: back-lint

@@ -439,8 +439,8 @@ module blend
   // The single values are taken one stage after the info, once the last
   // sample of the pixel is in.
   logic        bypass_valid  [BYPASS_STAGES+1];
-  pixel_info_t bypass_info   [BYPASS_STAGES+1];
-  logic [2:0][15:0] bypass_single [BYPASS_STAGES];
+  pixel_info_t bypass_done;
+  logic [2:0][15:0] single_done;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) for (int s = 0; s <= BYPASS_STAGES; s++) bypass_valid[s] <= 1'b0;
@@ -449,19 +449,11 @@ module blend
       for (int s = 1; s <= BYPASS_STAGES; s++) bypass_valid[s] <= bypass_valid[s-1];
     end
 
-  always_ff @(posedge clk) begin
-    bypass_info[0]   <= pixel_entry;
-    bypass_single[0] <= single;
-    for (int s = 1; s <= BYPASS_STAGES; s++) bypass_info[s] <= bypass_info[s-1];
-    for (int s = 1; s < BYPASS_STAGES; s++) bypass_single[s] <= bypass_single[s-1];
-  end
+  front_delay #(.WIDTH($bits(pixel_info_t)), .DEPTH(BYPASS_STAGES + 1)) info_line (
+    .clk(clk), .en(1'b1), .d(pixel_entry), .q(bypass_done));
 
-  // normalized values
-  pixel_info_t      bypass_done;
-  logic [2:0][15:0] single_done;
-
-  assign bypass_done = bypass_info[BYPASS_STAGES];
-  assign single_done = bypass_single[BYPASS_STAGES-1];
+  front_delay #(.WIDTH(48), .DEPTH(BYPASS_STAGES)) single_line (
+    .clk(clk), .en(1'b1), .d(single), .q(single_done));
 
   logic        norm_valid;
   pixel_info_t norm_info;

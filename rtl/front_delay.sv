@@ -1,4 +1,9 @@
-// Enabled shift register for fields that ride along a pipeline
+// Enabled delay line for fields that ride along a pipeline
+//
+// Short delays stay in flip-flops. From three stages on we keep the values in
+// distributed RAM as a circular buffer, which costs a few LUTs per four bits
+// instead of one flip-flop per bit and stage. The output is the value written
+// DEPTH enables ago, exactly as a shift register that moves only on en.
 module front_delay #(
   parameter int WIDTH = 1,
   parameter int DEPTH = 1
@@ -11,7 +16,7 @@ module front_delay #(
 
   if (DEPTH == 0) begin : g_wire
     assign q = d;
-  end else begin : g_regs
+  end else if (DEPTH < 3) begin : g_regs
     logic [WIDTH-1:0] stage [DEPTH];
 
     always_ff @(posedge clk)
@@ -21,6 +26,26 @@ module front_delay #(
       end
 
     assign q = stage[DEPTH-1];
+  end else begin : g_ram
+    localparam int ADDR_BITS = $clog2(DEPTH + 1);
+    localparam int ENTRIES   = 1 << ADDR_BITS;
+
+    (* ram_style = "distributed" *)
+    logic [WIDTH-1:0]     buffer [ENTRIES];
+    logic [ADDR_BITS-1:0] write_addr;
+    logic [ADDR_BITS-1:0] read_addr;
+
+    // a known start keeps four-state simulation free of X; any start is correct
+    initial write_addr = '0;
+
+    always_ff @(posedge clk)
+      if (en) begin
+        buffer[write_addr] <= d;
+        write_addr         <= write_addr + 1'b1;
+      end
+
+    assign read_addr = write_addr - ADDR_BITS'(DEPTH);
+    assign q         = buffer[read_addr];
   end
 
 endmodule
