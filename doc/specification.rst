@@ -271,6 +271,172 @@ fraction bits, in global columns). On line y in ``[ys, ye]`` the edge is at
 ``(min(xc, xc + dx) >> 16) - 1`` to ``(max(xc, xc + dx) >> 16) + 1``, limited
 to its own view's half. Covered pixels take the outline colour.
 
+Frame timing and latency
+------------------------
+
+The display is the master. ``video_out`` counts a 2200 x 1125 frame at
+74.25 MHz, so a line takes 29.63 us and a frame 33.33 ms (30.00 Hz). Lines 0
+to 1079 are active. At line ``V_TOTAL - EVENT_LEAD`` (1109 by default, 16
+lines or 474 us before line 0) it sends the frame event. The order of work
+that follows is fixed:
+
+#. ``pingpong`` takes the event, drains the words that each capture FIFO
+   held at that moment (at most 4 x 512 words, 16.4 us at 125 MHz), swaps
+   the banks and latches which cameras wrote a complete frame into the new
+   read bank.
+#. ``regbank`` takes the event, copies the shadow page into the active page
+   if a flip is pending (256 reg_clk cycles, 10.2 us) and sends ``go``.
+#. ``frame_setup`` computes the frame's constants from the active page and
+   loads the lanes and ``video_out``'s overlay.
+#. When both ``go`` and ``swap_done`` of the same frame have arrived, the
+   lanes start strip 0. Each lane invalidates its tile cache and steps its
+   epoch.
+#. The display shows strip s (lines 8s to 8s+7) at line 8s.
+
+Each camera gets one trigger pulse per display frame at ``TRIGGER_LINE[c]``.
+The line is chosen so that the camera's first pixel arrives after the swap
+and its last pixel before the next event. A camera that needs 10 ms from
+trigger to first pixel is triggered about 338 lines before the event. The
+trigger names no bank, because ``pingpong`` alone decides where a frame is
+written.
+
+Latency. The worst case is a camera pixel that arrives just after a swap. It
+is written during the rest of that display frame, becomes readable at the
+next swap, and is last used when the display shows line 1079 of the frame
+after. That is one frame less the drain time, plus the 16-line lead, plus
+1,080 lines:
+
+* 1125 + 16 + 1080 = 2,221 lines, 2,221 x 29.63 us = 65.8 ms
+* limit two camera frame periods, 2 x 33.33 ms = 66.7 ms = 2,250 lines
+
+The margin is 29 lines, so ``EVENT_LEAD`` must stay at or below 44 lines.
+
+Lane time. A strip lasts 8 x 2200 / 74.25 MHz = 237.0 us, which is 21,333
+warp cycles and 29,630 SRAM cycles. A lane may render strip s while the
+display shows strip s-2 or later, because the ring holds three strips. Strip
+0 must be complete when the display reaches line 0, so frame setup and strip
+0 share the 16-line lead (42,667 warp cycles).
+
+Resets
+------
+
+Every domain has a power-up reset ``por_n`` (board reset pin and PLL lock)
+and its own reset ``rst_n``, which is ``por_n`` or a reset of that domain
+alone (``SOFT_RESET``, or a lost pixel clock for a capture unit). Resets are
+asserted asynchronously and released on the domain's own clock. No port
+accepts a transfer while the logic behind it is in reset: a crossing FIFO
+reads full and empty on both sides, a handshake source reads busy.
+
+================ ==============================================================
+Domain reset     Effect
+================ ==============================================================
+``cam_pclk[c]``  Capture c drops its frame in progress and its arm. Its FIFO
+                 is cleared on both sides without disturbing ``pingpong``. The
+                 camera frame in progress is incomplete, so camera c shows the
+                 hatch for one frame and rejoins at its next triggered frame.
+``sram_clk``     ``pingpong`` voids the frame in progress and both banks'
+                 complete flags, every capture FIFO and lane FIFO is cleared,
+                 and fills in flight are lost. The lanes' epochs step, so old
+                 fills are dropped. One or two frames show the hatch, never
+                 old data.
+``warp_clk``     ``frame_setup`` and the lanes stop, the lane FIFOs clear. The
+                 display shows the fill colour where strips are missing until
+                 the next frame event restarts the lanes.
+``pix_clk``      The display timing restarts in vertical blanking, so the
+                 next frame event comes before the next picture. The ring is
+                 treated as empty and the overlay is cleared until the next
+                 frame's overlay arrives. Camera frames that straddle the
+                 shifted event are incomplete and show the hatch once.
+``reg_clk``      The SPI slave, the status and sticky bits, the counters and
+                 a pending flip are cleared. The configuration (``CONTROL.RUN``,
+                 the setup registers and both pages) is cleared by
+                 ``por_n`` only, so the picture keeps running.
+================ ==============================================================
+
+A toggle that sends an event across a crossing is cleared only by
+``por_n``, so a reset of the sending domain alone never makes an edge. A
+receiver loads its last-seen flop from the synchronized level when its reset
+releases, so a reset of the receiving domain never makes one either.
+
+Clock crossings
+---------------
+
+Every signal that leaves its clock domain goes through one of the crossing
+modules, and nothing else crosses. Place and route does not time these
+paths, so the routed delay of every crossing path is read from the routed
+design and checked against a bound. The bound is the smaller of the two clock
+periods: for Gray pointers it keeps the bits of one pointer within one
+sampling edge of each other, and for held data it makes the data settle
+before the toggle can be seen. Setup registers are static while
+``CONTROL.RUN`` is set, so their two-flop synchronizers only carry changes
+made while the picture is stopped.
+
+=================== ===================== ============================ ========= ========
+From                To                    Signal                       Through   Bound
+=================== ===================== ============================ ========= ========
+``cam_pclk[c]``     ``sram_clk``          capture FIFO write pointer   FIFO      8.0 ns
+``sram_clk``        ``cam_pclk[c]``       capture FIFO read pointer    FIFO      8.0 ns
+``pix_clk``         ``cam_pclk[c]``       trigger toggle               sync      13.4 ns
+``reg_clk``         ``cam_pclk[c]``       camera size                  sync      25.0 ns
+``cam_pclk[c]``     ``reg_clk``           clock monitor, overflow      sync      25.0 ns
+``warp_clk``        ``sram_clk``          tile requests (4 lanes)      FIFO      8.0 ns
+``sram_clk``        ``warp_clk``          tile fills (4 lanes)         FIFO      8.0 ns
+``warp_clk``        ``pix_clk``           strip done (4 lanes)         handshake 11.1 ns
+``warp_clk``        ``pix_clk``           overlay                      handshake 11.1 ns
+``pix_clk``         ``warp_clk``          strip need (4 lanes)         handshake 11.1 ns
+``pix_clk``         ``sram_clk``          frame event                  handshake 8.0 ns
+``pix_clk``         ``reg_clk``           frame event, underflow       handshake 13.4 ns
+``reg_clk``         ``warp_clk``          go                           handshake 11.1 ns
+``sram_clk``        ``warp_clk``          swap done                    handshake 8.0 ns
+``sram_clk``        ``reg_clk``           frame status                 handshake 8.0 ns
+``reg_clk``         ``pix_clk``           setup registers, RUN         sync      13.4 ns
+``reg_clk``         ``warp_clk``          setup registers              sync      11.1 ns
+``reg_clk``         ``sram_clk``          camera size                  sync      8.0 ns
+``reg_clk``         every domain          domain reset requests        reset     none
+pins                ``reg_clk``           SPI SCK, CS#, MOSI           sync      none
+=================== ===================== ============================ ========= ========
+
+Two memories are written in one domain and read in another. The reorder ring
+is written in ``warp_clk`` and read in ``pix_clk``, and a slot is read only
+after its strip's done message has crossed. The active page is written in
+``reg_clk`` by the flip copy and read in ``warp_clk`` by ``frame_setup``
+only after ``go``, which the copy precedes. Neither has a flop-to-flop path
+between the domains. Reset requests are asserted asynchronously and released
+through the target domain's own synchronizer, so their assertion has no
+bound. The SRAM read data is taken by an input DDR register on the falling
+edge of ``sram_clk``, which is a half-cycle path inside ``sram_clk`` and not a
+crossing.
+
+Camera loss
+-----------
+
+The health monitor in ``reg_clk`` watches a free-running divide-by-two of
+each pixel clock. A camera whose clock shows no edge for 64 reg_clk cycles
+(2.56 us) is lost. Its capture unit is held in reset, asserted
+asynchronously, until the clock returns. A camera whose frame is not
+complete at a swap (a missed VSYNC, a short frame, or a frame that started
+before the swap) is invalid for the frame rendered from that bank. Its
+capture unit is not reset and keeps its arm, so the next triggered frame is
+taken as usual.
+
+In a frame where camera c is invalid, its samples still reach ``blend`` with
+their weights. Where c would have been the heaviest camera, the pixel shows
+the hatch. Elsewhere the valid cameras are blended without it. A camera that
+stops is therefore hatched at the first swap after it stops, which is within
+two display frames, and ``STATUS.CAM_LOST`` is set within 2.56 us. The other
+cameras are not touched, and the lost camera rejoins at its first complete
+frame without a reset.
+
+Underflow
+---------
+
+The display shows strip s of lane k only if lane k has reported it done in
+this frame. Otherwise it shows the fill colour over that lane's part of the
+8 lines, sets ``STATUS.UNDERFLOW`` and counts the strip. A lane whose current
+strip the display has reached drops it and starts the strip after the one on
+display, so a late lane catches up within one strip and never stalls the
+display.
+
 Unit boundaries
 ---------------
 
@@ -718,42 +884,67 @@ the unit waits restarts it with the new frame. The constants change between
 The program is generated by ``scripts/gen_fs_program.py``, which also writes
 the C++ description that the model interprets (``model/frame_setup.cpp``), so
 the RTL and the model run the same operations on the same integers. The
-program has 3,336 operations and no idle slots, and ``lane_start`` follows
-``go`` by 3,347 cycles (37 us at 90 MHz) when ``swap_done`` is already in.
+program has 3,972 operations and no idle slots, and ``lane_start`` follows
+``go`` by 3,983 cycles (44 us at 90 MHz) when ``swap_done`` is already in.
+The program must finish within 8,000 cycles of ``go``.
 
 Datapath
 ~~~~~~~~
 
-Registers are 64-bit two's complement, and register 0 reads as zero. Results
-are written back 7 slots after issue. There are no interlocks because the
-generator spaces every dependent pair and keeps one division or square root
-in flight at a time.
+Registers are 48-bit two's complement, and register 0 reads as zero. Results
+are written back 7 slots after issue. There are no interlocks, because the
+generator spaces every dependent pair and keeps one division in flight at a
+time. Every result must fit in 48 bits. The model reports a range fault when
+one does not, except for a MUL marked as truncating, whose high bits are
+meant to be lost.
 
 ========== ===============================================================
 Operation  Result
 ========== ===============================================================
-LDI        16-bit signed immediate shifted left
-LDP, LDS   page register (zero- or sign-extended) or setup field
-ADD .. XOR 64-bit wrap-around arithmetic and logic, ABS, MIN, MAX
-SLT        -1 if a < b, else 0
+LDI        16-bit signed immediate
+LDP        page register, zero- or sign-extended, or only its low byte or
+           its bit 0
+LDS        setup field
+ADD, SUB   ``a + b``, ``a - b``
+ABS        ``abs(b)``
+MIN, MAX   smaller or larger of a and b
 MSKN, MSKP a if b < 0 (MSKN) or b >= 0 (MSKP), else 0
-SHL, SRA   shift by an immediate
-SHV        ``a << s`` for ``s >= 0``, ``a >> -s`` otherwise, s the low 7 bits
-           of b as a signed number
-MUL        ``(a * b) >> imm`` on the low 35 bits of a and b as signed numbers
-MSB        index of the highest one, 0 for 0
+MUL        ``(a * b) >> s`` with b taken as a 35-bit signed number and s
+           one of 0, 11, 14, 20, 22, 24, 26 and 30
+SCL        ``2**min(max(imm - msb(a), 0), 33)``, where ``msb(0)`` is 0
 SIN, COS   Q30 sine or cosine of the low 16 bits of a
-DIVS, DIVR quotient ``q = (abs(a) << sh) / b`` on a 96-bit dividend and a
-           48-bit divisor, ``2**qbits - 1`` when ``(abs(a) << sh) >> qbits
-           >= b`` (so also for b = 0), negated for a signed division of a
-           negative a
-SQRS, DIVR ``isqrt`` of the low 16 bits of a
-WRC        lane constant write of the low 48 bits of ``SHV(a, b)``
-WRO        overlay field write
+DIVH       loads the remainder ``r = a`` and the divisor ``d = b``
+DIVS       runs one quotient bit a cycle for ``qbits`` cycles on the low
+           34 bits of a
+DIVR       the quotient
+WRC        lane constant write of ``(a * b) >> 11``
+WRO        overlay field write of a
 ========== ===============================================================
 
-The multiplier is four 18x18 products. The divider is radix 4 and takes
-``ceil(qbits/2) + 4`` slots, the square root 11.
+There is no shifter. A left shift by n is a MUL by ``2**n`` with s = 0, and
+an arithmetic right shift by n is a MUL by ``2**(30 - n)`` with s = 30. WRC
+scales its value in the same way, so a b of ``2**11`` writes a unchanged and
+SCL gives the power of two for a bound (see the lane constants below).
+
+A division of the program is ``q = (x << sh) / d`` for ``x >= 0`` with
+``qbits`` quotient bits (at most 34), and ``2**qbits - 1`` when
+``(x << sh) >> qbits >= d``, so also for d = 0. With ``n = qbits - sh`` the
+generator gives DIVH the high part ``x >> n``, and the ALU compares it with d
+in the same pass, which decides the saturation. DIVS takes the low n bits of
+x at the top of a 34-bit word (a truncating MUL by ``2**(34 - n)``). Each of
+the next ``qbits`` cycles shifts one bit of that word into the remainder,
+subtracts d where it can and shifts the quotient bit in at the bottom, so the
+word holds the quotient at the end. DIVR may issue ``qbits + 1`` slots after
+DIVS. A signed division divides ``abs(x)`` and negates the quotient of a
+negative x with MSKN and two SUBs. For example, the clip parameter
+``t = (|a| << 24) / (|a| + |b|)`` with 25 quotient bits loads ``|a| >> 1``
+with DIVH, puts bit 0 of ``|a|`` into the top bit of the DIVS word, and
+reads t 26 slots after DIVS.
+
+The multiplier is six 18x18 products summed over three stages. The ALU is one
+adder followed by a select among the sum, a and b. Every unit puts out zero
+unless its own operation is in the last stage, so the write-back is an OR of
+the units.
 
 Sine and cosine use one table pair for the first octant, as in the Panoptic
 camera thesis, section 4.2.2.1. Entry i (0 to 511) holds ``sin`` and ``cos``
@@ -768,7 +959,9 @@ where base, slope and D are (S, C, D) for the sine of the reduced angle and
 (C, S, -D) for its cosine, ``D = round(delta * 2**27)`` and
 ``H = round(delta**2 / 2 * 2**38)`` (delta in radians). The octant then
 selects sine or cosine and the sign. The largest error over all 65,536 angles
-is 7 Q30 units (6.7e-9).
+is 7 Q30 units (6.7e-9). The RTL stores the table as 1,024 entries of base
+and ``slope >> 13``, addressed by the choice of sine or cosine and the index,
+so that no select follows the EBR.
 
 Lane constants
 ~~~~~~~~~~~~~~
@@ -778,11 +971,12 @@ format and written with one power-of-two scale, chosen from a bound on
 ``|X|``, ``|Y|`` and ``|Z|`` over the whole view (both lanes). With the bound
 in the units shown, its highest one at bit m and the internal values in Q32
 (bird's-eye) or Q24 (perspective), the written value is the internal one
-shifted left by ``21 - m`` or ``33 - m``, so every Q of the view stays below
-``2**46``.
+scaled by ``2**(21 - m)`` or ``2**(33 - m)``, so every Q of the view stays
+below ``2**46``. SCL limits the exponent to -11 to 22. The tested register
+sets need 3 to 11.
 
 ================= ============================ ======================================== ==========
-Constants         Internal format              Bound                                    Shift
+Constants         Internal format              Bound                                    Scale
 ================= ============================ ======================================== ==========
 Bird's-eye, q = 0 Q32 metres                   ``|B - T|_1 + S(2L + V)``, Q8            ``21 - m``
 Ground, q = 0     Q24 metre-pixels, scale -d.z ``(|E - T|_1 + |Ez|)(F + L + V/2)``, Q12 ``33 - m``
@@ -795,11 +989,12 @@ The bird's-eye lanes get a zero selector and zero plane-1 triplets. In the
 perspective lanes ``As`` is zero because the view has no roll. On the test
 views the smallest Z of a visible sample is ``2**35.5``.
 
-The slope ``M[c]`` is ``(ceil(sqrt(R2MAX)) + 7) / 8 + 1`` through the integer
-square root. ``LC_INTRINSICS`` holds the page values, K1 to K3 sign-extended
-and the others zero-extended. ``LC_ENABLE`` holds bit 0 of each camera's
-ENABLE register, and the hatch and uncovered colours are
-``RG << 8 | B[7:0]``.
+The slope ``M[c]`` is one more than the smallest M with
+``64 * M * M >= R2MAX``, which equals ``(ceil(sqrt(R2MAX)) + 7) / 8 + 1``.
+The program finds it with a six-step binary search on products.
+``LC_INTRINSICS`` holds the page values, K1 to K3 sign-extended and the others
+zero-extended. ``LC_ENABLE`` holds bit 0 of each camera's ENABLE register,
+and the hatch and uncovered colours are ``RG << 8 | B[7:0]``.
 
 Outline
 ~~~~~~~
@@ -826,20 +1021,24 @@ The lines of an edge therefore cover its whole column range once.
 Verification
 ~~~~~~~~~~~~
 
-``make fsetup-test`` runs the model against a double-precision computation of
-the same geometry (``model/fs_reference.cpp``) on the standard view, a short
+``make fsetup-test`` checks that the committed program files match their
+generator and runs the model against a double-precision computation of the
+same geometry (``model/fs_reference.cpp``) on the standard view, a short
 frame and 300 random sets of registers. The random sets move every camera by
 up to 0.5 m and 20 degrees, pitch 25 to 65 degrees, K1 -0.35 to -0.2, K2
 0.02 to 0.08, K3 -0.006 to 0, R2MAX 2 to 7, bird's-eye scale 0.008 to 0.05
 m/pixel, eye height 1.5 to 12 m, backdrop 8 to 80 m, focal 350 to 1,400
 pixels, and up to 8 outline vertices within 10 m, at full size or at random
-short sizes. It fails on any operand that leaves the datapath widths.
+short sizes. It fails on any range fault and on a program longer than 8,000
+slots. The second row of the table below is ``build/fsetup/fs_test 5000
+20480``, which sets R2MAX to 5.0 on every camera of 5,000 random sets. It is
+not part of CI.
 
 ==================================== ============
 Result (302 sets, 728,137 samples)   Value
 ==================================== ============
 largest source position error        0.0012 pixel
-same, 5,002 sets, near ``r2 = 5``    0.0083 pixel
+same, 5,002 sets with R2MAX 5.0      0.0083 pixel
 relative error of X/Z and Y/Z        2.3e-6
 outline start column, slopes under 4 0.015 column
 plane choice or Z sign different     none
@@ -849,7 +1048,8 @@ The source error grows at large angles off axis, where Z is a small
 difference of large terms. ``make fsetup-rtl-test`` runs the RTL in Verilator
 against the model on 62 register sets, a restart in mid-run, a ``swap_done``
 of another frame with a busy overlay port, and a warp reset in mid-run, and
-compares every constant write, the overlay and ``lane_start`` bit for bit.
+compares every constant write, the overlay and ``lane_start`` bit for bit. It
+also fails if ``lane_start`` comes more than 8,000 cycles after ``go``.
 Register values outside the tested ranges were not run, and a range fault
 there is reported by the model only.
 
