@@ -938,8 +938,8 @@ word holds the quotient at the end. DIVR may issue ``qbits + 1`` slots after
 DIVS. A signed division divides ``abs(x)`` and negates the quotient of a
 negative x with MSKN and two SUBs. For example, the clip parameter
 ``t = (|a| << 24) / (|a| + |b|)`` with 25 quotient bits loads ``|a| >> 1``
-with DIVH, puts bit 0 of ``|a|`` into the top bit of the DIVS word, and
-reads t 26 slots after DIVS.
+with DIVH and puts bit 0 of ``|a|`` into the top bit of the DIVS word, and
+its DIVR may issue 26 slots after DIVS.
 
 The multiplier is six 18x18 products summed over three stages. The ALU is one
 adder followed by a select among the sum, a and b. Every unit puts out zero

@@ -14,12 +14,12 @@ fsetup-gen: scripts/gen_fs_program.py
 
 # the committed program files must match their generator
 fsetup-gen-check: scripts/gen_fs_program.py $(FSETUP_GEN)
-	@mkdir -p $(FSETUP_BUILD)
-	python3 scripts/gen_fs_program.py --rom $(FSETUP_BUILD)/fs_program_rom.sv --trig $(FSETUP_BUILD)/fs_trig_rom.sv \
-	  --hpp $(FSETUP_BUILD)/fs_program.hpp
-	cmp rtl/fs_program_rom.sv $(FSETUP_BUILD)/fs_program_rom.sv
-	cmp rtl/fs_trig_rom.sv $(FSETUP_BUILD)/fs_trig_rom.sv
-	cmp model/fs_program.hpp $(FSETUP_BUILD)/fs_program.hpp
+	@mkdir -p $(FSETUP_BUILD)/gen
+	python3 scripts/gen_fs_program.py --rom $(FSETUP_BUILD)/gen/fs_program_rom.sv --trig $(FSETUP_BUILD)/gen/fs_trig_rom.sv \
+	  --hpp $(FSETUP_BUILD)/gen/fs_program.hpp
+	cmp rtl/fs_program_rom.sv $(FSETUP_BUILD)/gen/fs_program_rom.sv
+	cmp rtl/fs_trig_rom.sv $(FSETUP_BUILD)/gen/fs_trig_rom.sv
+	cmp model/fs_program.hpp $(FSETUP_BUILD)/gen/fs_program.hpp
 
 $(FSETUP_BUILD)/fs_test: tb/unit/frame_setup/fs_test.cpp $(FSETUP_MODEL) $(FSETUP_HDR)
 	@mkdir -p $(FSETUP_BUILD)
@@ -43,7 +43,8 @@ $(FSETUP_BUILD)/obj/tb_frame_setup: $(FSETUP_RTL) tb/unit/frame_setup/tb_frame_s
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/tb/unit/frame_setup" -o tb_frame_setup \
 	  $(FSETUP_RTL) tb/unit/frame_setup/tb_frame_setup.cpp $(CURDIR)/model/frame_setup.cpp
 
-fsetup-rtl-test: fsetup-gen-check fsetup-lint $(FSETUP_BUILD)/obj/tb_frame_setup
+# fsetup-test checks the program files, so the two CI targets never write the same files at once
+fsetup-rtl-test: fsetup-lint $(FSETUP_BUILD)/obj/tb_frame_setup
 	timeout 300 $(FSETUP_BUILD)/obj/tb_frame_setup 60
 
 TEST_TARGETS += fsetup-test fsetup-rtl-test

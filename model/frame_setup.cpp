@@ -14,13 +14,9 @@ int64_t sign_extend(uint64_t value, int bits) {
   return static_cast<int64_t>((value ^ sign) - sign);
 }
 
-bool fits(int64_t value, int bits) { return sign_extend(static_cast<uint64_t>(value), bits) == value; }
-
-int64_t shift_signed(int64_t value, int64_t amount) {
-  const int64_t s = sign_extend(static_cast<uint64_t>(amount), 7);
-  if (s >= 0) return static_cast<int64_t>(static_cast<uint64_t>(value) << s);
-  if (s == -64) return value < 0 ? -1 : 0;
-  return value >> -s;
+bool fits(__int128 value, int bits) {
+  const __int128 limit = static_cast<__int128>(1) << (bits - 1);
+  return value >= -limit && value < limit;
 }
 
 unsigned setup_field(const RegisterFile& regs, unsigned index) {
@@ -31,6 +27,11 @@ unsigned setup_field(const RegisterFile& regs, unsigned index) {
     case 3: return regs.reg[0x031] & 0x3FF;
     default: return 0;
   }
+}
+
+int msb(int64_t value) {
+  const uint64_t bits = static_cast<uint64_t>(value) & ((uint64_t{1} << kWidth) - 1);
+  return bits == 0 ? 0 : 63 - __builtin_clzll(bits);
 }
 
 class Machine {
@@ -53,42 +54,31 @@ class Machine {
     }
   }
 
-  int64_t mul_operand(int64_t value) {
-    if (!fits(value, 35)) fault("multiplier operand wider than 35 bits", value);
-    return sign_extend(static_cast<uint64_t>(value), 35);
+  // a * b >> shift on a 48-bit a and a 35-bit b
+  __int128 product(int64_t a, int64_t b, int shift) {
+    if (!fits(b, kMulBBits)) fault("multiplier operand b wider than 35 bits", b);
+    const __int128 p = static_cast<__int128>(a) * sign_extend(static_cast<uint64_t>(b), kMulBBits);
+    return p >> shift;
   }
 
-  void divide(int64_t a, int64_t b, unsigned imm, unsigned qbits) {
-    const unsigned shift = imm & 63;
-    const bool is_signed = (imm & 64) != 0;
-    const uint64_t magnitude = a < 0 ? 0 - static_cast<uint64_t>(a) : static_cast<uint64_t>(a);
-    const unsigned __int128 numerator = (static_cast<unsigned __int128>(magnitude) << shift) &
-                                        ((static_cast<unsigned __int128>(1) << 96) - 1);
-    if ((numerator >> shift) != magnitude) fault("dividend wider than 96 bits", a);
-    if (!is_signed && a < 0) fault("negative unsigned dividend", a);
-    if (b < 0 || b >= (int64_t{1} << 48)) fault("divisor outside 48 bits", b);
-    const uint64_t divisor = static_cast<uint64_t>(b) & ((uint64_t{1} << 48) - 1);
-    uint64_t q;
-    if ((numerator >> qbits) >= divisor)
-      q = (uint64_t{1} << qbits) - 1;
-    else
-      q = static_cast<uint64_t>(numerator / divisor);
-    unit_ = (is_signed && a < 0) ? -static_cast<int64_t>(q) : static_cast<int64_t>(q);
-  }
-
-  void square_root(int64_t a) {
-    if (a < 0 || a > 0xFFFF) fault("square root operand outside 16 bits", a);
-    const unsigned x = static_cast<unsigned>(a) & 0xFFFF;
-    unsigned root = 0;
-    for (int bit = kSqrtBits - 1; bit >= 0; --bit) {
-      const unsigned trial = root | (1u << bit);
-      if (trial * trial <= x) root = trial;
+  // the quotient bits enter one a step behind the remainder loaded by DIVH
+  void divide(int64_t low, unsigned qbits) {
+    if (qbits > static_cast<unsigned>(kQbitsMax)) fault("quotient wider than 34 bits", qbits);
+    uint64_t quotient = static_cast<uint64_t>(low) & ((uint64_t{1} << kQbitsMax) - 1);
+    const bool saturate = remainder_ >= divisor_;
+    __int128 rest = remainder_;
+    for (unsigned i = 0; i < qbits; ++i) {
+      rest = rest * 2 + ((quotient >> (kQbitsMax - 1)) & 1);
+      quotient = (quotient << 1) & ((uint64_t{1} << kQbitsMax) - 1);
+      if (saturate || rest >= divisor_) {
+        rest -= divisor_;
+        quotient |= 1;
+      }
     }
-    unit_ = root;
+    unit_ = static_cast<int64_t>(quotient);
   }
 
   void write_const(unsigned lanes, unsigned addr, int64_t value) {
-    if (!fits(value, 48)) fault("lane constant wider than 48 bits", value);
     const uint64_t data = static_cast<uint64_t>(value) & ((uint64_t{1} << 48) - 1);
     result_.const_writes.push_back({lanes, addr, data});
     for (int lane = 0; lane < 4; ++lane)
@@ -138,77 +128,81 @@ class Machine {
     const unsigned imm = word & 0x7F;
     const int64_t a = reg_[fa];
     const int64_t b = reg_[fb];
-    const uint64_t ua = static_cast<uint64_t>(a), ub = static_cast<uint64_t>(b);
-    int64_t v = 0;
-    bool write = true;
+    __int128 v = 0;
+    bool write = true, wrap = false;
 
     switch (op) {
       case kNop:
         result_.slots += static_cast<int>((fa << 8) | fb);
         return;
-      case kLdi: v = static_cast<int64_t>(static_cast<uint64_t>(sign_extend((fa << 8) | fb, 16)) << imm); break;
+      case kLdi: v = sign_extend((fa << 8) | fb, 16); break;
       case kLdp: {
         const uint16_t page = regs_.reg[0x100 + fa];
-        v = (imm & 1) ? static_cast<int16_t>(page) : page;
+        if (imm & 4)
+          v = page & 1;
+        else if (imm & 2)
+          v = page & 0xFF;
+        else
+          v = (imm & 1) ? static_cast<int16_t>(page) : page;
         break;
       }
       case kLds: v = setup_field(regs_, fa); break;
-      case kAdd: v = static_cast<int64_t>(ua + ub); break;
-      case kSub: v = static_cast<int64_t>(ua - ub); break;
-      case kAnd: v = static_cast<int64_t>(ua & ub); break;
-      case kAndn: v = static_cast<int64_t>(ua & ~ub); break;
-      case kOr: v = static_cast<int64_t>(ua | ub); break;
-      case kXor: v = static_cast<int64_t>(ua ^ ub); break;
-      case kAbs: v = a < 0 ? static_cast<int64_t>(0 - ua) : a; break;
+      case kAdd: v = static_cast<__int128>(a) + b; break;
+      case kSub: v = static_cast<__int128>(a) - b; break;
+      case kAbs: v = b < 0 ? -static_cast<__int128>(b) : b; break;
       case kMin: v = a < b ? a : b; break;
       case kMax: v = a > b ? a : b; break;
-      case kSlt: v = a < b ? -1 : 0; break;
-      case kShl: v = static_cast<int64_t>(ua << (imm & 63)); break;
-      case kSra: v = a >> (imm & 63); break;
-      case kShv:
-        if (b < -64 || b > 63) fault("shift amount outside 7 bits", b);
-        v = shift_signed(a, b);
+      case kMskn: v = b < 0 ? a : 0; break;
+      case kMskp: v = b >= 0 ? a : 0; break;
+      case kMul:
+        v = product(a, b, kMulShifts[imm & 7]);
+        wrap = (imm & 8) != 0;
         break;
-      case kMul: {
-        const __int128 p = static_cast<__int128>(mul_operand(a)) * mul_operand(b);
-        v = static_cast<int64_t>(static_cast<uint64_t>(static_cast<unsigned __int128>(p >> imm)));
+      case kScl: {
+        const int exponent = static_cast<int>(imm) - msb(a);
+        v = static_cast<int64_t>(1) << (exponent < 0 ? 0 : exponent > kSclMax ? kSclMax : exponent);
         break;
       }
-      case kMsb: v = ua == 0 ? 0 : 63 - __builtin_clzll(ua); break;
       case kSin: v = trig(static_cast<unsigned>(a) & 0xFFFF, false); break;
       case kCos: v = trig(static_cast<unsigned>(a) & 0xFFFF, true); break;
-      case kDivs:
-        divide(a, b, imm, dst);
+      case kDivh:
+        if (a < 0) fault("negative dividend", a);
+        if (b < 0) fault("negative divisor", b);
+        remainder_ = a;
+        divisor_ = b;
         write = false;
         break;
-      case kSqrs:
-        square_root(a);
+      case kDivs:
+        divide(a, dst);
         write = false;
         break;
       case kDivr: v = unit_; break;
-      case kWrc:
-        if (b < -64 || b > 63) fault("shift amount outside 7 bits", b);
-        write_const(imm & 15, dst, shift_signed(a, b));
+      case kWrc: {
+        const __int128 value = product(a, b, kWrcShift);
+        if (!fits(value, 48)) fault("lane constant wider than 48 bits", static_cast<int64_t>(value));
+        write_const(imm & 15, dst, static_cast<int64_t>(value));
         write = false;
         break;
+      }
       case kWro:
         write_overlay(dst, a);
         write = false;
         break;
-      case kMskn: v = b < 0 ? a : 0; break;
-      case kMskp: v = b >= 0 ? a : 0; break;
       default:
         fault("unknown opcode", op);
         write = false;
         break;
     }
-    if (write && dst != 0) reg_[dst] = v;
+    if (write) {
+      if (!wrap && !fits(v, kWidth)) fault("result wider than 48 bits", static_cast<int64_t>(v));
+      if (dst != 0) reg_[dst] = sign_extend(static_cast<uint64_t>(v), kWidth);
+    }
     ++result_.slots;
   }
 
   const RegisterFile& regs_;
   int64_t reg_[256] = {};
-  int64_t unit_ = 0;
+  int64_t remainder_ = 0, divisor_ = 0, unit_ = 0;
   unsigned enable_ = 0;
   RunResult result_;
 };

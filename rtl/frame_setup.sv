@@ -1,9 +1,8 @@
-// Per-frame lane constants and outline overlay from the active page.
-// A go starts a generated microprogram on a small 64-bit datapath (one 35x35 multiplier, a trig unit with the
-// octant sine/cosine pair, a radix-4 divider and a square root) that issues one operation a cycle with no
-// interlocks, because the generator has already spaced every dependent pair. Constant and overlay writes leave
-// in program order. When the program has drained, the overlay is sent and the lanes start once swap_done of
-// the same frame is in; a new go restarts everything with the new frame.
+// Lane constants and outline overlay of a frame, computed from the active page.
+// A go starts a generated microprogram on a 48-bit datapath that issues one operation a cycle with no
+// interlocks, because the generator has already spaced every dependent pair. Every unit puts its result
+// out in the same stage and zero otherwise, so write-back is an OR of the units. When the program has
+// drained, the overlay is sent and the lanes start once swap_done of the same frame is in.
 module frame_setup
   import svm_pkg::*;
 (
@@ -37,9 +36,8 @@ module frame_setup
 
   // opcodes, as numbered by the generator
   typedef enum logic [4:0] {
-    OP_NOP, OP_LDI, OP_LDP, OP_LDS, OP_ADD, OP_SUB, OP_AND, OP_ANDN, OP_OR, OP_XOR,
-    OP_ABS, OP_MIN, OP_MAX, OP_SLT, OP_SHL, OP_SRA, OP_SHV, OP_MUL, OP_MSB, OP_SIN,
-    OP_COS, OP_DIVS, OP_SQRS, OP_DIVR, OP_WRC, OP_WRO, OP_MSKN, OP_MSKP
+    OP_NOP, OP_LDI, OP_LDP, OP_LDS, OP_ADD, OP_SUB, OP_ABS, OP_MIN, OP_MAX, OP_MSKN,
+    OP_MSKP, OP_MUL, OP_SCL, OP_SIN, OP_COS, OP_DIVH, OP_DIVS, OP_DIVR, OP_WRC, OP_WRO
   } opcode_t;
 
   typedef struct packed {
@@ -49,33 +47,34 @@ module frame_setup
     logic [6:0] imm;
   } stage_t;
 
-  localparam int SQRT_BITS = 8;
+  localparam int QBITS = 34;
+  localparam logic [2:0] WRC_SHIFT_INDEX = 3'd1;
 
   // sequencing
-  logic                       running;
-  logic [11:0]                pc;
-  logic                       last_pc;
-  logic                       fetched, fetched_rom;
-  logic [35:0]                instr, rom_data;
-  logic [15:0]                nop_left;
-  logic                       hold;
-  logic                       issue;
+  logic        running;
+  logic [11:0] pc;
+  logic        last_pc;
+  logic        fetched, fetched_rom;
+  logic [35:0] instr, rom_data;
+  logic [15:0] nop_left;
+  logic        hold;
+  logic        issue;
 
-  opcode_t    r_op;
-  logic [7:0] r_dst, r_a, r_b;
-  logic [6:0] r_imm;
-  logic [15:0] r_count;
+  opcode_t     i_op;
+  logic [7:0]  i_dst, i_a, i_b;
+  logic [6:0]  i_imm;
+  logic [15:0] i_count;
 
-  assign r_op    = opcode_t'(instr[35:31]);
-  assign r_dst   = instr[30:23];
-  assign r_a     = instr[22:15];
-  assign r_b     = instr[14:7];
-  assign r_imm   = instr[6:0];
-  assign r_count = {r_a, r_b};
+  assign i_op    = opcode_t'(instr[35:31]);
+  assign i_dst   = instr[30:23];
+  assign i_a     = instr[22:15];
+  assign i_b     = instr[14:7];
+  assign i_imm   = instr[6:0];
+  assign i_count = {i_a, i_b};
 
   // a NOP run holds the fetch for its count less one
-  assign hold  = fetched && r_op == OP_NOP && r_count > 16'd1 && nop_left != 16'd1;
-  assign issue = fetched && r_op != OP_NOP;
+  assign hold  = fetched && i_op == OP_NOP && i_count > 16'd1 && nop_left != 16'd1;
+  assign issue = fetched && i_op != OP_NOP;
 
   fs_program_rom rom (
     .clk  (clk),
@@ -104,7 +103,7 @@ module frame_setup
       nop_left    <= '0;
     end else begin
       if (hold)
-        nop_left <= nop_left == 16'd0 ? r_count - 16'd1 : nop_left - 16'd1;
+        nop_left <= nop_left == 16'd0 ? i_count - 16'd1 : nop_left - 16'd1;
       else
         nop_left <= '0;
       if (!hold) begin
@@ -119,427 +118,384 @@ module frame_setup
       end
     end
 
-  // register file, one EBR copy per read port
-  logic [63:0] regs_a [256];
-  logic [63:0] regs_b [256];
-  logic [63:0] rf_a, rf_b;
-  logic        wb_we;
-  logic [7:0]  wb_addr;
-  logic [63:0] wb_data;
-
-  always_ff @(posedge clk) begin
-    if (wb_we) regs_a[wb_addr] <= wb_data;
-    rf_a <= regs_a[r_a];
-  end
-
-  always_ff @(posedge clk) begin
-    if (wb_we) regs_b[wb_addr] <= wb_data;
-    rf_b <= regs_b[r_b];
-  end
-
-  assign page_addr = r_a;
-
-  // operand stage
-  stage_t      o_stage, x1_stage, x2_stage, x3_stage, x4_stage;
-  logic [7:0]  o_a, o_b;
-  logic [63:0] op_a, op_b;
-  logic [5:0]  o_imm;
+  // stage control
+  stage_t o_stage, x1_stage, x2_stage, x3_stage, x4_stage, x5_stage;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      o_stage <= '0;
-    else if (go_valid)
-      o_stage <= '0;
-    else
-      o_stage <= '{valid: issue, op: r_op, dst: r_dst, imm: r_imm};
-
-  always_ff @(posedge clk) begin
-    o_a    <= r_a;
-    o_b    <= r_b;
-    o_imm  <= r_imm[5:0];
-  end
-
-  function automatic logic [63:0] setup_field(input logic [7:0] index);
-    case (index)
-      8'd0:    setup_field = 64'(setup.lane_width);
-      8'd1:    setup_field = 64'(setup.v_active);
-      8'd2:    setup_field = 64'(setup.cam_width);
-      8'd3:    setup_field = 64'(setup.cam_height);
-      default: setup_field = '0;
-    endcase
-  endfunction
-
-  // register 0 reads as zero, and page and setup loads come in through operand a
-  always_ff @(posedge clk) begin
-    case (o_stage.op)
-      OP_LDI:  op_a <= 64'(signed'({o_a, o_b})) << o_imm;
-      OP_LDP:  op_a <= o_imm[0] ? 64'(signed'(page_data)) : 64'(page_data);
-      OP_LDS:  op_a <= setup_field(o_a);
-      default: op_a <= o_a == 8'd0 ? '0 : rf_a;
-    endcase
-    op_b <= o_b == 8'd0 ? '0 : rf_b;
-  end
-
-  // X1: ALU, multiplier partial products, trig fold, unit start
-  function automatic logic [63:0] msb_index(input logic [63:0] value);
-    logic [63:0] v;
-    logic [5:0]  index;
-    v = value;
-    for (int level = 5; level >= 0; level--) begin
-      index[level] = |(v >> (1 << level));
-      if (index[level]) v = v >> (1 << level);
-    end
-    msb_index = 64'(index);
-  endfunction
-
-  logic [63:0] x2_result;
-  logic [63:0] unit_result;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      o_stage  <= '0;
       x1_stage <= '0;
-    else if (go_valid)
+      x2_stage <= '0;
+      x3_stage <= '0;
+      x4_stage <= '0;
+      x5_stage <= '0;
+    end else if (go_valid) begin
+      o_stage  <= '0;
       x1_stage <= '0;
-    else
+      x2_stage <= '0;
+      x3_stage <= '0;
+      x4_stage <= '0;
+      x5_stage <= '0;
+    end else begin
+      o_stage  <= '{valid: issue, op: i_op, dst: i_dst, imm: i_imm};
       x1_stage <= o_stage;
+      x2_stage <= x1_stage;
+      x3_stage <= x2_stage;
+      x4_stage <= x3_stage;
+      x5_stage <= x4_stage;
+    end
+
+  logic x1_divh, x1_divs, x1_divr, x2_divh, x2_scl, x4_mul, x4_trig, x5_wrc, x5_wro;
+
+  assign x1_divh = x1_stage.valid && x1_stage.op == OP_DIVH;
+  assign x1_divs = x1_stage.valid && x1_stage.op == OP_DIVS;
+  assign x1_divr = x1_stage.valid && x1_stage.op == OP_DIVR;
+  assign x2_divh = x2_stage.valid && x2_stage.op == OP_DIVH;
+  assign x2_scl  = x2_stage.valid && x2_stage.op == OP_SCL;
+  assign x4_mul  = x4_stage.valid && x4_stage.op inside {OP_MUL, OP_WRC};
+  assign x4_trig = x4_stage.valid && x4_stage.op inside {OP_SIN, OP_COS};
+  assign x5_wrc  = x5_stage.valid && x5_stage.op == OP_WRC && !go_valid;
+  assign x5_wro  = x5_stage.valid && x5_stage.op == OP_WRO && !go_valid;
+
+  // register file, one EBR copy per read port
+  logic [47:0] regs_a [256];
+  logic [47:0] regs_b [256];
+  logic [47:0] rf_a, rf_b;
+  logic        wb_we;
+  logic [47:0] result;
+
+  always_ff @(posedge clk) begin
+    if (wb_we) regs_a[x5_stage.dst] <= result;
+    rf_a <= regs_a[i_a];
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_we) regs_b[x5_stage.dst] <= result;
+    rf_b <= regs_b[i_b];
+  end
+
+  assign page_addr = i_a;
+
+  // loads other than the page are known at issue
+  logic [47:0] load_fixed;
+  logic        o_zero_a, o_zero_b, o_load, o_page;
+
+  function automatic logic [10:0] setup_field(input logic [1:0] index);
+    case (index)
+      2'd0:    setup_field = 11'(setup.lane_width);
+      2'd1:    setup_field = setup.v_active;
+      2'd2:    setup_field = setup.cam_width;
+      default: setup_field = 11'(setup.cam_height);
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    o_load   <= i_op inside {OP_LDI, OP_LDP, OP_LDS};
+    o_page   <= i_op == OP_LDP;
+    o_zero_a <= i_a == 8'd0 && !(i_op inside {OP_LDI, OP_LDP, OP_LDS});
+    o_zero_b <= i_b == 8'd0 || i_op inside {OP_LDI, OP_LDP, OP_LDS};
+    if (i_op == OP_LDI)
+      load_fixed <= 48'(signed'(i_count));
+    else if (i_op == OP_LDS && i_a[7:2] == 6'd0)
+      load_fixed <= 48'(setup_field(i_a[1:0]));
+    else
+      load_fixed <= '0;
+  end
+
+  logic [47:0] page_value;
+
+  always_comb
+    if (!o_page)
+      page_value = '0;
+    else if (o_stage.imm[2])
+      page_value = 48'(page_data[0]);
+    else if (o_stage.imm[1])
+      page_value = 48'(page_data[7:0]);
+    else if (o_stage.imm[0])
+      page_value = 48'(signed'(page_data));
+    else
+      page_value = 48'(page_data);
+
+  // operands, register 0 reads as zero
+  logic [47:0] op_a, op_b;
+
+  always_ff @(posedge clk) begin
+    if (o_zero_a)
+      op_a <= '0;
+    else
+      op_a <= o_load ? load_fixed | page_value : rf_a;
+    if (o_zero_b)
+      op_b <= '0;
+    else
+      op_b <= rf_b;
+  end
+
+  // ALU: one adder for ADD, SUB, ABS (0 - b), MIN, MAX and the divider's saturation test, then a select
+  logic        x1_sub;
+  logic [48:0] x2_sum;
+  logic [47:0] x2_a, x2_b;
+  logic        x2_sum_neg, x2_b_neg;
+  logic        use_sum, use_a, use_b;
+  logic [47:0] x3_alu, x4_alu, x5_alu;
+
+  assign x1_sub = x1_stage.op inside {OP_SUB, OP_ABS, OP_MIN, OP_MAX, OP_DIVH};
+
+  always_ff @(posedge clk) begin
+    x2_sum <= {op_a[47], op_a} + ({op_b[47], op_b} ^ {49{x1_sub}}) + 49'(x1_sub);
+    x2_a   <= op_a;
+    x2_b   <= op_b;
+  end
+
+  assign x2_sum_neg = x2_sum[48];
+  assign x2_b_neg   = x2_b[47];
+
+  always_comb begin
+    use_sum = 1'b0;
+    use_a   = 1'b0;
+    use_b   = 1'b0;
+    if (x2_stage.valid)
+      case (x2_stage.op)
+        OP_ADD, OP_SUB:         use_sum = 1'b1;
+        OP_ABS:                 {use_sum, use_b} = {x2_b_neg, !x2_b_neg};
+        OP_MIN:                 {use_a, use_b} = {x2_sum_neg, !x2_sum_neg};
+        OP_MAX:                 {use_a, use_b} = {!x2_sum_neg, x2_sum_neg};
+        OP_MSKN:                use_a = x2_b_neg;
+        OP_MSKP:                use_a = !x2_b_neg;
+        OP_LDI, OP_LDP, OP_LDS, OP_WRO: use_a = 1'b1;
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge clk) begin
+    x3_alu <= (x2_sum[47:0] & {48{use_sum}}) | (x2_a & {48{use_a}}) | (x2_b & {48{use_b}});
+    x4_alu <= x3_alu;
+    x5_alu <= x4_alu;
+  end
+
+  // multiplier, 48 x 35 bits as six 18x18 products summed over X2 to X4
+  logic signed [17:0] mul_a0, mul_a1, mul_a2, mul_b0, mul_b1;
+  logic signed [35:0] pp00, pp10, pp01, pp11, pp20, pp21;
+  logic signed [36:0] sum17, sum34;
+  logic        [33:0] x3_pp00;
+  logic signed [31:0] x3_pp21;
+  logic signed [54:0] low;
+  logic signed [49:0] high;
+  logic signed [83:0] product;
+  logic        [7:0]  x2_shift, x3_shift, x4_shift;
+  logic        [47:0] x5_mul;
+
+  assign mul_a0 = {1'b0, op_a[16:0]};
+  assign mul_a1 = {1'b0, op_a[33:17]};
+  assign mul_a2 = 18'(signed'(op_a[47:34]));
+  assign mul_b0 = {1'b0, op_b[16:0]};
+  assign mul_b1 = op_b[34:17];
+
+  always_ff @(posedge clk) begin
+    pp00     <= mul_a0 * mul_b0;
+    pp10     <= mul_a1 * mul_b0;
+    pp01     <= mul_a0 * mul_b1;
+    pp11     <= mul_a1 * mul_b1;
+    pp20     <= mul_a2 * mul_b0;
+    pp21     <= mul_a2 * mul_b1;
+    x2_shift <= 8'b1 << (x1_stage.op == OP_WRC ? WRC_SHIFT_INDEX : x1_stage.imm[2:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    sum17    <= 37'(pp10) + 37'(pp01);
+    sum34    <= 37'(pp11) + 37'(pp20);
+    x3_pp00  <= pp00[33:0];
+    x3_pp21  <= pp21[31:0];
+    x3_shift <= x2_shift;
+  end
+
+  always_ff @(posedge clk) begin
+    low      <= 55'(signed'({sum17, 17'b0})) + 55'(x3_pp00);
+    high     <= 50'(signed'({x3_pp21, 17'b0})) + 50'(sum34);
+    x4_shift <= x3_shift;
+  end
+
+  assign product = 84'({high, 34'b0}) + 84'(low);
 
   always_ff @(posedge clk)
-    case (x1_stage.op)
-      OP_ADD:  x2_result <= op_a + op_b;
-      OP_SUB:  x2_result <= op_a - op_b;
-      OP_AND:  x2_result <= op_a & op_b;
-      OP_ANDN: x2_result <= op_a & ~op_b;
-      OP_OR:   x2_result <= op_a | op_b;
-      OP_XOR:  x2_result <= op_a ^ op_b;
-      OP_ABS:  x2_result <= op_a[63] ? -op_a : op_a;
-      OP_MIN:  x2_result <= $signed(op_a) < $signed(op_b) ? op_a : op_b;
-      OP_MAX:  x2_result <= $signed(op_a) > $signed(op_b) ? op_a : op_b;
-      OP_SLT:  x2_result <= {64{$signed(op_a) < $signed(op_b)}};
-      OP_DIVR: x2_result <= unit_result;
-      OP_MSKN: x2_result <= op_b[63] ? op_a : '0;
-      OP_MSKP: x2_result <= op_b[63] ? '0 : op_a;
-      default: x2_result <= op_a;
-    endcase
+    if (!x4_mul)
+      x5_mul <= '0;
+    else
+      x5_mul <= (product[47:0]  & {48{x4_shift[0]}}) | (product[58:11] & {48{x4_shift[1]}}) |
+                (product[61:14] & {48{x4_shift[2]}}) | (product[67:20] & {48{x4_shift[3]}}) |
+                (product[69:22] & {48{x4_shift[4]}}) | (product[71:24] & {48{x4_shift[5]}}) |
+                (product[73:26] & {48{x4_shift[6]}}) | (product[77:30] & {48{x4_shift[7]}});
 
-  // shifts and MSB take X2 to keep the ALU short, with the amounts decoded in X1
-  logic [63:0] x2_a;
-  logic [5:0]  x2_left;
-  logic [6:0]  x2_right;
-  logic [63:0] x3_left, x3_right, x3_msb;
-  logic [1:0]  x2_kind, x3_kind;   // 0 left, 1 right, 2 MSB
-  logic signed [6:0] shift_amount;
-
-  assign shift_amount = signed'(op_b[6:0]);
-
-  always_ff @(posedge clk) begin
-    x2_a <= op_a;
-    case (x1_stage.op)
-      OP_SHL: begin
-        x2_kind  <= 2'd0;
-        x2_left  <= x1_stage.imm[5:0];
-      end
-      OP_SRA: begin
-        x2_kind  <= 2'd1;
-        x2_right <= 7'(x1_stage.imm[5:0]);
-      end
-      OP_SHV, OP_WRC: begin
-        x2_kind  <= shift_amount < 0 ? 2'd1 : 2'd0;
-        x2_left  <= shift_amount[5:0];
-        x2_right <= 7'(-shift_amount);
-      end
-      default:
-        x2_kind  <= 2'd2;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    x3_left  <= x2_a << x2_left;
-    x3_right <= 64'($signed(x2_a) >>> x2_right);
-    x3_msb   <= msb_index(x2_a);
-    x3_kind  <= x2_kind;
-  end
-
-  // 35x35 multiply as four 18x18 products, summed over X2 and X3 and scaled in X4
-  logic signed [17:0] mul_al, mul_ah, mul_bl, mul_bh;
-  logic signed [35:0] pp_ll, pp_lh, pp_hl, pp_hh;
-  logic signed [69:0] sum_outer, product;
-  logic signed [37:0] sum_inner;
-
-  assign mul_al = {1'b0, op_a[16:0]};
-  assign mul_ah = op_a[34:17];
-  assign mul_bl = {1'b0, op_b[16:0]};
-  assign mul_bh = op_b[34:17];
-
-  always_ff @(posedge clk) begin
-    pp_ll <= mul_al * mul_bl;
-    pp_lh <= mul_al * mul_bh;
-    pp_hl <= mul_ah * mul_bl;
-    pp_hh <= mul_ah * mul_bh;
-    sum_outer <= (70'(pp_hh) <<< 34) + 70'(pp_ll);
-    sum_inner <= 38'(pp_lh) + 38'(pp_hl);
-    product <= sum_outer + (70'(sum_inner) <<< 17);
-  end
-
-  // trig: fold the angle into the first octant and read the table pair at the same address
+  // trig: fold the angle into the first octant, then base + slope * step - base * step**2 / 2
   logic [2:0]  octant;
   logic [12:0] reduced;
-  logic        trig_cos;
-  logic [8:0]  trig_index;
-  logic [4:0]  trig_step, x2_step;
-  logic        x2_take_cos, x2_negate, x3_negate, x4_negate;
-  logic [30:0] sin_q, cos_q;
+  logic        x1_cos, take_cos;
+  logic [5:0]  x2_step;
+  logic        x2_negate, x3_negate, x4_negate;
+  logic [30:0] trig_base, x3_base, x4_base;
+  logic [17:0] trig_slope, x3_slope;
+  logic signed [17:0] step_delta, x3_delta;
+  logic [16:0] step_half_square, x3_half_square;
+  logic signed [35:0] x4_first;
+  logic [27:0] x4_second;
+  logic [31:0] trig_value;
+  logic [47:0] x5_trig;
 
-  assign octant     = x1_stage.op == OP_COS || x1_stage.op == OP_SIN ? op_a[15:13] : 3'd0;
-  assign reduced    = octant[0] ? ~op_a[12:0] : op_a[12:0];
-  assign trig_cos   = x1_stage.op == OP_COS;
-  assign trig_index = reduced[12:4];
-  assign trig_step  = 5'(reduced[3:0]) + 5'(octant[0]);
-
-  logic signed [17:0] step_delta, step_delta_negated;
-  logic [16:0]        step_half_square;
+  assign x1_cos   = x1_stage.op == OP_COS;
+  assign octant   = op_a[15:13];
+  assign reduced  = octant[0] ? ~op_a[12:0] : op_a[12:0];
+  assign take_cos = x1_cos ^ octant[0] ^ octant[1];
 
   fs_trig_rom trig_rom (
     .clk         (clk),
-    .addr        (trig_index),
+    .addr        ({take_cos, reduced[12:4]}),
     .step        (x2_step),
-    .sin_q       (sin_q),
-    .cos_q       (cos_q),
+    .base        (trig_base),
+    .slope       (trig_slope),
     .delta       (step_delta),
-    .delta_neg   (step_delta_negated),
     .half_square (step_half_square)
   );
 
   always_ff @(posedge clk) begin
-    x2_step     <= trig_step;
-    x2_take_cos <= trig_cos ^ (octant[0] ^ octant[1]);
-    x2_negate   <= trig_cos ? octant[2] ^ octant[1] : octant[2];
+    x2_step        <= {take_cos, 5'(reduced[3:0]) + 5'(octant[0])};
+    x2_negate      <= x1_cos ? octant[2] ^ octant[1] : octant[2];
+    x3_base        <= trig_base;
+    x3_slope       <= trig_slope;
+    x3_delta       <= step_delta;
+    x3_half_square <= step_half_square;
+    x3_negate      <= x2_negate;
+    x4_first       <= signed'(x3_slope) * x3_delta;
+    x4_second      <= x3_base[30:20] * x3_half_square;
+    x4_base        <= x3_base;
+    x4_negate      <= x3_negate;
   end
 
-  logic signed [17:0] trig_slope;
-  logic [30:0]        trig_base, x4_base;
-  logic [10:0]        trig_base_hi;
-  logic signed [17:0] trig_delta;
-  logic [16:0]        trig_half_square;
-  logic signed [35:0] trig_first;
-  logic [27:0]        trig_second;
+  // -v is ~(v - 1), so the negation costs a carry-in and an inversion
+  assign trig_value = 32'(x4_base) + 32'(x4_first >>> 14) + ~32'(x4_second >> 18) + 32'(!x4_negate);
 
-  always_ff @(posedge clk) begin
-    trig_base        <= x2_take_cos ? cos_q : sin_q;
-    trig_slope       <= 18'(x2_take_cos ? sin_q[30:13] : cos_q[30:13]);
-    trig_base_hi     <= x2_take_cos ? cos_q[30:20] : sin_q[30:20];
-    trig_delta       <= x2_take_cos ? step_delta_negated : step_delta;
-    trig_half_square <= step_half_square;
-    x3_negate        <= x2_negate;
-    x4_negate        <= x3_negate;
-    trig_first       <= trig_slope * trig_delta;
-    trig_second      <= trig_base_hi * trig_half_square;
-    x4_base          <= trig_base;
-  end
+  always_ff @(posedge clk)
+    if (!x4_trig)
+      x5_trig <= '0;
+    else
+      x5_trig <= 48'(signed'(trig_value ^ {32{x4_negate}}));
 
-  logic signed [31:0] trig_up, trig_down;
-  assign trig_up   = 32'(x4_base) + 32'(trig_first >>> 14) - 32'(trig_second >> 18);
-  assign trig_down = 32'(trig_second >> 18) - 32'(x4_base) - 32'(trig_first >>> 14);
+  // SCL: 2**(imm - msb(a)), limited to 0..33
+  function automatic logic [5:0] msb_index(input logic [47:0] value);
+    msb_index = '0;
+    for (int i = 1; i < 48; i++)
+      if (value[i]) msb_index = 6'(i);
+  endfunction
 
-  // divider and square root, started in X1 and read back by DIVR
-  typedef enum logic [2:0] {UNIT_IDLE, UNIT_SHIFT, UNIT_ALIGN, UNIT_DIVIDE, UNIT_ROOT, UNIT_DONE} unit_phase_t;
+  logic [5:0]        x2_msb;
+  logic signed [7:0] scale_exponent;
+  logic [33:0]       scale;
 
-  unit_phase_t  unit_phase;
-  logic [63:0]  div_magnitude;
-  logic [5:0]   div_shift;
-  logic [95:0]  div_num;
-  logic [95:0]  div_top;
-  logic [47:0]  div_den;
-  logic [5:0]   div_qbits;
-  logic [6:0]   div_even;
-  logic         div_neg;
-  logic         div_first;
-  logic [48:0]  div_rem;
-  logic [63:0]  div_low;
-  logic [63:0]  div_quot;
-  logic [63:0]  div_limit;
-  logic         div_sat;
-  logic [5:0]   div_steps;
-  logic [15:0]  root_rem;
-  logic [15:0]  root;
-  logic [15:0]  root_one;
-  logic [15:0]  root_trial;
-  logic [3:0]   root_bit;
-  logic         last_root;
-  logic [50:0]  rem4, den1, den2, den3;
+  assign scale_exponent = 8'(x2_stage.imm) - 8'(x2_msb);
+  assign scale          = scale_exponent < 0 ? 34'd1 :
+                          scale_exponent > 8'sd33 ? 34'd1 << 33 : 34'd1 << scale_exponent[5:0];
 
-  assign root_trial = root + root_one;
-  assign rem4       = {div_rem, div_low[63:62]};
-  assign den1       = 51'(div_den);
-  assign den2       = 51'(div_den) << 1;
-  assign den3       = den1 + den2;
+  // divider: DIVH loads the remainder and divisor and the ALU tests remainder >= divisor,
+  // DIVS loads the low dividend bits and runs one quotient bit a cycle, DIVR reads the quotient
+  logic [47:0] div_rem, div_den;
+  logic [33:0] div_quot;
+  logic [5:0]  div_count;
+  logic        div_sat;
+  logic [48:0] div_trial;
+  logic        div_bit;
+
+  assign div_trial = {div_rem, div_quot[QBITS-1]} - {1'b0, div_den};
+  assign div_bit   = div_sat || !div_trial[48];
+
+  always_ff @(posedge clk)
+    if (x2_divh)
+      div_sat <= !x2_sum_neg;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      unit_phase <= UNIT_IDLE;
+      div_count <= '0;
     else if (go_valid)
-      unit_phase <= UNIT_IDLE;
-    else if (x1_stage.valid && x1_stage.op == OP_DIVS)
-      unit_phase <= UNIT_SHIFT;
-    else if (x1_stage.valid && x1_stage.op == OP_SQRS)
-      unit_phase <= UNIT_ROOT;
-    else
-      case (unit_phase)
-        UNIT_SHIFT:  unit_phase <= UNIT_ALIGN;
-        UNIT_ALIGN:  unit_phase <= UNIT_DIVIDE;
-        UNIT_DIVIDE: if (div_steps == 6'd1) unit_phase <= UNIT_DONE;
-        UNIT_ROOT:   if (root_bit == 4'd1) unit_phase <= UNIT_DONE;
-        default:     unit_phase <= UNIT_IDLE;
-      endcase
+      div_count <= '0;
+    else if (x1_divs)
+      div_count <= x1_stage.dst[5:0];
+    else if (div_count != '0)
+      div_count <= div_count - 1'b1;
 
   always_ff @(posedge clk) begin
-    if (x1_stage.valid && x1_stage.op == OP_DIVS) begin
-      div_magnitude <= op_a[63] ? -op_a : op_a;
-      div_shift     <= x1_stage.imm[5:0];
-      div_den       <= op_b[47:0];
-      div_qbits     <= x1_stage.dst[5:0];
-      div_even      <= 7'(x1_stage.dst[5:0]) + 7'(x1_stage.dst[0]);
-      div_neg       <= x1_stage.imm[6] && op_a[63];
-      last_root     <= 1'b0;
+    if (x1_divh) begin
+      div_rem <= op_a;
+      div_den <= op_b;
+    end else if (div_count != '0) begin
+      div_rem <= div_bit ? div_trial[47:0] : {div_rem[46:0], div_quot[QBITS-1]};
     end
-    if (x1_stage.valid && x1_stage.op == OP_SQRS) begin
-      root_rem  <= op_a[15:0];
-      root      <= '0;
-      root_one  <= 16'h4000;
-      root_bit  <= 4'(SQRT_BITS);
-      last_root <= 1'b1;
-    end
-
-    case (unit_phase)
-      UNIT_SHIFT: begin
-        div_num   <= 96'(div_magnitude) << div_shift;
-        div_limit <= (64'd1 << div_qbits) - 1'b1;
-      end
-      UNIT_ALIGN: begin
-        div_top   <= div_num >> div_even;
-        div_rem   <= 49'(div_num >> div_even);
-        div_low   <= 64'(div_num << (7'd64 - div_even));
-        div_quot  <= '0;
-        div_steps <= 6'(div_even >> 1);
-        div_first <= 1'b1;
-      end
-      UNIT_DIVIDE: begin
-        div_first <= 1'b0;
-        if (div_first)
-          div_sat <= div_top[95:48] != '0 || div_top[47:0] >= div_den;
-        div_steps <= div_steps - 1'b1;
-        div_low   <= div_low << 2;
-        if (rem4 >= den3) begin
-          div_rem  <= 49'(rem4 - den3);
-          div_quot <= {div_quot[61:0], 2'd3};
-        end else if (rem4 >= den2) begin
-          div_rem  <= 49'(rem4 - den2);
-          div_quot <= {div_quot[61:0], 2'd2};
-        end else if (rem4 >= den1) begin
-          div_rem  <= 49'(rem4 - den1);
-          div_quot <= {div_quot[61:0], 2'd1};
-        end else begin
-          div_rem  <= 49'(rem4);
-          div_quot <= {div_quot[61:0], 2'd0};
-        end
-      end
-      UNIT_ROOT: begin
-        root_bit <= root_bit - 1'b1;
-        root_one <= root_one >> 2;
-        if (root_rem >= root_trial) begin
-          root_rem <= root_rem - root_trial;
-          root     <= (root >> 1) + root_one;
-        end else begin
-          root     <= root >> 1;
-        end
-      end
-      default: ;
-    endcase
+    if (x1_divs)
+      div_quot <= op_a[QBITS-1:0];
+    else if (div_count != '0)
+      div_quot <= {div_quot[QBITS-2:0], div_bit};
   end
 
-  // a quotient with ones above qbits saturates
-  logic [63:0] div_value;
-  assign div_value = (div_sat || (div_quot & ~div_limit) != '0) ? div_limit : div_quot;
-
-  always_ff @(posedge clk)
-    unit_result <= last_root ? 64'(root[7:0]) : (div_neg ? -div_value : div_value);
-
-  // X2 to X4: results meet, then write back
-  logic [63:0] x3_result, x4_result, x4_value;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      x2_stage <= '0;
-      x3_stage <= '0;
-      x4_stage <= '0;
-    end else if (go_valid) begin
-      x2_stage <= '0;
-      x3_stage <= '0;
-      x4_stage <= '0;
-    end else begin
-      x2_stage <= x1_stage;
-      x3_stage <= x2_stage;
-      x4_stage <= x3_stage;
-    end
+  // quotient and scale share one result path
+  logic [33:0] x2_misc, x3_misc, x4_misc;
+  logic [47:0] x5_misc;
 
   always_ff @(posedge clk) begin
-    x3_result <= x2_result;
-    if (x3_stage.op inside {OP_SHL, OP_SRA, OP_SHV, OP_WRC, OP_MSB})
-      x4_result <= x3_kind == 2'd0 ? x3_left : x3_kind == 2'd1 ? x3_right : x3_msb;
-    else
-      x4_result <= x3_result;
+    x2_msb  <= msb_index(op_a);
+    x2_misc <= x1_divr ? div_quot : '0;
+    x3_misc <= x2_misc | (x2_scl ? scale : '0);
+    x4_misc <= x3_misc;
+    x5_misc <= 48'(x4_misc);
   end
-
-  always_comb
-    case (x4_stage.op)
-      OP_SIN, OP_COS: x4_value = 64'(x4_negate ? trig_down : trig_up);
-      OP_MUL:         x4_value = 64'(product >>> x4_stage.imm);
-      default:        x4_value = x4_result;
-    endcase
 
   // write back, constant bus and overlay
   logic [3:0] enable_bits;
 
+  assign result = x5_alu | x5_mul | x5_trig | x5_misc;
+  assign wb_we  = x5_stage.valid && x5_stage.dst != 8'd0 && !go_valid &&
+                  !(x5_stage.op inside {OP_DIVH, OP_DIVS, OP_WRC, OP_WRO});
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      wb_we     <= 1'b0;
-      const_we  <= 1'b0;
-    end else begin
-      wb_we    <= x4_stage.valid && x4_stage.dst != 8'd0 &&
-                  !(x4_stage.op inside {OP_DIVS, OP_SQRS, OP_WRC, OP_WRO}) && !go_valid;
-      const_we <= x4_stage.valid && x4_stage.op == OP_WRC && !go_valid;
-    end
+    if (!rst_n)
+      const_we <= 1'b0;
+    else
+      const_we <= x5_wrc;
 
   always_ff @(posedge clk) begin
-    wb_addr     <= x4_stage.dst;
-    wb_data     <= x4_value;
-    const_lanes <= x4_stage.imm[3:0];
-    const_addr  <= x4_stage.dst;
-    const_data  <= x4_value[47:0];
+    const_lanes <= x5_stage.imm[3:0];
+    const_addr  <= x5_stage.dst;
+    const_data  <= result;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      overlay     <= '0;
-      enable_bits <= '0;
-    end else if (x4_stage.valid && !go_valid) begin
-      if (x4_stage.op == OP_WRC && x4_stage.dst == 8'(LC_ENABLE))
-        enable_bits <= x4_value[3:0];
-      if (x4_stage.op == OP_WRO) begin
-        if (x4_stage.dst == 8'd128)
-          overlay.fill_rgb <= x4_value[23:0];
-        else if (x4_stage.dst == 8'd129)
-          overlay.outline_rgb <= x4_value[23:0];
-        else if (!x4_stage.dst[7])
-          case (x4_stage.dst[2:0])
-            3'd0: overlay.edges[x4_stage.dst[6:3]].en <= x4_value[0];
-            3'd1: overlay.edges[x4_stage.dst[6:3]].ys <= x4_value[10:0];
-            3'd2: overlay.edges[x4_stage.dst[6:3]].ye <= x4_value[10:0];
-            3'd3: overlay.edges[x4_stage.dst[6:3]].x0 <= x4_value[28:0];
-            3'd4: overlay.edges[x4_stage.dst[6:3]].dx <= x4_value[28:0];
-            default: ;
-          endcase
-      end
+      enable_bits         <= '0;
+      overlay.fill_rgb    <= '0;
+      overlay.outline_rgb <= '0;
+    end else begin
+      if (x5_wrc && x5_stage.dst == 8'(LC_ENABLE))
+        enable_bits <= result[3:0];
+      if (x5_wro && x5_stage.dst == 8'd128)
+        overlay.fill_rgb <= result[23:0];
+      if (x5_wro && x5_stage.dst == 8'd129)
+        overlay.outline_rgb <= result[23:0];
     end
+
+  // one enable per edge field keeps the overlay flops plain clock-enabled registers
+  for (genvar e = 0; e < NUM_EDGES; e++) begin : edge_fields
+    logic edge_write;
+
+    assign edge_write = x5_wro && x5_stage.dst[7:3] == 5'(e);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        overlay.edges[e] <= '0;
+      else if (edge_write)
+        case (x5_stage.dst[2:0])
+          3'd0: overlay.edges[e].en <= result[0];
+          3'd1: overlay.edges[e].ys <= result[10:0];
+          3'd2: overlay.edges[e].ye <= result[10:0];
+          3'd3: overlay.edges[e].x0 <= result[28:0];
+          3'd4: overlay.edges[e].dx <= result[28:0];
+          default: ;
+        endcase
+  end
 
   // frame hand-off
   logic [7:0] frame;
@@ -550,7 +506,7 @@ module frame_setup
   logic       pipe_busy;
 
   assign pipe_busy = running || fetched_rom || fetched || o_stage.valid || x1_stage.valid || x2_stage.valid ||
-                     x3_stage.valid || x4_stage.valid || wb_we || const_we;
+                     x3_stage.valid || x4_stage.valid || x5_stage.valid || const_we;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -600,6 +556,7 @@ module frame_setup
     end
 
   logic unused;
-  assign unused = ^{por_n, x4_stage.imm[6:4], setup};
+  assign unused = ^{por_n, x5_stage.imm[6:4], setup, pp00[35:34], pp21[35:32], op_b[47:35], i_a[7:2],
+                    x2_sum[48], x4_first[13:0], x4_second[17:0], product[83:78]};
 
 endmodule

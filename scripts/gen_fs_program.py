@@ -1,20 +1,27 @@
 #!/usr/bin/env python3
-# Frame setup microprogram generator: writes rtl/fs_program.sv and model/fs_program.hpp
+# Frame setup microprogram generator: writes rtl/fs_program_rom.sv, rtl/fs_trig_rom.sv and model/fs_program.hpp
 import argparse
 import math
-import sys
 
 # opcodes
-OPS = ['NOP', 'LDI', 'LDP', 'LDS', 'ADD', 'SUB', 'AND', 'ANDN', 'OR', 'XOR',
-       'ABS', 'MIN', 'MAX', 'SLT', 'SHL', 'SRA', 'SHV', 'MUL', 'MSB', 'SIN',
-       'COS', 'DIVS', 'SQRS', 'DIVR', 'WRC', 'WRO', 'MSKN', 'MSKP']
+OPS = ['NOP', 'LDI', 'LDP', 'LDS', 'ADD', 'SUB', 'ABS', 'MIN', 'MAX', 'MSKN',
+       'MSKP', 'MUL', 'SCL', 'SIN', 'COS', 'DIVH', 'DIVS', 'DIVR', 'WRC', 'WRO']
 OPCODE = {name: i for i, name in enumerate(OPS)}
 
 # pipeline figures shared with rtl/frame_setup.sv
 LATENCY = 7          # issue slots from a write to the first slot that reads it
-SQRT_BITS = 8
+DIV_EXTRA = 1        # slots from DIVS to DIVR beyond the quotient bits
+QBITS_MAX = 34
 NUM_REGS = 256       # register 0 reads as zero
 ROM_DEPTH = 4096
+WIDTH = 48           # register width
+MUL_B_BITS = 35      # signed width of the second multiplier operand
+MUL_SHIFTS = [0, 11, 14, 20, 22, 24, 26, 30]
+WRC_SHIFT = 11       # WRC writes (a * b) >> 11, so b = 2**11 writes a unchanged
+SCL_MAX = 33
+
+# LDP options
+LDP_SIGNED, LDP_BYTE, LDP_BIT = 1, 2, 4
 
 # setup fields readable by LDS
 SETUP_LANE_WIDTH, SETUP_V_ACTIVE, SETUP_CAM_WIDTH, SETUP_CAM_HEIGHT = range(4)
@@ -32,7 +39,7 @@ OVL_FILL, OVL_OUTLINE = 128, 129
 # page offsets from 0x100
 CAM_BLOCK = 0x20
 CAM_YAW, CAM_PITCH, CAM_ROLL, CAM_POS_X, CAM_POS_Y, CAM_POS_Z = range(6)
-CAM_FX, CAM_ENABLE = 6, 14
+CAM_FX, CAM_R2MAX, CAM_ENABLE = 6, 13, 14
 BEV_X, BEV_Y, BEV_SCALE, BEV_ROTATION = 0x80, 0x81, 0x82, 0x83
 EYE_X, EYE_Y, EYE_Z, VIEW_YAW, VIEW_PITCH, VIEW_FOCAL, BACKDROP = range(0x88, 0x8F)
 FILL_RG, HATCH_RG, UNCOVERED_RG, OUTLINE_RG = 0x90, 0x92, 0x94, 0x96
@@ -40,13 +47,6 @@ OUTLINE_COUNT, OUTLINE_XY = 0x9F, 0xA0
 
 NEAR_Q16 = 4096      # perspective near plane, 1/16 m
 T_BITS = 24          # fraction bits of the clip parameter
-
-
-def div_slots(op):
-    # radix-4 division steps after three setup cycles, or one root bit a cycle
-    if op.name == 'SQRS':
-        return SQRT_BITS + 3
-    return (op.dst_field + 1) // 2 + 4
 
 
 class Op:
@@ -58,7 +58,8 @@ class Op:
         self.a_field = a_field
         self.b_field = b_field
         self.dst_field = dst_field
-        self.pair = None       # DIVS <-> DIVR
+        self.follower = None   # DIVS issued in the slot after its DIVH
+        self.result = None     # DIVR of a DIVH
         self.succ = []
         self.npred = 0
         self.prio = 0
@@ -83,25 +84,35 @@ class Program:
     def sink(self, name, srcs=(), **kw):
         op = Op(name, None, srcs, **kw)
         self.ops.append(op)
+        return op
 
-    # loads
+    # constants
     def ldi(self, value):
         if value == 0:
             return 0
-        if value in self.const_cache:
-            return self.const_cache[value]
-        shift = 0
-        while value % 2 == 0 and not -32768 <= value <= 32767:
-            value //= 2
-            shift += 1
-        assert -32768 <= value <= 32767, value
-        field = value & 0xFFFF
-        v = self.emit('LDI', imm=shift, a_field=field >> 8, b_field=field & 0xFF)
-        self.const_cache[value << shift] = v
-        return v
+        if value not in self.const_cache:
+            if -32768 <= value <= 32767:
+                field = value & 0xFFFF
+                self.const_cache[value] = self.emit('LDI', a_field=field >> 8, b_field=field & 0xFF)
+            else:
+                zeros = (value & -value).bit_length() - 1
+                odd = value >> zeros
+                assert -32768 <= odd <= 32767, value
+                self.const_cache[value] = (self.pow2(zeros) if odd == 1 else
+                                           self.mul(self.ldi(odd), self.pow2(zeros), 0))
+        return self.const_cache[value]
 
-    def ldp(self, offset, signed=False):
-        return self.emit('LDP', imm=1 if signed else 0, a_field=offset)
+    def pow2(self, n):
+        assert 0 <= n < MUL_B_BITS - 1, n
+        if n <= 14:
+            return self.ldi(1 << n)
+        if (1 << n) not in self.const_cache:
+            self.const_cache[1 << n] = self.mul(self.pow2(14), self.pow2(n - 14), 0)
+        return self.const_cache[1 << n]
+
+    def ldp(self, offset, signed=False, byte=False, bit=False):
+        flags = (LDP_SIGNED if signed else 0) | (LDP_BYTE if byte else 0) | (LDP_BIT if bit else 0)
+        return self.emit('LDP', imm=flags, a_field=offset)
 
     def lds(self, index):
         return self.emit('LDS', a_field=index)
@@ -116,20 +127,8 @@ class Program:
     def neg(self, a):
         return self.emit('SUB', [0, a])
 
-    def and_(self, a, b):
-        return self.emit('AND', [a, b])
-
-    def andn(self, a, b):
-        return self.emit('ANDN', [a, b])
-
-    def or_(self, a, b):
-        return self.emit('OR', [a, b])
-
-    def xor(self, a, b):
-        return self.emit('XOR', [a, b])
-
     def abs_(self, a):
-        return self.emit('ABS', [a])
+        return self.emit('ABS', [0, a])
 
     def min_(self, a, b):
         return self.emit('MIN', [a, b])
@@ -137,20 +136,25 @@ class Program:
     def max_(self, a, b):
         return self.emit('MAX', [a, b])
 
-    def slt(self, a, b):
-        return self.emit('SLT', [a, b])
+    def mskn(self, a, b):
+        return self.emit('MSKN', [a, b])
 
-    def shl(self, a, n):
-        return a if n == 0 else self.emit('SHL', [a], imm=n)
+    def mskp(self, a, b):
+        return self.emit('MSKP', [a, b])
+
+    def mul(self, a, b, shift, truncate=False):
+        # b is the narrow operand
+        return self.emit('MUL', [a, b], imm=MUL_SHIFTS.index(shift) | (8 if truncate else 0))
+
+    def shl(self, a, n, truncate=False):
+        return a if n == 0 else self.mul(a, self.pow2(n), 0, truncate)
 
     def sra(self, a, n):
-        return a if n == 0 else self.emit('SRA', [a], imm=n)
+        return a if n == 0 else self.mul(a, self.pow2(30 - n), 30)
 
-    def mul(self, a, b, shift):
-        return self.emit('MUL', [a, b], imm=shift)
-
-    def msb(self, a):
-        return self.emit('MSB', [a])
+    def scl(self, a, top):
+        # 2**(top - msb(a)), the scale for WRC
+        return self.emit('SCL', [a], imm=top)
 
     def sin(self, a):
         return self.emit('SIN', [a])
@@ -158,42 +162,27 @@ class Program:
     def cos(self, a):
         return self.emit('COS', [a])
 
-    def mskn(self, a, b):
-        return self.emit('MSKN', [a, b])
-
-    def mskp(self, a, b):
-        return self.emit('MSKP', [a, b])
-
     def div(self, a, b, shift, qbits, signed=False):
-        start = Op('DIVS', None, [a, b], imm=shift | (64 if signed else 0), dst_field=qbits)
-        self.ops.append(start)
+        # (|a| << shift) / b; the high part goes to the remainder and the rest enters one bit a step
+        x = self.abs_(a) if signed else a
+        n = qbits - shift
+        assert 0 <= n <= 30 and qbits <= QBITS_MAX
+        high = x if n == 0 else self.sra(x, n)
+        low = 0 if n == 0 else self.shl(x, QBITS_MAX - n, truncate=True)
+        start = self.sink('DIVH', [high, b])
+        go = self.sink('DIVS', [low], dst_field=qbits)
         result = Op('DIVR', self._val())
-        start.pair, result.pair = result, start
         self.ops.append(result)
-        return result.dst
-
-    def isqrt(self, a):
-        start = Op('SQRS', None, [a], dst_field=SQRT_BITS)
-        self.ops.append(start)
-        result = Op('DIVR', self._val())
-        start.pair, result.pair = result, start
-        self.ops.append(result)
-        return result.dst
+        start.follower, start.result = go, result
+        if not signed:
+            return result.dst
+        negative = self.mskn(result.dst, a)
+        return self.sub(self.sub(result.dst, negative), negative)
 
     # composites
-    def sel(self, mask, a, b):
-        if mask == 0:
-            return b
-        if a == b:
-            return a
-        return self.or_(self.and_(a, mask), self.andn(b, mask))
-
     def sel_neg(self, cond, a, b):
         # a where cond < 0, else b
         return self.add(b, self.mskn(self.sub(a, b), cond))
-
-    def sign_apply(self, value, mask):
-        return self.sub(self.xor(value, mask), mask)
 
     def dot(self, u, v, shift):
         terms = [self.mul(x, y, shift) for x, y in zip(u, v) if x != 0 and y != 0]
@@ -209,8 +198,8 @@ class Program:
         return self.div(a, b, shift, qbits, True)
 
     # outputs
-    def wrc(self, lanes, addr, value, shift=0):
-        self.sink('WRC', [value, shift], imm=lanes, dst_field=addr)
+    def wrc(self, lanes, addr, value, scale=None):
+        self.sink('WRC', [value, self.pow2(WRC_SHIFT) if scale is None else scale], imm=lanes, dst_field=addr)
 
     def wro(self, target, value):
         self.sink('WRO', [value], dst_field=target)
@@ -234,9 +223,7 @@ def build(p):
 
     # colours
     def colour(offset):
-        rg = p.ldp(offset)
-        b = p.and_(p.ldp(offset + 1), p.ldi(0xFF))
-        return p.or_(p.shl(rg, 8), b)
+        return p.add(p.shl(p.ldp(offset), 8), p.ldp(offset + 1, byte=True))
 
     p.wrc(15, LC_HATCH, colour(HATCH_RG))
     p.wrc(15, LC_UNCOVERED, colour(UNCOVERED_RG))
@@ -296,18 +283,17 @@ def build(p):
     dmax = p.add(p.add(focal, p.shl(L, 4)), p.shl(V, 3))
     abs_ez = p.abs_(eye[2])
 
-    # selector, Q24 before scaling
+    # selector, Q24 before scaling by 2**(33 - msb)
     sel_b = p.add(p.mul(dist24, cth, 30), p.mul(ez24, sth, 30))
     neg_d0z = p.neg(d0[0][2])
     sel_c = p.sub(p.mul(dist24, neg_d0z, 20), p.mul(ez24, dn0, 20))
-    sel_bound = p.mul(p.add(backdrop, abs_ez), dmax, 0)
-    sel_shift = p.sub(p.ldi(33), p.msb(sel_bound))
+    sel_scale = p.scl(p.mul(p.add(backdrop, abs_ez), dmax, 0), 33 + WRC_SHIFT)
     p.wrc(3, LC_SEL_A, ZERO)
     p.wrc(3, LC_SEL_B, ZERO)
     p.wrc(3, LC_SEL_C, ZERO)
     p.wrc(12, LC_SEL_A, ZERO)
-    p.wrc(12, LC_SEL_B, sel_b, sel_shift)
-    p.wrc(12, LC_SEL_C, sel_c, sel_shift)
+    p.wrc(12, LC_SEL_B, sel_b, sel_scale)
+    p.wrc(12, LC_SEL_C, sel_c, sel_scale)
 
     # the overlay goes first so that its divisions overlap the camera work
     build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s,
@@ -315,8 +301,6 @@ def build(p):
 
     # cameras
     enable_bits = ZERO
-    c33 = p.ldi(33)
-    c21 = p.ldi(21)
     for c in range(4):
         base = CAM_BLOCK * c
         yaw, pitch, roll = p.ldp(base + CAM_YAW), p.ldp(base + CAM_PITCH), p.ldp(base + CAM_ROLL)
@@ -334,63 +318,64 @@ def build(p):
                 p.neg(p.mul(cf, ct, 30))]
         axes = [right, down, f0]
 
-        # bird's-eye, internal Q32 metres
+        # bird's-eye, internal Q32 metres, written scaled by 2**(21 - msb)
         tz24 = p.shl(pos[2], 16)
         rel = [p.sub(bx, pos[0]), p.sub(by, pos[1])]
         e1 = p.add(p.add(p.abs_(rel[0]), p.abs_(rel[1])), p.abs_(pos[2]))
-        shift = p.sub(c21, p.msb(p.add(e1, bev_extent)))
+        scale = p.scl(p.add(e1, bev_extent), 21 + WRC_SHIFT)
         tx24, ty24 = p.shl(pos[0], 16), p.shl(pos[1], 16)
         diff = [(p.sub(p0[k][0], tx24), p.sub(p0[k][1], ty24), p.neg(tz24)) for k in range(2)]
         for i, u in enumerate(axes):
             a_val = p.dot(u[:2], ex, 30)
             b_val = p.dot(u[:2], ey, 30)
-            p.wrc(3, c * 32 + i, a_val, shift)
-            p.wrc(3, c * 32 + 3 + i, b_val, shift)
+            p.wrc(3, c * 32 + i, a_val, scale)
+            p.wrc(3, c * 32 + 3 + i, b_val, scale)
             for k in range(2):
-                p.wrc(1 << k, c * 32 + 6 + i, p.dot(u, diff[k], 22), shift)
+                p.wrc(1 << k, c * 32 + 6 + i, p.dot(u, diff[k], 22), scale)
         for i in range(9):
             p.wrc(3, c * 32 + 16 + i, ZERO)
 
-        # perspective, internal Q24 metre-pixels
+        # perspective, internal Q24 metre-pixels, written scaled by 2**(33 - msb)
         et = [p.sub(eye[i], pos[i]) for i in range(3)]
         e1p = p.add(p.add(p.abs_(et[0]), p.abs_(et[1])), p.abs_(et[2]))
-        shift_g = p.sub(c33, p.msb(p.mul(p.add(e1p, abs_ez), dmax, 0)))
-        shift_b = p.sub(c33, p.msb(p.mul(p.add(e1p, backdrop), dmax, 0)))
+        scale_g = p.scl(p.mul(p.add(e1p, abs_ez), dmax, 0), 33 + WRC_SHIFT)
+        scale_b = p.scl(p.mul(p.add(e1p, backdrop), dmax, 0), 33 + WRC_SHIFT)
         for i, u in enumerate(axes):
             w = p.dot(u, et, 14)
             udx = p.dot(u, rightv, 30)
             udy = p.dot(u, downv, 30)
             ud0 = [p.dot(u, d0[k], 30) for k in range(2)]
             # ground, homogeneous scale -d.z
-            p.wrc(12, c * 32 + i, p.mul(ez24, udx, 30), shift_g)
-            p.wrc(12, c * 32 + 3 + i, p.add(p.mul(cth, w, 30), p.mul(ez24, udy, 30)), shift_g)
+            p.wrc(12, c * 32 + i, p.mul(ez24, udx, 30), scale_g)
+            p.wrc(12, c * 32 + 3 + i, p.add(p.mul(cth, w, 30), p.mul(ez24, udy, 30)), scale_g)
             wz = p.mul(neg_d0z, w, 20)
             for k in range(2):
-                p.wrc(4 << k, c * 32 + 6 + i, p.add(wz, p.mul(ez24, ud0[k], 20)), shift_g)
+                p.wrc(4 << k, c * 32 + 6 + i, p.add(wz, p.mul(ez24, ud0[k], 20)), scale_g)
             # backdrop, homogeneous scale d.n
-            p.wrc(12, c * 32 + 16 + i, p.mul(dist24, udx, 30), shift_b)
+            p.wrc(12, c * 32 + 16 + i, p.mul(dist24, udx, 30), scale_b)
             p.wrc(12, c * 32 + 19 + i,
-                  p.sub(p.mul(dist24, udy, 30), p.mul(sth, w, 30)), shift_b)
+                  p.sub(p.mul(dist24, udy, 30), p.mul(sth, w, 30)), scale_b)
             wn = p.mul(dn0, w, 20)
             for k in range(2):
-                p.wrc(4 << k, c * 32 + 22 + i, p.add(wn, p.mul(dist24, ud0[k], 20)), shift_b)
+                p.wrc(4 << k, c * 32 + 22 + i, p.add(wn, p.mul(dist24, ud0[k], 20)), scale_b)
 
-        # pre-select slope, one more than ceil(sqrt(R2MAX) / 8)
-        r2max = p.ldp(base + 0x0D)
-        root = p.isqrt(r2max)
-        short = p.slt(p.mul(root, root, 0), r2max)
-        ceil_root = p.sub(root, short)
-        slope = p.add(p.sra(p.add(ceil_root, p.ldi(7)), 3), one)
-        p.wrc(15, LC_SLOPE + c, slope)
+        # pre-select slope: one more than the smallest M with 64 M**2 >= R2MAX, by a six-step search on
+        # below = 8 * (M - 1) over the M with 64 (M - 1)**2 < R2MAX
+        r2max = p.ldp(base + CAM_R2MAX)
+        below = p.ldi(-8)
+        for bit in range(5, -1, -1):
+            step = p.ldi(8 << bit)
+            trial = p.add(below, step)
+            below = p.add(below, p.mskn(step, p.sub(p.mul(trial, trial, 0), r2max)))
+        p.wrc(15, LC_SLOPE + c, p.add(p.sra(below, 3), p.ldi(2)))
 
         # intrinsics
         for k in range(8):
             p.wrc(15, LC_INTRINSICS + 8 * c + k, p.ldp(base + CAM_FX + k, 4 <= k <= 6))
 
-        en = p.and_(p.ldp(base + CAM_ENABLE), one)
-        enable_bits = p.or_(enable_bits, p.shl(en, c)) if enable_bits != ZERO else en
+        en = p.ldp(base + CAM_ENABLE, bit=True)
+        enable_bits = p.add(enable_bits, p.shl(en, c)) if enable_bits != ZERO else en
     p.wrc(15, LC_ENABLE, enable_bits)
-
 
 
 def clip_edge(p, fa, fb, one):
@@ -408,8 +393,8 @@ def clip_points(p, qa, qb, t0, t1):
     first, second = [], []
     for a, b in zip(qa, qb):
         span = p.sub(b, a)
-        first.append(p.add(a, p.mul(t0, span, T_BITS)))
-        second.append(p.add(a, p.mul(t1, span, T_BITS)))
+        first.append(p.add(a, p.mul(span, t0, T_BITS)))
+        second.append(p.add(a, p.mul(span, t1, T_BITS)))
     return first, second
 
 
@@ -445,7 +430,7 @@ def build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s, f0v, rightv, downv
         verts.append(tuple(p.sel_neg(beyond, p.ldp(OUTLINE_XY + 2 * i + k, True), first[k])
                            for k in range(2)))
     verts.append(first)
-    live = [p.sub(p.ldi(i), count) for i in range(8)]
+    live = [p.mskn(one, p.sub(p.ldi(i), count)) for i in range(8)]
 
     # bird's-eye: Q8 pixels through the reciprocal scale (Q18 pixels per metre)
     inv_s = p.div(p.ldi(1), bev_s, 34, 34)
@@ -456,14 +441,14 @@ def build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s, f0v, rightv, downv
         rx, ry = p.sub(vx, bx), p.sub(vy, by)
         a = p.add(p.mul(rx, cr, 22), p.mul(ry, sr, 22))
         b = p.sub(p.mul(ry, cr, 22), p.mul(rx, sr, 22))
-        q = (p.add(l256, p.mul(a, inv_s, 26)), p.sub(v128, p.mul(b, inv_s, 26)))
+        q = (p.add(l256, p.mul(inv_s, a, 26)), p.sub(v128, p.mul(inv_s, b, 26)))
         bev_pts.append(q)
         bev_inside.append([q[0], p.sub(x_hi, q[0]), q[1], p.sub(y_hi, q[1])])
     bev_pts.append(bev_pts[0])
     bev_inside.append(bev_inside[0])
     for i in range(8):
         t0, t1 = clip_edge(p, bev_inside[i], bev_inside[i + 1], one16)
-        visible = p.mskn(one, p.and_(live[i], p.sub(t0, t1)))
+        visible = p.mskn(live[i], p.sub(t0, t1))
         (x1, y1), (x2, y2) = clip_points(p, bev_pts[i], bev_pts[i + 1], t0, t1)
         edge_lines(p, i, x1, y1, x2, y2, visible, vmax)
 
@@ -483,7 +468,7 @@ def build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s, f0v, rightv, downv
     eye_inside.append(eye_inside[0])
     for i in range(8):
         t0, t1 = clip_edge(p, eye_inside[i], eye_inside[i + 1], one16)
-        visible = p.mskn(one, p.and_(live[i], p.sub(t0, t1)))
+        visible = p.mskn(live[i], p.sub(t0, t1))
         pts = []
         for q in clip_points(p, eye_pts[i], eye_pts[i + 1], t0, t1):
             z = p.max_(q[2], near)
@@ -493,10 +478,12 @@ def build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s, f0v, rightv, downv
         edge_lines(p, 8 + i, pts[0][0], pts[0][1], pts[1][0], pts[1][1], visible, vmax)
 
 
-def schedule(p, live_limit):
+def schedule(p, live_limit, release=None):
     ops = p.ops
     for index, op in enumerate(ops):
         op.index = index
+        op.succ = []
+        op.slot = None
     writer = {}
     readers = {}
     for op in ops:
@@ -506,16 +493,22 @@ def schedule(p, live_limit):
             if v != 0:
                 readers[v] = readers.get(v, 0) + 1
     preds = {id(op): [] for op in ops}
+
+    def edge(before, after, latency):
+        before.succ.append((after, latency))
+        preds[id(after)].append(before)
+
     for op in ops:
         for s in op.srcs:
             if s != 0:
-                w = writer[s]
-                w.succ.append((op, LATENCY))
-                preds[id(op)].append(w)
-        if op.name == 'DIVR':
-            start = op.pair
-            start.succ.append((op, div_slots(start)))
-            preds[id(op)].append(start)
+                edge(writer[s], op, LATENCY)
+        if op.name == 'DIVH':
+            edge(op, op.follower, 1)
+            edge(op.follower, op.result, op.follower.dst_field + DIV_EXTRA)
+            # the pair issues back to back, so DIVH also waits for the operand of its DIVS
+            for s in op.follower.srcs:
+                if s != 0:
+                    edge(writer[s], op, LATENCY - 1)
     for op in ops:
         op.npred = len(preds[id(op)])
 
@@ -526,13 +519,14 @@ def schedule(p, live_limit):
             best = max(best, s.prio + lat)
         op.prio = best + 1
 
-    ready_at = {id(op): 0 for op in ops}
+    ready_at = {id(op): (release or {}).get(id(op), 0) for op in ops}
     remaining = {id(op): op.npred for op in ops}
     pending_reads = dict(readers)
     ready = [op for op in ops if op.npred == 0]
     slot = 0
     order = []
-    unit_busy = None
+    unit_busy = False
+    forced = None
     live = 0
 
     def pressure(op):
@@ -540,22 +534,24 @@ def schedule(p, live_limit):
         return (1 if op.dst is not None else 0) - freed
 
     while len(order) < len(ops):
-        best = None
-        for op in ready:
-            if ready_at[id(op)] > slot:
-                continue
-            if op.name in ('DIVS', 'SQRS') and unit_busy is not None:
-                continue
-            # near the limit the oldest operation goes first, as in the written order
-            if live >= live_limit:
-                key = (True, -op.index)
-            else:
-                key = (op.name in ('DIVS', 'SQRS'), op.prio)
-            if best is None or key > best_key:
-                best, best_key = op, key
+        best = forced
+        if best is None:
+            for op in ready:
+                if ready_at[id(op)] > slot or op.name == 'DIVS':
+                    continue
+                if op.name == 'DIVH' and unit_busy:
+                    continue
+                # near the limit the oldest operation goes first, as in the written order
+                if live >= live_limit:
+                    key = (True, -op.index)
+                else:
+                    key = (op.name == 'DIVH', op.prio)
+                if best is None or key > best_key:
+                    best, best_key = op, key
         if best is None:
             slot += 1
             continue
+        assert ready_at[id(best)] <= slot
         ready.remove(best)
         live += pressure(best)
         for v in set(best.srcs):
@@ -563,10 +559,11 @@ def schedule(p, live_limit):
                 pending_reads[v] -= 1
         best.slot = slot
         order.append(best)
-        if best.name in ('DIVS', 'SQRS'):
-            unit_busy = best
+        forced = best.follower
+        if best.name == 'DIVH':
+            unit_busy = True
         elif best.name == 'DIVR':
-            unit_busy = None
+            unit_busy = False
         for s, lat in best.succ:
             ready_at[id(s)] = max(ready_at[id(s)], slot + lat)
             remaining[id(s)] -= 1
@@ -574,6 +571,20 @@ def schedule(p, live_limit):
                 ready.append(s)
         slot += 1
     return order, slot
+
+
+def releases(order, slack):
+    # the divider is the one serial unit, so work that only feeds divisions is held back until shortly
+    # before the division that needs it, which keeps those operands from filling the register file
+    anchor = {}
+    units = {id(op) for op in order if op.name in ('DIVH', 'DIVS', 'DIVR')}
+    for op in reversed(order):
+        if op.name == 'DIVH':
+            anchor[id(op)] = op.slot - slack
+        times = [anchor[id(s)] - lat for s, lat in op.succ if id(s) in anchor]
+        if times and id(op) not in anchor:
+            anchor[id(op)] = min(times)
+    return {key: time for key, time in anchor.items() if key not in units}
 
 
 def allocate(order):
@@ -584,7 +595,6 @@ def allocate(order):
                 last_read[s] = max(last_read.get(s, -1), op.slot)
     free_at = {r: -1 for r in range(1, NUM_REGS)}
     phys = {0: 0}
-    live = []
     for op in order:
         if op.dst is None:
             continue
@@ -603,17 +613,10 @@ def allocate(order):
 def encode(op, phys):
     def f(v):
         return phys[v] if v is not None else 0
-    code = OPCODE[op.name]
     dst = op.dst_field if op.dst is None else f(op.dst)
-    a = op.a_field
-    b = op.b_field
-    if op.srcs:
-        a = f(op.srcs[0])
-    if len(op.srcs) > 1:
-        b = f(op.srcs[1])
-    if op.name in ('DIVS', 'SQRS'):
-        dst = op.dst_field
-    return (code << 31) | ((dst & 0xFF) << 23) | ((a & 0xFF) << 15) | ((b & 0xFF) << 7) | (op.imm & 0x7F)
+    a = f(op.srcs[0]) if op.srcs else op.a_field
+    b = f(op.srcs[1]) if len(op.srcs) > 1 else op.b_field
+    return (OPCODE[op.name] << 31) | ((dst & 0xFF) << 23) | ((a & 0xFF) << 15) | ((b & 0xFF) << 7) | (op.imm & 0x7F)
 
 
 def nop(count):
@@ -654,7 +657,12 @@ def write_hpp(path, words, cycles, regs_used):
              f'constexpr int kProgramSlots = {cycles};',
              f'constexpr int kRegistersUsed = {regs_used};',
              f'constexpr int kLatency = {LATENCY};',
-             f'constexpr int kSqrtBits = {SQRT_BITS};', '']
+             f'constexpr int kWidth = {WIDTH};',
+             f'constexpr int kMulBBits = {MUL_B_BITS};',
+             f'constexpr int kWrcShift = {WRC_SHIFT};',
+             f'constexpr int kSclMax = {SCL_MAX};',
+             f'constexpr int kQbitsMax = {QBITS_MAX};',
+             'constexpr int kMulShifts[8] = {' + ', '.join(str(s) for s in MUL_SHIFTS) + '};', '']
     lines.append('enum Opcode {')
     lines.append('  ' + ', '.join(f'k{n.title()}' for n in OPS))
     lines.append('};')
@@ -684,21 +692,22 @@ def write_hpp(path, words, cycles, regs_used):
 
 
 def write_rom(path, words, cycles):
+    bits = (ROM_DEPTH - 1).bit_length()
     out = ['// Generated by scripts/gen_fs_program.py, do not edit', '',
            'module fs_program_rom (',
            '  input  logic        clk,',
            '  input  logic        en,',
-           '  input  logic [11:0] addr,',
+           f'  input  logic [{bits - 1}:0] addr,',
            '  output logic [35:0] data,',
            '  output logic        last',
            ');', '',
            f'  // {len(words)} words, {cycles} issue slots', '',
-           f"  assign last = addr == 12'd{len(words) - 1};", '',
+           f"  assign last = addr == {bits}'d{len(words) - 1};", '',
            '  always_ff @(posedge clk)',
            '    if (en)',
            '      case (addr)']
     for i, w in enumerate(words):
-        out.append(f"        12'd{i}: data <= 36'h{w:09x};")
+        out.append(f"        {bits}'d{i}: data <= 36'h{w:09x};")
     out += [f"        default: data <= 36'h{nop(1):09x};",
             '      endcase', '', 'endmodule']
     with open(path, 'w') as f:
@@ -706,34 +715,35 @@ def write_rom(path, words, cycles):
 
 
 def write_trig(path):
+    # entry {swap, i} holds the base and the top 18 bits of the slope of a reduced angle, so the
+    # datapath needs no select after the EBR
     sin_t, cos_t, delta, half_square = trig_tables()
     out = ['// Generated by scripts/gen_fs_program.py, do not edit', '',
            'module fs_trig_rom (',
            '  input  logic               clk,',
-           '  input  logic        [8:0]  addr,',
-           '  input  logic        [4:0]  step,',
-           '  output logic        [30:0] sin_q,',
-           '  output logic        [30:0] cos_q,',
+           '  input  logic        [9:0]  addr,',
+           '  input  logic        [5:0]  step,',
+           '  output logic        [30:0] base,',
+           '  output logic        [17:0] slope,',
            '  output logic signed [17:0] delta,',
-           '  output logic signed [17:0] delta_neg,',
            '  output logic        [16:0] half_square',
-           ');', '']
-    for name, table in (('sin_q', sin_t), ('cos_q', cos_t)):
-        out += ['  always_ff @(posedge clk)', '    case (addr)']
-        for i, v in enumerate(table):
-            out.append(f"      9'd{i}: {name} <= 31'd{v};")
-        out += [f"      default: {name} <= 31'd0;", '    endcase', '']
+           ');', '',
+           '  always_ff @(posedge clk)',
+           '    case (addr)']
+    for swap in range(2):
+        for i in range(512):
+            b, s = (cos_t[i], sin_t[i]) if swap else (sin_t[i], cos_t[i])
+            out.append(f"      10'd{swap * 512 + i}: {{base, slope}} <= {{31'd{b}, 18'd{s >> 13}}};")
+    out += ["      default: {base, slope} <= '0;", '    endcase', '']
+    # the cosine's slope is -S, so its step is negated
     out += ['  always_comb', '    case (step)']
-    for j, v in enumerate(delta):
-        sign = '-' if v < 0 else ''
-        out.append(f"      5'd{j}: delta = {sign}18'sd{abs(v)};")
+    for swap in range(2):
+        for j, v in enumerate(delta):
+            v = -v if swap else v
+            sign = '-' if v < 0 else ''
+            out.append(f"      6'd{swap * 32 + j}: delta = {sign}18'sd{abs(v)};")
     out += ["      default: delta = 18'sd0;", '    endcase', '']
-    out += ['  always_comb', '    case (step)']
-    for j, v in enumerate(delta):
-        sign = '-' if -v < 0 else ''
-        out.append(f"      5'd{j}: delta_neg = {sign}18'sd{abs(v)};")
-    out += ["      default: delta_neg = 18'sd0;", '    endcase', '']
-    out += ['  always_comb', '    case (step)']
+    out += ['  always_comb', '    case (step[4:0])']
     for j, v in enumerate(half_square):
         out.append(f"      5'd{j}: half_square = 17'd{v};")
     out += ["      default: half_square = 17'd0;", '    endcase', '', 'endmodule']
@@ -747,13 +757,15 @@ def main():
     parser.add_argument('--trig', required=True)
     parser.add_argument('--hpp', required=True)
     parser.add_argument('--live-limit', type=int, default=128)
+    parser.add_argument('--slack', type=int, default=600)
     args = parser.parse_args()
 
     # a lower limit on live values trades a few slots for registers
     for limit in range(args.live_limit, 32, -8):
         p = Program()
         build(p)
-        order, cycles = schedule(p, limit)
+        order, _ = schedule(p, limit)
+        order, cycles = schedule(p, limit, releases(order, args.slack))
         phys = allocate(order)
         if phys is not None:
             break
@@ -768,7 +780,7 @@ def main():
     write_trig(args.trig)
     ndiv = sum(1 for op in order if op.name == 'DIVS')
     print(f'{len(order)} operations, {len(words)} words, {cycles} slots, '
-          f'{ndiv} divisions, {regs_used} registers')
+          f'{ndiv} divisions, {regs_used} registers, live limit {limit}')
 
 
 if __name__ == '__main__':

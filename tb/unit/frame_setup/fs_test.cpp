@@ -59,6 +59,8 @@ bool detects(const char* name, const svm::RegisterFile& regs, svm::fs::RunResult
 
 int main(int argc, char** argv) {
   const int random_cases = argc > 1 ? std::atoi(argv[1]) : 200;
+  // an optional R2MAX for every camera of the random sets, in the register's Q4.12
+  const int r2max = argc > 2 ? std::atoi(argv[2]) : -1;
   bool ok = true;
   if (svm::fs::kProgramSlots > kSlotLimit) {
     std::printf("FAIL program takes %d slots\n", svm::fs::kProgramSlots);
@@ -71,7 +73,10 @@ int main(int argc, char** argv) {
   std::mt19937 rng(20240611);
   for (int i = 0; i < random_cases; ++i) {
     const std::string name = "random view " + std::to_string(i);
-    ok &= check(name.c_str(), fs_cases::random_view(rng), &totals, 24);
+    svm::RegisterFile regs = fs_cases::random_view(rng);
+    if (r2max >= 0)
+      for (int c = 0; c < 4; ++c) regs.reg[0x100 + 0x20 * c + 13] = static_cast<uint16_t>(r2max);
+    ok &= check(name.c_str(), regs, &totals, 24);
   }
   std::printf("%d cases, %d failed, %d samples; max source error %.5f px, max relative error %.2e, "
               "max edge error %.4f px (slopes under 4), min visible Z 2**%.1f, program %d slots\n",

@@ -16,6 +16,7 @@ namespace {
 // setup_t and overlay_t bit positions, from the packed structs of svm_pkg
 constexpr int kSetupLaneWidth = 210, kSetupVActive = 163, kSetupCamWidth = 10, kSetupCamHeight = 0;
 constexpr int kEdgeBits = 81, kEdgeBase = 48;
+constexpr long kStartLimit = 8000;
 
 template <typename Wide>
 void put_bits(Wide& w, int lsb, int width, uint32_t value) {
@@ -257,6 +258,9 @@ int main(int argc, char** argv) {
     b.failures = before + (caught ? 0 : 1);
     std::printf("%s planted bit error in a constant write\n", caught ? "caught" : "MISSED");
   }
+
+  // the program budget is 8,000 cycles from go to lane start
+  if (worst > kStartLimit) b.fail("lane start", "go to lane start took " + std::to_string(worst) + " cycles");
 
   std::printf("%zu register sets and 3 sequences, %d failures, go to lane start at most %ld cycles "
               "(swap_done already in), program %d slots\n",
