@@ -1283,7 +1283,7 @@ Fill timing                     a tile starts at the earliest 6 lane cycles
                                 cycles after its last word leaves the queue,
                                 but the lane writes at most one fill word a
                                 cycle
-Lane start                      3,347 lane cycles after the frame event
+Lane start                      3,983 lane cycles after the frame event
 Ring slot                       strip s may start once strip s - 2 is on
                                 display
 Deadline of strip s             column 0 of line 8s, less 0.2 us for the

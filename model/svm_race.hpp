@@ -26,7 +26,7 @@ struct RaceClocks {
   double tile_words_per_second = 0.75 * 0.70 * 125e6;  // shared by the four lanes
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;
-  double setup_seconds = 3347 / (0.75 * 90e6);  // go to lane_start in frame_setup
+  double setup_seconds = 3983 / (0.75 * 90e6);  // go to lane_start in frame_setup
   double message_seconds = 0.2e-6;              // a done or need message through its handshake
 };
 
