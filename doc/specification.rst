@@ -577,7 +577,9 @@ queue. All stages advance together on a registered enable that is held low
 while the queue could not take one more sample. The reciprocal, the
 square root and the weight division are restoring units that give two
 result bits per stage. The reciprocal skips its first step, because R is
-above ``2**17`` for every Zm.
+above ``2**17`` for every Zm. Each step of the square root is only as wide
+as its remainder can be: with j root bits found the remainder is below
+``2**(j+1)``, so step j subtracts on j + 4 bits instead of 22.
 
 ``Xm`` saturates exactly when a bit of X from ``e + 4`` upwards differs from
 the sign, so the normalization shifts out a 22-bit window and decides the
@@ -598,25 +600,30 @@ Multipliers
 ~~~~~~~~~~~
 
 A product with a signed operand above 18 bits uses one MULT18X18D for its
-low 17 bits. The rest is taken either by a second multiplier or by a few
-gated adders where only two to seven bits are left. The pre-select splits
-Zh (below ``2**23`` wherever it is used) at bit 18 in the same way.
+low 17 bits. The rest is taken either by a second multiplier or, for
+``xn*p`` and ``yn*p`` with four bits left, by two gated adders. A second
+multiplier costs about 24 carry cells for the final sum, against 200 to 300
+LUT positions for the gated adders of five or six bits. The pre-select
+splits Zh (below ``2**23`` wherever it is used) at bit 18 in the same way.
 
 =========================== ==================== ===========
 Product                     Operands             MULT18X18D
 =========================== ==================== ===========
 ``Zh*M``, per camera        23 x 6 bits          4
-``Xm*R``, ``Ym*R``          22 x 17 bits         2
+``Xm*R``, ``Ym*R``          22 x 17 bits         4
 ``xs*xs``, ``ys*ys``        18 x 18 bits         2
 ``K3*r2h``                  16 x 17 bits         1
-``h2*r2h``                  23 x 17 bits         1
+``h2*r2h``                  23 x 17 bits         2
 ``h1*r2h``                  28 x 17 bits         2
 ``xn*p``, ``yn*p``          21 x 18 bits         2
 ``FX*xd``, ``FY*yd``        23 x 16 bits         4
-Total                                            18
+Total                                            21
 =========================== ==================== ===========
 
-This leaves 9 of the lane's 27 multipliers for ``blend``.
+The front end takes 21 multipliers a lane, the requirements' share for view
+direction and projection together (9 and 12). With the 9 of ``blend`` a lane
+needs 30, three more than the lane's placement region was sized for, and the
+four lanes need 120 of the device's 156.
 
 Verification
 ~~~~~~~~~~~~

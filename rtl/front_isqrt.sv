@@ -11,7 +11,7 @@ module front_isqrt #(
 );
 
   // the remainder never exceeds twice the root
-  localparam int REM_WIDTH = ROOT_BITS + 2;
+  localparam int REM_WIDTH = ROOT_BITS + 1;
 
   logic [IN_WIDTH-1:0]  rest      [STAGES+1];
   logic [REM_WIDTH-1:0] remainder [STAGES+1];
@@ -24,30 +24,32 @@ module front_isqrt #(
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int STEPS = (2 * s + 2 <= ROOT_BITS) ? 2 : 1;
 
-    logic [IN_WIDTH-1:0]  rest_next;
-    logic [REM_WIDTH-1:0] rem_next;
-    logic [ROOT_BITS-1:0] root_next;
+    logic [REM_WIDTH-1:0] rem_at  [STEPS+1];
+    logic [ROOT_BITS-1:0] root_at [STEPS+1];
 
-    always_comb begin
-      logic [REM_WIDTH+1:0] bringdown;
-      logic [REM_WIDTH+2:0] difference;
-      rest_next = rest[s];
-      rem_next  = remainder[s];
-      root_next = partial[s];
-      for (int k = 0; k < STEPS; k++) begin
-        bringdown  = {rem_next, rest_next[IN_WIDTH-1 -: 2]};
-        rest_next  = rest_next << 2;
-        difference = {1'b0, bringdown} - (REM_WIDTH+3)'({root_next, 2'b01});
-        root_next  = {root_next[ROOT_BITS-2:0], !difference[REM_WIDTH+2]};
-        rem_next   = difference[REM_WIDTH+2] ? bringdown[REM_WIDTH-1:0] : difference[REM_WIDTH-1:0];
-      end
+    assign rem_at[0]  = remainder[s];
+    assign root_at[0] = partial[s];
+
+    // Each step is only as wide as its remainder can be. With j root bits
+    // found, the remainder is below 2**(j+1), so the subtraction needs j + 4
+    // bits instead of the full width.
+    for (genvar k = 0; k < STEPS; k++) begin : g_step
+      localparam int J = 2 * s + k;
+
+      logic [J+2:0] bringdown;
+      logic [J+3:0] difference;
+
+      assign bringdown     = {rem_at[k][J:0], rest[s][IN_WIDTH-1-2*k -: 2]};
+      assign difference    = {1'b0, bringdown} - (J+4)'({root_at[k], 2'b01});
+      assign root_at[k+1]  = {root_at[k][ROOT_BITS-2:0], !difference[J+3]};
+      assign rem_at[k+1]   = REM_WIDTH'(difference[J+3] ? bringdown[J+1:0] : difference[J+1:0]);
     end
 
     always_ff @(posedge clk)
       if (en) begin
-        rest[s+1]      <= rest_next;
-        remainder[s+1] <= rem_next;
-        partial[s+1]   <= root_next;
+        rest[s+1]      <= rest[s] << (2 * STEPS);
+        remainder[s+1] <= rem_at[STEPS];
+        partial[s+1]   <= root_at[STEPS];
       end
   end
 

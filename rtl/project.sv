@@ -39,31 +39,26 @@ module project
     logic [10:0] line;
   } side_t;
 
-  // camera constants
-  logic [15:0] focal_x [NUM_CAMS];
-  logic [15:0] focal_y [NUM_CAMS];
-  logic [15:0] centre_x [NUM_CAMS];
-  logic [15:0] centre_y [NUM_CAMS];
-  logic signed [15:0] k1 [NUM_CAMS];
-  logic signed [15:0] k2 [NUM_CAMS];
-  logic signed [15:0] k3 [NUM_CAMS];
-  logic [15:0] r2max [NUM_CAMS];
+  // camera constants, one small distributed RAM per kind read by camera
+  localparam int FX = 0, FY = 1, CX = 2, CY = 3, K1 = 4, K2 = 5, K3 = 6, R2MAX = 7;
+
+  logic [15:0] intrinsic [8];
+  logic [1:0]  intrinsic_cam [8];
   logic [10:0] cam_width;
   logic [9:0]  cam_height;
 
+  for (genvar k = 0; k < 8; k++) begin : g_intrinsic
+    (* ram_style = "distributed" *)
+    logic [15:0] table_cam [NUM_CAMS];
+
+    always_ff @(posedge clk)
+      if (const_we && const_addr >= 8'(LC_INTRINSICS) && const_addr[2:0] == 3'(k))
+        table_cam[const_addr[4:3]] <= const_data[15:0];
+
+    assign intrinsic[k] = table_cam[intrinsic_cam[k]];
+  end
+
   always_ff @(posedge clk) begin
-    if (const_we && const_addr >= 8'(LC_INTRINSICS)) begin
-      case (const_addr[2:0])
-        3'd0: focal_x[const_addr[4:3]]  <= const_data[15:0];
-        3'd1: focal_y[const_addr[4:3]]  <= const_data[15:0];
-        3'd2: centre_x[const_addr[4:3]] <= const_data[15:0];
-        3'd3: centre_y[const_addr[4:3]] <= const_data[15:0];
-        3'd4: k1[const_addr[4:3]]       <= const_data[15:0];
-        3'd5: k2[const_addr[4:3]]       <= const_data[15:0];
-        3'd6: k3[const_addr[4:3]]       <= const_data[15:0];
-        default: r2max[const_addr[4:3]] <= const_data[15:0];
-      endcase
-    end
     if (const_we && const_addr == 8'(LC_CAM_WIDTH))  cam_width  <= const_data[10:0];
     if (const_we && const_addr == 8'(LC_CAM_HEIGHT)) cam_height <= const_data[9:0];
   end
@@ -72,6 +67,7 @@ module project
   logic                 advance;
   logic [LATENCY:1]     valid;
   proj_sample_t         result;
+  (* ram_style = "distributed" *)
   proj_sample_t         queue [4];
   logic [1:0]           queue_head, queue_tail;
   logic [2:0]           queue_count, queue_count_next;
@@ -187,10 +183,15 @@ module project
     .clk, .en(advance), .remainder_in(~zm_3), .divisor_in(zm_3), .quotient(recip_12)
   );
 
-  logic signed [21:0] xm_12, ym_12;
+  // The last stage of each delay that feeds a multiplier is a flip-flop,
+  // because a distributed RAM read in front of the multiplier misses 120 MHz.
+  logic signed [21:0] xm_11, ym_11, xm_12, ym_12;
 
-  front_delay #(.WIDTH(44), .DEPTH(9)) xm_delay (
-    .clk, .en(advance), .d({xm_3, ym_3}), .q({xm_12, ym_12})
+  front_delay #(.WIDTH(44), .DEPTH(8)) xm_delay (
+    .clk, .en(advance), .d({xm_3, ym_3}), .q({xm_11, ym_11})
+  );
+  front_delay #(.WIDTH(44), .DEPTH(1)) xm_delay_12 (
+    .clk, .en(advance), .d({xm_11, ym_11}), .q({xm_12, ym_12})
   );
 
   // stages 13 to 15: xn = Xm * R >> 18, with R = 2**17 + R'
@@ -199,10 +200,10 @@ module project
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [21:0] xn_15, yn_15;
 
-  front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22)) xn_mul (
+  front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22), .HIGH_DSP(1)) xn_mul (
     .clk, .en(advance), .a(xm_12), .b(recip_12), .addend(xm_12), .p(xn_full_15)
   );
-  front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22)) yn_mul (
+  front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22), .HIGH_DSP(1)) yn_mul (
     .clk, .en(advance), .a(ym_12), .b(recip_12), .addend(ym_12), .p(yn_full_15)
   );
 
@@ -250,35 +251,53 @@ module project
   always_ff @(posedge clk)
     if (advance) r2q_18 <= square_sum[35:13];
 
-  // side fields, one copy per stage that indexes camera constants
-  side_t side_18, side_19, side_20, side_24, side_28, side_29, side_32, side_35;
+  // Only the camera is needed where constants are read, so it has its own
+  // chain and the other side fields wait in a few 16-entry delays.
+  logic [1:0] cam_16, cam_18, cam_19, cam_20, cam_24, cam_31, cam_32;
+  side_t      side_16, side_19, side_34, side_35;
+  logic       in_cone_19, in_cone_34, in_cone_35;
 
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(17)) side_delay_18 (
-    .clk, .en(advance), .d(side_1), .q(side_18));
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(1)) side_delay_19 (
-    .clk, .en(advance), .d(side_18), .q(side_19));
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(1)) side_delay_20 (
-    .clk, .en(advance), .d(side_19), .q(side_20));
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(4)) side_delay_24 (
-    .clk, .en(advance), .d(side_20), .q(side_24));
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(4)) side_delay_28 (
-    .clk, .en(advance), .d(side_24), .q(side_28));
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(1)) side_delay_29 (
-    .clk, .en(advance), .d(side_28), .q(side_29));
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(3)) side_delay_32 (
-    .clk, .en(advance), .d(side_29), .q(side_32));
-  front_delay #(.WIDTH($bits(side_t)), .DEPTH(3)) side_delay_35 (
-    .clk, .en(advance), .d(side_32), .q(side_35));
+  front_delay #(.WIDTH(2), .DEPTH(15)) cam_delay_16 (
+    .clk, .en(advance), .d(side_1.cam), .q(cam_16));
+  front_delay #(.WIDTH(2), .DEPTH(2)) cam_delay_18 (
+    .clk, .en(advance), .d(cam_16), .q(cam_18));
+  front_delay #(.WIDTH(2), .DEPTH(1)) cam_delay_19 (
+    .clk, .en(advance), .d(cam_18), .q(cam_19));
+  front_delay #(.WIDTH(2), .DEPTH(1)) cam_delay_20 (
+    .clk, .en(advance), .d(cam_19), .q(cam_20));
+  front_delay #(.WIDTH(2), .DEPTH(4)) cam_delay_24 (
+    .clk, .en(advance), .d(cam_20), .q(cam_24));
+  front_delay #(.WIDTH(2), .DEPTH(7)) cam_delay_31 (
+    .clk, .en(advance), .d(cam_24), .q(cam_31));
+  front_delay #(.WIDTH(2), .DEPTH(1)) cam_delay_32 (
+    .clk, .en(advance), .d(cam_31), .q(cam_32));
+
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(15)) side_delay_16 (
+    .clk, .en(advance), .d(side_1), .q(side_16));
+  front_delay #(.WIDTH($bits(side_t)), .DEPTH(3)) side_delay_19 (
+    .clk, .en(advance), .d(side_16), .q(side_19));
+  front_delay #(.WIDTH($bits(side_t) + 1), .DEPTH(15)) side_delay_34 (
+    .clk, .en(advance), .d({side_19, in_cone_19}), .q({side_34, in_cone_34}));
+  front_delay #(.WIDTH($bits(side_t) + 1), .DEPTH(1)) side_delay_35 (
+    .clk, .en(advance), .d({side_34, in_cone_34}), .q({side_35, in_cone_35}));
+
+  assign intrinsic_cam[R2MAX] = cam_18;
+  assign intrinsic_cam[K3]    = cam_19;
+  assign intrinsic_cam[K2]    = cam_20;
+  assign intrinsic_cam[K1]    = cam_24;
+  assign intrinsic_cam[FX]    = cam_32;
+  assign intrinsic_cam[FY]    = cam_32;
+  assign intrinsic_cam[CX]    = cam_32;
+  assign intrinsic_cam[CY]    = cam_32;
 
   // stage 19: cone test and r2h
   // r2h keeps 17 bits, which is exact inside every cone since R2MAX << 3 is
   // below 2**19.
-  logic        in_cone_19;
   logic [16:0] r2h_19;
 
   always_ff @(posedge clk)
     if (advance) begin
-      in_cone_19 <= r2q_18 <= {4'b0, r2max[side_18.cam], 3'b0};
+      in_cone_19 <= r2q_18 <= {4'b0, intrinsic[R2MAX], 3'b0};
       r2h_19     <= r2q_18[18:2];
     end
 
@@ -286,13 +305,13 @@ module project
   logic signed [33:0] k3_product_20;
 
   always_ff @(posedge clk)
-    if (advance) k3_product_20 <= k3[side_19.cam] * $signed({1'b0, r2h_19});
+    if (advance) k3_product_20 <= $signed(intrinsic[K3]) * $signed({1'b0, r2h_19});
 
   // stage 21: h2
   logic signed [22:0] h2_21;
 
   always_ff @(posedge clk)
-    if (advance) h2_21 <= 23'(k3_product_20 >>> 11) + 23'($signed({k2[side_20.cam], 4'b0}));
+    if (advance) h2_21 <= 23'(k3_product_20 >>> 11) + 23'($signed({intrinsic[K2], 4'b0}));
 
   logic [16:0] r2h_21, r2h_25;
 
@@ -304,7 +323,7 @@ module project
   // stages 22 to 24: h2 * r2h
   logic signed [40:0] h2_product_24;
 
-  front_mul #(.A_WIDTH(23), .B_WIDTH(17)) h2_mul (
+  front_mul #(.A_WIDTH(23), .B_WIDTH(17), .HIGH_DSP(1)) h2_mul (
     .clk, .en(advance), .a(h2_21), .b(r2h_21), .addend(1'b0), .p(h2_product_24)
   );
 
@@ -312,7 +331,7 @@ module project
   logic signed [27:0] h1_25;
 
   always_ff @(posedge clk)
-    if (advance) h1_25 <= 28'(h2_product_24 >>> 13) + 28'($signed({k1[side_24.cam], 6'b0}));
+    if (advance) h1_25 <= 28'(h2_product_24 >>> 13) + 28'($signed({intrinsic[K1], 6'b0}));
 
   // stages 26 to 28: h1 * r2h
   logic signed [45:0] h1_product_28;
@@ -365,12 +384,12 @@ module project
   logic signed [24:0] u_35, v_35;
 
   front_mul #(.A_WIDTH(23), .B_WIDTH(16), .ADD_WIDTH(17), .HIGH_DSP(1)) u_mul (
-    .clk, .en(advance), .a(xd_32), .b(focal_x[side_32.cam]),
-    .addend($signed({1'b0, centre_x[side_32.cam]})), .p(u_full_35)
+    .clk, .en(advance), .a(xd_32), .b(intrinsic[FX]),
+    .addend($signed({1'b0, intrinsic[CX]})), .p(u_full_35)
   );
   front_mul #(.A_WIDTH(23), .B_WIDTH(16), .ADD_WIDTH(17), .HIGH_DSP(1)) v_mul (
-    .clk, .en(advance), .a(yd_32), .b(focal_y[side_32.cam]),
-    .addend($signed({1'b0, centre_y[side_32.cam]})), .p(v_full_35)
+    .clk, .en(advance), .a(yd_32), .b(intrinsic[FY]),
+    .addend($signed({1'b0, intrinsic[CY]})), .p(v_full_35)
   );
 
   assign u_35 = u_full_35[39:15];
@@ -392,12 +411,6 @@ module project
 
   front_divide #(.WIDTH(17), .Q_BITS(16), .FILL(1'b0)) weight_divide (
     .clk, .en(advance), .remainder_in(17'd1024), .divisor_in(distance), .quotient(weight_35)
-  );
-
-  logic in_cone_35;
-
-  front_delay #(.WIDTH(1), .DEPTH(16)) cone_delay (
-    .clk, .en(advance), .d(in_cone_19), .q(in_cone_35)
   );
 
   // stage 36: image bounds and the record
