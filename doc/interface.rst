@@ -71,6 +71,12 @@ Registers are 16 bits wide. There are three kinds:
   ``STATUS.WRITE_REJECTED``. A register that is not written keeps its value
   across flips. A read of a page register returns the shadow value.
 
+A reset of ``reg_clk`` alone (``SOFT_RESET`` bit 7) clears the SPI port, the
+STATUS bits, the counters and a requested flip. ``CONTROL.RUN``,
+``IRQ_ENABLE``, the setup registers and both pages are cleared only by the
+power-up reset, and a page copy that a frame event has already started runs
+to its end, so the picture keeps running.
+
 Control and status
 ~~~~~~~~~~~~~~~~~~
 

@@ -4,6 +4,8 @@
 // event, after which go is sent to frame_setup (which reads the active page
 // from warp_clk through a dual-clock EBR). Cameras are flagged lost when their
 // divided pixel clock stops or when pingpong reports an incomplete frame.
+// Configuration, RUN and a page copy in progress are kept through a reset of
+// reg_clk alone, so the display runs on while the port and status restart.
 module regbank
   import svm_pkg::*;
 (
@@ -116,13 +118,16 @@ module regbank
   logic [3:0]  clock_lost, frame_lost, cam_valid;
   logic [15:0] frame_count, underflow_count, parity_count_a, parity_count_b;
 
+  logic       copying;
+  logic       page_locked;
+
   wire setup_write = bus_wr & is_setup;
   wire page_write  = bus_wr & is_page;
-  wire rejected    = (setup_write & control_run) | (page_write & flip_pending);
+  wire rejected    = (setup_write & control_run) | (page_write & page_locked);
 
-  // control and setup writes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // control and setup writes, cleared by the power-up reset only
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
       control_run <= 1'b0;
       irq_enable  <= '0;
       for (int i = 0; i < SETUP_COUNT; i++)
@@ -168,14 +173,15 @@ module regbank
     end
 
   // copy engine, which yields the shadow read port to SPI reads
-  logic       copying, copy_valid;
+  logic       copy_valid;
   logic [7:0] copy_addr, copy_addr_q;
   logic       go_wait;
 
   assign shadow_addr = bus_rd ? bus_addr[7:0] : copy_addr;
+  assign page_locked = flip_pending | copying;
 
   always_ff @(posedge clk) begin
-    if (page_write && !flip_pending)
+    if (page_write && !page_locked)
       shadow[bus_addr[7:0]] <= bus_wdata;
     shadow_q <= shadow[shadow_addr];
   end
@@ -188,24 +194,28 @@ module regbank
   always_ff @(posedge warp_clk)
     page_data <= active[page_addr];
 
-  // flip request, copy and go
+  // flip request, cancelled by a reset of this domain
   wire flip_request = bus_wr & (bus_addr == A_CONTROL) & bus_wdata[1];
+  wire copy_last    = copy_valid && copy_addr_q == 8'hFF;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flip_pending <= 1'b0;
-      copying      <= 1'b0;
-      copy_valid   <= 1'b0;
-      copy_addr    <= '0;
-      copy_addr_q  <= '0;
-      go_wait      <= 1'b0;
-      go_frame     <= '0;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)            flip_pending <= 1'b0;
+    else if (copy_last)    flip_pending <= 1'b0;
+    else if (flip_request) flip_pending <= 1'b1;
+
+  // A copy that has begun runs to its end through a reset of this domain, so
+  // the active page is never left half old and half new.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      copying     <= 1'b0;
+      copy_valid  <= 1'b0;
+      copy_addr   <= '0;
+      copy_addr_q <= '0;
+      go_wait     <= 1'b0;
+      go_frame    <= '0;
     end else begin
       copy_valid  <= copying & ~bus_rd;
       copy_addr_q <= copy_addr;
-
-      if (flip_request)
-        flip_pending <= 1'b1;
 
       if (event_valid) begin
         go_frame <= event_frame;
@@ -224,17 +234,16 @@ module regbank
       end
 
       // the last word lands in the cycle after copying drops
-      if (copy_valid && copy_addr_q == 8'hFF) begin
-        flip_pending <= 1'b0;
-        go_wait      <= 1'b1;
-      end
+      if (copy_last)
+        go_wait <= 1'b1;
 
       if (go_send)
         go_wait <= 1'b0;
     end
   end
 
-  assign go_send = go_wait & ~go_busy;
+  // The go handshake takes nothing while this domain is in reset, so go waits.
+  assign go_send = go_wait & ~go_busy & rst_n;
 
   // A divided camera clock above 12.5 MHz aliases when sampled in reg_clk,
   // but its edges still show every few cycles, far more often than the
@@ -338,7 +347,7 @@ module regbank
   end
 
   logic [13:0] status;
-  assign status = {sticky, flip_pending, cam_valid, clock_lost | frame_lost};
+  assign status = {sticky, page_locked, cam_valid, clock_lost | frame_lost};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -27,7 +27,7 @@ module cam_model #(
   int  vsync_cycles = 4;
   int  vsync_gap = 16;
   int  line_gap = 24;
-  int  stall_rate = 16;        // about one stall in this many pixels, 0 for none
+  int  stall_max = 15;         // longest extra blanking after a line, 0 for none
   bit  stop_clock = 1'b0;
   bit  skip_vsync = 1'b0;      // the next frame goes out without its VSYNC pulse
 
@@ -37,7 +37,7 @@ module cam_model #(
   int missed_triggers = 0;
   bit complete = 1'b0;
 
-  typedef enum logic [2:0] {IDLE, DELAY, VSYNC, VGAP, LINE, STALL, HGAP} state_t;
+  typedef enum logic [2:0] {IDLE, DELAY, VSYNC, VGAP, LINE, HGAP} state_t;
   state_t state = IDLE;
   int     count = 0;
   int     line = 0;
@@ -144,18 +144,8 @@ module cam_model #(
           state = LINE;
         end
       end
-      STALL: begin
-        if (count > 0) count--;
-        else state = LINE;
-      end
       default: ;
     endcase
-
-    // a stall never falls on the first or last pixel of a line
-    if (state == LINE && column > 0 && stall_rate > 0 && lfsr[31:24] % stall_rate == 0) begin
-      state = STALL;
-      count = int'(lfsr[9:8]);
-    end
 
     if (state == LINE) begin
       if (column[0] == 1'b0) word = tb_cam_word(CAM, frame, line, column / 2);
@@ -165,7 +155,8 @@ module cam_model #(
       if (column == width) begin
         line++;
         column = 0;
-        count = line_gap;
+        // HSYNC low ends a line, so a stall can only stretch the blanking
+        count = line_gap + (stall_max > 0 ? int'(lfsr[12:8]) % (stall_max + 1) : 0);
         state = HGAP;
         if (line == height) begin
           tb_cam_end(CAM, frame, $realtime, int'(complete));

@@ -436,7 +436,7 @@ int tb_display_frame(int n, double first_pixel, int broken) {
   d.either = 0;
   bool voided = false;
   for (const Disruption& x : h.disruptions)
-    if ((x.kind == kSramReset || x.kind == kPixReset) && overlaps(x, e_prev, e_now)) voided = true;
+    if (x.kind == kSramReset && overlaps(x, e_prev, e_now)) voided = true;
 
   for (int c = 0; c < 4; c++) {
     bool valid = false, unsure = first;

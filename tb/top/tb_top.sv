@@ -39,6 +39,7 @@ module tb_top;
   localparam int CAM_RESET = 0, CAM_STOP = 1, SRAM_RESET = 2, WARP_RESET = 3, PIX_RESET = 4, REG_RESET = 5;
 
   localparam real PIX_NS = 1000.0 / 74.25;
+  localparam real LEAD_NS = 96000.0;
 
   // board
   logic        clk25 = 1'b0;
@@ -100,6 +101,7 @@ module tb_top;
   int cam_width = 64;
   int cam_height = 40;
   int h_total, v_total, event_lead, frame_ns;
+  real cam_ns;
   int trigger_line [4];
   int trigger_width [4];
   logic [3:0] trigger_polarity = 4'b0111;
@@ -531,9 +533,26 @@ module tb_top;
     reg_write(SOFT_RESET, bits);
   endtask
 
+  // SOFT_RESET bits in the middle of camera c's frame, which starts just after its trigger
+  task automatic soft_reset_in_camera_frame(int bits, int c, output realtime at);
+    wait (cam_trigger[c] != trigger_polarity[c]);
+    wait (cam_trigger[c] == trigger_polarity[c]);
+    #(cam_ns / 2.0);
+    at = $realtime;
+    reg_write(SOFT_RESET, bits);
+  endtask
+
+  // first display frame whose frame event follows a time
+  function automatic int frame_after(realtime at, int first);
+    for (int n = first; n < frames_done; n++)
+      if (tb_event_time(n) > at) return n;
+    return -1;
+  endfunction
+
   task automatic test_reset_camera(int c);
     int first = frames_done, missed = -1, back = -1;
-    soft_reset(1 << c);
+    realtime at;
+    soft_reset_in_camera_frame(1 << c, c, at);
     wait_frames(4);
     for (int n = first; n < frames_done; n++) begin
       if (missed < 0 && tb_result(n, 0) == 1 && tb_result(n, 1) == ('hF & ~(1 << c))) missed = n;
@@ -545,12 +564,15 @@ module tb_top;
   endtask
 
   task automatic test_reset_sram();
-    int first = frames_done;
-    soft_reset('h10);
+    int first = frames_done, voided;
+    realtime at;
+    soft_reset_in_camera_frame('h10, 0, at);
     wait_frames(4);
-    report("reset_sram_clk", frames_pass(first, frames_done - 1) && tb_result(first + 1, 1) == 0 &&
-           frames_pass(first + 2, frames_done - 1, 'hF) && bank_errors == 0,
-           $sformatf("%s, %0d bank errors", frames_text(first, frames_done - 1), bank_errors));
+    voided = frame_after(at, first);
+    report("reset_sram_clk", frames_pass(first, frames_done - 1) && voided >= 0 && tb_result(voided, 1) == 0 &&
+           frames_pass(voided + 1, frames_done - 1, 'hF) && voided + 1 < frames_done && bank_errors == 0,
+           $sformatf("hatch in frame %0d, %s, %0d bank errors", voided, frames_text(first, frames_done - 1),
+                     bank_errors));
   endtask
 
   task automatic test_reset_warp();
@@ -620,7 +642,7 @@ module tb_top;
   initial begin
     string views = "tb/top/tb_views.txt";
     string tests = "all";
-    real line_ns, cam_ns;
+    real line_ns;
     void'($value$plusargs("lane_width=%d", lane_width));
     void'($value$plusargs("v_active=%d", v_active));
     void'($value$plusargs("cam_width=%d", cam_width));
@@ -630,9 +652,13 @@ module tb_top;
     void'($value$plusargs("tests=%s", tests));
 
     // The display frame must hold a whole camera frame between two frame events.
-    h_total = 4 * lane_width + 96;
-    event_lead = 16;
+    h_total = 4 * lane_width + 160;
     line_ns = real'(h_total) * PIX_NS;
+
+    // The lanes start about 48 us after the frame event (page copy and frame_setup),
+    // so at short sizes the lead must cover that and the first strips' tile misses.
+    event_lead = 16;
+    if (real'(event_lead) * line_ns < LEAD_NS) event_lead = int'($ceil(LEAD_NS / line_ns));
     cam_ns = 27.1 * (70.0 + real'(cam_height) * (real'(cam_width) * 1.2 + 26.0));
     v_total = int'(cam_ns / line_ns + 0.5) + 14;
     if (v_total < v_active + event_lead + 8) v_total = v_active + event_lead + 8;

@@ -109,8 +109,19 @@ module regbank_tb;
     check(what, value, want);
   endtask
 
+  // go is caught by a monitor, because it can come and go inside frame_event
+  bit         go_seen = 1'b0;
+  logic [7:0] go_seen_frame;
+
+  always @(posedge clk)
+    if (go_send) begin
+      go_seen       <= 1'b1;
+      go_seen_frame <= go_frame;
+    end
+
   task automatic frame_event(input logic [7:0] frame);
     @(posedge clk);
+    go_seen = 1'b0;
     event_frame <= frame;
     event_valid <= 1'b1;
     @(posedge clk);
@@ -122,8 +133,8 @@ module regbank_tb;
     frame = 16'hFFFF;
     for (int i = 0; i < 2000; i++) begin
       @(posedge clk);
-      if (go_send) begin
-        frame = {8'd0, go_frame};
+      if (go_seen) begin
+        frame = {8'd0, go_seen_frame};
         break;
       end
     end
@@ -271,8 +282,8 @@ module regbank_tb;
       spi_word(16'h0400, unused);
       spi_word(16'hAA00, unused);
       spi_end();
-      expect_reg("IRQ_ENABLE after reset in transfer", 15'h004, 16'h0000);
-      expect_reg("H_TOTAL back to reset value", 15'h011, 16'd2200);
+      expect_reg("IRQ_ENABLE after reset in transfer", 15'h004, 16'h1000);
+      expect_reg("H_TOTAL kept through the domain reset", 15'h011, 16'd300);
       reg_write(15'h004, 16'h0055);
       expect_reg("first transfer after reset", 15'h004, 16'h0055);
     end
@@ -344,10 +355,62 @@ module regbank_tb;
     join
     repeat (30) @(posedge clk);
     check("soft reset released", {8'd0, soft_reset}, 16'd0);
+    reg_write(15'h001, 16'h0001);
+    reg_write(15'h011, 16'd999);
     reg_write(15'h005, 16'h0080);
     repeat (40) @(posedge clk);
-    expect_reg("IRQ_ENABLE after bank soft reset", 15'h004, 16'h0000);
+    expect_reg("IRQ_ENABLE after bank soft reset", 15'h004, 16'h0055);
     expect_reg("ID after bank soft reset", 15'h000, 16'h5356);
+    expect_reg("CONTROL RUN kept", 15'h001, 16'h0001);
+    expect_reg("H_TOTAL kept", 15'h011, 16'd300);
+    expect_reg("STATUS cleared by bank soft reset", 15'h002, 16'h0000);
+    expect_reg("FRAME_COUNT cleared by bank soft reset", 15'h006, 16'h0000);
+    expect_reg("UNDERFLOW_COUNT cleared by bank soft reset", 15'h007, 16'h0000);
+
+    // A domain reset during a page copy lets the copy finish and go follow.
+    reg_write(15'h001, 16'h0000);
+    reg_write(15'h140, 16'hBEEF);
+    page_model[8'h40] = 16'hBEEF;
+    reg_write(15'h001, 16'h0003);
+    frame_event(8'h30);
+    repeat (60) @(posedge clk);
+    hard_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    check("copying through the domain reset", {15'd0, dut.copying}, 16'd1);
+    hard_rst_n = 1'b1;
+    wait_go(frame);
+    check("go after a reset during the copy", frame, 16'h0030);
+    errors = 0;
+    for (int i = 0; i < 256; i++) begin
+      read_active(8'(i), value);
+      if (value !== page_model[i]) errors++;
+    end
+    check("active page whole after a reset during the copy", 16'(errors), 16'd0);
+    expect_reg("flip done after a reset during the copy", 15'h002, 16'h0000);
+
+    // A flip requested before a domain reset is cancelled by it.
+    reg_write(15'h001, 16'h0002);
+    expect_reg("FLIP_PENDING before the domain reset", 15'h002, 16'h0100);
+    hard_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    hard_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    expect_reg("flip cancelled by the domain reset", 15'h002, 16'h0000);
+    frame_event(8'h31);
+    wait_go(frame);
+    check("go without a copy after the cancelled flip", frame, 16'h0031);
+
+    // the power-up reset restores the setup defaults and stops the display
+    reg_write(15'h001, 16'h0001);
+    por_n = 1'b0;
+    hard_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    por_n = 1'b1;
+    hard_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    expect_reg("H_TOTAL after power-up reset", 15'h011, 16'd2200);
+    expect_reg("CONTROL after power-up reset", 15'h001, 16'h0000);
+    expect_reg("IRQ_ENABLE after power-up reset", 15'h004, 16'h0000);
 
     $display("regbank_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "regbank_tb failed");
