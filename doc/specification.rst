@@ -63,7 +63,9 @@ Camera bus
 Each camera drives a 16-bit bus sampled on the rising edge of its pixel clock.
 ``cam_d[15:8]`` carries Y and ``cam_d[7:0]`` carries the chroma sample, U on
 even pixels and V on odd pixels of a line. ``cam_hsync`` is high while a
-line's pixels are valid (a line-valid signal), and gaps in it are stalls.
+line's pixels are valid (a line-valid signal). Each high period is one line,
+so a camera stalls only between lines, and the horizontal blanking it leaves
+there may vary from line to line.
 ``cam_vsync`` is a high pulse before the first line of a frame. A camera
 starts one frame on each active edge of its ``cam_trigger`` output.
 
@@ -660,7 +662,7 @@ Blend
 ~~~~~
 
 ``blend`` takes one tap sample per cycle and gives one pixel per sample
-flagged ``last``. It never stalls, and every pixel leaves 33 ``warp_clk``
+flagged ``last``. It never stalls, and every pixel leaves 31 ``warp_clk``
 cycles after its last sample entered. Hatch, uncovered and single-sample
 pixels travel alongside the dividers, so pixels leave in the order they came.
 
@@ -668,8 +670,9 @@ pixels travel alongside the dividers, so pixels leave in the order they came.
 Step            Cycles Work
 =============== ====== ====================================================
 input           1      sample register, ``cam_valid`` bit of the camera
-horizontal lerp 5      tap choice and ``b - a``, three times the step,
-                       base-4 digit products, two partial sums, the lerp
+horizontal lerp 3      tap choice, ``b - a`` and three times the step, then
+                       base-4 digit products with two partial sums, then
+                       the lerp
 vertical lerp   2      ``(bot - top) * fy`` on a multiplier, then
                        ``4 * top + (product >> 4)``
 weighting       1      ``wb * Yb``, ``wb * Ub``, ``wb * Vb`` on multipliers
@@ -714,6 +717,14 @@ leave room:
   two. Pixels in the pipeline at a reset are lost. A ``first`` sample while a
   pixel is open starts a new pixel, and the open one is never output.
 
+Fields that only ride along are kept in distributed RAM delay lines
+(``front_delay``) rather than in flop pipelines. The sample flags, weight,
+``wb`` and position go from the input register to the bilinear stage in one
+line, and the pixel record and single-sample values wait beside the
+dividers in two more. A 16-entry RAM holds at most 15 stages, so the last
+two or three stages of the divider bypass are flops. This keeps the
+flip-flop count near 2,900 a lane, against 4,700 with flop pipelines.
+
 The blend uses the 9 multipliers that the lane leaves it: three for the
 vertical lerps, three for the weighting and three for the colour products.
 The green term is computed as ``1410 * (du + 2 dv) + 105 dv`` with
@@ -723,10 +734,10 @@ fabric from the base-4 digits of the fraction, with ``3 * (b - a)``
 precomputed.
 
 The requirements' table gives the blend 1,500 LUTs and 6 multipliers a lane.
-The unit uses 9 multipliers and about 2,500 LUT positions (run record
-``runs/ooc/blend.txt``), so the LUT share is not met. The two dividers take
-about 950 positions (32 stages of a 14-bit subtraction and a 13-bit select)
-and the six lerps about 670.
+The unit uses 9 multipliers, 2,764 LUT positions and 2,926 flip-flops (run
+record ``runs/ooc/blend.txt``), so the LUT share is not met. The two
+dividers take about 950 positions (32 stages of a 14-bit subtraction and a
+13-bit select), the six lerps about 670 and the delay lines about 300.
 
 Display timing
 ~~~~~~~~~~~~~~
@@ -798,19 +809,29 @@ needs the latest strip.
 Outline
 ~~~~~~~
 
-An overlay record is latched when ``overlay_valid`` arrives and becomes
-active at column 0 of line V_TOTAL - 1. A record that arrives before then is
-drawn from line 0 of the next frame, and a later one a frame after that. The
-outline colour is drawn over both the ring picture and the fill.
+An overlay record becomes active at column 0 of line V_TOTAL - 1 if one has
+arrived since the last activation. ``video_out`` keeps no pending copy,
+because the handshake register in front of its port holds a record until
+the next ``overlay_valid``. The port must therefore change only in a cycle
+with ``overlay_valid`` or while ``pix_clk`` is in reset. On activation the
+16 edges are copied one per cycle into a distributed RAM, in the 16 cycles
+after column 0, and the colours are taken at once. A record that arrives
+during the copy (up to column 16) restarts it and is drawn from line 0 of
+the next frame, so a copy never mixes two records. A record that arrives
+earlier in the frame is drawn from line 0 of the next frame, and one that
+arrives after the copy a frame after that. The outline colour is drawn over
+both the ring picture and the fill.
 
 The spans of line y are worked out during horizontal blanking of line y - 1,
 one edge per cycle from column ``4 * LANE_WIDTH + 8``, and are ready 20
 cycles later. Each edge keeps its position ``xc``. It is loaded with ``x0``
 on line ys and steps by ``dx`` on every later active line, which gives the
 closed form of the outline rule without a multiplier. Positions have 16
-fraction bits like ``x0`` and ``dx`` and are 32 bits wide. The edge of each
-step is picked from the active record with a one-hot AND-OR, which maps to
-about 10 LUTs a bit against 14 for an indexed select.
+fraction bits like ``x0`` and ``dx`` and are 32 bits wide. The span pass
+reads edge e from the RAM in step e, and the positions stay in a ring of
+flops that turns by one edge a step, which costs no LUTs. The copy picks
+its edge from the port with a one-hot AND-OR on a registered one-hot index,
+which maps to about 10 LUTs a bit against 14 for an indexed select.
 
 Setup rules
 ~~~~~~~~~~~
@@ -819,6 +840,10 @@ Setup rules
 set. They are not checked in hardware.
 
 * ``H_TOTAL >= 4 * LANE_WIDTH + 32``, so that the spans are ready in time.
+  At full size that is 1,952 against the 2,200 of the CEA-861 timing.
+* ``LANE_WIDTH >= 6``, so that a restarted overlay copy (last write at
+  column 32) ends before the span pass of line 0 reads the RAM at column
+  ``4 * LANE_WIDTH + 9``.
 * ``V_TOTAL - EVENT_LEAD >= V_ACTIVE``, so that the event falls in vertical
   blanking.
 * ``H_SYNC_END <= H_TOTAL``, ``V_SYNC_END <= V_TOTAL`` and every
@@ -867,8 +892,9 @@ Testbench        Cases
                  overlay spans and timing, triggers wider than a line,
                  ``H_TOTAL`` at its minimum, a 480-column lane that writes
                  every ring address, two ``pix_clk`` resets in mid-frame
-                 with an overlay in the first cycle after, and ``run``
-                 dropped in mid-frame
+                 with an overlay in the first cycle after, records that
+                 arrive during the overlay copy, and ``run`` dropped in
+                 mid-frame
 ================ ========================================================
 
 The underflow count saturation at 255 is not reached by these tests.
