@@ -1426,44 +1426,101 @@ Tile cache and fill protocol
 
 Each lane's ``tile_cache`` checks the tags of a sample as soon as it arrives,
 sends a request for every missing tile, and parks the sample in an in-order
-latency FIFO. The sample leaves the FIFO once every tile it needs has been
-filled, reads its four words and passes the crossbar. A sample that is not
+latency FIFO. The sample leaves the FIFO once the fills it depends on have
+arrived, reads its four words and passes the crossbar. A sample that is not
 in range, is ``none`` or belongs to a camera whose ``cam_valid`` bit is 0 goes
 through the same FIFO without a fetch, so order is kept, and leaves with zero
 taps. Hits cost no stall, and one sample leaves per cycle.
 
-A tile is 8 words by 8 lines (16 by 8 pixels), 64 words. The four taps of a
-sample lie in four different banks, chosen by the line parity and the
-word-column parity, so bank ``2*(line % 2) + (word % 2)`` holds 16 words of
-every tile and each bank is read once per sample. For example, a sample at
-``ui`` 37, ``vi`` 10 reads word column 18 and 19 of lines 10 and 11, and d00
-(line 10, word 18) is in bank 0, d01 in bank 1, d10 in bank 2 and d11 in
-bank 3.
+Organisation
+~~~~~~~~~~~~
+
+A tile is 4 words by 4 lines (8 by 4 pixels), 16 words, at tile row
+``ty = line / 4`` and tile column ``tx = word / 4``. The four taps of a sample
+lie in four different banks, chosen by the line parity and the word-column
+parity, so bank ``2*(line % 2) + (word % 2)`` holds 4 words of every tile and
+each bank is read once per sample. The taps also lie in at most a 2 by 2
+block of tiles, and each tile of the block has its own class
+``2*(ty % 2) + (tx % 2)``. Every class therefore keeps its own tags and flags
+and is looked up once per sample, without copies. For example, a sample at
+``ui`` 37, ``vi`` 11 reads word columns 18 and 19 of lines 11 and 12. Its
+tiles are (2, 4) in class 0, (3, 4) in class 2, and d00 (line 11, word 18)
+is in bank 2, d01 in bank 3, d10 in bank 0 and d11 in bank 1.
 
 ================== ============================================================
 Item               Value
 ================== ============================================================
-Slots              128 tiles, 2 ways, 64 sets
-Set of a tile      ``{cam, ty % 4, tx % 4}`` with ``ty = line / 8``,
-                   ``tx = word / 8``
-Tag                ``(ty / 4) * 20 + tx / 4`` (9 bits), one copy per bank
-Victim             an invalid way, else the set's next way, else the other
-                   way, if it is filled and no parked sample refers to it
-Miss slots         4, one request each
+Slots              512 tiles (8,192 words), 4 classes of 32 sets by 4 ways
+Set in the class   ``(tx/2 + 3*(ty/2) + 11*cam) % 32``
+Tag                ``{cam, ty/2, (tx/2) / 32}`` (11 bits)
+Victim             the lowest-numbered invalid way, else the first way that
+                   is not pinned, counting from the class's 2-bit round-robin
+                   counter, which steps on every allocation in that class
+Pinned             a parked sample of the current or the previous pin
+                   generation uses the way
+Miss slots         8, one request each
 Latency FIFO       128 samples
-Hit latency        9 cycles from acceptance to ``out_valid``, counted
-                   from the stages and not measured
+Hit latency        10 cycles from acceptance to ``out_valid``, counted from
+                   the stages and not measured
 ================== ============================================================
 
-The pipeline has three lookup stages. C0 addresses the tag memories and reads
-the valid flags, C1 compares, and C2 allocates at most one tile per cycle or
-parks the sample. An allocation writes one way of the tag word and is
-applied, one cycle later, to the hit bits held in C1 and C2, since those were
-read before it. A sample that needs several tiles stays in C2 for one cycle
-per allocation. Parked samples are pinned in two generations of slot flags.
-A generation is cleared when the FIFO has moved past its last sample, so a
-slot is never replaced while a parked sample refers to it. A second sample
-that needs a tile being filled hits it and waits for the same fill.
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The lookup has three stages. C0 holds the accepted sample and works out its
+tiles, sets and tags. C1 reads the four class tag memories (distributed RAM,
+valid bit and tag per way) and compares. C2 holds the hit bits and either
+allocates one tile per cycle or parks the sample. C1 reads the memories
+afresh in every cycle it holds a sample, and C2 sets its own hit and valid
+bits when it allocates. A sample never moves from C1 to C2 in a cycle with an
+allocation, because only the sample in C2 allocates and it stays there. The
+stages therefore need no bypass.
+
+The victim is chosen over two cycles from the sets of the sample in C2. In
+the first cycle the pin stamps of its four sets are read and compared with
+the pin generation, and in the second the victim of each class is picked from
+these and the valid bits. A sample allocates nothing in its first two cycles
+in C2, so a sample with k misses stays there k + 3 cycles and a sample that
+hits stays 1 cycle. Its own allocations do not disturb the victims of its
+other classes, because each class has separate tables. A way that is still
+being filled needs no test of its own. Until the sample that allocated it
+parks, no other sample allocates, and after that the sample pins the way.
+
+Pins use generations of the FIFO. Each sample that parks writes the current
+generation, a 4-bit count, as the stamp of every way it uses. A generation
+ends, and the count steps, when every sample of the generation before it has
+left the FIFO. A way is pinned while its stamp equals the count or the count
+less one. A stamp can alias after 16 generations, which only pins a way
+longer.
+
+Head of the FIFO
+~~~~~~~~~~~~~~~~
+
+The fills of one lane complete in the order of their requests, because they
+pass one request FIFO, one queue in ``tile_server`` and one fill FIFO. Each
+parked sample therefore records the number of allocations made so far, and it
+may leave once the number of completed fills has reached that count. This
+covers the tiles that the sample allocated and the tiles it hit while an
+earlier sample's fill was still under way. After a restart word the re-sent
+requests complete in miss slot order, so the head also waits until every
+re-sent request has been filled. Both counts have 8 bits and are cleared at
+a frame start.
+
+Frame start and sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+The valid bits are kept in the tag memories. On ``frame_start`` and when a
+``warp_clk`` reset is released, the cache clears all 32 sets of every class
+in a sweep of 32 cycles. ``in_ready`` is low in the ``frame_start`` cycle and
+during the sweep. A lane needs more than 200 cycles after ``start`` before its
+first sample, so the sweep costs no time.
+
+On ``frame_start`` the cache also frees every miss slot, clears both counts,
+resets the round-robin counters and steps the epoch, so every fill in flight
+is dropped. Samples it already holds still come out in order, because the lane
+counts one output for every sample it hands over. They come out with zero
+taps, except the up to two samples that have already read their banks, which
+keep their taps.
 
 Requests and fills
 ~~~~~~~~~~~~~~~~~~
@@ -1474,17 +1531,18 @@ Requests travel through each lane's ``cdc_fifo`` to ``tile_server``.
 Bits        Request word
 =========== ====================================================================
 35:32       epoch
-31:30       miss slot
-29:21       zero
+31:29       miss slot
+28:21       zero
 20:0        word address of the tile's first word,
-            ``cam * 2**19 + ty * 5120 + tx * 8``
+            ``cam * 2**19 + ty * 2560 + tx * 4``
 =========== ====================================================================
 
-``tile_server`` takes requests round robin, one at a time, reads the 64 words
+``tile_server`` takes requests round robin, one at a time, reads the 16 words
 line by line from pingpong's tile read port, and writes the fill into the
-lane's fill FIFO. A fill is a header followed by 64 data words in the same
+lane's fill FIFO. A fill is a header followed by 16 data words in the same
 order. Every word in flight holds one of 32 queue entries, so read responses
-always have room while a fill FIFO is full.
+always have room while a fill FIFO is full. A lane's 8 fills of 17 words
+never fill its 512-word fill FIFO.
 
 =========== ============== =====================================================
 Bits 35:34  Kind           Other bits
@@ -1492,7 +1550,7 @@ Bits 35:34  Kind           Other bits
 00          data           31:0 SRAM data word, 33:32 zero
 01          data, parity   as data; the word is used as read and the error is
             error          counted by ``pingpong``
-10          header         31:28 epoch, 27:26 miss slot, others zero
+10          header         31:28 epoch, 27:25 miss slot, others zero
 11          restart        zero
 =========== ============== =====================================================
 
@@ -1501,18 +1559,12 @@ slot is busy. Otherwise it drops the header and the data words after it, and
 the miss slot is not freed. Data words that arrive without a header are
 dropped, which happens after a lane reset when the server finishes a tile.
 
-Epochs, frame start and resets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Epochs and resets
+~~~~~~~~~~~~~~~~~
 
 The epoch is a 4-bit counter in each ``tile_cache``. It is cleared by the
 power-up reset only and steps on ``frame_start``, on a restart word, and once
 when a ``warp_clk`` reset releases. ``frame_tag`` is not used by the cache.
-
-On ``frame_start`` the cache invalidates every tile, frees every miss slot,
-clears the pins and steps the epoch, so every fill in flight is dropped.
-Samples it already holds still come out, in order and with zero taps, because
-the lane counts one output for every sample it hands over. ``in_ready`` is low
-in the ``frame_start`` cycle.
 
 The data of a frame is right only if the lanes' ``frame_start`` for a frame
 follows pingpong's swap for it, which the frame-start order gives
@@ -1531,29 +1583,30 @@ An ``sram_clk`` reset clears the server, pingpong and both crossing FIFOs, so
 queued requests and partly sent fills are lost. After the reset the server
 writes one restart word into every lane's fill FIFO before it serves that
 lane. A lane that reads it steps its epoch, abandons a partly received fill
-and sends every busy miss slot again, with the new epoch. A request sent
-between the reset and the restart word is then served twice, and the copy
-with the old epoch is dropped. The lane keeps rendering its frame, with the
-data that pingpong serves after its reset. A miss is not allocated in the
-cycle of a restart word, because it would carry the old epoch.
+and sends every busy miss slot again, with the new epoch, before it allocates
+anything new. A request sent between the reset and the restart word is then
+served twice, and the copy with the old epoch is dropped. The lane keeps
+rendering its frame, with the data that pingpong serves after its reset. A
+miss is not allocated in the cycle of a restart word, because it would carry
+the old epoch.
 
 Checking
 ~~~~~~~~
 
-The fill protocol and the lookup pipeline were model-checked before the RTL
-(``make model``, record in ``runs/model_check.md``). The epoch does not wrap
-in the models. In the RTL an old fill would be accepted only after 16 epoch
-steps while the tile server holds it, and the server holds a tile only while
-a fill FIFO is blocked by one reset.
+The fill protocol and the lookup pipeline are model-checked with ``make
+model`` (record in ``runs/model_check.md``). The pipeline model follows the
+RTL cycle by cycle with 2 classes of one set by 2 ways, 2 miss slots and a
+FIFO of 2. It takes the completion of fills in request order as given, which
+the fill protocol model does not check. The epoch does not wrap in the models.
+In the RTL an old fill would be accepted only after 16 epoch steps while the
+tile server holds it, and the server holds a tile only while a fill FIFO is
+blocked by one reset.
 
-The unit testbench (``make cache-test``) runs two lanes, their crossing
-FIFOs and the tile server on a bank model with a read latency of 7 cycles and
-a parity error on every 97th word. It checks the order of every sample and
-the taps of every fetching sample against the bank image, with local, tight,
-scattered, whole-image and single-set streams, frame starts with fills in
-flight, ``warp_clk`` and ``sram_clk`` resets in mid-traffic, and traffic in
-the first cycles after both resets.
-
-The race model in this specification assumed 4-word by 4-line tiles, 512
-tiles in 4 ways and a 32-sample FIFO. The RTL uses the sizes above, and its
-rates have not been run through the race model.
+The unit testbench (``make cache-test``) runs two lanes for three seeds and
+four lanes for one, with their crossing FIFOs and the tile server, on a bank
+model with a read latency of 7 cycles and a parity error on every 97th word.
+It checks the order of every sample and the taps of every fetching sample
+against the bank image, with local, tight, scattered, whole-image and
+single-set streams (24 tiles on one set), frame starts with fills in flight,
+``warp_clk`` and ``sram_clk`` resets in mid-traffic, and traffic in the first
+cycles after both resets.

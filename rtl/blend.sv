@@ -93,27 +93,33 @@ module blend
     logic [10:0] line;
   } sample_info_t;
 
-  sample_info_t info_in;
+  typedef struct packed {
+    sample_info_t info;
+    logic [11:0]  wb;
+  } sample_ride_t;
+
+  sample_ride_t ride_in;
 
   always_comb begin
-    info_in.first  = sample_q.s.first;
-    info_in.last   = sample_q.s.last;
-    info_in.counts = sample_q.s.in_range && !sample_q.s.none;
-    info_in.cam_ok = cam_ok_q;
-    info_in.w      = sample_q.s.w;
-    info_in.col    = sample_q.s.col;
-    info_in.line   = sample_q.s.line;
+    ride_in.info.first  = sample_q.s.first;
+    ride_in.info.last   = sample_q.s.last;
+    ride_in.info.counts = sample_q.s.in_range && !sample_q.s.none;
+    ride_in.info.cam_ok = cam_ok_q;
+    ride_in.info.w      = sample_q.s.w;
+    ride_in.info.col    = sample_q.s.col;
+    ride_in.info.line   = sample_q.s.line;
+    ride_in.wb          = ride_in.info.counts && cam_ok_q ? sample_q.s.w[15:4] : 12'd0;
   end
 
   // Horizontal lerps 0 to 5 are Y top, Y bottom, U top, U bottom, V top and
   // V bottom. Each product of a tap difference and a 6-bit fraction is built
   // from three base-4 digits in fabric, because the multipliers are all taken.
   localparam int LERPS = 6;
-  localparam int HORIZONTAL_STAGES = 5;
+  localparam int HORIZONTAL_STAGES = 3;
+  localparam int RIDE_STAGES = HORIZONTAL_STAGES + 2;
 
-  logic               h_valid [HORIZONTAL_STAGES];
-  sample_info_t       h_info  [HORIZONTAL_STAGES];
-  logic [5:0]         h_fy    [HORIZONTAL_STAGES];
+  logic       h_valid [HORIZONTAL_STAGES];
+  logic [5:0] h_fy    [HORIZONTAL_STAGES];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) for (int s = 0; s < HORIZONTAL_STAGES; s++) h_valid[s] <= 1'b0;
@@ -123,47 +129,41 @@ module blend
     end
 
   always_ff @(posedge clk) begin
-    h_info[0] <= info_in;
-    h_fy[0]   <= sample_q.s.fy;
-    for (int s = 1; s < HORIZONTAL_STAGES; s++) begin
-      h_info[s] <= h_info[s-1];
-      h_fy[s]   <= h_fy[s-1];
-    end
+    h_fy[0] <= sample_q.s.fy;
+    for (int s = 1; s < HORIZONTAL_STAGES; s++) h_fy[s] <= h_fy[s-1];
   end
 
-  // tap step
-  logic [7:0]        base_a [LERPS];
-  logic signed [8:0] step_a [LERPS];
-  logic [5:0]        fraction_a [LERPS];
+  // tap step and three times the step
+  logic [7:0]         base_a [LERPS];
+  logic signed [8:0]  step_a [LERPS];
+  logic signed [10:0] triple_a [LERPS];
+  logic [5:0]         fraction_a [LERPS];
+  logic [7:0]         left_tap [LERPS];
+  logic [7:0]         right_tap [LERPS];
+  logic signed [8:0]  step_in [LERPS];
 
-  always_ff @(posedge clk)
+  always_comb
     for (int i = 0; i < 2; i++) begin
-      base_a[i]       <= y_tap[2*i];
-      step_a[i]       <= $signed({1'b0, y_tap[2*i+1]}) - $signed({1'b0, y_tap[2*i]});
-      fraction_a[i]   <= sample_q.s.fx;
-      base_a[2+i]     <= u_tap[2*i];
-      step_a[2+i]     <= $signed({1'b0, u_tap[2*i+1]}) - $signed({1'b0, u_tap[2*i]});
-      fraction_a[2+i] <= chroma_fx;
-      base_a[4+i]     <= v_tap[2*i];
-      step_a[4+i]     <= $signed({1'b0, v_tap[2*i+1]}) - $signed({1'b0, v_tap[2*i]});
-      fraction_a[4+i] <= chroma_fx;
+      left_tap[i]    = y_tap[2*i];
+      right_tap[i]   = y_tap[2*i+1];
+      left_tap[2+i]  = u_tap[2*i];
+      right_tap[2+i] = u_tap[2*i+1];
+      left_tap[4+i]  = v_tap[2*i];
+      right_tap[4+i] = v_tap[2*i+1];
     end
 
-  // three times the step
-  logic [7:0]         base_b [LERPS];
-  logic signed [8:0]  step_b [LERPS];
-  logic signed [10:0] triple_b [LERPS];
-  logic [5:0]         fraction_b [LERPS];
+  always_comb
+    for (int i = 0; i < LERPS; i++) step_in[i] = $signed({1'b0, right_tap[i]}) - $signed({1'b0, left_tap[i]});
 
   always_ff @(posedge clk)
     for (int i = 0; i < LERPS; i++) begin
-      base_b[i]     <= base_a[i];
-      step_b[i]     <= step_a[i];
-      triple_b[i]   <= 11'(step_a[i]) + (11'(step_a[i]) <<< 1);
-      fraction_b[i] <= fraction_a[i];
+      base_a[i]     <= left_tap[i];
+      step_a[i]     <= step_in[i];
+      triple_a[i]   <= 11'(step_in[i]) + (11'(step_in[i]) <<< 1);
+      fraction_a[i] <= i < 2 ? sample_q.s.fx : chroma_fx;
     end
 
-  // digit products
+  // digit products and partial sums
   function automatic logic signed [10:0] digit_product(input logic [1:0] digit, input logic signed [8:0] step,
                                                        input logic signed [10:0] triple);
     case (digit)
@@ -174,41 +174,37 @@ module blend
     endcase
   endfunction
 
-  logic [7:0]         base_c [LERPS];
-  logic signed [10:0] digit_c [LERPS][3];
+  logic signed [12:0] low_b  [LERPS];
+  logic signed [15:0] high_b [LERPS];
 
   always_ff @(posedge clk)
     for (int i = 0; i < LERPS; i++) begin
-      base_c[i] <= base_b[i];
-      for (int k = 0; k < 3; k++)
-        digit_c[i][k] <= digit_product(fraction_b[i][2*k +: 2], step_b[i], triple_b[i]);
-    end
-
-  // partial sums
-  logic signed [12:0] low_d  [LERPS];
-  logic signed [15:0] high_d [LERPS];
-
-  always_ff @(posedge clk)
-    for (int i = 0; i < LERPS; i++) begin
-      low_d[i]  <= 13'(digit_c[i][0]) + (13'(digit_c[i][1]) <<< 2);
-      high_d[i] <= $signed({2'b0, base_c[i], 6'd0}) + (16'(digit_c[i][2]) <<< 4);
+      low_b[i]  <= 13'(digit_product(fraction_a[i][1:0], step_a[i], triple_a[i])) +
+                   (13'(digit_product(fraction_a[i][3:2], step_a[i], triple_a[i])) <<< 2);
+      high_b[i] <= $signed({2'b0, base_a[i], 6'd0}) +
+                   (16'(digit_product(fraction_a[i][5:4], step_a[i], triple_a[i])) <<< 4);
     end
 
   // horizontal lerp, 0 to 16,320
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [15:0] lerp_sum [LERPS];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [13:0]        lerp_e [LERPS];
+  logic [13:0]        lerp_c [LERPS];
 
   always_comb
-    for (int i = 0; i < LERPS; i++) lerp_sum[i] = high_d[i] + 16'(low_d[i]);
+    for (int i = 0; i < LERPS; i++) lerp_sum[i] = high_b[i] + 16'(low_b[i]);
 
   always_ff @(posedge clk)
-    for (int i = 0; i < LERPS; i++) lerp_e[i] <= lerp_sum[i][13:0];
+    for (int i = 0; i < LERPS; i++) lerp_c[i] <= lerp_sum[i][13:0];
+
+  // flags, weight and position ride in distributed RAM to the bilinear stage
+  sample_ride_t bil_ride;
+
+  front_delay #(.WIDTH($bits(sample_ride_t)), .DEPTH(RIDE_STAGES)) ride_line (
+    .clk(clk), .en(1'b1), .d(ride_in), .q(bil_ride));
 
   // vertical step times fy on a multiplier
   logic               vertical_valid;
-  sample_info_t       vertical_info;
   logic [13:0]        vertical_top [3];
   logic signed [20:0] vertical_product [3];
 
@@ -225,13 +221,11 @@ module blend
     return step * factor;
   endfunction
 
-  always_ff @(posedge clk) begin
-    vertical_info <= h_info[HORIZONTAL_STAGES-1];
+  always_ff @(posedge clk)
     for (int c = 0; c < 3; c++) begin
-      vertical_top[c]     <= lerp_e[2*c];
-      vertical_product[c] <= times_fy(lerp_e[2*c], lerp_e[2*c+1], h_fy[HORIZONTAL_STAGES-1]);
+      vertical_top[c]     <= lerp_c[2*c];
+      vertical_product[c] <= times_fy(lerp_c[2*c], lerp_c[2*c+1], h_fy[HORIZONTAL_STAGES-1]);
     end
-  end
 
   // bilinear values, 8 fraction bits; the top term has no bits below 2**4
   /* verilator lint_off UNUSEDSIGNAL */
@@ -240,7 +234,6 @@ module blend
   logic         bil_valid;
   sample_info_t bil_info;
   logic [15:0]  bil [3];
-  logic [11:0]  bil_weight;
 
   always_comb
     for (int c = 0; c < 3; c++) bil_sum[c] = 17'({vertical_top[c], 2'b0} + 17'(vertical_product[c] >>> 4));
@@ -249,11 +242,10 @@ module blend
     if (!rst_n) bil_valid <= 1'b0;
     else        bil_valid <= vertical_valid;
 
-  always_ff @(posedge clk) begin
-    bil_info   <= vertical_info;
-    bil_weight <= vertical_info.counts && vertical_info.cam_ok ? vertical_info.w[15:4] : 12'd0;
+  assign bil_info = bil_ride.info;
+
+  always_ff @(posedge clk)
     for (int c = 0; c < 3; c++) bil[c] <= bil_sum[c][15:0];
-  end
 
   // weighted values on multipliers; a sample that does not add has weight zero
   logic         weighted_valid;
@@ -268,10 +260,10 @@ module blend
 
   always_ff @(posedge clk) begin
     weighted_info <= bil_info;
-    weighted_wb   <= bil_weight;
+    weighted_wb   <= bil_ride.wb;
     for (int c = 0; c < 3; c++) begin
       weighted_bil[c] <= bil[c];
-      weighted[c]     <= bil_weight * bil[c];
+      weighted[c]     <= bil_ride.wb * bil[c];
     end
   end
 
@@ -449,11 +441,21 @@ module blend
       for (int s = 1; s <= BYPASS_STAGES; s++) bypass_valid[s] <= bypass_valid[s-1];
     end
 
-  front_delay #(.WIDTH($bits(pixel_info_t)), .DEPTH(BYPASS_STAGES + 1)) info_line (
-    .clk(clk), .en(1'b1), .d(pixel_entry), .q(bypass_done));
+  // Sixteen RAM entries hold at most 15 stages, so the last stages are flops.
+  pixel_info_t      info_ram;
+  logic [2:0][15:0] single_ram;
 
-  front_delay #(.WIDTH(48), .DEPTH(BYPASS_STAGES)) single_line (
-    .clk(clk), .en(1'b1), .d(single), .q(single_done));
+  front_delay #(.WIDTH($bits(pixel_info_t)), .DEPTH(15)) info_line (
+    .clk(clk), .en(1'b1), .d(pixel_entry), .q(info_ram));
+
+  front_delay #(.WIDTH($bits(pixel_info_t)), .DEPTH(BYPASS_STAGES - 14)) info_tail (
+    .clk(clk), .en(1'b1), .d(info_ram), .q(bypass_done));
+
+  front_delay #(.WIDTH(48), .DEPTH(15)) single_line (
+    .clk(clk), .en(1'b1), .d(single), .q(single_ram));
+
+  front_delay #(.WIDTH(48), .DEPTH(BYPASS_STAGES - 15)) single_tail (
+    .clk(clk), .en(1'b1), .d(single_ram), .q(single_done));
 
   logic        norm_valid;
   pixel_info_t norm_info;
@@ -502,7 +504,8 @@ module blend
   logic               product_valid;
   pixel_info_t        product_info;
   logic [16:0]        product_y;
-  logic signed [29:0] red_product, blue_product, green_mix, green_rest;
+  logic signed [29:0] red_product, blue_product, green_mix;
+  logic signed [22:0] green_rest;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) product_valid <= 1'b0;
@@ -514,7 +517,7 @@ module blend
     red_product  <= 30'(chroma_dv * 14'sd5743);
     blue_product <= 30'(chroma_du * 14'sd7258);
     green_mix    <= 30'(chroma_mix * 12'sd1410);
-    green_rest   <= (30'(chroma_seven) <<< 4) - 30'(chroma_seven);
+    green_rest   <= (23'(chroma_seven) <<< 4) - 23'(chroma_seven);
   end
 
   logic               sum_valid;
@@ -532,7 +535,7 @@ module blend
     sum_y         <= product_y;
     red_value     <= $signed({2'b0, product_y}) + 19'(red_product >>> 12);
     blue_value    <= $signed({2'b0, product_y}) + 19'(blue_product >>> 12);
-    green_product <= green_mix + green_rest;
+    green_product <= green_mix + 30'(green_rest);
   end
 
   // clamp

@@ -315,77 +315,107 @@ module video_out
         else if (trigger_start[c]) trigger_count[c] <= trigger_width[c] - 12'd1;
         else if (trigger_on[c])    trigger_count[c] <= trigger_count[c] - 12'd1;
 
-  // overlay records
-  overlay_t pending_overlay;
-  logic     pending_new;
-  overlay_t active_overlay;
-  logic     activate;
+  // overlay record
+  // The handshake register in front of this port holds a record until the next
+  // one arrives, so only the active copy is kept here. Its edges are copied into
+  // distributed RAM in the 16 cycles after column 0 of line V_TOTAL - 1. A record
+  // that arrives during the copy restarts it, so the newest record is the one
+  // drawn and a copy never mixes two records.
+  localparam int EDGE_BITS = $bits(edge_t);
 
-  assign activate = line_start && v == last_line && pending_new;
+  logic                 pending_new;
+  logic                 activate;
+  logic                 copy_start;
+  logic                 copy_run;
+  logic [3:0]           copy_index;
+  logic [NUM_EDGES-1:0] copy_hot;
+
+  assign activate   = line_start && v == last_line && pending_new;
+  assign copy_start = activate || (copy_run && overlay_valid);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)             pending_new <= 1'b0;
+    else if (copy_start)    pending_new <= 1'b0;
     else if (overlay_valid) pending_new <= 1'b1;
-    else if (activate)      pending_new <= 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      copy_run   <= 1'b0;
+      copy_index <= '0;
+      copy_hot   <= '0;
+    end else if (copy_start) begin
+      copy_run   <= 1'b1;
+      copy_index <= '0;
+      copy_hot   <= 16'd1;
+    end else if (copy_run) begin
+      copy_run   <= copy_index != 4'd15;
+      copy_index <= copy_index + 4'd1;
+      copy_hot   <= copy_hot << 1;
+    end
+
+  logic [23:0] fill_rgb;
+  logic [23:0] outline_rgb;
 
   always_ff @(posedge clk)
-    if (overlay_valid) pending_overlay <= overlay;
+    if (copy_start) begin
+      fill_rgb    <= overlay.fill_rgb;
+      outline_rgb <= overlay.outline_rgb;
+    end
 
   // Until a record is active after a reset, no edge is drawn and the fill is black.
   logic overlay_live;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)        overlay_live <= 1'b0;
-    else if (activate) overlay_live <= 1'b1;
+    if (!rst_n)          overlay_live <= 1'b0;
+    else if (copy_start) overlay_live <= 1'b1;
+
+  // The copy picks its edge with a one-hot AND-OR on a registered one-hot
+  // index, which maps to two record bits a LUT.
+  logic [NUM_EDGES*EDGE_BITS-1:0] input_edges;
+  edge_t                          copy_edge;
+
+  assign input_edges = overlay.edges;
+
+  always_comb begin
+    copy_edge = '0;
+    for (int e = 0; e < NUM_EDGES; e++)
+      copy_edge |= input_edges[e*EDGE_BITS +: EDGE_BITS] & {EDGE_BITS{copy_hot[e]}};
+  end
+
+  (* ram_style = "distributed" *)
+  edge_t edge_table [NUM_EDGES];
 
   always_ff @(posedge clk)
-    if (activate) active_overlay <= pending_overlay;
+    if (copy_run) edge_table[copy_index] <= copy_edge;
 
   // outline spans of the next line
-  // The edge position is kept per edge and stepped once a line, starting from x0
-  // on line ys. The positions are held in a ring that turns by one edge per step,
-  // so that edge e is always read at the same place.
+  // Each edge keeps its position, loaded with x0 on line ys and stepped by dx
+  // once a line. The span pass reads edge e from the table in step e.
   logic               next_active;
   logic               span_run;
   logic [3:0]         span_index;
-  logic [15:0]        span_hot;
   logic [10:0]        span_line;
-  logic signed [31:0] position [NUM_EDGES];
   edge_t              current_edge;
-  logic signed [31:0] position_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       span_run   <= 1'b0;
       span_index <= '0;
-      span_hot   <= '0;
       span_line  <= '0;
     end else if (counting && h == span_column && next_active) begin
       span_run   <= 1'b1;
       span_index <= '0;
-      span_hot   <= 16'd1;
       span_line  <= next_v;
     end else if (span_run) begin
       span_run   <= span_index != 4'd15;
       span_index <= span_index + 4'd1;
-      span_hot   <= span_hot << 1;
     end
 
   // next_v only changes at the end of a line, so the registered test is
   // current long before span_column.
   always_ff @(posedge clk) next_active <= next_v < setup.v_active;
 
-  // The edge is picked with a one-hot AND-OR, which maps to about two thirds
-  // of the LUTs of an indexed select.
-  logic [NUM_EDGES*$bits(edge_t)-1:0] active_edges;
-
-  assign active_edges = active_overlay.edges;
-
-  always_comb begin
-    current_edge = '0;
-    for (int e = 0; e < NUM_EDGES; e++)
-      current_edge |= active_edges[e*$bits(edge_t) +: $bits(edge_t)] & {$bits(edge_t){span_hot[e]}};
-  end
+  assign current_edge = edge_table[span_index];
 
   logic               fetch_valid;
   logic [3:0]         fetch_index;
@@ -406,6 +436,12 @@ module video_out
     fetch_x0     <= current_edge.x0;
     fetch_dx     <= current_edge.dx;
   end
+
+  // The positions stay in a flop ring that turns by one edge a step, so edge e
+  // is always read at the same place. This needs no LUTs, which are scarcer
+  // than flops in this device.
+  logic signed [31:0] position [NUM_EDGES];
+  logic signed [31:0] position_now;
 
   assign position_now = fetch_reload ? 32'(fetch_x0) : position[0] + 32'(fetch_dx);
 
@@ -597,9 +633,9 @@ module video_out
 
   always_comb
     if (!active_c)         pixel = '0;
-    else if (covered_c)    pixel = active_overlay.outline_rgb;
+    else if (covered_c)    pixel = outline_rgb;
     else if (show_c)       pixel = word_c;
-    else if (overlay_live) pixel = active_overlay.fill_rgb;
+    else if (overlay_live) pixel = fill_rgb;
     else                   pixel = '0;
 
   logic hsync_q, vsync_q;

@@ -35,7 +35,7 @@ struct Expected {
   long cycle;  // cycle in which the last sample was driven
 };
 
-constexpr long kLatency = 33;
+constexpr long kLatency = 31;
 
 // reference
 

@@ -117,20 +117,29 @@ class Bench {
   long frames() const { return frames_; }
   void report() const {
     std::printf("PASS tb_video_out: %ld cycles, %ld frames, %ld ring pixels, %ld fill pixels, %ld outline "
-                "pixels, %ld underflow strips, %ld needs, %ld triggers\n",
+                "pixels, %ld underflow strips, %ld needs, %ld triggers, %ld copy restarts\n",
                 cycle_, frames_, ring_pixels_, fill_pixels_, outline_pixels_, underflow_total_, needs_sent_,
-                trigger_pulses_);
+                trigger_pulses_, copy_restarts_);
   }
   void require_coverage() const {
     if (frames_ < 4 || ring_pixels_ == 0 || fill_pixels_ == 0 || outline_pixels_ == 0 || underflow_total_ == 0 ||
-        trigger_pulses_ == 0)
-      fail("coverage too low: frames %ld ring %ld fill %ld outline %ld underflow %ld triggers %ld", frames_,
-           ring_pixels_, fill_pixels_, outline_pixels_, underflow_total_, trigger_pulses_);
+        trigger_pulses_ == 0 || copy_restarts_ == 0)
+      fail("coverage too low: frames %ld ring %ld fill %ld outline %ld underflow %ld triggers %ld restarts %ld",
+           frames_, ring_pixels_, fill_pixels_, outline_pixels_, underflow_total_, trigger_pulses_, copy_restarts_);
   }
 
   int strips() const { return setup_.v_active / 8; }
   std::mt19937& rng() { return rng_; }
   int line() const { return v_; }
+
+  // run until the counters reach a column of a line
+  void run_to(int line, int column) {
+    for (long i = 0; i < 4L * setup_.h_total * setup_.v_total; i++) {
+      if (counting_ && v_ == line && h_ == column) return;
+      run_cycles(1);
+    }
+    fail("line %d column %d not reached", line, column);
+  }
   bool counting() const { return counting_; }
 
  private:
@@ -338,6 +347,7 @@ class Bench {
       underflow_count_ = 0;
       frame_shown_ = false;
       pending_new_ = false;
+      copy_left_ = 0;
       for (auto& edge : active_.edges) edge.en = false;
       active_.fill = active_.outline = 0;
       std::fill(trigger_count_.begin(), trigger_count_.end(), 0);
@@ -384,6 +394,7 @@ class Bench {
     if (line_start && v_ == s.v_total - 1 && pending_new_) {
       active_ = pending_;
       pending_new_ = false;
+      copy_left_ = 17;
     }
 
     // video
@@ -442,10 +453,17 @@ class Bench {
         done_seen_[k] = true;
         done_strip_[k] = done_in_[k].second;
       }
-    if (overlay_valid_in_) {
+    // a record that arrives while the active one is copied replaces it at once
+    if (overlay_valid_in_ && copy_left_ > 0) {
+      active_ = overlay_in_;
+      pending_new_ = false;
+      copy_left_ = 17;
+      copy_restarts_++;
+    } else if (overlay_valid_in_) {
       pending_ = overlay_in_;
       pending_new_ = true;
     }
+    if (copy_left_ > 0) copy_left_--;
 
     // counters
     if (!counting_) {
@@ -530,6 +548,8 @@ class Bench {
   bool frame_shown_ = false;
   Overlay pending_, active_;
   bool pending_new_ = false;
+  int copy_left_ = 0;
+  long copy_restarts_ = 0;
   std::array<int, 4> trigger_count_{};
   unsigned toggle_ = 0;
   bool vsync_state_ = false;
@@ -587,6 +607,12 @@ void run_setup(const Setup& setup, uint32_t seed) {
       bench.set_reset(true);
       bench.run_cycles(1 + rng() % 5);
       bench.set_reset(false);
+      bench.send_overlay(random_overlay(rng, setup));
+    }
+    // a record during the copy at the last line, and one in its last cycle
+    if (frame == 3 || frame == 10) {
+      bench.send_overlay(random_overlay(rng, setup));
+      bench.run_to(setup.v_total - 1, frame == 3 ? 4 : 14);
       bench.send_overlay(random_overlay(rng, setup));
     }
     if (frame == 8) {
