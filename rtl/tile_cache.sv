@@ -1,10 +1,10 @@
 // Tile cache of one warp lane. Tags are checked as soon as a sample arrives,
 // misses go out as tile requests, and every fetching sample is parked in an
-// in-order latency FIFO until the tiles it needs have been filled. A tile is
-// never replaced while a parked sample still refers to it, and fills whose
-// epoch is not the current one are dropped. The four bilinear taps always
-// fall in four different banks (word-column and line parity), so a sample
-// reads each bank once and the crossbar only permutes the four bank words.
+// in-order latency FIFO until its tiles have been filled. The up to four tiles
+// of a sample form a 2x2 block, so each falls in its own class (tile row and
+// column parity), and every class keeps its own tags and pin stamps for 32
+// sets by 4 ways. The four taps fall in four data banks (word-column and line
+// parity), so the crossbar only permutes the four bank words.
 module tile_cache
   import svm_pkg::*;
 (
@@ -35,48 +35,76 @@ module tile_cache
 );
 
   localparam int BANKS      = 4;
-  localparam int SET_BITS   = 6;
+  localparam int CLASSES    = 4;
+  localparam int WAYS       = 4;
+  localparam int SET_BITS   = 5;
   localparam int SETS       = 2 ** SET_BITS;
-  localparam int SLOT_BITS  = SET_BITS + 1;
-  localparam int SLOTS      = 2 ** SLOT_BITS;
-  localparam int TAG_BITS   = 9;
-  localparam int MISSES     = 4;
+  localparam int TAG_BITS   = 11;
+  localparam int MISSES     = 8;
   localparam int FIFO_BITS  = 7;
   localparam int FIFO_DEPTH = 2 ** FIFO_BITS;
 
-  typedef logic [SET_BITS-1:0]  set_t;
-  typedef logic [TAG_BITS-1:0]  tag_t;
-  typedef logic [SLOT_BITS-1:0] slot_t;
-  typedef logic [FIFO_BITS:0]   seq_t;
+  typedef logic [SET_BITS-1:0] set_t;
+  typedef logic [TAG_BITS-1:0] tag_t;
+  typedef logic [1:0]          way_t;
+  typedef logic [FIFO_BITS:0]  seq_t;
+  typedef logic [3:0]          stamp_t;
+  typedef logic [8:0]          slot_t;   // class, set, way
 
-  // where one bank's tap of a sample lives
+  // one tile of a sample, 4 words by 4 lines
   typedef struct packed {
-    set_t        set;
-    tag_t        tag;
-    logic [3:0]  offset;
-    logic [20:0] base;
-  } place_t;
+    logic       used;
+    logic [7:0] row;
+    logic [7:0] column;
+    set_t       set;
+    tag_t       tag;
+  } tile_t;
 
-  // both functions take whole records and use a few fields
+  typedef tile_t [CLASSES-1:0] block_t;
+
+  // tiles of a sample by class, with the set hash (column/2 + 3*row/2 + 11*cam) mod 32
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic place_t place_of(input proj_sample_t s, input int bank);
-    logic [9:0] line, column, word;
-    logic [6:0] tile_row, tile_col;
-    place_t     p;
-    word     = s.ui[10:1];
-    line     = s.vi + 10'(s.vi[0] != bank[1]);
-    column   = word + 10'(word[0] != bank[0]);
-    tile_row = line[9:3];
-    tile_col = column[9:3];
-    p.set    = {s.cam, tile_row[1:0], tile_col[1:0]};
-    p.tag    = {tile_row[6:2], 4'd0} + {2'd0, tile_row[6:2], 2'd0} + 9'(tile_col[6:2]);
-    p.offset = {line[2:1], column[2:1]};
-    p.base   = {s.cam, 19'd0} + {2'd0, tile_row, 12'd0} + {4'd0, tile_row, 10'd0} + 21'({tile_col, 3'd0});
-    return p;
+  function automatic block_t block_of(input proj_sample_t s);
+    logic [9:0] word;
+    logic [7:0] row_next, column_next;
+    logic       row_cross, column_cross, odd_row, odd_column;
+    logic [6:0] half_row, half_column;
+    block_t     block;
+    word         = s.ui[10:1];
+    row_next     = s.vi[9:2] + 8'd1;
+    column_next  = word[9:2] + 8'd1;
+    row_cross    = s.vi[1:0] == 2'd3;
+    column_cross = word[1:0] == 2'd3;
+    for (int k = 0; k < CLASSES; k++) begin
+      odd_row    = k[1] != s.vi[2];
+      odd_column = k[0] != word[2];
+      block[k].row    = odd_row    ? row_next    : s.vi[9:2];
+      block[k].column = odd_column ? column_next : word[9:2];
+      block[k].used   = (!odd_row || row_cross) && (!odd_column || column_cross);
+      half_row        = block[k].row[7:1];
+      half_column     = block[k].column[7:1];
+      block[k].set    = half_column[4:0] + {half_row[3:0], 1'b0} + half_row[4:0] +
+                        {s.cam, 3'b000} + {2'b00, s.cam, 1'b0} + {3'b000, s.cam};
+      block[k].tag    = {s.cam, half_row, half_column[6:5]};
+    end
+    return block;
+  endfunction
+
+  // line and word bits 2:1 of one bank's tap
+  function automatic logic [3:0] bank_bits(input proj_sample_t s, input logic [1:0] line_next,
+                                           input logic [1:0] word_next, input int bank);
+    logic [1:0] line, column;
+    line   = s.vi[0] == bank[1] ? s.vi[2:1] : line_next;
+    column = s.ui[1] == bank[0] ? s.ui[3:2] : word_next;
+    return {line, column};
   endfunction
 
   function automatic logic fetches(input proj_sample_t s, input logic [3:0] enabled);
     return s.in_range && !s.none && enabled[s.cam];
+  endfunction
+
+  function automatic way_t way_of(input logic [WAYS-1:0] hit);
+    return {hit[3] || hit[2], hit[3] || hit[1]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -95,136 +123,90 @@ module tile_cache
     else if (rst_n && (!started || frame_start || restart_seen)) epoch <= epoch + 4'd1;
   /* verilator lint_on SYNCASYNCNET */
 
-  // tables
-  logic [SLOTS-1:0] valid, ready, pin0, pin1;
-  logic [SETS-1:0]  victim;
-  logic             gen;
-  seq_t             gen_start;
+  // The valid bits live in the tag memories, so after a frame start or a
+  // reset every set is cleared by a 32-cycle sweep while in_ready is low.
+  logic sweeping;
+  set_t sweep_set;
 
-  logic [MISSES-1:0] miss_busy, reissue;
-  slot_t [MISSES-1:0]       miss_slot;
-  logic [MISSES-1:0][20:0]  miss_base;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sweeping  <= 1'b1;
+      sweep_set <= '0;
+    end else if (frame_start) begin
+      sweeping  <= 1'b1;
+      sweep_set <= '0;
+    end else if (sweeping) begin
+      sweep_set <= sweep_set + 1'b1;
+      if (sweep_set == set_t'(SETS - 1)) sweeping <= 1'b0;
+    end
 
-  // allocation of the previous cycle, for the stages that read tags before it
-  logic  alloc_q;
-  set_t  alloc_set;
-  tag_t  alloc_tag;
-  logic  alloc_way;
+  // miss slots
+  logic [MISSES-1:0]  miss_busy, reissue;
+  slot_t [MISSES-1:0] miss_slot;
+  (* ram_style = "distributed" *)
+  logic [20:0]        miss_base [MISSES];
+
+  // pin generations
+  seq_t   wr_ptr, rd_ptr, gen_start;
+  stamp_t generation;
+  logic   turn;
+
+  assign turn = rd_ptr == gen_start;
 
   // stage registers
   logic         c0_valid, c1_valid, c2_valid;
   proj_sample_t c0, c1, c2;
-  logic         c1_fetch, c2_fetch;
-  logic         c1_fresh;
-  place_t [BANKS-1:0]     c1_place;
-  place_t [BANKS-1:0]     c2_place;
-  logic [BANKS-1:0][1:0]  c1_vld;
-  logic [BANKS-1:0][1:0]  c1_hit_q;
-  logic [BANKS-1:0][1:0]  c2_hit_q;
-
-  place_t [BANKS-1:0]     c0_place;
-  logic [BANKS-1:0][1:0]  c1_hit;
-  logic [BANKS-1:0][1:0]  c2_hit;
-  logic [BANKS-1:0][2*TAG_BITS-1:0] tag_word;
-
-  always_comb
-    for (int b = 0; b < BANKS; b++) c0_place[b] = place_of(c0, b);
-
-  // tag memories, one copy a bank, both ways in one word
-  logic       tag_we;
-  set_t       tag_wr_set;
-  logic       tag_wr_way;
-  tag_t       tag_wr_tag;
-
-  // Each way is one 9-bit byte lane, so an allocation writes its way with a
-  // byte enable and leaves the other way untouched.
-  for (genvar b = 0; b < BANKS; b++) begin : tag_bank
-    (* ram_style = "block" *)
-    logic [2*TAG_BITS-1:0] memory [SETS];
-
-    always_ff @(posedge clk) begin
-      if (tag_we && !tag_wr_way) memory[tag_wr_set][TAG_BITS-1:0]          <= tag_wr_tag;
-      if (tag_we &&  tag_wr_way) memory[tag_wr_set][2*TAG_BITS-1:TAG_BITS] <= tag_wr_tag;
-    end
-
-    always_ff @(posedge clk)
-      tag_word[b] <= memory[c0_place[b].set];
-  end
-
-  // C1 compare
-  always_comb
-    for (int b = 0; b < BANKS; b++) begin
-      if (c1_fresh) begin
-        c1_hit[b][0] = c1_vld[b][0] && tag_word[b][TAG_BITS-1:0] == c1_place[b].tag;
-        c1_hit[b][1] = c1_vld[b][1] && tag_word[b][2*TAG_BITS-1:TAG_BITS] == c1_place[b].tag;
-      end else begin
-        c1_hit[b] = c1_hit_q[b];
-      end
-      if (alloc_q && alloc_set == c1_place[b].set)
-        c1_hit[b][alloc_way] = alloc_tag == c1_place[b].tag;
-    end
+  logic         c0_void;
+  logic         c1_fetch, c2_fetch, c2_fresh, c2_second;
+  block_t       c1_block, c2_block;
+  logic [CLASSES-1:0][WAYS-1:0] c1_hit, c1_present, c2_hit, c2_present;
+  logic [CLASSES-1:0]           cand_found;
+  way_t [CLASSES-1:0]           cand_way;
+  way_t [CLASSES-1:0]           rotation;
 
   // C2 decision
-  logic       missing, found, free, allocate, enter, reissuing;
-  logic [1:0] miss_bank;
-  set_t       miss_set;
-  logic       miss_way;
-  logic [1:0] miss_id, reissue_id;
-  slot_t      way0_slot, way1_slot;
-  logic       way0_usable, way1_usable;
-  logic       fifo_full;
-  seq_t       wr_ptr, rd_ptr;
+  logic       missing, free, allocate, enter, reissuing, fifo_full;
+  logic [1:0] pick;
+  logic [2:0] miss_id, reissue_id;
+  way_t       pick_way;
+  tile_t      pick_tile;
+  logic [9:0] pick_row5;
+  logic [20:0] pick_base;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      c2_hit[b] = c2_hit_q[b];
-      if (alloc_q && alloc_set == c2_place[b].set)
-        c2_hit[b][alloc_way] = alloc_tag == c2_place[b].tag;
-    end
-
-    missing   = 1'b0;
-    miss_bank = '0;
-    for (int b = BANKS - 1; b >= 0; b--)
-      if (c2_fetch && c2_hit[b] == 2'b00) begin
-        missing   = 1'b1;
-        miss_bank = 2'(b);
+    missing = 1'b0;
+    pick    = '0;
+    for (int k = CLASSES - 1; k >= 0; k--)
+      if (c2_fetch && c2_block[k].used && c2_hit[k] == '0) begin
+        missing = 1'b1;
+        pick    = 2'(k);
       end
-    miss_set = c2_place[miss_bank].set;
-
-    // invalid first, then the set's next victim, then the other way
-    way0_slot   = {miss_set, 1'b0};
-    way1_slot   = {miss_set, 1'b1};
-    way0_usable = !valid[way0_slot] || (ready[way0_slot] && !pin0[way0_slot] && !pin1[way0_slot]);
-    way1_usable = !valid[way1_slot] || (ready[way1_slot] && !pin0[way1_slot] && !pin1[way1_slot]);
-    found       = 1'b1;
-    if (!valid[way0_slot])                          miss_way = 1'b0;
-    else if (!valid[way1_slot])                     miss_way = 1'b1;
-    else if (victim[miss_set] ? way1_usable : way0_usable) miss_way = victim[miss_set];
-    else if (victim[miss_set] ? way0_usable : way1_usable) miss_way = !victim[miss_set];
-    else begin
-      miss_way = 1'b0;
-      found    = 1'b0;
-    end
+    pick_tile = c2_block[pick];
+    pick_way  = cand_way[pick];
+    pick_row5 = {pick_tile.row, 2'b00} + {2'b00, pick_tile.row};
+    pick_base = {c2.cam, 19'd0} + {2'b00, pick_row5, 9'd0} + {11'd0, pick_tile.column, 2'b00};
 
     free    = 1'b0;
     miss_id = '0;
     for (int m = MISSES - 1; m >= 0; m--)
       if (!miss_busy[m]) begin
         free    = 1'b1;
-        miss_id = 2'(m);
+        miss_id = 3'(m);
       end
 
     reissuing  = reissue != '0;
     reissue_id = '0;
     for (int m = MISSES - 1; m >= 0; m--)
-      if (reissue[m]) reissue_id = 2'(m);
+      if (reissue[m]) reissue_id = 3'(m);
 
     fifo_full = wr_ptr == {~rd_ptr[FIFO_BITS], rd_ptr[FIFO_BITS-1:0]};
-    // A restart word steps the epoch at this edge, so a request sent in the
-    // same cycle would carry the old epoch and its fill would be dropped.
-    allocate  = c2_valid && missing && found && free && !req_full && !reissuing &&
-                !restart_seen && !frame_start;
-    enter     = c2_valid && !missing && !fifo_full && !frame_start;
+    // The victim is chosen over two cycles from the sets of the sample in C2,
+    // so a sample allocates nothing in its first two cycles there. A restart
+    // word steps the epoch at this edge, and a request sent with it would
+    // carry the old one.
+    allocate = c2_valid && !c2_fresh && !c2_second && missing && cand_found[pick] && free &&
+               !req_full && !reissuing && !restart_seen && !frame_start;
+    enter    = c2_valid && !missing && !fifo_full && !frame_start;
   end
 
   // stage movement
@@ -232,29 +214,29 @@ module tile_cache
 
   assign adv1     = c1_valid && (!c2_valid || enter);
   assign adv0     = c0_valid && (!c1_valid || adv1);
-  assign in_ready = !frame_start && (!c0_valid || adv0);
+  assign in_ready = !frame_start && !sweeping && (!c0_valid || adv0);
   assign take     = in_valid && in_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      c0_valid <= 1'b0;
-      c1_valid <= 1'b0;
-      c2_valid <= 1'b0;
-      c1_fresh <= 1'b0;
+      c0_valid  <= 1'b0;
+      c1_valid  <= 1'b0;
+      c2_valid  <= 1'b0;
+      c2_fresh  <= 1'b0;
+      c2_second <= 1'b0;
     end else begin
       if (take)      c0_valid <= 1'b1;
       else if (adv0) c0_valid <= 1'b0;
       if (adv0)      c1_valid <= 1'b1;
       else if (adv1) c1_valid <= 1'b0;
-      if (adv1)      c2_valid <= 1'b1;
+      if (adv1)       c2_valid <= 1'b1;
       else if (enter) c2_valid <= 1'b0;
-      c1_fresh <= adv0;
+      c2_fresh  <= adv1;
+      c2_second <= c2_fresh;
     end
 
   // Samples held at a frame start still come out, in order and without taps,
   // because the lane counts one output for every sample it hands over.
-  logic c0_void;
-
   always_ff @(posedge clk) begin
     if (take) c0 <= in_sample;
     if (take)             c0_void <= 1'b0;
@@ -263,129 +245,156 @@ module tile_cache
     if (adv0) begin
       c1       <= c0;
       c1_fetch <= fetches(c0, cam_valid) && !c0_void && !frame_start;
-      for (int b = 0; b < BANKS; b++) begin
-        c1_place[b] <= c0_place[b];
-        c1_vld[b]   <= {valid[{c0_place[b].set, 1'b1}], valid[{c0_place[b].set, 1'b0}]};
-      end
+      c1_block <= block_of(c0);
+    end else if (frame_start) begin
+      c1_fetch <= 1'b0;
     end
-    for (int b = 0; b < BANKS; b++) c1_hit_q[b] <= c1_hit[b];
 
     if (adv1) begin
-      c2       <= c1;
-      c2_fetch <= c1_fetch && !frame_start;
-      c2_place <= c1_place;
-      c2_hit_q <= c1_hit;
+      c2         <= c1;
+      c2_fetch   <= c1_fetch && !frame_start;
+      c2_block   <= c1_block;
+      c2_hit     <= c1_hit;
+      c2_present <= c1_present;
     end else begin
-      c2_hit_q <= c2_hit;
       if (frame_start) c2_fetch <= 1'b0;
+      if (allocate) begin
+        c2_hit[pick][pick_way]     <= 1'b1;
+        c2_present[pick][pick_way] <= 1'b1;
+      end
     end
-    if (frame_start && !adv0) c1_fetch <= 1'b0;
   end
 
-  // allocation and request port
-  assign tag_we     = allocate;
-  assign tag_wr_set = miss_set;
-  assign tag_wr_way = miss_way;
-  assign tag_wr_tag = c2_place[miss_bank].tag;
+  // C1 compare against the class tag memories, read afresh every cycle. Each
+  // way is kept as two 16-set halves that are compared before the choice.
+  set_t [CLASSES-1:0]              tag_set;
+  logic [CLASSES-1:0][TAG_BITS:0]  tag_data;
+  logic [CLASSES-1:0][WAYS-1:0]    tag_we;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) alloc_q <= 1'b0;
-    else        alloc_q <= allocate;
+  always_comb
+    for (int k = 0; k < CLASSES; k++) begin
+      tag_set[k]  = sweeping ? sweep_set : c2_block[k].set;
+      tag_data[k] = sweeping ? '0 : {1'b1, c2_block[k].tag};
+      for (int w = 0; w < WAYS; w++)
+        tag_we[k][w] = sweeping || (allocate && pick == 2'(k) && pick_way == 2'(w));
+    end
+
+  // pin stamps of the C2 sets, compared with the generation and registered
+  stamp_t                       enter_stamp;
+  logic [CLASSES-1:0][WAYS-1:0] pinned;
+
+  assign enter_stamp = turn ? generation + 4'd1 : generation;
+
+  for (genvar k = 0; k < CLASSES; k++) begin : class_table
+    for (genvar w = 0; w < WAYS; w++) begin : way
+      logic [1:0] match, present;
+
+      for (genvar h = 0; h < 2; h++) begin : half
+        (* ram_style = "distributed" *)
+        logic [TAG_BITS:0] tags [SETS / 2];
+        logic [TAG_BITS:0] entry;
+
+        always_ff @(posedge clk)
+          if (tag_we[k][w] && tag_set[k][SET_BITS-1] == h[0]) tags[tag_set[k][SET_BITS-2:0]] <= tag_data[k];
+
+        assign entry      = tags[c1_block[k].set[SET_BITS-2:0]];
+        assign present[h] = entry[TAG_BITS];
+        assign match[h]   = entry == {1'b1, c1_block[k].tag};
+      end
+
+      assign c1_present[k][w] = present[c1_block[k].set[SET_BITS-1]];
+      assign c1_hit[k][w]     = match[c1_block[k].set[SET_BITS-1]];
+
+      (* ram_style = "distributed" *)
+      stamp_t stamps [SETS];
+      stamp_t stamp;
+
+      always_ff @(posedge clk)
+        if (enter && c2_fetch && c2_block[k].used && c2_hit[k][w])
+          stamps[c2_block[k].set] <= enter_stamp;
+
+      // A generation can only move on after this read, which frees the way
+      // a cycle later than it could, never too early.
+      assign stamp = stamps[c2_block[k].set];
+
+      always_ff @(posedge clk)
+        pinned[k][w] <= stamp == generation || stamp == generation - 4'd1;
+    end
+  end
+
+  // Victim choice for every class of the sample in C2: the first invalid way,
+  // else the first unpinned way from the class rotation. A way that is still
+  // filling needs no test of its own, because the sample that allocated it is
+  // the only one to allocate until it parks, and from then on it pins the way.
+  logic [CLASSES-1:0] found_next;
+  way_t [CLASSES-1:0] way_next;
+
+  always_comb
+    for (int k = 0; k < CLASSES; k++) begin
+      way_t way;
+      found_next[k] = 1'b0;
+      way_next[k]   = '0;
+      for (int step = WAYS - 1; step >= 0; step--) begin
+        way = rotation[k] + 2'(step);
+        if (!pinned[k][way]) begin
+          found_next[k] = 1'b1;
+          way_next[k]   = way;
+        end
+      end
+      for (int w = WAYS - 1; w >= 0; w--)
+        if (!c2_present[k][w]) begin
+          found_next[k] = 1'b1;
+          way_next[k]   = 2'(w);
+        end
+    end
 
   always_ff @(posedge clk) begin
-    alloc_set <= miss_set;
-    alloc_tag <= c2_place[miss_bank].tag;
-    alloc_way <= miss_way;
+    cand_found <= found_next;
+    cand_way   <= way_next;
   end
 
   // requests go straight into the crossing FIFO so that full is never stale
   assign req_wr_en = allocate || (reissuing && !req_full && !frame_start);
 
   always_comb
-    if (reissuing) req_wr_data = {epoch, reissue_id, 9'd0, miss_base[reissue_id]};
-    else           req_wr_data = {epoch, miss_id, 9'd0, c2_place[miss_bank].base};
+    if (reissuing) req_wr_data = {epoch, reissue_id, 8'd0, miss_base[reissue_id]};
+    else           req_wr_data = {epoch, miss_id, 8'd0, pick_base};
 
-  // latency FIFO: sample in block RAM, ways and fetch flag beside it
+  // Latency FIFO in block RAM: sample, fetch flag, the address of each bank's
+  // tap and the allocation count that the sample must see filled. Reads and
+  // writes never meet on one address (the FIFO never overwrites the entry
+  // being fetched), so no collision logic is wanted.
   typedef struct packed {
-    logic       fetch;
-    logic [3:0] way;
+    proj_sample_t           sample;
+    logic                   fetch;
+    logic [BANKS-1:0][10:0] address;
+    logic [7:0]             need;
   } park_t;
 
-  (* ram_style = "block" *)
-  proj_sample_t park_sample [FIFO_DEPTH];
-  park_t        park_flags  [FIFO_DEPTH];
-  park_t        enter_flags;
+  logic [7:0] alloc_count, done_count;
+
+  (* ram_style = "block", no_rw_check *)
+  park_t park [FIFO_DEPTH];
+  park_t enter_entry;
 
   always_comb begin
-    enter_flags.fetch = c2_fetch;
-    for (int b = 0; b < BANKS; b++) enter_flags.way[b] = c2_hit[b][1];
+    logic [1:0] line_next, word_next;
+    logic [3:0] bits;
+    logic [1:0] class_id;
+    line_next          = c2.vi[2:1] + 2'(c2.vi[0]);
+    word_next          = c2.ui[3:2] + 2'(c2.ui[1]);
+    enter_entry.sample = c2;
+    enter_entry.fetch  = c2_fetch;
+    enter_entry.need   = alloc_count;
+    for (int b = 0; b < BANKS; b++) begin
+      bits     = bank_bits(c2, line_next, word_next, b);
+      class_id = {bits[3], bits[1]};
+      enter_entry.address[b] = {class_id, c2_block[class_id].set, way_of(c2_hit[class_id]), bits[2], bits[0]};
+    end
   end
 
   always_ff @(posedge clk)
-    if (enter) begin
-      park_sample[wr_ptr[FIFO_BITS-1:0]] <= c2;
-      park_flags[wr_ptr[FIFO_BITS-1:0]]  <= enter_flags;
-    end
-
-  // head stages: B0 is the memory output, B1 has its slots worked out
-  logic         b0_valid, b1_valid, load_b0, load_b1, pop;
-  seq_t         fetch_ptr;
-  proj_sample_t b0, b1;
-  park_t        b0_flags, b0_flags_q;
-  logic         b1_fetch;
-  slot_t [BANKS-1:0]      b1_slot;
-  logic [BANKS-1:0][3:0]  b1_offset;
-  logic         b1_ready;
-
-  always_comb begin
-    b1_ready = 1'b1;
-    for (int b = 0; b < BANKS; b++)
-      if (!ready[b1_slot[b]]) b1_ready = 1'b0;
-  end
-
-  logic [FIFO_BITS:0] void_left;
-  logic               b1_void;
-
-  assign b1_void = void_left != '0;
-  assign pop     = b1_valid && (!b1_fetch || b1_ready || b1_void) && !frame_start;
-  assign load_b1 = b0_valid && (!b1_valid || pop);
-  assign load_b0 = fetch_ptr != wr_ptr && (!b0_valid || load_b1);
-
-  always_ff @(posedge clk) begin
-    if (load_b0) begin
-      b0         <= park_sample[fetch_ptr[FIFO_BITS-1:0]];
-      b0_flags_q <= park_flags[fetch_ptr[FIFO_BITS-1:0]];
-    end
-    if (load_b1) begin
-      b1       <= b0;
-      b1_fetch <= b0_flags.fetch;
-      for (int b = 0; b < BANKS; b++) begin
-        b1_slot[b]   <= {place_of(b0, b).set, b0_flags.way[b]};
-        b1_offset[b] <= place_of(b0, b).offset;
-      end
-    end
-  end
-  assign b0_flags = b0_flags_q;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      wr_ptr    <= '0;
-      rd_ptr    <= '0;
-      fetch_ptr <= '0;
-      b0_valid  <= 1'b0;
-      b1_valid  <= 1'b0;
-      void_left <= '0;
-    end else begin
-      if (frame_start) void_left <= wr_ptr - rd_ptr;
-      else if (pop && b1_void) void_left <= void_left - 1'b1;
-      if (enter)   wr_ptr    <= wr_ptr + 1'b1;
-      if (pop)     rd_ptr    <= rd_ptr + 1'b1;
-      if (load_b0) fetch_ptr <= fetch_ptr + 1'b1;
-      if (load_b0)      b0_valid <= 1'b1;
-      else if (load_b1) b0_valid <= 1'b0;
-      if (load_b1)  b1_valid <= 1'b1;
-      else if (pop) b1_valid <= 1'b0;
-    end
+    if (enter) park[wr_ptr[FIFO_BITS-1:0]] <= enter_entry;
 
   // fill port
   typedef enum logic [1:0] {FILL_IDLE, FILL_RECEIVE, FILL_DROP} fill_state_t;
@@ -393,15 +402,15 @@ module tile_cache
   fill_state_t fill_state;
   logic        fill_q;
   logic [35:0] fill_word;
-  logic [1:0]  fill_id;
+  logic [2:0]  fill_id;
   slot_t       fill_slot;
-  logic [5:0]  fill_count;
+  logic [3:0]  fill_count;
   logic        fill_write, fill_done;
 
   assign fill_rd_en   = !fill_empty;
   assign restart_seen = fill_q && fill_word[35:34] == 2'b11;
   assign fill_write   = fill_q && fill_state == FILL_RECEIVE && !fill_word[35];
-  assign fill_done    = fill_write && fill_count == 6'd63 && !frame_start;
+  assign fill_done    = fill_write && fill_count == 4'd15 && !frame_start;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fill_q <= 1'b0;
@@ -419,89 +428,145 @@ module tile_cache
     end else if (fill_q) begin
       if (fill_word[35:34] == 2'b10) begin
         fill_count <= '0;
-        if (fill_word[31:28] == epoch && miss_busy[fill_word[27:26]]) begin
+        if (fill_word[31:28] == epoch && miss_busy[fill_word[27:25]]) begin
           fill_state <= FILL_RECEIVE;
-          fill_id    <= fill_word[27:26];
-          fill_slot  <= miss_slot[fill_word[27:26]];
+          fill_id    <= fill_word[27:25];
+          fill_slot  <= miss_slot[fill_word[27:25]];
         end else begin
           fill_state <= FILL_DROP;
         end
       end else if (fill_write) begin
         fill_count <= fill_count + 1'b1;
-        if (fill_count == 6'd63) fill_state <= FILL_IDLE;
+        if (fill_count == 4'd15) fill_state <= FILL_IDLE;
       end
     end
 
-  // data banks, word k of a tile is line k/8, word column k%8
+  // Head stages: B0 is the memory output, B1 a register, and B2 counts the
+  // fills that it still waits for. Fills of one lane complete in the order
+  // of their requests, so a sample is ready once the completed fills reach
+  // the allocation count at its entry. After a restart the re-sent requests
+  // complete in miss slot order, so the head also waits for all of them.
+  logic         b0_valid, b1_valid, b2_valid, load_b0, load_b1, load_b2, pop;
+  seq_t         fetch_ptr;
+  park_t        b0, b1;
+  proj_sample_t b2;
+  logic         b2_fetch;
+  logic [BANKS-1:0][10:0] b2_address;
+  logic [7:0]   b2_left, b2_left_next;
+  logic         b2_wait;
+  logic [MISSES-1:0] resent;
+
+  logic [FIFO_BITS:0] void_left;
+  logic               b2_void;
+
+  assign b2_void = void_left != '0;
+  assign b2_wait = (b2_left != '0 && !b2_left[7]) || resent != '0;
+  assign pop     = b2_valid && (!b2_fetch || !b2_wait || b2_void) && !frame_start;
+  assign load_b2 = b1_valid && (!b2_valid || pop);
+  assign load_b1 = b0_valid && (!b1_valid || load_b2);
+  assign load_b0 = fetch_ptr != wr_ptr && (!b0_valid || load_b1);
+
+  always_comb
+    if (load_b2) b2_left_next = b1.need - done_count - 8'(fill_done);
+    else         b2_left_next = b2_left - 8'(fill_done);
+
+  always_ff @(posedge clk) begin
+    if (load_b0) b0 <= park[fetch_ptr[FIFO_BITS-1:0]];
+    if (load_b1) b1 <= b0;
+    if (load_b2) begin
+      b2         <= b1.sample;
+      b2_fetch   <= b1.fetch;
+      b2_address <= b1.address;
+    end
+    b2_left <= b2_left_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      wr_ptr     <= '0;
+      rd_ptr     <= '0;
+      fetch_ptr  <= '0;
+      b0_valid   <= 1'b0;
+      b1_valid   <= 1'b0;
+      b2_valid   <= 1'b0;
+      void_left  <= '0;
+      gen_start  <= '0;
+      generation <= '0;
+    end else begin
+      if (frame_start) void_left <= wr_ptr - rd_ptr;
+      else if (pop && b2_void) void_left <= void_left - 1'b1;
+      if (enter)   wr_ptr    <= wr_ptr + 1'b1;
+      if (pop)     rd_ptr    <= rd_ptr + 1'b1;
+      if (load_b0) fetch_ptr <= fetch_ptr + 1'b1;
+      if (load_b0)      b0_valid <= 1'b1;
+      else if (load_b1) b0_valid <= 1'b0;
+      if (load_b1)      b1_valid <= 1'b1;
+      else if (load_b2) b1_valid <= 1'b0;
+      if (load_b2)  b2_valid <= 1'b1;
+      else if (pop) b2_valid <= 1'b0;
+
+      // a generation turns over once the one before it has left the FIFO
+      if (turn) begin
+        generation <= generation + 4'd1;
+        gen_start  <= wr_ptr;
+      end
+    end
+
+  // Data banks, word k of a tile is line k/4, word column k%4. A slot being
+  // filled is pinned, so the head never uses a read that meets a fill write.
   logic [BANKS-1:0][31:0] bank_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : data_bank
-    (* ram_style = "block" *)
-    logic [31:0] memory [SLOTS * 16];
+    (* ram_style = "block", no_rw_check *)
+    logic [31:0] memory [2 ** 11];
 
     always_ff @(posedge clk)
-      if (fill_write && fill_count[3] == b[1] && fill_count[0] == b[0])
-        memory[{fill_slot, fill_count[5:4], fill_count[2:1]}] <= fill_word[31:0];
+      if (fill_write && fill_count[2] == b[1] && fill_count[0] == b[0])
+        memory[{fill_slot, fill_count[3], fill_count[1]}] <= fill_word[31:0];
 
     always_ff @(posedge clk)
-      bank_data[b] <= memory[{b1_slot[b], b1_offset[b]}];
+      bank_data[b] <= memory[b2_address[b]];
   end
 
-  // miss slots and tables
+  // miss slots and class rotations
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      miss_busy <= '0;
-      reissue   <= '0;
-      valid     <= '0;
-      ready     <= '0;
-      pin0      <= '0;
-      pin1      <= '0;
-      gen       <= 1'b0;
-      gen_start <= '0;
-      victim    <= '0;
+      miss_busy   <= '0;
+      reissue     <= '0;
+      resent      <= '0;
+      rotation    <= '0;
+      alloc_count <= '0;
+      done_count  <= '0;
     end else if (frame_start) begin
-      miss_busy <= '0;
-      reissue   <= '0;
-      valid     <= '0;
-      ready     <= '0;
-      pin0      <= '0;
-      pin1      <= '0;
-      gen       <= 1'b0;
-      gen_start <= wr_ptr;
-      victim    <= '0;
+      miss_busy   <= '0;
+      reissue     <= '0;
+      resent      <= '0;
+      rotation    <= '0;
+      alloc_count <= '0;
+      done_count  <= '0;
     end else begin
       if (allocate) begin
-        miss_busy[miss_id]  <= 1'b1;
-        valid[{miss_set, miss_way}] <= 1'b1;
-        ready[{miss_set, miss_way}] <= 1'b0;
-        victim[miss_set]    <= !miss_way;
+        miss_busy[miss_id] <= 1'b1;
+        rotation[pick]     <= rotation[pick] + 2'd1;
+        alloc_count        <= alloc_count + 8'd1;
       end
       if (fill_done) begin
-        ready[fill_slot]  <= 1'b1;
         miss_busy[fill_id] <= 1'b0;
+        resent[fill_id]    <= 1'b0;
+        done_count         <= done_count + 8'd1;
       end
-      if (restart_seen)
+      if (restart_seen) begin
         reissue <= miss_busy;
-      else if (reissuing && !req_full)
+        resent  <= miss_busy;
+      end else if (reissuing && !req_full) begin
         reissue[reissue_id] <= 1'b0;
-
-      // pin generations turn over once the older one has left the FIFO
-      if (rd_ptr == gen_start) begin
-        gen       <= !gen;
-        gen_start <= wr_ptr;
-        if (gen) pin0 <= '0;
-        else     pin1 <= '0;
       end
-      if (enter && c2_fetch)
-        for (int b = 0; b < BANKS; b++)
-          if ((rd_ptr == gen_start) != gen) pin1[{c2_place[b].set, c2_hit[b][1]}] <= 1'b1;
-          else                              pin0[{c2_place[b].set, c2_hit[b][1]}] <= 1'b1;
     end
 
   always_ff @(posedge clk)
     if (allocate) begin
-      miss_slot[miss_id] <= {miss_set, miss_way};
-      miss_base[miss_id] <= c2_place[miss_bank].base;
+      miss_slot[miss_id] <= {pick, pick_tile.set, pick_way};
+      miss_base[miss_id] <= pick_base;
     end
 
   // data return: bank words, then the tap crossbar
@@ -522,8 +587,8 @@ module tile_cache
     end
 
   always_ff @(posedge clk) begin
-    d1       <= b1;
-    d1_fetch <= b1_fetch && !b1_void;
+    d1       <= b2;
+    d1_fetch <= b2_fetch && !b2_void;
     d2       <= d1;
     d2_fetch <= d1_fetch;
     d2_data  <= bank_data;
@@ -549,11 +614,10 @@ module tile_cache
     end
   end
 
-  assign stall = (b1_valid && b1_fetch && !b1_ready) || (c2_valid && missing && !allocate);
+  assign stall = (b2_valid && b2_fetch && !b2_void && b2_wait) || (c2_valid && missing && !allocate);
 
   // frame_tag is not needed here: the epoch also steps on resets
   logic unused;
-  assign unused = ^{frame_tag, fill_word[33:32], fill_word[25:0]};
-
+  assign unused = ^{frame_tag, fill_word[33:32], fill_word[24:0], pick_tile.used, pick_tile.tag};
 
 endmodule

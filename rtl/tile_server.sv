@@ -1,5 +1,5 @@
 // Tile server for the four lanes' caches. It takes tile requests round robin,
-// reads the 64 words of each tile from the read bank through pingpong, and
+// reads the 16 words of each tile from the read bank through pingpong, and
 // writes a header and the words into the requesting lane's fill FIFO. Every
 // word in flight holds a place in a 32-entry queue, so responses always have
 // room while a fill FIFO is full. After its own reset the server first writes
@@ -50,7 +50,7 @@ module tile_server
     logic [1:0] lane;
     logic       header;
     logic [3:0] epoch;
-    logic [1:0] id;
+    logic [2:0] id;
   } entry_t;
 
   entry_t          queue [QUEUE_DEPTH];
@@ -74,14 +74,14 @@ module tile_server
   always_ff @(posedge clk)
     if (rsp_valid) response[response_wr[QUEUE_BITS-1:0]] <= {rsp_perr, rsp_data};
 
-  // issue: one request at a time, header first, then 8 lines of 8 words
+  // issue: one request at a time, header first, then 4 lines of 4 words
   logic        busy, header_done;
   logic [1:0]  lane, last_lane, pick;
   logic        pick_valid;
   logic [3:0]  epoch;
-  logic [1:0]  id;
+  logic [2:0]  id;
   logic [20:0] line_base;
-  logic [5:0]  word;
+  logic [3:0]  word;
   logic [3:0]  eligible;
   logic        room;
 
@@ -105,7 +105,7 @@ module tile_server
 
   assign queue_push = busy && room;
   assign rd_req     = queue_push && header_done;
-  assign rd_addr    = {line_base[20:3], word[2:0]};
+  assign rd_addr    = {line_base[20:2], word[1:0]};
 
   always_comb begin
     queue_in.lane   = lane;
@@ -123,7 +123,7 @@ module tile_server
         busy      <= 1'b1;
         last_lane <= pick;
       end
-    end else if (rd_req && word == 6'd63) begin
+    end else if (rd_req && word == 4'd15) begin
       busy <= 1'b0;
     end
 
@@ -131,7 +131,7 @@ module tile_server
     if (!busy) begin
       lane        <= pick;
       epoch       <= req_data[pick][35:32];
-      id          <= req_data[pick][31:30];
+      id          <= req_data[pick][31:29];
       line_base   <= req_data[pick][20:0];
       word        <= '0;
       header_done <= 1'b0;
@@ -139,7 +139,7 @@ module tile_server
       header_done <= 1'b1;
       if (rd_req) begin
         word <= word + 1'b1;
-        if (word[2:0] == 3'd7) line_base <= line_base + 21'(ROW_STRIDE);
+        if (word[1:0] == 2'd3) line_base <= line_base + 21'(ROW_STRIDE);
       end
     end
 
@@ -152,7 +152,7 @@ module tile_server
 
   always_comb
     if (head.header)
-      out_word = {FILL_HEADER, 2'b00, head.epoch, head.id, 26'd0};
+      out_word = {FILL_HEADER, 2'b00, head.epoch, head.id, 25'd0};
     else
       out_word = {1'b0, response[response_rd[QUEUE_BITS-1:0]][32], 2'b00,
                   response[response_rd[QUEUE_BITS-1:0]][31:0]};
@@ -179,7 +179,7 @@ module tile_server
   // The swap needs no action here: requests sent before a lane's frame start
   // carry that lane's old epoch and are dropped by the lane.
   logic unused;
-  assign unused = ^{por_n, swap, frame_no, req_data[0][29:21], req_data[1][29:21],
-                    req_data[2][29:21], req_data[3][29:21]};
+  assign unused = ^{por_n, swap, frame_no, req_data[0][28:21], req_data[1][28:21],
+                    req_data[2][28:21], req_data[3][28:21]};
 
 endmodule

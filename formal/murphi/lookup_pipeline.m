@@ -1,77 +1,77 @@
 -- Tile cache lookup pipeline, one rule per warp_clk cycle.
--- C0 reads the valid flops and addresses the tag EBR, C1 compares the EBR
--- word, C2 allocates or parks the sample in the latency FIFO, and the FIFO
--- head leaves once its tiles are ready. A held stage keeps its hit bits and
--- updates them from the allocation of the previous cycle. An allocation
--- writes one way of the tag word. Fills are abstracted to a busy miss slot
--- completing in any cycle.
+-- C1 reads the class tag tables afresh every cycle and compares, C2 holds the
+-- hit bits, allocates at most one tile per cycle from a victim chosen over the
+-- two cycles before, or parks the sample in the latency FIFO. The head leaves
+-- once the fills counted at its entry have completed. Fills complete in the
+-- order of their allocations, one in any cycle. Each class has one set here.
 
 const
-  SETS       : 2;
+  CLASSES    : 2;
   WAYS       : 2;
-  BANKS      : 2;
   MISSES     : 2;
   FIFO_DEPTH : 2;
-  TILES      : 4;   -- tiles 0 to 2 map to set 0, tile 3 to set 1
+  TILES      : 4;   -- tiles 0 to 2 are in class 0, tile 3 in class 1
   IDS        : 2;
-  BUG        : 0;   -- planted faults: 1 C1 ignores the allocation bypass,
-                    -- 2 C2 ignores it, 3 pin generations turn over only
-                    -- when the current one holds samples
+  BUG        : 0;   -- planted faults: 1 allocation in the second cycle in C2,
+                    -- 2 head ignores the fill count, 3 generations turn over
+                    -- only while the FIFO holds samples, 4 enter stamp ignores
+                    -- a turnover in the same cycle
 
 type
-  set_t   : 0..SETS-1;
+  class_t : 0..CLASSES-1;
   way_t   : 0..WAYS-1;
-  bank_t  : 0..BANKS-1;
-  miss_t  : 0..MISSES-1;
   tile_t  : 0..TILES-1;
   seq_t   : 0..2*FIFO_DEPTH-1;
   id_t    : 0..IDS-1;
-  gen_t   : 0..1;
-  input_t : 0..TILES*TILES;   -- 0 none, then tile pairs
-
-  word_t  : array [way_t] of tile_t;
-  hits_t  : array [bank_t] of array [way_t] of boolean;
+  age_t   : enum { NONE, PREV, CURR };   -- stamp against the pin generation
+  count_t : 0..MISSES;
+  input_t : 0..3;   -- 0 none, 1 and 2 tile 0 or 1 alone, 3 tile 2 beside tile 3
 
   sample_t : record
-    tile  : array [bank_t] of tile_t;
-    id    : id_t;
+    tile : tile_t;    -- class 0 tile
+    both : boolean;   -- class 1 tile 3 too
+    id   : id_t;
   end;
+
+  hits_t : array [class_t] of array [way_t] of boolean;
 
   entry_t : record
     sample : sample_t;
-    way    : array [bank_t] of way_t;
+    way    : array [class_t] of way_t;
+    left   : count_t;   -- fills still to complete before it may leave
   end;
 
-  alloc_t : record
-    valid : boolean;
-    set   : set_t;
+  miss_t : record
+    class : class_t;
     way   : way_t;
-    tile  : tile_t;
   end;
 
 var
-  -- tables
-  tagmem   : array [set_t] of word_t;
-  valid    : array [set_t] of array [way_t] of boolean;
-  ready    : array [set_t] of array [way_t] of boolean;
-  victim   : array [set_t] of way_t;
-  pin      : array [gen_t] of array [set_t] of array [way_t] of boolean;
-  gen      : gen_t;
+  -- class tables
+  tag      : array [class_t] of array [way_t] of tile_t;
+  present  : array [class_t] of array [way_t] of boolean;
+  rotation : array [class_t] of way_t;
+  stamp    : array [class_t] of array [way_t] of age_t;
   gen_start: seq_t;
-  miss_busy: array [miss_t] of boolean;
-  miss_set : array [miss_t] of set_t;
-  miss_way : array [miss_t] of way_t;
-  alloc_q  : alloc_t;
+
+  -- misses in allocation order
+  misses   : array [0..MISSES-1] of miss_t;
+  pending  : count_t;
 
   -- stages
   c0_valid : boolean;
   c0       : sample_t;
   c1_valid : boolean;
   c1       : sample_t;
-  c1_hit   : hits_t;
   c2_valid : boolean;
   c2       : sample_t;
   c2_hit   : hits_t;
+  c2_pres  : hits_t;
+  fresh    : boolean;
+  second   : boolean;
+  pinned   : array [class_t] of array [way_t] of boolean;
+  found    : array [class_t] of boolean;
+  victim   : array [class_t] of way_t;
 
   -- latency FIFO
   fifo     : array [0..FIFO_DEPTH-1] of entry_t;
@@ -83,9 +83,19 @@ var
   next_out : id_t;
   drain    : boolean;
 
-function set_of(t : tile_t) : set_t;
+function class_of(t : tile_t) : class_t;
 begin
   if t = TILES-1 then return 1; else return 0; endif;
+end;
+
+function used(s : sample_t; c : class_t) : boolean;
+begin
+  return c = 0 | s.both;
+end;
+
+function tile_in(s : sample_t; c : class_t) : tile_t;
+begin
+  if c = 0 then return s.tile; else return TILES-1; endif;
 end;
 
 function slot_of(s : seq_t) : 0..FIFO_DEPTH-1;
@@ -98,148 +108,148 @@ begin
   return (wr + 2*FIFO_DEPTH - rd) % (2*FIFO_DEPTH);
 end;
 
-function pinned(s : set_t; w : way_t) : boolean;
+function filling(c : class_t; w : way_t) : boolean;
 begin
-  return pin[0][s][w] | pin[1][s][w];
+  for m : 0..MISSES-1 do
+    if m < pending then
+      if misses[m].class = c & misses[m].way = w then return true; endif;
+    endif;
+  endfor;
+  return false;
 end;
 
-function referenced(s : set_t; w : way_t) : boolean;
+-- Stamps are kept as their age against the generation count, so a stale
+-- stamp never aliases back into the count as the RTL's 4-bit stamps can.
+-- That only removes pins the RTL would keep, and allows more victims.
+function pinned_now(c : class_t; w : way_t) : boolean;
+begin
+  return stamp[c][w] != NONE;
+end;
+
+function referenced(c : class_t; w : way_t) : boolean;
 var q : seq_t;
 begin
   q := rd;
   while q != wr do
-    for b : bank_t do
-      if set_of(fifo[slot_of(q)].sample.tile[b]) = s & fifo[slot_of(q)].way[b] = w then
-        return true;
-      endif;
-    endfor;
+    if used(fifo[slot_of(q)].sample, c) & fifo[slot_of(q)].way[c] = w then
+      return true;
+    endif;
     q := (q + 1) % (2*FIFO_DEPTH);
   endwhile;
   return false;
 end;
 
--- both banks on one set 0 tile, or tile 2 beside tile 3
-function legal_input(i : input_t) : boolean;
-var a, b : 0..TILES;
-begin
-  if i = 0 then return true; endif;
-  a := (i - 1) / TILES;
-  b := (i - 1) % TILES;
-  return (a = b & set_of(a) = 0) | (a = 2 & b = 3);
-end;
-
 procedure flush();
 begin
   c0_valid := false;  undefine c0;
-  c1_valid := false;  undefine c1;  undefine c1_hit;
-  c2_valid := false;  undefine c2;  undefine c2_hit;
+  c1_valid := false;  undefine c1;
+  c2_valid := false;  undefine c2;  undefine c2_hit;  undefine c2_pres;
+  fresh := false;  second := false;
   undefine fifo;
   wr := 0;  rd := 0;
-  gen := 0;  gen_start := 0;
-  for g : gen_t do for s : set_t do for w : way_t do pin[g][s][w] := false; endfor; endfor; endfor;
-  for s : set_t do
-    undefine tagmem[s];
-    victim[s] := 0;
-    for w : way_t do valid[s][w] := false; ready[s][w] := false; endfor;
+  gen_start := 0;
+  for c : class_t do
+    rotation[c] := 0;
+    found[c] := false;
+    victim[c] := 0;
+    for w : way_t do
+      undefine tag[c][w];
+      present[c][w] := false;
+      stamp[c][w] := NONE;
+      pinned[c][w] := false;
+    endfor;
   endfor;
-  for m : miss_t do miss_busy[m] := false; undefine miss_set[m]; undefine miss_way[m]; endfor;
-  alloc_q.valid := false;  undefine alloc_q.set;  undefine alloc_q.way;
-  undefine alloc_q.tile;
-  next_out := next_in;
+  undefine misses;
+  pending := 0;
+  next_in := 0;
+  next_out := 0;
 end;
 
 startstate
 begin
-  next_in := 0;
-  next_out := 0;
   drain := false;
   flush();
 end;
 
-ruleset i : input_t; f : 0..MISSES; start : boolean do
+ruleset i : input_t; fill : boolean; start : boolean do
   rule "cycle"
-    legal_input(i) & !(drain & (i != 0 | start))
+    !(drain & (i != 0 | start))
   ==>
   var
-    h1       : hits_t;
-    h2       : hits_t;
-    missing  : boolean;
-    mb       : bank_t;
-    ms       : set_t;
-    found    : boolean;
-    vw       : way_t;
-    free     : boolean;
-    mm       : miss_t;
-    enter    : boolean;
-    allocate : boolean;
-    pop      : boolean;
-    adv1     : boolean;
-    adv0     : boolean;
-    take     : boolean;
-    e        : entry_t;
-    new_alloc: alloc_t;
-    old_tag  : array [set_t] of word_t;
-    old_vld  : array [set_t] of array [way_t] of boolean;
-    turn     : boolean;
-    head     : entry_t;
+    h1        : hits_t;
+    p1        : hits_t;
+    missing   : boolean;
+    pick      : class_t;
+    vw        : way_t;
+    allocate  : boolean;
+    enter     : boolean;
+    pop       : boolean;
+    adv1      : boolean;
+    adv0      : boolean;
+    take      : boolean;
+    turn      : boolean;
+    e         : entry_t;
+    head      : entry_t;
+    new_pin   : array [class_t] of array [way_t] of boolean;
+    new_found : array [class_t] of boolean;
+    new_vict  : array [class_t] of way_t;
+    w         : way_t;
+    done      : boolean;
+    settled   : boolean;
   begin
     if start then
       flush();
     else
-      undefine h1; undefine h2;
-      undefine e; undefine head; undefine mb; undefine ms; undefine vw; undefine mm;
-      new_alloc.valid := false;
-      undefine new_alloc.set; undefine new_alloc.way; undefine new_alloc.tile;
-      old_tag := tagmem;
-      old_vld := valid;
+      undefine h1; undefine p1; undefine e; undefine head; undefine pick; undefine vw;
 
-      -- C1 hit bits after the allocation bypass
+      -- C1 compare against the tables as they stand
       if c1_valid then
-        h1 := c1_hit;
-        if alloc_q.valid & BUG != 1 then
-          for b : bank_t do
-            if alloc_q.set = set_of(c1.tile[b]) then
-              h1[b][alloc_q.way] := alloc_q.tile = c1.tile[b];
-            endif;
+        for c : class_t do
+          for x : way_t do
+            p1[c][x] := present[c][x];
+            h1[c][x] := present[c][x] & used(c1, c) & tag[c][x] = tile_in(c1, c);
+          endfor;
+        endfor;
+      endif;
+
+      -- victim choice, second stage: from the registered pin bits
+      for c : class_t do
+        new_found[c] := false;
+        new_vict[c] := 0;
+        if c2_valid then
+          for step := WAYS - 1 to 0 by -1 do
+            w := (rotation[c] + step) % WAYS;
+            if !pinned[c][w] then new_found[c] := true; new_vict[c] := w; endif;
+          endfor;
+          for x := WAYS - 1 to 0 by -1 do
+            if !c2_pres[c][x] then new_found[c] := true; new_vict[c] := x; endif;
           endfor;
         endif;
-      endif;
+      endfor;
+
+      -- victim choice, first stage: stamps against the generation
+      for c : class_t do
+        for x : way_t do
+          new_pin[c][x] := pinned_now(c, x);
+        endfor;
+      endfor;
 
       -- C2 decision
       enter := false;
       allocate := false;
+      missing := false;
       if c2_valid then
-        h2 := c2_hit;
-        if alloc_q.valid & BUG != 2 then
-          for b : bank_t do
-            if alloc_q.set = set_of(c2.tile[b]) then
-              h2[b][alloc_q.way] := alloc_q.tile = c2.tile[b];
-            endif;
-          endfor;
-        endif;
-        missing := false;
-        for b : bank_t do
-          if !missing & !h2[b][0] & !h2[b][1] then missing := true; mb := b; endif;
+        for c : class_t do
+          if !missing & used(c2, c) & !c2_hit[c][0] & !c2_hit[c][1] then
+            missing := true; pick := c;
+          endif;
         endfor;
+        if BUG = 1 then settled := !fresh; else settled := !fresh & !second; endif;
         if !missing then
           enter := fifo_count() < FIFO_DEPTH;
         else
-          ms := set_of(c2.tile[mb]);
-          found := false;
-          for w : way_t do
-            if !found & !valid[ms][w] then found := true; vw := w; endif;
-          endfor;
-          if !found & ready[ms][victim[ms]] & !pinned(ms, victim[ms]) then
-            found := true; vw := victim[ms];
-          endif;
-          if !found & ready[ms][1 - victim[ms]] & !pinned(ms, 1 - victim[ms]) then
-            found := true; vw := 1 - victim[ms];
-          endif;
-          free := false;
-          for m : miss_t do
-            if !free & !miss_busy[m] then free := true; mm := m; endif;
-          endfor;
-          allocate := found & free;
+          allocate := settled & found[pick] & pending < MISSES;
+          if allocate then vw := victim[pick]; endif;
         endif;
       endif;
 
@@ -247,112 +257,128 @@ ruleset i : input_t; f : 0..MISSES; start : boolean do
       pop := false;
       if rd != wr then
         head := fifo[slot_of(rd)];
-        pop := true;
-        for b : bank_t do
-          if !ready[set_of(head.sample.tile[b])][head.way[b]] then pop := false; endif;
-        endfor;
+        pop := head.left = 0 | BUG = 2;
       endif;
 
       adv1 := c1_valid & (!c2_valid | enter);
       adv0 := c0_valid & (!c1_valid | adv1);
       take := i != 0 & (!c0_valid | adv0);
 
-      -- end of cycle: tables
-      if allocate then
-        assert !referenced(ms, vw) "victim still needed by a parked sample";
-        assert !(valid[ms][vw] & !ready[ms][vw]) "victim is still filling";
-        if valid[ms][vw] then
-          assert !pinned(ms, vw) "victim pinned";
-        endif;
-        tagmem[ms][vw] := c2.tile[mb];
-        valid[ms][vw] := true;
-        ready[ms][vw] := false;
-        victim[ms] := 1 - vw;
-        miss_busy[mm] := true;
-        miss_set[mm] := ms;
-        miss_way[mm] := vw;
-        new_alloc.valid := true;
-        new_alloc.set := ms;
-        new_alloc.way := vw;
-        new_alloc.tile := c2.tile[mb];
-      endif;
-
-      if f < MISSES then
-        if miss_busy[f] then
-          ready[miss_set[f]][miss_way[f]] := true;
-          miss_busy[f] := false;
-          undefine miss_set[f];
-          undefine miss_way[f];
-        endif;
-      endif;
-
-      -- pin generations
       if BUG = 3 then
         turn := rd = gen_start & wr != gen_start;
       else
         turn := rd = gen_start;
       endif;
+
+      -- end of cycle: the oldest fill completes, then the allocation
+      if allocate then
+        assert !referenced(pick, vw) "victim still needed by a parked sample";
+        assert !filling(pick, vw) "victim is still filling";
+      endif;
+
+      done := fill & pending > 0;
+      if done then
+        for m := 0 to MISSES - 2 do
+          if m + 1 < pending then misses[m] := misses[m+1]; else undefine misses[m]; endif;
+        endfor;
+        undefine misses[MISSES-1];
+        pending := pending - 1;
+        for k : 0..FIFO_DEPTH-1 do
+          if !isundefined(fifo[k].left) then
+            if fifo[k].left > 0 then fifo[k].left := fifo[k].left - 1; endif;
+          endif;
+        endfor;
+      endif;
+
+      if allocate then
+        tag[pick][vw] := tile_in(c2, pick);
+        present[pick][vw] := true;
+        stamp[pick][vw] := NONE;
+        rotation[pick] := (rotation[pick] + 1) % WAYS;
+        misses[pending].class := pick;
+        misses[pending].way := vw;
+        pending := pending + 1;
+        c2_hit[pick][vw] := true;
+        c2_pres[pick][vw] := true;
+      endif;
+
+      -- a turnover ages every stamp by one generation
       if turn then
-        gen := 1 - gen;
-        gen_start := wr;
-        for s : set_t do for w : way_t do pin[gen][s][w] := false; endfor; endfor;
+        for c : class_t do
+          for x : way_t do
+            if stamp[c][x] = CURR then stamp[c][x] := PREV;
+            elsif stamp[c][x] = PREV then stamp[c][x] := NONE;
+            endif;
+          endfor;
+        endfor;
       endif;
 
       -- end of cycle: FIFO
-      if enter then
-        e.sample := c2;
-        for b : bank_t do
-          if h2[b][1] then e.way[b] := 1; else e.way[b] := 0; endif;
-          assert !(h2[b][0] & h2[b][1]) "tile in both ways";
-          assert valid[set_of(c2.tile[b])][e.way[b]] "parked on an invalid way";
-          assert tagmem[set_of(c2.tile[b])][e.way[b]] = c2.tile[b] "parked on another tile";
-          pin[gen][set_of(c2.tile[b])][e.way[b]] := true;
-        endfor;
-        fifo[slot_of(wr)] := e;
-        wr := (wr + 1) % (2*FIFO_DEPTH);
-      endif;
-
       if pop then
         assert head.sample.id = next_out "samples out of order";
         next_out := (next_out + 1) % IDS;
-        for b : bank_t do
-          assert valid[set_of(head.sample.tile[b])][head.way[b]] "read from an invalid way";
-          assert tagmem[set_of(head.sample.tile[b])][head.way[b]] = head.sample.tile[b]
-            "read another tile";
+        for c : class_t do
+          if used(head.sample, c) then
+            assert present[c][head.way[c]] "read from an invalid way";
+            assert tag[c][head.way[c]] = tile_in(head.sample, c) "read another tile";
+            assert !filling(c, head.way[c]) "read a tile still filling";
+          endif;
         endfor;
         undefine fifo[slot_of(rd)];
         rd := (rd + 1) % (2*FIFO_DEPTH);
       endif;
 
-      -- end of cycle: stages
       if enter then
-        c2_valid := false; undefine c2; undefine c2_hit;
-      elsif c2_valid then
-        c2_hit := h2;
+        e.sample := c2;
+        e.left := pending;
+        for c : class_t do
+          if used(c2, c) then
+            if c2_hit[c][1] then e.way[c] := 1; else e.way[c] := 0; endif;
+            assert !(c2_hit[c][0] & c2_hit[c][1]) "tile in both ways";
+            assert present[c][e.way[c]] "parked on an invalid way";
+            assert tag[c][e.way[c]] = tile_in(c2, c) "parked on another tile";
+            if turn & BUG = 4 then
+              stamp[c][e.way[c]] := PREV;
+            else
+              stamp[c][e.way[c]] := CURR;
+            endif;
+          else
+            e.way[c] := 0;
+          endif;
+        endfor;
+        fifo[slot_of(wr)] := e;
+      endif;
+
+      if turn then
+        gen_start := wr;
+      endif;
+      if enter then
+        wr := (wr + 1) % (2*FIFO_DEPTH);
+      endif;
+
+      -- end of cycle: stages
+      pinned := new_pin;
+      found := new_found;
+      victim := new_vict;
+      second := fresh;
+      fresh := adv1;
+
+      if enter then
+        c2_valid := false; undefine c2; undefine c2_hit; undefine c2_pres;
       endif;
 
       if adv1 then
         c2_valid := true;
         c2 := c1;
         c2_hit := h1;
+        c2_pres := p1;
         c1_valid := false;
-        undefine c1; undefine c1_hit;
-      elsif c1_valid then
-        c1_hit := h1;
+        undefine c1;
       endif;
 
-      -- tag EBR read (old contents on a same-edge write) and valid flops at C0
       if adv0 then
         c1_valid := true;
         c1 := c0;
-        for b : bank_t do
-          for w : way_t do
-            c1_hit[b][w] := false;
-            if old_vld[set_of(c0.tile[b])][w] then
-              c1_hit[b][w] := old_tag[set_of(c0.tile[b])][w] = c0.tile[b];
-            endif;
-          endfor;
-        endfor;
         c0_valid := false;
         undefine c0;
       endif;
@@ -361,11 +387,16 @@ ruleset i : input_t; f : 0..MISSES; start : boolean do
         c0_valid := true;
         c0.id := next_in;
         next_in := (next_in + 1) % IDS;
-        c0.tile[0] := (i - 1) / TILES;
-        c0.tile[1] := (i - 1) % TILES;
+        if i = 3 then
+          c0.tile := 2;  c0.both := true;
+        else
+          c0.tile := i - 1;  c0.both := false;
+        endif;
       endif;
 
-      alloc_q := new_alloc;
+      if !c2_valid then
+        for c : class_t do found[c] := false; victim[c] := 0; endfor;
+      endif;
     endif;
   end;
 endruleset;
@@ -378,18 +409,18 @@ begin
 end;
 
 invariant "one way a tile"
-  forall s : set_t do
-    (valid[s][0] & valid[s][1]) -> tagmem[s][0] != tagmem[s][1]
+  forall c : class_t do
+    (present[c][0] & present[c][1]) -> tag[c][0] != tag[c][1]
   endforall;
 
 invariant "parked samples are pinned"
   forall k : 0..FIFO_DEPTH-1 do
-    forall b : bank_t do
-      !isundefined(fifo[k].sample.id) ->
-        pinned(set_of(fifo[k].sample.tile[b]), fifo[k].way[b])
+    forall c : class_t do
+      (!isundefined(fifo[k].sample.id) & used(fifo[k].sample, c)) ->
+        pinned_now(c, fifo[k].way[c])
     endforall
   endforall;
 
--- Deadlock shows as a stuttering state once draining: with no new samples
--- every cycle must change something until the pipeline is empty, and an
--- empty pipeline keeps turning over its pin generations.
+-- Once new samples stop, the pipeline can always empty itself.
+liveness "everything drains"
+  drain -> (!c0_valid & !c1_valid & !c2_valid & rd = wr);

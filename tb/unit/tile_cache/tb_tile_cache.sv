@@ -1,9 +1,8 @@
-// Two lanes' tile caches, their crossing FIFOs and the tile server on a bank model
+// Two or four lanes' tile caches, their crossing FIFOs and the tile server on a bank model
 `timescale 1ns / 1ps
-module tb_tile_cache;
+module tb_tile_cache #(parameter int LANES = 2);
   import svm_pkg::*;
 
-  localparam int LANES   = 2;
   localparam int LATENCY = 7;
 
   logic warp_clk = 0, sram_clk = 0;
@@ -40,6 +39,8 @@ module tb_tile_cache;
   logic [20:0] rd_addr;
   logic [31:0] rsp_data;
 
+  logic [1:0] taps_read [LANES];
+
   for (genvar l = 0; l < LANES; l++) begin : lane
     logic        req_wr_en, req_full, fill_rd_en, fill_empty;
     logic [35:0] req_wr_data, fill_rd_data;
@@ -53,6 +54,8 @@ module tb_tile_cache;
       .fill_rd_en, .fill_rd_data, .fill_empty,
       .stall(stall[l])
     );
+
+    assign taps_read[l] = 2'(cache.d1_valid) + 2'(cache.d2_valid);
 
     cdc_fifo request (
       .wr_clk(warp_clk), .wr_rst_n(warp_rst_n), .wr_en(req_wr_en), .wr_data(req_wr_data), .wr_full(req_full),
@@ -99,6 +102,7 @@ module tb_tile_cache;
   typedef struct {
     proj_sample_t s;
     logic         fetch;
+    logic         stale;
   } expect_t;
 
   expect_t expected [LANES][$];
@@ -125,7 +129,7 @@ module tb_tile_cache;
             $display("ERROR lane %0d: sample out of order, col %0d line %0d cam %0d", l,
                      out_sample[l].s.col, out_sample[l].s.line, out_sample[l].s.cam);
             errors++;
-          end else if (e.fetch && !expired) begin
+          end else if (e.fetch && !expired && !e.stale) begin
             if (out_sample[l].d00 != tap(e.s, 0, 0) || out_sample[l].d01 != tap(e.s, 0, 1) ||
                 out_sample[l].d10 != tap(e.s, 1, 0) || out_sample[l].d11 != tap(e.s, 1, 1)) begin
               $display("ERROR lane %0d: taps wrong at ui %0d vi %0d cam %0d", l,
@@ -143,10 +147,13 @@ module tb_tile_cache;
       end
       if (in_valid[l] && in_ready[l])
         expected[l].push_back('{in_sample[l], in_sample[l].in_range && !in_sample[l].none &&
-                                cam_valid[in_sample[l].cam]});
-      // held samples come out after a frame start without taps
+                                cam_valid[in_sample[l].cam], 1'b0});
+      // Held samples come out after a frame start without taps, except those
+      // that already read their banks and are in the two output stages.
       if (frame_start)
-        foreach (expected[l][i]) expected[l][i].fetch = 1'b0;
+        foreach (expected[l][i])
+          if (i >= taps_read[l]) expected[l][i].fetch = 1'b0;
+          else                   expected[l][i].stale = 1'b1;
       if (!warp_rst_n) expected[l].delete();
       if (expected[l].size() != 0 && !out_valid[l]) idle_cycles[l]++;
       else idle_cycles[l] = 0;
@@ -154,9 +161,9 @@ module tb_tile_cache;
         $display("ERROR lane %0d: no output for 3000 cycles with %0d samples waiting", l,
                  expected[l].size());
         if (l == 0)
-          $display("lane 0: b1 %b fetch %b ready %b slots %h %h %h %h busy %b reissue %b fill %0d c2 %b missing %b alloc %b stall %b epoch %0d req_full %b fill_empty %b",
-            lane[0].cache.b1_valid, lane[0].cache.b1_fetch, lane[0].cache.b1_ready,
-            lane[0].cache.b1_slot[0], lane[0].cache.b1_slot[1], lane[0].cache.b1_slot[2], lane[0].cache.b1_slot[3],
+          $display("lane 0: b2 %b fetch %b ready %b addresses %h %h %h %h busy %b reissue %b fill %0d c2 %b missing %b alloc %b stall %b epoch %0d req_full %b fill_empty %b",
+            lane[0].cache.b2_valid, lane[0].cache.b2_fetch, !lane[0].cache.b2_wait,
+            lane[0].cache.b2_address[0], lane[0].cache.b2_address[1], lane[0].cache.b2_address[2], lane[0].cache.b2_address[3],
             lane[0].cache.miss_busy, lane[0].cache.reissue, lane[0].cache.fill_state, lane[0].cache.c2_valid,
             lane[0].cache.missing, lane[0].cache.allocate, lane[0].cache.stall, lane[0].cache.epoch,
             lane[0].req_full, lane[0].fill_empty);
@@ -189,10 +196,14 @@ module tb_tile_cache;
       u = $urandom_range(1277);
       v = $urandom_range(798);
     end
-    // tiles four apart in both directions share a set
+    // Tiles of class 0 whose half row a and half column b give
+    // (b + 3a + 11 cam) mod 32 = 5 share one set, 24 of them for 4 ways.
     if (window_size == 0) begin
-      u = (4 * $urandom_range(19)) * 16 + 4 + $urandom_range(6);
-      v = (4 * $urandom_range(24)) * 8 + 2 + $urandom_range(3);
+      int a, b;
+      a = 3 + 32 * $urandom_range(2);
+      b = ((5 - 3 * a - 11 * int'(s.cam)) % 32 + 32) % 32 + 32 * $urandom_range(1);
+      v = 8 * a + $urandom_range(2);
+      u = 2 * (8 * b + $urandom_range(2)) + $urandom_range(1);
     end
     if (u < 0) u = 0;
     if (u > 1277) u = 1277;
@@ -259,13 +270,19 @@ module tb_tile_cache;
     $display("%-34s %7d samples out, %0d errors so far", name, checked - start_count, errors);
   endtask
 
+  function automatic int waiting();
+    int n = 0;
+    for (int l = 0; l < LANES; l++) n += expected[l].size();
+    return n;
+  endfunction
+
   task automatic drain();
     sending = 0;
     for (int i = 0; i < 4000; i++) begin
-      if (expected[0].size() == 0 && expected[1].size() == 0) break;
+      if (waiting() == 0) break;
       warp_cycles(1);
     end
-    if (expected[0].size() != 0 || expected[1].size() != 0) begin
+    if (waiting() != 0) begin
       $display("ERROR: samples still waiting after drain");
       errors++;
     end
@@ -276,7 +293,7 @@ module tb_tile_cache;
     for (int l = 0; l < LANES; l++) begin
       in_valid[l] = 0;
       in_sample[l] = '0;
-      centre_u[l] = 100 + 500 * l;
+      centre_u[l] = 100 + 300 * l;
       centre_v[l] = 200 + 100 * l;
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -1,18 +1,21 @@
 # Murphi models of the tile cache
 
 Both models are in `formal/murphi/` and run with `make model` (rumur
-v2025.02.02, checker compiled with `cc -O2 -mcx16`, 15 threads). The target
-also plants one fault per switch listed below into a copy of each model and
-fails unless every planted fault gives a counterexample.
+v2025.02.02, checker compiled with `cc -O2 -mcx16`, 15 threads, deadlock
+detection off and a liveness property in each). The target also plants the
+faults listed below into copies of the models and fails unless every one
+gives a counterexample.
 
 ## Results
 
 | Model | Size | States | Rules fired | Time | Verdict |
 |---|---|---|---|---|---|
-| `fill_protocol.m` | 3 tiles, 2 slots, 2 miss slots, 2-word tiles, FIFOs of 2, 4 epochs, 3 frames | 3,197,860 | 9,794,763 | 85 s | no error, liveness proved |
-| `lookup_pipeline.m` | 2 sets x 2 ways, 4 tiles, 2 banks, 2 miss slots, FIFO of 2 | 6,026,280 | 102,446,760 | 97 s | no error |
+| `fill_protocol.m` | 3 tiles, 2 slots, 2 miss slots, 2-word tiles, FIFOs of 2, 4 epochs, 3 frames | 3,197,860 | 9,794,763 | 108 s | no error, liveness proved |
+| `lookup_pipeline.m` | 2 classes of 1 set by 2 ways, 4 tiles, 2 miss slots, FIFO of 2 | 1,331,680 | 12,650,960 | 75 s | no error, liveness proved |
 
-The whole `make model` run took 3 min 34 s.
+The whole `make model` run, with the planted faults, took 3 min 46 s. The
+fill model is unchanged by the move to 16-word tiles and 8 miss slots, since
+it already delivers a tile as a header and two words and uses two miss slots.
 
 The fill model checks that a sample only leaves with its own tile, that the
 tile holds words of that tile and of the frame being rendered (except between
@@ -20,50 +23,63 @@ a swap and the next frame start), that no tile sits in two slots, and that
 every state can drain once new work and the environment stop. A header or
 data word that the parser does not expect is an error.
 
-The pipeline model runs one rule per clock. It checks that a victim is never
-a tile that a parked sample refers to or that is still filling, that a sample
-is parked only on a way holding its tile, that the head reads only valid ways
-holding its tile, that samples leave in order, that a tile never sits in both
-ways, and that every parked sample is pinned. Deadlock shows up as a
-stuttering state once new samples stop.
+The pipeline model was rewritten for the class tables. It runs one rule per
+clock and follows the RTL's registers: C1 compares against the tables as they
+stand, C2 keeps its hit and valid bits and sets them when it allocates, the
+pin bits and the victim of each class are registered one after the other, and
+a sample allocates only from its third cycle in C2. It checks that a victim is
+never a tile that a parked sample refers to and never a tile still filling,
+that a sample is parked only on a way holding its tile, that the head reads
+only valid ways holding its tile and no tile still filling, that samples leave
+in order, that a tile never sits in two ways, that every parked sample is
+pinned, and that the pipeline can always empty itself once new samples stop.
 
 ## Planted faults
 
 | Switch | Fault | Counterexample | Rules fired |
 |---|---|---|---|
-| `fill_protocol` BUG 1 | frame start keeps the epoch | old fill for a miss slot freed at the frame start ("fill for a free miss slot") | 1,750 |
-| `fill_protocol` BUG 2 | restart keeps the epoch | request sent before the restart is served twice ("fill for a free miss slot") | 42,809 |
+| `fill_protocol` BUG 1 | frame start keeps the epoch | old fill for a miss slot freed at the frame start | 1,750 |
+| `fill_protocol` BUG 2 | restart keeps the epoch | request sent before the restart is served twice | 42,809 |
 | `fill_protocol` BUG 3 | restart re-issues nothing | liveness "everything drains" violated | 5,653,497 |
-| `lookup_pipeline` BUG 1 | C1 ignores the allocation bypass | "one way a tile" | 7,570 |
-| `lookup_pipeline` BUG 2 | C2 ignores the allocation bypass | "one way a tile" | 1,510 |
-| `lookup_pipeline` BUG 3 | pin generations turn over only while the current one holds samples | deadlock | 722 |
+| `lookup_pipeline` BUG 1 | allocation in the second cycle in C2 | "victim still needed by a parked sample" | 2,080 |
+| `lookup_pipeline` BUG 2 | head ignores the fill count | "read a tile still filling" | 419 |
+| `lookup_pipeline` BUG 3 | generations turn over only while the FIFO holds samples | none at this size | 10,456,080 |
+| `lookup_pipeline` BUG 4 | enter stamp ignores a turnover in the same cycle | invariant "parked samples are pinned" | 2,610 |
 
-`make model` runs BUG 1 of the fill model and BUGs 1 and 3 of the pipeline
-model. BUGs 2 of both models were run by hand in the same way.
+`make model` runs BUG 1 of the fill model and BUGs 1, 2 and 4 of the
+pipeline model. The fill model's BUGs 2 and 3 come from the run before the
+change. Pipeline BUG 3 needs two samples to park after the same turnover and
+leave together, which a FIFO of 2 cannot hold, because a sample parks only
+when the FIFO had room at the start of the cycle. A run with a FIFO of 3 did
+not finish its liveness proof within 5 minutes, so that fault is not shown.
 
 ## Counterexamples during development
 
+The first version of the new pipeline model ran past 5 minutes (over 49
+million states with absolute 2-bit generation counts). The stamps were then
+kept as their age against the count (current, previous, none), a frame start
+now returns the model to its start state, and the lone tile-2 sample was
+dropped, since the pair of tiles 2 and 3 covers it. The stuttering deadlock
+check then flagged the drained pipeline, which no longer changes state, so
+the check became the liveness property above.
+
 No counterexample against the intended design came from either model. The
-first runs failed on modelling errors (the default stuttering deadlock check
-in a model that drains to a stop, and shifting undefined FIFO entries), which
-were fixed in the models.
+unit testbench found two faults of the testbench itself during the change: a
+sample that had read its banks before a frame start was expected without
+taps, and then with taps of the new frame. Both are fixed in the testbench,
+and the specification says which samples keep their taps.
 
-The unit testbench then found one fault that the fill model cannot show,
-because it fires an allocation and a restart word as separate atomic rules.
-In the RTL a miss allocated in the same cycle as the restart word left with
-the old epoch, while the restart copied the busy mask before that miss was
-added, so its fill was dropped and the lane hung. Allocation is now held off
-in the cycle of a restart word. The case "access right after resets" covers
-it, and removing the hold-off makes the testbench fail.
-
-Every counterexample above maps to a testbench case:
+Every counterexample maps to a testbench case, and the pipeline faults were
+also planted in copies of the RTL, each of which fails `make cache-test` on
+seed 1 with wrong taps:
 
 | Counterexample | Testbench case |
 |---|---|
 | old fill after a frame start | frame start with fills in flight |
 | restart keeps the epoch, restart re-issues nothing | across sram reset |
-| missing allocation bypass | two misses on one tile, one set with many tags |
-| pin generations stuck | one set with many tags, scattered |
+| allocation in the second cycle in C2 | one set, many tags (RTL copy fails) |
+| head ignores the fill count | local window (RTL copy fails) |
+| victims chosen without pins | one set, many tags (RTL copy fails) |
 | allocation in the cycle of a restart | access right after resets |
 
 ## What the models leave out
@@ -74,8 +90,11 @@ epoch steps happen while the tile server holds it. The server holds a tile
 only while a fill FIFO is blocked, which lasts one lane reset.
 
 The fill model serves one lane and delivers a tile as a header and two words.
-The pipeline model abstracts a fill to a miss slot completing in any cycle,
-never has a full request FIFO, flushes its stages at a frame start (the RTL
-lets held samples out without taps, and such samples read no table), and
-models two of the four banks. A loop that only flips the pin generation with
-a sample stuck in C2 would not be seen as a deadlock.
+The pipeline model takes it as given that fills complete in the order of their
+allocations, one in any cycle, and it has no restart, so the wait for re-sent
+requests at the head is covered only by the testbench. It never has a full
+request FIFO, clears everything at a frame start in one step (the RTL sweeps
+the tags for 32 cycles and lets held samples out without taps), has one set
+per class and 2 ways instead of 32 sets and 4, and models the stamps as ages,
+so the aliasing of the RTL's 4-bit stamps after 16 generations, which only
+pins a way longer, is not in it.
