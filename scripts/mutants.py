@@ -140,23 +140,65 @@ def apply_row(row, destination):
     return None
 
 
+def run_check(tree, targets, log):
+    """Run the check targets in a tree; return (exit code, failing test names, summary seen)."""
+    with open(log, "w") as out:
+        result = subprocess.run(["make", "--no-print-directory", "-C", str(tree)] + targets.split(),
+                                stdout=out, stderr=subprocess.STDOUT)
+    text = Path(log).read_text(errors="replace")
+    failing = set(re.findall(r"^FAIL (\S+)", text, re.M))
+    summary = re.search(r"^\d+ passed, \d+ failed$", text, re.M) is not None
+    return result.returncode, failing, summary
+
+
+def prepare_tree(row_id):
+    work = Path("build/mutants") / row_id
+    work.mkdir(parents=True, exist_ok=True)
+    return work
+
+
 def run_one(row):
     if row["status"].startswith("equivalent"):
-        return row["id"], "equivalent", row["status"]
-    work = Path("build/mutants") / row["id"]
+        return row, None
+    work = prepare_tree(row["id"])
     problem = apply_row(row, work / "tree")
     if problem:
-        return row["id"], "error", problem
+        return row, problem
     (work / "tree" / "build").mkdir(exist_ok=True)
-    log = work / "check.log"
     start = time.time()
-    with open(log, "w") as out:
-        result = subprocess.run(["make", "--no-print-directory", "-C", str(work / "tree"), row["check"]],
-                                stdout=out, stderr=subprocess.STDOUT)
-    seconds = time.time() - start
-    if result.returncode == 0:
-        return row["id"], "survived", f"{row['check']} passed in {seconds:.0f} s, log {log}"
-    return row["id"], "killed", f"{row['check']} failed in {seconds:.0f} s, log {log}"
+    outcome = run_check(work / "tree", row["check"], work / "check.log")
+    return row, (outcome, time.time() - start, work / "check.log")
+
+
+def classify(row, result, baselines):
+    if row["status"].startswith("equivalent"):
+        return row["id"], "equivalent", row["status"]
+    if isinstance(result, str):
+        return row["id"], "error", result
+    (code, failing, summary), seconds, log = result
+    base_code, base_failing, _ = baselines[row["check"]]
+    detail = f"{row['check']} in {seconds:.0f} s, log {log}"
+    if code != 0 and not summary and not failing:
+        return row["id"], "error", "the check did not run to its end (does the mutant build?) " + detail
+    if (code != 0 and base_code == 0) or (failing - base_failing):
+        newly = sorted(failing - base_failing)
+        return row["id"], "killed", f"newly failing {newly or ['exit code']}, " + detail
+    return row["id"], "survived", detail
+
+
+def baseline(check):
+    work = prepare_tree("baseline-" + check.replace(" ", "+"))
+    tree = work / "tree"
+    if tree.exists():
+        shutil.rmtree(tree)
+    files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    for path in files:
+        target = tree / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if Path(path).is_file():
+            shutil.copy2(path, target)
+    (tree / "build").mkdir(exist_ok=True)
+    return check, run_check(tree, check, work / "check.log")
 
 
 def run(args):
@@ -170,8 +212,14 @@ def run(args):
         print("mutants: no row plants a fault in the constraints")
         print("0 passed, 1 failed")
         sys.exit(1)
-    with ThreadPoolExecutor(max_workers=len(rows)) as pool:
-        outcomes = list(pool.map(run_one, rows))
+    checks = sorted({row["check"] for row in rows if not row["status"].startswith("equivalent")})
+    with ThreadPoolExecutor(max_workers=len(rows) + len(checks)) as pool:
+        base_jobs = [pool.submit(baseline, check) for check in checks]
+        row_jobs = [pool.submit(run_one, row) for row in rows]
+        baselines = dict(job.result() for job in base_jobs)
+        outcomes = [classify(*job.result(), baselines) for job in row_jobs]
+    for check, (code, failing, _) in baselines.items():
+        print(f"baseline {check}: exit {code}, failing {sorted(failing)}")
     bad = 0
     for row_id, outcome, detail in outcomes:
         print(f"{row_id} {outcome}: {detail}")
