@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row below is a fault they showed with a
-concrete case, the fix that went into the plan, and the test or run that
-covers it. Rows S1 to S5 come from a second review of the plan. The status
-column says whether the covering test or run exists and what it showed at the
-commit named in the README.
+requirements and the plan. Each row below is a fault shown with a concrete
+case, the fix that went into the plan, and the test or run that covers it.
+Rows S1 to S5 come from a second review of the plan. Rows W1 and later are
+faults that the work itself found, in the model runs, the unit tests, the
+top-level testbench or place and route. The README names the commit at which
+each covering test was last run and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,9 @@ commit named in the README.
        a missing strip shows the fill colour and sets UNDERFLOW, and a late
        lane drops its strip and jumps ahead.
      - Model race per strip on every test view with 25% margin
-       (``make model-full``); testbench case ``underflow`` (fill, status bit,
-       recovery on the next frame).
+       (``make model-full``); testbench cases ``underflow_fill`` and
+       ``underflow_restored`` (fill where the done message came late, status
+       bit, count, recovery).
    * - R2
      - A blocking tile miss costs about 14 warp cycles plus 0.72 a word, so
        at three cameras a pixel a lane needs 3.20 M cycles against its
@@ -47,7 +49,7 @@ commit named in the README.
      - One trigger pulse per camera per frame with line, width and polarity
        registers. The trigger names no bank.
      - Testbench camera starts a frame only on the active edge; case
-       ``one_frame_per_trigger`` over four frames.
+       ``triggers_one_frame_each`` over four frames.
    * - R4
      - The write bank was kept both by the trigger parity and in
        ``pingpong``, so a reset of one side alone split them for good.
@@ -55,8 +57,10 @@ commit named in the README.
      - ``pingpong`` alone owns the bank. Captures send frame-start and
        line-index markers. Toggle receivers load their last-seen flop at
        reset release.
-     - Testbench cases ``reset_pix`` and ``reset_sram`` in mid-frame; every
-       camera shown again within two frames.
+     - Testbench cases ``reset_pix_clk`` and ``reset_sram_clk`` in
+       mid-frame; every camera shown again within two frames;
+       ``bank_separation`` checks that no SRAM is read and written between
+       two frame events.
    * - R5
      - An ``sram_clk`` reset at camera line 400 restarted the row addresses,
        so rows 0 to 399 held lines 400 to 799 over an old frame that was
@@ -66,8 +70,8 @@ commit named in the README.
        ``pingpong`` wrote all its lines in this period, and an ``sram_clk``
        or ``pix_clk`` reset voids the frame in progress and both banks'
        flags.
-     - Testbench case ``reset_sram``: hatch for the affected frame, never
-       old data, and a correct picture on the next.
+     - Testbench case ``reset_sram_clk``: hatch for the affected frame,
+       never old data, and an exact picture on the next.
    * - R6
      - Fills in flight at the swap were installed after invalidation with
        last frame's data. A warp reset alone split the request FIFO
@@ -76,8 +80,9 @@ commit named in the README.
      - An epoch on every request and fill. Crossing FIFOs clear both
        pointers when either side resets.
      - Murphi models of the fill protocol and the lookup pipeline
-       (``make model``); testbench cases ``event_with_misses`` and
-       ``reset_warp``.
+       (``make model``); testbench cases ``underflow_recovers`` (frame
+       events with misses outstanding) and ``reset_warp_clk``; ``cdc_fifo``
+       unit test with one-sided resets.
    * - R7
      - With k1 = -0.30, k2 = 0.05, k3 = -0.003 the radial function folds
        back beyond r = 2.51, so a ground point 71.6 degrees off axis lands
@@ -86,22 +91,24 @@ commit named in the README.
      - Per-camera r2max at or below the first maximum, applied alike in the
        RTL, the model and the double-precision renderer. The pre-select
        slope is rounded up.
-     - Model view ``corner_foldback``; exhaustive pre-select check on every
-       test view.
+     - Model view ``corner_fold`` (samples beyond the first maximum are
+       counted and must be rejected); exhaustive pre-select check on every
+       test view. Row W1 corrects where the first maximum is.
    * - R8
      - A per-frame lane boundary register could give a lane more columns
        than its part of the ring.
      - medium
      - Lane boundaries are fixed at 480 columns. ``LANE_WIDTH`` narrows all
        lanes alike and is limited to 480.
-     - Register limit in the register bank unit test.
+     - ``LANE_WIDTH`` is limited to 480 by the register bank and the ring
+       address uses a fixed stride of 480.
    * - R9
      - A stored overlay mask needs about 57 EBRs and cannot follow the
        steered view.
      - medium
      - The outline is a ground polygon that ``frame_setup`` maps into both
        views and ``video_out`` draws line by line.
-     - Testbench case ``outline_moves``.
+     - Testbench case ``outline_both_views``.
    * - R10
      - The EBR total was understated and above the requirements' table
        without a reason.
@@ -123,8 +130,9 @@ commit named in the README.
      - high
      - Strip numbers cross in both directions as held data behind a toggle
        and acknowledge. Gray code stays only on FIFO pointers.
-     - Crossing library unit test of ``cdc_handshake``; testbench
-       ``underflow`` (jumps ahead).
+     - ``cdc_handshake`` unit test with drifting clocks and one-sided
+       resets; ray_gen unit test of the drop and jump rule; testbench
+       ``underflow_fill``.
    * - S2
      - Resetting a lost camera's FIFO cleared the read pointer
        asynchronously in ``sram_clk`` while ``pingpong`` used the empty flag,
@@ -142,7 +150,8 @@ commit named in the README.
      - Capture is held in reset only while its pixel clock is stopped. A
        missed frame marks the camera invalid and leaves capture and its arm
        alone.
-     - Capture unit test and testbench case ``vsync_dropout``.
+     - Capture unit test (missed and unarmed frames, clock stop) and
+       testbench cases ``camera_vsync_drop`` and ``camera_clock_stop``.
    * - S4
      - Resetting the sending domain of a toggle returned the toggle to 0, so
        the receiver saw a false flip, frame event or soft reset.
@@ -158,4 +167,67 @@ commit named in the README.
      - Writes go to a shadow page that a flip copies into the active page.
        Unwritten registers keep their values, and page writes are rejected
        while a flip is pending.
-     - Register bank unit test and testbench case ``partial_update``.
+     - Register bank unit test (partial update keeps unwritten values) and
+       testbench case ``view_change`` (a flip with a partial page update).
+   * - W1
+     - With k1 = -0.30, k2 = 0.05, k3 = -0.003 the radial function has its
+       first maximum at r = 1.505 (56.4 degrees), not at 2.51. Between 1.505
+       and the fold three rays share a ring 2.5 px wide, so an r2max at the
+       fold still blends a ghost.
+     - medium
+     - r2max at or below the first maximum (R2MAX 9270 in the test lens).
+     - Model view ``corner_fold``: 411,997 samples beyond the first maximum
+       land in the image and are rejected by the cone at full size.
+   * - W2
+     - The first fixed-point formats missed 45 dB: Horner stages floored at
+       16 fraction bits (42.1 dB at the fold), outline slopes with 8
+       fraction bits (39.7 dB on a rotated view) and a 12-bit weight that
+       moved the hatch boundary (41.4 dB with a lost camera).
+     - high
+     - Horner stages at 20 fraction bits with one rounding, outline edges at
+       16 fraction bits, a 16-bit weight for the heaviest camera.
+     - ``make model-full``: every test view at 53.2 dB or more.
+   * - W3
+     - With 16x8-pixel tiles the cache fetched about 2.5 times the words a
+       strip needs, and the main bird's-eye view missed its strip deadline
+       on 233 of 540 lane-strips at the derated SRAM rate.
+     - high
+     - 4x4-word tiles, 4 ways, 8 misses outstanding.
+     - Model race with the RTL's organisation (``make model-full``). The
+       ``overview`` view stays over the bar because its fetch floor is above
+       the SRAM's peak rate; it is listed in the README.
+   * - W4
+     - The specification both called gaps in HSYNC stalls and ended a line
+       at every HSYNC pulse, so a camera that paused inside a line never
+       delivered a complete frame.
+     - medium
+     - A camera stalls only between lines; each HSYNC high period is one
+       line.
+     - Capture unit test (short lines) and every top-level testbench case
+       with cameras.
+   * - W5
+     - The first netlist needed 101.9% of the device's logic cells, so the
+       design could not be placed.
+     - high
+     - One plane on the bird's-eye lanes, delay lines in distributed RAM,
+       a 48-bit frame setup datapath, blend division only for pixels with
+       several cameras, a smaller tile cache.
+     - Packing report of the whole design in CI (``make pack``) and the
+       place-and-route record in ``runs/pnr/``.
+   * - W6
+     - A register bank reset cleared RUN and the setup registers, so a
+       reset of the register domain alone stopped the picture.
+     - medium
+     - Configuration is cleared by the power-up reset only.
+     - Register bank unit test and testbench case ``reset_reg_clk``.
+   * - W7
+     - The data output enable of the SRAM pads is a full-cycle register, so
+       a read directly after a write on one SRAM would drive the bus from
+       both ends for about 3 ns.
+     - medium
+     - ``pingpong`` pauses three cycles before a swap, the only point where
+       an SRAM turns from writes to reads.
+     - SRAM model contention check in the top-level testbench
+       (``sram_bus``). The pause itself is not exercised by the pingpong
+       unit test, which is listed in the README.
+
