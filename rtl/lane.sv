@@ -44,20 +44,46 @@ module lane
   output logic        stall
 );
 
+  // constant bus and start, one register stage at the lane
+  // The bus is broadcast from frame_setup to all four lanes across the die, so
+  // every lane takes it through its own register. Start is delayed alike to
+  // keep it behind the last constant write.
+  logic        const_we_q, start_q;
+  logic [3:0]  const_lanes_q, frame_tag_q, cam_valid_q;
+  logic [7:0]  const_addr_q;
+  logic [47:0] const_data_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      const_we_q <= 1'b0;
+      start_q    <= 1'b0;
+    end else begin
+      const_we_q <= const_we;
+      start_q    <= start;
+    end
+
+  always_ff @(posedge clk) begin
+    const_lanes_q <= const_lanes;
+    const_addr_q  <= const_addr;
+    const_data_q  <= const_data;
+    frame_tag_q   <= frame_tag;
+    cam_valid_q   <= cam_valid;
+  end
+
   // lane constants
   logic        const_hit;
   logic [23:0] hatch_rgb, uncovered_rgb;
   logic [11:0] lane_base;
   logic [8:0]  width_load;
 
-  assign const_hit = const_we && const_lanes[LANE];
+  assign const_hit = const_we_q && const_lanes_q[LANE];
 
   always_ff @(posedge clk)
     if (const_hit) begin
-      if (const_addr == 8'(LC_HATCH))      hatch_rgb     <= const_data[23:0];
-      if (const_addr == 8'(LC_UNCOVERED))  uncovered_rgb <= const_data[23:0];
-      if (const_addr == 8'(LC_LANE_BASE))  lane_base     <= const_data[11:0];
-      if (const_addr == 8'(LC_LANE_WIDTH)) width_load    <= const_data[8:0];
+      if (const_addr_q == 8'(LC_HATCH))      hatch_rgb     <= const_data_q[23:0];
+      if (const_addr_q == 8'(LC_UNCOVERED))  uncovered_rgb <= const_data_q[23:0];
+      if (const_addr_q == 8'(LC_LANE_BASE))  lane_base     <= const_data_q[11:0];
+      if (const_addr_q == 8'(LC_LANE_WIDTH)) width_load    <= const_data_q[8:0];
     end
 
   // frame state
@@ -78,9 +104,9 @@ module lane
       need_tag      <= '0;
       need_strip    <= '0;
     end else begin
-      if (start) begin
-        frame_tag_run <= frame_tag;
-        cam_valid_run <= cam_valid;
+      if (start_q) begin
+        frame_tag_run <= frame_tag_q;
+        cam_valid_run <= cam_valid_q;
         last_col      <= width_load - 9'd1;
       end
       if (need_valid) begin
@@ -105,22 +131,22 @@ module lane
   // Lanes 0 and 1 render only the bird's-eye view, which is all on plane 0.
   ray_gen #(.PLANES(LANE < 2 ? 1 : 2)) rays (
     .clk, .rst_n,
-    .const_we(const_hit), .const_addr, .const_data,
-    .start, .need_known, .need_strip,
+    .const_we(const_hit), .const_addr(const_addr_q), .const_data(const_data_q),
+    .start(start_q), .need_known, .need_strip,
     .out_valid(ray_valid), .out_ready(ray_ready), .out_sample(ray),
     .busy(ray_busy)
   );
 
   project projection (
     .clk, .rst_n,
-    .const_we(const_hit), .const_addr, .const_data,
+    .const_we(const_hit), .const_addr(const_addr_q), .const_data(const_data_q),
     .in_valid(ray_valid), .in_ready(ray_ready), .in_sample(ray),
     .out_valid(proj_valid), .out_ready(proj_ready), .out_sample(projected)
   );
 
   tile_cache cache (
     .clk, .por_n, .rst_n,
-    .frame_start(start), .frame_tag, .cam_valid,
+    .frame_start(start_q), .frame_tag(frame_tag_q), .cam_valid(cam_valid_q),
     .in_valid(proj_valid), .in_ready(proj_ready), .in_sample(projected),
     .out_valid(taps_valid), .out_sample(taps),
     .req_wr_en, .req_wr_data, .req_full,
@@ -143,7 +169,7 @@ module lane
 
   assign entered        = ray_valid && ray_ready && ray.first;
   assign in_flight_next = in_flight + 10'(entered) - 10'(pixel_valid);
-  assign current        = pixel_valid && stale == 0 && !start;
+  assign current        = pixel_valid && stale == 0 && !start && !start_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -151,7 +177,7 @@ module lane
       stale     <= '0;
     end else begin
       in_flight <= in_flight_next;
-      if (start)                         stale <= in_flight_next;
+      if (start_q)                       stale <= in_flight_next;
       else if (pixel_valid && stale != 0) stale <= stale - 10'd1;
     end
 
@@ -195,7 +221,7 @@ module lane
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)           done_pending <= 1'b0;
-    else if (start)       done_pending <= 1'b0;
+    else if (start_q)     done_pending <= 1'b0;
     else if (strip_end_q) done_pending <= 1'b1;
     else if (done_send)   done_pending <= 1'b0;
 
