@@ -1301,22 +1301,34 @@ Lane and display race
 The race model walks each lane's samples in the order of ``ray_gen``, one
 sample a lane cycle, through a model of its ``tile_cache`` and one SRAM read
 queue shared by the four lanes, and plays this against the display. The
-cache is organised as the section "Tile cache and fill protocol" states (128
-tiles of 8 words by 8 lines, 2 ways, 4 miss slots, 128 parked samples), and
-a sample with k misses takes k + 1 cycles. These are the other rules and the
-derated rates.
+cache follows the section "Tile cache and fill protocol". It has the same
+classes, set hash, tags and victim rule, the round-robin counter of each
+class, 8 miss slots and the 128-sample latency FIFO. Pins are kept by FIFO
+generation with 4-bit stamps, and the model lets a stamp alias after 16
+turns as the RTL does. A sample that hits spends one cycle in C2, and one
+with k misses spends k + 3, allocating lowest class first from its third
+cycle. The victim sees the generation of three cycles before. A fetching
+sample leaves the FIFO once every fill allocated before it has completed,
+and never sooner than 4 cycles after it parks. These are the other rules and
+the derated rates.
 
 =============================== ===============================================
 Item                            Value
 =============================== ===============================================
 Lane clock                      67.5 MHz (75% of 90 MHz)
-Tile reads                      65.6 Mword/s shared (75% of 70% of 125 MHz)
-Fill timing                     a tile starts at the earliest 6 lane cycles
-                                after its allocation and is ready 14 lane
+Tile reads                      65.6 Mword/s shared (75% of 70% of 125 MHz),
+                                so a 16-word tile holds the queue for 244 ns
+Request                         the queue can start a tile 6 lane cycles
+                                after its allocation
+Fill                            the pop that a fill allows comes 14 lane
                                 cycles after its last word leaves the queue,
-                                but the lane writes at most one fill word a
-                                cycle
-Lane start                      3,983 lane cycles after the frame event
+                                and at least 17 lane cycles after the lane's
+                                previous fill (one fill word a cycle)
+Lane start                      3,983 lane cycles after the frame event, plus
+                                204 (lanes 0 and 1) or 425 (lanes 2 and 3)
+                                cycles for the increment tables and 43 from
+                                issue to C2
+Tail                            35 lane cycles from the pop to the ring write
 Ring slot                       strip s may start once strip s - 2 is on
                                 display
 Deadline of strip s             column 0 of line 8s, less 0.2 us for the
@@ -1326,85 +1338,75 @@ Late strip                      shown as fill; a lane still on strip s when
                                 the strip on display
 =============================== ===============================================
 
-The model releases a pinned tile when its last parked sample leaves, while
-the RTL releases pins by FIFO generation, a little later. The model is
-therefore slightly optimistic on replacement stalls.
+The latencies are counted from the stages and not measured. The model
+simplifies the RTL in these ways.
+
+* The read queue serves tiles in the order of their requests, while
+  ``tile_server`` takes the lanes round robin, one tile at a time.
+* The request and fill crossings are fixed latencies, and the front end
+  issues one sample a cycle whenever the cache takes one. A strip drop
+  acts between two samples.
+* Epochs, restart words, resets and the 32-cycle sweep are left out. The
+  sweep ends before the first sample.
+
+``tile_server`` spends 18 cycles on a tile (the pick, the header and 16
+reads), so it reaches 111.1 Mword/s, and 83.3 Mword/s with the 25% margin.
+The model was also run at 90.9 Mword/s, the derated rate that the 64-word
+tiles of the first cache gave.
 
 In the table, demand is the tile words of the whole frame with nothing
 dropped, and the floor is the largest number of tap words that any one
 strip index (four lanes) needs for the first time in the frame, which no
 cache can fetch in fewer words. One strip time of reads is 15,556 words at
-65.6 Mword/s and 21,547 words at 90.9 Mword/s. Late counts are lane-strips
-of 540.
+65.6 Mword/s, 19,745 at 83.3 and 21,547 at 90.9. Late counts are
+lane-strips of 540.
 
-============= =========== ============ ========= ============ ============
-Case          Demand      Worst strip  Floor     Late at      Late at
-              (words)     (words)      (words)   65.6 Mword/s 90.9 Mword/s
-============= =========== ============ ========= ============ ============
-bev_rear      2,654,016   35,584       14,255    233          116
-overview      3,504,384   92,928       36,108    236          181
-corner_fold   1,373,952   19,264       7,628     17           0
-lost_camera   2,024,320   24,384       10,465    83           12
-sweep 0 to 7  2.65 M to   27,840 to    11,975 to 233 to 314   76 to 125
-              2.77 M      35,584       14,255
-============= =========== ============ ========= ============ ============
+============= =========== =========== ========= ======= ======= =======
+Case          Demand      Worst strip Floor     Late at Late at Late at
+              (words)     (words)     (words)   65.6    83.3    90.9
+============= =========== =========== ========= ======= ======= =======
+bev_rear      1,580,496   23,520      14,255    52      25      0
+overview      2,249,776   60,192      36,108    164     144     136
+corner_fold   612,048     9,712       7,628     0       0       0
+lost_camera   1,207,520   16,016      10,465    0       0       0
+sweep 0 to 7  1.38 M to   15,264 to   11,975 to 0 to 52 0 to 25 0
+              1.58 M      23,520      14,255
+============= =========== =========== ========= ======= ======= =======
 
-The bar (every strip in time at the derated rates) is not met on any test
-view. Lane cycles are not the limit, since no lane-strip issues more than
-8,657 samples against 16,000 lane cycles. Three things add up.
+The bar (every strip in time at 65.6 Mword/s and 67.5 MHz) is met by
+``corner_fold``, ``lost_camera`` and ``sweep`` frames 4 to 6, frame 4 by
+only 0.3 us. Lane cycles are not the limit, since no lane-strip issues more
+than 8,657 samples against 16,000 lane cycles. Samples wait for a free miss
+slot, which means for the read queue (0.22 M to 2.36 M lane cycles a frame
+over the four lanes), while pinned ways cost only 475 to 2,644.
 
-* The views themselves. Where an output pixel steps over more than one
-  camera word, every sample needs fresh words. In ``overview`` the
-  bird's-eye lanes read the front camera at 3.2 and the corner cameras at
-  1.8 words a sample, and the perspective lanes at 1.4 to 1.6. Its floor of
-  36,108 words a strip is above what the SRAM delivers at its full 125 MHz
-  (29,630 words a strip), so no cache meets it. In ``bev_rear`` the side
-  cameras see the ground beside the machine at about 0.5 cm a camera pixel,
-  and the 1.85 cm output pixels need 2.0 words a sample. Its floor of 14,255
-  words is 92% of the derated budget.
-* The tile shape. An 8-line tile is much taller than the band that an
-  8-line strip covers in a side camera, and 32 tiles a camera do not hold a
-  band across the image, so the worst strip of ``bev_rear`` fetches 35,584
-  words against its floor of 14,255.
-* The read rate. ``tile_server`` spends 66 cycles on a 64-word tile (the
-  pick, the header and one read a cycle), and a lane's 4 tiles of 65 fill
-  words never fill its 512-word FIFO, so it reaches 97% of 125 MHz
-  (121.2 Mword/s), not the 70% assumed. With the same 25% margin that is
-  90.9 Mword/s, the last column of the table.
+* ``bev_rear`` misses in its bird's-eye lanes 0 and 1, on strips 56 to 81
+  beside the machine. There the side cameras see the ground at about 0.5 cm
+  a camera pixel, so the 1.85 cm output pixels need 2.0 words a sample.
+  The floor of the worst strip is 92% of the derated budget and the cache
+  fetches 1.65 times the floor, 23,520 words against 15,556. Twenty-six
+  such strips in a row are more than the ring's slack absorbs. ``sweep``
+  frames 0 to 3 miss in the same way.
+* ``sweep`` frame 7 needs 15,664 to 17,584 words on each of strips 56 to 69
+  over the four lanes, just above the 15,556 of a strip time, and the
+  drops fall on its perspective lane 3.
+* ``overview`` misses in every lane. Its bird's-eye lanes read the front
+  camera at 3.2 and the corner cameras at 1.8 words a sample, and its
+  perspective lanes at 1.4 to 1.6. The floor of 36,108 words a strip is
+  above what the SRAM delivers at its full 125 MHz (29,630 words a strip),
+  so no cache meets it. That view needs fewer camera words per output
+  pixel, for example a camera frame decimated by two for the minified parts
+  of a view, or a limit on the view registers.
 
-The same model with other organisations of the same or double size gives
-these late lane-strips over all 12 frames. Each runs at the read rate that
-``tile_server`` would reach with that tile size, if it kept its two cycles
-of overhead a tile, and 25% margin.
+At the tile server's own rate with the margin (83.3 Mword/s) only
+``bev_rear``, ``sweep`` frame 0 (the same view) and ``overview`` miss, and
+at 90.9 Mword/s only ``overview``. The cache of 8 by 8-word tiles in 2 ways
+that came before lost 2,807 lane-strips over the 12 frames at 65.6 Mword/s
+and 1,120 at 90.9 Mword/s. This one loses 381 and 136.
 
-========================================== ========== ======= =============================
-Organisation                               Reads      Late    Frames met
-                                           (Mword/s)
-========================================== ========== ======= =============================
-8x8 words, 2 ways (RTL)                    90.9       1,120   ``corner_fold``
-8x4 words, 4 ways, 64 sets                 88.2       748     ``corner_fold``,
-                                                              ``lost_camera``
-4x4 words, 4 ways, 128 sets                83.3       288     ``corner_fold``,
-                                                              ``lost_camera``,
-                                                              ``sweep`` 4 to 6
-4x4 words, 4 ways, 256 sets (16,384 words) 83.3       229     ``corner_fold``,
-                                                              ``lost_camera``,
-                                                              ``sweep`` 2 to 7
-8x8 words, 2 ways (RTL), no margin         121.2      268     ``corner_fold``,
-                                                              ``lost_camera``,
-                                                              ``sweep`` 5 and 6
-4x4 words, 4 ways, 128 sets, no margin     111.1      109     all but ``overview``
-========================================== ========== ======= =============================
-
-Tiles of 4 words by 4 lines in the same 8,192 words therefore come closest,
-but meet the bar on ``bev_rear`` only without the read margin, and nothing
-that a cache can do meets ``overview``. That view needs fewer camera words
-per output pixel, for example a camera frame decimated by two for the
-minified parts of a view, or a limit on the view registers.
-
-Two-line strips fetch 2.1 to 2.7 times the words of 8-line strips with
-these tiles and lose 1,111 to 1,937 of their 2,160 lane-strips, so the
-8-line strip stands.
+Two-line strips fetch 3% to 18% more words than 8-line strips with this
+cache and lose 0 to 685 of their 2,160 lane-strips (383 in ``bev_rear``), so
+the 8-line strip stands.
 
 Output latency
 ~~~~~~~~~~~~~~

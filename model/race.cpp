@@ -12,83 +12,49 @@
 
 namespace svm {
 
+TileStore::TileStore(const CacheShape& shape)
+    : ways_(std::clamp(shape.ways, 1, 32)), sets_(std::max(1, shape.sets)),
+      lines_(static_cast<size_t>(4) * sets_ * ways_) {}
+
+int TileStore::set_of(const TileKey& key) const { return (key.x / 2 + 3 * (key.y / 2) + 11 * key.cam) % sets_; }
+
+TileStore::Way* TileStore::ways_of(const TileKey& key) {
+  return &lines_[(static_cast<size_t>(class_of(key)) * sets_ + set_of(key)) * ways_];
+}
+
+int TileStore::find(const TileKey& key) {
+  const Way* set = ways_of(key);
+  for (int w = 0; w < ways_; w++)
+    if (set[w].valid && set[w].key == key) return w;
+  return -1;
+}
+
+int TileStore::victim(const TileKey& key, unsigned pinned) const {
+  const Way* set = &lines_[(static_cast<size_t>(class_of(key)) * sets_ + set_of(key)) * ways_];
+  for (int w = 0; w < ways_; w++)
+    if (!set[w].valid) return w;
+  for (int step = 0; step < ways_; step++) {
+    int w = (rotation_[class_of(key)] + step) % ways_;
+    if (!((pinned >> w) & 1)) return w;
+  }
+  return -1;
+}
+
+void TileStore::install(const TileKey& key, int way) {
+  Way& line = ways_of(key)[way];
+  line.valid = true;
+  line.key = key;
+  line.pin = -1;
+  int& rotation = rotation_[class_of(key)];
+  rotation = (rotation + 1) % ways_;
+}
+
 namespace {
-
-struct TileKey {
-  int cam, x, y;
-  bool operator==(const TileKey& o) const { return cam == o.cam && x == o.x && y == o.y; }
-};
-
-struct Line {
-  bool valid = false;
-  TileKey key{0, 0, 0};
-  double ready = 0;       // fill complete
-  double pinned = 0;      // last parked sample that uses it leaves the FIFO
-};
-
-// Set-associative tile store. The sets are split between the cameras and
-// indexed by the low bits of tile row and column, as in the RTL. A miss takes
-// an invalid way first, then the set's victim, then any other usable way. A
-// way is usable once its fill is complete and no parked sample needs it.
-class TileCache {
- public:
-  explicit TileCache(const CacheShape& shape)
-      : ways_(std::max(1, shape.ways)), sets_(std::max(1, shape.sets)),
-        lines_(static_cast<size_t>(ways_) * sets_), victim_(sets_, 0) {
-    per_camera_ = sets_ % 4 == 0 ? sets_ / 4 : sets_;
-    columns_ = 1;
-    while (columns_ * columns_ < per_camera_) columns_ *= 2;
-    columns_ = std::min(columns_, per_camera_);
-    rows_ = per_camera_ / columns_;
-  }
-
-  Line* find(const TileKey& key) {
-    Line* set = set_of(key);
-    for (int w = 0; w < ways_; w++)
-      if (set[w].valid && set[w].key == key) return &set[w];
-    return nullptr;
-  }
-
-  // way to allocate at time now, or nullptr with the time one becomes usable
-  Line* allocate(const TileKey& key, double now, double& usable_at) {
-    int index = set_index(key);
-    Line* set = &lines_[static_cast<size_t>(index) * ways_];
-    int chosen = -1;
-    for (int w = 0; w < ways_ && chosen < 0; w++)
-      if (!set[w].valid) chosen = w;
-    usable_at = 1e30;
-    for (int step = 0; step < ways_ && chosen < 0; step++) {
-      int w = (victim_[index] + step) % ways_;
-      double free_at = std::max(set[w].ready, set[w].pinned);
-      if (free_at <= now) chosen = w;
-      else usable_at = std::min(usable_at, free_at);
-    }
-    if (chosen < 0) return nullptr;
-    victim_[index] = (chosen + 1) % ways_;
-    Line* line = &set[chosen];
-    line->valid = true;
-    line->key = key;
-    line->pinned = 0;
-    return line;
-  }
-
- private:
-  int set_index(const TileKey& key) const {
-    int row = ((key.y % rows_) + rows_) % rows_, column = ((key.x % columns_) + columns_) % columns_;
-    int base = sets_ % 4 == 0 ? key.cam * per_camera_ : 0;
-    return base + row * columns_ + column;
-  }
-  Line* set_of(const TileKey& key) { return &lines_[static_cast<size_t>(set_index(key)) * ways_]; }
-
-  int ways_, sets_, per_camera_ = 1, columns_ = 1, rows_ = 1;
-  std::vector<Line> lines_;
-  std::vector<int> victim_;
-};
 
 struct Sample {
   int tiles = 0;
   TileKey keys[4];
-  bool pass = false, in_range = false;
+  bool pass = false, in_range = false, fetch = false;
 };
 
 struct LaneState {
@@ -96,12 +62,20 @@ struct LaneState {
   std::vector<std::vector<Sample>> strips;  // samples in walk order per strip
   int strip = 0;
   size_t index = 0;
-  double now = 0;          // issue time of the next sample
-  double last_retire = 0;
-  std::deque<double> parked;  // retire times of samples still in the latency FIFO
-  std::vector<double> outstanding;
+  bool started = false;      // the current strip has begun
+  bool in_c2 = false;        // the current sample sits in C2
+  double arrival = 0;        // its first cycle there
+  int allocations = 0;       // its allocations so far
+  double now = 0;            // next event of this lane
+  double last_pop = -1e30;   // the youngest parked sample leaves the FIFO
+  double last_fill = 0;      // fills complete in request order, so this is the latest one
   double fill_port_free = 0;  // the lane writes one fill word a cycle
-  bool started = false;
+  std::deque<double> parked;  // pops of the samples in the latency FIFO
+  std::vector<double> slots;  // completion of the busy miss slots
+
+  // pin generation in effect from gen_start, and the cycle of the next turn
+  long generation = 0;
+  double gen_start = 0, gen_end = 0;
 };
 
 }  // namespace
@@ -111,13 +85,14 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   RaceResult result;
   result.strip_lines = strip_lines;
   const double cycle = 1 / clocks.lane_hz;
+  const double eps = 0.01 * cycle;
   const double word_time = 1 / clocks.tile_words_per_second;
   const double line_time = clocks.h_total / clocks.pix_hz;
   const double line0 = clocks.event_lead * line_time;
   const int tile_size = cache.tile_words * cache.tile_lines;
   result.strip_seconds = strip_lines * line_time;
 
-  // sample streams in walk order
+  // sample streams in walk order, tiles in class order as C2 allocates them
   std::array<LaneState, 4> lanes;
   std::unordered_set<uint64_t> words_seen;
   std::map<int, long> floor_by_strip;
@@ -138,7 +113,8 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
             out.pass = !in.none;
             result.total_passes += out.pass;
             out.in_range = !in.none && in.proj.in_range;
-            if (out.in_range && ((cam_valid >> in.cam) & 1)) {
+            out.fetch = out.in_range && ((cam_valid >> in.cam) & 1);
+            if (out.fetch) {
               int wc = in.proj.ui >> 1, vi = in.proj.vi;
               for (int dy = 0; dy < 2; dy++) {
                 for (int dx = 0; dx < 2; dx++) {
@@ -151,6 +127,13 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
                   if (!seen) out.keys[out.tiles++] = key;
                 }
               }
+              // the tiles of a sample form a 2x2 block, one in each class at most
+              TileKey ordered[4];
+              int count_ordered = 0;
+              for (int cls = 0; cls < 4; cls++)
+                for (int t = 0; t < out.tiles; t++)
+                  if (TileStore::class_of(out.keys[t]) == cls) ordered[count_ordered++] = out.keys[t];
+              std::copy(ordered, ordered + count_ordered, out.keys);
             }
             lane.strips[s].push_back(out);
           }
@@ -162,13 +145,12 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   // tile demand of the walk, independent of timing
   std::map<int, long> demand_by_strip;
   for (int k = 0; k < 4; k++) {
-    TileCache store(cache);
-    double unused = 0;
+    TileStore store(cache);
     for (size_t s = 0; s < lanes[k].strips.size(); s++) {
       for (const Sample& sample : lanes[k].strips[s]) {
         for (int t = 0; t < sample.tiles; t++) {
-          if (store.find(sample.keys[t]) != nullptr) continue;
-          store.allocate(sample.keys[t], 0, unused);
+          if (store.find(sample.keys[t]) >= 0) continue;
+          store.install(sample.keys[t], store.victim(sample.keys[t], 0));
           demand_by_strip[static_cast<int>(s)] += tile_size;
         }
       }
@@ -188,13 +170,40 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
                : static_cast<int>(std::floor((at - line0 - clocks.message_seconds) / result.strip_seconds));
   };
 
-  // lanes run side by side; the next event is always the lane with the earliest issue time
-  std::array<TileCache, 4> caches = {TileCache(cache), TileCache(cache), TileCache(cache), TileCache(cache)};
+  // Pin generations. A generation turns over once every sample parked
+  // before the last turn has left, and in every cycle while none is waiting.
+  // With no sample parking in between, the turn after next is one cycle
+  // after the next, so a gap of any length is stepped over at once.
+  auto advance_generation = [&](LaneState& lane, double at) {
+    if (at + eps < lane.gen_end) return;
+    lane.generation++;
+    lane.gen_start = lane.gen_end;
+    lane.gen_end = std::max(lane.gen_start, lane.last_pop) + cycle;
+    if (at + eps < lane.gen_end) return;
+    long turns = static_cast<long>(std::floor((at - lane.gen_end) / cycle + 0.01)) + 1;
+    lane.generation += turns;
+    lane.gen_start = lane.gen_end + (turns - 1) * cycle;
+    lane.gen_end = lane.gen_start + cycle;
+  };
+
+  // A 4-bit stamp pins its way while it equals the generation or the one
+  // before. It aliases after 16 turns, which pins a way for a while longer.
+  auto is_pinned = [](long stamp, long generation) {
+    return stamp >= 0 && ((generation - stamp) & 15) <= 1;
+  };
+
+  std::array<TileStore, 4> caches = {TileStore(cache), TileStore(cache), TileStore(cache), TileStore(cache)};
   double server_free = 0;
   std::vector<StripRecord> records;
   std::map<std::pair<int, int>, StripRecord> open;
-  for (int k = 0; k < 4; k++) lanes[k].now = clocks.setup_seconds;
+  for (int k = 0; k < 4; k++) {
+    LaneState& lane = lanes[k];
+    lane.now = clocks.setup_seconds + (clocks.table_cycles[k] + cache.front_cycles) * cycle;
+    lane.gen_start = clocks.setup_seconds;
+    lane.gen_end = lane.gen_start + cycle;
+  }
 
+  // lanes run side by side; the next event is always the lane with the earliest time
   for (;;) {
     int next = -1;
     for (int k = 0; k < 4; k++) {
@@ -209,10 +218,10 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     // A strip starts once its ring slot is free (s <= n + 2). A lane that
     // has to wait only moves its clock and yields, so the shared SRAM queue
     // always sees requests in time order.
-    if (lane.index == 0 && !lane.started) {
+    if (!lane.started) {
       lane.started = true;
       double slot_free = lane.strip >= 3 ? deadline_of(lane.strip - 2) + clocks.message_seconds : 0;
-      lane.now = std::max(lane.now, slot_free);
+      if (slot_free > lane.now) lane.now = slot_free + cache.front_cycles * cycle;
       record.lane = next;
       record.strip = lane.strip;
       record.start = lane.now;
@@ -222,7 +231,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
 
     // A need with n > s drops the rest of strip s and seeks to n + 1.
     int shown = strip_on_display(lane.now);
-    if (shown > lane.strip) {
+    if (!lane.in_c2 && shown > lane.strip) {
       record.dropped = true;
       record.done = lane.now;
       records.push_back(record);
@@ -236,76 +245,97 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         fill.deadline = deadline_of(skipped) - clocks.message_seconds;
         records.push_back(fill);
       }
-      lane.now += (shown + 1 + 3) * cycle;
+      lane.now += (shown + 1 + 3 + cache.front_cycles) * cycle;
       lane.strip = shown + 1;
       lane.index = 0;
       lane.started = false;
       continue;
     }
 
-    auto stall_until = [&](double at) {
-      record.stall_cycles += std::lround((at - lane.now) / cycle);
-      lane.now = at;
-    };
-
-    // latency FIFO full
-    while (!lane.parked.empty() && lane.parked.front() <= lane.now) lane.parked.pop_front();
-    if (lane.parked.size() >= static_cast<size_t>(cache.parked_samples)) {
-      stall_until(lane.parked.front());
-      continue;
+    const Sample& sample = lane.strips[lane.strip][lane.index];
+    if (!lane.in_c2) {
+      lane.in_c2 = true;
+      lane.arrival = lane.now;
+      lane.allocations = 0;
     }
 
-    // Misses are allocated one a cycle in tap order. A sample that finds no
-    // free miss slot or no usable way waits and is looked up again, keeping
-    // the tiles it has already allocated.
-    const Sample& sample = lane.strips[lane.strip][lane.index];
-    lane.outstanding.erase(std::remove_if(lane.outstanding.begin(), lane.outstanding.end(),
-                                          [&](double f) { return f <= lane.now; }),
-                           lane.outstanding.end());
-    Line* lines[4] = {nullptr, nullptr, nullptr, nullptr};
-    int allocations = 0;
-    double wait = 0;
-    for (int t = 0; t < sample.tiles && wait == 0; t++) {
-      double at = lane.now + allocations * cycle;
-      lines[t] = caches[next].find(sample.keys[t]);
-      if (lines[t] != nullptr) continue;
-      if (lane.outstanding.size() >= static_cast<size_t>(cache.misses_outstanding)) {
-        wait = std::max(at, *std::min_element(lane.outstanding.begin(), lane.outstanding.end()));
+    // One allocation a cycle from the third cycle in C2, lowest class first.
+    // A sample that finds no free miss slot or no unpinned way waits there
+    // and keeps what it has allocated.
+    TileStore& store = caches[next];
+    bool blocked = false;
+    for (int t = 0; t < sample.tiles && !blocked; t++) {
+      const TileKey& key = sample.keys[t];
+      if (store.find(key) >= 0) continue;
+      double at = std::max(lane.now, lane.arrival + 2 * cycle);
+
+      lane.slots.erase(std::remove_if(lane.slots.begin(), lane.slots.end(), [&](double f) { return f <= at + eps; }),
+                       lane.slots.end());
+      if (lane.slots.size() >= static_cast<size_t>(cache.misses_outstanding)) {
+        double free_at = *std::min_element(lane.slots.begin(), lane.slots.end());
+        result.slot_stalls += std::lround((free_at - at) / cycle);
+        lane.now = free_at;
+        blocked = true;
         break;
       }
-      double usable_at = 0;
-      lines[t] = caches[next].allocate(sample.keys[t], at, usable_at);
-      if (lines[t] == nullptr) {
-        wait = std::max(at + cycle, usable_at);
+
+      // the victim sees the generation of three cycles before, through the stamp and candidate registers
+      advance_generation(lane, at - 3 * cycle);
+      TileStore::Way* ways = store.ways_of(key);
+      unsigned pinned = 0;
+      for (int w = 0; w < store.ways(); w++)
+        if (ways[w].valid && is_pinned(ways[w].pin, lane.generation)) pinned |= 1u << w;
+      int way = store.victim(key, pinned);
+      if (way < 0) {
+        // each stamp frees its way one or two turns on
+        int turns = 2;
+        for (int w = 0; w < store.ways(); w++)
+          turns = std::min(turns, ((lane.generation - ways[w].pin) & 15) == 1 ? 1 : 2);
+        double turn = turns == 1 ? lane.gen_end : std::max(lane.gen_end, lane.last_pop) + cycle;
+        double free_at = std::max(turn + 3 * cycle, at + cycle);
+        result.victim_stalls += std::lround((free_at - at) / cycle);
+        lane.now = free_at;
+        blocked = true;
         break;
       }
+      store.install(key, way);
+
       double start = std::max(at + cache.request_latency * cycle, server_free);
       server_free = start + tile_size * word_time;
-      lines[t]->ready = std::max(server_free + cache.fill_latency * cycle,
-                                 lane.fill_port_free + (tile_size + 1) * cycle);
-      lane.fill_port_free = lines[t]->ready;
-      lane.outstanding.push_back(lines[t]->ready);
+      double ready = std::max(server_free + cache.fill_latency * cycle, lane.fill_port_free + (tile_size + 1) * cycle);
+      lane.fill_port_free = ready;
+      lane.last_fill = ready;
+      lane.slots.push_back(ready);
       record.tile_words += tile_size;
-      allocations++;
+      lane.allocations++;
+      lane.now = at + cycle;
     }
-    if (wait > 0) {
-      stall_until(wait);
+    if (blocked) continue;
+
+    // park in the cycle after the last allocation, or in the first cycle on a hit
+    double enter = lane.now;
+    while (!lane.parked.empty() && lane.parked.front() + cycle <= enter + eps) lane.parked.pop_front();
+    if (lane.parked.size() >= static_cast<size_t>(cache.parked_samples)) {
+      lane.now = lane.parked.front() + cycle;
       continue;
     }
+    advance_generation(lane, enter);
+    double pop = std::max(lane.last_pop + cycle, enter + 4 * cycle);
+    if (sample.fetch) pop = std::max(pop, lane.last_fill);
+    for (int t = 0; t < sample.tiles; t++) store.ways_of(sample.keys[t])[store.find(sample.keys[t])].pin = lane.generation;
+    lane.last_pop = pop;
+    lane.parked.push_back(pop);
 
-    double ready = lane.now + allocations * cycle;
-    for (int t = 0; t < sample.tiles; t++) ready = std::max(ready, lines[t]->ready);
-    double retire = std::max(lane.last_retire + cycle, ready);
-    for (int t = 0; t < sample.tiles; t++) lines[t]->pinned = std::max(lines[t]->pinned, retire);
-    lane.last_retire = retire;
-    lane.parked.push_back(retire);
+    int nominal = lane.allocations ? lane.allocations + 2 : 0;
+    record.stall_cycles += std::lround((enter - lane.arrival) / cycle) - nominal;
     record.samples++;
     record.passes += sample.pass;
     record.in_range += sample.in_range;
-    lane.now += (1 + allocations) * cycle;
+    lane.in_c2 = false;
+    lane.now = enter + cycle;
 
     if (++lane.index == lane.strips[lane.strip].size()) {
-      record.done = lane.last_retire + cache.tail_cycles * cycle;
+      record.done = lane.last_pop + cache.tail_cycles * cycle;
       records.push_back(record);
       open.erase({next, lane.strip});
       lane.strip++;

@@ -8,17 +8,18 @@
 
 namespace svm {
 
-// Defaults are the organisation of rtl/tile_cache.sv.
+// Defaults are the organisation of rtl/tile_cache.sv and the stages around it.
 struct CacheShape {
-  int tile_words = 8;          // words across a tile (16 pixels)
-  int tile_lines = 8;
-  int sets = 64;               // a quarter of them per camera
-  int ways = 2;
-  int misses_outstanding = 4;
+  int tile_words = 4;          // words across a tile (8 pixels)
+  int tile_lines = 4;
+  int sets = 32;               // in each of the 4 classes (tile row and column parity)
+  int ways = 4;
+  int misses_outstanding = 8;
   int parked_samples = 128;    // latency FIFO
   int request_latency = 6;     // lane cycles from allocation until the tile server can start the tile
-  int fill_latency = 14;       // lane cycles from the last word leaving the SRAM queue to use
-  int tail_cycles = 32;        // last sample out of the cache to its pixel in the ring
+  int fill_latency = 14;       // lane cycles from the last word leaving the SRAM queue to the pop it allows
+  int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
+  int tail_cycles = 35;        // pop from the latency FIFO to the ring write
 };
 
 struct RaceClocks {
@@ -28,6 +29,7 @@ struct RaceClocks {
   int h_total = 2200, event_lead = 16;
   double setup_seconds = 3983 / (0.75 * 90e6);  // go to lane_start in frame_setup
   double message_seconds = 0.2e-6;              // a done or need message through its handshake
+  std::array<int, 4> table_cycles = {204, 204, 425, 425};  // ray_gen increment tables after start
 };
 
 struct StripRecord {
@@ -50,10 +52,45 @@ struct RaceResult {
   long total_tile_words = 0;
   long worst_strip_words = 0;     // tile words of one strip index over the four lanes
   double worst_strip_busy = 0;    // lane cycles, done - start of the slowest strip
+  long victim_stalls = 0;         // lane cycles a sample waited in C2 because every way was pinned
+  long slot_stalls = 0;           // the same for a free miss slot
 };
 
 RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const CacheShape& cache,
                     const RaceClocks& clocks, int strip_lines);
+
+// Tile row and column in tiles, camera
+struct TileKey {
+  int cam = 0, x = 0, y = 0;
+  bool operator==(const TileKey& o) const { return cam == o.cam && x == o.x && y == o.y; }
+};
+
+// Tags and replacement of one lane's cache. A tile's class is its row and
+// column parity, each class has its own sets and a 2-bit rotation that steps
+// on every allocation in the class.
+class TileStore {
+ public:
+  struct Way {
+    bool valid = false;
+    TileKey key;
+    long pin = -1;  // pin generation of the last sample that parked with it, -1 for none
+  };
+
+  explicit TileStore(const CacheShape& shape);
+  static int class_of(const TileKey& key) { return 2 * (key.y & 1) + (key.x & 1); }
+  int set_of(const TileKey& key) const;
+  Way* ways_of(const TileKey& key);
+  int find(const TileKey& key);
+  // lowest invalid way, else the first way not in pinned counting from the rotation, else -1
+  int victim(const TileKey& key, unsigned pinned) const;
+  void install(const TileKey& key, int way);
+  int ways() const { return ways_; }
+
+ private:
+  int ways_, sets_;
+  std::vector<Way> lines_;
+  std::array<int, 4> rotation_{};
+};
 
 // Worst latency from a camera pixel written just after the swap to the end of
 // the last active line that can use it, in display lines and seconds.

@@ -1,4 +1,4 @@
-// Unit tests of the bit-exact arithmetic, the case reader and the reference geometry
+// Unit tests of the bit-exact arithmetic, the case reader, the reference geometry and the race cache
 #include <cmath>
 #include <cstdio>
 #include <fstream>
@@ -8,6 +8,7 @@
 #include "../lane_pixel.hpp"
 #include "../svm_arith.hpp"
 #include "../svm_geometry.hpp"
+#include "../svm_race.hpp"
 #include "../svm_scene.hpp"
 
 using namespace svm;
@@ -339,6 +340,39 @@ void test_shade_weights() {
   expect(shade_pixel(lane, 16, 0, samples, 2, cams, 0x3) == 0x303030u, "no in-range sample, uncovered");
 }
 
+// classes, set hash and round-robin victims of the race's tile cache
+void test_tile_store() {
+  TileStore store{CacheShape{}};
+  TileKey upper{0, 4, 2}, lower{0, 4, 3};
+  expect_eq(TileStore::class_of(upper), 0, "tile (2, 4) is in class 0");
+  expect_eq(TileStore::class_of(lower), 2, "tile (3, 4) is in class 2");
+  expect_eq(store.set_of(upper), 5, "set of tile (2, 4), camera 0");
+  expect_eq(store.set_of(TileKey{1, 4, 3}), 16, "set of tile (3, 4), camera 1");
+  expect_eq(store.set_of(TileKey{3, 80, 1}), 9, "set hash wraps at 32");
+
+  // five tiles on set 0 of class 0
+  TileKey keys[7];
+  for (int i = 0; i < 7; i++) keys[i] = TileKey{0, 64 * i, 0};
+  for (int i = 0; i < 4; i++) {
+    int way = store.victim(keys[i], 0);
+    expect_eq(way, i, "an invalid way goes first, lowest number first");
+    store.install(keys[i], way);
+  }
+  expect_eq(store.find(keys[2]), 2, "installed tile is found");
+  expect_eq(store.victim(keys[4], 0), 0, "rotation stepped on the four fills of invalid ways");
+  store.install(keys[4], 0);
+  expect_eq(store.find(keys[0]), -1, "the victim's tile is gone");
+  expect_eq(store.victim(keys[5], 0x2), 2, "a pinned way is passed over");
+  store.install(keys[5], 2);
+  expect_eq(store.victim(keys[6], 0xF), -1, "no victim while every way is pinned");
+
+  // the rotation belongs to the class, not to the set
+  store.install(TileKey{0, 2, 0}, store.victim(TileKey{0, 2, 0}, 0));
+  expect_eq(store.victim(keys[6], 0), 3, "allocation in another set of the class steps the rotation");
+  store.install(TileKey{0, 1, 0}, store.victim(TileKey{0, 1, 0}, 0));
+  expect_eq(store.victim(keys[6], 0), 3, "allocation in another class leaves it");
+}
+
 }  // namespace
 
 int main() {
@@ -353,6 +387,7 @@ int main() {
   test_case_reader();
   test_render_lane();
   test_shade_weights();
+  test_tile_store();
   std::printf("%d checks, %d failed\n", checks, failures);
   return failures ? 1 : 0;
 }

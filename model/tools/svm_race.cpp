@@ -49,8 +49,8 @@ int main(int argc, char** argv) {
       size.lane_width = number();
       size.v_active = number();
     } else if (!arg.empty() && arg[0] == '-') {
-      std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--ways N] [--misses N] [--parked N]\n"
-                           "                [--sets N] [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
+      std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N]\n"
+                           "                [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
                            "                [--csv FILE] CASE.txt...\n");
       return 2;
     } else cases.push_back(arg);
@@ -64,8 +64,13 @@ int main(int argc, char** argv) {
 
   int late = 0;
   std::vector<Latency> latencies;
-  std::printf("%-12s %5s %5s %8s %9s %10s %9s %10s %9s %11s %9s %7s %5s\n", "case", "frame", "lines", "passes",
-              "demand", "demand_max", "floor_max", "strip_bdgt", "fetched", "busy_cycles", "margin_us", "margin", "late");
+  std::printf("cache: tiles of %d words by %d lines, 4 classes of %d sets by %d ways, %d miss slots, %d parked; "
+              "lane %.1f MHz, reads %.1f Mword/s\n",
+              cache.tile_words, cache.tile_lines, cache.sets, cache.ways, cache.misses_outstanding,
+              cache.parked_samples, clocks.lane_hz / 1e6, clocks.tile_words_per_second / 1e6);
+  std::printf("%-12s %5s %5s %8s %9s %10s %9s %10s %9s %11s %9s %7s %9s %10s %5s\n", "case", "frame", "lines",
+              "passes", "demand", "demand_max", "floor_max", "strip_bdgt", "fetched", "busy_cycles", "margin_us",
+              "margin", "pin_stall", "slot_stall", "late");
   for (const std::string& path : cases) {
     std::vector<std::pair<RegisterFile, unsigned>> frames;
     try {
@@ -83,10 +88,10 @@ int main(int argc, char** argv) {
       for (int lines : strip_heights) {
         RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines);
         double budget = r.strip_seconds * clocks.tile_words_per_second;
-        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %5ld\n", name.c_str(), f,
-                    lines, r.total_passes, r.demand_words, r.demand_worst_strip, r.floor_worst_strip, budget,
-                    r.total_tile_words,
-                    r.worst_strip_busy, r.worst_margin * 1e6, 100 * r.worst_margin / r.strip_seconds, r.late_strips);
+        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld %5ld\n",
+                    name.c_str(), f, lines, r.total_passes, r.demand_words, r.demand_worst_strip,
+                    r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
+                    100 * r.worst_margin / r.strip_seconds, r.victim_stalls, r.slot_stalls, r.late_strips);
         if (lines == strip_heights.front()) late += static_cast<int>(r.late_strips);
         for (const StripRecord& s : r.strips) {
           if (!csv.is_open()) break;
@@ -107,5 +112,6 @@ int main(int argc, char** argv) {
   std::fflush(stdout);
   if (slow) std::fprintf(stderr, "svm_race: output latency over two frame periods\n");
   if (late) std::fprintf(stderr, "svm_race: %d late strip(s) with %d-line strips\n", late, strip_heights.front());
-  return late || slow ? 1 : 0;
+  // a missed bar exits 3, so that a run kept for the record can tell it from an error
+  return late || slow ? 3 : 0;
 }

@@ -89,7 +89,7 @@ of 540). This sweep ran on the first `overview` rig, described below:
 
 We proposed 8x4-pixel tiles (4 words by 4 lines, 16 words a fill), 4 ways and
 4 misses outstanding. The RTL was built with 16x8-pixel tiles in 2 ways
-instead, and the race now models that (below). Smaller tiles save about 8% of the words but double
+instead, and the race modelled that next (below). Smaller tiles save about 8% of the words but double
 the requests and the tag checks per sample. More ways or misses change
 little, because the limit is the read rate. With 8x4 tiles and 8 misses,
 `bev_rear` has 7 late lane-strips at 87 Mword/s (no margin) and none at
@@ -168,9 +168,9 @@ and 14.3% of `corner_fold` with the machine footprint). The three-camera
 overlap of `overview` shrank from 66,401 and 25,314 pixels to 27,438 and
 8,192.
 
-## Race with the tile cache of the RTL
+## Race with the 8x8-word cache
 
-The race now models the cache of `rtl/tile_cache.sv`: 64-word tiles of 8
+The race then modelled the first cache of `rtl/tile_cache.sv`: 64-word tiles of 8
 lines, 64 sets of 2 ways split by camera, replacement of the way allocated
 less recently and only when filled and unpinned, one allocation a cycle,
 4 misses, 128 parked samples. It also drops a late strip the way the lane
@@ -214,6 +214,61 @@ since the side cameras see the ground beside the machine at about 0.5 cm a
 pixel. No lane-strip issues more than 8,657 samples, so lane cycles are not
 the limit.
 
+## Race with the 4x4-word cache
+
+The tile cache was rebuilt with 4 by 4-word tiles, 512 tiles in 4 classes
+of 32 sets by 4 ways, 8 miss slots and round-robin victims, and the race
+now copies it. The class is the tile row and column parity, the set is
+`(tx/2 + 3*(ty/2) + 11*cam) % 32`, and the victim is the lowest invalid
+way, else the first unpinned way from the class's counter, which steps on
+every allocation in the class. Pins follow the FIFO generations with 4-bit
+stamps that alias after 16 turns. A sample with k misses stays k + 3
+cycles in C2, and a fetching sample waits for every fill allocated before
+it, because the RTL counts completed fills. The lanes start after the
+frame setup's 3,983 cycles plus their increment tables (204 or 425 cycles).
+
+```
+cache: tiles of 4 words by 4 lines, 4 classes of 32 sets by 4 ways, 8 miss slots, 128 parked; lane 67.5 MHz, reads 65.6 Mword/s
+case         frame lines   passes    demand demand_max floor_max strip_bdgt   fetched busy_cycles margin_us  margin pin_stall slot_stall  late
+bev_rear         0     8  2208467   1580496      23520     14255      15556   1491664       28470    -238.4   -101%      1145    1482665    52
+overview         0     8  2158333   2249776      60192     36108      15556   1271024       33936    -241.7   -102%      2185    2363006   164
+corner_fold      0     8  2166247    612048       9712      7628      15556    614528       11628     238.9    101%       475     218799     0
+```
+
+Late lane-strips of 8-line strips, 540 a frame:
+
+| Cache | Reads (Mword/s) | bev_rear | overview | corner_fold | lost_camera | sweep 0 to 7 | Total |
+|---|---|---|---|---|---|---|---|
+| 8x8 words, 2 ways | 65.6 | 233 | 236 | 17 | 83 | 233 to 314 | 2,807 |
+| 4x4 words, 4 ways | 65.6 | 52 | 164 | 0 | 0 | 0 to 52 | 381 |
+| 4x4 words, 4 ways | 83.3 | 25 | 144 | 0 | 0 | 0 to 25 | 194 |
+| 8x8 words, 2 ways | 90.9 | 116 | 181 | 0 | 12 | 76 to 125 | 1,120 |
+| 4x4 words, 4 ways | 90.9 | 0 | 136 | 0 | 0 | 0 | 136 |
+| 4x4 words, 4 ways | 111.1 | 0 | 92 | 0 | 0 | 0 | 92 |
+
+The worst strip of `bev_rear` fell from 35,584 to 23,520 words against a
+floor of 14,255, and the frame's demand from 2.65 M to 1.58 M words.
+`tile_server` now spends 18 cycles on a 16-word tile, so its own rate is
+111.1 Mword/s and 83.3 Mword/s with the margin. The 90.9 Mword/s row keeps
+the rate of the 64-word tiles for comparison. The last row has no margin
+and ran once from the command line, outside `make model-full`.
+
+At the bar rates, `bev_rear` still drops strips 56 to 81 of lanes 0 and 1,
+where the side cameras see the ground beside the machine at about 0.5 cm a
+pixel. Twenty-six strips in a row need more than the 15,556 words of a
+strip time. `sweep` frame 7 needs 15,664 to 17,584 words on each of strips
+56 to 69, and its drops fall on lane 3. `sweep` frame 4 meets the bar by
+0.3 us. `overview` cannot be met by any cache, since its floor (36,108
+words a strip) is above the full SRAM rate (29,630).
+
+Samples mostly wait for miss slots, that is for the read queue. Pinned
+ways stall 475 to 2,644 lane cycles a frame. With the stamps kept from
+aliasing, `bev_rear` at 83.3 Mword/s stalls on no pin, fetches 0.3% fewer
+words and loses 24 lane-strips instead of 25, so the aliasing costs little.
+
+Two-line strips fetch 3% to 18% more words with this cache and lose 0 to
+685 lane-strips of 2,160, against 1,111 to 1,937 with the old one.
+
 ## Output latency
 
 `svm_race` now prints the worst latency from the registers: 2,220.9 lines,
@@ -224,16 +279,19 @@ drain.
 
 ## Not met, not run
 
-* The race bar on every test view. See `race.txt` and the section above.
-  With the RTL's organisation and the tile_server's own read rate less 25%,
-  only `corner_fold` meets it. `overview` cannot meet it with any cache.
-* The race model releases a pin when the last parked sample that needs the
-  tile leaves. The RTL keeps pins by FIFO generation, a little longer, so
-  the model is slightly optimistic on replacement stalls. The request and
-  fill crossings are a fixed latency, and bank conflicts do not exist in
-  this cache.
-* The frame_setup time (3,347 cycles) and the fill latencies are taken from
-  the specification and the RTL's stages, not measured.
+* The race bar on every test view. `bev_rear`, `overview` and `sweep`
+  frames 0 to 3 and 7 miss it (see above and `race.txt`). With the tile
+  server's own rate less 25%, only `bev_rear` (and `sweep` frame 0, the
+  same view) and `overview` miss. `overview` cannot meet it with any cache.
+* The race model serves tiles in request order, where `tile_server` takes
+  the lanes round robin. The request and fill crossings are fixed
+  latencies counted from the stages, the front end is taken to issue a
+  sample whenever the cache takes one, and a strip drop acts between two
+  samples. Epochs, restarts, resets and the sweep are not modelled.
+* The frame_setup time (3,983 cycles), the table times and the fill
+  latencies are taken from the specification and the RTL's stages, not
+  measured.
 * The 45 dB bar and the pre-select check pass on every test view at full
-  size (`quality.txt`), with the real `frame_setup`.
+  size (`quality.txt`), with the real `frame_setup`. The quality figures did
+  not change in this run.
 * No comparison with the RTL was run here; that is the top-level testbench.
