@@ -1,0 +1,137 @@
+# Release checks around place and route and simulation
+SIGNOFF_BUILD := $(BUILD)/signoff
+SIMLIB := $(shell yosys-config --datdir)/simlib.v
+
+# routed result folder read by the crossing check and the pictures
+SIGNOFF_PNR ?= $(PNR_BUILD)/seed$(PNR_SEED)
+SIGNOFF_NETLIST ?= $(SYNTH_BUILD)/svm_top.json
+SIGNOFF_SOURCES ?= $(SYNTH_BUILD)/sources.f
+# largest distance in tiles from a lane multiplier to its nearest tile-cache EBR
+LANE_DISTANCE_LIMIT ?= 30
+
+.PHONY: signoff-selftest crossings placement-png fourstate fourstate-plant gate-smoke release
+
+TEST_TARGETS += signoff-selftest
+
+# The crossing check must pass a design whose crossings all go through the
+# library, and fail the same design with one unsynchronized path and with
+# clocks too fast for its routed delays. The floorplan must keep the lanes of
+# a small design apart, and the distance check must fail a tight limit.
+SELFTEST := $(SIGNOFF_BUILD)/selftest
+SELFTEST_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 -q
+SELFTEST_RTL := rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_handshake.sv rtl/mem_fifo_guard.sv rtl/cdc_fifo.sv \
+	tb/signoff/two_clocks.sv
+
+signoff-selftest:
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)/good $(SELFTEST)/bad $(SELFTEST)/lanes
+	printf '%s\n' $(abspath $(SELFTEST_RTL)) > $(SELFTEST)/sources.f
+	printf 'ctx.addClock("clk_a", 125)\nctx.addClock("clk_b", 90)\n' > $(SELFTEST)/clocks.py
+	yosys -q -p "read_slang -f $(SELFTEST)/sources.f --top two_clocks; synth_ecp5 -top two_clocks -json $(SELFTEST)/good/synth.json"
+	yosys -q -p "read_slang -D UNSYNCHRONIZED -f $(SELFTEST)/sources.f --top two_clocks; \
+		synth_ecp5 -top two_clocks -json $(SELFTEST)/bad/synth.json"
+	for design in good bad; do \
+		$(SELFTEST_PNR) --json $(SELFTEST)/$$design/synth.json --pre-pack $(SELFTEST)/clocks.py \
+			--write $(SELFTEST)/$$design/routed.json --report $(SELFTEST)/$$design/report.json \
+			-l $(SELFTEST)/$$design/pnr.log || exit 1; \
+	done
+	python3 scripts/crossings.py $(SELFTEST)/good --sources $(SELFTEST)/sources.f --top two_clocks \
+		--netlist $(SELFTEST)/good/synth.json --clock clk_a=125 --clock clk_b=90 --out $(SELFTEST)/good/crossings.txt
+	if python3 scripts/crossings.py $(SELFTEST)/bad --sources $(SELFTEST)/sources.f --top two_clocks \
+		--netlist $(SELFTEST)/bad/synth.json --clock clk_a=125 --clock clk_b=90 --out $(SELFTEST)/bad/crossings.txt; \
+		then echo "signoff-selftest: the unsynchronized path was not caught"; exit 1; fi
+	grep -q "seen_TRELLIS_FF_Q.*not through a listed synchronizer" $(SELFTEST)/bad/crossings.txt
+	if python3 scripts/crossings.py $(SELFTEST)/good --sources $(SELFTEST)/sources.f --top two_clocks \
+		--netlist $(SELFTEST)/good/synth.json --clock clk_a=1500 --clock clk_b=1500 > $(SELFTEST)/good/fast.txt; \
+		then echo "signoff-selftest: a crossing over its bound was not caught"; exit 1; fi
+	grep -q "Gray pointer, .* ns over 0.67 ns" $(SELFTEST)/good/fast.txt
+	yosys -q -p "read_slang tb/signoff/lanes.sv --top lanes; synth_ecp5 -top lanes -json $(SELFTEST)/lanes/synth.json"
+	$(SELFTEST_PNR) --json $(SELFTEST)/lanes/synth.json --freq 100 --pre-place scripts/floorplan.py \
+		--write $(SELFTEST)/lanes/routed.json -l $(SELFTEST)/lanes/pnr.log
+	python3 scripts/lane_distance.py $(SELFTEST)/lanes/routed.json --limit $(LANE_DISTANCE_LIMIT) \
+		| tee $(SELFTEST)/lanes/distance.txt
+	grep -q "lanes whose columns overlap: none" $(SELFTEST)/lanes/distance.txt
+	if python3 scripts/lane_distance.py $(SELFTEST)/lanes/routed.json --limit 1 > /dev/null; \
+		then echo "signoff-selftest: the distance limit was not enforced"; exit 1; fi
+	python3 scripts/placement_png.py $(SELFTEST)/lanes/routed.json $(SELFTEST)/lanes/placement.png
+	@echo "signoff-selftest: crossing check, floorplan and distance check behave"
+
+# Crossing check of a routed run. The place-and-route run must write
+# routed.json next to its report, and arcs.json by calling scripts/crossings.py
+# as its --post-route script with CROSSINGS_ARCS set, because nextpnr cannot
+# reload a routed design that has global clocks.
+crossings: $(SIGNOFF_PNR)/routed.json
+	@mkdir -p $(SIGNOFF_BUILD)
+	python3 scripts/crossings.py $(SIGNOFF_PNR) --sources $(SIGNOFF_SOURCES) --netlist $(SIGNOFF_NETLIST) \
+		--lpf $(LPF) --out $(SIGNOFF_BUILD)/crossings.txt --pads $(SIGNOFF_BUILD)/pads.txt
+
+placement-png: $(SIGNOFF_PNR)/routed.json
+	@mkdir -p $(SIGNOFF_BUILD)
+	python3 scripts/placement_png.py $< $(SIGNOFF_BUILD)/placement.png
+	python3 scripts/lane_distance.py $< --limit $(LANE_DISTANCE_LIMIT) --out $(SIGNOFF_BUILD)/lane_distance.txt
+
+$(SIGNOFF_PNR)/routed.json:
+	@echo "$@ is missing: run make pnr first; scripts/pnr.sh must write routed.json (nextpnr --write)"; exit 1
+
+# Four-state run. Icarus cannot read the RTL as written, so yosys turns it
+# into plain Verilog first, without optimization, and the primitives keep
+# their behavioural models.
+FOURSTATE := $(SIGNOFF_BUILD)/fourstate
+
+$(FOURSTATE)/svm_top_rtl.v: $(RTL_SRC) sim/ecp5_cells.sv
+	@mkdir -p $(FOURSTATE)
+	printf '%s\n' $(foreach cell,$(ECP5_CELLS),--blackboxed-module $(cell)) sim/ecp5_cells.sv $(RTL_SRC) \
+		> $(FOURSTATE)/sources.f
+	yosys -q -l $(FOURSTATE)/yosys.log -p "read_slang -f $(FOURSTATE)/sources.f --top svm_top; proc; opt_clean; \
+		write_verilog -noattr $@"
+
+# the testbench comes first so that its timescale also covers the cell models
+$(FOURSTATE)/sim.vvp: $(FOURSTATE)/svm_top_rtl.v tb/fourstate/tb_fourstate.sv sim/ecp5_cells.sv
+	iverilog -g2012 -o $@ -s tb_fourstate tb/fourstate/tb_fourstate.sv sim/ecp5_cells.sv $< $(SIMLIB) \
+		2> $(FOURSTATE)/iverilog.log || { cat $(FOURSTATE)/iverilog.log; exit 1; }
+
+fourstate: $(FOURSTATE)/sim.vvp
+	timeout 3600 vvp -n $< > $(FOURSTATE)/run.log 2>&1; status=$$?; tail -n 12 $(FOURSTATE)/run.log; \
+		test $$status -eq 0 && grep -q "^PASS no unknown control output" $(FOURSTATE)/run.log \
+		&& ! grep -q "^FAIL" $(FOURSTATE)/run.log
+
+# the same run with an unknown forced onto the display enable must fail
+fourstate-plant: $(FOURSTATE)/sim.vvp
+	timeout 3600 vvp -n $< +plant_x > $(FOURSTATE)/plant.log 2>&1; tail -n 3 $(FOURSTATE)/plant.log; \
+		grep -q "^FAIL unknown control outputs" $(FOURSTATE)/plant.log
+
+# Gate-level smoke test. Not built yet: yosys 0.69 ships no simulation model
+# of DP16KD or MULT18X18D, and the netlist needs both, so the target fails
+# until tb/gate holds models of them for the widths that synthesis uses.
+gate-smoke:
+	@echo "gate-smoke: not built yet, no simulation models of DP16KD and MULT18X18D"; exit 1
+
+# Every full-size result from a clean checkout. Each step runs even when an
+# earlier one failed, and the target fails if any did.
+RELEASE_STEPS := model-full model tb-full tb-cov pnr-seeds crossings placement-png pad-timing gate-smoke \
+	fourstate fourstate-plant bitstream
+
+release:
+	@mkdir -p $(SIGNOFF_BUILD)
+	@failed=""; for step in $(RELEASE_STEPS); do \
+		echo "== release: $$step"; \
+		$(MAKE) --no-print-directory $$step > $(SIGNOFF_BUILD)/release_$$step.log 2>&1 || failed="$$failed $$step"; \
+		tail -n 5 $(SIGNOFF_BUILD)/release_$$step.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; echo "release: every step passed"
+
+# Routed pad timing of the pad logic alone, on the committed pins
+PADS := $(SIGNOFF_BUILD)/pads
+PAD_PROBE_SRC := sim/ecp5_cells.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/top_pll.sv rtl/top_in_reg.sv \
+	rtl/top_out_reg.sv rtl/top_clk_out.sv rtl/top_sram_dq.sv tb/signoff/pad_probe.sv
+
+.PHONY: pad-timing
+
+pad-timing:
+	@mkdir -p $(PADS)
+	printf '%s\n' $(foreach cell,$(ECP5_CELLS),--blackboxed-module $(cell)) $(PAD_PROBE_SRC) > $(PADS)/sources.f
+	yosys -q -p "read_slang -f $(PADS)/sources.f --top svm_top; synth_ecp5 -top svm_top -json $(PADS)/synth.json"
+	CROSSINGS_ARCS=$(abspath $(PADS))/arcs.json nextpnr-ecp5 $(DEVICE) --json $(PADS)/synth.json --lpf $(LPF) \
+		--post-route scripts/crossings.py --write $(PADS)/routed.json --report $(PADS)/report.json -q -l $(PADS)/pnr.log
+	python3 scripts/crossings.py $(PADS) --sources $(PADS)/sources.f --netlist $(PADS)/synth.json --lpf $(LPF) \
+		--pads $(PADS)/pads.txt --out $(PADS)/crossings.txt

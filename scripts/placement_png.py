@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Picture of the placement of a routed nextpnr-ecp5 design, one square a tile."""
+
+import argparse
+import json
+import re
+import struct
+import sys
+import zlib
+from collections import Counter, defaultdict
+
+# first matching pattern gives the colour
+GROUPS = (
+    ("lane 0", r"lanes\[0\]\.|video_out\.g_ring\[0\]\.", (230, 75, 60)),
+    ("lane 1", r"lanes\[1\]\.|video_out\.g_ring\[1\]\.", (245, 165, 35)),
+    ("lane 2", r"lanes\[2\]\.|video_out\.g_ring\[2\]\.", (70, 175, 80)),
+    ("lane 3", r"lanes\[3\]\.|video_out\.g_ring\[3\]\.", (60, 120, 220)),
+    ("capture", r"cam\[\d\]\.", (170, 90, 200)),
+    ("SRAM", r"sram_[ab]|pingpong\.|tile_server\.", (40, 190, 200)),
+    ("video", r"video_out\.|vid_", (230, 90, 170)),
+    ("frame setup", r"frame_setup\.", (150, 150, 60)),
+    ("registers", r"regbank\.|spi_", (140, 100, 60)),
+    ("other", r"", (150, 150, 150)),
+)
+HARD = {"MULT18X18D", "DP16KD", "EHXPLLL"}
+SCALE = 4
+DEVICE_TILES = {"lfe5u_25f": (73, 50), "lfe5u_45f": (91, 72), "lfe5u_85f": (127, 96)}
+
+
+def group_of(name):
+    for index, (_, pattern, _) in enumerate(GROUPS):
+        if re.match(pattern, name):
+            return index
+    return len(GROUPS) - 1
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("routed", help="routed.json written by nextpnr")
+    parser.add_argument("png", help="picture to write")
+    args = parser.parse_args()
+
+    with open(args.routed) as handle:
+        module = json.load(handle)["modules"]["top"]
+    cells = module["cells"]
+
+    logic = defaultdict(Counter)
+    hard = {}
+    columns, rows = DEVICE_TILES.get(module["settings"].get("arch.type"), (0, 0))
+    placed = 0
+    for name, cell in cells.items():
+        bel = cell["attributes"].get("NEXTPNR_BEL")
+        if bel is None:
+            continue
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        x, y = int(match.group(1)), int(match.group(2))
+        columns, rows = max(columns, x + 1), max(rows, y + 1)
+        placed += 1
+        if cell["type"] in HARD:
+            hard[(x, y)] = group_of(name)
+        else:
+            logic[(x, y)][group_of(name)] += 1
+    if placed == 0:
+        sys.exit("placement_png: no placed cells in %s" % args.routed)
+
+    # Logic tiles are shaded by how full they are (16 cells fill a tile),
+    # hard blocks are drawn at full colour with a dark border.
+    width, height = columns * SCALE, rows * SCALE
+    pixels = bytearray([255] * (width * height * 3))
+    for (x, y), counts in logic.items():
+        group, _ = counts.most_common(1)[0]
+        fill = min(1.0, sum(counts.values()) / 16.0)
+        colour = [int(255 - (255 - c) * (0.35 + 0.65 * fill)) for c in GROUPS[group][2]]
+        for dy in range(SCALE):
+            for dx in range(SCALE):
+                offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
+                pixels[offset:offset + 3] = bytes(colour)
+    for (x, y), group in hard.items():
+        for dy in range(SCALE):
+            for dx in range(SCALE):
+                edge = dx in (0, SCALE - 1) or dy in (0, SCALE - 1)
+                colour = (0, 0, 0) if edge else GROUPS[group][2]
+                offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
+                pixels[offset:offset + 3] = bytes(colour)
+    write_png(args.png, width, height, pixels)
+
+    used = Counter()
+    for counts in logic.values():
+        used.update(counts)
+    used.update(hard.values())
+    print("placement_png: %s, %d by %d tiles, %d cells" % (args.png, columns, rows, placed))
+    for index, (label, _, colour) in enumerate(GROUPS):
+        if used[index]:
+            print("  #%02x%02x%02x %-12s %7d cells" % (colour + (label, used[index])))
+
+
+if __name__ == "__main__":
+    main()
