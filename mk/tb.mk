@@ -24,7 +24,7 @@ define tb_run
 	  echo "testbench failed (exit $$status), log $(2)/run.log"; exit 1; fi
 endef
 
-.PHONY: tb tb-full tb-cov
+.PHONY: tb tb-full tb-cov tb-fullsize
 TEST_TARGETS += tb
 TEST_PREREQS += $(MODEL_LIB)
 
@@ -44,6 +44,19 @@ tb: $(TB_DIR)/obj/tb_sim
 
 tb-full: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/large,7200,$(TB_LARGE))
+
+# 1920x1080 with 1280x800 cameras and the default 1080p30 timing, outside CI
+TB_FULLSIZE := +full_size +views=tests/cases/bev_rear.txt +frames=4
+
+tb-fullsize: $(TB_DIR)/obj/tb_sim
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory tb-fullsize-run; status=$$?; \
+	echo "tb-fullsize took $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: tb-fullsize-run
+tb-fullsize-run: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/fullsize,21600,$(TB_FULLSIZE))
+	@grep -E '^(lane [0-3]:|latency:)' $(TB_DIR)/fullsize/run.log
 
 # Coverage is reported whether or not the tests pass, and the target fails below the release bar.
 tb-cov: $(TB_DIR)/cov/tb_sim

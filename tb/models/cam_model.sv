@@ -15,6 +15,7 @@ module cam_model #(
   import "DPI-C" function void tb_cam_start(input int cam, input int id, input real time_ns);
   import "DPI-C" function void tb_cam_end(input int cam, input int id, input real time_ns, input int complete);
   import "DPI-C" function void tb_cam_trigger(input int cam, input real time_ns);
+  import "DPI-C" function void tb_cam_first_pixel(input int cam, input int id, input real time_ns);
 
   // settings, changed by the testbench between frames
   real period = 26.0;          // ns, 37 to 40 MHz
@@ -148,6 +149,7 @@ module cam_model #(
     endcase
 
     if (state == LINE) begin
+      if (line == 0 && column == 0) tb_cam_first_pixel(CAM, frame, $realtime);
       if (column[0] == 1'b0) word = tb_cam_word(CAM, frame, line, column / 2);
       hsync = 1'b1;
       d = column[0] ? word[15:0] : word[31:16];

@@ -37,8 +37,9 @@ module nobl_sram #(
   realtime last_control = -100.0;
   realtime last_dq = -100.0;
 
-  // read and write counts in 1 us bins for the bank separation check
-  localparam int BINS = 1 << 16;
+  // read and write counts in 1 us bins for the bank separation check, 262 ms
+  // in all so that a full-size run of several frames fits
+  localparam int BINS = 1 << 18;
   int unsigned read_bins [BINS];
   int unsigned write_bins [BINS];
 

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+BEHAVIOUR = re.compile(r"\b(always|always_ff|always_comb|always_latch|assign|initial|function|task)\b")
+
 
 def parse(path):
     hits = defaultdict(lambda: defaultdict(int))
@@ -48,9 +50,15 @@ def main():
     for name in args.files:
         lines = by_name.get(os.path.normpath(name))
         if lines is None:
-            # never elaborated: its statement lines all count as missed
+            # A file of primitive instances alone has no statement to cover. Any
+            # other file without points was never elaborated, and its statement
+            # lines all count as missed.
             with open(os.path.join(args.root, name), encoding="utf-8") as source:
-                count = sum(1 for text in source if ";" in text.split("//")[0])
+                code = [text.split("//")[0] for text in source]
+            if not any(BEHAVIOUR.search(text) for text in code):
+                rows.append((name, 0, 0, "primitive instances only, not counted"))
+                continue
+            count = sum(1 for text in code if ";" in text)
             total += count
             rows.append((name, 0, count, "no coverage points"))
             continue
@@ -62,8 +70,8 @@ def main():
 
     print(f"{'file':32} {'hit':>6} {'lines':>6} {'%':>6}  first lines missed")
     for name, hit, count, missed in rows:
-        percent = 100.0 * hit / count if count else 0.0
-        print(f"{name:32} {hit:6} {count:6} {percent:6.1f}  {missed}")
+        percent = f"{100.0 * hit / count:6.1f}" if count else "     -"
+        print(f"{name:32} {hit:6} {count:6} {percent}  {missed}")
     percent = 100.0 * covered / total if total else 0.0
     print(f"total {covered} of {total} RTL lines hit, {percent:.1f}% (release bar {args.bar:.0f}%)")
     return 0 if total and percent >= args.bar else 1

@@ -24,7 +24,7 @@ struct Render {
 
 struct CamFrame {
   int id = 0;
-  double start = 0, end = -1;
+  double start = 0, end = -1, first_pixel = -1;
   bool complete = false;
 };
 
@@ -36,19 +36,40 @@ struct Disruption {
 };
 
 struct Display {
-  double first_pixel = 0, event = 0;
+  double first_pixel = 0, event = 0, previous_event = -1;
   bool broken = false;
   int result = -1, matched = -1, fill_strips = 0, mode = 0, must = 0, either = 0, snapshot = 0;
+  int late_strips = 0, unsure_strips = 0;
+  int ids[4] = {-1, -1, -1, -1};
 };
+
+// strip message as it reaches the display side
+struct StripMessage {
+  double time = 0;
+  int lane = 0, tag = 0, strip = 0;
+};
+
+// lane activity between two done messages, in warp cycles
+struct LaneStrip {
+  int lane = 0, tag = 0, strip = 0;
+  long busy = 0, stall = 0, idle = 0;
+  double start = 0, done = 0;
+};
+
+// what a lane strip of a frame must show
+enum StripExpectation : uint8_t { kPicture, kFill, kEither };
 
 struct Harness {
   std::array<std::vector<CamFrame>, 4> cam_frames;
   std::array<std::vector<double>, 4> triggers;
   std::vector<Disruption> disruptions;
   std::vector<std::pair<double, int>> flips;
-  std::vector<int> fill_snapshots;
   std::vector<Display> displays;
-  double line_time = 0, lead_time = 0, frame_time = 0, active_time = 0, run_time = 0;
+  std::vector<StripMessage> done_messages;
+  std::vector<std::pair<double, int>> events;
+  std::vector<LaneStrip> lane_strips;
+  std::map<int, std::vector<uint8_t>> outline_masks;
+  double line_time = 0, lead_time = 0, frame_time = 0, active_time = 0, run_time = 0, pixel_time = 0;
   std::vector<std::pair<svm::RegisterFile, unsigned>> views;
   svm::RegisterFile rig;       // camera content is rendered from these registers
   svm::RegisterFile written;   // setup and shadow page as the port should hold them
@@ -98,6 +119,24 @@ std::shared_ptr<Render> render(int snapshot, const int ids[4], unsigned cam_vali
   result->fill = constants.fill_rgb;
   h.renders[key] = result;
   return result;
+}
+
+// Pixels that the outline covers, from two renders that differ only in the outline colour.
+const std::vector<uint8_t>& outline_mask(int snapshot) {
+  Harness& h = harness();
+  auto it = h.outline_masks.find(snapshot);
+  if (it != h.outline_masks.end()) return it->second;
+  const svm::RegisterFile& regs = h.snapshots.at(static_cast<size_t>(snapshot));
+  std::array<const svm::CameraWords*, 4> cams = {&h.blank, &h.blank, &h.blank, &h.blank};
+  svm::FrameConstants constants = svm::frame_setup(regs);
+  svm::Image first = svm::render_frame(regs, constants, cams, 0);
+  constants.outline_rgb ^= 0xFFFFFF;
+  svm::Image second = svm::render_frame(regs, constants, cams, 0);
+  std::vector<uint8_t> mask(first.rgb.size() / 3);
+  for (size_t i = 0; i < mask.size(); i++)
+    mask[i] = first.rgb[3 * i] != second.rgb[3 * i] || first.rgb[3 * i + 1] != second.rgb[3 * i + 1] ||
+              first.rgb[3 * i + 2] != second.rgb[3 * i + 2];
+  return h.outline_masks[snapshot] = std::move(mask);
 }
 
 uint32_t pixel(const svm::Image& image, int x, int y) {
@@ -180,15 +219,19 @@ int tb_expected_pixel(int snapshot, int id0, int id1, int id2, int id3, int cam_
   return static_cast<int>(pixel(r->image, x, y));
 }
 
+}  // extern "C"
+
+namespace {
+
 // Compares the captured frame against the renders of every allowed cam_valid.
-// mode 0: the frame equals one render, where allow_fill lets whole lane strips
-// show the fill colour instead. mode 1: every pixel equals one of the renders or
-// the fill colour. Returns 1 on a match, with the render's mask, the fill strips
-// and the pixels that differ from the best render.
-int tb_frame_check(int number, int snapshot, int id0, int id1, int id2, int id3, int must_valid,
-                   int either, int mode, int allow_fill, int* matched, int* fill_strips, int* mismatches) {
+// mode 0: the frame equals one render, except that each lane strip shows the
+// fill colour (with the outline over it) where its expectation says so, and may
+// show either where the done message came too close to the decision to tell.
+// mode 1: every pixel equals one of the renders or the fill colour. Returns 1 on
+// a match, with the render's mask, the fill strips and the differing pixels.
+int frame_check(int number, int snapshot, const int ids[4], int must_valid, int either, int mode,
+                const std::vector<StripExpectation>& expected, int* matched, int* fill_strips, int* mismatches) {
   Harness& h = harness();
-  const int ids[4] = {id0, id1, id2, id3};
   const svm::Image& got = h.captured;
   std::vector<unsigned> masks;
   for (unsigned sub = 0; sub < 16; sub++)
@@ -211,6 +254,8 @@ int tb_frame_check(int number, int snapshot, int id0, int id1, int id2, int id3,
   size_t best = 0;
 
   if (mode == 0) {
+    const std::vector<uint8_t>& outline = outline_mask(snapshot);
+    const svm::Image& reference = candidates[0]->image;
     for (size_t i = 0; i < candidates.size(); i++) {
       const svm::Image& want = candidates[i]->image;
       int differing = 0, filled = 0;
@@ -220,17 +265,19 @@ int tb_frame_check(int number, int snapshot, int id0, int id1, int id2, int id3,
           for (int y = strip * 8; y < std::min(first.height, strip * 8 + 8); y++) {
             for (int x = lane * lane_width; x < (lane + 1) * lane_width; x++) {
               uint32_t value = pixel(got, x, y);
+              bool covered = outline[static_cast<size_t>(y) * first.width + x] != 0;
               exact += value == pixel(want, x, y);
-              as_fill += value == fill;
+              as_fill += value == (covered ? pixel(reference, x, y) : fill);
               total++;
             }
           }
-          if (exact == total) continue;
-          if (allow_fill && as_fill == total) {
+          StripExpectation e = expected[static_cast<size_t>(lane * strips + strip)];
+          if (e != kFill && exact == total) continue;
+          if (e != kPicture && as_fill == total) {
             filled++;
             continue;
           }
-          differing += total - exact;
+          differing += total - (e == kFill ? as_fill : exact);
         }
       }
       if (differing < *mismatches) {
@@ -275,10 +322,51 @@ int tb_frame_check(int number, int snapshot, int id0, int id1, int id2, int id3,
   return 0;
 }
 
+// Which lane strips of display frame n must show fill, from the done messages
+// that reached the display before each strip decision. The decision of strip s
+// is taken at column 0 of line 8s, six pixel clocks before its first pixel
+// reaches the sink, and sees only messages from the cycle before. A message
+// within a clock and a half of that moment is taken as either way.
+std::vector<StripExpectation> strip_expectation(const Display& d, int strips, int* late, int* unsure) {
+  Harness& h = harness();
+  std::vector<StripExpectation> expected(static_cast<size_t>(4 * strips), kPicture);
+  *late = *unsure = 0;
+  double event = -1;
+  int tag = -1;
+  for (auto& [time, frame] : h.events)
+    if (time < d.first_pixel) {
+      event = time;
+      tag = frame & 15;
+    }
+  for (int lane = 0; lane < 4; lane++) {
+    for (int strip = 0; strip < strips; strip++) {
+      double decision = d.first_pixel + 8.0 * strip * h.line_time - 6.0 * h.pixel_time;
+      int sure = -1, maybe = -1;
+      for (const StripMessage& m : h.done_messages) {
+        if (m.lane != lane || m.tag != tag || m.time <= event) continue;
+        if (m.time < decision - 1.5 * h.pixel_time) sure = m.strip;
+        if (m.time < decision + 1.5 * h.pixel_time) maybe = m.strip;
+      }
+      StripExpectation& e = expected[static_cast<size_t>(lane * strips + strip)];
+      if (sure >= strip) e = kPicture;
+      else if (maybe >= strip) e = kEither;
+      else e = kFill;
+      *late += e == kFill;
+      *unsure += e == kEither;
+    }
+  }
+  return expected;
+}
+
+}  // namespace
+
+extern "C" {
+
 // display timing in ns, for the frame event estimate
-void tb_timing(double line_time, int event_lead, int v_total, int v_active) {
+void tb_timing(double line_time, double pixel_time, int event_lead, int v_total, int v_active) {
   Harness& h = harness();
   h.line_time = line_time;
+  h.pixel_time = pixel_time;
   h.lead_time = line_time * event_lead;
   h.frame_time = line_time * v_total;
   h.active_time = line_time * v_active;
@@ -289,10 +377,90 @@ void tb_run_started(double time) {
   harness().displays.clear();
 }
 
+// RUN set again after a stop, with the frame log kept
+void tb_run_restarted(double time) { harness().run_time = time; }
+
+void tb_done(int lane, int tag, int strip, double time) {
+  harness().done_messages.push_back(StripMessage{time, lane, tag, strip});
+}
+
+void tb_event(int frame, double time) { harness().events.emplace_back(time, frame); }
+
+void tb_lane_strip(int lane, int tag, int strip, long long busy, long long stall, long long idle, double start,
+                   double done) {
+  harness().lane_strips.push_back(LaneStrip{lane, tag, strip, static_cast<long>(busy), static_cast<long>(stall),
+                                            static_cast<long>(idle), start, done});
+}
+
+// Lane statistics of the frames rendered after a time, as a table per strip in a
+// file and a summary per lane on stdout. Returns the number of strips logged.
+int tb_lane_report(const char* path, double from) {
+  Harness& h = harness();
+  FILE* out = std::fopen(path, "w");
+  if (!out) return -1;
+  std::fprintf(out, "lane,tag,strip,busy,stall,idle,start_us,done_us\n");
+  int count = 0;
+  for (int lane = 0; lane < 4; lane++) {
+    long busy_max = 0, stall_max = 0, idle_max = 0, total_max = 0;
+    double busy_sum = 0, stall_sum = 0, idle_sum = 0;
+    int strips = 0, worst = -1;
+    for (const LaneStrip& x : h.lane_strips) {
+      if (x.lane != lane || x.start < from) continue;
+      std::fprintf(out, "%d,%d,%d,%ld,%ld,%ld,%.3f,%.3f\n", x.lane, x.tag, x.strip, x.busy, x.stall, x.idle,
+                   x.start / 1000.0, x.done / 1000.0);
+      busy_sum += x.busy;
+      stall_sum += x.stall;
+      idle_sum += x.idle;
+      busy_max = std::max(busy_max, x.busy);
+      stall_max = std::max(stall_max, x.stall);
+      idle_max = std::max(idle_max, x.idle);
+      if (x.busy + x.stall > total_max) {
+        total_max = x.busy + x.stall;
+        worst = x.strip;
+      }
+      strips++;
+    }
+    count += strips;
+    if (strips == 0) continue;
+    std::printf("lane %d: %d strips, cycles a strip busy %.0f (max %ld), stall %.0f (max %ld), idle %.0f (max %ld), "
+                "busy and stall at most %ld in strip %d\n",
+                lane, strips, busy_sum / strips, busy_max, stall_sum / strips, stall_max, idle_sum / strips, idle_max,
+                total_max, worst);
+  }
+  std::fclose(out);
+  return count;
+}
+
+void tb_cam_first_pixel(int cam, int id, double time) {
+  auto& frames = harness().cam_frames.at(static_cast<size_t>(cam));
+  if (id >= 0 && id < static_cast<int>(frames.size())) frames[static_cast<size_t>(id)].first_pixel = time;
+}
+
+// camera frame shown in display frame n, or -1
+int tb_frame_camera(int n, int cam) {
+  const auto& d = harness().displays;
+  if (n < 0 || n >= static_cast<int>(d.size()) || cam < 0 || cam > 3) return -1;
+  return d[static_cast<size_t>(n)].ids[cam];
+}
+
+// time of the first pixel of a camera frame, ns, or -1
+double tb_camera_first_pixel(int cam, int id) {
+  const auto& frames = harness().cam_frames.at(static_cast<size_t>(cam));
+  if (id < 0 || id >= static_cast<int>(frames.size())) return -1;
+  return frames[static_cast<size_t>(id)].first_pixel;
+}
+
+// late and unsure lane strips of display frame n by the done timing
+int tb_strip_counts(int n, int field) {
+  const auto& d = harness().displays;
+  if (n < 0 || n >= static_cast<int>(d.size())) return -1;
+  return field == 0 ? d[static_cast<size_t>(n)].late_strips : d[static_cast<size_t>(n)].unsure_strips;
+}
+
 void tb_cam_start(int cam, int id, double time) {
   auto& frames = harness().cam_frames.at(static_cast<size_t>(cam));
   if (static_cast<int>(frames.size()) <= id) frames.resize(static_cast<size_t>(id) + 1);
-  frames[static_cast<size_t>(id)] = CamFrame{id, time, -1, false};
+  frames[static_cast<size_t>(id)] = CamFrame{id, time, -1, -1, false};
 }
 
 void tb_cam_end(int cam, int id, double time, int complete) {
@@ -310,11 +478,15 @@ void tb_disruption(int kind, int cam, double start, double end) {
 
 void tb_flip(double time, int snapshot) { harness().flips.emplace_back(time, snapshot); }
 
-void tb_allow_fill(int snapshot) { harness().fill_snapshots.push_back(snapshot); }
-
 double tb_event_time(int n) {
   const auto& d = harness().displays;
   return n >= 0 && n < static_cast<int>(d.size()) ? d[static_cast<size_t>(n)].event : -1;
+}
+
+// the frame event before that of display frame n, which may not have been shown
+double tb_previous_event_time(int n) {
+  const auto& d = harness().displays;
+  return n >= 0 && n < static_cast<int>(d.size()) ? d[static_cast<size_t>(n)].previous_event : -1;
 }
 
 int tb_result(int n, int field) {
@@ -395,7 +567,19 @@ int tb_display_frame(int n, double first_pixel, int broken) {
   Display& d = h.displays[static_cast<size_t>(n)];
   d.first_pixel = first_pixel;
   d.event = first_pixel - h.lead_time;
+  d.previous_event = -1;
   d.broken = broken != 0;
+
+  // The frame event is the last one sent before the picture, within a line of
+  // EVENT_LEAD lines back. The one before it may belong to a frame that was never
+  // shown, for example when RUN was cleared after the event.
+  for (size_t i = 0; i < h.events.size(); i++) {
+    double t = h.events[i].first;
+    if (t < first_pixel && std::fabs(first_pixel - h.lead_time - t) < h.line_time) {
+      d.event = t;
+      d.previous_event = i > 0 ? h.events[i - 1].first : -1;
+    }
+  }
   if (d.broken) {
     d.result = 2;
     return 2;
@@ -410,6 +594,8 @@ int tb_display_frame(int n, double first_pixel, int broken) {
     return 2;
   }
   double e_prev = first ? h.run_time : h.displays[static_cast<size_t>(n) - 1].event;
+  if (d.previous_event > e_prev) e_prev = d.previous_event;
+  d.previous_event = e_prev;
   double shown_end = first_pixel + h.active_time + margin;
   auto overlaps = [](const Disruption& x, double from, double to) { return x.start < to && x.end > from; };
 
@@ -464,26 +650,24 @@ int tb_display_frame(int n, double first_pixel, int broken) {
     else if (valid) d.must |= 1 << c;
   }
 
+  for (int c = 0; c < 4; c++) d.ids[c] = ids[c];
+
   // frames during a reset of the memory, warp, display or register side
   d.mode = 0;
-  int allow_fill = first;
   for (const Disruption& x : h.disruptions) {
     if (x.kind == kCamReset || x.kind == kCamStop) continue;
-    if (overlaps(x, e_now - margin, shown_end) || (x.kind != kWarpReset && overlaps(x, e_prev, e_now))) {
-      d.mode = 1;
-      allow_fill = 1;
-    }
+    if (overlaps(x, e_now - margin, shown_end) || (x.kind != kWarpReset && overlaps(x, e_prev, e_now))) d.mode = 1;
   }
-  for (int s : h.fill_snapshots) allow_fill |= s == d.snapshot;
 
+  int strips = static_cast<int>(std::lround(h.active_time / h.line_time)) / 8;
+  std::vector<StripExpectation> expected = strip_expectation(d, strips, &d.late_strips, &d.unsure_strips);
   int matched = -1, fill = 0, mismatches = 0;
-  d.result = tb_frame_check(n, d.snapshot, ids[0], ids[1], ids[2], ids[3], d.must, d.either, d.mode, allow_fill,
-                            &matched, &fill, &mismatches);
+  d.result = frame_check(n, d.snapshot, ids, d.must, d.either, d.mode, expected, &matched, &fill, &mismatches);
   d.matched = matched;
   d.fill_strips = fill;
   if (!d.result)
-    std::fprintf(stderr, "frame %d: %d pixels differ (page %d, must %x, either %x, mode %d, fill %d)\n", n,
-                 mismatches, d.snapshot, d.must, d.either, d.mode, allow_fill);
+    std::fprintf(stderr, "frame %d: %d pixels differ (page %d, must %x, either %x, mode %d, %d late and %d unsure strips)\n",
+                 n, mismatches, d.snapshot, d.must, d.either, d.mode, d.late_strips, d.unsure_strips);
   return d.result;
 }
 

@@ -10,13 +10,23 @@ module tb_top;
   import "DPI-C" function void tb_note_write(input int address, input int value);
   import "DPI-C" function int tb_written_value(input int address);
   import "DPI-C" function int tb_snapshot();
-  import "DPI-C" function void tb_timing(input real line_time, input int event_lead, input int v_total,
-                                         input int v_active);
+  import "DPI-C" function void tb_timing(input real line_time, input real pixel_time, input int event_lead,
+                                         input int v_total, input int v_active);
   import "DPI-C" function void tb_run_started(input real time_ns);
+  import "DPI-C" function void tb_run_restarted(input real time_ns);
+  import "DPI-C" function void tb_done(input int lane, input int tag, input int strip, input real time_ns);
+  import "DPI-C" function void tb_event(input int frame, input real time_ns);
+  import "DPI-C" function void tb_lane_strip(input int lane, input int tag, input int strip, input longint busy,
+                                             input longint stall, input longint idle, input real start_ns,
+                                             input real done_ns);
+  import "DPI-C" function int tb_lane_report(input string path, input real from_ns);
+  import "DPI-C" function int tb_frame_camera(input int n, input int cam);
+  import "DPI-C" function real tb_camera_first_pixel(input int cam, input int id);
+  import "DPI-C" function int tb_strip_counts(input int n, input int field);
   import "DPI-C" function void tb_disruption(input int kind, input int cam, input real start_ns, input real end_ns);
   import "DPI-C" function void tb_flip(input real time_ns, input int snapshot);
-  import "DPI-C" function void tb_allow_fill(input int snapshot);
   import "DPI-C" function real tb_event_time(input int n);
+  import "DPI-C" function real tb_previous_event_time(input int n);
   import "DPI-C" function int tb_result(input int n, input int field);
   import "DPI-C" function int tb_one_frame_each(input int n);
   import "DPI-C" function int tb_trigger_line(input int cam, input int n, input int v_total);
@@ -101,7 +111,10 @@ module tb_top;
   int cam_width = 64;
   int cam_height = 40;
   int h_total, v_total, event_lead, frame_ns;
-  real cam_ns;
+  int h_sync_start, h_sync_end, v_sync_start, v_sync_end;
+  real cam_ns, line_ns;
+  bit full_size = 1'b0;
+  bit lane_log = 1'b0;
   int trigger_line [4];
   int trigger_width [4];
   logic [3:0] trigger_polarity = 4'b0111;
@@ -189,6 +202,72 @@ module tb_top;
     else tb_disruption(CAM_STOP, c, stop_start[c], $realtime);
   endtask
 
+  // strip messages and frame events as the display side sees them
+  always @(negedge `TB_CLK_PIX) begin
+    for (int k = 0; k < 4; k++)
+      if (`TB_DONE_VALID[k]) tb_done(k, int'(`TB_DONE(k).frame_tag), int'(`TB_DONE(k).strip), $realtime);
+    if (`TB_EVENT_SEND) begin
+      tb_event(int'(`TB_EVENT_FRAME), $realtime);
+      last_event_time = $realtime;
+    end
+  end
+
+  // Lane activity per strip, from a start or the last done message to the next.
+  // A frame start that finds a miss slot busy is the case where fills of the old
+  // frame are still in flight and must be dropped.
+  logic [3:0] miss_pending;
+  assign miss_pending = {|`TB_MISS_BUSY(3), |`TB_MISS_BUSY(2), |`TB_MISS_BUSY(1), |`TB_MISS_BUSY(0)};
+
+  longint  lane_busy_cycles [4];
+  longint  lane_stall_cycles [4];
+  longint  lane_idle_cycles [4];
+  realtime lane_strip_start [4];
+  int      starts_with_misses = 0;
+  int      swaps_with_misses = 0;
+  realtime last_start_time = 0.0;
+  realtime last_event_time = 0.0;
+
+  always @(negedge `TB_CLK_WARP) begin
+    if (watch_resets && `TB_LANE_START) begin
+      last_start_time = $realtime;
+      if (lane_log) $display("[%0t] lane start", $realtime);
+      if (miss_pending != 0) begin
+        starts_with_misses++;
+        $display("[%0t] frame start with miss slots busy in lanes %b", $realtime, miss_pending);
+      end
+      for (int k = 0; k < 4; k++) begin
+        lane_busy_cycles[k] = 0;
+        lane_stall_cycles[k] = 0;
+        lane_idle_cycles[k] = 0;
+        lane_strip_start[k] = $realtime;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (`TB_LANE_STALL[k]) lane_stall_cycles[k]++;
+        else if (`TB_LANE_BUSY[k]) lane_busy_cycles[k]++;
+        else lane_idle_cycles[k]++;
+        if (`TB_LANE_DONE_SEND[k]) begin
+          tb_lane_strip(k, int'(`TB_LANE_DONE(k).frame_tag), int'(`TB_LANE_DONE(k).strip), lane_busy_cycles[k],
+                        lane_stall_cycles[k], lane_idle_cycles[k], lane_strip_start[k], $realtime);
+          if (lane_log)
+            $display("[%0t] lane %0d tag %0d strip %0d done: busy %0d, stall %0d, idle %0d cycles", $realtime, k,
+                     `TB_LANE_DONE(k).frame_tag, `TB_LANE_DONE(k).strip, lane_busy_cycles[k], lane_stall_cycles[k],
+                     lane_idle_cycles[k]);
+          lane_busy_cycles[k] = 0;
+          lane_stall_cycles[k] = 0;
+          lane_idle_cycles[k] = 0;
+          lane_strip_start[k] = $realtime;
+        end
+      end
+    end
+  end
+
+  always @(negedge `TB_CLK_SRAM)
+    if (watch_resets && `TB_SWAP && miss_pending != 0) begin
+      swaps_with_misses++;
+      $display("[%0t] swap with miss slots busy in lanes %b", $realtime, miss_pending);
+    end
+
   // trigger pulse widths, in pixel clocks
   int trigger_width_errors = 0;
   for (genvar c = 0; c < 4; c++) begin : trigger_pulses
@@ -208,12 +287,20 @@ module tb_top;
 
   // every displayed frame against the model
   int bank_errors = 0;
+  realtime frame_end [sink.LOG];
+  realtime swap_times [$];
+
+  always @(negedge `TB_CLK_SRAM)
+    if (`TB_SWAP) swap_times.push_back($realtime);
+
   always @(sink.frame_done) begin
     automatic int n = sink.done_frame;
-    automatic int result = tb_display_frame(n, sink.first_pixel[n % sink.LOG], int'(sink.broken[n % sink.LOG]));
-    $display("[%0t] frame %0d: %0s page %0d cam_valid %0x (must %0x either %0x) mode %0d fill strips %0d", $realtime, n,
-             result == 1 ? "match" : result == 2 ? "not checked" : "MISMATCH", tb_result(n, 6), tb_result(n, 1),
-             tb_result(n, 4), tb_result(n, 5), tb_result(n, 3), tb_result(n, 2));
+    automatic int result;
+    frame_end[n % sink.LOG] = $realtime;
+    result = tb_display_frame(n, sink.first_pixel[n % sink.LOG], int'(sink.broken[n % sink.LOG]));
+    $display("[%0t] frame %0d: %0s page %0d cam_valid %0x (must %0x either %0x) mode %0d fill strips %0d of %0d late",
+             $realtime, n, result == 1 ? "match" : result == 2 ? "not checked" : "MISMATCH", tb_result(n, 6),
+             tb_result(n, 1), tb_result(n, 4), tb_result(n, 5), tb_result(n, 3), tb_result(n, 2), tb_strip_counts(n, 0));
     check_banks(n);
     frames_done++;
   end
@@ -221,8 +308,8 @@ module tb_top;
   // a bank is never read and written between two frame events
   function automatic void check_banks(int n);
     real from, to;
-    if (n < 1) return;
-    from = tb_event_time(n - 1) + 1000.0;
+    if (n < 1 || tb_previous_event_time(n) < 0.0) return;
+    from = tb_previous_event_time(n) + 1000.0;
     to = tb_event_time(n) - 1000.0;
     for (int s = 0; s < 2; s++) begin
       longint reads = 0, writes = 0;
@@ -286,12 +373,12 @@ module tb_top;
   task automatic write_setup();
     reg_write(LANE_WIDTH, lane_width);
     reg_write(H_TOTAL, h_total);
-    reg_write(H_SYNC_START, 4 * lane_width + 16);
-    reg_write(H_SYNC_END, 4 * lane_width + 48);
+    reg_write(H_SYNC_START, h_sync_start);
+    reg_write(H_SYNC_END, h_sync_end);
     reg_write(V_ACTIVE, v_active);
     reg_write(V_TOTAL, v_total);
-    reg_write(V_SYNC_START, v_active + 2);
-    reg_write(V_SYNC_END, v_active + 4);
+    reg_write(V_SYNC_START, v_sync_start);
+    reg_write(V_SYNC_END, v_sync_end);
     reg_write(EVENT_LEAD, event_lead);
     reg_write(SYNC_POLARITY, sync_polarity);
     for (int c = 0; c < 4; c++) begin
@@ -304,11 +391,11 @@ module tb_top;
     sink.width = 4 * lane_width;
     sink.lines = v_active;
     sink.h_total = h_total;
-    sink.h_sync_start = 4 * lane_width + 16;
-    sink.h_sync_end = 4 * lane_width + 48;
+    sink.h_sync_start = h_sync_start;
+    sink.h_sync_end = h_sync_end;
     sink.v_total = v_total;
-    sink.v_sync_start = v_active + 2;
-    sink.v_sync_end = v_active + 4;
+    sink.v_sync_start = v_sync_start;
+    sink.v_sync_end = v_sync_end;
     sink.hsync_high = sync_polarity[0];
     sink.vsync_high = sync_polarity[1];
   endtask
@@ -365,7 +452,7 @@ module tb_top;
   endfunction
 
   // tests
-  int view_a, view_b, view_heavy;
+  int view_a, view_b;
 
   task automatic test_spi_port();
     int value, errors = 0;
@@ -374,6 +461,10 @@ module tb_top;
     reg_write(LANE_WIDTH, 24);
     reg_read(LANE_WIDTH, value);
     if (value != 24) errors++;
+    reg_write(IRQ_ENABLE, 'h3E00);
+    reg_read(IRQ_ENABLE, value);
+    if (value != 'h3E00) errors++;
+    reg_write(IRQ_ENABLE, 0);
     write_setup();
     for (int a = LANE_WIDTH; a <= CAM_HEIGHT; a++) begin
       if ((a > SYNC_POLARITY && a < TRIGGER_LINE) || (a > TRIGGER_POLARITY && a < CAM_WIDTH)) continue;
@@ -493,37 +584,170 @@ module tb_top;
            $sformatf("camera 1 invalid in frame %0d, back from %0d, %s", dropped, back, frames_text(first, frames_done - 1)));
   endtask
 
+  // Stops the picture between two frames, sets a new EVENT_LEAD with the trigger
+  // lines at the same place after the event, and starts it again.
+  task automatic restart_display(int lead);
+    wait_frames(1);
+    sink.check_timing = 1'b0;
+    reg_write(CONTROL, 0);
+    running = 1'b0;
+    event_lead = lead;
+    reg_write(EVENT_LEAD, lead);
+    for (int c = 0; c < 4; c++) begin
+      trigger_line[c] = (v_total - lead + 4 + c % 3) % v_total;
+      reg_write(TRIGGER_LINE + c, trigger_line[c]);
+    end
+    tb_timing(line_ns, PIX_NS, event_lead, v_total, v_active);
+    tb_run_restarted($realtime);
+    reg_write(CONTROL, 1);
+    running = 1'b1;
+    wait_first_pixel();
+    sink.check_timing = 1'b1;
+  endtask
+
+  function automatic int fill_sum(int first, int last);
+    int sum = 0;
+    for (int n = first; n <= last; n++) sum += tb_result(n, 2) > 0 ? tb_result(n, 2) : 0;
+    return sum;
+  endfunction
+
+  // With a one-line lead the lanes start well after line 0, so the first strips
+  // must show fill, exactly where the lane's done message came too late.
   task automatic test_underflow();
-    int first, count_before, count_after, status, fill = 0, heavy = -1, last_row = 0, snapshot;
-    bit seen, cleared, irq_low;
+    int first, restored, count_before, count_after, status, fill, late = 0, lead = event_lead;
+    bit irq_low;
     reg_write(IRQ_ENABLE, 'h0200);
     reg_read(UNDERFLOW_COUNT, count_before);
-    write_view(2, 1'b1);
-    flip(2, view_heavy);
-    tb_allow_fill(view_heavy);
-    wait_flip(seen, cleared);
+    restart_display(1);
     first = frames_done;
-    write_view(1, 1'b1);
-    flip(1, snapshot, 1'b1);
-    wait_flip(seen, cleared);
     wait_frames(2);
-    for (int n = first; n < frames_done; n++)
-      if (tb_result(n, 6) == view_heavy) begin
-        heavy = n;
-        fill += tb_result(n, 2);
-      end
+
+    // the count of the last frame is sent after its last line
+    #(2.0 * line_ns);
     irq_low = !irq_n;
     reg_read(STATUS, status);
     reg_read(UNDERFLOW_COUNT, count_after);
-    reg_write(STATUS_CLEAR, 'h0200);
-    report("underflow_fill", heavy >= 0 && fill > 0 && frames_pass(first, frames_done - 1) && status[9] &&
+    fill = fill_sum(first, frames_done - 1);
+    for (int n = first; n < frames_done; n++) late += tb_strip_counts(n, 0);
+    report("underflow_fill", fill > 0 && fill == late && frames_pass(first, frames_done - 1) && status[9] &&
            count_after - count_before == fill && irq_low,
-           $sformatf("%0d fill strips, UNDERFLOW_COUNT +%0d, STATUS %04x, irq_n %0d, %s", fill,
-                     count_after - count_before, status, !irq_low, frames_text(first, frames_done - 1)));
-    report("underflow_recovers", heavy >= 0 && tb_result(heavy + 1, 0) == 1 && tb_result(heavy + 1, 2) == 0 &&
-           tb_result(heavy + 1, 1) == 'hF && irq_n,
-           $sformatf("frame after the heavy view %0s", tb_result(heavy + 1, 0) == 1 ? "matches" : "differs"));
+           $sformatf("%0d fill strips, %0d late by the done messages, UNDERFLOW_COUNT +%0d, STATUS %04x, irq_n %0d, %s",
+                     fill, late, count_after - count_before, status, !irq_low, frames_text(first, frames_done - 1)));
+
+    // the frame before the stop underflows as well, so the bit is cleared after it
+    restart_display(lead);
+    restored = frames_done;
+    reg_write(STATUS_CLEAR, 'h0200);
+    reg_read(UNDERFLOW_COUNT, count_before);
+    wait_frames(3);
+    #(2.0 * line_ns);
+    reg_read(STATUS, status);
+    reg_read(UNDERFLOW_COUNT, count_after);
+    report("underflow_restored", frames_pass(restored, frames_done - 1) && fill_sum(restored, frames_done - 1) == 0 &&
+           frames_pass(frames_done - 1, frames_done - 1, 'hF) && !status[9] && irq_n && count_after == count_before,
+           $sformatf("lead %0d again, STATUS %04x, irq_n %0d, UNDERFLOW_COUNT +%0d, %s", lead, status, irq_n,
+                     count_after - count_before, frames_text(restored, frames_done - 1)));
     reg_write(IRQ_ENABLE, 0);
+  endtask
+
+  // A frame event while the lanes still wait for tiles (R6). With the event on
+  // the first blanking line, setting RUN sends one at once. RUN is cleared just
+  // after a normal frame event and set again once the lanes have started on that
+  // frame with a cold cache, so the second event meets fills in flight. Its frame
+  // start comes a frame setup later (about 45 us), which at short sizes is after
+  // the first three strips are done, so a frame start with misses is counted
+  // but not required.
+  task automatic test_frame_start_misses();
+    int first, lead = event_lead, snapshot, starts_before = starts_with_misses, swaps_before = swaps_with_misses;
+    realtime start_latency, write_time, event_a, at;
+    bit seen, cleared;
+    write_view(3, 1'b1);
+    flip(3, snapshot);
+    wait_flip(seen, cleared);
+    restart_display(v_total - v_active);
+    wait_frames(2);
+    start_latency = last_start_time - last_event_time;
+    at = $realtime;
+    reg_read(ID, snapshot);
+    write_time = $realtime - at;
+
+    first = frames_done;
+    for (int offset = 0; offset < 3; offset++) begin
+      at = last_event_time;
+      wait (last_event_time > at);
+      event_a = last_event_time;
+      sink.check_timing = 1'b0;
+      reg_write(CONTROL, 0);
+      running = 1'b0;
+
+      // The lanes issue their first misses 3 to 5 us after the start, once the
+      // step tables are built, so the second event comes 4 to 10 us after it.
+      wait ($realtime > event_a + start_latency - write_time + 4000.0 + 3000.0 * real'(offset));
+      reg_write(CONTROL, 1);
+      running = 1'b1;
+      $display("[%0t] RUN set %.1f us after the frame start", $realtime, ($realtime - last_start_time) / 1000.0);
+      wait_first_pixel();
+      sink.check_timing = 1'b1;
+      wait_frames(1);
+    end
+    wait_frames(2);
+    report("underflow_recovers", swaps_with_misses > swaps_before && frames_pass(first, frames_done - 1) &&
+           frames_pass(frames_done - 1, frames_done - 1, 'hF),
+           $sformatf("%0d swaps and %0d frame starts with misses outstanding, %s", swaps_with_misses - swaps_before,
+                     starts_with_misses - starts_before, frames_text(first, frames_done - 1)));
+
+    write_view(1, 1'b1);
+    flip(1, snapshot);
+    wait_flip(seen, cleared);
+    restart_display(lead);
+  endtask
+
+  // Full size: frames against the model, lane activity, underflow and the age of
+  // the oldest camera pixel on the last line of each frame (R11).
+  task automatic test_full_size();
+    int frames = 4, count, status, last, fill = 0, late = 0, strips;
+    real worst = 0.0, worst_after_swap = 0.0;
+    int worst_frame = -1, worst_cam = -1;
+    void'($value$plusargs("frames=%d", frames));
+    wait_frames(frames - frames_done);
+    #(2.0 * line_ns);
+    reg_read(UNDERFLOW_COUNT, count);
+    reg_read(STATUS, status);
+    last = frames_done - 1;
+    for (int n = 0; n <= last; n++) begin
+      fill += tb_result(n, 2) > 0 ? tb_result(n, 2) : 0;
+      late += tb_strip_counts(n, 0) > 0 ? tb_strip_counts(n, 0) : 0;
+    end
+    report("full_size_frames", last >= 2 && frames_pass(0, last) && frames_pass(last - 1, last, 'hF),
+           frames_text(0, last));
+
+    strips = tb_lane_report({out_dir, "/lane_strips.csv"}, 0.0);
+    report("full_size_lanes", strips > 0, $sformatf("%0d lane strips logged in %s/lane_strips.csv", strips, out_dir));
+    report("full_size_underflow", count == 0 && fill == 0,
+           $sformatf("UNDERFLOW_COUNT %0d, %0d fill strips seen, %0d late by the done messages, STATUS %04x", count,
+                     fill, late, status));
+
+    for (int n = 1; n <= last; n++)
+      for (int c = 0; c < 4; c++) begin
+        automatic int id = tb_frame_camera(n, c);
+        automatic real first_pixel, swap = -1.0;
+        if (id < 0 || tb_result(n, 0) != 1) continue;
+        first_pixel = tb_camera_first_pixel(c, id);
+        if (first_pixel < 0.0) continue;
+        foreach (swap_times[i]) if (swap_times[i] < first_pixel) swap = swap_times[i];
+        if (frame_end[n % sink.LOG] - first_pixel > worst) begin
+          worst = frame_end[n % sink.LOG] - first_pixel;
+          worst_after_swap = first_pixel - swap;
+          worst_frame = n;
+          worst_cam = c;
+        end
+        $display("latency: frame %0d camera %0d frame %0d, first pixel %.3f us after the swap, last line %.3f ms later",
+                 n, c, id, (first_pixel - swap) / 1000.0, (frame_end[n % sink.LOG] - first_pixel) / 1.0e6);
+      end
+    report("latency", worst_frame >= 0 && worst < 2.0e9 / 30.0,
+           $sformatf("%.3f ms from the first pixel of camera %0d (%.3f us after the swap) to the last line of frame %0d, limit 66.667 ms",
+                     worst / 1.0e6, worst_cam, worst_after_swap / 1000.0, worst_frame));
+    final_checks();
   endtask
 
   // SOFT_RESET bits, mid-frame
@@ -580,7 +804,6 @@ module tb_top;
     bit seen, cleared;
     write_view(2, 1'b1);
     flip(2, snapshot);
-    tb_allow_fill(snapshot);
     wait_flip(seen, cleared);
     soft_reset('h20);
     write_view(1, 1'b1);
@@ -642,7 +865,6 @@ module tb_top;
   initial begin
     string views = "tb/top/tb_views.txt";
     string tests = "all";
-    real line_ns;
     void'($value$plusargs("lane_width=%d", lane_width));
     void'($value$plusargs("v_active=%d", v_active));
     void'($value$plusargs("cam_width=%d", cam_width));
@@ -651,27 +873,55 @@ module tb_top;
     void'($value$plusargs("out=%s", out_dir));
     void'($value$plusargs("tests=%s", tests));
 
-    // The display frame must hold a whole camera frame between two frame events.
-    h_total = 4 * lane_width + 160;
-    line_ns = real'(h_total) * PIX_NS;
+    full_size = $test$plusargs("full_size");
+    lane_log = $test$plusargs("lane_log");
+    if (full_size) begin
+      // the default 1080p30 timing of the setup registers
+      lane_width = 480;
+      v_active = 1080;
+      cam_width = 1280;
+      cam_height = 800;
+      h_total = 2200;
+      h_sync_start = 2008;
+      h_sync_end = 2052;
+      v_total = 1125;
+      v_sync_start = 1084;
+      v_sync_end = 1089;
+      event_lead = 16;
+      sync_polarity = 2'b11;
+      trigger_polarity = 4'b1111;
+      for (int c = 0; c < 4; c++) begin
+        trigger_line[c] = 1109;
+        trigger_width[c] = 64;
+      end
+      line_ns = real'(h_total) * PIX_NS;
+    end else begin
+      // The display frame must hold a whole camera frame between two frame events.
+      h_total = 4 * lane_width + 160;
+      h_sync_start = 4 * lane_width + 16;
+      h_sync_end = 4 * lane_width + 48;
+      line_ns = real'(h_total) * PIX_NS;
 
-    // The lanes start about 48 us after the frame event (page copy and frame_setup),
-    // so at short sizes the lead must cover that and the first strips' tile misses.
-    event_lead = 16;
-    if (real'(event_lead) * line_ns < LEAD_NS) event_lead = int'($ceil(LEAD_NS / line_ns));
-    cam_ns = 27.1 * (70.0 + real'(cam_height) * (real'(cam_width) * 1.2 + 26.0));
-    v_total = int'(cam_ns / line_ns + 0.5) + 14;
-    if (v_total < v_active + event_lead + 8) v_total = v_active + event_lead + 8;
-    frame_ns = int'(line_ns * real'(v_total));
-    for (int c = 0; c < 4; c++) begin
-      trigger_line[c] = v_total - event_lead + 4 + c % 3;
-      trigger_width[c] = 8 + 4 * c;
+      // The lanes start about 48 us after the frame event (page copy and frame_setup),
+      // so at short sizes the lead must cover that and the first strips' tile misses.
+      event_lead = 16;
+      if (real'(event_lead) * line_ns < LEAD_NS) event_lead = int'($ceil(LEAD_NS / line_ns));
+      cam_ns = 27.1 * (70.0 + real'(cam_height) * (real'(cam_width) * 1.2 + 26.0));
+      v_total = int'(cam_ns / line_ns + 0.5) + 14;
+      if (v_total < v_active + event_lead + 8) v_total = v_active + event_lead + 8;
+      v_sync_start = v_active + 2;
+      v_sync_end = v_active + 4;
+      for (int c = 0; c < 4; c++) begin
+        trigger_line[c] = v_total - event_lead + 4 + c % 3;
+        trigger_width[c] = 8 + 4 * c;
+      end
     end
-    tb_timing(line_ns, event_lead, v_total, v_active);
+    frame_ns = int'(line_ns * real'(v_total));
+    tb_timing(line_ns, PIX_NS, event_lead, v_total, v_active);
     $display("sizes: lanes of %0d, %0d lines, H_TOTAL %0d, V_TOTAL %0d, cameras %0dx%0d, frame %0d us", lane_width,
              v_active, h_total, v_total, cam_width, cam_height, frame_ns / 1000);
 
-    if (tb_load_views(views, out_dir, cam_width, cam_height) < 3) begin
+    if (tb_load_views(views, out_dir, cam_width, cam_height) < (full_size ? 1 : 4)) begin
       report("views", 1'b0, {"cannot read ", views});
       $finish;
     end
@@ -684,6 +934,10 @@ module tb_top;
 
     test_spi_port();
     start_display();
+    if (full_size) begin
+      test_full_size();
+      finish();
+    end
     test_view_change();
     test_triggers();
     test_outline();
@@ -691,6 +945,7 @@ module tb_top;
       test_camera_stop();
       test_vsync_drop();
       test_underflow();
+      test_frame_start_misses();
       test_reset_warp();
       for (int c = 0; c < 4; c++) test_reset_camera(c);
       test_reset_sram();

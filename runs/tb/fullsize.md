@@ -1,0 +1,76 @@
+# Full-size run of the top-level testbench
+
+The whole design ran at 1920x1080 with the default 1080p30 setup registers,
+four 1280x800 cameras and the `bev_rear` view (`tests/cases/bev_rear.txt`) for
+four display frames, with the same binary as `make tb`:
+
+    build/tb/obj/tb_sim +full_size +views=tests/cases/bev_rear.txt +frames=4 +lane_log
+
+This is what `make tb-fullsize` runs, with the lane log added. It took 1,885 s
+(31 minutes) on a shared host for 134 ms of simulated time.
+
+## Results
+
+| Check | Result |
+|---|---|
+| Frames against the model | 0 to 3 bit for bit; 0 with no camera valid, as the first frame after RUN must be, 1 to 3 with all four cameras |
+| Underflow | `UNDERFLOW_COUNT` 0, no fill strip, no late done message |
+| Latency (R11) | 65.802 ms for every camera frame shown, against 66.667 ms |
+| SRAM bus | no model error, no contention, parity counts 0 |
+| Video timing | no error at the sink |
+| Bank separation | FAIL in the first run, a testbench limit (below); PASS after the fix |
+
+    PASS full_size_frames: frames 0:ok/0 1:ok/f 2:ok/f 3:ok/f
+    PASS full_size_underflow: UNDERFLOW_COUNT 0, 0 fill strips seen, 0 late by the done messages, STATUS 00f0
+    latency: frame 1 camera 0 frame 0, first pixel 1.500 us after the swap, last line 65.802 ms later
+    PASS latency: 65.802 ms from the first pixel of camera 0 (1.500 us after the swap) to the last line of frame 1, limit 66.667 ms
+    FAIL bank_separation: 2 frames with one bank read and written
+
+With `TRIGGER_LINE` at the event line, each camera frame's first pixel enters
+1.50 to 1.61 us after the swap, which is the worst case of R11. The last line
+that uses it leaves the pins 65.802 ms later, 2,220.9 lines, as the
+specification derives. The margin is 0.865 ms (29 lines).
+
+The bank check counts SRAM accesses in 1 us bins, and the SRAM model had
+65,536 of them. Every access after 65.5 ms fell into the last bin, so frames 2
+and 3 saw reads and writes of both banks in one bin. The model now keeps
+262,144 bins (262 ms), and `make tb-fullsize` with the fix passed every check
+in 1,808 s, with the same frames, lane figures and latency:
+
+    PASS full_size_frames: frames 0:ok/0 1:ok/f 2:ok/f 3:ok/f
+    PASS latency: 65.802 ms from the first pixel of camera 0 (1.500 us after the swap) to the last line of frame 1, limit 66.667 ms
+    PASS bank_separation: 0 frames with one bank read and written
+    10 passed, 0 failed
+    tb-fullsize took 1808 s
+
+## Lane activity
+
+The lanes report `busy` and `stall`. `busy` includes the time a lane waits for
+the display to free a ring slot, so a strip's busy and stall cycles add up to
+the strip period (21,178 warp cycles here) once the lanes run ahead. The table
+is per strip over frames 1 to 3, from `build/tb/fullsize/lane_strips.csv`.
+
+| Lane | View | Stall, mean | Stall, worst strip | Idle |
+|---|---|---|---|---|
+| 0 | bird's-eye | 6,090 | 16,146 (strip 64) | 0 |
+| 1 | bird's-eye | 6,560 | 16,237 (strip 64) | 0 |
+| 2 | perspective | 800 | 1,967 (strip 86) | 0 |
+| 3 | perspective | 690 | 1,925 (strip 104) | 0 |
+
+The bird's-eye lanes stall most around strip 64, beside the machine, where the
+side cameras see the ground at close range. Their worst strip stalls for 77% of
+a strip period and still ends in time. The race model of the specification
+predicts late strips for this view at its derated rates. The RTL at its full
+clock rates showed none in these frames, which says nothing about the 25%
+margin.
+
+## Not checked
+
+Only `bev_rear` ran at full size. Frame 0 is the first frame after RUN and
+shows no camera, so three frames with pictures were compared. With the default
+`TRIGGER_LINE` a camera frame starts within the harness's 3-line margin of the
+event, so the harness accepts either state for each camera. The test itself
+requires the last two frames to have matched the render with all four cameras,
+and they did. The lane
+statistics do not separate a lane waiting for a ring slot from one doing work,
+because the lane has no such output.
