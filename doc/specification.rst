@@ -1139,6 +1139,14 @@ that arrive while a swap is in progress are ignored. Tile reads are accepted
 in every cycle, and ``tile_rsp_valid`` follows the request by 8 cycles across
 a swap as well.
 
+The pause keeps a write from being followed by a read on the same SRAM. A
+word taken in the last cycle of the drain reaches ``sram_ctrl`` as a write
+request two cycles later, and the first tile read of the new read bank comes
+one cycle after the swap. Two pause cycles therefore leave the one idle cycle
+that the bus turnaround needs, and the third is margin. For example, with
+the drain ending in cycle d, the last write request is in cycle d+2 and the
+first read of that SRAM in cycle d+5.
+
 The parity counts saturate at 0xFFFF and are cleared only by the power-up
 reset. An ``sram_clk`` reset closes every open frame, clears the complete
 flags, drops reads in flight, and makes SRAM A the write bank. The next
@@ -1162,6 +1170,20 @@ that clock runs again.
 ``cdc_handshake`` acknowledges and drops a message that arrives while the
 receiver is in reset, so the sender never waits on a receiver held in reset.
 A message whose valid pulse is cut short by a receiver reset is lost as well.
+
+Checking
+~~~~~~~~
+
+``make mem-test`` runs a testbench for each crossing module, ``capture``,
+``sram_ctrl`` and ``pingpong``. The ``pingpong`` testbench drives two
+``sram_ctrl`` instances into board models of the SRAMs, which report any
+overlap of the FPGA and SRAM drivers on DQ as a contention error. Every fourth
+display frame, two cameras stream a frame through the event, timed so that a
+word is taken in the last cycle of the drain, and tile reads are issued in
+every cycle around the swap. The testbench fails unless the closest write to
+read spacing on an SRAM equals the pause. The same testbench is built with
+the pause cut to 0 and to 1 cycle, and ``make mem-test`` fails unless both
+builds end in contention errors on every seed.
 
 Reference model and sizing
 --------------------------

@@ -15,8 +15,8 @@ MEM_SEEDS_sram_ctrl := 1 2
 MEM_SEEDS_capture := 1 2 3
 MEM_SEEDS_pingpong := 1 2 3
 
-.PHONY: mem-test mem-lint mem-ooc
-.PRECIOUS: $(MEM_BUILD)/tb_%/tb $(MEM_BUILD)/ooc/%.json
+.PHONY: mem-test mem-lint mem-ooc mem-ooc-seeds
+.PRECIOUS: $(MEM_BUILD)/tb_%/tb $(MEM_BUILD)/tb_pingpong_pause%/tb $(MEM_BUILD)/ooc/%.json
 TEST_TARGETS += mem-lint mem-test
 
 $(MEM_BUILD)/tb_%/tb: tb/unit/mem/tb_%.sv $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_TB_MODELS)
@@ -32,7 +32,25 @@ $(MEM_BUILD)/%.pass: $(MEM_BUILD)/tb_%/tb
 	  grep -h -E "seed|^PASS" $(MEM_BUILD)/$*.$$seed.log | head -2; \
 	done; touch $@
 
-mem-test: $(foreach test,$(MEM_TESTS),$(MEM_BUILD)/$(test).pass)
+# The swap pause has to matter: with it cut to 0 or 1 cycle, every pingpong
+# seed must end in the testbench's own FAIL with DQ contention reported.
+MEM_SHORT_PAUSES := 0 1
+
+$(MEM_BUILD)/tb_pingpong_pause%/tb: tb/unit/mem/tb_pingpong.sv $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_TB_MODELS)
+	@mkdir -p $(@D)
+	$(MEM_VERILATOR) --Mdir $(@D) --top-module tb_pingpong -GPAUSE_CYCLES=$* $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_TB_MODELS) $< -o tb > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+$(MEM_BUILD)/pingpong_pause%.pass: $(MEM_BUILD)/tb_pingpong_pause%/tb
+	@rm -f $@; for seed in $(MEM_SEEDS_pingpong); do \
+	  log=$(MEM_BUILD)/pingpong_pause$*.$$seed.log; \
+	  timeout 300 $< +seed=$$seed > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q "^FAIL pingpong" $$log || ! grep -q "DQ contention" $$log; then \
+	    tail -20 $$log; echo "mem-test: pingpong with a $*-cycle pause was not caught by the contention check (seed $$seed)"; exit 1; fi; \
+	  echo "pingpong pause $* seed $$seed: $$(grep -c 'DQ contention' $$log) DQ contention errors, failed as required"; \
+	done; touch $@
+
+mem-test: $(foreach test,$(MEM_TESTS),$(MEM_BUILD)/$(test).pass) $(foreach pause,$(MEM_SHORT_PAUSES),$(MEM_BUILD)/pingpong_pause$(pause).pass)
 
 # Lint each unit with the package first; the package's own unused-parameter
 # warnings are not ours, every other warning fails.
@@ -72,4 +90,19 @@ $(MEM_BUILD)/ooc/%.route.log: $(MEM_BUILD)/ooc/%.json
 
 mem-ooc: $(foreach unit,$(MEM_OOC_UNITS),$(MEM_BUILD)/ooc/$(unit).route.log)
 	@for unit in $(MEM_OOC_UNITS); do echo "== $$unit"; \
-	  grep -E "Max frequency for clock|LUT4|TRELLIS_FF|DP16KD|MULT18X18D" $(MEM_BUILD)/ooc/$$unit.route.log | tail -8; done
+	  grep -E "Total (LUT4s|DFFs):|DP16KD:|MULT18X18D:" $(MEM_BUILD)/ooc/$$unit.route.log; \
+	  clocks=$$(grep -c addClock $(MEM_BUILD)/ooc/$$unit.clocks.py); \
+	  grep -E "Max frequency for clock" $(MEM_BUILD)/ooc/$$unit.route.log | tail -$$clocks; done
+
+# The same netlists placed and routed with seeds 2 and 3
+MEM_OOC_SEEDS := 2 3
+
+mem-ooc-seeds: mem-ooc
+	@set -e; for unit in $(MEM_OOC_UNITS); do for seed in $(MEM_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $$seed \
+	    --json $(MEM_BUILD)/ooc/$$unit.json --pre-pack $(MEM_BUILD)/ooc/$$unit.clocks.py \
+	    --log $(MEM_BUILD)/ooc/$$unit.seed$$seed.log > /dev/null 2>&1 \
+	    || { tail -20 $(MEM_BUILD)/ooc/$$unit.seed$$seed.log; echo "mem-ooc-seeds: $$unit seed $$seed FAILED"; exit 1; }; \
+	  clocks=$$(grep -c addClock $(MEM_BUILD)/ooc/$$unit.clocks.py); \
+	  echo "== $$unit seed $$seed"; grep -E "Max frequency for clock" $(MEM_BUILD)/ooc/$$unit.seed$$seed.log | tail -$$clocks; \
+	done; done

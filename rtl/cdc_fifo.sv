@@ -31,12 +31,16 @@ module cdc_fifo #(
   // Pointers have no reset: they start at zero on configuration and are
   // cleared only by the guard handshake.
   /* verilator lint_off PROCASSINIT */
-  logic [ADDR_BITS:0] wr_bin  = '0;
-  logic [ADDR_BITS:0] wr_gray = '0;
-  logic [ADDR_BITS:0] rd_bin  = '0;
-  logic [ADDR_BITS:0] rd_gray = '0;
-  logic               full_q  = 1'b1;
-  logic               held    = 1'b0;
+  logic [ADDR_BITS-1:0] wr_bin       = '0;
+  logic [ADDR_BITS:0]   wr_gray      = '0;
+  logic [ADDR_BITS:0]   wr_bin_step  = (ADDR_BITS + 1)'(1);
+  logic [ADDR_BITS:0]   wr_gray_step = (ADDR_BITS + 1)'(1);
+  logic [ADDR_BITS-1:0] rd_bin       = '0;
+  logic [ADDR_BITS:0]   rd_gray      = '0;
+  logic [ADDR_BITS:0]   rd_bin_step  = (ADDR_BITS + 1)'(1);
+  logic [ADDR_BITS:0]   rd_gray_step = (ADDR_BITS + 1)'(1);
+  logic                 full_q       = 1'b1;
+  logic                 held         = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [ADDR_BITS:0] wr_gray_sync;
   logic [ADDR_BITS:0] rd_gray_sync;
@@ -61,44 +65,65 @@ module cdc_fifo #(
     .near_req(rd_req), .near_ack(rd_ack), .block(rd_block), .clear(rd_clear)
   );
 
-  // write side
+  // Write side. The pointer one step ahead is kept in its own registers, and
+  // full is compared for both outcomes before the write is known, so the
+  // write enable only selects.
   logic               write;
-  logic [ADDR_BITS:0] wr_bin_next;
-  logic [ADDR_BITS:0] wr_gray_next;
+  logic [ADDR_BITS:0] rd_gray_far;
+  logic               full_if_clear, full_if_step, full_if_hold;
 
-  assign wr_full      = full_q || wr_block;
-  assign write        = wr_en && !wr_full;
-  assign wr_bin_next  = wr_clear ? '0 : wr_bin + (ADDR_BITS + 1)'(write);
-  assign wr_gray_next = to_gray(wr_bin_next);
-
-  always_ff @(posedge wr_clk) begin
-    wr_bin  <= wr_bin_next;
-    wr_gray <= wr_gray_next;
-    full_q  <= wr_gray_next == {~rd_gray_sync[ADDR_BITS -: 2], rd_gray_sync[ADDR_BITS-2:0]};
-  end
+  assign wr_full       = full_q || wr_block;
+  assign write         = wr_en && !wr_full;
+  assign rd_gray_far   = {~rd_gray_sync[ADDR_BITS -: 2], rd_gray_sync[ADDR_BITS-2:0]};
+  assign full_if_clear = rd_gray_far == '0;
+  assign full_if_step  = rd_gray_far == wr_gray_step;
+  assign full_if_hold  = rd_gray_far == wr_gray;
 
   always_ff @(posedge wr_clk)
-    if (write) memory[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    if (wr_clear) begin
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      wr_bin_step  <= (ADDR_BITS + 1)'(1);
+      wr_gray_step <= (ADDR_BITS + 1)'(1);
+      full_q       <= full_if_clear;
+    end else if (write) begin
+      wr_bin       <= wr_bin_step[ADDR_BITS-1:0];
+      wr_gray      <= wr_gray_step;
+      wr_bin_step  <= wr_bin_step + (ADDR_BITS + 1)'(1);
+      wr_gray_step <= to_gray(wr_bin_step + (ADDR_BITS + 1)'(1));
+      full_q       <= full_if_step;
+    end else
+      full_q <= full_if_hold;
 
-  // read side
-  logic               fetch;
-  logic               consume;
-  logic [ADDR_BITS:0] rd_bin_next;
+  always_ff @(posedge wr_clk)
+    if (write) memory[wr_bin] <= wr_data;
 
-  assign rd_empty    = !held || rd_block;
-  assign consume     = rd_en && !rd_empty;
-  assign fetch       = !rd_block && rd_gray != wr_gray_sync && (!held || consume);
-  assign rd_bin_next = rd_clear ? '0 : rd_bin + (ADDR_BITS + 1)'(fetch);
+  // read side, with the same step registers
+  logic fetch;
+  logic consume;
+
+  assign rd_empty = !held || rd_block;
+  assign consume  = rd_en && !rd_empty;
+  assign fetch    = !rd_block && rd_gray != wr_gray_sync && (!held || consume);
 
   always_ff @(posedge rd_clk) begin
-    rd_bin  <= rd_bin_next;
-    rd_gray <= to_gray(rd_bin_next);
+    if (rd_clear) begin
+      rd_bin       <= '0;
+      rd_gray      <= '0;
+      rd_bin_step  <= (ADDR_BITS + 1)'(1);
+      rd_gray_step <= (ADDR_BITS + 1)'(1);
+    end else if (fetch) begin
+      rd_bin       <= rd_bin_step[ADDR_BITS-1:0];
+      rd_gray      <= rd_gray_step;
+      rd_bin_step  <= rd_bin_step + (ADDR_BITS + 1)'(1);
+      rd_gray_step <= to_gray(rd_bin_step + (ADDR_BITS + 1)'(1));
+    end
     if (rd_clear)     held <= 1'b0;
     else if (fetch)   held <= 1'b1;
     else if (consume) held <= 1'b0;
   end
 
   always_ff @(posedge rd_clk)
-    if (fetch) rd_data <= memory[rd_bin[ADDR_BITS-1:0]];
+    if (fetch) rd_data <= memory[rd_bin];
 
 endmodule

@@ -4,7 +4,12 @@
 // row it writes. At a frame event we drain what the capture FIFOs hold, pause
 // a few cycles so no SRAM turns from write to read back to back, then swap
 // the banks and hand on which cameras wrote a complete frame.
-module pingpong (
+module pingpong #(
+  // Idle cycles between the last camera write request and the swap. Two of
+  // them keep a free cycle between a write and the first tile read of the
+  // same SRAM, and the third is margin. Only the testbench sets another value.
+  parameter int PAUSE_CYCLES = 3
+) (
   input  logic             clk,
   input  logic             por_n,
   input  logic             rst_n,
@@ -58,9 +63,9 @@ module pingpong (
 
   import svm_pkg::*;
 
-  // Idle cycles between the last camera write and the swap. Two of them keep
-  // a free cycle between a write and the first tile read of the same SRAM.
-  localparam int PAUSE_CYCLES = 3;
+  if (PAUSE_CYCLES < 0 || PAUSE_CYCLES > 4) begin : g_pause_check
+    $error("pingpong: PAUSE_CYCLES must be 0 to 4");
+  end
 
   typedef enum logic [1:0] {RUN, DRAIN, PAUSE, SWAP} phase_t;
 
@@ -115,27 +120,56 @@ module pingpong (
     taken_word   <= cap_data[pick];
   end
 
-  // per-camera frame state
+  // The write decision uses registered per-camera flags only. The counts
+  // still go through one shared mux and adder, but nothing waits on a compare
+  // of the selected count.
+  logic [3:0]       taken_select;
   logic [3:0]       active;
-  logic [3:0]       line_ok;
+  logic [3:0]       line_open;     // line index in range and room in the line
+  logic [3:0]       line_last;     // next word fills the line
+  logic [3:0]       frame_full;    // CAM_HEIGHT lines done
   logic [3:0][18:0] line_base;
   logic [3:0][9:0]  word_count;
   logic [3:0][9:0]  lines_done;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++) taken_select[c] <= pick == 2'(c);
+
+  // size compares, registered because the sizes are static while running
+  logic [9:0] half_width;
+  logic [9:0] second_last_word;
+  logic [9:0] last_line;
+
+  assign half_width = cam_width[10:1];
+
+  always_ff @(posedge clk) begin
+    second_last_word <= half_width - 10'd2;
+    last_line        <= cam_height - 10'd1;
+  end
 
   logic [1:0]  kind;
   logic [1:0]  cam;
   logic [9:0]  line_index;
   logic [9:0]  count;
+  logic [9:0]  lines;
+  logic [3:0]  frame_start, line_start, frame_end, write_word;
   logic        pixel_write;
-  logic        line_full;
 
-  assign kind        = taken_word[35:34];
-  assign cam         = taken_camera;
-  assign line_index  = taken_word[9:0];
-  assign count       = word_count[cam];
-  assign pixel_write = taken_valid && kind == CAP_PIXELS && active[cam] && line_ok[cam]
-                       && count < cam_width[10:1];
-  assign line_full   = count + 10'd1 == cam_width[10:1];
+  assign kind       = taken_word[35:34];
+  assign cam        = taken_camera;
+  assign line_index = taken_word[9:0];
+  assign count      = word_count[cam];
+  assign lines      = lines_done[cam];
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      frame_start[c] = taken_valid && taken_select[c] && kind == CAP_FRAME_START;
+      line_start[c]  = taken_valid && taken_select[c] && kind == CAP_LINE_START;
+      frame_end[c]   = taken_valid && taken_select[c] && kind == CAP_FRAME_END;
+      write_word[c]  = taken_valid && taken_select[c] && kind == CAP_PIXELS && active[c] && line_open[c];
+    end
+
+  assign pixel_write = |write_word;
 
   // cam_width is even and every marker leaves bits 33:32 at zero
   logic unused;
@@ -144,43 +178,47 @@ module pingpong (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       active         <= '0;
-      line_ok        <= '0;
+      line_open      <= '0;
       write_complete <= '0;
     end else if (phase == SWAP) begin
       active         <= '0;
       write_complete <= '0;
-    end else if (taken_valid) begin
-      case (kind)
-        CAP_FRAME_START: begin
-          active[cam]         <= 1'b1;
-          line_ok[cam]        <= 1'b0;
-          write_complete[cam] <= 1'b0;
+    end else
+      for (int c = 0; c < 4; c++) begin
+        if (frame_start[c]) begin
+          active[c]         <= 1'b1;
+          line_open[c]      <= 1'b0;
+          write_complete[c] <= 1'b0;
         end
-        CAP_LINE_START:
-          line_ok[cam] <= line_index < cam_height;
-        CAP_FRAME_END: begin
-          if (active[cam] && lines_done[cam] == cam_height) write_complete[cam] <= 1'b1;
-          active[cam] <= 1'b0;
+        if (line_start[c]) line_open[c] <= line_index < cam_height && half_width != 10'd0;
+        if (write_word[c] && line_last[c]) line_open[c] <= 1'b0;
+        if (frame_end[c]) begin
+          if (active[c] && frame_full[c]) write_complete[c] <= 1'b1;
+          active[c] <= 1'b0;
         end
-        default: ;
-      endcase
-    end
+      end
 
   always_ff @(posedge clk)
-    if (taken_valid)
-      case (kind)
-        CAP_FRAME_START: lines_done[cam] <= '0;
-        CAP_LINE_START: begin
-          // ROW_STRIDE is 640, so the row base is two shifts and an add
-          line_base[cam]  <= {line_index, 9'd0} + {2'd0, line_index, 7'd0};
-          word_count[cam] <= '0;
+    for (int c = 0; c < 4; c++) begin
+      if (frame_start[c]) begin
+        lines_done[c] <= '0;
+        frame_full[c] <= cam_height == 10'd0;
+      end
+      if (line_start[c]) begin
+        // ROW_STRIDE is 640, so the row base is two shifts and an add
+        line_base[c]  <= {line_index, 9'd0} + {2'd0, line_index, 7'd0};
+        word_count[c] <= '0;
+        line_last[c]  <= half_width == 10'd1;
+      end
+      if (write_word[c]) begin
+        word_count[c] <= count + 10'd1;
+        line_last[c]  <= count == second_last_word;
+        if (line_last[c]) begin
+          lines_done[c] <= lines + 10'd1;
+          frame_full[c] <= lines == last_line;
         end
-        CAP_PIXELS: if (pixel_write) begin
-          word_count[cam] <= count + 10'd1;
-          if (line_full) lines_done[cam] <= lines_done[cam] + 10'd1;
-        end
-        default: ;
-      endcase
+      end
+    end
 
   // camera write request
   logic        camera_valid;
@@ -261,13 +299,13 @@ module pingpong (
         DRAIN: begin
           drained <= drained | cap_empty;
           if (&(drained | cap_empty)) begin
-            phase       <= PAUSE;
-            pause_count <= '0;
+            phase       <= PAUSE_CYCLES == 0 ? SWAP : PAUSE;
+            pause_count <= 2'(PAUSE_CYCLES - 1);
           end
         end
         PAUSE: begin
-          pause_count <= pause_count + 2'd1;
-          if (pause_count == 2'(PAUSE_CYCLES - 1)) phase <= SWAP;
+          pause_count <= pause_count - 2'd1;
+          if (pause_count == 2'd0) phase <= SWAP;
         end
         SWAP: begin
           phase         <= RUN;

@@ -1,6 +1,8 @@
 // pingpong with two sram_ctrl and NoBL board models
 `timescale 1ns / 1ps
-module tb_pingpong;
+module tb_pingpong #(
+  parameter int PAUSE_CYCLES = 3
+);
 
   import svm_pkg::*;
 
@@ -59,7 +61,7 @@ module tb_pingpong;
   logic [10:0]      cam_width = 11'(WIDTH);
   logic [9:0]       cam_height = 10'(HEIGHT);
 
-  pingpong dut (.*);
+  pingpong #(.PAUSE_CYCLES(PAUSE_CYCLES)) dut (.*);
 
   logic [20:0] a_pad_addr, b_pad_addr;
   logic        a_ce_n, a_we_n, a_adv, a_oe, b_ce_n, b_we_n, b_adv, b_oe;
@@ -179,11 +181,24 @@ module tb_pingpong;
 
   always @(negedge rst_n) reads.delete();
 
-  task automatic tile_reads(int count);
+  // closest spacing from a write request to a read request on each SRAM
+  int request_cycle = 0, last_write_a = -100, last_write_b = -100, closest_a = 1000, closest_b = 1000;
+
+  always @(posedge clk) begin
+    request_cycle++;
+    if (sram_a_req_valid && sram_a_req_write) last_write_a = request_cycle;
+    if (sram_b_req_valid && sram_b_req_write) last_write_b = request_cycle;
+    if (sram_a_req_valid && !sram_a_req_write && request_cycle - last_write_a < closest_a)
+      closest_a = request_cycle - last_write_a;
+    if (sram_b_req_valid && !sram_b_req_write && request_cycle - last_write_b < closest_b)
+      closest_b = request_cycle - last_write_b;
+  end
+
+  task automatic tile_reads(int count, bit dense = 0);
     repeat (count) begin
       int cam = $urandom_range(3), line = $urandom_range(HEIGHT - 1), word = $urandom_range(WORDS - 1);
       bit check = data_check && read_complete[cam];
-      bit flip = check && $urandom_range(49) == 0;
+      bit flip = check && !dense && $urandom_range(49) == 0;
       logic [31:0] data = pattern(cam, frame_in_read_bank[cam], line, word);
       logic [20:0] addr = 21'(cam * 2 ** 19 + line * ROW_STRIDE + word);
       int bit_index = $urandom_range(31);
@@ -196,7 +211,7 @@ module tb_pingpong;
         data ^= 32'd1 << bit_index;
         parity_reads++;
       end
-      tile_rd_req  <= $urandom_range(3) != 0;
+      tile_rd_req  <= dense || $urandom_range(3) != 0;
       tile_rd_addr <= addr;
       next_check   <= check;
       next_data    <= data;
@@ -212,15 +227,65 @@ module tb_pingpong;
     tile_rd_req <= 0;
   endtask
 
+  // Two cameras stream a frame through the event. The first camera has a word
+  // in the first cycle of the drain and the second one in the next cycle,
+  // which is then the last cycle of the drain, so its write request is the
+  // latest one a swap can follow.
+  int straddles = 0;
+
+  task automatic stream_word(int cam, int frame, int word);
+    @(negedge clk) source[cam].push_back({CAP_PIXELS, 2'b00, pattern(cam, frame, 0, word)});
+  endtask
+
+  task automatic stream_through_event(int frame, int first, int second);
+    for (int c = 0; c < 2; c++) begin
+      int cam = c == 0 ? first : second;
+      source[cam].push_back({CAP_FRAME_START, 34'd0});
+      source[cam].push_back({CAP_LINE_START, 34'd0});
+    end
+    for (int word = 0; word < 3; word++) begin
+      stream_word(first, frame, word);
+      repeat (3) @(negedge clk);
+      stream_word(second, frame, word);
+      repeat (3) @(negedge clk);
+    end
+    // driven on falling edges so the cycle of each word is exact
+    repeat (4) @(negedge clk);
+    event_valid <= 1;
+    event_frame <= 8'(swaps);
+    @(negedge clk) event_valid <= 0;
+    source[first].push_back({CAP_PIXELS, 2'b00, pattern(first, frame, 0, 3)});
+    stream_word(second, frame, 3);
+    straddles++;
+
+    // the rest of the frame arrives after the swap and is dropped
+    for (int word = 4; word < WORDS; word++) begin
+      repeat (5) @(negedge clk);
+      stream_word(first, frame, word);
+      stream_word(second, frame, word);
+    end
+    source[first].push_back({CAP_FRAME_END, 34'd0});
+    source[second].push_back({CAP_FRAME_END, 34'd0});
+  endtask
+
   // one display frame: cameras send, then the event and swap
-  task automatic display_frame(int frame, bit reset_mid_frame);
+  task automatic display_frame(int frame, bit reset_mid_frame, bit straddle);
     kind_t kinds [4];
     bit [3:0] complete = '0;
+    int first = 0, second = 0;
     for (int c = 0; c < 4; c++) begin
       int pick = $urandom_range(9);
       kinds[c] = pick < 6 ? FULL : pick == 6 ? SHORT_LINE : pick == 7 ? MISSING_LINE : pick == 8 ? LONG_LINE : NO_FRAME;
       if (reset_mid_frame) kinds[c] = UNTIL_RESET;
       complete[c] = kinds[c] == FULL || kinds[c] == LONG_LINE;
+    end
+    if (straddle) begin
+      first  = $urandom_range(3);
+      second = 2'(first + 1 + $urandom_range(2));
+      kinds[first]     = NO_FRAME;
+      kinds[second]    = NO_FRAME;
+      complete[first]  = 1'b0;
+      complete[second] = 1'b0;
     end
 
     fork
@@ -251,14 +316,17 @@ module tb_pingpong;
     // frame event, with reads running through the swap
     expected_complete = complete;
     swaps++;
-    @(posedge clk);
-    event_valid <= 1;
-    event_frame <= 8'(swaps);
-    @(posedge clk);
-    event_valid <= 0;
     data_check = 0;
+    if (!straddle) begin
+      @(posedge clk);
+      event_valid <= 1;
+      event_frame <= 8'(swaps);
+      @(posedge clk);
+      event_valid <= 0;
+    end
     fork
-      tile_reads(20);
+      if (straddle) stream_through_event(frame, first, second);
+      tile_reads(straddle ? 80 : 20, straddle);
       begin
         @(posedge clk iff swap);
         for (int c = 0; c < 4; c++) frame_in_read_bank[c] = frame;
@@ -282,17 +350,22 @@ module tb_pingpong;
     repeat (4) @(posedge clk);
 
     for (int frame = 1; frame <= frames; frame++)
-      display_frame(frame, frame % 9 == 5);
+      display_frame(frame, frame % 9 == 5, frame % 4 == 3);
     repeat (40) @(posedge clk);
 
     errors += sram_a.errors + sram_b.errors;
-    if (checked_swaps != frames || reads_checked < frames * 100 || parity_reads == 0) begin
-      $display("ERROR coverage: %0d swaps reported, %0d reads checked, %0d parity faults", checked_swaps,
-               reads_checked, parity_reads);
+    // The straddling frames must have brought a camera write as close to a
+    // read of the same SRAM as the pause allows.
+    if (checked_swaps != frames || reads_checked < frames * 100 || parity_reads == 0 || straddles == 0
+        || (closest_a < closest_b ? closest_a : closest_b) != PAUSE_CYCLES) begin
+      $display("ERROR coverage: %0d swaps reported, %0d reads checked, %0d parity faults, %0d straddles, closest write to read A %0d B %0d",
+               checked_swaps, reads_checked, parity_reads, straddles, closest_a, closest_b);
       errors++;
     end
     $display("pingpong seed %0d: %0d swaps, %0d tile responses, %0d data-checked, %0d parity faults, turnarounds A %0d B %0d",
              seed, checked_swaps, responses, reads_checked, parity_reads, sram_a.turnarounds, sram_b.turnarounds);
+    $display("pingpong seed %0d: %0d events with cameras streaming, closest write to read A %0d B %0d cycles, pause %0d",
+             seed, straddles, closest_a, closest_b, PAUSE_CYCLES);
     if (errors != 0) begin
       $display("FAIL pingpong %0d errors", errors);
       $fatal(1);
