@@ -348,7 +348,10 @@ Domain reset     Effect
                  next frame event comes before the next picture. The ring is
                  treated as empty and the overlay is cleared until the next
                  frame's overlay arrives. Camera frames that straddle the
-                 shifted event are incomplete and show the hatch once.
+                 shifted event are incomplete. A camera still sending such a
+                 frame at its next trigger misses that trigger too, so a
+                 camera can show the hatch for two frames (seen in
+                 ``make tb-full``, where the plan expected one).
 ``reg_clk``      The SPI slave, the status and sticky bits, the counters and
                  a pending flip are cleared. The configuration (``CONTROL.RUN``,
                  the setup registers and both pages) is cleared by
