@@ -6,6 +6,7 @@ the fault follows the line when it moves. A row whose line cannot be found, or
 whose operator no longer applies, fails the run until the row is settled.
 """
 import argparse
+import os
 import random
 import re
 import shutil
@@ -15,7 +16,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-TABLE = Path("tests/mutants.tsv")
+TABLE = Path(os.environ.get("MUTANTS_TABLE", "tests/mutants.tsv"))
 COLUMNS = ["id", "file", "line_text", "operator", "check", "status", "note"]
 
 # operator: (pattern, replacement, files it applies to)
@@ -176,9 +177,9 @@ def classify(row, result, baselines):
     if isinstance(result, str):
         return row["id"], "error", result
     (code, failing, summary), seconds, log = result
-    base_code, base_failing, _ = baselines[row["check"]]
+    base_code, base_failing, base_summary = baselines[row["check"]]
     detail = f"{row['check']} in {seconds:.0f} s, log {log}"
-    if code != 0 and not summary and not failing:
+    if base_summary and not summary:
         return row["id"], "error", "the check did not run to its end (does the mutant build?) " + detail
     if (code != 0 and base_code == 0) or (failing - base_failing):
         newly = sorted(failing - base_failing)

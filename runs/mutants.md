@@ -1,0 +1,21 @@
+# Planted faults
+
+The fault table `tests/mutants.tsv` was drawn by `scripts/mutants.py draw
+--seed 20261221` and committed before its first run. `make mutants` (in CI)
+copies the tree once per row, plants the fault and runs the row's check
+beside an unmutated baseline. A row passes only if its check newly fails.
+
+| Row | Line | Operator | Check | Outcome |
+|---|---|---|---|---|
+| M01 | `rtl/blend.sv`, `u_tap[2] = sample_q.d10[23:16];` | constant plus one (`u_tap[3]`) | `tb` | killed, 16 testbench cases newly fail, first `view_change` |
+| M02 | `rtl/cdc_fifo.sv`, `return bin ^ (bin >> 1);` | constant plus one (`>> 2`) | `tb` | killed, 17 cases newly fail, first `triggers_one_frame_each` |
+| M03 | `constraints/svm.lpf`, `sram_b_dq[25]` | LVCMOS33 to LVCMOS18 | `pins-check` | killed, the constraints differ from their generator |
+
+The first run reported M03 as an error, because the classifier took a check
+without a summary line for a build failure. It now calls a row an error only
+when the baseline prints a summary and the mutant does not. The run took
+350 s with both testbench copies side by side.
+
+The checker itself was run once on a bad table, in which M01 and M02 named
+`pins-check`, a check that cannot see an RTL fault. Both rows survived and the
+run failed with `1 passed, 2 failed`, as it must.
