@@ -4,9 +4,9 @@ Interface description
 Top-level ports
 ---------------
 
-Pins, banks and board straps are in the pin plan (doc/pins.rst). Camera
-signals are packed by camera, so camera c uses ``cam_d[16c+15:16c]`` and bit c
-of the single-bit buses.
+The ports are those of ``svm_top``. Camera signals are packed by camera, so
+camera c uses ``cam_d[16c+15:16c]`` and bit c of the single-bit buses. Pins,
+banks, I/O standards and board straps are in the pin plan.
 
 =================== ====== ===== ============ =====================================
 Port                Dir    Width Clock        Use
@@ -14,56 +14,106 @@ Port                Dir    Width Clock        Use
 ``clk25``           in     1     ..           25 MHz oscillator, ``reg_clk`` and
                                               PLL reference for ``sram_clk`` and
                                               ``warp_clk``
-``clk27``           in     1     ..           27 MHz video oscillator
+``clk27``           in     1     ..           27 MHz video oscillator, PLL
+                                              reference for ``pix_clk``
 ``reset_n``         in     1     async        board reset, active low
 ``cam_pclk``        in     4     ..           camera pixel clocks
 ``cam_d``           in     64    cam_pclk     camera data, Y in [15:8], C in [7:0]
 ``cam_hsync``       in     4     cam_pclk     line valid, active high
 ``cam_vsync``       in     4     cam_pclk     frame start pulse, active high
 ``cam_trigger``     out    4     pix_clk      frame trigger, one pulse a frame
-``sram_a_clk``      out    1     sram_clk     forwarded clock, SRAM A
+``sram_a_clk``      out    1     sram_clk_ph  forwarded clock, SRAM A
 ``sram_a_addr``     out    21    sram_clk     word address
 ``sram_a_dq``       inout  36    sram_clk     data and parity
 ``sram_a_ce_n``     out    1     sram_clk     chip enable
 ``sram_a_we_n``     out    1     sram_clk     write enable
 ``sram_a_adv_ld_n`` out    1     sram_clk     advance/load, held low
-``sram_b_*``        ..     ..    sram_clk     SRAM B, as SRAM A
-``vid_clk``         out    1     pix_clk      forwarded pixel clock
+``sram_b_*``        ..     ..    ..           SRAM B, as SRAM A
+``vid_clk``         out    1     pix_clk      forwarded pixel clock, inverted, so
+                                              it rises in the middle of the data
 ``vid_r``           out    8     pix_clk      red
 ``vid_g``           out    8     pix_clk      green
 ``vid_b``           out    8     pix_clk      blue
 ``vid_de``          out    1     pix_clk      data enable
 ``vid_hsync``       out    1     pix_clk      horizontal sync
 ``vid_vsync``       out    1     pix_clk      vertical sync
-``spi_sck``         in     1     reg_clk      SPI clock, at most reg_clk/6
-``spi_cs_n``        in     1     reg_clk      SPI chip select
-``spi_mosi``        in     1     reg_clk      SPI data in
-``spi_miso``        out    1     reg_clk      SPI data out, high impedance
-                                              while ``spi_cs_n`` is high
+``spi_sck``         in     1     async        SPI clock
+``spi_cs_n``        in     1     async        SPI chip select
+``spi_mosi``        in     1     async        SPI data in
+``spi_miso``        out    1     reg_clk      SPI data out, driven only during a
+                                              transfer
 ``irq_n``           out    1     reg_clk      interrupt, active low
-``led``             out    4     reg_clk      status lamps
+``led``             out    4     reg_clk      status lamps, active high
 =================== ====== ===== ============ =====================================
+
+While the power-up reset of its domain is asserted, every registered output
+is low, except ``sram_*_ce_n`` and ``sram_*_we_n``, which are high, and
+``sram_*_dq``, which is released. Note that
+the video syncs and the triggers are then low whatever ``SYNC_POLARITY`` and
+``TRIGGER_POLARITY`` say. Once the reset has ended, each sync and trigger
+rests at its inactive level until ``CONTROL.RUN`` is set. While ``reg_clk`` is
+in reset, ``spi_miso`` is released, ``irq_n`` is high and the lamps are off.
+The forwarded clocks run whenever their PLL runs.
+
+Status lamps
+~~~~~~~~~~~~
+
+======= ===================================================
+Lamp    Lit when
+======= ===================================================
+led[0]  ``CONTROL.RUN`` is set
+led[1]  any camera is lost (``STATUS.CAM_LOST`` not zero)
+led[2]  any sticky ``STATUS`` bit is set
+led[3]  blinks, toggling every 16 frame events
+======= ===================================================
 
 SPI register port
 -----------------
 
 The port is SPI mode 0 (data sampled on the rising edge of SCK, changed on the
 falling edge), MSB first, with 16-bit words. A transfer starts with
-``spi_cs_n`` falling. Its first word is a header, bit 15 set for a read and
-bits 14:0 the register address. Every following word is a data word for the
-address, which then steps by one. On a read, MISO carries the register's
-value during each data word. A transfer ends when ``spi_cs_n`` rises; a
-partly shifted word is discarded.
+``spi_cs_n`` falling. Its first word is a header, with bit 15 set for a read
+and bits 14:0 the register address. Every following word is a data word for
+the address, which then steps by one. In a write transfer each data word is
+written. In a read transfer MISO carries the register's value during each
+data word, and MOSI is ignored. A transfer ends when ``spi_cs_n`` rises, and
+a partly shifted word is then discarded.
+
+SCK, CS# and MOSI are sampled in ``reg_clk`` (25 MHz, 40 ns) through two-flop
+synchronizers, and the port sees an SCK edge one to three ``reg_clk``
+cycles after it reaches the pin. That sets the rules for the master.
+
+=========================================== ======================================
+Rule                                        Value
+=========================================== ======================================
+SCK frequency                               at most ``reg_clk``/6 (4.17 MHz)
+SCK high time and low time                  each at least 3 ``reg_clk`` cycles
+                                            (120 ns)
+CS# falling to the first SCK rising edge    at least 120 ns
+Last SCK falling edge to CS# rising         at least 120 ns
+CS# high between transfers                  at least 120 ns
+MISO change after an SCK rising edge        at most 4 ``reg_clk`` cycles (160 ns)
+First bit of a read data word, after the    at most 5 ``reg_clk`` cycles (200 ns)
+rising edge that ends the word before
+=========================================== ======================================
+
+The master samples each MISO bit on the rising edge after the one at which
+it was shifted out, at least 240 ns later. MISO is driven from the time the
+port sees CS# low until it sees CS# high. After a reset of ``reg_clk`` the
+port ignores the rest of a transfer that was under way, and leaves MISO
+released, until CS# has been high.
 
 Registers
 ---------
 
 Registers are 16 bits wide. There are three kinds:
 
-* Control and status registers take effect at once.
+* Control and status registers take effect at once. ``CONTROL.RUN`` reaches
+  the display through a two-flop synchronizer in ``pix_clk``.
 * Setup registers are written only while ``CONTROL.RUN`` is 0. A write while
-  RUN is 1 is ignored and sets ``STATUS.WRITE_REJECTED``. They are static
-  while the display runs.
+  RUN is 1 is ignored and sets ``STATUS.WRITE_REJECTED``, so they are static
+  while the display runs. Each reads back the 16 bits written, and the
+  hardware uses only the bits in the "Used" column.
 * Page registers (0x100 to 0x1FF) are double-buffered. A write goes to the
   shadow page. Setting ``CONTROL.FLIP`` requests that the shadow page becomes
   active at the next frame event. From that request until the new page is
@@ -71,61 +121,120 @@ Registers are 16 bits wide. There are three kinds:
   ``STATUS.WRITE_REJECTED``. A register that is not written keeps its value
   across flips. A read of a page register returns the shadow value.
 
-A reset of ``reg_clk`` alone (``SOFT_RESET`` bit 7) clears the SPI port, the
-STATUS bits, the counters and a requested flip. ``CONTROL.RUN``,
-``IRQ_ENABLE``, the setup registers and both pages are cleared only by the
-power-up reset, and a page copy that a frame event has already started runs
-to its end, so the picture keeps running.
+Outside 0x100 to 0x1FF, addresses that are not listed read 0 and ignore
+writes. Every address from 0x100 to 0x1FF is a page register, including
+those that are not listed, which ``frame_setup`` does not read. No read has
+a side effect.
+
+Setting RUN starts the display timing at its first blanking line, so the
+first frame event comes before the first picture. Clearing RUN stops the
+timing at once in vertical blanking, and no frame event or trigger follows
+until RUN is set again. A flip requested while RUN is 0 therefore stays
+pending until the first frame event after RUN is set. A write to ``CONTROL`` always
+sets RUN from bit 0, so a flip request while the display runs must write
+0x0003. FLIP written while ``FLIP_PENDING`` is 1 has no effect, and a flip
+requested in the ``reg_clk`` cycle in which a frame event arrives waits for
+the next event. The copy takes 256 ``reg_clk`` cycles (10.2 us) plus one for
+every register read over SPI during it, and ``go`` follows it.
+
+The power-up reset (``reset_n``) sets every register to the value in the
+tables. A reset of ``reg_clk`` alone (``SOFT_RESET`` bit 7) clears the SPI
+port, the STATUS bits, the counters and a requested flip. ``CONTROL.RUN``,
+``IRQ_ENABLE`` and the setup registers are cleared only by the power-up
+reset. No reset clears the pages. Both hold zeros after configuration, and a
+page copy that a frame event has already started runs to its end through a
+reset of ``reg_clk`` alone, so the picture keeps running.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
 
-======= ==================== ========== ====================================================
-Address Name                 Reset      Fields
-======= ==================== ========== ====================================================
-0x000   ``ID``               0x5356     read only
-0x001   ``CONTROL``          0x0000     [0] RUN: display, triggers and rendering run;
-                                        [1] FLIP: write 1 to request a page flip, reads 0
-0x002   ``STATUS``           0x0000     read only. [3:0] CAM_LOST; [7:4] CAM_VALID (camera
-                                        complete in the frame being rendered);
-                                        [8] FLIP_PENDING; [9] UNDERFLOW; [10] PARITY_A;
-                                        [11] PARITY_B; [12] WRITE_REJECTED;
-                                        [13] CAPTURE_OVERFLOW. Bits 9 to 13 are sticky
-0x003   ``STATUS_CLEAR``     ..         write 1 to clear a sticky STATUS bit
-0x004   ``IRQ_ENABLE``       0x0000     STATUS bits that drive ``irq_n``; a lost camera
-                                        (bits 3:0) raises it while lost
-0x005   ``SOFT_RESET``       ..         write 1 to reset a domain alone: [3:0] camera
-                                        capture 0 to 3; [4] sram_clk; [5] warp_clk;
-                                        [6] pix_clk; [7] reg_clk
-0x006   ``FRAME_COUNT``      0x0000     read only, display frames since reset (wraps)
-0x007   ``UNDERFLOW_COUNT``  0x0000     read only, strips shown as fill (saturates)
-0x008   ``PARITY_COUNT_A``   0x0000     read only, parity errors read from SRAM A
-0x009   ``PARITY_COUNT_B``   0x0000     read only, parity errors read from SRAM B
-======= ==================== ========== ====================================================
+======= ==================== ======= =====================================================
+Address Name                 Reset   Meaning
+======= ==================== ======= =====================================================
+0x000   ``ID``               0x5356  read only
+0x001   ``CONTROL``          0x0000  [0] RUN, display, triggers and rendering run.
+                                     [1] FLIP, write 1 to request a page flip, reads 0
+0x002   ``STATUS``           0x0000  read only, bits in the table below
+0x003   ``STATUS_CLEAR``     ..      write 1 to clear a sticky STATUS bit (bits 13:9),
+                                     reads 0
+0x004   ``IRQ_ENABLE``       0x0000  [13:0] STATUS bits that drive ``irq_n``
+0x005   ``SOFT_RESET``       ..      write 1 to reset a domain alone, reads 0. [3:0]
+                                     capture of camera 0 to 3, [4] ``sram_clk``,
+                                     [5] ``warp_clk``, [6] ``pix_clk``, [7] ``reg_clk``
+0x006   ``FRAME_COUNT``      0x0000  read only, frame events since the last reset of
+                                     ``reg_clk``, wraps
+0x007   ``UNDERFLOW_COUNT``  0x0000  read only, strips shown as fill, saturates at 0xFFFF
+0x008   ``PARITY_COUNT_A``   0x0000  read only, words with a parity error read from
+                                     SRAM A
+0x009   ``PARITY_COUNT_B``   0x0000  read only, the same for SRAM B
+======= ==================== ======= =====================================================
+
+======= ==================== ====== ===================================================
+Bits    Name                 Sticky Set when
+======= ==================== ====== ===================================================
+3:0     ``CAM_LOST``         no     bit c: the pixel clock of camera c shows no edge
+                                    for 64 ``reg_clk`` cycles (2.56 us, cleared after
+                                    8 edges of the divided clock), or camera c was not
+                                    complete at the last swap
+7:4     ``CAM_VALID``        no     bit 4+c: camera c was complete at the last swap,
+                                    so it is used in the frame being rendered
+8       ``FLIP_PENDING``     no     a flip is requested or its copy is running
+9       ``UNDERFLOW``        yes    a frame showed at least one strip as fill
+10      ``PARITY_A``         yes    ``PARITY_COUNT_A`` changed at a swap
+11      ``PARITY_B``         yes    ``PARITY_COUNT_B`` changed at a swap
+12      ``WRITE_REJECTED``   yes    a setup or page write was ignored
+13      ``CAPTURE_OVERFLOW`` yes    a capture FIFO was full when a word arrived
+======= ==================== ====== ===================================================
+
+``CAM_LOST`` and ``CAM_VALID`` follow the complete flags that ``pingpong``
+reports at each swap, and these do not depend on ``ENABLE``. A camera that
+is not triggered therefore reads lost. A sticky bit stays set until a 1 is
+written to its position in ``STATUS_CLEAR``. If its event and the clear meet
+in one ``reg_clk`` cycle, the bit stays set. ``CAPTURE_OVERFLOW`` is set again
+in every cycle while a capture unit holds its overflow flag, and only a reset
+of that camera's domain clears the flag, so the bit can be cleared only
+after such a reset. ``irq_n`` is low while any
+STATUS bit that is set in ``IRQ_ENABLE`` is 1, one ``reg_clk`` cycle later, so
+a lost camera holds it low while lost.
+
+``SOFT_RESET`` holds the domain resets for 16 ``reg_clk`` cycles (640 ns) from
+the write, and each domain leaves reset two edges of its own clock later. A
+capture whose camera clock is stopped stays in reset until the clock runs.
+Writing bit 7 also resets the SPI port, so the rest of that transfer is
+ignored.
+
+The parity counts are kept in ``pingpong``, which counts every word read with
+a parity error, saturates at 0xFFFF and clears only at the power-up reset of
+``sram_clk``. ``regbank`` copies both counts at every swap. After a reset of
+``reg_clk`` alone the registers read 0 until the next swap, and that swap sets
+``PARITY_A`` or ``PARITY_B`` if the count kept in ``pingpong`` is not zero.
 
 Setup
 ~~~~~
 
-======= ==================== ========== ====================================================
-Address Name                 Reset      Meaning
-======= ==================== ========== ====================================================
-0x010   ``LANE_WIDTH``       480        columns per lane, 8 to 480, even; the active
-                                        width is four times this
-0x011   ``H_TOTAL``          2200       pixel clocks per line
-0x012   ``H_SYNC_START``     2008       first column of HSYNC
-0x013   ``H_SYNC_END``       2052       first column after HSYNC
-0x014   ``V_ACTIVE``         1080       active lines, a multiple of 8, at most 1080
-0x015   ``V_TOTAL``          1125       lines per frame
-0x016   ``V_SYNC_START``     1084       first line of VSYNC
-0x017   ``V_SYNC_END``       1089       first line after VSYNC
-0x018   ``EVENT_LEAD``       16         frame event this many lines before line 0
-0x019   ``SYNC_POLARITY``    0x0003     [0] HSYNC active high; [1] VSYNC active high
-0x020+c ``TRIGGER_LINE[c]``  1109       display line on which camera c is triggered
-0x024+c ``TRIGGER_WIDTH[c]`` 64         trigger pulse width in pixel clocks
-0x028   ``TRIGGER_POLARITY`` 0x000F     bit c set: trigger c active high
-0x030   ``CAM_WIDTH``        1280       camera pixels per line, even, at most 1280
-0x031   ``CAM_HEIGHT``       800        camera lines per frame, at most 800
-======= ==================== ========== ====================================================
+======= ==================== ====== ====== =============================================
+Address Name                 Reset  Used   Meaning
+======= ==================== ====== ====== =============================================
+0x010   ``LANE_WIDTH``       480    8:0    columns per lane, 8 to 480, even. The
+                                           active width is four times this
+0x011   ``H_TOTAL``          2200   11:0   pixel clocks per line
+0x012   ``H_SYNC_START``     2008   11:0   first column of HSYNC
+0x013   ``H_SYNC_END``       2052   11:0   first column after HSYNC
+0x014   ``V_ACTIVE``         1080   10:0   active lines, a multiple of 8, at most 1080
+0x015   ``V_TOTAL``          1125   10:0   lines per frame
+0x016   ``V_SYNC_START``     1084   10:0   first line of VSYNC
+0x017   ``V_SYNC_END``       1089   10:0   first line after VSYNC
+0x018   ``EVENT_LEAD``       16     10:0   frame event this many lines before line 0
+0x019   ``SYNC_POLARITY``    0x0003 1:0    [0] HSYNC active high, [1] VSYNC active
+                                           high
+0x020+c ``TRIGGER_LINE[c]``  1109   10:0   display line on which camera c is
+                                           triggered
+0x024+c ``TRIGGER_WIDTH[c]`` 64     11:0   trigger pulse width in pixel clocks, 0
+                                           disables the trigger
+0x028   ``TRIGGER_POLARITY`` 0x000F 3:0    bit c set: trigger c active high
+0x030   ``CAM_WIDTH``        1280   10:0   camera pixels per line, even, at most 1280
+0x031   ``CAM_HEIGHT``       800    9:0    camera lines per frame, at most 800
+======= ==================== ====== ====== =============================================
 
 Page registers
 ~~~~~~~~~~~~~~
@@ -154,30 +263,30 @@ Offset Name        Format      Meaning
 
 The view and overlay block:
 
-======= ================== =========== =========================================
-Address Name               Format      Meaning
-======= ================== =========== =========================================
-0x180   ``BEV_X``          s16, 2**-8  bird's-eye centre, metres
-0x181   ``BEV_Y``          s16, 2**-8
-0x182   ``BEV_SCALE``      u16, 2**-16 metres per pixel
-0x183   ``BEV_ROTATION``   angle
-0x188   ``EYE_X``          s16, 2**-8  perspective eye, metres
-0x189   ``EYE_Y``          s16, 2**-8
-0x18A   ``EYE_Z``          s16, 2**-8
-0x18B   ``VIEW_YAW``       angle
-0x18C   ``VIEW_PITCH``     angle
-0x18D   ``VIEW_FOCAL``     u16, 2**-4  focal length in pixels
-0x18E   ``BACKDROP``       u16, 2**-8  backdrop distance, metres
-0x190   ``FILL_RG``        [15:8] R,   underflow fill colour
-                           [7:0] G
-0x191   ``FILL_B``         [7:0]
-0x192   ``HATCH_RG``       as FILL     lost-camera hatch colour
-0x193   ``HATCH_B``
-0x194   ``UNCOVERED_RG``   as FILL     colour where no camera sees
-0x195   ``UNCOVERED_B``
-0x196   ``OUTLINE_RG``     as FILL     machine outline colour
-0x197   ``OUTLINE_B``
-0x19F   ``OUTLINE_COUNT``  0 to 8      polygon vertices, 0 draws no outline
-0x1A0+2i ``OUTLINE_X[i]``  s16, 2**-8  vertex i on the ground, metres
-0x1A1+2i ``OUTLINE_Y[i]``  s16, 2**-8
-======= ================== =========== =========================================
+======== ================== =========== =========================================
+Address  Name               Format      Meaning
+======== ================== =========== =========================================
+0x180    ``BEV_X``          s16, 2**-8  bird's-eye centre, metres
+0x181    ``BEV_Y``          s16, 2**-8
+0x182    ``BEV_SCALE``      u16, 2**-16 metres per pixel
+0x183    ``BEV_ROTATION``   angle
+0x188    ``EYE_X``          s16, 2**-8  perspective eye, metres
+0x189    ``EYE_Y``          s16, 2**-8
+0x18A    ``EYE_Z``          s16, 2**-8
+0x18B    ``VIEW_YAW``       angle
+0x18C    ``VIEW_PITCH``     angle
+0x18D    ``VIEW_FOCAL``     u16, 2**-4  focal length in pixels
+0x18E    ``BACKDROP``       u16, 2**-8  backdrop distance, metres
+0x190    ``FILL_RG``        [15:8] R,   underflow fill colour
+                            [7:0] G
+0x191    ``FILL_B``         [7:0]
+0x192    ``HATCH_RG``       as FILL     lost-camera hatch colour
+0x193    ``HATCH_B``
+0x194    ``UNCOVERED_RG``   as FILL     colour where no camera sees
+0x195    ``UNCOVERED_B``
+0x196    ``OUTLINE_RG``     as FILL     machine outline colour
+0x197    ``OUTLINE_B``
+0x19F    ``OUTLINE_COUNT``  0 to 8      polygon vertices, 0 draws no outline
+0x1A0+2i ``OUTLINE_X[i]``   s16, 2**-8  vertex i on the ground, metres
+0x1A1+2i ``OUTLINE_Y[i]``   s16, 2**-8
+======== ================== =========== =========================================

@@ -4,14 +4,15 @@ Surround-view processor specification
 The processor renders a 1920x1080 RGB composite at 30 frames/s from four
 triggered fisheye cameras on an LFE5U-85F (speed grade 8, CABGA554). The left
 half of the picture is a bird's-eye view of the ground around the machine, the
-right half a perspective view that the operator steers. Four warp lanes each
-render a fixed 480-column stripe of the output. Every output pixel is computed
-from the current calibration and view, so a change takes effect on the next
-frame.
-
-This document fixes the clocks, the data formats, the arithmetic that the RTL
-and the bit-exact model share, and the operation of every unit. Ports and
-registers are listed in the interface description (doc/interface.rst).
+right half a perspective view that the operator steers. The cameras write
+their frames into one of two external SRAMs while the other is read, and the
+two swap at every display frame. Four warp lanes each render a fixed
+480-column stripe of the output by projecting every pixel's viewing ray into
+the cameras that see it and blending their samples. Every output pixel is
+computed from the current calibration and view, so a change takes effect on
+the next frame. The display timing is the master. It triggers the cameras,
+starts the bank swap and paces the lanes. Ports and registers are specified
+in the interface description.
 
 Clocks and domains
 ------------------
@@ -21,14 +22,17 @@ Domain          Frequency    Source
 =============== ============ ===============================================
 ``cam_pclk[c]`` up to 40 MHz camera c pixel clock on PCLKT6_0, PCLKT6_1,
                              PCLKT7_0, PCLKT7_1
-``sram_clk``    125 MHz      PLL from ``clk25``, x5, with a 180 degree copy
-                             for the forwarded SRAM clocks
-``warp_clk``    90 MHz       PLL from ``clk25``, x18/5
-``pix_clk``     74.25 MHz    PLL from ``clk27``, x11/4
-``reg_clk``     25 MHz       ``clk25`` on the primary clock network
+``sram_clk``    125 MHz      PLL from ``clk25``
+``warp_clk``    90 MHz       PLL from ``clk25``
+``pix_clk``     74.25 MHz    PLL from ``clk27``
+``reg_clk``     25 MHz       ``clk25`` on a global clock buffer
 =============== ============ ===============================================
 
-These are the eight domains: four camera clocks and four internal clocks.
+These are the eight domains, four camera clocks and four internal clocks.
+The SRAM PLL also gives ``sram_clk_ph``, a copy of ``sram_clk`` 180 degrees
+behind it, which clocks only the ODDRX1F cells of the two forwarded SRAM
+clocks and holds no logic. The PLL settings and the resets are in the section
+"Clock and reset plan".
 
 Data formats
 ------------
@@ -322,8 +326,8 @@ display shows strip s-2 or later, because the ring holds three strips. Strip
 Resets
 ------
 
-Every domain has a power-up reset ``por_n`` (board reset pin and PLL lock)
-and its own reset ``rst_n``, which is ``por_n`` or a reset of that domain
+Every domain has a power-up reset ``por_n`` (board reset pin, and the PLL
+lock for a PLL clock) and its own reset ``rst_n``, which is ``por_n`` or a reset of that domain
 alone (``SOFT_RESET``, or a lost pixel clock for a capture unit). Resets are
 asserted asynchronously and released on the domain's own clock. No port
 accepts a transfer while the logic behind it is in reset: a crossing FIFO
@@ -354,14 +358,89 @@ Domain reset     Effect
                  ``make tb-full``, where the plan expected one).
 ``reg_clk``      The SPI slave, the status and sticky bits, the counters and
                  a pending flip are cleared. The configuration (``CONTROL.RUN``,
-                 the setup registers and both pages) is cleared by
-                 ``por_n`` only, so the picture keeps running.
+                 ``IRQ_ENABLE`` and the setup registers) is cleared by
+                 ``por_n`` only, and no reset clears the pages, so the
+                 picture keeps running.
 ================ ==============================================================
 
 A toggle that sends an event across a crossing is cleared only by
 ``por_n``, so a reset of the sending domain alone never makes an edge. A
 receiver loads its last-seen flop from the synchronized level when its reset
 releases, so a reset of the receiving domain never makes one either.
+
+Clock and reset plan
+--------------------
+
+Three EHXPLLL make the internal clocks (``rtl/top_pll.sv``, settings in
+``svm_top``). Each takes its feedback from CLKOP.
+
+============ ========= ======== ========= ========= ======= ==================
+PLL          Reference CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     Outputs
+============ ========= ======== ========= ========= ======= ==================
+``sram_pll`` ``clk25`` 1        5         5         625 MHz ``sram_clk``,
+                                                            ``sram_clk_ph``
+``warp_pll`` ``clk25`` 5        18        7         630 MHz ``warp_clk``
+``pix_pll``  ``clk27`` 4        11        8         594 MHz ``pix_clk``
+============ ========= ======== ========= ========= ======= ==================
+
+``sram_clk_ph`` is CLKOS of the SRAM PLL with the same divider. Its
+CLKOS_CPHASE of 4 and CLKOS_FPHASE of 4, against a CLKOP_CPHASE of 2, put it
+two and a half VCO periods (4.0 ns) behind ``sram_clk``, which is the
+180 degrees that the SRAM interface timing budget needs. ``reg_clk`` is
+``clk25`` itself and needs no PLL.
+
+Every domain has two reset synchronizers (``top_reset``), one for ``por_n``
+and one for ``rst_n``. Both are asserted asynchronously and released on the
+second rising edge of the domain clock after their inputs have gone high.
+
+=============== =============================== ==============================
+Domain          ``por_n`` asserted by           ``rst_n`` also asserted by
+=============== =============================== ==============================
+``reg_clk``     ``reset_n``                     ``SOFT_RESET`` bit 7
+``sram_clk``    ``reset_n``, SRAM PLL unlocked  ``SOFT_RESET`` bit 4
+``warp_clk``    ``reset_n``, warp PLL unlocked  ``SOFT_RESET`` bit 5
+``pix_clk``     ``reset_n``, pixel PLL unlocked ``SOFT_RESET`` bit 6
+``cam_pclk[c]`` ``reset_n``                     ``SOFT_RESET`` bit c, camera
+                                                clock lost
+=============== =============================== ==============================
+
+``por_n`` clears what must survive a reset of the domain alone: the toggles
+and last-seen flops of the handshakes, the last-seen trigger flop of
+``capture``, the pad
+registers, the parity counts of ``pingpong``, the frame number and trigger
+toggles of ``video_out``, the tile cache epochs, and the configuration, the
+page copy and the soft reset bits of ``regbank``. ``rst_n`` clears the other
+state that has a reset.
+The divide-by-two of each pixel clock that the health monitor watches runs on
+``por_n``, so it keeps toggling while its capture unit is held.
+
+Soft resets. ``regbank`` holds each ``SOFT_RESET`` bit for 16 ``reg_clk``
+cycles (640 ns) after the write, in flops that only ``por_n`` clears, so bit 7
+outlasts the reset of ``regbank`` that it causes. The domain leaves reset two
+of its own clock edges after the bit falls.
+
+Lost camera clock. ``regbank`` flags camera c lost when its divided pixel
+clock shows no edge for 64 ``reg_clk`` cycles (2.56 us), and holds the
+capture unit's ``rst_n`` while the flag is set. The flag clears after eight
+edges of the divided clock, and the capture unit leaves reset two pixel clock
+edges later and waits for a trigger and a VSYNC. A camera whose clock has
+never run stays in its power-up reset, because ``por_n`` cannot release
+without clock edges, and the monitor then reports it lost.
+
+Release order. Nothing orders the domains. After ``reset_n`` rises,
+``reg_clk`` leaves reset within two ``clk25`` cycles, each PLL domain two
+cycles after its PLL locks, and each camera domain after two edges of its own
+clock. The design needs no order, because the display, and with it every
+frame event and trigger, waits for ``CONTROL.RUN``, which is written over SPI
+after power-up. Until then a crossing FIFO keeps both ports blocked while
+either side is in reset, and no handshake is sent.
+
+A PLL that loses lock puts its domain back into the power-up reset while the
+others run, which the rules above do not cover. A handshake whose toggle is
+odd then sees it change. A sending domain clears its toggle and its held
+data, so the receiver takes one false message with zero data. A receiving
+domain clears its last-seen flop, so it takes the last message once more when
+it leaves reset. No test covers the loss of lock.
 
 Clock crossings
 ---------------
@@ -445,11 +524,19 @@ display.
 Unit boundaries
 ---------------
 
-Each unit is one clock domain, except ``capture`` (which contains its
-crossing FIFO) and ``video_out`` (whose reorder ring is written in
-``warp_clk``). The top level (``svm_top``) holds the PLLs, the pads, the reset
-synchronizers and every other crossing. Records and the lane constant map are
-in ``rtl/svm_pkg.sv``.
+Each unit runs in one clock domain, with three exceptions:
+
+* ``capture`` contains its crossing FIFO, whose read side runs in
+  ``sram_clk``.
+* ``video_out`` contains the reorder ring, which the lanes write in
+  ``warp_clk``.
+* ``regbank`` contains the active page, which ``frame_setup`` reads in
+  ``warp_clk``.
+
+The top level (``svm_top``) holds the PLLs, the pad registers, the reset
+synchronizers and every other crossing. ``lane.sv`` contains ``ray_gen``,
+``project``, ``tile_cache`` and ``blend`` of one lane. Records and the lane
+constant map are in ``rtl/svm_pkg.sv``.
 
 Crossing library
 ~~~~~~~~~~~~~~~~
@@ -457,28 +544,27 @@ Crossing library
 ================= ===========================================================
 Module            Use
 ================= ===========================================================
-``reset_sync``    asynchronous assertion, release on the domain clock
-``cdc_sync``      two-flop synchronizer for a quasi-static level
-``cdc_handshake`` held data behind a toggle and its acknowledge; the
-                  toggle flops are cleared by the power-up reset only
-``cdc_fifo``      asynchronous FIFO with Gray pointers, first-word
-                  fall-through read; a reset of either side blocks both ports
-                  and clears both pointers without disturbing the side that
-                  keeps running
+``reset_sync``    asynchronous assertion, release on the second edge of the
+                  domain clock
+``cdc_sync``      flop chain (two by default) for a quasi-static level or a
+                  Gray pointer
+``cdc_handshake`` held data behind a toggle and its acknowledge. The toggle
+                  flops are cleared by the power-up reset only
+``cdc_fifo``      asynchronous FIFO with Gray pointers and a first-word
+                  fall-through read. A reset of either side blocks both ports
+                  and clears both pointers (``mem_fifo_guard`` on each side)
+                  without disturbing the side that keeps running
 ================= ===========================================================
-
-Every domain has two resets: ``por_n``, the power-up reset (board reset pin
-and PLL lock), and ``rst_n``, which is ``por_n`` or a reset of that domain
-alone.
 
 Frame start
 ~~~~~~~~~~~
 
 ``video_out`` sends the frame event with its frame number to ``pingpong`` and
-to ``regbank``. ``regbank`` applies a pending page flip and then sends ``go``
-with the frame number to ``frame_setup``. ``pingpong`` drains, swaps and sends
+to ``regbank`` over two handshakes, and sends the next event only when both
+are free. ``regbank`` applies a pending page flip and then sends ``go`` with
+the frame number to ``frame_setup``. ``pingpong`` drains, swaps and sends
 ``swap_done`` with the frame number and the complete flags to
-``frame_setup``. ``frame_setup`` reads the active page, loads the lane
+``frame_setup``, and the complete flags and parity counts to ``regbank``. ``frame_setup`` reads the active page, loads the lane
 constants and the overlay, and starts the lanes once both messages of the same
 frame have arrived.
 
@@ -626,9 +712,10 @@ Total                                            21
 =========================== ==================== ===========
 
 The front end takes 21 multipliers a lane, the requirements' share for view
-direction and projection together (9 and 12). With the 9 of ``blend`` a lane
-needs 30, three more than the lane's placement region was sized for, and the
-four lanes need 120 of the device's 156.
+direction and projection together (9 and 12). With the 9 of ``blend`` and
+the one that synthesis infers for the ring address in ``lane.sv`` a lane
+needs 31, four more than the lane's placement region was sized for, and the
+four lanes need 124 of the device's 156.
 
 Verification
 ~~~~~~~~~~~~
@@ -1114,8 +1201,9 @@ SRAM controller
 ~~~~~~~~~~~~~~~
 
 ``sram_ctrl`` accepts one request every cycle. A read returns
-``rsp_valid`` exactly 6 cycles after the cycle of its request
-(``READ_LATENCY``). The derivation and the pad timing are in the SRAM
+``rsp_valid`` exactly ``READ_LATENCY`` cycles after the cycle of its request.
+That is 6 by default and 7 in ``svm_top``, whose data input pads deliver one
+cycle later. The derivation and the pad timing are in the SRAM
 timing budget (doc/sram_budget.rst). ``rsp_perr`` is set when any byte of the
 word fails its even parity, and the data is passed on as read.
 
@@ -1139,8 +1227,8 @@ been seen empty, pauses 3 cycles, and then swaps. At the swap the write
 bank's complete flags go out with ``swap_done`` and ``status``, every open
 frame is closed, and the flags of the new write bank start at zero. Events
 that arrive while a swap is in progress are ignored. Tile reads are accepted
-in every cycle, and ``tile_rsp_valid`` follows the request by 8 cycles across
-a swap as well.
+in every cycle, and ``tile_rsp_valid`` follows the request by
+``READ_LATENCY`` + 2 cycles (9 in ``svm_top``) across a swap as well.
 
 The pause keeps a write from being followed by a read on the same SRAM. A
 word taken in the last cycle of the drain reaches ``sram_ctrl`` as a write
@@ -1637,3 +1725,170 @@ against the bank image, with local, tight, scattered, whole-image and
 single-set streams (24 tiles on one set), frame starts with fills in flight,
 ``warp_clk`` and ``sram_clk`` resets in mid-traffic, and traffic in the first
 cycles after both resets.
+
+Memories and multipliers
+------------------------
+
+The whole design fits the device, with its logic cells, block RAMs and
+multipliers each more than 80% used. The figures are from the pack report
+of ``make pnr`` (seed 1) at commit eafa312, and from the same synthesis and
+pack (``scripts/synth.tcl``, ``nextpnr-ecp5 --pack-only``, as in
+``make pack``) at commit be1aa95, after the step registers of ``cdc_fifo``
+and the line flags of ``pingpong``.
+
+================ ========= ========= ======== ======
+Resource         eafa312   be1aa95   Device   Share
+================ ========= ========= ======== ======
+TRELLIS_COMB     71,654    71,557    83,640   85%
+TRELLIS_FF       50,177    50,785    83,640   60%
+TRELLIS_RAMW     2,541     2,541     10,455   24%
+DP16KD           189       189       208      90%
+MULT18X18D       132       132       156      84%
+TRELLIS_IO       242       242       365      66%
+EHXPLLL          3         3         4        75%
+================ ========= ========= ======== ======
+
+The share is that of commit be1aa95. The rest of this section uses the
+figures of commit eafa312.
+
+Block RAMs and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table breaks the block RAMs (EBR) and multipliers down by the rows of
+the requirements' unit table, with the architecture's memory plan beside
+them. The built counts are from the RTL and the out-of-context run records
+in ``runs/ooc/``, and they add up to the 189 EBRs and 132 multipliers of the
+pack.
+
+================================ ===================== ===== ===== ======== ===== ========
+Requirements' unit               Built as              RAMs  Plan  EBRs     Mult. Mult.
+                                                                   built          built
+================================ ===================== ===== ===== ======== ===== ========
+Capture, frame sync, write       ``capture`` x4        16    4     4        0     0
+packing
+SRAM controller, ping-pong       ``sram_ctrl`` x2,     4     0     0        0     0
+arbiter, parity                  ``pingpong``,
+                                 ``tile_server``
+View direction, sine/cosine,     ``ray_gen`` x4,       8     2     8 + 15   36    16 + 8
+camera select                    ``frame_setup``
+Projection                       ``project`` x4        4     8     0        48    68
+Tile cache and bank crossbar     ``tile_cache`` x4,    72    88    80 + 8   0     0
+                                 lane FIFOs x8
+Bilinear and inverse-distance    ``blend`` x4          0     0     0        24    36
+blend
+Reorder, overlay, video out      ``video_out``         10    72    72       0     0
+Register bus, calibration,       ``regbank``           4     2     2        0     0
+health monitor
+(none)                           ring address in       0     0     0        0     4
+                                 ``lane`` x4
+Total                                                  118   176   189      108   132
+================================ ===================== ===== ===== ======== ===== ========
+
+The plan column takes the upper end of the architecture's reorder ring
+(60 to 72) and counts its reciprocal seed tables under projection. These are
+the block RAMs as built:
+
+* Each lane's part of the reorder ring takes 18 EBRs. It holds 3 strips of
+  8 lines by 480 columns of 24 bits (276,480 bits, 15 EBRs at full use) in
+  4K by 4 mode, as three blocks of 4,096 words by six nibbles, so each
+  3,840-word strip sits in 4,096 words. The unread blocks hold their outputs
+  at zero, which lets the read combine the twelve blocks with an OR.
+* Each ``tile_cache`` has 16 EBRs of data (4 banks of 2,048 words, 512 tiles
+  of 16 words) and 4 for its 128-sample latency FIFO. Its tags, valid bits
+  and pin stamps are in distributed RAM (134 TRELLIS_RAMW a lane).
+* The lane request and fill FIFOs and the capture FIFOs take one EBR each
+  (512 by 36 bits).
+* ``frame_setup`` takes 15: 8 for its program (3,972 by 36 bits), 4 for its
+  register file (two read copies of 256 by 48 bits) and 3 for the
+  sine/cosine table pair (1,024 by 49 bits).
+* Each ``ray_gen`` keeps its lane constants (256 by 48 bits) in 2 EBRs.
+* ``regbank`` keeps the shadow and the active page in one EBR each.
+
+The reorder ring makes most of the difference from the requirements' table,
+whose 10 EBRs hold two 2-line strips of the whole width. A lane that is late
+for one strip must not lose the next, so each lane has three strips and
+exchanges strip numbers with the display (design review, row R1). The strip
+height stays at 8 lines because two-line strips fetch 3% to 18% more tile
+words and drop up to 685 of their 2,160 lane-strips in the race model
+(section "Lane and display race"), and the SRAM read rate is the scarcer
+resource. That is the reason recorded for the EBR total (design review,
+row R10).
+
+The other differences from the plan are smaller. The tile tags moved into
+distributed RAM, which freed 16 EBRs, and the latency FIFOs took them back.
+``project`` and ``blend`` use restoring dividers instead of seed tables (8
+fewer), while the program and register file of ``frame_setup`` with a third
+EBR for its table (13 more) and the ``ray_gen`` constant stores (8) were not
+in the plan. 19 EBRs remain free.
+
+Each lane uses 31 multipliers: 4 in ``ray_gen`` (Zh*M of the pre-select, one
+per camera), 17 in ``project``, 9 in ``blend`` and one for the ring address.
+``frame_setup`` uses 8, six for its 48 by 35 bit multiplier and two for the
+sine/cosine step. The total is 4 x 31 + 8 = 132. The front end takes exactly
+the requirements' 21 a lane for view direction and projection together, but
+the split differs. Sine and cosine are computed once a frame in
+``frame_setup`` rather than in every lane, and ``project`` puts the high parts
+of Xm*R, Ym*R and h2*r2h on second multipliers, which took each of them from
+about 300 to about 50 LUT positions (``runs/ooc/project.txt``). ``blend`` does
+its colour products on three multipliers instead of about 800 LUT positions
+of shifted adds (``runs/ooc/blend.txt``). The ring address product,
+``(line % 8) * 480`` in ``lane.sv``, is mapped onto a MULT18X18D by synthesis
+(checked with yosys on that expression alone) and would fit in a few adders.
+A lane thus has four multipliers more than the 27 of its placement region
+in the architecture.
+
+Logic cells
+~~~~~~~~~~~
+
+The requirements' table gives the design about 50,000 LUTs, and the packed
+design needs 71,654 TRELLIS_COMB cells, 43% more. That figure of the
+requirements is not met. About 14% of the device's logic cells are free.
+
+In the table, COMB is nextpnr's TRELLIS_COMB count of the unit out of
+context, in which a CCU2C carry cell takes two cells and a 16 by 4 bit
+distributed RAM four. For ``capture``, ``sram_ctrl``, ``pingpong`` and
+``cdc_fifo`` the run records give nextpnr's LUT4 count instead.
+
+================================ ============================= ======== ========
+Requirements' unit               Built as (COMB each)          LUTs     COMB
+================================ ============================= ======== ========
+Capture, frame sync, write       ``capture`` x4 (268)          2,800    1,072
+packing
+SRAM controller, ping-pong       ``sram_ctrl`` x2 (34),        3,000    1,350
+arbiter, parity                  ``pingpong`` (642),
+                                 ``tile_server`` (640)
+View direction, sine/cosine,     ``ray_gen`` x2 (4,977),       10,400   26,155
+camera select                    ``ray_gen`` x2 (7,121),
+                                 ``frame_setup`` (1,959)
+Projection                       ``project`` x4 (4,298)        12,800   17,192
+Tile cache and bank crossbar     ``tile_cache`` x4 (2,784),    11,200   12,072
+                                 ``cdc_fifo`` x8 (117)
+Bilinear and inverse-distance    ``blend`` x4 (2,764)          6,000    11,056
+blend
+Reorder, overlay, video out      ``video_out`` (2,856)         2,400    2,856
+Register bus, calibration,       ``regbank`` (1,609)           1,400    1,609
+health monitor
+Total                                                          50,000   73,362
+================================ ============================= ======== ========
+
+The unit figures add up to 2.4% more than the pack, which is close enough
+to show where the cells go. The four lanes take 63,580 of them against the
+requirements' 40,400. The run records give these causes:
+
+* ``ray_gen`` steps X, Y and Z of every camera exactly, with an accumulator
+  and an increment table per value (12 values in the bird's-eye lanes, 25 in
+  the perspective lanes). The perspective lanes also select between the two
+  planes, a 492-bit multiplexer (``runs/ooc/ray_gen.txt``).
+* ``project`` spends about 500 LUT4 on the three normalization windows, 669
+  positions on the reciprocal and 605 on the weight division
+  (``runs/ooc/project.txt``).
+* ``blend`` spends about 950 positions on its two restoring dividers, 670 on
+  the six fabric lerps and 300 on its delay lines (``runs/ooc/blend.txt``).
+* ``video_out`` spends about 800 LUTs on picking each of the 16 outline edges
+  from the 1,296-bit overlay port, and 130 on the edge RAM
+  (``runs/ooc/video_out.txt``).
+
+Several units moved delay lines and tables from flip-flops into distributed
+RAM, which costs logic cells but keeps the flip-flops at 59% of the device.
+The tile cache is within its share, and the capture and SRAM units are well
+below theirs, but they are too small to make up for the lanes.

@@ -1,132 +1,187 @@
 SRAM interface timing budget
 ============================
 
-Each SRAM is a pipelined NoBL part (2M x 36) on a forwarded clock. The
-address, control and write data leave the FPGA from output pad flops on
-``sram_clk``. The SRAM clock pin is driven through an ODDRX1F from
-``sram_clk_ph``, a PLL copy of ``sram_clk`` shifted by 180 degrees, and the
-read data is caught in input pad flops on ``sram_clk_ph``. ADV/LD# is low for
+Each SRAM is a pipelined NoBL part (2M x 36) on a forwarded clock. Address,
+control and write data leave the FPGA from pad registers on ``sram_clk``. The
+SRAM clock pin is driven through an ODDRX1F from ``sram_clk_ph``, the PLL copy
+of ``sram_clk`` shifted by 180 degrees, so the SRAM samples in the middle of
+each address and data cycle. Read data comes back into an IDDRX1F clocked by
+``sram_clk``. We use its falling-edge sample (Q1), which is taken at the
+instant of the ``sram_clk_ph`` rising edge, and the IDDRX1F hands it to the
+fabric at the next rising edge of ``sram_clk``. The input cannot sit on
+``sram_clk_ph`` itself, because a pad takes one clock for its input, output
+and tristate registers (pin plan, section "Pad registers"). ADV/LD# is low for
 every access, and OE#, BW#, ZZ and MODE are strapped on the board.
 
 Cycle timeline
 --------------
 
 Cycle c is the ``sram_clk`` cycle in which ``sram_ctrl`` sees a request. The
-SRAM edge that samples the address falls in the middle of cycle c+2, because
-the request passes the controller's register and the pad flop and the SRAM
-clock runs half a period behind.
+SRAM edge K that takes the address falls in the middle of cycle c+2.
 
 ====== ================================================================
 Cycle  Event
 ====== ================================================================
 c      ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``
 c+1    ``pad_addr``, ``pad_ce_n``, ``pad_we_n`` from the controller
-c+2    address on the pins, sampled by the SRAM at mid-cycle (edge K)
-c+3    ``pad_dq_o`` and ``pad_dq_oe`` from the controller (write)
-c+4    write data on the pins, sampled at K+2. Read data, driven from
-       K+1 plus the clock-to-output time, is caught at K+2 in the input
-       pad flop and taken into ``sram_clk`` at the end of the cycle
-c+5    parity check
-c+6    ``rsp_valid``, ``rsp_data``, ``rsp_perr``
+c+2    address on the pins, taken by the SRAM at edge K in mid-cycle
+c+3    ``pad_dq_o`` and ``pad_dq_oe`` from the controller (write). The
+       SRAM drives read data after edge K+1 in mid-cycle
+c+4    write data on the pins, taken at K+2. Read data at the FPGA pins,
+       sampled by the IDDRX1F on the falling edge of ``sram_clk``
+c+5    the sample on ``pad_dq_i``, loaded into the read register
+c+6    parity check
+c+7    ``rsp_valid``, ``rsp_data``, ``rsp_perr``
 ====== ================================================================
 
-So the read latency is 6 cycles (``READ_LATENCY``), and the write data
-follows the address by two cycles at the controller, as the SRAM takes it on
-its second edge after the address.
+The read latency is therefore 7 cycles. ``sram_ctrl`` has ``READ_LATENCY`` 6
+by default, which fits an input register on ``sram_clk_ph``, and ``svm_top``
+sets it to 7. The write data follows the address by two cycles at the
+controller, because the SRAM takes it on its second edge after the address.
 
-Assumed figures
----------------
+Figures
+-------
 
-None of these figures is measured. The SRAM figures are typical data-sheet
-values for a 2M x 36 pipelined NoBL part at this speed. The FPGA pad figures
-are placeholders that must be replaced by the routed pad delays from
-nextpnr's report of the full design.
+The FPGA figures come from ``make pad-timing`` on the pad logic of commit
+f48c9ae (unchanged since). It places and routes the pad modules, both PLL
+settings and the committed pins, and adds nextpnr's routed clock delay to
+the speed-8 pad buffer and pad register figures of the Trellis database
+(``scripts/crossings.py``). These lines are from its report
+(``build/signoff/pads/pads.txt``)::
 
-=================================== ======== ==============
-Figure                              Value    Source
-=================================== ======== ==============
-Period ``T``                        8.0 ns   125 MHz
-SRAM clock to output ``tCO``        3.0 ns   assumed
-SRAM setup ``tS``                   1.4 ns   assumed
-SRAM hold ``tH``                    0.4 ns   assumed
-SRAM output hold ``tDOH``           1.5 ns   assumed
-SRAM output turn-off ``tCHZ``       3.0 ns   assumed, as tCO
-Board trace, each way ``tb``        0.5 ns   assumed
-FPGA output, flop or ODDR to pin    2.0 ns   assumed
-FPGA input, pin to pad flop         1.0 ns   assumed
-FPGA pad flop setup                 0.3 ns   assumed
-Uncertainty ``U``                   0.5 ns   PLL jitter, phase error, pad skew
-=================================== ======== ==============
+    port                   clock          register         clock ns  setup ns   hold ns
+    sram_a_clk             sram_clk_ph    DDR output           0.15                       clock to pad 3.09 ns
+    sram_a_addr[0]         sram_clk       output register      0.15                       clock to pad 3.36 ns
+    sram_a_dq_pads.bits[0] sram_clk       DDR input            0.15      1.12     -0.57
+    sram_a_dq_pads.bits[0] sram_clk       DDR output           0.15                       clock to pad 3.09 ns
+    sram_a_dq_pads.bits[0] sram_clk       enable register      0.15                       clock to pad 3.46 ns
 
-The clock pin and the address pins are both driven from pad registers on the
-global clock network, so their output delays are taken as equal and cancel
-in the write budget.
+Every pad of one kind has the same figures. The report gives the slowest
+output buffer. The lower end of each range below uses the fastest buffer
+figure of the same database. All FPGA figures count from the clock edge at
+the PLL output, so they include the 0.15 ns of the global clock network. The
+pad run holds the SRAM A pads only. SRAM B uses the same cells and clock
+network on banks 2 and 3, and we take its figures as equal.
 
-Write and address budget
-------------------------
+None of the SRAM and board figures is measured. They are typical data-sheet
+values for a 2M x 36 pipelined NoBL part at this speed.
 
-With the SRAM edge a fraction ``p`` of a period after the launch edge, the
-SRAM sees data launched on an edge after ``p * T`` and the next change after
-``(1 - p) * T``:
+=================================== ============== ========================
+Figure                              Value          Source
+=================================== ============== ========================
+Period ``T``                        8.0 ns         125 MHz
+``sram_clk_ph`` after ``sram_clk``  4.0 ns         PLL setting
+Address and control, clock to pin   2.99 to 3.36   pad run
+SRAM clock and write data           2.71 to 3.09   pad run
+(ODDRX1F), clock to pin
+Data output enable, clock to pin    3.03 to 3.46   pad run
+Data input (IDDRX1F), setup at pin  1.12 ns        pad run
+Data input, hold at pin             -0.57 ns       pad run
+SRAM clock to output ``tCO``        3.0 ns         assumed
+SRAM setup ``tS``                   1.4 ns         assumed
+SRAM hold ``tH``                    0.4 ns         assumed
+SRAM output hold ``tDOH``           1.5 ns         assumed
+SRAM clock to low impedance         1.5 ns         assumed, as tDOH
+``tCLZ``
+SRAM clock to high impedance        3.0 ns         assumed, as tCO
+``tCHZ``
+Board trace, each way, ``tb``       0.5 ns         assumed, clock and data
+                                                   traces of equal length
+Uncertainty ``U``                   0.5 ns         assumed: PLL jitter, phase
+                                                   error between the two PLL
+                                                   outputs, trace mismatch
+=================================== ============== ========================
 
-* setup slack ``= p*T - tS - U``
-* hold slack ``= (1 - p)*T - tH - U``
+Address, control and write data
+-------------------------------
 
-At 0 degrees the SRAM edge coincides with the launch, so the SRAM samples
-the previous cycle's value and the new one changes right at its edge.
+Take time 0 at the ``sram_clk`` edge that launches an address. The SRAM
+clock edge that takes it reaches the SRAM at 4.0 + (2.71 to 3.09) + tb, and
+the address at (2.99 to 3.36) + tb. The trace delay is on both sides and
+cancels.
 
-======= ============= ============ ===============================
-Phase   Setup slack   Hold slack   Result
-======= ============= ============ ===============================
-0       6.1 ns        -0.9 ns      fails hold
-90      0.1 ns        5.1 ns       no margin for pad skew
-180     2.1 ns        3.1 ns       closes
-======= ============= ============ ===============================
+* setup margin ``= 4.0 + 2.71 - 3.36 - tS - U = 1.45 ns``
+* hold margin ``= 8.0 + 2.99 - (4.0 + 3.09) - tH - U = 3.00 ns``
 
-At 90 degrees the 0.1 ns is less than the spread we expect between the
-assumed and the routed pad delays, so we do not count it as closed.
+Write data leaves through an ODDRX1F, like the clock, two cycles later:
 
-Read budget
------------
+* setup margin ``= 4.0 + 2.71 - 3.09 - tS - U = 1.72 ns``
+* hold margin ``= 8.0 + 2.71 - (4.0 + 3.09) - tH - U = 2.72 ns``
 
-The input flops run on the same clock that drives the SRAM, so the read path
-does not depend on the phase. Data launched at edge K+1 must reach the input
-flop before the internal copy of edge K+2, which is ahead of the SRAM pin by
-the clock's output delay and trace:
+The phase of ``sram_clk_ph`` sets these margins. For the address:
 
-* setup slack ``= T - 2.0 - 2*tb - tCO - 1.0 - 0.3 - U = 0.2 ns``
-* hold slack ``= tDOH + 2.0 + 2*tb + 1.0 - U = 5.0 ns``
+======= ============= ============ =================================
+Phase   Setup margin  Hold margin  Result
+======= ============= ============ =================================
+0       5.45 ns       -1.00 ns     fails hold, the SRAM edge meets
+                                   the launch edge
+90      -0.55 ns      5.00 ns      fails setup
+180     1.45 ns       3.00 ns      closes
+======= ============= ============ =================================
 
-The flop output then crosses from ``sram_clk_ph`` to ``sram_clk`` in half a
-period (4.0 ns), which is an ordinary path inside the FPGA.
+Read data
+---------
 
-The read setup is the tightest figure of the interface. If the routed pad
-delays leave it negative, the input flops can move to ``sram_clk``, half a
-period later, which gives a setup slack of 4.2 ns and a hold slack of 1.0 ns
-on the same figures.
+A read issued in cycle c is driven by the SRAM after edge K+1, which leaves
+the PLL 4.0 ns before the start of cycle c+4. Counted from the start of cycle
+c+4, the word is at the FPGA pin from
+
+* ``-4.0 + 3.09 + tb + tCO + tb = 3.09 ns`` at the latest, and stays until
+* ``4.0 + 2.71 + tb + tDOH + tb = 9.21 ns`` at the earliest, when the next
+  word starts after K+2.
+
+The IDDRX1F takes Q1 on the falling edge at 4.0 ns:
+
+* setup margin ``= 4.0 - 1.12 - 3.09 - U = -0.71 ns``
+* hold margin ``= 9.21 - (4.0 - 0.57) - U = 5.28 ns``
+
+The read setup margin is negative. Even without the uncertainty the word
+arrives 0.21 ns late, because the sample is taken at the instant the SRAM
+clock leaves the PLL. The path is then the whole round trip in one period:
+3.09 ns to the clock pin, 1.0 ns of trace, 3.0 ns of tCO and 1.12 ns of input
+setup make 8.21 ns against 8.0 ns. The read interface is therefore not closed
+on the assumed figures.
+
+Two changes would close it. Taking Q0, the rising-edge sample at 8.0 ns,
+gives a setup margin of 3.29 ns and a hold margin of 1.28 ns, but the
+IDDRX1F presents that sample one cycle later, so ``READ_LATENCY`` would
+become 8. Keeping Q1 needs an SRAM with a tCO of at most 2.29 ns, or shorter
+traces (each 0.1 ns less trace gains 0.2 ns).
 
 Bus turnaround
 --------------
 
-The FPGA drives DQ for the whole cycle of its pad flop, from half a period
-before the SRAM edge that takes the write data to half a period after it.
-The SRAM starts to drive read data after the next edge plus its output hold.
+The FPGA drives DQ during cycle c+4 of a write, from 3.03 to 3.46 ns after
+the start of that cycle until the same time after its end.
 
-* A read right after a write would overlap the FPGA's drive by up to
-  ``T/2 + 2.0 - tDOH``, so at least one idle cycle must separate a write from
-  a following read on the same SRAM.
-* A write right after a read is safe. The SRAM releases the bus ``tCHZ``
-  after its edge, and the FPGA starts to drive ``T/2`` after that edge, which
-  leaves 1.0 ns.
+Write then read. A read issued in the cycle after a write makes the SRAM
+drive from ``4.0 + 2.71 + tb + tCLZ = 8.71 ns`` after the start of the
+write's cycle c+4, while the FPGA drives until 11.46 ns. The two drivers
+would overlap by up to 3.25 ns with the uncertainty, so a read must never
+follow a write on the same SRAM in the next cycle. One idle cycle between
+them leaves ``16.71 - 11.46 - U = 4.75 ns``. ``sram_ctrl`` accepts any mix, so
+the gap is kept by ``pingpong``. A bank turns from writes to reads only at a
+swap, and the swap waits three cycles after the last camera word, which
+leaves two idle cycles (specification, section "Bank swap").
 
-``sram_ctrl`` accepts any mix, so the gap is kept by ``pingpong``. A bank
-only turns from writes to reads at a swap, and the swap waits three idle
-cycles after the last camera word. The testbench's SRAM model reports any
-overlap of the two drivers as a contention error.
+Read then write. The SRAM releases DQ ``tCHZ`` after edge K+2 of the read, at
+``4.0 + 3.09 + tb + tCHZ = 10.59 ns`` after the start of the read's cycle c+4.
+A write issued in the next cycle drives from ``8.0 + 3.03 = 11.03 ns``, which
+leaves ``0.44 - U = -0.06 ns``. This is also negative, but ``pingpong`` never
+issues that sequence. A bank turns from reads to writes only at a swap, and
+the swap closes every open camera frame, so the first write to the new write
+bank waits for a frame-start marker, a line-start marker and a pixel word to
+be taken after the swap.
+
+The ``pingpong`` testbench reports any overlap of the FPGA and SRAM drivers
+on DQ as a contention error, in whole cycles. It does not check the
+nanosecond figures above.
 
 What was not run
 ----------------
 
-The budget uses assumed FPGA pad delays. It has not been checked against a
-routed report of the full design, because the top level with its pads is not
-yet placed and routed.
+The figures of the SRAM and the board are assumed, because no part or board
+is chosen. The pad figures come from the pad logic alone, with the SRAM A
+pads only, and not from a routed run of the whole design. The IDDRX1F setup
+and hold of the database are taken to hold for the falling-edge sample too.
+Nothing in this budget was measured on hardware.
