@@ -13,7 +13,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 LPF := constraints/svm.lpf
 PNR_SEED ?= 1
 PNR_SEEDS ?= 1 2 3 4
-PNR_PLACER ?= heap
+PNR_PLACER ?= static
 PNR_ROUTER ?= router1
 
 .PHONY: pins pins-check regbank-test regbank-ooc lint synth pack pnr pnr-seeds bitstream FORCE

@@ -11,8 +11,16 @@ mkdir -p "$out"
 
 start=$(date +%s)
 set +e
+# The crossing check needs every routed arc, and nextpnr cannot reload a routed
+# design with global clocks, so the arcs are written by a post-route script.
+floorplan=()
+if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
+  floorplan=(--pre-place scripts/floorplan.py)
+fi
+CROSSINGS_ARCS="$(realpath "$out")/arcs.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" --lpf "$lpf" \
-  --seed "$seed" --placer "$placer" --router "$router" --threads 4 \
+  --seed "$seed" --placer "$placer" --router "$router" --threads 4 "${floorplan[@]}" \
+  --post-route scripts/crossings.py --write "$out/routed.json" \
   --report "$out/report.json" --textcfg "$out/svm.config.tmp" -q -l "$out/pnr.log"
 status=$?
 set -e
