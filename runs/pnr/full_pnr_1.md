@@ -1,0 +1,88 @@
+# First place and route of the whole design
+
+Runs pnr-full-s1-router1 and pnr-full-s1..s4-router2. nextpnr-ecp5 0.11.1,
+`--85k --package CABGA554 --speed 8 --placer static`, constraints
+`constraints/svm.lpf`, no allow-fail or allow-unconstrained option, no lane
+regions (`PNR_FLOORPLAN` unset).
+
+| Run | Netlist | Seed | Router |
+|---|---|---|---|
+| pnr-full-s1-router1 | working tree between 689b3ef and 8757232, during the tile cache rework (71,603 COMB) | 1 | router1 |
+| pnr-full-s1..s4-router2 | commit eafa312 (71,654 COMB) | 1 to 4 | router2 |
+
+## Utilisation
+
+From the pack of commit eafa312, which every run shares within 0.1%:
+
+    Info:          TRELLIS_IO:     242/    365    66%
+    Info:              DP16KD:     189/    208    90%
+    Info:          MULT18X18D:     132/    156    84%
+    Info:          TRELLIS_FF:   50177/  83640    59%
+    Info:        TRELLIS_COMB:   71654/  83640    85%
+    Info:        TRELLIS_RAMW:    2541/  10455    24%
+
+Against the specification's tables: 189 EBRs where the requirements list
+118 (the reorder ring alone takes 72), 132 multipliers against 108, and
+about 72,000 logic cells against 50,000 LUTs. The section "Memories and
+multipliers" of the specification gives the breakdown.
+
+## Timing after placement
+
+nextpnr prints the critical paths only after routing, so the figures below
+are the placer's estimates. Targets are 90 MHz (warp_clk), 74.25 MHz
+(pix_clk) and 125 MHz (sram_clk). The camera clocks and reg_clk pass.
+
+| Run | warp_clk | pix_clk | sram_clk | Placement |
+|---|---|---|---|---|
+| pnr-full-s1-router1 | 46.8 MHz | 68.1 MHz | 59.5 MHz | 887 s of annealing |
+| pnr-full-s1-router2 | 53.4 MHz | 75.2 MHz | 67.2 MHz | 1,202 s |
+| pnr-full-s2-router2 | 53.8 MHz | 62.8 MHz | 70.4 MHz | 1,040 s |
+| pnr-full-s3-router2 | 56.1 MHz | 62.5 MHz | 68.6 MHz | 946 s |
+| pnr-full-s4-router2 | 52.6 MHz | 60.7 MHz | 57.7 MHz | 1,143 s |
+
+Every unit meets one third above its clock out of context (`runs/ooc/`), so
+the loss is in the interconnect of the whole device. At 85% of the logic
+cells the placer spreads each unit over a large area, and the paths between
+units (the crossing FIFOs, the frame_setup constant bus, the ring reads
+from 72 EBRs, the page memory read) run across the die.
+
+## Routing
+
+router1 on seed 1 had 348,093 arcs to route:
+
+    Info:       1000 |      113        886 |  113   886 |    347232|      18.20      18.20|
+    Info:     423000 |    67318     349816 |  310   690 |    131967|       8.04    1734.94|
+    Info:    1049000 |   262636     772093 |  419   581 |     11340|      13.00    7172.14|
+
+It was still routing after two hours, with about 11,000 arcs left that it
+rips up and routes again. router2 on the four seeds of eafa312 did not
+converge: after 20 to 25 iterations (about 35 minutes each) the overused
+wires were between 8,600 and 20,000 and growing again, so those runs were
+stopped.
+
+| Seed | Overused wires, iteration 10 | Iteration 20 |
+|---|---|---|
+| 1 | 11,903 | not reached before the stop at 19 (20,180) |
+| 2 | 9,586 | 10,260 |
+| 3 | 9,145 | 8,640 |
+| 4 | 8,783 | 12,240 |
+
+## Crossings
+
+The placer's estimate of the worst delay between every pair of clocks is at
+most 5.95 ns (clk25 to cam_pclk[3]), and every pair is below the bound of
+the specification's crossing list (8.0 ns for sram_clk pairs, 11.1 ns for
+warp_clk pairs, 13.4 ns for pix_clk pairs, 25.0 ns for camera and reg_clk
+pairs). These are placement estimates. The check on routed arcs
+(`scripts/crossings.py`) did not run on the whole design, because no run
+finished routing.
+
+## Not done
+
+No run finished routing, so there is no routed Fmax or hold figure, no
+bitstream and no routed crossing check for the whole design. The lane
+regions of `scripts/floorplan.py` were not applied: a first heap run with
+them on an earlier netlist was stopped after three placer iterations, before
+placement finished, and was not repeated. The cause of the
+timing loss is inferred from the out-of-context results and the routing
+congestion, not read from a critical path report.
