@@ -39,8 +39,8 @@ each covering test was last run and what it showed.
      - Tag check ahead of data use, a latency FIFO of parked samples, at
        least four misses outstanding, no replacement of a tile a parked
        sample needs. The model counts pre-select passes and stalls.
-     - Model race cycle counts per strip; lane busy and stall counters in
-       the full-size Verilator run.
+     - Model race cycle counts per strip; lane busy and stall cycles per
+       strip in the full-size Verilator run (``make tb-fullsize``).
    * - R3
      - A trigger that toggles once a frame starts a camera frame on every
        other frame only, so every second bank is empty and the picture
@@ -227,7 +227,7 @@ each covering test was last run and what it showed.
      - medium
      - ``pingpong`` pauses three cycles before a swap, the only point where
        an SRAM turns from writes to reads.
-     - SRAM model contention check in the top-level testbench
-       (``sram_bus``). The pause itself is not exercised by the pingpong
-       unit test, which is listed in the README.
+     - Pingpong unit test with cameras streaming through the frame event:
+       a pause of 0 or 1 cycle gives contention in the SRAM model, 2 is the
+       minimum and 3 leaves a cycle of margin. Top-level case ``sram_bus``.
 
