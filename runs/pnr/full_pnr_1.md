@@ -67,6 +67,30 @@ stopped.
 | 3 | 9,145 | 8,640 |
 | 4 | 8,783 | 12,240 |
 
+## Placement picture and lane distances
+
+`placement_seed3.png` shows the placement of run pnr-full-s3-place (eafa312,
+seed 3, static placer, `--no-route`, same estimates as pnr-full-s3-router2).
+One square is a tile, coloured by the unit that holds most of its cells: lane
+0 red, lane 1 orange, lane 2 green, lane 3 blue, capture purple, SRAM logic
+cyan, video pink, frame setup olive, register bank brown, grey for the rest.
+Black squares are multipliers and EBRs. Every lane is spread over most of the
+die.
+
+`scripts/lane_distance.py` on the same placement, in tiles from each
+multiplier of a lane to the nearest tile-cache EBR of that lane:
+
+| Lane | Multipliers | Cache EBRs | Multiplier columns | EBR columns | Mean | Worst |
+|---|---|---|---|---|---|---|
+| 0 | 31 | 20 | 14 to 119 | 42 to 80 | 40.1 | 88 |
+| 1 | 31 | 20 | 9 to 119 | 6 to 60 | 32.4 | 73 |
+| 2 | 31 | 20 | 5 to 100 | 4 to 33 | 33.1 | 90 |
+| 3 | 31 | 20 | 9 to 110 | 10 to 69 | 27.6 | 77 |
+
+All four lanes' column ranges overlap. This is the scattering the
+requirements warn of, and the lane regions of `scripts/floorplan.py` are the
+planned fix; they were not applied in these runs.
+
 ## Crossings
 
 The placer's estimate of the worst delay between every pair of clocks is at
