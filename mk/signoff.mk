@@ -9,13 +9,14 @@ SIGNOFF_SOURCES ?= $(SYNTH_BUILD)/sources.f
 # largest distance in tiles from a lane multiplier to its nearest tile-cache EBR
 LANE_DISTANCE_LIMIT ?= 30
 
-.PHONY: signoff-selftest crossings placement-png fourstate fourstate-plant gate-smoke release
+.PHONY: signoff-selftest crossings sta placement-png fourstate fourstate-plant gate-smoke release
 
 TEST_TARGETS += signoff-selftest
 
 # The crossing check must pass a design whose crossings all go through the
 # library, and fail the same design with one unsynchronized path and with
-# clocks too fast for its routed delays. The floorplan must keep the lanes of
+# clocks too fast for its routed delays. The setup and hold check must agree
+# with nextpnr's Fmax and fail a clock that is too fast. The floorplan must keep the lanes of
 # a small design apart, and the distance check must fail a tight limit.
 SELFTEST := $(SIGNOFF_BUILD)/selftest
 SELFTEST_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 -q
@@ -33,8 +34,18 @@ signoff-selftest:
 	for design in good bad; do \
 		$(SELFTEST_PNR) --json $(SELFTEST)/$$design/synth.json --pre-pack $(SELFTEST)/clocks.py \
 			--write $(SELFTEST)/$$design/routed.json --report $(SELFTEST)/$$design/report.json \
-			-l $(SELFTEST)/$$design/pnr.log || exit 1; \
+			--sdf $(SELFTEST)/$$design/timing.sdf -l $(SELFTEST)/$$design/pnr.log || exit 1; \
 	done
+	python3 scripts/sta.py --sdf $(SELFTEST)/good/timing.sdf --routed $(SELFTEST)/good/routed.json \
+		--report $(SELFTEST)/good/report.json --compare-log $(SELFTEST)/good/pnr.log --out $(SELFTEST)/good/sta.txt
+	if python3 scripts/sta.py --sdf $(SELFTEST)/good/timing.sdf --routed $(SELFTEST)/good/routed.json \
+		--report $(SELFTEST)/good/report.json --clock clk_a=400 --out $(SELFTEST)/good/sta_fast.txt > /dev/null; \
+		then echo "signoff-selftest: a setup miss was not caught"; exit 1; fi
+	grep -Eq "^clk_a +2.500 +[0-9]+ +-[0-9.]+ +[1-9]" $(SELFTEST)/good/sta_fast.txt
+	if python3 scripts/sta.py --sdf $(SELFTEST)/good/timing.sdf --routed $(SELFTEST)/good/routed.json \
+		--report $(SELFTEST)/good/report.json --hold-margin 1.0 --out $(SELFTEST)/good/sta_hold.txt > /dev/null; \
+		then echo "signoff-selftest: a hold miss was not caught"; exit 1; fi
+	grep -Eq "^clk_a +8.000 .* -[0-9.]+ +[1-9][0-9]*$$" $(SELFTEST)/good/sta_hold.txt
 	python3 scripts/crossings.py $(SELFTEST)/good --sources $(SELFTEST)/sources.f --top two_clocks \
 		--netlist $(SELFTEST)/good/synth.json --clock clk_a=125 --clock clk_b=90 --out $(SELFTEST)/good/crossings.txt
 	if python3 scripts/crossings.py $(SELFTEST)/bad --sources $(SELFTEST)/sources.f --top two_clocks \
@@ -54,7 +65,7 @@ signoff-selftest:
 	if python3 scripts/lane_distance.py $(SELFTEST)/lanes/routed.json --limit 1 > /dev/null; \
 		then echo "signoff-selftest: the distance limit was not enforced"; exit 1; fi
 	python3 scripts/placement_png.py $(SELFTEST)/lanes/routed.json $(SELFTEST)/lanes/placement.png
-	@echo "signoff-selftest: crossing check, floorplan and distance check behave"
+	@echo "signoff-selftest: crossing check, setup and hold check, floorplan and distance check behave"
 
 # Crossing check of a routed run. The place-and-route run must write
 # routed.json next to its report, and arcs.json by calling scripts/crossings.py
@@ -64,6 +75,14 @@ crossings: $(SIGNOFF_PNR)/routed.json
 	@mkdir -p $(SIGNOFF_BUILD)
 	python3 scripts/crossings.py $(SIGNOFF_PNR) --sources $(SIGNOFF_SOURCES) --netlist $(SIGNOFF_NETLIST) \
 		--lpf $(LPF) --out $(SIGNOFF_BUILD)/crossings.txt --pads $(SIGNOFF_BUILD)/pads.txt
+
+# Setup and hold of a routed run from its SDF. nextpnr's timer reports no hold
+# figure, and its Fmax must agree with this check.
+sta: $(SIGNOFF_PNR)/routed.json
+	@mkdir -p $(SIGNOFF_BUILD)
+	python3 scripts/sta.py --sdf $(SIGNOFF_PNR)/timing.sdf --routed $< --report $(SIGNOFF_PNR)/report.json \
+		--lpf $(LPF) --related sram_clk_ph=sram_clk:4.0 --compare-log $(SIGNOFF_PNR)/pnr.log \
+		--out $(SIGNOFF_BUILD)/sta.txt
 
 placement-png: $(SIGNOFF_PNR)/routed.json
 	@mkdir -p $(SIGNOFF_BUILD)
@@ -108,7 +127,7 @@ gate-smoke:
 
 # Every full-size result from a clean checkout. Each step runs even when an
 # earlier one failed, and the target fails if any did.
-RELEASE_STEPS := model-full model tb-full tb-cov pnr-seeds crossings placement-png pad-timing gate-smoke \
+RELEASE_STEPS := model-full model tb-full tb-cov pnr-seeds crossings sta placement-png pad-timing gate-smoke \
 	fourstate fourstate-plant bitstream
 
 release:

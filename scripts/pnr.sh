@@ -20,7 +20,7 @@ fi
 CROSSINGS_ARCS="$(realpath "$out")/arcs.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" --lpf "$lpf" \
   --seed "$seed" --placer "$placer" --router "$router" --threads 4 "${floorplan[@]}" \
-  --post-route scripts/crossings.py --write "$out/routed.json" \
+  --post-route scripts/crossings.py --write "$out/routed.json" --sdf "$out/timing.sdf" \
   --report "$out/report.json" --textcfg "$out/svm.config.tmp" -q -l "$out/pnr.log"
 status=$?
 set -e

@@ -81,7 +81,7 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Timing of the whole design | Not met. After placement the estimates are 46.8 to 56.1 MHz for warp_clk (90 MHz), 60.7 to 75.2 MHz for pix_clk (74.25 MHz) and 57.7 to 70.4 MHz for sram_clk (125 MHz) over five runs. No run finished routing: router1 still had about 11,000 of 348,093 arcs after two hours, and router2 did not converge on four seeds. The units meet their clocks out of context, so the loss is the interconnect of a device 85% full. There is no routed Fmax, hold figure, routed crossing check or bitstream. | `runs/pnr/full_pnr_1.md` |
+| Timing of the whole design | Not met. The one routed run (router1, seed 1, a working tree close to 9e1acf9) reached 61.02 MHz on warp_clk (90 MHz) and 69.00 MHz on sram_clk (125 MHz); pix_clk (85.35 MHz), the camera clocks and clk25 pass. Its worst paths are the lane's ring address (one cycle of modulo, product and sums after the blend output) and the tile server's write into a lane fill FIFO across the die. Placer estimates over five runs: 46.8 to 56.1 MHz for warp_clk, 60.7 to 75.2 MHz for pix_clk, 57.7 to 70.4 MHz for sram_clk. router2 did not converge on four seeds. No hold figure, routed crossing check or bitstream yet. | `runs/pnr/full_pnr_1.md` |
 | Size | 71,654 logic cells (85%), 189 EBRs and 132 multipliers, against the requirements' 50,000 LUTs, 118 EBRs and 108 multipliers. The per-unit causes are in the specification's "Memories and multipliers" section. | `make pack` |
 | Lane regions | `scripts/floorplan.py` keeps lanes apart on a small design but was not applied to the whole design. Without it each lane spreads over most of the die: the worst distance from a lane's multiplier to its nearest cache EBR is 73 to 90 tiles (mean 28 to 40). | `runs/pnr/full_pnr_1.md`, `runs/pnr/placement_seed3.png` |
 | Lane and display race | The bar (lanes at 75% of 90 MHz, reads at 65.6 Mword/s) is missed: 52 of 540 lane-strips late on `bev_rear`, 164 on `overview`, up to 52 on `sweep`. `overview` needs more words a strip (36,108 at the floor) than the SRAM can give at full rate (29,630). At the tile server's real rate, 111 Mword/s, only `overview` misses. The full-size testbench run of `bev_rear` had no underflow. | `runs/model/race.txt` |

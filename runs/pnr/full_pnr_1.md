@@ -48,17 +48,40 @@ from 72 EBRs, the page memory read) run across the die.
 
 ## Routing
 
-router1 on seed 1 had 348,093 arcs to route:
+router1 on seed 1 had 348,093 arcs to route and finished after 8,749 s of
+routing (2 h 52 min for the whole run, 2.9 GB resident):
 
     Info:       1000 |      113        886 |  113   886 |    347232|      18.20      18.20|
     Info:     423000 |    67318     349816 |  310   690 |    131967|       8.04    1734.94|
     Info:    1049000 |   262636     772093 |  419   581 |     11340|      13.00    7172.14|
+    Info:    1180662 |   307018     858922 |   94   543 |         0|       9.15    8748.60|
+    Info: Routing complete.
 
-It was still routing after two hours, with about 11,000 arcs left that it
-rips up and routes again. router2 on the four seeds of eafa312 did not
-converge: after 20 to 25 iterations (about 35 minutes each) the overused
-wires were between 8,600 and 20,000 and growing again, so those runs were
-stopped.
+Routed Fmax of run pnr-full-s1-router1 (nextpnr's own timer, seed 1):
+
+| Clock | Target | Routed Fmax | Worst path |
+|---|---|---|---|
+| warp_clk | 90 MHz | 61.02 MHz, fails | lane 2: blend output register to the ring address, `(strip % 3)` base plus `line[2:0] * 480` plus column in one cycle, 7.20 ns logic and 9.19 ns wire |
+| sram_clk | 125 MHz | 69.00 MHz, fails | tile server queue read and push logic, then 2.66 ns of wire to lane 3's fill FIFO and its full compare, 3.60 ns logic and 10.89 ns wire |
+| pix_clk | 74.25 MHz | 85.35 MHz | video_out line counter compares |
+| cam_pclk[0..3] | 40 MHz | 86.7 to 110.2 MHz | capture FIFO write to full flag |
+| clk25 | 25 MHz | 93.15 MHz | |
+
+    ERROR: Max frequency for clock                  '$glbnet$warp_clk': 61.02 MHz (FAIL at 90.00 MHz)
+    Info: Max frequency for clock                   '$glbnet$pix_clk': 85.35 MHz (PASS at 74.25 MHz)
+    ERROR: Max frequency for clock                  '$glbnet$sram_clk': 69.00 MHz (FAIL at 125.00 MHz)
+
+Only a few endpoints fail. The slack histogram has three bins below zero
+and each of them holds fewer than 1,085 endpoints, so the misses are a set of
+long paths rather than a design that is slow everywhere. nextpnr prints one
+path a clock, so the full list of failing paths was not available from this
+run; the setup and hold check `scripts/sta.py`, written afterwards, reads
+every path from the SDF of later runs. This run wrote no SDF, and nextpnr
+reports no hold figure, so it has no hold result.
+
+router2 on the four seeds of eafa312 did not converge: after 20 to 25
+iterations (about 35 minutes each) the overused wires were between 8,600 and
+20,000 and growing again, so those runs were stopped.
 
 | Seed | Overused wires, iteration 10 | Iteration 20 |
 |---|---|---|
@@ -103,10 +126,9 @@ finished routing.
 
 ## Not done
 
-No run finished routing, so there is no routed Fmax or hold figure, no
-bitstream and no routed crossing check for the whole design. The lane
-regions of `scripts/floorplan.py` were not applied: a first heap run with
-them on an earlier netlist was stopped after three placer iterations, before
-placement finished, and was not repeated. The cause of the
-timing loss is inferred from the out-of-context results and the routing
-congestion, not read from a critical path report.
+One run finished routing, on a netlist of an uncommitted working tree, and it
+misses warp_clk and sram_clk. There is no hold figure, no bitstream and no
+routed crossing check for it. The lane regions of `scripts/floorplan.py` were
+not applied: a first heap run with them on an earlier netlist was stopped
+after three placer iterations, before placement finished, and was not
+repeated.
