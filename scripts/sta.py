@@ -156,14 +156,17 @@ def base_clock(name):
     return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", name))
 
 
-def read_clocks(report_path, lpf_path, related):
+def read_clocks(report_path, lpf_path, related, overrides):
     """Period (ns) of every constrained clock, by its base name."""
     periods = {}
+    for item in overrides:
+        name, mhz = item.split("=")
+        periods[name] = 1000.0 / float(mhz)
     if report_path and os.path.exists(report_path):
         with open(report_path) as handle:
             report = json.load(handle)
         for name, figures in report.get("fmax", {}).items():
-            periods[base_clock(name)] = 1000.0 / float(figures["constraint"])
+            periods.setdefault(base_clock(name), 1000.0 / float(figures["constraint"]))
     if lpf_path:
         with open(lpf_path) as handle:
             for line in handle:
@@ -335,7 +338,7 @@ def report(results, unknown, launches, endpoints, periods, out, paths_shown):
     by_clock = defaultdict(list)
     for row in results:
         by_clock[row["clock"]].append(row)
-    lines = ["Setup and hold per clock (routed delays from the SDF, ideal clocks, hold margin %.2f ns)" % HOLD_MARGIN,
+    lines = ["Setup and hold per clock (delays from the SDF, estimated where a net is not routed; ideal clocks; hold margin %.2f ns)" % HOLD_MARGIN,
              "", "%-22s %8s %9s %9s %8s %9s %8s %8s" % (
                  "clock", "period", "endpoints", "setup ns", "failing", "Fmax MHz", "hold ns", "failing")]
     passed = True
@@ -446,10 +449,7 @@ def main():
         related[name] = (reference, float(offset))
     iopaths, wires, checks = parse_sdf(args.sdf)
     netlist = Netlist(args.routed)
-    periods = read_clocks(args.report, args.lpf, related)
-    for item in args.clock:
-        name, mhz = item.split("=")
-        periods[name] = 1000.0 / float(mhz)
+    periods = read_clocks(args.report, args.lpf, related, args.clock)
     for name in related:
         periods.pop(name, None)
     results, unknown, launches, endpoints = analyse(netlist, iopaths, wires, checks, periods, related)
