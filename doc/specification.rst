@@ -487,9 +487,8 @@ after its strip's done message has crossed. The active page is written in
 only after ``go``, which the copy precedes. Neither has a flop-to-flop path
 between the domains. Reset requests are asserted asynchronously and released
 through the target domain's own synchronizer, so their assertion has no
-bound. The SRAM read data is taken by an input DDR register on the falling
-edge of ``sram_clk``, which is a half-cycle path inside ``sram_clk`` and not a
-crossing.
+bound. The SRAM read data is taken by the rising-edge sample of an input DDR
+register on ``sram_clk``, so it is neither a crossing nor a half-cycle path.
 
 Camera loss
 -----------
@@ -1202,9 +1201,9 @@ SRAM controller
 
 ``sram_ctrl`` accepts one request every cycle. A read returns
 ``rsp_valid`` exactly ``READ_LATENCY`` cycles after the cycle of its request.
-That is 6 by default and 7 in ``svm_top``, whose data input pads deliver one
-cycle later. The derivation and the pad timing are in the SRAM
-timing budget (doc/sram_budget.rst). ``rsp_perr`` is set when any byte of the
+That is 6 by default and 8 in ``svm_top``, whose data input pads deliver two
+cycles later. The derivation and the pad timing are in the SRAM timing
+budget. ``rsp_perr`` is set when any byte of the
 word fails its even parity, and the data is passed on as read.
 
 A write must not be followed by a read on the same SRAM in the next cycle,
@@ -1228,7 +1227,7 @@ bank's complete flags go out with ``swap_done`` and ``status``, every open
 frame is closed, and the flags of the new write bank start at zero. Events
 that arrive while a swap is in progress are ignored. Tile reads are accepted
 in every cycle, and ``tile_rsp_valid`` follows the request by
-``READ_LATENCY`` + 2 cycles (9 in ``svm_top``) across a swap as well.
+``READ_LATENCY`` + 2 cycles (10 in ``svm_top``) across a swap as well.
 
 The pause keeps a write from being followed by a read on the same SRAM. A
 word taken in the last cycle of the drain reaches ``sram_ctrl`` as a write
@@ -1433,7 +1432,7 @@ Tile reads                      65.6 Mword/s shared (75% of 70% of 125 MHz),
                                 so a 16-word tile holds the queue for 244 ns
 Request                         the queue can start a tile 6 lane cycles
                                 after its allocation
-Fill                            the pop that a fill allows comes 14 lane
+Fill                            the pop that a fill allows comes 15 lane
                                 cycles after its last word leaves the queue,
                                 and at least 17 lane cycles after the lane's
                                 previous fill (one fill word a cycle)

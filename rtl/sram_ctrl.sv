@@ -1,8 +1,10 @@
 // Pipelined NoBL SRAM controller, one access a cycle with even byte parity.
 // A request is registered into the pad outputs, and its write data follows
 // two cycles later, as the SRAM takes it on its second edge after the
-// address. Read data returns through input pad flops on the 180 degree clock
-// and leaves as a registered response READ_LATENCY cycles after the request.
+// address. Read data comes back on pad_dq_i READ_LATENCY - 2 cycles after the
+// request, 4 with an input flop on the 180 degree clock and 6 through the
+// rising-edge sample of an IDDRX1F, and leaves as a registered response two
+// cycles later.
 module sram_ctrl #(
   parameter int READ_LATENCY = 6
 ) (
@@ -26,8 +28,8 @@ module sram_ctrl #(
   input  logic [35:0] pad_dq_i
 );
 
-  // The read flag runs to the cycle whose closing edge samples pad_dq_i,
-  // which is four cycles after the request, then one more to the response.
+  // The read flag runs to the cycle in which pad_dq_i holds the word, then
+  // two more to the response.
   localparam int SAMPLE_STAGE = READ_LATENCY - 3;
 
   function automatic logic [35:0] with_parity(input logic [31:0] data);

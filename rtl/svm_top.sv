@@ -233,10 +233,10 @@ module svm_top
   logic        pad_b_ce_n, pad_b_we_n, pad_b_adv_ld_n, pad_b_dq_oe;
   logic [35:0] pad_a_dq_o, pad_a_dq_i, pad_b_dq_o, pad_b_dq_i;
 
-  // The data input pads deliver one cycle after an input register on
-  // sram_clk_ph would (see top_sram_dq), so reads take one cycle more than the
-  // controller's default.
-  localparam int SRAM_READ_LATENCY = 7;
+  // The data input pads use the rising-edge sample of the IDDRX1F, which
+  // arrives two cycles after an input register on sram_clk_ph would (see
+  // top_sram_dq), so reads take two cycles more than the controller's default.
+  localparam int SRAM_READ_LATENCY = 8;
 
   sram_ctrl #(.READ_LATENCY(SRAM_READ_LATENCY)) sram_a (
     .clk          (sram_clk),

@@ -1,8 +1,9 @@
 // SRAM data pads with output, enable and input registers in every pad.
 // A pad's IOLOGIC takes one clock, so all three registers run on sram_clk.
-// The input is an IDDRX1F whose Q1 is the sample taken on the falling edge of
-// sram_clk, the instant of the sram_clk_ph rising edge that clocks the SRAM.
-// It reaches the fabric one sram_clk cycle after a flop on sram_clk_ph would.
+// The input is an IDDRX1F, and we use Q0, the sample of the rising edge of
+// sram_clk, which the IDDRX1F hands over one edge later. The falling-edge
+// sample Q1 comes at the instant the SRAM clock leaves the PLL, too early for
+// the clock, trace and tCO round trip, so it is left unused.
 // The data output is an ODDRX1F fed the same bit on both halves, because the
 // IOLOGIC then runs in one DDR mode for both directions.
 module top_sram_dq #(
@@ -17,12 +18,12 @@ module top_sram_dq #(
 );
 
   for (genvar i = 0; i < WIDTH; i++) begin : bits
-    logic out_q, release_q, pad_in, rise_unused;
+    logic out_q, release_q, pad_in, fall_unused;
 
     ODDRX1F out_ff (.SCLK(clk), .RST(clear), .D0(dq_o[i]), .D1(dq_o[i]), .Q(out_q));
     OFS1P3BX enable_ff (.D(~dq_oe), .SP(1'b1), .SCLK(clk), .PD(clear), .Q(release_q));
     BB buffer (.I(out_q), .T(release_q), .O(pad_in), .B(pad[i]));
-    IDDRX1F in_ff (.D(pad_in), .SCLK(clk), .RST(clear), .Q0(rise_unused), .Q1(dq_i[i]));
+    IDDRX1F in_ff (.D(pad_in), .SCLK(clk), .RST(clear), .Q0(dq_i[i]), .Q1(fall_unused));
   end
 
 endmodule

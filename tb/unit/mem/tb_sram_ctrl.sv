@@ -1,6 +1,11 @@
 // sram_ctrl against the NoBL board model
 `timescale 1ns / 1ps
-module tb_sram_ctrl;
+module tb_sram_ctrl #(
+  // flops between the board model's sram_clk_ph sample and the controller,
+  // 2 for the rising-edge sample of the IDDRX1F as in svm_top
+  parameter int PAD_STAGES   = 2,
+  parameter int READ_LATENCY = 6 + PAD_STAGES
+);
 
   int unsigned seed = 1;
   int          errors = 0;
@@ -18,10 +23,19 @@ module tb_sram_ctrl;
   logic [31:0] rsp_data;
   logic [20:0] pad_addr;
   logic        pad_ce_n, pad_we_n, pad_adv_ld_n, pad_dq_oe;
-  logic [35:0] pad_dq_o, pad_dq_i;
+  logic [35:0] pad_dq_o, pad_dq_i, board_dq;
 
-  sram_ctrl dut (.*);
-  nobl_sram #(.NAME("sram")) sram (.*);
+  sram_ctrl #(.READ_LATENCY(READ_LATENCY)) dut (.*);
+  nobl_sram #(.NAME("sram")) sram (.clk, .pad_addr, .pad_ce_n, .pad_we_n, .pad_adv_ld_n, .pad_dq_o, .pad_dq_oe,
+                                   .pad_dq_i(board_dq));
+
+  // IDDRX1F: the rising edge takes the pin, and the next one presents it
+  logic [35:0] pad_stage [PAD_STAGES + 1];
+  assign pad_stage[0] = board_dq;
+  for (genvar i = 0; i < PAD_STAGES; i++) begin : pad_flops
+    always @(posedge clk) pad_stage[i + 1] <= pad_stage[i];
+  end
+  assign pad_dq_i = pad_stage[PAD_STAGES];
 
   // reference contents and expected responses
   logic [31:0] contents [logic [20:0]];
@@ -44,7 +58,7 @@ module tb_sram_ctrl;
         errors++;
       end else begin
         expected = pending.pop_front();
-        if (cycle - expected.cycle != 6) begin
+        if (cycle - expected.cycle != 6 + PAD_STAGES) begin
           $display("ERROR %0t latency %0d", $time, cycle - expected.cycle);
           errors++;
         end

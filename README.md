@@ -58,6 +58,7 @@ where a row says so.
 | Four-state run | no unknown control output in 134.8 us after reset (Icarus) | `make fourstate` at f48c9ae |
 | Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in CI at 9e1acf9, `runs/mutants.md` |
 | Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` in CI at 9e1acf9, `doc/pins.rst` |
+| SRAM read capture | rising-edge sample of the input DDR register, read latency 8: setup 3.29 ns and hold 1.28 ns on the assumed figures of the SRAM timing budget; the testbench's SRAM model carries those delays and leaves read data undefined outside its valid window, so the old falling-edge capture fails it (8 of 25 cases pass) | `make sram-test` and `make tb` at the commit that made the change, `doc/sram_budget.rst` |
 | Units out of context at one third above their clocks | every unit, see the table below (seed 1; some also seeds 2 and 3) | `runs/ooc/`, each file names its run |
 
 | Unit | Fmax out of context | Aim |
@@ -85,7 +86,6 @@ Each item below is a known issue that lands with this release.
 | Size | 71,654 logic cells (85%), 189 EBRs and 132 multipliers, against the requirements' 50,000 LUTs, 118 EBRs and 108 multipliers. The per-unit causes are in the specification's "Memories and multipliers" section. | `make pack` |
 | Lane regions | `scripts/floorplan.py` keeps lanes apart on a small design but was not applied to the whole design. Without it each lane spreads over most of the die: the worst distance from a lane's multiplier to its nearest cache EBR is 73 to 90 tiles (mean 28 to 40). | `runs/pnr/full_pnr_1.md`, `runs/pnr/placement_seed3.png` |
 | Lane and display race | The bar (lanes at 75% of 90 MHz, reads at 65.6 Mword/s) is missed: 52 of 540 lane-strips late on `bev_rear`, 164 on `overview`, up to 52 on `sweep`. `overview` needs more words a strip (36,108 at the floor) than the SRAM can give at full rate (29,630). At the tile server's real rate, 111 Mword/s, only `overview` misses. The full-size testbench run of `bev_rear` had no underflow. | `runs/model/race.txt` |
-| SRAM read capture | Setup misses by 0.71 ns on assumed data-sheet figures with the falling-edge sample. Taking the rising-edge sample closes it (3.29 ns) with one more cycle of latency, but the testbench's SRAM model has no board delays on address and control, so that change could not be checked and was reverted. | `doc/sram_budget.rst` |
 | `make tb-full` | `reset_pix_clk` fails at the larger test size: a camera still sending the frame that straddles the shifted event misses its next trigger, so it shows the hatch for two frames where the plan expected one. The specification now says two. | `runs/tb/` |
 | Gate-level smoke test | Not built. yosys 0.69 has no simulation models of DP16KD and MULT18X18D, and the project has not written its own. | `mk/signoff.mk` |
 | Frame start with misses outstanding | Reached at the swap (`underflow_recovers`) but never at a lane's frame start in the top-level testbench; the drop of an old-epoch fill is covered by the tile cache unit test only. | `runs/tb/underflow.md` |
