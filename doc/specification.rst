@@ -490,6 +490,35 @@ through the target domain's own synchronizer, so their assertion has no
 bound. The SRAM read data is taken by the rising-edge sample of an input DDR
 register on ``sram_clk``, so it is neither a crossing nor a half-cycle path.
 
+Timing inside a clock
+---------------------
+
+nextpnr times every path inside one clock and prints one worst path a clock.
+It has no hold check and ignores ``set_false_path``, so the project declares
+no false or multicycle path at all, and every path inside a clock must meet
+its full period. Two checks complete nextpnr's report.
+
+``scripts/sta.py`` reads the SDF that nextpnr writes (``--sdf``) and the
+netlist it writes (``--write``). It starts a path at every clock pin of a
+flip-flop, block RAM, multiplier, distributed RAM or I/O register, adds the
+SDF's cell and net delays, and checks the latest arrival against the setup
+time and the earliest against the hold time of every SETUPHOLD entry of the
+SDF. Clocks are ideal, as in nextpnr's own timer, and each hold time gets a
+project margin of 0.10 ns for the skew that neither tool models. ``sram_clk_ph``
+is timed as ``sram_clk`` shifted by 4.0 ns, and an inverted-clock register as
+the opposite edge of its clock. The check reports every failing endpoint
+grouped by the units at its two ends, which is how the paths to fix are
+found, and it compares its own Fmax of every clock with nextpnr's, so that a
+misread SDF shows as a disagreement instead of a pass. On a placed design that
+is not routed the SDF carries nextpnr's estimated net delays, so a placement
+alone gives the whole list in about 25 minutes.
+
+A distributed RAM read after a write in the same clock is started at the
+write clock with 0.717 ns, the Trellis speed-8 figure, because the SDF has no
+arc for it. Paths that leave or enter the device are in the SRAM timing
+budget and the pad report, and paths between clocks are in the crossing
+check above.
+
 Camera loss
 -----------
 
@@ -1221,8 +1250,15 @@ line counts as done when its ``CAM_WIDTH / 2``-th word is written. A camera
 frame is complete if its frame-end marker arrives while the frame is open and
 ``CAM_HEIGHT`` lines are done.
 
-On a frame event ``pingpong`` keeps taking words until every capture FIFO has
-been seen empty, pauses 3 cycles, and then swaps. At the swap the write
+The capture FIFOs sit with the cameras at the left of the die, so
+``pingpong`` reads each of them through a near port (``fifo_bridge``), which
+registers the FIFO's empty flag and head word on arrival and sends its read
+enable from a flop. A near port delivers at most one word every 3 cycles,
+41.7 Mword/s against the 20 Mword/s of a camera at 40 MHz.
+
+On a frame event ``pingpong`` keeps taking words until every near port has
+been seen idle, which is two cycles after its last word, pauses 3 cycles, and
+then swaps. At the swap the write
 bank's complete flags go out with ``swap_done`` and ``status``, every open
 frame is closed, and the flags of the new write bank start at zero. Events
 that arrive while a swap is in progress are ignored. Tile reads are accepted
@@ -1257,6 +1293,19 @@ are lost, and words written after both ports reopen are all delivered. If the
 writer's clock is stopped during its reset, the read port stays empty until
 that clock runs again.
 
+Both ports of ``cdc_fifo`` are registered, because the two sides of a FIFO
+usually sit in different parts of the die. A write passes one flop stage
+before it reaches the memory, so ``wr_full`` rises early, when ``FULL_MARGIN``
+(8) or fewer places are free, and a write that arrives up to
+``FULL_MARGIN`` - 2 cycles after the writer saw the flag low is still taken.
+The block RAM output passes a fabric flop before it leaves the FIFO, so the
+first word of a burst is read one cycle later than from a bare FIFO, and the
+rate stays one word a cycle. The capture FIFOs keep an unregistered write
+(``WRITE_STAGE`` = 0), because their full flag is the overflow condition of the
+camera. The tile server registers its fill writes and the full flags it
+receives, and a lane's tile requests reach the tile server through a near
+port as well.
+
 ``cdc_handshake`` acknowledges and drops a message that arrives while the
 receiver is in reset, so the sender never waits on a receiver held in reset.
 A message whose valid pulse is cut short by a receiver reset is lost as well.
@@ -1271,9 +1320,10 @@ overlap of the FPGA and SRAM drivers on DQ as a contention error. Every fourth
 display frame, two cameras stream a frame through the event, timed so that a
 word is taken in the last cycle of the drain, and tile reads are issued in
 every cycle around the swap. The testbench fails unless the closest write to
-read spacing on an SRAM equals the pause. The same testbench is built with
-the pause cut to 0 and to 1 cycle, and ``make mem-test`` fails unless both
-builds end in contention errors on every seed.
+read spacing on an SRAM equals the pause plus the two cycles of the near
+ports. The same testbench is built without near ports and with the pause cut
+to 0 and to 1 cycle, and ``make mem-test`` fails unless both builds end in
+contention errors on every seed.
 
 Reference model and sizing
 --------------------------
@@ -1430,9 +1480,9 @@ Item                            Value
 Lane clock                      67.5 MHz (75% of 90 MHz)
 Tile reads                      65.6 Mword/s shared (75% of 70% of 125 MHz),
                                 so a 16-word tile holds the queue for 244 ns
-Request                         the queue can start a tile 6 lane cycles
+Request                         the queue can start a tile 9 lane cycles
                                 after its allocation
-Fill                            the pop that a fill allows comes 15 lane
+Fill                            the pop that a fill allows comes 18 lane
                                 cycles after its last word leaves the queue,
                                 and at least 17 lane cycles after the lane's
                                 previous fill (one fill word a cycle)

@@ -1,6 +1,6 @@
 # Tile cache and fill protocol: unit test, Murphi models, out-of-context timing
 CACHE_BUILD := $(BUILD)/cache
-CACHE_RTL   := rtl/svm_pkg.sv rtl/tile_cache.sv rtl/tile_server.sv
+CACHE_RTL   := rtl/svm_pkg.sv rtl/tile_cache.sv rtl/tile_server.sv rtl/fifo_bridge.sv
 CACHE_TB    := rtl/cdc_sync.sv rtl/mem_fifo_guard.sv rtl/cdc_fifo.sv tb/unit/tile_cache/tb_tile_cache.sv
 
 TEST_TARGETS += cache-test
@@ -9,7 +9,7 @@ TEST_TARGETS += cache-test
 
 cache-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/svm_pkg.sv rtl/tile_cache.sv
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/svm_pkg.sv rtl/tile_server.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/svm_pkg.sv rtl/tile_server.sv rtl/fifo_bridge.sv --top-module tile_server
 
 # the testbench runs with two lanes for three seeds and with four lanes for one
 $(CACHE_BUILD)/tb%/Vtb_tile_cache: $(CACHE_RTL) $(CACHE_TB)
@@ -58,9 +58,11 @@ cache-model:
 # out-of-context timing, tile_cache in warp_clk and tile_server in sram_clk
 cache-ooc: $(CACHE_BUILD)/ooc/tile_cache.txt $(CACHE_BUILD)/ooc/tile_server.txt
 
-$(CACHE_BUILD)/ooc/%.txt: rtl/svm_pkg.sv rtl/%.sv
+CACHE_OOC_EXTRA_tile_server := rtl/fifo_bridge.sv
+
+$(CACHE_BUILD)/ooc/%.txt: rtl/svm_pkg.sv rtl/%.sv rtl/fifo_bridge.sv
 	mkdir -p $(CACHE_BUILD)/ooc
-	yosys -q -l $(CACHE_BUILD)/ooc/$*_yosys.log -p "read_slang rtl/svm_pkg.sv rtl/$*.sv --top $*; \
+	yosys -q -l $(CACHE_BUILD)/ooc/$*_yosys.log -p "read_slang rtl/svm_pkg.sv rtl/$*.sv $(CACHE_OOC_EXTRA_$*) --top $*; \
 	  synth_ecp5 -top $* -json $(CACHE_BUILD)/ooc/$*.json; tee -o $(CACHE_BUILD)/ooc/$*_stat.txt stat"
 	rc=0; nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
 	  --freq $$( [ $* = tile_cache ] && echo 120 || echo 167 ) \

@@ -1,22 +1,24 @@
 # Crossing library, capture, SRAM controller and bank manager
 MEM_BUILD := $(BUILD)/mem
 MEM_RTL := rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_handshake.sv rtl/mem_fifo_guard.sv \
-           rtl/cdc_fifo.sv rtl/capture.sv rtl/sram_ctrl.sv rtl/pingpong.sv
+           rtl/cdc_fifo.sv rtl/fifo_bridge.sv rtl/capture.sv rtl/sram_ctrl.sv rtl/pingpong.sv
 MEM_RTL_HERE = $(wildcard $(MEM_RTL))
 MEM_TB_MODELS = $(wildcard tb/unit/mem/nobl_sram.sv)
 MEM_VERILATOR := verilator --binary --timing -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY --timescale 1ns/1ps -j 4
 
 # unit tests and their seeds
-MEM_TESTS := sync cdc_handshake cdc_fifo sram_ctrl capture pingpong
+MEM_TESTS := sync cdc_handshake cdc_fifo cdc_fifo_direct cdc_fifo_limit sram_ctrl capture pingpong
 MEM_SEEDS_sync := 1
 MEM_SEEDS_cdc_handshake := 1 2 3 4 5
 MEM_SEEDS_cdc_fifo := 1 2 3 4 5 6
+MEM_SEEDS_cdc_fifo_direct := 1 2 3
+MEM_SEEDS_cdc_fifo_limit := 1 2 3
 MEM_SEEDS_sram_ctrl := 1 2
 MEM_SEEDS_capture := 1 2 3
 MEM_SEEDS_pingpong := 1 2 3
 
 .PHONY: mem-test mem-lint mem-ooc mem-ooc-seeds
-.PRECIOUS: $(MEM_BUILD)/tb_%/tb $(MEM_BUILD)/tb_pingpong_pause%/tb $(MEM_BUILD)/ooc/%.json
+.PRECIOUS: $(MEM_BUILD)/tb_%/tb $(MEM_BUILD)/tb_pingpong_pause%/tb $(MEM_BUILD)/tb_cdc_fifo_%/tb $(MEM_BUILD)/ooc/%.json
 TEST_TARGETS += mem-lint mem-test
 
 $(MEM_BUILD)/tb_%/tb: tb/unit/mem/tb_%.sv $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_TB_MODELS)
@@ -32,13 +34,36 @@ $(MEM_BUILD)/%.pass: $(MEM_BUILD)/tb_%/tb
 	  grep -h -E "seed|^PASS" $(MEM_BUILD)/$*.$$seed.log | head -2; \
 	done; touch $@
 
+# cdc_fifo variants: the direct write port that capture uses, a producer at
+# the limit of the early full (FULL_MARGIN = PRODUCER_DELAY + 2), and one cycle
+# past it, which must lose a word at a full memory for every seed.
+MEM_FIFO_FLAGS_direct := -GWRITE_STAGE=0
+MEM_FIFO_FLAGS_limit  := -GPRODUCER_DELAY=6
+MEM_FIFO_FLAGS_short  := -GPRODUCER_DELAY=7
+
+$(MEM_BUILD)/tb_cdc_fifo_%/tb: tb/unit/mem/tb_cdc_fifo.sv $(RTL_PKG) $(MEM_RTL_HERE)
+	@mkdir -p $(@D)
+	$(MEM_VERILATOR) --Mdir $(@D) --top-module tb_cdc_fifo $(MEM_FIFO_FLAGS_$*) $(RTL_PKG) $(MEM_RTL_HERE) $< -o tb > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+$(MEM_BUILD)/cdc_fifo_short.pass: $(MEM_BUILD)/tb_cdc_fifo_short/tb
+	@rm -f $@; for seed in $(MEM_SEEDS_cdc_fifo_limit); do \
+	  log=$(MEM_BUILD)/cdc_fifo_short.$$seed.log; \
+	  timeout 300 $< +seed=$$seed > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q "^FAIL cdc_fifo" $$log || ! grep -q "write lost" $$log; then \
+	    tail -20 $$log; echo "mem-test: a producer past the early-full margin was not caught (seed $$seed)"; exit 1; fi; \
+	  echo "cdc_fifo producer delay 7 seed $$seed: $$(grep -c 'write lost' $$log) words lost, failed as required"; \
+	done; touch $@
+
 # The swap pause has to matter: with it cut to 0 or 1 cycle, every pingpong
-# seed must end in the testbench's own FAIL with DQ contention reported.
+# seed must end in the testbench's own FAIL with DQ contention reported. The
+# near capture ports add two idle cycles of their own, so this runs with them
+# turned off.
 MEM_SHORT_PAUSES := 0 1
 
 $(MEM_BUILD)/tb_pingpong_pause%/tb: tb/unit/mem/tb_pingpong.sv $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_TB_MODELS)
 	@mkdir -p $(@D)
-	$(MEM_VERILATOR) --Mdir $(@D) --top-module tb_pingpong -GPAUSE_CYCLES=$* $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_TB_MODELS) $< -o tb > $(@D)/build.log 2>&1 \
+	$(MEM_VERILATOR) --Mdir $(@D) --top-module tb_pingpong -GPAUSE_CYCLES=$* -GNEAR_PORTS=0 $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_TB_MODELS) $< -o tb > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
 $(MEM_BUILD)/pingpong_pause%.pass: $(MEM_BUILD)/tb_pingpong_pause%/tb
@@ -50,7 +75,8 @@ $(MEM_BUILD)/pingpong_pause%.pass: $(MEM_BUILD)/tb_pingpong_pause%/tb
 	  echo "pingpong pause $* seed $$seed: $$(grep -c 'DQ contention' $$log) DQ contention errors, failed as required"; \
 	done; touch $@
 
-mem-test: $(foreach test,$(MEM_TESTS),$(MEM_BUILD)/$(test).pass) $(foreach pause,$(MEM_SHORT_PAUSES),$(MEM_BUILD)/pingpong_pause$(pause).pass)
+mem-test: $(foreach test,$(MEM_TESTS),$(MEM_BUILD)/$(test).pass) $(foreach pause,$(MEM_SHORT_PAUSES),$(MEM_BUILD)/pingpong_pause$(pause).pass) \
+          $(MEM_BUILD)/cdc_fifo_short.pass
 
 # Lint each unit with the package first; the package's own unused-parameter
 # warnings are not ours, every other warning fails.
@@ -69,7 +95,7 @@ mem-lint:
 MEM_OOC_UNITS := capture sram_ctrl pingpong cdc_fifo
 MEM_OOC_FILES_capture   := rtl/cdc_sync.sv rtl/mem_fifo_guard.sv rtl/cdc_fifo.sv rtl/capture.sv
 MEM_OOC_FILES_sram_ctrl := rtl/sram_ctrl.sv
-MEM_OOC_FILES_pingpong  := rtl/pingpong.sv
+MEM_OOC_FILES_pingpong  := rtl/fifo_bridge.sv rtl/pingpong.sv
 MEM_OOC_FILES_cdc_fifo  := rtl/cdc_sync.sv rtl/mem_fifo_guard.sv rtl/cdc_fifo.sv
 MEM_OOC_CLOCKS_capture   := pclk:53 sram_clk:167
 MEM_OOC_CLOCKS_sram_ctrl := clk:167

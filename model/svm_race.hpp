@@ -16,8 +16,8 @@ struct CacheShape {
   int ways = 4;
   int misses_outstanding = 8;
   int parked_samples = 128;    // latency FIFO
-  int request_latency = 6;     // lane cycles from allocation until the tile server can start the tile
-  int fill_latency = 15;       // lane cycles from the last word leaving the SRAM queue to the pop it allows
+  int request_latency = 9;     // lane cycles from allocation until the tile server can start the tile
+  int fill_latency = 18;       // lane cycles from the last word leaving the SRAM queue to the pop it allows
   int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
   int tail_cycles = 35;        // pop from the latency FIFO to the ring write
 };

@@ -117,7 +117,7 @@ module capture
     if (!pclk_rst_n)             overflow <= 1'b0;
     else if (write && fifo_full) overflow <= 1'b1;
 
-  cdc_fifo #(.WIDTH(36), .ADDR_BITS(9)) fifo (
+  cdc_fifo #(.WIDTH(36), .ADDR_BITS(9), .WRITE_STAGE(1'b0)) fifo (
     .wr_clk(pclk), .wr_rst_n(pclk_rst_n), .wr_en(write), .wr_data(word), .wr_full(fifo_full),
     .rd_clk(sram_clk), .rd_rst_n(sram_rst_n), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
     .rd_empty(fifo_rd_empty)

@@ -174,7 +174,18 @@ module frame_setup
     rf_b <= regs_b[i_b];
   end
 
-  assign page_addr = i_a;
+  // The page is addressed with the ROM output, one cycle ahead of i_a, and
+  // its word is registered here before the operand select. The page EBR sits
+  // in regbank, and its clock-to-out followed by the select would not fit
+  // once the two are placed apart. While a NOP run holds the fetch the early
+  // address is the next instruction's, which is harmless because a NOP reads
+  // no page.
+  logic [15:0] page_q;
+
+  assign page_addr = rom_data[22:15];
+
+  always_ff @(posedge clk)
+    page_q <= page_data;
 
   // loads other than the page are known at issue
   logic [47:0] load_fixed;
@@ -208,13 +219,13 @@ module frame_setup
     if (!o_page)
       page_value = '0;
     else if (o_stage.imm[2])
-      page_value = 48'(page_data[0]);
+      page_value = 48'(page_q[0]);
     else if (o_stage.imm[1])
-      page_value = 48'(page_data[7:0]);
+      page_value = 48'(page_q[7:0]);
     else if (o_stage.imm[0])
-      page_value = 48'(signed'(page_data));
+      page_value = 48'(signed'(page_q));
     else
-      page_value = 48'(page_data);
+      page_value = 48'(page_q);
 
   // operands, register 0 reads as zero
   logic [47:0] op_a, op_b;

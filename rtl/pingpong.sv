@@ -8,7 +8,11 @@ module pingpong #(
   // Idle cycles between the last camera write request and the swap. Two of
   // them keep a free cycle between a write and the first tile read of the
   // same SRAM, and the third is margin. Only the testbench sets another value.
-  parameter int PAUSE_CYCLES = 3
+  parameter int PAUSE_CYCLES = 3,
+  // Near ports register the capture FIFO flags and read enables. A drain then
+  // ends two cycles after the last word, which adds to the pause. Only the
+  // testbench turns them off, to show that a short pause is caught.
+  parameter bit NEAR_PORTS = 1'b1
 ) (
   input  logic             clk,
   input  logic             por_n,
@@ -77,6 +81,32 @@ module pingpong #(
   logic [3:0] write_complete;
   logic [7:0] event_frame_held;
 
+  // Capture FIFOs sit with the cameras, so they are read through near ports.
+  // Drain completion uses the ports' idle flags, never a gap between words.
+  logic [3:0]       near_empty, near_rd_en, near_idle;
+  logic [3:0][35:0] near_data;
+
+  if (NEAR_PORTS) begin : g_near
+    for (genvar c = 0; c < 4; c++) begin : g_capture
+      fifo_bridge #(.WIDTH(36)) bridge (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .far_empty (cap_empty[c]),
+        .far_data  (cap_data[c]),
+        .far_rd_en (cap_rd_en[c]),
+        .rd_en     (near_rd_en[c]),
+        .rd_data   (near_data[c]),
+        .rd_empty  (near_empty[c]),
+        .idle      (near_idle[c])
+      );
+    end
+  end else begin : g_direct
+    assign near_empty = cap_empty;
+    assign near_data  = cap_data;
+    assign near_idle  = cap_empty;
+    assign cap_rd_en  = near_rd_en;
+  end
+
   // camera arbitration
   logic [1:0] next_camera;
   logic [1:0] pick;
@@ -87,7 +117,7 @@ module pingpong #(
     pick       = next_camera;
     pick_valid = 1'b0;
     for (int i = 3; i >= 0; i--)
-      if (!cap_empty[2'(next_camera + 2'(i))]) begin
+      if (!near_empty[2'(next_camera + 2'(i))]) begin
         pick       = 2'(next_camera + 2'(i));
         pick_valid = 1'b1;
       end
@@ -96,8 +126,8 @@ module pingpong #(
   assign popping = running && (phase == RUN || phase == DRAIN) && pick_valid;
 
   always_comb begin
-    cap_rd_en = '0;
-    cap_rd_en[pick] = popping;
+    near_rd_en = '0;
+    near_rd_en[pick] = popping;
   end
 
   logic        taken_valid;
@@ -117,7 +147,7 @@ module pingpong #(
 
   always_ff @(posedge clk) begin
     taken_camera <= pick;
-    taken_word   <= cap_data[pick];
+    taken_word   <= near_data[pick];
   end
 
   // The write decision uses registered per-camera flags only. The counts
@@ -297,8 +327,8 @@ module pingpong #(
           event_frame_held <= event_frame;
         end
         DRAIN: begin
-          drained <= drained | cap_empty;
-          if (&(drained | cap_empty)) begin
+          drained <= drained | near_idle;
+          if (&(drained | near_idle)) begin
             phase       <= PAUSE_CYCLES == 0 ? SWAP : PAUSE;
             pause_count <= 2'(PAUSE_CYCLES - 1);
           end

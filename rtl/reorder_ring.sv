@@ -16,6 +16,21 @@ module reorder_ring
   localparam int BLOCKS      = (RING_STRIPS * STRIP_LINES * LANE_COLS_MAX + BLOCK_WORDS - 1) / BLOCK_WORDS;
   localparam int NIBBLES     = 6;
 
+  // The write port is registered here because the lane can be far away. The
+  // later write is safe: the lane's done message for the strip still needs at
+  // least two pix_clk edges in its synchronizer before the strip is read.
+  /* verilator lint_off PROCASSINIT */
+  logic        we_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [13:0] waddr_q;
+  logic [23:0] wdata_q;
+
+  always_ff @(posedge wr_clk) begin
+    we_q    <= we;
+    waddr_q <= waddr;
+    wdata_q <= wdata;
+  end
+
   // A block that is not read holds its output register at zero, so the
   // blocks and lanes combine with an OR instead of a select.
   logic [23:0] block_data [BLOCKS];
@@ -24,7 +39,7 @@ module reorder_ring
     logic block_we;
     logic block_read;
 
-    assign block_we   = we && waddr[13:12] == 2'(b);
+    assign block_we   = we_q && waddr_q[13:12] == 2'(b);
     assign block_read = rd_en && raddr[13:12] == 2'(b);
 
     for (genvar n = 0; n < NIBBLES; n++) begin : g_nibble
@@ -32,7 +47,7 @@ module reorder_ring
       logic [3:0] nibble;
 
       always_ff @(posedge wr_clk)
-        if (block_we) ram[waddr[11:0]] <= wdata[4*n +: 4];
+        if (block_we) ram[waddr_q[11:0]] <= wdata_q[4*n +: 4];
 
       always_ff @(posedge rd_clk)
         if (!block_read) nibble <= '0;

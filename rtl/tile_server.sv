@@ -4,6 +4,8 @@
 // word in flight holds a place in a 32-entry queue, so responses always have
 // room while a fill FIFO is full. After its own reset the server first writes
 // a restart word to every lane, which makes the lanes re-send what was lost.
+// The lane FIFOs can be far away, so every signal to and from them starts and
+// ends at a register here (see fifo_bridge for the request side).
 module tile_server
   import svm_pkg::*;
 (
@@ -35,11 +37,41 @@ module tile_server
   localparam logic [1:0] FILL_HEADER  = 2'b10;
   localparam logic [1:0] FILL_RESTART = 2'b11;
 
+  // requests through the near read ports
+  logic [3:0]       lane_empty, lane_rd_en;
+  logic [3:0][35:0] lane_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]       lane_idle;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar l = 0; l < 4; l++) begin : g_request
+    fifo_bridge #(.WIDTH(36)) bridge (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .far_empty (req_empty[l]),
+      .far_data  (req_data[l]),
+      .far_rd_en (req_rd_en[l]),
+      .rd_en     (lane_rd_en[l]),
+      .rd_data   (lane_data[l]),
+      .rd_empty  (lane_empty[l]),
+      .idle      (lane_idle[l])
+    );
+  end
+
+  // The fill FIFO flags are registered on arrival. Together with the output
+  // register a word can reach a FIFO up to two cycles after its flag was
+  // sampled, which the FIFO's early full allows for.
+  logic [3:0] fill_full_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) fill_full_q <= 4'b1111;
+    else        fill_full_q <= fill_full;
+
   // restart words
   logic [3:0] restart_pending;
   logic [3:0] restart_write;
 
-  assign restart_write = restart_pending & ~fill_full;
+  assign restart_write = restart_pending & ~fill_full_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) restart_pending <= 4'b1111;
@@ -54,12 +86,12 @@ module tile_server
   } entry_t;
 
   entry_t          queue [QUEUE_DEPTH];
-  logic [QUEUE_BITS:0] queue_wr, queue_rd, queue_count;
+  logic [QUEUE_BITS:0] queue_wr, queue_rd, queue_used;
   logic            queue_push, queue_pop;
+  logic            queue_nonempty, room;
   entry_t          queue_in, head;
 
-  assign queue_count = queue_wr - queue_rd;
-  assign head        = queue[queue_rd[QUEUE_BITS-1:0]];
+  assign head = queue[queue_rd[QUEUE_BITS-1:0]];
 
   always_ff @(posedge clk)
     if (queue_push) queue[queue_wr[QUEUE_BITS-1:0]] <= queue_in;
@@ -83,10 +115,8 @@ module tile_server
   logic [20:0] line_base;
   logic [3:0]  word;
   logic [3:0]  eligible;
-  logic        room;
 
-  assign eligible = ~req_empty & ~restart_pending;
-  assign room     = queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+  assign eligible = ~lane_empty & ~restart_pending;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -99,8 +129,8 @@ module tile_server
   end
 
   always_comb begin
-    req_rd_en = '0;
-    if (!busy && pick_valid) req_rd_en[pick] = 1'b1;
+    lane_rd_en = '0;
+    if (!busy && pick_valid) lane_rd_en[pick] = 1'b1;
   end
 
   assign queue_push = busy && room;
@@ -130,9 +160,9 @@ module tile_server
   always_ff @(posedge clk)
     if (!busy) begin
       lane        <= pick;
-      epoch       <= req_data[pick][35:32];
-      id          <= req_data[pick][31:29];
-      line_base   <= req_data[pick][20:0];
+      epoch       <= lane_data[pick][35:32];
+      id          <= lane_data[pick][31:29];
+      line_base   <= lane_data[pick][20:0];
       word        <= '0;
       header_done <= 1'b0;
     end else if (queue_push) begin
@@ -147,7 +177,7 @@ module tile_server
   logic        out_write;
   logic [35:0] out_word;
 
-  assign out_write = queue_count != '0 && (head.header || response_ready) && !fill_full[head.lane];
+  assign out_write = queue_nonempty && (head.header || response_ready) && !fill_full_q[head.lane];
   assign queue_pop = out_write;
 
   always_comb
@@ -157,11 +187,15 @@ module tile_server
       out_word = {1'b0, response[response_rd[QUEUE_BITS-1:0]][32], 2'b00,
                   response[response_rd[QUEUE_BITS-1:0]][31:0]};
 
-  always_comb
-    for (int l = 0; l < 4; l++) begin
-      fill_wr_en[l] = restart_write[l] || (out_write && head.lane == 2'(l));
-      fill_data[l]  = restart_write[l] ? {FILL_RESTART, 34'd0} : out_word;
-    end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) fill_wr_en <= '0;
+    else
+      for (int l = 0; l < 4; l++)
+        fill_wr_en[l] <= restart_write[l] || (out_write && head.lane == 2'(l));
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      fill_data[l] <= restart_write[l] ? {FILL_RESTART, 34'd0} : out_word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -174,6 +208,22 @@ module tile_server
       if (queue_pop)  queue_rd <= queue_rd + 1'b1;
       if (rsp_valid)  response_wr <= response_wr + 1'b1;
       if (queue_pop && !head.header) response_rd <= response_rd + 1'b1;
+    end
+
+  // queue level, with its two flags registered from the next level
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_used     <= '0;
+      queue_nonempty <= 1'b0;
+      room           <= 1'b1;
+    end else if (queue_push && !queue_pop) begin
+      queue_used     <= queue_used + 1'b1;
+      queue_nonempty <= 1'b1;
+      room           <= queue_used != (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1);
+    end else if (queue_pop && !queue_push) begin
+      queue_used     <= queue_used - 1'b1;
+      queue_nonempty <= queue_used != (QUEUE_BITS + 1)'(1);
+      room           <= 1'b1;
     end
 
   // The swap needs no action here: requests sent before a lane's frame start

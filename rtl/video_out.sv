@@ -92,6 +92,10 @@ module video_out
   logic [10:0] next_v;
   logic        next_strip_start;
   logic [1:0]  next_slot;
+  logic [10:0] next_v_q;
+  logic        next_first_q, next_strip_start_q;
+  logic [1:0]  next_slot_q;
+  logic [13:0] next_row_base_q;
 
   function automatic logic [13:0] slot_base(input logic [1:0] index);
     case (index)
@@ -111,8 +115,19 @@ module video_out
 
   assign line_end         = h == last_column;
   assign next_v           = v == last_line ? 11'd0 : v + 11'd1;
-  assign next_strip_start = next_v < setup.v_active && next_v[2:0] == 3'd0;
-  assign next_slot        = next_v == 11'd0 ? 2'd0 : (slot == 2'd2 ? 2'd0 : slot + 2'd1);
+  assign next_strip_start = next_v_q < setup.v_active && next_v_q[2:0] == 3'd0;
+  assign next_slot        = next_first_q ? 2'd0 : (slot == 2'd2 ? 2'd0 : slot + 2'd1);
+
+  // The next-line values are worked out over three cycles after v changes.
+  // v and slot change only at line_end and a line is far longer than three
+  // cycles, so all of them are current whenever line_end is reached.
+  always_ff @(posedge clk) begin
+    next_v_q           <= next_v;
+    next_first_q       <= next_v == 11'd0;
+    next_strip_start_q <= next_strip_start;
+    next_slot_q        <= next_slot;
+    next_row_base_q    <= slot_base(next_strip_start_q ? next_slot_q : slot) + line_base(next_v_q[2:0]);
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -130,14 +145,14 @@ module video_out
       lane     <= '0;
     end else if (line_end) begin
       h        <= '0;
-      v        <= next_v;
+      v        <= next_v_q;
       lane_col <= '0;
       lane     <= '0;
-      if (next_strip_start) begin
-        strip <= next_v == 11'd0 ? 8'd0 : strip + 8'd1;
-        slot  <= next_slot;
+      if (next_strip_start_q) begin
+        strip <= next_first_q ? 8'd0 : strip + 8'd1;
+        slot  <= next_slot_q;
       end
-      row_base <= slot_base(next_strip_start ? next_slot : slot) + line_base(next_v[2:0]);
+      row_base <= next_row_base_q;
     end else begin
       h <= h + 12'd1;
       if (lane_col == setup.lane_width - 9'd1) begin
@@ -405,15 +420,15 @@ module video_out
     end else if (counting && h == span_column && next_active) begin
       span_run   <= 1'b1;
       span_index <= '0;
-      span_line  <= next_v;
+      span_line  <= next_v_q;
     end else if (span_run) begin
       span_run   <= span_index != 4'd15;
       span_index <= span_index + 4'd1;
     end
 
-  // next_v only changes at the end of a line, so the registered test is
+  // next_v_q only changes after the end of a line, so the registered test is
   // current long before span_column.
-  always_ff @(posedge clk) next_active <= next_v < setup.v_active;
+  always_ff @(posedge clk) next_active <= next_v_q < setup.v_active;
 
   assign current_edge = edge_table[span_index];
 
@@ -604,9 +619,12 @@ module video_out
   always_ff @(posedge clk)
     lane_b <= lane_a;
 
-  // pixel stage c: lane word registered
+  // pixel stage c: lane words registered
+  // Each lane's ring word gets its own register, which can sit next to that
+  // lane's ring blocks, and the four are combined in the output stage.
   logic        active_c, hsync_c, vsync_c, covered_c, show_c;
   logic [3:0]  trigger_c;
+  logic [23:0] lane_word_c [4];
   logic [23:0] word_c;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -623,13 +641,15 @@ module video_out
     end
 
   always_ff @(posedge clk) begin
-    word_c    <= ring_rdata[0] | ring_rdata[1] | ring_rdata[2] | ring_rdata[3];
+    for (int k = 0; k < 4; k++) lane_word_c[k] <= ring_rdata[k];
     covered_c <= covered_b;
     show_c    <= show[lane_b];
   end
 
   // outputs
   logic [23:0] pixel;
+
+  assign word_c = lane_word_c[0] | lane_word_c[1] | lane_word_c[2] | lane_word_c[3];
 
   always_comb
     if (!active_c)         pixel = '0;

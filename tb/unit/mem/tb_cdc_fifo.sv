@@ -1,6 +1,11 @@
 // cdc_fifo under random clocks and one-sided resets
 `timescale 1ns / 1ps
-module tb_cdc_fifo;
+module tb_cdc_fifo #(
+  parameter bit WRITE_STAGE    = 1'b1,
+  parameter int FULL_MARGIN    = 8,
+  // cycles from the producer's look at wr_full to its write at the port
+  parameter int PRODUCER_DELAY = 2
+);
 
   localparam int WIDTH = 36;
   localparam int ADDR_BITS = 9;
@@ -30,7 +35,7 @@ module tb_cdc_fifo;
   logic [WIDTH-1:0] wr_data = '0, rd_data;
   logic             wr_full, rd_empty;
 
-  cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) dut (.*);
+  cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .WRITE_STAGE(WRITE_STAGE), .FULL_MARGIN(FULL_MARGIN)) dut (.*);
 
   function automatic logic [WIDTH-1:0] encode(int unsigned value);
     logic [17:0] low = value[17:0];
@@ -59,9 +64,13 @@ module tb_cdc_fifo;
       $display("ERROR %0t write port open in reset", $time);
       errors++;
     end
-    if (wr_en && !wr_full) begin
+    if (WRITE_STAGE ? wr_en && !dut.wr_block : wr_en && !wr_full) begin
       expected.push_back('{next_value, 0});
       next_value++;
+    end
+    if (WRITE_STAGE && dut.port_en && dut.full_q && !dut.wr_block) begin
+      $display("ERROR %0t write lost at a full memory", $time);
+      errors++;
     end
   end
 
@@ -71,7 +80,21 @@ module tb_cdc_fifo;
     wr_rst_seen <= wr_rst_n;
   end
 
+  // With the write stage the producer obeys wr_full, and its decision reaches
+  // the port PRODUCER_DELAY cycles later.
+  bit producer_line[$];
+
   always @(negedge wr_clk) begin
+    if (WRITE_STAGE) begin
+      producer_line.push_back(writing && !wr_full && next_value < run_words &&
+                              $urandom_range(99) < write_percent);
+      if (producer_line.size() > PRODUCER_DELAY) wr_en <= producer_line.pop_front();
+      // a late write that lands in the first cycle after the reset
+      if (wr_first) begin
+        wr_en <= 1;
+        first_after_wr++;
+      end
+    end else
     // an access in the first cycle after the reset ends, and on unblocking
     if (!writing)
       wr_en <= 0;
@@ -206,6 +229,7 @@ module tb_cdc_fifo;
       $display("ERROR reset cases not exercised");
       errors++;
     end
+    $display("cdc_fifo write stage %0d, margin %0d, producer delay %0d", WRITE_STAGE, FULL_MARGIN, PRODUCER_DELAY);
     $display("cdc_fifo seed %0d: %0d delivered, %0d flushed, resets wr %0d rd %0d both %0d, clock stops %0d, first-cycle accesses %0d/%0d",
              seed, delivered, flushed, resets_wr, resets_rd, resets_both, clock_stops, first_after_wr, first_after_rd);
     if (errors != 0) begin

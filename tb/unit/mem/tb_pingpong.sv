@@ -1,7 +1,8 @@
 // pingpong with two sram_ctrl and NoBL board models
 `timescale 1ns / 1ps
 module tb_pingpong #(
-  parameter int PAUSE_CYCLES = 3
+  parameter int PAUSE_CYCLES = 3,
+  parameter bit NEAR_PORTS   = 1'b1
 );
 
   import svm_pkg::*;
@@ -61,7 +62,10 @@ module tb_pingpong #(
   logic [10:0]      cam_width = 11'(WIDTH);
   logic [9:0]       cam_height = 10'(HEIGHT);
 
-  pingpong #(.PAUSE_CYCLES(PAUSE_CYCLES)) dut (.*);
+  pingpong #(.PAUSE_CYCLES(PAUSE_CYCLES), .NEAR_PORTS(NEAR_PORTS)) dut (.*);
+
+  // the near ports see the end of a drain two cycles after the last word
+  localparam int CLOSEST = PAUSE_CYCLES + (NEAR_PORTS ? 2 : 0);
 
   logic [20:0] a_pad_addr, b_pad_addr;
   logic        a_ce_n, a_we_n, a_adv, a_oe, b_ce_n, b_we_n, b_adv, b_oe;
@@ -357,7 +361,7 @@ module tb_pingpong #(
     // The straddling frames must have brought a camera write as close to a
     // read of the same SRAM as the pause allows.
     if (checked_swaps != frames || reads_checked < frames * 100 || parity_reads == 0 || straddles == 0
-        || (closest_a < closest_b ? closest_a : closest_b) != PAUSE_CYCLES) begin
+        || (closest_a < closest_b ? closest_a : closest_b) != CLOSEST) begin
       $display("ERROR coverage: %0d swaps reported, %0d reads checked, %0d parity faults, %0d straddles, closest write to read A %0d B %0d",
                checked_swaps, reads_checked, parity_reads, straddles, closest_a, closest_b);
       errors++;
