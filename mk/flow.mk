@@ -15,11 +15,16 @@ PNR_SEED ?= 1
 PNR_SEEDS ?= 1 2 3 4
 PNR_PLACER ?= static
 PNR_ROUTER ?= router1
+# lane regions of scripts/floorplan.py, and the hard blocks outside the lane
+# array that go with their lane (the reorder ring of each lane)
+PNR_FLOORPLAN ?= 1
+PNR_ATTACH ?= video_out\.g_ring\[(\d+)\]\.
+PNR_ENV = PNR_FLOORPLAN=$(PNR_FLOORPLAN) FLOORPLAN_ATTACH='$(PNR_ATTACH)'
 
-.PHONY: pins pins-check regbank-test regbank-ooc lint synth pack pnr pnr-seeds bitstream FORCE
+.PHONY: pins pins-check regbank-test regbank-ooc lint synth pack pnr pnr-seeds pnr-place floorplan-check bitstream FORCE
 # pack runs synthesis first, and the two are one check so that parallel
 # checks never build the netlist twice at once
-TEST_TARGETS += pins-check regbank-test lint pack
+TEST_TARGETS += pins-check regbank-test lint pack floorplan-check
 
 # pin plan
 pins:
@@ -75,13 +80,22 @@ pack: $(SYNTH_BUILD)/svm_top.json
 pnr: $(PNR_BUILD)/seed$(PNR_SEED)/svm.config
 
 $(PNR_BUILD)/seed%/svm.config: $(SYNTH_BUILD)/svm_top.json $(LPF)
-	bash scripts/pnr.sh $< $(LPF) $* $(PNR_PLACER) $(PNR_ROUTER) $(PNR_BUILD)/seed$*
+	$(PNR_ENV) bash scripts/pnr.sh $< $(LPF) $* $(PNR_PLACER) $(PNR_ROUTER) $(PNR_BUILD)/seed$*
 
 pnr-seeds: $(SYNTH_BUILD)/svm_top.json
 	for seed in $(PNR_SEEDS); do \
-		bash scripts/pnr.sh $< $(LPF) $$seed $(PNR_PLACER) $(PNR_ROUTER) $(PNR_BUILD)/seed$$seed > /dev/null 2>&1 & \
+		$(PNR_ENV) bash scripts/pnr.sh $< $(LPF) $$seed $(PNR_PLACER) $(PNR_ROUTER) $(PNR_BUILD)/seed$$seed \
+			> /dev/null 2>&1 & \
 	done; wait
 	python3 scripts/pnr_report.py seeds $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed))
+
+# placement alone: the placer's estimates, lane distances and a picture
+pnr-place: $(SYNTH_BUILD)/svm_top.json
+	$(PNR_ENV) PNR_STAGE=place bash scripts/pnr.sh $< $(LPF) $(PNR_SEED) $(PNR_PLACER) none \
+		$(PNR_BUILD)/place$(PNR_SEED)
+
+floorplan-check:
+	python3 scripts/floorplan.py --self-test
 
 bitstream: $(PNR_BUILD)/seed$(PNR_SEED)/svm.config
 	ecppack --compress $< $(PNR_BUILD)/svm.bit

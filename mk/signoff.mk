@@ -6,6 +6,8 @@ SIMLIB := $(shell yosys-config --datdir)/simlib.v
 SIGNOFF_PNR ?= $(PNR_BUILD)/seed$(PNR_SEED)
 SIGNOFF_NETLIST ?= $(SYNTH_BUILD)/svm_top.json
 SIGNOFF_SOURCES ?= $(SYNTH_BUILD)/sources.f
+# the lane bands that the run printed, so that a stray hard block fails
+SIGNOFF_REGIONS ?= $(if $(filter 1,$(PNR_FLOORPLAN)),--regions $(SIGNOFF_PNR)/stdout.txt)
 # largest distance in tiles from a lane multiplier to its nearest tile-cache EBR
 LANE_DISTANCE_LIMIT ?= 30
 
@@ -86,8 +88,9 @@ sta: $(SIGNOFF_PNR)/routed.json
 
 placement-png: $(SIGNOFF_PNR)/routed.json
 	@mkdir -p $(SIGNOFF_BUILD)
-	python3 scripts/placement_png.py $< $(SIGNOFF_BUILD)/placement.png
-	python3 scripts/lane_distance.py $< --limit $(LANE_DISTANCE_LIMIT) --out $(SIGNOFF_BUILD)/lane_distance.txt
+	python3 scripts/placement_png.py $< $(SIGNOFF_BUILD)/placement.png $(SIGNOFF_REGIONS)
+	python3 scripts/lane_distance.py $< --limit $(LANE_DISTANCE_LIMIT) $(SIGNOFF_REGIONS) \
+		--out $(SIGNOFF_BUILD)/lane_distance.txt
 
 $(SIGNOFF_PNR)/routed.json:
 	@echo "$@ is missing: run make pnr first; scripts/pnr.sh must write routed.json (nextpnr --write)"; exit 1

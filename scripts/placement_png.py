@@ -51,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="routed.json written by nextpnr")
     parser.add_argument("png", help="picture to write")
+    parser.add_argument("--regions", help="nextpnr log whose floorplan lines give the lane bands to outline")
     args = parser.parse_args()
 
     with open(args.routed) as handle:
@@ -95,6 +96,19 @@ def main():
                 colour = (0, 0, 0) if edge else GROUPS[group][2]
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(colour)
+
+    # band edges as dashed lines
+    bands = []
+    if args.regions:
+        with open(args.regions, errors="replace") as handle:
+            bands = [(int(m.group(1)), int(m.group(2)), int(m.group(3))) for m in
+                     re.finditer(r"^floorplan:\s+(\d+)\s+X(\d+)-X(\d+)\s", handle.read(), re.M)]
+        if not bands:
+            sys.exit("placement_png: no floorplan lines in %s" % args.regions)
+    for _, left, _ in bands:
+        for y in range(0, height, 2):
+            offset = (y * width + left * SCALE) * 3
+            pixels[offset:offset + 3] = bytes((0, 0, 0))
     write_png(args.png, width, height, pixels)
 
     used = Counter()

@@ -9,24 +9,60 @@ router=$5
 out=$6
 mkdir -p "$out"
 
+# lane regions, on unless PNR_FLOORPLAN=0
+floorplan=()
+if [ "${PNR_FLOORPLAN:-1}" = 1 ]; then
+  floorplan=(--pre-place scripts/floorplan.py)
+fi
+
+# PNR_STAGE=place stops after placement and writes placed.json. Both stages
+# write the SDF for scripts/sta.py, with estimated delays after placement.
+stage=(--router "$router" --post-route scripts/crossings.py --write "$out/routed.json"
+       --report "$out/report.json" --textcfg "$out/svm.config.tmp")
+if [ "${PNR_STAGE:-route}" = place ]; then
+  stage=(--no-route --write "$out/placed.json" --report "$out/report.json")
+fi
+
 start=$(date +%s)
 set +e
 # The crossing check needs every routed arc, and nextpnr cannot reload a routed
 # design with global clocks, so the arcs are written by a post-route script.
-floorplan=()
-if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
-  floorplan=(--pre-place scripts/floorplan.py)
-fi
 CROSSINGS_ARCS="$(realpath "$out")/arcs.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" --lpf "$lpf" \
-  --seed "$seed" --placer "$placer" --router "$router" --threads 4 "${floorplan[@]}" \
-  --post-route scripts/crossings.py --write "$out/routed.json" --sdf "$out/timing.sdf" \
-  --report "$out/report.json" --textcfg "$out/svm.config.tmp" -q -l "$out/pnr.log"
+  --seed "$seed" --placer "$placer" --threads 4 "${floorplan[@]}" "${stage[@]}" \
+  --sdf "$out/timing.sdf" -q -l "$out/pnr.log" > "$out/stdout.txt"
 status=$?
 set -e
 echo "$(( $(date +%s) - start ))" > "$out/seconds"
 echo "$status" > "$out/status"
 
+if [ "${PNR_STAGE:-route}" = place ]; then
+  cat "$out/stdout.txt"
+  if [ "$status" -ne 0 ]; then
+    grep -E "^ERROR" "$out/pnr.log" || true
+    echo "pnr.sh: placement exited with $status for seed $seed"
+    exit "$status"
+  fi
+  regions=()
+  if [ "${#floorplan[@]}" -gt 0 ]; then
+    regions=(--regions "$out/stdout.txt")
+  fi
+  python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png" "${regions[@]}"
+  set +e
+  python3 scripts/lane_distance.py "$out/placed.json" "${regions[@]}" --out "$out/lane_distance.txt"
+  distance=$?
+  python3 scripts/pnr_report.py place "$out/pnr.log" | tee "$out/summary.txt"
+  report=${PIPESTATUS[0]}
+  python3 scripts/sta.py --sdf "$out/timing.sdf" --routed "$out/placed.json" --lpf "$lpf" \
+    --related sram_clk_ph=sram_clk:4.0 --compare-log "$out/pnr.log" --out "$out/sta.txt" > /dev/null
+  timing=$?
+  head -n 14 "$out/sta.txt"
+  set -e
+  [ "$distance" -eq 0 ] && [ "$report" -eq 0 ] && [ "$timing" -eq 0 ]
+  exit
+fi
+
+cat "$out/stdout.txt"
 python3 scripts/pnr_report.py route "$out/pnr.log" --report "$out/report.json" | tee "$out/summary.txt"
 if [ "$status" -ne 0 ]; then
   echo "pnr.sh: nextpnr exited with $status for seed $seed"

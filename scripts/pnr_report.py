@@ -98,7 +98,7 @@ def find_clock(table, name):
     return hits[0] if len(hits) == 1 else None
 
 
-def route_result(log, report):
+def route_result(log, report, placed_only=False):
     text = read(log)
     table = clock_table(text)
     if not table:
@@ -113,6 +113,10 @@ def route_result(log, report):
         rows.append((name, achieved, target, passed))
         if not passed:
             problems.append("clock %s at %.2f MHz, needs %.2f MHz" % (name, achieved, target))
+    if placed_only:
+        if "placement time" not in text:
+            problems.append("placement did not complete")
+        return rows, problems
     if "Routing complete" not in text and "Router2 time" not in text:
         problems.append("routing did not complete")
     if os.path.exists(report):
@@ -142,6 +146,18 @@ def route(args):
     print("worst delay between clocks (ns), checked against the crossing bounds elsewhere:")
     for (source, sink), delay in sorted(crossings(read(args.log)).items()):
         print("  %-12s -> %-12s %6.2f" % (source, sink, delay))
+    for p in problems:
+        print("pnr_report: FAIL %s" % p)
+    sys.exit(1 if problems else 0)
+
+
+def place(args):
+    rows, problems = route_result(args.log, "", placed_only=True)
+    if rows is None:
+        fail(problems)
+    print("%-12s %10s %10s  %s" % ("clock", "estimate", "target", "result"))
+    for name, achieved, target, passed in rows:
+        print("%-12s %10.2f %10.2f  %s" % (name, achieved, target, "PASS" if passed else "FAIL"))
     for p in problems:
         print("pnr_report: FAIL %s" % p)
     sys.exit(1 if problems else 0)
@@ -183,10 +199,12 @@ def main():
     p = sub.add_parser("route")
     p.add_argument("log")
     p.add_argument("--report", default="")
+    p = sub.add_parser("place")
+    p.add_argument("log")
     p = sub.add_parser("seeds")
     p.add_argument("folders", nargs="+")
     args = parser.parse_args()
-    {"synth": synth, "pack": pack, "route": route, "seeds": seeds}[args.mode](args)
+    {"synth": synth, "pack": pack, "route": route, "place": place, "seeds": seeds}[args.mode](args)
 
 
 if __name__ == "__main__":

@@ -84,7 +84,7 @@ Each item below is a known issue that lands with this release.
 |---|---|---|
 | Timing of the whole design | Not met. The one routed run (router1, seed 1, a working tree close to 9e1acf9) reached 61.02 MHz on warp_clk (90 MHz) and 69.00 MHz on sram_clk (125 MHz); pix_clk (85.35 MHz), the camera clocks and clk25 pass. Its worst paths are the lane's ring address (one cycle of modulo, product and sums after the blend output) and the tile server's write into a lane fill FIFO across the die. Placer estimates over five runs: 46.8 to 56.1 MHz for warp_clk, 60.7 to 75.2 MHz for pix_clk, 57.7 to 70.4 MHz for sram_clk. router2 did not converge on four seeds. No hold figure, routed crossing check or bitstream yet. | `runs/pnr/full_pnr_1.md` |
 | Size | 71,654 logic cells (85%), 189 EBRs and 132 multipliers, against the requirements' 50,000 LUTs, 118 EBRs and 108 multipliers. The per-unit causes are in the specification's "Memories and multipliers" section. | `make pack` |
-| Lane regions | `scripts/floorplan.py` keeps lanes apart on a small design but was not applied to the whole design. Without it each lane spreads over most of the die: the worst distance from a lane's multiplier to its nearest cache EBR is 73 to 90 tiles (mean 28 to 40). | `runs/pnr/full_pnr_1.md`, `runs/pnr/placement_seed3.png` |
+| Lane regions | `scripts/floorplan.py` gives each lane a full-height band of columns that holds its multipliers, EBRs and reorder ring, and is on by default in `make pnr`. On a placement of d3a456b it cut the worst multiplier-to-cache-EBR distance from 53-74 tiles to 15-25 and the wirelength by 7-16%, but the warp_clk estimate moved only from 58.6 to 59.2 MHz, because the misses are inside the lanes. No floorplanned run has been routed yet. | `runs/pnr/floorplan.md` |
 | Lane and display race | The bar (lanes at 75% of 90 MHz, reads at 65.6 Mword/s) is missed: 52 of 540 lane-strips late on `bev_rear`, 164 on `overview`, up to 52 on `sweep`. `overview` needs more words a strip (36,108 at the floor) than the SRAM can give at full rate (29,630). At the tile server's real rate, 111 Mword/s, only `overview` misses. The full-size testbench run of `bev_rear` had no underflow. | `runs/model/race.txt` |
 | `make tb-full` | `reset_pix_clk` fails at the larger test size: a camera still sending the frame that straddles the shifted event misses its next trigger, so it shows the hatch for two frames where the plan expected one. The specification now says two. | `runs/tb/` |
 | Gate-level smoke test | Not built. yosys 0.69 has no simulation models of DP16KD and MULT18X18D, and the project has not written its own. | `mk/signoff.mk` |
