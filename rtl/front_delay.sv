@@ -37,15 +37,18 @@ module front_delay #(
 
     // a known start keeps four-state simulation free of X; any start is correct
     initial write_addr = '0;
+    initial read_addr  = -ADDR_BITS'(DEPTH);
 
+    // The read address is a register loaded from the write address, so the
+    // RAM output depends on no adder. It is right from the first enable on.
     always_ff @(posedge clk)
       if (en) begin
         buffer[write_addr] <= d;
         write_addr         <= write_addr + 1'b1;
+        read_addr          <= write_addr - ADDR_BITS'(DEPTH - 1);
       end
 
-    assign read_addr = write_addr - ADDR_BITS'(DEPTH);
-    assign q         = buffer[read_addr];
+    assign q = buffer[read_addr];
   end
 
 endmodule

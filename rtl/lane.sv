@@ -165,11 +165,11 @@ module lane
   logic [9:0] in_flight, in_flight_next;
   logic [9:0] stale;
   logic       entered;
-  logic       current;
+  logic       kept;
 
   assign entered        = ray_valid && ray_ready && ray.first;
   assign in_flight_next = in_flight + 10'(entered) - 10'(pixel_valid);
-  assign current        = pixel_valid && stale == 0 && !start && !start_q;
+  assign kept           = pixel_valid && stale == 0 && !start_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -181,20 +181,62 @@ module lane
       else if (pixel_valid && stale != 0) stale <= stale - 10'd1;
     end
 
-  // ring write
-  logic [7:0]  pixel_strip;
-  logic [13:0] slot_base;
+  // ring write, first stage
+  // A pixel of the cycle in which start arrives is dropped as well. We test
+  // start one cycle later here as start_q, so the start port reaches only a
+  // flip-flop and the ring write keeps its old pixel set.
+  logic       write_kept;
+  logic       write_end;
+  logic [1:0] write_slot;
+  logic [2:0] write_row;
+  logic [8:0] write_col;
+  logic [7:0] write_strip;
+  logic [23:0] write_rgb;
+
+  function automatic logic [1:0] slot_of(input logic [7:0] strip);
+    logic [1:0] slot;
+    slot = 2'd0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--)
+      case ({slot, strip[bit_index]})
+        3'b000:  slot = 2'd0;
+        3'b001:  slot = 2'd1;
+        3'b010:  slot = 2'd2;
+        3'b011:  slot = 2'd0;
+        3'b100:  slot = 2'd1;
+        default: slot = 2'd2;
+      endcase
+    return slot;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) write_kept <= 1'b0;
+    else        write_kept <= kept;
+
+  always_ff @(posedge clk) begin
+    write_end   <= pixel.col == last_col && pixel.line[2:0] == 3'd7;
+    write_slot  <= slot_of(pixel.line[10:3]);
+    write_row   <= pixel.line[2:0];
+    write_col   <= pixel.col;
+    write_strip <= pixel.line[10:3];
+    write_rgb   <= pixel.rgb;
+  end
+
+  // ring write, second stage
+  // The slot and row bases come from one table of 24 values, so only the
+  // column add stays in this stage.
+  logic        current;
   logic        strip_end, strip_end_q;
+  logic [13:0] row_base;
 
-  assign pixel_strip = pixel.line[10:3];
-  assign strip_end   = current && pixel.col == last_col && pixel.line[2:0] == 3'd7;
+  assign current   = write_kept && !start_q;
+  assign strip_end = current && write_end;
 
-  always_comb
-    case (pixel_strip % 8'd3)
-      8'd0:    slot_base = 14'd0;
-      8'd1:    slot_base = 14'd3840;
-      default: slot_base = 14'd7680;
-    endcase
+  always_comb begin
+    row_base = '0;
+    for (int index = 0; index < 24; index++)
+      if ({write_slot, write_row} == 5'(index))
+        row_base = 14'((index / 8) * 3840 + (index % 8) * 480);
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -207,12 +249,12 @@ module lane
 
   always_ff @(posedge clk)
     if (current) begin
-      ring_addr <= slot_base + 14'(pixel.line[2:0]) * 14'd480 + 14'(pixel.col);
-      ring_data <= pixel.rgb;
+      ring_addr <= row_base + 14'(write_col);
+      ring_data <= write_rgb;
     end
 
   always_ff @(posedge clk)
-    if (strip_end) done <= '{frame_tag: frame_tag_run, strip: pixel_strip};
+    if (strip_end) done <= '{frame_tag: frame_tag_run, strip: write_strip};
 
   // done message, sent once the ring write has happened
   logic done_pending;

@@ -160,7 +160,7 @@ module tile_cache
   logic         c1_fetch, c2_fetch, c2_fresh, c2_second;
   block_t       c1_block, c2_block;
   logic [CLASSES-1:0][WAYS-1:0] c1_hit, c1_present, c2_hit, c2_present;
-  logic [CLASSES-1:0]           cand_found;
+  logic [CLASSES-1:0]           cand_found, c2_missing;
   way_t [CLASSES-1:0]           cand_way;
   way_t [CLASSES-1:0]           rotation;
 
@@ -169,22 +169,18 @@ module tile_cache
   logic [1:0] pick;
   logic [2:0] miss_id, reissue_id;
   way_t       pick_way;
-  tile_t      pick_tile;
-  logic [9:0] pick_row5;
+  set_t       pick_set;
   logic [20:0] pick_base;
+  logic [CLASSES-1:0][20:0] c1_base, c2_base;
 
   always_comb begin
-    missing = 1'b0;
+    missing = c2_missing != '0;
     pick    = '0;
     for (int k = CLASSES - 1; k >= 0; k--)
-      if (c2_fetch && c2_block[k].used && c2_hit[k] == '0) begin
-        missing = 1'b1;
-        pick    = 2'(k);
-      end
-    pick_tile = c2_block[pick];
+      if (c2_missing[k]) pick = 2'(k);
+    pick_set  = c2_block[pick].set;
     pick_way  = cand_way[pick];
-    pick_row5 = {pick_tile.row, 2'b00} + {2'b00, pick_tile.row};
-    pick_base = {c2.cam, 19'd0} + {2'b00, pick_row5, 9'd0} + {11'd0, pick_tile.column, 2'b00};
+    pick_base = c2_base[pick];
 
     free    = 1'b0;
     miss_id = '0;
@@ -254,16 +250,32 @@ module tile_cache
       c2         <= c1;
       c2_fetch   <= c1_fetch && !frame_start;
       c2_block   <= c1_block;
+      c2_base    <= c1_base;
       c2_hit     <= c1_hit;
       c2_present <= c1_present;
+      for (int k = 0; k < CLASSES; k++)
+        c2_missing[k] <= c1_fetch && !frame_start && c1_block[k].used && c1_hit[k] == '0;
     end else begin
-      if (frame_start) c2_fetch <= 1'b0;
+      if (frame_start) begin
+        c2_fetch   <= 1'b0;
+        c2_missing <= '0;
+      end
       if (allocate) begin
         c2_hit[pick][pick_way]     <= 1'b1;
         c2_present[pick][pick_way] <= 1'b1;
+        c2_missing[pick]           <= 1'b0;
       end
     end
   end
+
+  // Tile base addresses of every class are formed in C1, so the request
+  // word leaves C2 through a select only.
+  always_comb
+    for (int k = 0; k < CLASSES; k++) begin
+      logic [9:0] row5;
+      row5       = {c1_block[k].row, 2'b00} + {2'b00, c1_block[k].row};
+      c1_base[k] = {c1.cam, 19'd0} + {2'b00, row5, 9'd0} + {11'd0, c1_block[k].column, 2'b00};
+    end
 
   // C1 compare against the class tag memories, read afresh every cycle. Each
   // way is kept as two 16-set halves that are compared before the choice.
@@ -565,7 +577,7 @@ module tile_cache
 
   always_ff @(posedge clk)
     if (allocate) begin
-      miss_slot[miss_id] <= {pick, pick_tile.set, pick_way};
+      miss_slot[miss_id] <= {pick, pick_set, pick_way};
       miss_base[miss_id] <= pick_base;
     end
 
@@ -618,6 +630,6 @@ module tile_cache
 
   // frame_tag is not needed here: the epoch also steps on resets
   logic unused;
-  assign unused = ^{frame_tag, fill_word[33:32], fill_word[24:0], pick_tile.used, pick_tile.tag};
+  assign unused = ^{frame_tag, fill_word[33:32], fill_word[24:0]};
 
 endmodule

@@ -28,6 +28,8 @@ int failures = 0;
 #endif
 
 constexpr int kLane = LANE_INDEX, kWidth = 16, kLines = 48, kBase = 960;
+constexpr int kWriteStages = 2;
+int tail_writes = 0;
 
 struct Bench {
   Vlane* top;
@@ -79,9 +81,14 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
       CHECK(static_cast<int>(top->ring_addr) == address, "ring address %d for col %d line %d",
             top->ring_addr, col, line);
       CHECK((top->ring_data & 0xFF) == (kBase & 0xFF), "lane base");
-      CHECK(written.insert(line * kWidth + col).second, "pixel col %d line %d written twice", col,
-            line);
-      writes_seen++;
+      // The two ring write stages still empty out pixels of the frame before.
+      if (cycle < kWriteStages) {
+        tail_writes++;
+      } else {
+        CHECK(written.insert(line * kWidth + col).second, "pixel col %d line %d written twice",
+              col, line);
+        writes_seen++;
+      }
     }
     if (top->done_send) {
       CHECK(busy_count == 0, "done sent while busy");
@@ -151,7 +158,8 @@ int main(int argc, char** argv) {
   run_frame(b, 6, 200, writes);
   done = run_frame(b, 7, -1, writes);
   CHECK(done.size() == kLines / 8 && done.front() == 0, "after restart: %zu done", done.size());
-  std::printf("after restart: %d ring writes, %zu done\n", writes, done.size());
+  std::printf("after restart: %d ring writes, %zu done, %d writes of the cut frame after start\n",
+              writes, done.size(), tail_writes);
 
   top->final();
   delete top;
