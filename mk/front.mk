@@ -69,12 +69,35 @@ $(FRONT_BUILD)/ooc/project/report.json: $(FRONT_RTL)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed 1 \
 	  --json $(@D)/project.json --report $@ -l $(@D)/nextpnr.log
 
-# Whole lanes with the real tile_cache and blend, one of each type, outside CI
+# Whole lanes with the real tile_cache and blend, one of each type, outside
+# CI. LANE_FREQ=90 shows the Fmax that a lane reaches when placed for its own
+# clock.
+LANE_FREQ ?= 120
+
 front-lane-ooc: $(FRONT_BUILD)/ooc/lane_0/report.json $(FRONT_BUILD)/ooc/lane_2/report.json
 
 $(FRONT_BUILD)/ooc/lane_%/report.json: $(FRONT_RTL) rtl/lane.sv rtl/tile_cache.sv rtl/blend.sv
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_slang $(FRONT_RTL) rtl/lane.sv rtl/tile_cache.sv rtl/blend.sv \
 	  --top lane -G LANE=$*; synth_ecp5 -top lane -json $(@D)/lane.json; tee -o $(@D)/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed 1 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(LANE_FREQ) --seed 1 \
 	  --json $(@D)/lane.json --report $@ -l $(@D)/nextpnr.log
+
+# ray_gen strip changes and seeks with their exact cycle counts, the proof of
+# the hand-placed accumulator cells, and registered outputs
+TEST_TARGETS += ray-gen-test
+.PHONY: ray-gen-test
+
+$(FRONT_BUILD)/strip%/ray_gen_strip_test: $(FRONT_RTL) $(FRONT_TB) tb/unit/front/ray_gen_strip_test.cpp
+	mkdir -p $(@D)
+	verilator --cc --exe --build -j 4 -Wall -Wno-fatal -O3 -GPLANES=$* -CFLAGS "-O2 -std=c++17 -DFRONT_PLANES=$*" \
+	  --Mdir $(@D) --top-module front_tb -o ray_gen_strip_test tb/unit/front/lint.vlt $(FRONT_RTL) \
+	  tb/unit/front/front_tb.sv $(abspath tb/unit/front/ray_gen_strip_test.cpp)
+
+ray-gen-test: $(FRONT_BUILD)/strip1/ray_gen_strip_test $(FRONT_BUILD)/strip2/ray_gen_strip_test
+	set -o pipefail; for planes in 1 2; do \
+	  timeout 120 $(FRONT_BUILD)/strip$$planes/ray_gen_strip_test | tee $(FRONT_BUILD)/ray_gen_strip$$planes.log || exit 1; \
+	  grep -q '^PASSED: 0 failures' $(FRONT_BUILD)/ray_gen_strip$$planes.log || exit 1; \
+	done
+	yosys -q -l $(FRONT_BUILD)/ray_step_equiv.log tb/unit/front/ray_step_equiv.ys
+	yosys -q -l $(FRONT_BUILD)/ray_gen_ports.log tb/unit/front/ray_gen_ports.ys

@@ -245,7 +245,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         fill.deadline = deadline_of(skipped) - clocks.message_seconds;
         records.push_back(fill);
       }
-      lane.now += (shown + 1 + 3 + cache.front_cycles) * cycle;
+      lane.now += (shown + 1 + clocks.seek_cycles[next] + cache.front_cycles) * cycle;
       lane.strip = shown + 1;
       lane.index = 0;
       lane.started = false;
@@ -341,6 +341,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       lane.strip++;
       lane.index = 0;
       lane.started = false;
+      lane.now += clocks.strip_change_cycles[next] * cycle;
     }
   }
 

@@ -19,7 +19,7 @@ struct CacheShape {
   int request_latency = 9;     // lane cycles from allocation until the tile server can start the tile
   int fill_latency = 18;       // lane cycles from the last word leaving the SRAM queue to the pop it allows
   int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
-  int tail_cycles = 35;        // pop from the latency FIFO to the ring write
+  int tail_cycles = 37;        // pop from the latency FIFO to the ring write
 };
 
 struct RaceClocks {
@@ -29,7 +29,9 @@ struct RaceClocks {
   int h_total = 2200, event_lead = 16;
   double setup_seconds = 3983 / (0.75 * 90e6);  // go to lane_start in frame_setup
   double message_seconds = 0.2e-6;              // a done or need message through its handshake
-  std::array<int, 4> table_cycles = {204, 204, 425, 425};  // ray_gen increment tables after start
+  std::array<int, 4> table_cycles = {228, 228, 475, 475};  // ray_gen setup and seek to strip 0 after start
+  std::array<int, 4> strip_change_cycles = {27, 27, 53, 53};  // ray_gen rare step into the next strip
+  std::array<int, 4> seek_cycles = {40, 40, 79, 79};          // ray_gen seek, besides one cycle a strip
 };
 
 struct StripRecord {

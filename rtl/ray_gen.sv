@@ -1,10 +1,12 @@
 // Ray generator of one lane
 //
 // We keep one 48-bit accumulator for each camera coordinate of every plane
-// and, with two planes, for the plane selector, and step them by a per-value
-// table of increments (next line, next column, next strip, seed and eight
-// lines), so every value equals C + xl*A + y*B modulo 2**48. The tables are
-// derived from the loaded A, B and C after each start. A four-stage
+// and, with two planes, for the plane selector, so every value equals
+// C + xl*A + y*B modulo 2**48. Each value steps by one of two increments held
+// in flip-flops, the line step B and a second one that is the column step
+// A - 7B while a strip runs. The rare steps (strip, seed, eight lines) are
+// shifted into the second increment from a table in the constant store, which
+// costs a few dozen cycles at each strip change and seek. A four-stage
 // pre-select runs on the high bits while the coordinates wait in a small slot
 // memory, and the issue stage sends one sample per passing camera.
 module ray_gen
@@ -39,19 +41,21 @@ module ray_gen
   // project never reads the low 7 bits, because Z >= 2**24 gives sh >= 7
   localparam int KEEP = 41;
 
-  // increment table entries
-  localparam logic [2:0] STEP_LINE   = 3'd0;  // B
-  localparam logic [2:0] STEP_COLUMN = 3'd1;  // A - 7B
-  localparam logic [2:0] STEP_STRIP  = 3'd2;  // B - (L-1)A
-  localparam logic [2:0] SEED        = 3'd3;  // C
-  localparam logic [2:0] STEP_EIGHT  = 3'd4;  // 8B
+  // derived table entries, at 256 + entry*32 + value in the constant store
+  localparam logic [1:0] STEP_COLUMN = 2'd0;  // A - 7B
+  localparam logic [1:0] STEP_STRIP  = 2'd1;  // B - (L-1)A
+  localparam logic [1:0] SEED        = 2'd2;  // C
+  localparam logic [1:0] STEP_EIGHT  = 2'd3;  // 8B
 
-  typedef enum logic [2:0] {IDLE, SETUP, SEEK_CLEAR, SEEK_BASE, SEEK_STEP, WAIT, RUN} state_t;
+  typedef enum logic [2:0] {IDLE, SETUP, LOAD, APPLY, WAIT, RUN} state_t;
 
-  // loaded constants
-  logic [47:0] store [256];
+  // loaded constants and derived table
+  logic [47:0] store [512];
   logic [47:0] store_q;
-  logic [7:0]  store_addr;
+  logic [8:0]  store_addr;
+  logic        derived_we;
+  logic [7:0]  derived_addr;
+  logic [47:0] derived_data;
   logic [5:0]  slope_load [NUM_CAMS];
   logic [3:0]  enable_load;
   logic [8:0]  width_load;
@@ -59,8 +63,12 @@ module ray_gen
   logic [10:0] lines_load;  // a multiple of 8
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The derived table shares the write port with the constant bus. Its
+  // writes only happen during the setup after start, when the lane constants
+  // are stable, and a constant write wins to avoid ever losing one.
   always_ff @(posedge clk) begin
-    if (const_we) store[const_addr] <= const_data;
+    if (const_we)        store[{1'b0, const_addr}] <= const_data;
+    else if (derived_we) store[{1'b1, derived_addr}] <= derived_data;
     store_q <= store[store_addr];
   end
 
@@ -94,7 +102,10 @@ module ray_gen
   state_t      state;
   logic [7:0]  strip;
   logic [7:0]  target;
-  logic [7:0]  seek_count;
+  logic [7:0]  apply_count;
+  logic [1:0]  load_entry;
+  logic [4:0]  load_index;
+  logic        strip_end;
   logic [8:0]  col;
   logic [2:0]  line_in_strip;
   logic        line_last, col_last;
@@ -103,6 +114,7 @@ module ray_gen
   logic        flush;
   logic        drop;
   logic        may_start;
+  logic        watch_drop;
   logic [8:0]  jump;
 
   assign jump = {1'b0, need_strip} + 9'd1;
@@ -122,10 +134,14 @@ module ray_gen
       may_start_q <= need_known ? ({1'b0, strip} <= {1'b0, need_strip} + 9'd2) : (strip <= 8'd1);
     end
 
-  assign drop      = drop_q && !strip_fresh;
-  assign may_start = may_start_q && !strip_fresh;
-  assign emit      = state == RUN && advance && !drop;
-  assign flush     = start || ((state == RUN || state == WAIT) && drop);
+  // Drops are watched while a strip runs, while the next one waits, and
+  // during the strip change between them, where strip already names the
+  // next strip. A seek ignores them until it lands.
+  assign watch_drop = state == RUN || state == WAIT || strip_end;
+  assign drop       = drop_q && !strip_fresh;
+  assign may_start  = may_start_q && !strip_fresh;
+  assign emit       = state == RUN && advance && !drop;
+  assign flush      = start || (watch_drop && drop);
 
   // setup sequencer
   logic [4:0]  setup_value;
@@ -138,7 +154,7 @@ module ray_gen
   logic        setup_selector;
 
   logic        table_we;
-  logic [2:0]  table_entry;
+  logic [1:0]  table_entry;
   logic [47:0] table_data;
 
   assign setup_selector = PLANES > 1 && setup_value == 5'(SELECTOR);
@@ -151,18 +167,19 @@ module ray_gen
       5'd1:    offset = 8'd3;
       default: offset = 8'd6;
     endcase
-    if (setup_selector)
-      store_addr = 8'(LC_SEL_A) + offset / 8'd3;
+    if (state == LOAD)
+      store_addr = {1'b1, 1'b0, load_entry, load_index};
+    else if (setup_selector)
+      store_addr = {1'b0, 8'(LC_SEL_A) + offset / 8'd3};
     else
-      store_addr = {1'b0, setup_cam, setup_plane, 4'b0} + 8'(setup_axis) + offset;
+      store_addr = {1'b0, {1'b0, setup_cam, setup_plane, 4'b0} + 8'(setup_axis) + offset};
   end
 
   always_comb begin
     table_we    = state == SETUP;
-    table_entry = STEP_LINE;
-    table_data  = setup_b;
+    table_entry = STEP_EIGHT;
+    table_data  = setup_b << 3;
     case (setup_step)
-      5'd3:    begin table_entry = STEP_LINE;   table_data = setup_b;      end
       5'd4:    begin table_entry = STEP_EIGHT;  table_data = setup_b << 3; end
       5'd5:    begin table_entry = STEP_COLUMN; table_data = setup_sum;    end
       5'd6:    begin table_entry = SEED;        table_data = setup_c;      end
@@ -226,112 +243,175 @@ module ray_gen
       end
     end
 
+  // Table writes are registered to keep the decode off the store.
+  always_ff @(posedge clk) begin
+    derived_we   <= table_we;
+    derived_addr <= {1'b0, table_entry, setup_value};
+    derived_data <= table_data;
+  end
+
+  // increments
+  // Both increments of every value form shift chains, so a load needs no
+  // multiplexer in front of them. The line steps are shifted in once per
+  // value during the setup, and a LOAD shifts one table entry of every value
+  // into the other increments, value 0 first, in VALUES + 1 cycles.
+  logic [47:0] line_step  [VALUES];
+  logic [47:0] other_step [VALUES];
+  logic        line_shift, other_shift;
+
+  always_ff @(posedge clk) begin
+    line_shift  <= state == SETUP && setup_step == 5'd3;
+    other_shift <= state == LOAD && load_index != 5'(VALUES);
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_shift) begin
+      line_step[LAST] <= setup_b;
+      for (int v = 0; v < LAST; v++) line_step[v] <= line_step[v+1];
+    end
+    if (other_shift) begin
+      other_step[LAST] <= store_q;
+      for (int v = 0; v < LAST; v++) other_step[v] <= other_step[v+1];
+    end
+  end
+
   // accumulators
-  // op_select is a register, set one cycle ahead of the step it serves,
-  // because it addresses the increment tables of every value.
-  logic [2:0]  op_select;
+  // use_other and step_none are registers, set one cycle ahead of the step
+  // they serve, because they reach every accumulator.
+  logic        use_other;
+  logic        step_none;
   logic        acc_clear;
   logic        acc_add;
   logic [47:0] acc [VALUES];
 
-  assign acc_clear = state == SEEK_CLEAR;
-  assign acc_add   = emit || state == SEEK_BASE || (state == SEEK_STEP && seek_count != 0);
-
-  // Table writes are registered to keep the decode off the RAM write
-  // enables. The last one lands while the accumulators are being cleared.
-  logic [VALUES-1:0] table_hit;
-  logic [2:0]        table_entry_q;
-  logic [47:0]       table_data_q;
-
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < VALUES; v++) table_hit[v] <= table_we && setup_value == 5'(v);
-    table_entry_q <= table_entry;
-    table_data_q  <= table_data;
-  end
+  assign acc_clear = state == LOAD && load_entry == SEED;
+  assign acc_add   = (emit && !step_none) || state == APPLY;
 
   for (genvar v = 0; v < VALUES; v++) begin : g_value
-    logic [47:0] increments [8];
+    logic [47:0] sum;
 
-    always_ff @(posedge clk)
-      if (table_hit[v]) increments[table_entry_q] <= table_data_q;
+    ray_step_add adder (
+      .use_other, .acc(acc[v]), .line_step(line_step[v]), .other_step(other_step[v]), .sum
+    );
 
     always_ff @(posedge clk)
       if (acc_clear)    acc[v] <= '0;
-      else if (acc_add) acc[v] <= acc[v] + increments[op_select];
+      else if (acc_add) acc[v] <= sum;
   end
 
   // walk
-  logic       line_last_next, col_last_next;
-  logic [2:0] run_select;
+  logic line_last_next, col_last_next;
 
   assign line_last_next = line_in_strip == 3'd6;
   assign col_last_next  = line_last ? col + 9'd1 == last_col : col_last;
-  assign run_select     = !line_last_next ? STEP_LINE : !col_last_next ? STEP_COLUMN : STEP_STRIP;
 
+  // A seek to strip t loads the seed and adds it once to the cleared values,
+  // then, unless t is 0, loads the eight-line step and adds it t times, and
+  // finally loads the column step. A strip change loads and adds the strip
+  // step and reloads the column step.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state         <= IDLE;
       strip         <= '0;
       target        <= '0;
-      seek_count    <= '0;
+      apply_count   <= '0;
+      load_entry    <= SEED;
+      load_index    <= '0;
+      strip_end     <= 1'b0;
       col           <= '0;
       line_in_strip <= '0;
       line_last     <= 1'b0;
       col_last      <= 1'b0;
       strip_fresh   <= 1'b0;
-      op_select     <= SEED;
+      use_other     <= 1'b1;
+      step_none     <= 1'b0;
     end else if (start) begin
-      state  <= SETUP;
-      target <= '0;
+      state     <= SETUP;
+      target    <= '0;
+      strip_end <= 1'b0;
     end else begin
       strip_fresh <= 1'b0;
+      load_index  <= state == LOAD ? load_index + 5'd1 : '0;
+
+      if (watch_drop && drop && state != RUN && state != WAIT) begin
+        target     <= jump[7:0];
+        strip_end  <= 1'b0;
+        state      <= (jump >= {1'b0, strips}) ? IDLE : LOAD;
+        load_entry <= SEED;
+        load_index <= '0;
+      end else
       case (state)
         SETUP:
-          if (setup_done) state <= SEEK_CLEAR;
-        SEEK_CLEAR: begin
-          state     <= SEEK_BASE;
-          op_select <= SEED;
-        end
-        SEEK_BASE: begin
-          state      <= SEEK_STEP;
-          seek_count <= target;
-          op_select  <= STEP_EIGHT;
-        end
-        SEEK_STEP:
-          if (seek_count != 0) seek_count <= seek_count - 8'd1;
-          else begin
-            state       <= WAIT;
-            strip       <= target;
-            strip_fresh <= 1'b1;
+          if (setup_done) begin
+            state      <= LOAD;
+            load_entry <= SEED;
           end
+        LOAD:
+          if (load_index == 5'(VALUES)) begin
+            use_other <= 1'b1;
+            case (load_entry)
+              SEED: begin
+                state       <= APPLY;
+                apply_count <= 8'd1;
+              end
+              STEP_EIGHT: begin
+                state       <= APPLY;
+                apply_count <= target;
+              end
+              STEP_STRIP: begin
+                state       <= APPLY;
+                apply_count <= 8'd1;
+              end
+              default: begin
+                state       <= WAIT;
+                strip       <= target;
+                strip_fresh <= 1'b1;
+                strip_end   <= 1'b0;
+              end
+            endcase
+          end
+        APPLY: begin
+          apply_count <= apply_count - 8'd1;
+          if (apply_count == 8'd1) begin
+            state      <= LOAD;
+            load_entry <= load_entry == SEED && target != 0 ? STEP_EIGHT : STEP_COLUMN;
+          end
+        end
         WAIT:
           if (strip >= strips) state <= IDLE;
           else if (drop) begin
-            target <= jump[7:0];
-            state  <= (jump >= {1'b0, strips}) ? IDLE : SEEK_CLEAR;
+            target     <= jump[7:0];
+            state      <= (jump >= {1'b0, strips}) ? IDLE : LOAD;
+            load_entry <= SEED;
           end else if (may_start) begin
             state         <= RUN;
             col           <= '0;
             line_in_strip <= '0;
             line_last     <= 1'b0;
             col_last      <= last_col == 0;
-            op_select     <= STEP_LINE;
+            use_other     <= 1'b0;
+            step_none     <= 1'b0;
           end
         RUN:
           if (drop) begin
-            target <= jump[7:0];
-            state  <= (jump >= {1'b0, strips}) ? IDLE : SEEK_CLEAR;
+            target     <= jump[7:0];
+            state      <= (jump >= {1'b0, strips}) ? IDLE : LOAD;
+            load_entry <= SEED;
           end else if (emit) begin
             line_in_strip <= line_in_strip + 3'd1;
             line_last     <= line_last_next;
             col_last      <= col_last_next;
-            op_select     <= run_select;
+            use_other     <= line_last_next && !col_last_next;
+            step_none     <= line_last_next && col_last_next;
             if (line_last) begin
               col <= col + 9'd1;
               if (col_last) begin
                 strip       <= strip + 8'd1;
                 strip_fresh <= 1'b1;
-                state       <= WAIT;
+                target      <= strip + 8'd1;
+                strip_end   <= 1'b1;
+                state       <= LOAD;
+                load_entry  <= STEP_STRIP;
               end
             end
           end
@@ -396,17 +476,12 @@ module ray_gen
       line_1 <= {strip, line_in_strip};
     end
 
-  // stage 2: 8*(|h| - 1) - M as the left side of 8*(|h| - 1) <= Zh*M + M,
-  // and Zh*M in two parts, the low 18 bits of Zh on a multiplier
-  logic [NUM_CAMS-1:0][27:0] x_side_2, y_side_2, x_side_3, y_side_3;
+  // stage 2: Zh*M in two parts, the low 18 bits of Zh on a multiplier
+  logic [NUM_CAMS-1:0][23:0] xh_2, yh_2, xh_3, yh_3;
   logic [NUM_CAMS-1:0]       z_ok_2, z_ok_4;
   logic [NUM_CAMS-1:0][23:0] low_2;
   logic [NUM_CAMS-1:0][7:0]  pair_a_2, pair_b_2;
   logic [NUM_CAMS-1:0][5:0]  top_2;
-
-  function automatic logic [27:0] left_side(logic [23:0] high, logic [5:0] m, logic [6:0] m8);
-    return {1'b0, high ^ {24{high[23]}}, 3'b0} - 28'(high[23] ? 7'(m) : m8);
-  endfunction
 
   // The five bits of Zh above 2**18 stay out of the multipliers. Their
   // product with M is summed as gated shifts, in pairs here and in two adder
@@ -418,8 +493,8 @@ module ray_gen
   always_ff @(posedge clk)
     if (advance)
       for (int c = 0; c < NUM_CAMS; c++) begin
-        x_side_2[c] <= left_side(xh_1[c], slope[c], slope_eight[c]);
-        y_side_2[c] <= left_side(yh_1[c], slope[c], slope_eight[c]);
+        xh_2[c]     <= xh_1[c];
+        yh_2[c]     <= yh_1[c];
         z_ok_2[c]   <= !zh_1[c][23] && zh_1[c] != 0 && enable[c];
         low_2[c]    <= zh_1[c][17:0] * slope[c];
         pair_a_2[c] <= pair(zh_1[c][19:18], slope[c]);
@@ -427,16 +502,19 @@ module ray_gen
         top_2[c]    <= zh_1[c][22] ? slope[c] : 6'd0;
       end
 
-  // stage 3: Zh*M (Zh below 2**23 wherever z_ok is set)
-  logic [NUM_CAMS-1:0][28:0] limit_3;
+  // stage 3: R = Zh*M + M + 8 (Zh below 2**23 wherever z_ok is set)
+  // |h| <= lim + 1 is 8*(|h| - 1) <= Zh*M + M, which for integers is
+  // |h| <= R/8, so both signs compare against one bound R >> 3.
+  logic [NUM_CAMS-1:0][29:0] bound_3;
 
   always_ff @(posedge clk)
     if (advance)
       for (int c = 0; c < NUM_CAMS; c++) begin
-        limit_3[c]  <= {(11'(low_2[c][23:18]) + 11'(pair_a_2[c])) +
-                        ((11'(pair_b_2[c]) << 2) + (11'(top_2[c]) << 4)), low_2[c][17:0]};
-        x_side_3[c] <= x_side_2[c];
-        y_side_3[c] <= y_side_2[c];
+        bound_3[c] <= 30'({(11'(low_2[c][23:18]) + 11'(pair_a_2[c])) +
+                           ((11'(pair_b_2[c]) << 2) + (11'(top_2[c]) << 4)), low_2[c][17:0]}) +
+                      30'(slope_eight[c]);
+        xh_3[c]    <= xh_2[c];
+        yh_3[c]    <= yh_2[c];
       end
 
   front_delay #(.WIDTH(NUM_CAMS), .DEPTH(2)) z_delay (
@@ -449,11 +527,17 @@ module ray_gen
   logic [8:0]          col_4;
   logic [10:0]         line_4;
 
+  function automatic logic in_bound(logic [23:0] high, logic [26:0] bound);
+    logic signed [28:0] value, limit;
+    value = 29'($signed(high));
+    limit = $signed({2'b0, bound});
+    return value <= limit && value + limit >= 0;
+  endfunction
+
   always_ff @(posedge clk)
     if (advance)
       for (int c = 0; c < NUM_CAMS; c++)
-        pass_4[c] <= $signed(30'($signed(x_side_3[c]))) <= $signed({1'b0, limit_3[c]}) &&
-                     $signed(30'($signed(y_side_3[c]))) <= $signed({1'b0, limit_3[c]});
+        pass_4[c] <= in_bound(xh_3[c], bound_3[c][29:3]) && in_bound(yh_3[c], bound_3[c][29:3]);
 
   front_delay #(.WIDTH(23), .DEPTH(3)) pixel_delay (
     .clk, .en(advance), .d({slot_1, col_1, line_1}), .q({slot_4, col_4, line_4})
@@ -465,8 +549,13 @@ module ray_gen
     else if (advance)  valid <= {valid[3:1], emit};
 
   // issue
+  // The sample leaves from registers, because project may be placed apart.
+  // The camera and coordinates of the next sample are read one cycle ahead,
+  // from stage 4 when the next sample opens a pixel and from the held slot
+  // otherwise, and both choices depend on registers only.
   logic                issue_valid;
   logic                issue_started;
+  logic                issue_first;
   logic [NUM_CAMS-1:0] issue_mask;
   logic [2:0]          issue_slot;
   logic [8:0]          issue_col;
@@ -475,18 +564,26 @@ module ray_gen
   logic                issue_last;
   logic [1:0]          issue_cam;
   logic [NUM_CAMS-1:0] issue_lowest;
-  logic [NUM_CAMS-1:0][2:0][KEEP-1:0] issue_coords;
+  logic [2:0][KEEP-1:0] issue_coords;
+
+  logic                next_from_pipe;
+  logic [NUM_CAMS-1:0] next_mask;
+  logic [2:0]          next_slot;
+  logic [1:0]          next_cam;
+  logic [NUM_CAMS-1:0][2:0][KEEP-1:0] next_coords;
+
+  assign issue_lowest   = NUM_CAMS'(1) << issue_cam;
+  assign advance        = !issue_valid || (out_ready && issue_last);
+  assign next_from_pipe = !issue_valid || issue_last;
+  assign next_mask      = next_from_pipe ? pass_4 & z_ok_4 : issue_mask & ~issue_lowest;
+  assign next_slot      = next_from_pipe ? slot_4 : issue_slot;
+  assign next_coords    = slots[next_slot];
 
   always_comb begin
-    issue_cam = '0;
+    next_cam = '0;
     for (int c = NUM_CAMS - 1; c >= 0; c--)
-      if (issue_mask[c]) issue_cam = 2'(c);
+      if (next_mask[c]) next_cam = 2'(c);
   end
-
-  assign issue_lowest = NUM_CAMS'(1) << issue_cam;
-  assign issue_none   = issue_mask == 0;
-  assign advance      = !issue_valid || (out_ready && issue_last);
-  assign issue_coords = slots[issue_slot];
 
   logic fire, keep, load;
 
@@ -503,18 +600,23 @@ module ray_gen
   assign keep = issue_valid && (issue_started || fire) && !(fire && issue_last);
   assign load = advance && !flush;
 
+  // issue_first is kept as a register of its own, not as !issue_started.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       issue_valid   <= 1'b0;
       issue_started <= 1'b0;
+      issue_first   <= 1'b1;
     end else if (flush) begin
       issue_valid   <= keep;
       issue_started <= keep;
+      issue_first   <= !keep;
     end else if (load) begin
       issue_valid   <= valid[4];
       issue_started <= 1'b0;
+      issue_first   <= 1'b1;
     end else if (fire) begin
       issue_started <= 1'b1;
+      issue_first   <= 1'b0;
     end
 
   always_ff @(posedge clk)
@@ -529,21 +631,90 @@ module ray_gen
       issue_last <= single(issue_mask & ~issue_lowest);
     end
 
+  // A load always takes the stage 4 side and a fire without a load the held
+  // side, so these follow the lowest camera of issue_mask.
+  always_ff @(posedge clk)
+    if (load || fire) begin
+      issue_cam    <= next_cam;
+      issue_none   <= next_mask == 0;
+      issue_coords <= next_coords[next_cam];
+    end
+
   assign out_valid = issue_valid;
 
   always_comb begin
     out_sample       = '0;
     out_sample.cam   = issue_cam;
-    out_sample.first = !issue_started;
+    out_sample.first = issue_first;
     out_sample.last  = issue_last;
     out_sample.none  = issue_none;
     out_sample.col   = issue_col;
     out_sample.line  = issue_line;
-    out_sample.x     = {issue_coords[issue_cam][0], 7'b0};
-    out_sample.y     = {issue_coords[issue_cam][1], 7'b0};
-    out_sample.z     = {issue_coords[issue_cam][2], 7'b0};
+    out_sample.x     = {issue_coords[0], 7'b0};
+    out_sample.y     = {issue_coords[1], 7'b0};
+    out_sample.z     = {issue_coords[2], 7'b0};
   end
 
   assign busy = state != IDLE || valid != 0 || issue_valid;
 
 endmodule
+
+// Accumulator step, acc + (use_other ? other_step : line_step)
+//
+// Synthesis would put a LUT for the increment select in front of every carry
+// cell. We place the carry cells by hand instead and let each cell's own LUT
+// do the select, because the carry generate of a CCU2C is its A input
+// whenever the propagate is low, which holds for any operand. This saves
+// 48 LUTs per value. Simulation uses the plain expression, and
+// tb/unit/front/ray_step_equiv.ys proves the two equal with the cell models
+// of the synthesis tool.
+/* verilator lint_off DECLFILENAME */
+module ray_step_add (
+  input  logic        use_other,
+  input  logic [47:0] acc,
+  input  logic [47:0] line_step,
+  input  logic [47:0] other_step,
+  output logic [47:0] sum
+);
+
+`ifdef SYNTHESIS
+  // LUT inputs A acc, B use_other, C line_step, D other_step
+  localparam logic [15:0] SELECT_ADD = 16'h569A;
+
+  logic [24:0] carry;
+
+  assign carry[0] = 1'b0;
+
+  for (genvar i = 0; i < 48; i += 2) begin : g_pair
+    CCU2C #(
+      .INIT0(SELECT_ADD), .INIT1(SELECT_ADD), .INJECT1_0("NO"), .INJECT1_1("NO")
+    ) carry_cell (
+      .CIN(carry[i/2]),
+      .A0(acc[i]),   .B0(use_other), .C0(line_step[i]),   .D0(other_step[i]),
+      .A1(acc[i+1]), .B1(use_other), .C1(line_step[i+1]), .D1(other_step[i+1]),
+      .S0(sum[i]), .S1(sum[i+1]), .COUT(carry[i/2+1])
+    );
+  end
+`else
+  assign sum = acc + (use_other ? other_step : line_step);
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+`ifdef SYNTHESIS
+// ports of the ECP5 carry cell, kept as a cell by synthesis
+(* blackbox *)
+module CCU2C #(
+  parameter logic [15:0] INIT0 = 16'h0000,
+  parameter logic [15:0] INIT1 = 16'h0000,
+  parameter string INJECT1_0 = "YES",
+  parameter string INJECT1_1 = "YES"
+) (
+  input  logic CIN,
+  input  logic A0, B0, C0, D0,
+  input  logic A1, B1, C1, D1,
+  output logic S0, S1, COUT
+);
+endmodule
+`endif
