@@ -390,8 +390,17 @@ two and a half VCO periods (4.0 ns) behind ``sram_clk``, which is the
 ``clk25`` itself and needs no PLL.
 
 Every domain has two reset synchronizers (``top_reset``), one for ``por_n``
-and one for ``rst_n``. Both are asserted asynchronously and released on the
-second rising edge of the domain clock after their inputs have gone high.
+and one for ``rst_n``. Both are asserted asynchronously. Behind each
+synchronizer, every unit (and every group of 8 pad registers) gets its own
+release flop, so a domain is released on the third rising edge of its clock
+after the reset inputs have gone high, in the same cycle everywhere. The
+copies let each release flop sit next to its loads: a single flop for the
+whole ``sram_clk`` domain released the SRAM pads 9.5 ns after its edge in the
+placement of d3a456b. The copies carry a keep attribute, or synthesis would
+merge them. ``sram_clk`` has 12 copies of ``rst_n`` (the two SRAM
+controllers, ``pingpong``, ``tile_server``, the four lanes' FIFO sides and
+the four capture FIFO read sides), ``warp_clk`` 5 (``frame_setup`` and the
+lanes) and ``pix_clk`` 2, with 16 and 5 active-high pad clears.
 
 =============== =============================== ==============================
 Domain          ``por_n`` asserted by           ``rst_n`` also asserted by
@@ -624,13 +633,15 @@ plane-1 triplets, so they hold the 12 accumulators of plane 0 and use plane 0
 for every pixel. They ignore the selector and plane-1 constants, and a
 bird's-eye lane loaded with anything else would differ from the closed form.
 
-Each accumulator adds one entry of its own increment table per step, so its
-value stays exactly equal to the closed form. The tables are derived from the
-loaded A, B and C after every ``start``, which takes 17 cycles per value (425
-cycles in lanes 2 and 3, 204 in lanes 0 and 1).
+Every step adds one increment to each accumulator, so its value stays
+exactly equal to the closed form. Each value holds two increments in
+flip-flops: the line step B, and a second one that is the column step while
+a strip runs. After every ``start`` the setup derives the other steps from
+the loaded A, B and C and writes them into the upper half of the constant
+store (512 by 48 bits in two EBRs).
 
 ============ =================== ==========================================
-Entry        Value               Used for
+Step         Value               Used for
 ============ =================== ==========================================
 line         B                   next line of the same column
 column       A - 7B              line 7 of a column to line 0 of the next
@@ -639,14 +650,28 @@ seed         C                   after clearing, at (0, 0)
 eight lines  8B                  seeking to the first pixel of a strip
 ============ =================== ==========================================
 
-A seek to strip t clears the accumulators and adds the seed and then t
-times the eight-line entry, so it takes t + 3 cycles. It is used at the
-start of a frame (t = 0) and when the lane drops strips.
+A rare step loads its entry into the second increment of all V values (25 in
+lanes 2 and 3, 12 in lanes 0 and 1) through a shift chain, which takes
+V + 1 cycles, adds it, and reloads the column step. A strip change takes
+2V + 6 cycles from the last pixel of a strip to the first of the next (56 or
+30). A seek to strip t clears the accumulators, adds the seed and then t
+times the eight-line step, and takes 2V + 3 cycles for t = 0 and 3V + 4 + t
+otherwise. It is used at the start of a frame and when the lane drops
+strips. From ``start`` to the first sample takes 485 cycles in lanes 2 and 3
+and 238 in lanes 0 and 1. The strip test of ``make ray-gen-test`` measures
+these counts exactly.
+
+The 24 carry cells of each accumulator are placed by hand in synthesis, with
+the choice between the two increments inside each cell's LUT, which saves
+48 LUTs a value. Simulation runs the plain sum, and a yosys SAT proof in the
+same test shows the two equal.
 
 The pre-select runs in four stages on the top 24 bits of the selected
 plane's values, while bits 47 to 7 of the values wait in an eight-slot
 memory. The comparison ``|Xh| <= lim + 1`` is evaluated as
-``8*(|Xh| - 1) - M <= Zh*M``, which is the same test for integers. A pixel
+``|Xh| <= (Zh*M + M + 8) >> 3``, which is the same test for integers. The
+camera and coordinates of the next sample are chosen a cycle ahead, so every
+output of ``ray_gen`` leaves a flip-flop. A pixel
 with n passing cameras holds the issue stage for n cycles and one with none
 for one cycle. The samples carry bits 47 to 7 of X, Y and Z and zeros below,
 because ``project`` shifts right by at least 7 (``Z >= 2**24``).
@@ -1487,10 +1512,13 @@ Fill                            the pop that a fill allows comes 18 lane
                                 and at least 17 lane cycles after the lane's
                                 previous fill (one fill word a cycle)
 Lane start                      3,983 lane cycles after the frame event, plus
-                                204 (lanes 0 and 1) or 425 (lanes 2 and 3)
-                                cycles for the increment tables and 43 from
-                                issue to C2
-Tail                            35 lane cycles from the pop to the ring write
+                                228 (lanes 0 and 1) or 475 (lanes 2 and 3)
+                                cycles for the setup and the seek to strip 0,
+                                and 43 from issue to C2
+Strip change                    27 (lanes 0 and 1) or 53 (lanes 2 and 3) lane
+                                cycles more than a pixel step; a seek to
+                                strip t takes t + 40 or t + 79
+Tail                            37 lane cycles from the pop to the ring write
 Ring slot                       strip s may start once strip s - 2 is on
                                 display
 Deadline of strip s             column 0 of line 8s, less 0.2 us for the

@@ -95,40 +95,57 @@ module svm_top
   // resets
   logic [7:0] soft_reset;
   logic [3:0] cam_clk_lost;
-  logic reg_por_n, reg_rst_n, sram_por_n, sram_rst_n;
-  logic warp_por_n, warp_rst_n, pix_por_n, pix_rst_n;
+  logic reg_por_n, reg_rst_n;
+
+  // Each domain reset has one release flop per unit and per group of pads.
+  // sram_clk: SRAM A, SRAM B, pingpong, tile server, lane FIFOs 0-3, captures 0-3,
+  // and power-up copies for pingpong and the tile server
+  // warp_clk: frame setup, lanes 0-3; pix_clk: video, lanes' handshakes
+  localparam int SRAM_RESETS = 12;
+  localparam int WARP_RESETS = 5;
+  localparam int PIX_RESETS  = 2;
+  logic [SRAM_RESETS-1:0] sram_rst_n;
+  logic [1:0]             sram_por_n;
+  logic [WARP_RESETS-1:0] warp_por_n, warp_rst_n;
+  logic [PIX_RESETS-1:0]  pix_por_n, pix_rst_n;
+  logic [15:0]            sram_pad_clear;
+  logic [4:0]             pix_pad_clear;
   logic [3:0] cam_por_n, cam_rst_n;
 
   top_reset reg_reset (
-    .clk    (reg_clk),
-    .arst_n (reset_n),
-    .hold   (soft_reset[7]),
-    .por_n  (reg_por_n),
-    .rst_n  (reg_rst_n)
+    .clk       (reg_clk),
+    .arst_n    (reset_n),
+    .hold      (soft_reset[7]),
+    .por_n     (reg_por_n),
+    .rst_n     (reg_rst_n),
+    .pad_clear ()
   );
 
-  top_reset sram_reset (
-    .clk    (sram_clk),
-    .arst_n (reset_n & sram_lock),
-    .hold   (soft_reset[4]),
-    .por_n  (sram_por_n),
-    .rst_n  (sram_rst_n)
+  top_reset #(.COPIES(SRAM_RESETS), .POR_COPIES(2), .CLEARS(16)) sram_reset (
+    .clk       (sram_clk),
+    .arst_n    (reset_n & sram_lock),
+    .hold      (soft_reset[4]),
+    .por_n     (sram_por_n),
+    .rst_n     (sram_rst_n),
+    .pad_clear (sram_pad_clear)
   );
 
-  top_reset warp_reset (
-    .clk    (warp_clk),
-    .arst_n (reset_n & warp_lock),
-    .hold   (soft_reset[5]),
-    .por_n  (warp_por_n),
-    .rst_n  (warp_rst_n)
+  top_reset #(.COPIES(WARP_RESETS), .CLEARS(0)) warp_reset (
+    .clk       (warp_clk),
+    .arst_n    (reset_n & warp_lock),
+    .hold      (soft_reset[5]),
+    .por_n     (warp_por_n),
+    .rst_n     (warp_rst_n),
+    .pad_clear ()
   );
 
-  top_reset pix_reset (
-    .clk    (pix_clk),
-    .arst_n (reset_n & pix_lock),
-    .hold   (soft_reset[6]),
-    .por_n  (pix_por_n),
-    .rst_n  (pix_rst_n)
+  top_reset #(.COPIES(PIX_RESETS), .CLEARS(5)) pix_reset (
+    .clk       (pix_clk),
+    .arst_n    (reset_n & pix_lock),
+    .hold      (soft_reset[6]),
+    .por_n     (pix_por_n),
+    .rst_n     (pix_rst_n),
+    .pad_clear (pix_pad_clear)
   );
 
   // setup registers, quasi-static while RUN is set
@@ -165,11 +182,12 @@ module svm_top
     logic [20:0] size_q;
 
     top_reset reset (
-      .clk    (cam_pclk[c]),
-      .arst_n (reset_n),
-      .hold   (soft_reset[c] | cam_clk_lost[c]),
-      .por_n  (cam_por_n[c]),
-      .rst_n  (cam_rst_n[c])
+      .clk       (cam_pclk[c]),
+      .arst_n    (reset_n),
+      .hold      (soft_reset[c] | cam_clk_lost[c]),
+      .por_n     (cam_por_n[c]),
+      .rst_n     (cam_rst_n[c]),
+      .pad_clear ()
     );
 
     top_in_reg #(.WIDTH(18)) pads (
@@ -206,7 +224,7 @@ module svm_top
       .cam_height     (size_q[9:0]),
       .overflow       (cap_overflow[c]),
       .sram_clk       (sram_clk),
-      .sram_rst_n     (sram_rst_n),
+      .sram_rst_n     (sram_rst_n[8 + c]),
       .fifo_rd_en     (cap_rd_en[c]),
       .fifo_rd_data   (cap_data[c]),
       .fifo_rd_empty  (cap_empty[c])
@@ -215,7 +233,7 @@ module svm_top
 
   top_out_reg #(.WIDTH(4)) trigger_pads (
     .clk   (pix_clk),
-    .clear (~pix_por_n),
+    .clear (pix_pad_clear[0]),
     .d     (trigger),
     .pad   (cam_trigger)
   );
@@ -240,7 +258,7 @@ module svm_top
 
   sram_ctrl #(.READ_LATENCY(SRAM_READ_LATENCY)) sram_a (
     .clk          (sram_clk),
-    .rst_n        (sram_rst_n),
+    .rst_n        (sram_rst_n[0]),
     .req_valid    (sram_a_req_valid),
     .req_write    (sram_a_req_write),
     .req_addr     (sram_a_req_addr),
@@ -259,7 +277,7 @@ module svm_top
 
   sram_ctrl #(.READ_LATENCY(SRAM_READ_LATENCY)) sram_b (
     .clk          (sram_clk),
-    .rst_n        (sram_rst_n),
+    .rst_n        (sram_rst_n[1]),
     .req_valid    (sram_b_req_valid),
     .req_write    (sram_b_req_write),
     .req_addr     (sram_b_req_addr),
@@ -278,21 +296,21 @@ module svm_top
 
   top_out_reg #(.WIDTH(24), .SET(24'h000006)) sram_a_control_pads (
     .clk   (sram_clk),
-    .clear (~sram_por_n),
+    .clear (sram_pad_clear[2:0]),
     .d     ({pad_a_addr, pad_a_ce_n, pad_a_we_n, pad_a_adv_ld_n}),
     .pad   ({sram_a_addr, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n})
   );
 
   top_out_reg #(.WIDTH(24), .SET(24'h000006)) sram_b_control_pads (
     .clk   (sram_clk),
-    .clear (~sram_por_n),
+    .clear (sram_pad_clear[5:3]),
     .d     ({pad_b_addr, pad_b_ce_n, pad_b_we_n, pad_b_adv_ld_n}),
     .pad   ({sram_b_addr, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n})
   );
 
   top_sram_dq sram_a_dq_pads (
     .clk   (sram_clk),
-    .clear (~sram_por_n),
+    .clear (sram_pad_clear[10:6]),
     .dq_o  (pad_a_dq_o),
     .dq_oe (pad_a_dq_oe),
     .dq_i  (pad_a_dq_i),
@@ -301,7 +319,7 @@ module svm_top
 
   top_sram_dq sram_b_dq_pads (
     .clk   (sram_clk),
-    .clear (~sram_por_n),
+    .clear (sram_pad_clear[15:11]),
     .dq_o  (pad_b_dq_o),
     .dq_oe (pad_b_dq_oe),
     .dq_i  (pad_b_dq_i),
@@ -329,8 +347,8 @@ module svm_top
 
   pingpong pingpong (
     .clk                (sram_clk),
-    .por_n              (sram_por_n),
-    .rst_n              (sram_rst_n),
+    .por_n              (sram_por_n[0]),
+    .rst_n              (sram_rst_n[2]),
     .cap_empty          (cap_empty),
     .cap_rd_en          (cap_rd_en),
     .cap_data           (cap_data),
@@ -375,8 +393,8 @@ module svm_top
 
   tile_server tile_server (
     .clk        (sram_clk),
-    .por_n      (sram_por_n),
-    .rst_n      (sram_rst_n),
+    .por_n      (sram_por_n[1]),
+    .rst_n      (sram_rst_n[3]),
     .req_empty  (req_empty),
     .req_rd_en  (req_rd_en),
     .req_data   (req_data),
@@ -409,8 +427,8 @@ module svm_top
 
   frame_setup frame_setup (
     .clk                (warp_clk),
-    .por_n              (warp_por_n),
-    .rst_n              (warp_rst_n),
+    .por_n              (warp_por_n[0]),
+    .rst_n              (warp_rst_n[0]),
     .setup              (setup_warp),
     .page_addr          (page_addr),
     .page_data          (page_data),
@@ -448,8 +466,8 @@ module svm_top
   for (genvar k = 0; k < NUM_LANES; k++) begin : lanes
     lane #(.LANE(k)) lane (
       .clk          (warp_clk),
-      .por_n        (warp_por_n),
-      .rst_n        (warp_rst_n),
+      .por_n        (warp_por_n[1 + k]),
+      .rst_n        (warp_rst_n[1 + k]),
       .const_we     (const_we),
       .const_lanes  (const_lanes),
       .const_addr   (const_addr),
@@ -477,12 +495,12 @@ module svm_top
 
     cdc_fifo #(.WIDTH(36), .ADDR_BITS(9)) request_fifo (
       .wr_clk   (warp_clk),
-      .wr_rst_n (warp_rst_n),
+      .wr_rst_n (warp_rst_n[1 + k]),
       .wr_en    (req_wr_en[k]),
       .wr_data  (req_wr_data[k]),
       .wr_full  (req_full[k]),
       .rd_clk   (sram_clk),
-      .rd_rst_n (sram_rst_n),
+      .rd_rst_n (sram_rst_n[4 + k]),
       .rd_en    (req_rd_en[k]),
       .rd_data  (req_data[k]),
       .rd_empty (req_empty[k])
@@ -490,12 +508,12 @@ module svm_top
 
     cdc_fifo #(.WIDTH(36), .ADDR_BITS(9)) fill_fifo (
       .wr_clk   (sram_clk),
-      .wr_rst_n (sram_rst_n),
+      .wr_rst_n (sram_rst_n[4 + k]),
       .wr_en    (fill_wr_en[k]),
       .wr_data  (fill_data[k]),
       .wr_full  (fill_full[k]),
       .rd_clk   (warp_clk),
-      .rd_rst_n (warp_rst_n),
+      .rd_rst_n (warp_rst_n[1 + k]),
       .rd_en    (fill_rd_en[k]),
       .rd_data  (fill_rd_data[k]),
       .rd_empty (fill_empty[k])
@@ -503,28 +521,28 @@ module svm_top
 
     cdc_handshake #(.WIDTH($bits(strip_msg_t))) need_crossing (
       .src_clk   (pix_clk),
-      .src_por_n (pix_por_n),
-      .src_rst_n (pix_rst_n),
+      .src_por_n (pix_por_n[1]),
+      .src_rst_n (pix_rst_n[1]),
       .src_send  (need_send[k]),
       .src_data  (need_pix[k]),
       .src_busy  (need_busy[k]),
       .dst_clk   (warp_clk),
-      .dst_por_n (warp_por_n),
-      .dst_rst_n (warp_rst_n),
+      .dst_por_n (warp_por_n[1 + k]),
+      .dst_rst_n (warp_rst_n[1 + k]),
       .dst_valid (need_valid[k]),
       .dst_data  (need_warp[k])
     );
 
     cdc_handshake #(.WIDTH($bits(strip_msg_t))) done_crossing (
       .src_clk   (warp_clk),
-      .src_por_n (warp_por_n),
-      .src_rst_n (warp_rst_n),
+      .src_por_n (warp_por_n[1 + k]),
+      .src_rst_n (warp_rst_n[1 + k]),
       .src_send  (done_send[k]),
       .src_data  (done_warp[k]),
       .src_busy  (done_busy[k]),
       .dst_clk   (pix_clk),
-      .dst_por_n (pix_por_n),
-      .dst_rst_n (pix_rst_n),
+      .dst_por_n (pix_por_n[1]),
+      .dst_rst_n (pix_rst_n[1]),
       .dst_valid (done_valid[k]),
       .dst_data  (done_pix[k])
     );
@@ -540,8 +558,8 @@ module svm_top
 
   video_out video_out (
     .clk              (pix_clk),
-    .por_n            (pix_por_n),
-    .rst_n            (pix_rst_n),
+    .por_n            (pix_por_n[0]),
+    .rst_n            (pix_rst_n[0]),
     .setup            (setup_pix),
     .run              (run_pix),
     .warp_clk         (warp_clk),
@@ -574,7 +592,7 @@ module svm_top
 
   top_out_reg #(.WIDTH(27)) video_pads (
     .clk   (pix_clk),
-    .clear (~pix_por_n),
+    .clear (pix_pad_clear[4:1]),
     .d     ({vid_r_d, vid_g_d, vid_b_d, vid_de_d, vid_hsync_d, vid_vsync_d}),
     .pad   ({vid_r, vid_g, vid_b, vid_de, vid_hsync, vid_vsync})
   );
@@ -589,14 +607,14 @@ module svm_top
 
   cdc_handshake #(.WIDTH(8)) event_to_pingpong (
     .src_clk   (pix_clk),
-    .src_por_n (pix_por_n),
-    .src_rst_n (pix_rst_n),
+    .src_por_n (pix_por_n[0]),
+    .src_rst_n (pix_rst_n[0]),
     .src_send  (event_send & ~event_busy),
     .src_data  (event_frame),
     .src_busy  (event_pp_busy),
     .dst_clk   (sram_clk),
-    .dst_por_n (sram_por_n),
-    .dst_rst_n (sram_rst_n),
+    .dst_por_n (sram_por_n[0]),
+    .dst_rst_n (sram_rst_n[2]),
     .dst_valid (event_pp_valid),
     .dst_data  (event_pp_frame)
   );
@@ -606,8 +624,8 @@ module svm_top
 
   cdc_handshake #(.WIDTH(8)) event_to_regbank (
     .src_clk   (pix_clk),
-    .src_por_n (pix_por_n),
-    .src_rst_n (pix_rst_n),
+    .src_por_n (pix_por_n[0]),
+    .src_rst_n (pix_rst_n[0]),
     .src_send  (event_send & ~event_busy),
     .src_data  (event_frame),
     .src_busy  (event_reg_busy),
@@ -626,22 +644,22 @@ module svm_top
     .src_data  (go_frame),
     .src_busy  (go_busy),
     .dst_clk   (warp_clk),
-    .dst_por_n (warp_por_n),
-    .dst_rst_n (warp_rst_n),
+    .dst_por_n (warp_por_n[0]),
+    .dst_rst_n (warp_rst_n[0]),
     .dst_valid (go_valid),
     .dst_data  (go_frame_warp)
   );
 
   cdc_handshake #(.WIDTH(12)) swap_done_to_frame_setup (
     .src_clk   (sram_clk),
-    .src_por_n (sram_por_n),
-    .src_rst_n (sram_rst_n),
+    .src_por_n (sram_por_n[0]),
+    .src_rst_n (sram_rst_n[2]),
     .src_send  (swap_done_send),
     .src_data  ({swap_done_frame, swap_done_complete}),
     .src_busy  (swap_done_busy),
     .dst_clk   (warp_clk),
-    .dst_por_n (warp_por_n),
-    .dst_rst_n (warp_rst_n),
+    .dst_por_n (warp_por_n[0]),
+    .dst_rst_n (warp_rst_n[0]),
     .dst_valid (swap_done_valid),
     .dst_data  ({swap_done_frame_warp, swap_done_complete_warp})
   );
@@ -652,8 +670,8 @@ module svm_top
 
   cdc_handshake #(.WIDTH(36)) status_to_regbank (
     .src_clk   (sram_clk),
-    .src_por_n (sram_por_n),
-    .src_rst_n (sram_rst_n),
+    .src_por_n (sram_por_n[0]),
+    .src_rst_n (sram_rst_n[2]),
     .src_send  (status_send),
     .src_data  ({status_complete, status_parity_a, status_parity_b}),
     .src_busy  (status_busy),
@@ -673,8 +691,8 @@ module svm_top
 
   cdc_handshake #(.WIDTH(16)) underflow_to_regbank (
     .src_clk   (pix_clk),
-    .src_por_n (pix_por_n),
-    .src_rst_n (pix_rst_n),
+    .src_por_n (pix_por_n[0]),
+    .src_rst_n (pix_rst_n[0]),
     .src_send  (underflow_send),
     .src_data  ({underflow_frame, underflow_strips}),
     .src_busy  (underflow_busy),
@@ -687,14 +705,14 @@ module svm_top
 
   cdc_handshake #(.WIDTH($bits(overlay_t))) overlay_to_video (
     .src_clk   (warp_clk),
-    .src_por_n (warp_por_n),
-    .src_rst_n (warp_rst_n),
+    .src_por_n (warp_por_n[0]),
+    .src_rst_n (warp_rst_n[0]),
     .src_send  (overlay_send),
     .src_data  (overlay),
     .src_busy  (overlay_busy),
     .dst_clk   (pix_clk),
-    .dst_por_n (pix_por_n),
-    .dst_rst_n (pix_rst_n),
+    .dst_por_n (pix_por_n[0]),
+    .dst_rst_n (pix_rst_n[0]),
     .dst_valid (overlay_valid),
     .dst_data  (overlay_pix)
   );

@@ -27,13 +27,13 @@ module svm_top (
   logic [26:0] video;
   always_ff @(posedge pix_clk) video <= {video[25:0], ^acc_s};
   top_out_reg #(.WIDTH(4)) trigger_pads (.clk(pix_clk), .clear(~pix_por_n), .d(video[3:0]), .pad(cam_trigger));
-  top_out_reg #(.WIDTH(27)) video_pads (.clk(pix_clk), .clear(~pix_por_n), .d(video), .pad({vid_r, vid_g, vid_b, vid_de, vid_hsync, vid_vsync}));
+  top_out_reg #(.WIDTH(27)) video_pads (.clk(pix_clk), .clear({4{~pix_por_n}}), .d(video), .pad({vid_r, vid_g, vid_b, vid_de, vid_hsync, vid_vsync}));
   top_clk_out #(.INVERT(1'b1)) video_clock (.clk(pix_clk), .pad(vid_clk));
   logic [35:0] dq_i, dq_o;
   logic [23:0] ctl;
   always_ff @(posedge sram_clk) begin dq_o <= {dq_o[34:0], ^dq_i}; ctl <= dq_o[23:0]; end
-  top_out_reg #(.WIDTH(24), .SET(24'h000006)) sram_a_control_pads (.clk(sram_clk), .clear(~sram_por_n), .d(ctl),
+  top_out_reg #(.WIDTH(24), .SET(24'h000006)) sram_a_control_pads (.clk(sram_clk), .clear({3{~sram_por_n}}), .d(ctl),
     .pad({sram_a_addr, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n}));
-  top_sram_dq sram_a_dq_pads (.clk(sram_clk), .clear(~sram_por_n), .dq_o(dq_o), .dq_oe(dq_o[35]), .dq_i(dq_i), .pad(sram_a_dq));
+  top_sram_dq sram_a_dq_pads (.clk(sram_clk), .clear({5{~sram_por_n}}), .dq_o(dq_o), .dq_oe(dq_o[35]), .dq_i(dq_i), .pad(sram_a_dq));
   top_clk_out sram_a_clock (.clk(sram_clk_ph), .pad(sram_a_clk));
 endmodule

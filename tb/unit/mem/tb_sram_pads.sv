@@ -46,12 +46,12 @@ module tb_sram_pads #(
 
   top_out_reg #(.WIDTH(24), .SET(24'h000006)) control_pads (
     .clk   (clk),
-    .clear (clear),
+    .clear ({3{clear}}),
     .d     ({pad_addr, pad_ce_n, pad_we_n, pad_adv_ld_n}),
     .pad   ({sram_addr, sram_ce_n, sram_we_n, sram_adv_ld_n})
   );
 
-  top_sram_dq dq_pads (.clk(clk), .clear(clear), .dq_o(pad_dq_o), .dq_oe(pad_dq_oe), .dq_i(pad_dq_i), .pad(sram_dq));
+  top_sram_dq dq_pads (.clk(clk), .clear({5{clear}}), .dq_o(pad_dq_o), .dq_oe(pad_dq_oe), .dq_i(pad_dq_i), .pad(sram_dq));
   top_clk_out clock_pad (.clk(clk_phase), .pad(sram_clk));
 
   nobl_sram #(.NAME("sram")) sram (.clk(sram_clk), .addr(sram_addr), .dq(sram_dq), .ce_n(sram_ce_n),
