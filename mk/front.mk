@@ -38,9 +38,10 @@ front-test: $(FRONT_BUILD)/sim1/front_test $(FRONT_BUILD)/sim2/front_test
 	done
 
 # lane wrapper against the stand-ins, one lane of each type
-$(FRONT_BUILD)/lane_sim%/lane_test: $(FRONT_RTL) rtl/lane.sv $(FRONT_STUBS) tb/unit/front/lane_test.cpp
+$(FRONT_BUILD)/lane_sim%/lane_test: $(FRONT_RTL) rtl/lane.sv $(FRONT_STUBS) tb/unit/front/lane_test.cpp mk/front.mk
 	mkdir -p $(@D)
-	verilator --cc --exe --build -j 4 -Wno-fatal -GLANE=$* -O3 -CFLAGS "-O2 -std=c++17 -DLANE_INDEX=$*" \
+	verilator --cc --exe --build -j 4 -Wno-fatal -GLANE=$* -O3 --public-flat-rw \
+	  -CFLAGS "-O2 -std=c++17 -DLANE_INDEX=$*" \
 	  --Mdir $(@D) --top-module lane -o lane_test \
 	  $(FRONT_RTL) rtl/lane.sv $(FRONT_STUBS) $(abspath tb/unit/front/lane_test.cpp)
 

@@ -18,7 +18,7 @@ struct CacheShape {
   int parked_samples = 128;    // latency FIFO
   int request_latency = 9;     // lane cycles from allocation until the tile server can start the tile
   int fill_latency = 18;       // lane cycles from the last word leaving the SRAM queue to the pop it allows
-  int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
+  int front_cycles = 44;       // ray_gen issue to C2 after a start, a seek or a held strip
   int tail_cycles = 37;        // pop from the latency FIFO to the ring write
 };
 
@@ -27,7 +27,7 @@ struct RaceClocks {
   double tile_words_per_second = 0.75 * 0.70 * 125e6;  // shared by the four lanes
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;
-  double setup_seconds = 3983 / (0.75 * 90e6);  // go to lane_start in frame_setup
+  double setup_seconds = 3984 / (0.75 * 90e6);  // go to lane_start in frame_setup
   double message_seconds = 0.2e-6;              // a done or need message through its handshake
   std::array<int, 4> table_cycles = {228, 228, 475, 475};  // ray_gen setup and seek to strip 0 after start
   std::array<int, 4> strip_change_cycles = {27, 27, 53, 53};  // ray_gen rare step into the next strip

@@ -150,14 +150,28 @@ module cdc_fifo #(
   // is low and the first word takes one cycle more.
   /* verilator lint_off PROCASSINIT */
   logic             ram_valid = 1'b0;
+  logic             ahead     = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [WIDTH-1:0] ram_word;
   logic             fetch, load, consume;
 
+  // The memory holds an unread word when ahead is set. It compares the
+  // pointer after this cycle's fetch with a write pointer one cycle older, so
+  // the fetch starts from flops only. The older write pointer can only show
+  // fewer words, and a clear keeps the port blocked for longer than the extra
+  // cycle.
+  logic ahead_if_step, ahead_if_hold;
+
+  assign ahead_if_step = rd_gray_step != wr_gray_sync;
+  assign ahead_if_hold = rd_gray != wr_gray_sync;
+
+  always_ff @(posedge rd_clk)
+    ahead <= fetch ? ahead_if_step : ahead_if_hold;
+
   assign rd_empty = !held || rd_block;
   assign consume  = rd_en && held && !rd_block;
   assign load     = !rd_block && ram_valid && (!held || rd_en);
-  assign fetch    = !rd_block && rd_gray != wr_gray_sync && (!ram_valid || !held || rd_en);
+  assign fetch    = !rd_block && ahead && (!ram_valid || !held || rd_en);
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin

@@ -50,6 +50,26 @@ module frame_setup
   localparam int QBITS = 34;
   localparam logic [2:0] WRC_SHIFT_INDEX = 3'd1;
 
+  // go arrival
+  // The go message arrives from a crossing across the die, so it is registered
+  // here first. The registered go clears the sequencer, the stages and the
+  // hand-off, and it is kept in one copy per group of loads, each loaded from
+  // go_valid, so that no single flop drives the whole unit.
+  localparam int GO_SEQUENCE = 0, GO_EARLY = 1, GO_LATE = 2, GO_HANDOFF = 3, GO_COPIES = 4;
+
+  logic [GO_COPIES-1:0] go_copy;
+  logic [7:0]           go_frame_q;
+
+  for (genvar g = 0; g < GO_COPIES; g++) begin : go_copies
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) go_copy[g] <= 1'b0;
+      else        go_copy[g] <= go_valid;
+  end
+
+  always_ff @(posedge clk)
+    go_frame_q <= go_frame;
+
   // sequencing
   logic        running;
   logic [11:0] pc;
@@ -95,7 +115,7 @@ module frame_setup
       fetched_rom <= 1'b0;
       fetched     <= 1'b0;
       nop_left    <= '0;
-    end else if (go_valid) begin
+    end else if (go_copy[GO_SEQUENCE]) begin
       running     <= 1'b1;
       pc          <= '0;
       fetched_rom <= 1'b0;
@@ -126,26 +146,32 @@ module frame_setup
       o_stage  <= '0;
       x1_stage <= '0;
       x2_stage <= '0;
-      x3_stage <= '0;
-      x4_stage <= '0;
-      x5_stage <= '0;
-    end else if (go_valid) begin
+    end else if (go_copy[GO_EARLY]) begin
       o_stage  <= '0;
       x1_stage <= '0;
       x2_stage <= '0;
-      x3_stage <= '0;
-      x4_stage <= '0;
-      x5_stage <= '0;
     end else begin
       o_stage  <= '{valid: issue, op: i_op, dst: i_dst, imm: i_imm};
       x1_stage <= o_stage;
       x2_stage <= x1_stage;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      x3_stage <= '0;
+      x4_stage <= '0;
+      x5_stage <= '0;
+    end else if (go_copy[GO_LATE]) begin
+      x3_stage <= '0;
+      x4_stage <= '0;
+      x5_stage <= '0;
+    end else begin
       x3_stage <= x2_stage;
       x4_stage <= x3_stage;
       x5_stage <= x4_stage;
     end
 
-  logic x1_divh, x1_divs, x1_divr, x2_divh, x2_scl, x4_mul, x4_trig, x5_wrc, x5_wro;
+  logic x1_divh, x1_divs, x1_divr, x2_divh, x2_scl, x4_mul, x4_trig;
 
   assign x1_divh = x1_stage.valid && x1_stage.op == OP_DIVH;
   assign x1_divs = x1_stage.valid && x1_stage.op == OP_DIVS;
@@ -154,14 +180,33 @@ module frame_setup
   assign x2_scl  = x2_stage.valid && x2_stage.op == OP_SCL;
   assign x4_mul  = x4_stage.valid && x4_stage.op inside {OP_MUL, OP_WRC};
   assign x4_trig = x4_stage.valid && x4_stage.op inside {OP_SIN, OP_COS};
-  assign x5_wrc  = x5_stage.valid && x5_stage.op == OP_WRC && !go_valid;
-  assign x5_wro  = x5_stage.valid && x5_stage.op == OP_WRO && !go_valid;
+
+  // Writes of the x5 stage are decoded a cycle early into flops. A write is
+  // dropped when go arrives in its cycle or the one before, which is exactly
+  // when the x5 stage would be cleared or the registered go would block it.
+  logic x4_keep, x4_wrc, x4_wro;
+  logic x5_wrc, x5_wro, wb_we;
+
+  assign x4_keep = x4_stage.valid && !go_copy[GO_LATE] && !go_valid;
+  assign x4_wrc  = x4_keep && x4_stage.op == OP_WRC;
+  assign x4_wro  = x4_keep && x4_stage.op == OP_WRO;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      x5_wrc <= 1'b0;
+      x5_wro <= 1'b0;
+      wb_we  <= 1'b0;
+    end else begin
+      x5_wrc <= x4_wrc;
+      x5_wro <= x4_wro;
+      wb_we  <= x4_keep && x4_stage.dst != 8'd0 &&
+                !(x4_stage.op inside {OP_DIVH, OP_DIVS, OP_WRC, OP_WRO});
+    end
 
   // register file, one EBR copy per read port
   logic [47:0] regs_a [256];
   logic [47:0] regs_b [256];
   logic [47:0] rf_a, rf_b;
-  logic        wb_we;
   logic [47:0] result;
 
   always_ff @(posedge clk) begin
@@ -423,7 +468,7 @@ module frame_setup
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       div_count <= '0;
-    else if (go_valid)
+    else if (go_copy[GO_SEQUENCE])
       div_count <= '0;
     else if (x1_divs)
       div_count <= x1_stage.dst[5:0];
@@ -459,8 +504,6 @@ module frame_setup
   logic [3:0] enable_bits;
 
   assign result = x5_alu | x5_mul | x5_trig | x5_misc;
-  assign wb_we  = x5_stage.valid && x5_stage.dst != 8'd0 && !go_valid &&
-                  !(x5_stage.op inside {OP_DIVH, OP_DIVS, OP_WRC, OP_WRO});
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -542,8 +585,8 @@ module frame_setup
         swap_complete <= swap_done_complete;
       end
 
-      if (go_valid) begin
-        frame           <= go_frame;
+      if (go_copy[GO_HANDOFF]) begin
+        frame           <= go_frame_q;
         draining        <= 1'b1;
         pending_overlay <= 1'b0;
         pending_start   <= 1'b0;
@@ -567,7 +610,7 @@ module frame_setup
     end
 
   logic unused;
-  assign unused = ^{por_n, x5_stage.imm[6:4], setup, pp00[35:34], pp21[35:32], op_b[47:35], i_a[7:2],
+  assign unused = ^{por_n, x5_stage.op, x5_stage.imm[6:4], setup, pp00[35:34], pp21[35:32], op_b[47:35], i_a[7:2],
                     x2_sum[48], x4_first[13:0], x4_second[17:0], product[83:78]};
 
 endmodule

@@ -10,7 +10,7 @@ module front_divide #(
   localparam int STAGES = (Q_BITS + 1) / 2
 ) (
   input  logic              clk,
-  input  logic              en,
+  input  logic [STAGES-1:0] en,
   input  logic [WIDTH-1:0]  remainder_in,
   input  logic [WIDTH-1:0]  divisor_in,
   output logic [Q_BITS-1:0] quotient
@@ -45,7 +45,7 @@ module front_divide #(
     end
 
     always_ff @(posedge clk)
-      if (en) begin
+      if (en[s]) begin
         remainder[s+1] <= rem_next;
         divisor[s+1]   <= divisor[s];
         partial[s+1]   <= q_next;

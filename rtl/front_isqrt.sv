@@ -5,7 +5,7 @@ module front_isqrt #(
   localparam int STAGES   = (ROOT_BITS + 1) / 2
 ) (
   input  logic                 clk,
-  input  logic                 en,
+  input  logic [STAGES-1:0]    en,
   input  logic [IN_WIDTH-1:0]  value,
   output logic [ROOT_BITS-1:0] root
 );
@@ -46,7 +46,7 @@ module front_isqrt #(
     end
 
     always_ff @(posedge clk)
-      if (en) begin
+      if (en[s]) begin
         rest[s+1]      <= rest[s] << (2 * STEPS);
         remainder[s+1] <= rem_at[STEPS];
         partial[s+1]   <= root_at[STEPS];

@@ -13,7 +13,7 @@ module front_mul #(
                                                                   : ADD_WIDTH + 17) + 1
 ) (
   input  logic                        clk,
-  input  logic                        en,
+  input  logic [2:0]                  en,
   input  logic signed [A_WIDTH-1:0]   a,
   input  logic        [B_WIDTH-1:0]   b,
   input  logic signed [ADD_WIDTH-1:0] addend,
@@ -38,21 +38,23 @@ module front_mul #(
 
   // low part
   always_ff @(posedge clk)
-    if (en) begin
+    if (en[0]) begin
       low_1    <= a_low * b_ext;
-      low_2    <= low_1;
       addend_1 <= addend;
     end
+
+  always_ff @(posedge clk)
+    if (en[1]) low_2 <= low_1;
 
   // high part
   if (HIGH_DSP) begin : g_high_dsp
     logic signed [HI_WIDTH-1:0] high_1;
 
     always_ff @(posedge clk)
-      if (en) begin
-        high_1 <= HI_WIDTH'(a_high * b_ext);
-        high_2 <= high_1 + HI_WIDTH'(addend_1);
-      end
+      if (en[0]) high_1 <= HI_WIDTH'(a_high * b_ext);
+
+    always_ff @(posedge clk)
+      if (en[1]) high_2 <= high_1 + HI_WIDTH'(addend_1);
   end else begin : g_high_lut
     logic signed [HI_WIDTH-1:0] pair_1 [PAIRS];
     logic signed [HI_WIDTH-1:0] term   [2*PAIRS];
@@ -72,10 +74,11 @@ module front_mul #(
     end
 
     always_ff @(posedge clk)
-      if (en) begin
+      if (en[0])
         for (int j = 0; j < PAIRS; j++) pair_1[j] <= term[2*j] + term[2*j+1];
-        high_2 <= sum;
-      end
+
+    always_ff @(posedge clk)
+      if (en[1]) high_2 <= sum;
   end
 
   // The low product has at most 17 + B_WIDTH bits, so narrowing it is exact.
@@ -86,6 +89,6 @@ module front_mul #(
   assign low_sum = low_2;
 
   always_ff @(posedge clk)
-    if (en) p <= P_WIDTH'(low_sum) + (P_WIDTH'(high_2) <<< 17);
+    if (en[2]) p <= P_WIDTH'(low_sum) + (P_WIDTH'(high_2) <<< 17);
 
 endmodule

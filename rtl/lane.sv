@@ -47,21 +47,29 @@ module lane
   // constant bus and start, one register stage at the lane
   // The bus is broadcast from frame_setup to all four lanes across the die, so
   // every lane takes it through its own register. Start is delayed alike to
-  // keep it behind the last constant write.
-  logic        const_we_q, start_q;
+  // keep it behind the last constant write. These registers carry keep,
+  // because synthesis would otherwise merge the identical copies of the four
+  // lanes into one. Start has one more copy each for ray_gen and tile_cache.
+  logic        const_we_q, start_q, start_rays_q, start_cache_q;
   logic [3:0]  const_lanes_q, frame_tag_q, cam_valid_q;
   logic [7:0]  const_addr_q;
   logic [47:0] const_data_q;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      const_we_q <= 1'b0;
-      start_q    <= 1'b0;
+      const_we_q    <= 1'b0;
+      start_q       <= 1'b0;
+      start_rays_q  <= 1'b0;
+      start_cache_q <= 1'b0;
     end else begin
-      const_we_q <= const_we;
-      start_q    <= start;
+      const_we_q    <= const_we;
+      start_q       <= start;
+      start_rays_q  <= start;
+      start_cache_q <= start;
     end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     const_lanes_q <= const_lanes;
     const_addr_q  <= const_addr;
@@ -123,7 +131,9 @@ module lane
   proj_sample_t projected;
   tap_sample_t  taps;
   lane_pixel_t  pixel;
+  ray_sample_t  ray_held;
   logic         ray_valid, ray_ready, ray_busy;
+  logic         held_valid, held_ready;
   logic         proj_valid, proj_ready;
   logic         taps_valid;
   logic         pixel_valid;
@@ -132,21 +142,52 @@ module lane
   ray_gen #(.PLANES(LANE < 2 ? 1 : 2)) rays (
     .clk, .rst_n,
     .const_we(const_hit), .const_addr(const_addr_q), .const_data(const_data_q),
-    .start(start_q), .need_known, .need_strip,
+    .start(start_rays_q), .need_known, .need_strip,
     .out_valid(ray_valid), .out_ready(ray_ready), .out_sample(ray),
     .busy(ray_busy)
   );
 
+  // two-entry buffer with a registered ready
+  // ray_gen hangs all its enables on out_ready. Taking it from a flop here
+  // rather than from project's enable keeps that net inside ray_gen. The
+  // buffer passes one sample a cycle while project keeps up.
+  ray_sample_t held [2];
+  logic        held_head, held_tail;
+  logic [1:0]  held_count, held_count_next;
+  logic        held_push, held_pop;
+
+  assign held_push       = ray_valid && ray_ready;
+  assign held_pop        = held_valid && held_ready;
+  assign held_valid      = held_count != 0;
+  assign ray_held        = held[held_head];
+  assign held_count_next = held_count + 2'(held_push) - 2'(held_pop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ray_ready  <= 1'b0;
+      held_head  <= 1'b0;
+      held_tail  <= 1'b0;
+      held_count <= '0;
+    end else begin
+      ray_ready  <= held_count_next != 2'd2;
+      held_count <= held_count_next;
+      if (held_push) held_tail <= !held_tail;
+      if (held_pop)  held_head <= !held_head;
+    end
+
+  always_ff @(posedge clk)
+    if (held_push) held[held_tail] <= ray;
+
   project projection (
     .clk, .rst_n,
     .const_we(const_hit), .const_addr(const_addr_q), .const_data(const_data_q),
-    .in_valid(ray_valid), .in_ready(ray_ready), .in_sample(ray),
+    .in_valid(held_valid), .in_ready(held_ready), .in_sample(ray_held),
     .out_valid(proj_valid), .out_ready(proj_ready), .out_sample(projected)
   );
 
   tile_cache cache (
     .clk, .por_n, .rst_n,
-    .frame_start(start_q), .frame_tag(frame_tag_q), .cam_valid(cam_valid_q),
+    .frame_start(start_cache_q), .frame_tag(frame_tag_q), .cam_valid(cam_valid_q),
     .in_valid(proj_valid), .in_ready(proj_ready), .in_sample(projected),
     .out_valid(taps_valid), .out_sample(taps),
     .req_wr_en, .req_wr_data, .req_full,
@@ -267,6 +308,6 @@ module lane
     else if (strip_end_q) done_pending <= 1'b1;
     else if (done_send)   done_pending <= 1'b0;
 
-  assign busy = ray_busy || in_flight != 0;
+  assign busy = ray_busy || held_valid || in_flight != 0;
 
 endmodule

@@ -4,8 +4,8 @@
 // one of Z, reciprocal by exact division, normalized coordinates, cone test,
 // radial polynomial, intrinsics and image bounds, with the weight path (exact
 // square root and division) beside the polynomial. All stages move on one
-// registered enable, which only drops when the small output queue fills
-// because tile_cache stalls. Fields that the record only needs for in-range
+// registered enable, held in many identical flops, which only drops when the
+// small output queue fills because tile_cache stalls. Fields that the record only needs for in-range
 // samples (ui, vi, fx, fy, w) are exact whenever the sample is in its cone.
 module project
   import svm_pkg::*;
@@ -63,8 +63,19 @@ module project
     if (const_we && const_addr == 8'(LC_CAM_HEIGHT)) cam_height <= const_data[9:0];
   end
 
-  // pipeline enable and output queue
-  logic                 advance;
+  // pipeline enable copies, one per group of at most about 64 loads
+  // All copies load the same value and reset alike, so they agree on every
+  // cycle. The keep attribute stops synthesis from merging them back into one
+  // flop whose net would span the whole pipeline.
+  localparam int E_CONTROL = 0, E_INPUT_X = 1, E_INPUT_YZ = 2, E_SHIFT = 3, E_WINDOW = 4,
+                 E_RECIP = 5, E_XM = 14, E_XM_12 = 15, E_XN = 16, E_YN = 19,
+                 E_CLAMP = 22, E_SQUARE = 23, E_CONE = 24, E_CAM = 25, E_SIDE = 26,
+                 E_SIDE_34 = 27, E_H2_IN = 28, E_H2 = 29, E_H1_IN = 32, E_H1 = 33,
+                 E_POLY = 36, E_XC = 37, E_XD = 38, E_YD = 41, E_U = 44, E_V = 47,
+                 E_ROOT = 50, E_WEIGHT = 59, E_RESULT = 67, GROUPS = 68;
+
+  logic [GROUPS-1:0]    advance_copy;
+  logic                 advance, advance_next;
   logic [LATENCY:1]     valid;
   proj_sample_t         result;
   (* ram_style = "distributed" *)
@@ -73,6 +84,7 @@ module project
   logic [2:0]           queue_count, queue_count_next;
   logic                 push, pop;
 
+  assign advance   = advance_copy[E_CONTROL];
   assign in_ready  = advance;
   assign push      = advance && valid[LATENCY];
   assign pop       = out_valid && out_ready;
@@ -82,15 +94,22 @@ module project
 
   // The enable is registered and only allows a push while the queue keeps
   // one free entry, so the large fanout never sees tile_cache's ready.
+  assign advance_next = queue_count_next < 3'd4;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : enable_copies
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) advance_copy[g] <= 1'b0;
+      else        advance_copy[g] <= advance_next;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      advance     <= 1'b0;
       valid       <= '0;
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      advance     <= queue_count_next < 3'd4;
       queue_count <= queue_count_next;
       if (advance) valid <= {valid[LATENCY-1:1], in_valid};
       if (push) queue_tail <= queue_tail + 2'd1;
@@ -105,10 +124,14 @@ module project
   logic signed [40:0] x_1, y_1, z_1;
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_INPUT_X]) begin
       side_1 <= '{cam: in_sample.cam, first: in_sample.first, last: in_sample.last,
                   none: in_sample.none, col: in_sample.col, line: in_sample.line};
       x_1 <= in_sample.x[47:7];
+    end
+
+  always_ff @(posedge clk)
+    if (advance_copy[E_INPUT_YZ]) begin
       y_1 <= in_sample.y[47:7];
       z_1 <= in_sample.z[47:7];
     end
@@ -139,7 +162,7 @@ module project
   end
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_SHIFT]) begin
       offset_2 <= offset;
       x_over_2 <= |((x_1[39:21] ^ {19{x_1[40]}}) & above);
       y_over_2 <= |((y_1[39:21] ^ {19{y_1[40]}}) & above);
@@ -168,7 +191,7 @@ module project
   endfunction
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_WINDOW]) begin
       xm_3 <= saturate(x_over_2, x_2[40], x_window[21:0]);
       ym_3 <= saturate(y_over_2, y_2[40], y_window[21:0]);
       zm_3 <= z_window[17:0];
@@ -180,7 +203,7 @@ module project
   logic [16:0] recip_12;
 
   front_divide #(.WIDTH(18), .Q_BITS(17), .FILL(1'b1)) reciprocal (
-    .clk, .en(advance), .remainder_in(~zm_3), .divisor_in(zm_3), .quotient(recip_12)
+    .clk, .en(advance_copy[E_RECIP +: 9]), .remainder_in(~zm_3), .divisor_in(zm_3), .quotient(recip_12)
   );
 
   // The last stage of each delay that feeds a multiplier is a flip-flop,
@@ -188,10 +211,10 @@ module project
   logic signed [21:0] xm_11, ym_11, xm_12, ym_12;
 
   front_delay #(.WIDTH(44), .DEPTH(8)) xm_delay (
-    .clk, .en(advance), .d({xm_3, ym_3}), .q({xm_11, ym_11})
+    .clk, .en(advance_copy[E_XM]), .d({xm_3, ym_3}), .q({xm_11, ym_11})
   );
   front_delay #(.WIDTH(44), .DEPTH(1)) xm_delay_12 (
-    .clk, .en(advance), .d({xm_11, ym_11}), .q({xm_12, ym_12})
+    .clk, .en(advance_copy[E_XM_12]), .d({xm_11, ym_11}), .q({xm_12, ym_12})
   );
 
   // stages 13 to 15: xn = Xm * R >> 18, with R = 2**17 + R'
@@ -201,10 +224,10 @@ module project
   logic signed [21:0] xn_15, yn_15;
 
   front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22), .HIGH_DSP(1)) xn_mul (
-    .clk, .en(advance), .a(xm_12), .b(recip_12), .addend(xm_12), .p(xn_full_15)
+    .clk, .en(advance_copy[E_XN +: 3]), .a(xm_12), .b(recip_12), .addend(xm_12), .p(xn_full_15)
   );
   front_mul #(.A_WIDTH(22), .B_WIDTH(17), .ADD_WIDTH(22), .HIGH_DSP(1)) yn_mul (
-    .clk, .en(advance), .a(ym_12), .b(recip_12), .addend(ym_12), .p(yn_full_15)
+    .clk, .en(advance_copy[E_YN +: 3]), .a(ym_12), .b(recip_12), .addend(ym_12), .p(yn_full_15)
   );
 
   assign xn_15 = xn_full_15[39:18];
@@ -224,7 +247,7 @@ module project
   endfunction
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_CLAMP]) begin
       xs_16 <= clamp18(xn_15[21:3]);
       ys_16 <= clamp18(yn_15[21:3]);
       xc_16 <= xn_15[20:0];
@@ -235,7 +258,7 @@ module project
   logic [35:0] sqx_17, sqy_17;
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_SQUARE]) begin
       sqx_17 <= 36'(xs_16 * xs_16);
       sqy_17 <= 36'(ys_16 * ys_16);
     end
@@ -249,7 +272,7 @@ module project
   assign square_sum = {1'b0, sqx_17} + {1'b0, sqy_17};
 
   always_ff @(posedge clk)
-    if (advance) r2q_18 <= square_sum[35:13];
+    if (advance_copy[E_CONE]) r2q_18 <= square_sum[35:13];
 
   // Only the camera is needed where constants are read, so it has its own
   // chain and the other side fields wait in a few 16-entry delays.
@@ -258,28 +281,28 @@ module project
   logic       in_cone_19, in_cone_34, in_cone_35;
 
   front_delay #(.WIDTH(2), .DEPTH(15)) cam_delay_16 (
-    .clk, .en(advance), .d(side_1.cam), .q(cam_16));
+    .clk, .en(advance_copy[E_CAM]), .d(side_1.cam), .q(cam_16));
   front_delay #(.WIDTH(2), .DEPTH(2)) cam_delay_18 (
-    .clk, .en(advance), .d(cam_16), .q(cam_18));
+    .clk, .en(advance_copy[E_CAM]), .d(cam_16), .q(cam_18));
   front_delay #(.WIDTH(2), .DEPTH(1)) cam_delay_19 (
-    .clk, .en(advance), .d(cam_18), .q(cam_19));
+    .clk, .en(advance_copy[E_CAM]), .d(cam_18), .q(cam_19));
   front_delay #(.WIDTH(2), .DEPTH(1)) cam_delay_20 (
-    .clk, .en(advance), .d(cam_19), .q(cam_20));
+    .clk, .en(advance_copy[E_CAM]), .d(cam_19), .q(cam_20));
   front_delay #(.WIDTH(2), .DEPTH(4)) cam_delay_24 (
-    .clk, .en(advance), .d(cam_20), .q(cam_24));
+    .clk, .en(advance_copy[E_CAM]), .d(cam_20), .q(cam_24));
   front_delay #(.WIDTH(2), .DEPTH(7)) cam_delay_31 (
-    .clk, .en(advance), .d(cam_24), .q(cam_31));
+    .clk, .en(advance_copy[E_CAM]), .d(cam_24), .q(cam_31));
   front_delay #(.WIDTH(2), .DEPTH(1)) cam_delay_32 (
-    .clk, .en(advance), .d(cam_31), .q(cam_32));
+    .clk, .en(advance_copy[E_CAM]), .d(cam_31), .q(cam_32));
 
   front_delay #(.WIDTH($bits(side_t)), .DEPTH(15)) side_delay_16 (
-    .clk, .en(advance), .d(side_1), .q(side_16));
+    .clk, .en(advance_copy[E_SIDE]), .d(side_1), .q(side_16));
   front_delay #(.WIDTH($bits(side_t)), .DEPTH(3)) side_delay_19 (
-    .clk, .en(advance), .d(side_16), .q(side_19));
+    .clk, .en(advance_copy[E_SIDE]), .d(side_16), .q(side_19));
   front_delay #(.WIDTH($bits(side_t) + 1), .DEPTH(15)) side_delay_34 (
-    .clk, .en(advance), .d({side_19, in_cone_19}), .q({side_34, in_cone_34}));
+    .clk, .en(advance_copy[E_SIDE_34]), .d({side_19, in_cone_19}), .q({side_34, in_cone_34}));
   front_delay #(.WIDTH($bits(side_t) + 1), .DEPTH(1)) side_delay_35 (
-    .clk, .en(advance), .d({side_34, in_cone_34}), .q({side_35, in_cone_35}));
+    .clk, .en(advance_copy[E_SIDE_34]), .d({side_34, in_cone_34}), .q({side_35, in_cone_35}));
 
   assign intrinsic_cam[R2MAX] = cam_18;
   assign intrinsic_cam[K3]    = cam_19;
@@ -296,7 +319,7 @@ module project
   logic [16:0] r2h_19;
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_CONE]) begin
       in_cone_19 <= r2q_18 <= {4'b0, intrinsic[R2MAX], 3'b0};
       r2h_19     <= r2q_18[18:2];
     end
@@ -305,39 +328,39 @@ module project
   logic signed [33:0] k3_product_20;
 
   always_ff @(posedge clk)
-    if (advance) k3_product_20 <= $signed(intrinsic[K3]) * $signed({1'b0, r2h_19});
+    if (advance_copy[E_H2_IN]) k3_product_20 <= $signed(intrinsic[K3]) * $signed({1'b0, r2h_19});
 
   // stage 21: h2
   logic signed [22:0] h2_21;
 
   always_ff @(posedge clk)
-    if (advance) h2_21 <= 23'(k3_product_20 >>> 11) + 23'($signed({intrinsic[K2], 4'b0}));
+    if (advance_copy[E_H2_IN]) h2_21 <= 23'(k3_product_20 >>> 11) + 23'($signed({intrinsic[K2], 4'b0}));
 
   logic [16:0] r2h_21, r2h_25;
 
   front_delay #(.WIDTH(17), .DEPTH(2)) r2h_delay_21 (
-    .clk, .en(advance), .d(r2h_19), .q(r2h_21));
+    .clk, .en(advance_copy[E_H2_IN]), .d(r2h_19), .q(r2h_21));
   front_delay #(.WIDTH(17), .DEPTH(4)) r2h_delay_25 (
-    .clk, .en(advance), .d(r2h_21), .q(r2h_25));
+    .clk, .en(advance_copy[E_H1_IN]), .d(r2h_21), .q(r2h_25));
 
   // stages 22 to 24: h2 * r2h
   logic signed [40:0] h2_product_24;
 
   front_mul #(.A_WIDTH(23), .B_WIDTH(17), .HIGH_DSP(1)) h2_mul (
-    .clk, .en(advance), .a(h2_21), .b(r2h_21), .addend(1'b0), .p(h2_product_24)
+    .clk, .en(advance_copy[E_H2 +: 3]), .a(h2_21), .b(r2h_21), .addend(1'b0), .p(h2_product_24)
   );
 
   // stage 25: h1
   logic signed [27:0] h1_25;
 
   always_ff @(posedge clk)
-    if (advance) h1_25 <= 28'(h2_product_24 >>> 13) + 28'($signed({intrinsic[K1], 6'b0}));
+    if (advance_copy[E_H1_IN]) h1_25 <= 28'(h2_product_24 >>> 13) + 28'($signed({intrinsic[K1], 6'b0}));
 
   // stages 26 to 28: h1 * r2h
   logic signed [45:0] h1_product_28;
 
   front_mul #(.A_WIDTH(28), .B_WIDTH(17), .HIGH_DSP(1)) h1_mul (
-    .clk, .en(advance), .a(h1_25), .b(r2h_25), .addend(1'b0), .p(h1_product_28)
+    .clk, .en(advance_copy[E_H1 +: 3]), .a(h1_25), .b(r2h_25), .addend(1'b0), .p(h1_product_28)
   );
 
   // stage 29: p saturates to 18 bits
@@ -347,7 +370,7 @@ module project
   assign poly_raw = 29'((33'(h1_product_28 >>> 13) + 33'sd8) >>> 4) + 29'sd65536;
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_POLY]) begin
       if (poly_raw < 0)                  poly_29 <= '0;
       else if (poly_raw > 29'sd262143)   poly_29 <= 18'h3FFFF;
       else                               poly_29 <= poly_raw[17:0];
@@ -356,7 +379,7 @@ module project
   logic signed [20:0] xc_29, yc_29;
 
   front_delay #(.WIDTH(42), .DEPTH(13)) xc_delay (
-    .clk, .en(advance), .d({xc_16, yc_16}), .q({xc_29, yc_29})
+    .clk, .en(advance_copy[E_XC]), .d({xc_16, yc_16}), .q({xc_29, yc_29})
   );
 
   // stages 30 to 32: xd = xn * p >> 16, the top bit of p as a term at 2**17
@@ -366,11 +389,11 @@ module project
   logic signed [22:0] xd_32, yd_32;
 
   front_mul #(.A_WIDTH(21), .B_WIDTH(17), .ADD_WIDTH(21)) xd_mul (
-    .clk, .en(advance), .a(xc_29), .b(poly_29[16:0]),
+    .clk, .en(advance_copy[E_XD +: 3]), .a(xc_29), .b(poly_29[16:0]),
     .addend(poly_29[17] ? xc_29 : 21'sd0), .p(xd_full_32)
   );
   front_mul #(.A_WIDTH(21), .B_WIDTH(17), .ADD_WIDTH(21)) yd_mul (
-    .clk, .en(advance), .a(yc_29), .b(poly_29[16:0]),
+    .clk, .en(advance_copy[E_YD +: 3]), .a(yc_29), .b(poly_29[16:0]),
     .addend(poly_29[17] ? yc_29 : 21'sd0), .p(yd_full_32)
   );
 
@@ -384,11 +407,11 @@ module project
   logic signed [24:0] u_35, v_35;
 
   front_mul #(.A_WIDTH(23), .B_WIDTH(16), .ADD_WIDTH(17), .HIGH_DSP(1)) u_mul (
-    .clk, .en(advance), .a(xd_32), .b(intrinsic[FX]),
+    .clk, .en(advance_copy[E_U +: 3]), .a(xd_32), .b(intrinsic[FX]),
     .addend($signed({1'b0, intrinsic[CX]})), .p(u_full_35)
   );
   front_mul #(.A_WIDTH(23), .B_WIDTH(16), .ADD_WIDTH(17), .HIGH_DSP(1)) v_mul (
-    .clk, .en(advance), .a(yd_32), .b(intrinsic[FY]),
+    .clk, .en(advance_copy[E_V +: 3]), .a(yd_32), .b(intrinsic[FY]),
     .addend($signed({1'b0, intrinsic[CY]})), .p(v_full_35)
   );
 
@@ -400,7 +423,7 @@ module project
   logic [16:0] root_27;
 
   front_isqrt #(.ROOT_BITS(17)) weight_root (
-    .clk, .en(advance), .value({r2q_18[18:0], 15'b0}), .root(root_27)
+    .clk, .en(advance_copy[E_ROOT +: 9]), .value({r2q_18[18:0], 15'b0}), .root(root_27)
   );
 
   // stages 28 to 35: w = 2**26 / max(rq, 2048)
@@ -410,7 +433,7 @@ module project
   assign distance = (root_27[16:11] == 0) ? 17'd2048 : root_27;
 
   front_divide #(.WIDTH(17), .Q_BITS(16), .FILL(1'b0)) weight_divide (
-    .clk, .en(advance), .remainder_in(17'd1024), .divisor_in(distance), .quotient(weight_35)
+    .clk, .en(advance_copy[E_WEIGHT +: 8]), .remainder_in(17'd1024), .divisor_in(distance), .quotient(weight_35)
   );
 
   // stage 36: image bounds and the record
@@ -424,7 +447,7 @@ module project
                     v_35 < $signed({8'b0, v_limit});
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_copy[E_RESULT]) begin
       result.cam      <= side_35.cam;
       result.first    <= side_35.first;
       result.last     <= side_35.last;

@@ -99,16 +99,18 @@ module ray_gen
     end
 
   // control state
-  state_t      state;
-  logic [7:0]  strip;
-  logic [7:0]  target;
-  logic [7:0]  apply_count;
-  logic [1:0]  load_entry;
-  logic [4:0]  load_index;
-  logic        strip_end;
-  logic [8:0]  col;
-  logic [2:0]  line_in_strip;
-  logic        line_last, col_last;
+  state_t      state, state_next;
+  logic [7:0]  strip, strip_next;
+  logic [7:0]  target, target_next;
+  logic [7:0]  apply_count, apply_count_next;
+  logic [1:0]  load_entry, load_entry_next;
+  logic [4:0]  load_index, load_index_next;
+  logic        strip_end, strip_end_next;
+  logic [8:0]  col, col_next;
+  logic [2:0]  line_in_strip, line_in_strip_next;
+  logic        line_last, line_last_next;
+  logic        col_last, col_last_next;
+  logic        strip_fresh_next;
   logic        advance;
   logic        emit;
   logic        flush;
@@ -117,20 +119,28 @@ module ray_gen
   logic        watch_drop;
   logic [8:0]  jump;
 
+  // issue registers read ahead of the issue stage
+  logic        issue_valid, issue_valid_next;
+  logic        issue_last, issue_last_next;
+  logic [2:0]  issue_slot;
+  logic [2:0]  slot_4;
+
   assign jump = {1'b0, need_strip} + 9'd1;
 
   // The strip tests are registered and ignored for one cycle after the strip
   // changes, to keep the compare out of the emit path. A strip that should
   // have been dropped then emits one pixel at most, which the flush removes
   // long before it reaches the issue stage.
-  logic drop_q, may_start_q, strip_fresh;
+  logic drop_q, drop_q_next, may_start_q, strip_fresh;
+
+  assign drop_q_next = need_known && need_strip > strip;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       drop_q      <= 1'b0;
       may_start_q <= 1'b0;
     end else begin
-      drop_q      <= need_known && need_strip > strip;
+      drop_q      <= drop_q_next;
       may_start_q <= need_known ? ({1'b0, strip} <= {1'b0, need_strip} + 9'd2) : (strip <= 8'd1);
     end
 
@@ -257,58 +267,197 @@ module ray_gen
   // into the other increments, value 0 first, in VALUES + 1 cycles.
   logic [47:0] line_step  [VALUES];
   logic [47:0] other_step [VALUES];
-  logic        line_shift, other_shift;
-
-  always_ff @(posedge clk) begin
-    line_shift  <= state == SETUP && setup_step == 5'd3;
-    other_shift <= state == LOAD && load_index != 5'(VALUES);
-  end
-
-  always_ff @(posedge clk) begin
-    if (line_shift) begin
-      line_step[LAST] <= setup_b;
-      for (int v = 0; v < LAST; v++) line_step[v] <= line_step[v+1];
-    end
-    if (other_shift) begin
-      other_step[LAST] <= store_q;
-      for (int v = 0; v < LAST; v++) other_step[v] <= other_step[v+1];
-    end
-  end
 
   // accumulators
   // use_other and step_none are registers, set one cycle ahead of the step
-  // they serve, because they reach every accumulator.
-  logic        use_other;
-  logic        step_none;
-  logic        acc_clear;
-  logic        acc_add;
+  // they serve.
+  logic        use_other, use_other_next;
+  logic        step_none, step_none_next;
   logic [47:0] acc [VALUES];
 
-  assign acc_clear = state == LOAD && load_entry == SEED;
-  assign acc_add   = (emit && !step_none) || state == APPLY;
+  // Every value has its own copies of the step controls, loaded from the
+  // same next-state logic so that all copies agree in every cycle. One flop
+  // for all values would drive about 1,200 pins, and the keep attribute
+  // stops synthesis from merging the copies again.
+  logic [VALUES-1:0] use_other_copy, clear_copy, apply_copy, step_copy;
+  logic [VALUES-1:0] line_shift_copy, other_shift_copy, value_valid, value_last;
+  logic              step_next;
+
+  assign step_next = state_next == RUN && !step_none_next && !(drop_q_next && !strip_fresh_next);
 
   for (genvar v = 0; v < VALUES; v++) begin : g_value
     logic [47:0] sum;
+    logic        add;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        use_other_copy[v] <= 1'b1;
+        clear_copy[v]     <= 1'b0;
+        apply_copy[v]     <= 1'b0;
+        step_copy[v]      <= 1'b0;
+        value_valid[v]    <= 1'b0;
+      end else begin
+        use_other_copy[v] <= use_other_next;
+        clear_copy[v]     <= state_next == LOAD && load_entry_next == SEED;
+        apply_copy[v]     <= state_next == APPLY;
+        step_copy[v]      <= step_next;
+        value_valid[v]    <= issue_valid_next;
+      end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      value_last[v]       <= issue_last_next;
+      line_shift_copy[v]  <= state == SETUP && setup_step == 5'd3;
+      other_shift_copy[v] <= state == LOAD && load_index != 5'(VALUES);
+    end
+
+    if (v == LAST) begin : g_last
+      always_ff @(posedge clk) begin
+        if (line_shift_copy[v])  line_step[v]  <= setup_b;
+        if (other_shift_copy[v]) other_step[v] <= store_q;
+      end
+    end else begin : g_inner
+      always_ff @(posedge clk) begin
+        if (line_shift_copy[v])  line_step[v]  <= line_step[v+1];
+        if (other_shift_copy[v]) other_step[v] <= other_step[v+1];
+      end
+    end
 
     ray_step_add adder (
-      .use_other, .acc(acc[v]), .line_step(line_step[v]), .other_step(other_step[v]), .sum
+      .use_other(use_other_copy[v]), .acc(acc[v]), .line_step(line_step[v]),
+      .other_step(other_step[v]), .sum
     );
 
+    // the step of emit && !step_none, or of a setup add
+    assign add = apply_copy[v] || (step_copy[v] && (!value_valid[v] || (out_ready && value_last[v])));
+
     always_ff @(posedge clk)
-      if (acc_clear)    acc[v] <= '0;
-      else if (acc_add) acc[v] <= sum;
+      if (clear_copy[v]) acc[v] <= '0;
+      else if (add)      acc[v] <= sum;
   end
 
   // walk
-  logic line_last_next, col_last_next;
+  logic line_ends, col_ends;
 
-  assign line_last_next = line_in_strip == 3'd6;
-  assign col_last_next  = line_last ? col + 9'd1 == last_col : col_last;
+  assign line_ends = line_in_strip == 3'd6;
+  assign col_ends  = line_last ? col + 9'd1 == last_col : col_last;
 
   // A seek to strip t loads the seed and adds it once to the cleared values,
   // then, unless t is 0, loads the eight-line step and adds it t times, and
   // finally loads the column step. A strip change loads and adds the strip
   // step and reloads the column step.
+  always_comb begin
+    state_next         = state;
+    strip_next         = strip;
+    target_next        = target;
+    apply_count_next   = apply_count;
+    load_entry_next    = load_entry;
+    load_index_next    = load_index;
+    strip_end_next     = strip_end;
+    col_next           = col;
+    line_in_strip_next = line_in_strip;
+    line_last_next     = line_last;
+    col_last_next      = col_last;
+    strip_fresh_next   = strip_fresh;
+    use_other_next     = use_other;
+    step_none_next     = step_none;
+
+    if (start) begin
+      state_next     = SETUP;
+      target_next    = '0;
+      strip_end_next = 1'b0;
+    end else begin
+      strip_fresh_next = 1'b0;
+      load_index_next  = state == LOAD ? load_index + 5'd1 : '0;
+
+      if (watch_drop && drop && state != RUN && state != WAIT) begin
+        target_next     = jump[7:0];
+        strip_end_next  = 1'b0;
+        state_next      = (jump >= {1'b0, strips}) ? IDLE : LOAD;
+        load_entry_next = SEED;
+        load_index_next = '0;
+      end else
+      case (state)
+        SETUP:
+          if (setup_done) begin
+            state_next      = LOAD;
+            load_entry_next = SEED;
+          end
+        LOAD:
+          if (load_index == 5'(VALUES)) begin
+            use_other_next = 1'b1;
+            case (load_entry)
+              SEED: begin
+                state_next       = APPLY;
+                apply_count_next = 8'd1;
+              end
+              STEP_EIGHT: begin
+                state_next       = APPLY;
+                apply_count_next = target;
+              end
+              STEP_STRIP: begin
+                state_next       = APPLY;
+                apply_count_next = 8'd1;
+              end
+              default: begin
+                state_next       = WAIT;
+                strip_next       = target;
+                strip_fresh_next = 1'b1;
+                strip_end_next   = 1'b0;
+              end
+            endcase
+          end
+        APPLY: begin
+          apply_count_next = apply_count - 8'd1;
+          if (apply_count == 8'd1) begin
+            state_next      = LOAD;
+            load_entry_next = load_entry == SEED && target != 0 ? STEP_EIGHT : STEP_COLUMN;
+          end
+        end
+        WAIT:
+          if (strip >= strips) state_next = IDLE;
+          else if (drop) begin
+            target_next     = jump[7:0];
+            state_next      = (jump >= {1'b0, strips}) ? IDLE : LOAD;
+            load_entry_next = SEED;
+          end else if (may_start) begin
+            state_next         = RUN;
+            col_next           = '0;
+            line_in_strip_next = '0;
+            line_last_next     = 1'b0;
+            col_last_next      = last_col == 0;
+            use_other_next     = 1'b0;
+            step_none_next     = 1'b0;
+          end
+        RUN:
+          if (drop) begin
+            target_next     = jump[7:0];
+            state_next      = (jump >= {1'b0, strips}) ? IDLE : LOAD;
+            load_entry_next = SEED;
+          end else if (emit) begin
+            line_in_strip_next = line_in_strip + 3'd1;
+            line_last_next     = line_ends;
+            col_last_next      = col_ends;
+            use_other_next     = line_ends && !col_ends;
+            step_none_next     = line_ends && col_ends;
+            if (line_last) begin
+              col_next = col + 9'd1;
+              if (col_last) begin
+                strip_next       = strip + 8'd1;
+                strip_fresh_next = 1'b1;
+                target_next      = strip + 8'd1;
+                strip_end_next   = 1'b1;
+                state_next       = LOAD;
+                load_entry_next  = STEP_STRIP;
+              end
+            end
+          end
+        default: ;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state         <= IDLE;
@@ -325,112 +474,42 @@ module ray_gen
       strip_fresh   <= 1'b0;
       use_other     <= 1'b1;
       step_none     <= 1'b0;
-    end else if (start) begin
-      state     <= SETUP;
-      target    <= '0;
-      strip_end <= 1'b0;
     end else begin
-      strip_fresh <= 1'b0;
-      load_index  <= state == LOAD ? load_index + 5'd1 : '0;
-
-      if (watch_drop && drop && state != RUN && state != WAIT) begin
-        target     <= jump[7:0];
-        strip_end  <= 1'b0;
-        state      <= (jump >= {1'b0, strips}) ? IDLE : LOAD;
-        load_entry <= SEED;
-        load_index <= '0;
-      end else
-      case (state)
-        SETUP:
-          if (setup_done) begin
-            state      <= LOAD;
-            load_entry <= SEED;
-          end
-        LOAD:
-          if (load_index == 5'(VALUES)) begin
-            use_other <= 1'b1;
-            case (load_entry)
-              SEED: begin
-                state       <= APPLY;
-                apply_count <= 8'd1;
-              end
-              STEP_EIGHT: begin
-                state       <= APPLY;
-                apply_count <= target;
-              end
-              STEP_STRIP: begin
-                state       <= APPLY;
-                apply_count <= 8'd1;
-              end
-              default: begin
-                state       <= WAIT;
-                strip       <= target;
-                strip_fresh <= 1'b1;
-                strip_end   <= 1'b0;
-              end
-            endcase
-          end
-        APPLY: begin
-          apply_count <= apply_count - 8'd1;
-          if (apply_count == 8'd1) begin
-            state      <= LOAD;
-            load_entry <= load_entry == SEED && target != 0 ? STEP_EIGHT : STEP_COLUMN;
-          end
-        end
-        WAIT:
-          if (strip >= strips) state <= IDLE;
-          else if (drop) begin
-            target     <= jump[7:0];
-            state      <= (jump >= {1'b0, strips}) ? IDLE : LOAD;
-            load_entry <= SEED;
-          end else if (may_start) begin
-            state         <= RUN;
-            col           <= '0;
-            line_in_strip <= '0;
-            line_last     <= 1'b0;
-            col_last      <= last_col == 0;
-            use_other     <= 1'b0;
-            step_none     <= 1'b0;
-          end
-        RUN:
-          if (drop) begin
-            target     <= jump[7:0];
-            state      <= (jump >= {1'b0, strips}) ? IDLE : LOAD;
-            load_entry <= SEED;
-          end else if (emit) begin
-            line_in_strip <= line_in_strip + 3'd1;
-            line_last     <= line_last_next;
-            col_last      <= col_last_next;
-            use_other     <= line_last_next && !col_last_next;
-            step_none     <= line_last_next && col_last_next;
-            if (line_last) begin
-              col <= col + 9'd1;
-              if (col_last) begin
-                strip       <= strip + 8'd1;
-                strip_fresh <= 1'b1;
-                target      <= strip + 8'd1;
-                strip_end   <= 1'b1;
-                state       <= LOAD;
-                load_entry  <= STEP_STRIP;
-              end
-            end
-          end
-        default: ;
-      endcase
+      state         <= state_next;
+      strip         <= strip_next;
+      target        <= target_next;
+      apply_count   <= apply_count_next;
+      load_entry    <= load_entry_next;
+      load_index    <= load_index_next;
+      strip_end     <= strip_end_next;
+      col           <= col_next;
+      line_in_strip <= line_in_strip_next;
+      line_last     <= line_last_next;
+      col_last      <= col_last_next;
+      strip_fresh   <= strip_fresh_next;
+      use_other     <= use_other_next;
+      step_none     <= step_none_next;
     end
 
   // plane selection
   logic [NUM_CAMS-1:0][2:0][47:0] coords;
 
+  // The selector sign picks the plane of 576 bits, so each coordinate has
+  // its own copy of it, stepped exactly as the selector is.
   if (PLANES > 1) begin : g_two_planes
-    logic plane;
+    logic [COORDS-1:0] plane;
 
-    assign plane = acc[SELECTOR][47];
+    for (genvar g = 0; g < COORDS; g++) begin : g_plane_copies
+      (* keep *)
+      always_ff @(posedge clk)
+        if (clear_copy[SELECTOR])     plane[g] <= 1'b0;
+        else if (g_value[SELECTOR].add) plane[g] <= g_value[SELECTOR].sum[47];
+    end
 
     always_comb
       for (int c = 0; c < NUM_CAMS; c++)
         for (int k = 0; k < 3; k++)
-          coords[c][k] = acc[c*6 + (plane ? 3 : 0) + k];
+          coords[c][k] = acc[c*6 + (plane[c*3 + k] ? 3 : 0) + k];
   end else begin : g_one_plane
     always_comb
       for (int c = 0; c < NUM_CAMS; c++)
@@ -442,20 +521,74 @@ module ray_gen
   // travels with the pixel. At most five pixels are between emit and the end
   // of issue, so a slot is never rewritten while it is still read.
   logic [NUM_CAMS-1:0][2:0][KEEP-1:0] kept;
-  logic [NUM_CAMS*3*KEEP-1:0]         slots [8];
-  logic [2:0]                         write_slot;
+  logic [2:0]                         write_slot, write_slot_next;
 
   always_comb
     for (int c = 0; c < NUM_CAMS; c++)
       for (int k = 0; k < 3; k++)
         kept[c][k] = coords[c][k][47 -: KEEP];
 
-  always_ff @(posedge clk)
-    if (emit) slots[write_slot] <= kept;
+  assign write_slot_next = emit ? write_slot + 3'd1 : write_slot;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)    write_slot <= '0;
-    else if (emit) write_slot <= write_slot + 3'd1;
+    if (!rst_n) write_slot <= '0;
+    else        write_slot <= write_slot_next;
+
+  // issue copies for the pipeline, the slot memory and the camera select
+  localparam int PIPE_GROUPS = NUM_CAMS * 4 + 1;
+  localparam int PIPE_REST   = NUM_CAMS * 4;
+
+  logic [PIPE_GROUPS-1:0] pipe_valid, pipe_last, pipe_advance;
+
+  for (genvar g = 0; g < PIPE_GROUPS; g++) begin : g_pipe_copies
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) pipe_valid[g] <= 1'b0;
+      else        pipe_valid[g] <= issue_valid_next;
+
+    (* keep *)
+    always_ff @(posedge clk) pipe_last[g] <= issue_last_next;
+
+    assign pipe_advance[g] = !pipe_valid[g] || (out_ready && pipe_last[g]);
+  end
+
+  // Each coordinate of each camera has its own slot memory with its own
+  // copies of the write enable, write address and read choice.
+  logic [NUM_CAMS-1:0][2:0][KEEP-1:0] next_coords;
+  logic                               run_next;
+
+  assign run_next = state_next == RUN && !(drop_q_next && !strip_fresh_next);
+
+  for (genvar c = 0; c < NUM_CAMS; c++) begin : g_slot_cam
+    for (genvar k = 0; k < 3; k++) begin : g_slot_coord
+      logic [KEEP-1:0] memory [8];
+      logic            run, slot_valid, slot_last, write;
+      logic [2:0]      write_address, read_address;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          run           <= 1'b0;
+          slot_valid    <= 1'b0;
+          write_address <= '0;
+        end else begin
+          run           <= run_next;
+          slot_valid    <= issue_valid_next;
+          write_address <= write_slot_next;
+        end
+
+      (* keep *)
+      always_ff @(posedge clk) slot_last <= issue_last_next;
+
+      assign write        = run && (!slot_valid || (out_ready && slot_last));
+      assign read_address = !slot_valid || slot_last ? slot_4 : issue_slot;
+
+      always_ff @(posedge clk)
+        if (write) memory[write_address] <= kept[c][k];
+
+      assign next_coords[c][k] = memory[read_address];
+    end
+  end
 
   // pre-select stage 1: high parts
   logic [4:1]                       valid;
@@ -464,17 +597,18 @@ module ray_gen
   logic [8:0]                       col_1;
   logic [10:0]                      line_1;
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int c = 0; c < NUM_CAMS; c++) begin
-        xh_1[c] <= coords[c][0][47:24];
-        yh_1[c] <= coords[c][1][47:24];
-        zh_1[c] <= coords[c][2][47:24];
-      end
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CAMS; c++) begin
+      if (pipe_advance[c*4])     xh_1[c] <= coords[c][0][47:24];
+      if (pipe_advance[c*4 + 1]) yh_1[c] <= coords[c][1][47:24];
+      if (pipe_advance[c*4 + 2]) zh_1[c] <= coords[c][2][47:24];
+    end
+    if (pipe_advance[PIPE_REST]) begin
       slot_1 <= write_slot;
       col_1  <= col;
       line_1 <= {strip, line_in_strip};
     end
+  end
 
   // stage 2: Zh*M in two parts, the low 18 bits of Zh on a multiplier
   logic [NUM_CAMS-1:0][23:0] xh_2, yh_2, xh_3, yh_3;
@@ -491,16 +625,17 @@ module ray_gen
   endfunction
 
   always_ff @(posedge clk)
-    if (advance)
-      for (int c = 0; c < NUM_CAMS; c++) begin
-        xh_2[c]     <= xh_1[c];
-        yh_2[c]     <= yh_1[c];
+    for (int c = 0; c < NUM_CAMS; c++) begin
+      if (pipe_advance[c*4])     xh_2[c] <= xh_1[c];
+      if (pipe_advance[c*4 + 1]) yh_2[c] <= yh_1[c];
+      if (pipe_advance[c*4 + 2]) begin
         z_ok_2[c]   <= !zh_1[c][23] && zh_1[c] != 0 && enable[c];
         low_2[c]    <= zh_1[c][17:0] * slope[c];
         pair_a_2[c] <= pair(zh_1[c][19:18], slope[c]);
         pair_b_2[c] <= pair(zh_1[c][21:20], slope[c]);
         top_2[c]    <= zh_1[c][22] ? slope[c] : 6'd0;
       end
+    end
 
   // stage 3: R = Zh*M + M + 8 (Zh below 2**23 wherever z_ok is set)
   // |h| <= lim + 1 is 8*(|h| - 1) <= Zh*M + M, which for integers is
@@ -508,22 +643,21 @@ module ray_gen
   logic [NUM_CAMS-1:0][29:0] bound_3;
 
   always_ff @(posedge clk)
-    if (advance)
-      for (int c = 0; c < NUM_CAMS; c++) begin
+    for (int c = 0; c < NUM_CAMS; c++) begin
+      if (pipe_advance[c*4 + 3])
         bound_3[c] <= 30'({(11'(low_2[c][23:18]) + 11'(pair_a_2[c])) +
                            ((11'(pair_b_2[c]) << 2) + (11'(top_2[c]) << 4)), low_2[c][17:0]}) +
                       30'(slope_eight[c]);
-        xh_3[c]    <= xh_2[c];
-        yh_3[c]    <= yh_2[c];
-      end
+      if (pipe_advance[c*4])     xh_3[c] <= xh_2[c];
+      if (pipe_advance[c*4 + 1]) yh_3[c] <= yh_2[c];
+    end
 
   front_delay #(.WIDTH(NUM_CAMS), .DEPTH(2)) z_delay (
-    .clk, .en(advance), .d(z_ok_2), .q(z_ok_4)
+    .clk, .en(pipe_advance[PIPE_REST]), .d(z_ok_2), .q(z_ok_4)
   );
 
   // stage 4: compare
   logic [NUM_CAMS-1:0] pass_4;
-  logic [2:0]          slot_4;
   logic [8:0]          col_4;
   logic [10:0]         line_4;
 
@@ -535,55 +669,52 @@ module ray_gen
   endfunction
 
   always_ff @(posedge clk)
-    if (advance)
-      for (int c = 0; c < NUM_CAMS; c++)
+    for (int c = 0; c < NUM_CAMS; c++)
+      if (pipe_advance[c*4 + 3])
         pass_4[c] <= in_bound(xh_3[c], bound_3[c][29:3]) && in_bound(yh_3[c], bound_3[c][29:3]);
 
   front_delay #(.WIDTH(23), .DEPTH(3)) pixel_delay (
-    .clk, .en(advance), .d({slot_1, col_1, line_1}), .q({slot_4, col_4, line_4})
+    .clk, .en(pipe_advance[PIPE_REST]), .d({slot_1, col_1, line_1}), .q({slot_4, col_4, line_4})
   );
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)        valid <= '0;
-    else if (flush)    valid <= '0;
-    else if (advance)  valid <= {valid[3:1], emit};
+    if (!rst_n)                        valid <= '0;
+    else if (flush)                    valid <= '0;
+    else if (pipe_advance[PIPE_REST])  valid <= {valid[3:1], emit};
 
   // issue
   // The sample leaves from registers, because project may be placed apart.
   // The camera and coordinates of the next sample are read one cycle ahead,
   // from stage 4 when the next sample opens a pixel and from the held slot
   // otherwise, and both choices depend on registers only.
-  logic                issue_valid;
   logic                issue_started;
   logic                issue_first;
   logic [NUM_CAMS-1:0] issue_mask;
-  logic [2:0]          issue_slot;
   logic [8:0]          issue_col;
   logic [10:0]         issue_line;
   logic                issue_none;
-  logic                issue_last;
   logic [1:0]          issue_cam;
   logic [NUM_CAMS-1:0] issue_lowest;
   logic [2:0][KEEP-1:0] issue_coords;
 
   logic                next_from_pipe;
   logic [NUM_CAMS-1:0] next_mask;
-  logic [2:0]          next_slot;
   logic [1:0]          next_cam;
-  logic [NUM_CAMS-1:0][2:0][KEEP-1:0] next_coords;
 
   assign issue_lowest   = NUM_CAMS'(1) << issue_cam;
   assign advance        = !issue_valid || (out_ready && issue_last);
   assign next_from_pipe = !issue_valid || issue_last;
   assign next_mask      = next_from_pipe ? pass_4 & z_ok_4 : issue_mask & ~issue_lowest;
-  assign next_slot      = next_from_pipe ? slot_4 : issue_slot;
-  assign next_coords    = slots[next_slot];
 
-  always_comb begin
-    next_cam = '0;
+  function automatic logic [1:0] lowest(logic [NUM_CAMS-1:0] mask);
+    logic [1:0] cam;
+    cam = '0;
     for (int c = NUM_CAMS - 1; c >= 0; c--)
-      if (next_mask[c]) next_cam = 2'(c);
-  end
+      if (mask[c]) cam = 2'(c);
+    return cam;
+  endfunction
+
+  assign next_cam = lowest(next_mask);
 
   logic fire, keep, load;
 
@@ -600,45 +731,77 @@ module ray_gen
   assign keep = issue_valid && (issue_started || fire) && !(fire && issue_last);
   assign load = advance && !flush;
 
+  assign issue_valid_next = flush ? keep : load ? valid[4] : issue_valid;
+  assign issue_last_next  = load ? single(pass_4 & z_ok_4) :
+                            fire ? single(issue_mask & ~issue_lowest) : issue_last;
+
   // issue_first is kept as a register of its own, not as !issue_started.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       issue_valid   <= 1'b0;
       issue_started <= 1'b0;
       issue_first   <= 1'b1;
-    end else if (flush) begin
-      issue_valid   <= keep;
-      issue_started <= keep;
-      issue_first   <= !keep;
-    end else if (load) begin
-      issue_valid   <= valid[4];
-      issue_started <= 1'b0;
-      issue_first   <= 1'b1;
-    end else if (fire) begin
-      issue_started <= 1'b1;
-      issue_first   <= 1'b0;
+    end else begin
+      issue_valid <= issue_valid_next;
+      if (flush) begin
+        issue_started <= keep;
+        issue_first   <= !keep;
+      end else if (load) begin
+        issue_started <= 1'b0;
+        issue_first   <= 1'b1;
+      end else if (fire) begin
+        issue_started <= 1'b1;
+        issue_first   <= 1'b0;
+      end
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    issue_last <= issue_last_next;
     if (load) begin
       issue_mask <= pass_4 & z_ok_4;
-      issue_last <= single(pass_4 & z_ok_4);
       issue_slot <= slot_4;
       issue_col  <= col_4;
       issue_line <= line_4;
     end else if (fire) begin
       issue_mask <= issue_mask & ~issue_lowest;
-      issue_last <= single(issue_mask & ~issue_lowest);
     end
+  end
 
   // A load always takes the stage 4 side and a fire without a load the held
   // side, so these follow the lowest camera of issue_mask.
   always_ff @(posedge clk)
     if (load || fire) begin
-      issue_cam    <= next_cam;
-      issue_none   <= next_mask == 0;
-      issue_coords <= next_coords[next_cam];
+      issue_cam  <= next_cam;
+      issue_none <= next_mask == 0;
     end
+
+  // Each half coordinate repeats the camera choice and the enable above from
+  // its own issue copies, to split the 370 select loads six ways.
+  localparam int HALF = KEEP / 2;
+
+  for (genvar k = 0; k < 3; k++) begin : g_issue_coord
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      localparam int LOW  = h * HALF;
+      localparam int HIGH = h == 0 ? HALF - 1 : KEEP - 1;
+
+      logic       copy_valid, copy_last, change;
+      logic [1:0] cam;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) copy_valid <= 1'b0;
+        else        copy_valid <= issue_valid_next;
+
+      (* keep *)
+      always_ff @(posedge clk) copy_last <= issue_last_next;
+
+      assign cam    = lowest(!copy_valid || copy_last ? pass_4 & z_ok_4 : issue_mask & ~issue_lowest);
+      assign change = ((!copy_valid || (out_ready && copy_last)) && !flush) || (copy_valid && out_ready);
+
+      always_ff @(posedge clk)
+        if (change) issue_coords[k][HIGH:LOW] <= next_coords[cam][k][HIGH:LOW];
+    end
+  end
 
   assign out_valid = issue_valid;
 

@@ -5,6 +5,7 @@
 #include <vector>
 
 #include "Vlane.h"
+#include "Vlane___024root.h"
 #include "verilated.h"
 
 namespace {
@@ -30,11 +31,15 @@ int failures = 0;
 constexpr int kLane = LANE_INDEX, kWidth = 16, kLines = 48, kBase = 960;
 constexpr int kWriteStages = 2;
 int tail_writes = 0;
+long ray_samples = 0, ray_waits = 0;
 
 struct Bench {
   Vlane* top;
   std::mt19937 rng{7};
+  bool project_moved = true;
   void tick() {
+    top->eval();
+    project_moved = top->rootp->lane__DOT__held_ready;
     top->clk = 1;
     top->eval();
     top->clk = 0;
@@ -75,6 +80,14 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
     }
     top->done_busy = busy_count > 0;
     top->eval();
+
+    // ray_gen may only wait when project held its enable low the cycle before
+    const auto* root = top->rootp;
+    if (root->lane__DOT__ray_valid) {
+      if (root->lane__DOT__ray_ready) ray_samples++;
+      else ray_waits++;
+      CHECK(root->lane__DOT__ray_ready || !b.project_moved, "ray_gen held while project moved");
+    }
     if (top->ring_we) {
       int line = (top->ring_data >> 16) & 0xFF, col = (top->ring_data >> 8) & 0xFF;
       int address = ((line / 8) % 3) * 3840 + (line % 8) * 480 + col;
@@ -160,6 +173,9 @@ int main(int argc, char** argv) {
   CHECK(done.size() == kLines / 8 && done.front() == 0, "after restart: %zu done", done.size());
   std::printf("after restart: %d ring writes, %zu done, %d writes of the cut frame after start\n",
               writes, done.size(), tail_writes);
+
+  std::printf("ray samples %ld taken, %ld cycles waiting\n", ray_samples, ray_waits);
+  CHECK(ray_samples > 0 && ray_waits > 0, "buffer check saw no traffic or no stall");
 
   top->final();
   delete top;
