@@ -29,6 +29,13 @@ EBR_PORT = re.compile(r"^(?:DI|AD|CS)([AB])\d+$|^(?:CE|OCE|WE|RST)([AB])$")
 CLOCK_BUFFERS = {"DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF"}
 
 
+def wide_ebr(params):
+    """A DP16KD in its 36-bit pseudo dual-port mode."""
+    text = str(params.get("DATA_WIDTH_A", "18")).strip()
+    width = int(text, 2) if set(text) <= {"0", "1"} and len(text) > 2 else int(text)
+    return width == 36
+
+
 def dump_arcs(path):
     """Run inside nextpnr: write every routed arc with its delay."""
     arcs = {}
@@ -319,13 +326,17 @@ def analyse(design, instances, aliases, periods):
         ebr_domains[name] = {}
         for side in "AB":
             ebr_domains[name][side] = domain_of((design.net_of(name, "CLK" + side), False))
+        for side in "AB":
             registered = params.get("REGMODE_" + side, "NOREG").strip() == "OUTREG"
             delay = CLOCK_TO_OUT["DP16KD_OUTREG" if registered else "DP16KD_NOREG"]
+            # In the 36-bit mode port A writes through DIA and DIB, and port B
+            # reads through DOA and DOB.
+            clock_side = "B" if wide_ebr(params) else side
             for port in cells[name]["port_directions"]:
                 if re.match(r"DO%s\d+$" % side, port):
                     net = design.net_of(name, port)
-                    if net is not None and ebr_domains[name][side][0] is not None:
-                        starts.append((net, ebr_domains[name][side] + (source_tag(name),), delay, name))
+                    if net is not None and ebr_domains[name][clock_side][0] is not None:
+                        starts.append((net, ebr_domains[name][clock_side] + (source_tag(name),), delay, name))
     for name, (inputs, outputs, clock, delay) in clocked.items():
         if clock[0] is None:
             continue
@@ -425,7 +436,10 @@ def analyse(design, instances, aliases, periods):
             match = EBR_PORT.match(port)
             if direction != "input" or match is None:
                 continue
-            side = ebr_domains[name][match.group(1) or match.group(2)]
+            letter = match.group(1) or match.group(2)
+            if wide_ebr(cell["parameters"]) and port.startswith("DI"):
+                letter = "A"
+            side = ebr_domains[name][letter]
             route = design.route.get((name, port), 0.0)
             for domain, (delay, source) in net_arrival.get(design.net_of(name, port), {}).items():
                 delay += route
@@ -433,7 +447,9 @@ def analyse(design, instances, aliases, periods):
                     record = dict(source_domain=domain, sink_domain=side, sink=name, port=port,
                                   source=source, delay=delay, kind=None)
                     (async_inputs if domain[0].startswith(("pad ", "lock ")) else crossings).append(record)
-        if ebr_domains[name]["A"][0] != ebr_domains[name]["B"][0]:
+        # a ROM or single-port memory leaves one port without a clock
+        clocks = (ebr_domains[name]["A"][0], ebr_domains[name]["B"][0])
+        if None not in clocks and clocks[0] != clocks[1]:
             memories.append((name, ebr_domains[name]["A"], ebr_domains[name]["B"]))
 
     for (name, port), entry in arrivals.items():
@@ -492,7 +508,8 @@ def analyse(design, instances, aliases, periods):
 
 
 def name_domain(domain):
-    return domain[0] + (" (falling)" if domain[1] else "")
+    # a register whose clock pin has no net is reported, never skipped
+    return (domain[0] or "no clock net") + (" (falling)" if domain[1] else "")
 
 
 def report(crossings, async_inputs, nextpnr_pairs, out):
