@@ -7,7 +7,7 @@ PNR_BUILD := $(BUILD)/pnr
 # extra sources, for example stand-ins for units that are not written yet
 TOP_EXTRA ?=
 # primitives that synthesis keeps as cells, declared in the simulation models
-ECP5_CELLS := EHXPLLL IFS1P3DX OFS1P3DX OFS1P3BX ODDRX1F IDDRX1F BB
+ECP5_CELLS := EHXPLLL IFS1P3DX OFS1P3DX OFS1P3BX ODDRX1F IDDRX1F BB DCCA
 
 DEVICE := --85k --package CABGA554 --speed 8
 LPF := constraints/svm.lpf
@@ -15,9 +15,12 @@ PNR_SEED ?= 1
 PNR_SEEDS ?= 1 2 3 4
 PNR_PLACER ?= static
 PNR_ROUTER ?= router1
-# lane regions of scripts/floorplan.py, and the hard blocks outside the lane
-# array that go with their lane (the reorder ring of each lane)
-PNR_FLOORPLAN ?= 1
+# Lane regions of scripts/floorplan.py, and the hard blocks outside the lane
+# array that go with their lane (the reorder ring of each lane). They are off
+# by default: with them the EBRs and multipliers of frame_setup land on the
+# sites the bands leave over, across the whole die, and its paths fail by
+# 25 ns (runs/pnr/floorplan.md).
+PNR_FLOORPLAN ?= 0
 PNR_ATTACH ?= video_out\.g_ring\[(\d+)\]\.
 PNR_ENV = PNR_FLOORPLAN=$(PNR_FLOORPLAN) FLOORPLAN_ATTACH='$(PNR_ATTACH)'
 

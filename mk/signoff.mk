@@ -18,7 +18,8 @@ TEST_TARGETS += signoff-selftest
 # The crossing check must pass a design whose crossings all go through the
 # library, and fail the same design with one unsynchronized path and with
 # clocks too fast for its routed delays. The setup and hold check must agree
-# with nextpnr's Fmax and fail a clock that is too fast. The floorplan must keep the lanes of
+# with nextpnr's Fmax and fail a clock that is too fast, and the LSR inverter
+# folding must find the reset inverters and fail when it finds too few. The floorplan must keep the lanes of
 # a small design apart, and the distance check must fail a tight limit.
 SELFTEST := $(SIGNOFF_BUILD)/selftest
 SELFTEST_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 -q
@@ -58,6 +59,11 @@ signoff-selftest:
 		--netlist $(SELFTEST)/good/synth.json --clock clk_a=1500 --clock clk_b=1500 > $(SELFTEST)/good/fast.txt; \
 		then echo "signoff-selftest: a crossing over its bound was not caught"; exit 1; fi
 	grep -q "Gray pointer, .* ns over 0.67 ns" $(SELFTEST)/good/fast.txt
+	LSR_INVERT_MIN=1 $(SELFTEST_PNR) --json $(SELFTEST)/good/synth.json --pre-pack scripts/lsr_invert.py --pack-only \
+		-l $(SELFTEST)/good/lsr.log > $(SELFTEST)/good/lsr.txt
+	grep -Eq "lsr_invert: [1-9][0-9]* inverters folded" $(SELFTEST)/good/lsr.txt
+	if LSR_INVERT_MIN=100000 $(SELFTEST_PNR) --json $(SELFTEST)/good/synth.json --pre-pack scripts/lsr_invert.py \
+		--pack-only -l $(SELFTEST)/good/lsr_bad.log; then echo "signoff-selftest: lsr_invert took too few inverters"; exit 1; fi
 	yosys -q -p "read_slang tb/signoff/lanes.sv --top lanes; synth_ecp5 -top lanes -json $(SELFTEST)/lanes/synth.json"
 	$(SELFTEST_PNR) --json $(SELFTEST)/lanes/synth.json --freq 100 --pre-place scripts/floorplan.py \
 		--write $(SELFTEST)/lanes/routed.json -l $(SELFTEST)/lanes/pnr.log

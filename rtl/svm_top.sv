@@ -95,21 +95,10 @@ module svm_top
   // resets
   logic [7:0] soft_reset;
   logic [3:0] cam_clk_lost;
-  logic reg_por_n, reg_rst_n;
-
-  // Each domain reset has one release flop per unit and per group of pads.
-  // sram_clk: SRAM A, SRAM B, pingpong, tile server, lane FIFOs 0-3, captures 0-3,
-  // and power-up copies for pingpong and the tile server
-  // warp_clk: frame setup, lanes 0-3; pix_clk: video, lanes' handshakes
-  localparam int SRAM_RESETS = 12;
-  localparam int WARP_RESETS = 5;
-  localparam int PIX_RESETS  = 2;
-  logic [SRAM_RESETS-1:0] sram_rst_n;
-  logic [1:0]             sram_por_n;
-  logic [WARP_RESETS-1:0] warp_por_n, warp_rst_n;
-  logic [PIX_RESETS-1:0]  pix_por_n, pix_rst_n;
-  logic [15:0]            sram_pad_clear;
-  logic [4:0]             pix_pad_clear;
+  logic reg_por_n, reg_rst_n, sram_por_n, sram_rst_n;
+  logic warp_por_n, warp_rst_n, pix_por_n, pix_rst_n;
+  logic [15:0] sram_pad_clear;
+  logic [4:0]  pix_pad_clear;
   logic [3:0] cam_por_n, cam_rst_n;
 
   top_reset reg_reset (
@@ -121,7 +110,7 @@ module svm_top
     .pad_clear ()
   );
 
-  top_reset #(.COPIES(SRAM_RESETS), .POR_COPIES(2), .CLEARS(16)) sram_reset (
+  top_reset #(.GLOBAL(1), .CLEARS(16)) sram_reset (
     .clk       (sram_clk),
     .arst_n    (reset_n & sram_lock),
     .hold      (soft_reset[4]),
@@ -130,7 +119,7 @@ module svm_top
     .pad_clear (sram_pad_clear)
   );
 
-  top_reset #(.COPIES(WARP_RESETS), .CLEARS(0)) warp_reset (
+  top_reset #(.GLOBAL(1), .CLEARS(0)) warp_reset (
     .clk       (warp_clk),
     .arst_n    (reset_n & warp_lock),
     .hold      (soft_reset[5]),
@@ -139,7 +128,7 @@ module svm_top
     .pad_clear ()
   );
 
-  top_reset #(.COPIES(PIX_RESETS), .CLEARS(5)) pix_reset (
+  top_reset #(.GLOBAL(1), .CLEARS(5)) pix_reset (
     .clk       (pix_clk),
     .arst_n    (reset_n & pix_lock),
     .hold      (soft_reset[6]),
@@ -224,7 +213,7 @@ module svm_top
       .cam_height     (size_q[9:0]),
       .overflow       (cap_overflow[c]),
       .sram_clk       (sram_clk),
-      .sram_rst_n     (sram_rst_n[8 + c]),
+      .sram_rst_n     (sram_rst_n),
       .fifo_rd_en     (cap_rd_en[c]),
       .fifo_rd_data   (cap_data[c]),
       .fifo_rd_empty  (cap_empty[c])
@@ -258,7 +247,7 @@ module svm_top
 
   sram_ctrl #(.READ_LATENCY(SRAM_READ_LATENCY)) sram_a (
     .clk          (sram_clk),
-    .rst_n        (sram_rst_n[0]),
+    .rst_n        (sram_rst_n),
     .req_valid    (sram_a_req_valid),
     .req_write    (sram_a_req_write),
     .req_addr     (sram_a_req_addr),
@@ -277,7 +266,7 @@ module svm_top
 
   sram_ctrl #(.READ_LATENCY(SRAM_READ_LATENCY)) sram_b (
     .clk          (sram_clk),
-    .rst_n        (sram_rst_n[1]),
+    .rst_n        (sram_rst_n),
     .req_valid    (sram_b_req_valid),
     .req_write    (sram_b_req_write),
     .req_addr     (sram_b_req_addr),
@@ -347,8 +336,8 @@ module svm_top
 
   pingpong pingpong (
     .clk                (sram_clk),
-    .por_n              (sram_por_n[0]),
-    .rst_n              (sram_rst_n[2]),
+    .por_n              (sram_por_n),
+    .rst_n              (sram_rst_n),
     .cap_empty          (cap_empty),
     .cap_rd_en          (cap_rd_en),
     .cap_data           (cap_data),
@@ -393,8 +382,8 @@ module svm_top
 
   tile_server tile_server (
     .clk        (sram_clk),
-    .por_n      (sram_por_n[1]),
-    .rst_n      (sram_rst_n[3]),
+    .por_n      (sram_por_n),
+    .rst_n      (sram_rst_n),
     .req_empty  (req_empty),
     .req_rd_en  (req_rd_en),
     .req_data   (req_data),
@@ -427,8 +416,8 @@ module svm_top
 
   frame_setup frame_setup (
     .clk                (warp_clk),
-    .por_n              (warp_por_n[0]),
-    .rst_n              (warp_rst_n[0]),
+    .por_n              (warp_por_n),
+    .rst_n              (warp_rst_n),
     .setup              (setup_warp),
     .page_addr          (page_addr),
     .page_data          (page_data),
@@ -466,8 +455,8 @@ module svm_top
   for (genvar k = 0; k < NUM_LANES; k++) begin : lanes
     lane #(.LANE(k)) lane (
       .clk          (warp_clk),
-      .por_n        (warp_por_n[1 + k]),
-      .rst_n        (warp_rst_n[1 + k]),
+      .por_n        (warp_por_n),
+      .rst_n        (warp_rst_n),
       .const_we     (const_we),
       .const_lanes  (const_lanes),
       .const_addr   (const_addr),
@@ -495,12 +484,12 @@ module svm_top
 
     cdc_fifo #(.WIDTH(36), .ADDR_BITS(9)) request_fifo (
       .wr_clk   (warp_clk),
-      .wr_rst_n (warp_rst_n[1 + k]),
+      .wr_rst_n (warp_rst_n),
       .wr_en    (req_wr_en[k]),
       .wr_data  (req_wr_data[k]),
       .wr_full  (req_full[k]),
       .rd_clk   (sram_clk),
-      .rd_rst_n (sram_rst_n[4 + k]),
+      .rd_rst_n (sram_rst_n),
       .rd_en    (req_rd_en[k]),
       .rd_data  (req_data[k]),
       .rd_empty (req_empty[k])
@@ -508,12 +497,12 @@ module svm_top
 
     cdc_fifo #(.WIDTH(36), .ADDR_BITS(9)) fill_fifo (
       .wr_clk   (sram_clk),
-      .wr_rst_n (sram_rst_n[4 + k]),
+      .wr_rst_n (sram_rst_n),
       .wr_en    (fill_wr_en[k]),
       .wr_data  (fill_data[k]),
       .wr_full  (fill_full[k]),
       .rd_clk   (warp_clk),
-      .rd_rst_n (warp_rst_n[1 + k]),
+      .rd_rst_n (warp_rst_n),
       .rd_en    (fill_rd_en[k]),
       .rd_data  (fill_rd_data[k]),
       .rd_empty (fill_empty[k])
@@ -521,28 +510,28 @@ module svm_top
 
     cdc_handshake #(.WIDTH($bits(strip_msg_t))) need_crossing (
       .src_clk   (pix_clk),
-      .src_por_n (pix_por_n[1]),
-      .src_rst_n (pix_rst_n[1]),
+      .src_por_n (pix_por_n),
+      .src_rst_n (pix_rst_n),
       .src_send  (need_send[k]),
       .src_data  (need_pix[k]),
       .src_busy  (need_busy[k]),
       .dst_clk   (warp_clk),
-      .dst_por_n (warp_por_n[1 + k]),
-      .dst_rst_n (warp_rst_n[1 + k]),
+      .dst_por_n (warp_por_n),
+      .dst_rst_n (warp_rst_n),
       .dst_valid (need_valid[k]),
       .dst_data  (need_warp[k])
     );
 
     cdc_handshake #(.WIDTH($bits(strip_msg_t))) done_crossing (
       .src_clk   (warp_clk),
-      .src_por_n (warp_por_n[1 + k]),
-      .src_rst_n (warp_rst_n[1 + k]),
+      .src_por_n (warp_por_n),
+      .src_rst_n (warp_rst_n),
       .src_send  (done_send[k]),
       .src_data  (done_warp[k]),
       .src_busy  (done_busy[k]),
       .dst_clk   (pix_clk),
-      .dst_por_n (pix_por_n[1]),
-      .dst_rst_n (pix_rst_n[1]),
+      .dst_por_n (pix_por_n),
+      .dst_rst_n (pix_rst_n),
       .dst_valid (done_valid[k]),
       .dst_data  (done_pix[k])
     );
@@ -558,8 +547,8 @@ module svm_top
 
   video_out video_out (
     .clk              (pix_clk),
-    .por_n            (pix_por_n[0]),
-    .rst_n            (pix_rst_n[0]),
+    .por_n            (pix_por_n),
+    .rst_n            (pix_rst_n),
     .setup            (setup_pix),
     .run              (run_pix),
     .warp_clk         (warp_clk),
@@ -607,14 +596,14 @@ module svm_top
 
   cdc_handshake #(.WIDTH(8)) event_to_pingpong (
     .src_clk   (pix_clk),
-    .src_por_n (pix_por_n[0]),
-    .src_rst_n (pix_rst_n[0]),
+    .src_por_n (pix_por_n),
+    .src_rst_n (pix_rst_n),
     .src_send  (event_send & ~event_busy),
     .src_data  (event_frame),
     .src_busy  (event_pp_busy),
     .dst_clk   (sram_clk),
-    .dst_por_n (sram_por_n[0]),
-    .dst_rst_n (sram_rst_n[2]),
+    .dst_por_n (sram_por_n),
+    .dst_rst_n (sram_rst_n),
     .dst_valid (event_pp_valid),
     .dst_data  (event_pp_frame)
   );
@@ -624,8 +613,8 @@ module svm_top
 
   cdc_handshake #(.WIDTH(8)) event_to_regbank (
     .src_clk   (pix_clk),
-    .src_por_n (pix_por_n[0]),
-    .src_rst_n (pix_rst_n[0]),
+    .src_por_n (pix_por_n),
+    .src_rst_n (pix_rst_n),
     .src_send  (event_send & ~event_busy),
     .src_data  (event_frame),
     .src_busy  (event_reg_busy),
@@ -644,22 +633,22 @@ module svm_top
     .src_data  (go_frame),
     .src_busy  (go_busy),
     .dst_clk   (warp_clk),
-    .dst_por_n (warp_por_n[0]),
-    .dst_rst_n (warp_rst_n[0]),
+    .dst_por_n (warp_por_n),
+    .dst_rst_n (warp_rst_n),
     .dst_valid (go_valid),
     .dst_data  (go_frame_warp)
   );
 
   cdc_handshake #(.WIDTH(12)) swap_done_to_frame_setup (
     .src_clk   (sram_clk),
-    .src_por_n (sram_por_n[0]),
-    .src_rst_n (sram_rst_n[2]),
+    .src_por_n (sram_por_n),
+    .src_rst_n (sram_rst_n),
     .src_send  (swap_done_send),
     .src_data  ({swap_done_frame, swap_done_complete}),
     .src_busy  (swap_done_busy),
     .dst_clk   (warp_clk),
-    .dst_por_n (warp_por_n[0]),
-    .dst_rst_n (warp_rst_n[0]),
+    .dst_por_n (warp_por_n),
+    .dst_rst_n (warp_rst_n),
     .dst_valid (swap_done_valid),
     .dst_data  ({swap_done_frame_warp, swap_done_complete_warp})
   );
@@ -670,8 +659,8 @@ module svm_top
 
   cdc_handshake #(.WIDTH(36)) status_to_regbank (
     .src_clk   (sram_clk),
-    .src_por_n (sram_por_n[0]),
-    .src_rst_n (sram_rst_n[2]),
+    .src_por_n (sram_por_n),
+    .src_rst_n (sram_rst_n),
     .src_send  (status_send),
     .src_data  ({status_complete, status_parity_a, status_parity_b}),
     .src_busy  (status_busy),
@@ -691,8 +680,8 @@ module svm_top
 
   cdc_handshake #(.WIDTH(16)) underflow_to_regbank (
     .src_clk   (pix_clk),
-    .src_por_n (pix_por_n[0]),
-    .src_rst_n (pix_rst_n[0]),
+    .src_por_n (pix_por_n),
+    .src_rst_n (pix_rst_n),
     .src_send  (underflow_send),
     .src_data  ({underflow_frame, underflow_strips}),
     .src_busy  (underflow_busy),
@@ -705,14 +694,14 @@ module svm_top
 
   cdc_handshake #(.WIDTH($bits(overlay_t))) overlay_to_video (
     .src_clk   (warp_clk),
-    .src_por_n (warp_por_n[0]),
-    .src_rst_n (warp_rst_n[0]),
+    .src_por_n (warp_por_n),
+    .src_rst_n (warp_rst_n),
     .src_send  (overlay_send),
     .src_data  (overlay),
     .src_busy  (overlay_busy),
     .dst_clk   (pix_clk),
-    .dst_por_n (pix_por_n[0]),
-    .dst_rst_n (pix_rst_n[0]),
+    .dst_por_n (pix_por_n),
+    .dst_rst_n (pix_rst_n),
     .dst_valid (overlay_valid),
     .dst_data  (overlay_pix)
   );

@@ -9,9 +9,9 @@ router=$5
 out=$6
 mkdir -p "$out"
 
-# lane regions, on unless PNR_FLOORPLAN=0
+# lane regions, only with PNR_FLOORPLAN=1
 floorplan=()
-if [ "${PNR_FLOORPLAN:-1}" = 1 ]; then
+if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
   floorplan=(--pre-place scripts/floorplan.py)
 fi
 
@@ -23,13 +23,17 @@ if [ "${PNR_STAGE:-route}" = place ]; then
   stage=(--no-route --write "$out/placed.json" --report "$out/report.json")
 fi
 
+# The fast domain resets come from global buffers; their LSR inverters are
+# folded into the slices before packing, or the resets leave the global network.
+export LSR_INVERT_MIN=${LSR_INVERT_MIN:-6}
+
 start=$(date +%s)
 set +e
 # The crossing check needs every routed arc, and nextpnr cannot reload a routed
 # design with global clocks, so the arcs are written by a post-route script.
 CROSSINGS_ARCS="$(realpath "$out")/arcs.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" --lpf "$lpf" \
-  --seed "$seed" --placer "$placer" --threads 4 "${floorplan[@]}" "${stage[@]}" \
+  --seed "$seed" --placer "$placer" --threads 4 --pre-pack scripts/lsr_invert.py "${floorplan[@]}" "${stage[@]}" \
   --sdf "$out/timing.sdf" -q -l "$out/pnr.log" > "$out/stdout.txt"
 status=$?
 set -e

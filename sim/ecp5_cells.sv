@@ -296,3 +296,14 @@ module BB (
   assign O = B;
 
 endmodule
+
+// global clock buffer, also used for the fast domain resets
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule

@@ -2,9 +2,9 @@
 // Reset nets time the one-domain reset tests. The strip messages, lane activity
 // and the tile cache's miss slots feed the underflow expectation, the lane
 // statistics and the frame-start check. Nothing else looks inside the top.
-`define TB_RST_SRAM   dut.sram_rst_n[0]
-`define TB_RST_WARP   dut.warp_rst_n[0]
-`define TB_RST_PIX    dut.pix_rst_n[0]
+`define TB_RST_SRAM   dut.sram_rst_n
+`define TB_RST_WARP   dut.warp_rst_n
+`define TB_RST_PIX    dut.pix_rst_n
 `define TB_RST_REG    dut.reg_rst_n
 `define TB_RST_CAM(c) dut.cam_rst_n[c]
 `define TB_CLK_REG    dut.reg_clk
@@ -28,3 +28,6 @@
 // bank swap
 `define TB_CLK_SRAM       dut.sram_clk
 `define TB_SWAP           dut.swap
+`define TB_SRAM_PAD_CLEAR dut.sram_pad_clear
+`define TB_SRAM_A_IDLE    (dut.pad_a_ce_n && dut.pad_a_we_n && !dut.pad_a_dq_oe)
+`define TB_SRAM_B_IDLE    (dut.pad_b_ce_n && dut.pad_b_we_n && !dut.pad_b_dq_oe)

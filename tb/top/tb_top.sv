@@ -189,6 +189,16 @@ module tb_top;
     always @(posedge rst_cam[c]) if (watch_resets) tb_disruption(CAM_RESET, c, reset_start[4 + c], $realtime);
   end
 
+  // The SRAM pad registers are released one cycle after the logic, so the
+  // logic must send nothing but idle values while any pad clear is set.
+  int pad_clear_cycles = 0;
+  int pad_clear_drops = 0;
+  always @(posedge `TB_CLK_SRAM)
+    if (|`TB_SRAM_PAD_CLEAR) begin
+      pad_clear_cycles++;
+      if (!(`TB_SRAM_A_IDLE && `TB_SRAM_B_IDLE)) pad_clear_drops++;
+    end
+
   // camera clock stops are logged as the testbench makes them
   realtime stop_start [4];
   task automatic stop_camera(int c, bit stop);
@@ -856,6 +866,9 @@ module tb_top;
            $sformatf("model errors %0d and %0d, contention %0d and %0d, parity counts %0d and %0d, %0d and %0d reads",
                      sram_a.errors, sram_b.errors, sram_a.contention, sram_b.contention, parity_a, parity_b,
                      sram_a.reads, sram_b.reads));
+    report("pad_release", pad_clear_cycles > 0 && pad_clear_drops == 0,
+           $sformatf("%0d sram_clk cycles with a pad clear set, %0d with a transfer", pad_clear_cycles,
+                     pad_clear_drops));
     report("bank_separation", bank_errors == 0, $sformatf("%0d frames with one bank read and written", bank_errors));
     report("video_timing", sink.timing_errors == 0, $sformatf("%0d timing errors", sink.timing_errors));
     report("all_frames", frames_pass(0, frames_done - 1), $sformatf("%0d frames shown", frames_done));
