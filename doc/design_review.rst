@@ -231,3 +231,40 @@ each covering test was last run and what it showed.
        a pause of 0 or 1 cycle gives contention in the SRAM model, 2 is the
        minimum and 3 leaves a cycle of margin. Top-level case ``sram_bus``.
 
+   * - W8
+     - The SRAM read data was taken on the falling edge of ``sram_clk``,
+       which misses setup by 0.71 ns on the SRAM timing budget's figures.
+     - high
+     - Rising-edge sample of the input DDR register with a read latency of
+       8.
+     - ``make sram-test`` (timed SRAM model, three planted capture faults)
+       and ``make tb`` on the timed model.
+   * - W9
+     - In the placed whole design, control flops that fan out to whole
+       pipelines (``project``'s advance into every ``ray_gen`` accumulator,
+       ``frame_setup``'s go, the tile cache's C2 decision) take 5 to 8 ns
+       of wire, although every unit meets its clock out of context.
+     - high
+     - A registered-ready buffer between ``ray_gen`` and ``project``, and
+       kept copies of each such flop for at most about 64 loads.
+     - ``scripts/sta.py`` on a whole-design placement (``make pnr-place``)
+       and ``ray_gen_ports.ys``, which counts the copies.
+   * - W10
+     - A domain reset released from one flop reaches the SRAM pads 9.5 ns
+       after its edge, and copies of it per unit stay next to the
+       synchronizer.
+     - high
+     - Global buffers for the ``sram_clk``, ``warp_clk`` and ``pix_clk``
+       resets, with their LSR inverters folded into the slices, and one pad
+       clear flop per 8 pads, released a cycle after the logic.
+     - Testbench case ``pad_release`` (fails when the clears are held
+       into traffic), the ``lsr_invert`` part of ``make signoff-selftest``
+       and ``scripts/sta.py`` on a whole-design placement.
+   * - W11
+     - Lane bands that hold each lane's multipliers and EBRs leave the EBRs
+       and multipliers of ``frame_setup`` on sites across the whole die.
+     - high
+     - Bands off by default; a region for the shared units is still to be
+       found.
+     - ``runs/pnr/floorplan.md`` (placement of fd377f3 with and without
+       bands).

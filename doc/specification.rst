@@ -1909,21 +1909,25 @@ fewer), while the program and register file of ``frame_setup`` with a third
 EBR for its table (13 more) and the ``ray_gen`` constant stores (8) were not
 in the plan. 19 EBRs remain free.
 
-Each lane uses 31 multipliers: 4 in ``ray_gen`` (Zh*M of the pre-select, one
-per camera), 17 in ``project``, 9 in ``blend`` and one for the ring address.
-``frame_setup`` uses 8, six for its 48 by 35 bit multiplier and two for the
-sine/cosine step. The total is 4 x 31 + 8 = 132. The front end takes exactly
-the requirements' 21 a lane for view direction and projection together, but
-the split differs. Sine and cosine are computed once a frame in
+Each lane used 31 multipliers at eafa312: 4 in ``ray_gen`` (Zh*M of the
+pre-select, one per camera), 17 in ``project``, 9 in ``blend`` and one for the
+ring address. ``frame_setup`` uses 8, six for its 48 by 35 bit multiplier and
+two for the sine/cosine step. The total was 4 x 31 + 8 = 132. The front end
+takes exactly the requirements' 21 a lane for view direction and projection
+together, but the split differs. Sine and cosine are computed once a frame in
 ``frame_setup`` rather than in every lane, and ``project`` puts the high parts
 of Xm*R, Ym*R and h2*r2h on second multipliers, which took each of them from
 about 300 to about 50 LUT positions (``runs/ooc/project.txt``). ``blend`` does
 its colour products on three multipliers instead of about 800 LUT positions
-of shifted adds (``runs/ooc/blend.txt``). The ring address product,
-``(line % 8) * 480`` in ``lane.sv``, is mapped onto a MULT18X18D by synthesis
-(checked with yosys on that expression alone) and would fit in a few adders.
-A lane thus has four multipliers more than the 27 of its placement region
-in the architecture.
+of shifted adds (``runs/ooc/blend.txt``). Since addff1a the ring address
+comes from a table of slot and row offsets in the second of two write
+stages, so a lane has 30 multipliers and the device 4 x 30 + 8 = 128, three
+more a lane than the 27 of its placement region in the architecture.
+
+The pack of fd377f3, after the ``ray_gen`` increments moved from distributed
+RAM into flip-flops, has 67,426 TRELLIS_COMB (80%), 60,712 TRELLIS_FF (72%),
+1,653 TRELLIS_RAMW, 189 DP16KD and 128 MULT18X18D. The tables of this section
+keep the figures of eafa312.
 
 Logic cells
 ~~~~~~~~~~~

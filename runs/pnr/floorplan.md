@@ -151,3 +151,23 @@ there is no routed Fmax, hold figure or routing time for it. Only seed 1 was pla
 regions. The estimates use the placer's own delay model, and nextpnr prints
 no critical path before routing, so the causes above are read from a
 timing report of the baseline placement, not from these runs.
+
+## Bands on a later netlist, and why they are off by default
+
+Runs pnr-fd377f3-place-s1 and pnr-fd377f3-floor-place-s1: commit fd377f3
+(67,426 TRELLIS_COMB, 189 DP16KD, 128 MULT18X18D), seed 1, placement only,
+without and with the bands, read with `scripts/sta.py`:
+
+| Run | warp_clk | sram_clk | pix_clk | Worst warp_clk path |
+|---|---|---|---|---|
+| no bands | 53.27 MHz | 53.21 MHz | 68.69 MHz | project into ray_gen, -7.66 ns |
+| bands with ring | 27.44 MHz | 65.54 MHz | 59.58 MHz | inside frame_setup, -25.33 ns |
+
+With the bands, the 15 EBRs and 8 multipliers of frame_setup are left to
+the sites that the lane bands do not use, which lie across the whole die, and
+frame_setup's multiplexer tree between them reaches 30 ns. The bands are
+therefore off by default (`PNR_FLOORPLAN ?= 0` in `mk/flow.mk`). A region of
+its own for frame_setup, or bands that leave one block of EBR and multiplier
+columns to the shared units, was not tried. The two routed runs of fd377f3
+that were started with the bands (pnr-fd377f3-s1 and -s2) are recorded in
+`runs/pnr/full_pnr_3.md`.

@@ -74,3 +74,22 @@ requires the last two frames to have matched the render with all four cameras,
 and they did. The lane
 statistics do not separate a lane waiting for a ring slot from one doing work,
 because the lane has no such output.
+
+## Commit 3858c3a, after the timing rework
+
+`make tb-fullsize` on commit 3858c3a (registered ports between units, the
+skid buffer and kept copies in the lanes, `ray_gen` increments in
+flip-flops, global resets, rising-edge SRAM capture with latency 8) took
+2,003 s and passed all 11 checks, with the same frames and latency:
+
+    PASS full_size_frames: frames 0:ok/0 1:ok/f 2:ok/f 3:ok/f
+    PASS full_size_underflow: UNDERFLOW_COUNT 0, 0 fill strips seen, 0 late by the done messages, STATUS 00f0
+    PASS latency: 65.802 ms from the first pixel of camera 0 (1.494 us after the swap) to the last line of frame 3, limit 66.667 ms
+    PASS pad_release: 111 sram_clk cycles with a pad clear set, 0 with a transfer
+    11 passed, 0 failed
+
+The target's lane summary, over all four frames (the table above is over
+frames 1 to 3 of the earlier run, so the two are not compared here):
+
+    lane 0: 540 strips, cycles a strip busy 16608 (max 49375), stall 4568 (max 16110), idle 0 (max 3), busy and stall at most 49684 in strip 3
+    lane 2: 540 strips, cycles a strip busy 20579 (max 51676), stall 594 (max 1684), idle 0 (max 3), busy and stall at most 51730 in strip 3
