@@ -246,9 +246,12 @@ each covering test was last run and what it showed.
        of wire, although every unit meets its clock out of context.
      - high
      - A registered-ready buffer between ``ray_gen`` and ``project``, and
-       kept copies of each such flop for at most about 64 loads.
-     - ``scripts/sta.py`` on a whole-design placement (``make pnr-place``)
-       and ``ray_gen_ports.ys``, which counts the copies.
+       kept copies of each such flop for at most about 64 loads. The copies
+       as made stall the placer's final legalisation, so their number has
+       to come down; this row is still open.
+     - ``scripts/sta.py`` on a whole-design placement (``make pnr-place``),
+       ``ray_gen_ports.ys``, which counts the copies, and
+       ``runs/pnr/full_pnr_3.md`` for the stalled placement.
    * - W10
      - A domain reset released from one flop reaches the SRAM pads 9.5 ns
        after its edge, and copies of it per unit stay next to the

@@ -35,6 +35,8 @@ Runs outside CI:
 | `make model-full` | bit-exact model against the double-precision renderer at full size, and the lane/display race |
 | `make tb-full`, `make tb-cov` | longer testbench run, line coverage |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, and on three more seeds side by side |
+| `make pnr-place` | placement alone, with every failing path from the estimated delays (`scripts/sta.py`), the lane distances and a picture |
+| `make sta`, `make crossings` | setup and hold of a routed run from its SDF, and the routed clock-crossing check |
 | `make release` | every full-size result from a clean checkout |
 
 `build/` holds all outputs and is never committed.
@@ -49,32 +51,35 @@ where a row says so.
 
 | Item | Result | Run |
 |---|---|---|
-| Full-size design | all units at full size: four cameras, two SRAMs with parity, four lanes of 480 columns with two-plane perspective lanes, 1920x1080 output with outline, SPI with double-buffered pages | `make pack` in CI at 9e1acf9 |
-| Bit-exact model against double precision | 53.2 to 56.5 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at 2aadf6b, unchanged at eafa312, `runs/model/quality.txt` |
-| RTL against the model | `make tb`: 25 passed, 0 failed, 75 short frames bit for bit with view changes, resets of each domain alone, camera loss and rejoin, underflow and recovery | CI at 9e1acf9, `runs/tb/` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras: frames bit for bit, no underflow on `bev_rear`, latency 65.80 ms against 66.67 ms | `make tb-fullsize` at 4e724d0, before the pingpong and cdc_fifo timing rework of 653f72f, `runs/tb/fullsize.md` |
-| Line coverage | 96.5% of RTL lines (bar 90%) | `make tb-cov` at 4e724d0, before 653f72f, `runs/tb/coverage.md` |
+| Full-size design | all units at full size: four cameras, two SRAMs with parity, four lanes of 480 columns with two-plane perspective lanes, 1920x1080 output with outline, SPI with double-buffered pages | `make pack` in `make test` at 3858c3a |
+| Bit-exact model against double precision | 53.2 to 56.5 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at 2aadf6b, render path unchanged since, `runs/model/quality.txt` |
+| RTL against the model | `make tb`: 26 passed, 0 failed, 75 short frames bit for bit with view changes, resets of each domain alone, camera loss and rejoin, underflow and recovery, pad release after reset | `make test` at 3858c3a |
 | Protocol models | fill protocol 3.2 M states, lookup pipeline 1.33 M states, liveness proved, six planted protocol faults found | `make model` at 8757232, `runs/model_check.md` |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus) | `make fourstate` at f48c9ae |
-| Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in CI at 9e1acf9, `runs/mutants.md` |
-| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` in CI at 9e1acf9, `doc/pins.rst` |
-| SRAM read capture | rising-edge sample of the input DDR register, read latency 8: setup 3.29 ns and hold 1.28 ns on the assumed figures of the SRAM timing budget; the testbench's SRAM model carries those delays and leaves read data undefined outside its valid window, so the old falling-edge capture fails it (8 of 25 cases pass) | `make sram-test` and `make tb` at the commit that made the change, `doc/sram_budget.rst` |
+| Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in `make test` at 3858c3a, `runs/mutants.md` |
+| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at 3858c3a, `doc/pins.rst` |
+| SRAM read capture | rising-edge sample of the input DDR register, read latency 8: setup 3.29 ns and hold 1.28 ns on the assumed figures of the SRAM timing budget; the testbench's SRAM model carries those delays and leaves read data undefined outside its valid window, so the old falling-edge capture fails it (8 of 25 cases pass) | `make sram-test` and `make tb` at cadb675, `doc/sram_budget.rst` |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow, latency 65.80 ms against 66.67 ms, 11 of 11 checks | `make tb-fullsize` at 3858c3a, `runs/tb/fullsize.md` |
+| Line coverage | 96.6% of RTL lines (7,280 of 7,534, bar 90%) | `make tb-cov` at 3858c3a, `runs/tb/coverage.md` |
+| Hold | met on every clock of both routed designs with 0.258 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock | `make sta` on runs pnr-d3a456b-s2 and -s3, `runs/pnr/full_pnr_2.md` |
+| Clock crossings in the routed design | 2,293 crossing pins in 64 groups, every one through a listed synchronizer and within its bound (worst 30% of the bound) | `make crossings` on run pnr-d3a456b-s2, `runs/pnr/full_pnr_2.md` |
+| pix_clk, camera clocks, clk25 | met in the routed design: pix_clk 82.40 and 100.67 MHz (74.25), cameras 86.03 to 117.77 MHz (40), clk25 86.32 and 88.93 MHz (25) | runs pnr-d3a456b-s2 and -s3 |
 | Units out of context at one third above their clocks | every unit, see the table below (seed 1; some also seeds 2 and 3) | `runs/ooc/`, each file names its run |
 
-| Unit | Fmax out of context | Aim |
-|---|---|---|
-| ray_gen (two planes, one plane) | 125.3, 137.7 MHz | 120 MHz |
-| project | 123.7 MHz | 120 MHz |
-| tile_cache | 122.3 MHz | 120 MHz |
-| blend | 131.4 MHz | 120 MHz |
-| frame_setup | 143.8 MHz | 120 MHz |
-| tile_server | 179.5 MHz | 167 MHz |
-| pingpong | 208.4 MHz | 167 MHz |
-| cdc_fifo (write, read) | 281.3, 245.5 MHz | 167 MHz |
-| sram_ctrl | 292.7 MHz | 167 MHz |
-| capture (pixel clock, sram_clk) | 165.0, 226.4 MHz | 53, 167 MHz |
-| video_out | 122.9 MHz | 99 MHz |
-| regbank | 109.7 MHz | 33 MHz |
+| Unit | Fmax out of context | Aim | Commit |
+|---|---|---|---|
+| ray_gen (two planes, one plane) | 131.3, 130.7 MHz | 120 MHz | e5078a7 |
+| project | 139.3 MHz | 120 MHz | addff1a, before its enable copies |
+| tile_cache | 145.8 MHz | 120 MHz | addff1a |
+| blend | 134.9 MHz | 120 MHz | addff1a |
+| frame_setup | 152.7 MHz | 120 MHz | e5078a7 |
+| tile_server | 193.5 MHz | 167 MHz | 77e5a5b |
+| pingpong | 191.0 MHz | 167 MHz | 77e5a5b |
+| cdc_fifo (write, read) | 242.3, 192.5 MHz | 167 MHz | e5078a7 |
+| sram_ctrl | 290.7 MHz | 167 MHz | cadb675 |
+| capture (pixel clock, sram_clk) | 183.8, 195.7 MHz | 53, 167 MHz | e5078a7 |
+| video_out | 141.3 MHz | 99 MHz | 77e5a5b |
+| regbank | 109.7 MHz | 33 MHz | earlier, `runs/ooc/regbank.txt` |
+| whole lane (lane 0, lane 2) | 120.6, 115.2 MHz routed | 120 MHz (90 MHz clock) | fd377f3; lane 2 misses the one-third aim, the skid of e5078a7 not yet timed |
 
 ### Open
 
@@ -82,23 +87,25 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Timing of the whole design | Not met. The one routed run (router1, seed 1, a working tree close to 9e1acf9) reached 61.02 MHz on warp_clk (90 MHz) and 69.00 MHz on sram_clk (125 MHz); pix_clk (85.35 MHz), the camera clocks and clk25 pass. Its worst paths are the lane's ring address (one cycle of modulo, product and sums after the blend output) and the tile server's write into a lane fill FIFO across the die. Placer estimates over five runs: 46.8 to 56.1 MHz for warp_clk, 60.7 to 75.2 MHz for pix_clk, 57.7 to 70.4 MHz for sram_clk. router2 did not converge on four seeds. No hold figure, routed crossing check or bitstream yet. | `runs/pnr/full_pnr_1.md` |
-| Size | 71,654 logic cells (85%), 189 EBRs and 132 multipliers, against the requirements' 50,000 LUTs, 118 EBRs and 108 multipliers. The per-unit causes are in the specification's "Memories and multipliers" section. | `make pack` |
-| Lane regions | `scripts/floorplan.py` gives each lane a full-height band of columns that holds its multipliers, EBRs and reorder ring, and is on by default in `make pnr`. On a placement of d3a456b it cut the worst multiplier-to-cache-EBR distance from 53-74 tiles to 15-25 and the wirelength by 7-16%, but the warp_clk estimate moved only from 58.6 to 59.2 MHz, because the misses are inside the lanes. No floorplanned run has been routed yet. | `runs/pnr/floorplan.md` |
-| Lane and display race | The bar (lanes at 75% of 90 MHz, reads at 65.6 Mword/s) is missed: 52 of 540 lane-strips late on `bev_rear`, 164 on `overview`, up to 52 on `sweep`. `overview` needs more words a strip (36,108 at the floor) than the SRAM can give at full rate (29,630). At the tile server's real rate, 111 Mword/s, only `overview` misses. The full-size testbench run of `bev_rear` had no underflow. | `runs/model/race.txt` |
-| `make tb-full` | `reset_pix_clk` fails at the larger test size: a camera still sending the frame that straddles the shifted event misses its next trigger, so it shows the hatch for two frames where the plan expected one. The specification now says two. | `runs/tb/` |
+| warp_clk and sram_clk in the whole design | Not met. Routed, commit d3a456b: warp_clk 58.40 and 60.77 MHz (90 MHz) on seeds 2 and 3 with 1,079 and 565 failing endpoints, sram_clk 104.90 and 103.14 MHz (125 MHz) with 151 and 142; seed 1, the committed seed, was stopped when its router stalled. The failing paths were read one by one with `scripts/sta.py`: the lane ring address after the blend output (fixed in addff1a), control flops that fan out to a whole pipeline (project into ray_gen, ray_gen, frame_setup, tile cache; replicated in e5078a7), FIFO ports across the die (registered in 77e5a5b) and resets released from one flop (global buffers in 3858c3a). None of these later commits has been routed: the runs of fd377f3 were started with the lane bands, which scatter frame_setup, and were still routing at 61,036 and 32,349 arcs after 2.5 h; the placement of 3858c3a does not finish, because the kept copies of e5078a7 (1,863 control sets against 1,326) stall the placer's final legalisation for over two hours, while the same netlist with the copies merged back legalised in ten minutes. | `runs/pnr/full_pnr_2.md`, `runs/pnr/full_pnr_3.md` |
+| Bitstream | Not written, because no routed run meets timing. | - |
+| Size | 67,426 logic cells (80%), 60,712 flip-flops (72%), 189 EBRs and 128 multipliers at fd377f3, against the requirements' 50,000 LUTs, 118 EBRs and 108 multipliers. ray_gen shrank by a quarter (increments in flip-flops); the per-unit causes are in the specification's "Memories and multipliers" section, whose figures are from eafa312. | `make pack` |
+| Lane regions | `scripts/floorplan.py` gives each lane a full-height band of columns for its multipliers, EBRs and reorder ring. On d3a456b it cut the worst multiplier-to-cache-EBR distance from 53-74 tiles to 15-25, but on fd377f3 the bands left frame_setup's EBRs and multipliers scattered over the remaining sites, and the warp_clk estimate fell from 53.3 to 27.4 MHz. The bands are therefore off by default (`PNR_FLOORPLAN=1` turns them on), and the hand-off has no working floorplan yet. | `runs/pnr/floorplan.md` |
+| Lane and display race | The bar (lanes at 75% of 90 MHz, reads at 65.6 Mword/s) is missed on `bev_rear`, `overview` and `sweep`; `overview` needs more words a strip (36,108 at the floor) than the SRAM can give at full rate (29,630). With the cycle counts of 3858c3a (fill 18, request 9, tail 37 lane cycles, the new strip change and seek of `ray_gen`) 52 of 540 lane-strips are late on `bev_rear`, 164 on `overview` and up to 52 on `sweep`; at 90.9 Mword/s only `overview` misses (137). The full-size testbench run of `bev_rear` had no underflow. | `runs/model/race.txt` |
+| `make tb-full` | `reset_pix_clk` fails at the larger test size: a camera still sending the frame that straddles the shifted event misses its next trigger, so it shows the hatch for two frames where the plan expected one. The specification now says two. Not re-run since 9e1acf9. | `runs/tb/` |
+| Four-state run | last run at f48c9ae; not repeated after the reset rework of 3858c3a | `make fourstate` |
 | Gate-level smoke test | Not built. yosys 0.69 has no simulation models of DP16KD and MULT18X18D, and the project has not written its own. | `mk/signoff.mk` |
 | Frame start with misses outstanding | Reached at the swap (`underflow_recovers`) but never at a lane's frame start in the top-level testbench; the drop of an old-epoch fill is covered by the tile cache unit test only. | `runs/tb/underflow.md` |
 | Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. | `runs/model_check.md` |
 | Register details | `CAPTURE_OVERFLOW` can be cleared only by resetting that camera's domain, the parity counts read 0 after a reg_clk reset until the next swap, and a PLL that loses lock alone can replay or invent one handshake message. | `doc/interface.rst`, specification "Clock and reset plan" |
-| One multiplier per lane | `(line % 8) * 480` in `lane.sv` is mapped to a MULT18X18D, four multipliers in all that adders could replace. | specification "Memories and multipliers" |
+| Kept copies | The replicated control flops of e5078a7 make the whole design unplaceable with the static placer (row above) and must come down to a few per unit. They agree by construction (same next value, same reset); no assertion checks them in simulation, and `ray_gen_ports.ys` only counts them. | `runs/pnr/full_pnr_3.md`, `runs/ooc/ray_gen.txt`, `runs/ooc/lane.txt` |
 
 `make release` rebuilds every full-size result from committed files: the
 model at full size, the Murphi models, `tb-full`, `tb-cov`, place and route on
-four seeds, the crossing check, the placement picture, the pad timing, the
-four-state run and the bitstream. It has not been run in full, because place
-and route does not finish.
+four seeds, the crossing check, the setup and hold check, the placement
+picture, the pad timing, the four-state run and the bitstream. It has not been
+run in full, because no routed run meets timing.
 
-The figures in this section come from commit 9e1acf9 and earlier runs as
-named in each record; the CI result (`make test`, 17 passed, 0 failed) is for
-commit 9e1acf9.
+The figures in this section come from the commits and runs named in each
+row; the CI result (`make test` through `.ci/run` on a clean clone, 20
+passed, 0 failed, 13 min 36 s) is for commit 3858c3a.
