@@ -103,14 +103,15 @@ $(SIGNOFF_PNR)/routed.json:
 
 # Four-state run. Icarus cannot read the RTL as written, so yosys turns it
 # into plain Verilog first, without optimization, and the primitives keep
-# their behavioural models.
+# their behavioural models. SYNTHESIS is left undefined, so ray_gen's
+# hand-placed carry cells run as the plain sum that the other simulations use.
 FOURSTATE := $(SIGNOFF_BUILD)/fourstate
 
 $(FOURSTATE)/svm_top_rtl.v: $(RTL_SRC) sim/ecp5_cells.sv
 	@mkdir -p $(FOURSTATE)
 	printf '%s\n' $(foreach cell,$(ECP5_CELLS),--blackboxed-module $(cell)) sim/ecp5_cells.sv $(RTL_SRC) \
 		> $(FOURSTATE)/sources.f
-	yosys -q -l $(FOURSTATE)/yosys.log -p "read_slang -f $(FOURSTATE)/sources.f --top svm_top; proc; opt_clean; \
+	yosys -q -l $(FOURSTATE)/yosys.log -p "read_slang -f $(FOURSTATE)/sources.f -U SYNTHESIS --top svm_top; proc; opt_clean; \
 		write_verilog -noattr $@"
 
 # the testbench comes first so that its timescale also covers the cell models

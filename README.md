@@ -60,10 +60,11 @@ where a row says so.
 | SRAM read capture | rising-edge sample of the input DDR register, read latency 8: setup 3.29 ns and hold 1.28 ns on the assumed figures of the SRAM timing budget; the testbench's SRAM model carries those delays and leaves read data undefined outside its valid window, so the old falling-edge capture fails it (8 of 25 cases pass) | `make sram-test` and `make tb` at cadb675, `doc/sram_budget.rst` |
 | Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow, latency 65.80 ms against 66.67 ms, 11 of 11 checks | `make tb-fullsize` at 3858c3a, `runs/tb/fullsize.md` |
 | Line coverage | 96.6% of RTL lines (7,280 of 7,534, bar 90%) | `make tb-cov` at 3858c3a, `runs/tb/coverage.md` |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus, RTL with `SYNTHESIS` undefined so that `ray_gen` runs its plain sum) | `make fourstate` at 3858c3a's RTL with the flow fix of the next commit |
 | Hold | met on every clock of both routed designs with 0.258 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock | `make sta` on runs pnr-d3a456b-s2 and -s3, `runs/pnr/full_pnr_2.md` |
 | Clock crossings in the routed design | 2,293 crossing pins in 64 groups, every one through a listed synchronizer and within its bound (worst 30% of the bound) | `make crossings` on run pnr-d3a456b-s2, `runs/pnr/full_pnr_2.md` |
 | pix_clk, camera clocks, clk25 | met in the routed design: pix_clk 82.40 and 100.67 MHz (74.25), cameras 86.03 to 117.77 MHz (40), clk25 86.32 and 88.93 MHz (25) | runs pnr-d3a456b-s2 and -s3 |
-| Units out of context at one third above their clocks | every unit, see the table below (seed 1; some also seeds 2 and 3) | `runs/ooc/`, each file names its run |
+| Units out of context at one third above their clocks | every unit, see the table below (seed 1; some also seeds 2 and 3); the whole lane, which combines four units, misses the aim on lane 2 | `runs/ooc/`, each file names its run |
 
 | Unit | Fmax out of context | Aim | Commit |
 |---|---|---|---|
@@ -93,7 +94,6 @@ Each item below is a known issue that lands with this release.
 | Lane regions | `scripts/floorplan.py` gives each lane a full-height band of columns for its multipliers, EBRs and reorder ring. On d3a456b it cut the worst multiplier-to-cache-EBR distance from 53-74 tiles to 15-25, but on fd377f3 the bands left frame_setup's EBRs and multipliers scattered over the remaining sites, and the warp_clk estimate fell from 53.3 to 27.4 MHz. The bands are therefore off by default (`PNR_FLOORPLAN=1` turns them on), and the hand-off has no working floorplan yet. | `runs/pnr/floorplan.md` |
 | Lane and display race | The bar (lanes at 75% of 90 MHz, reads at 65.6 Mword/s) is missed on `bev_rear`, `overview` and `sweep`; `overview` needs more words a strip (36,108 at the floor) than the SRAM can give at full rate (29,630). With the cycle counts of 3858c3a (fill 18, request 9, tail 37 lane cycles, the new strip change and seek of `ray_gen`) 52 of 540 lane-strips are late on `bev_rear`, 164 on `overview` and up to 52 on `sweep`; at 90.9 Mword/s only `overview` misses (137). The full-size testbench run of `bev_rear` had no underflow. | `runs/model/race.txt` |
 | `make tb-full` | `reset_pix_clk` fails at the larger test size: a camera still sending the frame that straddles the shifted event misses its next trigger, so it shows the hatch for two frames where the plan expected one. The specification now says two. Not re-run since 9e1acf9. | `runs/tb/` |
-| Four-state run | last run at f48c9ae; not repeated after the reset rework of 3858c3a | `make fourstate` |
 | Gate-level smoke test | Not built. yosys 0.69 has no simulation models of DP16KD and MULT18X18D, and the project has not written its own. | `mk/signoff.mk` |
 | Frame start with misses outstanding | Reached at the swap (`underflow_recovers`) but never at a lane's frame start in the top-level testbench; the drop of an old-epoch fill is covered by the tile cache unit test only. | `runs/tb/underflow.md` |
 | Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. | `runs/model_check.md` |
