@@ -367,10 +367,13 @@ each covering test was last run and what it showed.
        spends 7,680 of its 16,000 lane cycles on pacing, which leaves 8,320
        for cache stalls instead of 12,160.
      - medium
-     - Open. A deeper ``project`` output queue would let the front end run
-       ahead through cache stalls, and the race model would need it too.
-       ``sweep`` 4 is listed as open with this cause.
-     - ``make model-full`` (``runs/model/race.txt``).
+     - The cause was elsewhere. With ``project``'s 4-sample queue in the
+       race, a queue of 64 or a pace of one cycle changes ``sweep`` 3 by no
+       more than 3 lane-strips. A rotation per set, urgent reads first and
+       dropping a strip once it is on display bring ``sweep`` 3, 4 and 7 to
+       0 late lane-strips.
+     - ``make model-full`` (``runs/model/race.txt``), options table in
+       "Lane and display race".
    * - W22
      - The race model takes 253 and 526 cycles to the first sample and
        2t + 5 for a seek, each before its 43 cycles to C2, while "Ray

@@ -742,9 +742,12 @@ strip of that message:
 
 * strip s may begin only if ``s <= n + 2``, or ``s <= 1`` while the lane has
   no message of this frame,
-* if ``n > s`` while strip s is being rendered or is the next to begin, the
-  lane drops the rest of s and seeks to strip n + 1, or stops if that is
-  past the last strip,
+* if ``n >= s`` and ``n > 0`` while strip s is being rendered or is the next
+  to begin, the lane drops the rest of s and seeks to strip n + 1, or stops
+  if that is past the last strip. A strip on display is dropped because
+  ``video_out`` has already chosen fill for it when it sends the message.
+  The message with n = 0 comes at the frame event, before strip 0 is on
+  display, so strip 0 is dropped only at n = 1,
 * the lane stops after strip ``V_ACTIVE/8 - 1``.
 
 The strip tests are registered, so the lane acts on a message two cycles
@@ -1584,8 +1587,8 @@ The race model walks each lane's samples in the order of ``ray_gen``, one
 sample a lane cycle, through a model of its ``tile_cache`` and one SRAM read
 queue shared by the four lanes, and plays this against the display. The
 cache follows the section "Tile cache and fill protocol". It has the same
-classes, set hash, tags and victim rule, the round-robin counter of each
-class, 8 miss slots and the 128-sample latency FIFO. Pins are kept by FIFO
+classes, set hash, tags and victim rule, the rotation of each set, 8 miss
+slots and the 128-sample latency FIFO. Pins are kept by FIFO
 generation with 4-bit stamps, and the model lets a stamp alias after 16
 turns as the RTL does. A sample that hits spends one cycle in C2, and one
 with k misses spends k + 3, allocating lowest class first from its third
@@ -1600,6 +1603,9 @@ Item                            Value
 Lane clock                      67.5 MHz (75% of 90 MHz)
 Tile reads                      65.6 Mword/s shared (75% of 70% of 125 MHz),
                                 so a 16-word tile holds the queue for 244 ns
+Read order                      one tile at a time, urgent requests first
+                                (strip at most one after the strip on
+                                display), then the lanes round robin
 Request                         the queue can start a tile 9 lane cycles
                                 after its allocation
 Fill                            the pop that a fill allows comes 18 lane
@@ -1612,7 +1618,8 @@ Lane start                      3,984 lane cycles after the frame event, plus
                                 and 43 from issue to C2
 Pixel pace                      a pixel of n samples takes max(2, n) lane
                                 cycles, because the two cameras of a pair
-                                share one adder
+                                share one adder, and ``project`` holds up to
+                                4 samples ahead of C2
 Strip change                    1 lane cycle more than a pixel step; a seek
                                 to strip t takes 2t + 5
 Tail                            27 lane cycles from the pop to the ring write
@@ -1621,18 +1628,18 @@ Ring slot                       strip s may start once strip s - 2 is on
 Deadline of strip s             column 0 of line 8s, less 0.2 us for the
                                 ``done`` message
 Late strip                      shown as fill; a lane still on strip s when
-                                s + 1 is on display drops it and seeks past
-                                the strip on display
+                                s is on display (s + 1 for strip 0) drops it
+                                and seeks past the strip on display
 =============================== ===============================================
 
 The latencies are counted from the stages and not measured. The model
 simplifies the RTL in these ways.
 
-* The read queue serves tiles in the order of their requests, while
-  ``tile_server`` takes the lanes round robin, one tile at a time.
-* The request and fill crossings are fixed latencies, and the front end
-  issues one sample a cycle whenever the cache takes one. A strip drop
-  acts between two samples.
+* The urgency of a request is taken at its allocation, and the read queue
+  chooses a tile when it is free, from the requests that have arrived by
+  then. The RTL registers the flag in C2 and its choice a cycle ahead.
+* The request and fill crossings are fixed latencies, and a strip drop acts
+  between two samples.
 * Epochs, restart words, resets and the 32-cycle sweep are left out. The
   sweep ends before the first sample.
 
@@ -1648,38 +1655,81 @@ cache can fetch in fewer words. One strip time of reads is 15,556 words at
 65.6 Mword/s, 19,745 at 83.3 and 21,547 at 90.9. Late counts are
 lane-strips of 540.
 
-============= =========== =========== ========= ======= ======= =======
-Case          Demand      Worst strip Floor     Late at Late at Late at
-              (words)     (words)     (words)   65.6    83.3    90.9
-============= =========== =========== ========= ======= ======= =======
-bev_rear      1,580,496   23,520      14,255    47      27      0
-overview      2,249,776   60,192      36,108    166     153     139
-corner_fold   612,048     9,712       7,628     0       0       0
-lost_camera   1,207,520   16,016      10,465    0       0       0
-bev_far       986,512     24,928      8,447     27      25      25
-sweep 0 to 7  1.38 M to   15,264 to   11,975 to 0 to 47 0 to 27 0
-              1.58 M      23,520      14,255
-============= =========== =========== ========= ======= ======= =======
+The ring load bounds every read order. The strips a to b of all four lanes
+can start no sooner than strip a - 2 is on display and must end by the
+deadline of strip b, so their tile words must fit the reads of those b - a
++ 2 strip times. The ring load is the largest ratio of the two over all runs
+of strips. Above 1 no read order meets the bar, whatever the lanes do.
+
+============= =========== =========== ========= ========= ======= ======= =======
+Case          Demand      Worst strip Floor     Ring load Late at Late at Late at
+              (words)     (words)     (words)   at 65.6   65.6    83.3    90.9
+============= =========== =========== ========= ========= ======= ======= =======
+bev_rear      1,492,496   24,192      14,255    1.297     41      22      0
+overview      2,175,024   60,016      36,108    3.009     164     129     116
+corner_fold   555,472     9,568       7,628     0.529     0       0       0
+lost_camera   1,128,832   15,808      10,465    0.867     0       0       0
+bev_far       949,344     24,896      8,447     1.385     28      25      25
+sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.780 to  0 to 41 0 to 22 0
+              1.49 M      24,192      14,255    1.297
+============= =========== =========== ========= ========= ======= ======= =======
 
 The bar (every strip in time at 65.6 Mword/s and 67.5 MHz) is met by
-``corner_fold``, ``lost_camera`` and ``sweep`` frames 5 and 6. Frame 4
-misses by 6 lane-strips, because ``ray_gen`` now paces a pixel to two
-cycles. A strip of 3,840 pixels spends at least 7,680 of its 16,000 lane
-cycles on the pace, so lane cycles and cache stalls add up (design review
-W21). Samples wait for a free miss
-slot, which means for the read queue (0.22 M to 2.36 M lane cycles a frame
-over the four lanes), while pinned ways cost only 475 to 2,644.
+``corner_fold``, ``lost_camera`` and ``sweep`` frames 3 to 7, and missed by
+every view whose ring load is above 1. The ring load of the views that meet
+it goes up to 0.976 (``sweep`` frame 3), so the lanes lose almost nothing
+of the reads that the ring allows. Three choices of the design bring that
+about, and we changed one at a time to see what each gives (``svm_race
+--strip-lines 8 OPTIONS`` on the six cases, race model of this section).
 
-* ``bev_rear`` misses in its bird's-eye lanes 0 and 1, on strip 40 and on
-  strips 56 to 80 beside the machine. There the side cameras see the ground
-  at about 0.5 cm a camera pixel, so the 1.85 cm output pixels need 2.0
-  words a sample. The floor of the worst strip is 92% of the derated budget
-  and the cache fetches 1.65 times the floor, 23,520 words against 15,556.
-  Twenty-five such strips in a row are more than the ring's slack absorbs.
-  ``sweep`` frames 0 to 3 miss in the same way.
-* ``sweep`` frame 7 needs 15,664 to 17,584 words on each of strips 56 to 69
-  over the four lanes, just above the 15,556 of a strip time, and the
-  drops fall on its perspective lane 3.
+=============================================== ========= ========= ========= ========= =======
+Options                                         ``sweep`` ``sweep`` ``sweep`` ``sweep`` All
+                                                2         3         4         7         views
+=============================================== ========= ========= ========= ========= =======
+``--class-rotation --read-order arrival         35        24        6         13        412
+--drop-passed`` (the cache before)
+``--read-order arrival --drop-passed``          34        10        0         0         365
+``--read-order round-robin --drop-passed``      32        11        0         0         375
+``--drop-passed``                               58        0         0         0         478
+``--read-order round-robin``                    30        10        0         0         340
+none (the design)                               29        0         0         0         339
+=============================================== ========= ========= ========= ========= =======
+
+* One rotation for each class steps on every allocation in the class, so
+  the way that a set gives up next has no relation to its own history. A
+  rotation for each set, set to the way after the one last allocated there,
+  evicts the oldest tile of the set. It cuts the worst strip of ``sweep``
+  frame 2 from 19,360 to 18,432 words and of frame 4 from 16,592 to 15,216,
+  and costs 8 more distributed RAMs a lane.
+* Lanes that are ahead of the display have slack, and a lane whose next
+  strip is due does not. With urgent requests first, ``bev_rear``'s heavy
+  lane 1 on strips 64 to 75 gets the reads that the lanes running two
+  strips ahead would otherwise take, and ``sweep`` frame 3 meets the bar.
+  Alone, this first gave 58 late strips in ``sweep`` frame 2 and 69 in
+  ``bev_rear``, because a lane that was already late kept the queue for a
+  strip that was shown as fill anyway.
+* A lane therefore drops a strip as soon as it is on display, instead of a
+  strip later. ``video_out`` chooses fill or the ring at column 0 of the
+  strip's first line and sends the need message afterwards, so nothing that
+  could still be shown is lost.
+
+More miss slots, a deeper queue ahead of C2 (``--front-queue``) and a
+one-cycle pixel pace (``--pixel-cycles 1``) each change ``sweep`` frame 3
+by no more than 3 lane-strips, so the pixel pace of design review W21 is
+not what limits it. Samples wait for a free miss slot, which means for the
+read queue, 0.12 M to 2.06 M lane cycles a frame over the four lanes, while
+pinned ways cost only 39 to 2,199.
+
+* ``bev_rear`` misses in its bird's-eye lanes 0 and 1 on strips 56 to 80
+  beside the machine. There the side cameras see the ground at about
+  0.5 cm a camera pixel, so the 1.85 cm output pixels need 2.0 words a
+  sample. The cache fetches 1.70 times the floor on the worst strip, 24,192
+  words against 15,556, and its ring load over strips 56 to 71 is 1.297.
+  ``sweep`` frames 0 and 1 miss in the same way.
+* ``sweep`` frame 2 needs 18,432 words on its worst strip and has a ring
+  load of 1.091 over strips 55 to 73. It is inside the range of the next
+  section and misses the bar by 29 lane-strips, which no read order can
+  avoid with this cache.
 * ``overview`` misses in every lane. Its bird's-eye lanes read the front
   camera at 3.2 and the corner cameras at 1.8 words a sample, and its
   perspective lanes at 1.4 to 1.6. The floor of 36,108 words a strip is
@@ -1720,14 +1770,13 @@ range of the next section.
 
 At the tile server's own rate with the margin (83.3 Mword/s) only
 ``bev_rear``, ``sweep`` frame 0 (the same view), ``bev_far`` and
-``overview`` miss, and at 90.9 Mword/s only ``bev_far`` and ``overview``
-(race model of the pixel pace of two cycles).
+``overview`` miss, and at 90.9 Mword/s only ``bev_far`` and ``overview``.
 The cache of 8 by 8-word tiles in 2 ways that came before lost 2,807
 lane-strips over the 12 frames of the older cases at 65.6 Mword/s and 1,120
-at 90.9 Mword/s. This one loses 386 and 139 on the same frames.
+at 90.9 Mword/s. This one loses 311 and 116 on the same frames.
 
-Two-line strips fetch 3% to 18% more words than 8-line strips with this
-cache and lose 0 to 685 of their 2,160 lane-strips (383 in ``bev_rear``), so
+Two-line strips fetch between 5% fewer and 10% more words than 8-line
+strips with this cache and lose 0 to 641 of their 2,160 lane-strips (282 in ``bev_rear``), so
 the 8-line strip stands.
 
 Supported view range
@@ -1751,18 +1800,23 @@ A view is inside the supported range if its worst strip needs at most
 18,963 tile words, the requirements' 320 MB/s, counted over the four lanes'
 parts of the strip with this cache and nothing dropped. ``svm_race`` prints
 this as ``demand_max``, and it depends on the view registers only, not on
-the timing. The bar of the race runs the reads at 65.6 Mword/s, 15,556 words
-a strip, so a view between 15,556 and 18,963 words a strip meets the bar
-only where its heavy strips are few enough for the lanes' two strips of run
-ahead to absorb them. The two figures contradict each other in that band.
-We keep the requirements' 320 MB/s as the range and list the views inside it
-that miss the bar as open (``sweep`` frames 3, 4 and 7 below).
+the timing. ``svm_race`` prints ``inside`` for such a view and fails only if
+a view inside the range misses the bar.
+
+The bar of the race runs the reads at 65.6 Mword/s, 15,556 words a strip,
+so a view between 15,556 and 18,963 words a strip meets the bar only if its
+ring load at 65.6 Mword/s stays at 1 or below, that is, if its heavy strips
+are few enough for the lanes' two strips of run ahead to absorb them. The
+two figures contradict each other in that band. ``sweep`` frame 2 lies in
+it with a ring load of 1.091, so no read order and no lane meets the bar on
+it with this cache. We keep the requirements' 320 MB/s as the range and list
+``sweep`` frame 2 as a view inside it that misses the bar.
 
 The floor gives no bound from below. ``floor_max`` counts the camera words
 that the taps of one strip need for the first time in the frame, which is
 what any cache must read, so a view whose floor is above 18,963 words is
 outside the range for any cache, and one above 29,630 cannot be read even
-with every SRAM cycle. Our 16-word tiles fetch 1.27 to 1.67 times the floor
+with every SRAM cycle. Our 16-word tiles fetch 1.10 to 1.70 times the floor
 on the worst strip of the test views, but a sample that needs four words can
 need four tiles of 16, and ``bev_far`` (``bev_rear`` seen from 35 m with
 ``BEV_SCALE`` 0.080) fetches 2.95 times its floor of 8,447 words, so a small
@@ -1771,27 +1825,27 @@ floor does not put a view inside.
 The test views give the following (``make model-full``, in
 ``runs/model/race.txt``).
 
-============= ========= =========== ======== ========= ========
-Case          Floor     Worst strip Demand / Inside    Late at
-              (words)   (words)     floor              65.6
-============= ========= =========== ======== ========= ========
-corner_fold   7,628     9,712       1.27     yes       0
-sweep 5       11,975    15,264      1.27     yes       0
-sweep 6       12,346    15,648      1.27     yes       0
-lost_camera   10,465    16,016      1.53     yes       0
-sweep 4       12,408    16,592      1.34     yes       6
-sweep 7       12,448    17,680      1.42     yes       13
-sweep 3       12,968    17,696      1.36     yes       25
-sweep 2       13,545    19,360      1.43     no        35
-sweep 1       13,972    20,656      1.48     no        47
-bev_rear      14,255    23,520      1.65     no        47
-bev_far       8,447     24,928      2.95     no        27
-overview      36,108    60,192      1.67     no, for   166
+============= ========= =========== ======== ========= ========= ========
+Case          Floor     Worst strip Demand / Inside    Ring load Late at
+              (words)   (words)     floor              at 65.6   65.6
+============= ========= =========== ======== ========= ========= ========
+corner_fold   7,628     9,568       1.25     yes       0.529     0
+sweep 6       12,346    13,520      1.10     yes       0.780     0
+sweep 5       11,975    13,888      1.16     yes       0.799     0
+sweep 4       12,408    15,216      1.23     yes       0.883     0
+lost_camera   10,465    15,808      1.51     yes       0.867     0
+sweep 7       12,448    15,840      1.27     yes       0.925     0
+sweep 3       12,968    16,336      1.26     yes       0.976     0
+sweep 2       13,545    18,432      1.36     yes       1.091     29
+sweep 1       13,972    20,320      1.45     no        1.203     36
+bev_rear      14,255    24,192      1.70     no        1.297     41
+bev_far       8,447     24,896      2.95     no        1.385     28
+overview      36,108    60,016      1.66     no, for   3.009     164
                                              any cache
-============= ========= =========== ======== ========= ========
+============= ========= =========== ======== ========= ========= ========
 
 ``bev_rear`` (and ``sweep`` frame 0, the same view) is outside the range. Its
-worst strip needs 23,520 words, which is 99.2 Mword/s or 397 MB/s and above
+worst strip needs 24,192 words, which is 102.1 Mword/s or 408 MB/s and above
 the requirements' 320 MB/s, although its source words (14,255 a strip, 60.1
 Mword/s) are well within them. At the real rates it keeps up. The race has
 no late strip at 90.9 Mword/s, and the full-size testbench run of this view
@@ -1831,8 +1885,8 @@ shows lane k's part of strip s from the ring if the lane has reported that
 strip done, and otherwise draws those 8 lines by 480 columns in the fill
 colour (``FILL_RG``, ``FILL_B``), counts one strip in ``UNDERFLOW_COUNT``
 and sets ``UNDERFLOW`` (section "Strips and underflow"). A lane that is
-still on a strip once the display has passed it drops the rest of it and
-seeks to the strip after the one on display. A late lane therefore costs
+still on a strip once the display shows it drops the rest of it and seeks to
+the strip after the one on display. A late lane therefore costs
 whole strips of its own stripe, and no strip is ever shifted, repeated or
 shown half done. The other lanes' parts of the strip, the outline and the
 display timing are not affected, and every strip that is shown is the exact
@@ -1840,11 +1894,12 @@ picture. The next frame starts from strip 0 with an empty cache, so nothing
 carries over, and a view back inside the range is exact from its first
 frame.
 
-For ``overview`` the race gives 166 fill strips of 540 a frame at the bar's
-rates, and 91 at the real ones (lanes at 90 MHz, reads at the tile server's
-111.1 Mword/s). Lanes 0 and 1 lose strips 36 to 52 and 88 (lane 1 also 89),
-and lanes 2 and 3 strips 39 to 65 (``svm_race --strip-lines 8 --lane-mhz 90
---read-mwords 111.1 tests/cases/overview.txt``, race model of 5346b1f).
+For ``overview`` the race gives 164 fill strips of 540 a frame at the bar's
+rates, and 86 at the real ones (lanes at 90 MHz, reads at the tile server's
+111.1 Mword/s). Lanes 0 and 1 lose 15 and 18 strips between 38 and 56 (lane
+1 also 88), and lanes 2 and 3 26 and 27 strips between 37 and 63 (lane 3
+also 87) (``svm_race --strip-lines 8 --lane-mhz 90 --read-mwords 111.1
+tests/cases/overview.txt``, race model of this section).
 
 Output latency
 ~~~~~~~~~~~~~~
@@ -1894,8 +1949,9 @@ Slots              512 tiles (8,192 words), 4 classes of 32 sets by 4 ways
 Set in the class   ``(tx/2 + 3*(ty/2) + 11*cam) % 32``
 Tag                ``{cam, ty/2, (tx/2) / 32}`` (11 bits)
 Victim             the lowest-numbered invalid way, else the first way that
-                   is not pinned, counting from the class's 2-bit round-robin
-                   counter, which steps on every allocation in that class
+                   is not pinned, counting from the set's 2-bit rotation,
+                   which is set to the way after the one last allocated in
+                   that set
 Pinned             a parked sample of the current or the previous pin
                    generation uses the way
 Miss slots         8, one request each
@@ -1967,8 +2023,8 @@ in a sweep of 32 cycles. ``in_ready`` is low in the ``frame_start`` cycle and
 during the sweep. A lane needs more than 200 cycles after ``start`` before its
 first sample, so the sweep costs no time.
 
-On ``frame_start`` the cache also frees every miss slot, clears both counts,
-resets the round-robin counters and steps the epoch, so every fill in flight
+The sweep also sets every rotation to way 0. On ``frame_start`` the cache
+frees every miss slot, clears both counts and steps the epoch, so every fill in flight
 is dropped. Samples it already holds still come out in order, because the lane
 counts one output for every sample it hands over. They come out with zero
 taps, except the up to two samples that have already read their banks, which
@@ -1984,13 +2040,21 @@ Bits        Request word
 =========== ====================================================================
 35:32       epoch
 31:29       miss slot
-28:21       zero
+28:22       zero
+21          urgent
 20:0        word address of the tile's first word,
             ``cam * 2**19 + ty * 2560 + tx * 4``
 =========== ====================================================================
 
-``tile_server`` takes requests round robin, one at a time, reads the 16 words
-line by line from pingpong's tile read port, and writes the fill into the
+A request is urgent if the strip of the sample that makes it is at most one
+after the strip on display, which is the lane's last need message of its own
+frame, or at most strip 1 before that message has come. The flag is
+registered from the sample in C2 and can therefore be one cycle old. A
+re-sent request is always urgent. ``tile_server`` takes one request at a
+time, round robin among the lanes whose next request is urgent, and round
+robin among all waiting lanes when none is. The choice is registered, so it
+sees the request heads of the cycle before the tile starts. It reads the 16
+words line by line from pingpong's tile read port, and writes the fill into the
 lane's fill FIFO. A fill is a header followed by 16 data words in the same
 order. Every word in flight holds one of 32 queue entries, so read responses
 always have room while a fill FIFO is full. A lane's 8 fills of 17 words

@@ -1,7 +1,8 @@
 # Tile cache and fill protocol: unit test, Murphi models, out-of-context timing
 CACHE_BUILD := $(BUILD)/cache
 CACHE_RTL   := rtl/svm_pkg.sv rtl/tile_cache.sv rtl/tile_server.sv rtl/fifo_bridge.sv
-CACHE_TB    := rtl/cdc_sync.sv rtl/mem_fifo_guard.sv rtl/cdc_fifo.sv tb/unit/tile_cache/tb_tile_cache.sv
+CACHE_TB    := rtl/cdc_sync.sv rtl/mem_fifo_guard.sv rtl/cdc_fifo.sv tb/unit/tile_cache/rule_check.sv \
+               tb/unit/tile_cache/tb_tile_cache.sv
 
 TEST_TARGETS += cache-test
 

@@ -69,8 +69,8 @@ SYNTH_INPUTS := $(RTL_SRC) sim/ecp5_cells.sv scripts/synth.tcl $(TOP_EXTRA)
 
 $(SYNTH_BUILD)/inputs.sha: FORCE
 	@mkdir -p $(SYNTH_BUILD)
-	@{ yosys -V; sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ yosys -V; sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.$$$$; \
+	  cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@
 
 $(SYNTH_BUILD)/svm_top.json: $(SYNTH_BUILD)/inputs.sha
 	printf '%s\n' $(foreach cell,$(ECP5_CELLS),--blackboxed-module $(cell)) \

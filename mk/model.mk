@@ -49,6 +49,8 @@ model-test: model-lib
 	$(MODEL_DIR)/svm_case --out $(MODEL_DIR)/short $(MODEL_SHORT) $(MODEL_CI_CASES:%=tests/cases/%.txt)
 	$(MODEL_DIR)/svm_case --out $(MODEL_DIR)/short $(MODEL_SHORT) $(MODEL_FOLD) tests/cases/corner_fold.txt
 	$(MODEL_DIR)/svm_race $(MODEL_SHORT) tests/cases/bev_rear.txt
+	$(MODEL_DIR)/svm_race $(MODEL_SHORT) --read-mwords 3 tests/cases/bev_rear.txt > $(MODEL_DIR)/short/race_slow.txt; \
+	  test $$? -eq 3 || { echo "model-test: the race let a view inside the range pass at 3 Mword/s"; exit 1; }
 	$(MODEL_DIR)/svm_psnr $(MODEL_DIR)/short/bev_rear_f0_exact.ppm $(MODEL_DIR)/short/bev_rear_f0_reference.ppm 45
 
 # Full size, outside CI. Both records are written before the status is judged.

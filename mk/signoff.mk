@@ -142,18 +142,37 @@ gate-smoke: gate-probe-check $(GATE_SIM)
 	@$(MAKE) --no-print-directory gate-smoke-collisions
 	@$(MAKE) --no-print-directory gate-smoke-plant
 
-# Every full-size result from a clean checkout. Each step runs even when an
-# earlier one failed, and the target fails if any did.
-RELEASE_STEPS := model-full model tb-full tb-cov pnr-seeds crossings sta placement-png pad-timing gate-smoke \
-	fourstate fourstate-plant bitstream
+# Every full-size result from a clean checkout. Synthesis runs first, then
+# four groups side by side, each in its own order: the model, the RTL
+# simulations, place and route with the checks of its committed seed, and the
+# gate-level run. Each step runs even when an earlier one failed, and the
+# target fails if any did. The summary names the commit and each step's
+# outcome and time.
+RELEASE_GROUPS := model-full,model tb-full,tb-cov,fourstate,fourstate-plant \
+	pnr-seeds,crossings,sta,placement-png,pad-timing,bitstream gate-smoke
+RELEASE_SUMMARY := $(SIGNOFF_BUILD)/release_summary.txt
 
 release:
 	@mkdir -p $(SIGNOFF_BUILD)
-	@failed=""; for step in $(RELEASE_STEPS); do \
-		echo "== release: $$step"; \
-		$(MAKE) --no-print-directory $$step > $(SIGNOFF_BUILD)/release_$$step.log 2>&1 || failed="$$failed $$step"; \
-		tail -n 5 $(SIGNOFF_BUILD)/release_$$step.log; \
+	@rm -f $(SIGNOFF_BUILD)/release_*.status
+	@{ echo "release of $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), started $$(date -u '+%F %T') UTC"; } > $(RELEASE_SUMMARY)
+	@start=$$(date +%s); $(MAKE) --no-print-directory synth > $(SIGNOFF_BUILD)/release_synth.log 2>&1; \
+	  echo "synth $$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_BUILD)/release_synth.status
+	@for group in $(RELEASE_GROUPS); do \
+	  ( for step in $$(echo $$group | tr , ' '); do \
+	      start=$$(date +%s); echo "== release: $$step started"; \
+	      $(MAKE) --no-print-directory $$step > $(SIGNOFF_BUILD)/release_$$step.log 2>&1; status=$$?; \
+	      echo "$$step $$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_BUILD)/release_$$step.status; \
+	      echo "== release: $$step exit $$status"; tail -n 3 $(SIGNOFF_BUILD)/release_$$step.log; \
+	    done ) & \
+	done; wait
+	@failed=""; for step in synth $$(echo $(RELEASE_GROUPS) | tr , ' '); do \
+	  if [ -f $(SIGNOFF_BUILD)/release_$$step.status ]; then read name status seconds < $(SIGNOFF_BUILD)/release_$$step.status; \
+	  else status=missing; seconds=0; fi; \
+	  printf '%-15s %-8s %6d s\n' $$step $$([ "$$status" = 0 ] && echo passed || echo "failed") $$seconds >> $(RELEASE_SUMMARY); \
+	  [ "$$status" = 0 ] || failed="$$failed $$step"; \
 	done; \
+	echo "finished $$(date -u '+%F %T') UTC" >> $(RELEASE_SUMMARY); cat $(RELEASE_SUMMARY); \
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; echo "release: every step passed"
 
 # Pad timing and interface budgets of the release run. The crossing check

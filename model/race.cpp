@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <stdexcept>
 #include <unordered_set>
 
 #include "lane_pixel.hpp"
@@ -13,8 +14,8 @@
 namespace svm {
 
 TileStore::TileStore(const CacheShape& shape)
-    : ways_(std::clamp(shape.ways, 1, 32)), sets_(std::max(1, shape.sets)),
-      lines_(static_cast<size_t>(4) * sets_ * ways_) {}
+    : ways_(std::clamp(shape.ways, 1, 32)), sets_(std::max(1, shape.sets)), set_rotation_(shape.set_rotation),
+      lines_(static_cast<size_t>(4) * sets_ * ways_), rotation_(static_cast<size_t>(4) * sets_) {}
 
 int TileStore::set_of(const TileKey& key) const { return (key.x / 2 + 3 * (key.y / 2) + 11 * key.cam) % sets_; }
 
@@ -33,8 +34,9 @@ int TileStore::victim(const TileKey& key, unsigned pinned) const {
   const Way* set = &lines_[(static_cast<size_t>(class_of(key)) * sets_ + set_of(key)) * ways_];
   for (int w = 0; w < ways_; w++)
     if (!set[w].valid) return w;
+  int rotation = rotation_[class_of(key) * sets_ + (set_rotation_ ? set_of(key) : 0)];
   for (int step = 0; step < ways_; step++) {
-    int w = (rotation_[class_of(key)] + step) % ways_;
+    int w = (rotation + step) % ways_;
     if (!((pinned >> w) & 1)) return w;
   }
   return -1;
@@ -45,8 +47,8 @@ void TileStore::install(const TileKey& key, int way) {
   line.valid = true;
   line.key = key;
   line.pin = -1;
-  int& rotation = rotation_[class_of(key)];
-  rotation = (rotation + 1) % ways_;
+  if (set_rotation_) rotation_[class_of(key) * sets_ + set_of(key)] = (way + 1) % ways_;
+  else rotation_[class_of(key) * sets_] = (rotation_[class_of(key) * sets_] + 1) % ways_;
 }
 
 namespace {
@@ -58,6 +60,12 @@ struct Sample {
   bool first = false;  // first sample of its pixel
 };
 
+struct Parked {
+  double enter = 0;
+  int need = -1;  // the fill that the sample waits for, -1 for none
+  double pop = 0;
+};
+
 struct LaneState {
   LaneConstants constants;
   std::vector<std::vector<Sample>> strips;  // samples in walk order per strip
@@ -66,18 +74,44 @@ struct LaneState {
   bool started = false;      // the current strip has begun
   bool in_c2 = false;        // the current sample sits in C2
   double arrival = 0;        // its first cycle there
-  double pixel_start = -1e30;  // the first sample of the current pixel reached C2
+  double pixel_issue = -1e30;  // the first sample of the current pixel left ray_gen
+  double issue_last = -1e30;   // the previous sample left ray_gen
+  std::deque<double> entries;  // C2 entries of the samples still counted against the queue
   int allocations = 0;       // its allocations so far
   double now = 0;            // next event of this lane
-  double last_pop = -1e30;   // the youngest parked sample leaves the FIFO
-  double last_fill = 0;      // fills complete in request order, so this is the latest one
   double fill_port_free = 0;  // the lane writes one fill word a cycle
-  std::deque<double> parked;  // pops of the samples in the latency FIFO
-  std::vector<double> slots;  // completion of the busy miss slots
+  std::vector<int> slots;     // fills held by the busy miss slots
 
-  // pin generation in effect from gen_start, and the cycle of the next turn
+  // Fills in allocation order. A fill's time is known once the read queue has
+  // started its tile, which the queue decides in time order.
+  std::vector<double> fill_done;
+
+  // Latency FIFO. A pop is known once the fill it waits for is, and pops are
+  // resolved in order; pop_chain is the latest resolved pop.
+  std::deque<Parked> parked;
+  long parked_front = 0;      // sequence number of parked.front()
+  long parked_next = 0;       // sequence number of the next sample to park
+  long resolved_next = 0;     // first sample whose pop is unknown
+  double pop_chain = -1e30;
+  std::deque<std::pair<long, size_t>> open_done;  // strip records that wait for a pop
+
+  // pin generation in effect from gen_start, and the cycle of the next turn,
+  // unknown while gen_wait is the sample whose pop it waits for
   long generation = 0;
   double gen_start = 0, gen_end = 0;
+  long gen_wait = -1;
+
+  // A lane waits while its next step needs a fill or pop that is unknown.
+  bool waiting = false;
+  int wait_fill = -1;
+  long wait_pop = -1;
+};
+
+// a tile request in a lane's queue to the tile server
+struct ReadRequest {
+  double arrival = 0;
+  bool urgent = false;
+  int fill = 0;
 };
 
 }  // namespace
@@ -167,6 +201,26 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
 
   // display timing; need n is the strip on display
   auto deadline_of = [&](int strip) { return line0 + strip * strip_lines * line_time; };
+
+  // Ring bound. Every strip from a to b starts once strip a - 2 is on display
+  // and must end by the deadline of b, so their tile words must fit the reads
+  // of that time, whatever the read order. A load above 1 cannot meet the bar.
+  int last_strip = demand_by_strip.empty() ? -1 : demand_by_strip.rbegin()->first;
+  for (int a = 0; a <= last_strip; a++) {
+    double start = a >= 3 ? deadline_of(a - 2) + clocks.message_seconds : clocks.setup_seconds;
+    long words = 0;
+    for (int b = a; b <= last_strip; b++) {
+      auto it = demand_by_strip.find(b);
+      words += it == demand_by_strip.end() ? 0 : it->second;
+      double reads = (deadline_of(b) - clocks.message_seconds - start) * clocks.tile_words_per_second;
+      double load = words / reads;
+      if (load > result.ring_load) {
+        result.ring_load = load;
+        result.ring_first = a;
+        result.ring_last = b;
+      }
+    }
+  }
   auto strip_on_display = [&](double at) {
     return at < line0 + clocks.message_seconds
                ? 0
@@ -176,12 +230,24 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   // Pin generations. A generation turns over once every sample parked
   // before the last turn has left, and in every cycle while none is waiting.
   // With no sample parking in between, the turn after next is one cycle
-  // after the next, so a gap of any length is stepped over at once.
+  // after the next, so a gap of any length is stepped over at once. While the
+  // youngest pop is unknown the turn waits for it, which is later than any
+  // cycle that a lane can ask about.
+  const double unknown = 1e300;
+  auto youngest_pop = [&](const LaneState& lane) {
+    return lane.resolved_next == lane.parked_next ? lane.pop_chain : unknown;
+  };
   auto advance_generation = [&](LaneState& lane, double at) {
     if (at + eps < lane.gen_end) return;
     lane.generation++;
     lane.gen_start = lane.gen_end;
-    lane.gen_end = std::max(lane.gen_start, lane.last_pop) + cycle;
+    double young = youngest_pop(lane);
+    if (young >= unknown) {
+      lane.gen_end = unknown;
+      lane.gen_wait = lane.parked_next - 1;
+      return;
+    }
+    lane.gen_end = std::max(lane.gen_start, young) + cycle;
     if (at + eps < lane.gen_end) return;
     long turns = static_cast<long>(std::floor((at - lane.gen_end) / cycle + 0.01)) + 1;
     lane.generation += turns;
@@ -196,7 +262,6 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   };
 
   std::array<TileStore, 4> caches = {TileStore(cache), TileStore(cache), TileStore(cache), TileStore(cache)};
-  double server_free = 0;
   std::vector<StripRecord> records;
   std::map<std::pair<int, int>, StripRecord> open;
   for (int k = 0; k < 4; k++) {
@@ -206,14 +271,121 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     lane.gen_end = lane.gen_start + cycle;
   }
 
-  // lanes run side by side; the next event is always the lane with the earliest time
+  // Pops in order, as far as the fills allow, and whatever waited for them
+  bool woken = false;
+  auto resolve_pops = [&](LaneState& lane) {
+    while (lane.resolved_next < lane.parked_next) {
+      Parked& entry = lane.parked[lane.resolved_next - lane.parked_front];
+      double fill = entry.need >= 0 ? lane.fill_done[entry.need] : -1e30;
+      if (fill < 0 && entry.need >= 0) break;
+      entry.pop = std::max({lane.pop_chain + cycle, entry.enter + 4 * cycle, fill});
+      lane.pop_chain = entry.pop;
+      if (lane.gen_wait == lane.resolved_next) {
+        lane.gen_end = std::max(lane.gen_start, entry.pop) + cycle;
+        lane.gen_wait = -1;
+      }
+      while (!lane.open_done.empty() && lane.open_done.front().first == lane.resolved_next) {
+        records[lane.open_done.front().second].done = entry.pop + cache.tail_cycles * cycle;
+        lane.open_done.pop_front();
+      }
+      lane.resolved_next++;
+    }
+    if (lane.waiting && ((lane.wait_fill >= 0 && lane.fill_done[lane.wait_fill] >= 0) ||
+                         (lane.wait_pop >= 0 && lane.wait_pop < lane.resolved_next))) {
+      lane.waiting = false;
+      woken = true;
+      lane.wait_fill = -1;
+      lane.wait_pop = -1;
+    }
+  };
+  auto wait_for_fill = [&](LaneState& lane, int fill) {
+    lane.waiting = true;
+    lane.wait_fill = fill;
+  };
+  auto wait_for_pop = [&](LaneState& lane, long seq) {
+    lane.waiting = true;
+    lane.wait_pop = seq;
+  };
+  auto pop_of = [&](const LaneState& lane, long seq) {
+    return seq < lane.resolved_next ? lane.parked[seq - lane.parked_front].pop : unknown;
+  };
+
+  // The read queue. The tile server starts a tile once it is free and a lane
+  // has a request; it takes urgent requests first, then the lanes round
+  // robin, or every request in arrival order for the model's first form. A
+  // choice is made only once no lane can still send a request that arrives
+  // before it.
+  std::array<std::deque<ReadRequest>, 4> read_queue;
+  double server_free = 0;
+  int server_last = 3;
+  // It stops when a lane wakes, because that lane may send requests again.
+  auto serve = [&](double horizon) {
+    woken = false;
+    while (!woken) {
+      double first = unknown;
+      for (int k = 0; k < 4; k++)
+        if (!read_queue[k].empty()) first = std::min(first, read_queue[k].front().arrival);
+      if (first >= unknown) return;
+      double start = std::max(server_free, first);
+      if (start > horizon - eps) return;
+      unsigned ready = 0, urgent = 0;
+      for (int k = 0; k < 4; k++) {
+        if (read_queue[k].empty() || read_queue[k].front().arrival > start + eps) continue;
+        ready |= 1u << k;
+        if (read_queue[k].front().urgent) urgent |= 1u << k;
+      }
+      int pick = -1;
+      if (cache.read_order == ReadOrder::kArrival) {
+        for (int k = 0; k < 4; k++)
+          if (((ready >> k) & 1) && (pick < 0 || read_queue[k].front().arrival < read_queue[pick].front().arrival))
+            pick = k;
+      } else {
+        unsigned mask = cache.read_order == ReadOrder::kUrgentFirst && urgent ? urgent : ready;
+        for (int step = 1; step <= 4 && pick < 0; step++)
+          if ((mask >> ((server_last + step) & 3)) & 1) pick = (server_last + step) & 3;
+      }
+      server_last = pick;
+      LaneState& lane = lanes[pick];
+      ReadRequest request = read_queue[pick].front();
+      read_queue[pick].pop_front();
+      server_free = start + tile_size * word_time;
+      double done = std::max(server_free + cache.fill_latency * cycle, lane.fill_port_free + (tile_size + 1) * cycle);
+      lane.fill_port_free = done;
+      lane.fill_done[request.fill] = done;
+      resolve_pops(lane);
+    }
+  };
+
+  // Lanes run side by side and the next event is always the lane with the
+  // earliest time. Before it, the read queue decides every tile that can no
+  // longer change.
   for (;;) {
     int next = -1;
+    bool active = false;
     for (int k = 0; k < 4; k++) {
       if (lanes[k].strip >= static_cast<int>(lanes[k].strips.size())) continue;
+      active = true;
+      if (lanes[k].waiting) continue;
       if (next < 0 || lanes[k].now < lanes[next].now) next = k;
     }
-    if (next < 0) break;
+    if (!active) break;
+    double horizon = next < 0 ? unknown : lanes[next].now + cache.request_latency * cycle;
+    size_t queued = 0;
+    for (auto& q : read_queue) queued += q.size();
+    serve(horizon);
+    if (next < 0 || lanes[next].waiting) {
+      size_t left = 0;
+      for (auto& q : read_queue) left += q.size();
+      if (next < 0 && left == queued) throw std::runtime_error("race: every lane waits and no tile is queued");
+      continue;
+    }
+    bool woke = false;
+    for (int k = 0; k < 4; k++)
+      if (k != next && !lanes[k].waiting && lanes[k].strip < static_cast<int>(lanes[k].strips.size()) &&
+          lanes[k].now < lanes[next].now)
+        woke = true;
+    if (woke) continue;
+
     LaneState& lane = lanes[next];
     StripRecord& record = open[{next, lane.strip}];
     const int strips = static_cast<int>(lane.strips.size());
@@ -232,9 +404,13 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       continue;
     }
 
-    // A need with n > s drops the rest of strip s and seeks to n + 1.
+    // A need with n > s, or n = s > 0, drops the rest of strip s and seeks
+    // to n + 1. Strip 0 is dropped only at n = 1, because the message with
+    // n = 0 comes at the frame event, before strip 0 is on display.
     int shown = strip_on_display(lane.now);
-    if (!lane.in_c2 && shown > lane.strip) {
+    bool on_display = lane.now >= line0 + clocks.message_seconds;
+    if (!lane.in_c2 &&
+        (shown > lane.strip || (cache.drop_shown && on_display && shown == lane.strip && lane.strip > 0))) {
       record.dropped = true;
       record.done = lane.now;
       records.push_back(record);
@@ -257,13 +433,19 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
 
     const Sample& sample = lane.strips[lane.strip][lane.index];
     if (!lane.in_c2) {
-      // ray_gen paces its pixels, so a pixel of one sample leaves a gap
-      double paced = lane.pixel_start + clocks.pixel_cycles * cycle;
-      if (sample.first && lane.now < paced - eps) {
-        lane.now = paced;
+      // ray_gen paces its pixels and runs ahead of C2 by the output queue
+      double issue = std::max(lane.issue_last + cycle, lane.index == 0 ? lane.now : -1e30);
+      if (sample.first) issue = std::max(issue, lane.pixel_issue + clocks.pixel_cycles * cycle);
+      if (static_cast<int>(lane.entries.size()) >= cache.front_queue)
+        issue = std::max(issue, lane.entries[lane.entries.size() - cache.front_queue]);
+      if (lane.now < issue - eps) {
+        lane.now = issue;
         continue;
       }
-      if (sample.first) lane.pixel_start = lane.now;
+      lane.issue_last = issue;
+      if (sample.first) lane.pixel_issue = issue;
+      lane.entries.push_back(lane.now);
+      while (static_cast<int>(lane.entries.size()) > cache.front_queue) lane.entries.pop_front();
       lane.in_c2 = true;
       lane.arrival = lane.now;
       lane.allocations = 0;
@@ -279,10 +461,18 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       if (store.find(key) >= 0) continue;
       double at = std::max(lane.now, lane.arrival + 2 * cycle);
 
-      lane.slots.erase(std::remove_if(lane.slots.begin(), lane.slots.end(), [&](double f) { return f <= at + eps; }),
+      // fills complete in allocation order, so the oldest slot frees first
+      lane.slots.erase(std::remove_if(lane.slots.begin(), lane.slots.end(),
+                                      [&](int f) { return lane.fill_done[f] >= 0 && lane.fill_done[f] <= at + eps; }),
                        lane.slots.end());
       if (lane.slots.size() >= static_cast<size_t>(cache.misses_outstanding)) {
-        double free_at = *std::min_element(lane.slots.begin(), lane.slots.end());
+        int oldest = *std::min_element(lane.slots.begin(), lane.slots.end());
+        if (lane.fill_done[oldest] < 0) {
+          wait_for_fill(lane, oldest);
+          blocked = true;
+          break;
+        }
+        double free_at = lane.fill_done[oldest];
         result.slot_stalls += std::lround((free_at - at) / cycle);
         lane.now = free_at;
         blocked = true;
@@ -301,7 +491,13 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         int turns = 2;
         for (int w = 0; w < store.ways(); w++)
           turns = std::min(turns, ((lane.generation - ways[w].pin) & 15) == 1 ? 1 : 2);
-        double turn = turns == 1 ? lane.gen_end : std::max(lane.gen_end, lane.last_pop) + cycle;
+        double young = youngest_pop(lane);
+        if (lane.gen_end >= unknown || (turns == 2 && young >= unknown)) {
+          wait_for_pop(lane, lane.gen_end >= unknown ? lane.gen_wait : lane.parked_next - 1);
+          blocked = true;
+          break;
+        }
+        double turn = turns == 1 ? lane.gen_end : std::max(lane.gen_end, young) + cycle;
         double free_at = std::max(turn + 3 * cycle, at + cycle);
         result.victim_stalls += std::lround((free_at - at) / cycle);
         lane.now = free_at;
@@ -310,12 +506,14 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       }
       store.install(key, way);
 
-      double start = std::max(at + cache.request_latency * cycle, server_free);
-      server_free = start + tile_size * word_time;
-      double ready = std::max(server_free + cache.fill_latency * cycle, lane.fill_port_free + (tile_size + 1) * cycle);
-      lane.fill_port_free = ready;
-      lane.last_fill = ready;
-      lane.slots.push_back(ready);
+      // the request carries whether its strip is the next one on display
+      ReadRequest request;
+      request.arrival = at + cache.request_latency * cycle;
+      request.urgent = lane.strip <= strip_on_display(at) + 1;
+      request.fill = static_cast<int>(lane.fill_done.size());
+      lane.fill_done.push_back(-1);
+      read_queue[next].push_back(request);
+      lane.slots.push_back(request.fill);
       record.tile_words += tile_size;
       lane.allocations++;
       lane.now = at + cycle;
@@ -324,17 +522,27 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
 
     // park in the cycle after the last allocation, or in the first cycle on a hit
     double enter = lane.now;
-    while (!lane.parked.empty() && lane.parked.front() + cycle <= enter + eps) lane.parked.pop_front();
+    while (!lane.parked.empty() && lane.parked_front < lane.resolved_next &&
+           lane.parked.front().pop + cycle <= enter + eps) {
+      lane.parked.pop_front();
+      lane.parked_front++;
+    }
     if (lane.parked.size() >= static_cast<size_t>(cache.parked_samples)) {
-      lane.now = lane.parked.front() + cycle;
+      if (lane.parked_front >= lane.resolved_next) {
+        wait_for_pop(lane, lane.parked_front);
+        continue;
+      }
+      lane.now = lane.parked.front().pop + cycle;
       continue;
     }
     advance_generation(lane, enter);
-    double pop = std::max(lane.last_pop + cycle, enter + 4 * cycle);
-    if (sample.fetch) pop = std::max(pop, lane.last_fill);
+    Parked entry;
+    entry.enter = enter;
+    entry.need = sample.fetch && !lane.fill_done.empty() ? static_cast<int>(lane.fill_done.size()) - 1 : -1;
+    lane.parked.push_back(entry);
+    lane.parked_next++;
+    resolve_pops(lane);
     for (int t = 0; t < sample.tiles; t++) store.ways_of(sample.keys[t])[store.find(sample.keys[t])].pin = lane.generation;
-    lane.last_pop = pop;
-    lane.parked.push_back(pop);
 
     int nominal = lane.allocations ? lane.allocations + 2 : 0;
     record.stall_cycles += std::lround((enter - lane.arrival) / cycle) - nominal;
@@ -345,8 +553,10 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     lane.now = enter + cycle;
 
     if (++lane.index == lane.strips[lane.strip].size()) {
-      record.done = lane.last_pop + cache.tail_cycles * cycle;
       records.push_back(record);
+      long youngest = lane.parked_next - 1;
+      if (youngest < lane.resolved_next) records.back().done = pop_of(lane, youngest) + cache.tail_cycles * cycle;
+      else lane.open_done.emplace_back(youngest, records.size() - 1);
       open.erase({next, lane.strip});
       lane.strip++;
       lane.index = 0;
@@ -354,6 +564,15 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       lane.now += clocks.strip_change_cycles[next] * cycle;
     }
   }
+
+  // the tiles still queued, and the pops and strip ends that wait for them
+  for (size_t queued = 1; queued;) {
+    serve(unknown);
+    queued = 0;
+    for (auto& q : read_queue) queued += q.size();
+  }
+  for (int k = 0; k < 4; k++)
+    if (!lanes[k].open_done.empty()) throw std::runtime_error("race: a strip end was never resolved");
 
   // summary
   std::map<int, long> words_by_strip;

@@ -8,6 +8,9 @@
 
 namespace svm {
 
+// order in which the tile server takes the lanes' requests
+enum class ReadOrder { kArrival, kRoundRobin, kUrgentFirst };
+
 // Defaults are the organisation of rtl/tile_cache.sv and the stages around it.
 struct CacheShape {
   int tile_words = 4;          // words across a tile (8 pixels)
@@ -20,6 +23,10 @@ struct CacheShape {
   int fill_latency = 18;       // lane cycles from the last word leaving the SRAM queue to the pop it allows
   int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
   int tail_cycles = 27;        // pop from the latency FIFO to the ring write
+  int front_queue = 4;         // samples that project holds ahead of C2
+  ReadOrder read_order = ReadOrder::kUrgentFirst;
+  bool set_rotation = true;    // a rotation for every set, else one for every class
+  bool drop_shown = true;      // a lane drops a strip that is on display, else once it has passed
 };
 
 struct RaceClocks {
@@ -52,6 +59,8 @@ struct RaceResult {
   long demand_words = 0;           // tile words of the frame with no strip dropped
   long demand_worst_strip = 0;     // the same for the worst strip index, four lanes
   long floor_worst_strip = 0;      // tap words first needed in a strip, worst strip index: no cache does better
+  double ring_load = 0;            // tile words over the reads that the ring allows, worst run of strips
+  int ring_first = 0, ring_last = 0;  // that run
   long total_tile_words = 0;
   long worst_strip_words = 0;     // tile words of one strip index over the four lanes
   double worst_strip_busy = 0;    // lane cycles, done - start of the slowest strip
@@ -69,8 +78,8 @@ struct TileKey {
 };
 
 // Tags and replacement of one lane's cache. A tile's class is its row and
-// column parity, each class has its own sets and a 2-bit rotation that steps
-// on every allocation in the class.
+// column parity, each class has its own sets, and each set a 2-bit rotation
+// that moves to the way after the one it last allocated.
 class TileStore {
  public:
   struct Way {
@@ -91,8 +100,9 @@ class TileStore {
 
  private:
   int ways_, sets_;
+  bool set_rotation_;
   std::vector<Way> lines_;
-  std::array<int, 4> rotation_{};
+  std::vector<int> rotation_;
 };
 
 // Worst latency from a camera pixel written just after the swap to the end of

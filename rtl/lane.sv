@@ -188,6 +188,7 @@ module lane
   tile_cache cache (
     .clk, .por_n, .rst_n,
     .frame_start(start_cache_q), .frame_tag(frame_tag_q), .cam_valid(cam_valid_q),
+    .need_known, .need_strip,
     .in_valid(proj_valid), .in_ready(proj_ready), .in_sample(projected),
     .out_valid(taps_valid), .out_sample(taps),
     .req_wr_en, .req_wr_data, .req_full,

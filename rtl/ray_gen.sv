@@ -135,7 +135,10 @@ module ray_gen
   // long before it reaches the issue stage.
   logic drop_q, drop_q_next, may_start_q, strip_fresh;
 
-  assign drop_q_next = need_known && need_strip > strip;
+  // A strip on display is dropped too, because the display has already
+  // chosen fill for it. Strip 0 is the exception: its message comes at the
+  // frame event, before it is shown, so it is dropped only at n = 1.
+  assign drop_q_next = need_known && need_strip != '0 && need_strip >= strip;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -17,6 +17,8 @@ module tile_cache
   input  logic         frame_start,
   input  logic [3:0]   frame_tag,
   input  logic [3:0]   cam_valid,
+  input  logic         need_known,
+  input  logic [7:0]   need_strip,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -363,10 +365,23 @@ module tile_cache
       always_ff @(posedge clk)
         pinned[k][w] <= stamp == generation || stamp == generation - 4'd1;
     end
+
+    // Replacement rotation of each set, the way after the one last allocated,
+    // read for the C2 set beside the stamps. The sample that allocated into a
+    // set parks before the next one can read it, so the read is never stale.
+    (* ram_style = "distributed" *)
+    way_t rotations [SETS];
+
+    always_ff @(posedge clk)
+      if (sweeping || (pend_valid && pend_class == 2'(k)))
+        rotations[tag_set[k]] <= sweeping ? '0 : pend_way + 2'd1;
+
+    always_ff @(posedge clk)
+      rotation[k] <= rotations[c2_block[k].set];
   end
 
   // Victim choice for every class of the sample in C2: the first invalid way,
-  // else the first unpinned way from the class rotation. A way that is still
+  // else the first unpinned way from the set's rotation. A way that is still
   // filling needs no test of its own, because the sample that allocated it is
   // the only one to allocate until it parks, and from then on it pins the way.
   logic [CLASSES-1:0] found_next;
@@ -396,12 +411,21 @@ module tile_cache
     cand_way   <= way_next;
   end
 
+  // A request is urgent while its strip is the next one on display or
+  // earlier, and the tile server takes urgent requests first. The flag is
+  // registered from C2, which a sample holds for at least two cycles before
+  // it allocates.
+  logic c2_urgent;
+
+  always_ff @(posedge clk)
+    c2_urgent <= need_known ? {1'b0, c2.line[10:3]} <= {1'b0, need_strip} + 9'd1 : c2.line[10:3] <= 8'd1;
+
   // requests go straight into the crossing FIFO so that full is never stale
   assign req_wr_en = allocate || (reissuing && !req_full && !frame_start);
 
   always_comb
-    if (reissuing) req_wr_data = {epoch, reissue_id, 8'd0, miss_base[reissue_id]};
-    else           req_wr_data = {epoch, miss_id, 8'd0, pick_base};
+    if (reissuing) req_wr_data = {epoch, reissue_id, 7'd0, 1'b1, miss_base[reissue_id]};
+    else           req_wr_data = {epoch, miss_id, 7'd0, c2_urgent, pick_base};
 
   // Latency FIFO in block RAM: sample, fetch flag, the address of each bank's
   // tap and the allocation count that the sample must see filled. Reads and
@@ -571,26 +595,23 @@ module tile_cache
       bank_data[b] <= memory[b2_address[b]];
   end
 
-  // miss slots and class rotations
+  // miss slots
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       miss_busy   <= '0;
       reissue     <= '0;
       resent      <= '0;
-      rotation    <= '0;
       alloc_count <= '0;
       done_count  <= '0;
     end else if (frame_start) begin
       miss_busy   <= '0;
       reissue     <= '0;
       resent      <= '0;
-      rotation    <= '0;
       alloc_count <= '0;
       done_count  <= '0;
     end else begin
       if (allocate) begin
         miss_busy[miss_id] <= 1'b1;
-        rotation[pick]     <= rotation[pick] + 2'd1;
         alloc_count        <= alloc_count + 8'd1;
       end
       if (fill_done) begin

@@ -1,6 +1,7 @@
 // Tile server for the four lanes' caches. It takes tile requests round robin,
-// reads the 16 words of each tile from the read bank through pingpong, and
-// writes a header and the words into the requesting lane's fill FIFO. Every
+// urgent ones first (from a strip that is next on display), reads the 16
+// words of each tile from the read bank through pingpong, and writes a
+// header and the words into the requesting lane's fill FIFO. Every
 // word in flight holds a place in a 32-entry queue, so responses always have
 // room while a fill FIFO is full. After its own reset the server first writes
 // a restart word to every lane, which makes the lanes re-send what was lost.
@@ -114,23 +115,43 @@ module tile_server
   logic [2:0]  id;
   logic [20:0] line_base;
   logic [3:0]  word;
-  logic [3:0]  eligible;
+  logic [3:0]  eligible, urgent, candidates;
 
   assign eligible = ~lane_empty & ~restart_pending;
+
+  for (genvar l = 0; l < 4; l++) begin : g_urgent
+    assign urgent[l] = eligible[l] && lane_data[l][21];
+  end
+
+  assign candidates = urgent != '0 ? urgent : eligible;
 
   always_comb begin
     pick_valid = 1'b0;
     pick       = last_lane;
     for (int step = 4; step >= 1; step--)
-      if (eligible[2'(last_lane + 2'(step))]) begin
+      if (candidates[2'(last_lane + 2'(step))]) begin
         pick_valid = 1'b1;
         pick       = 2'(last_lane + 2'(step));
       end
   end
 
+  // The choice is registered. It is used only while the server is idle, and
+  // it is never stale then, because a head changes only when the server
+  // reads it, which keeps the server busy for 17 cycles. A lane that becomes
+  // eligible meanwhile waits one cycle more.
+  logic [1:0] pick_q;
+  logic       pick_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) pick_valid_q <= 1'b0;
+    else        pick_valid_q <= pick_valid && !(!busy && pick_valid_q);
+
+  always_ff @(posedge clk)
+    pick_q <= pick;
+
   always_comb begin
     lane_rd_en = '0;
-    if (!busy && pick_valid) lane_rd_en[pick] = 1'b1;
+    if (!busy && pick_valid_q) lane_rd_en[pick_q] = 1'b1;
   end
 
   assign queue_push = busy && room;
@@ -149,9 +170,9 @@ module tile_server
       busy      <= 1'b0;
       last_lane <= 2'd3;
     end else if (!busy) begin
-      if (pick_valid) begin
+      if (pick_valid_q) begin
         busy      <= 1'b1;
-        last_lane <= pick;
+        last_lane <= pick_q;
       end
     end else if (rd_req && word == 4'd15) begin
       busy <= 1'b0;
@@ -159,10 +180,10 @@ module tile_server
 
   always_ff @(posedge clk)
     if (!busy) begin
-      lane        <= pick;
-      epoch       <= lane_data[pick][35:32];
-      id          <= lane_data[pick][31:29];
-      line_base   <= lane_data[pick][20:0];
+      lane        <= pick_q;
+      epoch       <= lane_data[pick_q][35:32];
+      id          <= lane_data[pick_q][31:29];
+      line_base   <= lane_data[pick_q][20:0];
       word        <= '0;
       header_done <= 1'b0;
     end else if (queue_push) begin
@@ -229,7 +250,7 @@ module tile_server
   // The swap needs no action here: requests sent before a lane's frame start
   // carry that lane's old epoch and are dropped by the lane.
   logic unused;
-  assign unused = ^{por_n, swap, frame_no, req_data[0][28:21], req_data[1][28:21],
-                    req_data[2][28:21], req_data[3][28:21]};
+  assign unused = ^{por_n, swap, frame_no, req_data[0][28:22], req_data[1][28:22],
+                    req_data[2][28:22], req_data[3][28:22]};
 
 endmodule

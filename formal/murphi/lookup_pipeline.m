@@ -3,7 +3,8 @@
 -- hit bits, allocates at most one tile per cycle from a victim chosen over the
 -- two cycles before, or parks the sample in the latency FIFO. An allocation
 -- writes its tag a cycle later, and C1 reads the pending write through a
--- bypass. The head leaves once the fills counted at its entry have completed.
+-- bypass, and the set's rotation a cycle later too. The head leaves once the
+-- fills counted at its entry have completed.
 -- Fills complete in the order of their allocations, one in any cycle. Each
 -- class has one set here.
 
@@ -59,7 +60,8 @@ var
   -- class tables
   tag      : array [class_t] of array [way_t] of tile_t;
   present  : array [class_t] of array [way_t] of boolean;
-  rotation : array [class_t] of way_t;
+  rotation : array [class_t] of way_t;   -- the set's rotation memory
+  rot_q    : array [class_t] of way_t;   -- its registered read for C2
   stamp    : array [class_t] of array [way_t] of age_t;
   gen_start: seq_t;
 
@@ -163,6 +165,7 @@ begin
   gen_start := 0;
   for c : class_t do
     rotation[c] := 0;
+    rot_q[c] := 0;
     found[c] := false;
     victim[c] := 0;
     for w : way_t do
@@ -208,6 +211,7 @@ ruleset i : input_t; fill : boolean; start : boolean do
     new_pin   : array [class_t] of array [way_t] of boolean;
     new_found : array [class_t] of boolean;
     new_vict  : array [class_t] of way_t;
+    new_rot   : array [class_t] of way_t;
     w         : way_t;
     done      : boolean;
     settled   : boolean;
@@ -238,7 +242,7 @@ ruleset i : input_t; fill : boolean; start : boolean do
         new_vict[c] := 0;
         if c2_valid then
           for step := WAYS - 1 to 0 by -1 do
-            w := (rotation[c] + step) % WAYS;
+            w := (rot_q[c] + step) % WAYS;
             if !pinned[c][w] then new_found[c] := true; new_vict[c] := w; endif;
           endfor;
           for x := WAYS - 1 to 0 by -1 do
@@ -247,8 +251,10 @@ ruleset i : input_t; fill : boolean; start : boolean do
         endif;
       endfor;
 
-      -- victim choice, first stage: stamps against the generation
+      -- victim choice, first stage: stamps against the generation, and the
+      -- rotation as it stands before this cycle's write
       for c : class_t do
+        new_rot[c] := rotation[c];
         for x : way_t do
           new_pin[c][x] := pinned_now(c, x);
         endfor;
@@ -314,6 +320,7 @@ ruleset i : input_t; fill : boolean; start : boolean do
       if pend_valid then
         tag[pend.class][pend.way] := pend.tile;
         present[pend.class][pend.way] := true;
+        rotation[pend.class] := (pend.way + 1) % WAYS;
       endif;
       pend_valid := allocate;
       undefine pend;
@@ -323,7 +330,6 @@ ruleset i : input_t; fill : boolean; start : boolean do
         pend.way := vw;
         pend.tile := tile_in(c2, pick);
         stamp[pick][vw] := NONE;
-        rotation[pick] := (rotation[pick] + 1) % WAYS;
         misses[pending].class := pick;
         misses[pending].way := vw;
         pending := pending + 1;
@@ -389,6 +395,7 @@ ruleset i : input_t; fill : boolean; start : boolean do
       pinned := new_pin;
       found := new_found;
       victim := new_vict;
+      rot_q := new_rot;
       second := fresh;
       fresh := adv1;
 

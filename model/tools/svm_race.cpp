@@ -38,6 +38,20 @@ int main(int argc, char** argv) {
     } else if (arg == "--ways") cache.ways = number();
     else if (arg == "--misses") cache.misses_outstanding = number();
     else if (arg == "--parked") cache.parked_samples = number();
+    else if (arg == "--front-queue") cache.front_queue = number();
+    else if (arg == "--pixel-cycles") clocks.pixel_cycles = number();
+    else if (arg == "--class-rotation") cache.set_rotation = false;
+    else if (arg == "--drop-passed") cache.drop_shown = false;
+    else if (arg == "--read-order" && i + 1 < argc) {
+      std::string order = argv[++i];
+      if (order == "arrival") cache.read_order = ReadOrder::kArrival;
+      else if (order == "round-robin") cache.read_order = ReadOrder::kRoundRobin;
+      else if (order == "urgent") cache.read_order = ReadOrder::kUrgentFirst;
+      else {
+        std::fprintf(stderr, "svm_race: --read-order is arrival, round-robin or urgent\n");
+        return 2;
+      }
+    }
     else if (arg == "--sets") cache.sets = number();
     else if (arg == "--strip-lines") strip_heights.assign(1, number());
     else if (arg == "--csv" && i + 1 < argc) strips_csv = argv[++i];
@@ -50,6 +64,8 @@ int main(int argc, char** argv) {
       size.v_active = number();
     } else if (!arg.empty() && arg[0] == '-') {
       std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N]\n"
+                           "                [--front-queue N] [--pixel-cycles N]\n"
+                           "                [--read-order arrival|round-robin|urgent] [--class-rotation] [--drop-passed]\n"
                            "                [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
                            "                [--csv FILE] CASE.txt...\n");
       return 2;
@@ -62,15 +78,18 @@ int main(int argc, char** argv) {
     csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,stall_cycles,start_us,done_us,deadline_us\n";
   }
 
-  int late = 0;
+  // The supported view range is the requirements' 320 MB/s of tile reads on
+  // the worst strip, and only a view inside it must meet the bar.
+  const double range_words_per_second = 320e6 / 4;
+  int late = 0, late_inside = 0;
   std::vector<Latency> latencies;
   std::printf("cache: tiles of %d words by %d lines, 4 classes of %d sets by %d ways, %d miss slots, %d parked; "
               "lane %.1f MHz, reads %.1f Mword/s\n",
               cache.tile_words, cache.tile_lines, cache.sets, cache.ways, cache.misses_outstanding,
               cache.parked_samples, clocks.lane_hz / 1e6, clocks.tile_words_per_second / 1e6);
-  std::printf("%-12s %5s %5s %8s %9s %10s %9s %10s %9s %11s %9s %7s %9s %10s %5s\n", "case", "frame", "lines",
-              "passes", "demand", "demand_max", "floor_max", "strip_bdgt", "fetched", "busy_cycles", "margin_us",
-              "margin", "pin_stall", "slot_stall", "late");
+  std::printf("%-12s %5s %5s %8s %9s %10s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s\n", "case", "frame",
+              "lines", "passes", "demand", "demand_max", "floor_max", "strip_bdgt", "fetched", "busy_cycles",
+              "margin_us", "margin", "pin_stall", "slot_stall", "late", "inside", "ring_load", "strips");
   for (const std::string& path : cases) {
     std::vector<std::pair<RegisterFile, unsigned>> frames;
     try {
@@ -88,11 +107,17 @@ int main(int argc, char** argv) {
       for (int lines : strip_heights) {
         RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines);
         double budget = r.strip_seconds * clocks.tile_words_per_second;
-        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld %5ld\n",
+        bool inside = r.demand_worst_strip <= r.strip_seconds * range_words_per_second;
+        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld %5ld %6s %9.3f "
+                    "%3d-%-3d\n",
                     name.c_str(), f, lines, r.total_passes, r.demand_words, r.demand_worst_strip,
                     r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
-                    100 * r.worst_margin / r.strip_seconds, r.victim_stalls, r.slot_stalls, r.late_strips);
-        if (lines == strip_heights.front()) late += static_cast<int>(r.late_strips);
+                    100 * r.worst_margin / r.strip_seconds, r.victim_stalls, r.slot_stalls, r.late_strips,
+                    inside ? "yes" : "no", r.ring_load, r.ring_first, r.ring_last);
+        if (lines == strip_heights.front()) {
+          late += static_cast<int>(r.late_strips);
+          if (inside) late_inside += static_cast<int>(r.late_strips);
+        }
         for (const StripRecord& s : r.strips) {
           if (!csv.is_open()) break;
           csv << name << ',' << f << ',' << lines << ',' << s.lane << ',' << s.strip << ',' << s.dropped << ','
@@ -111,7 +136,10 @@ int main(int argc, char** argv) {
   for (const Latency& l : latencies) slow += l.margin_lines < 0;
   std::fflush(stdout);
   if (slow) std::fprintf(stderr, "svm_race: output latency over two frame periods\n");
-  if (late) std::fprintf(stderr, "svm_race: %d late strip(s) with %d-line strips\n", late, strip_heights.front());
+  std::printf("late strips with %d-line strips: %d, %d of them on views inside the range\n", strip_heights.front(),
+              late, late_inside);
+  if (late_inside)
+    std::fprintf(stderr, "svm_race: %d late strip(s) on views inside the range\n", late_inside);
   // a missed bar exits 3, so that a run kept for the record can tell it from an error
-  return late || slow ? 3 : 0;
+  return late_inside || slow ? 3 : 0;
 }

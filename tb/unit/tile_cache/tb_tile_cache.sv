@@ -31,6 +31,11 @@ module tb_tile_cache #(parameter int LANES = 2);
   logic         out_valid [LANES];
   tap_sample_t  out_sample [LANES];
   logic         stall [LANES];
+  logic         need_known [LANES];
+  logic [7:0]   need_strip [LANES];
+  logic         report = 0;
+  int           rule_errors [LANES];
+  logic [9:0]   rules_covered [LANES];
 
   logic [3:0]        req_empty, req_rd_en, fill_wr_en, fill_full;
   logic [3:0][35:0]  req_data, fill_data;
@@ -47,7 +52,7 @@ module tb_tile_cache #(parameter int LANES = 2);
 
     tile_cache cache (
       .clk(warp_clk), .por_n(warp_por_n), .rst_n(warp_rst_n),
-      .frame_start, .frame_tag, .cam_valid,
+      .frame_start, .frame_tag, .cam_valid, .need_known(need_known[l]), .need_strip(need_strip[l]),
       .in_valid(in_valid[l]), .in_ready(in_ready[l]), .in_sample(in_sample[l]),
       .out_valid(out_valid[l]), .out_sample(out_sample[l]),
       .req_wr_en, .req_wr_data, .req_full,
@@ -56,6 +61,14 @@ module tb_tile_cache #(parameter int LANES = 2);
     );
 
     assign taps_read[l] = 2'(cache.d1_valid) + 2'(cache.d2_valid);
+
+    rule_check rules (
+      .clk(warp_clk), .rst_n(warp_rst_n), .frame_start,
+      .need_known(need_known[l]), .need_strip(need_strip[l]),
+      .req_wr_en, .req_wr_data, .allocate(cache.allocate), .miss_busy(cache.miss_busy),
+      .sample_line(cache.c2.line), .victim_way(cache.pick_way), .pinned(cache.pinned),
+      .report, .errors(rule_errors[l]), .covered(rules_covered[l])
+    );
 
     cdc_fifo request (
       .wr_clk(warp_clk), .wr_rst_n(warp_rst_n), .wr_en(req_wr_en), .wr_data(req_wr_data), .wr_full(req_full),
@@ -245,6 +258,23 @@ module tb_tile_cache #(parameter int LANES = 2);
       end
       if (!sending || frame_start || !warp_rst_n) in_valid[l] <= 1'b0;
     end
+
+    // The strip on display moves around the strip being issued, a step at a
+    // time and in bursts of changes on every cycle.
+    initial begin
+      need_known[l] = 0;
+      need_strip[l] = 0;
+    end
+
+    always @(posedge warp_clk) begin
+      int strip;
+      strip = (sequence_no >> 12) - $urandom_range(3);
+      if (frame_start) need_known[l] <= 1'b0;
+      else if ($urandom_range(((sequence_no >> 6) % 8 == 0) ? 1 : 63) == 0) begin
+        need_known[l] <= $urandom_range(4) != 0;
+        need_strip[l] <= 8'(strip < 0 ? 0 : strip);
+      end
+    end
   end
 
   // steps
@@ -380,6 +410,20 @@ module tb_tile_cache #(parameter int LANES = 2);
     run("access right after resets", 2000);
     drain();
 
+    @(negedge warp_clk) report = 1;
+    @(negedge warp_clk);
+    begin
+      logic [9:0] covered;
+      covered = '0;
+      for (int l = 0; l < LANES; l++) begin
+        errors += rule_errors[l];
+        covered |= rules_covered[l];
+      end
+      if (covered != '1) begin
+        $display("ERROR: request and victim rules not covered (%b)", covered);
+        errors++;
+      end
+    end
     $display("checked %0d samples (%0d with taps), %0d stall cycles, %0d errors",
              checked, fetched, stall_cycles, errors);
     if (errors != 0 || fetched < 1500) begin

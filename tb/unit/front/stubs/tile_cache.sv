@@ -8,6 +8,10 @@ module tile_cache
   input  logic         frame_start,
   input  logic [3:0]   frame_tag,
   input  logic [3:0]   cam_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         need_known,
+  input  logic [7:0]   need_strip,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         in_valid,
   output logic         in_ready,
   input  proj_sample_t in_sample,

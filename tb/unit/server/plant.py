@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Copy rtl/ into a build folder with one planted fault of the tile read path,
+and write the message that its check must print."""
+import shutil
+import sys
+from pathlib import Path
+
+# name: file, original text, faulty text, occurrences, message the check must print
+FAULTS = {
+    "server_urgent_ignored": (
+        "tile_server.sv",
+        "assign candidates = urgent != '0 ? urgent : eligible;",
+        "assign candidates = eligible;", 1, "the rule allows"),
+    "server_round_robin_from_zero": (
+        "tile_server.sv",
+        "last_lane + 2'(step)",
+        "2'd3 + 2'(step)", 2, "the rule allows"),
+    "server_no_restart": (
+        "tile_server.sv",
+        "if (!rst_n) restart_pending <= 4'b1111;",
+        "if (!rst_n) restart_pending <= 4'b0000;", 1, "before the restart word"),
+    "server_header_slot": (
+        "tile_server.sv",
+        "out_word = {FILL_HEADER, 2'b00, head.epoch, head.id, 25'd0};",
+        "out_word = {FILL_HEADER, 2'b00, head.epoch, 3'(head.id + 3'd1), 25'd0};", 1, "fill word"),
+    "server_row_stride": (
+        "tile_server.sv",
+        "line_base <= line_base + 21'(ROW_STRIDE);",
+        "line_base <= line_base + 21'(ROW_STRIDE + 4);", 1, "of tile"),
+    "server_full_ignored": (
+        "tile_server.sv",
+        "(head.header || response_ready) && !fill_full_q[head.lane];",
+        "(head.header || response_ready);", 1, "after full rose"),
+    "cache_urgent_off_by_one": (
+        "tile_cache.sv",
+        "{1'b0, need_strip} + 9'd1",
+        "{1'b0, need_strip} + 9'd2", 1, "request from line"),
+    "cache_resent_not_urgent": (
+        "tile_cache.sv",
+        "{epoch, reissue_id, 7'd0, 1'b1, miss_base[reissue_id]}",
+        "{epoch, reissue_id, 7'd0, 1'b0, miss_base[reissue_id]}", 1, "not urgent"),
+    "cache_rotation_kept": (
+        "tile_cache.sv",
+        "if (sweeping || (pend_valid && pend_class == 2'(k)))",
+        "if (sweeping)", 1, "victim way"),
+    "cache_highest_invalid_way": (
+        "tile_cache.sv",
+        "for (int w = WAYS - 1; w >= 0; w--)\n        if (!c2_present[k][w]) begin",
+        "for (int w = 0; w < WAYS; w++)\n        if (!c2_present[k][w]) begin", 1, "victim way"),
+}
+
+if len(sys.argv) == 2 and sys.argv[1] == "list":
+    print(" ".join(FAULTS))
+    sys.exit(0)
+if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
+    sys.exit("usage: plant.py list | plant.py FAULT FOLDER")
+
+name, folder = sys.argv[1], Path(sys.argv[2])
+file_name, original, faulty, count, message = FAULTS[name]
+shutil.rmtree(folder, ignore_errors=True)
+shutil.copytree("rtl", folder / "rtl")
+(folder / "message.txt").write_text(message + "\n")
+path = folder / "rtl" / file_name
+text = path.read_text()
+if text.count(original) != count:
+    sys.exit(f"plant.py: {name}: found {text.count(original)} times in rtl/{file_name}, expected {count}")
+path.write_text(text.replace(original, faulty))
+print(f"planted {name} in {path}")

@@ -1,0 +1,354 @@
+// tile_server alone, against a reference model of its pick rule and fill order
+`timescale 1ns / 1ps
+module tb_tile_server;
+  import svm_pkg::*;
+
+  localparam int TILES_MIN   = 20000;
+  localparam int FULL_MARGIN = 8;
+
+  logic clk = 0, por_n = 0, rst_n = 0;
+
+  always #4.0 clk = !clk;
+
+  logic [3:0]       req_empty = '1, req_rd_en, fill_wr_en, fill_full = '0;
+  logic [3:0][35:0] req_data = '0, fill_data;
+  logic             rd_req, rsp_valid = 0, rsp_perr = 0;
+  logic [20:0]      rd_addr;
+  logic [31:0]      rsp_data = '0;
+  logic             swap = 0;
+  logic [7:0]       frame_no = 0;
+
+  tile_server dut (
+    .clk, .por_n, .rst_n, .req_empty, .req_rd_en, .req_data,
+    .fill_wr_en, .fill_data, .fill_full,
+    .rd_req, .rd_addr, .rsp_valid, .rsp_data, .rsp_perr,
+    .swap, .frame_no
+  );
+
+  // memory contents, with a salt that changes at every reset
+  int unsigned salt = 1;
+
+  function automatic logic [32:0] memory_word(input logic [20:0] address);
+    logic [31:0] x;
+    x = {11'd0, address} * 32'h9E3779B1 ^ salt * 32'h85EBCA77;
+    x = x ^ (x >> 15);
+    x = x * 32'hC2B2AE3D;
+    return {x[31:28] == 4'd0, x ^ (x >> 13)};
+  endfunction
+
+  function automatic logic [20:0] word_address(input logic [20:0] base, input int k);
+    return base + 21'((k / 4) * ROW_STRIDE + k % 4);
+  endfunction
+
+  // The pick rule. With no lane served since the reset, any candidate is allowed.
+  function automatic logic [3:0] rule_pick(input logic [3:0] waiting, input logic [3:0] urgent,
+                                           input bit known, input int last);
+    logic [3:0] candidates;
+    candidates = (waiting & urgent) != '0 ? waiting & urgent : waiting;
+    if (!known || candidates == '0) return candidates;
+    for (int step = 1; step <= 4; step++)
+      if (candidates[(last + step) % 4]) return 4'b0001 << ((last + step) % 4);
+    return '0;
+  endfunction
+
+  // model state
+  logic [35:0] fifo [4][$];
+  logic [35:0] held [4][$];
+  logic [35:0] expected [4][$];
+  logic [35:0] received [4][$];
+  bit          restart_due [4];
+  int          full_run [4];
+  int          read_due [$];
+  logic [20:0] read_address [$];
+
+  bit          reading = 0, known_last = 0;
+  int          read_index = 0, last_lane = 0;
+  logic [20:0] read_base;
+  logic [3:0]  allowed = '0;
+
+  int cycle = 0, errors = 0, tiles = 0, fills = 0, resets = 0;
+  int contested = 0, all_four = 0, urgent_first = 0, alone = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // traffic settings, changed by the phases
+  logic [3:0] active = '0;
+  int         depth = 0, sparse = 0, urgent_percent = 0, full_percent = 0, latency = 10;
+  bit         burst = 0;
+
+  function automatic logic [35:0] new_request(input int l);
+    logic [20:0] base;
+    int tx, ty;
+    // the tile column is lane modulo 4, so the first read names its lane
+    tx   = 4 * $urandom_range(39) + l;
+    ty   = $urandom_range(199);
+    base = 21'($urandom_range(3) * 2 ** 19 + ty * 4 * ROW_STRIDE + tx * 4);
+    return {4'($urandom), 3'($urandom), 7'd0, $urandom_range(99) < urgent_percent, base};
+  endfunction
+
+  function automatic void flush();
+    for (int l = 0; l < 4; l++) begin
+      fifo[l].delete();
+      held[l].delete();
+      expected[l].delete();
+      received[l].delete();
+      restart_due[l] = 1;
+    end
+    read_due.delete();
+    read_address.delete();
+    reading    = 0;
+    known_last = 0;
+    allowed    = '0;
+  endfunction
+
+  function automatic void start_tile();
+    int l;
+    logic [3:0] waiting, urgent;
+    l = int'(rd_addr[3:2]);
+    for (int k = 0; k < 4; k++) begin
+      waiting[k] = held[k].size() != 0 && !restart_due[k];
+      urgent[k]  = waiting[k] && held[k][0][21];
+    end
+    reading    = 1;
+    read_index = 1;
+    read_base  = rd_addr;
+    if (!waiting[l] || held[l][0][20:0] != rd_addr) begin
+      fail($sformatf("read of %h starts no waiting request", rd_addr));
+      return;
+    end
+    if (!allowed[l])
+      fail($sformatf("lane %0d served, the rule allows %b (waiting %b, urgent %b, last lane %0d)",
+                     l, allowed, waiting, urgent, last_lane));
+    if ($countones(waiting) > 1) contested++;
+    if (waiting == 4'b1111) all_four++;
+    if (urgent != '0 && urgent != waiting && urgent[l]) urgent_first++;
+    if ($countones(waiting) == 1) alone++;
+
+    expected[l].push_back({2'b10, 2'b00, held[l][0][35:32], held[l][0][31:29], 25'd0});
+    for (int k = 0; k < 16; k++) begin
+      logic [32:0] word;
+      word = memory_word(word_address(rd_addr, k));
+      expected[l].push_back({1'b0, word[32], 2'b00, word[31:0]});
+    end
+    void'(held[l].pop_front());
+    last_lane  = l;
+    known_last = 1;
+    tiles++;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [3:0] waiting, urgent, idle;
+    cycle++;
+
+    if (!rst_n) begin
+      if (req_rd_en != '0 || fill_wr_en != '0 || rd_req) fail("transfer during reset");
+      flush();
+    end else begin
+      // requests taken from the FIFO models
+      for (int l = 0; l < 4; l++)
+        if (req_rd_en[l]) begin
+          if (req_empty[l] || fifo[l].size() == 0) fail($sformatf("lane %0d: read of an empty request FIFO", l));
+          else held[l].push_back(fifo[l].pop_front());
+        end
+
+      // fill writes, the restart word first after every reset
+      for (int l = 0; l < 4; l++) begin
+        full_run[l] = fill_full[l] ? full_run[l] + 1 : 0;
+        if (fill_wr_en[l]) begin
+          if (full_run[l] > FULL_MARGIN - 2)
+            fail($sformatf("lane %0d: fill write %0d cycles after full rose", l, full_run[l]));
+          if (restart_due[l]) begin
+            if (fill_data[l] != {2'b11, 34'd0}) fail($sformatf("lane %0d: %h before the restart word", l, fill_data[l]));
+            restart_due[l] = 0;
+          end else if (fill_data[l][35:34] == 2'b11) begin
+            fail($sformatf("lane %0d: second restart word", l));
+          end else begin
+            received[l].push_back(fill_data[l]);
+          end
+        end
+        while (received[l].size() != 0 && expected[l].size() != 0) begin
+          logic [35:0] got, want;
+          got  = received[l].pop_front();
+          want = expected[l].pop_front();
+          if (got != want) fail($sformatf("lane %0d: fill word %h, expected %h", l, got, want));
+          if (want[35:34] == 2'b10) fills++;
+        end
+        if (received[l].size() > 17) fail($sformatf("lane %0d: fill word %h with no tile started", l, received[l].pop_front()));
+      end
+
+      // A lane waits from the cycle its request leaves the FIFO model. The
+      // server may pick at any cycle from the last read of one tile to the
+      // first read of the next, so the lanes allowed are collected over it.
+      for (int l = 0; l < 4; l++) begin
+        waiting[l] = held[l].size() != 0 && !restart_due[l];
+        urgent[l]  = waiting[l] && held[l][0][21];
+      end
+      if (!reading) allowed |= rule_pick(waiting, urgent, known_last, last_lane);
+
+      // tile reads, one tile at a time, line by line
+      if (rd_req) begin
+        read_due.push_back(cycle + latency);
+        read_address.push_back(rd_addr);
+        if (!reading) begin
+          start_tile();
+        end else begin
+          if (rd_addr != word_address(read_base, read_index))
+            fail($sformatf("read %0d of tile %h at %h", read_index, read_base, rd_addr));
+          read_index++;
+        end
+        if (read_index == 16) begin
+          reading = 0;
+          allowed = rule_pick(waiting, urgent, known_last, last_lane);
+        end
+      end
+    end
+
+    // read port
+    rsp_valid <= 1'b0;
+    if (read_due.size() != 0 && read_due[0] == cycle + 1) begin
+      logic [32:0] word;
+      word = memory_word(read_address.pop_front());
+      void'(read_due.pop_front());
+      rsp_valid <= 1'b1;
+      rsp_data  <= word[31:0];
+      rsp_perr  <= word[32];
+    end
+
+    // request traffic, a burst starts on every active lane at once
+    for (int l = 0; l < 4; l++) idle[l] = active[l] && fifo[l].size() == 0 && held[l].size() == 0;
+    if (rst_n)
+      for (int l = 0; l < 4; l++)
+        if (active[l]) begin
+          if (burst) begin
+            if (idle == active) repeat ($urandom_range(1, 6)) fifo[l].push_back(new_request(l));
+          end else if (sparse != 0) begin
+            if ($urandom_range(sparse - 1) == 0) fifo[l].push_back(new_request(l));
+          end else if (fifo[l].size() < depth) begin
+            fifo[l].push_back(new_request(l));
+          end
+        end
+    for (int l = 0; l < 4; l++) begin
+      req_empty[l] <= !rst_n || fifo[l].size() == 0;
+      req_data[l]  <= fifo[l].size() != 0 ? fifo[l][0] : 36'(0);
+      if (full_percent == 0)            fill_full[l] <= 1'b0;
+      else if ($urandom_range(15) == 0) fill_full[l] <= $urandom_range(99) < full_percent;
+    end
+
+    // the server takes no action on a swap
+    swap <= $urandom_range(499) == 0;
+    if (swap) frame_no <= frame_no + 1'b1;
+  end
+
+  // phases
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic phase(input string name, input int count, input logic [3:0] lanes, input int queued,
+                       input bit bursts, input int one_in, input int urgent_share, input int full_share);
+    int first_tile, first_error, limit;
+    first_tile     = tiles;
+    first_error    = errors;
+    active         = lanes;
+    depth          = queued;
+    burst          = bursts;
+    sparse         = one_in;
+    urgent_percent = urgent_share;
+    full_percent   = full_share;
+    limit          = cycle + 400 * count + 10000;
+    while (tiles - first_tile < count && cycle < limit) cycles(1);
+    if (tiles - first_tile < count) fail($sformatf("%s: only %0d tiles", name, tiles - first_tile));
+    $display("%s %s: %0d tiles", errors == first_error ? "PASS" : "FAIL", name, tiles - first_tile);
+  endtask
+
+  task automatic drain();
+    active       = '0;
+    full_percent = 0;
+    for (int i = 0; i < 5000; i++) begin
+      bit busy;
+      busy = reading || read_due.size() != 0;
+      for (int l = 0; l < 4; l++)
+        busy |= fifo[l].size() != 0 || held[l].size() != 0 || expected[l].size() != 0 ||
+                received[l].size() != 0 || restart_due[l];
+      if (!busy) return;
+      cycles(1);
+    end
+    fail("requests or fill words left after the drain");
+  endtask
+
+  task automatic server_reset(input int length);
+    @(negedge clk) rst_n = 0;
+    resets++;
+    salt++;
+    cycles(length);
+    @(negedge clk) rst_n = 1;
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("latency=%d", latency)) latency = 10;
+    void'($urandom(seed));
+    $display("tile_server: seed %0d, read latency %0d", seed, latency);
+
+    #20 por_n = 1;
+    #40 @(negedge clk) rst_n = 1;
+    cycles(10);
+
+    phase("all lanes, half urgent", 4000, 4'b1111, 3, 0, 0, 50, 0);
+    phase("all lanes, few urgent, fill full", 3000, 4'b1111, 3, 0, 0, 10, 30);
+    phase("all lanes, all urgent", 2000, 4'b1111, 2, 0, 0, 100, 10);
+    phase("all lanes, none urgent", 2000, 4'b1111, 2, 0, 0, 0, 10);
+    phase("bursts on all lanes", 3000, 4'b1111, 0, 1, 0, 40, 20);
+    drain();
+    for (int l = 0; l < 4; l++) begin
+      phase($sformatf("lane %0d alone", l), 600, 4'b0001 << l, 2, 0, 0, 50, 20);
+      drain();
+    end
+    phase("sparse traffic", 1500, 4'b1111, 0, 0, 90, 30, 20);
+    phase("lanes 1 and 3", 1500, 4'b1010, 2, 0, 0, 30, 20);
+    phase("fill FIFOs mostly full", 1000, 4'b1111, 3, 0, 0, 50, 85);
+    drain();
+
+    // resets of the server in mid-traffic, traffic from the first cycle after
+    active         = 4'b1111;
+    depth          = 3;
+    urgent_percent = 40;
+    full_percent   = 30;
+    for (int group = 0; group < 5; group++) begin
+      int first_tile, first_error;
+      first_tile  = tiles;
+      first_error = errors;
+      repeat (8) begin
+        cycles($urandom_range(30, 1500));
+        server_reset($urandom_range(1, 20));
+      end
+      $display("%s resets %0d to %0d in mid-traffic: %0d tiles", errors == first_error ? "PASS" : "FAIL",
+               8 * group + 1, 8 * group + 8, tiles - first_tile);
+    end
+    phase("after the last reset", 500, 4'b1111, 3, 0, 0, 40, 30);
+    drain();
+
+    if (tiles < TILES_MIN) fail($sformatf("%0d tiles, fewer than %0d", tiles, TILES_MIN));
+    if (contested == 0 || all_four == 0 || urgent_first == 0 || alone == 0)
+      fail("a pick case was never seen");
+    $display("tiles %0d, fills checked %0d, resets %0d; picks with two or more lanes waiting %0d, four %0d, urgent over waiting %0d, one lane %0d",
+             tiles, fills, resets, contested, all_four, urgent_first, alone);
+    if (errors != 0) begin
+      $display("FAIL tile_server: %0d errors", errors);
+      $fatal(1);
+    end
+    $display("PASS tile_server");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL tile_server: time-out");
+    $fatal(1);
+  end
+
+endmodule

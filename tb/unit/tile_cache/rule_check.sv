@@ -1,0 +1,127 @@
+// Urgent flag of every tile request and victim way of every allocation of one tile_cache
+module rule_check (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            frame_start,
+  input  logic            need_known,
+  input  logic [7:0]      need_strip,
+  input  logic            req_wr_en,
+  input  logic [35:0]     req_wr_data,
+  input  logic            allocate,
+  input  logic [7:0]      miss_busy,
+  input  logic [10:0]     sample_line,
+  input  logic [1:0]      victim_way,
+  input  logic [3:0][3:0] pinned,
+  input  logic            report,
+  output int              errors,
+  output logic [9:0]      covered
+);
+
+  // rule of the urgent flag on a new request
+  function automatic bit urgent_rule(input logic [10:0] line, input logic known, input logic [7:0] strip);
+    return known ? int'(line / 8) <= int'(strip) + 1 : int'(line / 8) <= 1;
+  endfunction
+
+  // shadow valid bits and rotations of every class and set
+  logic [3:0] valid [4][32];
+  logic [1:0] rotation [4][32];
+
+  logic            known_before = 0;
+  logic [7:0]      strip_before = 0;
+  logic [3:0][3:0] pinned_before = '0;
+
+  int requests = 0, urgent = 0, at_limit = 0, past_limit = 0, unknown = 0, unknown_limit = 0, unknown_past = 0;
+  int aged = 0, resent = 0;
+  int victims = 0, by_invalid = 0, by_rotation = 0, skipped = 0;
+
+  initial errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 10) $display("ERROR %m: %s", text);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      foreach (valid[k, s]) begin
+        valid[k][s]    = '0;
+        rotation[k][s] = '0;
+      end
+    end
+
+    // The flag may use the need of this cycle or of the one before.
+    if (rst_n && req_wr_en && allocate) begin
+      bit now, earlier;
+      now     = urgent_rule(sample_line, need_known, need_strip);
+      earlier = urgent_rule(sample_line, known_before, strip_before);
+      if (req_wr_data[21] != now && req_wr_data[21] != earlier)
+        fail($sformatf("request from line %0d urgent %b, need %b %0d (cycle before %b %0d)",
+                       sample_line, req_wr_data[21], need_known, need_strip, known_before, strip_before));
+      requests++;
+      if (req_wr_data[21]) urgent++;
+      if (now != earlier) aged++;
+      if (!need_known) unknown++;
+      if (!need_known && sample_line / 8 == 1) unknown_limit++;
+      if (!need_known && sample_line / 8 == 2) unknown_past++;
+      if (need_known && int'(sample_line / 8) == int'(need_strip) + 1) at_limit++;
+      if (need_known && int'(sample_line / 8) == int'(need_strip) + 2) past_limit++;
+    end
+
+    // a request without an allocation is a re-send of a busy slot
+    if (rst_n && req_wr_en && !allocate) begin
+      if (!req_wr_data[21]) fail($sformatf("re-sent request of slot %0d not urgent", req_wr_data[31:29]));
+      if (!miss_busy[req_wr_data[31:29]]) fail($sformatf("request on free slot %0d without an allocation", req_wr_data[31:29]));
+      resent++;
+    end
+
+    // victim: lowest invalid way, else the first unpinned way from the rotation
+    if (rst_n && allocate) begin
+      logic [18:0] offset;
+      int cam, ty, tx, class_id, set;
+      logic [3:0] ways;
+      int expect_way;
+      if (!req_wr_en) fail("allocation without a request");
+      cam      = int'(req_wr_data[20:19]);
+      offset   = req_wr_data[18:0];
+      ty       = int'(offset) / (4 * 640);
+      tx       = (int'(offset) % (4 * 640)) / 4;
+      class_id = 2 * (ty % 2) + tx % 2;
+      set      = (tx / 2 + 3 * (ty / 2) + 11 * cam) % 32;
+      ways     = valid[class_id][set];
+      expect_way = -1;
+      for (int w = 3; w >= 0; w--)
+        if (!ways[w]) expect_way = w;
+      if (expect_way >= 0) begin
+        by_invalid++;
+      end else begin
+        for (int step = 3; step >= 0; step--)
+          if (!pinned_before[class_id][(rotation[class_id][set] + step) % 4])
+            expect_way = (rotation[class_id][set] + step) % 4;
+        by_rotation++;
+        if (expect_way != int'(rotation[class_id][set])) skipped++;
+      end
+      if (expect_way < 0)
+        fail($sformatf("allocation in class %0d set %0d with every way pinned", class_id, set));
+      else if (int'(victim_way) != expect_way)
+        fail($sformatf("victim way %0d in class %0d set %0d, expected %0d (valid %b, pinned %b, rotation %0d)",
+                       victim_way, class_id, set, expect_way, ways, pinned_before[class_id],
+                       rotation[class_id][set]));
+      valid[class_id][set][victim_way] = 1'b1;
+      rotation[class_id][set]          = victim_way + 2'd1;
+      victims++;
+    end
+
+    known_before  = need_known;
+    strip_before  = need_strip;
+    pinned_before = pinned;
+  end
+
+  assign covered = {urgent != 0, urgent != requests, at_limit != 0, past_limit != 0, unknown_limit != 0,
+                    unknown_past != 0, resent != 0, by_invalid != 0, by_rotation != 0, skipped != 0};
+
+  always @(posedge report)
+    $display("%m: %0d requests, %0d urgent, %0d and %0d at and one past the strip limit, %0d before a need (%0d and %0d at strips 1 and 2), %0d with a need change, %0d re-sent; %0d victims, %0d invalid ways, %0d by rotation, %0d past a pinned way; %0d errors",
+             requests, urgent, at_limit, past_limit, unknown, unknown_limit, unknown_past, aged, resent,
+             victims, by_invalid, by_rotation, skipped, errors);
+
+endmodule

@@ -279,12 +279,12 @@ drain.
 
 ## Not met, not run
 
-* The race bar on every test view. `bev_rear`, `overview` and `sweep`
-  frames 0 to 3 and 7 miss it (see above and `race.txt`). With the tile
-  server's own rate less 25%, only `bev_rear` (and `sweep` frame 0, the
-  same view) and `overview` miss. `overview` cannot meet it with any cache.
-* The race model serves tiles in request order, where `tile_server` takes
-  the lanes round robin. The request and fill crossings are fixed
+* The race bar on every test view. In the last run `bev_rear`, `bev_far`,
+  `overview` and `sweep` frames 0 to 2 miss it, and of these only frame 2 is
+  inside the range (see the last section and `race.txt`). At 83.3 Mword/s
+  only `bev_rear` (and `sweep` frame 0, the same view), `bev_far` and
+  `overview` miss. `overview` cannot meet it with any cache.
+* The request and fill crossings are fixed
   latencies counted from the stages, the front end is taken to issue a
   sample whenever the cache takes one, and a strip drop acts between two
   samples. Epochs, restarts, resets and the sweep are not modelled.
@@ -295,3 +295,40 @@ drain.
   size (`quality.txt`), with the real `frame_setup`. The quality figures did
   not change in this run.
 * No comparison with the RTL was run here; that is the top-level testbench.
+
+## Read order, set rotation and the drop rule
+
+After the camera pairs of `ray_gen`, `sweep` frames 3, 4 and 7, inside the
+supported range, missed the bar by 25, 6 and 13 lane-strips. A model of
+`project`'s 4-sample output queue and a sweep of its depth showed that the
+two-cycle pixel pace was not the cause. A depth of 64 or a pace of one cycle
+changed frame 3 by no more than 3 lane-strips. The per-strip words of
+frame 3 showed lanes 2 and 3 at their two strips of run ahead with 1,000 to
+1,400 words a strip, while lane 1 needed 8,400 to 9,300 words a strip on
+strips 64 to 75 and fell behind. We then changed three things.
+
+* The class rotation became a rotation per set. It cut the frame's words by
+  3% to 14% and the worst strip of frame 2 from 19,360 to 18,432 words.
+* The read queue became a lazy model that chooses a tile only once no lane
+  can still send a request that arrives before it. In arrival order it gives
+  the eager model's figures within a few lane-strips (365 against 368 late
+  over all views). `tile_server` then takes urgent requests first.
+* A lane drops a strip once it is on display rather than a strip later.
+
+The table in the specification ("Lane and display race") has each step at
+65.6 Mword/s. The result is 339 late lane-strips over the 13 frames at 65.6
+Mword/s (413 before), 198 at 83.3 and 141 at 90.9. `sweep` frames 3, 4 and
+7 meet the bar. Frame 2 now needs 18,432 words on its worst strip, which is
+inside the range, and loses 29 lane-strips.
+
+The race prints a ring load, the worst ratio over runs of strips of their
+tile words to the reads between strip a - 2 on display and the deadline of
+strip b. No read order meets the bar above 1, and every view at or below
+0.976 meets it. Frame 2 has 1.091 over strips 55 to 73, so it cannot meet
+the bar with this cache, whatever the read order. With no evictions at all
+(`--sets 8192 --ways 16`) its words would fit, so only a larger cache, a
+fourth ring strip or a higher read rate would bring it in.
+
+`svm_race` now fails only when a view inside the range misses the bar, and
+`make model-test` checks that `bev_rear` at 3 Mword/s makes it fail.
+`make model-full` therefore fails on `sweep` frame 2 (exit 3, 29 lane-strips).
