@@ -4,12 +4,13 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a fault shown with a concrete
 case, the fix that went into the plan, and the test or run that covers it.
-Rows S1 to S5 come from a second review of the plan. Rows W12 to W17 and
-W21 to W24 come from reviews of the later changes to the architecture (reset on loss of
-lock, the kept write bank, the overflow message, the tag write stage, the
-blend averages and the supported view range; then the camera pairs of
-``ray_gen`` and the floorplan) by reviewers who had only the requirements,
-the plan and the specification. The other W rows are faults
+Rows S1 to S5 come from a second review of the plan. Rows W12 to W17,
+W21 to W24 and W25 to W28 come from reviews of the later changes to the
+architecture (reset on loss of lock, the kept write bank, the overflow
+message, the tag write stage, the blend averages and the supported view
+range; then the camera pairs of ``ray_gen`` and the floorplan; then the
+rotation per set, urgent reads and the drop of a strip on display) by
+reviewers who had only the requirements, the plan and the specification. The other W rows are faults
 that the work itself found, in the model runs, the unit tests, the top-level
 testbench or place and route. The README names the commit at which
 each covering test was last run and what it showed.
@@ -381,9 +382,11 @@ each covering test was last run and what it showed.
        them. The difference is under 0.1% of a strip, but no test ties the
        race's figures to the RTL.
      - low
-     - Open; the race should take its figures from the counts that the
-       strip test checks.
-     - None yet.
+     - The race now takes 21V + 11, 2t + 13 and the 4 cycles of a strip
+       change from "Ray stepping". ``sweep`` frame 3 then loses 3
+       lane-strips where it lost none. No test compares the two yet.
+     - ``make ray-gen-test`` measures the counts, ``make model-full`` uses
+       them.
    * - W23
      - Units without a region for their logic drift from their pads. The
        seat order puts each lane's request and fill FIFOs on the middle EBR
@@ -407,3 +410,48 @@ each covering test was last run and what it showed.
        done before the upgrade.
      - ``make floorplan-check`` with model designs of 5 capture EBRs and one
        ``tile_server`` EBR, once the change is made.
+   * - W25
+     - With urgency only in each request word, a lane whose 8 requests were
+       sent two strips ahead holds every miss slot with requests marked not
+       urgent. While lanes 0 to 2 are late, each always has an urgent
+       request waiting, so the ahead lane gets no tile, and once the display
+       moves on its requests are due but still rank last. Round robin gave
+       it every fourth tile.
+     - medium
+     - Each lane also drives the urgent flag of its sample in C2 to
+       ``sram_clk`` through a two-flop synchronizer, and the server counts a
+       lane's next request as urgent if its bit or the lane's level is set.
+       A lane that is ahead waits at most until the display reaches its C2
+       strip less one. The race models the level (``--no-urgent-level``
+       without it: ``bev_rear`` 68 late lane-strips instead of 43 with the
+       drop rule of W27's row).
+     - ``make server-test`` (level-urgent lanes ranked over idle ones),
+       ``make model-full``.
+   * - W26
+     - The first options table credited urgent reads with ``sweep`` 3 while
+       the totals over all views hardly moved, so the reads it gave to the
+       sweep frames came from views that the text did not name.
+     - low
+     - The table now has ``bev_rear`` beside the sweep frames and the total
+       of every option, with each choice added one at a time.
+     - ``svm_race --strip-lines 8 OPTIONS``, options table of "Lane and
+       display race".
+   * - W27
+     - The message with n = 0 comes at the frame event, so strip 0 is only
+       dropped at n = 1 (line 8). A lane whose strip 0 needs more than the
+       1.7 strip times between its start and line 0 keeps rendering it with
+       urgent reads until line 8, although fill was chosen at line 0, and
+       strip 1 can then be lost as well.
+     - low
+     - Open. A second message at line 0 with a flag for strip 0 on display
+       would let the lane drop it there. No test view is late on strip 0.
+     - None; the race model drops strip 0 at n = 1 as the RTL does.
+   * - W28
+     - The ``bev_rear`` options table and the ``BEV_SCALE`` table still had
+       the figures of the class rotation (23,520 words, 52 late
+       lane-strips, inside up to 1.5 cm), and so did the README.
+     - low
+     - Both tables were rerun with the race model of the rotation per set
+       (inside up to 1.6 cm, bar met up to 1.4 cm).
+     - ``svm_race --strip-lines 8`` on the cases named in "Supported view
+       range".

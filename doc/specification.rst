@@ -1665,60 +1665,69 @@ of strips. Above 1 no read order meets the bar, whatever the lanes do.
 Case          Demand      Worst strip Floor     Ring load Late at Late at Late at
               (words)     (words)     (words)   at 65.6   65.6    83.3    90.9
 ============= =========== =========== ========= ========= ======= ======= =======
-bev_rear      1,492,496   24,192      14,255    1.297     41      22      0
-overview      2,175,024   60,016      36,108    3.009     164     129     116
+bev_rear      1,492,496   24,192      14,255    1.297     43      22      0
+overview      2,175,024   60,016      36,108    3.009     150     128     120
 corner_fold   555,472     9,568       7,628     0.529     0       0       0
 lost_camera   1,128,832   15,808      10,465    0.867     0       0       0
-bev_far       949,344     24,896      8,447     1.385     28      25      25
-sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.780 to  0 to 41 0 to 22 0
+bev_far       949,344     24,896      8,447     1.385     25      25      25
+sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.780 to  0 to 43 0 to 22 0
               1.49 M      24,192      14,255    1.297
 ============= =========== =========== ========= ========= ======= ======= =======
 
 The bar (every strip in time at 65.6 Mword/s and 67.5 MHz) is met by
-``corner_fold``, ``lost_camera`` and ``sweep`` frames 3 to 7, and missed by
-every view whose ring load is above 1. The ring load of the views that meet
-it goes up to 0.976 (``sweep`` frame 3), so the lanes lose almost nothing
-of the reads that the ring allows. Three choices of the design bring that
-about, and we changed one at a time to see what each gives (``svm_race
---strip-lines 8 OPTIONS`` on the six cases, race model of this section).
+``corner_fold``, ``lost_camera`` and ``sweep`` frames 4 to 7, and missed by
+every view whose ring load is above 1. ``sweep`` frame 3 has a ring load of
+0.976 and loses 3 lane-strips, so the lanes lose a few percent of the reads
+that the ring allows. Four choices of the design bring the race this close
+to the bound, and we changed one at a time to see what each gives
+(``svm_race --strip-lines 8 OPTIONS`` on the six cases, race model of this
+section).
 
-=============================================== ========= ========= ========= ========= =======
-Options                                         ``sweep`` ``sweep`` ``sweep`` ``sweep`` All
-                                                2         3         4         7         views
-=============================================== ========= ========= ========= ========= =======
-``--class-rotation --read-order arrival         35        24        6         13        412
+=============================================== ========== ========= ========= ========= ========= =======
+Options                                         ``bev_rear`` ``sweep`` ``sweep`` ``sweep`` ``sweep`` All
+                                                           2         3         4         7         views
+=============================================== ========== ========= ========= ========= ========= =======
+``--class-rotation --read-order arrival         50         35        24        6         12        415
 --drop-passed`` (the cache before)
-``--read-order arrival --drop-passed``          34        10        0         0         365
-``--read-order round-robin --drop-passed``      32        11        0         0         375
-``--drop-passed``                               58        0         0         0         478
-``--read-order round-robin``                    30        10        0         0         340
-none (the design)                               29        0         0         0         339
-=============================================== ========= ========= ========= ========= =======
+``--read-order arrival --drop-passed``          46         34        10        0         0         368
+``--read-order round-robin --drop-passed``      49         33        8         0         0         368
+``--drop-passed --no-urgent-level``             68         45        3         0         0         465
+``--drop-passed``                               49         34        2         0         0         365
+``--read-order round-robin``                    43         29        7         0         0         334
+``--read-order strip``                          43         29        5         0         0         334
+``--no-urgent-level``                           42         30        3         0         0         346
+none (the design)                               43         29        3         0         0         329
+=============================================== ========== ========= ========= ========= ========= =======
 
 * One rotation for each class steps on every allocation in the class, so
   the way that a set gives up next has no relation to its own history. A
   rotation for each set, set to the way after the one last allocated there,
-  evicts the oldest tile of the set. It cuts the worst strip of ``sweep``
-  frame 2 from 19,360 to 18,432 words and of frame 4 from 16,592 to 15,216,
-  and costs 8 more distributed RAMs a lane.
+  evicts the oldest tile of the set. It cuts the words of a frame by 3% to
+  14%, the worst strip of ``sweep`` frame 2 from 19,360 to 18,432 words and
+  of frame 4 from 16,592 to 15,216, and costs 8 more distributed RAMs a
+  lane.
 * Lanes that are ahead of the display have slack, and a lane whose next
-  strip is due does not. With urgent requests first, ``bev_rear``'s heavy
-  lane 1 on strips 64 to 75 gets the reads that the lanes running two
-  strips ahead would otherwise take, and ``sweep`` frame 3 meets the bar.
-  Alone, this first gave 58 late strips in ``sweep`` frame 2 and 69 in
-  ``bev_rear``, because a lane that was already late kept the queue for a
-  strip that was shown as fill anyway.
+  strip is due does not. With urgent requests first, a heavy lane gets the
+  reads that the lanes running two strips ahead would otherwise take.
+  Alone, the flag in each request gave 68 late strips in ``bev_rear``,
+  because a lane that was already late kept the queue for a strip that was
+  shown as fill anyway, and a lane whose queued requests had been sent
+  ahead of the display waited behind the others once it fell due.
 * A lane therefore drops a strip as soon as it is on display, instead of a
   strip later. ``video_out`` chooses fill or the ring at column 0 of the
   strip's first line and sends the need message afterwards, so nothing that
   could still be shown is lost.
+* The lane's urgency also goes to the tile server as a level, so its queued
+  requests count as urgent once it falls due. Strict order by strip
+  (``--read-order strip``) is no better.
 
-More miss slots, a deeper queue ahead of C2 (``--front-queue``) and a
-one-cycle pixel pace (``--pixel-cycles 1``) each change ``sweep`` frame 3
-by no more than 3 lane-strips, so the pixel pace of design review W21 is
-not what limits it. Samples wait for a free miss slot, which means for the
-read queue, 0.12 M to 2.06 M lane cycles a frame over the four lanes, while
-pinned ways cost only 39 to 2,199.
+More miss slots (``--misses 16``), a deeper queue ahead of C2
+(``--front-queue 64``) or a one-cycle pixel pace (``--pixel-cycles 1``) each
+move ``sweep`` frame 3 by a few lane-strips either way (0, 5 and 0). Near a
+ring load of 1 the count of late strips is that sensitive to small changes.
+Samples wait for a free miss slot, which means for the read queue, 0.12 M
+to 2.06 M lane cycles a frame over the four lanes, while pinned ways cost
+only 39 to 2,199.
 
 * ``bev_rear`` misses in its bird's-eye lanes 0 and 1 on strips 56 to 80
   beside the machine. There the side cameras see the ground at about
@@ -1729,7 +1738,8 @@ pinned ways cost only 39 to 2,199.
 * ``sweep`` frame 2 needs 18,432 words on its worst strip and has a ring
   load of 1.091 over strips 55 to 73. It is inside the range of the next
   section and misses the bar by 29 lane-strips, which no read order can
-  avoid with this cache.
+  avoid with this cache. ``sweep`` frame 3 misses by 3 on lane 1, on strips
+  73 to 75.
 * ``overview`` misses in every lane. Its bird's-eye lanes read the front
   camera at 3.2 and the corner cameras at 1.8 words a sample, and its
   perspective lanes at 1.4 to 1.6. The floor of 36,108 words a strip is
@@ -1738,46 +1748,44 @@ pinned ways cost only 39 to 2,199.
 
 To find what limits ``bev_rear`` we changed one thing at a time in the race
 (``svm_race --strip-lines 8 [--read-mwords 80] OPTIONS
-tests/cases/bev_rear.txt``, race model of 5346b1f).
+tests/cases/bev_rear.txt``, race model of this section).
 
 =================================================== =========== ======= =======
 Options                                             Worst strip Late at Late at
                                                     (words)     65.6    80
 =================================================== =========== ======= =======
-none (the cache as built)                           23,520      52      27
-``--misses 16``                                     23,520      51      27
-``--misses 32``                                     23,520      84      28
-``--lane-mhz 90``                                   23,520      52      26
-``--sets 8192 --ways 16`` (no evictions)            18,816      30      0
-``--tile 2 4 --sets 64`` (1,024 tiles of 8 words)   19,736      38      0
-``--tile 1 1 --sets 64 --ways 32 --misses 64``      14,716      0       0
+none (the cache as built)                           24,192      43      26
+``--misses 16``                                     24,192      41      26
+``--misses 32``                                     24,192      41      28
+``--lane-mhz 90``                                   24,192      40      24
+``--sets 8192 --ways 16`` (no evictions)            18,816      27      0
+``--tile 2 4 --sets 64`` (1,024 tiles of 8 words)   19,176      31      0
+``--tile 1 1 --sets 64 --ways 32 --misses 64``      14,255      0       0
 =================================================== =========== ======= =======
 
 More miss slots do not help, because each one only waits longer in the read
-queue. With 32 slots the bird's-eye lanes hold more of the shared queue, and
-the perspective lanes fall behind as well. Full-speed lanes change nothing.
-A cache that never evicts still needs 18,816 words on the worst strip and
-loses 30 lane-strips, so capacity and set conflicts are not the main cost
-either. What costs the words is the tile. The samples of a strip need about
-2 words each, spread over a band of the side camera, and the 16-word tiles
-that hold them bring 1.65 times the floor. Only a cache of single
-words comes close to the floor, and it needs 8,192 tags and 64 miss slots a
-lane, far more than the distributed RAM of a lane can hold. The 8-word tiles
-need twice the tags and stamps of today (about 130 more distributed RAMs, or
-500 more logic cells, a lane) and still lose 38 lane-strips at the bar, so
-the 4 by 4-word tile stays. ``bev_rear`` therefore lies outside the view
-range of the next section.
+queue. Full-speed lanes change little. A cache that never evicts still needs
+18,816 words on the worst strip and loses 27 lane-strips, so capacity and
+set conflicts are not the main cost either. What costs the words is the
+tile. The samples of a strip need about 2 words each, spread over a band of
+the side camera, and the 16-word tiles that hold them bring 1.70 times the
+floor. Only a cache of single words reaches the floor, and it needs 8,192
+tags and 64 miss slots a lane, far more than the distributed RAM of a lane
+can hold. The 8-word tiles need twice the tags and stamps of today (about
+130 more distributed RAMs, or 500 more logic cells, a lane) and still lose
+31 lane-strips at the bar, so the 4 by 4-word tile stays. ``bev_rear``
+therefore lies outside the view range of the next section.
 
 At the tile server's own rate with the margin (83.3 Mword/s) only
 ``bev_rear``, ``sweep`` frame 0 (the same view), ``bev_far`` and
 ``overview`` miss, and at 90.9 Mword/s only ``bev_far`` and ``overview``.
 The cache of 8 by 8-word tiles in 2 ways that came before lost 2,807
 lane-strips over the 12 frames of the older cases at 65.6 Mword/s and 1,120
-at 90.9 Mword/s. This one loses 311 and 116 on the same frames.
+at 90.9 Mword/s. This one loses 304 and 120 on the same frames.
 
 Two-line strips fetch between 5% fewer and 10% more words than 8-line
-strips with this cache and lose 0 to 641 of their 2,160 lane-strips (282 in ``bev_rear``), so
-the 8-line strip stands.
+strips with this cache and lose 0 to 629 of their 2,160 lane-strips (265
+in ``bev_rear``), so the 8-line strip stands.
 
 Supported view range
 ~~~~~~~~~~~~~~~~~~~~
@@ -1809,8 +1817,9 @@ ring load at 65.6 Mword/s stays at 1 or below, that is, if its heavy strips
 are few enough for the lanes' two strips of run ahead to absorb them. The
 two figures contradict each other in that band. ``sweep`` frame 2 lies in
 it with a ring load of 1.091, so no read order and no lane meets the bar on
-it with this cache. We keep the requirements' 320 MB/s as the range and list
-``sweep`` frame 2 as a view inside it that misses the bar.
+it with this cache. ``sweep`` frame 3, with 0.976, misses by 3 lane-strips.
+We keep the requirements' 320 MB/s as the range and list both frames as
+views inside it that miss the bar.
 
 The floor gives no bound from below. ``floor_max`` counts the camera words
 that the taps of one strip need for the first time in the frame, which is
@@ -1835,12 +1844,12 @@ sweep 5       11,975    13,888      1.16     yes       0.799     0
 sweep 4       12,408    15,216      1.23     yes       0.883     0
 lost_camera   10,465    15,808      1.51     yes       0.867     0
 sweep 7       12,448    15,840      1.27     yes       0.925     0
-sweep 3       12,968    16,336      1.26     yes       0.976     0
+sweep 3       12,968    16,336      1.26     yes       0.976     3
 sweep 2       13,545    18,432      1.36     yes       1.091     29
 sweep 1       13,972    20,320      1.45     no        1.203     36
-bev_rear      14,255    24,192      1.70     no        1.297     41
-bev_far       8,447     24,896      2.95     no        1.385     28
-overview      36,108    60,016      1.66     no, for   3.009     164
+bev_rear      14,255    24,192      1.70     no        1.297     43
+bev_far       8,447     24,896      2.95     no        1.385     25
+overview      36,108    60,016      1.66     no, for   3.009     150
                                              any cache
 ============= ========= =========== ======== ========= ========= ========
 
@@ -1860,21 +1869,22 @@ output pixel, up to 4 words a sample when neighbouring samples no longer
 share words. A coarser ``BEV_SCALE`` (more ground a pixel) or a camera that
 sees the ground at a higher resolution therefore moves a view out of the
 range. With the test rig, ``bev_rear`` with only its ``BEV_SCALE`` changed
-gives the following (``svm_race --strip-lines 8``, race model of 5346b1f).
-The view is inside the range up to 1.5 cm a pixel, and meets the bar up to
-1.4 cm.
+gives the following (``svm_race --strip-lines 8``, race model of this
+section). The view is inside the range up to 1.6 cm a pixel, and meets the
+bar up to 1.4 cm.
 
-============ =========== ========= ========
-BEV_SCALE    Worst strip Floor     Late at
-(cm/pixel)   (words)     (words)   65.6
-============ =========== ========= ========
-1.0          11,376      8,817     0
-1.2          14,384      10,929    0
-1.4          17,424      12,311    0
-1.5          17,664      12,836    32
-1.85         23,520      14,255    52
-3.0          33,120      15,546    98
-============ =========== ========= ========
+============ =========== ========= ========= ========
+BEV_SCALE    Worst strip Floor     Ring load Late at
+(cm/pixel)   (words)     (words)   at 65.6   65.6
+============ =========== ========= ========= ========
+1.0          9,856       8,817     0.559     0
+1.2          12,160      10,929    0.695     0
+1.4          15,312      12,311    0.846     0
+1.5          15,808      12,836    0.928     2
+1.6          17,696      13,299    1.031     34
+1.85         24,192      14,255    1.297     43
+3.0          33,856      15,546    1.904     78
+============ =========== ========= ========= ========
 
 Beyond the range
 ~~~~~~~~~~~~~~~~
@@ -1894,11 +1904,10 @@ picture. The next frame starts from strip 0 with an empty cache, so nothing
 carries over, and a view back inside the range is exact from its first
 frame.
 
-For ``overview`` the race gives 164 fill strips of 540 a frame at the bar's
-rates, and 86 at the real ones (lanes at 90 MHz, reads at the tile server's
-111.1 Mword/s). Lanes 0 and 1 lose 15 and 18 strips between 38 and 56 (lane
-1 also 88), and lanes 2 and 3 26 and 27 strips between 37 and 63 (lane 3
-also 87) (``svm_race --strip-lines 8 --lane-mhz 90 --read-mwords 111.1
+For ``overview`` the race gives 150 fill strips of 540 a frame at the bar's
+rates, and 82 at the real ones (lanes at 90 MHz, reads at the tile server's
+111.1 Mword/s). Lanes 0 and 1 lose strips 37 to 51, and lanes 2 and 3
+strips 38 to 63 (``svm_race --strip-lines 8 --lane-mhz 90 --read-mwords 111.1
 tests/cases/overview.txt``, race model of this section).
 
 Output latency
@@ -2050,9 +2059,13 @@ A request is urgent if the strip of the sample that makes it is at most one
 after the strip on display, which is the lane's last need message of its own
 frame, or at most strip 1 before that message has come. The flag is
 registered from the sample in C2 and can therefore be one cycle old. A
-re-sent request is always urgent. ``tile_server`` takes one request at a
-time, round robin among the lanes whose next request is urgent, and round
-robin among all waiting lanes when none is. The choice is registered, so it
+re-sent request is always urgent. Each lane also passes the flag of its
+sample in C2 to ``sram_clk`` as a level through a two-flop synchronizer, and
+a lane's next request counts as urgent if its own flag or the lane's level
+is set. A lane whose older requests were sent ahead of the display therefore
+does not wait behind the other lanes once it falls due. ``tile_server``
+takes one request at a time, round robin among the lanes whose next request
+is urgent, and round robin among all waiting lanes when none is. The choice is registered, so it
 sees the request heads of the cycle before the tile starts. It reads the 16
 words line by line from pingpong's tile read port, and writes the fill into the
 lane's fill FIFO. A fill is a header followed by 16 data words in the same

@@ -74,7 +74,7 @@ GATE_NETLIST := $(GATE_BUILD)/svm_top_gate.v
 GATE_SIM := $(GATE_BUILD)/obj/tb_gate
 GATE_JOBS ?= 3
 GATE_TB_SV := tb/models/cam_model.sv tb/models/nobl_sram.sv tb/models/spi_master.sv tb/models/video_sink.sv \
-	$(GATE_BUILD)/tb_top.sv tb/gate/gate_probes.sv
+	$(GATE_BUILD)/tb_top.sv tb/gate/probe_standins.sv tb/gate/gate_probes.sv
 GATE_SMOKE := +tests=smoke
 
 $(GATE_NETLIST): $(SYNTH_BUILD)/svm_top.json
@@ -85,13 +85,18 @@ $(GATE_BUILD)/tb_top.sv: tb/top/tb_top.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Every net that the probes name must exist and be driven, and every DP16KD
-# and MULT18X18D mode of the netlist must be one that gate-unit checks. The
-# list keeps its date while its content stays, so that a new unit netlist
+# Every probe macro of the testbench must have a gate-level definition, every
+# net that the probes name must exist and be driven, and every DP16KD and
+# MULT18X18D mode of the netlist must be one that gate-unit checks. The
+# probes name most nets through macros, so their expanded text is checked.
+# The list keeps its date while its content stays, so that a new unit netlist
 # alone does not rebuild the testbench.
 $(GATE_BUILD)/modes.txt: $(SYNTH_BUILD)/svm_top.json $(GATE_UNIT)/gate_unit_net.v tb/gate/cell_modes.py \
-		tb/gate/probe_nets.py tb/gate/gate_probes.sv tb/gate/tb_probes.svh
-	python3 tb/gate/probe_nets.py $< tb/gate/gate_probes.sv tb/gate/tb_probes.svh
+		tb/gate/probe_nets.py tb/gate/gate_probes.sv tb/gate/tb_probes.svh tb/top/tb_probes.svh
+	@mkdir -p $(@D)
+	verilator -E tb/gate/gate_probes.sv > $(GATE_BUILD)/gate_probes_expanded.sv
+	python3 tb/gate/probe_nets.py $< $(GATE_BUILD)/gate_probes_expanded.sv tb/gate/tb_probes.svh \
+		--macros tb/top/tb_probes.svh tb/gate/tb_probes.svh
 	python3 tb/gate/cell_modes.py $(SYNTH_BUILD)/svm_top.json --keys $@.new --out $(GATE_BUILD)/modes_report.txt \
 		| tail -n 1
 	python3 tb/gate/cell_modes.py $(GATE_UNIT)/gate_unit.json --covers $@.new --out $(GATE_UNIT)/covers.txt | tail -n 1
@@ -149,13 +154,16 @@ gate-smoke-check:
 		echo "gate-level testbench failed (exit $$status), log $(GATE_RUN_DIR)/run.log"; exit 1; fi
 
 # The stand-ins of gate_probes checked against the RTL nets over the whole CI
-# test set of the RTL testbench
+# test set of the RTL testbench. GATE_STANDINS can name a planted copy of the
+# stand-ins, with its own GATE_PROBE_CHECK folder, which must then fail.
 .PHONY: gate-probe-check
-GATE_PROBE_CHECK := $(GATE_BUILD)/probe_check
+GATE_PROBE_CHECK ?= $(GATE_BUILD)/probe_check
+GATE_STANDINS ?= tb/gate/probe_standins.sv
 
-$(GATE_PROBE_CHECK)/obj/tb_sim: $$(TB_DEPS) tb/gate/probe_check.sv
+$(GATE_PROBE_CHECK)/obj/tb_sim: $$(TB_DEPS) $(GATE_STANDINS) tb/gate/probe_check.sv
 	@mkdir -p $(GATE_PROBE_CHECK)
-	$(TB_VERILATOR) -Mdir $(@D) -o tb_sim $(TB_SOURCES) tb/gate/probe_check.sv > $(GATE_PROBE_CHECK)/build.log 2>&1 \
+	$(TB_VERILATOR) -Mdir $(@D) -o tb_sim $(TB_SOURCES) $(GATE_STANDINS) tb/gate/probe_check.sv \
+		> $(GATE_PROBE_CHECK)/build.log 2>&1 \
 		|| { tail -n 40 $(GATE_PROBE_CHECK)/build.log; exit 1; }
 
 gate-probe-check: $(GATE_PROBE_CHECK)/obj/tb_sim
@@ -164,4 +172,5 @@ gate-probe-check: $(GATE_PROBE_CHECK)/obj/tb_sim
 		> $(GATE_PROBE_CHECK)/short/run.log 2>&1; status=$$?; \
 		grep -E "^[0-9]+ passed, [0-9]+ failed$$|^probe_check:" $(GATE_PROBE_CHECK)/short/run.log; \
 		test $$status -eq 0 && grep -Eq "^[0-9]+ passed, 0 failed$$" $(GATE_PROBE_CHECK)/short/run.log \
-		&& grep -Eq "^probe_check: [1-9][0-9]* pix_clk cycles, 0 mismatches$$" $(GATE_PROBE_CHECK)/short/run.log
+		&& grep -Eq "^probe_check: [1-9][0-9]* pix_clk cycles, [1-9][0-9]* handshakes, [1-9][0-9]* reset synchronizers, 0 mismatches$$" \
+		$(GATE_PROBE_CHECK)/short/run.log

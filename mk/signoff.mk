@@ -135,8 +135,8 @@ fourstate-plant: $(FOURSTATE)/sim.vvp
 # after the check of its probe stand-ins on the RTL. The netlist must also pass
 # with random data on every read that meets a write in a DP16KD, and must fail
 # with one bit of lane 1 held at 0. It runs in make release and not in CI,
-# because it needs the 11-minute synthesis first and then takes about an hour
-# to build and run.
+# because it needs the 10-minute synthesis first and then takes about 40
+# minutes to build and run on three cores.
 gate-smoke: gate-probe-check $(GATE_SIM)
 	@$(MAKE) --no-print-directory gate-smoke-run
 	@$(MAKE) --no-print-directory gate-smoke-collisions
@@ -148,7 +148,7 @@ gate-smoke: gate-probe-check $(GATE_SIM)
 # gate-level run. Each step runs even when an earlier one failed, and the
 # target fails if any did. The summary names the commit and each step's
 # outcome and time.
-RELEASE_GROUPS := model-full,model tb-full,tb-cov,fourstate,fourstate-plant \
+RELEASE_GROUPS := model-full,model,tb-fullsize tb-full,tb-cov,fourstate,fourstate-plant \
 	pnr-seeds,crossings,sta,placement-png,pad-timing,bitstream gate-smoke
 RELEASE_SUMMARY := $(SIGNOFF_BUILD)/release_summary.txt
 

@@ -76,6 +76,7 @@ struct LaneState {
   double arrival = 0;        // its first cycle there
   double pixel_issue = -1e30;  // the first sample of the current pixel left ray_gen
   double issue_last = -1e30;   // the previous sample left ray_gen
+  bool restarted = true;       // ray_gen starts afresh at lane.now: a start, a seek or a held strip
   std::deque<double> entries;  // C2 entries of the samples still counted against the queue
   int allocations = 0;       // its allocations so far
   double now = 0;            // next event of this lane
@@ -111,6 +112,7 @@ struct LaneState {
 struct ReadRequest {
   double arrival = 0;
   bool urgent = false;
+  int strip = 0;
   int fill = 0;
 };
 
@@ -332,7 +334,10 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       for (int k = 0; k < 4; k++) {
         if (read_queue[k].empty() || read_queue[k].front().arrival > start + eps) continue;
         ready |= 1u << k;
-        if (read_queue[k].front().urgent) urgent |= 1u << k;
+        // the request's own flag, or the lane's level at the choice
+        bool due = lanes[k].strip < static_cast<int>(lanes[k].strips.size()) &&
+                   lanes[k].strip <= strip_on_display(start) + 1;
+        if (read_queue[k].front().urgent || (cache.urgent_level && due)) urgent |= 1u << k;
       }
       int pick = -1;
       if (cache.read_order == ReadOrder::kArrival) {
@@ -341,6 +346,14 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
             pick = k;
       } else {
         unsigned mask = cache.read_order == ReadOrder::kUrgentFirst && urgent ? urgent : ready;
+        if (cache.read_order == ReadOrder::kEarliestStrip) {
+          int first_strip = 1 << 30;
+          for (int k = 0; k < 4; k++)
+            if ((ready >> k) & 1) first_strip = std::min(first_strip, read_queue[k].front().strip);
+          mask = 0;
+          for (int k = 0; k < 4; k++)
+            if (((ready >> k) & 1) && read_queue[k].front().strip == first_strip) mask |= 1u << k;
+        }
         for (int step = 1; step <= 4 && pick < 0; step++)
           if ((mask >> ((server_last + step) & 3)) & 1) pick = (server_last + step) & 3;
       }
@@ -396,7 +409,10 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     if (!lane.started) {
       lane.started = true;
       double slot_free = lane.strip >= 3 ? deadline_of(lane.strip - 2) + clocks.message_seconds : 0;
-      if (slot_free > lane.now) lane.now = slot_free + cache.front_cycles * cycle;
+      if (slot_free > lane.now) {
+        lane.now = slot_free + cache.front_cycles * cycle;
+        lane.restarted = true;
+      }
       record.lane = next;
       record.strip = lane.strip;
       record.start = lane.now;
@@ -428,14 +444,16 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       lane.strip = shown + 1;
       lane.index = 0;
       lane.started = false;
+      lane.restarted = true;
       continue;
     }
 
     const Sample& sample = lane.strips[lane.strip][lane.index];
     if (!lane.in_c2) {
       // ray_gen paces its pixels and runs ahead of C2 by the output queue
-      double issue = std::max(lane.issue_last + cycle, lane.index == 0 ? lane.now : -1e30);
-      if (sample.first) issue = std::max(issue, lane.pixel_issue + clocks.pixel_cycles * cycle);
+      double issue = std::max(lane.issue_last + cycle, lane.restarted ? lane.now : -1e30);
+      int pace = lane.index == 0 ? clocks.strip_change_cycles[next] : clocks.pixel_cycles;
+      if (sample.first) issue = std::max(issue, lane.pixel_issue + pace * cycle);
       if (static_cast<int>(lane.entries.size()) >= cache.front_queue)
         issue = std::max(issue, lane.entries[lane.entries.size() - cache.front_queue]);
       if (lane.now < issue - eps) {
@@ -443,6 +461,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         continue;
       }
       lane.issue_last = issue;
+      lane.restarted = false;
       if (sample.first) lane.pixel_issue = issue;
       lane.entries.push_back(lane.now);
       while (static_cast<int>(lane.entries.size()) > cache.front_queue) lane.entries.pop_front();
@@ -510,6 +529,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       ReadRequest request;
       request.arrival = at + cache.request_latency * cycle;
       request.urgent = lane.strip <= strip_on_display(at) + 1;
+      request.strip = lane.strip;
       request.fill = static_cast<int>(lane.fill_done.size());
       lane.fill_done.push_back(-1);
       read_queue[next].push_back(request);
@@ -561,7 +581,6 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       lane.strip++;
       lane.index = 0;
       lane.started = false;
-      lane.now += clocks.strip_change_cycles[next] * cycle;
     }
   }
 

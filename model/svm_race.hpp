@@ -9,7 +9,7 @@
 namespace svm {
 
 // order in which the tile server takes the lanes' requests
-enum class ReadOrder { kArrival, kRoundRobin, kUrgentFirst };
+enum class ReadOrder { kArrival, kRoundRobin, kUrgentFirst, kEarliestStrip };
 
 // Defaults are the organisation of rtl/tile_cache.sv and the stages around it.
 struct CacheShape {
@@ -26,6 +26,7 @@ struct CacheShape {
   int front_queue = 4;         // samples that project holds ahead of C2
   ReadOrder read_order = ReadOrder::kUrgentFirst;
   bool set_rotation = true;    // a rotation for every set, else one for every class
+  bool urgent_level = true;    // a lane's level makes its queued requests urgent too
   bool drop_shown = true;      // a lane drops a strip that is on display, else once it has passed
 };
 
@@ -36,9 +37,12 @@ struct RaceClocks {
   int h_total = 2200, event_lead = 16;
   double setup_seconds = 3984 / (0.75 * 90e6);  // go to lane_start in frame_setup
   double message_seconds = 0.2e-6;              // a done or need message through its handshake
-  std::array<int, 4> table_cycles = {253, 253, 526, 526};  // ray_gen setup and seek to strip 0 after start
-  std::array<int, 4> strip_change_cycles = {1, 1, 1, 1};      // ray_gen rare step into the next strip
-  std::array<int, 4> seek_cycles = {5, 5, 5, 5};              // ray_gen seek, besides two cycles a strip
+  // ray_gen counts of "Ray stepping", which its strip test measures: start to
+  // the first sample 21V + 11 with V values, last pixel of a strip to the
+  // first of the next, and a seek to strip t in 2t + 13
+  std::array<int, 4> table_cycles = {263, 263, 536, 536};
+  std::array<int, 4> strip_change_cycles = {4, 4, 4, 4};
+  std::array<int, 4> seek_cycles = {13, 13, 13, 13};
   int pixel_cycles = 2;  // ray_gen issues a pixel at most every this many cycles
 };
 

@@ -41,7 +41,8 @@ module lane
   output logic [23:0] ring_data,
 
   output logic        busy,
-  output logic        stall
+  output logic        stall,
+  output logic        urgent
 );
 
   // constant bus and start, one register stage at the lane
@@ -193,7 +194,8 @@ module lane
     .out_valid(taps_valid), .out_sample(taps),
     .req_wr_en, .req_wr_data, .req_full,
     .fill_rd_en, .fill_rd_data, .fill_empty,
-    .stall
+    .stall,
+    .urgent
   );
 
   blend blender (

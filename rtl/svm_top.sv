@@ -411,6 +411,7 @@ module svm_top
 
   logic [3:0]       req_empty, req_rd_en, fill_wr_en, fill_full;
   logic [3:0][35:0] req_data, fill_data;
+  logic [3:0]       urgent_sram;
 
   tile_server tile_server (
     .clk        (sram_clk),
@@ -419,6 +420,7 @@ module svm_top
     .req_empty  (req_empty),
     .req_rd_en  (req_rd_en),
     .req_data   (req_data),
+    .lane_urgent(urgent_sram),
     .fill_wr_en (fill_wr_en),
     .fill_data  (fill_data),
     .fill_full  (fill_full),
@@ -483,6 +485,7 @@ module svm_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]             lane_busy, lane_stall;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]             lane_urgent;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : lanes
     lane #(.LANE(k)) lane (
@@ -511,7 +514,8 @@ module svm_top
       .ring_addr    (ring_addr[k]),
       .ring_data    (ring_data[k]),
       .busy         (lane_busy[k]),
-      .stall        (lane_stall[k])
+      .stall        (lane_stall[k]),
+      .urgent       (lane_urgent[k])
     );
 
     cdc_fifo #(.WIDTH(36), .ADDR_BITS(9)) request_fifo (
@@ -568,6 +572,14 @@ module svm_top
       .dst_data  (done_pix[k])
     );
   end
+
+  // Urgency only orders the tile server's reads, so a level through two
+  // flops is enough, and a value a few sram_clk cycles old costs nothing.
+  cdc_sync #(.WIDTH(4)) urgent_to_sram (
+    .clk (sram_clk),
+    .d   (lane_urgent),
+    .q   (urgent_sram)
+  );
 
   // video output
   logic        event_send, event_busy, event_pp_busy, event_reg_busy;

@@ -35,7 +35,8 @@ module tile_cache
   input  logic [35:0]  fill_rd_data,
   input  logic         fill_empty,
 
-  output logic         stall
+  output logic         stall,
+  output logic         urgent
 );
 
   localparam int BANKS      = 4;
@@ -414,11 +415,14 @@ module tile_cache
   // A request is urgent while its strip is the next one on display or
   // earlier, and the tile server takes urgent requests first. The flag is
   // registered from C2, which a sample holds for at least two cycles before
-  // it allocates.
+  // it allocates. The server also sees it as a level, which makes the
+  // lane's older requests urgent once the lane falls due.
   logic c2_urgent;
 
   always_ff @(posedge clk)
     c2_urgent <= need_known ? {1'b0, c2.line[10:3]} <= {1'b0, need_strip} + 9'd1 : c2.line[10:3] <= 8'd1;
+
+  assign urgent = c2_urgent;
 
   // requests go straight into the crossing FIFO so that full is never stale
   assign req_wr_en = allocate || (reissuing && !req_full && !frame_start);

@@ -17,6 +17,7 @@ module tile_server
   input  logic [3:0]        req_empty,
   output logic [3:0]        req_rd_en,
   input  logic [3:0][35:0]  req_data,
+  input  logic [3:0]        lane_urgent,
 
   output logic [3:0]        fill_wr_en,
   output logic [3:0][35:0]  fill_data,
@@ -120,7 +121,7 @@ module tile_server
   assign eligible = ~lane_empty & ~restart_pending;
 
   for (genvar l = 0; l < 4; l++) begin : g_urgent
-    assign urgent[l] = eligible[l] && lane_data[l][21];
+    assign urgent[l] = eligible[l] && (lane_data[l][21] || lane_urgent[l]);
   end
 
   assign candidates = urgent != '0 ? urgent : eligible;

@@ -42,13 +42,15 @@ int main(int argc, char** argv) {
     else if (arg == "--pixel-cycles") clocks.pixel_cycles = number();
     else if (arg == "--class-rotation") cache.set_rotation = false;
     else if (arg == "--drop-passed") cache.drop_shown = false;
+    else if (arg == "--no-urgent-level") cache.urgent_level = false;
     else if (arg == "--read-order" && i + 1 < argc) {
       std::string order = argv[++i];
       if (order == "arrival") cache.read_order = ReadOrder::kArrival;
       else if (order == "round-robin") cache.read_order = ReadOrder::kRoundRobin;
       else if (order == "urgent") cache.read_order = ReadOrder::kUrgentFirst;
+      else if (order == "strip") cache.read_order = ReadOrder::kEarliestStrip;
       else {
-        std::fprintf(stderr, "svm_race: --read-order is arrival, round-robin or urgent\n");
+        std::fprintf(stderr, "svm_race: --read-order is arrival, round-robin, urgent or strip\n");
         return 2;
       }
     }
@@ -65,7 +67,8 @@ int main(int argc, char** argv) {
     } else if (!arg.empty() && arg[0] == '-') {
       std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N]\n"
                            "                [--front-queue N] [--pixel-cycles N]\n"
-                           "                [--read-order arrival|round-robin|urgent] [--class-rotation] [--drop-passed]\n"
+                           "                [--read-order arrival|round-robin|urgent|strip] [--class-rotation] [--drop-passed]\n"
+                           "                [--no-urgent-level]\n"
                            "                [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
                            "                [--csv FILE] CASE.txt...\n");
       return 2;

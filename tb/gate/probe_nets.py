@@ -7,13 +7,32 @@ import sys
 
 # dut.name or dut.\escaped.name followed by a space, and an optional bit select
 REFERENCE = re.compile(r"\bdut\.(?:\\(\S+)\s|([A-Za-z_][A-Za-z0-9_$]*))(?:\s*\[(\d+)\])?")
+DEFINE = re.compile(r"^\s*`define\s+([A-Za-z_][A-Za-z0-9_]*)", re.MULTILINE)
+
+
+def missing_macros(rtl_header, gate_header):
+    with open(rtl_header) as handle:
+        wanted = DEFINE.findall(handle.read())
+    with open(gate_header) as handle:
+        given = set(DEFINE.findall(handle.read()))
+    if not wanted:
+        print(f"probe_nets: no probe macros found in {rtl_header}")
+        return 1
+    missing = [name for name in wanted if name not in given]
+    for name in missing:
+        print(f"probe_nets: {name} of {rtl_header} has no definition in {gate_header}")
+    return len(missing)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("sources", nargs="+")
+    parser.add_argument("--macros", nargs=2, metavar=("RTL_HEADER", "GATE_HEADER"),
+                        help="every probe macro of the first header must be defined in the second")
     args = parser.parse_args()
+
+    undefined = missing_macros(*args.macros) if args.macros else 0
 
     names = set()
     for path in args.sources:
@@ -50,7 +69,7 @@ def main():
             print(f"probe_nets: {name} has undriven bits {dead}")
             failed += 1
     print(f"probe_nets: {len(names) - failed} of {len(names)} probed nets present and driven")
-    return 1 if failed else 0
+    return 1 if failed or undefined else 0
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
 // Internal nets of the synthesized svm_top that the testbench watches
-// The netlist keeps the reset, clock and message nets by name. The others are
-// rebuilt from named nets in gate_probes, or tied off where synthesis removed
-// them, so only the smoke set of tests (any +tests= other than all) is valid.
+// The netlist keeps the clock, PLL lock, pad clear and most crossing nets by
+// name. The others are rebuilt from named nets in gate_probes, or tied off
+// where synthesis removed them, so only the smoke set of tests (any +tests=
+// other than all) is valid.
 `define TB_RST_SRAM   dut.sram_rst_n
 `define TB_RST_WARP   dut.warp_rst_n
 `define TB_RST_PIX    dut.pix_rst_n
@@ -15,6 +16,7 @@
 `define TB_DONE(k)        probes.done_pix[k]
 `define TB_EVENT_SEND     probes.event_send
 `define TB_EVENT_FRAME    dut.event_frame
+`define TB_EVENT_REG      dut.event_reg_valid
 
 // lanes
 `define TB_CLK_WARP       dut.warp_clk
@@ -31,3 +33,17 @@
 `define TB_SRAM_PAD_CLEAR dut.sram_pad_clear
 `define TB_SRAM_A_IDLE    (dut.pad_a_ce_n && dut.pad_a_we_n && !dut.pad_a_dq_oe)
 `define TB_SRAM_B_IDLE    (dut.pad_b_ce_n && dut.pad_b_we_n && !dut.pad_b_dq_oe)
+
+// every cdc_handshake, for the message check
+`define TB_HANDSHAKE(path) probes.path
+
+// PLL lock outputs
+`define TB_LOCK_SRAM dut.sram_lock
+`define TB_LOCK_WARP dut.warp_lock
+`define TB_LOCK_PIX  dut.pix_lock
+
+// The tile cache's fill port is gone from the netlist. The tie-offs never
+// show an old fill, so frame_start_old_fill, which needs at least one, fails.
+`define TB_OLD_FILL(k)       1'b0
+`define TB_FILL_DROPPING(k)  1'b0
+`define TB_FILL_SLOT_BUSY(k) 1'b0

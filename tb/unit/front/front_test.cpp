@@ -457,7 +457,12 @@ struct Event {
   uint64_t at_pixel;   // pixels seen before the event is applied
   bool restart;        // new start
   int need;            // need strip to force, or -1
+  bool hold = false;   // display stops following the lane until the next event
 };
+
+// A strip on display is dropped too, except strip 0, whose message comes at
+// the frame event before it is shown.
+bool drops(int need, int strip) { return need >= strip && need > 0; }
 
 // chained run of one or more frames with optional drops and restarts
 void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const char* name) {
@@ -493,7 +498,7 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
   size_t sample_index = 0;
   uint64_t pixels = 0, samples = 0, jumps = 0;
   size_t event = 0;
-  bool finished = false, pending_change = false, ended = false;
+  bool finished = false, pending_change = false, ended = false, follow = true;
   uint64_t limit = bench.cycle + 400000, idle = 0;
   int change_cycles = 0;
 
@@ -511,12 +516,14 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
         jump_col = 0;
         jump_line = 0;
         ended = false;
+        follow = true;
       } else {
         need = e.need;
+        follow = !e.hold;
         jump_col = 0;
         jump_line = 8 * (need + 1);
-        // the strip on display being rendered is not dropped
-        if (need <= expect_line / 8) jump_col = jump_line = -1;
+        // strip being rendered, or the next to begin
+        if (!drops(need, expect_line / 8)) jump_col = jump_line = -1;
         else if (jump_line >= lane.lines) {
           jump_col = jump_line = -1;
           ended = true;
@@ -575,7 +582,7 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
       checker.accept(exact);
       // display follows one strip behind the lane
       int strip = s.line / 8;
-      if (jump_col < 0 && !ended && strip - 1 > need) need = strip - 1;
+      if (follow && jump_col < 0 && !ended && strip - 1 > need) need = strip - 1;
     }
     if (top->proj_valid && top->proj_ready) checker.output(top);
 
@@ -615,6 +622,12 @@ int main(int argc, char** argv) {
   test_chain(bench, random_lane(bench, 24, 16, 0x0), {}, "all disabled");
   test_chain(bench, random_lane(bench, 16, 64, 0xF), {{200, false, 3}}, "drop in strip 1");
   test_chain(bench, random_lane(bench, 16, 48, 0xF), {{200, false, 1}}, "need equals strip");
+  test_chain(bench, random_lane(bench, 16, 48, 0xF), {{300, false, 2}}, "need equals strip 2");
+  test_chain(bench, random_lane(bench, 16, 32, 0xF), {{400, false, 3}}, "need equals last strip");
+  test_chain(bench, random_lane(bench, 16, 48, 0xF), {{50, false, 1}}, "need 1 in strip 0");
+  test_chain(bench, random_lane(bench, 16, 48, 0xF), {{50, false, 0}}, "need 0 in strip 0");
+  test_chain(bench, random_lane(bench, 16, 48, 0xF), {{0, false, 0, true}, {300, false, 1}},
+             "need one below strip");
   test_chain(bench, random_lane(bench, 16, 48, 0xB), {{500, true, -1}}, "restart");
   test_chain(bench, random_lane(bench, 16, 48, 0xF), {{100, false, 5}}, "drop past end");
 

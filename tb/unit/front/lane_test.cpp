@@ -55,8 +55,13 @@ struct Bench {
   }
 };
 
+// A strip on display is dropped too, except strip 0, whose message comes at
+// the frame event before it is shown.
+bool drops(int need, int strip) { return need >= strip && need > 0; }
+
 // runs one frame from start, returns the strips reported done
-std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& writes_seen) {
+std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& writes_seen,
+                           int drop_need = -1) {
   Vlane* top = b.top;
   top->start = 1;
   top->frame_tag = tag;
@@ -66,15 +71,22 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
 
   std::vector<int> done;
   std::set<int> written;
-  int need = -1, busy_count = 0, idle = 0;
+  int need = -1, busy_count = 0, idle = 0, drop_writes = 0;
   writes_seen = 0;
   for (int cycle = 0; cycle < 200000; cycle++) {
     if (restart_after_writes >= 0 && writes_seen == restart_after_writes) return done;
-    // the display shows one strip behind the last done strip
+    // The display shows the last done strip, so its need stays below the
+    // strip being rendered and never drops it.
     top->need_valid = 0;
     int want = done.empty() ? 0 : done.back();
     if (want > need && b.rng() % 8 == 0) {
       need = want;
+      top->need_valid = 1;
+      top->need = (tag << 8) | need;
+    }
+    // forced need once the lane has written two pixels of that strip
+    if (drop_need >= 0 && need < drop_need && drop_writes >= 2) {
+      need = drop_need;
       top->need_valid = 1;
       top->need = (tag << 8) | need;
     }
@@ -100,6 +112,7 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
       } else {
         CHECK(written.insert(line * kWidth + col).second, "pixel col %d line %d written twice",
               col, line);
+        drop_writes += line / 8 == drop_need;
         writes_seen++;
       }
     }
@@ -119,8 +132,33 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
     idle = top->busy ? 0 : idle + 1;
     if (idle > 100 && busy_count == 0 && !top->done_send) break;
   }
-  CHECK(static_cast<int>(written.size()) == kWidth * kLines, "%zu pixels written",
-        written.size());
+  if (drop_need < 0) {
+    CHECK(static_cast<int>(written.size()) == kWidth * kLines, "%zu pixels written",
+          written.size());
+    return done;
+  }
+
+  // Pixels already in project finish, so the dropped strip keeps a prefix
+  // of its walk, column by column.
+  int strips = kLines / 8;
+  int kept = 0;
+  for (int col = 0; col < kWidth; col++)
+    for (int line = 8 * drop_need; line < 8 * drop_need + 8; line++) {
+      bool seen = written.count(line * kWidth + col);
+      CHECK(!seen || kept == col * 8 + line % 8, "dropped strip %d: col %d line %d written after a gap",
+            drop_need, col, line);
+      kept += seen;
+    }
+  CHECK(kept > 0 && kept < 8 * kWidth, "dropped strip %d kept %d of %d pixels", drop_need, kept,
+        8 * kWidth);
+  for (int strip = 0; strip < strips; strip++) {
+    if (strip == drop_need) continue;
+    int count = 0;
+    for (int pixel = 8 * kWidth * strip; pixel < 8 * kWidth * (strip + 1); pixel++)
+      count += written.count(pixel);
+    CHECK(count == 8 * kWidth, "strip %d: %d pixels written", strip, count);
+  }
+  std::printf("need %d: strip %d kept %d of %d pixels\n", drop_need, drop_need, kept, 8 * kWidth);
   return done;
 }
 
@@ -173,6 +211,18 @@ int main(int argc, char** argv) {
   CHECK(done.size() == kLines / 8 && done.front() == 0, "after restart: %zu done", done.size());
   std::printf("after restart: %d ring writes, %zu done, %d writes of the cut frame after start\n",
               writes, done.size(), tail_writes);
+
+  // need equal to the strip being rendered drops it, and past the end stops
+  int tag = 8;
+  for (int strip : {2, kLines / 8 - 1}) {
+    done = run_frame(b, tag++, -1, writes, strip);
+    std::vector<int> expected;
+    for (int next = 0; next < kLines / 8; next++)
+      if (next != strip || !drops(strip, next)) expected.push_back(next);
+    CHECK(done == expected, "need %d: %zu done, no done expected for strip %d", strip, done.size(),
+          strip);
+    std::printf("need %d: %d ring writes, %zu done\n", strip, writes, done.size());
+  }
 
   std::printf("ray samples %ld taken, %ld cycles waiting\n", ray_samples, ray_waits);
   CHECK(ray_samples > 0 && ray_waits > 0, "buffer check saw no traffic or no stall");

@@ -121,6 +121,8 @@ int main(int argc, char** argv) {
 
   // A strip of a 16-column frame has 128 pixels. The events land on both
   // sides of the first strip change and inside the reload that follows it.
+  // Need 1 drops strip 0 before the change and strip 1 after it, so both
+  // sides seek to strip 2.
   char name[64];
   for (uint64_t at = 116; at <= 136; at += 2) {
     std::snprintf(name, sizeof name, "drop at pixel %" PRIu64, at);
@@ -129,6 +131,8 @@ int main(int argc, char** argv) {
     test_chain(bench, random_lane(bench, 16, 48, 0xD), {{at, true, -1}}, name);
     std::snprintf(name, sizeof name, "drop past end at pixel %" PRIu64, at);
     test_chain(bench, random_lane(bench, 16, 32, 0xF), {{at, false, 3}}, name);
+    std::snprintf(name, sizeof name, "need 1 at pixel %" PRIu64, at);
+    test_chain(bench, random_lane(bench, 16, 48, 0xF), {{at, false, 1}}, name);
   }
 
   test_chain(bench, random_lane(bench, 1, 32, 0xF), {}, "frame 1x32");

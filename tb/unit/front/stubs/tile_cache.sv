@@ -23,8 +23,11 @@ module tile_cache
   output logic         fill_rd_en,
   input  logic [35:0]  fill_rd_data,
   input  logic         fill_empty,
-  output logic         stall
+  output logic         stall,
+  output logic         urgent
 );
+
+  assign urgent = 1'b0;
 
   logic [15:0] lfsr;
 

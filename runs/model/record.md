@@ -280,8 +280,8 @@ drain.
 ## Not met, not run
 
 * The race bar on every test view. In the last run `bev_rear`, `bev_far`,
-  `overview` and `sweep` frames 0 to 2 miss it, and of these only frame 2 is
-  inside the range (see the last section and `race.txt`). At 83.3 Mword/s
+  `overview` and `sweep` frames 0 to 3 miss it, and of these frames 2 and 3
+  are inside the range (see the last section and `race.txt`). At 83.3 Mword/s
   only `bev_rear` (and `sweep` frame 0, the same view), `bev_far` and
   `overview` miss. `overview` cannot meet it with any cache.
 * The request and fill crossings are fixed
@@ -315,20 +315,29 @@ strips 64 to 75 and fell behind. We then changed three things.
   over all views). `tile_server` then takes urgent requests first.
 * A lane drops a strip once it is on display rather than a strip later.
 
+Review row W25 then showed that a flag fixed in each request lets a lane
+whose requests were sent ahead of the display wait behind the others once
+it falls due, so the lane's urgency also goes to the tile server as a
+level. Row W22's counts (start 21V + 11, seek 2t + 13, strip change 4
+cycles) replaced the model's older ones.
+
 The table in the specification ("Lane and display race") has each step at
-65.6 Mword/s. The result is 339 late lane-strips over the 13 frames at 65.6
-Mword/s (413 before), 198 at 83.3 and 141 at 90.9. `sweep` frames 3, 4 and
-7 meet the bar. Frame 2 now needs 18,432 words on its worst strip, which is
-inside the range, and loses 29 lane-strips.
+65.6 Mword/s. The result is 329 late lane-strips over the 13 frames at 65.6
+Mword/s (413 before), 197 at 83.3 and 145 at 90.9. `sweep` frames 4 and 7
+meet the bar and frame 3 loses 3 lane-strips (25 before). Frame 2 now needs
+18,432 words on its worst strip, which is inside the range, and loses 29.
 
 The race prints a ring load, the worst ratio over runs of strips of their
 tile words to the reads between strip a - 2 on display and the deadline of
 strip b. No read order meets the bar above 1, and every view at or below
-0.976 meets it. Frame 2 has 1.091 over strips 55 to 73, so it cannot meet
+0.925 meets it, while frame 3 at 0.976 loses 3 lane-strips, and a few
+more or fewer under small changes of the model. Frame 2 has 1.091 over
+strips 55 to 73, so it cannot meet
 the bar with this cache, whatever the read order. With no evictions at all
 (`--sets 8192 --ways 16`) its words would fit, so only a larger cache, a
 fourth ring strip or a higher read rate would bring it in.
 
 `svm_race` now fails only when a view inside the range misses the bar, and
 `make model-test` checks that `bev_rear` at 3 Mword/s makes it fail.
-`make model-full` therefore fails on `sweep` frame 2 (exit 3, 29 lane-strips).
+`make model-full` therefore fails on `sweep` frames 2 and 3 (exit 3, 32
+lane-strips).

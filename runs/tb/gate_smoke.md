@@ -1,159 +1,191 @@
 # Gate-level smoke test of the synthesized netlist
 
-The netlist is the one that `make synth` writes for place and route, at commit
-5346b1f with no RTL change, written back as Verilog (`write_verilog -noattr`)
-and run in the top-level testbench with the short frames of `make tb`. Its
-cells are simulated with the yosys ECP5 library, except DP16KD and
-MULT18X18D, which yosys 0.69 has only as black boxes and which we model in
-`tb/gate`. The runs below were made with the files of this change on top of
-5346b1f, on the shared host, with at most three cores.
+The netlist is the one that `make synth` writes for place and route, written
+back as Verilog (`write_verilog -noattr`) and run in the top-level testbench
+with the short frames of `make tb`. Its cells are simulated with the yosys
+ECP5 library, except DP16KD and MULT18X18D, which yosys 0.69 has only as
+black boxes and which we model in `tb/gate`. Every run below was made on the
+tree of commit 0b8b339 with the gate-level files of this change, on the
+shared host, with at most three cores.
 
 | Step | Command | Result |
 |---|---|---|
-| Synthesis | `make synth` | LUT4 32,618, TRELLIS_FF 61,587, CCU2C 10,216, DP16KD 189, MULT18X18D 128; 11 min |
-| Netlist as Verilog | `yosys ... write_verilog -noattr` | 110,390 cells, 71.6 MB, 12 s |
-| Probe nets | `tb/gate/probe_nets.py` | 35 of 35 probed nets present and driven |
-| Cell modes | `tb/gate/cell_modes.py` | 11 distinct modes (9 DP16KD, 2 MULT18X18D), 11 of 11 covered by `gate-unit` |
-| Models against RTL | `make gate-unit` | PASS, 49,984 steps, netlist equal to RTL |
-| Probe stand-ins on RTL | `make gate-probe-check` | 26 passed, 0 failed; 1,294,924 pix_clk cycles, 0 mismatches |
-| Gate-level build | `make build/gate/obj/tb_gate GATE_JOBS=2` | 1,385 s on two jobs with the host at a load of 12 |
-| Gate-level smoke run | `make gate-smoke-run` | 13 passed, 0 failed; 11 frames bit for bit; 362 s |
-| Random data on collisions | `make gate-smoke-collisions` | 13 passed, 0 failed; 365 s |
-| Planted stuck bit | `make gate-smoke-plant` | 10 passed, 3 failed, as required; 358 s |
-| Whole release step | `make gate-smoke TB_JOBS=1`, both testbenches already built | all four parts as above; 31 min 32 s, the three gate-level runs 656, 575 and 448 s |
+| Synthesis | `make synth` | LUT4 25,899, TRELLIS_FF 46,676, CCU2C 8,069, TRELLIS_DPR16X4 1,969, DP16KD 189, MULT18X18D 128; 570 s |
+| Netlist as Verilog | `make build/gate/svm_top_gate.v` | 57.8 MB, 12 s |
+| Probe macros and nets | `tb/gate/probe_nets.py`, in the build | every macro defined, 178 of 178 probed nets present and driven |
+| Cell modes | `tb/gate/cell_modes.py`, in the build | 11 distinct modes, 11 of 11 covered by `gate-unit` |
+| Models against RTL | `make gate-unit` | PASS, 49,984 steps, netlist equal to RTL, both planted model faults caught; 56 s |
+| Probe stand-ins on RTL | `make gate-probe-check` | 33 passed, 0 failed; 1,760,895 pix_clk cycles, 19 handshakes, 16 reset synchronizers, 0 mismatches |
+| Gate-level build | `make build/gate/obj/tb_gate GATE_JOBS=3` | 954 s (Verilator 343 s, C++ 553 s), host load 9 to 10 |
+| Whole release step | `make gate-smoke`, the gate-level testbench already built | passed; 1,335 s |
+| within it: probe check | `make gate-probe-check` | as above |
+| within it: smoke run | `make gate-smoke-run` | 14 passed, 0 failed; 11 frames bit for bit; 344 s |
+| within it: random data on collisions | `make gate-smoke-collisions` | 14 passed, 0 failed; 350 s |
+| within it: planted stuck bit | `make gate-smoke-plant` | 11 passed, 3 failed, as required; 351 s |
 
-## Models
-
-Synthesis uses DP16KD in five shapes: 36-bit pseudo dual port with byte
-enables (crossing FIFOs, tile cache park, ray store, frame_setup register
-files; 40 blocks), 9-bit true dual port (tile cache data; 64), 4-bit true
-dual port with a synchronous output reset (reorder ring; 72), 18-bit RAM with
-byte enables (register pages; 2) and ROMs of 9 and 18 bits with initial
-contents (frame_setup; 11).
-Every block has no output register and chip selects tied to 000, and every
-true dual port block is read-before-write. MULT18X18D is used without any of
-its registers, with SIGNEDA and SIGNEDB both 0 or both 1, and the shift inputs
-tied low. The models follow the ECP5 memory and sysDSP usage guides for those
-modes and stop the run at elaboration or at the first clock edge on anything
-else (`cell_modes.py` lists the modes of a netlist).
-
-`make gate-unit` synthesizes `tb/gate/gate_unit.sv`, which holds the design's
-own ROMs and reorder ring and copies of the other memory shapes and of signed,
-unsigned and split products, and runs its netlist against its RTL for 50,000
-random steps on two clocks. Every output group changed on at least 6,057
-steps. Both planted model faults failed it, as they must:
+The planted model faults of `gate-unit` failed it as they must:
 
     planted dp16kd fault caught: FAIL gate_unit: 35203 of 49984 steps differ
     planted mult18x18d fault caught: FAIL gate_unit: 42594 of 49984 steps differ
 
-The DP16KD fault places a 9-bit word by address bit 2 instead of bit 3, and
-the MULT18X18D fault takes a signed A operand as unsigned.
+## Probes after the testbench changes
 
-## First run and its fix
+The top-level testbench had gained probe macros for the PLL locks, the
+tile cache's fill port, the reg_clk frame event and the 19 `cdc_handshake`
+instances of its message check, and at 422b6ce the gate-level build stopped
+on 42 errors for the missing macros. Every macro of `tb/top/tb_probes.svh` now has
+a gate-level definition, and `probe_nets.py` fails the build when one is
+missing, before Verilator starts.
 
-The first gate-level run (10 passed, 3 failed) showed every frame after the
-first as "16 late": the testbench saw no done message for the frame's tag, so
-it expected fill in every strip, while the netlist showed the picture.
+| Probe | At gate level |
+|---|---|
+| PLL locks, `event_reg_valid` | the named nets of the netlist |
+| handshake source side, level and last-seen flops | the named nets of each instance |
+| handshake valid and data | the named nets where the netlist keeps them driven (the four `need_crossing`, `go`, `swap_done`, `status`, `event_to_regbank`, and the data of `event_to_pingpong`), rebuilt on the same edges from level, last-seen and hold elsewhere |
+| reg_clk resets, camera domain resets | the last synchronizer stage, rebuilt from the first, which the netlist keeps |
+| receiving resets of the reg_clk crossings | the rebuilt reg_clk resets, because the netlist has no name for them |
+| overflow message hold register | the constant 1 that synthesis folded it into |
+| tile cache fill port (`TB_OLD_FILL`, `TB_FILL_DROPPING`, `TB_FILL_SLOT_BUSY`) | tied off, see below |
 
-    frame 2: 1926 pixels differ (page 0, must f, either 0, mode 0, 16 late and 0 unsure strips)
-    FAIL view_change: flip pending 1 then 0, frames 2:bad/ffffffff 3:bad/ffffffff 4:bad/ffffffff ...
+The stand-ins live in `tb/gate/probe_standins.sv`, so that `probe_check.sv`
+runs the same flops beside every `cdc_handshake` and `reset_sync` of the RTL
+and compares them with the real ones. The first probe check reported two
+mismatches, both in the first cycles of the run, before the power-up reset
+had reached the flops:
 
-The cause was the probe, not the netlist. yosys keeps the names
-`done_pix`, `video_out.done` and `lanes[k].done_crossing.dst_data` on a wire
-whose tag bits nothing drives, while the flops that hold the tag (fed by the
-sender's `src_hold`) lost their names in the flop mapping. Verilator read the
-dead bits as 0, so every message carried tag 0, which matched only frame 0.
-The probe now takes the message from `src_hold`, which holds it until the
-acknowledge returns, and `probe_nets.py` fails the build on any probed net
-with an undriven bit. It found the same fault in the first choice of net for
-the planted stuck bit below (`blue_value[4]`), which was moved to a driven bit.
-`probe_check.sv` compares the RTL `done_pix` with `src_hold` whenever
-`done_valid` is set, with the other stand-ins; with `+probe_check_plant`,
-which compares `done_valid` one cycle early, it reports 318 mismatches.
+    [0] probe_check: tb_top.dut.event_to_pingpong.standin_check: dst_data is 5b, its stand-in bf
+    [40000] probe_check: reg_clk receiver resets and overflow hold is 1111, its stand-in 0111
 
-## Build and run time
+The checks are now armed one edge after the power-up reset is seen, and the
+check passes as listed above. With a planted copy of the stand-ins (the data
+flop loading whenever the level is high, and the reset stage without its
+asynchronous clear) the check fails:
 
-The first build used Verilator's defaults for a large design (`-O2`, three
-output groups). The 26 MB header of non-inlined cell classes alone took 7 min
-as a precompiled header, and the build was stopped after 21 min with 5
-objects.
-With every cell inlined and each file compiled alone at -O1, the first build
-took 1,061 s on three jobs and its run 473 s. The build of the final files
-took 1,385 s on two jobs, and each run 6 to 11 minutes, depending on the
-load of the host.
+    make gate-probe-check TB_JOBS=1 GATE_PROBE_CHECK=build/gate/probe_plant \
+        GATE_STANDINS=build/gate/probe_plant/probe_standins.sv
+    probe_check: 1760895 pix_clk cycles, 19 handshakes, 16 reset synchronizers, 3903 mismatches
+    [147200] probe_check: tb_top.dut.sram_reset.por_sync.standin_check: rst_n is 0, its stand-in 1
+    [913258350] probe_check: tb_top.dut.lanes[0].done_crossing.standin_check: dst_data is 000, its stand-in 001
+
+The planted copy is made in the build folder, and the stand-ins in the tree are unchanged.
+
+`probe_nets.py` failed as it must on a gate header without `TB_EVENT_REG`
+("TB_EVENT_REG of tb/top/tb_probes.svh has no definition") and on stand-ins
+that named the valid flops of the done crossings, which the netlist has lost
+("lanes[0].done_crossing.dst_valid is not in the netlist", four times).
 
 ## Results
+
+Before the whole step, one smoke run alone (`make gate-smoke-run
+GATE_RUN_DIR=build/gate/early`, 322 s) gave the same results. From the smoke
+run of `make gate-smoke`:
 
     PASS view_change: flip pending 1 then 0, frames 2:ok/f 3:ok/f 4:ok/f 5:ok/f 6:ok/f
     PASS triggers_one_frame_each: cameras f with one trigger and one frame each, frames 7:ok/f 8:ok/f 9:ok/f 10:ok/f
     PASS sram_bus: model errors 0 and 0, contention 0 and 0, parity counts 0 and 0, 29488 and 29056 reads
+    PASS handshake_messages: 0 errors, 429 messages delivered, 0 dropped in a receiver reset
     PASS all_frames: 11 frames shown
-    77 DP16KD blocks with read-write collisions, 62467 in all
-    13 passed, 0 failed
+    69 DP16KD blocks with read-write collisions, 62355 in all
+    14 passed, 0 failed
 
 Frame 0 is the hatch frame that follows RUN, and frames 1 to 10 show all four
-cameras, through a view change at frame 4. The SRAM models saw exactly as
-many reads (29,488 and 29,056) as in the RTL run of the same set, which took
-45 s against 362 s here. With `+plant_stuck`, bit 12 of lane 1's blue sum held
-at 0, every frame from 1 on failed in lane 1's columns:
+cameras, through a view change at frame 4. The SRAM models saw as many reads
+(29,488 and 29,056) as the RTL run of the same set, and the message check
+counted the same 429 messages. The smoke set alone takes about 45 s on the
+RTL against 322 to 351 s here.
+
+The smoke set now has 14 checks, against 13 at 5346b1f, because the message
+check (`handshake_messages`) was added to the final checks since then.
+
+| Figure | 5346b1f | 0b8b339 with this change |
+|---|---|---|
+| checks of the smoke set | 13 passed | 14 passed |
+| frames compared bit for bit | 11 | 11 |
+| DP16KD blocks with collisions | 77 | 69 |
+| collisions | 62,467 | 62,355 |
+| gate-level build | 1,385 s on two jobs | 954 s on three jobs |
+| one smoke run | 362 s | 322 to 351 s |
+
+With `+plant_stuck`, bit 12 of lane 1's blue sum held at 0, every frame from
+1 on failed in lane 1's columns:
 
     frame 1: pixel (17, 0) is 695f45, expected 695f55 (cam_valid f)
-    frame 1: 238 pixels differ (page 0, must f, either 0, mode 0, 0 late and 0 unsure strips)
+    FAIL all_frames: 11 frames shown
 
 ## Read-write collisions
 
 The DP16KD model counts a read of a word that the other port writes on the
-same edge, which the device leaves undefined. The smoke run has 62,467 of
-them, all between the two ports of one clock:
+same edge, which the device leaves undefined. The smoke run has 62,355 of
+them, all between the two ports of one clock. To see which of them reach
+anything, we bound a one-off checker (not committed, because it reads tile
+cache internals that are being reworked) into the RTL testbench of `make tb`
+and counted, for each memory, the same-edge collisions and those whose read
+data the next stage takes. It ran with the options of `make tb` on the same
+tree, once with `+tests=smoke` (45 s) and once with the whole CI set (288 s,
+33 passed). The RTL counts match the netlist counts exactly, with every bank
+word counted in its four 9-bit blocks and every register in its two blocks.
 
-| Memory | Blocks | Collisions |
-|---|---|---|
-| frame_setup register files (`regs_a`, `regs_b`) | 4 | 30,602 |
-| tile cache data banks | 64 | 31,768 |
-| ray store | 8 | 96 (12 a block, the first at 145 ns, while the board reset is low) |
-| regbank shadow page | 1 | 1 |
+| Memory | Blocks | Netlist collisions | RTL, smoke set | RTL, CI set |
+|---|---|---|---|---|
+| frame_setup register files (`regs_a`, `regs_b`) | 4 | 30,602 | 0 same-edge; 7,447 and 7,854 reads of the word written on the edge before | 0 same-edge |
+| tile cache data banks | 64 | 31,752 | 7,938 bank words, none taken | 67,625, none taken |
+| regbank shadow page | 1 | 1 | 1, not taken | 1, not taken |
+| ray store | 8 | 0 | 0 | 0 |
 
-The RTL reads the old word in each case. The tile cache banks carry
-`no_rw_check`, and the cache pins a slot that is being filled. The register
-files and the ray store carry no such attribute, and the hardware does not
-promise the old word there. With `+dp16kd_collision_random` every one of these
-reads returns random bits instead, and all 13 checks still pass, so in this
-run no colliding read reaches a pixel or a register. This is one run of one
-view set, not a proof, and the register file collisions should be looked at
-in the RTL.
+The register files never meet a write in the RTL, because the generator
+spaces every dependent pair, but an instruction often reads the register
+that the one before it wrote on the previous edge, and the RTL returns the
+new value. Synthesis writes the block one edge late from registered copies
+of the address, data and enable (`const_addr`, `const_data` and a copy of
+`wb_we`), which turns each of those reads into a same-edge collision, and
+adds a registered compare of write and read address that selects the
+registered write data in place of the block output. So the colliding read is
+discarded in the netlist, and its 7,447 and 7,854 collisions are exactly the
+RTL's reads after a write.
+
+The tile cache reads every bank on every cycle from the head of its latency
+FIFO, whether or not the head leaves. The read is taken only when the head
+is popped with its fetch flag set and not void, and a head is popped only
+after all of its tiles are filled, while a slot that a waiting sample needs
+is pinned against refill. None of the colliding reads was popped.
+
+The regbank shadow page reads at the copy address while the SPI port writes.
+The copy engine is idle then, because a page write during a copy is
+rejected, and no bus read falls on the same edge, so the word is not used.
+
+With `+dp16kd_collision_random` every colliding read returns random bits,
+and the smoke set still passes (below). No memory of this netlist was found
+to use the data of a colliding read, though the RTL figures are one run of
+one view set and the tile cache argument rests on its pinning, not on a
+proof.
 
 ## Decision
 
-`gate-smoke` stays in `make release`. It needs the synthesized netlist (11
-min, which the CI `pack` check builds alone), then 18 to 23 min to build and
-6 to 11 min for each run, so its path through CI would be over 35 min against
-the 13 min of today. `gate-unit` runs in CI, in 77 s on three cores from a clean folder.
+`gate-smoke` stays in `make release`. It needs the synthesized netlist (about
+10 min), then 16 min to build and 22 min for the probe check and the three
+runs, so it stays out of CI. `gate-unit` runs in CI.
 
 ## Not checked
 
 - Timing: the simulation has zero delay, with no SDF. Setup and hold are the
   job of `make sta`.
-- Unknown values: Verilator has two states, and every flip-flop starts at its
-  reset value, as GSR leaves it. The four-state run covers the RTL only.
-- The one-domain resets, underflow, camera loss and full-size tests, because
-  their probes (lane activity, miss slots, swap, reg_clk and camera resets)
-  are gone from the netlist.
-- The DP16KD and MULT18X18D modes that the netlist does not use, 1- and 2-bit
-  ports, mixed widths on a used port, output registers, and the placement of
-  4-bit words within a row, which no used mode makes visible.
+- Unknown values: Verilator has two states, and the four-state run covers
+  the RTL only.
+- Every test outside the smoke set. The one-domain reset, underflow, camera
+  loss and full-size tests read lane activity, miss slots and the swap,
+  which are gone from the netlist and tied idle. `frame_start_old_fill`
+  reads the tile cache's fill port, which is gone too. Its tie-offs never
+  show an old fill, so the test would fail, not pass. The lock-loss tests
+  force `sram_lock`, `warp_lock` and `pix_lock`, but in this netlist each is
+  an alias assigned from the PLL output net that the reset logic reads, so
+  the force does not reach the logic and those tests would fail as well.
+- The valid and data flops that the netlist does not name (the four
+  `done_crossing`, `underflow`, `overlay`, the four camera overflows and the
+  valid of `event_to_pingpong`) are rebuilt, so the message check shows that
+  the netlist's source, level and last-seen flops behave, not that its
+  receiving flops do. Their outputs are still checked through the frames
+  and registers that depend on them.
+- The DP16KD and MULT18X18D modes that the netlist does not use, and the
+  placement of 4-bit words within a row, which no used mode makes visible.
 - The models and yosys read the guides the same way, so `gate-unit` shows that
   the models agree with yosys's mapping, not with the silicon.
-- The guides were not at hand on this host. The section names that the model
-  files cite are given as we know them and were not checked against a copy.
-
-## After the testbench changes of f80c51c
-
-`make gate-smoke` at 422b6ce stopped while building the gate-level
-testbench, with 42 errors: `tb/gate/tb_probes.svh` has no definition of the
-probe macros that f80c51c added to the top-level testbench (`TB_LOCK_SRAM`,
-`TB_LOCK_WARP`, `TB_LOCK_PIX`, `TB_OLD_FILL`, `TB_FILL_DROPPING`,
-`TB_FILL_SLOT_BUSY`, `TB_HANDSHAKE`, `TB_EVENT_REG`). The probe check on the
-RTL (`make gate-probe-check`, 1,760,895 pix_clk cycles, 0 mismatches) still
-passed after those changes. The netlist run of this record is therefore from
-5346b1f, and the gate-level harness needs stand-ins for the new probes,
-among them one for each of the 19 handshake checkers, before it runs again.
