@@ -2060,7 +2060,9 @@ after the strip on display, which is the lane's last need message of its own
 frame, or at most strip 1 before that message has come. The flag is
 registered from the sample in C2 and can therefore be one cycle old. A
 re-sent request is always urgent. Each lane also passes the flag of its
-sample in C2 to ``sram_clk`` as a level through a two-flop synchronizer, and
+sample in C2 to ``sram_clk`` as a level through a two-flop synchronizer
+(while C2 is empty, the flag of its last sample against the current need),
+and
 a lane's next request counts as urgent if its own flag or the lane's level
 is set. A lane whose older requests were sent ahead of the display therefore
 does not wait behind the other lanes once it falls due. ``tile_server``

@@ -11,6 +11,10 @@ FAULTS = {
         "tile_server.sv",
         "assign candidates = urgent != '0 ? urgent : eligible;",
         "assign candidates = eligible;", 1, "the rule allows"),
+    "server_lane_urgent_ignored": (
+        "tile_server.sv",
+        "assign urgent[l] = eligible[l] && (lane_data[l][21] || lane_urgent[l]);",
+        "assign urgent[l] = eligible[l] && lane_data[l][21];", 1, "the rule allows"),
     "server_round_robin_from_zero": (
         "tile_server.sv",
         "last_lane + 2'(step)",
@@ -39,6 +43,10 @@ FAULTS = {
         "tile_cache.sv",
         "{epoch, reissue_id, 7'd0, 1'b1, miss_base[reissue_id]}",
         "{epoch, reissue_id, 7'd0, 1'b0, miss_base[reissue_id]}", 1, "not urgent"),
+    "cache_level_two_cycles_old": (
+        "tile_cache.sv",
+        "assign urgent = c2_urgent;",
+        "always_ff @(posedge clk) urgent <= c2_urgent;", 1, "urgent level"),
     "cache_rotation_kept": (
         "tile_cache.sv",
         "if (sweeping || (pend_valid && pend_class == 2'(k)))",

@@ -10,7 +10,7 @@ module tb_tile_server;
 
   always #4.0 clk = !clk;
 
-  logic [3:0]       req_empty = '1, req_rd_en, fill_wr_en, fill_full = '0;
+  logic [3:0]       req_empty = '1, req_rd_en, fill_wr_en, fill_full = '0, lane_urgent = '0;
   logic [3:0][35:0] req_data = '0, fill_data;
   logic             rd_req, rsp_valid = 0, rsp_perr = 0;
   logic [20:0]      rd_addr;
@@ -19,7 +19,7 @@ module tb_tile_server;
   logic [7:0]       frame_no = 0;
 
   tile_server dut (
-    .clk, .por_n, .rst_n, .req_empty, .req_rd_en, .req_data,
+    .clk, .por_n, .rst_n, .req_empty, .req_rd_en, .req_data, .lane_urgent,
     .fill_wr_en, .fill_data, .fill_full,
     .rd_req, .rd_addr, .rsp_valid, .rsp_data, .rsp_perr,
     .swap, .frame_no
@@ -40,11 +40,18 @@ module tb_tile_server;
     return base + 21'((k / 4) * ROW_STRIDE + k % 4);
   endfunction
 
-  // The pick rule. With no lane served since the reset, any candidate is allowed.
-  function automatic logic [3:0] rule_pick(input logic [3:0] waiting, input logic [3:0] urgent,
-                                           input bit known, input int last);
-    logic [3:0] candidates;
-    candidates = (waiting & urgent) != '0 ? waiting & urgent : waiting;
+  // The pick rule. A head counts as urgent by its own flag or by its lane's
+  // level. With no lane served since the reset, any candidate is allowed.
+  typedef struct packed {
+    logic [3:0] waiting;
+    logic [3:0] flagged;
+    logic [3:0] level;
+  } heads_t;
+
+  function automatic logic [3:0] rule_pick(input heads_t heads, input bit known, input int last);
+    logic [3:0] urgent, candidates;
+    urgent     = heads.waiting & (heads.flagged | heads.level);
+    candidates = urgent != '0 ? urgent : heads.waiting;
     if (!known || candidates == '0) return candidates;
     for (int step = 1; step <= 4; step++)
       if (candidates[(last + step) % 4]) return 4'b0001 << ((last + step) % 4);
@@ -61,13 +68,15 @@ module tb_tile_server;
   int          read_due [$];
   logic [20:0] read_address [$];
 
-  bit          reading = 0, known_last = 0;
+  bit          reading = 0, known_last = 0, decided = 0;
   int          read_index = 0, last_lane = 0;
   logic [20:0] read_base;
   logic [3:0]  allowed = '0;
+  heads_t      heads_before = '0, pick_heads = '0, pick_heads_before = '0;
 
   int cycle = 0, errors = 0, tiles = 0, fills = 0, resets = 0;
   int contested = 0, all_four = 0, urgent_first = 0, alone = 0;
+  int level_over_none = 0, level_with_flagged = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -77,6 +86,8 @@ module tb_tile_server;
   // traffic settings, changed by the phases
   logic [3:0] active = '0;
   int         depth = 0, sparse = 0, urgent_percent = 0, full_percent = 0, latency = 10;
+  int         level_percent = 0;
+  logic [3:0] unflagged = '0;
   bit         burst = 0;
 
   function automatic logic [35:0] new_request(input int l);
@@ -86,7 +97,7 @@ module tb_tile_server;
     tx   = 4 * $urandom_range(39) + l;
     ty   = $urandom_range(199);
     base = 21'($urandom_range(3) * 2 ** 19 + ty * 4 * ROW_STRIDE + tx * 4);
-    return {4'($urandom), 3'($urandom), 7'd0, $urandom_range(99) < urgent_percent, base};
+    return {4'($urandom), 3'($urandom), 7'd0, !unflagged[l] && $urandom_range(99) < urgent_percent, base};
   endfunction
 
   function automatic void flush();
@@ -99,33 +110,46 @@ module tb_tile_server;
     end
     read_due.delete();
     read_address.delete();
-    reading    = 0;
-    known_last = 0;
-    allowed    = '0;
+    reading      = 0;
+    known_last   = 0;
+    decided      = 0;
+    allowed      = '0;
+    heads_before = '0;
+  endfunction
+
+  // a lane urgent by its level alone, against the other waiting lanes
+  function automatic bit level_only(input heads_t heads, input int l, input bit flagged_other);
+    logic [3:0] others;
+    if (heads.waiting == '0) return 1;
+    others = heads.waiting & ~(4'b0001 << l);
+    if (flagged_other) others &= heads.flagged;
+    else               others &= ~heads.flagged & ~heads.level;
+    return heads.waiting[l] && !heads.flagged[l] && heads.level[l] && others != '0;
   endfunction
 
   function automatic void start_tile();
     int l;
     logic [3:0] waiting, urgent;
-    l = int'(rd_addr[3:2]);
-    for (int k = 0; k < 4; k++) begin
-      waiting[k] = held[k].size() != 0 && !restart_due[k];
-      urgent[k]  = waiting[k] && held[k][0][21];
-    end
+    l       = int'(rd_addr[3:2]);
+    waiting = pick_heads.waiting;
+    urgent  = waiting & (pick_heads.flagged | pick_heads.level);
     reading    = 1;
     read_index = 1;
     read_base  = rd_addr;
-    if (!waiting[l] || held[l][0][20:0] != rd_addr) begin
+    if (held[l].size() == 0 || restart_due[l] || held[l][0][20:0] != rd_addr) begin
       fail($sformatf("read of %h starts no waiting request", rd_addr));
       return;
     end
     if (!allowed[l])
-      fail($sformatf("lane %0d served, the rule allows %b (waiting %b, urgent %b, last lane %0d)",
-                     l, allowed, waiting, urgent, last_lane));
+      fail($sformatf("lane %0d served, the rule allows %b (waiting %b, flagged %b, level %b; cycle before %b %b %b; last lane %0d)",
+                     l, allowed, pick_heads.waiting, pick_heads.flagged, pick_heads.level,
+                     pick_heads_before.waiting, pick_heads_before.flagged, pick_heads_before.level, last_lane));
     if ($countones(waiting) > 1) contested++;
     if (waiting == 4'b1111) all_four++;
     if (urgent != '0 && urgent != waiting && urgent[l]) urgent_first++;
     if ($countones(waiting) == 1) alone++;
+    if (level_only(pick_heads, l, 0) && level_only(pick_heads_before, l, 0)) level_over_none++;
+    if (level_only(pick_heads, l, 1) && level_only(pick_heads_before, l, 1)) level_with_flagged++;
 
     expected[l].push_back({2'b10, 2'b00, held[l][0][35:32], held[l][0][31:29], 25'd0});
     for (int k = 0; k < 16; k++) begin
@@ -139,8 +163,14 @@ module tb_tile_server;
     tiles++;
   endfunction
 
+  // A level is held for tens to thousands of cycles, or redrawn in every
+  // cycle for a while.
+  int level_hold [4] = '{default: 0};
+  bit level_flicker [4];
+
   always @(posedge clk) begin
-    logic [3:0] waiting, urgent, idle;
+    logic [3:0] idle;
+    heads_t heads;
     cycle++;
 
     if (!rst_n) begin
@@ -179,14 +209,13 @@ module tb_tile_server;
         if (received[l].size() > 17) fail($sformatf("lane %0d: fill word %h with no tile started", l, received[l].pop_front()));
       end
 
-      // A lane waits from the cycle its request leaves the FIFO model. The
-      // server may pick at any cycle from the last read of one tile to the
-      // first read of the next, so the lanes allowed are collected over it.
+      // A lane waits from the cycle its request leaves the FIFO model, and its
+      // level is the one the server saw in the cycle that ends now.
       for (int l = 0; l < 4; l++) begin
-        waiting[l] = held[l].size() != 0 && !restart_due[l];
-        urgent[l]  = waiting[l] && held[l][0][21];
+        heads.waiting[l] = held[l].size() != 0 && !restart_due[l];
+        heads.flagged[l] = heads.waiting[l] && held[l][0][21];
       end
-      if (!reading) allowed |= rule_pick(waiting, urgent, known_last, last_lane);
+      heads.level = lane_urgent;
 
       // tile reads, one tile at a time, line by line
       if (rd_req) begin
@@ -201,9 +230,21 @@ module tb_tile_server;
         end
         if (read_index == 16) begin
           reading = 0;
-          allowed = rule_pick(waiting, urgent, known_last, last_lane);
+          decided = 0;
+          allowed = '0;
         end
       end
+
+      // The server picks in the first cycle after a tile in which a lane is
+      // waiting. The pick is registered, so the heads and levels of the cycle
+      // before are allowed as well.
+      if (!reading && !decided) begin
+        allowed           = rule_pick(heads, known_last, last_lane) | rule_pick(heads_before, known_last, last_lane);
+        pick_heads        = heads;
+        pick_heads_before = heads_before;
+        decided           = heads.waiting != '0;
+      end
+      heads_before = heads;
     end
 
     // read port
@@ -237,6 +278,20 @@ module tb_tile_server;
       else if ($urandom_range(15) == 0) fill_full[l] <= $urandom_range(99) < full_percent;
     end
 
+    // lane levels
+    for (int l = 0; l < 4; l++)
+      if (level_hold[l] == 0) begin
+        int draw;
+        draw             = $urandom_range(99);
+        level_flicker[l] = draw < 10;
+        level_hold[l]    = draw < 10 ? $urandom_range(20, 200) : draw < 55 ? $urandom_range(10, 99) :
+                           draw < 90 ? $urandom_range(100, 999) : $urandom_range(1000, 3000);
+        lane_urgent[l]  <= $urandom_range(99) < level_percent;
+      end else begin
+        level_hold[l]--;
+        if (level_flicker[l]) lane_urgent[l] <= level_percent != 0 && $urandom_range(1) != 0;
+      end
+
     // the server takes no action on a swap
     swap <= $urandom_range(499) == 0;
     if (swap) frame_no <= frame_no + 1'b1;
@@ -248,7 +303,8 @@ module tb_tile_server;
   endtask
 
   task automatic phase(input string name, input int count, input logic [3:0] lanes, input int queued,
-                       input bit bursts, input int one_in, input int urgent_share, input int full_share);
+                       input bit bursts, input int one_in, input int urgent_share, input int full_share,
+                       input int level_share);
     int first_tile, first_error, limit;
     first_tile     = tiles;
     first_error    = errors;
@@ -258,6 +314,8 @@ module tb_tile_server;
     sparse         = one_in;
     urgent_percent = urgent_share;
     full_percent   = full_share;
+    level_percent  = level_share;
+    level_hold     = '{default: 0};
     limit          = cycle + 400 * count + 10000;
     while (tiles - first_tile < count && cycle < limit) cycles(1);
     if (tiles - first_tile < count) fail($sformatf("%s: only %0d tiles", name, tiles - first_tile));
@@ -298,19 +356,23 @@ module tb_tile_server;
     #40 @(negedge clk) rst_n = 1;
     cycles(10);
 
-    phase("all lanes, half urgent", 4000, 4'b1111, 3, 0, 0, 50, 0);
-    phase("all lanes, few urgent, fill full", 3000, 4'b1111, 3, 0, 0, 10, 30);
-    phase("all lanes, all urgent", 2000, 4'b1111, 2, 0, 0, 100, 10);
-    phase("all lanes, none urgent", 2000, 4'b1111, 2, 0, 0, 0, 10);
-    phase("bursts on all lanes", 3000, 4'b1111, 0, 1, 0, 40, 20);
+    phase("all lanes, half urgent", 4000, 4'b1111, 3, 0, 0, 50, 0, 30);
+    phase("all lanes, few urgent, fill full", 3000, 4'b1111, 3, 0, 0, 10, 30, 20);
+    phase("all lanes, all urgent", 2000, 4'b1111, 2, 0, 0, 100, 10, 50);
+    phase("all lanes, none urgent", 2000, 4'b1111, 2, 0, 0, 0, 10, 0);
+    phase("all lanes, levels only", 2000, 4'b1111, 3, 0, 0, 0, 20, 40);
+    unflagged = 4'b0100;
+    phase("lane 2 urgent by level alone", 2000, 4'b1111, 3, 0, 0, 50, 20, 60);
+    unflagged = '0;
+    phase("bursts on all lanes", 3000, 4'b1111, 0, 1, 0, 40, 20, 30);
     drain();
     for (int l = 0; l < 4; l++) begin
-      phase($sformatf("lane %0d alone", l), 600, 4'b0001 << l, 2, 0, 0, 50, 20);
+      phase($sformatf("lane %0d alone", l), 600, 4'b0001 << l, 2, 0, 0, 50, 20, 50);
       drain();
     end
-    phase("sparse traffic", 1500, 4'b1111, 0, 0, 90, 30, 20);
-    phase("lanes 1 and 3", 1500, 4'b1010, 2, 0, 0, 30, 20);
-    phase("fill FIFOs mostly full", 1000, 4'b1111, 3, 0, 0, 50, 85);
+    phase("sparse traffic", 1500, 4'b1111, 0, 0, 90, 30, 20, 30);
+    phase("lanes 1 and 3", 1500, 4'b1010, 2, 0, 0, 30, 20, 40);
+    phase("fill FIFOs mostly full", 1000, 4'b1111, 3, 0, 0, 50, 85, 30);
     drain();
 
     // resets of the server in mid-traffic, traffic from the first cycle after
@@ -318,6 +380,7 @@ module tb_tile_server;
     depth          = 3;
     urgent_percent = 40;
     full_percent   = 30;
+    level_percent  = 30;
     for (int group = 0; group < 5; group++) begin
       int first_tile, first_error;
       first_tile  = tiles;
@@ -329,14 +392,18 @@ module tb_tile_server;
       $display("%s resets %0d to %0d in mid-traffic: %0d tiles", errors == first_error ? "PASS" : "FAIL",
                8 * group + 1, 8 * group + 8, tiles - first_tile);
     end
-    phase("after the last reset", 500, 4'b1111, 3, 0, 0, 40, 30);
+    phase("after the last reset", 500, 4'b1111, 3, 0, 0, 40, 30, 30);
     drain();
 
     if (tiles < TILES_MIN) fail($sformatf("%0d tiles, fewer than %0d", tiles, TILES_MIN));
     if (contested == 0 || all_four == 0 || urgent_first == 0 || alone == 0)
       fail("a pick case was never seen");
+    if (level_over_none == 0 || level_with_flagged == 0)
+      fail("a pick by level was never seen");
     $display("tiles %0d, fills checked %0d, resets %0d; picks with two or more lanes waiting %0d, four %0d, urgent over waiting %0d, one lane %0d",
              tiles, fills, resets, contested, all_four, urgent_first, alone);
+    $display("picks of a lane urgent by level alone: over a lane with no urgency %0d, beside a flagged lane %0d",
+             level_over_none, level_with_flagged);
     if (errors != 0) begin
       $display("FAIL tile_server: %0d errors", errors);
       $fatal(1);

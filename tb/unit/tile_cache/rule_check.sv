@@ -1,4 +1,4 @@
-// Urgent flag of every tile request and victim way of every allocation of one tile_cache
+// Urgent flag of every tile request, the urgent level and victim way of every allocation of one tile_cache
 module rule_check (
   input  logic            clk,
   input  logic            rst_n,
@@ -9,12 +9,14 @@ module rule_check (
   input  logic [35:0]     req_wr_data,
   input  logic            allocate,
   input  logic [7:0]      miss_busy,
+  input  logic            sample_valid,
   input  logic [10:0]     sample_line,
+  input  logic            level,
   input  logic [1:0]      victim_way,
   input  logic [3:0][3:0] pinned,
   input  logic            report,
   output int              errors,
-  output logic [9:0]      covered
+  output logic [12:0]     covered
 );
 
   // rule of the urgent flag on a new request
@@ -29,16 +31,24 @@ module rule_check (
   logic            known_before = 0;
   logic [7:0]      strip_before = 0;
   logic [3:0][3:0] pinned_before = '0;
+  logic [10:0]     line_before = '0;
+  bit              line_seen = 0;
 
   int requests = 0, urgent = 0, at_limit = 0, past_limit = 0, unknown = 0, unknown_limit = 0, unknown_past = 0;
   int aged = 0, resent = 0;
+  int levels = 0, levels_set = 0, levels_aged = 0;
+  int shown = 0, level_errors = 0;
   int victims = 0, by_invalid = 0, by_rotation = 0, skipped = 0;
 
   initial errors = 0;
 
-  function automatic void fail(input string text);
+  // The level is checked in every cycle, so its errors are shown apart to
+  // leave room for the others.
+  function automatic void fail(input string text, input bit level_check = 0);
     errors++;
-    if (errors <= 10) $display("ERROR %m: %s", text);
+    if (level_check) level_errors++;
+    else             shown++;
+    if ((level_check ? level_errors : shown) <= 10) $display("ERROR %m: %s", text);
   endfunction
 
   always @(posedge clk) begin
@@ -65,6 +75,20 @@ module rule_check (
       if (!need_known && sample_line / 8 == 2) unknown_past++;
       if (need_known && int'(sample_line / 8) == int'(need_strip) + 1) at_limit++;
       if (need_known && int'(sample_line / 8) == int'(need_strip) + 2) past_limit++;
+    end
+
+    // The level is registered from C2, so it may still be the flag of the
+    // sample that C2 held a cycle before. C2 keeps its last sample while empty.
+    if (rst_n && sample_valid && line_seen) begin
+      bit now, earlier;
+      now     = urgent_rule(sample_line, need_known, need_strip);
+      earlier = urgent_rule(line_before, known_before, strip_before);
+      if (level != now && level != earlier)
+        fail($sformatf("urgent level %b with line %0d in C2, need %b %0d (cycle before line %0d, need %b %0d)",
+                       level, sample_line, need_known, need_strip, line_before, known_before, strip_before), 1);
+      levels++;
+      if (level) levels_set++;
+      if (now != earlier) levels_aged++;
     end
 
     // a request without an allocation is a re-send of a busy slot
@@ -114,14 +138,18 @@ module rule_check (
     known_before  = need_known;
     strip_before  = need_strip;
     pinned_before = pinned;
+    if (sample_valid) begin
+      line_before = sample_line;
+      line_seen   = 1;
+    end
   end
 
-  assign covered = {urgent != 0, urgent != requests, at_limit != 0, past_limit != 0, unknown_limit != 0,
+  assign covered = {levels_set != 0, levels_set != levels, levels_aged != 0, urgent != 0, urgent != requests, at_limit != 0, past_limit != 0, unknown_limit != 0,
                     unknown_past != 0, resent != 0, by_invalid != 0, by_rotation != 0, skipped != 0};
 
   always @(posedge report)
-    $display("%m: %0d requests, %0d urgent, %0d and %0d at and one past the strip limit, %0d before a need (%0d and %0d at strips 1 and 2), %0d with a need change, %0d re-sent; %0d victims, %0d invalid ways, %0d by rotation, %0d past a pinned way; %0d errors",
+    $display("%m: %0d requests, %0d urgent, %0d and %0d at and one past the strip limit, %0d before a need (%0d and %0d at strips 1 and 2), %0d with a need change, %0d re-sent; %0d levels checked, %0d set, %0d with a change; %0d victims, %0d invalid ways, %0d by rotation, %0d past a pinned way; %0d errors",
              requests, urgent, at_limit, past_limit, unknown, unknown_limit, unknown_past, aged, resent,
-             victims, by_invalid, by_rotation, skipped, errors);
+             levels, levels_set, levels_aged, victims, by_invalid, by_rotation, skipped, errors);
 
 endmodule

@@ -35,10 +35,11 @@ module tb_tile_cache #(parameter int LANES = 2);
   logic [7:0]   need_strip [LANES];
   logic         report = 0;
   int           rule_errors [LANES];
-  logic [9:0]   rules_covered [LANES];
+  logic [12:0]  rules_covered [LANES];
 
   logic [3:0]        req_empty, req_rd_en, fill_wr_en, fill_full;
   logic [3:0][35:0]  req_data, fill_data;
+  logic [3:0]        lane_urgent, urgent_sram;
 
   logic        rd_req, rsp_valid, rsp_perr;
   logic [20:0] rd_addr;
@@ -57,7 +58,7 @@ module tb_tile_cache #(parameter int LANES = 2);
       .out_valid(out_valid[l]), .out_sample(out_sample[l]),
       .req_wr_en, .req_wr_data, .req_full,
       .fill_rd_en, .fill_rd_data, .fill_empty,
-      .stall(stall[l])
+      .stall(stall[l]), .urgent(lane_urgent[l])
     );
 
     assign taps_read[l] = 2'(cache.d1_valid) + 2'(cache.d2_valid);
@@ -66,7 +67,8 @@ module tb_tile_cache #(parameter int LANES = 2);
       .clk(warp_clk), .rst_n(warp_rst_n), .frame_start,
       .need_known(need_known[l]), .need_strip(need_strip[l]),
       .req_wr_en, .req_wr_data, .allocate(cache.allocate), .miss_busy(cache.miss_busy),
-      .sample_line(cache.c2.line), .victim_way(cache.pick_way), .pinned(cache.pinned),
+      .sample_valid(cache.c2_valid), .sample_line(cache.c2.line), .level(lane_urgent[l]),
+      .victim_way(cache.pick_way), .pinned(cache.pinned),
       .report, .errors(rule_errors[l]), .covered(rules_covered[l])
     );
 
@@ -85,11 +87,14 @@ module tb_tile_cache #(parameter int LANES = 2);
     assign req_empty[l] = 1'b1;
     assign req_data[l]  = '0;
     assign fill_full[l] = 1'b0;
+    assign lane_urgent[l] = 1'b0;
   end
+
+  cdc_sync #(.WIDTH(4)) urgent_to_sram (.clk(sram_clk), .d(lane_urgent), .q(urgent_sram));
 
   tile_server server (
     .clk(sram_clk), .por_n(sram_por_n), .rst_n(sram_rst_n),
-    .req_empty, .req_rd_en, .req_data, .fill_wr_en, .fill_data, .fill_full,
+    .req_empty, .req_rd_en, .req_data, .lane_urgent(urgent_sram), .fill_wr_en, .fill_data, .fill_full,
     .rd_req, .rd_addr, .rsp_valid, .rsp_data, .rsp_perr,
     .swap(1'b0), .frame_no(8'd0)
   );
@@ -413,7 +418,7 @@ module tb_tile_cache #(parameter int LANES = 2);
     @(negedge warp_clk) report = 1;
     @(negedge warp_clk);
     begin
-      logic [9:0] covered;
+      logic [12:0] covered;
       covered = '0;
       for (int l = 0; l < LANES; l++) begin
         errors += rule_errors[l];
