@@ -97,9 +97,10 @@ module project
   assign out_sample = queue[queue_head];
   assign queue_count_next = queue_count + 3'(push) - 3'(pop);
 
-  // The enable is registered and only allows a push while the queue keeps
-  // one free entry, so the large fanout never sees tile_cache's ready.
-  assign advance_next = queue_count_next < 3'd4;
+  // The enable is registered and allows a push only while the queue keeps a
+  // free entry without counting this cycle's pop, so tile_cache's ready never
+  // reaches the large fanout. A full queue then costs one cycle more.
+  assign advance_next = queue_count + 3'(push) < 3'd4;
 
   logic [COPIES-1:0] enable_copy;
 
