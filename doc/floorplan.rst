@@ -237,6 +237,14 @@ so the K runs understate what the bands give.
    boxes, which this run did not use. ``scripts/placement_png.py`` drew it
    from the run's ``placed.json``.
 
+.. figure:: ../runs/pnr/placement_efa6697_seed1.png
+
+   Routed placement of the committed seed at efa6697 (run pnr-efa6697-s1,
+   every clock met), in the same colours. The lanes keep their bands, the
+   worst distance from a lane multiplier to its nearest tile cache EBR is 18
+   tiles, and no hard block is outside its region (``make placement-png``,
+   ``runs/pnr/full_pnr_5.md``).
+
 Checks
 ------
 

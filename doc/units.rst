@@ -35,8 +35,8 @@ and multipliers are the same in both.
 Table
 -----
 
-The table is written by ``make unit-table``, which was run in a work tree at
-commit 5346b1f.
+The table is written by ``make unit-table``, which was run at commit
+efa6697.
 
 .. unit-table: begin
 
@@ -67,8 +67,8 @@ commit 5346b1f.
      - ``sram_ctrl`` x2, ``pingpong``, ``tile_server``, SRAM pads
      - 2
      - 3,000
-     - 1,329
-     - 1,834
+     - 1,224
+     - 1,837
      - 4
      - 0
      - 0
@@ -77,7 +77,7 @@ commit 5346b1f.
      - ``ray_gen`` x4, ``frame_setup``
      - 4
      - 10,400
-     - 13,501
+     - 13,566
      - 10,722
      - 8
      - 23
@@ -87,7 +87,7 @@ commit 5346b1f.
      - ``project`` x4
      - 4
      - 12,800
-     - 13,424
+     - 13,480
      - 12,916
      - 4
      - 0
@@ -97,8 +97,8 @@ commit 5346b1f.
      - ``tile_cache`` x4, lane FIFOs x8
      - 4
      - 11,200
-     - 13,072
-     - 7,932
+     - 13,361
+     - 7,936
      - 72
      - 88
      - 0
@@ -107,7 +107,7 @@ commit 5346b1f.
      - ``blend`` x4
      - 4
      - 6,000
-     - 8,324
+     - 8,328
      - 7,120
      - 0
      - 0
@@ -117,7 +117,7 @@ commit 5346b1f.
      - ``video_out``, video and trigger pads
      - 1
      - 2,400
-     - 2,759
+     - 2,779
      - 1,950
      - 10
      - 72
@@ -137,7 +137,7 @@ commit 5346b1f.
      - lane control and ring write in ``lane`` x4
      -
      - 0
-     - 1,554
+     - 1,548
      - 1,182
      - 0
      - 0
@@ -148,7 +148,7 @@ commit 5346b1f.
      -
      - 0
      - 142
-     - 4,095
+     - 4,103
      - 0
      - 0
      - 0
@@ -157,8 +157,8 @@ commit 5346b1f.
      -
      -
      - 50,000
-     - 56,711
-     - 49,849
+     - 57,034
+     - 49,864
      - 118
      - 189
      - 108
@@ -167,8 +167,8 @@ commit 5346b1f.
      -
      -
      -
-     - 53,851
-     - 46,676
+     - 54,235
+     - 46,707
      -
      - 189
      -
@@ -177,7 +177,7 @@ commit 5346b1f.
      -
      -
      -
-     - 64%
+     - 65%
      - 56%
      -
      - 91%
@@ -192,7 +192,7 @@ multipliers, and the last row gives the flattened design's share of each.
 Differences from the requirements
 ---------------------------------
 
-The design has 28% more LUT4 than the requirements' 50,000, 71 more EBRs
+The design has 14% more LUT4 than the requirements' 50,000, 71 more EBRs
 and 20 more multipliers. Almost all of it is in the four lanes and the reorder
 ring. The causes below come from the specification, sections "Block RAMs and
 multipliers" and "Logic cells", and from the out-of-context run records of
@@ -210,18 +210,18 @@ SRAM controller, ping-pong arbiter and parity
   queues in flip-flops and distributed RAM.
 
 View direction, sine/cosine and camera select
-  About twice its share of LUT4 and three times its EBRs. ``ray_gen`` steps
-  X, Y and Z of every camera exactly, with an accumulator and an increment per
-  value in flip-flops: 12 values in the bird's-eye lanes (about 4,100 LUT4
-  each) and 25 in the perspective lanes (about 5,200), which also select
-  between two planes with a 492-bit multiplexer. ``frame_setup`` computes sine
+  30% over its share of LUT4 and three times its EBRs. ``ray_gen`` steps X,
+  Y and Z of every camera exactly. The two cameras of a pair share one adder
+  per coordinate and plane, and the steps sit in a distributed RAM per pair,
+  so the perspective lanes, which step two planes, cost about a third more
+  than the bird's-eye lanes. ``frame_setup`` computes sine
   and cosine once a frame for every lane instead of in each lane, so the row
   uses 24 multipliers instead of 36, but it takes 15 EBRs for its program,
   register file and table. Each ``ray_gen`` keeps its lane constants in 2
   EBRs.
 
 Projection
-  A third above its share of LUT4 and 20 multipliers over. The high parts of
+  5% over its share of LUT4 and 20 multipliers over. The high parts of
   Xm*R, Ym*R and h2*r2h sit on second multipliers, 17 a lane against 12,
   which took each of those products from about 300 to about 50 LUT4. The
   normalization windows, the reciprocal and the weight division take about
@@ -229,14 +229,15 @@ Projection
   the row needs no EBR.
 
 Tile cache and bank crossbar
-  16% over in LUT4 and 16 EBRs over. Each lane has 16 EBRs of tile data and
+  19% over in LUT4 and 16 EBRs over. Each lane has 16 EBRs of tile data and
   4 for the 128-sample latency FIFO that lets the cache keep several misses
   outstanding (design review, row R2), and the eight lane FIFOs take one EBR
   each. The tags, valid bits and pin stamps sit in distributed RAM, which
-  counts six LUT4 per 16 by 4 block.
+  counts six LUT4 per 16 by 4 block, and so do the replacement rotations of
+  each set.
 
 Bilinear and inverse-distance blend
-  About 60% over in LUT4 and 12 multipliers over. The colour products sit on
+  39% over in LUT4 and 12 multipliers over. The colour products sit on
   three multipliers a lane instead of shifted adds, and the two restoring
   dividers, the six fabric interpolations and the delay lines take the rest.
 
@@ -266,12 +267,12 @@ PLLs, reset synchronizers, crossings and top level
 
 The requirements' figures are not met for LUT4, EBRs and multipliers. The
 aim of the project, each of LUT4 and flip-flops at or below about 70% of the
-device, is missed by both at this commit.
+device, is met at this commit by the flattened synthesis (65% and 56%).
 
 What was run and what was not
 -----------------------------
 
-The table was made by ``make unit-table`` in a work tree at 5346b1f: yosys
+The table was made by ``make unit-table`` at efa6697: yosys
 0.69 with the hierarchy kept (about seven minutes on one core), and the
 flattened ``make synth`` of the same sources. Neither netlist was packed or
 placed for this table. nextpnr's packed TRELLIS_COMB count is higher than its

@@ -179,9 +179,13 @@ release:
 # writes its pads.txt, and the budget documents must already hold its figures.
 .PHONY: pad-timing io-budget io-budget-selftest unit-table
 
+# The run is named by the last commit that changed what place and route
+# reads, so that a commit of the documents alone keeps the name.
+PNR_INPUTS = $(SYNTH_INPUTS) $(LPF) scripts/pnr.sh scripts/floorplan.py scripts/lsr_invert.py
+
 pad-timing:
 	$(MAKE) --no-print-directory io-budget RUN=$(SIGNOFF_PNR) IO_PADS=$(SIGNOFF_BUILD)/pads.txt IO_CHECK=1 \
-		RUN_NAME="$$(git rev-parse --short HEAD) seed $(PNR_SEED)"
+		RUN_NAME="$$(git log -1 --format=%h -- $(PNR_INPUTS)) seed $(PNR_SEED)"
 
 # Timing budgets of every external interface from a routed run of the whole
 # design: RUN is its folder (timing.sdf, and pads.txt unless IO_PADS names
