@@ -37,57 +37,62 @@ Runs outside CI:
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, and on three more seeds side by side |
 | `make pnr-place` | placement alone, with every failing path from the estimated delays (`scripts/sta.py`), the lane distances and a picture |
 | `make sta`, `make crossings` | setup and hold of a routed run from its SDF, and the routed clock-crossing check |
-| `make release` | every full-size result from a clean checkout |
+| `make release` | every full-size result from a clean checkout, in four groups side by side (about 75 minutes on 15 cores) |
+| `make server-faults` | planted faults in copies of `tile_server` and `tile_cache`, each caught by its own check |
 
 `build/` holds all outputs and is never committed.
 
 ## Status
 
-Figures below come from the runs named with them, each at the commit given.
-Commits after a figure's commit did not change the units it measures, except
-where a row says so.
+Release 1.0 is commit 268381c. Its `make release` run, from a clean clone
+with an empty build folder, is recorded in `runs/release_1.0.md`. Figures
+below come from the runs named with them, each at the commit given; commits
+after a figure's commit did not change the units it measures, except where a
+row says so.
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 99.11 MHz (90), sram_clk 141.72 MHz (125), pix_clk 127.52 MHz (74.25), cameras 87.14 to 117.38 MHz (40), clk25 101.82 MHz (25); seeds 2 to 4: warp_clk 93.61 to 95.95, sram_clk 138.62 to 150.06, pix_clk 114.92 to 123.27 MHz; each placed and routed in 37 to 49 minutes, four side by side | runs pnr-b538a40-floor-s1 to -s4 (the netlist of b538a40), reproduced exactly by `make pnr-seeds` at 2fc7c6d ("committed seed and 3 of 3 others meet timing", 41 min), `runs/pnr/full_pnr_4.md` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make tb-fullsize` at a36a155, `runs/tb/fullsize.md` |
-| Full-size design | all units at full size: four cameras, two SRAMs with parity, four lanes of 480 columns with two-plane perspective lanes, 1920x1080 output with outline, SPI with double-buffered pages | `make pack` in `make test` at a36a155 |
-| Bit-exact model against double precision | 52.10 to 56.15 dB PSNR on every test view at full size (bar 45 dB), after the blend's 4-bit fraction averages; the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at edcfd3b, `runs/model/quality.txt` |
-| RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` at a36a155 |
-| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included (two hatched frames, as the specification says) | `make tb-full` at f80c51c |
-| Protocol models | fill protocol 3.2 M states, lookup pipeline 1.34 M states with the tag write stage and its bypass, liveness proved, every planted protocol fault found (fault 5, the bypass removed, is new) | `make model` commands by hand at 598ac0b, `runs/model_check.md` |
-| Planted faults | 3 of 3 caught (two RTL, one constraint); the blend row follows its line, which 4a49df7 rewrote | `make mutants` in `make test` at a36a155, `runs/mutants.md` |
-| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at a36a155, `doc/pins.rst` |
-| Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test` (99 passed) and `make tb` at f80c51c |
-| Gate-level smoke test | the synthesized netlist in the top-level testbench: 13 passed, 0 failed, 11 frames bit for bit, with DP16KD and MULT18X18D models for the 11 modes the netlist uses; a planted stuck bit fails it. In `make release`, not CI (about 45 minutes); the model unit test `gate-unit` is in CI | `make gate-smoke` at 5346b1f, `runs/tb/gate_smoke.md` |
-| SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures and leaves read data undefined outside its valid window | `make sram-test` and `make tb` at 261814e |
-| Kept copies | control copies serve groups of loads (six `ray_gen` values or three adders, one camera, four `project` enable groups), each with a simulation check that stops the run if it differs from its original; a planted difference is caught | `make front-test` and `make tb` at a36a155 |
-| Control sets | 1,102 at b538a40 (1,836 at 3858c3a, which did not place); small synchronous resets go back into LUTs, and `make pack` fails above 1,500 | `make pack`, `runs/pnr/full_pnr_4.md` |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus) | `make fourstate` at a36a155 |
-| Line coverage | 96.8% of RTL lines (7,353 of 7,598, bar 90%) | `make tb-cov` at a36a155, `runs/tb/coverage.md` |
-| Hold | met on every clock of the four runs with 0.217 ns or more after a 0.10 ns project margin (0.259 ns on the committed seed); nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock | `scripts/sta.py` on runs pnr-b538a40-floor-s1 to -s4, `make sta` on the committed seed at 2fc7c6d |
-| Clock crossings in the routed design | 2,297 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `scripts/crossings.py` on runs pnr-b538a40-floor-s1 and -s3, `make crossings` on the committed seed at 2fc7c6d |
-| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays, every assumed figure marked; 39 of 39 checks close (SRAM read capture 3.14 ns setup, 1.43 ns hold; camera 5.49 and 3.65 ns; video 4.28 and 5.04 ns) | `make io-budget` on run pnr-b538a40-floor-s1, `doc/io_budget.rst`, `doc/sram_budget.rst` |
-| Bitstream | ecppack writes it from the routed committed seed (1.7 MB, not committed) | `make bitstream` at 2fc7c6d |
+| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 98.73 MHz (90), sram_clk 151.88 MHz (125), pix_clk 121.97 MHz (74.25), cameras 96.90 to 124.32 MHz (40), clk25 107.60 MHz (25); seeds 2 to 4: warp_clk 93.24 to 100.58, sram_clk 138.14 to 155.47, pix_clk 113.71 to 118.48 MHz; 37 to 44 minutes each, four side by side | `make pnr-seeds` at efa6697 ("committed seed and 3 of 3 others meet timing"), reproduced exactly by `make release` at 268381c, `runs/pnr/full_pnr_5.md` |
+| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock | `make sta` at efa6697, `make release` at 268381c |
+| Clock crossings in the routed design | 2,301 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make crossings` at efa6697, `make release` at 268381c |
+| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-efa6697-s1, `doc/io_budget.rst`, `doc/sram_budget.rst`; pad-timing in `make release` at 268381c |
+| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 268381c (1.7 MB) |
+| Size | 58,196 logic cells (69%) and 46,476 flip-flops (55%) placed at 2d207e9, 1,086 control sets; the flattened synthesis at efa6697 has 54,235 LUT4 (65%) and 46,707 flip-flops (56%), within the project's placeability aim of about 70% | `make pack`, `runs/pnr/full_pnr_5.md`, `doc/units.rst` |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks, 1,913 s | `make tb-fullsize` at 2d207e9; `make release` at 268381c (2,082 s), `runs/tb/fullsize.md` |
+| Bit-exact model against double precision | 52.10 to 56.15 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at 2d207e9, `runs/model/quality.txt`; `make release` at 268381c gave the same records |
+| Lane and display race on the views that the bar can hold | with a rotation per set, urgent reads first (flag and lane level) and a strip dropped once it is on display, `corner_fold`, `lost_camera` and `sweep` frames 4 to 7 meet the bar (reads at 65.6 Mword/s, lanes at 67.5 MHz); 329 of 7,020 lane-strips late over the 13 frames at the bar (413 before), 197 at 83.3 and 145 at 90.9 Mword/s | `make model-full` at 2d207e9 with the race of b3e8f89, `runs/model/race.txt`, `runs/model/record.md` |
+| RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` through `.ci/run` at efa6697 |
+| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 268381c |
+| Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words over 26,000 tiles; `cache-test` checks every victim way and urgent flag against the specification's rules; 12 of 12 planted faults caught by `make server-faults` | `make test` at efa6697 |
+| Protocol models | fill protocol 3.2 M states, lookup pipeline 0.95 M states with the rotation memory of each set written from the tag write stage; liveness proved, every planted protocol fault found | `make cache-model` at 2d207e9; `make release` at 268381c (3,197,860 and 945,376 states) |
+| Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in `make test` at efa6697, `runs/mutants.md` |
+| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at efa6697, `doc/pins.rst` |
+| Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test` and `make tb` at efa6697 |
+| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the 11 modes the netlist uses: 14 passed, 0 failed, 11 frames bit for bit, the same with random data on the 62,239 same-edge collisions; a planted stuck bit fails it, and the read data of every same-edge block RAM collision is shown unused (frame_setup register files behind yosys's bypass, tile cache banks read only for pinned, filled slots) | `make release` at 268381c, `runs/tb/gate_smoke.md` |
+| SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures | `make sram-test` and `make tb` at efa6697 |
+| Kept copies | control copies serve groups of loads, each with a simulation check that stops the run if it differs from its original | `make front-test` and `make tb` at efa6697 |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 268381c |
+| Line coverage | 96.8% of RTL lines (7,363 of 7,608, bar 90%) | `make release` at 268381c, `runs/tb/coverage.md` |
+| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, at efa6697) | - |
 | Units out of context at one third above their clocks | every unit, see the table below | `runs/ooc/`, each file names its run |
 
 | Unit | Fmax out of context | Aim | Commit |
 |---|---|---|---|
-| ray_gen (one plane, two planes) | 162.4 and 166.7, 134.0 and 146.5 MHz (seeds 1 and 2) | 120 MHz | the camera-pair rework of b538a40 |
+| ray_gen (one plane, two planes) | 162.4 and 166.7, 134.0 and 146.5 MHz (seeds 1 and 2) | 120 MHz | b538a40 |
 | project | 138.8, 136.4 MHz | 120 MHz | 4a49df7 |
-| tile_cache | 140.0, 148.2 MHz | 120 MHz | 598ac0b |
+| tile_cache | 139.6 MHz | 120 MHz | the urgent flag of 2d207e9 |
+| whole lane (lane 0) | 125.7 MHz routed, seed 1 | 120 MHz | efa6697 |
 | blend | 134.9, 140.2 MHz | 120 MHz | 4a49df7 |
 | frame_setup | 152.7 MHz | 120 MHz | e5078a7 |
-| tile_server | 193.5 MHz | 167 MHz | 77e5a5b |
+| tile_server | 195.9 MHz | 167 MHz | the registered pick of 2d207e9 |
 | pingpong | 191.0 MHz | 167 MHz | 77e5a5b |
 | cdc_fifo (write, read) | 242.3, 192.5 MHz | 167 MHz | e5078a7 |
 | sram_ctrl | 290.7 MHz | 167 MHz | cadb675 |
 | capture (pixel clock, sram_clk) | 183.8, 195.7 MHz | 53, 167 MHz | e5078a7 |
 | video_out | 141.3 MHz | 99 MHz | 77e5a5b |
 | regbank | 109.7 MHz | 33 MHz | earlier, `runs/ooc/regbank.txt` |
-| whole lane (lane 2) | 127.37 MHz routed, seed 1 | 120 MHz (90 MHz clock) | 4a49df7 (tile cache 128.75 MHz on its own work at 598ac0b) |
 
 ### Open
 
@@ -95,22 +100,21 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Size against the requirements' table | 57,814 logic cells (69%) and 46,453 flip-flops (55%) at b538a40, inside the project's placeability aim of about 70%, but 189 EBRs (90%) and 128 multipliers against the requirements' 50,000 LUTs, 118 EBRs and 108 multipliers. The causes per unit are in `doc/units.rst`. | `make pack`, `doc/units.rst` |
-| Floorplan headroom | The shared units' regions hold exactly today's hard blocks, so one more capture EBR (the field upgrade allows capture a tenth more) makes the planner refuse the design before placement (design review W24). The SRAM side has no region, and the lane FIFOs are seated on the middle EBR rows, far from the SRAM pads (W23). Logic boxes never got through the placer's final legalisation. | `runs/pnr/floorplan.md`, `doc/floorplan.rst` |
-| Lane and display race | The supported view range is the requirements' 320 MB/s of tile reads (18,963 words a strip on the worst strip). `bev_rear` (23,520), `bev_far` (24,928) and `overview` (60,192, floor 36,108 above every SRAM cycle) are outside it and show fill strips, as the specification describes. The race bar (lanes at 75% of 90 MHz, reads at 65.6 Mword/s, 15,556 words a strip) contradicts the range between 15,556 and 18,963 words: `sweep` frames 3, 4 and 7, inside the range, lose 25, 6 and 13 lane-strips at the bar. With the two-cycle pixel pace of the reworked `ray_gen`, 413 of 7,020 lane-strips are late over the 13 frames at 65.6 Mword/s and 164 at 90.9 Mword/s; the pace made `sweep` frame 4 miss (design review W21). The race model's start and seek counts differ from the strip test's by a few cycles (W22). The full-size testbench run of `bev_rear` had no underflow at the real rates. | `runs/model/race.txt`, specification "Supported view range" |
-| Release 1.0 | `make release` has not been run (about two hours), and its gate-level step would fail on the harness (next row). | - |
-| Gate-level smoke after the testbench changes | `make gate-smoke` at 422b6ce fails to build: the gate-level harness compiles the top-level testbench with its own probe header, which lacks the macros that f80c51c added (PLL lock, old fills, the 19 handshake checkers), 42 errors. The netlist itself passed at 5346b1f; the fix needs stand-ins for those probes in `tb/gate`. `make release`, which runs it, would fail on it. | `runs/tb/gate_smoke.md` |
-| Block RAM read-write collisions | The gate-level run counted 62,467 reads of a word the other port writes on the same edge (frame_setup register files 30,602, tile cache banks 31,768), which the device leaves undefined; the RTL assumes the old word except in the tile cache banks. A run with random data on collisions passed, which is not a proof. | `runs/tb/gate_smoke.md` |
-| Overflow message of a stopped camera | A word dropped just before a camera's clock stops is reported only when the camera rejoins (design review W17). | `doc/interface.rst` |
+| Race bar on two views inside the supported range | The supported view range is the requirements' 320 MB/s of tile reads, 18,963 words on the worst strip, and the race bar reads at 65.6 Mword/s, 15,556 words a strip. The two contradict each other between those figures. `sweep` frame 2 (18,432 words, inside) has a ring load of 1.091 at the bar, so no read order meets it with this cache, and it loses 29 lane-strips; `sweep` frame 3 (16,336 words, ring load 0.976) loses 3, and 0 to 7 under small changes of the model. At 83.3 and 90.9 Mword/s no view inside the range is late. `make model-full` fails on these two frames, and so the release run lists its `model-full` step as failed. | `runs/model/race.txt`, specification "Supported view range" |
+| Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896) and `overview` (60,016, floor 36,108 above every SRAM cycle) show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean and `overview` loses 82 of 540 lane-strips. | specification "Beyond the range" |
+| Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
+| Race model and RTL counts | The race takes ray_gen's counts from the specification as the strip test measures them, but no test compares the two (W22). | `doc/design_review.rst` |
+| Floorplan headroom | The shared units' regions hold exactly today's hard blocks, so one more capture EBR (the field upgrade allows capture a tenth more) makes the planner refuse the design before placement (W24). The SRAM side has no region (W23). | `runs/pnr/floorplan.md`, `doc/floorplan.rst` |
+| Size against the requirements' table | 189 EBRs (90%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,034 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
+| Gate-level checks | The lock-loss cases cannot run on the netlist (the lock nets are aliases of the net the reset logic reads), and 11 crossings' receiving flops are rebuilt by stand-ins, so the message check does not cover them there; the smoke set does not depend on either. | `runs/tb/gate_smoke.md` |
+| Overflow message of a stopped camera | A word dropped just before a camera's clock stops is reported only when the camera rejoins (W17). | `doc/interface.rst` |
 | Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. | `runs/model_check.md` |
 
 `make release` rebuilds every full-size result from committed files: the
-model at full size, the Murphi models, `tb-full`, `tb-cov`, place and route on
-four seeds, the crossing check, the setup and hold check, the placement
-picture, the pad timing, the four-state run, the gate-level smoke test and
-the bitstream. It has not been run yet; it takes about two hours.
+model at full size, the Murphi models, the full-size simulation, `tb-full`,
+`tb-cov`, place and route on four seeds, the crossing check, the setup and
+hold check, the placement picture, the pad timing, the four-state run, the
+gate-level smoke test and the bitstream.
 
-The figures in this section come from the commits and runs named in each
-row; the CI result (`make test` through `.ci/run` on a clean clone) is given
-with the commit it ran on: 22 passed, 0 failed in 11 min 7 s at 422b6ce, on
-a clean clone with an empty home folder.
+The CI result (`make test` through `.ci/run` on a clean clone with an empty
+home folder) is given with the commit it ran on: RELCI.

@@ -43,3 +43,6 @@ reads `IRQ_ENABLE` back.
 
 Line numbers are those of the working tree of this run, with `tile_cache.sv`
 under change by its owner at the time.
+
+In `make release` at 268381c, `make tb-cov` hit 7,363 of 7,608 RTL lines,
+96.8% (bar 90%), in 564 s.

@@ -112,3 +112,11 @@ passed all 12 checks, with the same frames and latency:
 The lanes run at the full 90 MHz here and the reads at the tile server's
 rate, so this run shows `bev_rear` without fill at the real rates, not the
 race bar, which it misses (the view is outside the supported range).
+
+## Release run
+
+In `make release` at 268381c (netlist and RTL of efa6697, with the rotation
+per set, urgent reads and the new drop rule) `make tb-fullsize` passed every
+check in 2,082 s: frames 0 to 3 bit for bit, `UNDERFLOW_COUNT` 0, no fill
+strip, latency 65.802 ms, 4,348 handshake messages and no error. A run at
+2d207e9 gave the same checks in 1,913 s.
