@@ -117,4 +117,4 @@ hold check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
-home folder) is given with the commit it ran on: RELCI.
+home folder) is given with the commit it ran on: 23 passed, 0 failed in 10 min 50 s at f959c14.
