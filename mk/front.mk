@@ -90,7 +90,7 @@ $(FRONT_BUILD)/ooc/lane_%/report.json: $(FRONT_RTL) rtl/lane.sv rtl/tile_cache.s
 TEST_TARGETS += ray-gen-test
 .PHONY: ray-gen-test
 
-$(FRONT_BUILD)/strip%/ray_gen_strip_test: $(FRONT_RTL) $(FRONT_TB) tb/unit/front/ray_gen_strip_test.cpp
+$(FRONT_BUILD)/strip%/ray_gen_strip_test: $(FRONT_RTL) $(FRONT_TB) tb/unit/front/ray_gen_strip_test.cpp $(wildcard model/*.hpp)
 	mkdir -p $(@D)
 	verilator --cc --exe --build -j 4 -Wall -Wno-fatal -O3 -GPLANES=$* -CFLAGS "-O2 -std=c++17 -DFRONT_PLANES=$*" \
 	  --Mdir $(@D) --top-module front_tb -o ray_gen_strip_test tb/unit/front/lint.vlt $(FRONT_RTL) \

@@ -54,9 +54,10 @@ model-test: model-lib
 	$(MODEL_DIR)/svm_psnr $(MODEL_DIR)/short/bev_rear_f0_exact.ppm $(MODEL_DIR)/short/bev_rear_f0_reference.ppm 45
 
 # Full size, outside CI. Both records are written before the status is judged.
-# The race runs again at the tile server's rates for the record, where a
-# late strip (exit 3) is expected and only an error fails the target.
-MODEL_RACE_RATES := 83.3 90.9
+# The race runs again for the record at the requirements' 70% SRAM
+# efficiency less the margin, and at the tile server's full rate. A late
+# strip (exit 3) is expected there, and only an error fails the target.
+MODEL_RACE_RATES := 65.6 111.1
 model-full: model-lib
 	@mkdir -p $(MODEL_DIR)/full runs/model
 	@set -o pipefail; status=0; \

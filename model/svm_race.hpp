@@ -32,7 +32,9 @@ struct CacheShape {
 
 struct RaceClocks {
   double lane_hz = 0.75 * 90e6;
-  double tile_words_per_second = 0.75 * 0.70 * 125e6;  // shared by the four lanes
+  // The margin is taken on what tile_server reads, a 16-word tile in 18
+  // cycles of sram_clk, which server-test measures.
+  double tile_words_per_second = 0.75 * 125e6 * 16 / 18;  // shared by the four lanes
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;
   double setup_seconds = 3984 / (0.75 * 90e6);  // go to lane_start in frame_setup

@@ -3,6 +3,8 @@
 #include "front_test.cpp"
 #undef main
 
+#include "../../../model/svm_race.hpp"
+
 namespace {
 
 // Cycles of the rare steps, with every camera disabled so that each pixel
@@ -57,6 +59,15 @@ void test_step_cycles(Bench& bench) {
         first_sample, 21 * kValues + 11);
   CHECK(pixel_gaps > 400 && other_gaps == 0, "pixel pace: %ld gaps of 2 cycles, %ld others", pixel_gaps,
         other_gaps);
+
+  // the race model takes its counts from here
+  const svm::RaceClocks race;
+  const int race_lane = FRONT_PLANES == 2 ? 2 : 0;
+  CHECK(race.table_cycles[race_lane] == 21 * kValues + 11 && race.seek_cycles[race_lane] == 13 &&
+            race.strip_change_cycles[race_lane] == 4,
+        "race model: start %d, seek 2t + %d, strip change %d cycles, ray_gen 21V + 11 = %d, 2t + 13 and 4",
+        race.table_cycles[race_lane], race.seek_cycles[race_lane], race.strip_change_cycles[race_lane],
+        21 * kValues + 11);
   std::printf("rare steps, %d values: first sample %" PRIu64 " cycles after start, %ld strip changes of "
               "4 cycles, drop to strip 4 %" PRIu64 " cycles between pixels, %ld other pixels 2 cycles apart\n",
               kValues, first_sample, strip_changes, seek_gap, pixel_gaps);

@@ -35,6 +35,10 @@ FAULTS = {
         "tile_server.sv",
         "(head.header || response_ready) && !fill_full_q[head.lane];",
         "(head.header || response_ready);", 1, "after full rose"),
+    "server_pick_after_idle": (
+        "tile_server.sv",
+        "pick_valid_q <= pick_valid && !(!busy && pick_valid_q);",
+        "pick_valid_q <= pick_valid && !busy && !pick_valid_q;", 1, "FAIL throughput"),
     "cache_urgent_off_by_one": (
         "tile_cache.sv",
         "{1'b0, need_strip} + 9'd1",

@@ -74,7 +74,7 @@ module tb_tile_server;
   logic [3:0]  allowed = '0;
   heads_t      heads_before = '0, pick_heads = '0, pick_heads_before = '0;
 
-  int cycle = 0, errors = 0, tiles = 0, fills = 0, resets = 0;
+  int cycle = 0, errors = 0, tiles = 0, fills = 0, resets = 0, reads = 0;
   int contested = 0, all_four = 0, urgent_first = 0, alone = 0;
   int level_over_none = 0, level_with_flagged = 0;
 
@@ -219,6 +219,7 @@ module tb_tile_server;
 
       // tile reads, one tile at a time, line by line
       if (rd_req) begin
+        reads++;
         read_due.push_back(cycle + latency);
         read_address.push_back(rd_addr);
         if (!reading) begin
@@ -322,6 +323,29 @@ module tb_tile_server;
     $display("%s %s: %0d tiles", errors == first_error ? "PASS" : "FAIL", name, tiles - first_tile);
   endtask
 
+  // The race model reads at 75% of this rate, so the server must never
+  // spend more than 18 cycles on a tile while every lane has a request.
+  task automatic throughput(input int count);
+    int first_read, first_cycle, span;
+    active         = 4'b1111;
+    depth          = 3;
+    burst          = 0;
+    sparse         = 0;
+    urgent_percent = 30;
+    full_percent   = 0;
+    level_percent  = 30;
+    cycles(100);
+    first_read  = reads;
+    first_cycle = cycle;
+    while (reads - first_read < 16 * count && cycle < first_cycle + 40 * count) cycles(1);
+    span = cycle - first_cycle;
+    if (reads - first_read < 16 * count || span > 18 * count + 2)
+      fail($sformatf("throughput: %0d reads in %0d cycles, %0.2f cycles a tile against 18",
+                     reads - first_read, span, 16.0 * span / (reads - first_read + 1)));
+    $display("%s throughput with every lane waiting: %0d tiles in %0d cycles, %0.2f cycles a tile",
+             span <= 18 * count + 2 ? "PASS" : "FAIL", count, span, real'(span) / count);
+  endtask
+
   task automatic drain();
     active       = '0;
     full_percent = 0;
@@ -365,6 +389,8 @@ module tb_tile_server;
     phase("lane 2 urgent by level alone", 2000, 4'b1111, 3, 0, 0, 50, 20, 60);
     unflagged = '0;
     phase("bursts on all lanes", 3000, 4'b1111, 0, 1, 0, 40, 20, 30);
+    drain();
+    throughput(2000);
     drain();
     for (int l = 0; l < 4; l++) begin
       phase($sformatf("lane %0d alone", l), 600, 4'b0001 << l, 2, 0, 0, 50, 20, 50);
