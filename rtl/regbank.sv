@@ -39,7 +39,7 @@ module regbank
   input  logic [15:0] status_parity_b,
 
   input  logic        underflow_valid,
-  input  logic [7:0]  underflow_strips,
+  input  logic [10:0] underflow_strips,
   input  logic [3:0]  overflow_valid,
 
   input  logic [3:0]  pclk_div,
@@ -335,9 +335,9 @@ module regbank
           sticky[2] <= 1'b1;
       end
 
-      if (underflow_valid && underflow_strips != 8'd0) begin
+      if (underflow_valid && underflow_strips != 11'd0) begin
         sticky[0]       <= 1'b1;
-        underflow_count <= add_saturate(underflow_count, {8'd0, underflow_strips});
+        underflow_count <= add_saturate(underflow_count, {5'd0, underflow_strips});
       end
 
       if (rejected)

@@ -585,7 +585,8 @@ module svm_top
   logic        event_send, event_busy, event_pp_busy, event_reg_busy;
   logic [7:0]  event_frame;
   logic        underflow_send, underflow_busy;
-  logic [7:0]  underflow_frame, underflow_strips;
+  logic [7:0]  underflow_frame;
+  logic [10:0] underflow_strips;
   logic [7:0]  vid_r_d, vid_g_d, vid_b_d;
   logic        vid_de_d, vid_hsync_d, vid_vsync_d;
 
@@ -724,9 +725,9 @@ module svm_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] underflow_frame_reg;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0] underflow_strips_reg;
+  logic [10:0] underflow_strips_reg;
 
-  cdc_handshake #(.WIDTH(16)) underflow_to_regbank (
+  cdc_handshake #(.WIDTH(19)) underflow_to_regbank (
     .src_clk   (pix_clk),
     .src_por_n (pix_por_n),
     .src_rst_n (pix_rst_n),

@@ -49,7 +49,7 @@ module video_out
   output logic                   underflow_send,
   input  logic                   underflow_busy,
   output logic [7:0]             underflow_frame,
-  output logic [7:0]             underflow_strips
+  output logic [10:0]            underflow_strips
 );
 
   localparam int SLOT_WORDS = STRIP_LINES * LANE_COLS_MAX;
@@ -179,7 +179,7 @@ module video_out
   logic [7:0] done_strip [4];
   logic [3:0] show;
   logic [3:0] missing;
-  logic [7:0] underflow_count;
+  logic [10:0] underflow_count;
   logic       frame_shown;
   logic       event_now;
 
@@ -227,11 +227,9 @@ module video_out
       if (strip_start) begin
         show <= ~missing;
         if (v == 11'd0)
-          underflow_count <= 8'(count_ones(missing));
-        else if (underflow_count > 8'd255 - 8'(count_ones(missing)))
-          underflow_count <= 8'd255;
+          underflow_count <= 11'(count_ones(missing));
         else
-          underflow_count <= underflow_count + 8'(count_ones(missing));
+          underflow_count <= underflow_count + 11'(count_ones(missing));
       end
       if (!counting)
         frame_shown <= 1'b0;
@@ -248,7 +246,7 @@ module video_out
   strip_msg_t need_value;
   logic       underflow_pending;
   logic [7:0] underflow_frame_value;
-  logic [7:0] underflow_strips_value;
+  logic [10:0] underflow_strips_value;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

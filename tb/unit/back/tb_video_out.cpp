@@ -95,6 +95,19 @@ class Bench {
   void send_overlay(const Overlay& overlay) { overlay_queue_.push_back(overlay); }
   void hold_strip(int lane, int strip) { hold_[lane] = strip; }
   void inject_wrong_tag(int lane) { wrong_tag_[lane] = true; }
+  void stop_lanes(bool stopped) { lanes_stopped_ = stopped; }
+
+  // fixed figures for the next underflow messages, checked beside the model
+  void expect_underflow(int frame, int strips) { underflow_expected_.push_back({frame, strips}); }
+  void require_underflow_messages() const {
+    if (!underflow_expected_.empty())
+      fail("%zu underflow messages not received, next frame %d with %d strips", underflow_expected_.size(),
+           underflow_expected_.front().first, underflow_expected_.front().second);
+  }
+  void require_fill(long pixels, long expected, const char* what) const {
+    if (pixels != expected) fail("%s: %ld fill pixels, expected %ld", what, pixels, expected);
+  }
+  long fill_pixels() const { return fill_pixels_; }
 
   // advance by pixel clocks; warp_clk runs at 9/7 of pix_clk
   void run_cycles(long cycles) {
@@ -212,7 +225,8 @@ class Bench {
       if (lane.writing) shadow_[k][lane.addr] = lane.data;
       lane.writing = false;
       int width = setup_.lane_width;
-      if (lane.tag >= 0 && lane.strip < strips() && lane.strip <= lane.need + 2 && rng_() % 4 != 0) {
+      if (!lanes_stopped_ && lane.tag >= 0 && lane.strip < strips() && lane.strip <= lane.need + 2 &&
+          rng_() % 4 != 0) {
         int line = lane.word % 8, col = lane.word / 8;
         lane.addr = (lane.strip % 3) * kSlotWords + line * 480 + col;
         lane.data = ring_word(lane.tag, k, lane.strip, line, col);
@@ -307,7 +321,14 @@ class Bench {
         receive_need(k, value);
       }
     }
-    uint32_t underflow = (static_cast<uint32_t>(top_.underflow_frame) << 8) | top_.underflow_strips;
+    uint32_t underflow = (static_cast<uint32_t>(top_.underflow_frame) << 11) | top_.underflow_strips;
+    if (top_.underflow_send && !underflow_expected_.empty()) {
+      auto expected = underflow_expected_.front();
+      underflow_expected_.pop_front();
+      if (top_.underflow_frame != expected.first || top_.underflow_strips != expected.second)
+        fail("underflow message frame %d strips %d, expected frame %d strips %d", top_.underflow_frame,
+             top_.underflow_strips, expected.first, expected.second);
+    }
     take(underflow_, underflow_busy_, top_.underflow_send, underflow, "underflow");
   }
 
@@ -380,12 +401,12 @@ class Bench {
         missing += !show_[k];
       }
       underflow_total_ += missing;
-      underflow_count_ = std::min(255, (v_ == 0 ? 0 : underflow_count_) + missing);
+      underflow_count_ = (v_ == 0 ? 0 : underflow_count_) + missing;
       if (strip != 0)
         for (auto& need : need_) post(need, static_cast<uint32_t>((tag_ << 8) | strip));
     }
     if (line_start && v_ == s.v_active && frame_shown_) {
-      post(underflow_, static_cast<uint32_t>((display_frame_ << 8) | underflow_count_));
+      post(underflow_, static_cast<uint32_t>((display_frame_ << 11) | underflow_count_));
       frame_shown_ = false;
       frames_++;
     }
@@ -493,7 +514,9 @@ class Bench {
     for (int k = 0; k < 4; k++) {
       done_valid_in_[k] = false;
       Lane& lane = lanes_[k];
-      if (wrong_tag_[k] && lane.tag >= 0) {
+      if (lanes_stopped_) {
+        lane.done.clear();
+      } else if (wrong_tag_[k] && lane.tag >= 0) {
         done_in_[k] = {(lane.tag + 8) & 15, 255};
         done_valid_in_[k] = true;
         wrong_tag_[k] = false;
@@ -565,6 +588,8 @@ class Bench {
   std::array<std::array<uint32_t, 3 * kSlotWords>, 4> shadow_{};
   std::array<int, 4> hold_ = {-1, -1, -1, -1};
   std::array<bool, 4> wrong_tag_{};
+  bool lanes_stopped_ = false;
+  std::deque<std::pair<int, int>> underflow_expected_;  // frame, strips
 
   long frames_ = 0, ring_pixels_ = 0, fill_pixels_ = 0, outline_pixels_ = 0, underflow_total_ = 0;
   long needs_sent_ = 0, trigger_pulses_ = 0;
@@ -626,6 +651,41 @@ void run_setup(const Setup& setup, uint32_t seed) {
   bench.report();
 }
 
+// Every lane stopped for a whole 1080p frame, as after a warp_clk reset before
+// line 0, then a frame with the lanes running again.
+void run_stopped_lanes() {
+  Setup hd{480, 2200, 2008, 2052, 1080, 1125, 1084, 1089, 16, 3, {1109, 1109, 1109, 1109}, {64, 64, 64, 64}, 0xf};
+  Bench bench(hd, 4);
+  Overlay plain;
+  plain.fill = 0x3c5a96;
+  plain.outline = 0xffffff;
+  bench.send_overlay(plain);
+  bench.stop_lanes(true);
+
+  // 135 strips of four lanes
+  bench.expect_underflow(0, 540);
+  bench.expect_underflow(1, 0);
+
+  bench.run_cycles(5);
+  bench.set_run(true);
+  bench.run_to(0, 0);
+  long fill_start = bench.fill_pixels();
+  bench.run_to(hd.v_active, 0);
+  bench.require_fill(bench.fill_pixels() - fill_start, 1920L * 1080, "frame with every lane stopped");
+
+  // lanes back in blanking, before the next frame event
+  bench.run_cycles(100);
+  bench.stop_lanes(false);
+  bench.run_to(0, 0);
+  fill_start = bench.fill_pixels();
+  bench.run_to(hd.v_active, 0);
+  bench.require_fill(bench.fill_pixels() - fill_start, 0, "frame after the lanes restarted");
+  bench.run_cycles(100);
+  bench.require_underflow_messages();
+  std::printf("PASS tb_video_out: every lane stopped for a 1080p frame, underflow messages 540 and 0 strips\n");
+  bench.report();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -637,5 +697,6 @@ int main(int argc, char** argv) {
   run_setup(small, 1);
   run_setup(wide, 2);
   run_setup(full, 3);
+  run_stopped_lanes();
   return 0;
 }

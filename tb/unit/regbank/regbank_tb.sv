@@ -23,7 +23,7 @@ module regbank_tb;
   logic [3:0] status_complete = '0;
   logic [15:0] status_parity_a = '0, status_parity_b = '0;
   logic underflow_valid = 1'b0;
-  logic [7:0] underflow_strips = '0;
+  logic [10:0] underflow_strips = '0;
   logic [3:0] overflow_valid = '0;
   logic [3:0] pclk_div = '0;
   logic [3:0] cam_clk_lost;
@@ -165,11 +165,19 @@ module regbank_tb;
     overflow_valid <= '0;
   endtask
 
+  task automatic underflow_message(input logic [10:0] strips);
+    @(posedge clk);
+    underflow_strips <= strips;
+    underflow_valid  <= 1'b1;
+    @(posedge clk);
+    underflow_valid  <= 1'b0;
+  endtask
+
   task automatic raise_event(input int kind);
     case (kind)
       EVENT_OVERFLOW:  overflow_valid[0] = 1'b1;
       EVENT_UNDERFLOW: begin
-        underflow_strips = 8'd1;
+        underflow_strips = 11'd1;
         underflow_valid  = 1'b1;
       end
       EVENT_PARITY: begin
@@ -463,7 +471,7 @@ module regbank_tb;
     // underflow and capture overflow
     repeat (2) begin
       @(posedge clk);
-      underflow_strips <= 8'd3;
+      underflow_strips <= 11'd3;
       underflow_valid  <= 1'b1;
       @(posedge clk);
       underflow_valid  <= 1'b0;
@@ -555,6 +563,21 @@ module regbank_tb;
     expect_reg("STATUS cleared by bank soft reset", 15'h002, 16'h0000);
     expect_reg("FRAME_COUNT cleared by bank soft reset", 15'h006, 16'h0000);
     expect_reg("UNDERFLOW_COUNT cleared by bank soft reset", 15'h007, 16'h0000);
+
+    // a frame of 540 fill strips, then the count saturates
+    underflow_message(11'd540);
+    expect_reg("UNDERFLOW_COUNT after a frame of 540 strips", 15'h007, 16'd540);
+    expect_reg("STATUS underflow after a frame of 540 strips", 15'h002, 16'h0200);
+    repeat (120) underflow_message(11'd540);
+    expect_reg("UNDERFLOW_COUNT after 121 frames of 540 strips", 15'h007, 16'd65340);
+    underflow_message(11'd540);
+    expect_reg("UNDERFLOW_COUNT saturates past 0xFFFF", 15'h007, 16'hFFFF);
+    underflow_message(11'd540);
+    expect_reg("UNDERFLOW_COUNT held at 0xFFFF", 15'h007, 16'hFFFF);
+    expect_reg("STATUS underflow with the count saturated", 15'h002, 16'h0200);
+    reg_write(15'h003, 16'h0200);
+    expect_reg("STATUS underflow cleared", 15'h002, 16'h0000);
+    expect_reg("UNDERFLOW_COUNT kept by the clear", 15'h007, 16'hFFFF);
 
     // A domain reset during a page copy lets the copy finish and go follow.
     reg_write(15'h001, 16'h0000);
