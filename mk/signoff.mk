@@ -152,11 +152,12 @@ RELEASE_GROUPS := model-full,model,tb-fullsize tb-full,tb-cov,fourstate,fourstat
 	pnr-seeds,crossings,sta,placement-png,pad-timing,bitstream gate-smoke
 RELEASE_SUMMARY := $(SIGNOFF_BUILD)/release_summary.txt
 
+# The groups share the model library, so it is built with the netlist first.
 release:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_BUILD)/release_*.status
 	@{ echo "release of $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), started $$(date -u '+%F %T') UTC"; } > $(RELEASE_SUMMARY)
-	@start=$$(date +%s); $(MAKE) --no-print-directory synth > $(SIGNOFF_BUILD)/release_synth.log 2>&1; \
+	@start=$$(date +%s); $(MAKE) --no-print-directory synth model-lib > $(SIGNOFF_BUILD)/release_synth.log 2>&1; \
 	  echo "synth $$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_BUILD)/release_synth.status
 	@for group in $(RELEASE_GROUPS); do \
 	  ( for step in $$(echo $$group | tr , ' '); do \
