@@ -5,12 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a fault shown with a concrete
 case, the fix that went into the plan, and the test or run that covers it.
 Rows S1 to S5 come from a second review of the plan. Rows W12 to W17,
-W21 to W24 and W25 to W28 come from reviews of the later changes to the
-architecture (reset on loss of lock, the kept write bank, the overflow
+W21 to W24, W25 to W28 and W29 to W34 come from reviews of the later changes
+to the architecture (reset on loss of lock, the kept write bank, the overflow
 message, the tag write stage, the blend averages and the supported view
 range; then the camera pairs of ``ray_gen`` and the floorplan; then the
-rotation per set, urgent reads and the drop of a strip on display) by
-reviewers who had only the requirements, the plan and the specification. The other W rows are faults
+rotation per set, urgent reads and the drop of a strip on display; then the
+rate on which the race takes its tile margin) by reviewers who had only the
+requirements, the plan and the specification. The other W rows are faults
 that the work itself found, in the model runs, the unit tests, the top-level
 testbench or place and route. The README names the commit at which
 each covering test was last run and what it showed.
@@ -459,3 +460,83 @@ each covering test was last run and what it showed.
        (inside up to 1.6 cm, bar met up to 1.4 cm).
      - ``svm_race --strip-lines 8`` on the cases named in "Supported view
        range".
+   * - W29
+     - A lane takes its fills at 16 words in 17 lane cycles, 15,059 words a
+       strip at the bar's 67.5 MHz, but the range bounded only the four
+       lanes' total. Four strips of 18,963 words in one lane's stripe load
+       the shared reads to 0.77 of the ring's bound, yet that lane needs
+       75,852 words in the five strip times the ring allows and its port
+       takes 75,294, so a view inside the range misses the bar.
+     - medium
+     - The range also bounds each lane's part of a strip by 15,059 words,
+       and ``svm_race`` prints it as ``lane_max``. The claim that a view
+       inside the range meets the bar however its heavy strips fall is
+       withdrawn. ``bev_far`` loses its strips in lane 0 for this reason.
+     - ``make model-test`` (case ``lane_heavy``, outside the range by the
+       lane term alone), ``make model-full`` (``runs/model/race.txt``).
+   * - W30
+     - The bar's tile margin moved from the requirements' 70% efficiency
+       (65.6 Mword/s) to the rate ``tile_server`` reads (83.3 Mword/s)
+       after ``sweep`` frames 2 and 3, inside the range, missed at 65.6.
+       Against the plan's read figure of 20,700 words a strip the bar's
+       19,753 words leave 4.6%, not 25%.
+     - medium
+     - No change to the bar. The requirements' 320 MB/s and 70% and the
+       plan's 25% cannot all hold (75% of 20,741 words is 15,550, below the
+       range's 18,963). The specification keeps the external 320 MB/s as
+       the range, takes the margin on the measured rate and states the
+       4.6%. The run at 65.6 Mword/s stays in the record and its misses in
+       the README.
+     - ``make server-test`` (18.00 cycles a tile), ``make model-full``
+       (runs at 83.3 and 65.6 Mword/s in ``runs/model/race.txt``).
+   * - W31
+     - The underflow count of a frame saturated at 255, but a frame has 540
+       lane-strips. A ``SOFT_RESET`` of ``warp_clk`` before line 0 fills
+       all 540, and ``UNDERFLOW_COUNT`` grew by 255.
+     - low
+     - The count of a frame, the underflow message and ``regbank``'s input
+       are 11 bits wide.
+     - ``make back-test`` (a frame with no done message reports 540, which
+       fails on the 8-bit count), ``make regbank-test``.
+   * - W32
+     - ``EVENT_LEAD`` had no lower bound. At a lead of 7 lines and the real rates
+       a strip 0 of more than about 16,200 words shows fill although the view is inside
+       the range, and the race always took a lead of 16.
+     - low
+     - The specification derives a lead of at least 11 lines from the
+       lanes' start and the lane term of the range, the interface gives 11
+       to 44, and the race takes ``EVENT_LEAD`` and ``H_TOTAL`` from each
+       frame's registers.
+     - ``make model-test`` (``event_lead`` meets the bar at a lead of 11
+       lines, ``event_lead_short`` loses strip 0 at 10).
+   * - W33
+     - "Block RAMs and multipliers" gave two-line strips 3% to 18% more
+       words and up to 685 late lane-strips, while "Lane and display race"
+       gave 5% fewer to 10% more and 0 to 553. The EBR total rests on this
+       reason (R10).
+     - low
+     - Both sections take the figures of one ``make model-full`` record,
+       with the rate named.
+     - ``make model-full`` (two-line rows of ``runs/model/race.txt``).
+   * - W34
+     - The race table still gave 253 and 526 cycles to the first sample, a
+       seek of 2t + 5 and a strip change of one cycle more than a pixel
+       step, while W22 moved the model to the counts of "Ray stepping".
+     - low
+     - The table gives 263 and 536, 2t + 13 and 4, the race model's
+       figures.
+     - ``make ray-gen-test`` (compares the race model's counts with the
+       RTL's).
+   * - W35
+     - The two terms of the range do not make it sufficient. ``one_lane``
+       (``bev_far`` at 6.7 cm, 16,704 words a strip, 14,400 in lane 0) and
+       ``one_lane_s0`` (``event_lead`` at 6.6 cm) are inside the range and
+       lose 5 and 6 lane-strips at the bar, all in lane 0. A lane with the
+       read queue to itself reads 47 to 54 Mword/s, not the 63.5 of its
+       port.
+     - medium
+     - Open. Only a one-cycle pixel pace or lanes at 90 MHz clear both in
+       the race. More miss slots, a deeper queue ahead of C2, more parked
+       samples or faster reads do not. A one-cycle pace needs a second
+       adder for each camera pair in ``ray_gen``.
+     - ``make model-full`` (fails on both views, ``runs/model/race.txt``).

@@ -235,7 +235,9 @@ Address Name                 Reset  Used   Meaning
 0x015   ``V_TOTAL``          1125   10:0   lines per frame
 0x016   ``V_SYNC_START``     1084   10:0   first line of VSYNC
 0x017   ``V_SYNC_END``       1089   10:0   first line after VSYNC
-0x018   ``EVENT_LEAD``       16     10:0   frame event this many lines before line 0
+0x018   ``EVENT_LEAD``       16     10:0   frame event this many lines before line 0,
+                                           11 to 44 (specification, "Frame timing
+                                           and latency")
 0x019   ``SYNC_POLARITY``    0x0003 1:0    [0] HSYNC active high, [1] VSYNC active
                                            high
 0x020+c ``TRIGGER_LINE[c]``  1109   10:0   display line on which camera c is

@@ -325,6 +325,15 @@ display shows strip s-2 or later, because the ring holds three strips. Strip
 0 must be complete when the display reaches line 0, so frame setup and strip
 0 share the 16-line lead (42,667 warp cycles).
 
+That sets a lower bound on ``EVENT_LEAD`` as well. At the bar's rates the
+lanes start 67.6 us after the event (3,984 + 536 + 43 lane cycles at 67.5
+MHz, lanes 2 and 3), and a lane's part of strip 0 at the range's limit of
+15,059 words takes one strip time of its fill port, 237.0 us, plus 0.6 us
+for the tail and the done message. That is 305.2 us or 10.3 lines, so
+``EVENT_LEAD`` must be at least 11 lines for a view inside the supported
+range (section "Supported view range") to show strip 0. A shorter lead is
+accepted by the hardware, and strip 0 of a heavy view then shows fill.
+
 Resets
 ------
 
@@ -1032,7 +1041,8 @@ one that counts is kept per lane. At column 0 of line 8s, lane k's part of
 strip s is shown from the ring if that lane's last done strip is at least s.
 Otherwise it is drawn in the fill colour for all 8 lines, and the strip
 counts as one underflow. A done message that comes later does not change the
-decision. The count per frame saturates at 255. For example, if lane 2 is
+decision. The count of a frame is 11 bits wide, so it holds every lane-strip
+of a frame (540 at 1080 lines). For example, if lane 2 is
 late with strip 40 and catches up during strip 41, lines 320 to 327 show
 fill in columns 960 to 1439 and the frame reports one strip.
 
@@ -1107,7 +1117,7 @@ formulas over about 38,000 pixels for each of two seeds. It also fails if a
 division request arrives in the cycle in which divider 0 takes the V of the
 request before, and it requires at least 1,000 requests two cycles apart.
 The video testbench runs a cycle model of the rules above against
-``video_out`` at three frame sizes, with lanes that fill the ring in
+``video_out`` at four frame sizes, with lanes that fill the ring in
 ``warp_clk``.
 
 ================ ========================================================
@@ -1127,11 +1137,10 @@ Testbench        Cases
                  ``H_TOTAL`` at its minimum, a 480-column lane that writes
                  every ring address, two ``pix_clk`` resets in mid-frame
                  with an overlay in the first cycle after, records that
-                 arrive during the overlay copy, and ``run`` dropped in
-                 mid-frame
+                 arrive during the overlay copy, ``run`` dropped in
+                 mid-frame, and every lane stopped for a whole 1080p
+                 frame (540 strips)
 ================ ========================================================
-
-The underflow count saturation at 255 is not reached by these tests.
 
 Frame setup
 -----------
@@ -1613,16 +1622,19 @@ Fill                            the pop that a fill allows comes 18 lane
                                 cycles after its last word leaves the queue,
                                 and at least 17 lane cycles after the lane's
                                 previous fill (one fill word a cycle)
+Frame event                     ``EVENT_LEAD`` lines before line 0, with
+                                ``H_TOTAL`` from the frame's registers
 Lane start                      3,984 lane cycles after the frame event, plus
-                                253 (lanes 0 and 1) or 526 (lanes 2 and 3)
+                                263 (lanes 0 and 1) or 536 (lanes 2 and 3)
                                 cycles for the setup and the seek to strip 0,
                                 and 43 from issue to C2
 Pixel pace                      a pixel of n samples takes max(2, n) lane
                                 cycles, because the two cameras of a pair
                                 share one adder, and ``project`` holds up to
                                 4 samples ahead of C2
-Strip change                    1 lane cycle more than a pixel step; a seek
-                                to strip t takes 2t + 5
+Strip change                    4 lane cycles from the last pixel of a strip
+                                to the first of the next; a seek to strip t
+                                takes 2t + 13
 Tail                            27 lane cycles from the pop to the ring write
 Ring slot                       strip s may start once strip s - 2 is on
                                 display
@@ -1676,16 +1688,22 @@ overview      2,175,024   60,016      36,108    2.370     128     151     92
 corner_fold   555,472     9,568       7,628     0.417     0       0       0
 lost_camera   1,128,832   15,808      10,465    0.683     0       0       0
 bev_far       949,344     24,896      8,447     1.091     25      26      25
+lane_heavy    618,176     18,112      6,985     0.790     7       9       7
+event_lead    408,224     11,008      4,212     0.537     0       0       0
+one_lane      574,848     16,704      6,785     0.715     5       6       5
+one_lane_s0   439,920     12,912      4,438     0.627     6       6       6
 sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.614 to  0 to 21 0 to 42 0
               1.49 M      24,192      14,255    1.021
 ============= =========== =========== ========= ========= ======= ======= =======
 
-The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met by every
-view inside the range of the next section: ``corner_fold``, ``lost_camera``
-and ``sweep`` frames 2 to 7. ``sweep`` frame 1, just outside the range,
-meets it too. It is missed by ``bev_rear`` (and ``sweep`` frame 0, the same
-view), ``bev_far`` and ``overview``, which lie outside the range. At 65.6
-Mword/s ``sweep`` frames 2 and 3, inside the range, miss by 28 and 5
+The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met by
+``corner_fold``, ``lost_camera``, ``event_lead`` and ``sweep`` frames 2 to
+7, which are inside the range of the next section, and by ``sweep`` frame
+1, just outside it. It is missed by two views inside the range,
+``one_lane`` and ``one_lane_s0``, which read almost only in lane 0 (next
+section), and by ``bev_rear`` (and ``sweep`` frame 0, the same view),
+``bev_far``, ``lane_heavy`` and ``overview``, which lie outside it. At 65.6
+Mword/s ``sweep`` frames 2 and 3, inside the range, also miss, by 28 and 5
 lane-strips with ring loads of 1.091 and 0.977.
 
 The design choices below were made at 65.6 Mword/s, where the race is
@@ -1697,21 +1715,20 @@ see what each gives (``svm_race --strip-lines 8 --read-mwords 65.6
 OPTIONS`` on the six cases, race model of b3e8f89; the model of today gives
 42, 28, 5, 0, 0 and 332 in the design's row).
 
-=============================================== ========== ========= ========= ========= ========= =======
-Options                                         ``bev_rear`` ``sweep`` ``sweep`` ``sweep`` ``sweep`` All
-                                                           2         3         4         7         views
-=============================================== ========== ========= ========= ========= ========= =======
-``--class-rotation --read-order arrival         50         35        24        6         12        415
---drop-passed`` (the cache before)
-``--read-order arrival --drop-passed``          46         34        10        0         0         368
-``--read-order round-robin --drop-passed``      49         33        8         0         0         368
-``--drop-passed --no-urgent-level``             68         45        3         0         0         465
-``--drop-passed``                               49         34        2         0         0         365
-``--read-order round-robin``                    43         29        7         0         0         334
-``--read-order strip``                          43         29        5         0         0         334
-``--no-urgent-level``                           42         30        3         0         0         346
-none (the design)                               43         29        3         0         0         329
-=============================================== ========== ========= ========= ========= ========= =======
+========================================================================== ============ ========= ========= ========= ========= =======
+Options                                                                    ``bev_rear`` ``sweep`` ``sweep`` ``sweep`` ``sweep`` All
+                                                                                        2         3         4         7         views
+========================================================================== ============ ========= ========= ========= ========= =======
+``--class-rotation --read-order arrival --drop-passed`` (the cache before) 50           35        24        6         12        415
+``--read-order arrival --drop-passed``                                     46           34        10        0         0         368
+``--read-order round-robin --drop-passed``                                 49           33        8         0         0         368
+``--drop-passed --no-urgent-level``                                        68           45        3         0         0         465
+``--drop-passed``                                                          49           34        2         0         0         365
+``--read-order round-robin``                                               43           29        7         0         0         334
+``--read-order strip``                                                     43           29        5         0         0         334
+``--no-urgent-level``                                                      42           30        3         0         0         346
+none (the design)                                                          43           29        3         0         0         329
+========================================================================== ============ ========= ========= ========= ========= =======
 
 * One rotation for each class steps on every allocation in the class, so
   the way that a set gives up next has no relation to its own history. A
@@ -1791,9 +1808,9 @@ can hold. The 8-word tiles need twice the tags and stamps of today (about
 31 lane-strips at the bar, so the 4 by 4-word tile stays. ``bev_rear``
 therefore lies outside the view range of the next section.
 
-At the bar's 83.3 Mword/s only ``bev_rear``, ``sweep`` frame 0 (the same
-view), ``bev_far`` and ``overview`` miss, and at the full 111.1 Mword/s only
-``bev_far`` and ``overview``.
+At the full 111.1 Mword/s ``bev_rear`` and ``sweep`` frame 0 meet the bar,
+and the views that read in one lane (``bev_far``, ``lane_heavy``,
+``one_lane`` and ``one_lane_s0``) and ``overview`` still miss.
 The cache of 8 by 8-word tiles in 2 ways that came before lost 2,807
 lane-strips over the 12 frames of the older cases at 65.6 Mword/s and 1,120
 at 90.9 Mword/s. This one loses 304 and 120 on the same frames.
@@ -1823,23 +1840,55 @@ The same less the 25% margin               65.6      15,550
 SRAM at 125 MHz, a word every cycle        125.0     29,630
 ========================================== ========= ==============
 
-A view is inside the supported range if its worst strip needs at most
-18,963 tile words, the requirements' 320 MB/s, counted over the four lanes'
-parts of the strip with this cache and nothing dropped. ``svm_race`` prints
-this as ``demand_max``, and it depends on the view registers only, not on
-the timing. ``svm_race`` prints ``inside`` for such a view and fails only if
-a view inside the range misses the bar.
+A lane takes its fills through one port, a word a lane cycle with a cycle
+between tiles, so 16 words in 17 cycles. At the bar's 67.5 MHz that is 63.5
+Mword/s or 15,059 words a strip for one lane, however idle the other lanes
+are, and 20,078 words at 90 MHz. A view is inside the supported range if
+its worst strip needs at most 18,963 tile words over the four lanes, the
+requirements' 320 MB/s, and no lane's part of a strip needs more than 15,059
+words. Both are counted with this cache, with no way pinned and nothing
+dropped, and ``svm_race`` prints them as ``demand_max`` and ``lane_max``.
+They depend on the view registers only, not on the timing. ``svm_race``
+prints ``inside`` for such a view and fails only if a view inside the range
+misses the bar.
 
 The bar reads at 83.3 Mword/s, so a strip of the range's 18,963 words fits
-one strip time with 4% to spare, and a view inside the range can meet it
-however its heavy strips fall. With the requirements' 70% efficiency the
-margin would leave 15,550 words a strip, below the range itself, and a view
-between the two figures would meet the bar only where the lanes' two strips
-of run ahead absorb its heavy strips. ``sweep`` frames 2 and 3 lie there
-and miss at 65.6 Mword/s, which is why the bar takes its margin on the rate
-that ``server-test`` measures. Any change that makes ``tile_server`` slower
-than 18 cycles a tile fails that test, and the bar must then be rerun at
-the new rate.
+the shared reads of one strip time with 4% to spare, and a lane's part of
+15,059 words just fits its fill port. Without the lane
+term the range would not be enough. A view whose four heavy strips of
+18,963 words each fall in one lane's stripe loads the shared reads to 0.77
+of the ring's bound, but that lane needs 75,852 words in the five strip
+times that the ring allows it and its port takes 75,294.
+
+The two terms are needed but, as the race shows, not sufficient. A lane
+that has the read queue to itself reads only about 47 to 54 Mword/s at the
+bar's clock, 75% to 85% of its port (``one_lane_s0``: 12,336 words of lane
+0's strip 0 in 260.4 us, 47.4 Mword/s). Two test views are inside the range on both terms and
+miss the bar, all in lane 0: ``one_lane`` (``bev_far`` at 6.7 cm, 14,400
+words of lane 0 on its worst strip) and ``one_lane_s0``
+(``event_lead`` at 6.6 cm). Run with one option at a time (``svm_race
+--strip-lines 8 OPTIONS``, race model of this section), both meet the bar
+with a one-cycle pace (``--pixel-cycles 1``) or with the lanes at 90 MHz, and neither is helped
+by 16 or 32 miss slots, a deeper queue ahead of C2, 256 parked samples or
+reads at 111.1 Mword/s. The race therefore points at the pixel pace of two
+cycles, which the waits for fills do not overlap well, but we have not
+traced the interplay cycle by cycle. A one-cycle pace needs a second adder
+for each camera pair in ``ray_gen`` (section "Ray stepping"). The two views
+are listed misses, and ``make model-full`` fails on them.
+
+With the requirements' 70% efficiency the margin would leave 15,550 words a
+strip, below the range itself, and a view between the two figures would
+meet the bar only where the lanes' two strips of run ahead absorb its heavy
+strips. ``sweep`` frames 2 and 3 lie there and miss at 65.6 Mword/s. The
+requirements' 320 MB/s and 70% and the plan's 25% margin on tile words
+cannot all hold, since 75% of 20,741 words is 15,550, below 18,963. We keep
+the requirements' 320 MB/s, the external figure, as the range, and take the
+margin on the rate that ``server-test`` measures, as the lane margin is
+taken on the lanes' own clock. Measured against the plan's read figure of
+20,700 words a strip (70% of the SRAM cycles), the bar's 19,753 words leave
+a margin of 4.6%, not 25%. Any change that makes ``tile_server`` slower
+than 18 cycles a tile fails ``server-test``, and the bar must then be rerun
+at the new rate.
 
 The floor gives no bound from below. ``floor_max`` counts the camera words
 that the taps of one strip need for the first time in the frame, which is
@@ -1854,24 +1903,28 @@ floor does not put a view inside.
 The test views give the following (``make model-full``, in
 ``runs/model/race.txt``).
 
-============= ========= =========== ======== ========= ========= ======== ========
-Case          Floor     Worst strip Demand / Inside    Ring load Late at  Late at
-              (words)   (words)     floor              at 83.3   83.3     65.6
-============= ========= =========== ======== ========= ========= ======== ========
-corner_fold   7,628     9,568       1.25     yes       0.417     0        0
-sweep 6       12,346    13,520      1.10     yes       0.614     0        0
-sweep 5       11,975    13,888      1.16     yes       0.629     0        0
-sweep 4       12,408    15,216      1.23     yes       0.695     0        0
-lost_camera   10,465    15,808      1.51     yes       0.683     0        0
-sweep 7       12,448    15,840      1.27     yes       0.729     0        0
-sweep 3       12,968    16,336      1.26     yes       0.769     0        5
-sweep 2       13,545    18,432      1.36     yes       0.859     0        28
-sweep 1       13,972    20,320      1.45     no        0.947     0        38
-bev_rear      14,255    24,192      1.70     no        1.021     21       42
-bev_far       8,447     24,896      2.95     no        1.091     25       26
-overview      36,108    60,016      1.66     no, for   2.370     128      151
-                                             any cache
-============= ========= =========== ======== ========= ========= ======== ========
+============= ========= =========== ========= ======== ========= ========= ======== ========
+Case          Floor     Worst strip Lane      Demand / Inside    Ring load Late at  Late at
+              (words)   (words)     worst     floor              at 83.3   83.3     65.6
+============= ========= =========== ========= ======== ========= ========= ======== ========
+corner_fold   7,628     9,568       8,208     1.25     yes       0.417     0        0
+event_lead    4,212     11,008      10,896    2.61     yes       0.537     0        0
+one_lane_s0   4,438     12,912      12,816    2.91     yes       0.627     6        6
+sweep 6       12,346    13,520      7,904     1.10     yes       0.614     0        0
+sweep 5       11,975    13,888      8,800     1.16     yes       0.629     0        0
+sweep 4       12,408    15,216      9,360     1.23     yes       0.695     0        0
+lost_camera   10,465    15,808      10,928    1.51     yes       0.683     0        0
+sweep 7       12,448    15,840      8,576     1.27     yes       0.729     0        0
+sweep 3       12,968    16,336      9,472     1.26     yes       0.769     0        5
+one_lane      6,785     16,704      14,400    2.46     yes       0.715     5        6
+lane_heavy    6,985     18,112      15,808    2.59     no        0.790     7        9
+sweep 2       13,545    18,432      9,664     1.36     yes       0.859     0        28
+sweep 1       13,972    20,320      9,920     1.45     no        0.947     0        38
+bev_rear      14,255    24,192      10,944    1.70     no        1.021     21       42
+bev_far       8,447     24,896      22,640    2.95     no        1.091     25       26
+overview      36,108    60,016      29,968    1.66     no, for   2.370     128      151
+                                                       any cache
+============= ========= =========== ========= ======== ========= ========= ======== ========
 
 ``bev_rear`` (and ``sweep`` frame 0, the same view) is outside the range. Its
 worst strip needs 24,192 words, which is 102.1 Mword/s or 408 MB/s and above
@@ -1883,6 +1936,13 @@ range for any cache, since its floor alone needs 1.22 times every SRAM
 cycle. Bringing it inside would take fewer camera words per output pixel,
 for example a camera frame decimated by two for the minified parts of a
 view, or a limit on the view registers.
+
+``bev_far`` is outside on both terms, and the lane term is what limits it.
+Lane 0 fetches almost all of its bird's-eye half (566,160 words of the frame
+against 3,264 in lane 1), and its worst part of a strip needs 22,640 words,
+more than the port takes even at 90 MHz. Its 25 late lane-strips are all in
+lane 0, and it loses about as many at 65.6, 83.3 and 111.1 Mword/s (26, 25
+and 25), because a faster SRAM does not help a lane whose port is full.
 
 For a bird's-eye view the floor grows with the camera words under each
 output pixel, up to 4 words a sample when neighbouring samples no longer
@@ -2247,10 +2307,11 @@ The reorder ring makes most of the difference from the requirements' table,
 whose 10 EBRs hold two 2-line strips of the whole width. A lane that is late
 for one strip must not lose the next, so each lane has three strips and
 exchanges strip numbers with the display (design review, row R1). The strip
-height stays at 8 lines because two-line strips fetch 3% to 18% more tile
-words and drop up to 685 of their 2,160 lane-strips in the race model
-(section "Lane and display race"), and the SRAM read rate is the scarcer
-resource. That is the reason recorded for the EBR total (design review,
+height stays at 8 lines because two-line strips fetch between 5% fewer and
+10% more tile words and lose 0 to 553 of their 2,160 lane-strips at the
+bar's rates, 13 of them in ``sweep`` frame 3 where 8-line strips lose none
+(section "Lane and display race", ``make model-full`` at 033bc30), and the
+SRAM read rate is the scarcer resource. That is the reason recorded for the EBR total (design review,
 row R10).
 
 The other differences from the plan are smaller. The tile tags moved into

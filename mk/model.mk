@@ -20,7 +20,7 @@ MODEL_LIB := $(MODEL_DIR)/libsvm_model.a
 MODEL_TOOLS := $(MODEL_DIR)/svm_case $(MODEL_DIR)/svm_race $(MODEL_DIR)/svm_psnr $(MODEL_DIR)/model_test
 
 # test views; rig_ and lens_ files are only included by them
-MODEL_CASES := bev_rear overview lost_camera sweep bev_far
+MODEL_CASES := bev_rear overview lost_camera sweep bev_far lane_heavy event_lead one_lane one_lane_s0
 MODEL_CI_CASES := bev_rear overview
 MODEL_SHORT := --size 320 200 64 144
 # corner_fold must show samples past the first lens maximum that only the cone rejects
@@ -44,13 +44,38 @@ $(MODEL_DIR)/%: model/tools/%.cpp $(MODEL_LIB) $(MODEL_HDR)
 model-lib: $(MODEL_LIB) $(MODEL_TOOLS)
 
 model-test: model-lib
-	@mkdir -p $(MODEL_DIR)/short
+	@mkdir -p $(MODEL_DIR)/short $(MODEL_DIR)/race
 	$(MODEL_DIR)/model_test
 	$(MODEL_DIR)/svm_case --out $(MODEL_DIR)/short $(MODEL_SHORT) $(MODEL_CI_CASES:%=tests/cases/%.txt)
 	$(MODEL_DIR)/svm_case --out $(MODEL_DIR)/short $(MODEL_SHORT) $(MODEL_FOLD) tests/cases/corner_fold.txt
 	$(MODEL_DIR)/svm_race $(MODEL_SHORT) tests/cases/bev_rear.txt
 	$(MODEL_DIR)/svm_race $(MODEL_SHORT) --read-mwords 3 tests/cases/bev_rear.txt > $(MODEL_DIR)/short/race_slow.txt; \
 	  test $$? -eq 3 || { echo "model-test: the race let a view inside the range pass at 3 Mword/s"; exit 1; }
+
+# lane term of the range and the EVENT_LEAD bound, at full size
+	$(MODEL_DIR)/svm_race --strip-lines 8 tests/cases/lane_heavy.txt > $(MODEL_DIR)/race/lane_heavy.txt || \
+	  { echo "model-test: svm_race exited $$? on lane_heavy, not 0 as for a view outside the range"; exit 1; }
+	@awk '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
+	  at["inside"] && $$1 == "lane_heavy" { words = $$at["demand_max"]; lane = $$at["lane_max"]; late = $$at["late"]; \
+	    inside = $$at["inside"] } \
+	  END { if (inside != "no") message = "svm_race did not report lane_heavy outside the range (inside: " inside ")"; \
+	    else if (!(words <= 18963 && lane > 15059 && late > 0)) \
+	      message = "lane_heavy no longer isolates the lane term (demand_max " words ", lane_max " lane ", late " late ")"; \
+	    if (message != "") { print "model-test: " message; exit 1 } }' $(MODEL_DIR)/race/lane_heavy.txt
+	$(MODEL_DIR)/svm_race --strip-lines 8 tests/cases/event_lead.txt > $(MODEL_DIR)/race/event_lead.txt || \
+	  { echo "model-test: event_lead missed the bar at EVENT_LEAD 11 (svm_race exit $$?)"; exit 1; }
+	@awk '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
+	  at["inside"] && $$1 == "event_lead" { late = $$at["late"]; inside = $$at["inside"] } \
+	  END { if (inside != "yes" || late != 0) { \
+	    print "model-test: event_lead is not an on-time view inside the range (inside: " inside ", late: " late ")"; exit 1 } }' \
+	  $(MODEL_DIR)/race/event_lead.txt
+	$(MODEL_DIR)/svm_race --strip-lines 8 --csv $(MODEL_DIR)/race/event_lead_short.csv tests/cases/event_lead_short.txt \
+	  > $(MODEL_DIR)/race/event_lead_short.txt 2>&1; code=$$?; \
+	  test $$code -eq 3 || { echo "model-test: the race gave exit $$code, not 3, for event_lead at EVENT_LEAD 10"; exit 1; }
+	@awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
+	  at["strip"] && $$at["strip"] == 0 && $$at["done_us"] > $$at["deadline_us"] { late++ } \
+	  END { if (!late) { print "model-test: strip 0 of event_lead was in time at EVENT_LEAD 10"; exit 1 } }' \
+	  $(MODEL_DIR)/race/event_lead_short.csv
 	$(MODEL_DIR)/svm_psnr $(MODEL_DIR)/short/bev_rear_f0_exact.ppm $(MODEL_DIR)/short/bev_rear_f0_reference.ppm 45
 
 # Full size, outside CI. Both records are written before the status is judged.

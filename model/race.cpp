@@ -186,13 +186,16 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   for (int k = 0; k < 4; k++) {
     TileStore store(cache);
     for (size_t s = 0; s < lanes[k].strips.size(); s++) {
+      long lane_words = 0;
       for (const Sample& sample : lanes[k].strips[s]) {
         for (int t = 0; t < sample.tiles; t++) {
           if (store.find(sample.keys[t]) >= 0) continue;
           store.install(sample.keys[t], store.victim(sample.keys[t], 0));
-          demand_by_strip[static_cast<int>(s)] += tile_size;
+          lane_words += tile_size;
         }
       }
+      demand_by_strip[static_cast<int>(s)] += lane_words;
+      result.lane_demand_worst_strip = std::max(result.lane_demand_worst_strip, lane_words);
     }
   }
   for (auto& [strip, words] : floor_by_strip) result.floor_worst_strip = std::max(result.floor_worst_strip, words);

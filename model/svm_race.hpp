@@ -36,7 +36,7 @@ struct RaceClocks {
   // cycles of sram_clk, which server-test measures.
   double tile_words_per_second = 0.75 * 125e6 * 16 / 18;  // shared by the four lanes
   double pix_hz = 74.25e6;
-  int h_total = 2200, event_lead = 16;
+  int h_total = 2200, event_lead = 16;  // svm_race takes both from each frame's registers
   double setup_seconds = 3984 / (0.75 * 90e6);  // go to lane_start in frame_setup
   double message_seconds = 0.2e-6;              // a done or need message through its handshake
   // ray_gen counts of "Ray stepping", which its strip test measures: start to
@@ -64,6 +64,7 @@ struct RaceResult {
   long total_passes = 0;          // pre-select passes of the whole frame, dropped strips included
   long demand_words = 0;           // tile words of the frame with no strip dropped
   long demand_worst_strip = 0;     // the same for the worst strip index, four lanes
+  long lane_demand_worst_strip = 0;  // the same for one lane's part of a strip, worst lane and strip
   long floor_worst_strip = 0;      // tap words first needed in a strip, worst strip index: no cache does better
   double ring_load = 0;            // tile words over the reads that the ring allows, worst run of strips
   int ring_first = 0, ring_last = 0;  // that run

@@ -5,6 +5,7 @@
 #include <string>
 
 #include "../svm_race.hpp"
+#include "../svm_geometry.hpp"
 #include "../svm_scene.hpp"
 
 using namespace svm;
@@ -82,16 +83,20 @@ int main(int argc, char** argv) {
   }
 
   // The supported view range is the requirements' 320 MB/s of tile reads on
-  // the worst strip, and only a view inside it must meet the bar.
+  // the worst strip, and what one lane's fill port takes at the bar's lane
+  // clock on its worst part of a strip. Only a view inside it must meet the bar.
   const double range_words_per_second = 320e6 / 4;
+  const int tile_size = cache.tile_words * cache.tile_lines;
+  const double range_lane_words_per_second = RaceClocks().lane_hz * tile_size / (tile_size + 1);
   int late = 0, late_inside = 0;
   std::vector<Latency> latencies;
   std::printf("cache: tiles of %d words by %d lines, 4 classes of %d sets by %d ways, %d miss slots, %d parked; "
               "lane %.1f MHz, reads %.1f Mword/s\n",
               cache.tile_words, cache.tile_lines, cache.sets, cache.ways, cache.misses_outstanding,
               cache.parked_samples, clocks.lane_hz / 1e6, clocks.tile_words_per_second / 1e6);
-  std::printf("%-12s %5s %5s %8s %9s %10s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s\n", "case", "frame",
-              "lines", "passes", "demand", "demand_max", "floor_max", "strip_bdgt", "fetched", "busy_cycles",
+  std::printf("%-12s %5s %5s %8s %9s %10s %8s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s\n", "case",
+              "frame", "lines", "passes", "demand", "demand_max", "lane_max", "floor_max", "strip_bdgt", "fetched",
+              "busy_cycles",
               "margin_us", "margin", "pin_stall", "slot_stall", "late", "inside", "ring_load", "strips");
   for (const std::string& path : cases) {
     std::vector<std::pair<RegisterFile, unsigned>> frames;
@@ -105,16 +110,19 @@ int main(int argc, char** argv) {
     if (name.size() > 4 && name.compare(name.size() - 4, 4, ".txt") == 0) name.resize(name.size() - 4);
     for (size_t f = 0; f < frames.size(); f++) {
       FrameConstants constants = frame_setup(frames[f].first);
+      clocks.h_total = frames[f].first.reg[reg::kHTotal];
+      clocks.event_lead = frames[f].first.reg[reg::kEventLead];
       Latency latency = output_latency(frames[f].first, clocks.pix_hz);
       if (latencies.empty() || latency.seconds != latencies.back().seconds) latencies.push_back(latency);
       for (int lines : strip_heights) {
         RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines);
         double budget = r.strip_seconds * clocks.tile_words_per_second;
-        bool inside = r.demand_worst_strip <= r.strip_seconds * range_words_per_second;
-        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld %5ld %6s %9.3f "
-                    "%3d-%-3d\n",
+        bool inside = r.demand_worst_strip <= r.strip_seconds * range_words_per_second &&
+                      r.lane_demand_worst_strip <= r.strip_seconds * range_lane_words_per_second;
+        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %8ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld %5ld %6s "
+                    "%9.3f %3d-%-3d\n",
                     name.c_str(), f, lines, r.total_passes, r.demand_words, r.demand_worst_strip,
-                    r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
+                    r.lane_demand_worst_strip, r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
                     100 * r.worst_margin / r.strip_seconds, r.victim_stalls, r.slot_stalls, r.late_strips,
                     inside ? "yes" : "no", r.ring_load, r.ring_first, r.ring_last);
         if (lines == strip_heights.front()) {

@@ -363,3 +363,46 @@ The 65.6 Mword/s figures differ by a few lane-strips from the earlier
 record (329, sweep 2 and 3 at 29 and 3) through the model changes since
 b3e8f89. No design change was made for this, and the RTL, netlist and place
 and route results are unchanged.
+
+## The lane term of the range and the event lead
+
+A lane takes its fills at 16 words in 17 lane cycles, 15,059 words a strip
+at the bar's 67.5 MHz, so the range now also bounds each lane's part of a
+strip by that figure (`lane_max`). `bev_far` is an example: lane 0 fetches
+566,160 of its words against 3,264 in lane 1, its worst lane part needs
+22,640 words, and it loses 25 or 26 lane-strips, all in lane 0, at 65.6,
+83.3 and 111.1 Mword/s alike. The race now takes `EVENT_LEAD` and
+`H_TOTAL` from each frame's registers, and the specification derives a
+lead of at least 11 lines. Four test views were added.
+
+| View | Registers changed | Worst strip | Lane worst | Inside | Late at 83.3 |
+|---|---|---|---|---|---|
+| `lane_heavy` | `bev_far`, 6.8 cm a pixel | 18,112 | 15,808 | no (lane term) | 7 |
+| `event_lead` | `bev_far`, ground beside the right camera on strip 0, 6.5 cm, lead 11 | 11,008 | 10,896 | yes | 0 |
+| `one_lane` | `bev_far`, 6.7 cm | 16,704 | 14,400 | yes | 5 |
+| `one_lane_s0` | `event_lead`, 6.6 cm | 12,912 | 12,816 | yes | 6 |
+
+`event_lead` with a lead of 10 lines (`event_lead_short`) loses strip 0 in
+lane 0. `make model-test` checks `lane_heavy` (outside by the lane term
+alone, which a copy of `svm_race` without the term reports as 7 late
+strips inside the range), `event_lead` and `event_lead_short`.
+
+`one_lane` and `one_lane_s0` are inside the range and miss the bar, so
+`make model-full` fails. A lane that has the read queue to itself reads 47
+to 54 Mword/s in the race, not the 63.5 of its port. On both views we
+changed one thing at a time (`svm_race --strip-lines 8 OPTIONS`):
+
+| Option | `one_lane` late | `one_lane_s0` late |
+|---|---|---|
+| none | 5 | 6 |
+| `--misses 16` | 4 | 6 |
+| `--misses 32` | 5 | 6 |
+| `--front-queue 64` | 4 | 6 |
+| `--parked 256` | 5 | 6 |
+| `--read-mwords 111.1` | 5 | 6 |
+| `--lane-mhz 90` | 0 | 0 |
+| `--pixel-cycles 1` | 0 | 0 |
+
+Only the lane's own pace moves them, so the two-cycle pixel pace of
+`ray_gen` is the limit that remains. We did not trace it cycle by cycle,
+and no design change was made for it.
