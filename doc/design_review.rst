@@ -537,6 +537,7 @@ each covering test was last run and what it showed.
      - medium
      - Open. Only a one-cycle pixel pace or lanes at 90 MHz clear both in
        the race. More miss slots, a deeper queue ahead of C2, more parked
-       samples or faster reads do not. A one-cycle pace needs a second
-       adder for each camera pair in ``ray_gen``.
+       samples or faster reads do not, and all three made far deeper at
+       once leave 0 and 2. A one-cycle pace needs a second adder for each
+       camera pair in ``ray_gen``.
      - ``make model-full`` (fails on both views, ``runs/model/race.txt``).

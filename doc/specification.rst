@@ -1860,21 +1860,23 @@ term the range would not be enough. A view whose four heavy strips of
 of the ring's bound, but that lane needs 75,852 words in the five strip
 times that the ring allows it and its port takes 75,294.
 
-The two terms are needed but, as the race shows, not sufficient. A lane
-that has the read queue to itself reads only about 47 to 54 Mword/s at the
-bar's clock, 75% to 85% of its port (``one_lane_s0``: 12,336 words of lane
-0's strip 0 in 260.4 us, 47.4 Mword/s). Two test views are inside the range on both terms and
-miss the bar, all in lane 0: ``one_lane`` (``bev_far`` at 6.7 cm, 14,400
-words of lane 0 on its worst strip) and ``one_lane_s0``
+The two terms are needed but, as the race shows, not sufficient. A lane that
+has the read queue to itself reads only about 47 to 54 Mword/s at the bar's
+clock, 75% to 85% of its port (``one_lane_s0``: 12,336 words of lane 0's
+strip 0 in 260.4 us, 47.4 Mword/s). Two test views are inside the range on
+both terms and miss the bar, all in lane 0: ``one_lane`` (``bev_far`` at 6.7
+cm, 14,400 words of lane 0 on its worst strip) and ``one_lane_s0``
 (``event_lead`` at 6.6 cm). Run with one option at a time (``svm_race
 --strip-lines 8 OPTIONS``, race model of this section), both meet the bar
-with a one-cycle pace (``--pixel-cycles 1``) or with the lanes at 90 MHz, and neither is helped
-by 16 or 32 miss slots, a deeper queue ahead of C2, 256 parked samples or
-reads at 111.1 Mword/s. The race therefore points at the pixel pace of two
-cycles, which the waits for fills do not overlap well, but we have not
-traced the interplay cycle by cycle. A one-cycle pace needs a second adder
-for each camera pair in ``ray_gen`` (section "Ray stepping"). The two views
-are listed misses, and ``make model-full`` fails on them.
+with a one-cycle pace (``--pixel-cycles 1``) or with the lanes at 90 MHz,
+and neither gains more than one lane-strip with 16 or 32 miss slots, a
+deeper queue ahead of C2, 256 parked samples or reads at 111.1 Mword/s. Only
+all three made far deeper (64 miss slots, 256 samples ahead of C2 and 512
+parked) come close, at 0 and 2. The race therefore points at the pixel pace
+of two cycles, which the waits for fills do not overlap well, but we have
+not traced the interplay cycle by cycle. A one-cycle pace needs a second
+adder for each camera pair in ``ray_gen`` (section "Ray stepping"). The two
+views are listed misses, and ``make model-full`` fails on them.
 
 With the requirements' 70% efficiency the margin would leave 15,550 words a
 strip, below the range itself, and a view between the two figures would

@@ -402,7 +402,13 @@ changed one thing at a time (`svm_race --strip-lines 8 OPTIONS`):
 | `--read-mwords 111.1` | 5 | 6 |
 | `--lane-mhz 90` | 0 | 0 |
 | `--pixel-cycles 1` | 0 | 0 |
+| `--misses 32 --front-queue 64` | 4 | 5 |
+| `--ways 8` | 3 | 5 |
+| `--sets 64` | 3 | 5 |
+| `--misses 64 --front-queue 256 --parked 512` | 0 | 2 |
 
-Only the lane's own pace moves them, so the two-cycle pixel pace of
-`ray_gen` is the limit that remains. We did not trace it cycle by cycle,
-and no design change was made for it.
+Alone, only the lane's own pace clears them. A far deeper decoupling of C2
+from its fills (64 miss slots, 256 samples ahead of C2 and 512 parked)
+comes close, so the two-cycle pixel pace of `ray_gen` and the waits for
+fills that it does not hide are what remains. We did not trace it cycle by
+cycle, and no design change was made for it.
