@@ -237,13 +237,13 @@ so the K runs understate what the bands give.
    boxes, which this run did not use. ``scripts/placement_png.py`` drew it
    from the run's ``placed.json``.
 
-.. figure:: ../runs/pnr/placement_efa6697_seed1.png
+.. figure:: ../runs/pnr/placement_b481028_seed1.png
 
-   Routed placement of the committed seed at efa6697 (run pnr-efa6697-s1,
+   Routed placement of the committed seed at b481028 (run pnr-b481028-s1,
    every clock met), in the same colours. The lanes keep their bands, the
    worst distance from a lane multiplier to its nearest tile cache EBR is 18
-   tiles, and no hard block is outside its region (``make placement-png``,
-   ``runs/pnr/full_pnr_5.md``).
+   tiles, and no hard block is outside its region (``make placement-png``
+   in ``make release`` at 3a15c53, ``runs/pnr/full_pnr_6.md``).
 
 Checks
 ------
