@@ -538,6 +538,8 @@ each covering test was last run and what it showed.
      - Open. Only a one-cycle pixel pace or lanes at 90 MHz clear both in
        the race. More miss slots, a deeper queue ahead of C2, more parked
        samples or faster reads do not, and all three made far deeper at
-       once leave 0 and 2. A one-cycle pace needs a second adder for each
-       camera pair in ``ray_gen``.
+       once leave 0 and 2. A traced copy of the race model shows the fill
+       port's time and the pixel pace adding up within a strip, and a
+       two-word fill port in lanes 0 and 1 clears both views there. It is
+       not built.
      - ``make model-full`` (fails on both views, ``runs/model/race.txt``).

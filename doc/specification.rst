@@ -1872,11 +1872,18 @@ with a one-cycle pace (``--pixel-cycles 1``) or with the lanes at 90 MHz,
 and neither gains more than one lane-strip with 16 or 32 miss slots, a
 deeper queue ahead of C2, 256 parked samples or reads at 111.1 Mword/s. Only
 all three made far deeper (64 miss slots, 256 samples ahead of C2 and 512
-parked) come close, at 0 and 2. The race therefore points at the pixel pace
-of two cycles, which the waits for fills do not overlap well, but we have
-not traced the interplay cycle by cycle. A one-cycle pace needs a second
-adder for each camera pair in ``ray_gen`` (section "Ray stepping"). The two
-views are listed misses, and ``make model-full`` fails on them.
+parked) come close, at 0 and 2. A trace of lane 0 in a copy of the race
+model with cycle counters (e4f08c3, not committed) shows why. On strip 0 of
+``one_lane_s0``, 705 of the 771 tiles lie in columns 0 to 127, which run at
+the fill port's rate, and columns 128 to 479 run at the pixel pace while the
+port is idle. The strip takes the sum of the two, 11,897 + 5,652 + 30 =
+17,580 lane cycles against 16,000, and overlapping them would need about 330
+tiles in flight. In the same copy a fill port of two words a cycle in lanes
+0 and 1 (16 words in 9 cycles) brings both views to 0 late lane-strips and
+no test view gets worse at the bar. It is not built, and the lane term of
+the range and the bound on ``EVENT_LEAD``, which assume that the port alone
+sets a lane's time, would have to be derived again with it. The two views
+are listed misses, and ``make model-full`` fails on them.
 
 With the requirements' 70% efficiency the margin would leave 15,550 words a
 strip, below the range itself, and a view between the two figures would

@@ -44,8 +44,9 @@ Runs outside CI:
 
 ## Status
 
-Release 1.0 is commit 268381c. Its `make release` run, from a clean clone
-with an empty build folder, is recorded in `runs/release_1.0.md`. Figures
+Release 1.1 is commit 9a986fd. Its `make release` run, from a clean clone
+with an empty build folder, is recorded in `runs/release_1.1.md`, and that
+of release 1.0 (268381c) in `runs/release_1.0.md`. Figures
 below come from the runs named with them, each at the commit given; commits
 after a figure's commit did not change the units it measures, except where a
 row says so.
@@ -54,27 +55,27 @@ row says so.
 
 | Item | Result | Run |
 |---|---|---|
-| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 98.73 MHz (90), sram_clk 151.88 MHz (125), pix_clk 121.97 MHz (74.25), cameras 96.90 to 124.32 MHz (40), clk25 107.60 MHz (25); seeds 2 to 4: warp_clk 93.24 to 100.58, sram_clk 138.14 to 155.47, pix_clk 113.71 to 118.48 MHz; 37 to 44 minutes each, four side by side | `make pnr-seeds` at efa6697 ("committed seed and 3 of 3 others meet timing"), reproduced exactly by `make release` at 268381c, `runs/pnr/full_pnr_5.md` |
-| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock | `make sta` at efa6697, `make release` at 268381c |
-| Clock crossings in the routed design | 2,301 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make crossings` at efa6697, `make release` at 268381c |
-| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-efa6697-s1, `doc/io_budget.rst`, `doc/sram_budget.rst`; pad-timing in `make release` at 268381c |
-| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 268381c (1.7 MB) |
-| Size | 58,196 logic cells (69%) and 46,476 flip-flops (55%) placed at 2d207e9, 1,086 control sets; the flattened synthesis at efa6697 has 54,235 LUT4 (65%) and 46,707 flip-flops (56%), within the project's placeability aim of about 70% | `make pack`, `runs/pnr/full_pnr_5.md`, `doc/units.rst` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks, 1,913 s | `make tb-fullsize` at 2d207e9; `make release` at 268381c (2,082 s), `runs/tb/fullsize.md` |
-| Bit-exact model against double precision | 52.10 to 56.15 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at 2d207e9, `runs/model/quality.txt`; `make release` at 268381c gave the same records |
-| Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz: `corner_fold`, `lost_camera` and `sweep` frames 1 to 7 meet it, 195 of 7,020 lane-strips late over the 13 frames, all on views outside the range; at the requirements' 70% efficiency less the margin (65.6 Mword/s) 332 are late, 33 of them on `sweep` frames 2 and 3 | `make model-full` at 033bc30, `runs/model/race.txt`, specification "Supported view range" |
+| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 91.11 MHz (90), sram_clk 137.57 MHz (125), pix_clk 119.13 MHz (74.25), cameras 99.27 to 126.26 MHz (40), clk25 95.90 MHz (25); seeds 2 to 4: warp_clk 94.50 to 94.89, sram_clk 145.12 to 158.65, pix_clk 118.53 to 120.89 MHz; 43 to 54 minutes each, four side by side. The committed seed keeps 1.2% on warp_clk, on a routing-dominated path from `ray_gen`'s strip decision to its setup unit | `make release` at 3a15c53 and at 9a986fd (release 1.1, the same SDF) on the netlist of b481028 ("committed seed and 3 of 3 others meet timing"), `runs/pnr/full_pnr_6.md` |
+| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock | `make release` at 9a986fd |
+| Clock crossings in the routed design | 2,304 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 9a986fd |
+| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-b481028-s1, `doc/io_budget.rst`, `doc/sram_budget.rst` |
+| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 9a986fd |
+| Size | 58,589 logic cells (70%) and 46,499 flip-flops (55%) placed at b481028, 1,086 control sets, at the project's placeability aim of about 70%; the flattened synthesis at efa6697 has 54,235 LUT4 (65%) and 46,707 flip-flops (56%) | `make release` at 9a986fd, `runs/pnr/full_pnr_6.md`, `doc/units.rst` |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make release` at 9a986fd (2,437 s), `runs/tb/fullsize.md` |
+| Bit-exact model against double precision | 52.10 to 56.15 dB PSNR on every test view at full size (bar 45 dB), the four views added for the race included; the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at c278d28, `runs/model/quality.txt` |
+| Lane and display race on the test views inside the supported range, all but two | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. The range bounds a strip by the requirements' 320 MB/s (18,963 words) and a lane's part of it by its fill port (15,059 words). `corner_fold`, `lost_camera`, `event_lead` and `sweep` frames 2 to 7 meet the bar; `one_lane` and `one_lane_s0` do not (see "Open"). `model-test` checks the lane term (`lane_heavy`) and the lower bound of 11 lines on `EVENT_LEAD` (`event_lead`, `event_lead_short`), each seen failing on a bad input | `make model-full` at c278d28, `runs/model/race.txt`, `make model-test`, specification "Supported view range" |
 | RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` through `.ci/run` at efa6697 |
-| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 268381c |
+| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 9a986fd |
 | Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words over 26,000 tiles; `cache-test` checks every victim way and urgent flag against the specification's rules; 13 of 13 planted faults caught by `make server-faults` (one slows the pick by a cycle a tile) | `make test` at efa6697, `make server-faults` at 033bc30 |
-| Protocol models | fill protocol 3.2 M states, lookup pipeline 0.95 M states with the rotation memory of each set written from the tag write stage; liveness proved, every planted protocol fault found | `make cache-model` at 2d207e9; `make release` at 268381c (3,197,860 and 945,376 states) |
+| Protocol models | fill protocol 3.2 M states, lookup pipeline 0.95 M states with the rotation memory of each set written from the tag write stage; liveness proved, every planted protocol fault found | `make cache-model` at 2d207e9; `make release` at 9a986fd |
 | Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in `make test` at efa6697, `runs/mutants.md` |
 | Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at efa6697, `doc/pins.rst` |
-| Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test` and `make tb` at efa6697 |
-| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the 11 modes the netlist uses: 14 passed, 0 failed, 11 frames bit for bit, the same with random data on the 62,239 same-edge collisions; a planted stuck bit fails it, and the read data of every same-edge block RAM collision is shown unused (frame_setup register files behind yosys's bypass, tile cache banks read only for pinned, filled slots) | `make release` at 268381c, `runs/tb/gate_smoke.md` |
+| Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; `UNDERFLOW_COUNT` adds every fill strip of a frame, 540 at 1080 lines; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at b481028 |
+| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the 11 modes the netlist uses: 14 passed, 0 failed, 11 frames bit for bit, the same with random data on the 62,239 same-edge collisions; a planted stuck bit fails it, and the read data of every same-edge block RAM collision is shown unused (frame_setup register files behind yosys's bypass, tile cache banks read only for pinned, filled slots) | `make release` at 9a986fd, `runs/tb/gate_smoke.md` |
 | SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures | `make sram-test` and `make tb` at efa6697 |
 | Kept copies | control copies serve groups of loads, each with a simulation check that stops the run if it differs from its original | `make front-test` and `make tb` at efa6697 |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 268381c |
-| Line coverage | 96.8% of RTL lines (7,363 of 7,608, bar 90%) | `make release` at 268381c, `runs/tb/coverage.md` |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 9a986fd |
+| Line coverage | 96.8% of RTL lines (7,363 of 7,606, bar 90%) | `make release` at 9a986fd, `runs/tb/coverage.md` |
 | Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, at efa6697) | - |
 | Units out of context at one third above their clocks | every unit, see the table below | `runs/ooc/`, each file names its run |
 
@@ -100,8 +101,9 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Taken on the requirements' 70% efficiency instead (65.6 Mword/s, 15,550 words a strip, below the range's 18,963), `sweep` frames 2 and 3, inside the range, lose 28 and 5 lane-strips. `make model-full` records that run and does not fail on it. Release 1.0's `model-full` step failed on these frames under the earlier bar. | `runs/model/race.txt`, design review W13 |
-| Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896) and `overview` (60,016, floor 36,108 above every SRAM cycle) show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean and `overview` loses 82 of 540 lane-strips. | specification "Beyond the range" |
+| Views inside the range that read in one lane | `one_lane` (`bev_far` at 6.7 cm a pixel) and `one_lane_s0` lose 5 and 6 lane-strips at the bar, all in lane 0, so `make model-full` fails (11 late lane-strips inside the range). A lane with the read queue to itself reads 47 to 54 Mword/s, not the 63.5 of its fill port, because within a strip the port's time and the two-cycle pixel pace add up. In a traced copy of the race model a fill port of two words a cycle in lanes 0 and 1 clears both views with no view worse; it is not built. | `runs/model/record.md`, design review W35 |
+| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). Taken on the requirements' 70% efficiency (65.6 Mword/s, 15,550 words a strip, below the range's 18,963), `sweep` frames 2 and 3 lose 28 and 5 lane-strips, 45 late inside the range with the two views above. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
+| Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896, 22,640 in lane 0), `lane_heavy` (15,808 in lane 0) and `overview` (60,016, floor 36,108 above every SRAM cycle) show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean and `overview` loses 82 of 540 lane-strips. | specification "Beyond the range" |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
 | Floorplan headroom | The shared units' regions hold exactly today's hard blocks, so one more capture EBR (the field upgrade allows capture a tenth more) makes the planner refuse the design before placement (W24). The SRAM side has no region (W23). | `runs/pnr/floorplan.md`, `doc/floorplan.rst` |
 | Size against the requirements' table | 189 EBRs (90%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,034 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |

@@ -409,6 +409,34 @@ changed one thing at a time (`svm_race --strip-lines 8 OPTIONS`):
 
 Alone, only the lane's own pace clears them. A far deeper decoupling of C2
 from its fills (64 miss slots, 256 samples ahead of C2 and 512 parked)
-comes close, so the two-cycle pixel pace of `ray_gen` and the waits for
-fills that it does not hide are what remains. We did not trace it cycle by
-cycle, and no design change was made for it.
+comes close.
+
+We then traced lane 0 in a copy of the race model at e4f08c3 with a counter
+for every cycle (not committed; without its new options the copy gives the
+same results as the model on every view).
+
+| Lane 0 of `one_lane_s0` (lane cycles) | Strip 0 | Strip 1 |
+|---|---|---|
+| Samples without a miss, 1 cycle in C2 | 3,215 | 2,284 |
+| Samples with misses, k + 3 cycles | 2,646 | 2,700 |
+| Waits for a free miss slot, set by the fill port | 8,877 | 9,293 |
+| The same, set by the read queue or latencies | 35 | 26 |
+| C2 empty, waiting for the pixel pace | 2,777 | 1,867 |
+| Strip change, tail | 30 | 4 |
+| Total (strip 1 dropped) | 17,580 | 16,174 |
+
+Columns 0 to 127 of strip 0 hold 705 of its 771 tiles and run at the fill
+port's rate (11,897 cycles), and columns 128 to 479 run at the pixel pace
+while the port is idle (5,652 cycles). The two add up. Overlapping them
+would need about 330 tiles in flight, and in the copy it took 256 miss
+slots, 4,096 samples ahead of C2 and 4,096 parked to clear both views. A
+k + 1 allocation rule or zero latencies change nothing. A fill port of two
+words a cycle (16 words in 9 cycles) in lanes 0 and 1 brings both views to
+0 late lane-strips in the copy, and `lane_heavy` from 7 to 0, `bev_far`
+from 25 to 21 and `event_lead_short` from 4 to 0, with no view worse at
+the bar. The same port in all four lanes loses one more lane-strip on
+`bev_rear`, and the two-lane port loses one more on `sweep` frames 2 and 3
+at 65.6 Mword/s. We estimate the two-lane port at 2 EBRs and about a
+hundred logic cells a lane. It is not built, no synthesis was run for it,
+and the lane term and the `EVENT_LEAD` bound would have to be derived again
+with it.
