@@ -539,7 +539,7 @@ each covering test was last run and what it showed.
        the race. More miss slots, a deeper queue ahead of C2, more parked
        samples or faster reads do not, and all three made far deeper at
        once leave 0 and 2. A traced copy of the race model shows the fill
-       port's time and the pixel pace adding up within a strip, and a
-       two-word fill port in lanes 0 and 1 clears both views there. It is
-       not built.
+       port's time and the pixel pace adding up within a strip. A two-word
+       fill port in lanes 0 and 1 clears both views in the race
+       (``--fill-words 2 2 1 1``). It is not built.
      - ``make model-full`` (fails on both views, ``runs/model/race.txt``).

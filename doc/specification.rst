@@ -1878,12 +1878,13 @@ model with cycle counters (e4f08c3, not committed) shows why. On strip 0 of
 the fill port's rate, and columns 128 to 479 run at the pixel pace while the
 port is idle. The strip takes the sum of the two, 11,897 + 5,652 + 30 =
 17,580 lane cycles against 16,000, and overlapping them would need about 330
-tiles in flight. In the same copy a fill port of two words a cycle in lanes
-0 and 1 (16 words in 9 cycles) brings both views to 0 late lane-strips and
-no test view gets worse at the bar. It is not built, and the lane term of
-the range and the bound on ``EVENT_LEAD``, which assume that the port alone
-sets a lane's time, would have to be derived again with it. The two views
-are listed misses, and ``make model-full`` fails on them.
+tiles in flight. A fill port of two words a cycle in lanes 0 and 1 (16 words
+in 9 cycles, ``svm_race --fill-words 2 2 1 1``) brings both views to 0 late
+lane-strips, and no test view gets worse at the bar (191 late lane-strips
+over the test views against 213). It is not built, and the lane term of the
+range and the bound on ``EVENT_LEAD``, which assume that the port alone sets
+a lane's time, would have to be derived again with it. The two views are
+listed misses, and ``make model-full`` fails on them.
 
 With the requirements' 70% efficiency the margin would leave 15,550 words a
 strip, below the range itself, and a view between the two figures would

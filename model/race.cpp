@@ -80,7 +80,7 @@ struct LaneState {
   std::deque<double> entries;  // C2 entries of the samples still counted against the queue
   int allocations = 0;       // its allocations so far
   double now = 0;            // next event of this lane
-  double fill_port_free = 0;  // the lane writes one fill word a cycle
+  double fill_port_free = 0;  // the lane writes fill_words words a cycle and a header cycle a tile
   std::vector<int> slots;     // fills held by the busy miss slots
 
   // Fills in allocation order. A fill's time is known once the read queue has
@@ -365,7 +365,8 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       ReadRequest request = read_queue[pick].front();
       read_queue[pick].pop_front();
       server_free = start + tile_size * word_time;
-      double done = std::max(server_free + cache.fill_latency * cycle, lane.fill_port_free + (tile_size + 1) * cycle);
+      int port_cycles = (tile_size + cache.fill_words[pick] - 1) / cache.fill_words[pick] + 1;
+      double done = std::max(server_free + cache.fill_latency * cycle, lane.fill_port_free + port_cycles * cycle);
       lane.fill_port_free = done;
       lane.fill_done[request.fill] = done;
       resolve_pops(lane);

@@ -1,4 +1,5 @@
 // Runs the lane and display race on test cases and prints the per-case summary
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
@@ -41,6 +42,8 @@ int main(int argc, char** argv) {
     else if (arg == "--parked") cache.parked_samples = number();
     else if (arg == "--front-queue") cache.front_queue = number();
     else if (arg == "--pixel-cycles") clocks.pixel_cycles = number();
+    else if (arg == "--fill-words")
+      for (int& words : cache.fill_words) words = std::max(1, number());
     else if (arg == "--class-rotation") cache.set_rotation = false;
     else if (arg == "--drop-passed") cache.drop_shown = false;
     else if (arg == "--no-urgent-level") cache.urgent_level = false;
@@ -67,7 +70,7 @@ int main(int argc, char** argv) {
       size.v_active = number();
     } else if (!arg.empty() && arg[0] == '-') {
       std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N]\n"
-                           "                [--front-queue N] [--pixel-cycles N]\n"
+                           "                [--front-queue N] [--pixel-cycles N] [--fill-words W0 W1 W2 W3]\n"
                            "                [--read-order arrival|round-robin|urgent|strip] [--class-rotation] [--drop-passed]\n"
                            "                [--no-urgent-level]\n"
                            "                [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"

@@ -101,7 +101,7 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Views inside the range that read in one lane | `one_lane` (`bev_far` at 6.7 cm a pixel) and `one_lane_s0` lose 5 and 6 lane-strips at the bar, all in lane 0, so `make model-full` fails (11 late lane-strips inside the range). A lane with the read queue to itself reads 47 to 54 Mword/s, not the 63.5 of its fill port, because within a strip the port's time and the two-cycle pixel pace add up. In a traced copy of the race model a fill port of two words a cycle in lanes 0 and 1 clears both views with no view worse; it is not built. | `runs/model/record.md`, design review W35 |
+| Views inside the range that read in one lane | `one_lane` (`bev_far` at 6.7 cm a pixel) and `one_lane_s0` lose 5 and 6 lane-strips at the bar, all in lane 0, so `make model-full` fails (11 late lane-strips inside the range). A lane with the read queue to itself reads 47 to 54 Mword/s, not the 63.5 of its fill port, because within a strip the port's time and the two-cycle pixel pace add up. In the race model a fill port of two words a cycle in lanes 0 and 1 (`--fill-words 2 2 1 1`) clears both views with no view worse; it is not built. | `runs/model/record.md`, design review W35 |
 | Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). Taken on the requirements' 70% efficiency (65.6 Mword/s, 15,550 words a strip, below the range's 18,963), `sweep` frames 2 and 3 lose 28 and 5 lane-strips, 45 late inside the range with the two views above. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
 | Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896, 22,640 in lane 0), `lane_heavy` (15,808 in lane 0) and `overview` (60,016, floor 36,108 above every SRAM cycle) show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean and `overview` loses 82 of 540 lane-strips. | specification "Beyond the range" |
 | warp_clk margin | The committed seed meets warp_clk with 1.2% to spare (91.11 MHz, 0.135 ns), where the netlist before the 11-bit underflow count had 9.7%. The worst path on seeds 1, 2 and 4 runs from `ray_gen`'s strip decision to its setup unit's operand register, 7.8 to 9.0 ns of it routing, and is the first to register if the margin is needed. | `runs/pnr/full_pnr_6.md` |

@@ -430,13 +430,25 @@ port's rate (11,897 cycles), and columns 128 to 479 run at the pixel pace
 while the port is idle (5,652 cycles). The two add up. Overlapping them
 would need about 330 tiles in flight, and in the copy it took 256 miss
 slots, 4,096 samples ahead of C2 and 4,096 parked to clear both views. A
-k + 1 allocation rule or zero latencies change nothing. A fill port of two
-words a cycle (16 words in 9 cycles) in lanes 0 and 1 brings both views to
-0 late lane-strips in the copy, and `lane_heavy` from 7 to 0, `bev_far`
-from 25 to 21 and `event_lead_short` from 4 to 0, with no view worse at
-the bar. The same port in all four lanes loses one more lane-strip on
-`bev_rear`, and the two-lane port loses one more on `sweep` frames 2 and 3
-at 65.6 Mword/s. We estimate the two-lane port at 2 EBRs and about a
-hundred logic cells a lane. It is not built, no synthesis was run for it,
-and the lane term and the `EVENT_LEAD` bound would have to be derived again
-with it.
+k + 1 allocation rule or zero latencies change nothing.
+
+A fill port of two words a cycle (16 words in 9 cycles) is now an option
+of the race model, `--fill-words W0 W1 W2 W3` for the four lanes. Late
+lane-strips at the bar (`svm_race --strip-lines 8`, all test views):
+
+| View | As built | `--fill-words 2 2 1 1` | `--fill-words 2 2 2 2` |
+|---|---|---|---|
+| `one_lane`, `one_lane_s0` | 5, 6 | 0, 0 | 0, 0 |
+| `lane_heavy` | 7 | 0 | 0 |
+| `event_lead_short` | 4 | 0 | 0 |
+| `bev_rear`, `sweep` 0 | 21 | 21 | 22 |
+| `bev_far` | 25 | 21 | 21 |
+| `overview` | 128 | 128 | 126 |
+| All but `event_lead_short` | 213 | 191 | 191 |
+
+With the port in lanes 0 and 1 no view gets worse and none inside the range
+is late. At 65.6 Mword/s it leaves 47 late lane-strips inside the range
+(`sweep` 2 and 3 at 29 and 6, `one_lane` 6, `one_lane_s0` 5), and at 111.1
+Mword/s none. We estimate it at 2 EBRs and about a hundred logic cells a
+lane. It is not built, no synthesis was run for it, and the lane term and
+the `EVENT_LEAD` bound would have to be derived again with it.
