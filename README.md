@@ -119,4 +119,4 @@ hold check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
-home folder) is given with the commit it ran on: 23 passed, 0 failed in 17 min 8 s at d4616f5.
+home folder) is given with the commit it ran on: 23 passed, 0 failed in 16 min 4 s at 15f71ef.
