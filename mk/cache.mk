@@ -12,20 +12,25 @@ cache-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/svm_pkg.sv rtl/tile_cache.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/svm_pkg.sv rtl/tile_server.sv rtl/fifo_bridge.sv --top-module tile_server
 
-# the testbench runs with two lanes for three seeds and with four lanes for one
+# Builds are named by lane count, with _single for no paired lane. Two lanes
+# run three seeds with the package's pairing (both paired) and one with none,
+# and four lanes mix both.
+CACHE_RUNS := 2:1 2:2 2:3 2_single:1 4:4
+
 $(CACHE_BUILD)/tb%/Vtb_tile_cache: $(CACHE_RTL) $(CACHE_TB)
 	mkdir -p $(CACHE_BUILD)
-	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -GLANES=$* \
+	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -GLANES=$(firstword $(subst _, ,$*)) $(if $(findstring _single,$*),-GPAIR_LANES=4\'b0000) \
 	  --top-module tb_tile_cache -Mdir $(CACHE_BUILD)/tb$* $(CACHE_RTL) $(CACHE_TB) > $(CACHE_BUILD)/tb$*_build.log 2>&1 \
 	  || { tail -30 $(CACHE_BUILD)/tb$*_build.log; exit 1; }
 
-cache-test: cache-lint $(CACHE_BUILD)/tb2/Vtb_tile_cache $(CACHE_BUILD)/tb4/Vtb_tile_cache
-	for run in 2:1 2:2 2:3 4:4; do \
-	  lanes=$${run%:*}; seed=$${run#*:}; log=$(CACHE_BUILD)/tb_lanes$${lanes}_seed$$seed.log; \
-	  timeout 120 $(CACHE_BUILD)/tb$$lanes/Vtb_tile_cache +seed=$$seed > $$log 2>&1; rc=$$?; \
-	  grep -v '^- ' $$log | tail -22; \
-	  test $$rc -eq 0 || { echo "cache-test: $$lanes lanes, seed $$seed failed ($$rc)"; exit 1; }; \
-	  grep -q '^PASS' $$log || { echo "cache-test: $$lanes lanes, seed $$seed gave no verdict"; exit 1; }; \
+cache-test: cache-lint $(foreach run,$(CACHE_RUNS),$(CACHE_BUILD)/tb$(firstword $(subst :, ,$(run)))/Vtb_tile_cache)
+	for run in $(CACHE_RUNS); do \
+	  build=$${run%:*}; seed=$${run#*:}; log=$(CACHE_BUILD)/tb_lanes$${build}_seed$$seed.log; \
+	  timeout 120 $(CACHE_BUILD)/tb$$build/Vtb_tile_cache +seed=$$seed > $$log 2>&1; rc=$$?; \
+	  grep -v '^- ' $$log | tail -26; \
+	  test $$rc -eq 0 || { echo "cache-test: build tb$$build, seed $$seed failed ($$rc)"; exit 1; }; \
+	  grep -q '^PASS' $$log || { echo "cache-test: build tb$$build, seed $$seed gave no verdict"; exit 1; }; \
 	done
 
 # Murphi models: each must pass, and each planted fault must be caught

@@ -6,21 +6,27 @@ TEST_TARGETS += server-test
 
 .PHONY: server-test
 
-$(SERVER_BUILD)/Vtb_tile_server: $(SERVER_RTL) tb/unit/server/tb_tile_server.sv
-	mkdir -p $(SERVER_BUILD)
+# default keeps the package's pairing, and pairsNNNN sets PAIR_LANES (lane 3 first)
+$(SERVER_BUILD)/%/Vtb_tile_server: $(SERVER_RTL) tb/unit/server/tb_tile_server.sv
+	mkdir -p $(@D)
 	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tile_server \
-	  -Mdir $(SERVER_BUILD)/obj $(SERVER_RTL) tb/unit/server/tb_tile_server.sv > $(SERVER_BUILD)/build.log 2>&1 \
-	  || { tail -30 $(SERVER_BUILD)/build.log; exit 1; }
-	cp $(SERVER_BUILD)/obj/Vtb_tile_server $@
+	  $(if $(filter pairs%,$*),-GPAIR_LANES=4\'b$(patsubst pairs%,%,$*)) \
+	  -Mdir $(@D)/obj $(SERVER_RTL) tb/unit/server/tb_tile_server.sv > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+	cp $(@D)/obj/Vtb_tile_server $@
 
-# two read latencies, the pingpong figure and a short one
-server-test: $(SERVER_BUILD)/Vtb_tile_server
-	for run in 1:10 2:3; do \
-	  seed=$${run%:*}; latency=$${run#*:}; log=$(SERVER_BUILD)/seed$$seed.log; \
-	  timeout 300 $(SERVER_BUILD)/Vtb_tile_server +seed=$$seed +latency=$$latency > $$log 2>&1; rc=$$?; \
-	  tail -30 $$log; \
-	  test $$rc -eq 0 || { echo "server-test: seed $$seed failed ($$rc)"; exit 1; }; \
-	  grep -q '^PASS tile_server' $$log || { echo "server-test: seed $$seed gave no summary"; exit 1; }; \
+# The package's pairing at two read latencies, the pingpong figure and a short
+# one, then two complementary pairings, so that every lane runs both ways.
+SERVER_RUNS := default:1:10 default:2:3 pairs0101:3:10 pairs1010:4:3
+
+server-test: $(foreach run,$(SERVER_RUNS),$(SERVER_BUILD)/$(firstword $(subst :, ,$(run)))/Vtb_tile_server)
+	for run in $(SERVER_RUNS); do \
+	  build=$${run%%:*}; rest=$${run#*:}; seed=$${rest%:*}; latency=$${rest#*:}; \
+	  log=$(SERVER_BUILD)/$$build/seed$$seed.log; \
+	  timeout 300 $(SERVER_BUILD)/$$build/Vtb_tile_server +seed=$$seed +latency=$$latency > $$log 2>&1; rc=$$?; \
+	  tail -32 $$log; \
+	  test $$rc -eq 0 || { echo "server-test: $$build, seed $$seed failed ($$rc)"; exit 1; }; \
+	  grep -q '^PASS tile_server' $$log || { echo "server-test: $$build, seed $$seed gave no summary"; exit 1; }; \
 	done
 
 # Planted faults, outside CI: each copy of the RTL must fail its testbench

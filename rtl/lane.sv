@@ -33,7 +33,7 @@ module lane
   output logic [35:0] req_wr_data,
   input  logic        req_full,
   output logic        fill_rd_en,
-  input  logic [35:0] fill_rd_data,
+  input  logic [71:0] fill_rd_data,
   input  logic        fill_empty,
 
   output logic        ring_we,
@@ -186,7 +186,7 @@ module lane
     .out_valid(proj_valid), .out_ready(proj_ready), .out_sample(projected)
   );
 
-  tile_cache cache (
+  tile_cache #(.FILL_PAIR(FILL_PAIR_LANES[LANE])) cache (
     .clk, .por_n, .rst_n,
     .frame_start(start_cache_q), .frame_tag(frame_tag_q), .cam_valid(cam_valid_q),
     .need_known, .need_strip,

@@ -410,7 +410,8 @@ module svm_top
   );
 
   logic [3:0]       req_empty, req_rd_en, fill_wr_en, fill_full;
-  logic [3:0][35:0] req_data, fill_data;
+  logic [3:0][35:0] req_data;
+  logic [3:0][71:0] fill_data;
   logic [3:0]       urgent_sram;
 
   tile_server tile_server (
@@ -477,7 +478,8 @@ module svm_top
   logic [3:0]             done_send, done_busy, done_valid;
   strip_msg_t [3:0]       done_warp, done_pix;
   logic [3:0]             req_wr_en, req_full, fill_rd_en, fill_empty;
-  logic [3:0][35:0]       req_wr_data, fill_rd_data;
+  logic [3:0][35:0]       req_wr_data;
+  logic [3:0][71:0]       fill_rd_data;
   logic [3:0]             ring_we;
   logic [3:0][13:0]       ring_addr;
   logic [3:0][23:0]       ring_data;
@@ -531,18 +533,30 @@ module svm_top
       .rd_empty (req_empty[k])
     );
 
-    cdc_fifo #(.WIDTH(36), .ADDR_BITS(9)) fill_fifo (
+    // a paired lane's entries hold two words, the others' one (bits 71:36 zero)
+    localparam int FILL_WIDTH = FILL_PAIR_LANES[k] ? 72 : 36;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [71:0] fill_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    cdc_fifo #(.WIDTH(FILL_WIDTH), .ADDR_BITS(9)) fill_fifo (
       .wr_clk   (sram_clk),
       .wr_rst_n (sram_rst_n),
       .wr_en    (fill_wr_en[k]),
-      .wr_data  (fill_data[k]),
+      .wr_data  (fill_entry[FILL_WIDTH-1:0]),
       .wr_full  (fill_full[k]),
       .rd_clk   (warp_clk),
       .rd_rst_n (warp_rst_n),
       .rd_en    (fill_rd_en[k]),
-      .rd_data  (fill_rd_data[k]),
+      .rd_data  (fill_rd_data[k][FILL_WIDTH-1:0]),
       .rd_empty (fill_empty[k])
     );
+
+    assign fill_entry = fill_data[k];
+    if (FILL_WIDTH < 72) begin : g_fill_narrow
+      assign fill_rd_data[k][71:FILL_WIDTH] = '0;
+    end
 
     cdc_handshake #(.WIDTH($bits(strip_msg_t))) need_crossing (
       .src_clk   (pix_clk),

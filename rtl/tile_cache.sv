@@ -9,7 +9,11 @@
 // pending write as well as the tag memories.
 module tile_cache
   import svm_pkg::*;
-(
+#(
+  // With FILL_PAIR set, a fill FIFO entry holds two data words (bits 35:0 and
+  // 71:36) and the port writes both into the two banks of their line parity.
+  parameter bit FILL_PAIR = 1'b0
+) (
   input  logic         clk,
   input  logic         por_n,
   input  logic         rst_n,
@@ -32,7 +36,7 @@ module tile_cache
   input  logic         req_full,
 
   output logic         fill_rd_en,
-  input  logic [35:0]  fill_rd_data,
+  input  logic [71:0]  fill_rd_data,
   input  logic         fill_empty,
 
   output logic         stall,
@@ -467,12 +471,15 @@ module tile_cache
   always_ff @(posedge clk)
     if (enter) park[wr_ptr[FIFO_BITS-1:0]] <= enter_entry;
 
-  // fill port
+  // fill port: a header, then the 16 words of the tile one or two a cycle
+  localparam logic [3:0] FILL_STEP = FILL_PAIR ? 4'd2 : 4'd1;
+  localparam logic [3:0] FILL_LAST = 4'd0 - FILL_STEP;
+
   typedef enum logic [1:0] {FILL_IDLE, FILL_RECEIVE, FILL_DROP} fill_state_t;
 
   fill_state_t fill_state;
   logic        fill_q;
-  logic [35:0] fill_word;
+  logic [71:0] fill_word;
   logic [2:0]  fill_id;
   slot_t       fill_slot;
   logic [3:0]  fill_count;
@@ -481,7 +488,7 @@ module tile_cache
   assign fill_rd_en   = !fill_empty;
   assign restart_seen = fill_q && fill_word[35:34] == 2'b11;
   assign fill_write   = fill_q && fill_state == FILL_RECEIVE && !fill_word[35];
-  assign fill_done    = fill_write && fill_count == 4'd15 && !frame_start;
+  assign fill_done    = fill_write && fill_count == FILL_LAST && !frame_start;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fill_q <= 1'b0;
@@ -507,8 +514,8 @@ module tile_cache
           fill_state <= FILL_DROP;
         end
       end else if (fill_write) begin
-        fill_count <= fill_count + 1'b1;
-        if (fill_count == 4'd15) fill_state <= FILL_IDLE;
+        fill_count <= fill_count + FILL_STEP;
+        if (fill_count == FILL_LAST) fill_state <= FILL_IDLE;
       end
     end
 
@@ -585,6 +592,9 @@ module tile_cache
 
   // Data banks, word k of a tile is line k/4, word column k%4. A slot being
   // filled is pinned, so the head never uses a read that meets a fill write.
+  // The two words of a pair (k even and k + 1) share a line and differ in
+  // word-column parity, so they go to the two banks of that line parity at
+  // the same address.
   logic [BANKS-1:0][31:0] bank_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : data_bank
@@ -592,8 +602,8 @@ module tile_cache
     logic [31:0] memory [2 ** 11];
 
     always_ff @(posedge clk)
-      if (fill_write && fill_count[2] == b[1] && fill_count[0] == b[0])
-        memory[{fill_slot, fill_count[3], fill_count[1]}] <= fill_word[31:0];
+      if (fill_write && fill_count[2] == b[1] && (FILL_PAIR || fill_count[0] == b[0]))
+        memory[{fill_slot, fill_count[3], fill_count[1]}] <= (FILL_PAIR && b[0]) ? fill_word[67:36] : fill_word[31:0];
 
     always_ff @(posedge clk)
       bank_data[b] <= memory[b2_address[b]];
@@ -687,6 +697,6 @@ module tile_cache
 
   // frame_tag is not needed here: the epoch also steps on resets
   logic unused;
-  assign unused = ^{frame_tag, fill_word[33:32], fill_word[24:0]};
+  assign unused = ^{frame_tag, fill_word[71:68], fill_word[67:36], fill_word[33:32], fill_word[24:0]};
 
 endmodule

@@ -6,10 +6,15 @@
 // room while a fill FIFO is full. After its own reset the server first writes
 // a restart word to every lane, which makes the lanes re-send what was lost.
 // The lane FIFOs can be far away, so every signal to and from them starts and
-// ends at a register here (see fifo_bridge for the request side).
+// ends at a register here (see fifo_bridge for the request side). A lane in
+// PAIR_LANES takes its data words two to an entry, word k (even) in bits 35:0
+// and word k + 1 in bits 71:36; its headers and restart words are entries of
+// their own with bits 71:36 zero, as are all entries of the other lanes.
 module tile_server
   import svm_pkg::*;
-(
+#(
+  parameter logic [3:0] PAIR_LANES = FILL_PAIR_LANES
+) (
   input  logic              clk,
   input  logic              por_n,
   input  logic              rst_n,
@@ -20,7 +25,7 @@ module tile_server
   input  logic [3:0]        lane_urgent,
 
   output logic [3:0]        fill_wr_en,
-  output logic [3:0][35:0]  fill_data,
+  output logic [3:0][71:0]  fill_data,
   input  logic [3:0]        fill_full,
 
   output logic              rd_req,
@@ -209,15 +214,31 @@ module tile_server
       out_word = {1'b0, response[response_rd[QUEUE_BITS-1:0]][32], 2'b00,
                   response[response_rd[QUEUE_BITS-1:0]][31:0]};
 
+  // The words of a tile leave the queue together, header first, so one
+  // parity flag pairs them: an even word waits in pair_low for the odd one.
+  logic        pair_odd;
+  logic [35:0] pair_low;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)         pair_odd <= 1'b0;
+    else if (out_write) pair_odd <= !head.header && !pair_odd;
+
+  // loads on every cycle until it holds a word, which keeps out_write off its enable
+  always_ff @(posedge clk)
+    if (!pair_odd) pair_low <= out_word;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fill_wr_en <= '0;
     else
       for (int l = 0; l < 4; l++)
-        fill_wr_en[l] <= restart_write[l] || (out_write && head.lane == 2'(l));
+        fill_wr_en[l] <= restart_write[l] ||
+                         (out_write && head.lane == 2'(l) && (!PAIR_LANES[l] || head.header || pair_odd));
 
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++)
-      fill_data[l] <= restart_write[l] ? {FILL_RESTART, 34'd0} : out_word;
+      if (restart_write[l])                      fill_data[l] <= {36'd0, FILL_RESTART, 34'd0};
+      else if (PAIR_LANES[l] && !head.header)    fill_data[l] <= {out_word, pair_low};
+      else                                       fill_data[l] <= {36'd0, out_word};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -26,7 +26,7 @@ FAULTS = {
     "server_header_slot": (
         "tile_server.sv",
         "out_word = {FILL_HEADER, 2'b00, head.epoch, head.id, 25'd0};",
-        "out_word = {FILL_HEADER, 2'b00, head.epoch, 3'(head.id + 3'd1), 25'd0};", 1, "fill word"),
+        "out_word = {FILL_HEADER, 2'b00, head.epoch, 3'(head.id + 3'd1), 25'd0};", 1, "fill entry"),
     "server_row_stride": (
         "tile_server.sv",
         "line_base <= line_base + 21'(ROW_STRIDE);",
@@ -39,6 +39,26 @@ FAULTS = {
         "tile_server.sv",
         "pick_valid_q <= pick_valid && !(!busy && pick_valid_q);",
         "pick_valid_q <= pick_valid && !busy && !pick_valid_q;", 1, "FAIL throughput"),
+    "server_pair_even_alone": (
+        "tile_server.sv",
+        "(!PAIR_LANES[l] || head.header || pair_odd)",
+        "(!PAIR_LANES[l] || head.header || 1'b1)", 1, "fill of more than 8 data entries"),
+    "server_pair_halves_swapped": (
+        "tile_server.sv",
+        "fill_data[l] <= {out_word, pair_low};",
+        "fill_data[l] <= {pair_low, out_word};", 1, "swapped"),
+    "server_pair_parity_kept_at_header": (
+        "tile_server.sv",
+        "pair_odd <= !head.header && !pair_odd;",
+        "pair_odd <= !pair_odd;", 1, "pairs out of step"),
+    "server_pair_even_parity_bit": (
+        "tile_server.sv",
+        "pair_low <= out_word;",
+        "pair_low <= {out_word[35], 1'b0, out_word[33:0]};", 1, "parity bit of word"),
+    "server_single_upper_half": (
+        "tile_server.sv",
+        "else                                       fill_data[l] <= {36'd0, out_word};",
+        "else                                       fill_data[l] <= {out_word, out_word};", 1, "bits 71:36 of a"),
     "cache_urgent_off_by_one": (
         "tile_cache.sv",
         "{1'b0, need_strip} + 9'd1",
@@ -55,6 +75,14 @@ FAULTS = {
         "tile_cache.sv",
         "if (sweeping || (pend_valid && pend_class == 2'(k)))",
         "if (sweeping)", 1, "victim way"),
+    "cache_pair_banks_crossed": (
+        "tile_cache.sv",
+        "(FILL_PAIR && b[0]) ? fill_word[67:36] : fill_word[31:0]",
+        "(FILL_PAIR && !b[0]) ? fill_word[67:36] : fill_word[31:0]", 1, "taps wrong"),
+    "cache_pair_freed_early": (
+        "tile_cache.sv",
+        "assign fill_done    = fill_write && fill_count == FILL_LAST && !frame_start;",
+        "assign fill_done    = fill_write && fill_count == FILL_LAST - FILL_STEP && !frame_start;", 1, "taps wrong"),
     "cache_highest_invalid_way": (
         "tile_cache.sv",
         "for (int w = WAYS - 1; w >= 0; w--)\n        if (!c2_present[k][w]) begin",

@@ -1,6 +1,6 @@
 // tile_server alone, against a reference model of its pick rule and fill order
 `timescale 1ns / 1ps
-module tb_tile_server;
+module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LANES);
   import svm_pkg::*;
 
   localparam int TILES_MIN   = 20000;
@@ -11,14 +11,15 @@ module tb_tile_server;
   always #4.0 clk = !clk;
 
   logic [3:0]       req_empty = '1, req_rd_en, fill_wr_en, fill_full = '0, lane_urgent = '0;
-  logic [3:0][35:0] req_data = '0, fill_data;
+  logic [3:0][35:0] req_data = '0;
+  logic [3:0][71:0] fill_data;
   logic             rd_req, rsp_valid = 0, rsp_perr = 0;
   logic [20:0]      rd_addr;
   logic [31:0]      rsp_data = '0;
   logic             swap = 0;
   logic [7:0]       frame_no = 0;
 
-  tile_server dut (
+  tile_server #(.PAIR_LANES(PAIR_LANES)) dut (
     .clk, .por_n, .rst_n, .req_empty, .req_rd_en, .req_data, .lane_urgent,
     .fill_wr_en, .fill_data, .fill_full,
     .rd_req, .rd_addr, .rsp_valid, .rsp_data, .rsp_perr,
@@ -40,6 +41,18 @@ module tb_tile_server;
     return base + 21'((k / 4) * ROW_STRIDE + k % 4);
   endfunction
 
+  function automatic logic [35:0] fill_word(input logic [20:0] base, input int k);
+    logic [32:0] word;
+    word = memory_word(word_address(base, k));
+    return {1'b0, word[32], 2'b00, word[31:0]};
+  endfunction
+
+  // A paired lane takes words k and k + 1 (k even) in one entry, the others
+  // one word an entry. Headers and restart words are single in every lane.
+  function automatic int data_entries_per_fill(input int l);
+    return PAIR_LANES[l] ? 8 : 16;
+  endfunction
+
   // The pick rule. A head counts as urgent by its own flag or by its lane's
   // level. With no lane served since the reset, any candidate is allowed.
   typedef struct packed {
@@ -58,12 +71,20 @@ module tb_tile_server;
     return '0;
   endfunction
 
-  // model state
+  // model state, an expected entry's word is -1 for a header
+  typedef struct {
+    logic [71:0] entry;
+    int          word;
+  } entry_t;
+
   logic [35:0] fifo [4][$];
   logic [35:0] held [4][$];
-  logic [35:0] expected [4][$];
-  logic [35:0] received [4][$];
+  entry_t      expected [4][$];
+  logic [71:0] received [4][$];
   bit          restart_due [4];
+  bit          in_fill [4];
+  int          data_entries [4];
+  bit          resync [4];
   int          full_run [4];
   int          read_due [$];
   logic [20:0] read_address [$];
@@ -77,6 +98,7 @@ module tb_tile_server;
   int cycle = 0, errors = 0, tiles = 0, fills = 0, resets = 0, reads = 0;
   int contested = 0, all_four = 0, urgent_first = 0, alone = 0;
   int level_over_none = 0, level_with_flagged = 0;
+  int pair_entries = 0, single_entries = 0, parity_low = 0, parity_high = 0, parity_single = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -107,6 +129,9 @@ module tb_tile_server;
       expected[l].delete();
       received[l].delete();
       restart_due[l] = 1;
+      in_fill[l]      = 0;
+      data_entries[l] = 0;
+      resync[l]       = 0;
     end
     read_due.delete();
     read_address.delete();
@@ -151,16 +176,79 @@ module tb_tile_server;
     if (level_only(pick_heads, l, 0) && level_only(pick_heads_before, l, 0)) level_over_none++;
     if (level_only(pick_heads, l, 1) && level_only(pick_heads_before, l, 1)) level_with_flagged++;
 
-    expected[l].push_back({2'b10, 2'b00, held[l][0][35:32], held[l][0][31:29], 25'd0});
-    for (int k = 0; k < 16; k++) begin
-      logic [32:0] word;
-      word = memory_word(word_address(rd_addr, k));
-      expected[l].push_back({1'b0, word[32], 2'b00, word[31:0]});
-    end
+    expected[l].push_back('{{36'd0, 2'b10, 2'b00, held[l][0][35:32], held[l][0][31:29], 25'd0}, -1});
+    for (int k = 0; k < 16; k += PAIR_LANES[l] ? 2 : 1)
+      expected[l].push_back('{{PAIR_LANES[l] ? fill_word(rd_addr, k + 1) : 36'd0, fill_word(rd_addr, k)}, k});
     void'(held[l].pop_front());
     last_lane  = l;
     known_last = 1;
     tiles++;
+  endfunction
+
+  // Entry shape, checked before the contents. A paired fill has exactly 8 data
+  // entries, so an even word written alone shows as a ninth.
+  function automatic void check_shape(input int l, input logic [71:0] entry);
+    if (entry[35]) begin
+      if (in_fill[l] && data_entries[l] != data_entries_per_fill(l))
+        fail($sformatf("lane %0d: fill of %0d data entries, expected %0d", l, data_entries[l], data_entries_per_fill(l)));
+      in_fill[l]      = 1;
+      data_entries[l] = 0;
+    end else begin
+      data_entries[l]++;
+      if (data_entries[l] == data_entries_per_fill(l) + 1)
+        fail($sformatf("lane %0d: fill of more than %0d data entries", l, data_entries_per_fill(l)));
+    end
+    if ((entry[35] || !PAIR_LANES[l]) && entry[71:36] != '0)
+      fail($sformatf("lane %0d: bits 71:36 of a %s entry are %h, not zero", l,
+                     entry[35] ? "header" : "single", entry[71:36]));
+  endfunction
+
+  function automatic void mismatch(input int l, input logic [71:0] got, input entry_t want);
+    logic [71:0] difference;
+    difference = got ^ want.entry;
+    if (want.word >= 0 && PAIR_LANES[l] && got == {want.entry[35:0], want.entry[71:36]})
+      fail($sformatf("lane %0d: halves of words %0d and %0d swapped", l, want.word, want.word + 1));
+    else if (want.word >= 0 && PAIR_LANES[l] && got[71:36] == want.entry[35:0])
+      fail($sformatf("lane %0d: word %0d in bits 71:36, pairs out of step", l, want.word));
+    else if (want.word >= 0 && (difference == 72'd1 << 34 || difference == 72'd1 << 70))
+      fail($sformatf("lane %0d: parity bit of word %0d is %b", l, want.word + int'(difference[70]),
+                     difference[70] ? got[70] : got[34]));
+    else
+      fail($sformatf("lane %0d: fill entry %h, expected %h (%s)", l, got, want.entry,
+                     want.word < 0 ? "header" : $sformatf("word %0d", want.word)));
+  endfunction
+
+  // After a mismatch both sides skip to their next header, so that one fault
+  // gives one error a tile.
+  function automatic void compare_entries(input int l);
+    while (received[l].size() != 0 && expected[l].size() != 0) begin
+      logic [71:0] got;
+      entry_t      want;
+      got  = received[l][0];
+      want = expected[l][0];
+      if (resync[l] && !(got[35] && want.word < 0)) begin
+        if (!got[35]) void'(received[l].pop_front());
+        if (want.word >= 0) void'(expected[l].pop_front());
+        continue;
+      end
+      resync[l] = 0;
+      void'(received[l].pop_front());
+      void'(expected[l].pop_front());
+
+      if (got != want.entry) begin
+        mismatch(l, got, want);
+        resync[l] = 1;
+      end else if (want.word < 0) begin
+        fills++;
+      end else if (PAIR_LANES[l]) begin
+        pair_entries++;
+        parity_low  += int'(got[34]);
+        parity_high += int'(got[70]);
+      end else begin
+        single_entries++;
+        parity_single += int'(got[34]);
+      end
+    end
   endfunction
 
   // A level is held for tens to thousands of cycles, or redrawn in every
@@ -191,22 +279,18 @@ module tb_tile_server;
           if (full_run[l] > FULL_MARGIN - 2)
             fail($sformatf("lane %0d: fill write %0d cycles after full rose", l, full_run[l]));
           if (restart_due[l]) begin
-            if (fill_data[l] != {2'b11, 34'd0}) fail($sformatf("lane %0d: %h before the restart word", l, fill_data[l]));
+            if (fill_data[l] != {36'd0, 2'b11, 34'd0}) fail($sformatf("lane %0d: %h before the restart word", l, fill_data[l]));
             restart_due[l] = 0;
           end else if (fill_data[l][35:34] == 2'b11) begin
             fail($sformatf("lane %0d: second restart word", l));
           end else begin
+            check_shape(l, fill_data[l]);
             received[l].push_back(fill_data[l]);
           end
         end
-        while (received[l].size() != 0 && expected[l].size() != 0) begin
-          logic [35:0] got, want;
-          got  = received[l].pop_front();
-          want = expected[l].pop_front();
-          if (got != want) fail($sformatf("lane %0d: fill word %h, expected %h", l, got, want));
-          if (want[35:34] == 2'b10) fills++;
-        end
-        if (received[l].size() > 17) fail($sformatf("lane %0d: fill word %h with no tile started", l, received[l].pop_front()));
+        compare_entries(l);
+        if (received[l].size() > 1 + data_entries_per_fill(l))
+          fail($sformatf("lane %0d: fill entry %h with no tile started", l, received[l].pop_front()));
       end
 
       // A lane waits from the cycle its request leaves the FIFO model, and its
@@ -374,7 +458,7 @@ module tb_tile_server;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("latency=%d", latency)) latency = 10;
     void'($urandom(seed));
-    $display("tile_server: seed %0d, read latency %0d", seed, latency);
+    $display("tile_server: seed %0d, read latency %0d, paired lanes %b", seed, latency, PAIR_LANES);
 
     #20 por_n = 1;
     #40 @(negedge clk) rst_n = 1;
@@ -426,10 +510,16 @@ module tb_tile_server;
       fail("a pick case was never seen");
     if (level_over_none == 0 || level_with_flagged == 0)
       fail("a pick by level was never seen");
+    if (PAIR_LANES != '0 && (pair_entries == 0 || parity_low == 0 || parity_high == 0))
+      fail("a pair entry with a parity error in each half was never seen");
+    if (PAIR_LANES != '1 && (single_entries == 0 || parity_single == 0))
+      fail("a single entry with a parity error was never seen");
     $display("tiles %0d, fills checked %0d, resets %0d; picks with two or more lanes waiting %0d, four %0d, urgent over waiting %0d, one lane %0d",
              tiles, fills, resets, contested, all_four, urgent_first, alone);
     $display("picks of a lane urgent by level alone: over a lane with no urgency %0d, beside a flagged lane %0d",
              level_over_none, level_with_flagged);
+    $display("data entries: %0d pairs (parity errors %0d in bits 35:0, %0d in bits 71:36), %0d single (parity errors %0d)",
+             pair_entries, parity_low, parity_high, single_entries, parity_single);
     if (errors != 0) begin
       $display("FAIL tile_server: %0d errors", errors);
       $fatal(1);

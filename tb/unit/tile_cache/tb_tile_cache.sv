@@ -1,6 +1,9 @@
 // Two or four lanes' tile caches, their crossing FIFOs and the tile server on a bank model
 `timescale 1ns / 1ps
-module tb_tile_cache #(parameter int LANES = 2);
+module tb_tile_cache #(
+  parameter int         LANES      = 2,
+  parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LANES
+);
   import svm_pkg::*;
 
   localparam int LATENCY = 7;
@@ -38,7 +41,8 @@ module tb_tile_cache #(parameter int LANES = 2);
   logic [12:0]  rules_covered [LANES];
 
   logic [3:0]        req_empty, req_rd_en, fill_wr_en, fill_full;
-  logic [3:0][35:0]  req_data, fill_data;
+  logic [3:0][35:0]  req_data;
+  logic [3:0][71:0]  fill_data;
   logic [3:0]        lane_urgent, urgent_sram;
 
   logic        rd_req, rsp_valid, rsp_perr;
@@ -46,12 +50,14 @@ module tb_tile_cache #(parameter int LANES = 2);
   logic [31:0] rsp_data;
 
   logic [1:0] taps_read [LANES];
+  int         pair_entries [LANES], fill_entries [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     logic        req_wr_en, req_full, fill_rd_en, fill_empty;
-    logic [35:0] req_wr_data, fill_rd_data;
+    logic [35:0] req_wr_data;
+    logic [71:0] fill_rd_data, fill_entry;
 
-    tile_cache cache (
+    tile_cache #(.FILL_PAIR(PAIR_LANES[l])) cache (
       .clk(warp_clk), .por_n(warp_por_n), .rst_n(warp_rst_n),
       .frame_start, .frame_tag, .cam_valid, .need_known(need_known[l]), .need_strip(need_strip[l]),
       .in_valid(in_valid[l]), .in_ready(in_ready[l]), .in_sample(in_sample[l]),
@@ -77,10 +83,31 @@ module tb_tile_cache #(parameter int LANES = 2);
       .rd_clk(sram_clk), .rd_rst_n(sram_rst_n), .rd_en(req_rd_en[l]), .rd_data(req_data[l]), .rd_empty(req_empty[l])
     );
 
-    cdc_fifo fill (
-      .wr_clk(sram_clk), .wr_rst_n(sram_rst_n), .wr_en(fill_wr_en[l]), .wr_data(fill_data[l]), .wr_full(fill_full[l]),
-      .rd_clk(warp_clk), .rd_rst_n(warp_rst_n), .rd_en(fill_rd_en), .rd_data(fill_rd_data), .rd_empty(fill_empty)
+    // fill FIFO as in svm_top, 72 bits for a paired lane and 36 for the others
+    localparam int FILL_WIDTH = PAIR_LANES[l] ? 72 : 36;
+
+    cdc_fifo #(.WIDTH(FILL_WIDTH)) fill (
+      .wr_clk(sram_clk), .wr_rst_n(sram_rst_n), .wr_en(fill_wr_en[l]), .wr_data(fill_entry[FILL_WIDTH-1:0]),
+      .wr_full(fill_full[l]),
+      .rd_clk(warp_clk), .rd_rst_n(warp_rst_n), .rd_en(fill_rd_en), .rd_data(fill_rd_data[FILL_WIDTH-1:0]),
+      .rd_empty(fill_empty)
     );
+
+    assign fill_entry = fill_data[l];
+    if (FILL_WIDTH < 72) begin : narrow
+      assign fill_rd_data[71:FILL_WIDTH] = '0;
+    end
+
+    initial begin
+      pair_entries[l] = 0;
+      fill_entries[l] = 0;
+    end
+
+    always @(posedge warp_clk)
+      if (warp_rst_n && fill_rd_en && !fill_empty) begin
+        fill_entries[l]++;
+        if (fill_rd_data[71:36] != '0) pair_entries[l]++;
+      end
   end
 
   for (genvar l = LANES; l < 4; l++) begin : idle_lane
@@ -92,7 +119,7 @@ module tb_tile_cache #(parameter int LANES = 2);
 
   cdc_sync #(.WIDTH(4)) urgent_to_sram (.clk(sram_clk), .d(lane_urgent), .q(urgent_sram));
 
-  tile_server server (
+  tile_server #(.PAIR_LANES(PAIR_LANES)) server (
     .clk(sram_clk), .por_n(sram_por_n), .rst_n(sram_rst_n),
     .req_empty, .req_rd_en, .req_data, .lane_urgent(urgent_sram), .fill_wr_en, .fill_data, .fill_full,
     .rd_req, .rd_addr, .rsp_valid, .rsp_data, .rsp_perr,
@@ -426,6 +453,14 @@ module tb_tile_cache #(parameter int LANES = 2);
       end
       if (covered != '1) begin
         $display("ERROR: request and victim rules not covered (%b)", covered);
+        errors++;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      $display("lane %0d: %s fill port, %0d entries read, %0d of them pairs", l,
+               PAIR_LANES[l] ? "paired" : "single", fill_entries[l], pair_entries[l]);
+      if (PAIR_LANES[l] && pair_entries[l] == 0) begin
+        $display("ERROR lane %0d: paired, but no pair entry was read", l);
         errors++;
       end
     end

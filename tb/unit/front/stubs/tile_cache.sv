@@ -1,7 +1,11 @@
 // Stand-in for tile_cache: in-order pass-through with zero taps and a random stall
 module tile_cache
   import svm_pkg::*;
-(
+#(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit FILL_PAIR = 1'b0
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic         clk,
   input  logic         por_n,
   input  logic         rst_n,
@@ -21,7 +25,7 @@ module tile_cache
   output logic [35:0]  req_wr_data,
   input  logic         req_full,
   output logic         fill_rd_en,
-  input  logic [35:0]  fill_rd_data,
+  input  logic [71:0]  fill_rd_data,
   input  logic         fill_empty,
   output logic         stall,
   output logic         urgent
