@@ -325,14 +325,19 @@ display shows strip s-2 or later, because the ring holds three strips. Strip
 0 must be complete when the display reaches line 0, so frame setup and strip
 0 share the 16-line lead (42,667 warp cycles).
 
-That sets a lower bound on ``EVENT_LEAD`` as well. At the bar's rates the
-lanes start 67.6 us after the event (3,984 + 536 + 43 lane cycles at 67.5
-MHz, lanes 2 and 3), and a lane's part of strip 0 at the range's limit of
-15,059 words takes one strip time of its fill port, 237.0 us, plus 0.6 us
-for the tail and the done message. That is 305.2 us or 10.3 lines, so
-``EVENT_LEAD`` must be at least 11 lines for a view inside the supported
-range (section "Supported view range") to show strip 0. A shorter lead is
-accepted by the hardware, and strip 0 of a heavy view then shows fill.
+That sets a lower bound on ``EVENT_LEAD`` as well. At the bar's rates
+lanes 2 and 3 start 67.6 us after the event (3,984 + 536 + 43 lane cycles at
+67.5 MHz), and a lane's part of strip 0 at the range's limit of 16,000 lane
+cycles takes one strip time, 237.0 us, plus 0.6 us for the tail and the done
+message. That is 305.2 us or 10.3 lines, so ``EVENT_LEAD`` must be at least
+11 lines for a view inside the supported range (section "Supported view
+range") to show strip 0. Lanes 0 and 1 start 273 cycles earlier and need
+10.2 lines, so lanes 2 and 3 set the bound. A shorter lead is accepted by the
+hardware, and strip 0 of a heavy view then shows fill. For example,
+``side_lead`` puts lane 2 at 15,794 cycles on strip 0. It is in time by 24.3
+us at a lead of 11 lines and late by 5.3 us at 10 (``side_lead_short``,
+outside the range by its lead alone), in the range checks of ``make
+model-test``.
 
 Resets
 ------
@@ -1620,8 +1625,10 @@ Request                         the queue can start a tile 9 lane cycles
                                 after its allocation
 Fill                            the pop that a fill allows comes 18 lane
                                 cycles after its last word leaves the queue,
-                                and at least 17 lane cycles after the lane's
-                                previous fill (one fill word a cycle)
+                                and at least 9 lane cycles (lanes 0 and 1,
+                                two fill words a cycle) or 17 (lanes 2 and 3,
+                                one word a cycle) after the lane's previous
+                                fill
 Frame event                     ``EVENT_LEAD`` lines before line 0, with
                                 ``H_TOTAL`` from the frame's registers
 Lane start                      3,984 lane cycles after the frame event, plus
@@ -1684,27 +1691,33 @@ Case          Demand      Worst strip Floor     Ring load Late at Late at Late a
               (words)     (words)     (words)   at 83.3   83.3    65.6    111.1
 ============= =========== =========== ========= ========= ======= ======= =======
 bev_rear      1,492,496   24,192      14,255    1.021     21      42      0
-overview      2,175,024   60,016      36,108    2.370     128     151     92
+overview      2,175,024   60,016      36,108    2.370     128     151     88
 corner_fold   555,472     9,568       7,628     0.417     0       0       0
 lost_camera   1,128,832   15,808      10,465    0.683     0       0       0
-bev_far       949,344     24,896      8,447     1.091     25      26      25
-lane_heavy    618,176     18,112      6,985     0.790     7       9       7
+bev_far       949,344     24,896      8,447     1.091     21      26      3
+lane_heavy    618,176     18,112      6,985     0.790     0       8       0
 event_lead    408,224     11,008      4,212     0.537     0       0       0
-one_lane      574,848     16,704      6,785     0.715     5       6       5
-one_lane_s0   439,920     12,912      4,438     0.627     6       6       6
+one_lane      574,848     16,704      6,785     0.715     0       6       0
+one_lane_s0   439,920     12,912      4,438     0.627     0       5       0
+side_lead     181,584     12,736      6,888     0.599     0       0       0
+side_heavy    355,712     14,768      6,725     0.660     2       2       2
+lane_late     458,976     15,296      4,952     0.736     2       6       0
+shared_start  708,048     17,024      11,266    0.766     1       2       0
 sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.614 to  0 to 21 0 to 42 0
               1.49 M      24,192      14,255    1.021
 ============= =========== =========== ========= ========= ======= ======= =======
 
-The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met by
-``corner_fold``, ``lost_camera``, ``event_lead`` and ``sweep`` frames 2 to
-7, which are inside the range of the next section, and by ``sweep`` frame
-1, just outside it. It is missed by two views inside the range,
-``one_lane`` and ``one_lane_s0``, which read almost only in lane 0 (next
-section), and by ``bev_rear`` (and ``sweep`` frame 0, the same view),
-``bev_far``, ``lane_heavy`` and ``overview``, which lie outside it. At 65.6
-Mword/s ``sweep`` frames 2 and 3, inside the range, also miss, by 28 and 5
-lane-strips with ring loads of 1.091 and 0.977.
+The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met by every
+view inside the range of the next section: ``corner_fold``, ``event_lead``,
+``lost_camera``, ``one_lane_s0``, ``side_lead`` and ``sweep`` frames 2 to 7.
+Of the views outside it, ``lane_heavy``, ``one_lane`` and ``sweep`` frame 1
+meet it too. It is missed by ``bev_rear`` (and ``sweep`` frame 0, the same
+view), ``bev_far`` and ``overview``, and by the three views that are placed
+just outside one limit of the range to show that the limit is needed
+(``lane_late``, ``side_heavy`` and ``shared_start``). At 65.6 Mword/s
+``sweep`` frames 2 and 3 and ``one_lane_s0``, inside the range, also miss,
+by 29, 6 and 5 lane-strips. The ring loads of the two frames are 1.091 and
+0.977.
 
 The design choices below were made at 65.6 Mword/s, where the race is
 closest to its bound, and the table keeps that rate. There ``sweep`` frame
@@ -1786,12 +1799,12 @@ tests/cases/bev_rear.txt``, race model of this section).
 Options                                             Worst strip Late at Late at
                                                     (words)     65.6    80
 =================================================== =========== ======= =======
-none (the cache as built)                           24,192      43      26
-``--misses 16``                                     24,192      41      26
-``--misses 32``                                     24,192      41      28
+none (the cache as built)                           24,192      42      28
+``--misses 16``                                     24,192      41      29
+``--misses 32``                                     24,192      42      27
 ``--lane-mhz 90``                                   24,192      40      24
 ``--sets 8192 --ways 16`` (no evictions)            18,816      27      0
-``--tile 2 4 --sets 64`` (1,024 tiles of 8 words)   19,176      31      0
+``--tile 2 4 --sets 64`` (1,024 tiles of 8 words)   19,176      30      0
 ``--tile 1 1 --sets 64 --ways 32 --misses 64``      14,255      0       0
 =================================================== =========== ======= =======
 
@@ -1805,19 +1818,20 @@ floor. Only a cache of single words reaches the floor, and it needs 8,192
 tags and 64 miss slots a lane, far more than the distributed RAM of a lane
 can hold. The 8-word tiles need twice the tags and stamps of today (about
 130 more distributed RAMs, or 500 more logic cells, a lane) and still lose
-31 lane-strips at the bar, so the 4 by 4-word tile stays. ``bev_rear``
+30 lane-strips at 65.6 Mword/s, so the 4 by 4-word tile stays. ``bev_rear``
 therefore lies outside the view range of the next section.
 
-At the full 111.1 Mword/s ``bev_rear`` and ``sweep`` frame 0 meet the bar,
-and the views that read in one lane (``bev_far``, ``lane_heavy``,
-``one_lane`` and ``one_lane_s0``) and ``overview`` still miss.
+At the full 111.1 Mword/s ``bev_rear``, ``sweep`` frame 0 and the views
+that read in lane 0 alone meet the bar, except ``bev_far``, which loses 3
+lane-strips. ``overview`` and ``side_heavy``, whose lane 2 keeps one fill
+word a cycle, still miss.
 The cache of 8 by 8-word tiles in 2 ways that came before lost 2,807
 lane-strips over the 12 frames of the older cases at 65.6 Mword/s and 1,120
 at 90.9 Mword/s. This one loses 304 and 120 on the same frames.
 
 Two-line strips fetch between 5% fewer and 10% more words than 8-line
-strips with this cache. At 83.3 Mword/s they lose 0 to 553 of their 2,160
-lane-strips, 13 in ``sweep`` frame 3 where 8-line strips lose none, so the
+strips with this cache. At 83.3 Mword/s they lose 0 to 548 of their 2,160
+lane-strips, 7 in ``sweep`` frame 3 where 8-line strips lose none, so the
 8-line strip stands.
 
 Supported view range
@@ -1840,51 +1854,104 @@ The same less the 25% margin               65.6      15,550
 SRAM at 125 MHz, a word every cycle        125.0     29,630
 ========================================== ========= ==============
 
-A lane takes its fills through one port, a word a lane cycle with a cycle
-between tiles, so 16 words in 17 cycles. At the bar's 67.5 MHz that is 63.5
-Mword/s or 15,059 words a strip for one lane, however idle the other lanes
-are, and 20,078 words at 90 MHz. A view is inside the supported range if
-its worst strip needs at most 18,963 tile words over the four lanes, the
-requirements' 320 MB/s, and no lane's part of a strip needs more than 15,059
-words. Both are counted with this cache, with no way pinned and nothing
-dropped, and ``svm_race`` prints them as ``demand_max`` and ``lane_max``.
-They depend on the view registers only, not on the timing. ``svm_race``
-prints ``inside`` for such a view and fails only if a view inside the range
-misses the bar.
+A lane also needs time of its own for each strip, and that is the second
+term of the range. At each point of a strip a lane waits either for its
+fill port or for its pixels, and it can overlap the two only as far as its
+latency FIFO reaches. On heavy columns C2 waits for a free miss slot
+after every tile, and on light columns it waits for ``ray_gen`` while the
+port is idle, so the two times add up over a strip. The lane term walks the
+lane's samples of a strip in order, with this cache, no way pinned and
+nothing dropped, and cuts them into blocks of 128 pixels, the depth of the
+latency FIFO (16 columns of an 8-line strip). Each block costs the larger of
+two figures:
+
+* its tile misses times the cost of a tile. That is the fill port's header
+  and data cycles, but never less than 16 words at the range's 80 Mword/s,
+  which is 13.5 lane cycles at 67.5 MHz. A tile therefore costs 13.5 cycles
+  in lanes 0 and 1, whose port takes 9, and 17 cycles in lanes 2 and 3.
+* its pixel pace, max(2, n) lane cycles for a pixel of n samples.
+
+The lane term of a strip is the sum over its blocks, and it depends on the
+view registers only. A view is inside the supported range if its worst
+strip needs at most 18,963 tile words over the four lanes, the
+requirements' 320 MB/s, no lane term exceeds one strip time at the
+bar's lane clock, 237.0 us x 67.5 MHz = 16,000 lane cycles, and
+``EVENT_LEAD`` is at least 11 lines (section "Frame timing and latency").
+``svm_race``
+prints the two as ``demand_max`` and ``lane_cycles``, with the lane and
+strip of the largest lane term (``worst_lane``, ``worst_strip``). It prints
+``inside`` for a view inside the range and fails only if such a view misses
+the bar. Its CSV gives the term of every lane-strip.
+
+The limit follows from the ring. A lane that has caught up with the display
+may start strip s as soon as it finishes strip s - 1, which ended by its
+own deadline, one strip time before that of strip s. A lane whose every
+strip takes at most one strip time therefore never falls behind, and the
+two strips of run-ahead are left as margin. For example, a lane that only
+fetched tiles would reach the limit at 16,000 / 17 = 941 tiles (15,059
+words) a strip in lanes 2 and 3, and at 16,000 / 13.5 = 1,185 tiles (18,963
+words, the shared limit) in lanes 0 and 1. A strip that fetches nothing
+costs 3,840 x 2 = 7,680 cycles.
+
+Strip 0 needs one more count. All four lanes start it together, and before
+line 0 every request of strips 0 and 1 is urgent, so the tile server takes
+the lanes round robin, and each tile of a lane can wait for one tile of
+every other lane that still reads. The term of strip 0 therefore adds, for
+every other lane, 13.5 cycles for each of that lane's strip 0 tiles, up to
+the lane's own count (``share_cycles`` in the CSV). On later strips a lane that falls due is
+served first, because the lanes that run ahead send requests that are not
+urgent. The bound on ``EVENT_LEAD`` (section "Frame timing and latency")
+covers the late start of strip 0.
 
 The bar reads at 83.3 Mword/s, so a strip of the range's 18,963 words fits
-the shared reads of one strip time with 4% to spare, and a lane's part of
-15,059 words just fits its fill port. Without the lane
-term the range would not be enough. A view whose four heavy strips of
-18,963 words each fall in one lane's stripe loads the shared reads to 0.77
-of the ring's bound, but that lane needs 75,852 words in the five strip
-times that the ring allows it and its port takes 75,294.
+the shared reads of one strip time with 4% to spare. Where one lane reads
+alone, the term follows the race closely. With one fill word a cycle in
+every lane (``svm_race --fill-words 1 1 1 1``), lane 0 of ``one_lane_s0``
+has a term of 17,617 cycles on strip 0 and takes 17,580 in the race, and
+lane 0 of ``one_lane`` has 19,792 on strip 66 and takes 19,652. With the
+port as built, lane 2 of ``side_lead`` has 15,794 on strip 0 and takes
+15,783. The term is high by a few percent where lanes 0 and 1 read at the
+SRAM's rate, because it charges 13.5 cycles a tile against 12.96 at the bar,
+and on strip 0, where it counts every wait that the round robin allows.
 
-The two terms are needed but, as the race shows, not sufficient. A lane that
-has the read queue to itself reads only about 47 to 54 Mword/s at the bar's
-clock, 75% to 85% of its port (``one_lane_s0``: 12,336 words of lane 0's
-strip 0 in 260.4 us, 47.4 Mword/s). Two test views are inside the range on
-both terms and miss the bar, all in lane 0: ``one_lane`` (``bev_far`` at 6.7
-cm, 14,400 words of lane 0 on its worst strip) and ``one_lane_s0``
-(``event_lead`` at 6.6 cm). Run with one option at a time (``svm_race
---strip-lines 8 OPTIONS``, race model of this section), both meet the bar
-with a one-cycle pace (``--pixel-cycles 1``) or with the lanes at 90 MHz,
-and neither gains more than one lane-strip with 16 or 32 miss slots, a
-deeper queue ahead of C2, 256 parked samples or reads at 111.1 Mword/s. Only
-all three made far deeper (64 miss slots, 256 samples ahead of C2 and 512
-parked) come close, at 0 and 2. A trace of lane 0 in a copy of the race
-model with cycle counters (e4f08c3, not committed) shows why. On strip 0 of
-``one_lane_s0``, 705 of the 771 tiles lie in columns 0 to 127, which run at
-the fill port's rate, and columns 128 to 479 run at the pixel pace while the
-port is idle. The strip takes the sum of the two, 11,897 + 5,652 + 30 =
-17,580 lane cycles against 16,000, and overlapping them would need about 330
-tiles in flight. A fill port of two words a cycle in lanes 0 and 1 (16 words
-in 9 cycles, ``svm_race --fill-words 2 2 1 1``) brings both views to 0 late
-lane-strips, and no test view gets worse at the bar (191 late lane-strips
-over the test views against 213). It is not built, and the lane term of the
-range and the bound on ``EVENT_LEAD``, which assume that the port alone sets
-a lane's time, would have to be derived again with it. The two views are
-listed misses, and ``make model-full`` fails on them.
+Each part of the term is needed. Three test views lie just outside one
+limit and inside the others, and each misses the bar (``make model-full``).
+
+============== ==================== =========== ============ =======
+Case           Over                 Worst strip Lane term    Late at
+                                    (words)     (cycles)     83.3
+============== ==================== =========== ============ =======
+lane_late      lane term, lane 0    15,296      17,296       2
+side_heavy     lane term, lane 2    14,768      18,241       2
+shared_start   strip 0 share,       17,024      18,746, of   1
+               lane 3                           which 7,938
+                                                is shared
+============== ==================== =========== ============ =======
+
+Every test view inside the range meets the bar. We also looked for a view
+that is inside the range and late. A script varied the view registers
+around these views (bird's-eye views with lane 0 heavy, perspective views
+with lane 2 or 3 heavy, the ``overview`` rig, heavy strips 0 at
+``EVENT_LEAD`` 11) and ran ``svm_race --strip-lines 8`` with the race model
+of this section on 950 register sets. Of these, 337 were inside and none was
+late. The script is not part of the repository. The same search had found
+late views like ``shared_start`` inside a form of the term without the
+strip 0 share, which is why the share is counted.
+
+The range is conservative by the run-ahead. ``one_lane`` (16,851 cycles)
+and ``lane_heavy`` (17,931) are outside and still meet the bar, because a
+few heavy strips in a row fit in the two strips of run-ahead. The nearest
+late view outside one limit alone that we found is ``lane_late``, 8.1% over.
+
+The term replaces one that bounded a lane's tile words by its fill port
+alone (15,059 words, 16 words in 17 cycles). That bound missed that the
+port's time on heavy columns and the pixel pace on light ones add up within
+a strip, and two views inside it, ``one_lane`` and ``one_lane_s0``, lost 5
+and 6 lane-strips at the bar in lane 0. The fill port of lanes 0 and 1 now
+takes two words a cycle (section "Requests and fills"), and both views meet
+the bar, ``one_lane_s0`` by 43.5 us and ``one_lane`` by 149.0 us (``make
+model-full``). By the term above ``one_lane_s0`` is inside at 15,609 cycles
+and ``one_lane`` outside at 16,851.
 
 With the requirements' 70% efficiency the margin would leave 15,550 words a
 strip, below the range itself, and a view between the two figures would
@@ -1914,25 +1981,29 @@ The test views give the following (``make model-full``, in
 ``runs/model/race.txt``).
 
 ============= ========= =========== ========= ======== ========= ========= ======== ========
-Case          Floor     Worst strip Lane      Demand / Inside    Ring load Late at  Late at
-              (words)   (words)     worst     floor              at 83.3   83.3     65.6
+Case          Floor     Worst strip Lane term Demand / Inside    Ring load Late at  Late at
+              (words)   (words)     (cycles)  floor              at 83.3   83.3     65.6
 ============= ========= =========== ========= ======== ========= ========= ======== ========
-corner_fold   7,628     9,568       8,208     1.25     yes       0.417     0        0
-event_lead    4,212     11,008      10,896    2.61     yes       0.537     0        0
-one_lane_s0   4,438     12,912      12,816    2.91     yes       0.627     6        6
-sweep 6       12,346    13,520      7,904     1.10     yes       0.614     0        0
-sweep 5       11,975    13,888      8,800     1.16     yes       0.629     0        0
-sweep 4       12,408    15,216      9,360     1.23     yes       0.695     0        0
-lost_camera   10,465    15,808      10,928    1.51     yes       0.683     0        0
-sweep 7       12,448    15,840      8,576     1.27     yes       0.729     0        0
-sweep 3       12,968    16,336      9,472     1.26     yes       0.769     0        5
-one_lane      6,785     16,704      14,400    2.46     yes       0.715     5        6
-lane_heavy    6,985     18,112      15,808    2.59     no        0.790     7        9
-sweep 2       13,545    18,432      9,664     1.36     yes       0.859     0        28
-sweep 1       13,972    20,320      9,920     1.45     no        0.947     0        38
-bev_rear      14,255    24,192      10,944    1.70     no        1.021     21       42
-bev_far       8,447     24,896      22,640    2.95     no        1.091     25       26
-overview      36,108    60,016      29,968    1.66     no, for   2.370     128      151
+corner_fold   7,628     9,568       12,236    1.25     yes       0.417     0        0
+event_lead    4,212     11,008      14,083    2.61     yes       0.537     0        0
+side_lead     6,888     12,736      15,794    1.85     yes       0.599     0        0
+one_lane_s0   4,438     12,912      15,609    2.91     yes       0.627     0        5
+sweep 6       12,346    13,520      10,299    1.10     yes       0.614     0        0
+sweep 5       11,975    13,888      10,232    1.16     yes       0.629     0        0
+side_heavy    6,725     14,768      18,241    2.20     no        0.660     2        2
+sweep 4       12,408    15,216      10,401    1.23     yes       0.695     0        0
+lane_late     4,952     15,296      17,296    3.09     no        0.736     2        6
+lost_camera   10,465    15,808      12,020    1.51     yes       0.683     0        0
+sweep 7       12,448    15,840      10,552    1.27     yes       0.729     0        0
+sweep 3       12,968    16,336      10,981    1.26     yes       0.769     0        6
+one_lane      6,785     16,704      16,851    2.46     no        0.715     0        6
+shared_start  11,266    17,024      18,746    1.51     no        0.766     1        2
+lane_heavy    6,985     18,112      17,931    2.59     no        0.790     0        8
+sweep 2       13,545    18,432      11,088    1.36     yes       0.859     0        29
+sweep 1       13,972    20,320      11,251    1.45     no        0.947     0        34
+bev_rear      14,255    24,192      12,033    1.70     no        1.021     21       42
+bev_far       8,447     24,896      22,657    2.95     no        1.091     21       26
+overview      36,108    60,016      34,100    1.66     no, for   2.370     128      151
                                                        any cache
 ============= ========= =========== ========= ======== ========= ========= ======== ========
 
@@ -1947,12 +2018,12 @@ cycle. Bringing it inside would take fewer camera words per output pixel,
 for example a camera frame decimated by two for the minified parts of a
 view, or a limit on the view registers.
 
-``bev_far`` is outside on both terms, and the lane term is what limits it.
-Lane 0 fetches almost all of its bird's-eye half (566,160 words of the frame
-against 3,264 in lane 1), and its worst part of a strip needs 22,640 words,
-more than the port takes even at 90 MHz. Its 25 late lane-strips are all in
-lane 0, and it loses about as many at 65.6, 83.3 and 111.1 Mword/s (26, 25
-and 25), because a faster SRAM does not help a lane whose port is full.
+``bev_far`` is outside on both terms. Lane 0 fetches almost all of its
+bird's-eye half (623,200 words of the frame in the race against 3,264 in
+lane 1), and its lane term is 22,657 cycles, 1.4 strip times. Its 21 late
+lane-strips at the bar are all in lane 0. With two fill words a cycle lane
+0 reads at the SRAM's rate on its heavy columns, so a faster SRAM helps it,
+and at 111.1 Mword/s it loses 3 lane-strips.
 
 For a bird's-eye view the floor grows with the camera words under each
 output pixel, up to 4 words a sample when neighbouring samples no longer
@@ -1974,7 +2045,7 @@ BEV_SCALE    Worst strip Floor     Ring load Late at  Inside
 1.6          17,696      13,299    0.812     0        yes
 1.7          20,080      13,709    0.905     0        no
 1.85         24,192      14,255    1.021     21       no
-3.0          33,856      15,546    1.500     51       no
+3.0          33,856      15,546    1.500     50       no
 ============ =========== ========= ========= ======== ======
 
 Beyond the range
@@ -2163,8 +2234,22 @@ sees the request heads of the cycle before the tile starts. It reads the 16
 words line by line from pingpong's tile read port, and writes the fill into the
 lane's fill FIFO. A fill is a header followed by 16 data words in the same
 order. Every word in flight holds one of 32 queue entries, so read responses
-always have room while a fill FIFO is full. A lane's 8 fills of 17 words
-never fill its 512-word fill FIFO.
+always have room while a fill FIFO is full. A lane's 8 fills of 17 entries
+never fill its 512-entry fill FIFO.
+
+The fill port of the bird's-eye lanes 0 and 1 takes two data words a cycle
+(``FILL_PAIR_LANES`` in ``svm_pkg``). Their fill FIFO entries are 72 bits
+wide: a header or restart word is an entry of its own with bits 71:36 zero,
+and data words k and k + 1 (k even) share an entry, word k in bits 35:0 and
+word k + 1 in bits 71:36, both in the word format below. A fill is then a
+header and 8 data entries, and the lane writes a tile in 9 cycles instead of
+17. The two words of an entry lie on one line of the tile and differ in
+word-column parity, so they go to the two data banks of that line parity at
+the same address, and the banks keep one write port each. ``tile_server``
+holds an even word until the odd word leaves its queue, and writes the entry
+then. The words of a tile leave the queue together, header first, so one
+parity flag does this for every lane. The entries of lanes 2 and 3 are 36
+bits wide, one word each, as before. The wider FIFOs take two EBRs each.
 
 =========== ============== =====================================================
 Bits 35:34  Kind           Other bits
@@ -2180,6 +2265,10 @@ The lane accepts a header only if its epoch is the lane's own and its miss
 slot is busy. Otherwise it drops the header and the data words after it, and
 the miss slot is not freed. Data words that arrive without a header are
 dropped, which happens after a lane reset when the server finishes a tile.
+In lanes 0 and 1 only bits 35:34 of an entry are decoded. A partly sent fill
+that an ``sram_clk`` reset cuts off can end on an even word, which the
+server then never writes. The lane abandons such a fill at the restart word
+in any case.
 
 Epochs and resets
 ~~~~~~~~~~~~~~~~~
@@ -2224,7 +2313,7 @@ In the RTL an old fill would be accepted only after 16 epoch steps while the
 tile server holds it, and the server holds a tile only while a fill FIFO is
 blocked by one reset.
 
-The unit testbench (``make cache-test``) runs two lanes for three seeds and
+The unit testbench (``make cache-test``) runs two lanes for four seeds and
 four lanes for one, with their crossing FIFOs and the tile server, on a bank
 model with a read latency of 7 cycles and a parity error on every 97th word.
 It checks the order of every sample and the taps of every fetching sample
@@ -2233,6 +2322,19 @@ single-set streams (24 tiles on one set), frame starts with fills in flight,
 ``warp_clk`` and ``sram_clk`` resets in mid-traffic, and traffic in the first
 cycles after both resets. It also flags a sample that parks with two hits in
 one class, which is how a tile held in two ways shows.
+
+We check the two-word fill port in both unit testbenches. ``make
+server-test`` runs the ``tile_server`` testbench with the package's pairing
+at read latencies of 10 and 3 cycles, and once each with lanes 0 and 2 and
+with lanes 1 and 3 paired, so that every lane is run both ways. Its
+reference model expects a header and 8 pair entries from a paired lane and
+17 single entries from the others. It fails a fill with a ninth data entry,
+a header, restart word or single entry whose bits 71:36 are not zero, a
+write past the full flag, and a wrong parity bit in either word of a pair.
+``make cache-test`` builds the fill FIFOs as ``svm_top`` does and runs two
+lanes for three seeds with both lanes paired and for one seed with neither,
+and four lanes with lanes 0 and 1 paired. Seven planted faults on the pair
+path (``make server-faults``) are each caught by their own check.
 
 Memories and multipliers
 ------------------------
@@ -2304,8 +2406,9 @@ the block RAMs as built:
 * Each ``tile_cache`` has 16 EBRs of data (4 banks of 2,048 words, 512 tiles
   of 16 words) and 4 for its 128-sample latency FIFO. Its tags, valid bits
   and pin stamps are in distributed RAM (134 TRELLIS_RAMW a lane).
-* The lane request and fill FIFOs and the capture FIFOs take one EBR each
-  (512 by 36 bits).
+* The lane request FIFOs, the fill FIFOs of lanes 2 and 3 and the capture
+  FIFOs take one EBR each (512 by 36 bits). The fill FIFOs of lanes 0 and 1
+  take two (512 by 72 bits).
 * ``frame_setup`` takes 15: 8 for its program (3,972 by 36 bits), 4 for its
   register file (two read copies of 256 by 48 bits) and 3 for the
   sine/cosine table pair (1,024 by 49 bits).

@@ -20,11 +20,20 @@ MODEL_LIB := $(MODEL_DIR)/libsvm_model.a
 MODEL_TOOLS := $(MODEL_DIR)/svm_case $(MODEL_DIR)/svm_race $(MODEL_DIR)/svm_psnr $(MODEL_DIR)/model_test
 
 # test views; rig_ and lens_ files are only included by them
-MODEL_CASES := bev_rear overview lost_camera sweep bev_far lane_heavy event_lead one_lane one_lane_s0
+MODEL_CASES := bev_rear overview lost_camera sweep bev_far lane_heavy event_lead one_lane one_lane_s0 \
+               side_lead side_heavy lane_late shared_start event_lead_short side_lead_short
 MODEL_CI_CASES := bev_rear overview
 MODEL_SHORT := --size 320 200 64 144
 # corner_fold must show samples past the first lens maximum that only the cone rejects
 MODEL_FOLD := --min-folded 1000
+
+# supported view range at full size: worst strip in tile words, lane term in lane cycles
+MODEL_RANGE_WORDS := 18963
+MODEL_RANGE_CYCLES := 16000
+MODEL_INSIDE := event_lead one_lane_s0 side_lead
+MODEL_RANGE_CASES := $(MODEL_INSIDE) lane_late side_heavy shared_start
+# extra svm_race options for the range checks
+MODEL_RACE_FLAGS ?=
 
 .PHONY: model-lib model-test model-full
 TEST_TARGETS += model-test
@@ -52,30 +61,54 @@ model-test: model-lib
 	$(MODEL_DIR)/svm_race $(MODEL_SHORT) --read-mwords 3 tests/cases/bev_rear.txt > $(MODEL_DIR)/short/race_slow.txt; \
 	  test $$? -eq 3 || { echo "model-test: the race let a view inside the range pass at 3 Mword/s"; exit 1; }
 
-# lane term of the range and the EVENT_LEAD bound, at full size
-	$(MODEL_DIR)/svm_race --strip-lines 8 tests/cases/lane_heavy.txt > $(MODEL_DIR)/race/lane_heavy.txt || \
-	  { echo "model-test: svm_race exited $$? on lane_heavy, not 0 as for a view outside the range"; exit 1; }
+# Range checks at full size. The views inside must meet the bar, and each
+# view outside must be over exactly one limit and late.
+	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) --csv $(MODEL_DIR)/race/range.csv \
+	  $(MODEL_RANGE_CASES:%=tests/cases/%.txt) > $(MODEL_DIR)/race/range.txt 2>&1 || \
+	  { echo "model-test: svm_race exited $$? on the range views (see $(MODEL_DIR)/race/range.txt)"; exit 1; }
+	@awk -v words=$(MODEL_RANGE_WORDS) -v cycles=$(MODEL_RANGE_CYCLES) \
+	  '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; \
+	    if (!at["lines"] || !at["inside"] || !at["late"] || !at["demand_max"] || !at["lane_cycles"] || \
+	        !at["worst_lane"]) fail("a column is missing in the summary of svm_race"); next } \
+	  at["lines"] && $$at["lines"] == 8 { inside[$$1] = $$at["inside"]; late[$$1] = $$at["late"]; \
+	    demand[$$1] = $$at["demand_max"]; lane[$$1] = $$at["lane_cycles"]; in_lane[$$1] = $$at["worst_lane"] } \
+	  function fail(text) { print "model-test: " text; failed = 1 } \
+	  function over_lane_term(view, first, last) { \
+	    if (!(view in inside)) fail("no summary line for " view); \
+	    else if (inside[view] != "no" || demand[view] > words || lane[view] <= cycles || late[view] == 0 || \
+	             in_lane[view] < first || in_lane[view] > last) \
+	      fail(view " is not a late view outside by the lane term alone in lanes " first " to " last \
+	           " (inside " inside[view] ", demand_max " demand[view] ", lane_cycles " lane[view] " in lane " \
+	           in_lane[view] ", late " late[view] ")") } \
+	  END { n = split("$(MODEL_INSIDE)", views, " "); \
+	    for (i = 1; i <= n; i++) \
+	      if (inside[views[i]] != "yes" || late[views[i]] != 0) \
+	        fail(views[i] " is not an on-time view inside the range (inside " inside[views[i]] ", late " late[views[i]] ")"); \
+	    over_lane_term("lane_late", 0, 1); over_lane_term("side_heavy", 2, 3); \
+	    if (inside["shared_start"] != "no" || demand["shared_start"] > words || late["shared_start"] == 0) \
+	      fail("shared_start is not a late view outside the range (inside " inside["shared_start"] ", late " \
+	           late["shared_start"] ")"); \
+	    exit failed }' $(MODEL_DIR)/race/range.txt
+	@awk -F, -v cycles=$(MODEL_RANGE_CYCLES) 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
+	  !at["share_cycles"] || $$at["case"] != "shared_start" { next } \
+	  { own = $$at["lane_cycles"] - $$at["share_cycles"]; if (own > worst_own) worst_own = own; \
+	    if ($$at["strip"] == 0 && $$at["lane_cycles"] > cycles && \
+	        ($$at["dropped"] == 1 || $$at["done_us"] > $$at["deadline_us"])) late_by_share++ } \
+	  END { if (!late_by_share || worst_own > cycles) { \
+	    print "model-test: shared_start is not late on strip 0 through the other lanes alone (lane term without them " \
+	      worst_own ", late lane-strips over the limit " late_by_share + 0 ")"; exit 1 } }' $(MODEL_DIR)/race/range.csv
+	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) --csv $(MODEL_DIR)/race/side_lead_short.csv \
+	  tests/cases/side_lead_short.txt > $(MODEL_DIR)/race/side_lead_short.txt 2>&1 || \
+	  { echo "model-test: the race gave exit $$?, not 0, for side_lead at EVENT_LEAD 10 (outside the range)"; exit 1; }
 	@awk '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
-	  at["inside"] && $$1 == "lane_heavy" { words = $$at["demand_max"]; lane = $$at["lane_max"]; late = $$at["late"]; \
-	    inside = $$at["inside"] } \
-	  END { if (inside != "no") message = "svm_race did not report lane_heavy outside the range (inside: " inside ")"; \
-	    else if (!(words <= 18963 && lane > 15059 && late > 0)) \
-	      message = "lane_heavy no longer isolates the lane term (demand_max " words ", lane_max " lane ", late " late ")"; \
-	    if (message != "") { print "model-test: " message; exit 1 } }' $(MODEL_DIR)/race/lane_heavy.txt
-	$(MODEL_DIR)/svm_race --strip-lines 8 tests/cases/event_lead.txt > $(MODEL_DIR)/race/event_lead.txt || \
-	  { echo "model-test: event_lead missed the bar at EVENT_LEAD 11 (svm_race exit $$?)"; exit 1; }
-	@awk '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
-	  at["inside"] && $$1 == "event_lead" { late = $$at["late"]; inside = $$at["inside"] } \
-	  END { if (inside != "yes" || late != 0) { \
-	    print "model-test: event_lead is not an on-time view inside the range (inside: " inside ", late: " late ")"; exit 1 } }' \
-	  $(MODEL_DIR)/race/event_lead.txt
-	$(MODEL_DIR)/svm_race --strip-lines 8 --csv $(MODEL_DIR)/race/event_lead_short.csv tests/cases/event_lead_short.txt \
-	  > $(MODEL_DIR)/race/event_lead_short.txt 2>&1; code=$$?; \
-	  test $$code -eq 3 || { echo "model-test: the race gave exit $$code, not 3, for event_lead at EVENT_LEAD 10"; exit 1; }
+	  at["inside"] && $$1 == "side_lead_short" { inside = $$at["inside"] } \
+	  END { if (inside != "no") { print "model-test: side_lead at EVENT_LEAD 10 is not outside the range (inside: " \
+	    inside ")"; exit 1 } }' $(MODEL_DIR)/race/side_lead_short.txt
 	@awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
-	  at["strip"] && $$at["strip"] == 0 && $$at["done_us"] > $$at["deadline_us"] { late++ } \
-	  END { if (!late) { print "model-test: strip 0 of event_lead was in time at EVENT_LEAD 10"; exit 1 } }' \
-	  $(MODEL_DIR)/race/event_lead_short.csv
+	  at["strip"] && at["lane"] && at["dropped"] && at["done_us"] && at["deadline_us"] && $$at["strip"] == 0 && \
+	  $$at["lane"] >= 2 && ($$at["dropped"] == 1 || $$at["done_us"] > $$at["deadline_us"]) { late++ } \
+	  END { if (!late) { print "model-test: strip 0 of side_lead was in time at EVENT_LEAD 10"; exit 1 } }' \
+	  $(MODEL_DIR)/race/side_lead_short.csv
 	$(MODEL_DIR)/svm_psnr $(MODEL_DIR)/short/bev_rear_f0_exact.ppm $(MODEL_DIR)/short/bev_rear_f0_reference.ppm 45
 
 # Full size, outside CI. Both records are written before the status is judged.

@@ -119,7 +119,7 @@ struct ReadRequest {
 }  // namespace
 
 RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const CacheShape& cache,
-                    const RaceClocks& clocks, int strip_lines) {
+                    const RaceClocks& clocks, int strip_lines, const ViewRange& range) {
   RaceResult result;
   result.strip_lines = strip_lines;
   const double cycle = 1 / clocks.lane_hz;
@@ -181,21 +181,66 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     }
   }
 
-  // tile demand of the walk, independent of timing
+  // Tile demand of the walk and the lane term, independent of timing. A lane
+  // overlaps its fills with the pixel pace only as far as its latency FIFO
+  // reaches, so we split the strip into blocks of that many pixels and let
+  // each block take the longer of the two. A tile costs its header and data
+  // cycles on the fill port, and never less than the range's read rate allows.
   std::map<int, long> demand_by_strip;
+  std::array<std::vector<double>, 4> lane_cycles;
+  std::array<long, 4> strip0_tiles = {0, 0, 0, 0};
+  const double read_cycles = tile_size / range.words_per_second * range.lane_hz;
   for (int k = 0; k < 4; k++) {
     TileStore store(cache);
+    const int port_cycles = (tile_size + cache.fill_words[k] - 1) / cache.fill_words[k] + 1;
+    const double tile_cycles = std::max<double>(port_cycles, read_cycles);
     for (size_t s = 0; s < lanes[k].strips.size(); s++) {
-      long lane_words = 0;
+      long lane_words = 0, block_tiles = 0, block_pace = 0;
+      int pixels = 0, pixel_samples = 0;
+      double cycles = 0;
+      auto close_block = [&]() {
+        cycles += std::max(block_tiles * tile_cycles, static_cast<double>(block_pace));
+        block_tiles = block_pace = 0;
+      };
       for (const Sample& sample : lanes[k].strips[s]) {
+        if (sample.first) {
+          if (pixels > 0 && pixels % cache.parked_samples == 0) close_block();
+          pixels++;
+          pixel_samples = 0;
+          block_pace += clocks.pixel_cycles;
+        }
+        if (++pixel_samples > clocks.pixel_cycles) block_pace++;
         for (int t = 0; t < sample.tiles; t++) {
           if (store.find(sample.keys[t]) >= 0) continue;
           store.install(sample.keys[t], store.victim(sample.keys[t], 0));
           lane_words += tile_size;
+          block_tiles++;
         }
       }
+      close_block();
+      lane_cycles[k].push_back(cycles);
+      if (s == 0) strip0_tiles[k] = lane_words / tile_size;
       demand_by_strip[static_cast<int>(s)] += lane_words;
       result.lane_demand_worst_strip = std::max(result.lane_demand_worst_strip, lane_words);
+    }
+  }
+
+  // All four lanes start strip 0 together with every request urgent, and the
+  // tile server takes them round robin. Each tile of a lane's strip 0 can then
+  // wait for one tile of every other lane that still reads.
+  std::array<double, 4> strip0_share = {0, 0, 0, 0};
+  for (int k = 0; k < 4; k++) {
+    if (lane_cycles[k].empty()) continue;
+    for (int j = 0; j < 4; j++)
+      if (j != k) strip0_share[k] += read_cycles * std::min(strip0_tiles[j], strip0_tiles[k]);
+    lane_cycles[k][0] += strip0_share[k];
+  }
+  for (int k = 0; k < 4; k++) {
+    for (size_t s = 0; s < lane_cycles[k].size(); s++) {
+      if (lane_cycles[k][s] <= result.lane_cycles_worst_strip) continue;
+      result.lane_cycles_worst_strip = lane_cycles[k][s];
+      result.lane_cycles_lane = k;
+      result.lane_cycles_strip = static_cast<int>(s);
     }
   }
   for (auto& [strip, words] : floor_by_strip) result.floor_worst_strip = std::max(result.floor_worst_strip, words);
@@ -600,7 +645,9 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   // summary
   std::map<int, long> words_by_strip;
   result.worst_margin = 1e9;
-  for (const StripRecord& r : records) {
+  for (StripRecord& r : records) {
+    if (r.strip < static_cast<int>(lane_cycles[r.lane].size())) r.lane_cycles = lane_cycles[r.lane][r.strip];
+    if (r.strip == 0) r.share_cycles = strip0_share[r.lane];
     double margin = r.deadline - r.done;
     result.worst_margin = std::min(result.worst_margin, margin);
     if (margin < 0 || r.dropped) result.late_strips++;

@@ -24,7 +24,7 @@ struct CacheShape {
   int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
   int tail_cycles = 27;        // pop from the latency FIFO to the ring write
   int front_queue = 4;         // samples that project holds ahead of C2
-  std::array<int, 4> fill_words = {1, 1, 1, 1};  // fill words a lane writes in a cycle
+  std::array<int, 4> fill_words = {2, 2, 1, 1};  // fill words a lane writes in a cycle (FILL_PAIR_LANES)
   ReadOrder read_order = ReadOrder::kUrgentFirst;
   bool set_rotation = true;    // a rotation for every set, else one for every class
   bool urgent_level = true;    // a lane's level makes its queued requests urgent too
@@ -52,6 +52,8 @@ struct RaceClocks {
 struct StripRecord {
   int lane = 0, strip = 0;
   long samples = 0, passes = 0, in_range = 0, tile_words = 0, stall_cycles = 0;
+  double lane_cycles = 0;                    // lane term of the supported range
+  double share_cycles = 0;                   // the part of it that other lanes' strip 0 adds
   double start = 0, done = 0, deadline = 0;  // seconds from the frame event
   bool dropped = false;                      // shown as fill
 };
@@ -66,6 +68,8 @@ struct RaceResult {
   long demand_words = 0;           // tile words of the frame with no strip dropped
   long demand_worst_strip = 0;     // the same for the worst strip index, four lanes
   long lane_demand_worst_strip = 0;  // the same for one lane's part of a strip, worst lane and strip
+  double lane_cycles_worst_strip = 0;  // lane term of the supported range, worst lane and strip
+  int lane_cycles_lane = 0, lane_cycles_strip = 0;  // where it is
   long floor_worst_strip = 0;      // tap words first needed in a strip, worst strip index: no cache does better
   double ring_load = 0;            // tile words over the reads that the ring allows, worst run of strips
   int ring_first = 0, ring_last = 0;  // that run
@@ -76,8 +80,16 @@ struct RaceResult {
   long slot_stalls = 0;           // the same for a free miss slot
 };
 
+// The supported view range depends on the view registers and the cache alone,
+// so its rates are fixed here and not taken from a run's clocks.
+struct ViewRange {
+  double words_per_second = 320e6 / 4;  // the requirements' tile reads
+  double lane_hz = 0.75 * 90e6;        // the bar's lane clock
+  int event_lead_min = 11;             // lines, the interface's lower bound on EVENT_LEAD
+};
+
 RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const CacheShape& cache,
-                    const RaceClocks& clocks, int strip_lines);
+                    const RaceClocks& clocks, int strip_lines, const ViewRange& range = ViewRange());
 
 // Tile row and column in tiles, camera
 struct TileKey {

@@ -1,5 +1,6 @@
 // Runs the lane and display race on test cases and prints the per-case summary
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
@@ -82,24 +83,24 @@ int main(int argc, char** argv) {
   std::ofstream csv;
   if (!strips_csv.empty()) {
     csv.open(strips_csv);
-    csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,stall_cycles,start_us,done_us,deadline_us\n";
+    csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,lane_cycles,share_cycles,stall_cycles,start_us,done_us,deadline_us\n";
   }
 
   // The supported view range is the requirements' 320 MB/s of tile reads on
-  // the worst strip, and what one lane's fill port takes at the bar's lane
-  // clock on its worst part of a strip. Only a view inside it must meet the bar.
-  const double range_words_per_second = 320e6 / 4;
-  const int tile_size = cache.tile_words * cache.tile_lines;
-  const double range_lane_words_per_second = RaceClocks().lane_hz * tile_size / (tile_size + 1);
+  // the worst strip, the lane term within one strip time of the bar's lane
+  // clock, and an EVENT_LEAD of at least its lower bound. Only a view inside
+  // it must meet the bar.
+  const ViewRange range;
   int late = 0, late_inside = 0;
   std::vector<Latency> latencies;
   std::printf("cache: tiles of %d words by %d lines, 4 classes of %d sets by %d ways, %d miss slots, %d parked; "
               "lane %.1f MHz, reads %.1f Mword/s\n",
               cache.tile_words, cache.tile_lines, cache.sets, cache.ways, cache.misses_outstanding,
               cache.parked_samples, clocks.lane_hz / 1e6, clocks.tile_words_per_second / 1e6);
-  std::printf("%-12s %5s %5s %8s %9s %10s %8s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s\n", "case",
-              "frame", "lines", "passes", "demand", "demand_max", "lane_max", "floor_max", "strip_bdgt", "fetched",
-              "busy_cycles",
+  std::printf("%-12s %5s %5s %8s %9s %10s %8s %11s %10s %11s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s\n", "case",
+              "frame", "lines", "passes", "demand", "demand_max", "lane_max", "lane_cycles", "worst_lane", "worst_strip",
+              "floor_max",
+              "strip_bdgt", "fetched", "busy_cycles",
               "margin_us", "margin", "pin_stall", "slot_stall", "late", "inside", "ring_load", "strips");
   for (const std::string& path : cases) {
     std::vector<std::pair<RegisterFile, unsigned>> frames;
@@ -120,12 +121,14 @@ int main(int argc, char** argv) {
       for (int lines : strip_heights) {
         RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines);
         double budget = r.strip_seconds * clocks.tile_words_per_second;
-        bool inside = r.demand_worst_strip <= r.strip_seconds * range_words_per_second &&
-                      r.lane_demand_worst_strip <= r.strip_seconds * range_lane_words_per_second;
-        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %8ld %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld %5ld %6s "
-                    "%9.3f %3d-%-3d\n",
+        double lane_limit = r.strip_seconds * range.lane_hz;
+        bool inside = r.demand_worst_strip <= r.strip_seconds * range.words_per_second &&
+                      r.lane_cycles_worst_strip <= lane_limit && clocks.event_lead >= range.event_lead_min;
+        std::printf("%-12s %5zu %5d %8ld %9ld %10ld %8ld %11.0f %10d %11d %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld "
+                    "%5ld %6s %9.3f %3d-%-3d\n",
                     name.c_str(), f, lines, r.total_passes, r.demand_words, r.demand_worst_strip,
-                    r.lane_demand_worst_strip, r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
+                    r.lane_demand_worst_strip, std::ceil(r.lane_cycles_worst_strip), r.lane_cycles_lane, r.lane_cycles_strip,
+                    r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
                     100 * r.worst_margin / r.strip_seconds, r.victim_stalls, r.slot_stalls, r.late_strips,
                     inside ? "yes" : "no", r.ring_load, r.ring_first, r.ring_last);
         if (lines == strip_heights.front()) {
@@ -136,7 +139,8 @@ int main(int argc, char** argv) {
           if (!csv.is_open()) break;
           csv << name << ',' << f << ',' << lines << ',' << s.lane << ',' << s.strip << ',' << s.dropped << ','
               << s.samples << ','
-              << s.passes << ',' << s.in_range << ',' << s.tile_words << ',' << s.stall_cycles << ','
+              << s.passes << ',' << s.in_range << ',' << s.tile_words << ',' << s.lane_cycles << ','
+              << s.share_cycles << ',' << s.stall_cycles << ','
               << s.start * 1e6 << ',' << s.done * 1e6 << ',' << s.deadline * 1e6 << '\n';
         }
       }

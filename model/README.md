@@ -8,8 +8,8 @@ model and sizing".
 | Target | Does |
 |---|---|
 | `make model-lib` | builds `build/model/libsvm_model.a` and the tools |
-| `make model-test` | unit tests, three cases at 320x200 cameras and 256x144 output against the 45 dB bar, the pre-select check and the fold count, one short race (about 20 s with the build) |
-| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt`, with the race at the bar rates and again at 83.3 and 90.9 Mword/s (about 3 minutes) |
+| `make model-test` | unit tests, three cases at 320x200 cameras and 256x144 output against the 45 dB bar, the pre-select check and the fold count, one short race, and the full-size races that check the limits of the supported view range and of `EVENT_LEAD` (about 30 s with the build) |
+| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt`, with the race at the bar rates and again at 65.6 and 111.1 Mword/s (about 6 minutes) |
 
 The library links the generated `frame_setup` once `model/frame_setup.cpp`
 and `model/fs_program.hpp` are both present, and the stand-in in
@@ -19,7 +19,7 @@ the stand-in, which computes the lane constants in double precision.
 | Tool | Use |
 |---|---|
 | `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--min-folded N] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline), pre-select misses and folded samples, writes PPM and PGM files, fails below the bars |
-| `svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor and the race per strip with the cache of `rtl/tile_cache.sv` unless told otherwise, and the output latency; exits 3 on a late strip of the first strip height (8 lines by default, then 2) or a latency over the limit, 1 or 2 on an error |
+| `svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N] [--fill-words W0 W1 W2 W3] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor, the lane term of the supported range and the race per strip with the cache and fill ports of the RTL unless told otherwise (two fill words a cycle in lanes 0 and 1), and the output latency; exits 3 on a late strip of the first strip height (8 lines by default, then 2) on a view inside the range or a latency over the limit, 1 or 2 on an error |
 | `svm_psnr A.ppm B.ppm [MIN_DB]` | PSNR of two pictures, whole and per half, fails below the bar when one is given |
 | `model_test` | unit tests, including the race cache's set hash and victims |
 

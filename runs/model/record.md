@@ -452,3 +452,113 @@ is late. At 65.6 Mword/s it leaves 47 late lane-strips inside the range
 Mword/s none. We estimate it at 2 EBRs and about a hundred logic cells a
 lane. It is not built, no synthesis was run for it, and the lane term and
 the `EVENT_LEAD` bound would have to be derived again with it.
+
+## Lane term with the two-word fill port
+
+The fill port of lanes 0 and 1 now takes two data words a cycle, a tile in
+9 lane cycles, and lanes 2 and 3 keep 17. The race model follows the RTL by
+default (`--fill-words 2 2 1 1`). The lane term of the range counted a
+lane's tile words against its port alone (15,059 words a strip). It missed
+that the port's time on heavy columns and the two-cycle pixel pace on light
+ones add up within a strip, so `one_lane` and `one_lane_s0` were inside it
+and late. With the new port that term no longer limits lanes 0 and 1 at all,
+and the checks of `make model-test` built on it failed: `lane_heavy` now
+meets the bar, and lane 0 finishes strip 0 of `event_lead_short` in 13,729
+cycles against the 15,696 that a lead of 10 lines leaves it.
+
+The new term is in lane cycles. Each lane-strip is cut into blocks of 128
+pixels, the depth of the latency FIFO, and each block costs the larger of
+its tile misses times the cost of a tile and its pixel pace (max(2, n)
+cycles for n samples). A tile costs the port's header and data cycles, but
+at least 13.5 cycles, which is 16 words at the range's 80 Mword/s at 67.5
+MHz. The limit is one strip time, 16,000 lane cycles. `svm_race` prints the
+worst term as `lane_cycles` with `worst_lane` and `worst_strip`, and its CSV
+has `lane_cycles` and `share_cycles` for every lane-strip.
+
+The first form of the term had no strip 0 share. We then ran `svm_race
+--strip-lines 8` on register sets varied at random around the test views
+(a script outside the repository), and it found six views inside and late,
+all on strip 0 at `EVENT_LEAD` 11. In one of them lane 3 had a term of
+11,268 cycles on strip 0 and took 19,031 in the race, because all four
+lanes read at once and every request was urgent, so the tile server took
+them round robin. Strip 0 now also counts 13.5 cycles for each tile of
+every other lane's strip 0, up to the lane's own tiles. Over 950 further
+register sets with the final term, 337 were inside and none was late.
+`shared_start` keeps one such view as a test.
+
+The `EVENT_LEAD` bound does not change. Lanes 2 and 3 start 4,563 cycles
+after the event, and a strip 0 at the limit with the tail and the done
+message ends 20,604 cycles or 10.3 lines after it, so 11 lines. Lanes 0 and
+1 need 10.2. The bound is shown now in lane 2, where the term follows the
+race closely, with the left camera alone (`side_lead` at 11 lines and
+`side_lead_short` at 10). `event_lead_short` no longer shows it, because
+lanes 0 and 1 now finish its strip 0 in 13,729 cycles. It stays in the
+views of `make model-full`, and so does `side_lead_short`. `svm_race` now
+counts an `EVENT_LEAD` below 11 lines as outside the range, so both are
+printed outside, and `model-test` checks that `side_lead_short` is outside
+(seen failing with the lower bound set to 10 in a scratch copy, "the race
+gave exit 3, not 0").
+
+```
+case         frame lines   passes    demand demand_max lane_max lane_cycles worst_lane worst_strip ... late inside
+one_lane_s0      0     8  2255828    439920      12912    12816       15609          0           2 ...    0    yes
+side_lead        0     8   191132    181584      12736    12736       15794          2           0 ...    0    yes
+side_heavy       0     8   338806    355712      14768    14768       18241          2          57 ...    2     no
+shared_start     0     8  2037096    708048      17024     8224       18746          3           0 ...    1     no
+late strips with 8-line strips: 196, 0 of them on views inside the range
+```
+
+`make model-test` now runs these at full size:
+
+| Views | Check | Seen failing with |
+|---|---|---|
+| `event_lead`, `one_lane_s0`, `side_lead` | inside the range and no late lane-strip | `MODEL_RACE_FLAGS="--fill-words 1 1 1 1"`: `event_lead` and `one_lane_s0` outside; `--lane-mhz 60`: `side_lead` 7 late, `svm_race` exit 3 |
+| `lane_late` (lane 0), `side_heavy` (lane 2) | at most 18,963 words, lane term over 16,000 in that lane pair, late | `--lane-mhz 90`: both on time; `--fill-words 2 2 2 2`: `side_heavy` inside at 15,382 |
+| `shared_start` | at most 18,963 words, late on strip 0, and no lane term over 16,000 without the share | `--read-mwords 150`: on time; a build without the share: inside and late, `svm_race` exit 3, and the CSV check fails |
+| `side_lead_short` | outside the range (by its lead), and strip 0 of lane 2 or 3 late | `--fill-words 2 2 2 2`: strip 0 in time; lower bound set to 10: exit 3 |
+
+Late lane-strips at 83.3, 65.6 and 111.1 Mword/s. Before is the race model
+at 1826ceb with one fill word a cycle and the word term (as in
+`race.txt` of that commit, and the same model on the new views). After is
+`make model-full` on the working tree after 1826ceb with the two-word fill
+port, and `side_lead_short` and `event_lead_short` run alone with the same
+`svm_race`.
+
+| View | Inside before | Late before | Inside after | Lane term after | Late after |
+|---|---|---|---|---|---|
+| `bev_rear`, `sweep` 0 | no | 21, 42, 0 | no | 12,033 | 21, 42, 0 |
+| `overview` | no | 128, 151, 92 | no | 34,100 | 128, 151, 88 |
+| `lost_camera` | yes | 0, 0, 0 | yes | 12,020 | 0, 0, 0 |
+| `sweep` 1 | no | 0, 38, 0 | no | 11,251 | 0, 34, 0 |
+| `sweep` 2 | yes | 0, 28, 0 | yes | 11,088 | 0, 29, 0 |
+| `sweep` 3 | yes | 0, 5, 0 | yes | 10,981 | 0, 6, 0 |
+| `sweep` 4 to 7 | yes | 0, 0, 0 | yes | 10,232 to 10,552 | 0, 0, 0 |
+| `bev_far` | no | 25, 26, 25 | no | 22,657 | 21, 26, 3 |
+| `lane_heavy` | no | 7, 9, 7 | no | 17,931 | 0, 8, 0 |
+| `event_lead` | yes | 0, 0, 0 | yes | 14,083 | 0, 0, 0 |
+| `one_lane` | yes | 5, 6, 5 | no | 16,851 | 0, 6, 0 |
+| `one_lane_s0` | yes | 6, 6, 6 | yes | 15,609 | 0, 5, 0 |
+| `corner_fold` | yes | 0, 0, 0 | yes | 12,236 | 0, 0, 0 |
+| `side_lead` | yes | 0, 0, 0 | yes | 15,794 | 0, 0, 0 |
+| `side_heavy` | yes | 2, 2, 2 | no | 18,241 | 2, 2, 2 |
+| `lane_late` | no | 6, 6, 6 | no | 17,296 | 2, 6, 0 |
+| `shared_start` | yes | 1, 2, 0 | no | 18,746 | 1, 2, 0 |
+| `event_lead_short` | yes | 4, 4, 2 | no (lead 10) | 14,083 | 0, 1, 0 |
+| `side_lead_short` | yes | 1, 1, 1 | no (lead 10) | 15,794 | 1, 1, 1 |
+
+At the bar no view inside the range is late, against 11 lane-strips before
+on the views of `MODEL_CASES` then and 14 with the new ones, so `make
+model-full` passes. At 65.6 Mword/s 40
+lane-strips are late inside the range (`sweep` 2 and 3, `one_lane_s0`),
+which the record keeps and the target does not fail on. `one_lane` and
+`lane_heavy` are now outside and meet the bar, since the term has no credit
+for the two strips of run-ahead.
+
+Not run or not checked here: the RTL of the two-word port against the race
+(the model keeps the 18-cycle fill latency and the 9-cycle tile of the
+port, counted from the stages), synthesis and place and route. The term is
+not proven sufficient. It holds on every test view and on the search
+above, whose script is not kept. Two-line strips are not part of the bar.
+`side_lead_short` is inside the range by its tiles and late, because its
+`EVENT_LEAD` of 10 is below the interface's lower bound of 11, which the
+range now includes.
