@@ -520,7 +520,7 @@ late strips with 8-line strips: 196, 0 of them on views inside the range
 Late lane-strips at 83.3, 65.6 and 111.1 Mword/s. Before is the race model
 at 1826ceb with one fill word a cycle and the word term (as in
 `race.txt` of that commit, and the same model on the new views). After is
-`make model-full` on the working tree after 1826ceb with the two-word fill
+`make model-full` at 81bb81a with the two-word fill
 port, and `side_lead_short` and `event_lead_short` run alone with the same
 `svm_race`.
 
