@@ -5,12 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a fault shown with a concrete
 case, the fix that went into the plan, and the test or run that covers it.
 Rows S1 to S5 come from a second review of the plan. Rows W12 to W17,
-W21 to W24, W25 to W28 and W29 to W34 come from reviews of the later changes
+W21 to W24, W25 to W28, W29 to W34 and W36 to W40 come from reviews of the later changes
 to the architecture (reset on loss of lock, the kept write bank, the overflow
 message, the tag write stage, the blend averages and the supported view
 range; then the camera pairs of ``ray_gen`` and the floorplan; then the
 rotation per set, urgent reads and the drop of a strip on display; then the
-rate on which the race takes its tile margin) by reviewers who had only the
+rate on which the race takes its tile margin; then the two-word fill port
+and the lane term in cycles) by reviewers who had only the
 requirements, the plan and the specification. The other W rows are faults
 that the work itself found, in the model runs, the unit tests, the top-level
 testbench or place and route. The README names the commit at which
@@ -408,7 +409,8 @@ each covering test was last run and what it showed.
        upgrade lets capture grow by a tenth, one more EBR, but capture's
        region holds the 4 EBR sites of column X4, so the planner stops
        ("capture needs 5 DP16KD, its boxes hold 4") and ``make pnr`` fails
-       before placement, although 19 EBRs are free.
+       before placement, although 19 EBRs were free (17 since the fill
+       FIFOs of lanes 0 and 1 hold word pairs).
      - medium
      - Open. Each shared unit should take only the sites it needs from a
        wider region (capture the three leftmost EBR columns); this must be
@@ -474,6 +476,8 @@ each covering test was last run and what it showed.
        withdrawn. ``bev_far`` loses its strips in lane 0 for this reason.
      - ``make model-test`` (case ``lane_heavy``, outside the range by the
        lane term alone), ``make model-full`` (``runs/model/race.txt``).
+       The word bound was later replaced by the lane term in cycles of
+       W35, and ``lane_late`` and ``side_heavy`` now take this check.
    * - W30
      - The bar's tile margin moved from the requirements' 70% efficiency
        (65.6 Mword/s) to the rate ``tile_server`` reads (83.3 Mword/s)
@@ -507,8 +511,11 @@ each covering test was last run and what it showed.
        lanes' start and the lane term of the range, the interface gives 11
        to 44, and the race takes ``EVENT_LEAD`` and ``H_TOTAL`` from each
        frame's registers.
-     - ``make model-test`` (``event_lead`` meets the bar at a lead of 11
-       lines, ``event_lead_short`` loses strip 0 at 10).
+     - ``make model-test`` (``event_lead`` and ``side_lead`` meet the bar at
+       a lead of 11 lines, ``side_lead_short`` loses strip 0 of lane 2 at
+       10). Since W35 lanes 0 and 1 need only 10.2 lines, so
+       ``event_lead_short`` is on time at 10 and the bound is shown in lane
+       2.
    * - W33
      - "Block RAMs and multipliers" gave two-line strips 3% to 18% more
        words and up to 685 late lane-strips, while "Lane and display race"
@@ -535,11 +542,73 @@ each covering test was last run and what it showed.
        read queue to itself reads 47 to 54 Mword/s, not the 63.5 of its
        port.
      - medium
-     - Open. Only a one-cycle pixel pace or lanes at 90 MHz clear both in
-       the race. More miss slots, a deeper queue ahead of C2, more parked
-       samples or faster reads do not, and all three made far deeper at
-       once leave 0 and 2. A traced copy of the race model shows the fill
-       port's time and the pixel pace adding up within a strip. A two-word
-       fill port in lanes 0 and 1 clears both views in the race
-       (``--fill-words 2 2 1 1``). It is not built.
-     - ``make model-full`` (fails on both views, ``runs/model/race.txt``).
+     - The fill port of lanes 0 and 1 takes two words a cycle, 16 in 9
+       cycles (section "Requests and fills"), and both views meet the bar.
+       The word bound per lane is replaced by a lane term in cycles, the
+       sum over blocks of the larger of the tile cycles and the pixel pace,
+       because the port's time on heavy columns and the pace on light ones
+       add up within a strip.
+     - ``make model-full`` (``runs/model/race.txt``), ``make model-test``
+       (``lane_late``, ``side_heavy``, ``shared_start``, ``side_lead``),
+       ``make server-test`` and ``make cache-test`` (paired and single
+       ports, seven planted faults on the pair path).
+   * - W36
+     - The strip 0 share of the lane term left out the other lanes' strip 1
+       tiles, which are urgent at the same time before line 0. Lane 3 with
+       900 tiles on strip 0 and lanes 0 to 2 with 395 each on strip 1 is
+       inside the range, yet the round robin gives lane 3 a tile every 51.8
+       cycles and it ends strip 0 about 25 us late at a lead of 16 lines.
+     - high
+     - The strip 0 share counts the other lanes' strip 0 and strip 1 tiles,
+       up to the lane's own strip 0 count, and the ``EVENT_LEAD`` bound was
+       derived again with the flip copy and the handshakes (still 11
+       lines). The case itself could not be built from view registers,
+       because the camera cones meet the ground in curves and no register
+       set gives three lanes a coverage edge at line 8 and the fourth none.
+     - ``make model-test`` (``shared_start``), ``make model-full``; a search
+       of 550 register sets, 103 inside and none late (script not kept,
+       ``runs/model/record.md``).
+   * - W37
+     - Lanes that fall due together share the reads on every strip, but the
+       term charged each lane the whole 80 Mword/s. Lanes 0 and 1 heavy in
+       the same columns for 24 strips (terms of 11,870 cycles) slip about
+       2,080 cycles a strip and are late from the eighth.
+     - medium
+     - Each block of the term also costs its misses plus its waits for the
+       other lanes of the same strip, at most min(T_j, T_k) waits from lane
+       j, at 13.5 cycles each.
+     - ``make model-test`` (``due_pair``, inside the former term and 2
+       lane-strips late, now outside by the waits alone), ``make
+       model-full``.
+   * - W38
+     - After a drop a lane seeks strip n + 1, which has less than one strip
+       time left, so a small sustained overload beyond the range loses
+       every later strip of the run. A perspective lane with 1,000 tiles a
+       strip shows 118 fill strips of 133 this way, against 14 with a seek
+       to n + 2.
+     - medium
+     - Open. The race option ``--drop-seek 2`` measures the seek to n + 2
+       at the bar: ``bev_rear`` 21 late lane-strips to 6, ``bev_far`` 21 to
+       8, ``overview`` 128 to 98, and none of the eight views run gets
+       worse. The RTL still seeks to
+       n + 1, and the views inside the range never drop, so the bar does
+       not depend on it.
+     - ``runs/model/record.md`` (``svm_race --drop-seek 2``). No RTL test,
+       since the RTL does not have it.
+   * - W39
+     - The term cut a strip into blocks of 128 pixels, the depth of the
+       latency FIFO, but the FIFO holds 128 samples. With three samples a
+       pixel a block overlaps less than the term assumed (18,900 cycles a
+       strip against 11,520 in the reviewer's example).
+     - low
+     - Blocks are cut at 128 samples. No test view has more than 2.27
+       samples a pixel, so none shows the difference by more than a few
+       cycles.
+     - ``make model-full`` (``three_overlap``, the closest view found,
+       outside the range).
+   * - W40
+     - The block RAM list added up to 191 EBRs with the paired fill FIFOs,
+       while the table still gave 189 and 19 free.
+     - low
+     - The table gives 191 and 17 free.
+     - Synthesis at 274e8ec in ``make release`` (191 DP16KD).

@@ -325,19 +325,34 @@ display shows strip s-2 or later, because the ring holds three strips. Strip
 0 must be complete when the display reaches line 0, so frame setup and strip
 0 share the 16-line lead (42,667 warp cycles).
 
-That sets a lower bound on ``EVENT_LEAD`` as well. At the bar's rates
-lanes 2 and 3 start 67.6 us after the event (3,984 + 536 + 43 lane cycles at
-67.5 MHz), and a lane's part of strip 0 at the range's limit of 16,000 lane
-cycles takes one strip time, 237.0 us, plus 0.6 us for the tail and the done
-message. That is 305.2 us or 10.3 lines, so ``EVENT_LEAD`` must be at least
-11 lines for a view inside the supported range (section "Supported view
-range") to show strip 0. Lanes 0 and 1 start 273 cycles earlier and need
-10.2 lines, so lanes 2 and 3 set the bound. A shorter lead is accepted by the
-hardware, and strip 0 of a heavy view then shows fill. For example,
-``side_lead`` puts lane 2 at 15,794 cycles on strip 0. It is in time by 24.3
-us at a lead of 11 lines and late by 5.3 us at 10 (``side_lead_short``,
-outside the range by its lead alone), in the range checks of ``make
-model-test``.
+That sets a lower bound on ``EVENT_LEAD`` as well. We take the latest start
+and the longest strip 0 that the supported range allows (section "Supported
+view range"):
+
+=============================================== ========== =========
+Step                                            Lanes 2, 3 Lanes 0, 1
+=============================================== ========== =========
+event and ``go`` through their handshakes       0.4 us     0.4 us
+flip copy of the shadow page (256 ``reg_clk``)  10.2 us    10.2 us
+``frame_setup``, table, seek and front to C2    67.6 us    63.6 us
+(3,984 + 536 or 263 + 43 lane cycles)
+strip 0 at the range's limit (16,000 cycles)    237.0 us   237.0 us
+tail and ``done`` message (27 cycles, 0.2 us)   0.6 us     0.6 us
+total                                           315.9 us   311.8 us
+=============================================== ========== =========
+
+At 29.63 us a line that is 10.7 lines in lanes 2 and 3, so ``EVENT_LEAD``
+must be at least 11 lines for a view inside the range to show strip 0, with
+10.0 us to spare. The bound holds only because the strip 0 term already
+counts every wait for the other lanes before line 0, and those include
+their strip 1 tiles, since strips 0 and 1 are both urgent until line 8. A
+flip is pending only when the shadow page was written, but the race model
+charges the copy on every frame. A shorter lead is accepted by the hardware,
+and strip 0 of a heavy view then shows fill. For example, ``side_lead`` puts
+lane 2 at 15,794 cycles on strip 0. It is in time by 13.7 us at a lead of 11
+lines and late at 10 (``side_lead_short``, outside the range by its lead
+alone), in the range checks of ``make model-test`` (the working tree after
+274e8ec).
 
 Resets
 ------
@@ -1631,10 +1646,11 @@ Fill                            the pop that a fill allows comes 18 lane
                                 fill
 Frame event                     ``EVENT_LEAD`` lines before line 0, with
                                 ``H_TOTAL`` from the frame's registers
-Lane start                      3,984 lane cycles after the frame event, plus
-                                263 (lanes 0 and 1) or 536 (lanes 2 and 3)
-                                cycles for the setup and the seek to strip 0,
-                                and 43 from issue to C2
+Lane start                      10.6 us after the frame event for the flip
+                                copy and two handshakes, then 3,984 lane
+                                cycles, plus 263 (lanes 0 and 1) or 536
+                                (lanes 2 and 3) cycles for the setup and the
+                                seek to strip 0, and 43 from issue to C2
 Pixel pace                      a pixel of n samples takes max(2, n) lane
                                 cycles, because the two cameras of a pair
                                 share one adder, and ``project`` holds up to
@@ -1649,7 +1665,9 @@ Deadline of strip s             column 0 of line 8s, less 0.2 us for the
                                 ``done`` message
 Late strip                      shown as fill; a lane still on strip s when
                                 s is on display (s + 1 for strip 0) drops it
-                                and seeks past the strip on display
+                                and seeks to the strip after the one on
+                                display (``--drop-seek 2`` seeks one further,
+                                see "Beyond the range")
 =============================== ===============================================
 
 The latencies are counted from the stages and not measured. The model
@@ -1691,33 +1709,35 @@ Case          Demand      Worst strip Floor     Ring load Late at Late at Late a
               (words)     (words)     (words)   at 83.3   83.3    65.6    111.1
 ============= =========== =========== ========= ========= ======= ======= =======
 bev_rear      1,492,496   24,192      14,255    1.021     21      42      0
-overview      2,175,024   60,016      36,108    2.370     128     151     88
+overview      2,175,024   60,016      36,108    2.370     128     152     88
 corner_fold   555,472     9,568       7,628     0.417     0       0       0
 lost_camera   1,128,832   15,808      10,465    0.683     0       0       0
-bev_far       949,344     24,896      8,447     1.091     21      26      3
+bev_far       949,344     24,896      8,447     1.091     21      26      4
 lane_heavy    618,176     18,112      6,985     0.790     0       8       0
-event_lead    408,224     11,008      4,212     0.537     0       0       0
+event_lead    408,224     11,008      4,212     0.542     0       0       0
 one_lane      574,848     16,704      6,785     0.715     0       6       0
-one_lane_s0   439,920     12,912      4,438     0.627     0       5       0
-side_lead     181,584     12,736      6,888     0.599     0       0       0
+one_lane_s0   439,920     12,912      4,438     0.632     0       6       0
+side_lead     181,584     12,736      6,888     0.608     0       0       0
 side_heavy    355,712     14,768      6,725     0.660     2       2       2
-lane_late     458,976     15,296      4,952     0.736     2       6       0
-shared_start  708,048     17,024      11,266    0.766     1       2       0
+lane_late     458,976     15,296      4,952     0.745     3       6       0
+shared_start  708,048     17,024      11,266    0.798     1       2       0
+due_pair      555,280     18,864      7,509     0.848     2       11      0
+three_overlap 1,297,312   18,240      14,473    0.802     0       14      0
 sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.614 to  0 to 21 0 to 42 0
               1.49 M      24,192      14,255    1.021
 ============= =========== =========== ========= ========= ======= ======= =======
 
-The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met by every
-view inside the range of the next section: ``corner_fold``, ``event_lead``,
-``lost_camera``, ``one_lane_s0``, ``side_lead`` and ``sweep`` frames 2 to 7.
-Of the views outside it, ``lane_heavy``, ``one_lane`` and ``sweep`` frame 1
-meet it too. It is missed by ``bev_rear`` (and ``sweep`` frame 0, the same
-view), ``bev_far`` and ``overview``, and by the three views that are placed
-just outside one limit of the range to show that the limit is needed
-(``lane_late``, ``side_heavy`` and ``shared_start``). At 65.6 Mword/s
-``sweep`` frames 2 and 3 and ``one_lane_s0``, inside the range, also miss,
-by 29, 6 and 5 lane-strips. The ring loads of the two frames are 1.091 and
-0.977.
+These are the results of ``make model-full`` on the working tree after
+274e8ec. The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met
+by every view inside the range of the next section: ``corner_fold``,
+``event_lead``, ``one_lane_s0``, ``side_lead`` and ``sweep`` frames 5 and 6.
+Of the views outside it, ``lost_camera``, ``lane_heavy``, ``one_lane``,
+``three_overlap`` and ``sweep`` frames 1 to 4 and 7 meet it too. It is
+missed by ``bev_rear`` (and ``sweep`` frame 0, the same view), ``bev_far``
+and ``overview``, and by the four views that are placed just outside one
+limit of the range to show that the limit is needed (``lane_late``,
+``side_heavy``, ``shared_start`` and ``due_pair``). At 65.6 Mword/s
+``one_lane_s0``, inside the range, also misses, by 6 lane-strips.
 
 The design choices below were made at 65.6 Mword/s, where the race is
 closest to its bound, and the table keeps that rate. There ``sweep`` frame
@@ -1725,8 +1745,9 @@ closest to its bound, and the table keeps that rate. There ``sweep`` frame
 few percent of the reads that the ring allows. Four choices of the design
 bring the race this close to the bound, and we changed one at a time to
 see what each gives (``svm_race --strip-lines 8 --read-mwords 65.6
-OPTIONS`` on the six cases, race model of b3e8f89; the model of today gives
-42, 28, 5, 0, 0 and 332 in the design's row).
+OPTIONS`` on the six cases, race model of b3e8f89; the race model of the
+working tree after 274e8ec gives 42, 29, 5, 0 and 0 on the five cases in
+the design's row).
 
 ========================================================================== ============ ========= ========= ========= ========= =======
 Options                                                                    ``bev_rear`` ``sweep`` ``sweep`` ``sweep`` ``sweep`` All
@@ -1861,15 +1882,53 @@ latency FIFO reaches. On heavy columns C2 waits for a free miss slot
 after every tile, and on light columns it waits for ``ray_gen`` while the
 port is idle, so the two times add up over a strip. The lane term walks the
 lane's samples of a strip in order, with this cache, no way pinned and
-nothing dropped, and cuts them into blocks of 128 pixels, the depth of the
-latency FIFO (16 columns of an 8-line strip). Each block costs the larger of
-two figures:
+nothing dropped, and cuts them into blocks of 128 samples, the depth of the
+latency FIFO. That is 16 columns of an 8-line strip where a pixel has one
+sample, and about 5 where three cameras pass the pre-select. Each block
+costs the largest of three figures:
 
 * its tile misses times the cost of a tile. That is the fill port's header
   and data cycles, but never less than 16 words at the range's 80 Mword/s,
   which is 13.5 lane cycles at 67.5 MHz. A tile therefore costs 13.5 cycles
   in lanes 0 and 1, whose port takes 9, and 17 cycles in lanes 2 and 3.
 * its pixel pace, max(2, n) lane cycles for a pixel of n samples.
+* its tile misses and the tiles of other lanes that it waits for, 13.5
+  cycles each.
+
+The waits come from the read order. A lane whose strip is due shares the
+tile server round robin with the other lanes that are due, so each of its
+tiles can wait for one tile of each of them. After line 0 a lane becomes due
+on strip s when the display starts strip s - 1. A lane that is still on an
+earlier strip then has dropped it or is already late, and one on a later
+strip is not due, so the lanes that a lane waits for are those on its own
+strip. Lane j can hold up lane k on strip s at most min(T_j, T_k) times,
+where T is a lane's tile misses on that strip. Before line 8 strips 0 and 1
+are both due, and strip 0 must end by line 0, so the waits of strip 0 count
+the other lanes' tiles of both strips, min(T_j(0) + T_j(1), T_k(0)).
+
+The term cannot tell where in a strip the lanes meet, so it places the
+waits where they cost most. A block with t misses holds at most t waits for
+each other lane that reads on the strip. A wait costs nothing while the
+third figure stays below the larger of the other two, and 13.5 cycles after
+that. We fill the blocks in the order of their cost per wait (the cost of
+the block's full room of waits, divided by that room) until the waits run
+out, and count the last block pro rata. This gives an upper bound of the
+worst placement, and ``svm_race`` prints it as ``share_cycles`` in the CSV.
+
+Two examples show the size of the share. Lanes 0 and 1 that each read 500
+tiles in the first 10 blocks of a strip and none in the other 20 have own
+terms of 10 x 675 + 20 x 256 = 11,870 cycles. Their tiles cost 13.5 cycles
+already, so every wait counts in full and the term is 11,870 + 500 x 13.5
+= 18,620. In lane 3 a block of 30 misses costs 30 x 17 = 510 cycles, and its
+room of 90 waits raises it to 120 x 13.5 = 1,620, which is 12.33 cycles a
+wait. Lane 3 with 900 such misses on strip 0 (15,300 cycles), beside three
+lanes with nothing on strip 0 and 395 tiles each on strip 1, waits 3 x 395
+= 1,185 times, so its term is 15,300 + 1,185 x 12.33 = 29,910. Both views
+are outside the range. With three samples a pixel a 128-sample block is
+42.7 pixels. A lane 3 that hits on 96 of every 128 pixels and then needs 22
+tiles for the last 32 has two blocks of 128 cycles and one of 22 x 17 = 374
+in every 128 pixels, which is 18,900 cycles a strip. Blocks of 128 pixels
+gave max(374, 384) a block and 11,520 a strip, below the limit.
 
 The lane term of a strip is the sum over its blocks, and it depends on the
 view registers only. A view is inside the supported range if its worst
@@ -1881,67 +1940,100 @@ bar's lane clock, 237.0 us x 67.5 MHz = 16,000 lane cycles, and
 prints the two as ``demand_max`` and ``lane_cycles``, with the lane and
 strip of the largest lane term (``worst_lane``, ``worst_strip``). It prints
 ``inside`` for a view inside the range and fails only if such a view misses
-the bar. Its CSV gives the term of every lane-strip.
+the bar. Its CSV gives the term of every lane-strip, its share and the
+lane-strip's tile words with nothing dropped (``demand_words``). The former
+term (waits on strip 0 alone, for the others' strip 0 tiles, counted in
+full, and blocks of 128 pixels) is still available as ``--range-share
+strip0 --range-blocks pixels``.
 
-The limit follows from the ring. A lane that has caught up with the display
-may start strip s as soon as it finishes strip s - 1, which ended by its
-own deadline, one strip time before that of strip s. A lane whose every
-strip takes at most one strip time therefore never falls behind, and the
-two strips of run-ahead are left as margin. For example, a lane that only
-fetched tiles would reach the limit at 16,000 / 17 = 941 tiles (15,059
+The limit follows from the ring. A lane that is due on strip s has started
+it by the time the display starts strip s - 1, since otherwise it would have
+dropped strip s - 1, and it must end it one strip time later. The term
+holds everything that the lane can wait for in that time, so a lane whose
+every strip takes at most one strip time never falls behind, and the time
+it gains while it runs ahead is left as margin. For example, a lane that
+only fetched tiles would reach the limit at 16,000 / 17 = 941 tiles (15,059
 words) a strip in lanes 2 and 3, and at 16,000 / 13.5 = 1,185 tiles (18,963
 words, the shared limit) in lanes 0 and 1. A strip that fetches nothing
-costs 3,840 x 2 = 7,680 cycles.
-
-Strip 0 needs one more count. All four lanes start it together, and before
-line 0 every request of strips 0 and 1 is urgent, so the tile server takes
-the lanes round robin, and each tile of a lane can wait for one tile of
-every other lane that still reads. The term of strip 0 therefore adds, for
-every other lane, 13.5 cycles for each of that lane's strip 0 tiles, up to
-the lane's own count (``share_cycles`` in the CSV). On later strips a lane that falls due is
-served first, because the lanes that run ahead send requests that are not
-urgent. The bound on ``EVENT_LEAD`` (section "Frame timing and latency")
-covers the late start of strip 0.
+costs 3,840 x 2 = 7,680 cycles. Strip 0 starts at the frame's setup and ends
+at line 0, and the bound on ``EVENT_LEAD`` (section "Frame timing and
+latency") gives it at least one strip time.
 
 The bar reads at 83.3 Mword/s, so a strip of the range's 18,963 words fits
 the shared reads of one strip time with 4% to spare. Where one lane reads
-alone, the term follows the race closely. With one fill word a cycle in
-every lane (``svm_race --fill-words 1 1 1 1``), lane 0 of ``one_lane_s0``
-has a term of 17,617 cycles on strip 0 and takes 17,580 in the race, and
-lane 0 of ``one_lane`` has 19,792 on strip 66 and takes 19,652. With the
-port as built, lane 2 of ``side_lead`` has 15,794 on strip 0 and takes
-15,783. The term is high by a few percent where lanes 0 and 1 read at the
-SRAM's rate, because it charges 13.5 cycles a tile against 12.96 at the bar,
-and on strip 0, where it counts every wait that the round robin allows.
+alone, the term follows the race closely. In the race model of 81bb81a,
+with one fill word a cycle in every lane (``svm_race --fill-words 1 1 1
+1``), lane 0 of ``one_lane_s0`` had a term of 17,617 cycles on strip 0 and
+took 17,580 in the race, and lane 0 of ``one_lane`` had 19,792 on strip 66
+and took 19,652. With the port as built, lane 2 of ``side_lead`` has 15,794
+on strip 0 and takes 15,783. The term is high by a few percent where lanes
+0 and 1 read at the SRAM's rate, because it charges 13.5 cycles a tile
+against 12.96 at the bar, and by much more where several lanes read on the
+same strip, because it places every wait where it costs most.
 
-Each part of the term is needed. Three test views lie just outside one
-limit and inside the others, and each misses the bar (``make model-full``).
+Each part of the term is needed. Four test views lie just outside one
+limit and inside the others, and each misses the bar (``make model-full``
+on the working tree after 274e8ec).
 
 ============== ==================== =========== ============ =======
 Case           Over                 Worst strip Lane term    Late at
                                     (words)     (cycles)     83.3
 ============== ==================== =========== ============ =======
-lane_late      lane term, lane 0    15,296      17,296       2
+lane_late      lane term, lane 0    15,296      17,377       3
 side_heavy     lane term, lane 2    14,768      18,241       2
-shared_start   strip 0 share,       17,024      18,746, of   1
-               lane 3                           which 7,938
-                                                is shared
+shared_start   strip 0 waits,       17,024      21,427, of   1
+               lane 3                           which 10,619
+                                                are waits
+due_pair       waits on strip 3,    18,864      22,236, of   2
+               lane 1                           which 7,277
+                                                are waits
 ============== ==================== =========== ============ =======
 
-Every test view inside the range meets the bar. We also looked for a view
-that is inside the range and late. A script varied the view registers
-around these views (bird's-eye views with lane 0 heavy, perspective views
-with lane 2 or 3 heavy, the ``overview`` rig, heavy strips 0 at
-``EVENT_LEAD`` 11) and ran ``svm_race --strip-lines 8`` with the race model
-of this section on 950 register sets. Of these, 337 were inside and none was
-late. The script is not part of the repository. The same search had found
-late views like ``shared_start`` inside a form of the term without the
-strip 0 share, which is why the share is counted.
+``due_pair`` shows the waits on later strips. The front camera alone feeds
+a bird's-eye view turned by 180 degrees, so lanes 0 and 1 read the same
+columns of the same strips, 449 to 637 tiles each on strips 1 to 6. Their
+own terms stay below 14,973 cycles, and the former term put the view inside
+at 15,890. In the race both lanes fall due together on strip 1 and share
+the reads from then on, and lane 1 loses strips 4 and 5.
 
-The range is conservative by the run-ahead. ``one_lane`` (16,851 cycles)
-and ``lane_heavy`` (17,931) are outside and still meet the bar, because a
-few heavy strips in a row fit in the two strips of run-ahead. The nearest
-late view outside one limit alone that we found is ``lane_late``, 8.1% over.
+We also looked for a view that is inside the range and late. A script drew
+550 register sets in five shapes: heavy strips 0 in lane 2 or 3 with the
+other lanes reading on strips 0 and 1, bird's-eye views turned by 180
+degrees that read nothing on strip 0 and most on strips 1 and 2 (front
+camera alone), bird's-eye views turned by 65 to 115 or 245 to 295 degrees
+that load lanes 0 and 1 on the same strips, perspective views looking down
+beside the machine, and the ``overview`` rig with three cameras overlapping
+ahead. It ran ``svm_race --strip-lines 8`` on each with the former and the
+current term. With the former term 179 were inside and none was late. With
+the current term 103 are inside and none is late. The 84 that moved out all
+meet the bar, and 8 moved in, where the former term counted waits on strip
+0 in full that the pixel pace of a light lane absorbs. A hill climb on the register values towards late views
+inside the former term found ``due_pair``. It did not find the review's
+other shapes (below). The script is not part of the repository.
+
+The range is conservative by the run-ahead and by the placement of the
+waits. ``one_lane`` (18,795 cycles) and ``lane_heavy`` (19,875) are outside
+and still meet the bar, because a few heavy strips in a row fit in the two
+strips of run-ahead. ``lost_camera`` (17,512), ``three_overlap`` (16,883)
+and ``sweep`` frames 2, 3, 4 and 7 (16,096 to 18,324) were inside the former
+term, are outside now and meet the bar with at least 214 us to spare. In
+these views several lanes read on the same strips, and in the race their
+heavy columns do not meet for long enough to cost a strip. The nearest late view outside one limit
+alone that we found is ``lane_late``, 8.6% over.
+
+Three of the review's shapes could not be built from the view registers
+with the test rig. A lane 3 near the limit on strip 0 beside three lanes
+that read nothing on strip 0 and about 400 tiles on strip 1 needs a
+coverage edge at line 8 in three lanes and not in the fourth, and the
+camera cones meet the ground in curves, so the search came no closer than
+lane 3 at 16,000 cycles on strip 0 with the others reading on both strips,
+in time by 38.6 us at ``EVENT_LEAD`` 11 and outside the current term at
+18,339. Four lanes heavy in the first blocks of strips 0 and 1 came no
+closer than 37.7 us early (17,574 by the current term). Pixels of three
+samples with misses after hits need three cameras on most pixels of a
+lane, and on the ``overview`` rig no strip has more than 2.27 samples a
+pixel (``three_overlap``), so blocks of 128 samples change its term by 26
+cycles only.
 
 The term replaces one that bounded a lane's tile words by its fill port
 alone (15,059 words, 16 words in 17 cycles). That bound missed that the
@@ -1949,9 +2041,10 @@ port's time on heavy columns and the pixel pace on light ones add up within
 a strip, and two views inside it, ``one_lane`` and ``one_lane_s0``, lost 5
 and 6 lane-strips at the bar in lane 0. The fill port of lanes 0 and 1 now
 takes two words a cycle (section "Requests and fills"), and both views meet
-the bar, ``one_lane_s0`` by 43.5 us and ``one_lane`` by 149.0 us (``make
-model-full``). By the term above ``one_lane_s0`` is inside at 15,609 cycles
-and ``one_lane`` outside at 16,851.
+the bar, ``one_lane_s0`` by 32.9 us and ``one_lane`` by 149.0 us (``make
+model-full`` on the working tree after 274e8ec). By the term above
+``one_lane_s0`` is inside at 15,690 cycles and ``one_lane`` outside at
+18,795.
 
 With the requirements' 70% efficiency the margin would leave 15,550 words a
 strip, below the range itself, and a view between the two figures would
@@ -1977,33 +2070,35 @@ need four tiles of 16, and ``bev_far`` (``bev_rear`` seen from 35 m with
 ``BEV_SCALE`` 0.080) fetches 2.95 times its floor of 8,447 words, so a small
 floor does not put a view inside.
 
-The test views give the following (``make model-full``, in
-``runs/model/race.txt``).
+The test views give the following (``make model-full`` on the working tree
+after 274e8ec, in ``runs/model/race.txt``).
 
 ============= ========= =========== ========= ======== ========= ========= ======== ========
 Case          Floor     Worst strip Lane term Demand / Inside    Ring load Late at  Late at
               (words)   (words)     (cycles)  floor              at 83.3   83.3     65.6
 ============= ========= =========== ========= ======== ========= ========= ======== ========
-corner_fold   7,628     9,568       12,236    1.25     yes       0.417     0        0
-event_lead    4,212     11,008      14,083    2.61     yes       0.537     0        0
-side_lead     6,888     12,736      15,794    1.85     yes       0.599     0        0
-one_lane_s0   4,438     12,912      15,609    2.91     yes       0.627     0        5
-sweep 6       12,346    13,520      10,299    1.10     yes       0.614     0        0
-sweep 5       11,975    13,888      10,232    1.16     yes       0.629     0        0
+corner_fold   7,628     9,568       13,249    1.25     yes       0.417     0        0
+event_lead    4,212     11,008      14,137    2.61     yes       0.542     0        0
+side_lead     6,888     12,736      15,794    1.85     yes       0.608     0        0
+one_lane_s0   4,438     12,912      15,690    2.91     yes       0.632     0        6
+sweep 6       12,346    13,520      14,948    1.10     yes       0.614     0        0
+sweep 5       11,975    13,888      15,191    1.16     yes       0.629     0        0
 side_heavy    6,725     14,768      18,241    2.20     no        0.660     2        2
-sweep 4       12,408    15,216      10,401    1.23     yes       0.695     0        0
-lane_late     4,952     15,296      17,296    3.09     no        0.736     2        6
-lost_camera   10,465    15,808      12,020    1.51     yes       0.683     0        0
-sweep 7       12,448    15,840      10,552    1.27     yes       0.729     0        0
-sweep 3       12,968    16,336      10,981    1.26     yes       0.769     0        6
-one_lane      6,785     16,704      16,851    2.46     no        0.715     0        6
-shared_start  11,266    17,024      18,746    1.51     no        0.766     1        2
-lane_heavy    6,985     18,112      17,931    2.59     no        0.790     0        8
-sweep 2       13,545    18,432      11,088    1.36     yes       0.859     0        29
-sweep 1       13,972    20,320      11,251    1.45     no        0.947     0        34
-bev_rear      14,255    24,192      12,033    1.70     no        1.021     21       42
-bev_far       8,447     24,896      22,657    2.95     no        1.091     21       26
-overview      36,108    60,016      34,100    1.66     no, for   2.370     128      151
+sweep 4       12,408    15,216      16,096    1.23     no        0.695     0        0
+lane_late     4,952     15,296      17,377    3.09     no        0.745     3        6
+lost_camera   10,465    15,808      17,512    1.51     no        0.683     0        0
+sweep 7       12,448    15,840      16,599    1.27     no        0.729     0        0
+sweep 3       12,968    16,336      16,961    1.26     no        0.769     0        5
+one_lane      6,785     16,704      18,795    2.46     no        0.715     0        6
+shared_start  11,266    17,024      21,427    1.51     no        0.798     1        2
+lane_heavy    6,985     18,112      19,875    2.59     no        0.790     0        8
+three_overlap 14,473    18,240      16,883    1.26     no        0.802     0        14
+sweep 2       13,545    18,432      18,324    1.36     no        0.859     0        29
+due_pair      7,509     18,864      22,236    2.51     no        0.848     2        11
+sweep 1       13,972    20,320      20,376    1.45     no        0.947     0        37
+bev_rear      14,255    24,192      23,211    1.70     no        1.021     21       42
+bev_far       8,447     24,896      24,615    2.95     no        1.091     21       26
+overview      36,108    60,016      57,282    1.66     no, for   2.370     128      152
                                                        any cache
 ============= ========= =========== ========= ======== ========= ========= ======== ========
 
@@ -2020,33 +2115,35 @@ view, or a limit on the view registers.
 
 ``bev_far`` is outside on both terms. Lane 0 fetches almost all of its
 bird's-eye half (623,200 words of the frame in the race against 3,264 in
-lane 1), and its lane term is 22,657 cycles, 1.4 strip times. Its 21 late
+lane 1, race model of 81bb81a), and its lane term is 24,615 cycles, 1.5
+strip times. Its 21 late
 lane-strips at the bar are all in lane 0. With two fill words a cycle lane
 0 reads at the SRAM's rate on its heavy columns, so a faster SRAM helps it,
-and at 111.1 Mword/s it loses 3 lane-strips.
+and at 111.1 Mword/s it loses 4 lane-strips.
 
 For a bird's-eye view the floor grows with the camera words under each
 output pixel, up to 4 words a sample when neighbouring samples no longer
 share words. A coarser ``BEV_SCALE`` (more ground a pixel) or a camera that
 sees the ground at a higher resolution therefore moves a view out of the
 range. With the test rig, ``bev_rear`` with only its ``BEV_SCALE`` changed
-gives the following (``svm_race --strip-lines 8``, race model of this
-section). The view is inside the range up to 1.6 cm a pixel and meets the
-bar up to 1.7 cm.
+gives the following (``svm_race --strip-lines 8``, race model of the working
+tree after 274e8ec). The view is inside the range up to 1.2 cm a pixel and
+meets the bar up to 1.7 cm. From 1.4 cm on, lanes 0 and 1 read on the same
+strips near the machine and the waits put the lane term over the limit.
 
-============ =========== ========= ========= ======== ======
-BEV_SCALE    Worst strip Floor     Ring load Late at  Inside
-(cm/pixel)   (words)     (words)   at 83.3   83.3
-============ =========== ========= ========= ======== ======
-1.0          9,856       8,817     0.440     0        yes
-1.2          12,160      10,929    0.547     0        yes
-1.4          15,312      12,311    0.666     0        yes
-1.5          15,808      12,836    0.731     0        yes
-1.6          17,696      13,299    0.812     0        yes
-1.7          20,080      13,709    0.905     0        no
-1.85         24,192      14,255    1.021     21       no
-3.0          33,856      15,546    1.500     50       no
-============ =========== ========= ========= ======== ======
+============ =========== ========= ========= ========= ======== ======
+BEV_SCALE    Worst strip Floor     Lane term Ring load Late at  Inside
+(cm/pixel)   (words)     (words)   (cycles)  at 83.3   83.3
+============ =========== ========= ========= ========= ======== ======
+1.0          9,856       8,817     13,116    0.440     0        yes
+1.2          12,160      10,929    14,415    0.547     0        yes
+1.4          15,312      12,311    16,379    0.666     0        no
+1.5          15,808      12,836    16,608    0.731     0        no
+1.6          17,696      13,299    17,877    0.812     0        no
+1.7          20,080      13,709    20,106    0.905     0        no
+1.85         24,192      14,255    23,211    1.021     21       no
+3.0          33,856      15,546    31,703    1.500     50       no
+============ =========== ========= ========= ========= ======== ======
 
 Beyond the range
 ~~~~~~~~~~~~~~~~
@@ -2070,7 +2167,34 @@ For ``overview`` the race gives 128 fill strips of 540 a frame at the bar's
 rates, and 82 at the real ones (lanes at 90 MHz, reads at the tile server's
 111.1 Mword/s). Lanes 0 and 1 lose strips 37 to 51, and lanes 2 and 3
 strips 38 to 63 (``svm_race --strip-lines 8 --lane-mhz 90 --read-mwords 111.1
-tests/cases/overview.txt``, race model of this section).
+tests/cases/overview.txt``, race model of the working tree after 274e8ec).
+
+Once a lane has used up its run-ahead on a long overload, the seek to n + 1
+keeps it late. The strip it seeks to is due one strip time after the drop,
+less the seek, and needs more than that, so it is dropped in turn, and so on
+to the end of the overload. The ring would also allow a seek to n + 2,
+whose slot is that of strip n - 1, which is no longer shown. A drop then
+costs two strips, but the lane starts the next one with a strip time in
+hand. The RTL seeks to n + 1. The race model has the other seek as an
+option (``svm_race --drop-seek 2``), and at the bar (race model of the
+working tree after 274e8ec) it gives these late lane-strips.
+
+============= ============ ============
+Case          Seek n + 1   Seek n + 2
+============= ============ ============
+overview      128          98
+bev_far       21           8
+bev_rear      21           6
+side_heavy    2            2
+lane_late     3            2
+lane_heavy    0            0
+due_pair      2            2
+three_overlap 0            0
+============= ============ ============
+
+At the real rates ``overview`` loses 57 lane-strips with a seek to n + 2
+against 82. The option helps only views outside the range, since a view
+inside never drops a strip, and it is not part of the design.
 
 Output latency
 ~~~~~~~~~~~~~~
@@ -2307,7 +2431,9 @@ Checking
 The fill protocol and the lookup pipeline are model-checked with ``make
 model`` (record in ``runs/model_check.md``). The pipeline model follows the
 RTL cycle by cycle with 2 classes of one set by 2 ways, 2 miss slots and a
-FIFO of 2, including the pending tag write and its bypass. It takes the completion of fills in request order as given, which
+FIFO of 2, including the pending tag write and its bypass. The fill protocol
+model counts fill FIFO entries, so its data words stand for the word pairs
+of lanes 0 and 1 as well as for the single words of lanes 2 and 3. It takes the completion of fills in request order as given, which
 the fill protocol model does not check. The epoch does not wrap in the models.
 In the RTL an old fill would be accepted only after 16 epoch steps while the
 tile server holds it, and the server holds a tile only while a fill FIFO is
@@ -2367,8 +2493,8 @@ Block RAMs and multipliers
 The table breaks the block RAMs (EBR) and multipliers down by the rows of
 the requirements' unit table, with the architecture's memory plan beside
 them. The built counts are from the RTL and the out-of-context run records
-in ``runs/ooc/``, and they add up to the 189 EBRs and 132 multipliers of the
-pack.
+in ``runs/ooc/``, and they add up to the 191 EBRs of the synthesis at
+274e8ec (``make release``) and the 132 multipliers of the pack of eafa312.
 
 ================================ ===================== ===== ===== ======== ===== ========
 Requirements' unit               Built as              RAMs  Plan  EBRs     Mult. Mult.
@@ -2382,7 +2508,7 @@ arbiter, parity                  ``pingpong``,
 View direction, sine/cosine,     ``ray_gen`` x4,       8     2     8 + 15   36    16 + 8
 camera select                    ``frame_setup``
 Projection                       ``project`` x4        4     8     0        48    68
-Tile cache and bank crossbar     ``tile_cache`` x4,    72    88    80 + 8   0     0
+Tile cache and bank crossbar     ``tile_cache`` x4,    72    88    80 + 10  0     0
                                  lane FIFOs x8
 Bilinear and inverse-distance    ``blend`` x4          0     0     0        24    36
 blend
@@ -2391,7 +2517,7 @@ Register bus, calibration,       ``regbank``           4     2     2        0   
 health monitor
 (none)                           ring address in       0     0     0        0     4
                                  ``lane`` x4
-Total                                                  118   176   189      108   132
+Total                                                  118   176   191      108   132
 ================================ ===================== ===== ===== ======== ===== ========
 
 The plan column takes the upper end of the architecture's reorder ring
@@ -2432,7 +2558,8 @@ distributed RAM, which freed 16 EBRs, and the latency FIFOs took them back.
 ``project`` and ``blend`` use pipelined dividers instead of seed tables (8
 fewer), while the program and register file of ``frame_setup`` with a third
 EBR for its table (13 more) and the ``ray_gen`` constant stores (8) were not
-in the plan. 19 EBRs remain free.
+in the plan, and the word pairs of the fill port of lanes 0 and 1 take 2
+more. 17 EBRs remain free.
 
 Each lane used 31 multipliers at eafa312: 4 in ``ray_gen`` (Zh*M of the
 pre-select, one per camera), 17 in ``project``, 9 in ``blend`` and one for the

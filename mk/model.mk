@@ -21,7 +21,7 @@ MODEL_TOOLS := $(MODEL_DIR)/svm_case $(MODEL_DIR)/svm_race $(MODEL_DIR)/svm_psnr
 
 # test views; rig_ and lens_ files are only included by them
 MODEL_CASES := bev_rear overview lost_camera sweep bev_far lane_heavy event_lead one_lane one_lane_s0 \
-               side_lead side_heavy lane_late shared_start event_lead_short side_lead_short
+               side_lead side_heavy lane_late shared_start event_lead_short side_lead_short due_pair three_overlap
 MODEL_CI_CASES := bev_rear overview
 MODEL_SHORT := --size 320 200 64 144
 # corner_fold must show samples past the first lens maximum that only the cone rejects
@@ -31,7 +31,9 @@ MODEL_FOLD := --min-folded 1000
 MODEL_RANGE_WORDS := 18963
 MODEL_RANGE_CYCLES := 16000
 MODEL_INSIDE := event_lead one_lane_s0 side_lead
-MODEL_RANGE_CASES := $(MODEL_INSIDE) lane_late side_heavy shared_start
+MODEL_RANGE_CASES := $(MODEL_INSIDE) lane_late side_heavy shared_start due_pair
+# the lane term before the shares of later strips and the 128-sample blocks
+MODEL_RANGE_FORMER := --range-share strip0 --range-blocks pixels
 # extra svm_race options for the range checks
 MODEL_RACE_FLAGS ?=
 
@@ -97,6 +99,18 @@ model-test: model-lib
 	  END { if (!late_by_share || worst_own > cycles) { \
 	    print "model-test: shared_start is not late on strip 0 through the other lanes alone (lane term without them " \
 	      worst_own ", late lane-strips over the limit " late_by_share + 0 ")"; exit 1 } }' $(MODEL_DIR)/race/range.csv
+	@awk -F, -v cycles=$(MODEL_RANGE_CYCLES) 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
+	  !at["share_cycles"] || $$at["case"] != "due_pair" { next } \
+	  { own = $$at["lane_cycles"] - $$at["share_cycles"]; if (own > worst_own) worst_own = own; \
+	    if ($$at["strip"] > 0 && $$at["lane_cycles"] > cycles) over_later++; \
+	    if ($$at["dropped"] == 1 || $$at["done_us"] > $$at["deadline_us"]) late++ } \
+	  END { if (!late || !over_later || worst_own > cycles) { \
+	    print "model-test: due_pair is not a late view outside the range through the shares of later strips alone " \
+	      "(lane term without them " worst_own ", lane-strips over the limit after strip 0 " over_later + 0 \
+	      ", late lane-strips " late + 0 ")"; exit 1 } }' $(MODEL_DIR)/race/range.csv
+	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) $(MODEL_RANGE_FORMER) tests/cases/due_pair.txt \
+	  > $(MODEL_DIR)/race/due_pair_former.txt 2>&1; \
+	  test $$? -eq 3 || { echo "model-test: due_pair is not inside the former lane term and late (see $(MODEL_DIR)/race/due_pair_former.txt)"; exit 1; }
 	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) --csv $(MODEL_DIR)/race/side_lead_short.csv \
 	  tests/cases/side_lead_short.txt > $(MODEL_DIR)/race/side_lead_short.txt 2>&1 || \
 	  { echo "model-test: the race gave exit $$?, not 0, for side_lead at EVENT_LEAD 10 (outside the range)"; exit 1; }

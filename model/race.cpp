@@ -183,57 +183,101 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
 
   // Tile demand of the walk and the lane term, independent of timing. A lane
   // overlaps its fills with the pixel pace only as far as its latency FIFO
-  // reaches, so we split the strip into blocks of that many pixels and let
+  // reaches, so we split the strip into blocks of that many samples and let
   // each block take the longer of the two. A tile costs its header and data
   // cycles on the fill port, and never less than the range's read rate allows.
+  struct Block {
+    long tiles = 0, pace = 0;
+  };
   std::map<int, long> demand_by_strip;
   std::array<std::vector<double>, 4> lane_cycles;
-  std::array<long, 4> strip0_tiles = {0, 0, 0, 0};
+  std::array<std::vector<std::vector<Block>>, 4> blocks;
+  std::array<std::vector<long>, 4> strip_tiles;
+  std::array<double, 4> tile_cycles = {0, 0, 0, 0};
   const double read_cycles = tile_size / range.words_per_second * range.lane_hz;
   for (int k = 0; k < 4; k++) {
     TileStore store(cache);
     const int port_cycles = (tile_size + cache.fill_words[k] - 1) / cache.fill_words[k] + 1;
-    const double tile_cycles = std::max<double>(port_cycles, read_cycles);
+    tile_cycles[k] = std::max<double>(port_cycles, read_cycles);
     for (size_t s = 0; s < lanes[k].strips.size(); s++) {
-      long lane_words = 0, block_tiles = 0, block_pace = 0;
-      int pixels = 0, pixel_samples = 0;
-      double cycles = 0;
-      auto close_block = [&]() {
-        cycles += std::max(block_tiles * tile_cycles, static_cast<double>(block_pace));
-        block_tiles = block_pace = 0;
-      };
+      std::vector<Block> strip_blocks(1);
+      long tiles = 0, pixels = 0, samples = 0;
+      int pixel_samples = 0;
       for (const Sample& sample : lanes[k].strips[s]) {
+        bool full = range.block_pixels ? sample.first && pixels > 0 && pixels % cache.parked_samples == 0
+                                       : samples > 0 && samples % cache.parked_samples == 0;
+        if (full) strip_blocks.emplace_back();
+        Block& block = strip_blocks.back();
+        samples++;
         if (sample.first) {
-          if (pixels > 0 && pixels % cache.parked_samples == 0) close_block();
           pixels++;
           pixel_samples = 0;
-          block_pace += clocks.pixel_cycles;
+          block.pace += clocks.pixel_cycles;
         }
-        if (++pixel_samples > clocks.pixel_cycles) block_pace++;
+        if (++pixel_samples > clocks.pixel_cycles) block.pace++;
         for (int t = 0; t < sample.tiles; t++) {
           if (store.find(sample.keys[t]) >= 0) continue;
           store.install(sample.keys[t], store.victim(sample.keys[t], 0));
-          lane_words += tile_size;
-          block_tiles++;
+          block.tiles++;
+          tiles++;
         }
       }
-      close_block();
+      double cycles = 0;
+      for (const Block& block : strip_blocks)
+        cycles += std::max(block.tiles * tile_cycles[k], static_cast<double>(block.pace));
       lane_cycles[k].push_back(cycles);
-      if (s == 0) strip0_tiles[k] = lane_words / tile_size;
-      demand_by_strip[static_cast<int>(s)] += lane_words;
-      result.lane_demand_worst_strip = std::max(result.lane_demand_worst_strip, lane_words);
+      blocks[k].push_back(std::move(strip_blocks));
+      strip_tiles[k].push_back(tiles);
+      demand_by_strip[static_cast<int>(s)] += tiles * tile_size;
+      result.lane_demand_worst_strip = std::max(result.lane_demand_worst_strip, tiles * tile_size);
     }
   }
 
-  // All four lanes start strip 0 together with every request urgent, and the
-  // tile server takes them round robin. Each tile of a lane's strip 0 can then
-  // wait for one tile of every other lane that still reads.
-  std::array<double, 4> strip0_share = {0, 0, 0, 0};
+  // Reads of the other lanes. A lane whose strip is due shares the tile
+  // server round robin with the other lanes that are due, so each of its
+  // tiles can wait for one tile of each of them. After line 0 those are the
+  // lanes on the same strip. Before line 8 strips 0 and 1 are both due, and
+  // strip 0 must end by line 0, so its share counts the others' tiles of
+  // both. We place the waits in the blocks where they cost most: a block
+  // takes one more tile time for each wait beyond its slack, the amount by
+  // which its own term exceeds its tiles at the read rate.
+  std::array<std::vector<double>, 4> share_cycles;
   for (int k = 0; k < 4; k++) {
-    if (lane_cycles[k].empty()) continue;
-    for (int j = 0; j < 4; j++)
-      if (j != k) strip0_share[k] += read_cycles * std::min(strip0_tiles[j], strip0_tiles[k]);
-    lane_cycles[k][0] += strip0_share[k];
+    for (size_t s = 0; s < lane_cycles[k].size(); s++) {
+      long own = strip_tiles[k][s], waits = 0;
+      int sharing = 0;
+      for (int j = 0; j < 4 && (s == 0 || range.share_every_strip); j++) {
+        if (j == k) continue;
+        long other = s < strip_tiles[j].size() ? strip_tiles[j][s] : 0;
+        if (s == 0 && range.share_every_strip && strip_tiles[j].size() > 1) other += strip_tiles[j][1];
+        waits += std::min(other, own);
+        sharing += other > 0;
+      }
+      double share = 0;
+      if (!range.share_every_strip) {
+        share = waits * read_cycles;
+      } else {
+        // fractional fill of each block up to one wait per own tile per lane
+        std::vector<std::pair<double, double>> room;  // cost of a wait, waits that fit
+        for (const Block& block : blocks[k][s]) {
+          if (!block.tiles || !sharing) continue;
+          double fit = static_cast<double>(sharing) * block.tiles;
+          double own_cycles = std::max(block.tiles * tile_cycles[k], static_cast<double>(block.pace));
+          double gain = std::max(0.0, (block.tiles + fit) * read_cycles - own_cycles);
+          if (gain > 0) room.emplace_back(gain / fit, fit);
+        }
+        std::sort(room.begin(), room.end(), std::greater<>());
+        double left = static_cast<double>(waits);
+        for (auto& [cost, fit] : room) {
+          double used = std::min(fit, left);
+          share += cost * used;
+          left -= used;
+          if (left <= 0) break;
+        }
+      }
+      share_cycles[k].push_back(share);
+      lane_cycles[k][s] += share;
+    }
   }
   for (int k = 0; k < 4; k++) {
     for (size_t s = 0; s < lane_cycles[k].size(); s++) {
@@ -257,7 +301,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   // of that time, whatever the read order. A load above 1 cannot meet the bar.
   int last_strip = demand_by_strip.empty() ? -1 : demand_by_strip.rbegin()->first;
   for (int a = 0; a <= last_strip; a++) {
-    double start = a >= 3 ? deadline_of(a - 2) + clocks.message_seconds : clocks.setup_seconds;
+    double start = a >= 3 ? deadline_of(a - 2) + clocks.message_seconds : clocks.flip_seconds + clocks.setup_seconds;
     long words = 0;
     for (int b = a; b <= last_strip; b++) {
       auto it = demand_by_strip.find(b);
@@ -316,8 +360,9 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   std::map<std::pair<int, int>, StripRecord> open;
   for (int k = 0; k < 4; k++) {
     LaneState& lane = lanes[k];
-    lane.now = clocks.setup_seconds + (clocks.table_cycles[k] + cache.front_cycles) * cycle;
-    lane.gen_start = clocks.setup_seconds;
+    double go = clocks.flip_seconds + clocks.setup_seconds;
+    lane.now = go + (clocks.table_cycles[k] + cache.front_cycles) * cycle;
+    lane.gen_start = go;
     lane.gen_end = lane.gen_start + cycle;
   }
 
@@ -470,7 +515,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     }
 
     // A need with n > s, or n = s > 0, drops the rest of strip s and seeks
-    // to n + 1. Strip 0 is dropped only at n = 1, because the message with
+    // to n + 1 (n + 2 with the seek option). Strip 0 is dropped only at n = 1, because the message with
     // n = 0 comes at the frame event, before strip 0 is on display.
     int shown = strip_on_display(lane.now);
     bool on_display = lane.now >= line0 + clocks.message_seconds;
@@ -480,7 +525,8 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       record.done = lane.now;
       records.push_back(record);
       open.erase({next, lane.strip});
-      for (int skipped = lane.strip + 1; skipped <= shown && skipped < strips; skipped++) {
+      int target = shown + std::clamp(cache.drop_seek, 1, 2);
+      for (int skipped = lane.strip + 1; skipped < target && skipped < strips; skipped++) {
         StripRecord fill;
         fill.lane = next;
         fill.strip = skipped;
@@ -489,8 +535,8 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         fill.deadline = deadline_of(skipped) - clocks.message_seconds;
         records.push_back(fill);
       }
-      lane.now += (2 * (shown + 1) + clocks.seek_cycles[next] + cache.front_cycles) * cycle;
-      lane.strip = shown + 1;
+      lane.now += (2 * target + clocks.seek_cycles[next] + cache.front_cycles) * cycle;
+      lane.strip = target;
       lane.index = 0;
       lane.started = false;
       lane.restarted = true;
@@ -647,7 +693,10 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   result.worst_margin = 1e9;
   for (StripRecord& r : records) {
     if (r.strip < static_cast<int>(lane_cycles[r.lane].size())) r.lane_cycles = lane_cycles[r.lane][r.strip];
-    if (r.strip == 0) r.share_cycles = strip0_share[r.lane];
+    if (r.strip < static_cast<int>(share_cycles[r.lane].size())) {
+      r.share_cycles = share_cycles[r.lane][r.strip];
+      r.demand_words = strip_tiles[r.lane][r.strip] * tile_size;
+    }
     double margin = r.deadline - r.done;
     result.worst_margin = std::min(result.worst_margin, margin);
     if (margin < 0 || r.dropped) result.late_strips++;

@@ -29,6 +29,7 @@ struct CacheShape {
   bool set_rotation = true;    // a rotation for every set, else one for every class
   bool urgent_level = true;    // a lane's level makes its queued requests urgent too
   bool drop_shown = true;      // a lane drops a strip that is on display, else once it has passed
+  int drop_seek = 1;           // after a drop the lane seeks this many strips past the one on display
 };
 
 struct RaceClocks {
@@ -39,6 +40,9 @@ struct RaceClocks {
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;  // svm_race takes both from each frame's registers
   double setup_seconds = 3984 / (0.75 * 90e6);  // go to lane_start in frame_setup
+  // A pending flip copies the shadow page before go (256 reg_clk cycles), and
+  // the event and go each cross one toggle handshake.
+  double flip_seconds = 256 / 25e6 + 2 * 0.2e-6;
   double message_seconds = 0.2e-6;              // a done or need message through its handshake
   // ray_gen counts of "Ray stepping", which its strip test measures: start to
   // the first sample 21V + 11 with V values, last pixel of a strip to the
@@ -53,7 +57,8 @@ struct StripRecord {
   int lane = 0, strip = 0;
   long samples = 0, passes = 0, in_range = 0, tile_words = 0, stall_cycles = 0;
   double lane_cycles = 0;                    // lane term of the supported range
-  double share_cycles = 0;                   // the part of it that other lanes' strip 0 adds
+  double share_cycles = 0;                   // the part of it that waits for other lanes' tiles add
+  long demand_words = 0;                     // tile words of the lane-strip with nothing dropped
   double start = 0, done = 0, deadline = 0;  // seconds from the frame event
   bool dropped = false;                      // shown as fill
 };
@@ -86,6 +91,8 @@ struct ViewRange {
   double words_per_second = 320e6 / 4;  // the requirements' tile reads
   double lane_hz = 0.75 * 90e6;        // the bar's lane clock
   int event_lead_min = 11;             // lines, the interface's lower bound on EVENT_LEAD
+  bool block_pixels = false;           // blocks of the latency FIFO's depth in pixels, else in samples
+  bool share_every_strip = true;       // waits for the other lanes on every strip, else on strip 0 alone
 };
 
 RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const CacheShape& cache,

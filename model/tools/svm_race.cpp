@@ -15,6 +15,7 @@ using namespace svm;
 int main(int argc, char** argv) {
   CacheShape cache;
   RaceClocks clocks;
+  ViewRange range;
   SceneSize size;
   std::string strips_csv;
   std::vector<int> strip_heights = {8, 2};
@@ -35,6 +36,12 @@ int main(int argc, char** argv) {
       }
       return std::atof(argv[++i]);
     };
+    if (arg == "--drop-seek" || arg == "--range-blocks" || arg == "--range-share") {
+      if (i + 1 >= argc) {
+        std::fprintf(stderr, "svm_race: %s needs a value\n", arg.c_str());
+        return 2;
+      }
+    }
     if (arg == "--tile") {
       cache.tile_words = number();
       cache.tile_lines = number();
@@ -48,6 +55,23 @@ int main(int argc, char** argv) {
     else if (arg == "--class-rotation") cache.set_rotation = false;
     else if (arg == "--drop-passed") cache.drop_shown = false;
     else if (arg == "--no-urgent-level") cache.urgent_level = false;
+    else if (arg == "--drop-seek") cache.drop_seek = number();
+    else if (arg == "--no-flip") clocks.flip_seconds = 0;
+    else if (arg == "--range-blocks" && i + 1 < argc) {
+      std::string unit = argv[++i];
+      if (unit != "samples" && unit != "pixels") {
+        std::fprintf(stderr, "svm_race: --range-blocks is samples or pixels\n");
+        return 2;
+      }
+      range.block_pixels = unit == "pixels";
+    } else if (arg == "--range-share" && i + 1 < argc) {
+      std::string strips = argv[++i];
+      if (strips != "every" && strips != "strip0") {
+        std::fprintf(stderr, "svm_race: --range-share is every or strip0\n");
+        return 2;
+      }
+      range.share_every_strip = strips == "every";
+    }
     else if (arg == "--read-order" && i + 1 < argc) {
       std::string order = argv[++i];
       if (order == "arrival") cache.read_order = ReadOrder::kArrival;
@@ -73,7 +97,8 @@ int main(int argc, char** argv) {
       std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N]\n"
                            "                [--front-queue N] [--pixel-cycles N] [--fill-words W0 W1 W2 W3]\n"
                            "                [--read-order arrival|round-robin|urgent|strip] [--class-rotation] [--drop-passed]\n"
-                           "                [--no-urgent-level]\n"
+                           "                [--no-urgent-level] [--drop-seek 1|2] [--no-flip]\n"
+                           "                [--range-blocks samples|pixels] [--range-share every|strip0]\n"
                            "                [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
                            "                [--csv FILE] CASE.txt...\n");
       return 2;
@@ -83,14 +108,17 @@ int main(int argc, char** argv) {
   std::ofstream csv;
   if (!strips_csv.empty()) {
     csv.open(strips_csv);
-    csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,lane_cycles,share_cycles,stall_cycles,start_us,done_us,deadline_us\n";
+    csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,demand_words,lane_cycles,share_cycles,stall_cycles,start_us,done_us,deadline_us\n";
   }
 
   // The supported view range is the requirements' 320 MB/s of tile reads on
   // the worst strip, the lane term within one strip time of the bar's lane
   // clock, and an EVENT_LEAD of at least its lower bound. Only a view inside
   // it must meet the bar.
-  const ViewRange range;
+  if (cache.drop_seek < 1 || cache.drop_seek > 2) {
+    std::fprintf(stderr, "svm_race: --drop-seek is 1 or 2, since the ring holds strips up to n + 2\n");
+    return 2;
+  }
   int late = 0, late_inside = 0;
   std::vector<Latency> latencies;
   std::printf("cache: tiles of %d words by %d lines, 4 classes of %d sets by %d ways, %d miss slots, %d parked; "
@@ -119,7 +147,7 @@ int main(int argc, char** argv) {
       Latency latency = output_latency(frames[f].first, clocks.pix_hz);
       if (latencies.empty() || latency.seconds != latencies.back().seconds) latencies.push_back(latency);
       for (int lines : strip_heights) {
-        RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines);
+        RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines, range);
         double budget = r.strip_seconds * clocks.tile_words_per_second;
         double lane_limit = r.strip_seconds * range.lane_hz;
         bool inside = r.demand_worst_strip <= r.strip_seconds * range.words_per_second &&
@@ -139,7 +167,8 @@ int main(int argc, char** argv) {
           if (!csv.is_open()) break;
           csv << name << ',' << f << ',' << lines << ',' << s.lane << ',' << s.strip << ',' << s.dropped << ','
               << s.samples << ','
-              << s.passes << ',' << s.in_range << ',' << s.tile_words << ',' << s.lane_cycles << ','
+              << s.passes << ',' << s.in_range << ',' << s.tile_words << ',' << s.demand_words << ','
+              << s.lane_cycles << ','
               << s.share_cycles << ',' << s.stall_cycles << ','
               << s.start * 1e6 << ',' << s.done * 1e6 << ',' << s.deadline * 1e6 << '\n';
         }

@@ -562,3 +562,108 @@ above, whose script is not kept. Two-line strips are not part of the bar.
 `side_lead_short` is inside the range by its tiles and late, because its
 `EVENT_LEAD` of 10 is below the interface's lower bound of 11, which the
 range now includes.
+
+## Waits for other lanes on every strip
+
+The lane term counted waits for the other lanes only on strip 0, and only
+for their strip 0 tiles. The read order gives a due lane round robin with
+every other due lane, and before line 8 strips 0 and 1 are both urgent, so
+a lane still on strip 0 also waits for the others' strip 1 tiles. After line
+0 the lanes on the same strip fall due together, and a pair that reads the
+same columns shares the reads for as long as it stays in step. The term
+also cut its blocks at 128 pixels, while the latency FIFO holds 128
+samples.
+
+We built register sets for these cases with `svm_race --strip-lines 8`.
+`due_pair` (front camera alone, bird's-eye view turned by 180 degrees at
+5.82 cm a pixel, `EVENT_LEAD` 11) loads lanes 0 and 1 with 449 to 637 tiles
+each on strips 1 to 6. The former term put it inside at 15,890 cycles, and
+it was late by 2 lane-strips at the bar. `three_overlap` puts up to three
+cameras on a bird's-eye pixel of the `overview` rig and is on time. A lane
+near the limit on strip 0 beside lanes that read only on strip 1, four lanes
+heavy in the first blocks of strips 0 and 1, and pixels of three samples
+with misses after hits were not found in the register space of the test
+rig. The closest sets were on time by 38.6 and 37.7 us, and no strip of the
+`overview` rig has more than 2.27 samples a pixel.
+
+The fixed term cuts blocks at 128 samples and adds waits on every strip.
+Lane j can hold up lane k at most min(T_j, T_k) times on a strip, with
+strip 1 tiles added to T_j on strip 0. The waits are placed in the blocks
+where they cost most: a block of t misses holds up to t waits for each other
+reading lane, and each wait beyond the block's own slack costs 13.5 cycles.
+The last block is counted pro rata, so the share is an upper bound of the
+worst placement. `--range-share strip0 --range-blocks pixels` gives the
+former term. The race now also charges the flip copy and the event and `go`
+handshakes (10.6 us) before the lanes start. The `EVENT_LEAD` bound is still
+11 lines (315.9 us in lanes 2 and 3, 10.7 lines), with 10.0 us to spare,
+and `side_lead` is in time by 13.7 us at 11 lines.
+
+```
+case         frame lines ... demand_max lane_max lane_cycles worst_lane worst_strip ... margin_us ... late inside
+due_pair         0     8 ...      18864    10192       22236          1           3 ...      -0.4 ...    2     no
+shared_start     0     8 ...      17024     8224       21427          3           0 ...     -23.8 ...    1     no
+three_overlap    0     8 ...      18240     9600       16883          1          45 ...     241.2 ...    0     no
+late strips with 8-line strips: 201, 0 of them on views inside the range
+```
+
+Late lane-strips at 83.3, 65.6 and 111.1 Mword/s. Before is `make
+model-full` at 274e8ec (and its `svm_race` on the two new views). After is
+`make model-full` on the working tree after 274e8ec, which passes.
+
+| View | Inside before | Late before | Inside after | Lane term after | Late after |
+|---|---|---|---|---|---|
+| `bev_rear`, `sweep` 0 | no | 21, 42, 0 | no | 23,211 | 21, 42, 0 |
+| `overview` | no | 128, 151, 88 | no | 57,282 | 128, 152, 88 |
+| `lost_camera` | yes | 0, 0, 0 | no | 17,512 | 0, 0, 0 |
+| `sweep` 1 | no | 0, 34, 0 | no | 20,376 | 0, 37, 0 |
+| `sweep` 2 | yes | 0, 29, 0 | no | 18,324 | 0, 29, 0 |
+| `sweep` 3 | yes | 0, 6, 0 | no | 16,961 | 0, 5, 0 |
+| `sweep` 4 | yes | 0, 0, 0 | no | 16,096 | 0, 0, 0 |
+| `sweep` 5, 6 | yes | 0, 0, 0 | yes | 15,191, 14,948 | 0, 0, 0 |
+| `sweep` 7 | yes | 0, 0, 0 | no | 16,599 | 0, 0, 0 |
+| `bev_far` | no | 21, 26, 3 | no | 24,615 | 21, 26, 4 |
+| `lane_heavy` | no | 0, 8, 0 | no | 19,875 | 0, 8, 0 |
+| `event_lead` | yes | 0, 0, 0 | yes | 14,137 | 0, 0, 0 |
+| `one_lane` | no | 0, 6, 0 | no | 18,795 | 0, 6, 0 |
+| `one_lane_s0` | yes | 0, 5, 0 | yes | 15,690 | 0, 6, 0 |
+| `corner_fold` | yes | 0, 0, 0 | yes | 13,249 | 0, 0, 0 |
+| `side_lead` | yes | 0, 0, 0 | yes | 15,794 | 0, 0, 0 |
+| `side_heavy` | no | 2, 2, 2 | no | 18,241 | 2, 2, 2 |
+| `lane_late` | no | 2, 6, 0 | no | 17,377 | 3, 6, 0 |
+| `shared_start` | no | 1, 2, 0 | no | 21,427 | 1, 2, 0 |
+| `event_lead_short` | no (lead 10) | 0, 1, 0 | no (lead 10) | 14,137 | 0, 2, 0 |
+| `side_lead_short` | no (lead 10) | 1, 1, 1 | no (lead 10) | 15,794 | 2, 2, 2 |
+| `due_pair` | yes | 2, 10, 0 | no | 22,236 | 2, 11, 0 |
+| `three_overlap` | yes | 0, 16, 0 | no | 16,883 | 0, 14, 0 |
+
+Six test views move out of the range and meet the bar by at least 214 us:
+`lost_camera`, `three_overlap` and `sweep` frames 2, 3, 4 and 7. Several of
+their lanes read on the same strips, but their heavy columns do not meet
+for long enough to cost a strip. At
+65.6 Mword/s `one_lane_s0` is the only view inside that misses (6
+lane-strips). The search over 550 register sets in five shapes (strip 0
+heavy, strip 1 heavy, lane pairs on the same strips, perspective pairs and
+the `overview` rig) gave 179 inside and none late with the former term, and
+103 inside and none late with the current one. Its script is not kept.
+
+With `--drop-seek 2` a lane seeks to n + 2 after a drop. At the bar
+`overview` loses 98 lane-strips against 128, `bev_far` 8 against 21 and
+`bev_rear` 6 against 21. `side_heavy`, `lane_late`, `lane_heavy`,
+`due_pair` and `three_overlap` gain little or nothing (2, 2, 0, 2 and 0).
+The RTL seeks to n + 1 and the default is unchanged.
+
+`make model-test` adds `due_pair` to the range views. The checks and how
+each was seen to fail:
+
+| Check | Seen failing with |
+|---|---|
+| `due_pair` late, some lane-strip after strip 0 over 16,000, none over it without the waits | the CSV of a run with `--range-share strip0`: "lane term without them 14972.5, lane-strips over the limit after strip 0 0" |
+| `due_pair` inside the former term and late (`svm_race` exit 3) | `MODEL_RANGE_FORMER=` (the current term): "due_pair is not inside the former lane term and late" |
+| views inside meet the bar | `MODEL_RACE_FLAGS=--range-share strip0`: `due_pair` inside and late, "svm_race exited 3 on the range views" |
+
+Not run or not checked here: the RTL, synthesis and place and route. The
+`ray_gen` strip test does not cover a seek to n + 2, because the RTL does
+not have it. The term is an upper bound only within the race model's
+rules, and the race model is not proven against the RTL beyond the strip
+counts that the `ray_gen` test compares. Three of the review's shapes have
+no register set (above). Two-line strips are not part of the bar.
