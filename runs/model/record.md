@@ -608,7 +608,7 @@ late strips with 8-line strips: 201, 0 of them on views inside the range
 
 Late lane-strips at 83.3, 65.6 and 111.1 Mword/s. Before is `make
 model-full` at 274e8ec (and its `svm_race` on the two new views). After is
-`make model-full` on the working tree after 274e8ec, which passes.
+`make model-full` on ad74cee, which passes.
 
 | View | Inside before | Late before | Inside after | Lane term after | Late after |
 |---|---|---|---|---|---|
