@@ -18,7 +18,7 @@ FPGA figures
 
 .. io-budget: run
 
-The FPGA figures come from the routed run b481028 seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
+The FPGA figures come from the routed run 1e6b00a seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
 
 .. io-budget: end
 
@@ -484,33 +484,33 @@ The figures below are assumed. They stand for a microcontroller SPI master in mo
      - Result
    * - MOSI setup
      - low time - skew + SCK min - MOSI max - 2 window
-     - 120.00 - 11.00 + 1.68 - 1.80 - 0.46
-     - 108.42
+     - 120.00 - 11.00 + 1.55 - 1.63 - 0.46
+     - 108.46
      - closes
    * - MOSI hold
      - high time - cycle - skew + MOSI min - SCK max - 2 window
-     - 120.00 - 40.00 - 11.00 + 1.63 - 1.84 - 0.46
-     - 68.32
+     - 120.00 - 40.00 - 11.00 + 1.51 - 1.69 - 0.46
+     - 68.35
      - closes
    * - CS# falling to first SCK
      - CS# lead - 2 cycles - skew + SCK min - CS# max - 2 window
-     - 120.00 - 80.00 - 11.00 + 1.68 - 1.94 - 0.46
-     - 28.28
+     - 120.00 - 80.00 - 11.00 + 1.55 - 1.80 - 0.46
+     - 28.29
      - closes
    * - last SCK to CS# rising
      - CS# lag - 2 cycles - skew + CS# min - SCK max - 2 window
-     - 240.00 - 80.00 - 11.00 + 1.75 - 1.84 - 0.46
-     - 148.45
+     - 240.00 - 80.00 - 11.00 + 1.63 - 1.69 - 0.46
+     - 148.47
      - closes
    * - MISO setup at the master
      - SCK period - 4 cycles - SCK max - window - MISO max - 2 traces - master setup
-     - 240.00 - 160.00 - 1.84 - 0.23 - 4.02 - 2.00 - 10.00
-     - 61.90
+     - 240.00 - 160.00 - 1.69 - 0.23 - 3.82 - 2.00 - 10.00
+     - 62.25
      - closes
    * - MISO hold at the master
      - 2 cycles + SCK min - window + MISO min + 2 traces - master hold
-     - 80.00 + 1.68 - 0.23 + 3.35 + 2.00 - 5.00
-     - 81.80
+     - 80.00 + 1.55 - 0.23 + 3.17 + 2.00 - 5.00
+     - 81.49
      - closes
 
 .. list-table::
@@ -519,17 +519,17 @@ The figures below are assumed. They stand for a microcontroller SPI master in mo
    * - Routed path
      - Delay (ns)
    * - SCK pin to its synchronizer
-     - 1.68 to 1.84
+     - 1.55 to 1.69
    * - MOSI pin to its synchronizer
-     - 1.63 to 1.80
+     - 1.51 to 1.63
    * - CS# pin to its synchronizer
-     - 1.75 to 1.94
+     - 1.63 to 1.80
    * - setup or hold window of a synchronizer flop
      - 0.23
    * - MISO flop clock to pin
-     - 3.35 to 4.02
+     - 3.17 to 3.82
    * - MISO released after CS# rises at the pin, at most
-     - 127.1
+     - 126.7
 
 .. io-budget: end
 
