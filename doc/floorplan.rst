@@ -237,13 +237,14 @@ so the K runs understate what the bands give.
    boxes, which this run did not use. ``scripts/placement_png.py`` drew it
    from the run's ``placed.json``.
 
-.. figure:: ../runs/pnr/placement_b481028_seed1.png
+.. figure:: ../runs/pnr/placement_1e6b00a_seed1.png
 
-   Routed placement of the committed seed at b481028 (run pnr-b481028-s1,
-   every clock met), in the same colours. The lanes keep their bands, the
-   worst distance from a lane multiplier to its nearest tile cache EBR is 18
-   tiles, and no hard block is outside its region (``make placement-png``
-   in ``make release`` at 3a15c53, ``runs/pnr/full_pnr_6.md``).
+   Routed placement of the committed seed on the netlist of 1e6b00a, with
+   the two-word fill port (run pnr-1e6b00a-s1, every clock met), in the same
+   colours. The lanes keep their bands, the worst distance from a lane
+   multiplier to its nearest tile cache EBR is 18 tiles, and no hard block
+   is outside its region (``make placement-png`` in ``make release`` at
+   274e8ec, ``runs/pnr/full_pnr_7.md``).
 
 Checks
 ------

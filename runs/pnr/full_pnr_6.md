@@ -58,4 +58,4 @@ delays moved by up to 0.3 ns and the budget documents still held the
 figures of efa6697. `make io-budget` on this run rewrote them (39 of 39
 checks close), and the release was run again.
 
-![placement](placement_b481028_seed1.png)
+The placement picture of this run was replaced by that of the next record (`full_pnr_7.md`).
