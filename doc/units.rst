@@ -36,7 +36,7 @@ Table
 -----
 
 The table is written by ``make unit-table``, which was run at commit
-efa6697.
+82dd6c0 (the RTL of 1e6b00a).
 
 .. unit-table: begin
 
@@ -67,8 +67,8 @@ efa6697.
      - ``sram_ctrl`` x2, ``pingpong``, ``tile_server``, SRAM pads
      - 2
      - 3,000
-     - 1,224
-     - 1,837
+     - 1,261
+     - 1,940
      - 4
      - 0
      - 0
@@ -77,7 +77,7 @@ efa6697.
      - ``ray_gen`` x4, ``frame_setup``
      - 4
      - 10,400
-     - 13,566
+     - 13,555
      - 10,722
      - 8
      - 23
@@ -87,7 +87,7 @@ efa6697.
      - ``project`` x4
      - 4
      - 12,800
-     - 13,480
+     - 13,460
      - 12,916
      - 4
      - 0
@@ -97,17 +97,17 @@ efa6697.
      - ``tile_cache`` x4, lane FIFOs x8
      - 4
      - 11,200
-     - 13,361
-     - 7,936
+     - 13,475
+     - 8,144
      - 72
-     - 88
+     - 90
      - 0
      - 0
    * - Bilinear and inverse-distance blend
      - ``blend`` x4
      - 4
      - 6,000
-     - 8,328
+     - 8,324
      - 7,120
      - 0
      - 0
@@ -117,8 +117,8 @@ efa6697.
      - ``video_out``, video and trigger pads
      - 1
      - 2,400
-     - 2,779
-     - 1,950
+     - 2,738
+     - 1,959
      - 10
      - 72
      - 0
@@ -127,7 +127,7 @@ efa6697.
      - ``regbank``
      - 1
      - 1,400
-     - 1,310
+     - 1,339
      - 650
      - 4
      - 2
@@ -137,7 +137,7 @@ efa6697.
      - lane control and ring write in ``lane`` x4
      -
      - 0
-     - 1,548
+     - 1,543
      - 1,182
      - 0
      - 0
@@ -148,7 +148,7 @@ efa6697.
      -
      - 0
      - 142
-     - 4,103
+     - 4,109
      - 0
      - 0
      - 0
@@ -157,20 +157,20 @@ efa6697.
      -
      -
      - 50,000
-     - 57,034
-     - 49,864
+     - 57,133
+     - 50,190
      - 118
-     - 189
+     - 191
      - 108
      - 128
    * - Total, flattened
      -
      -
      -
-     - 54,235
-     - 46,707
+     - 54,534
+     - 47,021
      -
-     - 189
+     - 191
      -
      - 128
    * - Share of the device
@@ -180,7 +180,7 @@ efa6697.
      - 65%
      - 56%
      -
-     - 91%
+     - 92%
      -
      - 82%
 
@@ -272,7 +272,7 @@ device, is met at this commit by the flattened synthesis (65% and 56%).
 What was run and what was not
 -----------------------------
 
-The table was made by ``make unit-table`` at efa6697: yosys
+The table was made by ``make unit-table`` at 82dd6c0: yosys
 0.69 with the hierarchy kept (about seven minutes on one core), and the
 flattened ``make synth`` of the same sources. Neither netlist was packed or
 placed for this table. nextpnr's packed TRELLIS_COMB count is higher than its

@@ -44,50 +44,54 @@ Runs outside CI:
 
 ## Status
 
-Release 1.1 is commit 9a986fd. Its `make release` run, from a clean clone
-with an empty build folder, is recorded in `runs/release_1.1.md`, and that
-of release 1.0 (268381c) in `runs/release_1.0.md`. Figures
-below come from the runs named with them, each at the commit given; commits
-after a figure's commit did not change the units it measures, except where a
-row says so.
+Release 1.2 is commit 71e3eb3 (RELEASE_PENDING). Its `make release` run,
+from a clean clone with an empty build folder, is recorded in
+`runs/release_1.2.md`; releases 1.1 (9a986fd) and 1.0 (268381c) are in
+`runs/release_1.1.md` and `runs/release_1.0.md`. Figures below come from the
+runs named with them, each at the commit given; commits after a figure's
+commit did not change the units it measures, except where a row says so.
+Since release 1.1 the fill ports of the bird's-eye lanes 0 and 1 take two
+words a cycle (1e6b00a), and the supported view range has a lane term in
+cycles (ad74cee).
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 91.11 MHz (90), sram_clk 137.57 MHz (125), pix_clk 119.13 MHz (74.25), cameras 99.27 to 126.26 MHz (40), clk25 95.90 MHz (25); seeds 2 to 4: warp_clk 94.50 to 94.89, sram_clk 145.12 to 158.65, pix_clk 118.53 to 120.89 MHz; 43 to 54 minutes each, four side by side. The committed seed keeps 1.2% on warp_clk, on a routing-dominated path from `ray_gen`'s strip decision to its setup unit | `make release` at 3a15c53 and at 9a986fd (release 1.1, the same SDF) on the netlist of b481028 ("committed seed and 3 of 3 others meet timing"), `runs/pnr/full_pnr_6.md` |
-| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock | `make release` at 9a986fd |
-| Clock crossings in the routed design | 2,304 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 9a986fd |
-| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-b481028-s1, `doc/io_budget.rst`, `doc/sram_budget.rst` |
-| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 9a986fd |
-| Size | 58,589 logic cells (70%) and 46,499 flip-flops (55%) placed at b481028, 1,086 control sets, at the project's placeability aim of about 70%; the flattened synthesis at efa6697 has 54,235 LUT4 (65%) and 46,707 flip-flops (56%) | `make release` at 9a986fd, `runs/pnr/full_pnr_6.md`, `doc/units.rst` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make release` at 9a986fd (2,437 s), `runs/tb/fullsize.md` |
-| Bit-exact model against double precision | 52.10 to 56.15 dB PSNR on every test view at full size (bar 45 dB), the four views added for the race included; the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at c278d28, `runs/model/quality.txt` |
-| Lane and display race on the test views inside the supported range, all but two | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. The range bounds a strip by the requirements' 320 MB/s (18,963 words) and a lane's part of it by its fill port (15,059 words). `corner_fold`, `lost_camera`, `event_lead` and `sweep` frames 2 to 7 meet the bar; `one_lane` and `one_lane_s0` do not (see "Open"). `model-test` checks the lane term (`lane_heavy`) and the lower bound of 11 lines on `EVENT_LEAD` (`event_lead`, `event_lead_short`), each seen failing on a bad input | `make model-full` at c278d28, `runs/model/race.txt`, `make model-test`, specification "Supported view range" |
-| RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` through `.ci/run` at efa6697 |
-| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 9a986fd |
-| Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words over 26,000 tiles; `cache-test` checks every victim way and urgent flag against the specification's rules; 13 of 13 planted faults caught by `make server-faults` (one slows the pick by a cycle a tile) | `make test` at efa6697, `make server-faults` at 033bc30 |
-| Protocol models | fill protocol 3.2 M states, lookup pipeline 0.95 M states with the rotation memory of each set written from the tag write stage; liveness proved, every planted protocol fault found | `make cache-model` at 2d207e9; `make release` at 9a986fd |
-| Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in `make test` at efa6697, `runs/mutants.md` |
-| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at efa6697, `doc/pins.rst` |
-| Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; `UNDERFLOW_COUNT` adds every fill strip of a frame, 540 at 1080 lines; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at b481028 |
-| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the 11 modes the netlist uses: 14 passed, 0 failed, 11 frames bit for bit, the same with random data on the 62,239 same-edge collisions; a planted stuck bit fails it, and the read data of every same-edge block RAM collision is shown unused (frame_setup register files behind yosys's bypass, tile cache banks read only for pinned, filled slots) | `make release` at 9a986fd, `runs/tb/gate_smoke.md` |
-| SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures | `make sram-test` and `make tb` at efa6697 |
-| Kept copies | control copies serve groups of loads, each with a simulation check that stops the run if it differs from its original | `make front-test` and `make tb` at efa6697 |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 9a986fd |
-| Line coverage | 96.8% of RTL lines (7,363 of 7,606, bar 90%) | `make release` at 9a986fd, `runs/tb/coverage.md` |
-| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, at efa6697) | - |
+| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 98.02 MHz (90), sram_clk 152.14 MHz (125), pix_clk 110.89 MHz (74.25), cameras 99.32 to 114.03 MHz (40), clk25 96.59 MHz (25); seeds 2 to 4: warp_clk 93.91 to 102.40, sram_clk 143.82 to 148.88, pix_clk 109.71 to 115.66 MHz; 48 to 55 minutes each, four side by side | `make release` at 274e8ec on the netlist of 1e6b00a ("committed seed and 3 of 3 others meet timing"), `runs/pnr/full_pnr_7.md` |
+| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 0.909 ns) | `make release` at 274e8ec |
+| Clock crossings in the routed design | 2,306 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 274e8ec |
+| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-1e6b00a-s1 (71e3eb3), `doc/io_budget.rst`, `doc/sram_budget.rst` |
+| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 274e8ec |
+| Size | 58,503 logic cells (69%), 46,798 flip-flops (55%), 191 EBRs (91%) and 128 multipliers placed, 1,089 control sets, at the project's placeability aim of about 70% | `make release` at 274e8ec, `runs/pnr/full_pnr_7.md` |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make release` at 274e8ec (2,514 s), `runs/tb/fullsize.md` |
+| Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at ad74cee, `runs/model/quality.txt` |
+| Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most the requirements' 320 MB/s (18,963 words), no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines. The lane term sums, over blocks of 128 samples, the larger of the fill port's tile cycles, the pixel pace and the waits for the other lanes. `corner_fold`, `event_lead`, `one_lane_s0`, `side_lead` and `sweep` frames 5 and 6 are inside and meet the bar; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit (`lane_late`, `side_heavy`, `shared_start`, `due_pair`, `side_lead_short`), each seen failing on a bad input | `make model-full` at ad74cee, `runs/model/race.txt`, `runs/model/record.md`, specification "Supported view range" |
+| Two-word fill port | lanes 0 and 1 fill a tile in 9 lane cycles instead of 17; `server-test` runs three pairings (about 28,000 tiles each), `cache-test` paired and single lanes, and 7 new planted faults on the pair path are caught (20 of 20 in all) | `make server-test`, `make cache-test` and `make server-faults` at 1e6b00a |
+| RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` through `.ci/run` at 8c482d4 |
+| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 274e8ec |
+| Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words; `cache-test` checks every victim way and urgent flag against the specification's rules | `make test` at 8c482d4 |
+| Protocol models | fill protocol and lookup pipeline without error, liveness proved, every planted protocol fault found; the fill model counts FIFO entries, which covers the word pairs | `make model` in `make release` at 274e8ec |
+| Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in `make test` at 8c482d4, `runs/mutants.md` |
+| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at 8c482d4, `doc/pins.rst` |
+| Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; `UNDERFLOW_COUNT` adds every fill strip of a frame, 540 at 1080 lines; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at 8c482d4 |
+| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 14 passed, 0 failed, the same with random data on the 62,339 same-edge collisions in 69 blocks; a planted stuck bit fails it (11 passed, 3 failed) | `make release` at 274e8ec, `runs/tb/gate_smoke.md` |
+| SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures | `make sram-test` and `make tb` at 8c482d4 |
+| Kept copies | control copies serve groups of loads, each with a simulation check that stops the run if it differs from its original | `make front-test` and `make tb` at 8c482d4 |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 274e8ec |
+| Line coverage | 96.8% of RTL lines (7,370 of 7,613, bar 90%) | `make release` at 274e8ec, `runs/tb/coverage.md` |
+| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, at 82dd6c0) | - |
 | Units out of context at one third above their clocks | every unit, see the table below | `runs/ooc/`, each file names its run |
 
 | Unit | Fmax out of context | Aim | Commit |
 |---|---|---|---|
 | ray_gen (one plane, two planes) | 162.4 and 166.7, 134.0 and 146.5 MHz (seeds 1 and 2) | 120 MHz | b538a40 |
 | project | 138.8, 136.4 MHz | 120 MHz | 4a49df7 |
-| tile_cache | 139.6 MHz | 120 MHz | the urgent flag of 2d207e9 |
+| tile_cache (single, paired fill port) | 140.61, 137.17 MHz | 120 MHz | 1e6b00a |
 | whole lane (lane 0) | 125.7 MHz routed, seed 1 | 120 MHz | efa6697 |
 | blend | 134.9, 140.2 MHz | 120 MHz | 4a49df7 |
 | frame_setup | 152.7 MHz | 120 MHz | e5078a7 |
-| tile_server | 195.9 MHz | 167 MHz | the registered pick of 2d207e9 |
+| tile_server | 180.51 MHz | 167 MHz | 1e6b00a |
 | pingpong | 191.0 MHz | 167 MHz | 77e5a5b |
 | cdc_fifo (write, read) | 242.3, 192.5 MHz | 167 MHz | e5078a7 |
 | sram_ctrl | 290.7 MHz | 167 MHz | cadb675 |
@@ -101,13 +105,15 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Views inside the range that read in one lane | `one_lane` (`bev_far` at 6.7 cm a pixel) and `one_lane_s0` lose 5 and 6 lane-strips at the bar, all in lane 0, so `make model-full` fails (11 late lane-strips inside the range). A lane with the read queue to itself reads 47 to 54 Mword/s, not the 63.5 of its fill port, because within a strip the port's time and the two-cycle pixel pace add up. In the race model a fill port of two words a cycle in lanes 0 and 1 (`--fill-words 2 2 1 1`) clears both views with no view worse; it is not built. | `runs/model/record.md`, design review W35 |
-| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). Taken on the requirements' 70% efficiency (65.6 Mword/s, 15,550 words a strip, below the range's 18,963), `sweep` frames 2 and 3 lose 28 and 5 lane-strips, 45 late inside the range with the two views above. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
-| Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896, 22,640 in lane 0), `lane_heavy` (15,808 in lane 0) and `overview` (60,016, floor 36,108 above every SRAM cycle) show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean and `overview` loses 82 of 540 lane-strips. | specification "Beyond the range" |
-| warp_clk margin | The committed seed meets warp_clk with 1.2% to spare (91.11 MHz, 0.135 ns), where the netlist before the 11-bit underflow count had 9.7%. The worst path on seeds 1, 2 and 4 runs from `ray_gen`'s strip decision to its setup unit's operand register, 7.8 to 9.0 ns of it routing, and is the first to register if the margin is needed. | `runs/pnr/full_pnr_6.md` |
+| Seek after a drop | A lane that drops strip s seeks to n + 1, the strip after the one on display, which has less than one strip time left, so a small sustained overload beyond the range loses every later strip of the run (W38). In the race a seek to n + 2 (`svm_race --drop-seek 2`) cuts the late lane-strips at the bar from 21 to 6 on `bev_rear`, 21 to 8 on `bev_far` and 128 to 98 on `overview`, and none of the eight views run gets worse. The RTL does not have it; views inside the range never drop. | `runs/model/record.md`, design review W38 |
+| Width of the supported range | The lane term is conservative: it gives no credit for the two strips of run-ahead and charges the waits for every other lane that reads on the strip. Only six test views are inside; `lost_camera`, `one_lane`, `lane_heavy` and `sweep` frames 2, 3, 4 and 7 are outside although they meet the bar, and with `bev_rear`'s rig the range ends at 1.2 cm a pixel. The term is not proven sufficient. It holds on every test view and on a search of 550 register sets (103 inside, none late; the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", `runs/model/record.md`, design review W36 to W39 |
+| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). At 65.6 Mword/s (15,550 words a strip, below the range's 18,963), `one_lane_s0` loses 6 lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
+| Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896), `overview` (60,016, floor 36,108 above every SRAM cycle) and the limit views show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean. | specification "Beyond the range" |
+| warp_clk margin depends on the placement | The committed seed keeps 8.9% (98.02 MHz). A run of the working tree one `tile_server` change earlier met warp_clk on three of four seeds and reached 88.14 MHz on the fourth. The worst paths of every seed run through `ray_gen`'s walk control into its constant store or setup unit, 7.1 to 8.6 ns of routing, and are the first to register if the margin is needed. | `runs/pnr/full_pnr_7.md` |
+| Pair port test gaps | No directed case resets `warp_clk` while `tile_server` holds an even word (the random resets of `cache-test` may or may not hit it), and the rule that lanes 0 and 1 decode only bits 35:34 of an entry has no test of its own. | specification "Checking" |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
 | Floorplan headroom | The shared units' regions hold exactly today's hard blocks, so one more capture EBR (the field upgrade allows capture a tenth more) makes the planner refuse the design before placement (W24). The SRAM side has no region (W23). | `runs/pnr/floorplan.md`, `doc/floorplan.rst` |
-| Size against the requirements' table | 189 EBRs (90%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,034 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
+| Size against the requirements' table | 191 EBRs (91%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,133 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
 | Gate-level checks | The lock-loss cases cannot run on the netlist (the lock nets are aliases of the net the reset logic reads), and 11 crossings' receiving flops are rebuilt by stand-ins, so the message check does not cover them there; the smoke set does not depend on either. | `runs/tb/gate_smoke.md` |
 | Overflow message of a stopped camera | A word dropped just before a camera's clock stops is reported only when the camera rejoins (W17). | `doc/interface.rst` |
 | Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. | `runs/model_check.md` |
