@@ -2462,6 +2462,18 @@ lanes for three seeds with both lanes paired and for one seed with neither,
 and four lanes with lanes 0 and 1 paired. Seven planted faults on the pair
 path (``make server-faults``) are each caught by their own check.
 
+A directed case in ``make cache-test`` asserts the ``warp_clk`` reset while
+``tile_server`` holds the even word of a pair for lane 0 or 1, eight times a
+run. It checks that the held pair is the first entry of the cleared fill
+FIFO. Until the next ``frame_start`` the lane must write nothing and must
+drop the headers of the old epoch, and every miss slot must be free after
+the drain. Every completed fill is read back from the data banks against
+the bank image. A pair whose odd word has a parity error (bits 71:70 at 01,
+the only nonzero value they take within the word formats) must be taken as
+data without stepping the epoch, and a run fails if the reset never met a
+held word or no such pair was read back. Bits 71:70 at 10 or 11 lie outside
+the formats and are not driven.
+
 Memories and multipliers
 ------------------------
 

@@ -14,7 +14,8 @@ cache-lint:
 
 # Builds are named by lane count, with _single for no paired lane. Two lanes
 # run three seeds with the package's pairing (both paired) and one with none,
-# and four lanes mix both.
+# and four lanes mix both. A build without a paired lane cannot hold an even
+# word, so only the others must report the directed warp reset.
 CACHE_RUNS := 2:1 2:2 2:3 2_single:1 4:4
 
 $(CACHE_BUILD)/tb%/Vtb_tile_cache: $(CACHE_RTL) $(CACHE_TB)
@@ -31,6 +32,8 @@ cache-test: cache-lint $(foreach run,$(CACHE_RUNS),$(CACHE_BUILD)/tb$(firstword 
 	  grep -v '^- ' $$log | tail -26; \
 	  test $$rc -eq 0 || { echo "cache-test: build tb$$build, seed $$seed failed ($$rc)"; exit 1; }; \
 	  grep -q '^PASS' $$log || { echo "cache-test: build tb$$build, seed $$seed gave no verdict"; exit 1; }; \
+	  case $$build in *_single) ;; *) grep -q '^warp resets on a held even word: [1-9]' $$log \
+	    || { echo "cache-test: build tb$$build, seed $$seed ran no warp reset on a held even word"; exit 1; };; esac; \
 	done
 
 # Murphi models: each must pass, and each planted fault must be caught

@@ -155,6 +155,16 @@ module tb_tile_cache #(
   int      stall_cycles = 0;
   bit      expired = 0;
 
+  // The checks of single fill entries can fire on every tile, so only their
+  // first errors are shown.
+  int shown = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    shown++;
+    if (shown <= 20) $display("ERROR %s", text);
+  endfunction
+
   function automatic logic [31:0] tap(input proj_sample_t s, input int dl, input int dw);
     int unsigned address;
     address = s.cam * 2 ** 19 + (s.vi + dl) * ROW_STRIDE + s.ui / 2 + dw;
@@ -229,6 +239,148 @@ module tb_tile_cache #(
             errors++;
           end
   end
+
+  // Fill entries as the lane takes them. An entry is in fill_word while
+  // fill_q is set, and the lane's fill_state, fill_count and epoch show what
+  // it made of the entry a cycle later.
+  localparam logic [1:0] IDLE = 2'd0, RECEIVE = 2'd1;
+
+  int          fills_read_back [LANES], flagged_fills [LANES], flagged_entries [LANES];
+  int          flagged_written [LANES], headerless_after_reset [LANES], old_headers_after_reset [LANES];
+  logic [7:0]  busy_slots [LANES];
+  logic [71:0] first_entry [LANES];
+  bit          first_taken [LANES];
+  bit          after_reset = 0;
+
+  for (genvar l = 0; l < LANES; l++) begin : fill_check
+    logic [71:0] entry;
+    logic [1:0]  state_before;
+    logic [3:0]  count_before, epoch_before;
+    bit          check_flagged = 0, fill_flagged = 0;
+    bit          readback = 0, readback_flagged;
+    logic [8:0]  readback_slot;
+    logic [20:0] readback_base;
+    int unsigned readback_frame;
+
+    assign entry         = lane[l].cache.fill_word;
+    assign busy_slots[l] = lane[l].cache.miss_busy;
+
+    initial begin
+      fills_read_back[l] = 0;
+      flagged_fills[l] = 0;
+      flagged_entries[l] = 0;
+      flagged_written[l] = 0;
+      headerless_after_reset[l] = 0;
+      old_headers_after_reset[l] = 0;
+      first_taken[l] = 0;
+    end
+
+    always @(posedge warp_clk) begin
+      // Lanes 0 and 1 decode only bits 35:34. Within the word formats bits
+      // 71:70 of an entry are nonzero only as 01, when the odd word of a pair
+      // has a parity error, and such a pair is data like any other.
+      if (check_flagged && warp_rst_n) begin
+        if (lane[l].cache.epoch != epoch_before)
+          fail($sformatf("lane %0d: pair with bits 71:70 set stepped the epoch", l));
+        if (state_before == RECEIVE) begin
+          if (lane[l].cache.fill_count != count_before + 4'd2 ||
+              lane[l].cache.fill_state != (count_before == 4'd14 ? IDLE : RECEIVE))
+            fail($sformatf("lane %0d: pair with bits 71:70 set not taken as data (count %0d to %0d, state %0d)",
+                           l, count_before, lane[l].cache.fill_count, lane[l].cache.fill_state));
+        end else if (lane[l].cache.fill_state != state_before || lane[l].cache.fill_count != count_before)
+          fail($sformatf("lane %0d: pair with bits 71:70 set moved the fill state outside a fill", l));
+      end
+      check_flagged = 0;
+      if (warp_rst_n && lane[l].cache.fill_q && !frame_start && PAIR_LANES[l] && entry[71:70] != 2'b00) begin
+        check_flagged = 1;
+        state_before  = lane[l].cache.fill_state;
+        count_before  = lane[l].cache.fill_count;
+        epoch_before  = lane[l].cache.epoch;
+        flagged_entries[l]++;
+        if (state_before == RECEIVE) begin
+          flagged_written[l]++;
+          fill_flagged = 1;
+        end
+      end
+
+      // A completed fill is read back from the banks a cycle later. Word k of
+      // the tile is in bank {k[2], k[0]} at {slot, k[3], k[1]}.
+      if (readback) begin
+        bit wrong = 0;
+        for (int k = 0; k < 16; k++) begin
+          logic [10:0] address;
+          logic [31:0] word;
+          address = {readback_slot, 1'(k >> 3), 1'(k >> 1)};
+          case (2 * ((k >> 2) % 2) + k % 2)
+            0:       word = lane[l].cache.data_bank[0].memory[address];
+            1:       word = lane[l].cache.data_bank[1].memory[address];
+            2:       word = lane[l].cache.data_bank[2].memory[address];
+            default: word = lane[l].cache.data_bank[3].memory[address];
+          endcase
+          if (word != image_word(readback_frame, readback_base + (k / 4) * ROW_STRIDE + k % 4)) wrong = 1;
+        end
+        if (wrong)
+          fail($sformatf("lane %0d: tile at %h read back wrong from slot %h", l, readback_base, readback_slot));
+        fills_read_back[l]++;
+        if (readback_flagged) flagged_fills[l]++;
+      end
+      readback         = warp_rst_n && lane[l].cache.fill_done && !expired;
+      readback_flagged = fill_flagged;
+      readback_slot    = lane[l].cache.fill_slot;
+      readback_base    = lane[l].cache.miss_base[lane[l].cache.fill_id];
+      readback_frame   = bank_frame;
+      if (!warp_rst_n || lane[l].cache.fill_done || (lane[l].cache.fill_q && entry[35]))
+        fill_flagged = 0;
+
+      // From a warp reset to the next frame start the lane has no busy miss
+      // slot, so whatever the server finishes into the cleared FIFO is dropped.
+      if (!warp_rst_n) first_taken[l] = 0;
+      if (warp_rst_n && after_reset && !frame_start) begin
+        if (lane[l].cache.fill_write)
+          fail($sformatf("lane %0d: fill entry written after a warp reset", l));
+        if (lane[l].cache.fill_q && !first_taken[l]) begin
+          first_taken[l] = 1;
+          first_entry[l] = entry;
+        end
+        if (lane[l].cache.fill_q && entry[35:34] == 2'b10) begin
+          old_headers_after_reset[l]++;
+          if (entry[31:28] == lane[l].cache.epoch)
+            fail($sformatf("lane %0d: header with the lane's own epoch after a warp reset", l));
+        end
+        if (lane[l].cache.fill_q && !entry[35] && lane[l].cache.fill_state == IDLE)
+          headerless_after_reset[l]++;
+      end
+    end
+  end
+
+  always @(posedge warp_clk)
+    if (!warp_rst_n)      after_reset <= 1;
+    else if (frame_start) after_reset <= 0;
+
+  // The directed warp reset waits for tile_server to hold an even word. Its
+  // pair_odd is set from the pop of an even data word until the odd word
+  // pops, and meanwhile the odd word is the queue head, of the same lane.
+  function automatic bit even_word_held();
+    return server.pair_odd && server.queue_nonempty && !server.head.header && PAIR_LANES[server.head.lane];
+  endfunction
+
+  // The server keeps the word through the clear if it still holds an even
+  // word of that lane when the lane's fill_full_q rises (the FIFO blocks).
+  typedef enum {HOLD_NONE, HOLD_WAIT_BLOCK, HOLD_KEPT, HOLD_LOST} hold_t;
+
+  hold_t       hold_state = HOLD_NONE;
+  int          held_lane = 0, held_resets = 0, held_kept = 0, held_dropped = 0;
+  logic [35:0] kept_word;
+
+  always @(posedge sram_clk)
+    if (hold_state == HOLD_WAIT_BLOCK && server.fill_full_q[held_lane]) begin
+      if (server.pair_odd && server.queue_nonempty && int'(server.head.lane) == held_lane) begin
+        hold_state = HOLD_KEPT;
+        kept_word  = server.pair_low;
+        held_kept++;
+      end else
+        hold_state = HOLD_LOST;
+    end
 
   // sample streams
   int window_size = 64;
@@ -360,6 +512,14 @@ module tb_tile_cache #(
       $display("ERROR: samples still waiting after drain");
       errors++;
     end
+
+    // every fill has completed once the last sample is out
+    warp_cycles(2);
+    for (int l = 0; l < LANES; l++)
+      if (busy_slots[l] != '0) begin
+        $display("ERROR lane %0d: miss slots %b still busy after drain", l, busy_slots[l]);
+        errors++;
+      end
   endtask
 
   initial begin
@@ -418,6 +578,51 @@ module tb_tile_cache #(
     end
     drain();
 
+    // Warp reset while the server holds an even word of a paired lane. The
+    // reset is asserted at a falling edge of sram_clk inside the hold.
+    if (PAIR_LANES[LANES-1:0] == '0)
+      $display("%-34s not run, no paired lane", "warp reset on a held even word");
+    else begin
+      for (int i = 0; i < 8; i++) begin
+        int waited = 0;
+        window_size = 1200;
+        sending = 1;
+        warp_cycles($urandom_range(20, 200));
+        @(negedge sram_clk);
+        while (!even_word_held() && waited < 20000) begin
+          @(negedge sram_clk);
+          waited++;
+        end
+        if (even_word_held()) begin
+          warp_rst_n = 0;
+          held_lane  = server.head.lane;
+          hold_state = HOLD_WAIT_BLOCK;
+          held_resets++;
+        end else
+          fail($sformatf("no even word of a paired lane held in %0d sram_clk cycles", waited));
+        sending = 0;
+        warp_cycles($urandom_range(2, 30));
+        @(posedge warp_clk) warp_rst_n <= 1;
+        warp_cycles(60);
+
+        // A kept word goes out with its odd word as the first entry of the
+        // cleared FIFO, which the lane drops.
+        if (hold_state == HOLD_KEPT) begin
+          if (!first_taken[held_lane] || first_entry[held_lane][35:0] != kept_word)
+            fail($sformatf("lane %0d: first entry after the warp reset is not the held pair (%h, held %h)",
+                           held_lane, first_entry[held_lane], kept_word));
+          else
+            held_dropped++;
+        end else if (hold_state == HOLD_WAIT_BLOCK)
+          fail($sformatf("lane %0d: fill FIFO never blocked after the warp reset", held_lane));
+        hold_state = HOLD_NONE;
+        new_frame();
+        run("after warp reset on a held word", 1500);
+      end
+      if (held_kept == 0) fail("no held even word lasted until its fill FIFO blocked");
+    end
+    drain();
+
     // sram reset alone in mid-traffic, the lanes keep their frame
     for (int i = 0; i < 4; i++) begin
       sending = 1;
@@ -459,11 +664,27 @@ module tb_tile_cache #(
     for (int l = 0; l < LANES; l++) begin
       $display("lane %0d: %s fill port, %0d entries read, %0d of them pairs", l,
                PAIR_LANES[l] ? "paired" : "single", fill_entries[l], pair_entries[l]);
+      $display("lane %0d: %0d fills read back, after warp resets %0d data entries without a header and %0d old headers dropped",
+               l, fills_read_back[l], headerless_after_reset[l], old_headers_after_reset[l]);
+      if (PAIR_LANES[l])
+        $display("lane %0d: %0d pairs with bits 71:70 set, %0d of them inside a fill, %0d such fills read back",
+                 l, flagged_entries[l], flagged_written[l], flagged_fills[l]);
       if (PAIR_LANES[l] && pair_entries[l] == 0) begin
         $display("ERROR lane %0d: paired, but no pair entry was read", l);
         errors++;
       end
+      if (PAIR_LANES[l] && flagged_fills[l] == 0) begin
+        $display("ERROR lane %0d: paired, but no fill with bits 71:70 set was read back", l);
+        errors++;
+      end
+      if (fills_read_back[l] == 0) begin
+        $display("ERROR lane %0d: no fill read back", l);
+        errors++;
+      end
     end
+    if (PAIR_LANES[LANES-1:0] != '0)
+      $display("warp resets on a held even word: %0d, word kept through the clear %0d, dropped as the first entry %0d",
+               held_resets, held_kept, held_dropped);
     $display("checked %0d samples (%0d with taps), %0d stall cycles, %0d errors",
              checked, fetched, stall_cycles, errors);
     if (errors != 0 || fetched < 1500) begin

@@ -110,7 +110,7 @@ Each item below is a known issue that lands with this release.
 | Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). At 65.6 Mword/s (15,550 words a strip, below the range's 18,963), `one_lane_s0` loses 6 lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
 | Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896), `overview` (60,016, floor 36,108 above every SRAM cycle) and the limit views show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean. | specification "Beyond the range" |
 | warp_clk margin depends on the placement | The committed seed keeps 8.9% (98.02 MHz). A run of the working tree one `tile_server` change earlier met warp_clk on three of four seeds and reached 88.14 MHz on the fourth. The worst paths of every seed run through `ray_gen`'s walk control into its constant store or setup unit, 7.1 to 8.6 ns of routing, and are the first to register if the margin is needed. | `runs/pnr/full_pnr_7.md` |
-| Pair port test gaps | No directed case resets `warp_clk` while `tile_server` holds an even word (the random resets of `cache-test` may or may not hit it), and the rule that lanes 0 and 1 decode only bits 35:34 of an entry has no test of its own. | specification "Checking" |
+| Pair port decode outside the formats | `cache-test` now resets `warp_clk` while `tile_server` holds an even word (eight times a run) and drives pairs whose odd word has a parity error (bits 71:70 at 01), but bits 71:70 at 10 or 11 lie outside the word formats and are never driven, so a decoder that misreads only those codes would not be caught. | specification "Checking" |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
 | Floorplan headroom | The shared units' regions hold exactly today's hard blocks, so one more capture EBR (the field upgrade allows capture a tenth more) makes the planner refuse the design before placement (W24). The SRAM side has no region (W23). | `runs/pnr/floorplan.md`, `doc/floorplan.rst` |
 | Size against the requirements' table | 191 EBRs (91%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,133 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
