@@ -44,7 +44,7 @@ Runs outside CI:
 
 ## Status
 
-Release 1.2 is commit 71e3eb3 (RELEASE_PENDING). Its `make release` run,
+Release 1.2 is commit 71e3eb3. Its `make release` run, which passed every step,
 from a clean clone with an empty build folder, is recorded in
 `runs/release_1.2.md`; releases 1.1 (9a986fd) and 1.0 (268381c) are in
 `runs/release_1.1.md` and `runs/release_1.0.md`. Figures below come from the
@@ -58,28 +58,28 @@ cycles (ad74cee).
 
 | Item | Result | Run |
 |---|---|---|
-| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 98.02 MHz (90), sram_clk 152.14 MHz (125), pix_clk 110.89 MHz (74.25), cameras 99.32 to 114.03 MHz (40), clk25 96.59 MHz (25); seeds 2 to 4: warp_clk 93.91 to 102.40, sram_clk 143.82 to 148.88, pix_clk 109.71 to 115.66 MHz; 48 to 55 minutes each, four side by side | `make release` at 274e8ec on the netlist of 1e6b00a ("committed seed and 3 of 3 others meet timing"), `runs/pnr/full_pnr_7.md` |
-| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 0.909 ns) | `make release` at 274e8ec |
-| Clock crossings in the routed design | 2,306 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 274e8ec |
+| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 98.02 MHz (90), sram_clk 152.14 MHz (125), pix_clk 110.89 MHz (74.25), cameras 99.32 to 114.03 MHz (40), clk25 96.59 MHz (25); seeds 2 to 4: warp_clk 93.91 to 102.40, sram_clk 143.82 to 148.88, pix_clk 109.71 to 115.66 MHz; 38 to 55 minutes each, four side by side | `make release` at 274e8ec and at 71e3eb3 (release 1.2, the same routed result) on the netlist of 1e6b00a ("committed seed and 3 of 3 others meet timing"), `runs/pnr/full_pnr_7.md` |
+| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 0.909 ns) | `make release` at 71e3eb3 |
+| Clock crossings in the routed design | 2,306 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 71e3eb3 |
 | Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-1e6b00a-s1 (71e3eb3), `doc/io_budget.rst`, `doc/sram_budget.rst` |
-| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 274e8ec |
-| Size | 58,503 logic cells (69%), 46,798 flip-flops (55%), 191 EBRs (91%) and 128 multipliers placed, 1,089 control sets, at the project's placeability aim of about 70% | `make release` at 274e8ec, `runs/pnr/full_pnr_7.md` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make release` at 274e8ec (2,514 s), `runs/tb/fullsize.md` |
+| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 71e3eb3 |
+| Size | 58,503 logic cells (69%), 46,798 flip-flops (55%), 191 EBRs (91%) and 128 multipliers placed, 1,089 control sets, at the project's placeability aim of about 70% | `make release` at 71e3eb3, `runs/pnr/full_pnr_7.md` |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make release` at 71e3eb3 (2,194 s), `runs/tb/fullsize.md` |
 | Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at ad74cee, `runs/model/quality.txt` |
 | Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most the requirements' 320 MB/s (18,963 words), no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines. The lane term sums, over blocks of 128 samples, the larger of the fill port's tile cycles, the pixel pace and the waits for the other lanes. `corner_fold`, `event_lead`, `one_lane_s0`, `side_lead` and `sweep` frames 5 and 6 are inside and meet the bar; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit (`lane_late`, `side_heavy`, `shared_start`, `due_pair`, `side_lead_short`), each seen failing on a bad input | `make model-full` at ad74cee, `runs/model/race.txt`, `runs/model/record.md`, specification "Supported view range" |
 | Two-word fill port | lanes 0 and 1 fill a tile in 9 lane cycles instead of 17; `server-test` runs three pairings (about 28,000 tiles each), `cache-test` paired and single lanes, and 7 new planted faults on the pair path are caught (20 of 20 in all) | `make server-test`, `make cache-test` and `make server-faults` at 1e6b00a |
 | RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` through `.ci/run` at 8c482d4 |
-| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 274e8ec |
+| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 71e3eb3 |
 | Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words; `cache-test` checks every victim way and urgent flag against the specification's rules | `make test` at 8c482d4 |
-| Protocol models | fill protocol and lookup pipeline without error, liveness proved, every planted protocol fault found; the fill model counts FIFO entries, which covers the word pairs | `make model` in `make release` at 274e8ec |
+| Protocol models | fill protocol and lookup pipeline without error, liveness proved, every planted protocol fault found; the fill model counts FIFO entries, which covers the word pairs | `make model` in `make release` at 71e3eb3 |
 | Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in `make test` at 8c482d4, `runs/mutants.md` |
 | Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at 8c482d4, `doc/pins.rst` |
 | Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; `UNDERFLOW_COUNT` adds every fill strip of a frame, 540 at 1080 lines; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at 8c482d4 |
-| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 14 passed, 0 failed, the same with random data on the 62,339 same-edge collisions in 69 blocks; a planted stuck bit fails it (11 passed, 3 failed) | `make release` at 274e8ec, `runs/tb/gate_smoke.md` |
+| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 14 passed, 0 failed, the same with random data on the 62,339 same-edge collisions in 69 blocks; a planted stuck bit fails it (11 passed, 3 failed) | `make release` at 71e3eb3, `runs/tb/gate_smoke.md` |
 | SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures | `make sram-test` and `make tb` at 8c482d4 |
 | Kept copies | control copies serve groups of loads, each with a simulation check that stops the run if it differs from its original | `make front-test` and `make tb` at 8c482d4 |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 274e8ec |
-| Line coverage | 96.8% of RTL lines (7,370 of 7,613, bar 90%) | `make release` at 274e8ec, `runs/tb/coverage.md` |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 71e3eb3 |
+| Line coverage | 96.8% of RTL lines (7,370 of 7,613, bar 90%) | `make release` at 71e3eb3, `runs/tb/coverage.md` |
 | Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, at 82dd6c0) | - |
 | Units out of context at one third above their clocks | every unit, see the table below | `runs/ooc/`, each file names its run |
 

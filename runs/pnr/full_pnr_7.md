@@ -61,6 +61,8 @@ no hard block is outside its region. The release's `pad-timing` step
 failed, because the SPI pad delays moved by up to 0.2 ns and the budget
 documents held the figures of b481028. `make io-budget` on this run rewrote
 them (39 of 39 checks close, 71e3eb3), `make pad-timing` on the same run
-then passed, and the release was run again.
+then passed, and the release was run again at 71e3eb3 (release 1.2). Its
+routed committed seed is byte for byte the same, and every figure above
+but the run times (2,268 to 2,579 s) repeats.
 
 ![placement](placement_1e6b00a_seed1.png)

@@ -46,3 +46,7 @@ under change by its owner at the time.
 
 In `make release` at 268381c, `make tb-cov` hit 7,363 of 7,608 RTL lines,
 96.8% (bar 90%), in 564 s.
+
+In `make release` at 71e3eb3 (release 1.2), `make tb-cov` hit 7,370 of
+7,613 RTL lines, 96.8% (bar 90%), in 510 s. The unhit lines were not listed
+again for this run.

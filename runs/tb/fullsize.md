@@ -120,3 +120,7 @@ per set, urgent reads and the new drop rule) `make tb-fullsize` passed every
 check in 2,082 s: frames 0 to 3 bit for bit, `UNDERFLOW_COUNT` 0, no fill
 strip, latency 65.802 ms, 4,348 handshake messages and no error. A run at
 2d207e9 gave the same checks in 1,913 s.
+
+In `make release` at 71e3eb3 (release 1.2, with the two-word fill port of
+lanes 0 and 1) `make tb-fullsize` passed 12 of 12 checks in 2,194 s: frames
+0 to 3 bit for bit, `UNDERFLOW_COUNT` 0, latency 65.802 ms.

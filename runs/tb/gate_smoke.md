@@ -189,3 +189,9 @@ runs, so it stays out of CI. `gate-unit` runs in CI.
   placement of 4-bit words within a row, which no used mode makes visible.
 - The models and yosys read the guides the same way, so `gate-unit` shows that
   the models agree with yosys's mapping, not with the silicon.
+
+In `make release` at 71e3eb3 (release 1.2, the netlist of 1e6b00a) the
+probe check passed 33, the smoke run 14 passed and 0 failed, the run with
+random data on the 62,339 read-write collisions in 69 DP16KD blocks 14
+passed, and the planted stuck bit gave 11 passed and 3 failed, as required
+(2,758 s).
