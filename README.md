@@ -125,4 +125,4 @@ hold check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
-home folder) is given with the commit it ran on: 23 passed, 0 failed in 16 min 4 s at 15f71ef.
+home folder) is given with the commit it ran on: 23 passed, 0 failed in 13 min 45 s at 69033ef.
