@@ -14,8 +14,9 @@ rate on which the race takes its tile margin; then the two-word fill port
 and the lane term in cycles) by reviewers who had only the
 requirements, the plan and the specification. The other W rows are faults
 that the work itself found, in the model runs, the unit tests, the top-level
-testbench or place and route. The README names the commit at which
-each covering test was last run and what it showed.
+testbench or place and route. Rows B1 to B5, from the review of the
+brightness matching, are in their own section below. The README names the
+commit at which each covering test was last run and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -412,11 +413,14 @@ each covering test was last run and what it showed.
        before placement, although 19 EBRs were free (17 since the fill
        FIFOs of lanes 0 and 1 hold word pairs).
      - medium
-     - Open. Each shared unit should take only the sites it needs from a
-       wider region (capture the three leftmost EBR columns); this must be
-       done before the upgrade.
-     - ``make floorplan-check`` with model designs of 5 capture EBRs and one
-       ``tile_server`` EBR, once the change is made.
+     - Each shared unit takes only the sites it needs from a wider box
+       (capture the three leftmost EBR columns, frame_setup one column pair
+       more on each side, the register bank 8 sites by the SPI pins, the
+       SRAM side 8 sites on the top row). The lanes get every site that a
+       unit leaves.
+     - ``make floorplan-check`` (model designs of 5 capture EBRs, one
+       ``tile_server`` EBR and one ``match_update`` multiplier, and a
+       capture over its widened box, which is refused).
    * - W25
      - With urgency only in each request word, a lane whose 8 requests were
        sent two strips ahead holds every miss slot with requests marked not
@@ -612,3 +616,91 @@ each covering test was last run and what it showed.
      - low
      - The table gives 191 and 17 free.
      - Synthesis at 274e8ec in ``make release`` (191 DP16KD).
+
+Brightness matching
+-------------------
+
+The plan of the brightness matching was reviewed in the same way, by a
+reviewer who had only the requirements and the plan and who worked cases
+through the update rule by hand. Rows B1 to B5 are the faults found. The
+model checks named below are parts of ``make model-full``, and the cases in
+plain type are top-level testbench cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The update never settles. With front and rear 1% brighter than left
+       and right at unit gains and a step of 1%, every camera moves the
+       whole difference at once, the two sides swap, and every seam
+       alternates between +1% and -1% at 15 Hz. Front and rear meet only
+       left and right, so a full move maps this pattern onto its negative.
+     - high
+     - Each camera's target moves half of the way toward its neighbours'
+       brightness.
+     - ``match_alternating`` and ``match_mixes`` (every zone below 1%
+       within 60 frames and for 200 more); the half move against the full
+       move on a hand-made table in ``make model-test``.
+   * - B2
+     - Taking out the common part after the step clamp breaks the step
+       limit and moves a held gain. Front, left and right at exposure 1.25
+       and rear at 0.8 move the rear gain by 1.25% in one frame, and front
+       at 1.25, left and right at 1.2 and rear at 0.8 by 1.5%. A lost front
+       camera drifts by 2.4% to 2.7% while the others move.
+     - high
+     - The targets of the valid cameras are shifted so that the four gains
+       sum to four, and only then is each move clamped to the step, whose
+       limit is rounded down. A camera that is not valid keeps its gain
+       exactly.
+     - The step check on every frame of every ``make model-full`` run,
+       ``match_rejoin``, the shift and the held camera in ``make
+       model-test``; ``match_camera_rejoin`` (the gain reads back unchanged
+       at rejoin); ``make match-test``.
+   * - B3
+     - A view that hides overlap zones makes the other seams worse. A
+       reversing bird's-eye view shows only the rear zones, so with the
+       rear camera 20% darker the loop lowers left and right to about 0.92,
+       leaves the front camera at one, and the front seams of the
+       perspective view step by about 8%.
+     - medium
+     - Every gain is held, and ``MATCH_HELD`` is set, in a frame in which a
+       valid camera has no pair at or above ``MATCH_MIN_COUNT``.
+     - ``match_reversing``; ``match_reversing_hold`` (gains held, bit set).
+   * - B4
+     - A clip test after the gain misses a clipped sensor. A camera clipped
+       at 255 beside a neighbour at 184 passes a near-white level after the
+       gains (199 and 224), so a mostly clipped zone drives the gain ratio to
+       0.72 instead of 0.64, and a black of 16 passes a level of 20 at a
+       gain of 1.37.
+     - medium
+     - ``Yb`` is tested against ``MATCH_CLIP_LOW`` and ``MATCH_CLIP_HIGH``
+       before the gain and the product's saturation after it, with a flag
+       carried through the gain stage.
+     - ``match_sunlit`` (a sunlit zone that clips one camera); ``make
+       match-test`` (the flag at and beside each clip level and at the
+       saturation).
+   * - B5
+     - The machine's own body counts as an overlap. At a corner of the
+       outline front sees the bumper at Y 40 and left a panel at Y 170.
+       With 4,000 such pixels beside 40,000 ground pixels the zone means are
+       94.5 and 106.4, and a matched rig settles with the front gain near
+       1.09 and a 12.6% step at both front seams.
+     - medium
+     - Matching pixels inside the footprint, the bounding box of the
+       outline in bird's-eye output coordinates, are left out.
+     - ``match_body`` (every gain within one step of one); ``make
+       match-test`` (events on and beside each edge of the box).
+
+The design departs from the plan of the brightness matching in four places,
+by its own decision and not as review findings: one pair table for both
+bird's-eye lanes in the update unit, the update at ``go`` in parallel with
+``frame_setup``, measurement in every mode, and the green colour product
+moved into fabric to free a multiplier for the gain. The specification gives
+the reasons (section "Brightness matching", "Departures from the
+architecture").

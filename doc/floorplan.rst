@@ -27,12 +27,15 @@ within 12 rows of an EBR row.
 Resource     Sites                                    Design    Share
 ============ ======================================== ========= =========
 MULT18X18D   156: rows Y10, Y34 and Y58, X4 to X119   128       82%
-DP16KD       208: rows Y22, Y46, Y70 and Y82, X4-X120 189       91%
-TRELLIS_COMB 83,640: X2 to X124, Y2 to Y93            68,703    82%
-TRELLIS_FF   83,640, with the same tiles               61,364    73%
+DP16KD       208: rows Y22, Y46, Y70 and Y82, X4-X120 191       92%
+TRELLIS_COMB 83,640: X2 to X124, Y2 to Y93            58,503    70%
+TRELLIS_FF   83,640, with the same tiles               46,798    56%
 ============ ======================================== ========= =========
 
-The design counts are those of netlist N as packed in run seat-s1 below.
+The design counts are those of the release 1.2 netlist (RTL of 1e6b00a) as
+packed in run pnr-1e6b00a-s1, the committed seed of ``make release`` at
+71e3eb3 (``runs/pnr/full_pnr_7.md``). nextpnr prints the shares truncated
+(69% COMB, 91% DP16KD), and the table rounds them.
 The pads that pull on the placement are the following (tile coordinates, Y0
 at the top):
 
@@ -51,28 +54,69 @@ Regions
 -------
 
 ============ ================================ ================ =====================
-Unit         Hard-block sites                 Used of sites    Logic box (optional)
+Unit         Hard-block box                   Used of box      Logic box (optional)
 ============ ================================ ================ =====================
 lane 0       band X0-X31                      30/39 MULT,      X0-X35, all rows
-                                              42/48 EBR
-lane 1       band X32-X59                     30/35, 42/46     X28-X63
+                                              43/48 EBR
+lane 1       band X32-X59                     30/37, 43/47     X28-X63
 lane 2       band X60-X94                     30/36, 42/46     X56-X98
 lane 3       band X95-X126                    30/36, 42/46     X91-X126
-frame_setup  EBR X58-X75 on Y46 and Y70,      8/10 MULT,       X50-X82, Y28-Y86
-             MULT X53-X74 on Y58              15/16 EBR
-capture      EBR column X4                    4/4 EBR          X2-X13, Y2-Y93
-regbank      EBR X118 and X120 on Y82         2/2 EBR          X96-X124, Y72-Y93
-SRAM side    none                             -                X40-X124, Y2-Y20 and
+frame_setup  EBR X55-X78 on Y46 and Y70,      8/14 MULT,       X50-X82, Y28-Y86
+             MULT X49-X79 on Y58              15/20 EBR
+capture      EBR columns X4, X6 and X8        4/12 EBR         X2-X13, Y2-Y93
+regbank      EBR X114-X120 on Y70 and Y82     2/8 EBR          X96-X124, Y72-Y93
+SRAM side    EBR X105-X120 on Y22             0/8 EBR          X40-X124, Y2-Y20 and
                                                                X106-X124, Y2-Y93
 video_out    none                             -                X48-X100, Y2-Y26 and
                                                                X108-X124, Y2-Y24
 ============ ================================ ================ =====================
 
 A lane band holds every EBR and multiplier site between its edges except the
-sites of frame_setup and the register bank. The logic boxes are only used
+sites that the shared units take. The logic boxes are only used
 with ``FLOORPLAN_LOGIC`` (see "Logic boxes" below), and a lane's box is its
 band widened by four columns on each side (``FLOORPLAN_MARGIN``) so that
 neighbouring lanes can trade a few columns of logic.
+
+Shared units
+~~~~~~~~~~~~
+
+A shared unit's hard box is wider than its blocks today. The unit takes
+only the sites that it needs from its box, and every site that it leaves
+goes to the lane band around it, so a box costs the lanes nothing until the
+unit grows. The sites are taken in a fixed order that keeps today's plan:
+
+============ ==============================================================
+Unit         Order
+============ ==============================================================
+frame_setup  Whole columns outwards from X67, on the EBR rows in the order
+             Y46, Y70
+capture      Column X4 first, then X6 and X8, each from the middle of the
+             camera pads (Y51.5) outwards
+regbank      Row Y82 first, then Y70, each from the right
+SRAM side    Row Y22 from the right
+============ ==============================================================
+
+X67 lies in the gap without hard blocks at X65-X68 in the middle of the die,
+one column right of the gap's centre so that no two columns tie. Ties that
+are left are broken by X and then Y.
+
+The boxes are sized for growth as follows. Capture holds the three leftmost
+EBR columns (12 sites), three times its 4 EBRs, by the camera pads. The
+field upgrade needs one more, and the fifth EBR goes to X6/Y46.
+frame_setup's boxes are one column pair wider on each side than before (20
+EBR and 14 multiplier sites), because 15 of 16 EBR and 8 of 10 multiplier
+sites left no room for ``match_update`` and a further table. The register
+bank's box holds the four columns above the SPI pins on the two bottom EBR
+rows (8 sites), which covers the 4 EBRs that the requirements allow the
+register bus. The SRAM side had no box, so a ``tile_server`` EBR stopped the
+planner. It now has the top EBR row from X105 to X120 (8 sites), inside its
+logic box and between the SRAM A data pads and the SRAM B address pads.
+
+With the field upgrade (a fifth capture EBR, one ``tile_server`` EBR and
+``match_update``'s multiplier) the planner gives capture X4 and X6/Y46, the
+SRAM side X120/Y22 and frame_setup nine multipliers from X58 to X78 on Y58.
+A unit that outgrows its box still stops the planner, for example
+"capture needs 13 DP16KD, its boxes hold 12".
 
 Units and cells
 ~~~~~~~~~~~~~~~
@@ -84,9 +128,10 @@ under ``lanes[N]`` belongs to lane N, including its request and fill FIFOs
 and its crossings. The shared units are found by instance name:
 
 * frame_setup: ``frame_setup``, ``go_to_frame_setup``,
-  ``swap_done_to_frame_setup``, ``setup_to_warp``
+  ``swap_done_to_frame_setup``, ``setup_to_warp``, ``match_update``
 * capture: ``cam[N]``, ``trigger_pads``
-* regbank: ``regbank`` and the crossings into it
+* regbank: ``regbank``, the crossings into it and
+  ``match_status_to_regbank``
 * SRAM side: ``sram_a``, ``sram_b``, ``sram_reset``, ``pingpong``,
   ``tile_server``, ``cam_size_to_sram``, ``event_to_pingpong``
 * video_out: ``video_out`` (less the ring EBRs), ``overlay_to_video``,
@@ -108,18 +153,20 @@ stops with an error when one does not.
 Band sizes
 ~~~~~~~~~~
 
-The shared units take 16 EBR and 10 multiplier sites for frame_setup, 4 EBR
-sites for capture and 2 for the register bank. That leaves 186 EBR sites for
-the lanes' 168 EBRs (90%) and 146 multiplier sites for their 120
-multipliers. EBR columns hold 4 sites, so the bands can only be cut in steps
-of 4 sites, and a band of 44 sites would be 95% full. We therefore put
-frame_setup's EBRs on the two middle rows of the eight columns around the
-die's centre (X58 to X75). Those columns keep only 2 sites each for the
-lanes, and lanes 1 and 2 can each take an odd share of them. The script
-tries every cut between site columns and keeps the one whose fullest band is
-least full: 48, 46, 46 and 46 EBR sites (88% to 91% full) and 39, 35, 36 and
-36 multiplier sites (77% to 86%). It refuses a plan in which a lane needs
-more than 95% of its band's sites (``FLOORPLAN_FILL``).
+On the release 1.2 netlist the shared units take 15 EBR and 8 multiplier
+sites for frame_setup, 4 EBR sites for capture and 2 for the register bank.
+That leaves 187 EBR sites for the lanes' 170 EBRs (91%) and 148 multiplier
+sites for their 120 multipliers. EBR columns hold 4 sites, so the bands can
+only be cut in steps of 4 sites, and a band of 44 sites would be 95% full.
+frame_setup's EBRs therefore sit on the two middle rows of the eight columns
+around the die's centre (X58 to X75), and those columns keep 2 or 3 sites
+each for the lanes. The script tries every cut between site columns and keeps
+the one whose fullest band is least full, then whose next fullest is, and so
+on. Cuts often tie on the fullest band alone, and without the second rule a
+site freed by a shared unit could move a band edge for nothing. The plan is
+48, 47, 46 and 46 EBR sites (90% to 91% full) and 39, 37, 36 and 36
+multiplier sites (77% to 83%). It refuses a plan in which a lane needs more
+than 95% of its band's sites (``FLOORPLAN_FILL``).
 
 Placement
 ---------
@@ -216,6 +263,27 @@ seed 1 warp_clk 63.07 to 78.57 MHz, sram_clk 94.35 to 115.81 MHz and pix_clk
 met: warp_clk 99.11 MHz, sram_clk 141.72 MHz and pix_clk 127.52 MHz
 (``runs/pnr/full_pnr_4.md``).
 
+Since the shared units take only what they need, the planner gives the
+release 1.2 netlist the same bands as before and moves 17 of its 319 seats
+(the planner alone, stopped before placement, on the netlist of 1e6b00a with
+the script of c3730cd and that of the working tree on it). frame_setup's 8
+multipliers move from X53-X70 to X58-X74 on Y58, nearer the middle. Its EBR
+seats are unchanged. The site X58/Y70 that frame_setup left empty goes to
+lane 1, and 9 of lane 1's ring EBRs each move one site along Y70 and Y82.
+No placement or routing has been run with the new plan yet.
+
+============================ =================== ===================
+Item                         Before              After
+============================ =================== ===================
+Lane 1 sites                 35 MULT, 46 EBR     37 MULT, 47 EBR
+frame_setup region           10 MULT, 16 EBR     8 MULT, 15 EBR
+frame_setup multiplier seats X53-X70 on Y58      X58-X74 on Y58
+frame_setup EBR seats        15 on X58-X75       same sites
+capture seats                X4, Y22-Y82         same sites
+regbank seats                X118 and X120, Y82  same sites
+Seats moved                  -                   17 of 319
+============================ =================== ===================
+
 Regions alone, without seats, placed worse than no regions on netlist K
 (nk-hard-s1), and their first legalisation step can stall. No run with logic
 boxes got through the final legalisation: logic-s1 (every unit) and
@@ -250,14 +318,20 @@ Checks
 ------
 
 ``make floorplan-check`` runs the planner on a model of the device's hard
-block rows and a model design with the unit names of ``svm_top``. It must
-give every hard block a region, give no site to two regions, place
-frame_setup, capture and the register bank where the table above says, send
-FIFO and crossing cells to the unit of their clock, seat blocks in data path
-order, and refuse eight bad designs: a hard block in no unit, ring EBRs with
-no lane pattern,
-frame_setup over its box, full bands, a low fill limit, more multipliers
-than the device, a ring of a lane that does not exist, and no lane array.
+block rows and model designs with the unit names of ``svm_top``. Today's
+design must keep today's bands and shared sites and frame_setup's EBR seats.
+The field upgrade's blocks (a fifth capture EBR, a ``tile_server`` EBR and a
+``match_update`` multiplier), one at a time and together, must be accepted
+with each block on the site given above. Every accepted plan must give every
+hard block a region and every site exactly one region, give each shared unit
+exactly its demand inside its boxes, and print boxes that hold exactly each
+shared unit's sites, because ``lane_distance.py`` reads them back. The check
+also sends FIFO and crossing cells to the unit of their clock, seats blocks
+in data path order, and must refuse nine bad designs, each for its own
+reason: a hard block in no unit, ring EBRs with no lane pattern, frame_setup
+over its box, capture over its box, full bands, a low fill limit, more
+multipliers than the device, a ring of a lane that does not exist, and no
+lane array.
 
 After a placement, ``scripts/lane_distance.py --regions`` reads the plan
 that nextpnr printed and fails when any EBR or multiplier is outside its

@@ -108,7 +108,8 @@ Registers
 
 Registers are 16 bits wide. There are three kinds:
 
-* Control and status registers take effect at once. ``CONTROL.RUN`` reaches
+* Control and status registers take effect at once, except
+  ``MATCH_CONTROL``, which takes effect at the next frame event. ``CONTROL.RUN`` reaches
   the display through a two-flop synchronizer in ``pix_clk``.
 * Setup registers are written only while ``CONTROL.RUN`` is 0. A write while
   RUN is 1 is ignored and sets ``STATUS.WRITE_REJECTED``, so they are static
@@ -138,9 +139,10 @@ when a request meets another one is listed in "Requests that meet" below.
 
 The power-up reset (``reset_n``) sets every register to the value in the
 tables. A reset of ``reg_clk`` alone (``SOFT_RESET`` bit 7) clears the SPI
-port, the STATUS bits, ``FRAME_COUNT``, ``UNDERFLOW_COUNT`` and a requested
-flip. ``CONTROL.RUN``, ``IRQ_ENABLE``, the setup registers and the parity
-counts are cleared only by the power-up reset. No reset clears the pages.
+port, the STATUS bits other than ``MATCH_HELD``, ``FRAME_COUNT``, ``UNDERFLOW_COUNT`` and a requested
+flip. ``CONTROL.RUN``, ``IRQ_ENABLE``, ``MATCH_CONTROL``, the setup
+registers and the parity counts are cleared only by the power-up reset. No
+reset clears the pages or the matching status.
 Both hold zeros after configuration. The page copy and ``go`` run on the
 power-up reset alone, so a copy that a frame event has already started runs
 to its end through a reset of ``reg_clk`` alone, a frame event that arrives
@@ -158,7 +160,7 @@ Address Name                 Reset   Meaning
 0x002   ``STATUS``           0x0000  read only, bits in the table below
 0x003   ``STATUS_CLEAR``     ..      write 1 to clear a sticky STATUS bit (bits 13:9),
                                      reads 0
-0x004   ``IRQ_ENABLE``       0x0000  [13:0] STATUS bits that drive ``irq_n``
+0x004   ``IRQ_ENABLE``       0x0000  [14:0] STATUS bits that drive ``irq_n``
 0x005   ``SOFT_RESET``       ..      write 1 to reset a domain alone, reads 0. [3:0]
                                      capture of camera 0 to 3, [4] ``sram_clk``,
                                      [5] ``warp_clk``, [6] ``pix_clk``, [7] ``reg_clk``
@@ -168,6 +170,9 @@ Address Name                 Reset   Meaning
 0x008   ``PARITY_COUNT_A``   0x0000  read only, words with a parity error read from
                                      SRAM A
 0x009   ``PARITY_COUNT_B``   0x0000  read only, the same for SRAM B
+0x00A   ``MATCH_CONTROL``    0x0000  [1:0] brightness matching mode, 0 auto, 1 off (every
+                                     gain one), 2 freeze, 3 manual. Applies from the next
+                                     frame event
 ======= ==================== ======= =====================================================
 
 ======= ==================== ====== ===================================================
@@ -185,6 +190,8 @@ Bits    Name                 Sticky Set when
 11      ``PARITY_B``         yes    ``PARITY_COUNT_B`` changed at a swap
 12      ``WRITE_REJECTED``   yes    a setup or page write was ignored
 13      ``CAPTURE_OVERFLOW`` yes    a capture FIFO was full when a word arrived
+14      ``MATCH_HELD``       no     the last matching update found a valid camera with
+                                    no used pair (``MATCH_STATUS`` bit 0)
 ======= ==================== ====== ===================================================
 
 ``CAM_LOST`` and ``CAM_VALID`` follow the complete flags that ``pingpong``
@@ -247,7 +254,20 @@ Address Name                 Reset  Used   Meaning
 0x028   ``TRIGGER_POLARITY`` 0x000F 3:0    bit c set: trigger c active high
 0x030   ``CAM_WIDTH``        1280   10:0   camera pixels per line, even, at most 1280
 0x031   ``CAM_HEIGHT``       800    9:0    camera lines per frame, at most 800
+0x038   ``MATCH_STEP``       10     7:0    largest gain move a frame, in 1/1024 of the
+                                           camera's gain
+0x039   ``MATCH_MIN_COUNT``  2048   15:0   matching pixels a pair needs in a frame to be
+                                           used, at least 1
+0x03A   ``MATCH_CLIP_LOW``   20     7:0    Y at or below this before the gain is left
+                                           out of the matching
+0x03B   ``MATCH_CLIP_HIGH``  240    7:0    Y at or above this before the gain is left
+                                           out of the matching
+0x03C   ``MATCH_GAIN_MIN``   320    9:0    smallest gain in auto (0.625)
+0x03D   ``MATCH_GAIN_MAX``   819    9:0    largest gain in auto (1.6)
 ======= ==================== ====== ====== =============================================
+
+The specification derives the matching defaults (section "Brightness
+matching").
 
 Page registers
 ~~~~~~~~~~~~~~
@@ -299,10 +319,71 @@ Address  Name               Format      Meaning
 0x195    ``UNCOVERED_B``
 0x196    ``OUTLINE_RG``     as FILL     machine outline colour
 0x197    ``OUTLINE_B``
+0x198+c  ``MANUAL_GAIN[c]`` u16, 2**-9  gain of camera c in manual matching,
+                                        bits 9:0 used
 0x19F    ``OUTLINE_COUNT``  0 to 8      polygon vertices, 0 draws no outline
 0x1A0+2i ``OUTLINE_X[i]``   s16, 2**-8  vertex i on the ground, metres
 0x1A1+2i ``OUTLINE_Y[i]``   s16, 2**-8
 ======== ================== =========== =========================================
+
+Brightness matching
+~~~~~~~~~~~~~~~~~~~
+
+The matching is on after reset (``MATCH_CONTROL`` 0, auto), so a vehicle
+controller that knows nothing of it gets matched seams without a change.
+Once a frame the processor moves each camera's gain on Y by at most about 1%
+toward its neighbours, from the overlap zones of the bird's-eye view, and the
+new gains are used from the next frame. To turn it off, the controller writes
+1 and the gains return to one at the next frame event. Writing 2 freezes the
+gains where they are, and writing 0 again continues from wherever they are.
+
+For manual gains the controller writes ``MANUAL_GAIN[0]`` to
+``MANUAL_GAIN[3]``, requests a flip, and then writes 3 to
+``MATCH_CONTROL``. The gains follow the flip, so they take effect at the
+same frame event as the rest of the page. Note that the pages hold zeros
+after configuration, so manual mode selected before the gains have been
+flipped in renders every camera with a Y of zero. A manual gain is used as
+written, and ``MATCH_GAIN_MIN`` and ``MATCH_GAIN_MAX`` apply only in auto.
+
+The status registers show the gains in use and, for each pair of cameras,
+the number of matching pixels in the last measured frame and the mean
+difference of their Y. Pairs are numbered by their cameras (i, j): (0,1) 0,
+(0,2) 1, (0,3) 2, (1,2) 3, (1,3) 4, (2,3) 5. A pixel counts only if exactly
+two valid cameras see it, outside the machine's outline box and away from
+black and white. ``MATCH_HELD`` tells the controller that a valid camera had
+no pair with enough pixels, which is normal in a view that hides some
+overlap zones (a reversing view, for example). All four gains are then held
+in auto. ``IRQ_ENABLE`` bit 14 raises ``irq_n`` while it is set.
+
+================ ==================== ====== ========================================
+Address          Name                 Reset  Meaning
+================ ==================== ====== ========================================
+0x040            ``MATCH_STATUS``     0x0000 [0] HELD, [7:4] bit 4+c: camera c valid
+                                             in the measured frame, [15:8] update
+                                             count, wraps. Written last in each
+                                             update
+0x044+c          ``MATCH_GAIN[c]``    0x0200 [9:0] gain in use of camera c, u16
+                                             2**-9
+0x048+p          ``PAIR_COUNT[p]``    0x0000 matching pixels of pair p in the
+                                             measured frame, saturates at 0xFFFF
+0x050+p          ``PAIR_DIFF[p]``     0x0000 s16, mean Y of the higher-numbered
+                                             camera less the lower, in 1/16 of a Y
+                                             step
+================ ==================== ====== ========================================
+
+These registers are read only. The reset column gives their values after
+configuration, and no reset clears them later. ``STATUS.MATCH_HELD`` reads
+bit 0 of ``MATCH_STATUS``, so it keeps its value through a reset of
+``reg_clk`` alone as well. The update unit sends the status to ``reg_clk``
+as messages after each frame event, the gains first and ``MATCH_STATUS``
+last, and all of them arrive within 100 us of the
+event (the page copy, the update and 17 handshakes). A read that meets the
+messages can see some registers of the new update and some of the one
+before. To read one update whole, the controller waits for ``FRAME_COUNT``
+to step, waits 100 us, reads the status and then ``FRAME_COUNT`` again. If
+it has not stepped, every value belongs to the same update. Reading
+``MATCH_STATUS`` before and after the others only shows whether the last
+message of an update came in between.
 
 Requests that meet
 ------------------
@@ -310,7 +391,8 @@ Requests that meet
 The table gives the outcome wherever two requests can meet on one register
 or resource. Cycles are ``reg_clk`` cycles. A test name in plain type is a
 case of the top-level testbench (``make tb``), and a quoted name is a check
-of ``make regbank-test``. Two SPI writes never meet, because the port makes
+of ``make regbank-test``. ``make match-test`` is the unit test of the
+brightness matching. Two SPI writes never meet, because the port makes
 at most one bus access in a cycle and a word takes 16 SCK periods.
 
 ============================== ============================================= =================================
@@ -369,6 +451,42 @@ while its ports carry traffic  read are lost, and both ports stay blocked    res
 A PLL that loses lock, with    As ``SOFT_RESET`` of that domain, held from   lock_loss_sram, lock_loss_warp,
 traffic on its domain          the loss of lock until two clock edges after  lock_loss_pix, handshake_messages
                                the lock returns.
+``MANUAL_GAIN[c]`` write       The page rule applies. A write while          match_manual_flip
+and a page flip                ``FLIP_PENDING`` is 1 is ignored and sets
+                               ``WRITE_REJECTED``. A gain written before the
+                               request goes active with the flip, and in
+                               manual mode it is used from the frame
+                               rendered after that frame event.
+``MATCH_CONTROL`` write while  The running update keeps the mode that its     match_modes
+an update runs                 ``go`` carried. The new mode applies from the
+                               ``go`` of the next frame event.
+``MATCH_CONTROL`` write in the The order is free. The mode goes with that     match_modes
+cycle in which ``go`` is sent  ``go`` or with the next one.
+Status read while an update's  The read can return some registers of the     match_status_read
+messages arrive                new update and some of the one before, and
+                               ``MATCH_STATUS`` is the last to change. The
+                               procedure in "Brightness matching" gives one
+                               whole update.
+A camera that becomes invalid  While invalid, its gain is held exactly and   match_camera_rejoin
+and rejoins during matching    its neighbours move only on their other
+                               pairs. It rejoins from its held gain. If a
+                               valid camera is left without a used pair,
+                               ``MATCH_HELD`` is set and all gains hold.
+A view that hides overlap      ``MATCH_HELD`` is set in each such frame and   match_reversing_hold
+zones in auto                  no gain moves.
+Reset of ``warp_clk`` alone    The update is dropped, every gain returns to  match_reset_warp
+during an update               one and the pair table is cleared.
+                               Measurement restarts at the next lane start.
+                               Status messages of the dropped update that
+                               were not sent are lost, so the status can
+                               mix two updates until the next one.
+Reset of ``reg_clk`` alone     The status registers keep their values, and   match_reset_reg
+                               messages that arrive during the reset are
+                               dropped. ``MATCH_CONTROL`` keeps the mode.
+                               The next update sends a whole set.
+Matching pixels of both        Lane 0's is added first and lane 1's in the   ``make match-test``
+bird's-eye lanes in one cycle  next cycle. None is lost, because a lane
+                               sends at most one every two cycles.
 ``SOFT_RESET`` bit 7 in the    The rest of the transfer is ignored, and      "IRQ_ENABLE after reset in
 middle of a transfer           the port waits for CS# to go high.            transfer"
 A second ``SOFT_RESET`` write  They cannot meet, because a write takes 32

@@ -379,7 +379,9 @@ Domain reset     Effect
                  old data.
 ``warp_clk``     ``frame_setup`` and the lanes stop, the lane FIFOs clear. The
                  display shows the fill colour where strips are missing until
-                 the next frame event restarts the lanes.
+                 the next frame event restarts the lanes. The matching gains
+                 return to one and the pair table is cleared (section
+                 "Brightness matching").
 ``pix_clk``      The display timing restarts in vertical blanking, so the
                  next frame event comes before the next picture. The ring is
                  treated as empty and the overlay is cleared until the next
@@ -392,9 +394,9 @@ Domain reset     Effect
                  underflow counters and a pending flip are cleared. The
                  parity count copies are kept, and a frame event that
                  arrives during the reset is still taken. The configuration (``CONTROL.RUN``,
-                 ``IRQ_ENABLE`` and the setup registers) is cleared by
-                 ``por_n`` only, and no reset clears the pages, so the
-                 picture keeps running.
+                 ``IRQ_ENABLE``, ``MATCH_CONTROL`` and the setup registers) is cleared by
+                 ``por_n`` only, and no reset clears the pages or the
+                 matching status, so the picture keeps running.
 ================ ==============================================================
 
 A toggle that sends an event across a crossing is cleared only by
@@ -525,7 +527,11 @@ periods: for Gray pointers it keeps the bits of one pointer within one
 sampling edge of each other, and for held data it makes the data settle
 before the toggle can be seen. Setup registers are static while
 ``CONTROL.RUN`` is set, so their two-flop synchronizers only carry changes
-made while the picture is stopped.
+made while the picture is stopped. The matching adds three crossings. The
+mode goes with ``go`` as two more bits of its held data (``{mode, frame}``),
+the matching setup fields travel with the other setup registers in
+``setup_t``, and the update unit sends its status to ``reg_clk`` as 17
+messages of 21 bits through one handshake.
 
 =================== ===================== ============================ ========= ========
 From                To                    Signal                       Through   Bound
@@ -543,11 +549,12 @@ From                To                    Signal                       Through  
 ``pix_clk``         ``warp_clk``          strip need (4 lanes)         handshake 11.1 ns
 ``pix_clk``         ``sram_clk``          frame event                  handshake 8.0 ns
 ``pix_clk``         ``reg_clk``           frame event, underflow       handshake 13.4 ns
-``reg_clk``         ``warp_clk``          go                           handshake 11.1 ns
+``reg_clk``         ``warp_clk``          go, matching mode            handshake 11.1 ns
 ``sram_clk``        ``warp_clk``          swap done                    handshake 8.0 ns
 ``sram_clk``        ``reg_clk``           frame status                 handshake 8.0 ns
+``warp_clk``        ``reg_clk``           matching status              handshake 11.1 ns
 ``reg_clk``         ``pix_clk``           setup registers, RUN         sync      13.4 ns
-``reg_clk``         ``warp_clk``          setup registers              sync      11.1 ns
+``reg_clk``         ``warp_clk``          setup registers, matching    sync      11.1 ns
 ``reg_clk``         ``sram_clk``          camera size                  sync      8.0 ns
 ``reg_clk``         every domain          domain reset requests        reset     none
 pins                ``reg_clk``           SPI SCK, CS#, MOSI           sync      none
@@ -916,7 +923,7 @@ Blend
 ~~~~~
 
 ``blend`` takes one tap sample per cycle and gives one pixel per sample
-flagged ``last``. It never stalls, and every pixel leaves 21 ``warp_clk``
+flagged ``last``. It never stalls, and every pixel leaves 22 ``warp_clk``
 cycles after its last sample entered. Hatch, uncovered and single-sample
 pixels travel alongside the dividers, so pixels leave in the order they came.
 
@@ -929,18 +936,21 @@ horizontal lerp 3      ``b - a`` and three times the step, then base-4
                        digit products with two partial sums, then the lerp
 vertical lerp   2      ``(bot - top) * fy`` on a multiplier, then
                        ``(4 * top + (product >> 4)) >> 4``
-weighting       1      ``wb * Yb``, ``wb * Ub``, ``wb * Vb`` on multipliers
+gain            1      ``Yb * g`` on a multiplier, saturation to ``Yg``, clip
+                       flag in lanes 0 and 1
+weighting       1      ``wb * Yg``, ``wb * Ub``, ``wb * Vb`` on multipliers
 accumulation    1      sums of the open pixel, heaviest sample, contributors
 division        7      two dividers of six stages with two quotient bits a
                        stage, and one cycle for U and V
 selection       1      quotients or the single sample's values
-colour          4      ``du' + 2 dv'``, ``7 dv'`` and ``Yn' + 8``, products,
-                       sums, clamp
-output          1      choice of blended, hatch or uncovered colour
+colour          4      ``du' + 2 dv'``, ``7 dv'`` and ``Yn' + 8``, products
+                       (green in fabric), sums, clamp
+output          1      choice of blended, hatch or uncovered colour,
+                       matching event in lanes 0 and 1
 =============== ====== ====================================================
 
 A pixel with one contributing sample needs no division, because SY / W is
-then Yb exactly, so it keeps that sample's Yb, Ub and Vb. Only a pixel with
+then Yg exactly, so it keeps that sample's Yg, Ub and Vb. Only a pixel with
 two or more contributing samples is divided, and since its samples take a
 cycle each, such pixels end at least two cycles apart. Divider 0 therefore
 takes Y in the cycle after the pixel ends and V in the cycle after that,
@@ -988,16 +998,19 @@ from the pixel end to the output stage, 13 cycles, so the colour stages
 carry only their values. Every line fits a 16-entry RAM.
 
 The blend uses the 9 multipliers that the lane leaves it: three for the
-vertical lerps, three for the weighting and three for the colour products.
-The green term is computed as ``1410 * (du' + 2 dv') + 105 dv'`` with
-``105 dv' = 16 * 7 dv' - 7 dv'``, which is the same integer as
-``1410 du' + 2925 dv'``. The six horizontal lerps are therefore built in
-fabric from the base-4 digits of the fraction, with ``3 * (b - a)``
+vertical lerps, three for the weighting, two for the red and blue colour
+products and one for the gain (section "Brightness matching"). The green
+term ``1410 du' + 2925 dv'`` is built in fabric as
+``15 * (94 m + 7 dv')`` with ``m = du' + 2 dv'`` and
+``94 m = 2 * (16 * 3m - m)``, which is the same integer and takes a few
+shifted adds. That frees the multiplier that the gain takes. The six horizontal lerps are built in fabric
+too, from the base-4 digits of the fraction, with ``3 * (b - a)``
 precomputed.
 
 The requirements' table gives the blend 1,500 LUTs and 6 multipliers a lane.
-The unit uses 9 multipliers, 2,379 logic cells and 1,780 flip-flops (run
-record ``runs/ooc/blend.txt``), so the LUT share is not met. The two
+Before the brightness matching the unit used 9 multipliers, 2,379 logic
+cells and 1,780 flip-flops (run record ``runs/ooc/blend.txt``), so the LUT
+share is not met. The two
 dividers take about 880 cells (24 steps of a 14-bit subtraction and a 13-bit
 select) and the six lerps about 760. nextpnr adds two carry cells at each
 end of every carry chain, which is 296 of the 2,379 cells.
@@ -1161,6 +1174,455 @@ Testbench        Cases
                  mid-frame, and every lane stopped for a whole 1080p
                  frame (540 strips)
 ================ ========================================================
+
+Brightness matching
+-------------------
+
+Each camera runs its own exposure control, so the four rarely agree, and a
+seam shows as a step in brightness where two sectors meet. The bird's-eye
+lanes measure every pixel that exactly two valid cameras see and add the
+integer part of each camera's Y to the sums of that pair. Once a frame the
+update unit (``match_update``, one instance in ``svm_top``) turns the sums
+into a gain per camera, and every lane multiplies the Y of each sample by
+its camera's gain before the weighting. Chroma is left as it is. The gains
+measured over frame n are used for frame n+1 and do not change while a frame
+is rendered.
+
+Gain product
+~~~~~~~~~~~~
+
+A gain is an unsigned 10-bit number g with the value g/512, so 512 is one and
+the step is 1/512. In every lane, ``blend`` replaces the Y of each sample
+after the bilinear stage by
+
+* ``Yg = min(4095, (Yb * g[cam]) >> 9)``
+
+where ``Yb`` is the blend value of section "Blend" (12 bits, 4 fraction
+bits) and ``g[cam]`` the gain in use of the sample's camera. The product is
+truncated and saturates at the top of its 12 bits. ``Ub`` and ``Vb`` are not
+changed. Everything after the product uses ``Yg`` where the blend formulas
+use ``Yb``, so ``SY = sum(wb * Yg)`` and a single-sample pixel keeps its
+``Yg``. With every gain at 512 the picture is exactly that of the design
+without matching.
+
+Lanes 0 and 1 also form a clip flag for every sample:
+
+* ``clipped = (Yb >> 4) <= CLIP_LOW or (Yb >> 4) >= CLIP_HIGH or
+  ((Yb * g) >> 9) > 4095``
+
+The first two terms test the sensor value before the gain, because a
+clipped sensor is what they must catch, and the third tests the saturation
+of the product after it. The flag travels beside the sample through the
+gain stage.
+
+Matching pixels
+~~~~~~~~~~~~~~~
+
+A sample counts if it is ``in_range`` and not ``none``, as in the blend
+formulas, and it adds if it counts and its camera is valid in the frame. A
+pixel of lane 0 or 1 is a matching pixel if exactly two of its samples count,
+both add and neither is clipped. Samples come in camera order, one per
+camera, so the two cameras are i < j. This leaves out pixels of three
+cameras, hatch and uncovered pixels, pixels that an invalid camera also
+sees, and pixels where either side is clipped. Pixels inside the machine's
+footprint are dropped later by the update unit.
+
+At the pixel's end the lane sends one ``match_event_t`` with a one-cycle
+``match_valid``, from a register. Matching pixels end at least two cycles
+apart, because each has two samples. The perspective lanes do not measure
+(``blend`` parameter ``MEASURE`` is 0 in lanes 2 and 3), since a bird's-eye
+view of the rig shows every overlap zone.
+
+========= ===== ==========================================================
+Field     Bits  Value
+========= ===== ==========================================================
+``pair``  3     p(i, j): (0,1) 0, (0,2) 1, (0,3) 2, (1,2) 3, (1,3) 4,
+                (2,3) 5
+``y_lo``  8     ``Yg >> 4`` of camera i
+``y_hi``  8     ``Yg >> 4`` of camera j
+``col``   9     lane column of the pixel
+``line``  11    line of the pixel
+========= ===== ==========================================================
+
+Footprint
+~~~~~~~~~
+
+Where the cameras see the machine's own body, both sides of a zone show
+panels and bumpers instead of the ground, and these pull the gains apart.
+For example, 4,000 body pixels at Y 40 and 170 beside 40,000 ground pixels
+leave a matched rig with a front gain near 1.09. We therefore leave out the
+footprint, the bounding box of the machine outline in bird's-eye output
+coordinates. ``frame_setup`` computes it every frame from the outline page
+registers and writes it as lane constant ``LC_FOOTPRINT`` (149):
+
+* ``x0 = max(0, min over the 8 vertices of (px >> 8))``,
+  ``x1 = min(4095, max over the 8 vertices of (px >> 8))``
+* ``y0`` and ``y1`` likewise from ``py``
+* the constant is ``{y1, y0, x1, x0}``, 12 bits each, ``x0`` in bits 11:0
+
+Here ``px`` and ``py`` are the Q8 bird's-eye positions of the vertices that
+the program already computes for the overlay, before clipping, and vertices
+at or past ``OUTLINE_COUNT`` repeat vertex 0 as in section "Outline". With
+``OUTLINE_COUNT`` 0 the box is empty (``x0`` 4095, ``x1`` 0). A box that
+lies wholly left of or above the view (its ``x1`` or ``y1`` below 0 before
+the limits) is written empty as well, because a negative value would wrap in
+its 12-bit field and cover the whole view.
+
+The box has no margin and there is no footprint register. The outline is
+what the operator sees drawn around the machine, so it must enclose the body
+as the cameras see it, and the box then follows every change of the
+bird's-eye centre, scale and rotation without a second setting that could
+fall out of step. A box costs four comparisons in the update unit. The
+ground that it leaves out at the corners of a slanted outline only lowers
+the counts.
+
+Pair table
+~~~~~~~~~~
+
+The update unit takes the events of both bird's-eye lanes into one pair
+table of six entries in distributed RAM. The global column is
+``xg = col + lane_base``, with base 0 for lane 0 and ``LANE_WIDTH`` for
+lane 1 (taken from lane 1's ``LC_LANE_BASE`` write). An event with
+``x0 <= xg <= x1`` and ``y0 <= line <= y1`` is inside the footprint and is
+dropped, and so is an event that arrives while measurement is closed.
+Otherwise entry p gets
+
+* ``s_lo += y_lo``, ``s_hi += y_hi``, ``n += 1``
+
+with ``s_lo`` and ``s_hi`` 29 bits and ``n`` 21 bits wide. These widths are
+exact for two lanes of at most 511 columns by 2,047 lines (2,092,034 pixels,
+and 255 times that is below ``2**29``), so no sum wraps or saturates.
+
+The read-modify-write takes one cycle. The table is read asynchronously, the
+sums are formed and the entry is written at the next edge, so an event of
+the same pair in the next cycle already reads the new value and needs no
+bypass. When both lanes have an event waiting, lane 0's is served first and
+lane 1's in the next cycle, and an event that waits is always served before
+a new one.
+
+No event is lost. Each lane sends at most one event every two cycles, so
+only one event can wait and only for one cycle. Take both lanes sending in
+cycle t. Lane 0's event is served in t and lane 1's in t + 1. Neither lane
+can send again before t + 2, and by then nothing waits, which is the state
+of cycle t again.
+
+Measurement is open from the lane start of frame n (the ``start`` pulse that
+``frame_setup`` gives the lanes) until ``go`` of frame n+1. The table then
+holds exactly the matching pixels of frame n outside the footprint, over
+both bird's-eye lanes. Measurement runs in every mode, so the status is
+there also with matching off. Only the gains depend on the mode.
+
+Update
+~~~~~~
+
+The update runs once a frame in ``warp_clk``, from ``go`` of frame n+1,
+which is the same pulse that starts ``frame_setup``. Its inputs are the table
+of frame n, the set V of cameras valid in frame n (the ``cam_valid`` bits
+that the lanes got at the lane start of frame n), the mode carried by this
+``go`` and the gains g[c] in use during frame n. All arithmetic is on
+integers, ``/`` is a floor division of non-negative values unless the text
+says otherwise, and ``trunc`` rounds toward zero.
+
+#. Status of pair p with cameras i < j. ``COUNT[p] = min(n, 65535)`` and
+   ``DIFF[p] = trunc(16 * (s_hi - s_lo) / n)``, saturated to signed 16 bits,
+   or 0 when n is 0.
+#. A pair is used if both its cameras are in V and ``n >= MIN_COUNT``. A
+   camera has a pair if it is in some used pair. ``HELD`` is set if some
+   camera of V has no used pair. With V empty, ``HELD`` is 0 and no gain
+   moves in auto.
+#. In mode auto with ``HELD`` clear, for every camera c in V:
+
+   * ``A[c]`` is the sum of c's own sums over the used pairs of c, and
+     ``B[c]`` the sum of the other cameras' sums over the same pairs (both
+     below ``2**31``).
+   * ``r[c] = min(2**17 - 1, ((A[c] + B[c]) << 15) / A[c])``, or
+     ``2**17 - 1`` when ``A[c]`` is 0. This is (A + B) / 2A with 16
+     fraction bits, the factor that takes the camera half of the way toward
+     its neighbours.
+   * ``t[c] = (g[c] * r[c]) >> 8``, the moved gain with 8 more fraction
+     bits (units of ``2**-17``).
+   * ``D = 2048 * 256 - sum of 256 * g[c] over c not in V - sum of t[c]
+     over c in V`` (signed), and ``delta = trunc(D / |V|)``. Adding delta
+     to every target makes the four gains sum to four.
+   * ``m[c] = t[c] + delta - 256 * g[c]``, ``lim[c] = (g[c] * STEP) >> 10``,
+     ``step[c] = clamp(trunc(m[c] / 256), -lim[c], lim[c])`` and
+     ``g'[c] = clamp(g[c] + step[c], GAIN_MIN, GAIN_MAX)``.
+
+   A camera that is not in V keeps its gain exactly.
+#. The other modes ignore the rule above. Off sets every gain to 512,
+   freeze keeps them, and manual sets them to the manual gains of frame n+1
+   (see "Modes").
+#. The table is cleared, all six entries to zero, and the new gains are in
+   place before the lane start of frame n+1.
+#. The status goes to ``reg_clk`` as 17 messages through one
+   ``cdc_handshake``, each ``{addr[4:0], data[15:0]}`` with ``addr`` the
+   register address less 0x040: the four gains, the six counts, the six
+   differences and ``MATCH_STATUS`` last.
+
+The status of an update reaches ``reg_clk`` within 100 us of its frame event.
+That covers the page copy (10.2 us), the update, which must end within the
+program's time of about 45 us, and 17 handshakes of well under a
+microsecond each.
+
+The order of the steps matters, and each was chosen against a failing case.
+A full move (factor (A + B) / A) does not settle, because front and rear
+touch only left and right. With front and rear 1% above left and right, all
+four cameras would move the whole difference at once, the sides would swap,
+and every seam would flicker between +1% and -1% at 15 Hz. The half move
+lets the two sides meet in the middle. The shift that makes the gains sum to
+four comes before the step clamp. Shifting after the clamp breaks the step
+limit (front, left and right at exposure 1.25 and rear at 0.8 move the rear
+gain by 1.25% in one frame) and moves a camera that has no pairs, such as a
+lost one. A frame in which a valid camera has no used pair holds every gain,
+because matching only the zones that a view shows makes the hidden seams
+worse. A reversing view that shows only the rear zones, with the rear camera
+20% darker, would lower left and right to about 0.92 and leave the front
+seams of the perspective view about 8% apart.
+
+The move is rounded toward zero, and so is its limit, so no move exceeds the
+step and no camera ever moves more than half of its error. A camera
+therefore stops once its half-way target is less than one gain step (1/512)
+from its gain, and its mean can then still differ from its neighbours' by up
+to about 2/g steps of 1/512. That is 0.39% at a gain of one and 0.49% at
+0.8, and a zone between two such cameras can rest at twice that. Rounding
+the move to the nearest step halves this band but lets two cameras of a
+zone overshoot together. In the alternating case above it ends in a cycle
+of one step each way, so the zone's sign changes every frame by 0.2%, and
+the model's check of that case fails with it.
+
+Update window
+~~~~~~~~~~~~~
+
+The update adds nothing to the frame-start chain. It starts at ``go``,
+together with ``frame_setup``, and the lane start of the same frame comes at
+least 3,984 cycles after ``go``. That is the time of the program and its
+drain in section "Frame setup" without the two matching constants, which
+only add to it. The update must end within that time, and the RTL
+asserts in simulation that the gains never change between a lane start and
+the next ``go`` and that every update has written its gains and cleared the
+table before the next lane start. The gains therefore change only while no
+lane renders, and the bound on ``EVENT_LEAD`` in section "Frame timing and
+latency" does not change.
+
+.. TODO update cycles: the update takes at most N cycles (RTL worst case), against the 3,984 cycles to the lane start
+
+In manual mode the update also waits for the program's ``LC_GAIN_MANUAL``
+write, which comes before the end of the program and so before the lane
+start. The lanes take the gains straight from the update unit's registers,
+without a copy of their own, because those registers hold still from the
+lane start to the next ``go``. A lane that is still rendering when ``go``
+arrives (after a ``pix_clk`` reset, when the next frame event comes early)
+belongs to a frame whose ring contents the display has already dropped, so
+its pixels with mixed gains are never shown.
+
+Two ``go`` pulses can come closer together than one update, because after a
+``pix_clk`` reset the next frame event can follow at once. A ``go`` that
+arrives while an update runs is not taken by the update unit. The running
+update finishes and leaves its gains, and measurement stays closed until the
+next lane start, so the next update sees an empty table, finds every valid
+camera without a pair and holds the gains.
+
+Modes
+~~~~~
+
+``MATCH_CONTROL`` selects the mode. ``regbank`` sends the mode with every
+``go``, so a write takes effect at the update of the next frame event and
+the gains it gives are used from the frame rendered after that event.
+
+========== ==================================================================
+Mode       Gains at each update
+========== ==================================================================
+0 auto     move by the rule above, or hold when ``HELD`` is set
+1 off      512 for every camera
+2 freeze   kept as they are
+3 manual   ``MANUAL_GAIN[c]`` of the active page of frame n+1
+========== ==================================================================
+
+Measurement, ``HELD`` and the status run in every mode, but ``HELD`` holds
+the gains only in auto. The manual gains are page registers, so they follow
+the page flip like a view change. ``frame_setup`` writes them as lane
+constant ``LC_GAIN_MANUAL`` (148, ``{g3, g2, g1, g0}`` of 10 bits each, g0
+in bits 9:0) during the setup of frame n+1, and the update unit takes them
+from that constant write. A manual gain is used as written, also outside the
+range of ``MATCH_GAIN_MIN`` to ``MATCH_GAIN_MAX``. Leaving manual for auto
+continues from the manual gains, and the first update in auto clamps a gain
+outside the range into it, which can move it by more than a step. Leaving off
+for auto continues from one, and freeze continues from the frozen gains.
+
+Lost cameras and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A camera that is invalid in frame n has no adding samples, so none of its
+pairs has events and it takes no part in the shift. Its gain is held
+exactly, and its neighbours move only on their other pairs. In the ring of
+the test rig (front and rear each touch left and right) a lost front camera
+leaves left and right with their rear pairs, so they still move. A valid
+camera that is left without a used pair sets ``HELD``, and all four gains
+hold. The
+camera rejoins at its first complete frame and starts from its held gain.
+
+=============== =============================================================
+Reset alone     Effect on the matching
+=============== =============================================================
+``warp_clk``    Every gain is set to 512, an update in progress is dropped,
+                and the table is cleared by a clear sequence after the reset.
+                Measurement stays closed until the next lane start, so the
+                first update after the reset finds the table empty and no
+                gain moves in auto. In freeze the gains stay at 512, so the
+                frozen values are lost. Status messages not yet sent are lost,
+                so ``reg_clk`` can hold the gains and pair figures of two
+                updates until the next update completes.
+``reg_clk``     The status keeps its values, because its memory is cleared
+                by no reset. Messages that arrive during the reset are
+                acknowledged and dropped, and the next update sends a whole
+                set again. ``MATCH_CONTROL`` and the setup fields are cleared
+                by the power-up reset only, so the mode does not change.
+``pix_clk``     The next frame event comes early, so the table holds only
+                the part of the frame rendered before it. Pairs below
+                ``MATCH_MIN_COUNT`` in that part are not used.
+``sram_clk``    Cameras are invalid for one or two frames and are handled
+                as lost cameras, with their gains held.
+camera c        Camera c is invalid for one frame and its gain is held.
+=============== =============================================================
+
+Defaults
+~~~~~~~~
+
+============================ ======= ========================================
+Setup register               Default Meaning
+============================ ======= ========================================
+``MATCH_STEP``               10      largest move a frame, in 1/1024 of the
+                                     camera's gain
+``MATCH_MIN_COUNT``          2048    matching pixels a pair needs to be used
+``MATCH_CLIP_LOW``           20      Y at or below this before the gain is
+                                     left out
+``MATCH_CLIP_HIGH``          240     Y at or above this before the gain is
+                                     left out
+``MATCH_GAIN_MIN``           320     smallest gain (0.625)
+``MATCH_GAIN_MAX``           819     largest gain (1.6)
+============================ ======= ========================================
+
+Step. A gain must not move by more than 1% from one frame to the next. The
+limit is relative to the gain, ``lim = (g * STEP) >> 10``, which is at most
+``g * STEP / 1024``. With a STEP of 10 that is 0.98% of g for every g, and 11
+would allow 1.07% (8 steps at g = 745). At one the limit is 5 steps, at
+0.625 it is 3 and at 1.6 it is 7.
+
+Gain range. The exposures of the cameras may differ by factors from 0.8 to
+1.25. The gains that match a mix are proportional to the inverse exposures
+and sum to four. The largest is 1.370, for one camera at 0.8 beside three at
+1.25 (4 x 1.25 / 3.65), and the smallest 0.703, for one camera at 1.25
+beside three at 0.8 (4 x 0.8 / 4.55). The range of 0.625 to 1.6 contains
+both with room. It holds the same mixes up to an exposure ratio of 1.8
+between the cameras (smallest gain 4 / (1 + 3 x 1.8) = 0.625), against the
+1.5625 of the required mixes.
+
+Clip levels. The cameras deliver full-range Y, so a clipped sensor reads
+255. Tested after the gain, a camera clipped at 255 beside a neighbour that
+reads 184 passes a near-white level of 240 at gains of 0.78 and 1.22 (199
+and 224), and a mostly clipped zone then drives the ratio of the two gains to
+0.72 instead of 0.64. Likewise a black of 16 passes a level of 20 at a gain of
+1.37. Tested before the gain, 240 and 20 leave out both, and the saturation
+term catches a product above 4,095 after it. A level of 20 also keeps out the
+darkest values, in which one code of the integer part is 5% of the value.
+
+Minimum count. A pair's means must be precise to well under the 1% bar. The
+fraction that the integer part drops is spread evenly and adds a standard
+deviation of 0.29/sqrt(n) codes to a mean, and sensor noise of s codes adds
+s/sqrt(n). At 2,048 pixels these are 0.006 codes and s/45, against 0.2 codes
+for 1% of a zone at Y 20. The count also decides when a zone is hidden. A
+zone that a view shows only as a sliver of under 2,048 pixels (0.2% of the
+bird's-eye half at full size) is not used, and its cameras then hold the
+gains. The top-level testbench renders short frames, where lanes 0 and 1
+together have 32 columns by 32 lines, 1,024 pixels. No pair can reach 2,048
+there, so the matching holds unless a test lowers ``MATCH_MIN_COUNT``.
+``MATCH_MIN_COUNT`` must be at least 1. At 0 a pair without pixels is used,
+its camera's A is 0 and its gain rises by the step every frame.
+
+Blend resources
+~~~~~~~~~~~~~~~
+
+The gain product takes the multiplier that the green colour product leaves
+when it moves into fabric as shifted adds (section "Blend"). The colour
+conversion gives the same integer
+as before, so a lane keeps 9 multipliers: three vertical lerps, the
+weighting of Yg, U and V, the red and blue colour products and the gain. The
+product adds one stage, so ``blend`` takes 22 cycles. ``match_update`` uses
+at most one multiplier of its own for ``g * r`` and ``g * STEP``.
+
+The requirements let the capture and blend units grow by a tenth at most.
+At release 1.2 the blend row (four ``blend`` and, from now on,
+``match_update``) had 8,324 LUT4, 7,120 flip-flops, 36 multipliers and no
+block RAM (``make unit-table`` at 82dd6c0), so it may reach 9,156 LUT4,
+7,832 flip-flops and 39 multipliers, still with no block RAM. ``capture``
+does not change.
+
+.. TODO match sizes: blend row LUT4, flip-flops and multipliers from make unit-table with the matching
+
+Departures from the architecture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design differs from the architecture in four places.
+
+* One pair table in the update unit serves both bird's-eye lanes, where
+  the architecture has one in each lane. The service order above shows that
+  a single read-modify-write port keeps up with two lanes, and the six
+  entries of 79 bits are held once.
+* The update runs from ``go`` of frame n+1, in parallel with
+  ``frame_setup``, where the architecture runs it between the end of the
+  last strip and the frame event. The window from ``go`` to the lane start
+  is always there, while the architecture's window depends on
+  ``EVENT_LEAD`` and on every lane having finished. Running at ``go`` also
+  gives the update the mode and manual gains of the frame it serves.
+* Measurement runs in every mode, so the counts and differences can be
+  read with the matching off or frozen.
+* The gain gets a multiplier by moving the green colour product into
+  fabric, where the architecture offers a chroma vertical lerp. The green
+  product is a constant, so a few shifted adds replace it, where a 13 by 6
+  bit lerp would need three base-4 digit products and their sums.
+
+Verification
+~~~~~~~~~~~~
+
+The bit-exact model has the gain product, the clip flag, the pair table and
+the update of this section, and the double-precision renderer multiplies the
+Y of each sample by g/512 before the blend, so the two compare like with
+like. ``make model-full`` runs the model frame by frame on static scenes
+(measure, update, render the next frame with the new gains) and checks the
+figures below. The settling bar of 60 frames is 2 s at 30 frames/s. At the
+step limit a gain needs 42 frames to go from one to 0.703 and 36 to reach
+1.370, so the step leaves about 18 frames of the 60 for the last half moves.
+
+======================= =======================================================
+Check                   Bar
+======================= =======================================================
+``match_alternating``   front and rear 1% above left and right at unit gains:
+                        every zone below 1% within 60 frames and for 200 more,
+                        with no alternation
+``match_mixes``         each of the 81 mixes of exposures 0.8, 1.0 and 1.25:
+                        every zone's mean Y step below 1% of its mean within
+                        60 frames and for 200 more
+``match_body``          matched rig with the machine's body in view: every
+                        gain within one step (5) of 512 over the run
+``match_sunlit``        a sunlit zone that clips one camera: the gains settle
+                        near the ratio of the unclipped exposures
+``match_reversing``     reversing view that hides the front zones: ``HELD`` in
+                        every frame, no gain moves
+``match_rejoin``        a camera invalid for some frames: its gain held
+                        exactly, the others within the step, and after rejoin
+                        it starts from its held gain
+every run               no gain moves more than 1% of its value in a frame
+PSNR                    45 dB on every test view with gains applied
+======================= =======================================================
+
+.. TODO match model: frames to settle, largest move, sunlit ratio and PSNR with gains from make model-full, with the commit
+
+``make model-test`` checks the update rule on hand-made tables: the full
+move that flips and the half move that settles, the shift before the clamp,
+and a held camera. ``make match-test`` runs the gain product and clip flag
+of ``blend`` at each clip level, and the pair table and update of
+``match_update`` against the model. The top-level cases are listed with the
+interface's "Requests that meet".
 
 Frame setup
 -----------

@@ -525,11 +525,12 @@ nanosecond figures above.
 What was run and what was not
 -----------------------------
 
-The tables come from ``make io-budget RUN=<folder> RUN_NAME="d3a456b seed 2"``
-in a work tree at 5346b1f, on the routed run of commit d3a456b with seed 2.
-Its netlist samples Q1, so its read capture fails, and the Q0 figures above are
-the budget of the current RTL on that run's pad figures. No routed run of the
-current RTL exists yet.
+The tables come from ``make io-budget RUN=<folder> RUN_NAME="1e6b00a seed 1"``
+on run pnr-1e6b00a-s1, the routed committed seed of the netlist of 1e6b00a
+from ``make release`` at 274e8ec, and were committed as 71e3eb3. In release
+1.2 (``make release`` at 71e3eb3) ``make pad-timing`` compared them with the
+same routed run and found them matching, with 39 checks and none failing.
+That netlist samples Q0, and its read capture closes on both banks.
 
 The figures of the SRAM and the board are assumed, because no part or board
 is chosen. nextpnr's model gives both banks the same pad and clock figures,

@@ -6,6 +6,10 @@ CACHE_TB    := rtl/cdc_sync.sv rtl/mem_fifo_guard.sv rtl/cdc_fifo.sv tb/unit/til
 
 TEST_TARGETS += cache-test
 
+# Verilator builds take make's own job count: one without -j, and every core
+# with a bare -j.
+VERILATOR_JOBS ?= $(or $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS))),$(if $(filter -j,$(MAKEFLAGS)),$(shell nproc)),1)
+
 .PHONY: cache-lint cache-test cache-model model cache-ooc
 
 cache-lint:
@@ -20,7 +24,7 @@ CACHE_RUNS := 2:1 2:2 2:3 2_single:1 4:4
 
 $(CACHE_BUILD)/tb%/Vtb_tile_cache: $(CACHE_RTL) $(CACHE_TB)
 	mkdir -p $(CACHE_BUILD)
-	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -O2 -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  -GLANES=$(firstword $(subst _, ,$*)) $(if $(findstring _single,$*),-GPAIR_LANES=4\'b0000) \
 	  --top-module tb_tile_cache -Mdir $(CACHE_BUILD)/tb$* $(CACHE_RTL) $(CACHE_TB) > $(CACHE_BUILD)/tb$*_build.log 2>&1 \
 	  || { tail -30 $(CACHE_BUILD)/tb$*_build.log; exit 1; }

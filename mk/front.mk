@@ -7,6 +7,10 @@ FRONT_TB := tb/unit/front/front_tb.sv tb/unit/front/front_test.cpp tb/unit/front
 
 TEST_TARGETS += front-lint front-test front-lane-test
 
+# Verilator builds take make's own job count: one without -j, and every core
+# with a bare -j.
+VERILATOR_JOBS ?= $(or $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS))),$(if $(filter -j,$(MAKEFLAGS)),$(shell nproc)),1)
+
 .PHONY: front-lint front-test front-lane-test front-ooc front-lane-ooc
 
 # Each lane type is linted against stand-ins for tile_cache and blend, then
@@ -25,7 +29,7 @@ front-lint:
 # unit test, once for each ray_gen plane count
 $(FRONT_BUILD)/sim%/front_test: $(FRONT_RTL) $(FRONT_TB)
 	mkdir -p $(@D)
-	verilator --cc --exe --build -j 4 -Wall -Wno-fatal -O3 -GPLANES=$* \
+	verilator --cc --exe --build -j $(VERILATOR_JOBS) -Wall -Wno-fatal -O3 -GPLANES=$* \
 	  -CFLAGS "-O2 -std=c++17 -DFRONT_PLANES=$*" \
 	  --Mdir $(@D) --top-module front_tb -o front_test \
 	  tb/unit/front/lint.vlt $(FRONT_RTL) tb/unit/front/front_tb.sv \
@@ -41,7 +45,7 @@ front-test: $(FRONT_BUILD)/sim1/front_test $(FRONT_BUILD)/sim2/front_test
 # lane wrapper against the stand-ins, one lane of each type
 $(FRONT_BUILD)/lane_sim%/lane_test: $(FRONT_RTL) rtl/lane.sv $(FRONT_STUBS) tb/unit/front/lane_test.cpp mk/front.mk
 	mkdir -p $(@D)
-	verilator --cc --exe --build -j 4 -Wno-fatal -GLANE=$* -O3 --public-flat-rw \
+	verilator --cc --exe --build -j $(VERILATOR_JOBS) -Wno-fatal -GLANE=$* -O3 --public-flat-rw \
 	  -CFLAGS "-O2 -std=c++17 -DLANE_INDEX=$*" \
 	  --Mdir $(@D) --top-module lane -o lane_test \
 	  $(FRONT_RTL) rtl/lane.sv $(FRONT_STUBS) $(abspath tb/unit/front/lane_test.cpp)
@@ -92,7 +96,7 @@ TEST_TARGETS += ray-gen-test
 
 $(FRONT_BUILD)/strip%/ray_gen_strip_test: $(FRONT_RTL) $(FRONT_TB) tb/unit/front/ray_gen_strip_test.cpp $(wildcard model/*.hpp)
 	mkdir -p $(@D)
-	verilator --cc --exe --build -j 4 -Wall -Wno-fatal -O3 -GPLANES=$* -CFLAGS "-O2 -std=c++17 -DFRONT_PLANES=$*" \
+	verilator --cc --exe --build -j $(VERILATOR_JOBS) -Wall -Wno-fatal -O3 -GPLANES=$* -CFLAGS "-O2 -std=c++17 -DFRONT_PLANES=$*" \
 	  --Mdir $(@D) --top-module front_tb -o ray_gen_strip_test tb/unit/front/lint.vlt $(FRONT_RTL) \
 	  tb/unit/front/front_tb.sv $(abspath tb/unit/front/ray_gen_strip_test.cpp)
 

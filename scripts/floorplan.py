@@ -9,22 +9,32 @@ LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 # Shared units by first matching pattern, with the cells of some clocks sent
 # to another unit (the far side of a crossing or a FIFO port). Boxes are
-# x0, y0, x1, y1 in tiles, both ends included. Hard boxes hold the unit's
-# EBRs and multipliers, or only the kind named after the corners. Logic
+# x0, y0, x1, y1 in tiles, both ends included. Hard boxes bound the unit's
+# EBRs and multipliers, or only the kind named after the corners, and are
+# wider than today's demand so that a unit can grow. A unit takes only the
+# sites it needs from its boxes, in the order given by an anchor and the axis
+# that is searched first (see site_order), and the lanes get the rest. Logic
 # boxes only apply with FLOORPLAN_LOGIC set to shared or 1.
+# frame_setup fills whole columns outwards from X67, which lies in the gap
+# without hard blocks at X65-X68 one column right of its middle, so that no
+# two columns tie and today's sites are kept. Capture fills column X4 first,
+# from the middle of the camera pads. The register bank and the SRAM side
+# fill their bottom and top EBR rows from the right, by the SPI pins and by
+# the SRAM A data and SRAM B address pads.
 SHARED = (
-    ("frame_setup", r"frame_setup\.|go_to_frame_setup\.|swap_done_to_frame_setup\.|setup_to_warp\.",
-     {"pix_clk": "video", "sram_clk": "sram"}, [(57, 40, 76, 76, "DP16KD"), (53, 52, 76, 64, "MULT18X18D")],
-     [(50, 28, 82, 86)]),
+    ("frame_setup", r"frame_setup\.|go_to_frame_setup\.|swap_done_to_frame_setup\.|setup_to_warp\.|match_update\.",
+     {"pix_clk": "video", "sram_clk": "sram"}, [(54, 40, 79, 76, "DP16KD"), (49, 52, 79, 64, "MULT18X18D")],
+     (67, 47.5, "x"), [(50, 28, 82, 86)]),
     ("capture", r"cam\[\d+\]\.|trigger_pads\.",
-     {"sram_clk": "sram"}, [(3, 0, 5, 95)], [(2, 2, 13, 93)]),
-    ("regbank", r"regbank\.|status_to_regbank\.|underflow_to_regbank\.|event_to_regbank\.|miso_",
-     {"sram_clk": "sram", "pix_clk": "video", "warp_clk": "frame_setup"}, [(117, 80, 121, 84)],
-     [(96, 72, 124, 93)]),
+     {"sram_clk": "sram"}, [(3, 0, 9, 95, "DP16KD")], (0, 51.5, "x"), [(2, 2, 13, 93)]),
+    ("regbank", r"regbank\.|status_to_regbank\.|underflow_to_regbank\.|event_to_regbank\.|match_status_to_regbank\."
+     r"|miso_",
+     {"sram_clk": "sram", "pix_clk": "video", "warp_clk": "frame_setup"}, [(113, 66, 121, 86, "DP16KD")],
+     (126, 95, "y"), [(96, 72, 124, 93)]),
     ("sram", r"sram_[ab]\.|sram_reset\.|pingpong\.|tile_server\.|cam_size_to_sram\.|event_to_pingpong\.",
-     {}, [], [(40, 2, 124, 20), (106, 2, 124, 93)]),
+     {}, [(104, 20, 121, 24, "DP16KD")], (126, 0, "y"), [(40, 2, 124, 20), (106, 2, 124, 93)]),
     ("video", r"video_out\.|overlay_to_video\.|setup_to_pix\.|run_pix|pix_reset\.",
-     {"warp_clk": "frame_setup"}, [], [(48, 2, 100, 26), (108, 2, 124, 24)]),
+     {"warp_clk": "frame_setup"}, [], (0, 0, "x"), [(48, 2, 100, 26), (108, 2, 124, 24)]),
 )
 LANE_OTHER_CLOCKS = {"sram_clk": "sram", "pix_clk": "video"}
 RING = r"video_out\.g_ring\[(\d+)\]\."
@@ -36,6 +46,45 @@ class PlanError(Exception):
 
 def inside(box, x, y, kind=None):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3] and (len(box) == 4 or kind in (None, box[4]))
+
+
+def site_order(order):
+    """Sort key of a shared unit's sites: nearest the anchor along the first axis, then along the other"""
+    anchor_x, anchor_y, first = order
+
+    def key(site):
+        across, down = abs(site[0] - anchor_x), abs(site[1] - anchor_y)
+        return ((across, down) if first == "x" else (down, across)) + site
+    return key
+
+
+def rectangles(own, every):
+    """Boxes that together hold exactly the sites in own, and no other site of every"""
+    own = set(own)
+    others = set(every) - own
+    runs = []
+    for y in sorted(set(y for _, y in own)):
+        run = None
+        for x in sorted(x for x, row in every if row == y):
+            if (x, y) in own:
+                run = [run[0] if run else x, x]
+            elif run:
+                runs.append((run[0], run[1], y))
+                run = None
+        if run:
+            runs.append((run[0], run[1], y))
+
+    # runs of the same columns on several rows merge while no other site falls between
+    boxes = []
+    for left, right, y in runs:
+        for index, box in enumerate(boxes):
+            merged = (left, box[1], right, y)
+            if box[0] == left and box[2] == right and not any(inside(merged, *site) for site in others):
+                boxes[index] = merged
+                break
+        else:
+            boxes.append((left, y, right, y))
+    return boxes
 
 
 def lane_array(cells):
@@ -60,7 +109,7 @@ class Classifier:
 
     def __init__(self, base, attach, shared=SHARED):
         self.lane_patterns = [re.compile(re.escape(base) + r"\[(\d+)\]\.")] + [re.compile(text) for text in attach]
-        self.shared = [(unit, re.compile(pattern), others) for unit, pattern, others, _, _ in shared]
+        self.shared = [(unit, re.compile(pattern), others) for unit, pattern, others, *_ in shared]
 
     def home(self, name):
         for pattern in self.lane_patterns:
@@ -83,7 +132,7 @@ class Classifier:
 
 
 def cut_bands(free, demand, width, fill):
-    """Column bands, one a lane, cut so that the fullest band is as empty as it can be"""
+    """Column bands, one a lane, cut so that the fullest band is as empty as it can be, then the next fullest"""
     lanes = sorted(demand)
     totals = {kind: sum(demand[lane][kind] for lane in lanes) for kind in HARD}
     for kind in HARD:
@@ -95,16 +144,18 @@ def cut_bands(free, demand, width, fill):
     cuts = [(left + right + 1) // 2 for left, right in zip(columns, columns[1:])]
     below = {kind: [sum(1 for x, _ in free[kind] if x < cut) for cut in cuts] for kind in HARD}
 
+    # Each lane's share of its band's sites of each kind, largest first. Cuts
+    # often tie on the largest share alone, and the next ones decide, so that
+    # a site freed by a shared unit does not move a band edge at random.
     def worst(edges):
-        # largest share of its band's sites that any lane takes
-        share = 0.0
+        shares = []
         for number, lane in enumerate(lanes):
             for kind in HARD:
                 low = below[kind][edges[number - 1]] if number else 0
                 high = below[kind][edges[number]] if number < len(edges) else len(free[kind])
                 if demand[lane][kind]:
-                    share = max(share, demand[lane][kind] / max(high - low, 1e-9))
-        return share
+                    shares.append(demand[lane][kind] / max(high - low, 1e-9))
+        return sorted(shares, reverse=True)
 
     best = None
     stack = [[]]
@@ -148,21 +199,23 @@ def build(cells, sites, width, height, attach=(), fill=0.95, margin=4, shared=SH
         hard_cells[name] = unit
         demand.setdefault(unit, {kind: 0 for kind in HARD})[kind] += 1
 
-    # shared units take the sites of their hard boxes, the lanes share what is left
+    # shared units take the sites they need from their hard boxes, the lanes share what is left
     regions = {}
     taken = {kind: set() for kind in HARD}
-    for unit, _, _, hard_boxes, logic_boxes in shared:
+    for unit, _, _, hard_boxes, order, logic_boxes in shared:
         need = demand.get(unit, {kind: 0 for kind in HARD})
         own = {kind: [] for kind in HARD}
+        room = {kind: 0 for kind in HARD}
         for kind in HARD:
-            if need[kind] == 0:
-                continue
-            own[kind] = [site for site in sites[kind] if any(inside(box, *site, kind) for box in hard_boxes)
-                         and site not in taken[kind]]
-            if need[kind] > len(own[kind]):
-                raise PlanError("%s needs %d %s, its boxes hold %d" % (unit, need[kind], kind, len(own[kind])))
+            spare = [site for site in sites[kind] if any(inside(box, *site, kind) for box in hard_boxes)
+                     and site not in taken[kind]]
+            room[kind] = len(spare)
+            if need[kind] > len(spare):
+                raise PlanError("%s needs %d %s, its boxes hold %d" % (unit, need[kind], kind, len(spare)))
+            own[kind] = sorted(spare, key=site_order(order))[:need[kind]]
             taken[kind].update(own[kind])
-        regions[unit] = {"hard": own, "logic": list(logic_boxes), "demand": need}
+        regions[unit] = {"hard": own, "logic": list(logic_boxes), "demand": need, "room": room,
+                         "boxes": {kind: rectangles(own[kind], sites[kind]) for kind in HARD}}
     free = {kind: [site for site in sites[kind] if site not in taken[kind]] for kind in HARD}
     lane_demand = {index: demand.get("lane%d" % index, {kind: 0 for kind in HARD}) for index in indices}
     bands = cut_bands(free, lane_demand, width, fill)
@@ -185,11 +238,10 @@ def table(regions):
             continue
         for kind in HARD:
             if region["demand"][kind]:
-                columns = [x for x, _ in region["hard"][kind]]
-                rows = [y for _, y in region["hard"][kind]]
-                lines.append("floorplan: box %s %s X%d-X%d Y%d-Y%d %d/%d" % (
-                    unit, kind, min(columns), max(columns), min(rows), max(rows),
-                    region["demand"][kind], len(region["hard"][kind])))
+                lines.append("floorplan: %s takes %d of the %d %s sites in its boxes" % (
+                    unit, region["demand"][kind], region["room"][kind], kind))
+                for box in region["boxes"][kind]:
+                    lines.append("floorplan: box %s %s X%d-X%d Y%d-Y%d" % (unit, kind, box[0], box[2], box[1], box[3]))
     for unit, region in sorted(regions.items()):
         for box in region["logic"]:
             lines.append("floorplan: box %s logic X%d-X%d Y%d-Y%d" % (unit, box[0], box[2], box[1], box[3]))
@@ -372,53 +424,115 @@ def self_test():
              "DP16KD": [(x + dx, y) for y in (22, 46, 70, 82) for x in pairs for dx in (0, 2)]}
     ring = [RING]
 
-    def design(multipliers=(30,) * 4, ebrs=22, setup=(8, 15), extra=()):
+    def design(multipliers=(30,) * 4, ebrs=22, setup=(8, 15), capture=4, extra=()):
         cells = [("frame_setup.m%d" % index, "MULT18X18D") for index in range(setup[0])]
         cells += [("frame_setup.r%d" % index, "DP16KD") for index in range(setup[1])]
         cells += [("regbank.r%d" % index, "DP16KD") for index in range(2)]
+        cells += [("cam[%d].fifo.r%d" % (index % 4, index // 4), "DP16KD") for index in range(capture)]
         for lane in range(4):
             cells += [("lanes[%d].lane.m%d" % (lane, index), "MULT18X18D") for index in range(multipliers[lane])]
             cells += [("lanes[%d].lane.cache.r%d" % (lane, index), "DP16KD") for index in range(ebrs)]
             cells += [("lanes[%d].fill_fifo.r" % lane, "DP16KD"), ("lanes[%d].request_fifo.r" % lane, "DP16KD")]
             cells += [("video_out.g_ring[%d].r%d" % (lane, index), "DP16KD") for index in range(18)]
-            cells += [("cam[%d].fifo.r" % lane, "DP16KD"), ("lanes[%d].lane.lut" % lane, "TRELLIS_COMB")]
+            cells += [("lanes[%d].lane.lut" % lane, "TRELLIS_COMB")]
         return cells + list(extra)
 
     def where(regions, unit, kind):
         return sorted(regions[unit]["hard"][kind])
 
+    def row(y, columns):
+        return [(x, y) for x in columns]
+
+    def plan_faults(label, cells, regions, hard_cells):
+        faults = []
+        bands = sorted(regions[unit]["band"] for unit in regions if "band" in regions[unit])
+        if len(bands) != 4 or bands[0][0] != 0 or bands[-1][1] != 126 or any(
+                bands[i][1] + 1 != bands[i + 1][0] for i in range(3)):
+            faults.append("bands do not tile the device: %s" % bands)
+        if len(hard_cells) != sum(1 for _, kind in cells if kind in HARD):
+            faults.append("%d of the design's hard blocks have a region" % len(hard_cells))
+
+        # every site in exactly one region, every region holds its demand
+        seen = {}
+        for unit, region in regions.items():
+            for kind in HARD:
+                for site in region["hard"][kind]:
+                    if (kind, site) in seen:
+                        faults.append("%s %s is in %s and %s" % (kind, site, seen[(kind, site)], unit))
+                    seen[(kind, site)] = unit
+                if region["demand"][kind] > len(region["hard"][kind]):
+                    faults.append("%s holds %d %s for %d" % (unit, len(region["hard"][kind]), kind,
+                                                             region["demand"][kind]))
+        missing = [(kind, site) for kind in HARD for site in sites[kind] if (kind, site) not in seen]
+        if missing:
+            faults.append("%d sites in no region, the first %s" % (len(missing), missing[0]))
+
+        # a shared unit takes exactly its demand, inside its hard boxes
+        for unit, _, _, hard_boxes, *_ in SHARED:
+            for kind in HARD:
+                own = regions[unit]["hard"][kind]
+                if len(own) != regions[unit]["demand"][kind]:
+                    faults.append("%s has %d %s sites for %d" % (unit, len(own), kind, regions[unit]["demand"][kind]))
+                outside = [site for site in own if not any(inside(box, *site, kind) for box in hard_boxes)]
+                if outside:
+                    faults.append("%s %s sites outside its boxes: %s" % (unit, kind, outside))
+
+        # the printed boxes, which lane_distance.py reads back, hold exactly each shared unit's sites
+        printed = re.findall(r"^floorplan: box (\w+) (\w+) X(\d+)-X(\d+) Y(\d+)-Y(\d+)", table(regions), re.M)
+        for kind in HARD:
+            for site in sites[kind]:
+                owner = seen.get((kind, site), "")
+                found = sorted(set(unit for unit, box_kind, x0, x1, y0, y1 in printed if box_kind == kind
+                                   and inside((int(x0), int(y0), int(x1), int(y1)), *site)))
+                if found != ([] if owner.startswith("lane") else [owner]):
+                    faults.append("%s %s of %s lies in the printed boxes of %s" % (kind, site, owner, found))
+        return ["%s: %s" % (label, fault) for fault in faults]
+
+    # today's design keeps today's sites
     failures = []
     classifier, regions, hard_cells = build(design(), sites, 127, 96, ring)
     print(table(regions))
-    bands = sorted(regions[unit]["band"] for unit in regions if "band" in regions[unit])
-    if len(bands) != 4 or bands[0][0] != 0 or bands[-1][1] != 126 or any(
-            bands[i][1] + 1 != bands[i + 1][0] for i in range(3)):
-        failures.append("bands do not tile the device: %s" % bands)
-    if len(hard_cells) != sum(1 for _, kind in design() if kind in HARD):
-        failures.append("%d of the design's hard blocks have a region" % len(hard_cells))
+    failures += plan_faults("today", design(), regions, hard_cells)
     if regions["lane2"]["demand"] != {"MULT18X18D": 30, "DP16KD": 42}:
         failures.append("lane 2 demand %s" % regions["lane2"]["demand"])
+    bands = [regions["lane%d" % lane]["band"] for lane in range(4)]
+    if bands != [(0, 31), (32, 59), (60, 94), (95, 126)]:
+        failures.append("today: bands %s" % bands)
+    middle = (58, 60, 62, 64, 69, 71, 73, 75)
+    expected = (("frame_setup", "DP16KD", row(46, middle) + row(70, middle[1:])),
+                ("frame_setup", "MULT18X18D", row(58, (58, 59, 62, 63, 69, 70, 73, 74))),
+                ("capture", "DP16KD", [(4, 22), (4, 46), (4, 70), (4, 82)]),
+                ("regbank", "DP16KD", row(82, (118, 120))))
+    for unit, kind, want in expected:
+        if where(regions, unit, kind) != sorted(want):
+            failures.append("today: %s %s sites %s" % (unit, kind, where(regions, unit, kind)))
+    seats = seat_order(regions["frame_setup"]["hard"]["DP16KD"])[:15]
+    if seats != row(46, middle) + row(70, middle[:0:-1]):
+        failures.append("today: frame_setup EBR seats %s" % seats)
 
-    # every site belongs to one region at most, and every region holds its demand
-    seen = {}
-    for unit, region in regions.items():
-        for kind in HARD:
-            for site in region["hard"][kind]:
-                if (kind, site) in seen:
-                    failures.append("%s %s is in %s and %s" % (kind, site, seen[(kind, site)], unit))
-                seen[(kind, site)] = unit
-            if region["demand"][kind] > len(region["hard"][kind]):
-                failures.append("%s holds %d %s for %d" % (unit, len(region["hard"][kind]), kind,
-                                                           region["demand"][kind]))
-
-    # frame_setup in the middle rows and columns, capture on the left edge, registers by the SPI pins
-    setup = where(regions, "frame_setup", "DP16KD") + where(regions, "frame_setup", "MULT18X18D")
-    if not all(53 <= x <= 76 and 46 <= y <= 70 for x, y in setup):
-        failures.append("frame_setup sites %s" % setup)
-    if [x for x, _ in where(regions, "capture", "DP16KD")] != [4] * 4:
-        failures.append("capture sites %s" % where(regions, "capture", "DP16KD"))
-    if not all(x > 110 and y == 82 for x, y in where(regions, "regbank", "DP16KD")):
-        failures.append("regbank sites %s" % where(regions, "regbank", "DP16KD"))
+    # the field upgrade's hard blocks, one at a time and together
+    capture = [(4, 22), (4, 46), (4, 70), (4, 82), (6, 46)]
+    tile_server = [("tile_server.fill.r0", "DP16KD")]
+    match_update = [("match_update.gain.m0", "MULT18X18D")]
+    multipliers = row(58, (58, 59, 62, 63, 69, 70, 73, 74, 78))
+    grown = (("capture 5", design(capture=5), (("capture", "DP16KD", capture),)),
+             ("tile_server", design(extra=tile_server), (("sram", "DP16KD", [(120, 22)]),)),
+             ("match_update", design(extra=match_update), (("frame_setup", "MULT18X18D", multipliers),)),
+             ("upgrade", design(capture=5, extra=tile_server + match_update),
+              (("capture", "DP16KD", capture), ("sram", "DP16KD", [(120, 22)]),
+               ("frame_setup", "MULT18X18D", multipliers), ("regbank", "DP16KD", row(82, (118, 120))))))
+    for label, cells, expected in grown:
+        try:
+            _, regions, hard_cells = build(cells, sites, 127, 96, ring)
+        except PlanError as error:
+            failures.append("%s: refused: %s" % (label, error))
+            continue
+        if label == "upgrade":
+            print("\n".join(line for line in table(regions).split("\n") if " logic " not in line))
+        failures += plan_faults(label, cells, regions, hard_cells)
+        for unit, kind, want in expected:
+            if where(regions, unit, kind) != sorted(want):
+                failures.append("%s: %s %s sites %s" % (label, unit, kind, where(regions, unit, kind)))
 
     # units by name and clock
     checks = (("lanes[3].fill_fifo.wptr", "TRELLIS_FF", "$glbnet$sram_clk", "sram"),
@@ -428,6 +542,10 @@ def self_test():
               ("cam[0].fifo.rd", "TRELLIS_COMB", "$glbnet$sram_clk", "sram"),
               ("cam[0].fifo.wr", "TRELLIS_COMB", "$glbnet$cam_pclk[0]$TRELLIS_IO_IN", "capture"),
               ("overlay_to_video.src_hold_TRELLIS_FF_Q", "TRELLIS_FF", "$glbnet$warp_clk", "frame_setup"),
+              ("match_update.gain.m0", "MULT18X18D", None, "frame_setup"),
+              ("match_update.gain_TRELLIS_FF_Q", "TRELLIS_FF", "$glbnet$warp_clk", "frame_setup"),
+              ("match_status_to_regbank.src_hold_TRELLIS_FF_Q", "TRELLIS_FF", "$glbnet$warp_clk", "frame_setup"),
+              ("match_status_to_regbank.dst_data_TRELLIS_FF_Q", "TRELLIS_FF", "reg_clk", "regbank"),
               ("lanes[0].lane.x", "TRELLIS_FF", "$glbnet$sram_clk_ph", "lane0"),
               ("led_TRELLIS_FF_Q", "TRELLIS_FF", "$glbnet$warp_clk", None))
     for name, kind, clock, expected in checks:
@@ -441,21 +559,25 @@ def self_test():
     if seat_order([(0, 0), (1, 0), (0, 1), (1, 1)]) != [(0, 0), (1, 0), (1, 1), (0, 1)]:
         failures.append("site order %s" % seat_order([(0, 0), (1, 0), (0, 1), (1, 1)]))
 
-    # every case below must be refused
-    bad = (("a hard block in no unit", design(extra=[("top.m0", "MULT18X18D")]), ring, 0.95),
-           ("ring EBRs in no lane", design(), [], 0.95),
-           ("frame_setup over its box", design(setup=(8, 21)), ring, 0.95),
-           ("full bands", design(ebrs=24), ring, 0.95),
-           ("low fill limit", design(), ring, 0.8),
-           ("more multipliers than the device", design(multipliers=(36,) * 4), ring, 0.95),
-           ("attached lane 7", design(extra=[("video_out.g_ring[7].r0", "DP16KD")]), ring, 0.95),
-           ("no lane array", [("top.m0", "MULT18X18D")], [], 0.95))
-    for label, cells, attach, fill in bad:
+    # every case below must be refused, for its own reason
+    bad = (("a hard block in no unit", design(extra=[("top.m0", "MULT18X18D")]), ring, 0.95, "belongs to no unit"),
+           ("ring EBRs in no lane", design(), [], 0.95, "video needs 72 DP16KD"),
+           ("frame_setup over its box", design(setup=(8, 21)), ring, 0.95, "frame_setup needs 21 DP16KD"),
+           ("capture over its box", design(capture=13), ring, 0.95, "capture needs 13 DP16KD"),
+           ("full bands", design(ebrs=24), ring, 0.95, "more than 95% of it"),
+           ("low fill limit", design(), ring, 0.8, "more than 80% of it"),
+           ("more multipliers than the device", design(multipliers=(38,) * 4), ring, 0.95,
+            "lanes need 152 MULT18X18D"),
+           ("attached lane 7", design(extra=[("video_out.g_ring[7].r0", "DP16KD")]), ring, 0.95, "names lane7"),
+           ("no lane array", [("top.m0", "MULT18X18D")], [], 0.95, "no indexed instance array"))
+    for label, cells, attach, fill, reason in bad:
         try:
             build(cells, sites, 127, 96, attach, fill)
             failures.append("%s was accepted" % label)
         except PlanError as error:
             print("floorplan: refused %s: %s" % (label, error))
+            if reason not in str(error):
+                failures.append("%s was refused for another reason" % label)
 
     for failure in failures:
         print("floorplan: FAIL %s" % failure)

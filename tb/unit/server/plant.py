@@ -59,6 +59,10 @@ FAULTS = {
         "tile_server.sv",
         "else                                       fill_data[l] <= {36'd0, out_word};",
         "else                                       fill_data[l] <= {out_word, out_word};", 1, "bits 71:36 of a"),
+    "server_pair_odd_raw_full": (
+        "tile_server.sv",
+        "else if (out_write) pair_odd <= !head.header && !pair_odd;",
+        "else if (out_write && !fill_full[head.lane]) pair_odd <= !head.header && !pair_odd;", 1, "pairs out of step"),
     "cache_urgent_off_by_one": (
         "tile_cache.sv",
         "{1'b0, need_strip} + 9'd1",
@@ -87,6 +91,18 @@ FAULTS = {
         "tile_cache.sv",
         "for (int w = WAYS - 1; w >= 0; w--)\n        if (!c2_present[k][w]) begin",
         "for (int w = 0; w < WAYS; w++)\n        if (!c2_present[k][w]) begin", 1, "victim way"),
+    "cache_restart_on_parity_error": (
+        "tile_cache.sv",
+        "assign restart_seen = fill_q && fill_word[35:34] == 2'b11;",
+        "assign restart_seen = fill_q && fill_word[34];", 1, "no output for 3000 cycles"),
+    "cache_fill_state_reset_receive": (
+        "tile_cache.sv",
+        "if (!rst_n) begin\n      fill_state <= FILL_IDLE;",
+        "if (!rst_n) begin\n      fill_state <= FILL_RECEIVE;", 1, "fill entry written after a warp reset"),
+    "cache_epoch_kept_at_reset": (
+        "tile_cache.sv",
+        "(!started || frame_start || restart_seen)",
+        "(frame_start || restart_seen)", 1, "lane's own epoch after a warp reset"),
 }
 
 if len(sys.argv) == 2 and sys.argv[1] == "list":
