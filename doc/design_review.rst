@@ -15,7 +15,8 @@ and the lane term in cycles) by reviewers who had only the
 requirements, the plan and the specification. The other W rows are faults
 that the work itself found, in the model runs, the unit tests, the top-level
 testbench or place and route. Rows B1 to B5, from the review of the
-brightness matching, are in their own section below. The README names the
+brightness matching plan, and M1 to M9, from the review of its
+specification, are in their own section below. The README names the
 commit at which each covering test was last run and what it showed.
 
 .. list-table::
@@ -623,6 +624,9 @@ Brightness matching
 The plan of the brightness matching was reviewed in the same way, by a
 reviewer who had only the requirements and the plan and who worked cases
 through the update rule by hand. Rows B1 to B5 are the faults found. The
+specification of the matching was then reviewed by a reviewer who had only
+the requirements, the plan and the specification, and rows M1 to M9 are its
+faults. The
 model checks named below are parts of ``make model-full``, and the cases in
 plain type are top-level testbench cases.
 
@@ -696,6 +700,84 @@ plain type are top-level testbench cases.
        outline in bird's-eye output coordinates, are left out.
      - ``match_body`` (every gain within one step of one); ``make
        match-test`` (events on and beside each edge of the box).
+   * - M1
+     - Without an outline there is no footprint. With ``OUTLINE_COUNT`` 0
+       and B5's body at both front corners, the rule settles with the front
+       gain near 558 and both front seams about 11% apart, and matching is
+       on after reset.
+     - medium
+     - None in hardware. The interface says that matching relies on the
+       outline drawn around the body as the cameras see it. Holding the
+       gains while the box is empty would cost a comparison in the update
+       unit, which is over its size budget already.
+     - Open. ``match_body`` covers the case with an outline only.
+   * - M2
+     - The double-precision renderer multiplied Y by g/512 without a limit
+       while the model saturates at 4095/16. A sample at Y 204 with gain 701
+       gives 255.94 in the model and 279.3 in the renderer, which could
+       reach the 45 dB limit on its own.
+     - medium
+     - The renderer limits each gained sample to 4095/16.
+     - PSNR with gains in ``make model-full``.
+   * - M3
+     - ``HELD`` does not check that the used pairs join the cameras. With
+       only front-left and rear-right used, exposures 1.25, 0.8, 1.25 and
+       1.25 settle at gains 497, 642, 497 and 411, and the hidden
+       front-right seam goes from 0% to 19%.
+     - low
+     - None. It needs a view or lighting that leaves exactly two opposite
+       zones. A reachability test over the six pair bits is the fix if such
+       views are supported.
+     - Open.
+   * - M4
+     - Moves rounded to the nearest step, which an interim form of the rule
+       used, cycle by one step at 15 Hz in 3 of the 81 mixes.
+     - low
+     - The move is truncated toward zero, which never overshoots.
+     - ``make model-test`` (alternating case), ``match_mixes``.
+   * - M5
+     - The footprint could leave its 12-bit field. With the bird's-eye view
+       16 m behind the machine y1 is -136, which wraps to 3,960 and drops 20%
+       of the bird's-eye half from the counts.
+     - low
+     - ``frame_setup`` writes an empty box when the outline lies wholly left
+       of or above the view.
+     - ``make model-test`` (an outline far to the left, and the program's
+       box against the model's on four views); ``make fsetup-test``.
+   * - M6
+     - The status read procedure does not see a ``warp_clk`` reset between
+       the gain messages and ``MATCH_STATUS``, which leaves new gains beside
+       old counts.
+     - low
+     - None. The interface's procedure covers updates, not resets, and the
+       counts of such a frame are not used for anything.
+     - Open.
+   * - M7
+     - The reset values contradicted each other: the status registers are
+       kept by every reset, yet the power-up reset was said to set every
+       register to its table value.
+     - low
+     - The interface says that the status is kept in distributed RAM and
+       cleared by no reset, and that ``MATCH_GAIN`` can show older gains
+       until the first update. ``MATCH_HELD`` is cleared by the power-up
+       reset only.
+     - ``match_reset_reg``.
+   * - M8
+     - A ``MATCH_CONTROL`` write during the page copy applies to the frame
+       of the event that started the copy, because the mode travels with
+       ``go``.
+     - low
+     - Documented, with its row in "Requests that meet".
+     - Not tested on its own.
+   * - M9
+     - The setup registers had no stated rules. With ``MATCH_STEP`` 3 the
+       limit is 0 for every gain up to 341, and a minimum above the maximum
+       makes the result depend on the clamp order.
+     - low
+     - The interface states ``MATCH_STEP * MATCH_GAIN_MIN >= 1024``,
+       ``MATCH_GAIN_MIN <= MATCH_GAIN_MAX`` and a nonzero minimum count,
+       not checked in hardware.
+     - None (a setup rule).
 
 The design departs from the plan of the brightness matching in four places,
 by its own decision and not as review findings: one pair table for both

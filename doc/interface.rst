@@ -267,7 +267,10 @@ Address Name                 Reset  Used   Meaning
 ======= ==================== ====== ====== =============================================
 
 The specification derives the matching defaults (section "Brightness
-matching").
+matching"). The controller must keep ``MATCH_STEP * MATCH_GAIN_MIN`` at 1024
+or more, so that the smallest gain can still move by one step, and
+``MATCH_GAIN_MIN`` at or below ``MATCH_GAIN_MAX``, and must not set
+``MATCH_MIN_COUNT`` to 0. The hardware does not check these rules.
 
 Page registers
 ~~~~~~~~~~~~~~
@@ -355,6 +358,17 @@ no pair with enough pixels, which is normal in a view that hides some
 overlap zones (a reversing view, for example). All four gains are then held
 in auto. ``IRQ_ENABLE`` bit 14 raises ``irq_n`` while it is set.
 
+The matching relies on the machine outline. Pixels inside the outline's
+bird's-eye box are left out because the cameras see the machine's own body
+there, so the outline must be drawn around the body as the cameras see it.
+Without an outline (``OUTLINE_COUNT`` 0) the body counts as ground, and at
+the corners of the machine it can pull the front or rear gain by several
+per cent.
+
+The mode travels with ``go``, which follows the page copy. A
+``MATCH_CONTROL`` write in the 10.2 us of a copy therefore applies to the
+frame of the event that started the copy, not to the next one.
+
 ================ ==================== ====== ========================================
 Address          Name                 Reset  Meaning
 ================ ==================== ====== ========================================
@@ -371,10 +385,13 @@ Address          Name                 Reset  Meaning
                                              step
 ================ ==================== ====== ========================================
 
-These registers are read only. The reset column gives their values after
-configuration, and no reset clears them later. ``STATUS.MATCH_HELD`` reads
-bit 0 of ``MATCH_STATUS``, so it keeps its value through a reset of
-``reg_clk`` alone as well. The update unit sends the status to ``reg_clk``
+These registers are read only. They are kept in distributed RAM, so the
+reset column gives their values after configuration, and no reset clears
+them later. After a power-up reset ``MATCH_GAIN`` can therefore show the
+gains of the last update before it, while the gains in use are one, until
+the first update after RUN is set. ``STATUS.MATCH_HELD`` follows bit 0 of
+each ``MATCH_STATUS`` message. The power-up reset clears it, and it keeps
+its value through a reset of ``reg_clk`` alone. The update unit sends the status to ``reg_clk``
 as messages after each frame event, the gains first and ``MATCH_STATUS``
 last, and all of them arrive within 100 us of the
 event (the page copy, the update and 17 handshakes). A read that meets the
@@ -462,6 +479,9 @@ an update runs                 ``go`` carried. The new mode applies from the
                                ``go`` of the next frame event.
 ``MATCH_CONTROL`` write in the The order is free. The mode goes with that     match_modes
 cycle in which ``go`` is sent  ``go`` or with the next one.
+``MATCH_CONTROL`` write during The mode goes with the ``go`` that ends the    (not tested on its own)
+the page copy                  copy, so it applies to the frame of the event
+                               that started the copy.
 Status read while an update's  The read can return some registers of the     match_status_read
 messages arrive                new update and some of the one before, and
                                ``MATCH_STATUS`` is the last to change. The

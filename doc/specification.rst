@@ -334,16 +334,16 @@ Step                                            Lanes 2, 3 Lanes 0, 1
 =============================================== ========== =========
 event and ``go`` through their handshakes       0.4 us     0.4 us
 flip copy of the shadow page (256 ``reg_clk``)  10.2 us    10.2 us
-``frame_setup``, table, seek and front to C2    67.6 us    63.6 us
-(3,984 + 536 or 263 + 43 lane cycles)
+``frame_setup``, table, seek and front to C2    68.9 us    64.8 us
+(4,071 + 536 or 263 + 43 lane cycles)
 strip 0 at the range's limit (16,000 cycles)    237.0 us   237.0 us
 tail and ``done`` message (27 cycles, 0.2 us)   0.6 us     0.6 us
-total                                           315.9 us   311.8 us
+total                                           317.1 us   313.0 us
 =============================================== ========== =========
 
 At 29.63 us a line that is 10.7 lines in lanes 2 and 3, so ``EVENT_LEAD``
 must be at least 11 lines for a view inside the range to show strip 0, with
-10.0 us to spare. The bound holds only because the strip 0 term already
+8.8 us to spare. The bound holds only because the strip 0 term already
 counts every wait for the other lanes before line 0, and those include
 their strip 1 tiles, since strips 0 and 1 are both urgent until line 8. A
 flip is pending only when the shadow page was written, but the race model
@@ -1395,16 +1395,16 @@ Update window
 
 The update adds nothing to the frame-start chain. It starts at ``go``,
 together with ``frame_setup``, and the lane start of the same frame comes at
-least 3,984 cycles after ``go``. That is the time of the program and its
-drain in section "Frame setup" without the two matching constants, which
-only add to it. The update must end within that time, and the RTL
-asserts in simulation that the gains never change between a lane start and
-the next ``go`` and that every update has written its gains and cleared the
-table before the next lane start. The gains therefore change only while no
-lane renders, and the bound on ``EVENT_LEAD`` in section "Frame timing and
-latency" does not change.
-
-.. TODO update cycles: the update takes at most N cycles (RTL worst case), against the 3,984 cycles to the lane start
+least 4,071 cycles after ``go``, the time of the program and its drain in
+section "Frame setup". The program's two matching constants lengthen that
+chain by 87 cycles, and the bound on ``EVENT_LEAD`` in section "Frame timing
+and latency" still holds with them. In auto, off and freeze the update ends
+and the first status message leaves at most 554 cycles after ``go``
+(``make match-test`` on the tree of the matching commit).
+The RTL asserts in simulation that the gains never change between a lane
+start and the next ``go`` and that every update has written its gains and
+cleared the table before the next lane start. The gains therefore change
+only while no lane renders.
 
 In manual mode the update also waits for the program's ``LC_GAIN_MANUAL``
 write, which comes before the end of the program and so before the lane
@@ -1557,7 +1557,20 @@ block RAM (``make unit-table`` at 82dd6c0), so it may reach 9,156 LUT4,
 7,832 flip-flops and 39 multipliers, still with no block RAM. ``capture``
 does not change.
 
-.. TODO match sizes: blend row LUT4, flip-flops and multipliers from make unit-table with the matching
+With the matching the row has 9,951 LUT4, 7,752 flip-flops, 37 multipliers
+and no block RAM (``make unit-table`` on the tree of the matching commit,
+``doc/units.rst``). The flip-flops, multipliers and block RAMs are within
+their limits, and the LUT4 figure is 795 over its limit. The four lanes add
+338 LUT4 and 148 flip-flops, of which the measuring lanes take 35 LUT4 each
+more than the others, and ``match_update`` takes 1,284 LUT4 and 484
+flip-flops. Its pair table and intake alone take about 381 LUT4 (79-bit
+entries in distributed RAM with their adders, and the footprint test), its
+status and sender about 157. We built the unit three ways: with a parallel
+datapath (1,482 LUT4), compacted with one divider and shared adders (1,284,
+the one in use), and digit-serial with an 8-bit adder (1,413, and too slow
+at 98 MHz out of context), because in a serial datapath the selection of
+the operand digits costs more than the adders it saves. ``regbank`` grows
+by 175 LUT4 and 100 flip-flops for the new registers and the status RAM.
 
 Departures from the architecture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1586,8 +1599,8 @@ Verification
 
 The bit-exact model has the gain product, the clip flag, the pair table and
 the update of this section, and the double-precision renderer multiplies the
-Y of each sample by g/512 before the blend, so the two compare like with
-like. ``make model-full`` runs the model frame by frame on static scenes
+Y of each sample by g/512 before the blend and limits it to 4095/16, the top
+of the blend's 12-bit value, so the two compare like with like. ``make model-full`` runs the model frame by frame on static scenes
 (measure, update, render the next frame with the new gains) and checks the
 figures below. The settling bar of 60 frames is 2 s at 30 frames/s. At the
 step limit a gain needs 42 frames to go from one to 0.703 and 36 to reach
@@ -1615,7 +1628,17 @@ every run               no gain moves more than 1% of its value in a frame
 PSNR                    45 dB on every test view with gains applied
 ======================= =======================================================
 
-.. TODO match model: frames to settle, largest move, sunlit ratio and PSNR with gains from make model-full, with the commit
+On the tree of the matching commit (``runs/model/match.txt`` and
+``runs/model/quality_gains.txt``) every mix settles by frame 41 and stays
+below 1% (largest step after settling 0.999%), the largest move is 0.977%,
+the body scene stays within 4 steps of one, the reversing view holds in all
+260 frames, and the lost camera is held at its gain and rejoins from it. The
+PSNR with gains is 50.25 to 64.37 dB. ``match_sunlit`` misses its bar. The
+clipped pair's gain ratio settles at 0.683 against the exposure ratio of
+0.640, because the front camera sees the edge of the sunlit pad through the
+compressed rim of its lens, and the blurred edge pixels that pass the clip
+test are biased dark. Testing the taps rather than the interpolated value
+would leave them out, and is not built.
 
 ``make model-test`` checks the update rule on hand-made tables: the full
 move that flips and the half move that settles, the shift before the clamp,
@@ -1642,8 +1665,10 @@ the unit waits restarts it with the new frame. The constants change between
 The program is generated by ``scripts/gen_fs_program.py``, which also writes
 the C++ description that the model interprets (``model/frame_setup.cpp``), so
 the RTL and the model run the same operations on the same integers. The
-program has 3,972 operations and no idle slots, and ``lane_start`` follows
-``go`` by 3,984 cycles (44 us at 90 MHz) when ``swap_done`` is already in.
+program has 4,058 operations and no idle slots, and ``lane_start`` follows
+``go`` by 4,071 cycles (45 us at 90 MHz) when ``swap_done`` is already in.
+The two constants of the brightness matching (``LC_GAIN_MANUAL`` and
+``LC_FOOTPRINT``) added 86 operations and 87 cycles.
 The program must finish within 8,000 cycles of ``go``.
 
 Datapath
@@ -2109,7 +2134,7 @@ Fill                            the pop that a fill allows comes 18 lane
 Frame event                     ``EVENT_LEAD`` lines before line 0, with
                                 ``H_TOTAL`` from the frame's registers
 Lane start                      10.6 us after the frame event for the flip
-                                copy and two handshakes, then 3,984 lane
+                                copy and two handshakes, then 4,071 lane
                                 cycles, plus 263 (lanes 0 and 1) or 536
                                 (lanes 2 and 3) cycles for the setup and the
                                 seek to strip 0, and 43 from issue to C2
@@ -3009,7 +3034,7 @@ the block RAMs as built:
 * The lane request FIFOs, the fill FIFOs of lanes 2 and 3 and the capture
   FIFOs take one EBR each (512 by 36 bits). The fill FIFOs of lanes 0 and 1
   take two (512 by 72 bits).
-* ``frame_setup`` takes 15: 8 for its program (3,972 by 36 bits), 4 for its
+* ``frame_setup`` takes 15: 8 for its program (4,058 by 36 bits), 4 for its
   register file (two read copies of 256 by 48 bits) and 3 for the
   sine/cosine table pair (1,024 by 49 bits).
 * Each ``ray_gen`` keeps its lane constants and the selector steps (512 by

@@ -77,7 +77,7 @@ The table is written by ``make unit-table``, which was run at commit
      - ``ray_gen`` x4, ``frame_setup``
      - 4
      - 10,400
-     - 13,555
+     - 13,496
      - 10,722
      - 8
      - 23
@@ -87,7 +87,7 @@ The table is written by ``make unit-table``, which was run at commit
      - ``project`` x4
      - 4
      - 12,800
-     - 13,460
+     - 13,532
      - 12,916
      - 4
      - 0
@@ -97,27 +97,27 @@ The table is written by ``make unit-table``, which was run at commit
      - ``tile_cache`` x4, lane FIFOs x8
      - 4
      - 11,200
-     - 13,475
+     - 13,465
      - 8,144
      - 72
      - 90
      - 0
      - 0
    * - Bilinear and inverse-distance blend
-     - ``blend`` x4
+     - ``blend`` x4, ``match_update``
      - 4
      - 6,000
-     - 8,324
-     - 7,120
+     - 9,951
+     - 7,752
      - 0
      - 0
      - 24
-     - 36
+     - 37
    * - Reorder, overlay, video out
      - ``video_out``, video and trigger pads
      - 1
      - 2,400
-     - 2,738
+     - 2,732
      - 1,959
      - 10
      - 72
@@ -127,8 +127,8 @@ The table is written by ``make unit-table``, which was run at commit
      - ``regbank``
      - 1
      - 1,400
-     - 1,339
-     - 650
+     - 1,514
+     - 750
      - 4
      - 2
      - 0
@@ -137,7 +137,7 @@ The table is written by ``make unit-table``, which was run at commit
      - lane control and ring write in ``lane`` x4
      -
      - 0
-     - 1,543
+     - 1,554
      - 1,182
      - 0
      - 0
@@ -147,8 +147,8 @@ The table is written by ``make unit-table``, which was run at commit
      - PLLs, reset synchronizers, crossings, top level
      -
      - 0
-     - 142
-     - 4,109
+     - 149
+     - 4,402
      - 0
      - 0
      - 0
@@ -157,32 +157,32 @@ The table is written by ``make unit-table``, which was run at commit
      -
      -
      - 50,000
-     - 57,133
-     - 50,190
+     - 58,950
+     - 51,215
      - 118
      - 191
      - 108
-     - 128
+     - 129
    * - Total, flattened
      -
      -
      -
-     - 54,534
-     - 47,021
+     - 55,337
+     - 47,926
      -
      - 191
      -
-     - 128
+     - 129
    * - Share of the device
      -
      -
      -
-     - 65%
-     - 56%
+     - 66%
+     - 57%
      -
      - 92%
      -
-     - 82%
+     - 83%
 
 .. unit-table: end
 

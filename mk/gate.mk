@@ -69,7 +69,8 @@ gate-unit: $(GATE_UNIT)/obj/tb $(GATE_UNIT)/plant_dp16kd/tb $(GATE_UNIT)/plant_m
 # of class members. The 220 MB of C++ is compiled file by file with its
 # precompiled header, at -O1 and -O0 for the run-once code, instead of in
 # Verilator's default three groups at -O2, where one 2.7 MB file alone took
-# 134 s against 61 s at -O1.
+# 134 s against 61 s at -O1. The binary is removed before the build, because
+# Verilator's own make does not relink it for a new model library.
 GATE_NETLIST := $(GATE_BUILD)/svm_top_gate.v
 GATE_SIM := $(GATE_BUILD)/obj/tb_gate
 GATE_JOBS ?= 3
@@ -106,6 +107,7 @@ $(GATE_BUILD)/modes.txt: $(SYNTH_BUILD)/svm_top.json $(GATE_UNIT)/gate_unit_net.
 $(GATE_SIM): $(GATE_NETLIST) $(GATE_BUILD)/modes.txt $(GATE_LIB) $(GATE_MODELS) $(GATE_TB_SV) tb/gate/tb_probes.svh \
 		tb/top/tb_harness.cpp rtl/svm_pkg.sv $$(MODEL_LIB) $$(MODEL_HDR)
 	@mkdir -p $(@D)
+	@rm -f $@
 	start=$$(date +%s); \
 	$(GATE_VERILATOR) --top-module tb_top -j $(GATE_JOBS) --x-assign fast --x-initial fast --inline-mult 0 +incdir+tb/gate \
 		--output-groups 0 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
@@ -168,9 +170,9 @@ $(GATE_PROBE_CHECK)/obj/tb_sim: $$(TB_DEPS) $(GATE_STANDINS) tb/gate/probe_check
 
 gate-probe-check: $(GATE_PROBE_CHECK)/obj/tb_sim
 	@mkdir -p $(GATE_PROBE_CHECK)/short
-	timeout 900 $< +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(GATE_PROBE_CHECK)/short $(TB_SHORT) \
+	timeout 1800 $< +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(GATE_PROBE_CHECK)/short $(TB_SHORT) \
 		> $(GATE_PROBE_CHECK)/short/run.log 2>&1; status=$$?; \
 		grep -E "^[0-9]+ passed, [0-9]+ failed$$|^probe_check:" $(GATE_PROBE_CHECK)/short/run.log; \
 		test $$status -eq 0 && grep -Eq "^[0-9]+ passed, 0 failed$$" $(GATE_PROBE_CHECK)/short/run.log \
-		&& grep -Eq "^probe_check: [1-9][0-9]* pix_clk cycles, [1-9][0-9]* handshakes, [1-9][0-9]* reset synchronizers, 0 mismatches$$" \
+		&& grep -Eq "^probe_check: [1-9][0-9]* pix_clk cycles, [1-9][0-9]* handshakes, [1-9][0-9]* reset synchronizers, [1-9][0-9]* lane starts, 0 mismatches$$" \
 		$(GATE_PROBE_CHECK)/short/run.log

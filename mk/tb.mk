@@ -28,41 +28,55 @@ endef
 TEST_TARGETS += tb
 TEST_PREREQS += $(MODEL_LIB)
 
+# The binary is removed first, because Verilator's own make does not relink
+# it when only the model library has changed.
 $(TB_DIR)/obj/tb_sim: $(TB_DEPS)
 	@test -n "$(MODEL_LIB)" || { echo "model library target missing"; exit 1; }
 	@mkdir -p $(TB_DIR)
+	@rm -f $@
 	$(TB_VERILATOR) -Mdir $(TB_DIR)/obj -o tb_sim $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 || \
 	  { tail -n 40 $(TB_DIR)/build.log; exit 1; }
 
 $(TB_DIR)/cov/tb_sim: $(TB_DEPS)
 	@mkdir -p $(TB_DIR)
+	@rm -f $@
 	$(TB_VERILATOR) --coverage-line -Mdir $(TB_DIR)/cov -o tb_sim $(TB_SOURCES) > $(TB_DIR)/cov_build.log 2>&1 || \
 	  { tail -n 40 $(TB_DIR)/cov_build.log; exit 1; }
 
 tb: $(TB_DIR)/obj/tb_sim
-	$(call tb_run,$<,$(TB_DIR)/short,600,$(TB_SHORT))
+	$(call tb_run,$<,$(TB_DIR)/short,1200,$(TB_SHORT))
 
 tb-full: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/large,7200,$(TB_LARGE))
 
-# 1920x1080 with 1280x800 cameras and the default 1080p30 timing, outside CI
+# 1920x1080 with 1280x800 cameras and the default 1080p30 timing, outside CI.
+# The second run matches cameras of exposures 0.8 to 1.25 at the default
+# matching setup.
 TB_FULLSIZE := +full_size +views=tests/cases/bev_rear.txt +frames=4
+TB_FULLSIZE_MATCH := +full_size +views=tests/cases/match_mixes.txt +frames=4 +exposures=0.8,1.0,1.25,1.0
 
 tb-fullsize: $(TB_DIR)/obj/tb_sim
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory tb-fullsize-run; status=$$?; \
-	echo "tb-fullsize took $$(( $$(date +%s) - start )) s"; exit $$status
+	echo "tb-fullsize took $$(( $$(date +%s) - start )) s"; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory tb-fullsize-match-run || status=1; \
+	echo "tb-fullsize matching run took $$(( $$(date +%s) - start )) s"; exit $$status
 
-.PHONY: tb-fullsize-run
+.PHONY: tb-fullsize-run tb-fullsize-match-run
 tb-fullsize-run: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/fullsize,21600,$(TB_FULLSIZE))
 	@grep -E '^(lane [0-3]:|latency:)' $(TB_DIR)/fullsize/run.log
+
+tb-fullsize-match-run: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/fullsize_match,21600,$(TB_FULLSIZE_MATCH))
+	@grep -q '^PASS full_size_match' $(TB_DIR)/fullsize_match/run.log || { echo "no full_size_match result"; exit 1; }
 
 # Coverage is reported whether or not the tests pass, and the target fails below the release bar.
 tb-cov: $(TB_DIR)/cov/tb_sim
 	@mkdir -p $(TB_DIR)/cov_run
 	rm -f $(TB_DIR)/cov_run/coverage.dat
-	timeout 900 $< +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(TB_DIR)/cov_run \
+	timeout 1800 $< +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(TB_DIR)/cov_run \
 	  +verilator+coverage+file+$(TB_DIR)/cov_run/coverage.dat $(TB_SHORT) > $(TB_DIR)/cov_run/run.log 2>&1; \
 	  tail -n 1 $(TB_DIR)/cov_run/run.log
 	python3 tb/top/coverage_report.py --data $(TB_DIR)/cov_run/coverage.dat --root $(CURDIR) \

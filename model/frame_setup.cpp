@@ -1,8 +1,11 @@
 // Frame setup: interpreter of the generated microprogram
+#include <algorithm>
+#include <cstdint>
 #include <cstdio>
 
 #include "fs_machine.hpp"
 #include "fs_program.hpp"
+#include "svm_match.hpp"
 
 namespace svm::fs {
 
@@ -235,5 +238,91 @@ RunResult run(const RegisterFile& regs) { return Machine(regs).run(); }
 namespace svm {
 
 FrameConstants frame_setup(const RegisterFile& regs) { return fs::run(regs).constants; }
+
+namespace match {
+
+namespace {
+
+// lanes that the program's LC_FOOTPRINT write goes to, 0 if it has none
+unsigned footprint_lanes() {
+  static const unsigned lanes = [] {
+    for (int pc = 0; pc < fs::kProgramLength; ++pc) {
+      const uint64_t word = fs::kProgram[pc];
+      if (((word >> 31) & 31) == fs::kWrc && ((word >> 23) & 0xFF) == kFootprintConstant)
+        return static_cast<unsigned>(word & 15);
+    }
+    return 0u;
+  }();
+  return lanes;
+}
+
+}  // namespace
+
+bool program_writes_footprint() { return footprint_lanes() != 0; }
+
+// The program's bird's-eye vertex positions in Q8 pixels, step by step: Q30
+// rotation, Q16 metres, the Q18 reciprocal scale with its own divider.
+Footprint outline_footprint(const RegisterFile& regs) {
+  const auto page = [&](int offset) { return regs.reg[0x100 + offset]; };
+  const int count = std::min<int>(page(0x9F), 8);
+  Footprint box;
+  if (count == 0) return box;
+
+  const int64_t lanes = regs.reg[0x010] & 0x1FF, lines = regs.reg[0x014] & 0x7FF;
+  const int64_t scale = page(0x82);
+  const int64_t cr = fs::trig(page(0x83), true), sr = fs::trig(page(0x83), false);
+  const int64_t bx = static_cast<int16_t>(page(0x80)), by = static_cast<int16_t>(page(0x81));
+  const auto mul = [](int64_t a, int64_t b, int shift) {
+    return static_cast<int64_t>((static_cast<__int128>(a) * b) >> shift);
+  };
+
+  // the divider of DIVH and DIVS on (1 << 34) / scale
+  int64_t reciprocal = 0;
+  {
+    const bool saturate = 1 >= scale;
+    __int128 rest = 1;
+    for (int i = 0; i < 34; ++i) {
+      rest = rest * 2;
+      reciprocal = (reciprocal << 1) & ((int64_t{1} << 34) - 1);
+      if (saturate || rest >= scale) {
+        rest -= scale;
+        reciprocal |= 1;
+      }
+    }
+  }
+
+  int x_low = INT32_MAX, x_high = INT32_MIN, y_low = INT32_MAX, y_high = INT32_MIN;
+  for (int i = 0; i < 8; ++i) {
+    const int v = i < count ? i : 0;
+    const int64_t rx = static_cast<int16_t>(page(0xA0 + 2 * v)) - bx;
+    const int64_t ry = static_cast<int16_t>(page(0xA1 + 2 * v)) - by;
+    const int64_t a = mul(rx, cr, 22) + mul(ry, sr, 22);
+    const int64_t b = mul(ry, cr, 22) - mul(rx, sr, 22);
+    const int64_t x = ((lanes << 8) + mul(reciprocal, a, 26)) >> 8;
+    const int64_t y = ((lines << 7) - mul(reciprocal, b, 26)) >> 8;
+    x_low = std::min<int>(x_low, static_cast<int>(x));
+    x_high = std::max<int>(x_high, static_cast<int>(x));
+    y_low = std::min<int>(y_low, static_cast<int>(y));
+    y_high = std::max<int>(y_high, static_cast<int>(y));
+  }
+
+  // Bounds are held to 0..4095, and a box wholly left of or above the view
+  // is empty, so that no bound wraps in its 12-bit field.
+  const auto clamp = [](int value) { return std::min(std::max(value, 0), 4095); };
+  box.x0 = x_high < 0 ? 4095 : clamp(x_low);
+  box.x1 = clamp(x_high);
+  box.y0 = y_high < 0 ? 4095 : clamp(y_low);
+  box.y1 = clamp(y_high);
+  return box;
+}
+
+Footprint frame_footprint(const RegisterFile& regs, const FrameConstants& constants) {
+  const unsigned lanes = footprint_lanes();
+  if (lanes == 0) return outline_footprint(regs);
+  const int lane = __builtin_ctz(lanes);
+  return unpack_footprint(constants.lane[lane][kFootprintConstant]);
+}
+
+}  // namespace match
 
 }  // namespace svm

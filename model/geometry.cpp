@@ -28,6 +28,12 @@ RegisterFile default_registers() {
   r[reg::kTriggerPolarity] = 0xF;
   r[reg::kCamWidth] = 1280;
   r[reg::kCamHeight] = 800;
+  r[reg::kMatchStep] = 10;
+  r[reg::kMatchMinCount] = 2048;
+  r[reg::kMatchClipLow] = 20;
+  r[reg::kMatchClipHigh] = 240;
+  r[reg::kMatchGainMin] = 320;
+  r[reg::kMatchGainMax] = 819;
   return regs;
 }
 
@@ -51,6 +57,13 @@ const std::map<std::string, int>& name_table() {
         {"TRIGGER_POLARITY", reg::kTriggerPolarity},
         {"CAM_WIDTH", reg::kCamWidth},
         {"CAM_HEIGHT", reg::kCamHeight},
+        {"MATCH_CONTROL", reg::kMatchControl},
+        {"MATCH_STEP", reg::kMatchStep},
+        {"MATCH_MIN_COUNT", reg::kMatchMinCount},
+        {"MATCH_CLIP_LOW", reg::kMatchClipLow},
+        {"MATCH_CLIP_HIGH", reg::kMatchClipHigh},
+        {"MATCH_GAIN_MIN", reg::kMatchGainMin},
+        {"MATCH_GAIN_MAX", reg::kMatchGainMax},
         {"BEV_X", reg::kBevX},
         {"BEV_Y", reg::kBevY},
         {"BEV_SCALE", reg::kBevScale},
@@ -78,6 +91,7 @@ const std::map<std::string, int>& name_table() {
       for (int f = 0; f < 15; f++) t["CAM" + std::to_string(c) + "." + fields[f]] = reg::cam(c, f);
       t["TRIGGER_LINE" + std::to_string(c)] = reg::kTriggerLine + c;
       t["TRIGGER_WIDTH" + std::to_string(c)] = reg::kTriggerWidth + c;
+      t["MANUAL_GAIN" + std::to_string(c)] = reg::kManualGain + c;
     }
     for (int i = 0; i < 8; i++) {
       t["OUTLINE_X" + std::to_string(i)] = reg::kOutlineVertex + 2 * i;

@@ -45,7 +45,11 @@ void camera_coordinates(const LaneConstants& lane, int cam, int xl, int y, int64
 // word d[line][column] of an in-range sample, zero outside the stored frame
 uint32_t tap_word(const CameraWords* words, int line, int word_column);
 
+// Y of an in-range sample after the bilinear stage, 12 bits with 4 fraction bits
+int sample_luma(const LaneSample& sample, const std::array<const CameraWords*, 4>& cams);
+
 uint32_t shade_pixel(const LaneConstants& lane, int xl, int y, const std::array<LaneSample, 4>& samples,
-                     int count, const std::array<const CameraWords*, 4>& cams, unsigned cam_valid);
+                     int count, const std::array<const CameraWords*, 4>& cams, unsigned cam_valid,
+                     const Gains& gains = kUnitGains);
 
 }  // namespace svm

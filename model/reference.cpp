@@ -1,4 +1,5 @@
 // Double-precision renderer of the same geometry
+#include <algorithm>
 #include <cmath>
 
 #include "svm_geometry.hpp"
@@ -66,7 +67,7 @@ void put(Image& image, int x, int y, uint32_t rgb) {
 }  // namespace
 
 Image render_reference(const RegisterFile& regs, const std::array<const CameraWords*, 4>& cams,
-                       unsigned cam_valid) {
+                       unsigned cam_valid, const Gains& gains) {
   ViewModel view = view_from_registers(regs);
   std::array<CameraModel, 4> cameras;
   for (int c = 0; c < 4; c++) cameras[c] = camera_from_registers(regs, c);
@@ -118,7 +119,8 @@ Image render_reference(const RegisterFile& regs, const std::array<const CameraWo
         for (int c = 0; c < 4; c++) {
           if (weights[c] == 0 || ((cam_valid >> c) & 1) == 0) continue;
           Yuv s = sample(cams[c], us[c], vs[c]);
-          sum.y += weights[c] * s.y;
+          // the gained sample saturates at the top of the blend's 12-bit value
+          sum.y += weights[c] * std::min(s.y * gains[c] / 512.0, 4095.0 / 16);
           sum.u += weights[c] * s.u;
           sum.v += weights[c] * s.v;
           total += weights[c];

@@ -1,5 +1,6 @@
 // Bit-exact frame renderer
 #include "lane_pixel.hpp"
+#include "svm_match.hpp"
 
 namespace svm {
 
@@ -74,8 +75,18 @@ uint32_t tap_word(const CameraWords* words, int line, int word_column) {
   return index < words->size() ? (*words)[index] : 0;
 }
 
+int sample_luma(const LaneSample& sample, const std::array<const CameraWords*, 4>& cams) {
+  const Projection& p = sample.proj;
+  const CameraWords* words = cams[sample.cam];
+  int wc = p.ui >> 1;
+  Yuv16 value = sample_taps(tap_word(words, p.vi, wc), tap_word(words, p.vi, wc + 1), tap_word(words, p.vi + 1, wc),
+                            tap_word(words, p.vi + 1, wc + 1), p.ui, p.fx, p.fy, static_cast<int>(p.u & 127));
+  return blend_value(value.y);
+}
+
 uint32_t shade_pixel(const LaneConstants& lane, int xl, int y, const std::array<LaneSample, 4>& samples,
-                     int count, const std::array<const CameraWords*, 4>& cams, unsigned cam_valid) {
+                     int count, const std::array<const CameraWords*, 4>& cams, unsigned cam_valid,
+                     const Gains& gains) {
   int heaviest = -1;
   for (int i = 0; i < count; i++) {
     const LaneSample& s = samples[i];
@@ -99,7 +110,8 @@ uint32_t shade_pixel(const LaneConstants& lane, int xl, int y, const std::array<
                               p.fx, p.fy, static_cast<int>(p.u & 127));
     int64_t weight = blend_weight(p.w);
     total_w += weight;
-    sum_y += weight * blend_value(value.y);
+    int yb = blend_value(value.y);
+    sum_y += weight * match::gain_product(yb, gains[s.cam]);
     sum_u += weight * blend_value(value.u);
     sum_v += weight * blend_value(value.v);
   }
@@ -118,7 +130,7 @@ void put_pixel(Image& image, int x, int y, uint32_t rgb) {
 }  // namespace
 
 Image render_frame(const RegisterFile& /*regs*/, const FrameConstants& constants,
-                   const std::array<const CameraWords*, 4>& cams, unsigned cam_valid) {
+                   const std::array<const CameraWords*, 4>& cams, unsigned cam_valid, const Gains& gains) {
   std::array<LaneConstants, 4> lanes;
   for (int k = 0; k < 4; k++) lanes[k] = unpack_lane(constants.lane[k]);
 
@@ -136,7 +148,7 @@ Image render_frame(const RegisterFile& /*regs*/, const FrameConstants& constants
         int xg = lane.base + xl;
         if (xg < 0 || xg >= image.width) continue;
         int count = pixel_samples(lane, xl, y, samples);
-        put_pixel(image, xg, y, shade_pixel(lane, xl, y, samples, count, cams, cam_valid));
+        put_pixel(image, xg, y, shade_pixel(lane, xl, y, samples, count, cams, cam_valid, gains));
       }
     }
   }

@@ -63,8 +63,11 @@ Rgb add_waves(Rgb base, const Wave* waves, int count, double s, double t, double
 
 Rgb mix(Rgb a, Rgb b, double t) { return {a.r + (b.r - a.r) * t, a.g + (b.g - a.g) * t, a.b + (b.b - a.b) * t}; }
 
-Rgb ground_colour(double x, double y, double footprint) {
-  Rgb c = add_waves({122, 112, 96}, kGroundWaves, 6, x, y, footprint);
+constexpr Rgb kGroundBase{122, 112, 96};
+
+Rgb ground_colour(double x, double y, double footprint, bool paint) {
+  Rgb c = add_waves(kGroundBase, kGroundWaves, 6, x, y, footprint);
+  if (!paint) return c;
 
   // paint marks: yellow lanes every 2.5 m east, white bars every 4 m north, a red ring
   double blur = std::max(0.03, footprint);
@@ -97,8 +100,37 @@ Rgb sky_colour(Vec3 d) {
   return mix({185, 205, 225}, {90, 140, 210}, std::min(1.0, up * 2));
 }
 
+// Entry distance of a ray into the body, with the face it enters by:
+// 0 front, 1 rear, 2 left, 3 right, 4 top. False on a miss.
+bool body_hit(const World& world, Vec3 origin, Vec3 d, double& t_hit, int& face) {
+  if (world.body_height <= 0) return false;
+  double low[3] = {-world.body_width / 2, -world.body_length / 2, 0};
+  double high[3] = {world.body_width / 2, world.body_length / 2, world.body_height};
+  double o[3] = {origin.x, origin.y, origin.z}, v[3] = {d.x, d.y, d.z};
+  double t_in = -1e30, t_out = 1e30;
+  int axis_in = -1;
+  for (int a = 0; a < 3; a++) {
+    if (v[a] == 0) {
+      if (o[a] < low[a] || o[a] > high[a]) return false;
+      continue;
+    }
+    double t0 = (low[a] - o[a]) / v[a], t1 = (high[a] - o[a]) / v[a];
+    if (t0 > t1) std::swap(t0, t1);
+    if (t0 > t_in) {
+      t_in = t0;
+      axis_in = a;
+    }
+    t_out = std::min(t_out, t1);
+  }
+  if (axis_in < 0 || t_in > t_out || t_in <= 0) return false;
+  t_hit = t_in;
+  static const int faces[3][2] = {{3, 2}, {0, 1}, {4, 4}};
+  face = faces[axis_in][v[axis_in] < 0 ? 0 : 1];
+  return true;
+}
+
 // colour seen along a ray, with the footprint of one pixel at unit distance
-Rgb trace(Vec3 origin, Vec3 d, double spread) {
+Rgb trace(Vec3 origin, Vec3 d, double spread, const World& world) {
   double length = std::sqrt(dot(d, d));
   double t_wall = 1e30;
   int wall = -1;
@@ -116,10 +148,28 @@ Rgb trace(Vec3 origin, Vec3 d, double spread) {
   try_wall(-kWallY, origin.y, d.y, 3);
 
   double t_ground = d.z < 0 ? -origin.z / d.z : 1e30;
+
+  // body faces in flat greys, front dark and left bright as a bumper and a panel
+  double t_body;
+  int face;
+  if (body_hit(world, origin, d, t_body, face) && t_body < std::min(t_ground, t_wall)) {
+    static const double greys[5] = {40, 80, 170, 130, 110};
+    return {greys[face], greys[face], greys[face]};
+  }
+
   if (t_ground < t_wall) {
     Vec3 p = origin + t_ground * d;
     double incidence = std::max(0.05, -d.z / length);
-    return ground_colour(p.x, p.y, spread * t_ground * length / incidence);
+    double footprint = spread * t_ground * length / incidence;
+    Rgb c = ground_colour(p.x, p.y, footprint, world.paint != 0);
+    // a sunlit concrete pad, plain at SUN_GAIN times the ground's base colour
+    if (world.sun_radius > 0) {
+      double sun = smooth_band(std::hypot(p.x - world.sun_x, p.y - world.sun_y), world.sun_radius,
+                               std::max(0.05, footprint));
+      double g = world.sun_gain;
+      c = mix(c, {kGroundBase.r * g, kGroundBase.g * g, kGroundBase.b * g}, sun);
+    }
+    return c;
   }
   if (wall < 0) return sky_colour(d);
   Vec3 p = origin + t_wall * d;
@@ -187,14 +237,25 @@ Lens make_lens(double k1, double k2, double k3) {
 
 }  // namespace
 
-CameraWords render_camera(const RegisterFile& regs, int c) {
+bool World::operator==(const World& other) const {
+  return exposure == other.exposure && paint == other.paint && body_width == other.body_width && body_length == other.body_length &&
+         body_height == other.body_height && sun_x == other.sun_x && sun_y == other.sun_y &&
+         sun_radius == other.sun_radius && sun_gain == other.sun_gain;
+}
+
+CameraPlanes trace_camera(const RegisterFile& regs, int c, const World& world) {
   CameraModel cam = camera_from_registers(regs, c);
   int width = regs.reg[reg::kCamWidth], height = regs.reg[reg::kCamHeight];
   width = std::min(width, 2 * kRowStride);
   height = std::min(height, kCamWordsMax / kRowStride);
   Lens lens = make_lens(cam.k1, cam.k2, cam.k3);
-  CameraWords words(kCamWordsMax, 0);
-  if (cam.fx <= 0 || cam.fy <= 0) return words;
+  CameraPlanes planes;
+  planes.width = width;
+  planes.height = height;
+  planes.words.assign(kCamWordsMax, 0);
+  planes.luma.assign(static_cast<size_t>(width) * height, 0.0);
+  CameraWords& words = planes.words;
+  if (cam.fx <= 0 || cam.fy <= 0) return planes;
 
   std::vector<double> y(width), u(width), v(width);
   for (int j = 0; j < height; j++) {
@@ -207,7 +268,7 @@ CameraWords render_camera(const RegisterFile& regs, int c) {
         double scale = rd > 0 ? r / rd : 1 / lens.poly(0);
         Vec3 d = cam.axes.forward + (xd * scale) * cam.axes.right + (yd * scale) * cam.axes.down;
         double spread = 1.0 / (std::min(cam.fx, cam.fy) * std::max(0.05, lens.slope(r)));
-        colour = trace(cam.position, d, spread);
+        colour = trace(cam.position, d, spread, world);
       }
       y[i] = 0.299 * colour.r + 0.587 * colour.g + 0.114 * colour.b;
       u[i] = 128 - 0.168736 * colour.r - 0.331264 * colour.g + 0.5 * colour.b;
@@ -220,11 +281,28 @@ CameraWords render_camera(const RegisterFile& regs, int c) {
       double cu = 0.25 * u[left] + 0.5 * u[centre] + 0.25 * u[right];
       double cv = 0.25 * v[left] + 0.5 * v[centre] + 0.25 * v[right];
       words[static_cast<size_t>(j) * kRowStride + w] =
-          (static_cast<uint32_t>(to_byte(y[2 * w])) << 24) | (static_cast<uint32_t>(to_byte(cu)) << 16) |
-          (static_cast<uint32_t>(to_byte(y[2 * w + 1])) << 8) | static_cast<uint32_t>(to_byte(cv));
+          (static_cast<uint32_t>(to_byte(cu)) << 16) | static_cast<uint32_t>(to_byte(cv));
     }
+    std::copy(y.begin(), y.end(), planes.luma.begin() + static_cast<size_t>(j) * width);
+  }
+  return planes;
+}
+
+// Y scaled by the exposure, then rounded and clipped at 255 as a sensor
+// would; chroma is left as it is
+CameraWords expose_camera(const CameraPlanes& planes, double exposure) {
+  CameraWords words = planes.words;
+  for (int j = 0; j < planes.height; j++) {
+    const double* y = &planes.luma[static_cast<size_t>(j) * planes.width];
+    for (int w = 0; w < planes.width / 2; w++)
+      words[static_cast<size_t>(j) * kRowStride + w] |= (static_cast<uint32_t>(to_byte(exposure * y[2 * w])) << 24) |
+                                                        (static_cast<uint32_t>(to_byte(exposure * y[2 * w + 1])) << 8);
   }
   return words;
+}
+
+CameraWords render_camera(const RegisterFile& regs, int c, const World& world) {
+  return expose_camera(trace_camera(regs, c, world), world.exposure[c]);
 }
 
 namespace {
@@ -273,8 +351,52 @@ bool parse_value(int address, std::string text, uint16_t& raw) {
 }
 
 struct CaseState {
-  std::vector<std::pair<RegisterFile, unsigned>> frames;
+  std::vector<CaseFrame> frames;
 };
+
+// a physical value with an optional unit, for the world lines
+bool parse_physical(std::string text, double& value) {
+  for (const char* unit : {"deg", "px", "m"}) {
+    std::string u(unit);
+    if (text.size() > u.size() && text.compare(text.size() - u.size(), u.size(), u) == 0) {
+      text.resize(text.size() - u.size());
+      break;
+    }
+  }
+  try {
+    size_t used = 0;
+    value = std::stod(text, &used);
+    return used == text.size();
+  } catch (...) {
+    return false;
+  }
+}
+
+// world lines, not registers; false if the key is not one
+bool world_line(const std::string& key, double value, World& world) {
+  static const char* const fields[] = {"GROUND_PAINT", "BODY_WIDTH", "BODY_LENGTH", "BODY_HEIGHT",
+                                       "SUN_X",        "SUN_Y",      "SUN_RADIUS",  "SUN_GAIN"};
+  double* targets[] = {&world.paint, &world.body_width, &world.body_length, &world.body_height,
+                       &world.sun_x, &world.sun_y,      &world.sun_radius,  &world.sun_gain};
+  for (int i = 0; i < 8; i++) {
+    if (key == fields[i]) {
+      *targets[i] = value;
+      return true;
+    }
+  }
+  for (int c = 0; c < 4; c++) {
+    if (key == "CAM" + std::to_string(c) + ".EXPOSURE") {
+      world.exposure[c] = value;
+      return true;
+    }
+  }
+  return false;
+}
+
+bool is_world_key(const std::string& key) {
+  World scratch;
+  return world_line(key, 1.0, scratch);
+}
 
 void read_lines(const std::string& path, CaseState& state, int depth) {
   if (depth > 8) throw std::runtime_error(path + ": includes nest too deep");
@@ -297,8 +419,14 @@ void read_lines(const std::string& path, CaseState& state, int depth) {
 
     auto& current = state.frames.back();
     if (key == "frame") {
-      if (!value.empty()) fail(path, number, "frame takes no value");
+      long repeat = 1;
+      if (!value.empty()) {
+        bool ok = false;
+        repeat = parse_integer(value, ok);
+        if (!ok || repeat < 1 || repeat > 100000) fail(path, number, "bad frame count " + value);
+      }
       auto copy = current;
+      for (long i = 1; i < repeat; i++) state.frames.push_back(copy);
       state.frames.push_back(copy);
       continue;
     }
@@ -311,7 +439,14 @@ void read_lines(const std::string& path, CaseState& state, int depth) {
       bool ok = false;
       long mask = parse_integer(value, ok);
       if (!ok || mask < 0 || mask > 15) fail(path, number, "bad camera mask " + value);
-      current.second = static_cast<unsigned>(mask);
+      current.cam_valid = static_cast<unsigned>(mask);
+      continue;
+    }
+    if (is_world_key(key)) {
+      double number_value = 0;
+      if (!parse_physical(value, number_value) || number_value < -1000 || number_value > 1000)
+        fail(path, number, "bad value " + value + " for " + key);
+      world_line(key, number_value, current.world);
       continue;
     }
     if (key.size() > 4 && key.compare(key.size() - 4, 4, "_RGB") == 0) {
@@ -319,15 +454,15 @@ void read_lines(const std::string& path, CaseState& state, int depth) {
       bool ok = false;
       long rgb = parse_integer(value, ok);
       if (address < 0 || !ok || rgb < 0 || rgb > 0xFFFFFF) fail(path, number, "bad colour " + key);
-      current.first.reg[address] = static_cast<uint16_t>(rgb >> 8);
-      current.first.reg[address + 1] = static_cast<uint16_t>(rgb & 0xFF);
+      current.regs.reg[address] = static_cast<uint16_t>(rgb >> 8);
+      current.regs.reg[address + 1] = static_cast<uint16_t>(rgb & 0xFF);
       continue;
     }
     int address = register_address(key);
     if (address < 0) fail(path, number, "unknown register " + key);
     uint16_t raw = 0;
     if (!parse_value(address, value, raw)) fail(path, number, "bad value " + value + " for " + key);
-    current.first.reg[address] = raw;
+    current.regs.reg[address] = raw;
   }
 }
 
@@ -371,12 +506,18 @@ bool same_cameras(const RegisterFile& a, const RegisterFile& b) {
 
 }  // namespace
 
-std::vector<std::pair<RegisterFile, unsigned>> read_case(const std::string& path, const SceneSize& size) {
+std::vector<CaseFrame> read_case_frames(const std::string& path, const SceneSize& size) {
   CaseState state;
-  state.frames.push_back({default_registers(), 0xF});
+  state.frames.push_back({default_registers(), 0xF, World{}});
   read_lines(path, state, 0);
-  for (auto& frame : state.frames) apply_size(frame.first, size);
+  for (auto& frame : state.frames) apply_size(frame.regs, size);
   return state.frames;
+}
+
+std::vector<std::pair<RegisterFile, unsigned>> read_case(const std::string& path, const SceneSize& size) {
+  std::vector<std::pair<RegisterFile, unsigned>> frames;
+  for (const CaseFrame& frame : read_case_frames(path, size)) frames.push_back({frame.regs, frame.cam_valid});
+  return frames;
 }
 
 Scene make_scene(const std::string& path, const SceneSize& size) {
@@ -386,14 +527,17 @@ Scene make_scene(const std::string& path, const SceneSize& size) {
   if (scene.name.size() > 4 && scene.name.compare(scene.name.size() - 4, 4, ".txt") == 0)
     scene.name.resize(scene.name.size() - 4);
 
-  for (auto& [regs, valid] : read_case(path, size)) {
+  for (const CaseFrame& read : read_case_frames(path, size)) {
     SceneFrame frame;
-    frame.regs = regs;
-    frame.cam_valid = valid;
-    if (!scene.frames.empty() && same_cameras(scene.frames.back().regs, regs)) {
+    frame.regs = read.regs;
+    frame.cam_valid = read.cam_valid;
+    frame.world = read.world;
+    if (!scene.frames.empty() && same_cameras(scene.frames.back().regs, read.regs) &&
+        scene.frames.back().world == read.world) {
       frame.cams = scene.frames.back().cams;
     } else {
-      for (int c = 0; c < 4; c++) frame.cams[c] = std::make_shared<const CameraWords>(render_camera(regs, c));
+      for (int c = 0; c < 4; c++)
+        frame.cams[c] = std::make_shared<const CameraWords>(render_camera(read.regs, c, read.world));
     }
     scene.frames.push_back(std::move(frame));
   }

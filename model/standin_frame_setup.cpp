@@ -3,6 +3,7 @@
 
 #include "lane_pixel.hpp"
 #include "svm_geometry.hpp"
+#include "svm_match.hpp"
 
 namespace svm {
 
@@ -120,5 +121,39 @@ FrameConstants frame_setup(const RegisterFile& regs) {
   out.outline_rgb = rgb_register(regs, reg::kOutlineRg);
   return out;
 }
+
+namespace match {
+
+bool program_writes_footprint() { return false; }
+
+Footprint outline_footprint(const RegisterFile& regs) {
+  int count = std::min<int>(regs.reg[reg::kOutlineCount], 8);
+  Footprint box;
+  if (count == 0) return box;
+  ViewModel view = view_from_registers(regs);
+  double x_low = 1e9, x_high = -1e9, y_low = 1e9, y_high = -1e9;
+  for (int i = 0; i < count; i++) {
+    Vec3 vertex{decode_register(reg::kOutlineVertex + 2 * i, regs.reg[reg::kOutlineVertex + 2 * i]),
+                decode_register(reg::kOutlineVertex + 2 * i + 1, regs.reg[reg::kOutlineVertex + 2 * i + 1]), 0};
+    double x, y;
+    bev_position(view, vertex, x, y);
+    x_low = std::min(x_low, std::floor(x + 0.5));
+    x_high = std::max(x_high, std::floor(x + 0.5));
+    y_low = std::min(y_low, std::floor(y + 0.5));
+    y_high = std::max(y_high, std::floor(y + 0.5));
+  }
+  const auto clamp = [](double value) { return static_cast<int>(std::min(std::max(value, 0.0), 4095.0)); };
+  box.x0 = x_high < 0 ? 4095 : clamp(x_low);
+  box.x1 = clamp(x_high);
+  box.y0 = y_high < 0 ? 4095 : clamp(y_low);
+  box.y1 = clamp(y_high);
+  return box;
+}
+
+Footprint frame_footprint(const RegisterFile& regs, const FrameConstants& /*constants*/) {
+  return outline_footprint(regs);
+}
+
+}  // namespace match
 
 }  // namespace svm

@@ -16,6 +16,8 @@ constexpr int kVActive = 0x014, kVTotal = 0x015, kVSyncStart = 0x016, kVSyncEnd 
 constexpr int kEventLead = 0x018, kSyncPolarity = 0x019;
 constexpr int kTriggerLine = 0x020, kTriggerWidth = 0x024, kTriggerPolarity = 0x028;
 constexpr int kCamWidth = 0x030, kCamHeight = 0x031;
+constexpr int kMatchControl = 0x00A, kMatchStep = 0x038, kMatchMinCount = 0x039, kMatchClipLow = 0x03A;
+constexpr int kMatchClipHigh = 0x03B, kMatchGainMin = 0x03C, kMatchGainMax = 0x03D;
 
 constexpr int kCamBlock = 0x100, kCamStride = 0x20;
 constexpr int kYaw = 0x00, kPitch = 0x01, kRoll = 0x02, kPosX = 0x03, kPosY = 0x04, kPosZ = 0x05;
@@ -27,7 +29,7 @@ constexpr int kEyeX = 0x188, kEyeY = 0x189, kEyeZ = 0x18A, kViewYaw = 0x18B, kVi
 constexpr int kViewFocal = 0x18D, kBackdrop = 0x18E;
 constexpr int kFillRg = 0x190, kFillB = 0x191, kHatchRg = 0x192, kHatchB = 0x193;
 constexpr int kUncoveredRg = 0x194, kUncoveredB = 0x195, kOutlineRg = 0x196, kOutlineB = 0x197;
-constexpr int kOutlineCount = 0x19F, kOutlineVertex = 0x1A0;
+constexpr int kManualGain = 0x198, kOutlineCount = 0x19F, kOutlineVertex = 0x1A0;
 
 constexpr int cam(int c, int field) { return kCamBlock + kCamStride * c + field; }
 }  // namespace reg

@@ -38,8 +38,13 @@ struct Image {
   std::vector<uint8_t> rgb;  // 3 bytes a pixel, row major
 };
 
+// gains in use of cameras 0 to 3, 10 bits, 512 is one
+using Gains = std::array<int, 4>;
+constexpr Gains kUnitGains{512, 512, 512, 512};
+
 // one output frame with no underflow; bit c of cam_valid marks camera c complete
 Image render_frame(const RegisterFile& regs, const FrameConstants& constants,
-                   const std::array<const CameraWords*, 4>& cams, unsigned cam_valid);
+                   const std::array<const CameraWords*, 4>& cams, unsigned cam_valid,
+                   const Gains& gains = kUnitGains);
 
 }  // namespace svm

@@ -39,7 +39,7 @@ struct RaceClocks {
   double tile_words_per_second = 0.75 * 125e6 * 16 / 18;  // shared by the four lanes
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;  // svm_race takes both from each frame's registers
-  double setup_seconds = 3984 / (0.75 * 90e6);  // go to lane_start in frame_setup
+  double setup_seconds = 4071 / (0.75 * 90e6);  // go to lane_start in frame_setup
   // A pending flip copies the shadow page before go (256 reg_clk cycles), and
   // the event and go each cross one toggle handshake.
   double flip_seconds = 256 / 25e6 + 2 * 0.2e-6;

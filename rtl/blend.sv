@@ -1,15 +1,19 @@
-// Bilinear sample, inverse-distance blend and colour conversion for one lane
+// Bilinear sample, camera gain, inverse-distance blend and colour conversion
+// for one lane
 //
-// Every tap sample is interpolated to Y, U and V with 4 fraction bits and its
-// weighted values are summed into the open pixel. A pixel with a single
-// contributing sample keeps that sample's values, because SY / W is then Yb
-// exactly, and only pixels with two or more go through division. Those end at
-// most every other cycle, so divider 0 takes Y and then V one cycle later
-// while divider 1 takes U in that second cycle. Every pixel has the same
-// latency, hatch and uncovered ones included.
+// Every tap sample is interpolated to Y, U and V with 4 fraction bits, its Y
+// is scaled by its camera's gain, and its weighted values are summed into the
+// open pixel. A pixel with a single contributing sample keeps that sample's
+// values, because SY / W is then Yg exactly, and only pixels with two or more
+// go through division. Those end at most every other cycle, so divider 0
+// takes Y and then V one cycle later while divider 1 takes U in that second
+// cycle. With MEASURE set, a pixel of exactly two unclipped cameras also
+// leaves a match event with the integer parts of their gained Y.
 module blend
   import svm_pkg::*;
-(
+#(
+  parameter bit MEASURE = 1'b0
+) (
   input  logic        clk,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        por_n,
@@ -18,13 +22,20 @@ module blend
   input  logic        in_valid,
   input  tap_sample_t in_sample,
   input  logic [3:0]  cam_valid,
+  input  logic [3:0][9:0] gains,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  clip_low,
+  input  logic [7:0]  clip_high,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [23:0] hatch_rgb,
   input  logic [23:0] uncovered_rgb,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] lane_base,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        out_valid,
-  output lane_pixel_t out_pixel
+  output lane_pixel_t out_pixel,
+  output logic         match_valid,
+  output match_event_t match_event
 );
 
   // An in-range sample has w <= 2**15, so wb <= 2**11 and W <= 2**13 with four
@@ -63,6 +74,7 @@ module blend
   end
 
   typedef struct packed {
+    logic [1:0]  cam;
     logic        first;
     logic        last;
     logic        counts;
@@ -86,6 +98,7 @@ module blend
     else        in_valid_q <= in_valid;
 
   always_ff @(posedge clk) begin
+    sample_q.cam    <= in_sample.s.cam;
     sample_q.first  <= in_sample.s.first;
     sample_q.last   <= in_sample.s.last;
     sample_q.counts <= in_sample.s.in_range && !in_sample.s.none;
@@ -141,10 +154,11 @@ module blend
   // from three base-4 digits in fabric, because the multipliers are all taken.
   localparam int LERPS = 6;
   localparam int HORIZONTAL_STAGES = 3;
-  localparam int RIDE_STAGES = HORIZONTAL_STAGES + 2;
+  localparam int RIDE_STAGES = HORIZONTAL_STAGES + 3;
 
   logic       h_valid [HORIZONTAL_STAGES];
   logic [5:0] h_fy    [HORIZONTAL_STAGES];
+  logic [1:0] h_cam   [HORIZONTAL_STAGES];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) for (int s = 0; s < HORIZONTAL_STAGES; s++) h_valid[s] <= 1'b0;
@@ -154,8 +168,12 @@ module blend
     end
 
   always_ff @(posedge clk) begin
-    h_fy[0] <= sample_q.fy;
-    for (int s = 1; s < HORIZONTAL_STAGES; s++) h_fy[s] <= h_fy[s-1];
+    h_fy[0]  <= sample_q.fy;
+    h_cam[0] <= sample_q.cam;
+    for (int s = 1; s < HORIZONTAL_STAGES; s++) begin
+      h_fy[s]  <= h_fy[s-1];
+      h_cam[s] <= h_cam[s-1];
+    end
   end
 
   // tap step and three times the step
@@ -222,14 +240,15 @@ module blend
   always_ff @(posedge clk)
     for (int i = 0; i < LERPS; i++) lerp_c[i] <= lerp_sum[i][13:0];
 
-  // flags, weight and position ride in distributed RAM to the bilinear stage
-  sample_ride_t bil_ride;
+  // flags, weight and position ride in distributed RAM to the gain stage
+  sample_ride_t gained_ride;
 
   front_delay #(.WIDTH($bits(sample_ride_t)), .DEPTH(RIDE_STAGES)) ride_line (
-    .clk(clk), .en(1'b1), .d(ride_in), .q(bil_ride));
+    .clk(clk), .en(1'b1), .d(ride_in), .q(gained_ride));
 
   // vertical step times fy on a multiplier
   logic               vertical_valid;
+  logic [1:0]         vertical_cam;
   logic [13:0]        vertical_top [3];
   logic signed [20:0] vertical_product [3];
 
@@ -246,18 +265,20 @@ module blend
     return step * factor;
   endfunction
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    vertical_cam <= h_cam[HORIZONTAL_STAGES-1];
     for (int c = 0; c < 3; c++) begin
       vertical_top[c]     <= lerp_c[2*c];
       vertical_product[c] <= times_fy(lerp_c[2*c], lerp_c[2*c+1], h_fy[HORIZONTAL_STAGES-1]);
     end
+  end
 
   // bilinear values, 4 fraction bits; the top term has no bits below 2**4
   /* verilator lint_off UNUSEDSIGNAL */
   logic [16:0]           bil_sum [3];
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  bil_valid;
-  sample_info_t          bil_info;
+  logic [9:0]            bil_gain;
   logic [VALUE_BITS-1:0] bil [3];
 
   always_comb
@@ -267,29 +288,51 @@ module blend
     if (!rst_n) bil_valid <= 1'b0;
     else        bil_valid <= vertical_valid;
 
-  assign bil_info = bil_ride.info;
-
-  always_ff @(posedge clk)
+  // The gains come straight from match_update's registers, so this register
+  // is the first one after the long wire. They only change while no frame is
+  // rendered, which is why no copy is kept in the lane.
+  always_ff @(posedge clk) begin
+    bil_gain <= gains[vertical_cam];
     for (int c = 0; c < 3; c++) bil[c] <= bil_sum[c][15:4];
+  end
+
+  // gain product, Yg = min(4095, (Yb * g) >> 9)
+  // U and V wait a stage beside it. The clip flag tests Yb before the gain
+  // and the saturation after it.
+  logic                       gained_valid;
+  logic [2:0][VALUE_BITS-1:0] gained;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0]                gain_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  sample_info_t               gained_info;
+
+  assign gain_product = bil[0] * bil_gain;
+  assign gained_info  = gained_ride.info;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) gained_valid <= 1'b0;
+    else        gained_valid <= bil_valid;
+
+  always_ff @(posedge clk) begin
+    gained[0] <= gain_product[21] ? '1 : gain_product[20:9];
+    gained[1] <= bil[1];
+    gained[2] <= bil[2];
+  end
 
   // weighted values on multipliers; a sample that does not add has weight zero
   logic                  weighted_valid;
   sample_info_t          weighted_info;
   logic [11:0]           weighted_wb;
-  logic [VALUE_BITS-1:0] weighted_bil [3];
   logic [23:0]           weighted [3];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) weighted_valid <= 1'b0;
-    else        weighted_valid <= bil_valid;
+    else        weighted_valid <= gained_valid;
 
   always_ff @(posedge clk) begin
-    weighted_info <= bil_info;
-    weighted_wb   <= bil_ride.wb;
-    for (int c = 0; c < 3; c++) begin
-      weighted_bil[c] <= bil[c];
-      weighted[c]     <= bil_ride.wb * bil[c];
-    end
+    weighted_info <= gained_info;
+    weighted_wb   <= gained_ride.wb;
+    for (int c = 0; c < 3; c++) weighted[c] <= gained_ride.wb * gained[c];
   end
 
   // pixel accumulation
@@ -317,7 +360,7 @@ module blend
   logic [SUM_BITS-1:0]           next_sum [3];
 
   always_comb begin
-    restart = bil_valid && bil_info.first;
+    restart = gained_valid && gained_info.first;
     take    = weighted_valid && (weighted_info.first || pixel_open);
     adds    = weighted_info.counts && weighted_info.cam_ok;
     heavier = weighted_info.counts && (!have_heaviest || weighted_info.w > heaviest_w);
@@ -352,9 +395,24 @@ module blend
       heaviest_ok <= weighted_info.cam_ok;
     end
 
+  // adding samples taken from the gain stage
+  // The values are taken one stage early, from the gain registers, so that
+  // they need no copy beside the weighting. The sample's place among the
+  // adding samples of its pixel is the contributor count after this cycle's
+  // update. A sample taken here that is later dropped leaves no trace, because
+  // the next pixel takes its own before it ends.
+  logic [1:0] added_before;
+  logic       gained_adds;
+
+  always_comb begin
+    gained_adds = gained_valid && gained_info.counts && gained_info.cam_ok;
+    if (restart)   added_before = '0;
+    else if (take) added_before = next_contributors;
+    else           added_before = contributors;
+  end
+
   always_ff @(posedge clk)
-    if (take && adds && contributors == 2'd0)
-      for (int c = 0; c < 3; c++) single[c] <= weighted_bil[c];
+    if (gained_adds && added_before == 2'd0) single <= gained;
 
   // pixel end
   typedef struct packed {
@@ -374,6 +432,74 @@ module blend
     else if (!next_ok)               pixel_entry.kind = PIXEL_HATCH;
     else if (next_contributors == 2'd2) pixel_entry.kind = PIXEL_DIVIDE;
     else                             pixel_entry.kind = PIXEL_SINGLE;
+  end
+
+  // matching pixel measurement
+  if (MEASURE) begin : g_measure
+    // A pixel matches if its first two adding samples are from cameras in
+    // rising order, neither is clipped, and no other sample counts. Anything
+    // else sets spoiled, which the first sample of a pixel clears.
+    logic [1:0] bil_camera, gained_camera;
+    logic       gained_clip;
+    logic [1:0] first_cam, second_cam;
+    logic [7:0] first_y, second_y;
+    logic       spoiled;
+    logic       spoils;
+    logic       matching;
+
+    always_ff @(posedge clk) begin
+      bil_camera    <= vertical_cam;
+      gained_camera <= bil_camera;
+      gained_clip   <= bil[0][11:4] <= clip_low || bil[0][11:4] >= clip_high || gain_product[21];
+    end
+
+    always_comb
+      spoils = gained_info.counts &&
+               (!gained_info.cam_ok || added_before == 2'd2 || gained_clip ||
+                (added_before == 2'd1 && gained_camera <= first_cam));
+
+    always_ff @(posedge clk) begin
+      if (gained_adds && added_before == 2'd0) begin
+        first_cam <= gained_camera;
+        first_y   <= gained[0][11:4];
+      end
+      if (gained_adds && added_before == 2'd1) begin
+        second_cam <= gained_camera;
+        second_y   <= gained[0][11:4];
+      end
+      if (gained_valid) spoiled <= (spoiled && !restart) || spoils;
+    end
+
+    assign matching = pixel_end && next_contributors == 2'd2 && !spoiled;
+
+    function automatic logic [2:0] pair_of(input logic [1:0] low, input logic [1:0] high);
+      case ({low, high})
+        4'b00_01: return 3'd0;
+        4'b00_10: return 3'd1;
+        4'b00_11: return 3'd2;
+        4'b01_10: return 3'd3;
+        4'b01_11: return 3'd4;
+        default:  return 3'd5;
+      endcase
+    endfunction
+
+    // The event holds until the next one, so the update unit can serve it a
+    // cycle late.
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) match_valid <= 1'b0;
+      else        match_valid <= matching;
+
+    always_ff @(posedge clk)
+      if (matching) begin
+        match_event.pair <= pair_of(first_cam, second_cam);
+        match_event.y_lo <= first_y;
+        match_event.y_hi <= second_y;
+        match_event.col  <= weighted_info.col;
+        match_event.line <= weighted_info.line;
+      end
+  end else begin : g_no_measure
+    assign match_valid = 1'b0;
+    assign match_event = '0;
   end
 
   // division requests
@@ -454,16 +580,15 @@ module blend
   always_ff @(posedge clk) y_quotient <= done_0.bits;
 
   // pixel kind and single values alongside the dividers
-  // The single values are taken one stage after the pixel end, once the last
-  // sample of the pixel is in, and the kind goes with them.
+  // Both are written in the cycle of the pixel end. The single values must not
+  // wait a cycle, because the next pixel's first sample can replace them then.
   typedef struct packed {
     logic [1:0]                 kind;
     logic [2:0][VALUE_BITS-1:0] values;
   } bypass_t;
 
-  logic       bypass_valid [BYPASS_STAGES];
-  logic [1:0] kind_q;
-  bypass_t    bypass_done;
+  logic    bypass_valid [BYPASS_STAGES];
+  bypass_t bypass_done;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) for (int s = 0; s < BYPASS_STAGES; s++) bypass_valid[s] <= 1'b0;
@@ -472,10 +597,8 @@ module blend
       for (int s = 1; s < BYPASS_STAGES; s++) bypass_valid[s] <= bypass_valid[s-1];
     end
 
-  always_ff @(posedge clk) kind_q <= pixel_entry.kind;
-
-  front_delay #(.WIDTH($bits(bypass_t)), .DEPTH(BYPASS_STAGES - 1)) bypass_line (
-    .clk(clk), .en(1'b1), .d({kind_q, single}), .q(bypass_done));
+  front_delay #(.WIDTH($bits(bypass_t)), .DEPTH(BYPASS_STAGES)) bypass_line (
+    .clk(clk), .en(1'b1), .d({pixel_entry.kind, single}), .q(bypass_done));
 
   // The pixel record waits in one line until the output stage, which needs
   // its kind, column and line.
@@ -504,9 +627,12 @@ module blend
 
   // colour conversion
   // The values have 4 fraction bits, so du = 16 * du' with du' = Un - 2048,
-  // and every product drops 8 bits instead of 12. The green term is
-  // 1410 * (du' + 2 dv') + 105 dv', with 105 dv' = 15 * 7 dv', so that the
-  // three channels need three multipliers. Y + 128 is 16 * (Y' + 8).
+  // and every product drops 8 bits instead of 12. Y + 128 is 16 * (Y' + 8).
+  // The green term 1410 du' + 2925 dv' is built in fabric, so that its
+  // multiplier can take the gain. With m = du' + 2 dv' it is
+  // 15 * (94 m + 7 dv') with 94 m = 2 * (16 * 3m - m). Taking the factor 15
+  // out of both parts costs two adders more than the multiplier did, where
+  // 1410 m on its own would cost three.
   logic                  chroma_valid;
   logic [VALUE_BITS:0]   chroma_y;
   logic signed [11:0]    chroma_du, chroma_dv;
@@ -527,8 +653,12 @@ module blend
 
   logic                  product_valid;
   logic [VALUE_BITS:0]   product_y;
-  logic signed [25:0]    red_product, blue_product, green_mix;
-  logic signed [18:0]    green_rest;
+  logic signed [25:0]    red_product, blue_product;
+  logic signed [15:0]    green_triple;
+  logic signed [19:0]    green_forty_seven;
+  logic signed [14:0]    green_seven;
+
+  assign green_triple = 16'(chroma_mix) + (16'(chroma_mix) <<< 1);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) product_valid <= 1'b0;
@@ -538,17 +668,23 @@ module blend
     product_y    <= chroma_y;
     red_product  <= 26'(chroma_dv * 14'sd5743);
     blue_product <= 26'(chroma_du * 14'sd7258);
-    green_mix    <= 26'(chroma_mix * 12'sd1410);
-    green_rest   <= (19'(chroma_seven) <<< 4) - 19'(chroma_seven);
+    green_forty_seven <= (20'(green_triple) <<< 4) - 20'(chroma_mix);
+    green_seven       <= chroma_seven;
   end
 
   logic                  sum_valid;
   logic [VALUE_BITS:0]   sum_y;
   logic signed [18:0]    red_value, blue_value;
-  logic signed [25:0]    green_product;
+  logic signed [20:0]    green_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [24:0]    green_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [16:0]    green_term;
   logic signed [18:0]    luma;
 
-  assign luma = $signed({2'b0, product_y, 4'b0});
+  assign luma       = $signed({2'b0, product_y, 4'b0});
+  assign green_sum  = (21'(green_forty_seven) <<< 1) + 21'(green_seven);
+  assign green_full = (25'(green_sum) <<< 4) - 25'(green_sum);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) sum_valid <= 1'b0;
@@ -558,7 +694,7 @@ module blend
     sum_y         <= product_y;
     red_value     <= luma + 19'(red_product >>> 8);
     blue_value    <= luma + 19'(blue_product >>> 8);
-    green_product <= green_mix + 26'(green_rest);
+    green_term    <= green_full[24:8];
   end
 
   // clamp
@@ -579,7 +715,7 @@ module blend
 
   always_ff @(posedge clk)
     rgb_blend <= {clamp_channel(red_value),
-                  clamp_channel($signed({2'b0, sum_y, 4'b0}) - 19'(green_product >>> 8)),
+                  clamp_channel($signed({2'b0, sum_y, 4'b0}) - 19'(green_term)),
                   clamp_channel(blue_value)};
 
   // pixel colour

@@ -23,6 +23,12 @@ module lane
   input  logic [3:0]  frame_tag,
   input  logic [3:0]  cam_valid,
 
+  input  logic [3:0][9:0] gains,
+  input  logic [7:0]  clip_low,
+  input  logic [7:0]  clip_high,
+  output logic         match_valid,
+  output match_event_t match_event,
+
   input  logic        need_valid,
   input  strip_msg_t  need,
   output logic        done_send,
@@ -198,11 +204,14 @@ module lane
     .urgent
   );
 
-  blend blender (
+  // Only the bird's-eye lanes measure the matching pixels.
+  blend #(.MEASURE(LANE < 2)) blender (
     .clk, .por_n, .rst_n,
     .in_valid(taps_valid), .in_sample(taps), .cam_valid(cam_valid_run),
+    .gains, .clip_low, .clip_high,
     .hatch_rgb, .uncovered_rgb, .lane_base,
-    .out_valid(pixel_valid), .out_pixel(pixel)
+    .out_valid(pixel_valid), .out_pixel(pixel),
+    .match_valid, .match_event
   );
 
   // pixels in flight, counted from their first sample to the blend output

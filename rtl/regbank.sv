@@ -32,6 +32,7 @@ module regbank
   output logic        go_send,
   input  logic        go_busy,
   output logic [7:0]  go_frame,
+  output logic [1:0]  go_mode,
 
   input  logic        status_valid,
   input  logic [3:0]  status_complete,
@@ -41,6 +42,10 @@ module regbank
   input  logic        underflow_valid,
   input  logic [10:0] underflow_strips,
   input  logic [3:0]  overflow_valid,
+
+  input  logic        match_valid,
+  input  logic [4:0]  match_addr,
+  input  logic [15:0] match_data,
 
   input  logic [3:0]  pclk_div,
   output logic [3:0]  cam_clk_lost,
@@ -53,16 +58,17 @@ module regbank
   localparam logic [15:0] ID_VALUE = 16'h5356;
 
   // register addresses
-  localparam logic [14:0] A_ID           = 15'h000;
-  localparam logic [14:0] A_CONTROL      = 15'h001;
-  localparam logic [14:0] A_STATUS       = 15'h002;
-  localparam logic [14:0] A_STATUS_CLEAR = 15'h003;
-  localparam logic [14:0] A_IRQ_ENABLE   = 15'h004;
-  localparam logic [14:0] A_SOFT_RESET   = 15'h005;
-  localparam logic [14:0] A_FRAME_COUNT  = 15'h006;
-  localparam logic [14:0] A_UNDERFLOW    = 15'h007;
-  localparam logic [14:0] A_PARITY_A     = 15'h008;
-  localparam logic [14:0] A_PARITY_B     = 15'h009;
+  localparam logic [14:0] A_ID            = 15'h000;
+  localparam logic [14:0] A_CONTROL       = 15'h001;
+  localparam logic [14:0] A_STATUS        = 15'h002;
+  localparam logic [14:0] A_STATUS_CLEAR  = 15'h003;
+  localparam logic [14:0] A_IRQ_ENABLE    = 15'h004;
+  localparam logic [14:0] A_SOFT_RESET    = 15'h005;
+  localparam logic [14:0] A_FRAME_COUNT   = 15'h006;
+  localparam logic [14:0] A_UNDERFLOW     = 15'h007;
+  localparam logic [14:0] A_PARITY_A      = 15'h008;
+  localparam logic [14:0] A_PARITY_B      = 15'h009;
+  localparam logic [14:0] A_MATCH_CONTROL = 15'h00A;
 
   localparam int CLOCK_TIMEOUT = 64;
   localparam int CLOCK_RETURN  = 8;
@@ -91,7 +97,9 @@ module regbank
   wire is_page  = bus_addr[14:8] == 7'h01;
   wire is_setup = (bus_addr >= 15'h010 && bus_addr <= 15'h019)
                 | (bus_addr >= 15'h020 && bus_addr <= 15'h028)
-                | bus_addr == 15'h030 | bus_addr == 15'h031;
+                | bus_addr == 15'h030 | bus_addr == 15'h031
+                | (bus_addr >= 15'h038 && bus_addr <= 15'h03D);
+  wire is_match = bus_addr[14:5] == 10'h002;
 
   logic [4:0] setup_index;
   always_comb begin
@@ -99,13 +107,16 @@ module regbank
       setup_index = {1'b0, bus_addr[3:0]};
     else if (bus_addr[5:4] == 2'b10)
       setup_index = 5'd10 + {1'b0, bus_addr[3:0]};
+    else if (bus_addr[3])
+      setup_index = 5'd21 + {2'd0, bus_addr[2:0]};
     else
       setup_index = 5'd19 + {4'd0, bus_addr[0]};
   end
 
-  // setup registers, in the order 0x010-0x019, 0x020-0x028, 0x030-0x031
-  localparam int SETUP_COUNT = 21;
+  // setup registers, in the order 0x010-0x019, 0x020-0x028, 0x030-0x031, 0x038-0x03D
+  localparam int SETUP_COUNT = 27;
   localparam logic [SETUP_COUNT*16-1:0] SETUP_RESET = {
+    16'd819, 16'd320, 16'd240, 16'd20, 16'd2048, 16'd10,
     16'd800, 16'd1280,
     16'h000F, 16'd64, 16'd64, 16'd64, 16'd64, 16'd1109, 16'd1109, 16'd1109, 16'd1109,
     16'h0003, 16'd16, 16'd1089, 16'd1084, 16'd1125, 16'd1080, 16'd2052, 16'd2008, 16'd2200, 16'd480
@@ -114,7 +125,9 @@ module regbank
   logic [15:0] setup_reg [SETUP_COUNT];
   logic        control_run;
   logic        flip_pending;
-  logic [13:0] irq_enable;
+  logic [14:0] irq_enable;
+  logic [1:0]  match_control;
+  logic        match_held;
   logic [4:0]  sticky;
   logic [3:0]  clock_lost, frame_lost, cam_valid;
   logic [15:0] frame_count, underflow_count, parity_count_a, parity_count_b;
@@ -129,15 +142,18 @@ module regbank
   // control and setup writes, cleared by the power-up reset only
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
-      control_run <= 1'b0;
-      irq_enable  <= '0;
+      control_run   <= 1'b0;
+      irq_enable    <= '0;
+      match_control <= '0;
       for (int i = 0; i < SETUP_COUNT; i++)
         setup_reg[i] <= SETUP_RESET[i*16 +: 16];
     end else if (bus_wr) begin
       if (bus_addr == A_CONTROL)
         control_run <= bus_wdata[0];
       if (bus_addr == A_IRQ_ENABLE)
-        irq_enable <= bus_wdata[13:0];
+        irq_enable <= bus_wdata[14:0];
+      if (bus_addr == A_MATCH_CONTROL)
+        match_control <= bus_wdata[1:0];
       if (setup_write && !control_run)
         setup_reg[setup_index] <= bus_wdata;
     end
@@ -156,7 +172,13 @@ module regbank
     setup_reg[17][11:0], setup_reg[16][11:0], setup_reg[15][11:0], setup_reg[14][11:0],
     setup_reg[18][3:0],
     setup_reg[19][10:0],
-    setup_reg[20][9:0]
+    setup_reg[20][9:0],
+    setup_reg[21][7:0],
+    setup_reg[22],
+    setup_reg[23][7:0],
+    setup_reg[24][7:0],
+    setup_reg[25][9:0],
+    setup_reg[26][9:0]
   };
 
   // shadow page
@@ -245,6 +267,28 @@ module regbank
 
   // The go handshake takes nothing while this domain is in reset, so go waits.
   assign go_send = go_wait & ~go_busy & rst_n;
+  assign go_mode = match_control;
+
+  // matching status from warp_clk, one register a message
+  // The RAM is cleared by no reset, so a reset of either domain alone keeps
+  // the last values. The gains read as one until the first update.
+  (* ram_style = "distributed" *) logic [15:0] match_status [32];
+
+  initial
+    for (int i = 0; i < 32; i++)
+      match_status[i] = i >= 4 && i < 8 ? 16'h0200 : 16'h0000;
+
+  always_ff @(posedge clk)
+    if (match_valid)
+      match_status[match_addr] <= match_data;
+
+  // MATCH_HELD follows the HELD bit of the last MATCH_STATUS message. Like
+  // the RAM it keeps its value through a reset of reg_clk alone.
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n)
+      match_held <= 1'b0;
+    else if (match_valid && match_addr == 5'd0)
+      match_held <= match_data[0];
 
   // A divided camera clock above 12.5 MHz aliases when sampled in reg_clk,
   // but its edges still show every few cycles, far more often than the
@@ -347,8 +391,8 @@ module regbank
     end
   end
 
-  logic [13:0] status;
-  assign status = {sticky, page_locked, cam_valid, clock_lost | frame_lost};
+  logic [14:0] status;
+  assign status = {match_held, sticky, page_locked, cam_valid, clock_lost | frame_lost};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -369,17 +413,20 @@ module regbank
       read_page <= is_page;
       if (is_setup)
         read_value <= setup_reg[setup_index];
+      else if (is_match)
+        read_value <= match_status[bus_addr[4:0]];
       else
         case (bus_addr)
-          A_ID:          read_value <= ID_VALUE;
-          A_CONTROL:     read_value <= {15'd0, control_run};
-          A_STATUS:      read_value <= {2'd0, status};
-          A_IRQ_ENABLE:  read_value <= {2'd0, irq_enable};
-          A_FRAME_COUNT: read_value <= frame_count;
-          A_UNDERFLOW:   read_value <= underflow_count;
-          A_PARITY_A:    read_value <= parity_count_a;
-          A_PARITY_B:    read_value <= parity_count_b;
-          default:       read_value <= '0;
+          A_ID:            read_value <= ID_VALUE;
+          A_CONTROL:       read_value <= {15'd0, control_run};
+          A_STATUS:        read_value <= {1'd0, status};
+          A_IRQ_ENABLE:    read_value <= {1'd0, irq_enable};
+          A_FRAME_COUNT:   read_value <= frame_count;
+          A_UNDERFLOW:     read_value <= underflow_count;
+          A_PARITY_A:      read_value <= parity_count_a;
+          A_PARITY_B:      read_value <= parity_count_b;
+          A_MATCH_CONTROL: read_value <= {14'd0, match_control};
+          default:         read_value <= '0;
         endcase
     end
   end

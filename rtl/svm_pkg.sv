@@ -37,6 +37,8 @@ package svm_pkg;
   localparam int LC_V_ACTIVE   = 145;
   localparam int LC_CAM_WIDTH  = 146;
   localparam int LC_CAM_HEIGHT = 147;
+  localparam int LC_GAIN_MANUAL = 148; // {g3, g2, g1, g0}, 10 bits each
+  localparam int LC_FOOTPRINT  = 149;  // {y1, y0, x1, x0}, 12 bits each
   // camera c intrinsics at LC_INTRINSICS + c*8 + k, k: FX FY CX CY K1 K2 K3 R2MAX (16-bit)
   localparam int LC_INTRINSICS = 160;
 
@@ -85,6 +87,15 @@ package svm_pkg;
     logic [23:0] rgb;
   } lane_pixel_t;
 
+  // matching pixel of a bird's-eye lane, to match_update
+  typedef struct packed {
+    logic [2:0]  pair;
+    logic [7:0]  y_lo;
+    logic [7:0]  y_hi;
+    logic [8:0]  col;
+    logic [10:0] line;
+  } match_event_t;
+
   // strip messages between a lane and video_out
   typedef struct packed {
     logic [3:0] frame_tag;
@@ -125,6 +136,12 @@ package svm_pkg;
     logic [3:0]       trigger_polarity;
     logic [10:0]      cam_width;
     logic [9:0]       cam_height;
+    logic [7:0]       match_step;
+    logic [15:0]      match_min_count;
+    logic [7:0]       match_clip_low;
+    logic [7:0]       match_clip_high;
+    logic [9:0]       match_gain_min;
+    logic [9:0]       match_gain_max;
   } setup_t;
 
 endpackage

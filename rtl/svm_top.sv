@@ -439,6 +439,7 @@ module svm_top
   logic [15:0] page_data;
   logic        go_send, go_busy, go_valid;
   logic [7:0]  go_frame, go_frame_warp;
+  logic [1:0]  go_mode, go_mode_warp;
   logic        swap_done_valid;
   logic [7:0]  swap_done_frame_warp;
   logic [3:0]  swap_done_complete_warp;
@@ -488,6 +489,9 @@ module svm_top
   logic [3:0]             lane_busy, lane_stall;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]             lane_urgent;
+  logic [3:0][9:0]        gains;
+  logic [3:0]             match_valid;
+  match_event_t [3:0]     match_event;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : lanes
     lane #(.LANE(k)) lane (
@@ -501,6 +505,11 @@ module svm_top
       .start        (lane_start),
       .frame_tag    (lane_frame_tag),
       .cam_valid    (lane_cam_valid),
+      .gains        (gains),
+      .clip_low     (setup_warp.match_clip_low),
+      .clip_high    (setup_warp.match_clip_high),
+      .match_valid  (match_valid[k]),
+      .match_event  (match_event[k]),
       .need_valid   (need_valid[k]),
       .need         (need_warp[k]),
       .done_send    (done_send[k]),
@@ -586,6 +595,42 @@ module svm_top
       .dst_data  (done_pix[k])
     );
   end
+
+  // brightness matching, on the events of the bird's-eye lanes 0 and 1
+  logic        match_send, match_busy;
+  logic [20:0] match_message;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  match_event_t [3:2] match_event_unused;
+  logic [3:2]         match_valid_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign match_event_unused = match_event[3:2];
+  assign match_valid_unused = match_valid[3:2];
+
+  match_update match_update (
+    .clk         (warp_clk),
+    .por_n       (warp_por_n),
+    .rst_n       (warp_rst_n),
+    .match_step  (setup_warp.match_step),
+    .min_count   (setup_warp.match_min_count),
+    .gain_min    (setup_warp.match_gain_min),
+    .gain_max    (setup_warp.match_gain_max),
+    .go_valid    (go_valid),
+    .go_mode     (go_mode_warp),
+    .lane_start  (lane_start),
+    .cam_valid   (lane_cam_valid),
+    .const_we    (const_we),
+    .const_lanes (const_lanes),
+    .const_addr  (const_addr),
+    .const_data  (const_data),
+    .match_valid (match_valid[1:0]),
+    .match_event (match_event[1:0]),
+    .gains       (gains),
+    .status_send (match_send),
+    .status_data (match_message),
+    .status_busy (match_busy)
+  );
 
   // Urgency only orders the tile server's reads, so a level through two
   // flops is enough, and a value a few sram_clk cycles old costs nothing.
@@ -688,18 +733,18 @@ module svm_top
     .dst_data  (event_reg_frame)
   );
 
-  cdc_handshake #(.WIDTH(8)) go_to_frame_setup (
+  cdc_handshake #(.WIDTH(10)) go_to_frame_setup (
     .src_clk   (reg_clk),
     .src_por_n (reg_por_n),
     .src_rst_n (reg_rst_n),
     .src_send  (go_send),
-    .src_data  (go_frame),
+    .src_data  ({go_mode, go_frame}),
     .src_busy  (go_busy),
     .dst_clk   (warp_clk),
     .dst_por_n (warp_por_n),
     .dst_rst_n (warp_rst_n),
     .dst_valid (go_valid),
-    .dst_data  (go_frame_warp)
+    .dst_data  ({go_mode_warp, go_frame_warp})
   );
 
   cdc_handshake #(.WIDTH(12)) swap_done_to_frame_setup (
@@ -732,6 +777,24 @@ module svm_top
     .dst_rst_n (reg_rst_n),
     .dst_valid (status_valid),
     .dst_data  ({status_complete_reg, status_parity_a_reg, status_parity_b_reg})
+  );
+
+  logic        match_valid_reg;
+  logic [4:0]  match_addr_reg;
+  logic [15:0] match_data_reg;
+
+  cdc_handshake #(.WIDTH(21)) match_status_to_regbank (
+    .src_clk   (warp_clk),
+    .src_por_n (warp_por_n),
+    .src_rst_n (warp_rst_n),
+    .src_send  (match_send),
+    .src_data  (match_message),
+    .src_busy  (match_busy),
+    .dst_clk   (reg_clk),
+    .dst_por_n (reg_por_n),
+    .dst_rst_n (reg_rst_n),
+    .dst_valid (match_valid_reg),
+    .dst_data  ({match_addr_reg, match_data_reg})
   );
 
   // the frame number of an underflow report is kept for the testbench
@@ -791,6 +854,7 @@ module svm_top
     .go_send          (go_send),
     .go_busy          (go_busy),
     .go_frame         (go_frame),
+    .go_mode          (go_mode),
     .status_valid     (status_valid),
     .status_complete  (status_complete_reg),
     .status_parity_a  (status_parity_a_reg),
@@ -798,6 +862,9 @@ module svm_top
     .underflow_valid  (underflow_valid),
     .underflow_strips (underflow_strips_reg),
     .overflow_valid   (overflow_valid),
+    .match_valid      (match_valid_reg),
+    .match_addr       (match_addr_reg),
+    .match_data       (match_data_reg),
     .pclk_div         (pclk_div),
     .cam_clk_lost     (cam_clk_lost),
     .soft_reset       (soft_reset),

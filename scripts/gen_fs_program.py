@@ -31,6 +31,10 @@ LC_SEL_A, LC_SEL_B, LC_SEL_C = 128, 129, 130
 LC_SLOPE, LC_ENABLE, LC_HATCH, LC_UNCOVERED = 136, 140, 141, 142
 LC_LANE_BASE, LC_LANE_WIDTH, LC_V_ACTIVE = 143, 144, 145
 LC_CAM_WIDTH, LC_CAM_HEIGHT, LC_INTRINSICS = 146, 147, 160
+LC_GAIN_MANUAL, LC_FOOTPRINT = 148, 149
+
+# the update unit snoops these on the constant bus, and the lanes ignore them
+MATCH_LANES = 1
 
 # overlay targets of WRO
 EDGE_EN, EDGE_YS, EDGE_YE, EDGE_X0, EDGE_DX = range(5)
@@ -43,6 +47,7 @@ CAM_FX, CAM_R2MAX, CAM_ENABLE = 6, 13, 14
 BEV_X, BEV_Y, BEV_SCALE, BEV_ROTATION = 0x80, 0x81, 0x82, 0x83
 EYE_X, EYE_Y, EYE_Z, VIEW_YAW, VIEW_PITCH, VIEW_FOCAL, BACKDROP = range(0x88, 0x8F)
 FILL_RG, HATCH_RG, UNCOVERED_RG, OUTLINE_RG = 0x90, 0x92, 0x94, 0x96
+MANUAL_GAIN = 0x98
 OUTLINE_COUNT, OUTLINE_XY = 0x9F, 0xA0
 
 NEAR_Q16 = 4096      # perspective near plane, 1/16 m
@@ -299,6 +304,14 @@ def build(p):
     build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s,
                   f0v, rightv, downv, eye, focal)
 
+    # manual gains, the low 10 bits of each page register, g0 in bits 9:0
+    packed = ZERO
+    for c in range(4):
+        raw = p.ldp(MANUAL_GAIN + c)
+        gain = p.sub(raw, p.shl(p.sra(raw, 10), 10))
+        packed = gain if packed == ZERO else p.add(packed, p.shl(gain, 10 * c))
+    p.wrc(MATCH_LANES, LC_GAIN_MANUAL, packed)
+
     # cameras
     enable_bits = ZERO
     for c in range(4):
@@ -417,6 +430,31 @@ def edge_lines(p, edge, x1, y1, x2, y2, visible, vmax):
     p.wro(edge * 8 + EDGE_DX, dx)
 
 
+def footprint(p, points, count):
+    # Bounding box of the eight Q8 points in whole pixels, fields {y1, y0, x1, x0}. Each bound is
+    # limited to 0..4095, and a box wholly left of or above the view is written empty (x0 = 4095,
+    # x1 = 0), like the box of no outline, so that no bound wraps in its 12-bit field.
+    none = p.neg(count)
+    top = p.ldi(4095)
+    fields = []
+    for axis in range(2):
+        low, high = points[0][axis], points[0][axis]
+        for q in points[1:8]:
+            low, high = p.min_(low, q[axis]), p.max_(high, q[axis])
+        low, high = p.sra(low, 8), p.sra(high, 8)
+        first = p.min_(p.max_(low, 0), top)
+        last = p.max_(p.min_(high, top), 0)
+        empty = p.max_(p.mskp(top, none), p.mskn(top, high))
+        fields += [p.max_(first, empty), p.mskn(last, none)]
+    x0, x1, y0, y1 = fields
+    # y1 enters as a signed 12-bit field, so that the packed word stays inside 48 signed bits
+    y1 = p.sub(y1, p.mskp(p.ldi(4096), p.sub(y1, p.ldi(2048))))
+    packed = y1
+    for field in (y0, x1, x0):
+        packed = p.add(p.shl(packed, 12), field)
+    p.wrc(MATCH_LANES, LC_FOOTPRINT, packed)
+
+
 def build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s, f0v, rightv, downv, eye, focal):
     count = p.min_(p.ldp(OUTLINE_COUNT), p.ldi(8))
     vmax = p.sub(V, one)
@@ -444,6 +482,7 @@ def build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s, f0v, rightv, downv
         q = (p.add(l256, p.mul(inv_s, a, 26)), p.sub(v128, p.mul(inv_s, b, 26)))
         bev_pts.append(q)
         bev_inside.append([q[0], p.sub(x_hi, q[0]), q[1], p.sub(y_hi, q[1])])
+    footprint(p, bev_pts, count)
     bev_pts.append(bev_pts[0])
     bev_inside.append(bev_inside[0])
     for i in range(8):

@@ -94,6 +94,10 @@ def draw(args):
     taken = {(row["file"], row["line_text"]) for row in rows}
     rng = random.Random(args.seed)
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    if args.file:
+        files = [path for path in files if path in args.file]
+        if len(files) != len(set(args.file)):
+            sys.exit(f"mutants: not all of {args.file} are tracked files")
     by_kind = {"rtl": [], "lpf": []}
     for path in files:
         kind = file_kind(path)
@@ -109,7 +113,7 @@ def draw(args):
             sys.exit(f"mutants: only {len(pool)} candidate lines of kind {kind}")
         for path, text, operator in rng.sample(pool, count):
             rows.append({"id": f"M{next_id:02d}", "file": path, "line_text": text,
-                         "operator": operator, "check": CHECKS[kind], "status": "drawn",
+                         "operator": operator, "check": args.check or CHECKS[kind], "status": "drawn",
                          "note": f"seed {args.seed}"})
             next_id += 1
     write_table(rows)
@@ -237,6 +241,9 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--lpf", type=int, default=1)
+    # new logic gets its own rows: only these files, caught by its own check
+    draw_parser.add_argument("--file", action="append")
+    draw_parser.add_argument("--check")
     apply_parser = sub.add_parser("apply")
     apply_parser.add_argument("id")
     apply_parser.add_argument("destination")

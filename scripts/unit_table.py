@@ -30,7 +30,7 @@ UNITS = [
     (REQUIRED[3][0], "``project`` x4", r"lanes\[\d+\]\.lane\.projection\..*"),
     (REQUIRED[4][0], "``tile_cache`` x4, lane FIFOs x8",
      r"(lanes\[\d+\]\.lane\.cache|lanes\[\d+\]\.(request|fill)_fifo)\..*"),
-    (REQUIRED[5][0], "``blend`` x4", r"lanes\[\d+\]\.lane\.blender\..*"),
+    (REQUIRED[5][0], "``blend`` x4, ``match_update``", r"(lanes\[\d+\]\.lane\.blender|match_update)\..*"),
     (REQUIRED[6][0], "``video_out``, video and trigger pads", r"(video_out|video_pads|video_clock|trigger_pads)\..*"),
     (REQUIRED[7][0], "``regbank``", r"regbank\..*"),
     ("(none)", "lane control and ring write in ``lane`` x4", r"lanes\[\d+\]\.lane\..*"),

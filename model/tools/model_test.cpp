@@ -8,6 +8,7 @@
 #include "../lane_pixel.hpp"
 #include "../svm_arith.hpp"
 #include "../svm_geometry.hpp"
+#include "../svm_match.hpp"
 #include "../svm_race.hpp"
 #include "../svm_scene.hpp"
 
@@ -373,6 +374,301 @@ void test_tile_store() {
   expect_eq(store.victim(keys[6], 0), 3, "allocation in another class leaves it");
 }
 
+
+// gain product and clip flag
+void test_gain_arithmetic() {
+  expect_eq(match::gain_product(1600, 512), 1600, "unit gain keeps Yb");
+  expect_eq(match::gain_product(1601, 511), 1597, "product truncates");
+  expect_eq(match::gain_product(4080, 1023), 4095, "product saturates at 4095");
+  expect_eq(match::gain_product(2049, 1023), 4093, "largest gain below the top");
+
+  const int low = 20, high = 240;
+  expect(match::clipped(low * 16 + 15, 512, low, high), "Y at CLIP_LOW is clipped");
+  expect(!match::clipped((low + 1) * 16, 512, low, high), "Y above CLIP_LOW counts");
+  expect(!match::clipped(high * 16 - 1, 512, low, high), "Y below CLIP_HIGH counts");
+  expect(match::clipped(high * 16, 512, low, high), "Y at CLIP_HIGH is clipped");
+  expect(!match::clipped(3075, 682, low, high), "product of 4095 at gain 682 counts");
+  expect(match::clipped(3076, 682, low, high), "product of 4097 is clipped");
+  expect(!match::clipped(3070, 683, low, high), "product of 4095 counts");
+  expect(match::clipped(3071, 683, low, high), "product of 4096 is clipped");
+  // the raw black level is tested before the gain
+  expect(match::clipped(16 * 16, 700, low, high), "raw 16 at gain 1.37 is clipped");
+}
+
+// shading with gains: the weighted sum and a single sample both take Yg
+void test_shade_gains() {
+  LaneConstants lane{};
+  CameraWords dark(kCamWordsMax, 0x00800080u), bright(kCamWordsMax, 0xFF80FF80u);
+  std::array<const CameraWords*, 4> cams = {&dark, &bright, nullptr, nullptr};
+  std::array<LaneSample, 4> samples{};
+  for (int i = 0; i < 2; i++) {
+    samples[i].cam = i;
+    samples[i].proj.in_range = true;
+    samples[i].proj.w = 512;
+  }
+  expect(shade_pixel(lane, 0, 0, samples, 2, cams, 0x3, Gains{512, 256, 512, 512}) == 0x404040u,
+         "gain one half on the bright sample");
+  expect(shade_pixel(lane, 0, 0, samples, 2, cams, 0x3, Gains{512, 1023, 512, 512}) == 0x808080u,
+         "bright sample saturates at 4095 before the weighting");
+  expect(shade_pixel(lane, 0, 0, samples, 1, cams, 0x3, Gains{1023, 512, 512, 512}) == 0x000000u,
+         "black stays black at any gain");
+  samples[0].cam = 1;
+  expect(shade_pixel(lane, 0, 0, samples, 1, cams, 0x3, Gains{512, 300, 512, 512}) == 0x959595u,
+         "single sample keeps Yg");
+}
+
+// two cameras with the same geometry on lanes 0 and 1, 8 by 8 pixels each
+FrameConstants twin_lanes() {
+  FrameConstants constants;
+  for (int k = 0; k < 4; k++) {
+    auto& words = constants.lane[k];
+    words[lc::kLaneWidth] = 8;
+    words[lc::kVActive] = 8;
+    words[lc::kLaneBase] = 8 * k;
+    words[lc::kCamWidth] = 64;
+    words[lc::kCamHeight] = 40;
+    if (k >= 2) continue;
+    words[lc::kEnable] = 3;
+    for (int c = 0; c < 2; c++) {
+      words[lc::kSlope + c] = 33;
+      words[lc::triplet(c, 0, 0)] = int64_t{1} << 29;
+      words[lc::triplet(c, 0, 4)] = int64_t{1} << 29;
+      words[lc::triplet(c, 0, 6)] = int64_t{1} << 30;
+      words[lc::triplet(c, 0, 8)] = int64_t{1} << 32;
+      int64_t* lens = &words[lc::kIntrinsics + c * 8];
+      lens[0] = lens[1] = 16 * 16;
+      lens[2] = 8 * 16;
+      lens[3] = 4 * 16;
+      lens[7] = 4096 * 4;
+    }
+  }
+  return constants;
+}
+
+void test_measurement() {
+  FrameConstants constants = twin_lanes();
+  CameraWords grey(kCamWordsMax, 0x64806480u), light(kCamWordsMax, 0x78807880u), white(kCamWordsMax, 0xFA80FA80u);
+  std::array<const CameraWords*, 4> cams = {&grey, &light, nullptr, nullptr};
+  match::Setup setup;
+  match::Footprint none;
+
+  std::vector<match::Event> events = match::frame_events(constants, cams, 0xF, kUnitGains, setup);
+  expect_eq(static_cast<int64_t>(events.size()), 128, "every pixel of lanes 0 and 1 matches");
+  expect(events.front().lane == 0 && events.back().lane == 1 && events.back().col == 7 && events.back().line == 7,
+         "events lane by lane in raster order");
+  expect(events.front().pair == 0 && events.front().y_lo == 100 && events.front().y_hi == 120, "event of pair 0");
+
+  // lane 1's columns 2 and 3 of lines 2 and 3 are inside the box
+  match::Footprint box{10, 11, 2, 3};
+  match::PairTable table = match::measure_frame(constants, cams, 0xF, kUnitGains, setup, box);
+  expect(table.pair[0].n == 124 && table.pair[0].s_lo == 124 * 100 && table.pair[0].s_hi == 124 * 120,
+         "footprint on the global column");
+  for (int p = 1; p < match::kPairs; p++) expect(table.pair[p].n == 0, "only pair 0 has pixels");
+
+  table = match::measure_frame(constants, cams, 0xF, Gains{600, 400, 512, 512}, setup, none);
+  expect(table.pair[0].s_lo == 128 * 117 && table.pair[0].s_hi == 128 * 93, "sums after the gains");
+  expect(match::measure_frame(constants, cams, 0x1, kUnitGains, setup, none).pair[0].n == 0,
+         "an invalid camera's sample does not add");
+  cams[1] = &white;
+  expect(match::measure_frame(constants, cams, 0xF, kUnitGains, setup, none).pair[0].n == 0,
+         "a clipped sample drops the pixel");
+  setup.clip_high = 251;
+  expect(match::measure_frame(constants, cams, 0xF, kUnitGains, setup, none).pair[0].n == 128,
+         "CLIP_HIGH above the value lets it count");
+
+  // widths of the table
+  match::PairTable wide;
+  wide.pair[2].s_lo = (uint64_t{1} << 29) - 10;
+  wide.pair[2].n = (uint64_t{1} << 21) - 1;
+  wide.add(2, 20, 7);
+  expect(wide.pair[2].s_lo == 10 && wide.pair[2].s_hi == 7 && wide.pair[2].n == 0, "sums wrap at 29 bits, n at 21");
+}
+
+// Table of hand-made pixels in the pairs set in the mask. Pixel k of a pair
+// has Yb lum * (1 + (k % 128) / 256) in both cameras, so the means are not
+// held to whole steps of Y.
+match::PairTable pair_table(const std::array<int, 4>& lum, const Gains& gains, unsigned pairs, int n = 10000) {
+  match::PairTable table;
+  for (int p = 0; p < match::kPairs; p++) {
+    if (((pairs >> p) & 1) == 0) continue;
+    auto cams = match::pair_cameras(p);
+    for (int k = 0; k < n; k++) {
+      int spread = 256 + k % 128;
+      table.add(p, match::gain_product(lum[cams[0]] * spread / 256, gains[cams[0]]) >> 4,
+                match::gain_product(lum[cams[1]] * spread / 256, gains[cams[1]]) >> 4);
+    }
+  }
+  return table;
+}
+
+constexpr unsigned kRingPairs = 0x1E;  // (0,2), (0,3), (1,2), (1,3)
+
+bool moves_within_step(const Gains& before, const Gains& after, int step) {
+  for (int c = 0; c < 4; c++)
+    if (std::abs(after[c] - before[c]) > ((before[c] * step) >> 10)) return false;
+  return true;
+}
+
+// step in a zone of pair p relative to its mean, from the table
+double zone_step(const match::PairTable& table, int p) {
+  const match::PairSums& e = table.pair[p];
+  return e.n == 0 ? 0 : 2.0 * (double(e.s_hi) - double(e.s_lo)) / (double(e.s_hi) + double(e.s_lo));
+}
+
+void test_update_rule() {
+  match::Setup setup;
+  const Gains unit = kUnitGains, manual{400, 500, 600, 700};
+
+  // status
+  match::PairTable table;
+  table.pair[0] = {300, 100, 3};
+  table.pair[1] = {0, 70000, 70000};
+  table.pair[2] = {0, 1u << 28, 1};
+  match::Update result = match::update(table, 0xF, unit, match::kFreeze, setup, manual);
+  expect_eq(result.diff[0], -1066, "DIFF truncates toward zero");
+  expect_eq(result.count[1], 65535, "COUNT saturates");
+  expect_eq(result.diff[2], 32767, "DIFF saturates");
+  expect_eq(result.diff[3], 0, "DIFF of an empty pair");
+
+  // front and rear 1% above left and right: the half move balances them in one frame
+  std::array<int, 4> b1{1616, 1616, 1600, 1600};
+  result = match::update(pair_table(b1, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
+  expect(result.gains == Gains{510, 510, 514, 514} && !result.held, "half move of the alternating case");
+  expect(zone_step(pair_table(b1, result.gains, kRingPairs), 1) < 0, "the zone keeps its sign");
+
+  // The same case with a full move swaps the sides every frame. The variant
+  // differs from the rule only in the ratio, B/A instead of (A+B)/2A.
+  auto full_move = [&](const match::PairTable& t, const Gains& g) {
+    Gains out = g;
+    int64_t target[4], rest = 2048 * 256;
+    for (int c = 0; c < 4; c++) {
+      int64_t own = 0, other = 0;
+      for (int p = 0; p < match::kPairs; p++) {
+        auto cams = match::pair_cameras(p);
+        if (t.pair[p].n < 2048u) continue;
+        if (cams[0] == c) own += t.pair[p].s_lo, other += t.pair[p].s_hi;
+        if (cams[1] == c) own += t.pair[p].s_hi, other += t.pair[p].s_lo;
+      }
+      target[c] = (int64_t{g[c]} * ((other << 16) / own)) >> 8;
+      rest -= target[c];
+    }
+    for (int c = 0; c < 4; c++) {
+      int64_t limit = (g[c] * 10) >> 10;
+      out[c] = g[c] + static_cast<int>(std::clamp<int64_t>((target[c] + rest / 4 - 256 * g[c]) / 256, -limit, limit));
+    }
+    return out;
+  };
+  // A flip is a sign change of a zone step over 0.1%. With moves truncated
+  // to whole gain steps the full move decays to one step (0.2%) but still
+  // swaps the sides every frame.
+  Gains full = unit, half = unit;
+  int full_flips = 0, half_flips = 0, half_over = 0;
+  double last_full = zone_step(pair_table(b1, full, kRingPairs), 1), last_half = last_full;
+  for (int frame = 0; frame < 40; frame++) {
+    full = full_move(pair_table(b1, full, kRingPairs), full);
+    Gains next = match::update(pair_table(b1, half, kRingPairs), 0xF, half, match::kAuto, setup, manual).gains;
+    expect(moves_within_step(half, next, setup.step), "alternating case moves within the step");
+    half = next;
+    double step_full = zone_step(pair_table(b1, full, kRingPairs), 1);
+    double step_half = zone_step(pair_table(b1, half, kRingPairs), 1);
+    full_flips += std::fabs(step_full) > 0.001 && (step_full > 0) != (last_full > 0);
+    half_flips += std::fabs(step_half) > 0.001 && (step_half > 0) != (last_half > 0);
+    half_over += std::fabs(step_half) >= 0.01;
+    last_full = step_full;
+    last_half = step_half;
+  }
+  expect(full_flips == 40, "a full move flips the zone (" + std::to_string(full_flips) + " flips in 40 frames)");
+  expect(half_flips == 0 && half_over == 0, "the half move settles below 1% at once and stays");
+
+  // B2: shift the targets first, then clamp the move
+  std::array<int, 4> b2{2000, 1280, 2000, 2000};
+  result = match::update(pair_table(b2, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
+  expect(result.gains == Gains{507, 517, 507, 507}, "clamp after the shift, rear moves by the step");
+  std::array<int, 4> b2b{2000, 1280, 1920, 1920};
+  result = match::update(pair_table(b2b, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
+  expect(result.gains == Gains{507, 517, 507, 507}, "second case of the shift, within the step");
+
+  // a camera outside V keeps its gain exactly and takes no part in the shift
+  Gains start{512, 530, 500, 512};
+  result = match::update(pair_table(b2b, start, kRingPairs), 0xB, start, match::kAuto, setup, manual);
+  expect(result.gains == Gains{507, 535, 500, 507} && !result.held, "held camera outside V");
+  expect(moves_within_step(start, result.gains, setup.step), "held case within the step");
+
+  // a valid camera without a used pair holds all four
+  result = match::update(pair_table({1600, 1280, 1600, 1600}, unit, 0x18), 0xF, unit, match::kAuto, setup, manual);
+  expect(result.held && result.gains == unit, "rear zones only: HELD, no move");
+  table = pair_table(b1, unit, kRingPairs, 2047);
+  expect(match::update(table, 0xF, unit, match::kAuto, setup, manual).held, "a pair below MIN_COUNT is not used");
+  table = pair_table(b1, unit, kRingPairs, 2048);
+  expect(!match::update(table, 0xF, unit, match::kAuto, setup, manual).held, "a pair at MIN_COUNT is used");
+  expect(!match::update(table, 0x0, unit, match::kAuto, setup, manual).held, "no valid camera: not held");
+
+  // other modes
+  table = pair_table(b2, unit, 0x18);
+  result = match::update(table, 0xF, start, match::kOff, setup, manual);
+  expect(result.gains == unit && result.held, "off sets one, HELD still reported");
+  expect(match::update(table, 0xF, start, match::kFreeze, setup, manual).gains == start, "freeze keeps the gains");
+  expect(match::update(table, 0xF, start, match::kManual, setup, manual).gains == manual, "manual takes the page");
+
+  // range clamp and the ratio limit
+  match::Setup narrow = setup;
+  narrow.gain_min = 511;
+  narrow.gain_max = 513;
+  result = match::update(pair_table(b1, unit, kRingPairs), 0xF, unit, match::kAuto, narrow, manual);
+  expect(result.gains == Gains{511, 511, 513, 513}, "gains stop at GAIN_MIN and GAIN_MAX");
+  match::PairTable dark;
+  dark.pair[1] = {0, 5000, 2048};
+  dark.pair[2] = {0, 5000, 2048};
+  dark.pair[3] = {5000, 5000, 2048};
+  dark.pair[4] = {5000, 5000, 2048};
+  expect(match::update(dark, 0xF, unit, match::kAuto, setup, manual).gains[0] == 517, "A = 0 takes the largest ratio");
+
+  expect_eq(match::status_word(result, 0xB, 300), 0x2CB0, "MATCH_STATUS fields");
+  expect_eq(match::pack_gains({1, 2, 3, 1023}), (int64_t{1023} << 30) | (3 << 20) | (2 << 10) | 1, "LC_GAIN_MANUAL");
+  expect(match::unpack_gains(match::pack_gains(manual)) == manual, "gains unpack");
+}
+
+// footprint of the outline against the double-precision positions
+void test_footprint() {
+  match::Footprint box{1, 2, 3, 4};
+  expect_eq(match::pack_footprint(box), (int64_t{4} << 36) | (int64_t{3} << 24) | (2 << 12) | 1, "LC_FOOTPRINT");
+  expect(match::unpack_footprint(match::pack_footprint(box)) == box, "footprint unpacks");
+
+  auto frames = read_case("tests/cases/bev_rear.txt");
+  RegisterFile regs = frames[0].first;
+  match::Footprint outline = match::outline_footprint(regs);
+  ViewModel view = view_from_registers(regs);
+  double x0, y0, x1, y1;
+  bev_position(view, {-1.75, 3.5, 0}, x0, y0);
+  bev_position(view, {1.75, -3.5, 0}, x1, y1);
+  expect(std::abs(outline.x0 - std::floor(x0 + 0.5)) <= 1 && std::abs(outline.x1 - std::floor(x1 + 0.5)) <= 1 &&
+             std::abs(outline.y0 - std::floor(y0 + 0.5)) <= 1 && std::abs(outline.y1 - std::floor(y1 + 0.5)) <= 1,
+         "footprint of bev_rear within a pixel of the double-precision box (" + std::to_string(outline.x0) + " " +
+             std::to_string(outline.x1) + " " + std::to_string(outline.y0) + " " + std::to_string(outline.y1) + ")");
+  if (match::program_writes_footprint()) {
+    expect(match::frame_footprint(regs, frame_setup(regs)) == outline, "LC_FOOTPRINT equals the outline box");
+
+    // the program's box against the model's on views whose outline lies outside the bird's-eye view
+    for (const char* name : {"overview", "due_pair", "lane_late", "one_lane"}) {
+      RegisterFile other = read_case(std::string("tests/cases/") + name + ".txt")[0].first;
+      expect(match::frame_footprint(other, frame_setup(other)) == match::outline_footprint(other),
+             std::string("LC_FOOTPRINT equals the outline box on ") + name);
+    }
+  } else {
+    std::printf("note: frame_setup writes no LC_FOOTPRINT, the model takes the box from the outline\n");
+  }
+
+  // an outline far to the left of the view gives an empty box, not a wrapped one
+  RegisterFile left = regs;
+  for (int i = 0; i < 8; i++) left.reg[reg::kOutlineVertex + 2 * i] = static_cast<uint16_t>(-120 * 256);
+  match::Footprint gone = match::outline_footprint(left);
+  expect(gone.x0 > gone.x1 && !gone.contains(0, 0),
+         "outline left of the view, empty box (" + std::to_string(gone.x0) + " " + std::to_string(gone.x1) + ")");
+  regs.reg[reg::kOutlineCount] = 0;
+  match::Footprint empty = match::outline_footprint(regs);
+  expect(empty.x0 == 4095 && empty.x1 == 0 && !empty.contains(0, 0), "no outline, empty box");
+}
+
 }  // namespace
 
 int main() {
@@ -388,6 +684,11 @@ int main() {
   test_render_lane();
   test_shade_weights();
   test_tile_store();
+  test_gain_arithmetic();
+  test_shade_gains();
+  test_measurement();
+  test_update_rule();
+  test_footprint();
   std::printf("%d checks, %d failed\n", checks, failures);
   return failures ? 1 : 0;
 }

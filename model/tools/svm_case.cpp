@@ -17,7 +17,7 @@ namespace {
 void usage() {
   std::fprintf(stderr,
                "usage: svm_case [--out DIR] [--size CAM_W CAM_H LANE_W V_ACTIVE] [--min-psnr DB]\n"
-               "                [--min-folded N] [--no-images] CASE.txt...\n");
+               "                [--min-folded N] [--gains G0 G1 G2 G3] [--no-images] CASE.txt...\n");
   std::exit(2);
 }
 
@@ -92,6 +92,7 @@ int main(int argc, char** argv) {
   double min_psnr = 45.0;
   long min_folded = 0;
   bool images = true;
+  Gains gains = kUnitGains;
   std::vector<std::string> cases;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -103,7 +104,12 @@ int main(int argc, char** argv) {
       size.v_active = std::atoi(argv[++i]);
     } else if (arg == "--min-psnr" && i + 1 < argc) min_psnr = std::atof(argv[++i]);
     else if (arg == "--min-folded" && i + 1 < argc) min_folded = std::atol(argv[++i]);
-    else if (arg == "--no-images") images = false;
+    else if (arg == "--gains" && i + 4 < argc) {
+      for (int c = 0; c < 4; c++) {
+        gains[c] = std::atoi(argv[++i]);
+        if (gains[c] < 0 || gains[c] > 1023) usage();
+      }
+    } else if (arg == "--no-images") images = false;
     else if (!arg.empty() && arg[0] == '-') usage();
     else cases.push_back(arg);
   }
@@ -124,8 +130,8 @@ int main(int argc, char** argv) {
       const SceneFrame& frame = scene.frames[f];
       auto cams = frame.camera_pointers();
       FrameConstants constants = frame_setup(frame.regs);
-      Image exact = render_frame(frame.regs, constants, cams, frame.cam_valid);
-      Image reference = render_reference(frame.regs, cams, frame.cam_valid);
+      Image exact = render_frame(frame.regs, constants, cams, frame.cam_valid, gains);
+      Image reference = render_reference(frame.regs, cams, frame.cam_valid, gains);
       Psnr quality = psnr(exact, reference);
       std::vector<uint8_t> mask = overlay_mask(frame.regs, constants, exact.width, exact.height);
       Psnr picture = psnr(exact, reference, &mask);

@@ -7,7 +7,8 @@
 // synchronizers. Nets that synthesis removed outright (lane busy and stall,
 // miss slots, swap, the tile cache's fill port) read as idle, which only the
 // reset, underflow, old-fill and full-size tests depend on, so the run stops
-// unless it selects the smoke set of tests.
+// unless it selects the smoke set of tests. The gains in use are rebuilt from
+// the matching status messages.
 
 // one cdc_handshake as the message check sees it
 module handshake_probe #(
@@ -88,14 +89,15 @@ module gate_probes
              1'b0, 1'b0, 1'b1, `NETLIST(event_to_pingpong, dst_data))
   `HANDSHAKE(event_to_regbank, 8, reg_por_n, reg_por_n,
              1'b1, `NETLIST(event_to_regbank, dst_valid), 1'b1, `NETLIST(event_to_regbank, dst_data))
-  `HANDSHAKE(go_to_frame_setup, 8, `NETLIST(go_to_frame_setup, dst_por_n), `NETLIST(go_to_frame_setup, dst_rst_n),
+  `HANDSHAKE(go_to_frame_setup, 10, `NETLIST(go_to_frame_setup, dst_por_n), `NETLIST(go_to_frame_setup, dst_rst_n),
              1'b1, `NETLIST(go_to_frame_setup, dst_valid), 1'b1, `NETLIST(go_to_frame_setup, dst_data))
   `HANDSHAKE(swap_done_to_frame_setup, 12, `NETLIST(swap_done_to_frame_setup, dst_por_n),
              `NETLIST(swap_done_to_frame_setup, dst_rst_n),
              1'b1, `NETLIST(swap_done_to_frame_setup, dst_valid), 1'b1, `NETLIST(swap_done_to_frame_setup, dst_data))
   `HANDSHAKE(status_to_regbank, 36, reg_por_n, reg_rst_n,
              1'b1, `NETLIST(status_to_regbank, dst_valid), 1'b1, `NETLIST(status_to_regbank, dst_data))
-  `HANDSHAKE(underflow_to_regbank, 16, reg_por_n, reg_rst_n, 1'b0, 1'b0, 1'b0, '0)
+  `HANDSHAKE(underflow_to_regbank, 19, reg_por_n, reg_rst_n, 1'b0, 1'b0, 1'b0, '0)
+  `HANDSHAKE(match_status_to_regbank, 21, reg_por_n, reg_rst_n, 1'b0, 1'b0, 1'b0, '0)
   `HANDSHAKE(overlay_to_video, $bits(overlay_t), `NETLIST(overlay_to_video, dst_por_n),
              `NETLIST(overlay_to_video, dst_rst_n), 1'b0, 1'b0, 1'b0, '0)
 
@@ -205,6 +207,17 @@ module gate_probes
 
   logic [3:0] done_send;
   assign done_send = done_accept;
+
+  // gains in use, which the netlist does not name
+  logic [3:0][9:0] match_gains;
+
+  match_gains_standin match_gains_rebuilt (
+    .clk     (tb_top.dut.warp_clk),
+    .rst_n   (tb_top.dut.warp_rst_n),
+    .accept  (`NETLIST(match_status_to_regbank, accept)),
+    .message (`NETLIST(match_status_to_regbank, src_data)),
+    .gains   (match_gains)
+  );
 
   // removed by synthesis
   logic       swap;

@@ -115,7 +115,9 @@ module probe_check;
   assign reg_ports_equal[1] = tb_top.dut.status_to_regbank.dst_por_n == tb_top.dut.reg_por_n &&
                               tb_top.dut.status_to_regbank.dst_rst_n == tb_top.dut.reg_rst_n;
   assign reg_ports_equal[2] = tb_top.dut.underflow_to_regbank.dst_por_n == tb_top.dut.reg_por_n &&
-                              tb_top.dut.underflow_to_regbank.dst_rst_n == tb_top.dut.reg_rst_n;
+                              tb_top.dut.underflow_to_regbank.dst_rst_n == tb_top.dut.reg_rst_n &&
+                              tb_top.dut.match_status_to_regbank.dst_por_n == tb_top.dut.reg_por_n &&
+                              tb_top.dut.match_status_to_regbank.dst_rst_n == tb_top.dut.reg_rst_n;
 
   for (genvar c = 0; c < 4; c++) begin : overflows
     assign overflow_hold_one[c] = tb_top.dut.cam[c].overflow_to_regbank.dst_por_n == tb_top.dut.reg_por_n &&
@@ -136,8 +138,29 @@ module probe_check;
     else if (reg_por_seen)     reg_armed = 1'b1;
   end
 
-  final $display("probe_check: %0d pix_clk cycles, %0d handshakes, %0d reset synchronizers, %0d mismatches", checked,
-                 probe_check_pkg::handshakes, probe_check_pkg::resets, probe_check_pkg::mismatches);
+  // gains rebuilt from the status messages, against the gain registers at every lane start
+  logic [3:0][9:0] match_gains;
+  int              lane_starts = 0;
+
+  match_gains_standin match_gains_rebuilt (
+    .clk     (tb_top.dut.warp_clk),
+    .rst_n   (tb_top.dut.warp_rst_n),
+    .accept  (tb_top.dut.match_status_to_regbank.accept),
+    .message (tb_top.dut.match_status_to_regbank.src_data),
+    .gains   (match_gains)
+  );
+
+  always @(negedge tb_top.dut.warp_clk)
+    if (tb_top.dut.lane_start) begin
+      lane_starts++;
+      if (match_gains != tb_top.dut.gains)
+        probe_check_pkg::mismatch($sformatf("gains at a lane start are %h, their stand-in %h", tb_top.dut.gains,
+                                            match_gains));
+    end
+
+  final $display("probe_check: %0d pix_clk cycles, %0d handshakes, %0d reset synchronizers, %0d lane starts, %0d mismatches",
+                 checked, probe_check_pkg::handshakes, probe_check_pkg::resets, lane_starts,
+                 probe_check_pkg::mismatches);
 
 endmodule
 

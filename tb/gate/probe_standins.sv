@@ -38,3 +38,23 @@ module reset_standin (
     else        rst_n <= 1'b1;
 
 endmodule
+
+// Gains in use of match_update, from the gain messages that it sends after
+// every update, and one after a warp_clk reset. The messages leave before
+// the lane start, so the copy equals the gain registers whenever a lane
+// starts (probe_check compares them there).
+module match_gains_standin (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            accept,
+  input  logic [20:0]     message,
+  output logic [3:0][9:0] gains
+);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      gains <= {4{10'd512}};
+    else if (accept && message[20:18] == 3'b001)
+      gains[message[17:16]] <= message[9:0];
+
+endmodule

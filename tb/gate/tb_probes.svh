@@ -47,3 +47,18 @@
 `define TB_OLD_FILL(k)       1'b0
 `define TB_FILL_DROPPING(k)  1'b0
 `define TB_FILL_SLOT_BUSY(k) 1'b0
+
+// Brightness matching. The gains in use come from the status messages
+// (gate_probes), and the pair table and the update's state have no nets, so
+// only the gains are checked against the model.
+`define TB_MATCH_GAINS    probes.match_gains
+`define TB_LANE_TAG       dut.lane_frame_tag
+`define TB_LANE_CAM_VALID dut.lane_cam_valid
+`define TB_GO_VALID       dut.go_valid
+`define TB_GO_FRAME       dut.go_frame_warp
+`define TB_GO_MODE        dut.go_mode_warp
+`define TB_PAIR_TABLE     1'b0
+`define TB_PAIR_SUM_LO(p) 0
+`define TB_PAIR_SUM_HI(p) 0
+`define TB_PAIR_COUNT(p)  0
+`define TB_MATCH_UPDATING 1'b0

@@ -12,6 +12,7 @@
 #include <vector>
 
 #include "svm_geometry.hpp"
+#include "svm_match.hpp"
 #include "svm_model.hpp"
 #include "svm_scene.hpp"
 
@@ -24,8 +25,9 @@ struct Render {
 
 struct CamFrame {
   int id = 0;
-  double start = 0, end = -1, first_pixel = -1;
+  double start = 0, end = -1, first_pixel = -1, exposure = 1;
   bool complete = false;
+  int rig = 0;
 };
 
 enum DisruptionKind { kCamReset, kCamStop, kSramReset, kWarpReset, kPixReset, kRegReset };
@@ -41,6 +43,38 @@ struct Display {
   int result = -1, matched = -1, fill_strips = 0, mode = 0, must = 0, either = 0, snapshot = 0;
   int late_strips = 0, unsure_strips = 0;
   int ids[4] = {-1, -1, -1, -1};
+  int event_frame = -1, start = -1, go = -1, match = -1;
+  bool whole = false;  // in the reset mode, equal to one render in every pixel
+  svm::Gains gains = svm::kUnitGains;
+};
+
+// gains and valid cameras that the lanes took at a lane start
+struct LaneStart {
+  double time = 0;
+  int tag = 0;
+  unsigned valid = 0;
+  svm::Gains gains = svm::kUnitGains;
+};
+
+// a go at the update unit, with the pair table as the update reads it
+struct Go {
+  double time = 0;
+  int frame = 0, mode = 0;
+  bool table_seen = false;
+  svm::match::PairTable table;
+};
+
+// the model's update of one go, for the status reads
+struct ModelUpdate {
+  int go = -1;
+  unsigned valid = 0;
+  svm::match::Update result;
+};
+
+// a register write as the SPI master made it, for the mode and setup in use at a frame event
+struct TimedWrite {
+  double start = 0, end = 0;
+  int address = 0, value = 0;
 };
 
 // strip message as it reaches the display side
@@ -71,11 +105,21 @@ struct Harness {
   std::map<int, std::vector<uint8_t>> outline_masks;
   double line_time = 0, lead_time = 0, frame_time = 0, active_time = 0, run_time = 0, pixel_time = 0;
   std::vector<std::pair<svm::RegisterFile, unsigned>> views;
-  svm::RegisterFile rig;       // camera content is rendered from these registers
+  std::vector<svm::World> worlds;  // what the cameras see beyond the registers, by view; exposures come from the testbench
   svm::RegisterFile written;   // setup and shadow page as the port should hold them
   std::vector<svm::RegisterFile> snapshots;
-  std::map<std::pair<int, int>, std::shared_ptr<svm::CameraWords>> camera_frames;
-  std::map<std::tuple<int, int, int, int, int, unsigned>, std::shared_ptr<Render>> renders;
+  std::map<std::tuple<int, int, int>, std::shared_ptr<svm::CameraPlanes>> camera_traces;
+  std::map<std::tuple<int, int, int, double>, std::shared_ptr<svm::CameraWords>> camera_frames;
+  int rig_view = 0;
+  std::map<std::tuple<int, int, int, int, int, unsigned, int64_t>, std::shared_ptr<Render>> renders;
+  std::array<double, 4> exposure{1, 1, 1, 1};
+  std::vector<LaneStart> lane_starts;
+  std::vector<Go> gos;
+  std::vector<ModelUpdate> model_updates;
+  std::vector<TimedWrite> match_writes;
+  std::vector<Disruption> open_disruptions;
+  bool table_probe = true;
+  int match_checked = 0, match_forwarded = 0, match_failed = 0;
   svm::CameraWords blank = svm::CameraWords(svm::kCamWordsMax, 0);
   svm::Image captured;
   std::string out_dir = ".";
@@ -87,27 +131,41 @@ Harness& harness() {
 }
 
 // Camera content moves a little from frame to frame, so a frame shown from stale
-// bank contents never matches the expected one.
+// bank contents never matches the expected one. Each camera frame keeps the
+// rig and the exposure of its camera when it started. The exposure scales Y alone.
 constexpr int kContentVariants = 8;
 
 const svm::CameraWords& camera_frame(int cam, int id) {
   Harness& h = harness();
   if (id < 0) return h.blank;
   int variant = id % kContentVariants;
-  auto key = std::make_pair(cam, variant);
+  const auto& frames = h.cam_frames.at(static_cast<size_t>(cam));
+  bool known = id < static_cast<int>(frames.size());
+  double exposure = known ? frames[static_cast<size_t>(id)].exposure : 1.0;
+  int rig = known ? frames[static_cast<size_t>(id)].rig : 0;
+  auto key = std::make_tuple(cam, variant, rig, exposure);
   auto it = h.camera_frames.find(key);
   if (it != h.camera_frames.end()) return *it->second;
-  svm::RegisterFile regs = h.rig;
-  uint16_t& yaw = regs.reg[svm::reg::cam(cam, svm::reg::kYaw)];
-  yaw = static_cast<uint16_t>(yaw + 91 * variant);
-  auto words = std::make_shared<svm::CameraWords>(svm::render_camera(regs, cam));
+
+  auto trace_key = std::make_tuple(cam, variant, rig);
+  auto traced = h.camera_traces.find(trace_key);
+  if (traced == h.camera_traces.end()) {
+    svm::RegisterFile regs = h.views.at(static_cast<size_t>(rig)).first;
+    uint16_t& yaw = regs.reg[svm::reg::cam(cam, svm::reg::kYaw)];
+    yaw = static_cast<uint16_t>(yaw + 91 * variant);
+    auto planes =
+        std::make_shared<svm::CameraPlanes>(svm::trace_camera(regs, cam, h.worlds.at(static_cast<size_t>(rig))));
+    traced = h.camera_traces.emplace(trace_key, planes).first;
+  }
+  auto words = std::make_shared<svm::CameraWords>(svm::expose_camera(*traced->second, exposure));
   h.camera_frames[key] = words;
   return *words;
 }
 
-std::shared_ptr<Render> render(int snapshot, const int ids[4], unsigned cam_valid) {
+std::shared_ptr<Render> render(int snapshot, const int ids[4], unsigned cam_valid,
+                               const svm::Gains& gains = svm::kUnitGains) {
   Harness& h = harness();
-  auto key = std::make_tuple(snapshot, ids[0], ids[1], ids[2], ids[3], cam_valid);
+  auto key = std::make_tuple(snapshot, ids[0], ids[1], ids[2], ids[3], cam_valid, svm::match::pack_gains(gains));
   auto it = h.renders.find(key);
   if (it != h.renders.end()) return it->second;
   const svm::RegisterFile& regs = h.snapshots.at(snapshot);
@@ -115,7 +173,7 @@ std::shared_ptr<Render> render(int snapshot, const int ids[4], unsigned cam_vali
   for (int c = 0; c < 4; c++) cams[c] = &camera_frame(c, ids[c]);
   svm::FrameConstants constants = svm::frame_setup(regs);
   auto result = std::make_shared<Render>();
-  result->image = svm::render_frame(regs, constants, cams, cam_valid);
+  result->image = svm::render_frame(regs, constants, cams, cam_valid, gains);
   result->fill = constants.fill_rgb;
   h.renders[key] = result;
   return result;
@@ -164,12 +222,16 @@ int tb_load_views(const char* path, const char* out_dir, int cam_width, int cam_
     svm::SceneSize size;
     size.cam_width = cam_width;
     size.cam_height = cam_height;
-    h.views = svm::read_case(path, size);
+    h.views.clear();
+    h.worlds.clear();
+    for (const svm::CaseFrame& frame : svm::read_case_frames(path, size)) {
+      h.views.emplace_back(frame.regs, frame.cam_valid);
+      h.worlds.push_back(frame.world);
+    }
   } catch (const std::exception& e) {
     std::fprintf(stderr, "tb_harness: %s\n", e.what());
     return -1;
   }
-  h.rig = h.views.at(0).first;
   h.written = svm::default_registers();
   return static_cast<int>(h.views.size());
 }
@@ -230,7 +292,8 @@ namespace {
 // mode 1: every pixel equals one of the renders or the fill colour. Returns 1 on
 // a match, with the render's mask, the fill strips and the differing pixels.
 int frame_check(int number, int snapshot, const int ids[4], int must_valid, int either, int mode,
-                const std::vector<StripExpectation>& expected, int* matched, int* fill_strips, int* mismatches) {
+                const svm::Gains& gains, const std::vector<StripExpectation>& expected, int* matched,
+                int* fill_strips, int* mismatches, bool* whole) {
   Harness& h = harness();
   const svm::Image& got = h.captured;
   std::vector<unsigned> masks;
@@ -238,11 +301,12 @@ int frame_check(int number, int snapshot, const int ids[4], int must_valid, int 
     if ((sub & ~static_cast<unsigned>(either)) == 0) masks.push_back(static_cast<unsigned>(must_valid) | sub);
 
   std::vector<std::shared_ptr<Render>> candidates;
-  for (unsigned mask : masks) candidates.push_back(render(snapshot, ids, mask));
+  for (unsigned mask : masks) candidates.push_back(render(snapshot, ids, mask, gains));
   const svm::Image& first = candidates[0]->image;
   *matched = -1;
   *fill_strips = 0;
   *mismatches = got.width * got.height;
+  *whole = false;
   if (got.width != first.width || got.height != first.height) {
     std::fprintf(stderr, "frame %d: captured %dx%d, expected %dx%d\n", number, got.width, got.height,
                  first.width, first.height);
@@ -288,15 +352,28 @@ int frame_check(int number, int snapshot, const int ids[4], int must_valid, int 
     }
   } else {
     int differing = 0;
+    std::vector<bool> equal(candidates.size(), true);
     for (int y = 0; y < first.height; y++) {
       for (int x = 0; x < first.width; x++) {
         uint32_t value = pixel(got, x, y);
         bool ok = value == fill;
-        for (auto& c : candidates) ok = ok || value == pixel(c->image, x, y);
+        for (size_t i = 0; i < candidates.size(); i++) {
+          bool same = value == pixel(candidates[i]->image, x, y);
+          ok = ok || same;
+          equal[i] = equal[i] && same;
+        }
         differing += !ok;
       }
     }
     *mismatches = differing;
+
+    // a frame that equals one render whole, which the matching check can use
+    for (size_t i = 0; i < candidates.size(); i++) {
+      if (!equal[i]) continue;
+      best = i;
+      *whole = true;
+      break;
+    }
   }
 
   if (*mismatches == 0) {
@@ -320,6 +397,172 @@ int frame_check(int number, int snapshot, const int ids[4], int must_valid, int 
     }
   }
   return 0;
+}
+
+std::string gains_text(const svm::Gains& g) {
+  char text[48];
+  std::snprintf(text, sizeof text, "%d %d %d %d", g[0], g[1], g[2], g[3]);
+  return text;
+}
+
+// The lane start of a display frame carries the tag of its frame event and
+// comes after that event, at the latest during the frame (EVENT_LEAD 1). Its
+// gains are the ones the frame was rendered with. Without one, the frame is
+// compared with the gains of the last lane start before its first pixel.
+void find_lane_start(Display& d) {
+  Harness& h = harness();
+  d.start = -1;
+  for (size_t i = 0; i < h.lane_starts.size(); i++) {
+    const LaneStart& s = h.lane_starts[i];
+    if (s.time <= d.event || s.time > d.first_pixel + h.active_time) continue;
+    if (d.event_frame >= 0 && s.tag != (d.event_frame & 15)) continue;
+    d.start = static_cast<int>(i);
+    break;
+  }
+  if (d.start >= 0) {
+    d.gains = h.lane_starts[static_cast<size_t>(d.start)].gains;
+    return;
+  }
+  d.gains = svm::kUnitGains;
+  for (const LaneStart& s : h.lane_starts)
+    if (s.time < d.first_pixel) d.gains = s.gains;
+}
+
+// value of a register as written before a time
+int register_at(int address, int reset_value, double time) {
+  int value = reset_value;
+  for (const TimedWrite& w : harness().match_writes)
+    if (w.address == address && w.end < time) value = w.value;
+  return value;
+}
+
+// whether a write of a register was on the port during an interval
+bool written_during(int address, double from, double to) {
+  for (const TimedWrite& w : harness().match_writes)
+    if (w.address == address && w.end >= from && w.start <= to) return true;
+  return false;
+}
+
+svm::match::Setup setup_at(double time) {
+  Harness& h = harness();
+  svm::RegisterFile regs = svm::default_registers();
+  for (const TimedWrite& w : h.match_writes)
+    if (w.address != svm::match::kControlAddress && w.end < time) regs.reg[static_cast<size_t>(w.address)] =
+                                                                       static_cast<uint16_t>(w.value);
+  return svm::match::setup_from_registers(regs);
+}
+
+// A reg_clk reset alone leaves the rendering, the go and the update as they
+// are (the page copy and go run on the power-up reset), so it does not count.
+bool overlaps_any(const std::vector<Disruption>& list, double from, double to) {
+  for (const Disruption& x : list)
+    if (x.kind != kRegReset && x.start < to && x.end > from) return true;
+  return false;
+}
+
+// Whether display frame n - 1 was rendered cleanly enough for its table and
+// update to be predicted: exact with every strip shown, the render it equals
+// made with the lanes' valid bits, no reset or camera disruption from its
+// frame event to the next lane start, and one frame event between. A camera
+// that may or may not be valid is decided by the lanes' bits, because the
+// picture then equals the render with them.
+std::string unclean_reason(int n) {
+  Harness& h = harness();
+  if (n < 1) return "no frame before";
+  const Display& d = h.displays[static_cast<size_t>(n)];
+  const Display& p = h.displays[static_cast<size_t>(n) - 1];
+  if (d.start < 0) return "no lane start";
+  const LaneStart& start = h.lane_starts[static_cast<size_t>(d.start)];
+  int go = -1;
+  for (size_t i = 0; i < h.gos.size(); i++)
+    if (h.gos[i].time < start.time) go = static_cast<int>(i);
+  if (go < 0 || h.gos[static_cast<size_t>(go)].time < d.event) return "no go of its frame event";
+  if (p.start < 0) return "no lane start of the frame before";
+  const LaneStart& before = h.lane_starts[static_cast<size_t>(p.start)];
+  if (d.start != p.start + 1) return "another lane start between";
+  if (go < 1 || h.gos[static_cast<size_t>(go) - 1].time > before.time) return "another go between";
+  if (p.broken || p.result != 1 || (p.mode != 0 && !p.whole)) return "frame before not exact";
+  if (p.fill_strips != 0 || p.late_strips != 0 || p.unsure_strips != 0) return "frame before with late strips";
+  if (p.matched != static_cast<int>(before.valid)) return "frame before shows other cameras than the lanes had";
+  double from = p.event - 3 * h.line_time, to = start.time;
+  if (overlaps_any(h.disruptions, from, to) || overlaps_any(h.open_disruptions, from, to)) return "disruption";
+  return "";
+}
+
+// Checks the gains of display frame n against the model's update of the frame
+// before, and the RTL's pair table against the model's measurement of that
+// frame. Returns 1 on a match, 0 on a difference, and 2 where the frame before
+// was not rendered cleanly, so that the RTL's gains are taken forward.
+int match_check(int n) {
+  Harness& h = harness();
+  Display& d = h.displays[static_cast<size_t>(n)];
+  std::string reason = unclean_reason(n);
+  if (!reason.empty()) {
+    h.match_forwarded++;
+    std::printf("frame %d: gains %s taken from the RTL (%s)\n", n, gains_text(d.gains).c_str(), reason.c_str());
+    return 2;
+  }
+  const Display& p = h.displays[static_cast<size_t>(n) - 1];
+  const LaneStart& start = h.lane_starts[static_cast<size_t>(d.start)];
+  const LaneStart& before = h.lane_starts[static_cast<size_t>(p.start)];
+  int go = -1;
+  for (size_t i = 0; i < h.gos.size(); i++)
+    if (h.gos[i].time < start.time) go = static_cast<int>(i);
+  d.go = go;
+  const Go& g = h.gos[static_cast<size_t>(go)];
+
+  // measurement of frame n - 1
+  const svm::RegisterFile& regs = h.snapshots.at(static_cast<size_t>(p.snapshot));
+  svm::FrameConstants constants = svm::frame_setup(regs);
+  std::array<const svm::CameraWords*, 4> cams;
+  for (int c = 0; c < 4; c++) cams[c] = &camera_frame(c, p.ids[c]);
+  svm::match::Setup measured_with = setup_at(before.time), updated_with = setup_at(g.time);
+  svm::match::Footprint box = svm::match::frame_footprint(regs, constants);
+  svm::match::PairTable table =
+      svm::match::measure_frame(constants, cams, before.valid, before.gains, measured_with, box);
+
+  bool ok = true;
+  if (h.table_probe && !g.table_seen) {
+    std::fprintf(stderr, "frame %d: no pair table seen at the go\n", n);
+    ok = false;
+  }
+  if (h.table_probe && g.table_seen && !(g.table == table)) {
+    ok = false;
+    for (int q = 0; q < svm::match::kPairs; q++) {
+      const auto &a = g.table.pair[static_cast<size_t>(q)], &b = table.pair[static_cast<size_t>(q)];
+      std::fprintf(stderr, "frame %d: pair %d sums %llu %llu count %llu, model %llu %llu %llu\n", n - 1, q,
+                   static_cast<unsigned long long>(a.s_lo), static_cast<unsigned long long>(a.s_hi),
+                   static_cast<unsigned long long>(a.n), static_cast<unsigned long long>(b.s_lo),
+                   static_cast<unsigned long long>(b.s_hi), static_cast<unsigned long long>(b.n));
+    }
+  }
+
+  // mode carried by the go, either value where a write met the frame event
+  const int control = svm::match::kControlAddress;
+  int mode = register_at(control, 0, d.event - 1000.0) & 3, later = register_at(control, 0, g.time) & 3;
+  bool unsure = written_during(control, d.event - 1000.0, g.time);
+  if (g.mode != mode && !(unsure && g.mode == later)) {
+    std::fprintf(stderr, "frame %d: go carries mode %d, MATCH_CONTROL was %d\n", n, g.mode, mode);
+    ok = false;
+  }
+  if (unsure) mode = g.mode;
+
+  svm::Gains manual = svm::match::manual_gains(h.snapshots.at(static_cast<size_t>(d.snapshot)));
+  svm::match::Update update = svm::match::update(table, before.valid, before.gains, mode, updated_with, manual);
+  h.model_updates.push_back(ModelUpdate{go, before.valid, update});
+  if (update.gains != d.gains) {
+    std::fprintf(stderr, "frame %d: gains %s, the model's update gives %s (frame before %s, valid %x, mode %d, step %d, minimum count %d, table",
+                 n, gains_text(d.gains).c_str(), gains_text(update.gains).c_str(), gains_text(before.gains).c_str(),
+                 before.valid, mode, updated_with.step, updated_with.min_count);
+    for (const auto& e : table.pair)
+      std::fprintf(stderr, " %llu/%llu/%llu", static_cast<unsigned long long>(e.s_lo),
+                   static_cast<unsigned long long>(e.s_hi), static_cast<unsigned long long>(e.n));
+    std::fprintf(stderr, ")\n");
+    ok = false;
+  }
+  if (ok) h.match_checked++;
+  else h.match_failed++;
+  return ok ? 1 : 0;
 }
 
 // Which lane strips of display frame n must show fill, from the done messages
@@ -458,9 +701,10 @@ int tb_strip_counts(int n, int field) {
 }
 
 void tb_cam_start(int cam, int id, double time) {
-  auto& frames = harness().cam_frames.at(static_cast<size_t>(cam));
+  Harness& h = harness();
+  auto& frames = h.cam_frames.at(static_cast<size_t>(cam));
   if (static_cast<int>(frames.size()) <= id) frames.resize(static_cast<size_t>(id) + 1);
-  frames[static_cast<size_t>(id)] = CamFrame{id, time, -1, -1, false};
+  frames[static_cast<size_t>(id)] = CamFrame{id, time, -1, -1, h.exposure.at(static_cast<size_t>(cam)), false, h.rig_view};
 }
 
 void tb_cam_end(int cam, int id, double time, int complete) {
@@ -473,7 +717,106 @@ void tb_cam_end(int cam, int id, double time, int complete) {
 void tb_cam_trigger(int cam, double time) { harness().triggers.at(static_cast<size_t>(cam)).push_back(time); }
 
 void tb_disruption(int kind, int cam, double start, double end) {
-  harness().disruptions.push_back(Disruption{kind, cam, start, end});
+  Harness& h = harness();
+  h.disruptions.push_back(Disruption{kind, cam, start, end});
+  auto& open = h.open_disruptions;
+  open.erase(std::remove_if(open.begin(), open.end(), [&](const Disruption& x) { return x.kind == kind && x.cam == cam; }),
+             open.end());
+}
+
+// a disruption still in progress, for the matching check only
+void tb_disruption_open(int kind, int cam, double start) {
+  harness().open_disruptions.push_back(Disruption{kind, cam, start, 1e30});
+}
+
+// exposure of the camera frames that start from now on
+void tb_set_exposure(int cam, double exposure) { harness().exposure.at(static_cast<size_t>(cam)) = exposure; }
+
+// the view whose camera registers place the cameras of the frames that start from now on
+void tb_set_rig(int view) { harness().rig_view = view; }
+
+void tb_lane_start(double time, int tag, int valid, int g0, int g1, int g2, int g3) {
+  harness().lane_starts.push_back(LaneStart{time, tag, static_cast<unsigned>(valid), svm::Gains{g0, g1, g2, g3}});
+}
+
+void tb_go(double time, int frame, int mode) {
+  Go g;
+  g.time = time;
+  g.frame = frame;
+  g.mode = mode;
+  harness().gos.push_back(g);
+}
+
+// pair entry of the table as the update after the last go reads it
+void tb_go_table(int pair, int sum_low, int sum_high, int count) {
+  Harness& h = harness();
+  if (h.gos.empty() || pair < 0 || pair >= svm::match::kPairs) return;
+  Go& g = h.gos.back();
+  g.table.pair[static_cast<size_t>(pair)] = svm::match::PairSums{static_cast<uint64_t>(static_cast<uint32_t>(sum_low)),
+                                                                  static_cast<uint64_t>(static_cast<uint32_t>(sum_high)),
+                                                                  static_cast<uint64_t>(static_cast<uint32_t>(count))};
+  if (pair == svm::match::kPairs - 1) g.table_seen = true;
+}
+
+// without a table probe (gate level) only the gains are checked
+void tb_match_table_probe(int present) { harness().table_probe = present != 0; }
+
+// MATCH_CONTROL and the matching setup registers as they were written
+void tb_match_write(int address, int value, double start, double end) {
+  harness().match_writes.push_back(TimedWrite{start, end, address, value});
+}
+
+// per display frame: 0 the gain check (1 match, 0 differ, 2 taken from the
+// RTL, -1 none), 1 to 4 the gains it was rendered with, 5 the lanes' valid
+// cameras, 6 the mode of the go before it, -2 out of range
+int tb_match_result(int n, int field) {
+  Harness& h = harness();
+  if (n < 0 || n >= static_cast<int>(h.displays.size())) return -2;
+  const Display& d = h.displays[static_cast<size_t>(n)];
+  if (field == 0) return d.match;
+  if (field >= 1 && field <= 4) return d.gains[static_cast<size_t>(field - 1)];
+  if (field == 5) return d.start < 0 ? -1 : static_cast<int>(h.lane_starts[static_cast<size_t>(d.start)].valid);
+  if (field == 6) return d.go < 0 ? -1 : h.gos[static_cast<size_t>(d.go)].mode;
+  return -2;
+}
+
+// a status register (0x040 to 0x05F) as the model's update of display frame
+// n's go leaves it, without the update count of MATCH_STATUS; -1 without one
+int tb_model_status(int n, int address) {
+  Harness& h = harness();
+  if (n < 0 || n >= static_cast<int>(h.displays.size())) return -1;
+  int go = h.displays[static_cast<size_t>(n)].go;
+  for (const ModelUpdate& u : h.model_updates) {
+    if (u.go != go || go < 0) continue;
+    int offset = address - 0x040;
+    if (offset == 0) return svm::match::status_word(u.result, u.valid, 0);
+    if (offset >= 4 && offset < 8) return u.result.gains[static_cast<size_t>(offset - 4)];
+    if (offset >= 8 && offset < 14) return u.result.count[static_cast<size_t>(offset - 8)];
+    if (offset >= 16 && offset < 22) return u.result.diff[static_cast<size_t>(offset - 16)] & 0xFFFF;
+    return -1;
+  }
+  return -1;
+}
+
+// matching pixels in the pair table of the go before display frame n's lane start, -1 without one
+int tb_go_count(int n) {
+  Harness& h = harness();
+  if (n < 0 || n >= static_cast<int>(h.displays.size())) return -1;
+  const Display& d = h.displays[static_cast<size_t>(n)];
+  if (d.start < 0) return -1;
+  int go = -1;
+  for (size_t i = 0; i < h.gos.size(); i++)
+    if (h.gos[i].time < h.lane_starts[static_cast<size_t>(d.start)].time) go = static_cast<int>(i);
+  if (go < 0 || !h.gos[static_cast<size_t>(go)].table_seen) return -1;
+  uint64_t total = 0;
+  for (const auto& e : h.gos[static_cast<size_t>(go)].table.pair) total += e.n;
+  return static_cast<int>(total);
+}
+
+// frames whose gains were checked, taken from the RTL, and failed
+int tb_match_counts(int field) {
+  Harness& h = harness();
+  return field == 0 ? h.match_checked : field == 1 ? h.match_forwarded : h.match_failed;
 }
 
 void tb_flip(double time, int snapshot) { harness().flips.emplace_back(time, snapshot); }
@@ -577,9 +920,11 @@ int tb_display_frame(int n, double first_pixel, int broken) {
     double t = h.events[i].first;
     if (t < first_pixel && std::fabs(first_pixel - h.lead_time - t) < h.line_time) {
       d.event = t;
+      d.event_frame = h.events[i].second;
       d.previous_event = i > 0 ? h.events[i - 1].first : -1;
     }
   }
+  find_lane_start(d);
   if (d.broken) {
     d.result = 2;
     return 2;
@@ -662,12 +1007,15 @@ int tb_display_frame(int n, double first_pixel, int broken) {
   int strips = static_cast<int>(std::lround(h.active_time / h.line_time)) / 8;
   std::vector<StripExpectation> expected = strip_expectation(d, strips, &d.late_strips, &d.unsure_strips);
   int matched = -1, fill = 0, mismatches = 0;
-  d.result = frame_check(n, d.snapshot, ids, d.must, d.either, d.mode, expected, &matched, &fill, &mismatches);
+  d.result = frame_check(n, d.snapshot, ids, d.must, d.either, d.mode, d.gains, expected, &matched, &fill,
+                         &mismatches, &d.whole);
   d.matched = matched;
   d.fill_strips = fill;
   if (!d.result)
-    std::fprintf(stderr, "frame %d: %d pixels differ (page %d, must %x, either %x, mode %d, %d late and %d unsure strips)\n",
-                 n, mismatches, d.snapshot, d.must, d.either, d.mode, d.late_strips, d.unsure_strips);
+    std::fprintf(stderr, "frame %d: %d pixels differ (page %d, must %x, either %x, mode %d, %d late and %d unsure strips, gains %s)\n",
+                 n, mismatches, d.snapshot, d.must, d.either, d.mode, d.late_strips, d.unsure_strips,
+                 gains_text(d.gains).c_str());
+  d.match = match_check(n);
   return d.result;
 }
 

@@ -3,7 +3,8 @@
 // and the tile cache's miss slots and fill headers feed the underflow
 // expectation, the lane statistics and the frame-start check. The handshakes
 // feed the message check, and the PLL locks are forced by the lock-loss test.
-// Nothing else looks inside the top.
+// The matching probes give the gains each frame is rendered with and the pair
+// table that each update reads. Nothing else looks inside the top.
 `define TB_RST_SRAM   dut.sram_rst_n
 `define TB_RST_WARP   dut.warp_rst_n
 `define TB_RST_PIX    dut.pix_rst_n
@@ -51,3 +52,17 @@
                         !dut.lanes[k].lane.cache.restart_seen)
 `define TB_FILL_DROPPING(k) (dut.lanes[k].lane.cache.fill_state == 2'd2)
 `define TB_FILL_SLOT_BUSY(k) (dut.lanes[k].lane.cache.miss_busy[dut.lanes[k].lane.cache.fill_word[27:25]])
+
+// brightness matching: the gains and valid cameras each lane start gives the
+// lanes, each go's frame and mode, and the pair table that the update reads
+`define TB_MATCH_GAINS    dut.gains
+`define TB_LANE_TAG       dut.lane_frame_tag
+`define TB_LANE_CAM_VALID dut.lane_cam_valid
+`define TB_GO_VALID       dut.go_valid
+`define TB_GO_FRAME       dut.go_frame_warp
+`define TB_GO_MODE        dut.go_mode_warp
+`define TB_PAIR_TABLE     1'b1
+`define TB_PAIR_SUM_LO(p) dut.match_update.pair_table[p][28:0]
+`define TB_PAIR_SUM_HI(p) dut.match_update.pair_table[p][57:29]
+`define TB_PAIR_COUNT(p)  dut.match_update.pair_table[p][78:58]
+`define TB_MATCH_UPDATING (dut.match_update.state != 0)

@@ -34,6 +34,20 @@ module tb_top;
                                               input int right_half);
   import "DPI-C" function int tb_outline_moved(input int first, input int second);
   import "DPI-C" function int tb_display_frame(input int n, input real first_pixel, input int broken);
+  import "DPI-C" function void tb_disruption_open(input int kind, input int cam, input real start_ns);
+  import "DPI-C" function void tb_set_exposure(input int cam, input real exposure);
+  import "DPI-C" function void tb_lane_start(input real time_ns, input int tag, input int valid, input int g0,
+                                             input int g1, input int g2, input int g3);
+  import "DPI-C" function void tb_go(input real time_ns, input int frame, input int mode);
+  import "DPI-C" function void tb_go_table(input int pair, input int sum_low, input int sum_high, input int count);
+  import "DPI-C" function void tb_match_table_probe(input int present);
+  import "DPI-C" function void tb_match_write(input int address, input int value, input real start_ns,
+                                              input real end_ns);
+  import "DPI-C" function int tb_match_result(input int n, input int field);
+  import "DPI-C" function int tb_model_status(input int n, input int address);
+  import "DPI-C" function int tb_match_counts(input int field);
+  import "DPI-C" function int tb_go_count(input int n);
+  import "DPI-C" function void tb_set_rig(input int view);
 
   // register addresses
   localparam int ID = 'h000, CONTROL = 'h001, STATUS = 'h002, STATUS_CLEAR = 'h003, IRQ_ENABLE = 'h004;
@@ -44,6 +58,10 @@ module tb_top;
   localparam int EVENT_LEAD = 'h018, SYNC_POLARITY = 'h019, TRIGGER_LINE = 'h020, TRIGGER_WIDTH = 'h024;
   localparam int TRIGGER_POLARITY = 'h028, CAM_WIDTH = 'h030, CAM_HEIGHT = 'h031;
   localparam int BEV_X = 'h180;
+  localparam int MATCH_CONTROL = 'h00A, MATCH_STEP = 'h038, MATCH_MIN_COUNT = 'h039, MATCH_CLIP_LOW = 'h03A;
+  localparam int MATCH_CLIP_HIGH = 'h03B, MATCH_GAIN_MIN = 'h03C, MATCH_GAIN_MAX = 'h03D;
+  localparam int MATCH_STATUS = 'h040, MATCH_GAIN = 'h044, PAIR_COUNT = 'h048, PAIR_DIFF = 'h050;
+  localparam int MANUAL_GAIN = 'h198;
 
   // disruption kinds of the model side
   localparam int CAM_RESET = 0, CAM_STOP = 1, SRAM_RESET = 2, WARP_RESET = 3, PIX_RESET = 4, REG_RESET = 5;
@@ -114,6 +132,7 @@ module tb_top;
   int h_sync_start, h_sync_end, v_sync_start, v_sync_end;
   real cam_ns, line_ns;
   bit full_size = 1'b0;
+  real exposures [4] = '{1.0, 1.0, 1.0, 1.0};
   bit lane_log = 1'b0;
   int trigger_line [4];
   int trigger_width [4];
@@ -182,6 +201,10 @@ module tb_top;
   always @(negedge rst_pix) if (`TB_LOCK_PIX === 1'b0) lock_resets[2]++;
 
   realtime reset_start [8];
+  always @(negedge rst_sram) if (watch_resets) tb_disruption_open(SRAM_RESET, -1, $realtime);
+  always @(negedge rst_warp) if (watch_resets) tb_disruption_open(WARP_RESET, -1, $realtime);
+  always @(negedge rst_pix) if (watch_resets) tb_disruption_open(PIX_RESET, -1, $realtime);
+  always @(negedge rst_reg) if (watch_resets) tb_disruption_open(REG_RESET, -1, $realtime);
   always @(negedge rst_sram) reset_start[0] = $realtime;
   always @(posedge rst_sram) if (watch_resets) tb_disruption(SRAM_RESET, -1, reset_start[0], $realtime);
   always @(negedge rst_warp) reset_start[1] = $realtime;
@@ -192,6 +215,7 @@ module tb_top;
   always @(posedge rst_reg) if (watch_resets) tb_disruption(REG_RESET, -1, reset_start[3], $realtime);
   for (genvar c = 0; c < 4; c++) begin : cam_resets
     always @(negedge rst_cam[c]) reset_start[4 + c] = $realtime;
+    always @(negedge rst_cam[c]) if (watch_resets) tb_disruption_open(CAM_RESET, c, $realtime);
     always @(posedge rst_cam[c]) if (watch_resets) tb_disruption(CAM_RESET, c, reset_start[4 + c], $realtime);
   end
 
@@ -214,8 +238,12 @@ module tb_top;
       2: cam2.stop_clock = stop;
       default: cam3.stop_clock = stop;
     endcase
-    if (stop) stop_start[c] = $realtime;
-    else tb_disruption(CAM_STOP, c, stop_start[c], $realtime);
+    if (stop) begin
+      stop_start[c] = $realtime;
+      tb_disruption_open(CAM_STOP, c, $realtime);
+    end else begin
+      tb_disruption(CAM_STOP, c, stop_start[c], $realtime);
+    end
   endtask
 
   // strip messages and frame events as the display side sees them
@@ -301,11 +329,39 @@ module tb_top;
     end
   end
 
+  // Gains and valid cameras at each lane start, and the pair table four
+  // cycles after each go. Events taken up to the go reach the table within
+  // two cycles of it, and the table is cleared only after the pair pass.
+  int go_age = 0;
+  int warp_edges_after_reset = 0;
+  int go_edges_after_reset = -1;
+  realtime last_go_time = 0.0;
+  always @(negedge `TB_CLK_WARP) begin
+    warp_edges_after_reset = rst_warp ? warp_edges_after_reset + 1 : 0;
+    if (`TB_GO_VALID) begin
+      last_go_time = $realtime;
+      go_edges_after_reset = warp_edges_after_reset - 1;
+    end
+    if (go_age == 1)
+      for (int p = 0; p < 6; p++)
+        tb_go_table(p, int'(`TB_PAIR_SUM_LO(p)), int'(`TB_PAIR_SUM_HI(p)), int'(`TB_PAIR_COUNT(p)));
+    if (go_age > 0) go_age--;
+    if (watch_resets && `TB_GO_VALID && `TB_PAIR_TABLE) go_age = 4;
+    if (watch_resets && `TB_GO_VALID) tb_go($realtime, int'(`TB_GO_FRAME), int'(`TB_GO_MODE));
+    if (watch_resets && `TB_LANE_START)
+      tb_lane_start($realtime, int'(`TB_LANE_TAG), int'(`TB_LANE_CAM_VALID), int'(`TB_MATCH_GAINS[0]),
+                    int'(`TB_MATCH_GAINS[1]), int'(`TB_MATCH_GAINS[2]), int'(`TB_MATCH_GAINS[3]));
+  end
+
   always @(negedge `TB_CLK_SRAM)
     if (watch_resets && `TB_SWAP && miss_pending != 0) begin
       swaps_with_misses++;
       $display("[%0t] swap with miss slots busy in lanes %b", $realtime, miss_pending);
     end
+
+  // whether a warp reset met an update of the matching
+  bit update_at_warp_reset = 1'b0;
+  always @(negedge rst_warp) update_at_warp_reset = `TB_MATCH_UPDATING;
 
   // every handshake message against what its source sent
 `define TB_CHECK(instance, path, width) \
@@ -324,10 +380,10 @@ module tb_top;
 
   `TB_CHECK(event_pp_check, event_to_pingpong, 8)
   `TB_CHECK(event_reg_check, event_to_regbank, 8)
-  `TB_CHECK(go_check, go_to_frame_setup, 8)
+  `TB_CHECK(go_check, go_to_frame_setup, 10)
   `TB_CHECK(swap_done_check, swap_done_to_frame_setup, 12)
   `TB_CHECK(status_check, status_to_regbank, 36)
-  `TB_CHECK(underflow_check, underflow_to_regbank, 16)
+  `TB_CHECK(underflow_check, underflow_to_regbank, 19)
   `TB_CHECK(overlay_check, overlay_to_video, $bits(svm_pkg::overlay_t))
   `TB_CHECK(need_check_0, lanes[0].need_crossing, $bits(svm_pkg::strip_msg_t))
   `TB_CHECK(need_check_1, lanes[1].need_crossing, $bits(svm_pkg::strip_msg_t))
@@ -341,6 +397,7 @@ module tb_top;
   `TB_CHECK(overflow_check_1, cam[1].overflow_to_regbank, 1)
   `TB_CHECK(overflow_check_2, cam[2].overflow_to_regbank, 1)
   `TB_CHECK(overflow_check_3, cam[3].overflow_to_regbank, 1)
+  `TB_CHECK(match_message_check, match_status_to_regbank, 21)
 
   // totals over every handshake: errors, delivered, dropped
   function automatic void message_totals(output int errors, output int delivered, output int dropped);
@@ -348,19 +405,19 @@ module tb_top;
              status_check.errors + underflow_check.errors + overlay_check.errors + need_check_0.errors +
              need_check_1.errors + need_check_2.errors + need_check_3.errors + done_check_0.errors +
              done_check_1.errors + done_check_2.errors + done_check_3.errors + overflow_check_0.errors +
-             overflow_check_1.errors + overflow_check_2.errors + overflow_check_3.errors;
+             overflow_check_1.errors + overflow_check_2.errors + overflow_check_3.errors + match_message_check.errors;
     delivered = event_pp_check.delivered + event_reg_check.delivered + go_check.delivered +
                 swap_done_check.delivered + status_check.delivered + underflow_check.delivered +
                 overlay_check.delivered + need_check_0.delivered + need_check_1.delivered +
                 need_check_2.delivered + need_check_3.delivered + done_check_0.delivered +
                 done_check_1.delivered + done_check_2.delivered + done_check_3.delivered +
                 overflow_check_0.delivered + overflow_check_1.delivered + overflow_check_2.delivered +
-                overflow_check_3.delivered;
+                overflow_check_3.delivered + match_message_check.delivered;
     dropped = event_pp_check.dropped + event_reg_check.dropped + go_check.dropped + swap_done_check.dropped +
               status_check.dropped + underflow_check.dropped + overlay_check.dropped + need_check_0.dropped +
               need_check_1.dropped + need_check_2.dropped + need_check_3.dropped + done_check_0.dropped +
               done_check_1.dropped + done_check_2.dropped + done_check_3.dropped + overflow_check_0.dropped +
-              overflow_check_1.dropped + overflow_check_2.dropped + overflow_check_3.dropped;
+              overflow_check_1.dropped + overflow_check_2.dropped + overflow_check_3.dropped + match_message_check.dropped;
   endfunction
 
   // trigger pulse widths, in pixel clocks
@@ -430,8 +487,11 @@ module tb_top;
 
   // setup writes count only while stopped, page writes only with no flip pending
   task automatic reg_write(int address, int value);
+    realtime start = $realtime;
     spi.write(15'(address), 16'(value));
     if (address >= 'h100 ? !flip_pending : (address >= 'h010 && !running)) tb_note_write(address, value);
+    if (address == MATCH_CONTROL || (address >= MATCH_STEP && address <= MATCH_GAIN_MAX && !running))
+      tb_match_write(address, value, start, $realtime);
   endtask
 
   function automatic bit page_register(int address);
@@ -886,6 +946,17 @@ module tb_top;
     report("latency", worst_frame >= 0 && worst < 2.0e9 / 30.0,
            $sformatf("%.3f ms from the first pixel of camera %0d (%.3f us after the swap) to the last line of frame %0d, limit 66.667 ms",
                      worst / 1.0e6, worst_cam, worst_after_swap / 1000.0, worst_frame));
+
+    // with mismatched exposures, the darker cameras' gains rise and the brighter ones' fall
+    if (exposures[0] != 1.0 || exposures[1] != 1.0 || exposures[2] != 1.0 || exposures[3] != 1.0) begin
+      int checked = 0, right_way = 0;
+      for (int n = 0; n <= last; n++) checked += tb_match_result(n, 0) == 1;
+      for (int c = 0; c < 4; c++)
+        right_way += exposures[c] < 1.0 ? gain_of(last, c) > 512 : exposures[c] > 1.0 ? gain_of(last, c) < 512 : 1;
+      report("full_size_match", checked >= 2 && tb_match_counts(2) == 0 && right_way == 4 && !gains_are(last, 512, 512, 512, 512),
+             $sformatf("exposures %.2f %.2f %.2f %.2f, %0d frames with the model's gains and table, %0d cameras moved the right way, %s",
+                       exposures[0], exposures[1], exposures[2], exposures[3], checked, right_way, gains_text(0, last)));
+    end
     final_checks();
   endtask
 
@@ -1085,6 +1156,493 @@ module tb_top;
                      frames_text(first, frames_done - 1)));
   endtask
 
+  // Brightness matching. The cases render view 4 (the surround rig, whose
+  // four corner zones overlap) with cameras 0 and 2 at exposures 0.8 and
+  // 1.25. A short frame has about 20 matching pixels a pair, so the minimum
+  // count is lowered to 8, and the step is raised to 64 so that the gains
+  // settle within about ten frames.
+  int view_match, view_reversing;
+  int match_first = -1;
+  localparam int MATCH_CASE_MIN_COUNT = 8, MATCH_CASE_STEP = 64;
+
+  function automatic int gain_of(int n, int c);
+    return tb_match_result(n, c + 1);
+  endfunction
+
+  function automatic bit gains_equal(int n, int m);
+    for (int c = 0; c < 4; c++)
+      if (gain_of(n, c) != gain_of(m, c)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit gains_are(int n, int g0, int g1, int g2, int g3);
+    return gain_of(n, 0) == g0 && gain_of(n, 1) == g1 && gain_of(n, 2) == g2 && gain_of(n, 3) == g3;
+  endfunction
+
+  function automatic string gains_text(int first, int last);
+    string text = "";
+    for (int n = first; n <= last; n++)
+      text = {text, $sformatf(" %0d:%0s%0d.%0d.%0d.%0d", n,
+                              tb_match_result(n, 0) == 1 ? "" : tb_match_result(n, 0) == 2 ? "~" : "!",
+                              gain_of(n, 0), gain_of(n, 1), gain_of(n, 2), gain_of(n, 3))};
+    return {"gains", text};
+  endfunction
+
+  // every frame of the range has the model's gains and pair table
+  function automatic bit match_exact(int first, int last);
+    for (int n = first; n <= last; n++)
+      if (tb_match_result(n, 0) != 1) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int largest_move(int first, int last, int c);
+    int most = 0;
+    for (int n = first + 1; n <= last; n++) begin
+      int move = gain_of(n, c) - gain_of(n - 1, c);
+      if (move < 0) move = -move;
+      if (move > most) most = move;
+    end
+    return most;
+  endfunction
+
+  task automatic set_exposures(real e0, real e1, real e2, real e3);
+    tb_set_exposure(0, e0);
+    tb_set_exposure(1, e1);
+    tb_set_exposure(2, e2);
+    tb_set_exposure(3, e3);
+  endtask
+
+  // The setup registers are written while RUN is 0, between two frames.
+  task automatic match_setup(int min_count, int step);
+    wait_frames(1);
+    sink.check_timing = 1'b0;
+    reg_write(CONTROL, 0);
+    running = 1'b0;
+    reg_write(MATCH_MIN_COUNT, min_count);
+    reg_write(MATCH_STEP, step);
+    tb_run_restarted($realtime);
+    reg_write(CONTROL, 1);
+    running = 1'b1;
+    wait_first_pixel();
+    sink.check_timing = 1'b1;
+  endtask
+
+  // A write in the middle of a frame's picture, far from both frame events.
+  // The frame shown then is returned, and the write applies from the next.
+  task automatic write_mid_frame(int address, int value, output int shown);
+    wait_first_pixel();
+    #(real'(frame_ns) * 0.1);
+    shown = sink.frames - 1;
+    reg_write(address, value);
+  endtask
+
+  task automatic match_start();
+    bit seen, cleared;
+    tb_set_rig(4);
+    set_exposures(0.8, 1.0, 1.25, 1.0);
+    write_view(4, 1'b1);
+    flip(4, view_match);
+    wait_flip(seen, cleared);
+    match_setup(MATCH_CASE_MIN_COUNT, MATCH_CASE_STEP);
+
+    // The first frame after RUN has no clean frame before it, the second is
+    // the first whose gains come from a checked update.
+    match_first = sink.frames;
+  endtask
+
+  // Auto until the gains settle, then off, auto again, freeze, manual and
+  // auto, each written in mid-frame and checked from the next frame on.
+  task automatic test_match_modes();
+    int first, last, shown_off, shown_auto, shown_freeze, shown_manual, shown_back, snapshot;
+    int manual [4] = '{600, 500, 430, 520};
+    bit moved, settled, off_ok, freeze_ok, manual_ok, back_ok, seen, cleared;
+    match_start();
+    first = match_first;
+    wait_frames(11);
+    last = frames_done - 1;
+    moved = gain_of(last, 0) > 560 && gain_of(last, 2) < 470;
+    settled = largest_move(last - 2, last, 0) <= 2 && largest_move(last - 2, last, 1) <= 2 &&
+              largest_move(last - 2, last, 2) <= 2 && largest_move(last - 2, last, 3) <= 2;
+    report("match_auto", moved && settled && match_exact(first, last) && frames_pass(first, last, 'hF),
+           $sformatf("front up and left down %0d, settled %0d, %s", moved, settled, gains_text(first, last)));
+
+    write_mid_frame(MATCH_CONTROL, 1, shown_off);
+    wait_frames(2);
+    write_mid_frame(MATCH_CONTROL, 0, shown_auto);
+    wait_frames(2);
+    write_mid_frame(MATCH_CONTROL, 2, shown_freeze);
+    wait_frames(2);
+
+    // manual gains go to the page and follow a flip before the mode selects them
+    for (int c = 0; c < 4; c++) reg_write(MANUAL_GAIN + c, manual[c]);
+    flip(4, snapshot);
+    wait_flip(seen, cleared);
+    write_mid_frame(MATCH_CONTROL, 3, shown_manual);
+    wait_frames(2);
+    write_mid_frame(MATCH_CONTROL, 0, shown_back);
+    wait_frames(2);
+    last = frames_done - 1;
+
+    off_ok = !gains_are(shown_off, 512, 512, 512, 512) && tb_match_result(shown_off, 6) == 0 &&
+             gains_are(shown_off + 1, 512, 512, 512, 512) && tb_match_result(shown_off + 1, 6) == 1 &&
+             gains_are(shown_auto, 512, 512, 512, 512) && tb_match_result(shown_auto + 1, 6) == 0 &&
+             !gains_are(shown_auto + 1, 512, 512, 512, 512);
+    freeze_ok = !gains_equal(shown_freeze, shown_freeze - 1) && tb_match_result(shown_freeze, 6) == 0 &&
+                tb_match_result(shown_freeze + 1, 6) == 2 && gains_equal(shown_freeze + 1, shown_freeze) &&
+                gains_equal(shown_manual, shown_freeze);
+    manual_ok = gains_equal(shown_manual, shown_freeze) && tb_match_result(shown_manual + 1, 6) == 3 &&
+                gains_are(shown_manual + 1, manual[0], manual[1], manual[2], manual[3]) &&
+                gains_are(shown_back, manual[0], manual[1], manual[2], manual[3]);
+    back_ok = tb_match_result(shown_back + 1, 6) == 0 && !gains_equal(shown_back + 1, shown_back);
+    report("match_modes", off_ok && freeze_ok && manual_ok && back_ok && match_exact(first, last) &&
+           frames_pass(first, last),
+           $sformatf("writes in frames %0d off, %0d auto, %0d freeze, %0d manual, %0d auto: off %0d freeze %0d manual %0d auto %0d, %s",
+                     shown_off, shown_auto, shown_freeze, shown_manual, shown_back, off_ok, freeze_ok, manual_ok,
+                     back_ok, gains_text(first, last)));
+  endtask
+
+  // New manual gains go live with the flip that carries them. A manual gain
+  // written while that flip is pending is dropped.
+  task automatic test_match_manual_flip();
+    int first = frames_done, shown, earlier, status, dropped_flip, snapshot, last;
+    int manual [4] = '{540, 470, 610, 450};
+    bit seen, cleared, rejected;
+    reg_write(MATCH_CONTROL, 3);
+    wait_frames(2);
+    earlier = frames_done - 1;
+    for (int c = 0; c < 4; c++) reg_write(MANUAL_GAIN + c, manual[c]);
+    flip(4, snapshot);
+    shown = sink.frames - 1;
+    reg_write(MANUAL_GAIN + 1, 700);
+    reg_read(STATUS, status);
+    rejected = status[12];
+    wait_flip(seen, cleared);
+    reg_write(STATUS_CLEAR, 'h1000);
+
+    // a flip with no change shows whether the dropped write reached the page
+    flip(4, snapshot);
+    dropped_flip = sink.frames - 1;
+    wait_flip(seen, cleared);
+    wait_frames(2);
+    last = frames_done - 1;
+    report("match_manual_flip", rejected && gains_equal(shown, earlier) && !gains_equal(shown + 1, shown) &&
+           gains_are(shown + 1, manual[0], manual[1], manual[2], manual[3]) &&
+           gains_are(last, manual[0], manual[1], manual[2], manual[3]) && dropped_flip < last &&
+           match_exact(first, last) && frames_pass(first, last),
+           $sformatf("flip requested in frame %0d, WRITE_REJECTED %0d, %s", shown, rejected, gains_text(first, last)));
+    reg_write(MATCH_CONTROL, 0);
+  endtask
+
+  // Camera 2 loses its clock during matching. Its gain holds exactly, over
+  // SPI as well, while the others move by at most their step, and it
+  // rejoins from the held gain.
+  task automatic test_match_camera_rejoin();
+    int first, stop_frame, back = -1, held = -1, last, lost = 0, errors = 0, read_held = 0;
+    int readings [$];
+    int reading_frames [$];
+    wait_frames(1);
+    first = frames_done;
+    wait_first_pixel();
+    stop_camera(2, 1'b1);
+    stop_frame = sink.frames - 1;
+    for (int i = 0; i < 7; i++) begin
+      int value;
+      if (i == 4) stop_camera(2, 1'b0);
+      wait_first_pixel();
+      #(real'(frame_ns) * 0.1);
+      reading_frames.push_back(sink.frames - 1);
+      reg_read(MATCH_GAIN + 2, value);
+      readings.push_back(value);
+    end
+    wait_frames(1);
+    last = frames_done - 1;
+
+    // A frame measured without camera 2 leaves its gain to the next frame.
+    // The first frame with camera 2 back is the one after two frames
+    // measured without it.
+    for (int n = first; n < last; n++) begin
+      automatic int valid = tb_match_result(n, 5);
+      if (valid < 0 || valid[2]) continue;
+      lost++;
+      if (held < 0) held = gain_of(n, 2);
+      if (gain_of(n + 1, 2) != held || gain_of(n, 2) != held) errors++;
+    end
+    for (int n = stop_frame + 2; n <= last; n++) begin
+      automatic int valid = tb_match_result(n, 5), earlier = tb_match_result(n - 1, 5);
+      if (back < 0 && valid == 'hF && earlier >= 0 && !earlier[2]) back = n;
+    end
+    for (int n = first + 1; n <= last; n++)
+      for (int c = 0; c < 4; c++) begin
+        automatic int move = gain_of(n, c) - gain_of(n - 1, c);
+        if (move < 0) move = -move;
+        if (move > (gain_of(n - 1, c) * MATCH_CASE_STEP) / 1024) errors++;
+      end
+    foreach (readings[i])
+      if (reading_frames[i] > stop_frame && (back < 0 || reading_frames[i] <= back)) begin
+        read_held++;
+        if (readings[i] != held) errors++;
+      end
+    report("match_camera_rejoin", lost >= 2 && held > 0 && back > 0 && gain_of(back, 2) == held && read_held >= 3 &&
+           errors == 0 && frames_pass(first, last) && frames_pass(last, last, 'hF),
+           $sformatf("camera 2 left out of %0d measured frames, gain held at %0d, back in frame %0d, %0d SPI reads while held, %0d errors, MATCH_GAIN[2] reads %p in frames %p, %s",
+                     lost, held, back, read_held, errors, readings, reading_frames, gains_text(first, last)));
+  endtask
+
+  // A view that keeps two matching pixels of each front zone leaves the
+  // front camera without a used pair, so every update holds the gains. A
+  // reg_clk reset then must not clear the held bit of STATUS.
+  task automatic test_match_reversing_hold();
+    int first, last, status, match_status, status_after, snapshot;
+    bit seen, cleared, held = 1'b1, done = 1'b0;
+    write_view(5, 1'b1);
+    flip(5, view_reversing);
+    wait_flip(seen, cleared);
+    first = frames_done + 1;
+    wait_frames(4);
+    wait_first_pixel();
+    #(real'(frame_ns) * 0.1);
+    reg_read(STATUS, status);
+    reg_read(MATCH_STATUS, match_status);
+    last = frames_done - 1;
+    for (int n = first + 1; n <= last; n++)
+      if (!gains_equal(n, n - 1)) held = 1'b0;
+    report("match_reversing_hold", status[14] && match_status[0] && match_status[7:4] == 4'hF && held &&
+           match_exact(first, last) && frames_pass(first, last, 'hF),
+           $sformatf("STATUS %04x, MATCH_STATUS %04x, gains held %0d, %s", status, match_status, held,
+                     gains_text(first - 1, last)));
+
+    fork
+      begin
+        @(posedge rst_reg);
+        @(posedge `TB_CLK_REG);
+        reg_read(STATUS, status_after);
+        done = 1'b1;
+      end
+    join_none
+    reg_write(SOFT_RESET, 'h80);
+    wait (done);
+    report("match_held_reg_reset", status_after[14] == match_status[0],
+           $sformatf("STATUS %04x in the first reg_clk cycle after a reg_clk reset, MATCH_STATUS %04x before", status_after,
+                     match_status));
+
+    write_view(4, 1'b1);
+    flip(4, snapshot);
+    wait_flip(seen, cleared);
+  endtask
+
+  // A warp_clk reset while an update runs sets the gains to one and clears
+  // the table, and the loop resumes. A read follows in the first warp_clk
+  // cycle after the reset. Then a second warp_clk reset, held by the PLL
+  // lock, ends in the cycle that takes a frame event's go.
+  task automatic test_match_reset_warp();
+    int first, value, kept, id, reset_frame, go_edges, count_after, last;
+    realtime at, write_time, event_due, go_latency;
+    bit hit_update, done = 1'b0, soft_ok, go_ok;
+    wait_frames(2);
+    first = frames_done;
+    go_latency = last_go_time - last_event_time;
+    at = $realtime;
+    reg_read(ID, id);
+    write_time = $realtime - at;
+    wait_first_pixel();
+    #(real'(frame_ns) * 0.1);
+    reg_read(MATCH_GAIN, kept);
+
+    // The write takes effect about 370 ns before the task returns, and is
+    // aimed 1 us after the go, early in the update.
+    fork
+      begin
+        @(posedge rst_warp);
+        @(posedge `TB_CLK_WARP);
+        reg_read(MATCH_GAIN, value);
+        done = 1'b1;
+      end
+    join_none
+    event_due = last_event_time + real'(frame_ns);
+    wait ($realtime > event_due + go_latency + 1000.0 + 370.0 - write_time);
+    reg_write(SOFT_RESET, 'h20);
+    wait (done);
+    hit_update = update_at_warp_reset;
+    wait_frames(4);
+    reset_frame = frame_after(event_due - 1000.0, first);
+    soft_ok = hit_update && value == kept && reset_frame >= 0 && tb_match_result(reset_frame, 5) < 0 &&
+              gains_are(reset_frame + 1, 512, 512, 512, 512) &&
+              tb_go_count(reset_frame + 1) == 0 && tb_result(reset_frame + 1, 0) == 1 && tb_result(reset_frame + 1, 3) == 0 &&
+              tb_match_result(reset_frame + 2, 0) == 1 && !gains_are(reset_frame + 2, 512, 512, 512, 512) &&
+              tb_match_result(reset_frame + 3, 0) == 1;
+
+    // the lock drops 2 us before the next go and returns just after the
+    // reg_clk edge that sends it
+    wait_first_pixel();
+    event_due = last_event_time + real'(frame_ns);
+    wait ($realtime > event_due - 2000.0);
+    force `TB_LOCK_WARP = 1'b0;
+    at = $realtime;
+    do @(negedge `TB_CLK_REG); while (!`TB_HANDSHAKE(go_to_frame_setup).accept && $realtime < at + 20000.0);
+    @(posedge `TB_CLK_REG);
+    #0.1;
+    release `TB_LOCK_WARP;
+    wait (last_go_time > at);
+    go_edges = go_edges_after_reset;
+    wait_frames(5);
+    last = frames_done - 1;
+    count_after = frame_after(at, first);
+    if (count_after >= 0 && tb_match_result(count_after, 5) < 0) count_after++;
+    go_ok = go_edges == 1 && count_after >= 0 && gains_are(count_after, 512, 512, 512, 512) &&
+            tb_result(count_after + 1, 0) == 1 && tb_result(count_after + 1, 3) == 0 &&
+            tb_match_result(last, 0) == 1 && tb_match_result(last - 1, 0) == 1;
+    report("match_reset_warp", soft_ok && go_ok && frames_pass(first, last) && frames_pass(last, last, 'hF),
+           $sformatf("soft reset %0sin an update, MATCH_GAIN[0] %0d in the first cycle after it (was %0d), frame %0d at gains one with %0d matching pixels in its table; go taken %0d edges after a lock-held reset, first frame rendered after it %0d; %s, %s",
+                     hit_update ? "" : "not ", value, kept, reset_frame + 1, tb_go_count(reset_frame + 1), go_edges,
+                     count_after, frames_text(first, last), gains_text(first, last)));
+  endtask
+
+  // the 17 status registers by offset from MATCH_STATUS
+  function automatic bit status_offset(int a);
+    return a == 0 || (a >= 4 && a < 14) || (a >= 16 && a < 22);
+  endfunction
+
+  // one burst from MATCH_STATUS, so that the read fits in a short frame
+  task automatic read_match_status(output int values [22]);
+    logic [15:0] word;
+    spi.start();
+    spi.word(16'h8000 | 16'(MATCH_STATUS), word);
+    for (int a = 0; a < 22; a++) begin
+      spi.word(16'h0000, word);
+      values[a] = status_offset(a) ? int'(word) : -1;
+    end
+    spi.stop();
+  endtask
+
+  // registers that differ from the model's update of display frame n, without the update count
+  function automatic int status_errors(int n, int values [22], output string text);
+    int errors = 0;
+    text = "";
+    for (int a = 0; a < 22; a++) begin
+      int expected = tb_model_status(n, MATCH_STATUS + a);
+      if (!status_offset(a)) continue;
+      if (expected >= 0 && (values[a] & (a == 0 ? 'hFF : 'hFFFF)) == expected) continue;
+      errors++;
+      text = {text, $sformatf(" %03x reads %04x, model %0d", MATCH_STATUS + a, values[a], expected)};
+    end
+    return errors;
+  endfunction
+
+  // A reg_clk reset while the status messages of an update arrive. Every
+  // status register then holds the value of that update or of the one before,
+  // and the next update sends a whole set again.
+  realtime last_match_message_time = 0.0;
+  always @(negedge `TB_CLK_WARP)
+    if (`TB_HANDSHAKE(match_status_to_regbank).accept) last_match_message_time = $realtime;
+
+  task automatic test_match_reset_reg();
+    int first, shown, id = 0, dropped_before, errors_before, delivered, dropped, errors, last, mixed = 0, wrong = 0;
+    int values [22];
+    int next_values [22];
+    int next_errors;
+    string next_text, neither = "";
+    realtime at, write_time, event_due, status_latency;
+    bit done = 1'b0;
+    wait_frames(2);
+    first = frames_done;
+    message_totals(errors_before, delivered, dropped_before);
+    status_latency = last_match_message_time - last_go_time;
+    at = $realtime;
+    reg_read(ID, id);
+    write_time = $realtime - at;
+    wait_first_pixel();
+    fork
+      begin
+        @(posedge rst_reg);
+        @(posedge `TB_CLK_REG);
+        reg_read(ID, id);
+        done = 1'b1;
+      end
+    join_none
+
+    // aimed 1.5 us before the last of the 17 messages
+    event_due = last_event_time + real'(frame_ns);
+    wait ($realtime > event_due + (last_go_time - last_event_time) + status_latency - 1500.0 + 370.0 - write_time);
+    reg_write(SOFT_RESET, 'h80);
+    wait (done);
+    wait_first_pixel();
+    shown = sink.frames - 1;
+    #(real'(frame_ns) * 0.1);
+    read_match_status(values);
+    message_totals(errors, delivered, dropped);
+    wait_first_pixel();
+    #(real'(frame_ns) * 0.1);
+    read_match_status(next_values);
+    wait_frames(2);
+    last = frames_done - 1;
+
+    for (int a = 0; a < 22; a++) begin
+      automatic int mask = a == 0 ? 'hFF : 'hFFFF;
+      automatic int now = tb_model_status(shown, MATCH_STATUS + a), earlier = tb_model_status(shown - 1, MATCH_STATUS + a);
+      if (!status_offset(a)) continue;
+      if (now >= 0 && (values[a] & mask) == (now & mask)) continue;
+      if (earlier >= 0 && (values[a] & mask) == (earlier & mask)) begin
+        mixed++;
+        continue;
+      end
+      wrong++;
+      neither = {neither, $sformatf(" %03x reads %04x, model %0d or %0d", MATCH_STATUS + a, values[a], now, earlier)};
+    end
+    next_errors = status_errors(shown + 1, next_values, next_text);
+    report("match_reset_reg", id == 'h5356 && dropped > dropped_before && errors == errors_before && wrong == 0 &&
+           next_errors == 0 && match_exact(first + 1, last) && frames_pass(first, last, 'hF),
+           $sformatf("ID %04x in the first reg_clk cycle after the reset, %0d messages dropped in it, %0d registers of the update before and %0d of neither in frame %0d%0s, %0d wrong in the next frame%0s, %s",
+                     id, dropped - dropped_before, mixed, wrong, shown, neither, next_errors, next_text,
+                     gains_text(first, last)));
+  endtask
+
+  // Status read by the procedure of the interface: FRAME_COUNT steps, 100 us
+  // pass, the status is read and FRAME_COUNT is read again. Two such reads in
+  // consecutive frames are compared with the model's updates of those frames.
+  task automatic test_match_status_read();
+    int whole = 0, errors = 0, count;
+    int counts [2];
+    int shown [2];
+    int values [2][22];
+    bit unchanged [2];
+    string text = "";
+    reg_read(FRAME_COUNT, count);
+    for (int k = 0; k < 2; k++) begin
+      int step;
+      do reg_read(FRAME_COUNT, step); while (step == count);
+      #(100000.0);
+      shown[k] = sink.frames - 1;
+      read_match_status(values[k]);
+      reg_read(FRAME_COUNT, count);
+      unchanged[k] = count == step;
+      counts[k] = values[k][0] >> 8;
+    end
+    wait_frames(1);
+    for (int k = 0; k < 2; k++) begin
+      string differ;
+      if (!unchanged[k]) continue;
+      whole++;
+      errors += status_errors(shown[k], values[k], differ);
+      if (differ != "") text = {text, $sformatf(", frame %0d:%0s", shown[k], differ)};
+    end
+    report("match_status_read", whole == 2 && errors == 0 && shown[1] == shown[0] + 1 &&
+           ((counts[1] - counts[0]) & 'hFF) == 1,
+           $sformatf("%0d whole reads of 17 registers in frames %0d and %0d, %0d differ from the model, update count %0d then %0d, PAIR_COUNT %0d %0d %0d %0d %0d %0d%0s",
+                     whole, shown[0], shown[1], errors, counts[0], counts[1], values[1][8], values[1][9], values[1][10],
+                     values[1][11], values[1][12], values[1][13], text));
+  endtask
+
+  // a few frames of matching for the gate-level run
+  task automatic test_match_smoke();
+    int first, last;
+    match_start();
+    first = match_first;
+    wait_frames(5);
+    last = frames_done - 1;
+    report("match_smoke", gain_of(last, 0) > 512 && gain_of(last, 2) < 512 && match_exact(first, last) &&
+           frames_pass(first, last, 'hF), gains_text(first, last));
+  endtask
+
   task automatic final_checks();
     int parity_a, parity_b, count, errors, delivered, dropped;
     reg_read(PARITY_COUNT_A, parity_a);
@@ -1103,6 +1661,10 @@ module tb_top;
            $sformatf("%0d errors, %0d messages delivered, %0d dropped in a receiver reset", errors, delivered,
                      dropped));
     report("video_timing", sink.timing_errors == 0, $sformatf("%0d timing errors", sink.timing_errors));
+    report("match_model", tb_match_counts(0) > 0 && tb_match_counts(2) == 0,
+           $sformatf("%0d frames with the model's gains%0s, %0d differ, %0d with the RTL's gains taken forward",
+                     tb_match_counts(0), `TB_PAIR_TABLE ? " and pair table" : "", tb_match_counts(2),
+                     tb_match_counts(1)));
     report("all_frames", frames_pass(0, frames_done - 1), $sformatf("%0d frames shown", frames_done));
   endtask
 
@@ -1110,6 +1672,8 @@ module tb_top;
   initial begin
     string views = "tb/top/tb_views.txt";
     string tests = "all";
+    string exposure_text;
+    int match_value;
     void'($value$plusargs("lane_width=%d", lane_width));
     void'($value$plusargs("v_active=%d", v_active));
     void'($value$plusargs("cam_width=%d", cam_width));
@@ -1171,6 +1735,14 @@ module tb_top;
       $finish;
     end
     configure_cameras();
+    tb_match_table_probe(int'(`TB_PAIR_TABLE));
+    if ($value$plusargs("exposures=%s", exposure_text)) begin
+      if ($sscanf(exposure_text, "%f,%f,%f,%f", exposures[0], exposures[1], exposures[2], exposures[3]) != 4) begin
+        report("exposures", 1'b0, {"cannot read +exposures=", exposure_text});
+        $finish;
+      end
+      set_exposures(exposures[0], exposures[1], exposures[2], exposures[3]);
+    end
 
     reset_n = 1'b0;
     #(1000.0);
@@ -1178,6 +1750,8 @@ module tb_top;
     #(20000.0);
 
     test_spi_port();
+    if ($value$plusargs("match_min_count=%d", match_value)) reg_write(MATCH_MIN_COUNT, match_value);
+    if ($value$plusargs("match_step=%d", match_value)) reg_write(MATCH_STEP, match_value);
     start_display();
     if (full_size) begin
       test_full_size();
@@ -1199,6 +1773,17 @@ module tb_top;
       test_reset_reg();
       test_reset_reg_event();
       for (int pll = 0; pll < 3; pll++) test_lock_loss(pll);
+    end
+    if (tests == "all" || tests == "match") begin
+      test_match_modes();
+      test_match_manual_flip();
+      test_match_camera_rejoin();
+      test_match_reversing_hold();
+      test_match_reset_warp();
+      test_match_reset_reg();
+      test_match_status_read();
+    end else begin
+      test_match_smoke();
     end
     final_checks();
     finish();
@@ -1230,7 +1815,8 @@ endmodule
 // Message check of one cdc_handshake. Every message the destination takes
 // must be one that the source sent, in order and with its data, and each only
 // once. A message taken while the destination is in reset is dropped, and that
-// is the only way one may be lost.
+// is the only way one may be lost. The reset is judged at the taking edge,
+// because a release right after that edge still drops the message.
 module handshake_check #(
   parameter string NAME  = "",
   parameter int    WIDTH = 8
@@ -1250,6 +1836,7 @@ module handshake_check #(
   logic [WIDTH-1:0] queue [$];
   logic [WIDTH-1:0] expected;
   bit               delivering = 1'b0;
+  bit               taken_in_reset = 1'b0;
   bit               armed = 1'b0;
   int               sent = 0, taken = 0, delivered = 0, dropped = 0, errors = 0;
 
@@ -1274,7 +1861,7 @@ module handshake_check #(
           $display("[%0t] %s: message %0d delivered with data %0h, sent with %0h", $realtime, NAME, taken,
                    dst_data, expected);
         end
-      end else if (dst_rst_n) begin
+      end else if (dst_rst_n && !taken_in_reset) begin
         errors++;
         $display("[%0t] %s: message %0d taken but not delivered", $realtime, NAME, taken);
       end else begin
@@ -1294,6 +1881,7 @@ module handshake_check #(
       end else begin
         expected = queue.pop_front();
         delivering = 1'b1;
+        taken_in_reset = !dst_rst_n;
       end
     end
   end

@@ -16,16 +16,18 @@ import sys
 PARTS = {
     "blend": [
         ("input register", r"^(sample_q|cam_ok_q|in_valid_q|[yuv]_tap\[|chroma_fx)"),
-        ("horizontal lerps", r"^(base_a|step_a|triple_a|fraction_a|low_b|high_b|lerp_c|h_fy|h_valid)"),
+        ("horizontal lerps", r"^(base_a|step_a|triple_a|fraction_a|low_b|high_b|lerp_c|h_fy|h_cam|h_valid)"),
         ("sample ride line", r"^ride_line\."),
         ("vertical lerp", r"^(vertical_|bil(\[|_TRELLIS|_valid))"),
+        ("gain product", r"^(gained|bil_gain)"),
         ("weighting", r"^weighted"),
-        ("accumulation", r"^(sum\[|weight_sum|heaviest|have_heaviest|contributors|single(_TRELLIS|$)|pixel_open)"),
+        ("accumulation", r"^(sum\[|weight_sum|heaviest|have_heaviest|contributors|single(_TRELLIS|$)|pixel_open|take_)"),
         ("dividers", r"^(div_|divider_|divisor|v_turn|y_quotient|u_quotient|quotient_)"),
         ("divider bypass", r"^(info_line|info_tail|single_line|single_tail|bypass_|kind_q)"),
         ("normalized select", r"^norm_"),
         ("YUV to RGB", r"^(chroma_|product_|red_|blue_|green_|sum_y|sum_info|sum_valid|rgb_|colour_)"),
         ("output", r"^out_"),
+        ("matching measurement", r"^(g_measure\.|match_)"),
     ],
     "project": [
         ("enable and queue", r"^(enable_copies|enable_copy|valid|queue|result|push|in_ready)"),

@@ -27,6 +27,7 @@ struct Config {
   unsigned cam_valid = 0xf;
   uint32_t hatch = 0, uncovered = 0;
   int lane_base = 0;
+  int gain[4] = {512, 512, 512, 512};
 };
 
 struct Expected {
@@ -35,7 +36,7 @@ struct Expected {
   long cycle;  // cycle in which the last sample was driven
 };
 
-constexpr long kLatency = 21;
+constexpr long kLatency = 22;
 
 // reference
 
@@ -45,6 +46,12 @@ int64_t bil(int a, int b, int c, int d, int fx, int fy) {
   int64_t top = a * 64 + (b - a) * fx;
   int64_t bot = c * 64 + (d - c) * fx;
   return (top * 64 + (bot - top) * fy) >> 4;
+}
+
+// Yb times its camera gain (unsigned, 9 fraction bits), saturated at 12 bits
+int64_t gained(int64_t yb, int gain) {
+  int64_t y = (yb * gain) >> 9;
+  return y > 4095 ? 4095 : y;
 }
 
 int clamp_channel(int64_t value) {
@@ -80,7 +87,7 @@ uint32_t shade(const Pixel& pixel, const Config& config) {
     int64_t v = bil(byte_of(s.d00, 0), byte_of(s.d01, 0), byte_of(s.d10, 0), byte_of(s.d11, 0), fc, s.fy);
     int64_t wb = s.w >> 4;
     weight += wb;
-    sy += wb * (y >> 4);
+    sy += wb * gained(y >> 4, config.gain[s.cam]);
     su += wb * (u >> 4);
     sv += wb * (v >> 4);
   }
@@ -115,6 +122,10 @@ class Bench {
     top_.hatch_rgb = config.hatch;
     top_.uncovered_rgb = config.uncovered;
     top_.lane_base = config.lane_base;
+    top_.gains = 0;
+    for (int c = 0; c < 4; c++) top_.gains |= static_cast<uint64_t>(config.gain[c] & 0x3ff) << (10 * c);
+    top_.clip_low = 20;
+    top_.clip_high = 240;
   }
 
   // feed one pixel, with up to max_gap idle cycles before each sample
@@ -190,6 +201,7 @@ class Bench {
       requests_++;
     }
     if (top_.out_valid && top_.rst_n) check();
+    if (top_.match_valid && !top_.measure) fail("match event from a blend without measurement");
     top_.clk = 0;
     top_.eval();
   }
@@ -278,12 +290,17 @@ Pixel random_pixel(std::mt19937& rng, int max_samples, bool corner) {
   return p;
 }
 
+// Gains are one in a quarter of the configurations, else random with the
+// ends of the range and one among them.
 Config random_config(std::mt19937& rng) {
+  static const int kGains[] = {0, 1, 511, 512, 513, 1023};
   Config c;
   c.cam_valid = rng() % 16;
   c.hatch = rng() & 0xffffff;
   c.uncovered = rng() & 0xffffff;
   c.lane_base = (rng() % 4) * 480;
+  if (rng() % 4 != 0)
+    for (int& g : c.gain) g = rng() % 3 == 0 ? kGains[rng() % 6] : static_cast<int>(rng() % 1024);
   return c;
 }
 
@@ -307,7 +324,10 @@ int main(int argc, char** argv) {
 
   // random mix with gaps
   for (int round = 0; round < 8; round++) {
-    bench.apply(random_config(rng));
+    Config config = random_config(rng);
+    if (round == 0)
+      for (int& g : config.gain) g = 512;
+    bench.apply(config);
     for (int i = 0; i < 2500; i++) bench.feed(random_pixel(rng, 4, false), 2);
     bench.drain();
   }

@@ -1,7 +1,9 @@
 // Flat-port wrapper around blend for the C++ testbench
 module tb_blend
   import svm_pkg::*;
-(
+#(
+  parameter bit MEASURE = 1'b1
+) (
   input  logic        clk,
   input  logic        por_n,
   input  logic        rst_n,
@@ -23,6 +25,9 @@ module tb_blend
   input  logic [31:0] d10,
   input  logic [31:0] d11,
   input  logic [3:0]  cam_valid,
+  input  logic [39:0] gains,
+  input  logic [7:0]  clip_low,
+  input  logic [7:0]  clip_high,
   input  logic [23:0] hatch_rgb,
   input  logic [23:0] uncovered_rgb,
   input  logic [11:0] lane_base,
@@ -30,12 +35,20 @@ module tb_blend
   output logic [8:0]  out_col,
   output logic [10:0] out_line,
   output logic [23:0] out_rgb,
+  output logic        measure,
+  output logic        match_valid,
+  output logic [2:0]  match_pair,
+  output logic [7:0]  match_y_lo,
+  output logic [7:0]  match_y_hi,
+  output logic [8:0]  match_col,
+  output logic [10:0] match_line,
   output logic        division_request,
   output logic        slot_clash
 );
 
-  tap_sample_t sample;
-  lane_pixel_t pixel;
+  tap_sample_t  sample;
+  lane_pixel_t  pixel;
+  match_event_t event_out;
 
   always_comb begin
     sample.s.cam      = cam;
@@ -56,14 +69,21 @@ module tb_blend
     sample.d11        = d11;
   end
 
-  blend dut (
-    .clk, .por_n, .rst_n, .in_valid, .in_sample(sample), .cam_valid, .hatch_rgb, .uncovered_rgb,
-    .lane_base, .out_valid, .out_pixel(pixel)
+  blend #(.MEASURE(MEASURE)) dut (
+    .clk, .por_n, .rst_n, .in_valid, .in_sample(sample), .cam_valid, .gains, .clip_low, .clip_high,
+    .hatch_rgb, .uncovered_rgb, .lane_base, .out_valid, .out_pixel(pixel), .match_valid,
+    .match_event(event_out)
   );
 
-  assign out_col  = pixel.col;
-  assign out_line = pixel.line;
-  assign out_rgb  = pixel.rgb;
+  assign measure    = MEASURE;
+  assign out_col    = pixel.col;
+  assign out_line   = pixel.line;
+  assign out_rgb    = pixel.rgb;
+  assign match_pair = event_out.pair;
+  assign match_y_lo = event_out.y_lo;
+  assign match_y_hi = event_out.y_hi;
+  assign match_col  = event_out.col;
+  assign match_line = event_out.line;
 
   // A request while divider 0 takes the V of the one before would lose a channel.
   assign division_request = dut.div_request;

@@ -165,7 +165,7 @@ class Bench {
   }
 
   void apply_setup() {
-    std::array<uint32_t, 7> words{};
+    std::array<uint32_t, 9> words{};
     struct Field {
       int width;
       uint64_t value;
@@ -181,13 +181,20 @@ class Bench {
     fields.push_back({4, static_cast<uint64_t>(setup_.trigger_polarity)});
     fields.push_back({11, 1280});
     fields.push_back({10, 800});
+    // matching fields at their reset values; video_out does not read them
+    fields.push_back({8, 10});
+    fields.push_back({16, 2048});
+    fields.push_back({8, 20});
+    fields.push_back({8, 240});
+    fields.push_back({10, 320});
+    fields.push_back({10, 819});
     int lsb = 0;
     for (auto it = fields.rbegin(); it != fields.rend(); ++it) {
       set_bits(words, lsb, it->width, it->value);
       lsb += it->width;
     }
-    if (lsb != 219) fail("setup_t packs to %d bits", lsb);
-    for (int i = 0; i < 7; i++) top_.setup[i] = words[i];
+    if (lsb != 279) fail("setup_t packs to %d bits", lsb);
+    for (int i = 0; i < 9; i++) top_.setup[i] = words[i];
   }
 
   void drive_overlay(const Overlay& overlay) {

@@ -1,4 +1,5 @@
 // Frame setup model against double-precision geometry
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -21,8 +22,47 @@ struct Totals {
   double pixel = 0, relative = 0, edge = 0, min_z = INFINITY;
 };
 
-std::string verdict(const svm::fs::RunResult& run, const svm::fs::Precision& p) {
+// LC_GAIN_MANUAL against the page, and LC_FOOTPRINT against a double-precision box of the outline
+// within one pixel; no outline or a box wholly left of or above the view is empty (4095, 0)
+std::string match_constants(const svm::RegisterFile& regs, const svm::FrameConstants& k) {
+  const auto page = [&](int offset) { return regs.reg[0x100 + offset]; };
+  int64_t gains = 0;
+  for (int c = 0; c < 4; ++c) gains |= int64_t{page(0x98 + c) & 0x3FF} << (10 * c);
+  if (k.lane[0][148] != gains) return "manual gain word";
+
+  const int count = std::min<int>(page(0x9F), 8);
+  const double scale = page(0x82) / 65536.0, angle = page(0x83) * 2 * M_PI / 65536;
+  const double bx = static_cast<int16_t>(page(0x80)) / 256.0, by = static_cast<int16_t>(page(0x81)) / 256.0;
+  const double centre[2] = {static_cast<double>(regs.reg[0x010] & 0x1FF), (regs.reg[0x014] & 0x7FF) / 2.0};
+  double low[2] = {INFINITY, INFINITY}, high[2] = {-INFINITY, -INFINITY};
+  for (int i = 0; i < std::max(count, 1); ++i) {
+    const double rx = static_cast<int16_t>(page(0xA0 + 2 * i)) / 256.0 - bx;
+    const double ry = static_cast<int16_t>(page(0xA1 + 2 * i)) / 256.0 - by;
+    const double a = rx * std::cos(angle) + ry * std::sin(angle);
+    const double b = ry * std::cos(angle) - rx * std::sin(angle);
+    const double point[2] = {centre[0] + a / scale, centre[1] - b / scale};
+    for (int axis = 0; axis < 2; ++axis) {
+      low[axis] = std::min(low[axis], std::floor(point[axis]));
+      high[axis] = std::max(high[axis], std::floor(point[axis]));
+    }
+  }
+  for (int axis = 0; axis < 2; ++axis) {
+    double first = std::clamp(low[axis], 0.0, 4095.0), last = std::clamp(high[axis], 0.0, 4095.0);
+    if (count == 0 || high[axis] < 0) first = 4095, last = 0;
+    const int64_t word = k.lane[0][149];
+    const double got_first = (word >> (24 * axis)) & 0xFFF, got_last = (word >> (24 * axis + 12)) & 0xFFF;
+    if (std::fabs(got_first - first) > 1 || std::fabs(got_last - last) > 1)
+      return "footprint " + std::string(axis ? "lines " : "columns ") + std::to_string(int(got_first)) + " to " +
+             std::to_string(int(got_last)) + ", expected " + std::to_string(int(first)) + " to " +
+             std::to_string(int(last));
+  }
+  return "";
+}
+
+std::string verdict(const svm::RegisterFile& regs, const svm::fs::RunResult& run, const svm::fs::Precision& p) {
   if (run.faults) return "datapath range: " + run.first_fault;
+  const std::string match = match_constants(regs, run.constants);
+  if (!match.empty()) return match;
   if (p.max_pixel_error > kPixelLimit) return "source position error " + std::to_string(p.max_pixel_error);
   if (p.plane_mismatches || p.sign_mismatches || p.slope_errors || p.edge_errors) return p.first_error;
   if (p.samples && p.min_visible_z < kMinVisibleZ) return "visible Z too small " + std::to_string(p.min_visible_z);
@@ -32,7 +72,7 @@ std::string verdict(const svm::fs::RunResult& run, const svm::fs::Precision& p) 
 bool check(const char* name, const svm::RegisterFile& regs, Totals* totals, int grid) {
   const svm::fs::RunResult run = svm::fs::run(regs);
   const svm::fs::Precision p = svm::fs::compare_with_double(regs, run.constants, grid);
-  const std::string problem = verdict(run, p);
+  const std::string problem = verdict(regs, run, p);
   ++totals->cases;
   totals->samples += p.samples;
   totals->pixel = std::max(totals->pixel, p.max_pixel_error);
@@ -50,7 +90,7 @@ bool check(const char* name, const svm::RegisterFile& regs, Totals* totals, int 
 // each corruption must be caught, or the comparison itself is broken
 bool detects(const char* name, const svm::RegisterFile& regs, svm::fs::RunResult run) {
   const svm::fs::Precision p = svm::fs::compare_with_double(regs, run.constants, 24);
-  const bool caught = !verdict(run, p).empty();
+  const bool caught = !verdict(regs, run, p).empty();
   std::printf("%s corruption %s\n", caught ? "caught" : "MISSED", name);
   return caught;
 }
@@ -71,9 +111,12 @@ int main(int argc, char** argv) {
   ok &= check("standard view", fs_cases::standard_view(), &totals, 64);
   ok &= check("standard view, short frame", fs_cases::standard_view(64, 48), &totals, 32);
   std::mt19937 rng(20240611);
+  // manual gains from a generator of their own, so the view sets stay as they were
+  std::mt19937 gain_rng(148);
   for (int i = 0; i < random_cases; ++i) {
     const std::string name = "random view " + std::to_string(i);
     svm::RegisterFile regs = fs_cases::random_view(rng);
+    for (int c = 0; c < 4; ++c) regs.reg[0x198 + c] = static_cast<uint16_t>(gain_rng());
     if (r2max >= 0)
       for (int c = 0; c < 4; ++c) regs.reg[0x100 + 0x20 * c + 13] = static_cast<uint16_t>(r2max);
     ok &= check(name.c_str(), regs, &totals, 24);
@@ -98,6 +141,12 @@ int main(int argc, char** argv) {
   bad = good;
   bad.constants.edges[9].x0 += 8192;
   ok &= detects("of an edge start column by 1/8 pixel", regs, bad);
+  bad = good;
+  bad.constants.lane[0][149] += 2 << 12;
+  ok &= detects("of the footprint's last column by 2 pixels", regs, bad);
+  bad = good;
+  bad.constants.lane[0][148] ^= 1 << 10;
+  ok &= detects("of a manual gain", regs, bad);
   bad = good;
   bad.faults = 1;
   bad.first_fault = "planted";

@@ -14,7 +14,7 @@
 namespace {
 
 // setup_t and overlay_t bit positions, from the packed structs of svm_pkg
-constexpr int kSetupLaneWidth = 210, kSetupVActive = 163, kSetupCamWidth = 10, kSetupCamHeight = 0;
+constexpr int kSetupLaneWidth = 270, kSetupVActive = 223, kSetupCamWidth = 70, kSetupCamHeight = 60;
 constexpr int kEdgeBits = 81, kEdgeBase = 48;
 constexpr long kStartLimit = 8000;
 

@@ -24,8 +24,11 @@ The test command, which CI (`.ci/run`) calls after installing its packages:
     make test
 
 It runs every check side by side and ends with one line `N passed, N failed`.
-The tools come with the machine: yosys (with `read_slang`), nextpnr-ecp5,
-ecppack, Verilator, Icarus Verilog, g++ and python3.
+`make deps` (or `scripts/install_packages.sh` as root, which `.ci/run`
+calls) installs the Debian packages that `make test` and `make release` use:
+make, g++, python3, zlib1g-dev, git and rumur. yosys (with `read_slang`),
+nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with the machine,
+and the script only checks that they are there.
 
 Runs outside CI:
 
@@ -39,8 +42,30 @@ Runs outside CI:
 | `make sta`, `make crossings` | setup and hold of a routed run from its SDF, and the routed clock-crossing check |
 | `make release` | every full-size result from a clean checkout, in four groups side by side (about 75 minutes on 15 cores) |
 | `make server-faults` | planted faults in copies of `tile_server` and `tile_cache`, each caught by its own check |
+| `make match-faults` | planted faults in copies of `match_update` and `blend`, each caught by its own check of `make match-test` |
 
 `build/` holds all outputs and is never committed.
+
+## Using the brightness matching
+
+The processor matches the brightness of the four cameras by itself. It
+measures each camera's Y where two cameras see the same ground in the
+bird's-eye view, and once a frame it moves a gain per camera by at most about
+1% toward its neighbours. Matching is on after reset, so a vehicle controller
+needs no change. The outline of the machine must be drawn around the body as
+the cameras see it, because pixels inside the outline's box are left out of
+the measurement.
+
+| Register | Use |
+|---|---|
+| `MATCH_CONTROL` (0x00A) | 0 auto (reset), 1 off (gains one), 2 freeze, 3 manual; applies from the next frame event |
+| `MANUAL_GAIN[c]` (page 0x198+c) | manual gains, 512 is one; they follow the page flip |
+| `MATCH_STEP` to `MATCH_GAIN_MAX` (setup 0x038 to 0x03D) | step a frame, minimum pixels a pair, clip levels, gain range; written while RUN is 0 |
+| `MATCH_STATUS`, `MATCH_GAIN[c]`, `PAIR_COUNT[p]`, `PAIR_DIFF[p]` (0x040 to 0x055) | last update: held flag, valid cameras and count, gains in use, pixels and mean Y difference of each pair |
+| `STATUS` bit 14 `MATCH_HELD` | a valid camera had no pair with enough pixels, so the gains were held (normal in a view that hides some overlap zones) |
+
+`doc/interface.rst` ("Brightness matching" and "Requests that meet") gives
+every rule, and the specification derives the defaults.
 
 ## Status
 
@@ -53,6 +78,21 @@ commit did not change the units it measures, except where a row says so.
 Since release 1.1 the fill ports of the bird's-eye lanes 0 and 1 take two
 words a cycle (1e6b00a), and the supported view range has a lane term in
 cycles (ad74cee).
+
+Since release 1.2 the design has the field upgrade, brightness matching, in
+RTL, model and tests (commit after 9f7fd84, named in the table below). Its
+release run has not been made yet, so the rows of "Met" and "Open" below that
+come from `make release` are those of release 1.2, and the matching's own
+figures are these:
+
+| Item | Result | Run |
+|---|---|---|
+| Model loop at full size | every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames (largest step after settling 0.999%), largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds every frame; a lost camera is held exactly and rejoins from its gain | `make model-full` on the working tree of the matching commit, `runs/model/match.txt` |
+| PSNR with gains applied | 50.25 to 64.37 dB on every test view (bar 45 dB) | the same run, `runs/model/quality_gains.txt` |
+| Race and PSNR at unit gains | unchanged in PSNR; 202 late lane-strips at the bar, 0 inside the range, with the 87 more cycles of `frame_setup` | the same run, `runs/model/race.txt` |
+| Unit tests | `make match-test` passes (gain product and clip levels of `blend`, intake, footprint, table, update rule, modes, status and resets of `match_update`); `make match-faults` 35 of 35 planted faults caught | the working tree of the matching commit |
+| Top-level cases | `make tb` 43 passed, 0 failed, with nine matching cases and every frame checked against the model's gains | the working tree of the matching commit |
+| Multipliers, flip-flops, EBRs | blend row 37 multipliers (limit 39), 7,752 flip-flops (limit 7,832), no EBR; capture unchanged | `make unit-table` on the working tree of the matching commit, `doc/units.rst` |
 
 ### Met
 
@@ -67,7 +107,7 @@ cycles (ad74cee).
 | Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make release` at 71e3eb3 (2,194 s), `runs/tb/fullsize.md` |
 | Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at ad74cee, `runs/model/quality.txt` |
 | Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most the requirements' 320 MB/s (18,963 words), no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines. The lane term sums, over blocks of 128 samples, the larger of the fill port's tile cycles, the pixel pace and the waits for the other lanes. `corner_fold`, `event_lead`, `one_lane_s0`, `side_lead` and `sweep` frames 5 and 6 are inside and meet the bar; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit (`lane_late`, `side_heavy`, `shared_start`, `due_pair`, `side_lead_short`), each seen failing on a bad input | `make model-full` at ad74cee, `runs/model/race.txt`, `runs/model/record.md`, specification "Supported view range" |
-| Two-word fill port | lanes 0 and 1 fill a tile in 9 lane cycles instead of 17; `server-test` runs three pairings (about 28,000 tiles each), `cache-test` paired and single lanes, and 7 new planted faults on the pair path are caught (20 of 20 in all) | `make server-test`, `make cache-test` and `make server-faults` at 1e6b00a |
+| Two-word fill port | lanes 0 and 1 fill a tile in 9 lane cycles instead of 17; `server-test` runs three pairings (about 28,000 tiles each), `cache-test` paired and single lanes, and 7 new planted faults on the pair path are caught (20 of 20 in all; 24 of 24 with four more cache faults since) | `make server-test`, `make cache-test` and `make server-faults` at 1e6b00a, and at 9f7fd84 for the four |
 | RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` through `.ci/run` at 8c482d4 |
 | `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 71e3eb3 |
 | Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words; `cache-test` checks every victim way and urgent flag against the specification's rules | `make test` at 8c482d4 |
@@ -105,6 +145,9 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
+| Blend row size with the matching | 9,951 LUT4 against the limit of 9,156 (a tenth over release 1.2's 8,324). The lanes add 338 LUT4 (gain product, clip flag, matching event, green product in fabric) and `match_update` 1,284. Three designs of the update unit were built: a parallel datapath (1,482), a compacted one (1,284, in use) and a digit-serial one (1,413, and 98 MHz out of context). The pair table and its intake alone take about 381, and the operand selection of a serial datapath costs more than the adders it saves. `regbank` grows by 175 LUT4 and 100 flip-flops for the new registers. | `doc/units.rst`, specification "Brightness matching" |
+| Sunlit zone | `match_sunlit` misses its bar: the gain ratio of the clipped pair settles at 0.683 against the exposure ratio 0.640 (bar 2%). The clip test before the gain works, but the front camera sees the sunlit pad's edge through the compressed rim of its lens, and the blurred edge pixels that pass the test are biased dark. | `runs/model/match.txt` |
+| Matching without an outline | With `OUTLINE_COUNT` 0 the body counts as ground and can pull a front or rear gain by several per cent (review M1). Matching connectivity (M3) and a status read across a `warp_clk` reset (M6) are open too. | `doc/design_review.rst` |
 | Seek after a drop | A lane that drops strip s seeks to n + 1, the strip after the one on display, which has less than one strip time left, so a small sustained overload beyond the range loses every later strip of the run (W38). In the race a seek to n + 2 (`svm_race --drop-seek 2`) cuts the late lane-strips at the bar from 21 to 6 on `bev_rear`, 21 to 8 on `bev_far` and 128 to 98 on `overview`, and none of the eight views run gets worse. The RTL does not have it; views inside the range never drop. | `runs/model/record.md`, design review W38 |
 | Width of the supported range | The lane term is conservative: it gives no credit for the two strips of run-ahead and charges the waits for every other lane that reads on the strip. Only six test views are inside; `lost_camera`, `one_lane`, `lane_heavy` and `sweep` frames 2, 3, 4 and 7 are outside although they meet the bar, and with `bev_rear`'s rig the range ends at 1.2 cm a pixel. The term is not proven sufficient. It holds on every test view and on a search of 550 register sets (103 inside, none late; the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", `runs/model/record.md`, design review W36 to W39 |
 | Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). At 65.6 Mword/s (15,550 words a strip, below the range's 18,963), `one_lane_s0` loses 6 lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
@@ -112,7 +155,7 @@ Each item below is a known issue that lands with this release.
 | warp_clk margin depends on the placement | The committed seed keeps 8.9% (98.02 MHz). A run of the working tree one `tile_server` change earlier met warp_clk on three of four seeds and reached 88.14 MHz on the fourth. The worst paths of every seed run through `ray_gen`'s walk control into its constant store or setup unit, 7.1 to 8.6 ns of routing, and are the first to register if the margin is needed. | `runs/pnr/full_pnr_7.md` |
 | Pair port decode outside the formats | `cache-test` now resets `warp_clk` while `tile_server` holds an even word (eight times a run) and drives pairs whose odd word has a parity error (bits 71:70 at 01), but bits 71:70 at 10 or 11 lie outside the word formats and are never driven, so a decoder that misreads only those codes would not be caught. | specification "Checking" |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
-| Floorplan headroom | The shared units' regions hold exactly today's hard blocks, so one more capture EBR (the field upgrade allows capture a tenth more) makes the planner refuse the design before placement (W24). The SRAM side has no region (W23). | `runs/pnr/floorplan.md`, `doc/floorplan.rst` |
+| Floorplan headroom | Fixed in 9f7fd84: each shared unit takes only the sites it needs from a wider box, and the SRAM side has a box (W24). No routed run of release 1.2's netlist uses the new plan. | `doc/floorplan.rst` |
 | Size against the requirements' table | 191 EBRs (91%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,133 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
 | Gate-level checks | The lock-loss cases cannot run on the netlist (the lock nets are aliases of the net the reset logic reads), and 11 crossings' receiving flops are rebuilt by stand-ins, so the message check does not cover them there; the smoke set does not depend on either. | `runs/tb/gate_smoke.md` |
 | Overflow message of a stopped camera | A word dropped just before a camera's clock stops is reported only when the camera rejoins (W17). | `doc/interface.rst` |

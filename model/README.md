@@ -9,7 +9,7 @@ model and sizing".
 |---|---|
 | `make model-lib` | builds `build/model/libsvm_model.a` and the tools |
 | `make model-test` | unit tests, three cases at 320x200 cameras and 256x144 output against the 45 dB bar, the pre-select check and the fold count, one short race, and the full-size races that check the limits of the supported view range and of `EVENT_LEAD` (about 30 s with the build) |
-| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt`, with the race at the bar rates and again at 65.6 and 111.1 Mword/s (about 6 minutes) |
+| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt`, with the race at the bar rates and again at 65.6 and 111.1 Mword/s, the matching loop in `runs/model/match.txt` and every view with gains in `runs/model/quality_gains.txt` (`MODEL_RECORDS=DIR` writes the records elsewhere) |
 
 The library links the generated `frame_setup` once `model/frame_setup.cpp`
 and `model/fs_program.hpp` are both present, and the stand-in in
@@ -21,7 +21,10 @@ the stand-in, which computes the lane constants in double precision.
 | `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--min-folded N] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline), pre-select misses and folded samples, writes PPM and PGM files, fails below the bars |
 | `svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N] [--fill-words W0 W1 W2 W3] [--drop-seek 1\|2] [--no-flip] [--range-share every\|strip0] [--range-blocks samples\|pixels] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor, the lane term of the supported range and the race per strip with the cache and fill ports of the RTL unless told otherwise (two fill words a cycle in lanes 0 and 1, a seek to n + 1 after a drop, the flip copy on every frame), and the output latency; `--range-share strip0 --range-blocks pixels` gives the former lane term; exits 3 on a late strip of the first strip height (8 lines by default, then 2) on a view inside the range or a latency over the limit, 1 or 2 on an error |
 | `svm_psnr A.ppm B.ppm [MIN_DB]` | PSNR of two pictures, whole and per half, fails below the bar when one is given |
-| `model_test` | unit tests, including the race cache's set hash and victims |
+| `model_test` | unit tests, including the race cache's set hash and victims and the matching update on hand-made tables |
+| `svm_match [--size CW CH L V] [--cases DIR] [--threads N] CHECK...` | runs the matching loop on a static scene for 260 frames and judges it against the bars below, exits 1 on a miss or on a check that cannot be computed |
+
+`svm_case --gains G0 G1 G2 G3` renders with those gains in both renderers.
 
 ## Using the library
 
@@ -46,6 +49,77 @@ the focal lengths and principal points shrink with it, and when `V_ACTIVE`
 shrinks, the bird's-eye scale and the view focal length follow, so a short
 frame shows the same scene coarser.
 
+## Brightness matching
+
+`model/svm_match.hpp` holds the matching arithmetic for the testbenches:
+the gain product and clip flag, the pair table of a frame
+(`match::measure_frame`, or `match::frame_events` for the events of lanes
+0 and 1 in order), the footprint, and `match::update`, which takes the
+table, V, the gains in use, the mode, the setup fields and the manual gains
+and returns the new gains, HELD, COUNT and DIFF. `render_frame` and
+`render_reference` take the gains in use as a last argument (512 each by
+default). The model takes the footprint from `LC_FOOTPRINT` where the
+program writes it. `match::outline_footprint` computes the same box from
+the outline vertices with the program's arithmetic, and `model_test`
+compares the two. Each bound is held to 0..4095, and an outline wholly left
+of or above the view gives an empty box, so that no bound wraps in its
+12-bit field.
+
+`svm_match` measures frame n with the gains in use, updates, and renders
+frame n+1 with the new gains. Only the two-sample pixels of lanes 0 and 1
+outside the footprint can match, and their `Yb` depend on the camera
+frames alone, so the tool keeps them for a static scene and measures every
+frame from them. Each check compares this with `match::measure_frame` on
+its first and last frame and fails if a table differs. A zone is a pair
+used in that frame's update, and its step is the difference of the two
+means over their average.
+
+| Check | Scene | Bar |
+|---|---|---|
+| `match_mixes` | `match_mixes`, all 81 mixes of exposures 0.8, 1.0 and 1.25 | every zone below 1% from frame 60 at the latest to frame 259, no gain moves more than 1% in a frame |
+| `match_alternating` | front and rear at 1.01 | as above, and no zone step over 0.1% changes sign |
+| `match_body` | body in view, cameras at 52 degrees | every gain within 5 of 512 in every frame, never HELD, the body seen by two-sample pixels inside the footprint and by none outside |
+| `match_sunlit` | front 1.25 and left 0.8, front saturated on a sunlit pad in their zone | `g0 / g2` within 2% of 0.64, settling as above |
+| `match_reversing` | rear zones only, rear at 0.8 | HELD in every frame, gains stay 512 |
+| `match_rejoin` | left camera lost in frames 20 to 59 | its gain held exactly and its pairs empty while lost, the others moving, every move within 1% |
+
+The scenes use `rig_surround.txt`, the test rig with the cameras pitched
+35 degrees and the side cameras at mid-length, because the rig of
+`rig_machine.txt` has no rear zones, so its rear camera has no pair and
+every update in auto mode is held. The matching scenes also leave out the
+paint marks (`GROUND_PAINT 0`). The marks are blurred with each camera's
+footprint, which widens them with distance, so two cameras would see a
+zone's mean differ by about 2% at equal exposures.
+
+The figures below are from `make model-full BUILD=build/h_model
+MODEL_RECORDS=build/h_model/records` on the working tree over c3730cd
+with the matching changes, at full size, in 6 min 40 s. The records at unit
+gains (`quality.txt`, `race.txt`) are the same as before the gains were
+added, line for line.
+
+| Check | Result | Figures |
+|---|---|---|
+| `match_mixes` | pass | latest settling frame 41, largest zone step after settling 0.999%, largest move 0.977% |
+| `match_alternating` | pass | settles at frame 1, zone steps 0.43% at most afterwards, no flips |
+| `match_body` | pass | gains within 4 of 512, body seen by 517 two-sample pixels inside the footprint and none outside |
+| `match_sunlit` | miss | `g0 / g2` = 0.683 against 0.64, zone steps of 2.1 to 2.8% remain after 260 frames |
+| `match_reversing` | pass | HELD in all 260 frames, gains stay 512 |
+| `match_rejoin` | pass | left camera held at 480 for 40 frames, rejoins from 480, settles from frame 34 |
+| views with gains 401 623 402 622 | pass | PSNR 50.06 to 64.37 dB over the 25 frames of the 18 test views and the five single-frame matching scenes |
+
+`match_sunlit` is a known miss. The front camera sees the sunlit pad
+through the compressed rim of its lens, where one pixel covers a long
+stretch of ground, so the pad's edge is blurred far wider in the front
+camera than in the left one. The edge pixels that stay below `CLIP_HIGH`
+before the gain are therefore darker in the front camera than the exposure
+ratio says. They hold the front-left zone off the other three, so the ring
+of four zones cannot close, and the steps stay near 2.5% with alternate
+signs. Without the pad (`SUN_RADIUS 0.0m` in a copy of the case) the same
+scene settles from frame 27 at 0.641. A copy of the tree with the clip test
+moved after the gain gave 0.640 on this scene (`svm_match match_sunlit`),
+so the scene does not show the failure that the test before the gain
+prevents either.
+
 ## Test cases
 
 A case file in `tests/cases/` is a list of register settings, one a line:
@@ -56,7 +130,14 @@ A case file in `tests/cases/` is a list of register settings, one a line:
 | `NAME_RGB 0xRRGGBB` | both registers of a colour pair (`HATCH_RGB` sets `HATCH_RG` and `HATCH_B`) |
 | `include file` | reads another case file, relative to this one |
 | `valid mask` | cameras complete in the frame, bit c for camera c (default 0xF) |
-| `frame` | starts the next frame of a sequence from the registers so far |
+| `frame [count]` | ends the frame, repeated to last `count` frames (default 1), and starts the next one from the registers so far |
+| `CAM0.EXPOSURE factor` | scales the camera's Y before rounding and clipping at 255, chroma unchanged |
+| `GROUND_PAINT 0` | leaves out the paint marks |
+| `BODY_WIDTH`, `BODY_LENGTH`, `BODY_HEIGHT` | a box over the machine, centred on the origin, with a flat grey on each face (front 40, rear 80, left 170, right 130, top 110) |
+| `SUN_X`, `SUN_Y`, `SUN_RADIUS`, `SUN_GAIN` | a sunlit concrete pad on the ground, plain at `SUN_GAIN` times the ground's base colour |
+
+The exposure, paint, body and sun lines describe the world, not registers,
+so `read_case` leaves them out and `read_case_frames` returns them.
 
 An integer value (decimal or `0x` hex) is written raw. A value with a decimal
 point or a unit (`deg`, `m`, `px`) is converted to the register's own format,
