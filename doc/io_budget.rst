@@ -18,7 +18,7 @@ FPGA figures
 
 .. io-budget: run
 
-The FPGA figures come from the routed run 1e6b00a seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
+The FPGA figures come from the routed run 83ad844 seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
 
 .. io-budget: end
 
@@ -484,33 +484,33 @@ The figures below are assumed. They stand for a microcontroller SPI master in mo
      - Result
    * - MOSI setup
      - low time - skew + SCK min - MOSI max - 2 window
-     - 120.00 - 11.00 + 1.55 - 1.63 - 0.46
-     - 108.46
+     - 120.00 - 11.00 + 2.20 - 1.91 - 0.46
+     - 108.82
      - closes
    * - MOSI hold
      - high time - cycle - skew + MOSI min - SCK max - 2 window
-     - 120.00 - 40.00 - 11.00 + 1.51 - 1.69 - 0.46
-     - 68.35
+     - 120.00 - 40.00 - 11.00 + 1.73 - 2.43 - 0.46
+     - 67.84
      - closes
    * - CS# falling to first SCK
      - CS# lead - 2 cycles - skew + SCK min - CS# max - 2 window
-     - 120.00 - 80.00 - 11.00 + 1.55 - 1.80 - 0.46
-     - 28.29
+     - 120.00 - 80.00 - 11.00 + 2.20 - 2.36 - 0.46
+     - 28.38
      - closes
    * - last SCK to CS# rising
      - CS# lag - 2 cycles - skew + CS# min - SCK max - 2 window
-     - 240.00 - 80.00 - 11.00 + 1.63 - 1.69 - 0.46
-     - 148.47
+     - 240.00 - 80.00 - 11.00 + 2.13 - 2.43 - 0.46
+     - 148.24
      - closes
    * - MISO setup at the master
      - SCK period - 4 cycles - SCK max - window - MISO max - 2 traces - master setup
-     - 240.00 - 160.00 - 1.69 - 0.23 - 3.82 - 2.00 - 10.00
-     - 62.25
+     - 240.00 - 160.00 - 2.43 - 0.23 - 3.99 - 2.00 - 10.00
+     - 61.34
      - closes
    * - MISO hold at the master
      - 2 cycles + SCK min - window + MISO min + 2 traces - master hold
-     - 80.00 + 1.55 - 0.23 + 3.17 + 2.00 - 5.00
-     - 81.49
+     - 80.00 + 2.20 - 0.23 + 3.30 + 2.00 - 5.00
+     - 82.27
      - closes
 
 .. list-table::
@@ -519,17 +519,17 @@ The figures below are assumed. They stand for a microcontroller SPI master in mo
    * - Routed path
      - Delay (ns)
    * - SCK pin to its synchronizer
-     - 1.55 to 1.69
+     - 2.20 to 2.43
    * - MOSI pin to its synchronizer
-     - 1.51 to 1.63
+     - 1.73 to 1.91
    * - CS# pin to its synchronizer
-     - 1.63 to 1.80
+     - 2.13 to 2.36
    * - setup or hold window of a synchronizer flop
      - 0.23
    * - MISO flop clock to pin
-     - 3.17 to 3.82
+     - 3.30 to 3.99
    * - MISO released after CS# rises at the pin, at most
-     - 126.7
+     - 128.2
 
 .. io-budget: end
 
@@ -548,12 +548,10 @@ nanoseconds.
 What was run and what was not
 -----------------------------
 
-The tables come from ``make io-budget RUN=<folder> RUN_NAME="d3a456b seed
-2"`` in a work tree at 5346b1f, on the routed run of commit d3a456b with seed 2.
-That run is older than the current RTL, but no commit after it changed a pad
-cell, a pad clock or the pin constraints, except for the SRAM read capture
-(see the SRAM interface timing budget). Newer routed runs can be read with the
-same target, and ``make pad-timing`` in the release fails when these tables no
+The tables come from ``make io-budget RUN=<folder> RUN_NAME="83ad844 seed
+1"`` on run pnr-83ad844-s1, the routed committed seed of the netlist of
+83ad844, placed and routed from the working tree of that commit before its
+release run. ``make pad-timing`` in the release fails when these tables no
 longer match the release run.
 
 The primary clock network, the slew rate and the output load are not in

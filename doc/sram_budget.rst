@@ -48,7 +48,7 @@ FPGA figures
 
 .. io-budget: run
 
-The FPGA figures come from the routed run 1e6b00a seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
+The FPGA figures come from the routed run 83ad844 seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
 
 .. io-budget: end
 
@@ -525,12 +525,13 @@ nanosecond figures above.
 What was run and what was not
 -----------------------------
 
-The tables come from ``make io-budget RUN=<folder> RUN_NAME="1e6b00a seed 1"``
-on run pnr-1e6b00a-s1, the routed committed seed of the netlist of 1e6b00a
-from ``make release`` at 274e8ec, and were committed as 71e3eb3. In release
-1.2 (``make release`` at 71e3eb3) ``make pad-timing`` compared them with the
-same routed run and found them matching, with 39 checks and none failing.
-That netlist samples Q0, and its read capture closes on both banks.
+The tables come from ``make io-budget RUN=<folder> RUN_NAME="83ad844 seed 1"``
+on run pnr-83ad844-s1, the routed committed seed of the netlist of 83ad844
+(the brightness matching), placed and routed from the working tree of that
+commit before its release run, with 39 checks and none failing. The release
+run's ``make pad-timing`` compares them with its own routed run, which must
+be the same. That netlist samples Q0, and its read capture closes on both
+banks. The tables before came from run pnr-1e6b00a-s1 of release 1.2.
 
 The figures of the SRAM and the board are assumed, because no part or board
 is chosen. nextpnr's model gives both banks the same pad and clock figures,

@@ -55,13 +55,14 @@ tb-full: $(TB_DIR)/obj/tb_sim
 TB_FULLSIZE := +full_size +views=tests/cases/bev_rear.txt +frames=4
 TB_FULLSIZE_MATCH := +full_size +views=tests/cases/match_mixes.txt +frames=4 +exposures=0.8,1.0,1.25,1.0
 
+# The two runs go side by side, each on one core.
 tb-fullsize: $(TB_DIR)/obj/tb_sim
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory tb-fullsize-run; status=$$?; \
-	echo "tb-fullsize took $$(( $$(date +%s) - start )) s"; \
-	start=$$(date +%s); \
-	$(MAKE) --no-print-directory tb-fullsize-match-run || status=1; \
-	echo "tb-fullsize matching run took $$(( $$(date +%s) - start )) s"; exit $$status
+	$(MAKE) --no-print-directory tb-fullsize-run > $(TB_DIR)/fullsize.out 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory tb-fullsize-match-run > $(TB_DIR)/fullsize_match.out 2>&1 & second=$$!; \
+	wait $$first; status=$$?; wait $$second || status=1; \
+	cat $(TB_DIR)/fullsize.out $(TB_DIR)/fullsize_match.out; \
+	echo "tb-fullsize took $$(( $$(date +%s) - start )) s for both runs"; exit $$status
 
 .PHONY: tb-fullsize-run tb-fullsize-match-run
 tb-fullsize-run: $(TB_DIR)/obj/tb_sim
