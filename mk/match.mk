@@ -81,3 +81,18 @@ match-fault-one:
 	elif grep -q "^FAIL $$check:" $$dir/run.log; then \
 	  echo "caught $(FAULT) by $$check: $$(grep -m1 "^FAIL $$check: " $$dir/run.log | cut -c1-150)"; \
 	else echo "missed $(FAULT): $$check passed ($$(grep -m1 '%Fatal\|%Error' $$dir/run.log | cut -c1-100))"; fi
+
+# Out-of-context place and route of the update unit at one third above
+# warp_clk, outside CI
+.PHONY: match-ooc
+match-ooc:
+	mkdir -p $(MATCH_BUILD)/ooc
+	printf 'ctx.addClock("clk", 120)\n' > $(MATCH_BUILD)/ooc/clocks.py
+	yosys -q -l $(MATCH_BUILD)/ooc/yosys.log \
+	  -p "read_slang $(MATCH_UPDATE_RTL) --top match_update; synth_ecp5 -top match_update -json $(MATCH_BUILD)/ooc/match_update.json; stat"
+	for seed in 1 2; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $$seed --threads 1 \
+	    --json $(MATCH_BUILD)/ooc/match_update.json --pre-pack $(MATCH_BUILD)/ooc/clocks.py \
+	    -l $(MATCH_BUILD)/ooc/pnr_seed$$seed.log > /dev/null 2>&1 || exit 1; \
+	  grep "Max frequency for clock" $(MATCH_BUILD)/ooc/pnr_seed$$seed.log | tail -n 1; \
+	done

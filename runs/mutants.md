@@ -10,6 +10,7 @@ beside an unmutated baseline. A row passes only if its check newly fails.
 | M01 | `rtl/blend.sv`, `u_tap[2] = sample_q.d10[23:16];`, rewritten in 4a49df7 as `u_tap[2]  <= in_sample.d10[23:16];` | constant plus one (`u_tap[3]`) | `tb` | killed, 16 testbench cases newly fail, first `view_change`; at a36a155 22 cases |
 | M02 | `rtl/cdc_fifo.sv`, `return bin ^ (bin >> 1);` | constant plus one (`>> 2`) | `tb` | killed, 17 cases newly fail, first `triggers_one_frame_each` |
 | M03 | `constraints/svm.lpf`, `sram_b_dq[25]` | LVCMOS33 to LVCMOS18 | `pins-check` | killed, the constraints differ from their generator |
+| M04 | `rtl/match_update.sv`, `assign sum_next = sum_b + signed'(operand) + 32'(operand_negate);` | plus to minus | `match-test` | killed, 27 named checks newly fail, first `intake_back_to_back` |
 
 The first run reported M03 as an error, because the classifier took a check
 without a summary line for a build failure. It now calls a row an error only
@@ -25,3 +26,12 @@ first `make test` after it reported M01 as an error (its line was not found),
 so the row now names the rewritten line with the same fault, as the rule for
 a moved line asks. At a36a155 all three rows are killed (M01 and M02 by 22
 and 21 testbench cases, M03 by `pins-check`), `make mutants` 3 passed.
+
+M04 plants a fault in the new logic of the brightness matching. It was drawn
+by `scripts/mutants.py draw --seed 20261223 --rtl 1 --lpf 0 --file
+rtl/match_update.sv --check match-test`; the two options limit the draw to
+that file and give the row the unit test of the matching as its check, since
+the top-level testbench's default matching setup holds the gains in most
+cases. On 83ad844 with the row added, `make mutants` killed all four rows
+(4 passed, 0 failed, in a work tree of that commit; the `match-test` of M04
+took 295 s).
