@@ -270,7 +270,10 @@ the script of c3730cd and that of the working tree on it). frame_setup's 8
 multipliers move from X53-X70 to X58-X74 on Y58, nearer the middle. Its EBR
 seats are unchanged. The site X58/Y70 that frame_setup left empty goes to
 lane 1, and 9 of lane 1's ring EBRs each move one site along Y70 and Y82.
-No placement or routing has been run with the new plan yet.
+The netlist of 83ad844, with the brightness matching and
+``match_update``'s multiplier in frame_setup's box, was placed and routed
+with the new plan on four seeds, and every seed met every clock
+(``runs/pnr/full_pnr_8.md``).
 
 ============================ =================== ===================
 Item                         Before              After

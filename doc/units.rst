@@ -35,8 +35,8 @@ and multipliers are the same in both.
 Table
 -----
 
-The table is written by ``make unit-table``, which was run at commit
-82dd6c0 (the RTL of 1e6b00a).
+The table is written by ``make unit-table``, which was run on the tree of
+commit 83ad844 (the brightness matching).
 
 .. unit-table: begin
 
@@ -192,8 +192,8 @@ multipliers, and the last row gives the flattened design's share of each.
 Differences from the requirements
 ---------------------------------
 
-The design has 14% more LUT4 than the requirements' 50,000, 71 more EBRs
-and 20 more multipliers. Almost all of it is in the four lanes and the reorder
+The design has 18% more LUT4 than the requirements' 50,000, 73 more EBRs
+and 21 more multipliers. Almost all of it is in the four lanes and the reorder
 ring. The causes below come from the specification, sections "Block RAMs and
 multipliers" and "Logic cells", and from the out-of-context run records of
 each unit.
@@ -237,9 +237,17 @@ Tile cache and bank crossbar
   each set.
 
 Bilinear and inverse-distance blend
-  39% over in LUT4 and 12 multipliers over. The colour products sit on
-  three multipliers a lane instead of shifted adds, and the two restoring
-  dividers, the six fabric interpolations and the delay lines take the rest.
+  66% over in LUT4 and 13 multipliers over. The red and blue colour products
+  and the gain product of the brightness matching sit on multipliers, and
+  the two restoring dividers, the six fabric interpolations and the delay
+  lines take most of the rest. The row includes the update unit of the
+  brightness matching, ``match_update`` (1,284 LUT4, 484 flip-flops and one
+  multiplier). The requirements let the field upgrade grow the row by a
+  tenth of release 1.2's 8,324 LUT4, 7,120 flip-flops and 36 multipliers.
+  The flip-flops (7,752 against 7,832) and multipliers (37 against 39) are
+  within that, the LUT4 (9,951 against 9,156) are not. The four lanes add
+  338 LUT4, and the rest is ``match_update``, whose pair table and intake
+  alone take about 381 (specification, "Brightness matching").
 
 Reorder, overlay and video out
   16% over its share of LUT4 and 62 EBRs over. Each lane has three 8-line
@@ -251,7 +259,10 @@ Reorder, overlay and video out
   overlay port.
 
 Register bus, calibration and health monitor
-  Below its share. The shadow and active pages take one EBR each.
+  Above its share by 8% in LUT4. The shadow and active pages take one EBR
+  each. The brightness matching added 175 LUT4 and 100 flip-flops here: its
+  control and setup registers, the status RAM that the update unit's
+  messages write and the receiving side of their crossing.
 
 Lane control and ring write
   Not a row of the requirements, about 400 LUT4 a lane. Each ``lane`` holds
@@ -267,12 +278,17 @@ PLLs, reset synchronizers, crossings and top level
 
 The requirements' figures are not met for LUT4, EBRs and multipliers. The
 aim of the project, each of LUT4 and flip-flops at or below about 70% of the
-device, is met at this commit by the flattened synthesis (65% and 56%).
+device, is met at this commit by the flattened synthesis (66% and 57%).
+Between release 1.2 and 83ad844 the rows of ``project``, ``tile_cache``,
+``ray_gen`` with ``frame_setup`` and ``video_out`` moved by -59 to +72 LUT4
+without a change to their RTL other than ``frame_setup``'s longer program.
+The hierarchical synthesis maps the same sources a little differently when
+other parts of the design change, so such moves are noise.
 
 What was run and what was not
 -----------------------------
 
-The table was made by ``make unit-table`` at 82dd6c0: yosys
+The table was made by ``make unit-table`` on the tree of 83ad844: yosys
 0.69 with the hierarchy kept (about seven minutes on one core), and the
 flattened ``make synth`` of the same sources. Neither netlist was packed or
 placed for this table. nextpnr's packed TRELLIS_COMB count is higher than its
