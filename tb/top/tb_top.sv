@@ -1160,7 +1160,9 @@ module tb_top;
   // four corner zones overlap) with cameras 0 and 2 at exposures 0.8 and
   // 1.25. A short frame has about 20 matching pixels a pair, so the minimum
   // count is lowered to 8, and the step is raised to 64 so that the gains
-  // settle within about ten frames.
+  // settle within about ten frames. The count scales with the lane area, so
+  // that the front zones of the reversing view stay below it at the larger
+  // size of tb-full as well.
   int view_match, view_reversing;
   int match_first = -1;
   localparam int MATCH_CASE_MIN_COUNT = 8, MATCH_CASE_STEP = 64;
@@ -1243,7 +1245,7 @@ module tb_top;
     write_view(4, 1'b1);
     flip(4, view_match);
     wait_flip(seen, cleared);
-    match_setup(MATCH_CASE_MIN_COUNT, MATCH_CASE_STEP);
+    match_setup(MATCH_CASE_MIN_COUNT * (lane_width * v_active) / (16 * 32), MATCH_CASE_STEP);
 
     // The first frame after RUN has no clean frame before it, the second is
     // the first whose gains come from a checked update.

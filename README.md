@@ -69,58 +69,49 @@ every rule, and the specification derives the defaults.
 
 ## Status
 
-Release 1.2 is commit 71e3eb3. Its `make release` run, which passed every step,
-from a clean clone with an empty build folder, is recorded in
-`runs/release_1.2.md`; releases 1.1 (9a986fd) and 1.0 (268381c) are in
-`runs/release_1.1.md` and `runs/release_1.0.md`. Figures below come from the
-runs named with them, each at the commit given; commits after a figure's
-commit did not change the units it measures, except where a row says so.
-Since release 1.1 the fill ports of the bird's-eye lanes 0 and 1 take two
-words a cycle (1e6b00a), and the supported view range has a lane term in
-cycles (ad74cee).
-
-Since release 1.2 the design has the field upgrade, brightness matching, in
-RTL, model and tests (commit after 9f7fd84, named in the table below). Its
-release run has not been made yet, so the rows of "Met" and "Open" below that
-come from `make release` are those of release 1.2, and the matching's own
-figures are these:
-
-| Item | Result | Run |
-|---|---|---|
-| Model loop at full size | every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames (largest step after settling 0.999%), largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds every frame; a lost camera is held exactly and rejoins from its gain | `make model-full` on the working tree of the matching commit, `runs/model/match.txt` |
-| PSNR with gains applied | 50.25 to 64.37 dB on every test view (bar 45 dB) | the same run, `runs/model/quality_gains.txt` |
-| Race and PSNR at unit gains | unchanged in PSNR; 202 late lane-strips at the bar, 0 inside the range, with the 87 more cycles of `frame_setup` | the same run, `runs/model/race.txt` |
-| Unit tests | `make match-test` passes (gain product and clip levels of `blend`, intake, footprint, table, update rule, modes, status and resets of `match_update`); `make match-faults` 35 of 35 planted faults caught | the working tree of the matching commit |
-| Top-level cases | `make tb` 43 passed, 0 failed, with nine matching cases and every frame checked against the model's gains | the working tree of the matching commit |
-| Multipliers, flip-flops, EBRs | blend row 37 multipliers (limit 39), 7,752 flip-flops (limit 7,832), no EBR; capture unchanged | `make unit-table` on the working tree of the matching commit, `doc/units.rst` |
+Release 2.0 is commit bb60101: release 1.2 (71e3eb3) with the field
+upgrade, brightness matching. Its `make release` run, from a clean clone
+with an empty build folder, is recorded in `runs/release_2.0.md`. Every step
+passed except `model-full`, on its `match_sunlit` check, and `tb-full`, on
+the testbench setting of one matching case; both are in "Open" below.
+Releases 1.2 (71e3eb3), 1.1 (9a986fd) and 1.0 (268381c) are in
+`runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
+Figures below come from the runs named with them, each at the commit given;
+commits after a figure's commit did not change the units it measures,
+except where a row says so. Later commits than bb60101 change documents,
+records and the testbench only.
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 98.02 MHz (90), sram_clk 152.14 MHz (125), pix_clk 110.89 MHz (74.25), cameras 99.32 to 114.03 MHz (40), clk25 96.59 MHz (25); seeds 2 to 4: warp_clk 93.91 to 102.40, sram_clk 143.82 to 148.88, pix_clk 109.71 to 115.66 MHz; 38 to 55 minutes each, four side by side | `make release` at 274e8ec and at 71e3eb3 (release 1.2, the same routed result) on the netlist of 1e6b00a ("committed seed and 3 of 3 others meet timing"), `runs/pnr/full_pnr_7.md` |
-| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 0.909 ns) | `make release` at 71e3eb3 |
-| Clock crossings in the routed design | 2,306 crossing pins in 64 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 71e3eb3 |
-| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-1e6b00a-s1 (71e3eb3), `doc/io_budget.rst`, `doc/sram_budget.rst` |
-| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 71e3eb3 |
-| Size | 58,503 logic cells (69%), 46,798 flip-flops (55%), 191 EBRs (91%) and 128 multipliers placed, 1,089 control sets, at the project's placeability aim of about 70% | `make release` at 71e3eb3, `runs/pnr/full_pnr_7.md` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks | `make release` at 71e3eb3 (2,194 s), `runs/tb/fullsize.md` |
-| Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` at ad74cee, `runs/model/quality.txt` |
+| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 99.70 MHz (90), sram_clk 155.71 MHz (125), pix_clk 107.49 MHz (74.25), cameras 100.53 to 109.31 MHz (40), clk25 102.40 MHz (25); seeds 2 to 4: warp_clk 96.04 to 100.76, sram_clk 139.04 to 149.14, pix_clk 113.44 to 119.33 MHz; 41 to 45 minutes each, four side by side | `make release` at bb60101 (release 2.0) on the netlist of 83ad844, "committed seed and 3 of 3 others meet timing", `runs/pnr/full_pnr_8.md` |
+| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 1.081 ns) | `make release` at bb60101 |
+| Clock crossings in the routed design | 2,391 crossing pins in 65 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at bb60101 |
+| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of the committed seed, every assumed figure marked; 39 of 39 checks close | `make io-budget` on run pnr-83ad844-s1 (bb60101) and `make pad-timing` in `make release` at bb60101, `doc/io_budget.rst`, `doc/sram_budget.rst` |
+| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at bb60101 |
+| Size | 59,460 logic cells (71%), 47,703 flip-flops (57%), 191 EBRs (91%) and 129 multipliers placed, 1,167 control sets, at the project's placeability aim of about 70% | `make release` at bb60101, `runs/pnr/full_pnr_8.md` |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit, three frames with the model's gains and pair table, every gain moving the right way, 14 of 14 checks | `make release` at bb60101 (2,833 s for both runs side by side), `runs/tb/fullsize.md` |
+| Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` in `make release` at bb60101, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
+| Brightness matching in the model | every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames (largest step after settling 0.999%), largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain | `make model-full` in `make release` at bb60101, `runs/model/match.txt` |
+| Brightness matching in RTL | bit for bit with the model: `make match-test` (gain product and clip levels of `blend`, intake, footprint, table, update rule, modes, status and resets of `match_update`), 35 of 35 planted faults caught by `make match-faults`; nine top-level cases, every frame checked against the model's gains and pair table (`make tb` 43 passed, 0 failed) | `make test` through `.ci/run` at 83ad844 (24 passed, 0 failed); `make match-faults` on the working tree of 83ad844 |
+| Field upgrade within a tenth, except LUT4 | blend row 7,752 flip-flops (limit 7,832), 37 multipliers (limit 39), no EBR; capture unchanged; `regbank` +175 LUT4 and +100 flip-flops for the new registers | `make unit-table` on the tree of 83ad844, `doc/units.rst` |
+| Race with the matching | 202 late lane-strips at the bar, 0 on views inside the range, with the 87 more cycles of `frame_setup` | `make model-full` in `make release` at bb60101, `runs/model/race.txt` |
 | Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most the requirements' 320 MB/s (18,963 words), no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines. The lane term sums, over blocks of 128 samples, the larger of the fill port's tile cycles, the pixel pace and the waits for the other lanes. `corner_fold`, `event_lead`, `one_lane_s0`, `side_lead` and `sweep` frames 5 and 6 are inside and meet the bar; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit (`lane_late`, `side_heavy`, `shared_start`, `due_pair`, `side_lead_short`), each seen failing on a bad input | `make model-full` at ad74cee, `runs/model/race.txt`, `runs/model/record.md`, specification "Supported view range" |
 | Two-word fill port | lanes 0 and 1 fill a tile in 9 lane cycles instead of 17; `server-test` runs three pairings (about 28,000 tiles each), `cache-test` paired and single lanes, and 7 new planted faults on the pair path are caught (20 of 20 in all; 24 of 24 with four more cache faults since) | `make server-test`, `make cache-test` and `make server-faults` at 1e6b00a, and at 9f7fd84 for the four |
 | RTL against the model | `make tb`: 33 passed, 0 failed, 104 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, and a checker of every message on all 19 handshakes | `make test` through `.ci/run` at 8c482d4 |
-| `make tb-full` | 33 passed, 0 failed at the larger test size, `reset_pix_clk` included | `make release` at 71e3eb3 |
+| `make tb-full` | 42 passed, 1 failed at the larger test size (`match_reversing_hold`, see "Open") | `make release` at bb60101 |
 | Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words; `cache-test` checks every victim way and urgent flag against the specification's rules | `make test` at 8c482d4 |
 | Protocol models | fill protocol and lookup pipeline without error, liveness proved, every planted protocol fault found; the fill model counts FIFO entries, which covers the word pairs | `make model` in `make release` at 71e3eb3 |
-| Planted faults | 3 of 3 caught (two RTL, one constraint) | `make mutants` in `make test` at 8c482d4, `runs/mutants.md` |
+| Planted faults | 4 of 4 caught (three RTL, one constraint); M04 sits in `match_update` and is caught by `make match-test` | `make mutants` on 83ad844 with the row, `runs/mutants.md` |
 | Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at 8c482d4, `doc/pins.rst` |
 | Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; `UNDERFLOW_COUNT` adds every fill strip of a frame, 540 at 1080 lines; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at 8c482d4 |
-| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 14 passed, 0 failed, the same with random data on the 62,339 same-edge collisions in 69 blocks; a planted stuck bit fails it (11 passed, 3 failed) | `make release` at 71e3eb3, `runs/tb/gate_smoke.md` |
+| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 16 passed, 0 failed with the brightness case `match_smoke`, the same with random data on the 104,877 same-edge collisions in 69 blocks; a planted stuck bit fails it | `make release` at bb60101, `runs/tb/gate_smoke.md` |
 | SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures | `make sram-test` and `make tb` at 8c482d4 |
 | Kept copies | control copies serve groups of loads, each with a simulation check that stops the run if it differs from its original | `make front-test` and `make tb` at 8c482d4 |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 71e3eb3 |
-| Line coverage | 96.8% of RTL lines (7,370 of 7,613, bar 90%) | `make release` at 71e3eb3, `runs/tb/coverage.md` |
-| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, at 82dd6c0) | - |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at bb60101 |
+| Line coverage | 97.5% of RTL lines (7,905 of 8,110, bar 90%) | `make release` at bb60101 |
+| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, at 83ad844) | - |
 | Units out of context at one third above their clocks | every unit, see the table below | `runs/ooc/`, each file names its run |
 
 | Unit | Fmax out of context | Aim | Commit |
@@ -129,7 +120,8 @@ figures are these:
 | project | 138.8, 136.4 MHz | 120 MHz | 4a49df7 |
 | tile_cache (single, paired fill port) | 140.61, 137.17 MHz | 120 MHz | 1e6b00a |
 | whole lane (lane 0) | 125.7 MHz routed, seed 1 | 120 MHz | efa6697 |
-| blend | 134.9, 140.2 MHz | 120 MHz | 4a49df7 |
+| blend (lanes 2 and 3, lanes 0 and 1 with measurement) | 140.29, 137.51 MHz | 120 MHz | 83ad844 |
+| match_update | 121.54, 129.32 MHz (seeds 1 and 2) | 120 MHz | 83ad844 |
 | frame_setup | 152.7 MHz | 120 MHz | e5078a7 |
 | tile_server | 180.51 MHz | 167 MHz | 1e6b00a |
 | pingpong | 191.0 MHz | 167 MHz | 77e5a5b |
@@ -146,17 +138,17 @@ Each item below is a known issue that lands with this release.
 | Item | State and cause | Record |
 |---|---|---|
 | Blend row size with the matching | 9,951 LUT4 against the limit of 9,156 (a tenth over release 1.2's 8,324). The lanes add 338 LUT4 (gain product, clip flag, matching event, green product in fabric) and `match_update` 1,284. Three designs of the update unit were built: a parallel datapath (1,482), a compacted one (1,284, in use) and a digit-serial one (1,413, and 98 MHz out of context). The pair table and its intake alone take about 381, and the operand selection of a serial datapath costs more than the adders it saves. `regbank` grows by 175 LUT4 and 100 flip-flops for the new registers. | `doc/units.rst`, specification "Brightness matching" |
-| Sunlit zone | `match_sunlit` misses its bar: the gain ratio of the clipped pair settles at 0.683 against the exposure ratio 0.640 (bar 2%). The clip test before the gain works, but the front camera sees the sunlit pad's edge through the compressed rim of its lens, and the blurred edge pixels that pass the test are biased dark. | `runs/model/match.txt` |
+| Sunlit zone (`model-full` fails) | `match_sunlit` misses its bar: the gain ratio of the clipped pair settles at 0.683 against the exposure ratio 0.640 (bar 2%), so `model-full` fails in release 2.0. The clip test is made before the gain, but pixels near the pad's edge are kept or dropped by the clipped camera's own value, and the front camera sees that edge blurred wider through the rim of its lens, so the kept pixels are the darker side of its blur. Testing the four taps instead (a scratch copy of the model) gave 0.678. One design tried. | `runs/model/match.txt`, `runs/release_2.0.md` |
+| `tb-full` in release 2.0 | `match_reversing_hold` failed at the larger size: its minimum count of 8 was set for the short frames, and the reversing view's front zones hold more pixels at the larger size, so a front pair was used. The testbench now scales the count with the lane area (8 at the short size, unchanged in `make tb`); release 2.0 did not run with that. | `runs/release_2.0.md` |
 | Matching without an outline | With `OUTLINE_COUNT` 0 the body counts as ground and can pull a front or rear gain by several per cent (review M1). Matching connectivity (M3) and a status read across a `warp_clk` reset (M6) are open too. | `doc/design_review.rst` |
 | Seek after a drop | A lane that drops strip s seeks to n + 1, the strip after the one on display, which has less than one strip time left, so a small sustained overload beyond the range loses every later strip of the run (W38). In the race a seek to n + 2 (`svm_race --drop-seek 2`) cuts the late lane-strips at the bar from 21 to 6 on `bev_rear`, 21 to 8 on `bev_far` and 128 to 98 on `overview`, and none of the eight views run gets worse. The RTL does not have it; views inside the range never drop. | `runs/model/record.md`, design review W38 |
 | Width of the supported range | The lane term is conservative: it gives no credit for the two strips of run-ahead and charges the waits for every other lane that reads on the strip. Only six test views are inside; `lost_camera`, `one_lane`, `lane_heavy` and `sweep` frames 2, 3, 4 and 7 are outside although they meet the bar, and with `bev_rear`'s rig the range ends at 1.2 cm a pixel. The term is not proven sufficient. It holds on every test view and on a search of 550 register sets (103 inside, none late; the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", `runs/model/record.md`, design review W36 to W39 |
 | Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). At 65.6 Mword/s (15,550 words a strip, below the range's 18,963), `one_lane_s0` loses 6 lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
 | Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896), `overview` (60,016, floor 36,108 above every SRAM cycle) and the limit views show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean. | specification "Beyond the range" |
-| warp_clk margin depends on the placement | The committed seed keeps 8.9% (98.02 MHz). A run of the working tree one `tile_server` change earlier met warp_clk on three of four seeds and reached 88.14 MHz on the fourth. The worst paths of every seed run through `ray_gen`'s walk control into its constant store or setup unit, 7.1 to 8.6 ns of routing, and are the first to register if the margin is needed. | `runs/pnr/full_pnr_7.md` |
+| warp_clk margin depends on the placement | The committed seed keeps 10.8% (99.70 MHz) and the others 6.7% to 12.0%. A run of release 1.2's tree one `tile_server` change earlier reached 88.14 MHz on one seed. The worst paths of the seeds run through `ray_gen`'s walk control into its constant store or setup unit, mostly routing (7.40 ns of 10.03 ns on the committed seed), and are the first to register if the margin is needed. | `runs/pnr/full_pnr_7.md`, `runs/pnr/full_pnr_8.md` |
 | Pair port decode outside the formats | `cache-test` now resets `warp_clk` while `tile_server` holds an even word (eight times a run) and drives pairs whose odd word has a parity error (bits 71:70 at 01), but bits 71:70 at 10 or 11 lie outside the word formats and are never driven, so a decoder that misreads only those codes would not be caught. | specification "Checking" |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
-| Floorplan headroom | Fixed in 9f7fd84: each shared unit takes only the sites it needs from a wider box, and the SRAM side has a box (W24). No routed run of release 1.2's netlist uses the new plan. | `doc/floorplan.rst` |
-| Size against the requirements' table | 191 EBRs (91%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,133 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
+| Size against the requirements' table | 191 EBRs (91%) and 129 multipliers against the requirements' 118 EBRs and 108 multipliers, and 58,950 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
 | Gate-level checks | The lock-loss cases cannot run on the netlist (the lock nets are aliases of the net the reset logic reads), and 11 crossings' receiving flops are rebuilt by stand-ins, so the message check does not cover them there; the smoke set does not depend on either. | `runs/tb/gate_smoke.md` |
 | Overflow message of a stopped camera | A word dropped just before a camera's clock stops is reported only when the camera rejoins (W17). | `doc/interface.rst` |
 | Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. | `runs/model_check.md` |
@@ -168,4 +160,4 @@ hold check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
-home folder) is given with the commit it ran on: 23 passed, 0 failed in 13 min 45 s at 69033ef.
+home folder) is given with the commit it ran on: 24 passed, 0 failed in 19 min 32 s at 83ad844, on a host that was also placing and routing four seeds.

@@ -124,3 +124,13 @@ strip, latency 65.802 ms, 4,348 handshake messages and no error. A run at
 In `make release` at 71e3eb3 (release 1.2, with the two-word fill port of
 lanes 0 and 1) `make tb-fullsize` passed 12 of 12 checks in 2,194 s: frames
 0 to 3 bit for bit, `UNDERFLOW_COUNT` 0, latency 65.802 ms.
+
+In `make release` at bb60101 (release 2.0, with the brightness matching)
+`make tb-fullsize` ran two full-size runs side by side in 2,833 s. The
+`bev_rear` run passed 12 of 12 checks: frames 0 to 3 bit for bit,
+`UNDERFLOW_COUNT` 0, latency 65.802 ms. The run with cameras at exposures
+0.8, 1.0, 1.25 and 1.0 passed 14 of 14: frames bit for bit, frames 1 to 3
+with the model's gains and pair table, and the gains at 522, 522, 503 and
+503 in frame 3, each moving toward its camera's match.
+
+    PASS full_size_match: exposures 0.80 1.00 1.25 1.00, 3 frames with the model's gains and table, 4 cameras moved the right way, gains 0:~512.512.512.512 1: 512.512.512.512 2: 517.517.507.507 3: 522.522.503.503

@@ -195,3 +195,11 @@ probe check passed 33, the smoke run 14 passed and 0 failed, the run with
 random data on the 62,339 read-write collisions in 69 DP16KD blocks 14
 passed, and the planted stuck bit gave 11 passed and 3 failed, as required
 (2,758 s).
+
+In `make release` at bb60101 (release 2.0, the netlist of 83ad844, with
+the brightness matching) the probe check passed 43 with 0 stand-in
+mismatches over 178 lane starts, the smoke run passed 16 and failed 0,
+including the brightness case `match_smoke` (gains compared with the
+model's), the run with random data on the 104,877 read-write collisions in
+69 DP16KD blocks passed 16, and the planted stuck bit failed the smoke test,
+as required (3,801 s).
