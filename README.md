@@ -139,7 +139,7 @@ Each item below is a known issue that lands with this release.
 |---|---|---|
 | Blend row size with the matching | 9,951 LUT4 against the limit of 9,156 (a tenth over release 1.2's 8,324). The lanes add 338 LUT4 (gain product, clip flag, matching event, green product in fabric) and `match_update` 1,284. Three designs of the update unit were built: a parallel datapath (1,482), a compacted one (1,284, in use) and a digit-serial one (1,413, and 98 MHz out of context). The pair table and its intake alone take about 381, and the operand selection of a serial datapath costs more than the adders it saves. `regbank` grows by 175 LUT4 and 100 flip-flops for the new registers. | `doc/units.rst`, specification "Brightness matching" |
 | Sunlit zone (`model-full` fails) | `match_sunlit` misses its bar: the gain ratio of the clipped pair settles at 0.683 against the exposure ratio 0.640 (bar 2%), so `model-full` fails in release 2.0. The clip test is made before the gain, but pixels near the pad's edge are kept or dropped by the clipped camera's own value, and the front camera sees that edge blurred wider through the rim of its lens, so the kept pixels are the darker side of its blur. Testing the four taps instead (a scratch copy of the model) gave 0.678. One design tried. | `runs/model/match.txt`, `runs/release_2.0.md` |
-| `tb-full` in release 2.0 | `match_reversing_hold` failed at the larger size: its minimum count of 8 was set for the short frames, and the reversing view's front zones hold more pixels at the larger size, so a front pair was used. The testbench now scales the count with the lane area (8 at the short size, unchanged in `make tb`); release 2.0 did not run with that. | `runs/release_2.0.md` |
+| `tb-full` in release 2.0 | `match_reversing_hold` failed at the larger size: its minimum count of 8 was set for the short frames, and the reversing view's front zones hold more pixels at the larger size, so a front pair was used. The testbench now scales the count with the lane area (8 at the short size, unchanged in `make tb`); release 2.0 did not run with that, and `make tb-full` with the change on the release's RTL then passed 43 of 43. | `runs/release_2.0.md` |
 | Matching without an outline | With `OUTLINE_COUNT` 0 the body counts as ground and can pull a front or rear gain by several per cent (review M1). Matching connectivity (M3) and a status read across a `warp_clk` reset (M6) are open too. | `doc/design_review.rst` |
 | Seek after a drop | A lane that drops strip s seeks to n + 1, the strip after the one on display, which has less than one strip time left, so a small sustained overload beyond the range loses every later strip of the run (W38). In the race a seek to n + 2 (`svm_race --drop-seek 2`) cuts the late lane-strips at the bar from 21 to 6 on `bev_rear`, 21 to 8 on `bev_far` and 128 to 98 on `overview`, and none of the eight views run gets worse. The RTL does not have it; views inside the range never drop. | `runs/model/record.md`, design review W38 |
 | Width of the supported range | The lane term is conservative: it gives no credit for the two strips of run-ahead and charges the waits for every other lane that reads on the strip. Only six test views are inside; `lost_camera`, `one_lane`, `lane_heavy` and `sweep` frames 2, 3, 4 and 7 are outside although they meet the bar, and with `bev_rear`'s rig the range ends at 1.2 cm a pixel. The term is not proven sufficient. It holds on every test view and on a search of 550 register sets (103 inside, none late; the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", `runs/model/record.md`, design review W36 to W39 |
@@ -160,4 +160,4 @@ hold check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
-home folder) is given with the commit it ran on: 24 passed, 0 failed in 19 min 32 s at 83ad844, on a host that was also placing and routing four seeds.
+home folder) is given with the commit it ran on: 24 passed, 0 failed in 14 min 37 s at 0a7ae07 (and 19 min 32 s at 83ad844, on a host that was also placing and routing four seeds).

@@ -92,7 +92,10 @@ to 8 for the short frames of `make tb`; at the larger frames of `tb-full`
 the front zones hold more, so a front pair is used and the gains move. The
 RTL does what the specification says for the pixels it was given. The
 testbench now scales the count with the lane area (the same 8 at the short
-size), and this release did not run with that.
+size), and this release did not run with that. `make tb-full` on the
+release's RTL with that testbench change (a work tree of b662cf2 with the
+change, after the release) passed 43 of 43, `match_reversing_hold` with
+`MATCH_STATUS` HELD set and the gains held.
 
 ## Not met and not run
 
