@@ -685,10 +685,15 @@ plain type are top-level testbench cases.
      - medium
      - ``Yb`` is tested against ``MATCH_CLIP_LOW`` and ``MATCH_CLIP_HIGH``
        before the gain and the product's saturation after it, with a flag
-       carried through the gain stage.
-     - ``match_sunlit`` (a sunlit zone that clips one camera); ``make
-       match-test`` (the flag at and beside each clip level and at the
-       saturation).
+       carried through the gain stage. The update unit also drops a pixel
+       where one side reaches the other camera's white level after that
+       camera's gain (partner test, specification "Pair table"). Open:
+       ``match_sunlit`` settles at a ratio of 0.657 against 0.640 (bar
+       2%), from how differently the two cameras resolve the sunlit pad's
+       edge.
+     - ``match_sunlit`` (a sunlit zone that clips one camera, fails);
+       ``make match-test`` (the flag at and beside each clip level and at
+       the saturation, and the partner test).
    * - B5
      - The machine's own body counts as an overlap. At a corner of the
        outline front sees the bumper at Y 40 and left a panel at Y 170.
@@ -778,11 +783,22 @@ plain type are top-level testbench cases.
        ``MATCH_GAIN_MIN <= MATCH_GAIN_MAX`` and a nonzero minimum count,
        not checked in hardware.
      - None (a setup rule).
+   * - M10
+     - Found by the unit tests of the partner test, not by the review. With
+       the white level taken from the raw gain, a manual gain of 0 gives a
+       level of 0, every event of its pairs is dropped, and after a change
+       back to auto ``MATCH_HELD`` is set in every frame, so the gains
+       ({1023, 100, 0, 300} in the test) never come into the range.
+     - medium
+     - The level takes the gain raised to ``MATCH_GAIN_MIN``.
+     - ``make match-test`` (``partner_white``, manual gains below
+       ``MATCH_GAIN_MIN`` and the change back to auto).
 
-The design departs from the plan of the brightness matching in four places,
+The design departs from the plan of the brightness matching in five places,
 by its own decision and not as review findings: one pair table for both
 bird's-eye lanes in the update unit, the update at ``go`` in parallel with
 ``frame_setup``, measurement in every mode, and the green colour product
-moved into fabric to free a multiplier for the gain. The specification gives
+moved into fabric to free a multiplier for the gain, and the partner test
+in the update unit. The specification gives
 the reasons (section "Brightness matching", "Departures from the
 architecture").

@@ -261,7 +261,8 @@ Address Name                 Reset  Used   Meaning
 0x03A   ``MATCH_CLIP_LOW``   20     7:0    Y at or below this before the gain is left
                                            out of the matching
 0x03B   ``MATCH_CLIP_HIGH``  240    7:0    Y at or above this before the gain is left
-                                           out of the matching
+                                           out of the matching, and the partner
+                                           test's white level at unit gain
 0x03C   ``MATCH_GAIN_MIN``   320    9:0    smallest gain in auto (0.625)
 0x03D   ``MATCH_GAIN_MAX``   819    9:0    largest gain in auto (1.6)
 ======= ==================== ====== ====== =============================================

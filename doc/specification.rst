@@ -1225,7 +1225,8 @@ both add and neither is clipped. Samples come in camera order, one per
 camera, so the two cameras are i < j. This leaves out pixels of three
 cameras, hatch and uncovered pixels, pixels that an invalid camera also
 sees, and pixels where either side is clipped. Pixels inside the machine's
-footprint are dropped later by the update unit.
+footprint, and pixels where one side is as bright as the other camera's own
+white level, are dropped later by the update unit.
 
 At the pixel's end the lane sends one ``match_event_t`` with a one-cycle
 ``match_valid``, from a register. Matching pixels end at least two cycles
@@ -1284,7 +1285,13 @@ table of six entries in distributed RAM. The global column is
 ``xg = col + lane_base``, with base 0 for lane 0 and ``LANE_WIDTH`` for
 lane 1 (taken from lane 1's ``LC_LANE_BASE`` write). An event with
 ``x0 <= xg <= x1`` and ``y0 <= line <= y1`` is inside the footprint and is
-dropped, and so is an event that arrives while measurement is closed.
+dropped, and so is an event that arrives while measurement is closed. An
+event of cameras i < j is also dropped if either side reaches the white
+level of the other camera after that camera's gain:
+
+* ``white[c] = min(255, (CLIP_HIGH * max(g[c], GAIN_MIN)) >> 9)``
+* dropped if ``y_lo >= white[j]`` or ``y_hi >= white[i]``
+
 Otherwise entry p gets
 
 * ``s_lo += y_lo``, ``s_hi += y_hi``, ``n += 1``
@@ -1305,6 +1312,22 @@ only one event can wait and only for one cycle. Take both lanes sending in
 cycle t. Lane 0's event is served in t and lane 1's in t + 1. Neither lane
 can send again before t + 2, and by then nothing waits, which is the state
 of cycle t again.
+
+We need the partner test because the clip flag picks the pixels of a zone
+by each camera's own sensor. Where a bright patch clips one camera and not
+its neighbour, the pixels that pass are those that the clipped camera sees
+below its white level, and near the patch's edge the other camera, which
+resolves the edge differently, sees more of the patch there. With the gains
+near their settled values the partner test cuts both cameras at the same
+brightness of the scene. The levels follow the gains in use. A gain below
+``GAIN_MIN`` is raised to it for the level, because a manual gain near zero
+would otherwise give a level near zero, drop every event of its pairs and
+hold the gains for good after a change back to auto. While the sequencer is
+idle it takes one camera's gain a cycle, multiplies it by ``CLIP_HIGH`` on
+its multiplier in the next and writes the level in the one after, so every
+level is current a few cycles after the gains last changed and thousands of
+cycles before the lane start. A simulation assertion in the update unit checks every level against
+the gains in use at each served event.
 
 Measurement is open from the lane start of frame n (the ``start`` pulse that
 ``frame_setup`` gives the lanes) until ``go`` of frame n+1. The table then
@@ -1525,6 +1548,11 @@ and 224), and a mostly clipped zone then drives the ratio of the two gains to
 1.37. Tested before the gain, 240 and 20 leave out both, and the saturation
 term catches a product above 4,095 after it. A level of 20 also keeps out the
 darkest values, in which one code of the integer part is 5% of the value.
+The partner test takes the same ``CLIP_HIGH``, because it asks whether the
+other camera's sensor would have reached that level at the brightness that
+this side shows. At the settled gains of the sunlit scene (0.80 and 1.22)
+the front camera's white level is 192, so the left camera's pixels are cut
+at 192 after its gain, and the left camera's own level saturates at 255.
 
 Minimum count. A pair's means must be precise to well under the 1% bar. The
 fraction that the integer part drops is spread evenly and adds a standard
@@ -1575,7 +1603,7 @@ by 175 LUT4 and 100 flip-flops for the new registers and the status RAM.
 Departures from the architecture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The design differs from the architecture in four places.
+The design differs from the architecture in five places.
 
 * One pair table in the update unit serves both bird's-eye lanes, where
   the architecture has one in each lane. The service order above shows that
@@ -1593,6 +1621,11 @@ The design differs from the architecture in four places.
   fabric, where the architecture offers a chroma vertical lerp. The green
   product is a constant, so a few shifted adds replace it, where a 13 by 6
   bit lerp would need three base-4 digit products and their sums.
+* The update unit drops a pixel where one side reaches the other camera's
+  white level (the partner test above). The architecture tests each camera
+  against its own sensor only, and with that alone the sunlit scene's gain
+  ratio settled at 0.683 against 0.640. The test costs 132 LUT4 as the
+  unit table counts them, in the update unit (``make match-ooc``).
 
 Verification
 ~~~~~~~~~~~~
@@ -1633,12 +1666,35 @@ On the tree of the matching commit (``runs/model/match.txt`` and
 below 1% (largest step after settling 0.999%), the largest move is 0.977%,
 the body scene stays within 4 steps of one, the reversing view holds in all
 260 frames, and the lost camera is held at its gain and rejoins from it. The
-PSNR with gains is 50.25 to 64.37 dB. ``match_sunlit`` misses its bar. The
-clipped pair's gain ratio settles at 0.683 against the exposure ratio of
-0.640, because the front camera sees the edge of the sunlit pad through the
-compressed rim of its lens, and the blurred edge pixels that pass the clip
-test are biased dark. Testing the taps rather than the interpolated value
-would leave them out, and is not built.
+PSNR with gains is 50.25 to 64.37 dB.
+
+``match_sunlit`` misses its bar. The gain ratio of its clipped pair should
+settle within 2% of the exposure ratio of 0.640, and every zone step below
+1%. A zone whose means are biased cannot be matched together with the other
+three zones of the ring, so the loop leaves part of the bias as a step in
+each of them. We tried three ways of choosing the pixels of the clipped
+zone:
+
+============================================= ============ =================
+Pixels kept                                   Gain ratio   Largest last step
+============================================= ============ =================
+clip flag on the interpolated ``Yb`` alone    0.683        2.76%
+clip flag on each of the four taps            0.678        not recorded
+clip flag and the partner test (in use)       0.657        1.20%
+============================================= ============ =================
+
+The first and third rows are ``make model-full`` runs of the design before
+and with the partner test. The second was a copy of the model that is not
+in the repository, and so were runs of the partner test with
+``MATCH_CLIP_HIGH`` from 160 to 224, which settled between 0.654 and 0.671
+without a trend. The rest of the bias does not come from pixels near a
+level. Binned by the front camera's value, the kept pixels of the zone show
+the left camera at 0.86 and 0.71 of the front camera's value below 144,
+against 0.64 for the exposures. The two cameras resolve the pad's edge
+over different widths of ground, so where the front camera already sees
+plain ground the left one still sees some of the pad. Only a margin around
+the clipped pixels in the output image would leave that band out, and that
+needs line memory in lanes 0 and 1, which the blend row does not have.
 
 ``make model-test`` checks the update rule on hand-made tables: the full
 move that flips and the half move that settles, the shift before the clamp,

@@ -35,8 +35,9 @@ and multipliers are the same in both.
 Table
 -----
 
-The table is written by ``make unit-table``, which was run on the tree of
-commit 83ad844 (the brightness matching).
+The table is written by ``make unit-table``, which was run on the working
+tree of the partner test (the commit after 94898e1 that adds it, build
+``p11``).
 
 .. unit-table: begin
 
@@ -77,7 +78,7 @@ commit 83ad844 (the brightness matching).
      - ``ray_gen`` x4, ``frame_setup``
      - 4
      - 10,400
-     - 13,496
+     - 13,470
      - 10,722
      - 8
      - 23
@@ -87,7 +88,7 @@ commit 83ad844 (the brightness matching).
      - ``project`` x4
      - 4
      - 12,800
-     - 13,532
+     - 13,460
      - 12,916
      - 4
      - 0
@@ -107,8 +108,8 @@ commit 83ad844 (the brightness matching).
      - ``blend`` x4, ``match_update``
      - 4
      - 6,000
-     - 9,951
-     - 7,752
+     - 10,081
+     - 7,770
      - 0
      - 0
      - 24
@@ -117,7 +118,7 @@ commit 83ad844 (the brightness matching).
      - ``video_out``, video and trigger pads
      - 1
      - 2,400
-     - 2,732
+     - 2,751
      - 1,959
      - 10
      - 72
@@ -157,8 +158,8 @@ commit 83ad844 (the brightness matching).
      -
      -
      - 50,000
-     - 58,950
-     - 51,215
+     - 59,001
+     - 51,233
      - 118
      - 191
      - 108
@@ -167,8 +168,8 @@ commit 83ad844 (the brightness matching).
      -
      -
      -
-     - 55,337
-     - 47,926
+     - 56,055
+     - 47,944
      -
      - 191
      -
@@ -177,7 +178,7 @@ commit 83ad844 (the brightness matching).
      -
      -
      -
-     - 66%
+     - 67%
      - 57%
      -
      - 92%
@@ -241,11 +242,11 @@ Bilinear and inverse-distance blend
   and the gain product of the brightness matching sit on multipliers, and
   the two restoring dividers, the six fabric interpolations and the delay
   lines take most of the rest. The row includes the update unit of the
-  brightness matching, ``match_update`` (1,284 LUT4, 484 flip-flops and one
-  multiplier). The requirements let the field upgrade grow the row by a
+  brightness matching, ``match_update`` (1,416 LUT4, 502 flip-flops and one
+  multiplier, with the partner test). The requirements let the field upgrade grow the row by a
   tenth of release 1.2's 8,324 LUT4, 7,120 flip-flops and 36 multipliers.
-  The flip-flops (7,752 against 7,832) and multipliers (37 against 39) are
-  within that, the LUT4 (9,951 against 9,156) are not. The four lanes add
+  The flip-flops (7,770 against 7,832) and multipliers (37 against 39) are
+  within that, the LUT4 (10,081 against 9,156) are not. The four lanes add
   338 LUT4, and the rest is ``match_update``, whose pair table and intake
   alone take about 381 (specification, "Brightness matching").
 
@@ -278,7 +279,7 @@ PLLs, reset synchronizers, crossings and top level
 
 The requirements' figures are not met for LUT4, EBRs and multipliers. The
 aim of the project, each of LUT4 and flip-flops at or below about 70% of the
-device, is met at this commit by the flattened synthesis (66% and 57%).
+device, is met at this commit by the flattened synthesis (67% and 57%).
 Between release 1.2 and 83ad844 the rows of ``project``, ``tile_cache``,
 ``ray_gen`` with ``frame_setup`` and ``video_out`` moved by -59 to +72 LUT4
 without a change to their RTL other than ``frame_setup``'s longer program.
@@ -288,7 +289,7 @@ other parts of the design change, so such moves are noise.
 What was run and what was not
 -----------------------------
 
-The table was made by ``make unit-table`` on the tree of 83ad844: yosys
+The table was made by ``make unit-table`` on the tree of the partner test: yosys
 0.69 with the hierarchy kept (about seven minutes on one core), and the
 flattened ``make synth`` of the same sources. Neither netlist was packed or
 placed for this table. nextpnr's packed TRELLIS_COMB count is higher than its

@@ -32,7 +32,7 @@ $(MATCH_BUILD)/update/Vmatch_update_tb: $(MATCH_UPDATE_RTL) $(MATCH_TB)/match_up
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
 # Each run is a program and its arguments, joined by +. The update groups
-# run apart, because an assertion in the RTL ends the whole simulation.
+# run apart, so that the state a failure leaves behind reaches no other group.
 MATCH_RUNS := blend1/Vblend_tb+seed=1 blend0/Vblend_tb+seed=2+measure=0 \
               $(foreach group,rule mode intake status reset busy,update/Vmatch_update_tb+seed=1+groups=$(group)) \
               update/Vmatch_update_tb+seed=2+groups=rule,intake,reset

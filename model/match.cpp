@@ -72,8 +72,15 @@ bool PairTable::operator==(const PairTable& other) const {
   return true;
 }
 
-void accumulate(PairTable& table, const Event& event, int lane_base, const Footprint& box) {
+bool past_partner_white(int pair, int y_lo, int y_hi, const Gains& gains, const Setup& setup) {
+  std::array<int, 2> cams = pair_cameras(pair);
+  return y_lo >= white_after_gain(setup, gains[cams[1]]) || y_hi >= white_after_gain(setup, gains[cams[0]]);
+}
+
+void accumulate(PairTable& table, const Event& event, int lane_base, const Footprint& box, const Gains& gains,
+                const Setup& setup) {
   if (box.contains(event.col + lane_base, event.line)) return;
+  if (past_partner_white(event.pair, event.y_lo, event.y_hi, gains, setup)) return;
   table.add(event.pair, event.y_lo, event.y_hi);
 }
 
@@ -133,7 +140,7 @@ PairTable measure_frame(const FrameConstants& constants, const std::array<const 
   PairTable table;
   int base[2] = {unpack_lane(constants.lane[0]).base, unpack_lane(constants.lane[1]).base};
   for (const Event& event : frame_events(constants, cams, cam_valid, gains, setup))
-    accumulate(table, event, base[event.lane], box);
+    accumulate(table, event, base[event.lane], box, gains, setup);
   return table;
 }
 

@@ -99,8 +99,21 @@ struct PairTable {
   bool operator==(const PairTable& other) const;
 };
 
-// table entry update of an event: global column, footprint test, then the sums
-void accumulate(PairTable& table, const Event& event, int lane_base, const Footprint& box);
+// white level of a camera after its gain, raised to GAIN_MIN:
+// min(255, (CLIP_HIGH * max(g, GAIN_MIN)) >> 9)
+inline int white_after_gain(const Setup& setup, int gain) {
+  return std::min(255, (setup.clip_high * std::max(gain, setup.gain_min)) >> 9);
+}
+
+// partner test of the update unit: a side at or above the white level of
+// the other camera after that camera's gain, where the other camera's sensor
+// would have clipped at the same brightness
+bool past_partner_white(int pair, int y_lo, int y_hi, const Gains& gains, const Setup& setup);
+
+// table entry update of an event: global column, footprint test, partner
+// test with the gains in use, then the sums
+void accumulate(PairTable& table, const Event& event, int lane_base, const Footprint& box, const Gains& gains,
+                const Setup& setup);
 
 // events of lanes 0 and 1 of one frame, lane by lane in raster order, before the footprint
 std::vector<Event> frame_events(const FrameConstants& constants, const std::array<const CameraWords*, 4>& cams,

@@ -6,7 +6,9 @@
 // divider and one multiplier reads the table, forms each pair's count and
 // mean difference, moves the gains and clears the table, long before
 // frame_setup's program ends. The status then goes to reg_clk as one message a
-// register, MATCH_STATUS last.
+// register, MATCH_STATUS last. While the sequencer is idle its multiplier
+// keeps each camera's white level after its gain up to date, and an event
+// whose side reaches the other camera's level is left out.
 module match_update
   import svm_pkg::*;
 (
@@ -15,6 +17,7 @@ module match_update
   input  logic               rst_n,
 
   input  logic [7:0]         match_step,
+  input  logic [7:0]         clip_high,
   input  logic [15:0]        min_count,
   input  logic [9:0]         gain_min,
   input  logic [9:0]         gain_max,
@@ -136,9 +139,29 @@ module match_update
       event1_waited <= event1_full && !serve1;
     end
 
+  // partner test: each side against the white level of the other camera
+  // after that camera's gain (specification, "Pair table"). The levels hold
+  // through the measurement, so the test is made as the event is taken, to
+  // keep it off the table's read-modify-write path.
+  (* ram_style = "distributed" *) logic [7:0] white_level [4];
+  logic [1:0] event_past_white;
+  logic [1:0] taken_past_white;
+  logic       past_white;
+
+  always_comb
+    for (int k = 0; k < 2; k++)
+      taken_past_white[k] = match_event[k].y_lo >= white_level[pair_high(match_event[k].pair)] ||
+                            match_event[k].y_hi >= white_level[pair_low(match_event[k].pair)];
+
   always_ff @(posedge clk) begin
-    if (match_valid[0]) event0 <= match_event[0];
-    if (match_valid[1]) event1 <= match_event[1];
+    if (match_valid[0]) begin
+      event0              <= match_event[0];
+      event_past_white[0] <= taken_past_white[0];
+    end
+    if (match_valid[1]) begin
+      event1              <= match_event[1];
+      event_past_white[1] <= taken_past_white[1];
+    end
   end
 
   // footprint test
@@ -162,8 +185,9 @@ module match_update
 
   // The served event goes straight into the table. Its sums are gated with
   // adding, which costs nothing beside the lane mux.
+  assign past_white = serve1 ? event_past_white[1] : event_past_white[0];
   assign adding     = serve0 || serve1;
-  assign add_enable = adding && !in_footprint;
+  assign add_enable = adding && !in_footprint && !past_white;
   assign add_lo     = served.y_lo & {8{adding}};
   assign add_hi     = served.y_hi & {8{adding}};
 
@@ -292,7 +316,8 @@ module match_update
   assign trial        = {1'b0, shifted} - {2'b0, divisor};
   assign quotient_bit = !trial[32];
 
-  // multiplier: g * r in the camera pass, g * STEP in the move pass
+  // multiplier: g * r in the camera pass, g * STEP in the move pass and
+  // g * CLIP_HIGH for the white levels while idle
   // An invalid camera takes a ratio of one, preset in the quotient, so that
   // its target is 256 g. The product is registered to keep the multiplier and
   // the shift total's carry chain apart. In the move pass the register holds
@@ -300,6 +325,10 @@ module match_update
   logic               moving;
   logic               ratio_big;
   logic [16:0]        ratio;
+  logic [16:0]        multiplicand;
+  logic               level_valid, write_valid;
+  logic [9:0]         multiplier_gain;
+  logic [1:0]         level_camera, write_camera;
   logic [26:0]        product;
   logic [18:0]        target;
   logic signed [18:0] target_offset;
@@ -307,13 +336,33 @@ module match_update
 
   assign ratio         = ratio_big ? 17'h1FFFF : quotient[16:0];
   assign moving        = state == S_MOVE || state == S_MOVE_SUM;
-  assign product       = 27'(gain) * 27'(moving ? 17'(match_step) : ratio);
+  assign multiplicand  = level_valid ? 17'(clip_high) : moving ? 17'(match_step) : ratio;
+  assign product       = 27'(multiplier_gain) * 27'(multiplicand);
   assign target_offset = signed'(target - {1'b0, gain, 8'd0});
   assign limit         = target[9:2];
 
+  // The gain operand is registered. Every product is used two cycles after
+  // its camera is set, so the register always holds the right gain.
   always_ff @(posedge clk) begin
-    ratio_big <= quotient_over || |quotient[21:17];
-    target    <= 19'(product >> 8);
+    ratio_big       <= quotient_over || |quotient[21:17];
+    multiplier_gain <= state == S_IDLE && gain < gain_min ? gain_min : gain;
+    target          <= 19'(product >> 8);
+  end
+
+  // white levels
+  // Each idle cycle takes one camera's gain, raised to GAIN_MIN, multiplies
+  // it by CLIP_HIGH a cycle later and writes min(255, product >> 9) a cycle
+  // after that. The gains change only outside the idle state, and the lanes
+  // start thousands of cycles after it is reached again. The raise keeps a
+  // manual gain near zero from dropping every event of its pairs, which
+  // would hold the gains in auto for good.
+  always_ff @(posedge clk) begin
+    level_valid  <= state == S_IDLE;
+    level_camera <= camera;
+    write_valid  <= level_valid;
+    write_camera <= level_camera;
+    if (write_valid)
+      white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];
   end
 
   // step and new gain
@@ -376,7 +425,8 @@ module match_update
 
       case (state)
         // Events taken up to the go are written within two cycles of it.
-        S_IDLE:
+        S_IDLE: begin
+          camera <= camera + 2'd1;
           if (go_valid || go_pending) begin
             go_pending   <= 1'b0;
             mode         <= go_valid ? go_mode : go_pending_mode;
@@ -384,6 +434,7 @@ module match_update
             pair         <= '0;
             state        <= S_DRAIN;
           end
+        end
         S_DRAIN:      state <= S_DRAIN_LAST;
         S_DRAIN_LAST: state <= S_PAIR_COUNT;
 
@@ -715,6 +766,12 @@ module match_update
 
   initial rendering = 1'b0;
 
+  function automatic logic [7:0] white_expected(input logic [9:0] gain_in_use);
+    logic [17:0] level;
+    level = (18'(clip_high) * 18'(gain_in_use < gain_min ? gain_min : gain_in_use)) >> 9;
+    return level > 18'd255 ? 8'd255 : level[7:0];
+  endfunction
+
   always_ff @(posedge clk)
     gains_before <= gains;
 
@@ -732,6 +789,11 @@ module match_update
         $fatal(1, "match_update: update not finished at the lane start");
       if ((match_valid[0] && event0_full && !serve0) || (match_valid[1] && event1_full && !serve1))
         $fatal(1, "match_update: match event overwritten before it was served");
+      if (rendering && (adding || (|match_valid && accept)))
+        for (int c = 0; c < NUM_CAMS; c++)
+          if (white_level[c] != white_expected(gains[c]))
+            $fatal(1, "match_update: white level %0d of camera %0d out of date at an event (gain %0d)",
+                   white_level[c], c, gains[c]);
     end
 `endif
 

@@ -613,6 +613,7 @@ module svm_top
     .por_n       (warp_por_n),
     .rst_n       (warp_rst_n),
     .match_step  (setup_warp.match_step),
+    .clip_high   (setup_warp.match_clip_high),
     .min_count   (setup_warp.match_min_count),
     .gain_min    (setup_warp.match_gain_min),
     .gain_max    (setup_warp.match_gain_max),

@@ -393,6 +393,19 @@ void test_gain_arithmetic() {
   expect(match::clipped(3071, 683, low, high), "product of 4096 is clipped");
   // the raw black level is tested before the gain
   expect(match::clipped(16 * 16, 700, low, high), "raw 16 at gain 1.37 is clipped");
+
+  // partner test: pair (0, 2) at gains 411 and 626 puts the white levels at 192 and 255
+  const Gains sunlit{411, 512, 626, 512};
+  match::Setup setup;
+  expect_eq(match::white_after_gain(setup, 411), 192, "white level after gain 411");
+  expect_eq(match::white_after_gain(setup, 626), 255, "white level saturates at 255");
+  expect_eq(match::white_after_gain(setup, 512), high, "white level at unit gain");
+  expect_eq(match::white_after_gain(setup, 0), 150, "white level of a gain below GAIN_MIN");
+  const int p02 = match::pair_index(0, 2);
+  expect(!match::past_partner_white(p02, 191, 191, sunlit, setup), "both below the other's level count");
+  expect(match::past_partner_white(p02, 100, 192, sunlit, setup), "camera 2 at camera 0's level is left out");
+  expect(!match::past_partner_white(p02, 254, 100, sunlit, setup), "camera 0 below camera 2's level counts");
+  expect(match::past_partner_white(p02, 255, 100, sunlit, setup), "camera 0 at camera 2's level is left out");
 }
 
 // shading with gains: the weighted sum and a single sample both take Yg

@@ -114,7 +114,9 @@ match::PairTable measure(const Geometry& g, const Lumas& y, unsigned valid, cons
     if (match::clipped(y.low[k], g0, g.setup.clip_low, g.setup.clip_high) ||
         match::clipped(y.high[k], g1, g.setup.clip_low, g.setup.clip_high))
       continue;
-    table.add(c.pair, match::gain_product(y.low[k], g0) >> 4, match::gain_product(y.high[k], g1) >> 4);
+    int y_lo = match::gain_product(y.low[k], g0) >> 4, y_hi = match::gain_product(y.high[k], g1) >> 4;
+    if (match::past_partner_white(c.pair, y_lo, y_hi, gains, g.setup)) continue;
+    table.add(c.pair, y_lo, y_hi);
   }
   return table;
 }

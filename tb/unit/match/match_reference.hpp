@@ -171,6 +171,20 @@ struct Footprint {
   }
 };
 
+// partner test: each side against the other camera's white level after
+// that camera's gain in use
+// A gain below GAIN_MIN (a manual gain, for example) is raised to it for the
+// level. Otherwise a gain of 0 would drop every event of its pairs.
+inline int white_level(int clip_high, int gain_min, int gain) {
+  return std::min(255, (clip_high * std::max(gain, gain_min)) >> 9);
+}
+
+inline bool past_partner_white(int pair, int y_lo, int y_hi, const Gains& gains, const Setup& setup) {
+  int i = kPairCameras[pair][0], j = kPairCameras[pair][1];
+  return y_lo >= white_level(setup.clip_high, setup.gain_min, gains[j]) ||
+         y_hi >= white_level(setup.clip_high, setup.gain_min, gains[i]);
+}
+
 // table entry after one event, with the widths of the specification
 inline void add_event(Table& table, int pair, int y_lo, int y_hi) {
   PairEntry& e = table[pair];

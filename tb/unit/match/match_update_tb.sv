@@ -6,6 +6,7 @@ module match_update_tb
   input  logic        por_n,
   input  logic        rst_n,
   input  logic [7:0]  match_step,
+  input  logic [7:0]  clip_high,
   input  logic [15:0] min_count,
   input  logic [9:0]  gain_min,
   input  logic [9:0]  gain_max,
@@ -43,7 +44,7 @@ module match_update_tb
   assign gains     = gain_words;
 
   match_update dut (
-    .clk, .por_n, .rst_n, .match_step, .min_count, .gain_min, .gain_max,
+    .clk, .por_n, .rst_n, .match_step, .clip_high, .min_count, .gain_min, .gain_max,
     .go_valid, .go_mode, .lane_start, .cam_valid,
     .const_we, .const_lanes, .const_addr, .const_data,
     .match_valid({event1_valid, event0_valid}), .match_event(events),

@@ -159,6 +159,51 @@ FAULTS = {
         "if (go_valid && after_reset) begin",
         "if (go_valid && after_reset && !clearing) begin", 1, UPDATE + "reset",
         "reset_first_cycle_access"),
+    # partner test
+    "update_partner_own_level": (
+        "match_update.sv",
+        "y_lo >= white_level[pair_high(match_event[k].pair)] ||\n"
+        "                            match_event[k].y_hi >= white_level[pair_low(match_event[k].pair)];",
+        "y_lo >= white_level[pair_low(match_event[k].pair)] ||\n"
+        "                            match_event[k].y_hi >= white_level[pair_high(match_event[k].pair)];",
+        1, UPDATE + "intake", "partner_white"),
+    "update_partner_strict": (
+        "match_update.sv",
+        "y_lo >= white_level[pair_high(match_event[k].pair)] ||\n"
+        "                            match_event[k].y_hi >= white_level[pair_low(match_event[k].pair)];",
+        "y_lo > white_level[pair_high(match_event[k].pair)] ||\n"
+        "                            match_event[k].y_hi > white_level[pair_low(match_event[k].pair)];",
+        1, UPDATE + "intake", "partner_white"),
+    "update_white_not_saturated": (
+        "match_update.sv",
+        "white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];",
+        "white_level[write_camera] <= target[8:1];", 1, UPDATE + "intake", "partner_white"),
+    "update_white_product_bits": (
+        "match_update.sv",
+        "white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];",
+        "white_level[write_camera] <= |target[18:8] ? 8'hFF : target[7:0];", 1, UPDATE + "intake",
+        "partner_white"),
+    "update_white_without_gain": (
+        "match_update.sv",
+        "white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];",
+        "white_level[write_camera] <= clip_high;", 1, UPDATE + "intake", "partner_white"),
+    "update_white_camera_early": (
+        "match_update.sv",
+        "white_level[write_camera] <=",
+        "white_level[camera] <=", 1, UPDATE + "intake", "partner_white"),
+    "update_white_camera_not_stepped": (
+        "match_update.sv",
+        "S_IDLE: begin\n          camera <= camera + 2'd1;",
+        "S_IDLE: begin", 1, UPDATE + "intake", "partner_white"),
+    "update_white_raise_missing": (
+        "match_update.sv",
+        "multiplier_gain <= state == S_IDLE && gain < gain_min ? gain_min : gain;",
+        "multiplier_gain <= gain;", 1, UPDATE + "intake", "partner_white_raise"),
+    "update_white_raise_reversed": (
+        "match_update.sv",
+        "multiplier_gain <= state == S_IDLE && gain < gain_min ? gain_min : gain;",
+        "multiplier_gain <= state == S_IDLE && gain > gain_min ? gain_min : gain;", 1, UPDATE + "intake",
+        "partner_white_raise"),
     # timing of the update
     "update_starts_at_lane_start": (
         "match_update.sv",

@@ -1,4 +1,6 @@
 // match_update: event intake, pair table, update rule, modes, status and resets
+#include <algorithm>
+#include <array>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -86,6 +88,7 @@ class Bench {
   void apply_setup(const reference::Setup& s) {
     setup_ = s;
     top_.match_step = s.step;
+    top_.clip_high = s.clip_high;
     top_.min_count = s.min_count;
     top_.gain_min = s.gain_min;
     top_.gain_max = s.gain_max;
@@ -246,17 +249,22 @@ class Bench {
     step();
   }
 
+  // the reference's result of the last go
+  const Result& last_result() const { return expected_.back().result; }
+
   long messages() const { return static_cast<long>(messages_.size()); }
   const std::vector<Message>& message_list() const { return messages_; }
   long first_message_max(int mode) const { return first_message_max_[mode]; }
   long last_message_max() const { return last_message_max_; }
+  long assertion_cycle() const { return assertion_cycle_; }
 
   // Events are counted by the reference as they are driven, outside the
-  // footprint and only while measurement is open.
+  // footprint, below the partner levels and only while measurement is open.
   void count(int lane, const LaneEvent& e) {
     if (!e.valid || !open_) return;
     int xg = e.col + (lane == 1 ? lane_width_ : 0);
     if (box_.contains(xg, e.line)) return;
+    if (reference::past_partner_white(e.pair, e.y_lo, e.y_hi, gains_, setup_)) return;
     reference::add_event(table_, e.pair, e.y_lo, e.y_hi);
   }
 
@@ -317,6 +325,7 @@ class Bench {
     top_.clk = 1;
     top_.eval();
     cycle_++;
+    if (assertion_cycle_ < 0 && Verilated::gotFinish()) assertion_cycle_ = cycle_;
     if (busy_ > 0) busy_--;
     if (top_.status_send && !busy) {
       messages_.push_back({static_cast<int>(top_.status_data >> 16), static_cast<int>(top_.status_data & 0xffff),
@@ -444,7 +453,7 @@ class Bench {
   Footprint box_;
   int lane_width_ = 480;
   bool open_ = false, rendering_ = false, dropped_ = false;
-  long cycle_ = 0, updates_ = 0;
+  long cycle_ = 0, updates_ = 0, assertion_cycle_ = -1;
   int busy_ = 0, last_count_ = -1;
   std::deque<Pending> expected_;
   size_t claimed_ = 0;
@@ -686,7 +695,11 @@ void rule_checks(Bench& bench) {
   }
 
   // gain range: at each end, and a narrower range
-  bench.apply_setup(defaults);
+  // CLIP_HIGH 255 lifts the white level of the rear camera at gain 322 to
+  // 160, so that the sides' 150 still count.
+  reference::Setup clear_white = defaults;
+  clear_white.clip_high = 255;
+  bench.apply_setup(clear_white);
   set_gains(bench, {815, 322, 700, 512});
   frame_with_table(bench, "update_gain_range", update_frame("update_gain_range"), ring(100, 200, 150, 150, 2048));
   expect_gains("update_gain_range", bench, {819, 320, 694, 507});
@@ -719,11 +732,14 @@ void rule_checks(Bench& bench) {
     Gains g;
     for (int& x : g) x = s.gain_min + rng() % (s.gain_max - s.gain_min + 1);
     set_gains(bench, g);
+    // each side below the white level of its partner, so that every event counts
     Table t{};
     for (int p = 0; p < reference::kPairs; p++) {
       if (rng() % 5 == 0) continue;
       uint64_t n = rng() % 3 ? s.min_count + rng() % 100 : rng() % (s.min_count + 1);
-      t[p] = {n * (rng() % 256), n * (rng() % 256), n};
+      int lo_level = reference::white_level(s.clip_high, s.gain_min, g[reference::kPairCameras[p][1]]);
+      int hi_level = reference::white_level(s.clip_high, s.gain_min, g[reference::kPairCameras[p][0]]);
+      t[p] = {n * (rng() % lo_level), n * (rng() % hi_level), n};
     }
     unsigned valid = rng() % 3 ? 0xf : rng() % 16;
     frame_with_table(bench, "update_random", update_frame("update_random"), t, valid);
@@ -736,7 +752,9 @@ void rule_checks(Bench& bench) {
 void mode_checks(Bench& bench) {
   reference::Setup defaults;
   bench.apply_setup(defaults);
-  Table table = ring(200, 170, 185, 190, 2048);
+  // Every Y stays below 150, the white level at the smallest gain of the
+  // range, so that the partner test drops no event.
+  Table table = ring(140, 110, 125, 130, 2048);
 
   set_gains(bench, {530, 480, 600, 450});
   frame_with_table(bench, "mode_off", update_frame("mode_off", reference::kOff), table);
@@ -757,7 +775,12 @@ void mode_checks(Bench& bench) {
   manual.manual = {100, 1023, 0, 700};
   frame_with_table(bench, "mode_manual", manual, table);
   expect_gains("mode_manual", bench, {100, 1023, 0, 700});
-  frame_with_table(bench, "mode_back_to_auto", update_frame("mode_back_to_auto"), table);
+  // then auto clamps gains on both sides of the range into it
+  manual.manual = {260, 1000, 300, 900};
+  bench.go(manual);
+  expect_gains("mode_manual", bench, {260, 1000, 300, 900});
+  frame_with_table(bench, "mode_back_to_auto", update_frame("mode_back_to_auto"), ring(100, 110, 105, 115, 2048));
+  expect_gains("mode_back_to_auto", bench, {320, 819, 320, 819});
   manual.manual = {530, 500, 515, 490};
   manual.manual_at = kShortestGap - 300;
   frame_with_table(bench, "mode_manual", manual, table);
@@ -776,6 +799,262 @@ void mode_checks(Bench& bench) {
     for (int& g : f.manual) g = 400 + bench.rng()() % 300;
     frame_with_table(bench, "mode_with_go", f, table);
   }
+}
+
+// partner test
+
+// Sends the events over both lanes at full rate, outside the footprint.
+void send_events(Bench& bench, std::vector<LaneEvent> events) {
+  std::mt19937& rng = bench.rng();
+  std::shuffle(events.begin(), events.end(), rng);
+  for (size_t i = 0; i < events.size(); i += 2) {
+    LaneEvent a = events[i];
+    LaneEvent b = i + 1 < events.size() ? events[i + 1] : LaneEvent{};
+    for (int lane = 0; lane < 2; lane++) {
+      LaneEvent& e = lane ? b : a;
+      do {
+        e.col = rng() % bench.lane_width();
+        e.line = rng() % 1080;
+      } while (!outside(bench, lane, e.col, e.line));
+    }
+    if (rng() % 2) {
+      bench.step(a, b);
+      bench.step();
+    } else {
+      bench.step(a);
+      bench.step({}, b);
+    }
+  }
+  bench.idle(3);
+}
+
+std::array<int, 4> white_levels(Bench& bench) {
+  std::array<int, 4> level;
+  const reference::Setup& s = bench.setup();
+  for (int c = 0; c < 4; c++) level[c] = reference::white_level(s.clip_high, s.gain_min, bench.gains()[c]);
+  return level;
+}
+
+// Every pair gets each side exactly at its partner's level and one below it,
+// alone and both together. A kind comes as often as its weight, so the count
+// of the pair tells which kinds were taken: 2, 8 and 16 are below both
+// levels, 1, 4 and 32 are not. A level of 0 has nothing below it.
+void partner_edges(Bench& bench, const char* check, const char* name) {
+  std::array<int, 4> level = white_levels(bench);
+  std::vector<LaneEvent> events;
+  for (int p = 0; p < reference::kPairs; p++) {
+    int lo_level = level[reference::kPairCameras[p][1]], hi_level = level[reference::kPairCameras[p][0]];
+    const int kinds[6][3] = {{1, lo_level, hi_level / 2},     {2, lo_level - 1, hi_level / 2},
+                             {4, lo_level / 2, hi_level},     {8, lo_level / 2, hi_level - 1},
+                             {16, lo_level - 1, hi_level - 1}, {32, lo_level, hi_level}};
+    for (const auto& kind : kinds)
+      if (kind[1] >= 0 && kind[2] >= 0)
+        for (int k = 0; k < kind[0]; k++) events.push_back(event_of(p, kind[1], kind[2], 0, 0));
+  }
+  send_events(bench, events);
+
+  // The harness's own table must take exactly the kinds below both levels.
+  const Table& table = bench.table();
+  for (int p = 0; p < reference::kPairs; p++) {
+    int lo_level = level[reference::kPairCameras[p][1]], hi_level = level[reference::kPairCameras[p][0]];
+    uint64_t want = lo_level > 0 && hi_level > 0 ? 26 : 0;
+    checks.expect(check, table[p].n == want,
+                  "%s, pair %d at levels %d and %d: the reference takes %llu, the case %llu", name, p, lo_level,
+                  hi_level, static_cast<unsigned long long>(table[p].n), static_cast<unsigned long long>(want));
+  }
+}
+
+// A frame under this CLIP_HIGH and the gains that its go puts in use, with
+// the edge events from the first cycle after the lane start.
+void partner_frame(Bench& bench, int clip_high, const Bench::Frame& frame, const char* name) {
+  reference::Setup s = bench.setup();
+  s.clip_high = clip_high;
+  bench.apply_setup(s);
+  bench.go(frame);
+  bench.measuring("partner_white");
+  partner_edges(bench, "partner_white", name);
+}
+
+Bench::Frame manual_frame(const Gains& gains) {
+  Bench::Frame f = update_frame("partner_white", reference::kManual);
+  f.manual = gains;
+  return f;
+}
+
+void partner_checks(Bench& bench) {
+  std::mt19937& rng = bench.rng();
+  reference::Setup s;
+  s.min_count = 1;
+  bench.apply_setup(s);
+
+  // levels worked by hand: {CLIP_HIGH, GAIN_MIN, gain, level}
+  // The gains below 320 are worked at a GAIN_MIN of 0, which raises nothing.
+  const int worked[][4] = {{240, 320, 512, 240}, {240, 320, 530, 248}, {240, 320, 430, 201}, {240, 320, 546, 255},
+                           {240, 320, 547, 255}, {240, 320, 1023, 255}, {240, 0, 100, 46},   {240, 0, 0, 0},
+                           {255, 320, 512, 255}, {255, 320, 514, 255}, {255, 320, 515, 255}, {250, 320, 600, 255},
+                           {250, 320, 520, 253}, {128, 320, 1023, 255}, {128, 0, 300, 75},   {1, 320, 1023, 1},
+                           {1, 320, 511, 0},     {0, 320, 1023, 0}};
+  for (const auto& w : worked) {
+    int level = reference::white_level(w[0], w[1], w[2]);
+    checks.expect("partner_white", level == w[3], "level at CLIP_HIGH %d, GAIN_MIN %d and gain %d is %d, worked %d",
+                  w[0], w[1], w[2], level, w[3]);
+  }
+
+  // Each CLIP_HIGH at unit gains, where every level is CLIP_HIGH, and with
+  // gains that give the cameras different levels, so that a side tested
+  // against its own camera's level shows.
+  const std::pair<int, Gains> settings[] = {{0, {1023, 700, 300, 512}},  {1, {1023, 511, 700, 256}},
+                                            {128, {1023, 700, 300, 560}}, {240, {530, 480, 430, 380}},
+                                            {255, {515, 512, 400, 1023}}};
+  for (const auto& [clip, gains] : settings) {
+    partner_frame(bench, clip, manual_frame({512, 512, 512, 512}), "unit gains");
+    partner_frame(bench, clip, manual_frame(gains), "camera levels apart");
+  }
+
+  // Products past 255 saturate: 292, 258 and 499 at CLIP_HIGH 250, and 256
+  // from gain 547, the first that saturates at 240.
+  partner_frame(bench, 250, manual_frame({600, 530, 520, 1023}), "saturated levels");
+  partner_frame(bench, 240, manual_frame({545, 546, 547, 544}), "first saturated gain");
+
+  // The levels follow every update that changes the gains: a manual write,
+  // an auto move, off, and manual gains outside the range. The gains of 0,
+  // 100 and 300 are raised to GAIN_MIN for their levels of 150, so every
+  // pair is used and the first auto update clamps the gains into the range.
+  Gains apart{600, 450, 700, 400};
+  partner_frame(bench, 240, manual_frame(apart), "after manual gains");
+  std::array<int, 4> before = white_levels(bench);
+  partner_frame(bench, 240, update_frame("partner_white"), "after an auto move");
+  checks.expect("partner_white", white_levels(bench) != before,
+                "the auto update from gains %s to %s left every level as it was, so the case shows nothing",
+                gains_text(apart).c_str(), gains_text(bench.gains()).c_str());
+  partner_frame(bench, 240, update_frame("partner_white", reference::kOff), "after off");
+  partner_frame(bench, 240, manual_frame({1023, 100, 0, 300}), "after manual gains out of range");
+  partner_frame(bench, 240, update_frame("partner_white"), "auto after a gain of 0");
+  checks.expect("partner_white", !bench.last_result().held, "HELD in the auto update after manual gains of 0 and 100");
+  expect_gains("partner_white", bench, {819, 320, 320, 320});
+
+  // Auto goes on moving from there. Every Y of the ring is below 150, the
+  // lowest level that the range allows at CLIP_HIGH 240.
+  for (int frame = 1; frame <= 3; frame++) {
+    Gains before_move = bench.gains();
+    frame_with_table(bench, "partner_white", update_frame("partner_white"), ring(140, 110, 125, 130, 64));
+    const Gains& after = bench.gains();
+    bool in_range = std::all_of(after.begin(), after.end(), [](int g) { return g >= 320 && g <= 819; });
+    checks.expect("partner_white", !bench.last_result().held && after != before_move && in_range,
+                  "auto frame %d after a gain of 0: HELD %d, gains %s to %s", frame, bench.last_result().held,
+                  gains_text(before_move).c_str(), gains_text(after).c_str());
+  }
+
+  // A reset of warp_clk alone puts every gain, and so every level, back to
+  // one and CLIP_HIGH, and the go comes in the first cycle after it.
+  partner_frame(bench, 240, manual_frame(apart), "before a reset");
+  bench.reset("partner_white", 2);
+  bench.go(update_frame("partner_white"));
+  bench.measuring("partner_white");
+  partner_edges(bench, "partner_white", "first frame after a reset");
+
+  // random levels, with each side within two codes of its partner's level
+  for (int round = 0; round < 8; round++) {
+    Gains gains;
+    for (int& g : gains) g = rng() % 4 ? 300 + rng() % 600 : rng() % 1024;
+    s.clip_high = rng() % 256;
+    bench.apply_setup(s);
+    bench.go(manual_frame(gains));
+    bench.measuring("partner_white");
+    std::array<int, 4> level = white_levels(bench);
+    std::vector<LaneEvent> events;
+    for (int k = 0; k < 300; k++) {
+      int p = rng() % reference::kPairs;
+      int lo = level[reference::kPairCameras[p][1]] - 2 + static_cast<int>(rng() % 4);
+      int hi = level[reference::kPairCameras[p][0]] - 2 + static_cast<int>(rng() % 4);
+      if (rng() % 3 == 0) lo = rng() % 256;
+      if (rng() % 3 == 0) hi = rng() % 256;
+      events.push_back(event_of(p, std::clamp(lo, 0, 255), std::clamp(hi, 0, 255), 0, 0));
+    }
+    send_events(bench, events);
+  }
+  bench.apply_setup(reference::Setup{});
+  bench.go(update_frame("partner_white", reference::kOff));
+}
+
+// A gain below GAIN_MIN (a manual gain, for example) is raised to GAIN_MIN
+// for its camera's white level.
+void partner_raise_checks(Bench& bench) {
+  std::mt19937& rng = bench.rng();
+  reference::Setup s;
+  s.min_count = 1;
+
+  // levels worked by hand: {CLIP_HIGH, GAIN_MIN, gain, level}
+  const int worked[][4] = {{240, 320, 0, 150},   {240, 320, 100, 150}, {240, 320, 319, 150}, {240, 320, 321, 150},
+                           {128, 320, 300, 80},  {255, 101, 0, 50},    {255, 101, 100, 50},  {255, 101, 102, 50},
+                           {200, 440, 1, 171},   {200, 440, 440, 171}, {200, 440, 441, 172}, {180, 700, 699, 246},
+                           {180, 700, 701, 246}, {255, 1023, 0, 255},  {1, 1023, 5, 1},      {0, 320, 0, 0}};
+  for (const auto& w : worked) {
+    int level = reference::white_level(w[0], w[1], w[2]);
+    checks.expect("partner_white_raise", level == w[3],
+                  "level at CLIP_HIGH %d, GAIN_MIN %d and gain %d is %d, worked %d", w[0], w[1], w[2], level, w[3]);
+  }
+
+  // The model's level is a second reading of the same rule.
+  for (int clip : {0, 1, 128, 200, 240, 255})
+    for (int gain_min : {0, 1, 101, 320, 440, 700, 1023})
+      for (int gain = 0; gain < 1024; gain++) {
+        svm::match::Setup model;
+        model.clip_high = clip;
+        model.gain_min = gain_min;
+        int mine = reference::white_level(clip, gain_min, gain), theirs = svm::match::white_after_gain(model, gain);
+        checks.expect("model_white_agrees", mine == theirs,
+                      "level at CLIP_HIGH %d, GAIN_MIN %d and gain %d: model %d, specification %d", clip, gain_min,
+                      gain, theirs, mine);
+      }
+
+  // Every camera takes 0, 1, GAIN_MIN - 1, GAIN_MIN, GAIN_MIN + 1 and 1023 in
+  // turn, and partner_edges puts each side at its partner's level and one
+  // below. Without the raise, GAIN_MIN - 1 gives one code less in the first
+  // three settings, and the fourth is where GAIN_MIN + 1 gives one code more.
+  const int settings[][2] = {{240, 320}, {255, 101}, {180, 700}, {200, 440}};
+  for (const auto& [clip, gain_min] : settings) {
+    s.clip_high = clip;
+    s.gain_min = gain_min;
+    bench.apply_setup(s);
+    int level = reference::white_level(clip, gain_min, gain_min);
+    bool shows = reference::white_level(clip, 0, gain_min - 1) < level ||
+                 reference::white_level(clip, gain_min, gain_min + 1) > level;
+    checks.expect("partner_white_raise", shows,
+                  "at CLIP_HIGH %d and GAIN_MIN %d the gains either side of GAIN_MIN have its level %d, so the case "
+                  "shows nothing", clip, gain_min, level);
+    const int values[6] = {0, 1, gain_min - 1, gain_min, gain_min + 1, 1023};
+    for (int turn = 0; turn < 6; turn++) {
+      Bench::Frame f = update_frame("partner_white_raise", reference::kManual);
+      for (int c = 0; c < 4; c++) f.manual[c] = values[(turn + c) % 6];
+      bench.go(f);
+      bench.measuring("partner_white_raise");
+      char name[96];
+      std::snprintf(name, sizeof name, "CLIP_HIGH %d, GAIN_MIN %d, gains %s", clip, gain_min,
+                    gains_text(f.manual).c_str());
+      partner_edges(bench, "partner_white_raise", name);
+    }
+  }
+
+  // random GAIN_MIN, with gains around it
+  for (int round = 0; round < 8; round++) {
+    s.clip_high = 1 + rng() % 255;
+    s.gain_min = rng() % 820;
+    bench.apply_setup(s);
+    Bench::Frame f = update_frame("partner_white_raise", reference::kManual);
+    for (int& g : f.manual) {
+      int near = s.gain_min - 3 + static_cast<int>(rng() % 7);
+      g = rng() % 3 ? std::clamp(near, 0, 1023) : static_cast<int>(rng() % 1024);
+    }
+    bench.go(f);
+    bench.measuring("partner_white_raise");
+    char name[96];
+    std::snprintf(name, sizeof name, "random CLIP_HIGH %d, GAIN_MIN %d, gains %s", s.clip_high, s.gain_min,
+                  gains_text(f.manual).c_str());
+    partner_edges(bench, "partner_white_raise", name);
+  }
+  bench.apply_setup(reference::Setup{});
+  bench.go(update_frame("partner_white_raise", reference::kOff));
 }
 
 // event intake
@@ -841,7 +1120,7 @@ void intake_checks(Bench& bench) {
     bench.measuring("intake_lane1_offset");
     for (int i = 0; i < 400; i++) {
       int col = rng() % 41, line = rng() % 1080;
-      bench.step(event_of(1, 100 + rng() % 50, 100, col, line), event_of(1, 100, 200 + rng() % 50, col, line));
+      bench.step(event_of(1, 100 + rng() % 50, 100, col, line), event_of(1, 100, 180 + rng() % 50, col, line));
       bench.step();
     }
     bench.idle(3);
@@ -897,9 +1176,13 @@ void intake_checks(Bench& bench) {
 
   // The largest frame, two lanes of 511 columns by 2047 lines, in one pair at
   // the top of the range, and then spread over the ring: no sum or count wraps.
+  // A Y of 255 always meets a partner level, so the top is 254, under unit
+  // gains and a CLIP_HIGH of 255 that put every level at 255.
+  reference::Setup widths;
+  widths.clip_high = 255;
+  bench.apply_setup(widths);
+  set_gains(bench, {512, 512, 512, 512});
   for (int round = 0; round < 2; round++) {
-    reference::Setup defaults;
-    bench.apply_setup(defaults);
     Bench::Frame f = update_frame("intake_random", reference::kFreeze);
     f.lane_width = 511;
     bench.go(f);
@@ -910,8 +1193,8 @@ void intake_checks(Bench& bench) {
       int col = k % 511, line = static_cast<int>(k / 511);
       LaneEvent a, b;
       if (round == 0) {
-        a = event_of(2, 0, 255, col, line);
-        b = event_of(2, 3, 255, col, line);
+        a = event_of(2, 0, 254, col, line);
+        b = event_of(2, 3, 254, col, line);
       } else {
         int p = pairs[k % 4];
         int lo = p <= 2 ? 242 : 240, hi = 238;
@@ -924,6 +1207,9 @@ void intake_checks(Bench& bench) {
     bench.idle(3);
     bench.go(update_frame("intake_table_widths", round == 0 ? reference::kFreeze : reference::kAuto));
   }
+
+  partner_checks(bench);
+  partner_raise_checks(bench);
 }
 
 // status messages
@@ -955,7 +1241,7 @@ void reset_checks(Bench& bench) {
     for (int& g : manual.manual) g = 400 + rng() % 300;
     bench.go(manual);
     bench.measuring("reset_mid_update");
-    table_stream(bench, ring(200, 150, 170, 180, 64));
+    table_stream(bench, ring(180, 150, 170, 180, 64));
     Bench::Frame f = update_frame("reset_mid_update");
     f.start = false;
     f.gap = 1 + (round < 12 ? round : rng() % 400);
@@ -1013,13 +1299,43 @@ void busy_go_checks(Bench& bench) {
   }
 }
 
+// output filter
+// An assertion of the RTL prints a line in every cycle that it fails, and a
+// fault that fails one at every event would write gigabytes. Past the first
+// few, such lines are only counted.
+FILE* terminal = stdout;
+std::string partial_line;
+long assertion_lines = 0;
+constexpr long kAssertionLinesShown = 10;
+
+ssize_t filter_output(void*, const char* data, size_t size) {
+  partial_line.append(data, size);
+  size_t start = 0, end;
+  while ((end = partial_line.find('\n', start)) != std::string::npos) {
+    bool assertion = partial_line.compare(start, 1, "[") == 0 &&
+                     partial_line.find("%Fatal:", start) < end;
+    if (!assertion || ++assertion_lines <= kAssertionLinesShown)
+      std::fwrite(partial_line.data() + start, 1, end + 1 - start, terminal);
+    start = end + 1;
+  }
+  partial_line.erase(0, start);
+  std::fflush(terminal);
+  return static_cast<ssize_t>(size);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
-  // Lines go out at once, so that an assertion of the RTL, which ends the
-  // run, loses none of the checks printed before it.
+  // Lines go out at once, so that a crash loses none of the checks printed
+  // before it.
+  stdout = fopencookie(nullptr, "w", cookie_io_functions_t{nullptr, filter_output, nullptr, nullptr});
   std::setvbuf(stdout, nullptr, _IOLBF, 0);
   Verilated::commandArgs(argc, argv);
+
+  // An assertion of the RTL is printed and the run goes on, so that the
+  // checks of the harness still judge the case on their own. The assertion
+  // then fails the run through a check of its own.
+  Verilated::threadContextp()->fatalOnError(false);
   uint32_t seed = 1;
   if (const char* s = Verilated::commandArgsPlusMatch("seed=")) {
     if (*s) seed = static_cast<uint32_t>(std::strtoul(s + 6, nullptr, 0));
@@ -1027,8 +1343,8 @@ int main(int argc, char** argv) {
   if (const char* s = Verilated::commandArgsPlusMatch("failures=")) {
     if (*s) checks.print_failures(std::strtol(s + 10, nullptr, 0));
   }
-  // Groups run in processes of their own, so that an assertion of the RTL,
-  // which ends the simulation, stops only its own group.
+  // Groups run in processes of their own, so that the state that a failure
+  // leaves behind reaches no other group.
   std::string groups = "rule,mode,intake,status,reset,busy";
   if (const char* s = Verilated::commandArgsPlusMatch("groups=")) {
     if (*s) groups = s + 8;
@@ -1051,5 +1367,8 @@ int main(int argc, char** argv) {
               bench.first_message_max(reference::kAuto), bench.first_message_max(reference::kOff),
               bench.first_message_max(reference::kFreeze), bench.first_message_max(reference::kManual),
               bench.last_message_max(), bench.messages());
+  checks.expect("rtl_assertions", bench.assertion_cycle() < 0,
+                "an assertion of match_update fired first at cycle %ld, %ld assertion lines in all",
+                bench.assertion_cycle(), assertion_lines);
   return checks.report("match_update");
 }
