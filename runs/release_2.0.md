@@ -97,6 +97,33 @@ release's RTL with that testbench change (a work tree of b662cf2 with the
 change, after the release) passed 43 of 43, `match_reversing_hold` with
 `MATCH_STATUS` HELD set and the gains held.
 
+## Second run, with the testbench change
+
+`make release` ran again on 94898e1, which has the RTL of release 2.0 and
+the testbench change above, in a clean clone with an empty build folder and
+the same settings, in 83 minutes (10:03:07 to 11:26:27 UTC) beside other
+work on the host. Every step passed except `model-full`, again on
+`match_sunlit` alone, with the same records.
+
+    release of 94898e1, started 2026-12-23 10:03:07 UTC
+    synth           passed      867 s
+    model-full      failed      461 s
+    tb-fullsize     passed     3244 s
+    tb-full         passed     2104 s
+    pnr-seeds       passed     3070 s
+    pad-timing      passed       28 s
+    gate-smoke      passed     4133 s
+    release: failed: model-full
+
+| Step | Result |
+|---|---|
+| `tb-full` | 43 passed, 0 failed, `match_model` 137 frames with the model's gains and pair table, 0 differ |
+| `pnr-seeds`, `sta`, `crossings` | the same clock figures as the first run on every seed (committed seed warp_clk 99.70, sram_clk 155.71, pix_clk 107.49 MHz), 2,391 crossing pins, 0 failed |
+| `tb-fullsize` | 12 passed and 14 passed, 0 failed, both side by side in 3,244 s |
+| `tb-cov` | 7,905 of 8,110 RTL lines, 97.5% |
+| `gate-smoke` | 16 passed, 0 failed, and 16 passed with random data on the collisions; the planted stuck bit fails it (12 passed, 4 failed) |
+| `model`, `fourstate`, `fourstate-plant`, `pad-timing`, `bitstream` | passed as in the first run; `runs/model/match.txt` equal byte for byte |
+
 ## Not met and not run
 
 * The blend row's LUT4 figure is over its limit after three designs of the
