@@ -1683,9 +1683,11 @@ clip flag on each of the four taps            0.678        not recorded
 clip flag and the partner test (in use)       0.657        1.20%
 ============================================= ============ =================
 
-The first and third rows are ``make model-full`` runs of the design before
-and with the partner test. The second was a copy of the model that is not
-in the repository, and so were runs of the partner test with
+The first row is ``make model-full`` in the release runs of 2.0, and the
+third is the ``svm_match`` command of ``make model-full`` run alone on the
+commit of the partner test (``runs/model/match.txt``). The second was a copy
+of the model that is not in the repository, and so were runs of a variant
+of the partner test (both sides against the lower of the two levels) with
 ``MATCH_CLIP_HIGH`` from 160 to 224, which settled between 0.654 and 0.671
 without a trend. The rest of the bias does not come from pixels near a
 level. Binned by the front camera's value, the kept pixels of the zone show
