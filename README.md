@@ -103,7 +103,7 @@ row says so.
 | Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 12 of 12 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit, three frames with the model's gains and pair table, every gain moving the right way, 14 of 14 checks | `make release` at bb60101 (2,833 s for both runs side by side), `runs/tb/fullsize.md` |
 | Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` in `make release` at bb60101, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
 | Brightness matching in the model | every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames (largest step after settling 0.999%), largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain; the same figures with the partner test | `make model-full` in `make release` at bb60101 and 94898e1; `svm_match` alone on 13f7fd0, `runs/model/match.txt` |
-| Brightness matching in RTL | bit for bit with the model: `make match-test` (gain product and clip levels of `blend`, intake, footprint, partner test, table, update rule, modes, status and resets of `match_update`), 44 of 44 planted faults caught by `make match-faults`; nine top-level cases, every frame checked against the model's gains and pair table (`make tb` 43 passed, 0 failed) | `make match-test`, `make match-faults` and `make tb` on the working tree of the partner test; `make test` through `.ci/run` at its commit |
+| Brightness matching in RTL | bit for bit with the model: `make match-test` (gain product and clip levels of `blend`, intake, footprint, partner test, table, update rule, modes, status and resets of `match_update`), 44 of 44 planted faults caught by `make match-faults`; nine top-level cases, every frame checked against the model's gains and pair table (`make tb` 43 passed, 0 failed) | `make match-test`, `make match-faults` and `make tb` on the working tree of the partner test; `make test` through `.ci/run` on a clean clone of 13f7fd0 with an empty home folder (24 passed, 0 failed, 15 min 2 s) |
 | Field upgrade within a tenth, except LUT4 | blend row 7,770 flip-flops (limit 7,832), 37 multipliers (limit 39), no EBR; capture unchanged; `regbank` +175 LUT4 and +100 flip-flops for the new registers | `make unit-table` on the tree of the partner test, `doc/units.rst` |
 | Race with the matching | 202 late lane-strips at the bar, 0 on views inside the range, with the 87 more cycles of `frame_setup` | `make model-full` in `make release` at bb60101, `runs/model/race.txt` |
 | Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most the requirements' 320 MB/s (18,963 words), no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines. The lane term sums, over blocks of 128 samples, the larger of the fill port's tile cycles, the pixel pace and the waits for the other lanes. `corner_fold`, `event_lead`, `one_lane_s0`, `side_lead` and `sweep` frames 5 and 6 are inside and meet the bar; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit (`lane_late`, `side_heavy`, `shared_start`, `due_pair`, `side_lead_short`), each seen failing on a bad input | `make model-full` at ad74cee, `runs/model/race.txt`, `runs/model/record.md`, specification "Supported view range" |
