@@ -1,5 +1,6 @@
 // Brightness matching loop on static scenes, frame by frame, against the bars of the specification
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <cmath>
 #include <cstdio>
@@ -28,7 +29,7 @@ constexpr double kExposures[3] = {0.8, 1.0, 1.25};
 
 void usage() {
   std::fprintf(stderr,
-               "usage: svm_match [--size CAM_W CAM_H LANE_W V_ACTIVE] [--cases DIR] [--threads N] CHECK...\n"
+               "usage: svm_match [--size CAM_W CAM_H LANE_W V_ACTIVE] [--cases DIR] [--threads N] [--unused-share N] CHECK...\n"
                "checks: match_mixes match_alternating match_body match_sunlit match_reversing match_rejoin\n");
   std::exit(2);
 }
@@ -105,11 +106,20 @@ Lumas lumas(const Geometry& g, const std::array<const CameraWords*, 4>& cams) {
   return out;
 }
 
-match::PairTable measure(const Geometry& g, const Lumas& y, unsigned valid, const Gains& gains) {
+// --unused-share N, an option of the model only: the update leaves out a pair
+// when more than N/16 of its candidates with both cameras valid are left out
+// of its sums. 0, the default, is the design.
+int unused_share = 0;
+
+// The sums of a frame, and in *unused the pairs that the option leaves out
+match::PairTable measure(const Geometry& g, const Lumas& y, unsigned valid, const Gains& gains,
+                         unsigned* unused = nullptr) {
   match::PairTable table;
+  std::array<long, match::kPairs> candidates{};
   for (size_t k = 0; k < g.candidates.size(); k++) {
     const Candidate& c = g.candidates[k];
     if (((valid >> c.cam[0]) & 1) == 0 || ((valid >> c.cam[1]) & 1) == 0) continue;
+    candidates[c.pair]++;
     int g0 = gains[c.cam[0]], g1 = gains[c.cam[1]];
     if (match::clipped(y.low[k], g0, g.setup.clip_low, g.setup.clip_high) ||
         match::clipped(y.high[k], g1, g.setup.clip_low, g.setup.clip_high))
@@ -117,6 +127,12 @@ match::PairTable measure(const Geometry& g, const Lumas& y, unsigned valid, cons
     int y_lo = match::gain_product(y.low[k], g0) >> 4, y_hi = match::gain_product(y.high[k], g1) >> 4;
     if (match::past_partner_white(c.pair, y_lo, y_hi, gains, g.setup)) continue;
     table.add(c.pair, y_lo, y_hi);
+  }
+  if (unused != nullptr) {
+    *unused = 0;
+    for (int p = 0; p < match::kPairs; p++)
+      if (unused_share > 0 && (candidates[p] - static_cast<long>(table.pair[p].n)) * 16 > candidates[p] * unused_share)
+        *unused |= 1u << p;
   }
   return table;
 }
@@ -155,8 +171,13 @@ Run run_loop(const Geometry& g, const std::function<const Lumas&(int)>& frame_lu
   int last_over = -1;
   for (int n = 0; n < kFrames; n++) {
     unsigned valid = frame_valid(n);
-    match::PairTable table = measure(g, frame_lumas(n), valid, gains);
-    match::Update result = match::update(table, valid, gains, mode, g.setup, match::manual_gains(g.regs));
+    unsigned unused = 0;
+    match::PairTable table = measure(g, frame_lumas(n), valid, gains, &unused);
+    // the zone steps below are judged on every pair, used or not
+    match::PairTable used = table;
+    for (int p = 0; p < match::kPairs; p++)
+      if ((unused >> p) & 1) used.pair[p] = match::PairSums{};
+    match::Update result = match::update(used, valid, gains, mode, g.setup, match::manual_gains(g.regs));
     run.gains.push_back(gains);
     run.tables.push_back(table);
     run.updates.push_back(result);
@@ -559,6 +580,10 @@ int main(int argc, char** argv) {
       context.size.v_active = std::atoi(argv[++i]);
     } else if (arg == "--cases" && i + 1 < argc) context.cases = argv[++i];
     else if (arg == "--threads" && i + 1 < argc) context.threads = std::max(1, std::atoi(argv[++i]));
+    else if (arg == "--unused-share" && i + 1 < argc) {
+      unused_share = std::atoi(argv[++i]);
+      if (unused_share < 0 || unused_share > 16) usage();
+    }
     else if (!arg.empty() && arg[0] == '-') usage();
     else checks.push_back(arg);
   }
