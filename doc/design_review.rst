@@ -689,8 +689,10 @@ plain type are top-level testbench cases.
        where one side reaches the other camera's white level after that
        camera's gain (partner test, specification "Pair table"). Open:
        ``match_sunlit`` settles at a ratio of 0.657 against 0.640 (bar
-       2%), from how differently the two cameras resolve the sunlit pad's
-       edge.
+       2%). Pixels kept by their own values are biased on a zone that
+       clips: in the model, leaving the clipped pair out of the update
+       (``svm_match --unused-share 4``) brings the ratio to 0.6476, and
+       that zone's step on its kept pixels is still 2.37%.
      - ``match_sunlit`` (a sunlit zone that clips one camera, fails);
        ``make match-test`` (the flag at and beside each clip level and at
        the saturation, and the partner test).

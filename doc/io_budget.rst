@@ -548,11 +548,14 @@ nanoseconds.
 What was run and what was not
 -----------------------------
 
-The tables come from ``make io-budget RUN=<folder> RUN_NAME="83ad844 seed
-1"`` on run pnr-83ad844-s1, the routed committed seed of the netlist of
-83ad844, placed and routed from the working tree of that commit before its
-release run. ``make pad-timing`` in the release fails when these tables no
-longer match the release run.
+The tables come from ``make io-budget`` on the run named at the top of
+this document, pnr-p11 seed 1: the routed committed seed of the netlist of
+13f7fd0 (the partner test), placed and routed from the working tree of that
+commit before it was made. ``make pad-timing`` in the release fails when
+these tables no longer match the release run. In ``make release`` at
+46fb36b (release 2.1, ``runs/release_2.1.md``) it compared them with that
+run's committed seed, "13f7fd0 seed 1", and passed with 39 checks and none
+failing. The tables before came from run pnr-83ad844-s1 of release 2.0.
 
 The primary clock network, the slew rate and the output load are not in
 nextpnr's model and are covered only by the assumed figures above. Every

@@ -1690,13 +1690,38 @@ of the model that is not in the repository, and so were runs of a variant
 of the partner test (both sides against the lower of the two levels) with
 ``MATCH_CLIP_HIGH`` from 160 to 224, which settled between 0.654 and 0.671
 without a trend. The rest of the bias does not come from pixels near a
-level. Binned by the front camera's value, the kept pixels of the zone show
-the left camera at 0.86 and 0.71 of the front camera's value below 144,
-against 0.64 for the exposures. The two cameras resolve the pad's edge
-over different widths of ground, so where the front camera already sees
-plain ground the left one still sees some of the pad. Only a margin around
-the clipped pixels in the output image would leave that band out, and that
-needs line memory in lanes 0 and 1, which the blend row does not have.
+level. Binned by the front camera's value, the kept pixels of the zone show the left camera at
+0.86 and 0.71 of the front camera's value below 144, against 0.64 for the
+exposures: keeping a pixel because the front camera is below its level
+keeps the pixels where the front camera reads low against the left one.
+
+Two more ways were tried in the model alone, after the partner test:
+
+* A margin around the left-out pixels inside the strip, which a lane could
+  build without line memory because it walks each column of 8 lines in
+  turn: a pixel counts only if its neighbours up to 1, 2 or 3 pixels away
+  in the strip (left and right up to 3; a cross, a square, left and above,
+  or left alone up to 2) are kept pixels of the same pair. The ratio
+  settled between 0.658 and 0.660, further from 0.640 than without the
+  margin. This was a copy of the
+  model that is not in the repository.
+* A pair left out of the update in a frame in which more than a quarter of
+  its candidates (pixels with two valid cameras outside the footprint) are
+  left out of its sums: ``svm_match --unused-share 4``, an option of the
+  model only. Zone (0, 2) then loses half of its candidates and is never
+  used, the other three zones form a chain without a loop, and the ratio
+  settles at 0.6476, within the bar. Zone (0, 2)'s own step, measured on
+  its kept pixels, stays at +2.37%, so the check still fails. The other
+  five checks pass with the option, with the figures of the design
+  (``make match-unused-share``, ``runs/model/match_unused_share.txt``).
+
+The second shows that the kept pixels of the clipped zone are biased by
+their choice: with the gains within 1.2% of the exposure ratio, the step
+that they show is still 2.37%. In each of the five ways, pixels chosen by
+their own values leave a bias in the step of the zone that clips, and the
+two bars of ``match_sunlit`` are not met together. The option is not built
+in the design, because it needs a count of every candidate per pair in the
+lanes and the table and still misses the step bar.
 
 ``make model-test`` checks the update rule on hand-made tables: the full
 move that flips and the half move that settles, the shift before the clamp,

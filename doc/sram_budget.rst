@@ -525,13 +525,15 @@ nanosecond figures above.
 What was run and what was not
 -----------------------------
 
-The tables come from ``make io-budget RUN=<folder> RUN_NAME="83ad844 seed 1"``
-on run pnr-83ad844-s1, the routed committed seed of the netlist of 83ad844
-(the brightness matching), placed and routed from the working tree of that
-commit before its release run, with 39 checks and none failing. The release
+The tables come from ``make io-budget`` on the run named at the top of
+this document, pnr-p11 seed 1: the routed committed seed of the netlist of
+13f7fd0 (the partner test), placed and routed from the working tree of that
+commit before it was made, with 39 checks and none failing. The release
 run's ``make pad-timing`` compares them with its own routed run, which must
-be the same. That netlist samples Q0, and its read capture closes on both
-banks. The tables before came from run pnr-1e6b00a-s1 of release 1.2.
+be the same; in ``make release`` at 46fb36b (release 2.1) it did, with 39
+checks and none failing. That netlist samples Q0, and its read capture
+closes on both banks. The tables before came from run pnr-83ad844-s1 of
+release 2.0, and before that from run pnr-1e6b00a-s1 of release 1.2.
 
 The figures of the SRAM and the board are assumed, because no part or board
 is chosen. nextpnr's model gives both banks the same pad and clock figures,

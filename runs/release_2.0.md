@@ -29,7 +29,7 @@ bb60101 itself only adds the interface budgets of the new routed run.
 | `synth` | 191 DP16KD, 129 MULT18X18D, 26,357 LUT4, 47,926 flip-flops before packing |
 | `model-full` | failed on `match_sunlit` alone (below). PSNR at unit gains 52.10 to 63.57 dB and with gains 50.25 to 64.37 dB on every test view (bar 45 dB); 81 exposure mixes settle by frame 41 (bar 60), largest move 0.977% (bar 1%); race at the bar 202 late lane-strips, 0 on views inside the range |
 | `model` | fill protocol and lookup pipeline models without error, the planted protocol faults each caught |
-| `tb-fullsize` | `bev_rear`: 12 passed, 0 failed, four frames bit for bit, `UNDERFLOW_COUNT` 0, latency 65.802 ms against 66.667 ms. Exposures 0.8, 1.0, 1.25, 1.0: 14 passed, 0 failed, frames bit for bit, three frames with the model's gains and pair table, every gain moving the right way (522, 522, 503, 503 at frame 3). Both side by side in 2,833 s |
+| `tb-fullsize` | `bev_rear`: 13 passed, 0 failed (recorded as 12 until the release 2.1 record; the log says 13), four frames bit for bit, `UNDERFLOW_COUNT` 0, latency 65.802 ms against 66.667 ms. Exposures 0.8, 1.0, 1.25, 1.0: 14 passed, 0 failed, frames bit for bit, three frames with the model's gains and pair table, every gain moving the right way (522, 522, 503, 503 at frame 3). Both side by side in 2,833 s |
 | `tb-full` | 42 passed, 1 failed: `match_reversing_hold` (below) |
 | `tb-cov` | 7,905 of 8,110 RTL lines, 97.5% (bar 90%) |
 | `fourstate`, `fourstate-plant` | no unknown control output after reset; the planted unknown is caught |
@@ -119,7 +119,7 @@ work on the host. Every step passed except `model-full`, again on
 |---|---|
 | `tb-full` | 43 passed, 0 failed, `match_model` 137 frames with the model's gains and pair table, 0 differ |
 | `pnr-seeds`, `sta`, `crossings` | the same clock figures as the first run on every seed (committed seed warp_clk 99.70, sram_clk 155.71, pix_clk 107.49 MHz), 2,391 crossing pins, 0 failed |
-| `tb-fullsize` | 12 passed and 14 passed, 0 failed, both side by side in 3,244 s |
+| `tb-fullsize` | 13 passed and 14 passed, 0 failed, both side by side in 3,244 s (recorded as 12 and 14 until the release 2.1 record) |
 | `tb-cov` | 7,905 of 8,110 RTL lines, 97.5% |
 | `gate-smoke` | 16 passed, 0 failed, and 16 passed with random data on the collisions; the planted stuck bit fails it (12 passed, 4 failed) |
 | `model`, `fourstate`, `fourstate-plant`, `pad-timing`, `bitstream` | passed as in the first run; `runs/model/match.txt` equal byte for byte |

@@ -127,10 +127,27 @@ lanes 0 and 1) `make tb-fullsize` passed 12 of 12 checks in 2,194 s: frames
 
 In `make release` at bb60101 (release 2.0, with the brightness matching)
 `make tb-fullsize` ran two full-size runs side by side in 2,833 s. The
-`bev_rear` run passed 12 of 12 checks: frames 0 to 3 bit for bit,
+`bev_rear` run passed 13 of 13 checks (this record said 12 of 12 until
+the release 2.1 record; the run's log ends with "13 passed, 0 failed", the
+thirteenth being `match_model`): frames 0 to 3 bit for bit,
 `UNDERFLOW_COUNT` 0, latency 65.802 ms. The run with cameras at exposures
 0.8, 1.0, 1.25 and 1.0 passed 14 of 14: frames bit for bit, frames 1 to 3
 with the model's gains and pair table, and the gains at 522, 522, 503 and
 503 in frame 3, each moving toward its camera's match.
 
     PASS full_size_match: exposures 0.80 1.00 1.25 1.00, 3 frames with the model's gains and table, 4 cameras moved the right way, gains 0:~512.512.512.512 1: 512.512.512.512 2: 517.517.507.507 3: 522.522.503.503
+
+In `make release` at 46fb36b (release 2.1, RTL of 13f7fd0, the partner
+test) `make tb-fullsize` ran both full-size runs side by side in 2,746 s.
+`bev_rear` passed 13 of 13 checks: frames 0 to 3 bit for bit,
+`UNDERFLOW_COUNT` 0, latency 65.802 ms, 4,416 handshake messages, and
+`match_model` with 3 frames of the model's gains and pair table, 0 differ.
+The run with exposures 0.8, 1.0, 1.25 and 1.0 passed 14 of 14, with the
+same gains as in release 2.0 (522, 522, 503 and 503 in frame 3).
+
+    PASS full_size_underflow: UNDERFLOW_COUNT 0, 0 fill strips seen, 0 late by the done messages, STATUS 40f0
+    PASS latency: 65.802 ms from the first pixel of camera 0 (1.494 us after the swap) to the last line of frame 3, limit 66.667 ms
+    PASS match_model: 3 frames with the model's gains and pair table, 0 differ, 1 with the RTL's gains taken forward
+    13 passed, 0 failed
+    PASS full_size_match: exposures 0.80 1.00 1.25 1.00, 3 frames with the model's gains and table, 4 cameras moved the right way, gains 0:~512.512.512.512 1: 512.512.512.512 2: 517.517.507.507 3: 522.522.503.503
+    14 passed, 0 failed
