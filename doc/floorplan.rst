@@ -26,16 +26,17 @@ within 12 rows of an EBR row.
 ============ ======================================== ========= =========
 Resource     Sites                                    Design    Share
 ============ ======================================== ========= =========
-MULT18X18D   156: rows Y10, Y34 and Y58, X4 to X119   128       82%
+MULT18X18D   156: rows Y10, Y34 and Y58, X4 to X119   129       83%
 DP16KD       208: rows Y22, Y46, Y70 and Y82, X4-X120 191       92%
-TRELLIS_COMB 83,640: X2 to X124, Y2 to Y93            58,503    70%
-TRELLIS_FF   83,640, with the same tiles               46,798    56%
+TRELLIS_COMB 83,640: X2 to X124, Y2 to Y93            60,198    72%
+TRELLIS_FF   83,640, with the same tiles               47,721    57%
 ============ ======================================== ========= =========
 
-The design counts are those of the release 1.2 netlist (RTL of 1e6b00a) as
-packed in run pnr-1e6b00a-s1, the committed seed of ``make release`` at
-71e3eb3 (``runs/pnr/full_pnr_7.md``). nextpnr prints the shares truncated
-(69% COMB, 91% DP16KD), and the table rounds them.
+The design counts are those of the release 2.1 netlist (RTL of 13f7fd0) as
+packed on the committed seed of ``make release`` at 46fb36b
+(``runs/release_2.1.md``). nextpnr prints the shares truncated (82% MULT,
+91% DP16KD, 71% COMB), and the table rounds them. The release 1.2 netlist
+had 128 multipliers, 58,503 logic cells and 46,798 flip-flops.
 The pads that pull on the placement are the following (tile coordinates, Y0
 at the top):
 
