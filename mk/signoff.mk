@@ -152,11 +152,15 @@ RELEASE_GROUPS := model-full,model,tb-fullsize tb-full,tb-cov,fourstate,fourstat
 	pnr-seeds,crossings,sta,placement-png,pad-timing,bitstream gate-smoke
 RELEASE_SUMMARY := $(SIGNOFF_BUILD)/release_summary.txt
 
-# The groups share the model library, so it is built with the netlist first.
+# The install step runs first, so that the summary shows the packages were
+# there. The groups share the model library, so it is built with the netlist
+# before them.
 release:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_BUILD)/release_*.status
 	@{ echo "release of $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), started $$(date -u '+%F %T') UTC"; } > $(RELEASE_SUMMARY)
+	@start=$$(date +%s); $(MAKE) --no-print-directory deps > $(SIGNOFF_BUILD)/release_deps.log 2>&1; \
+	  echo "deps $$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_BUILD)/release_deps.status; tail -n 1 $(SIGNOFF_BUILD)/release_deps.log
 	@start=$$(date +%s); $(MAKE) --no-print-directory synth model-lib > $(SIGNOFF_BUILD)/release_synth.log 2>&1; \
 	  echo "synth $$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_BUILD)/release_synth.status
 	@for group in $(RELEASE_GROUPS); do \
@@ -167,7 +171,7 @@ release:
 	      echo "== release: $$step exit $$status"; tail -n 3 $(SIGNOFF_BUILD)/release_$$step.log; \
 	    done ) & \
 	done; wait
-	@failed=""; for step in synth $$(echo $(RELEASE_GROUPS) | tr , ' '); do \
+	@failed=""; for step in deps synth $$(echo $(RELEASE_GROUPS) | tr , ' '); do \
 	  if [ -f $(SIGNOFF_BUILD)/release_$$step.status ]; then read name status seconds < $(SIGNOFF_BUILD)/release_$$step.status; \
 	  else status=missing; seconds=0; fi; \
 	  printf '%-15s %-8s %6d s\n' $$step $$([ "$$status" = 0 ] && echo passed || echo "failed") $$seconds >> $(RELEASE_SUMMARY); \

@@ -40,7 +40,7 @@ Runs outside CI:
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, and on three more seeds side by side |
 | `make pnr-place` | placement alone, with every failing path from the estimated delays (`scripts/sta.py`), the lane distances and a picture |
 | `make sta`, `make crossings` | setup and hold of a routed run from its SDF, and the routed clock-crossing check |
-| `make release` | every full-size result from a clean checkout, in four groups side by side (about 75 minutes on 15 cores) |
+| `make release` | every full-size result from a clean checkout, in four groups side by side after `make deps` (about 75 minutes on 15 cores; the install step needs root or sudo) |
 | `make server-faults` | planted faults in copies of `tile_server` and `tile_cache`, each caught by its own check |
 | `make match-faults` | planted faults in copies of `match_update` and `blend`, each caught by its own check of `make match-test` |
 | `make match-unused-share` | the matching loop with an option of the model alone that leaves a mostly left-out pair out of the update (specification, "Verification" of the brightness matching); writes `runs/model/match_unused_share.txt` |
