@@ -309,15 +309,17 @@ so the K runs understate what the bands give.
    boxes, which this run did not use. ``scripts/placement_png.py`` drew it
    from the run's ``placed.json``.
 
-.. figure:: ../runs/pnr/placement_83ad844_seed1.png
+.. figure:: ../runs/pnr/placement_13f7fd0_seed1.png
 
-   Routed placement of the committed seed on the netlist of 83ad844, with
-   the brightness matching and the shared units taking only the sites they
-   need (run pnr-83ad844-s1, every clock met), in the same colours. The
-   lanes keep their bands, the worst distance from a lane multiplier to its
-   nearest tile cache EBR is 18 tiles, and no hard block is outside its
-   region (``make placement-png`` in ``make release`` at bb60101,
-   ``runs/pnr/full_pnr_8.md``). The same picture of release 1.2 is
+   Routed placement of the committed seed on the netlist of 13f7fd0, with
+   the brightness matching and its partner test, and the shared units
+   taking only the sites they need (every clock met), in the same colours.
+   The lanes keep their bands, the worst distance from a lane multiplier to
+   its nearest tile cache EBR is 18 tiles, and no hard block is outside its
+   region (``make placement-png`` in ``make release`` at 46fb36b, whose
+   picture is equal byte for byte to this one from the run before the
+   commit, ``runs/pnr/full_pnr_9.md``). The same picture of release 2.0 is
+   ``runs/pnr/placement_83ad844_seed1.png`` and of release 1.2
    ``runs/pnr/placement_1e6b00a_seed1.png``.
 
 Checks

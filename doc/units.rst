@@ -242,12 +242,12 @@ Bilinear and inverse-distance blend
   and the gain product of the brightness matching sit on multipliers, and
   the two restoring dividers, the six fabric interpolations and the delay
   lines take most of the rest. The row includes the update unit of the
-  brightness matching, ``match_update`` (1,416 LUT4, 502 flip-flops and one
+  brightness matching, ``match_update`` (1,417 LUT4, 502 flip-flops and one
   multiplier, with the partner test). The requirements let the field upgrade grow the row by a
   tenth of release 1.2's 8,324 LUT4, 7,120 flip-flops and 36 multipliers.
   The flip-flops (7,770 against 7,832) and multipliers (37 against 39) are
   within that, the LUT4 (10,081 against 9,156) are not. The four lanes add
-  338 LUT4, and the rest is ``match_update``, whose pair table and intake
+  340 LUT4, and the rest is ``match_update``, whose pair table and intake
   alone take about 381 (specification, "Brightness matching").
 
 Reorder, overlay and video out

@@ -50,9 +50,10 @@ fsetup-rtl-test: fsetup-lint $(FSETUP_BUILD)/obj/tb_frame_setup
 TEST_TARGETS += fsetup-test fsetup-rtl-test
 
 # out-of-context timing at 120 MHz, outside CI
-fsetup-ooc: $(FSETUP_RTL) scripts/fs_ooc.ys
+fsetup-ooc: $(FSETUP_RTL)
 	@mkdir -p $(FSETUP_BUILD)/ooc
-	yosys -q -l $(FSETUP_BUILD)/ooc/yosys.log -s scripts/fs_ooc.ys
+	yosys -q -l $(FSETUP_BUILD)/ooc/yosys.log \
+	  -p "read_slang $(FSETUP_RTL) --top frame_setup; synth_ecp5 -top frame_setup -json $(FSETUP_BUILD)/ooc/frame_setup.json; stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed 1 \
 	  --json $(FSETUP_BUILD)/ooc/frame_setup.json --report $(FSETUP_BUILD)/ooc/report.json \
 	  -l $(FSETUP_BUILD)/ooc/nextpnr.log

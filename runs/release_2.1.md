@@ -89,10 +89,12 @@ rest of each column is its release record (`runs/release_1.2.md`,
 `runs/release_2.0.md`). The warp_clk margin of the committed seed fell from
 10.8% to 6.6% with the partner test. Its worst path on the committed seed
 is in `ray_gen`'s walk control of lane 2, 8.41 ns of routing in 10.42 ns,
-as in every release, and not in `match_update`, so the margin follows the
+ending in its run flag. The worst warp_clk paths of releases 1.2 and 2.0
+were in `ray_gen` too, and none is in `match_update`, so the margin follows the
 placement. sram_clk fell to 131.87 MHz on the committed seed; its worst path
 is in `pingpong`'s frame counting, 5.90 ns of routing in 7.58 ns. The
-interface budgets close on this run (39 of 39). Both paths are from the
+interface budgets hold on this run: 39 checks and none failing, of which
+31 close and 8 are cases that the design does not use. Both paths are from the
 critical path reports of nextpnr's log of the committed seed.
 
 ## Failed step

@@ -203,3 +203,10 @@ including the brightness case `match_smoke` (gains compared with the
 model's), the run with random data on the 104,877 read-write collisions in
 69 DP16KD blocks passed 16, and the planted stuck bit failed the smoke test,
 as required (3,801 s).
+
+In `make release` at 46fb36b (release 2.1, the netlist of 13f7fd0, with
+the partner test) the probe check passed 43 with 0 mismatches over 178 lane
+starts and 20 handshakes, the smoke run passed 16 and failed 0 with
+`match_smoke`, the run with random data on the same 104,877 read-write
+collisions in 69 DP16KD blocks passed 16, and the planted stuck bit gave 12
+passed and 4 failed, as required (3,439 s).
