@@ -155,7 +155,7 @@ Each item below is a known issue that lands with this release.
 | Width of the supported range | The lane term is conservative: it gives no credit for the two strips of run-ahead and charges the waits for every other lane that reads on the strip. Only six test views are inside; `lost_camera`, `one_lane`, `lane_heavy` and `sweep` frames 2, 3, 4 and 7 are outside although they meet the bar, and with `bev_rear`'s rig the range ends at 1.2 cm a pixel. The term is not proven sufficient. It holds on every test view and on a search of 550 register sets (103 inside, none late; the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", `runs/model/record.md`, design review W36 to W39 |
 | Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). At 65.6 Mword/s (15,550 words a strip, below the range's 18,963), `one_lane_s0` loses 6 lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
 | Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896), `overview` (60,016, floor 36,108 above every SRAM cycle) and the limit views show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean. | specification "Beyond the range" |
-| Whole lane 2 out of context | 118.82 MHz against the aim of 120 MHz on seed 1 (lane 0 129.87 MHz). The path runs from `ray_gen`'s strip flags through its setup unit and walk phase into its constant store's address, 6.20 ns of routing in 8.42 ns. A register on that address would restore the aim; it was not made. The whole design meets warp_clk on all four seeds. | `runs/ooc/units_13f7fd0.md` |
+| Whole lane 2 out of context | 118.82 MHz against the aim of 120 MHz on seed 1 (lane 0 129.87 MHz). The path runs from `ray_gen`'s strip flags through its setup unit and walk phase into its constant store's address, 6.20 ns of routing in 8.42 ns. A register on that address is the change we would try first; it was not made. The whole design meets warp_clk on all four seeds. | `runs/ooc/units_13f7fd0.md` |
 | warp_clk margin depends on the placement | The committed seed keeps 6.6% (95.94 MHz) and the others 3.6% to 7.1% in release 2.1, against 10.8% and 6.7% to 12.0% in release 2.0. A run of release 1.2's tree one `tile_server` change earlier reached 88.14 MHz on one seed. The worst paths of the seeds run through `ray_gen`'s walk control, mostly routing (8.41 ns of 10.42 ns on the committed seed of release 2.1, ending in its run flag; in release 2.0 the committed seed's path ended in its setup unit), and are the first to register if the margin is needed. | `runs/pnr/full_pnr_7.md`, `runs/pnr/full_pnr_8.md`, `runs/pnr/full_pnr_9.md`, `runs/release_2.1.md` |
 | Pair port decode outside the formats | `cache-test` now resets `warp_clk` while `tile_server` holds an even word (eight times a run) and drives pairs whose odd word has a parity error (bits 71:70 at 01), but bits 71:70 at 10 or 11 lie outside the word formats and are never driven, so a decoder that misreads only those codes would not be caught. | specification "Checking" |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |

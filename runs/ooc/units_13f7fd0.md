@@ -48,8 +48,8 @@ into the address of its constant store, mostly routing:
 This is the same part of `ray_gen` as the worst warp_clk paths of the whole
 design (`runs/release_2.1.md`). The whole design meets warp_clk on all four
 seeds of release 2.1, with 3.6% to 7.1% margin. A register on the store
-address, or on the walk phase into it, is the change that would restore the
-aim, and it was not made here. No other seed was run for lane 2.
+address, or on the walk phase into it, is the change we would try first,
+and it was not made here. No other seed was run for lane 2.
 
 `video_out` lost 15% against its figure of 77e5a5b on pix_clk, and stays
 22% above its aim. Its worst pix_clk path on this run has 4.44 ns of logic
