@@ -78,6 +78,9 @@ from a clean clone with an empty build folder, is recorded in
 2.0. Every step passed except `model-full`, on its `match_sunlit` check,
 which is in "Open" below. The routed result of every seed is equal byte for
 byte to the preview on the same RTL (build `p11`, `runs/pnr/full_pnr_9.md`).
+A second run on 5224040, the same RTL with `make release` running the
+install step `make deps` first, gave the same result with the install step
+passed.
 
 Release 2.0 is commit bb60101, release 1.2 (71e3eb3) with the field
 upgrade, brightness matching (`runs/release_2.0.md`, two runs). Releases 1.2

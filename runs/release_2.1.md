@@ -97,6 +97,46 @@ interface budgets hold on this run: 39 checks and none failing, of which
 31 close and 8 are cases that the design does not use. Both paths are from the
 critical path reports of nextpnr's log of the committed seed.
 
+## Second run, with the install step
+
+`make release` now runs `make deps` (the install step of the README) first
+and lists it in its summary. It ran again on 5224040, which has the RTL of
+46fb36b and that change, in a clean clone with an empty build folder and
+the same settings, in 63 minutes (17:36:33 to 18:39:16 UTC). Every step
+passed except `model-full`, again on `match_sunlit` alone.
+
+    release of 5224040, started 2026-12-23 17:36:33 UTC
+    deps            passed        5 s
+    synth           passed      611 s
+    model-full      failed      304 s
+    model           passed      155 s
+    tb-fullsize     passed     2479 s
+    tb-full         passed     1483 s
+    tb-cov          passed      874 s
+    fourstate       passed      357 s
+    fourstate-plant passed       53 s
+    pnr-seeds       passed     2460 s
+    crossings       passed      143 s
+    sta             passed       60 s
+    placement-png   passed       15 s
+    pad-timing      passed       25 s
+    bitstream       passed        4 s
+    gate-smoke      passed     3146 s
+    finished 2026-12-23 18:39:16 UTC
+    release: failed: model-full
+
+The install step's log ends with:
+
+    0 upgraded, 0 newly installed, 0 to remove and 103 not upgraded.
+    install_packages: make g++ python3 zlib1g-dev git rumur installed, yosys, nextpnr-ecp5, ecppack, verilator, iverilog and vvp found
+
+The routed configuration of all four seeds is equal byte for byte to that
+of the first run. `tb-full` passed 43 of 43, `tb-fullsize` 13 and 14,
+coverage 7,930 of 8,135 lines, crossings 2,391 pins with 0 failed, and
+`gate-smoke` 16 passed with the planted stuck bit failing it (12 passed, 4
+failed), all as in the first run. The model records are equal to the
+committed ones byte for byte, but for the first line of `match.txt`.
+
 ## Failed step
 
 `model-full` fails on `match_sunlit` alone. The gain ratio of the clipped
