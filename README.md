@@ -174,4 +174,4 @@ hold check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
-home folder) is given with the commit it ran on: 24 passed, 0 failed in 13 min 4 s at 7682ee1 (and 19 min 32 s at 83ad844, on a host that was also placing and routing four seeds).
+home folder) is given with the commit it ran on: 24 passed, 0 failed in 12 min 16 s at 8732fea and in 13 min 4 s at 7682ee1 (and 19 min 32 s at 83ad844, on a host that was also placing and routing four seeds).
