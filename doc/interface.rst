@@ -190,8 +190,8 @@ Bits    Name                 Sticky Set when
 11      ``PARITY_B``         yes    ``PARITY_COUNT_B`` changed at a swap
 12      ``WRITE_REJECTED``   yes    a setup or page write was ignored
 13      ``CAPTURE_OVERFLOW`` yes    a capture FIFO was full when a word arrived
-14      ``MATCH_HELD``       no     the last matching update found a valid camera with
-                                    no used pair (``MATCH_STATUS`` bit 0)
+14      ``MATCH_HELD``       no     the last matching update held the gains in auto
+                                    (``MATCH_STATUS`` bit 0)
 ======= ==================== ====== ===================================================
 
 ``CAM_LOST`` and ``CAM_VALID`` follow the complete flags that ``pingpong``
@@ -354,17 +354,27 @@ the number of matching pixels in the last measured frame and the mean
 difference of their Y. Pairs are numbered by their cameras (i, j): (0,1) 0,
 (0,2) 1, (0,3) 2, (1,2) 3, (1,3) 4, (2,3) 5. A pixel counts only if exactly
 two valid cameras see it, outside the machine's outline box and away from
-black and white. ``MATCH_HELD`` tells the controller that a valid camera had
-no pair with enough pixels, which is normal in a view that hides some
-overlap zones (a reversing view, for example). All four gains are then held
-in auto. ``IRQ_ENABLE`` bit 14 raises ``irq_n`` while it is set.
+black and white. In auto all four gains are held, and ``MATCH_HELD`` is set,
+in a frame that gives no sound measurement. ``MATCH_STATUS`` says why:
+
+* ``NO_PAIR``: a valid camera has no pair with enough pixels. This is normal
+  in a view that hides some overlap zones (a reversing view, for example).
+* ``NO_OUTLINE``: the measured frame had no outline (``OUTLINE_COUNT`` 0),
+  so the machine's body could not be left out.
+* ``SPLIT``: the used pairs join the valid cameras into more than one group
+  (the front and rear zones of one side alone, for example), so the groups
+  could drift apart.
+
+Several reasons can be set together. Off, freeze and manual do not hold.
+``IRQ_ENABLE`` bit 14 raises ``irq_n`` while ``MATCH_HELD`` is set.
 
 The matching relies on the machine outline. Pixels inside the outline's
 bird's-eye box are left out because the cameras see the machine's own body
 there, so the outline must be drawn around the body as the cameras see it.
-Without an outline (``OUTLINE_COUNT`` 0) the body counts as ground, and at
-the corners of the machine it can pull the front or rear gain by several
-per cent.
+Without an outline the body would count as ground and could pull the front
+or rear gain by several per cent, so the gains hold instead. The outline
+that counts is the one of the page that the measured frame was rendered
+with, not the one of a page flipped in at the frame event that ends it.
 
 The mode travels with ``go``, which follows the page copy. A
 ``MATCH_CONTROL`` write in the 10.2 us of a copy therefore applies to the
@@ -373,10 +383,12 @@ frame of the event that started the copy, not to the next one.
 ================ ==================== ====== ========================================
 Address          Name                 Reset  Meaning
 ================ ==================== ====== ========================================
-0x040            ``MATCH_STATUS``     0x0000 [0] HELD, [7:4] bit 4+c: camera c valid
-                                             in the measured frame, [15:8] update
-                                             count, wraps. Written last in each
-                                             update
+0x040            ``MATCH_STATUS``     0x0000 [0] HELD, [1] NO_PAIR, [2]
+                                             NO_OUTLINE, [3] SPLIT, [7:4] bit 4+c:
+                                             camera c valid in the measured frame,
+                                             [15:8] updates sent before this one
+                                             since the power-up reset, wraps.
+                                             Written last in each update
 0x044+c          ``MATCH_GAIN[c]``    0x0200 [9:0] gain in use of camera c, u16
                                              2**-9
 0x048+p          ``PAIR_COUNT[p]``    0x0000 matching pixels of pair p in the
@@ -392,10 +404,11 @@ them later. After a power-up reset ``MATCH_GAIN`` can therefore show the
 gains of the last update before it, while the gains in use are one, until
 the first update after RUN is set. ``STATUS.MATCH_HELD`` follows bit 0 of
 each ``MATCH_STATUS`` message. The power-up reset clears it, and it keeps
-its value through a reset of ``reg_clk`` alone. The update unit sends the status to ``reg_clk``
-as messages after each frame event, the gains first and ``MATCH_STATUS``
-last, and all of them arrive within 100 us of the
-event (the page copy, the update and 17 handshakes). A read that meets the
+its value through a reset of ``reg_clk`` alone. The frame-setup program
+sends the status to ``reg_clk`` as 17 messages after each frame event, at
+least 40 ``warp_clk`` cycles apart and ``MATCH_STATUS`` last, and all of
+them arrive within 100 us of the event (the page copy, the program and the
+last handshake). A read that meets the
 messages can see some registers of the new update and some of the one
 before. To read one update whole, the controller waits for ``FRAME_COUNT``
 to step, waits 100 us, reads the status and then ``FRAME_COUNT`` again. If
@@ -500,7 +513,22 @@ during an update               one and the pair table is cleared.
                                Measurement restarts at the next lane start.
                                Status messages of the dropped update that
                                were not sent are lost, so the status can
-                               mix two updates until the next one.
+                               mix two updates until the next one. The
+                               update count is kept.
+Frame event while the          The program restarts at the new ``go``. If    (not tested on its own)
+frame-setup program runs       the old run had cleared the pair table, the
+                               restarted update finds it empty, so no gain
+                               moves, and in auto ``NO_PAIR`` is set for
+                               every valid camera. Otherwise it repeats the
+                               same update on the same table and gains. The
+                               gains change only once, at the gain write of
+                               the run that reaches it, and always before
+                               the lane start.
+Status message while the one   The newer message replaces the older one,     (not tested on its own)
+before still waits for its     which is lost. The 40 cycles between
+handshake                      messages are longer than a handshake, so
+                               this happens only while ``reg_clk`` is
+                               stopped.
 Reset of ``reg_clk`` alone     The status registers keep their values, and   match_reset_reg
                                messages that arrive during the reset are
                                dropped. ``MATCH_CONTROL`` keeps the mode.

@@ -334,16 +334,20 @@ Step                                            Lanes 2, 3 Lanes 0, 1
 =============================================== ========== =========
 event and ``go`` through their handshakes       0.4 us     0.4 us
 flip copy of the shadow page (256 ``reg_clk``)  10.2 us    10.2 us
-``frame_setup``, table, seek and front to C2    68.9 us    64.8 us
-(4,071 + 536 or 263 + 43 lane cycles)
+``frame_setup``, table, seek and front to C2    76.1 us    72.0 us
+(4,557 + 536 or 263 + 43 lane cycles)
 strip 0 at the range's limit (16,000 cycles)    237.0 us   237.0 us
 tail and ``done`` message (27 cycles, 0.2 us)   0.6 us     0.6 us
-total                                           317.1 us   313.0 us
+total                                           324.3 us   320.2 us
 =============================================== ========== =========
 
-At 29.63 us a line that is 10.7 lines in lanes 2 and 3, so ``EVENT_LEAD``
-must be at least 11 lines for a view inside the range to show strip 0, with
-8.8 us to spare. The bound holds only because the strip 0 term already
+At 29.63 us a line that is 10.95 lines in lanes 2 and 3 (324.35 us before
+rounding, against 11 x 29.63 = 325.93 us), so ``EVENT_LEAD`` must be at
+least 11 lines for a view inside the range to show strip 0, with 1.6 us to
+spare. The frame-setup term includes the brightness update, which
+lengthened the program by 486 slots (7.2 us at 67.5 MHz) of the 8.8 us that
+release 2.1 had to spare. The program may therefore grow by no more than
+another 105 slots before the bound has to be derived again. The bound holds only because the strip 0 term already
 counts every wait for the other lanes before line 0, and those include
 their strip 1 tiles, since strips 0 and 1 are both urgent until line 8. A
 flip is pending only when the shadow page was written, but the race model
@@ -779,21 +783,62 @@ strip of that message:
 * strip s may begin only if ``s <= n + 2``, or ``s <= 1`` while the lane has
   no message of this frame,
 * if ``n >= s`` and ``n > 0`` while strip s is being rendered or is the next
-  to begin, the lane drops the rest of s and seeks to strip n + 1, or stops
-  if that is past the last strip. A strip on display is dropped because
-  ``video_out`` has already chosen fill for it when it sends the message.
-  The message with n = 0 comes at the frame event, before strip 0 is on
-  display, so strip 0 is dropped only at n = 1,
-* the lane stops after strip ``V_ACTIVE/8 - 1``.
+  to begin, the lane drops the rest of s and seeks to strip n + 2. With L =
+  ``V_ACTIVE/8 - 1`` the last strip, it seeks to L when n + 2 > L, and it
+  stops when n = L. A strip on display is dropped because ``video_out`` has
+  already chosen fill for it when it sends the message. The message with
+  n = 0 comes at the frame event, before strip 0 is on display, so strip 0
+  is dropped only at n = 1,
+* the lane stops after strip L.
 
 The strip tests are registered, so the lane acts on a message two cycles
 after ``need_valid``, and one cycle later after its own strip changes.
+
+The seek goes to n + 2 because the strip after the one on display is due
+one strip time after the drop, less the seek, and a lane that was late on
+strip s usually needs more than that for n + 1 as well. Strip n + 2 can
+begin at once, since its slot is that of strip n - 1, which is no longer
+shown. A drop therefore costs the dropped strip and n + 1, but the lane
+starts n + 2 with a full strip time in hand. Near the end of the frame there
+is no n + 2, so a drop at n = L - 1 seeks to L, the same as a seek to n + 1,
+and only a drop at n = L loses nothing more than the strip on display. At
+1,080 lines a lane still on strip 133 when it is shown seeks to 134 (281
+cycles) and can still show it.
+
+After a seek to strip t the lane holds the ``done`` of t until its last
+``need`` has n >= t - 1.
+The slot of the skipped strip t - 1 still holds strip t - 4, and
+``video_out`` shows a lane's part of a strip from the ring whenever the last
+done strip is at least the strip it starts. Without the hold, a light strip
+t finished before the display reaches t - 1 would put strip t - 4 on the
+screen in place of t - 1, with no underflow. ``video_out`` sends need t - 1
+only after it has chosen fill for t - 1, so the held ``done`` can no longer
+change that choice. An example in lane 2 (columns 960 to 1439):
+
+#. At line 320 the display starts strip 40 with fill, because lane 2 is
+   still rendering it, and sends need 40.
+#. Lane 2 drops strip 40 and seeks to 42, whose slot last held strip 39.
+   Strip 42 is light and is in the ring by line 326. Its ``done`` is held,
+   and the last ``done`` sent is still 39.
+#. At line 328 the display starts strip 41. The last done strip is 39, so
+   lines 328 to 335 show fill as well, and the display sends need 41. Slot 2
+   still holds strip 38, the picture of lines 304 to 311, which a ``done``
+   of 42 at this point would have put on the screen.
+#. Need 41 arrives and lane 2 sends done 42. At line 336 strip 42 is shown
+   from the ring. The frame counts two underflows, for strips 40 and 41.
+
+Strip 0 works the same way. A lane still on strip 0 when need 1 arrives
+drops it and seeks to strip 3, and holds done 3 until need 2 has arrived.
+The slot of strip 2 holds a strip of the previous frame, which must never be
+shown, and done messages of the previous frame do not count because of the
+frame tag. Strips 0, 1 and 2 show fill. The hold is empty after a seek to L
+from n = L - 1, since need L - 1 is the message that caused the drop.
 
 Samples of a dropped strip that have not yet left ``ray_gen`` are
 discarded. A pixel whose first sample has already gone to ``project`` is
 finished, so the stages behind never see a pixel without its last sample.
 For example, with ``LANE_WIDTH`` 16 and n = 3 arriving at pixel (5, 10), the
-pixel after (5, 10) is (0, 32), and no pixel of strips 1 to 3 follows.
+pixel after (5, 10) is (0, 40), and no pixel of strips 1 to 4 follows.
 
 A ``start`` aborts the frame in the same way and seeks to strip 0. The lane
 counts pixels between their first sample and the output of ``blend``, and
@@ -1181,9 +1226,11 @@ Brightness matching
 Each camera runs its own exposure control, so the four rarely agree, and a
 seam shows as a step in brightness where two sectors meet. The bird's-eye
 lanes measure every pixel that exactly two valid cameras see and add the
-integer part of each camera's Y to the sums of that pair. Once a frame the
-update unit (``match_update``, one instance in ``svm_top``) turns the sums
-into a gain per camera, and every lane multiplies the Y of each sample by
+integer part of each camera's Y to the sums of that pair. The update unit
+(``match_update``, one instance in ``svm_top``) holds the sums and the gains,
+and once a frame the frame-setup program reads the sums from it, turns them
+into a gain per camera and writes the gains back. Every lane multiplies the Y
+of each sample by
 its camera's gain before the weighting. Chroma is left as it is. The gains
 measured over frame n are used for frame n+1 and do not change while a frame
 is rendered.
@@ -1322,11 +1369,10 @@ near their settled values the partner test cuts both cameras at the same
 brightness of the scene. The levels follow the gains in use. A gain below
 ``GAIN_MIN`` is raised to it for the level, because a manual gain near zero
 would otherwise give a level near zero, drop every event of its pairs and
-hold the gains for good after a change back to auto. While the sequencer is
-idle it takes one camera's gain a cycle, multiplies it by ``CLIP_HIGH`` on
-its multiplier in the next and writes the level in the one after, so every
-level is current a few cycles after the gains last changed and thousands of
-cycles before the lane start. A simulation assertion in the update unit checks every level against
+hold the gains for good after a change back to auto. The program computes
+the levels of the new gains and writes them (``LC_MATCH_WHITE``) in the same
+run as the gains, so every level is current before the lane start, when
+measurement opens. A simulation assertion in the update unit checks every level against
 the gains in use at each served event.
 
 Measurement is open from the lane start of frame n (the ``start`` pulse that
@@ -1338,11 +1384,13 @@ there also with matching off. Only the gains depend on the mode.
 Update
 ~~~~~~
 
-The update runs once a frame in ``warp_clk``, from ``go`` of frame n+1,
-which is the same pulse that starts ``frame_setup``. Its inputs are the table
-of frame n, the set V of cameras valid in frame n (the ``cam_valid`` bits
-that the lanes got at the lane start of frame n), the mode carried by this
-``go`` and the gains g[c] in use during frame n. All arithmetic is on
+The update runs once a frame in ``warp_clk`` as part of the frame-setup
+program, which starts at ``go`` of frame n+1 (section "Frame setup"). Its
+inputs are the table of frame n, the set V of cameras valid in frame n (the
+``cam_valid`` bits that the lanes got at the lane start of frame n), the
+outline bit of frame n (``OUTLINE_COUNT`` > 0 on the page that frame n was
+set up with), the mode carried by this ``go`` and the gains g[c] in use
+during frame n. All arithmetic is on
 integers, ``/`` is a floor division of non-negative values unless the text
 says otherwise, and ``trunc`` rounds toward zero.
 
@@ -1350,9 +1398,18 @@ says otherwise, and ``trunc`` rounds toward zero.
    ``DIFF[p] = trunc(16 * (s_hi - s_lo) / n)``, saturated to signed 16 bits,
    or 0 when n is 0.
 #. A pair is used if both its cameras are in V and ``n >= MIN_COUNT``. A
-   camera has a pair if it is in some used pair. ``HELD`` is set if some
-   camera of V has no used pair. With V empty, ``HELD`` is 0 and no gain
-   moves in auto.
+   camera has a pair if it is in some used pair, and a used pair joins its
+   two cameras into one group. Three conditions hold the gains:
+
+   * ``NO_PAIR``: some camera of V has no used pair.
+   * ``NO_OUTLINE``: V is not empty and frame n had no outline.
+   * ``SPLIT``: the cameras of V that have a used pair fall into more than
+     one group. On four cameras that means exactly two used pairs without a
+     camera in common, (0,1) with (2,3), (0,2) with (1,3) or (0,3) with
+     (1,2).
+
+   ``HELD`` is set if any of the three is. With V empty, ``HELD`` is 0 and no
+   gain moves in auto.
 #. In mode auto with ``HELD`` clear, for every camera c in V:
 
    * ``A[c]`` is the sum of c's own sums over the used pairs of c, and
@@ -1375,17 +1432,30 @@ says otherwise, and ``trunc`` rounds toward zero.
 #. The other modes ignore the rule above. Off sets every gain to 512,
    freeze keeps them, and manual sets them to the manual gains of frame n+1
    (see "Modes").
-#. The table is cleared, all six entries to zero, and the new gains are in
-   place before the lane start of frame n+1.
+#. The table is cleared, all six entries to zero, once the program has read
+   it, and then the new gains and their white levels are written. Both come
+   before the lane start of frame n+1.
 #. The status goes to ``reg_clk`` as 17 messages through one
    ``cdc_handshake``, each ``{addr[4:0], data[15:0]}`` with ``addr`` the
    register address less 0x040: the four gains, the six counts, the six
    differences and ``MATCH_STATUS`` last.
 
+======= ============== ===================================================
+Bits    Field          Value in ``MATCH_STATUS`` (0x040)
+======= ============== ===================================================
+0       ``HELD``       any of the three holds, also shown as
+                       ``STATUS.MATCH_HELD``
+1       ``NO_PAIR``    a camera of V without a used pair
+2       ``NO_OUTLINE`` V not empty and no outline in frame n
+3       ``SPLIT``      the used pairs join the cameras of V in two groups
+7:4     V              cameras valid in frame n
+15:8    count          updates since ``por_n``, wrapping, put in by the
+                       update unit
+======= ============== ===================================================
+
 The status of an update reaches ``reg_clk`` within 100 us of its frame event.
-That covers the page copy (10.2 us), the update, which must end within the
-program's time of about 45 us, and 17 handshakes of well under a
-microsecond each.
+That covers the page copy (10.2 us), the program up to its last message
+(2,527 slots, 28 us) and 17 handshakes of well under a microsecond each.
 
 The order of the steps matters, and each was chosen against a failing case.
 A full move (factor (A + B) / A) does not settle, because front and rear
@@ -1402,6 +1472,18 @@ worse. A reversing view that shows only the rear zones, with the rear camera
 20% darker, would lower left and right to about 0.92 and leave the front
 seams of the perspective view about 8% apart.
 
+The two other holds cover cases that the footprint and the pair test miss.
+With ``OUTLINE_COUNT`` 0 the footprint is empty, so the machine's body
+counts as ground wherever the cameras see it, and 4,000 body pixels beside
+40,000 ground pixels put a matched front camera near 1.09 (section
+"Footprint"). We hold rather than guess a box. When the used pairs join only
+two opposite zones, for example front-left and rear-right, every camera has
+a pair, but nothing ties one group to the other. The shift to a sum of four
+then moves the groups against each other on no measurement at all, and the
+two seams that are not in view drift. The hold uses the outline bit of the
+measured frame, not of the new page, because the sums were taken with that
+frame's footprint.
+
 The move is rounded toward zero, and so is its limit, so no move exceeds the
 step and no camera ever moves more than half of its error. A camera
 therefore stops once its half-way target is less than one gain step (1/512)
@@ -1416,34 +1498,45 @@ the model's check of that case fails with it.
 Update window
 ~~~~~~~~~~~~~
 
-The update adds nothing to the frame-start chain. It starts at ``go``,
-together with ``frame_setup``, and the lane start of the same frame comes at
-least 4,071 cycles after ``go``, the time of the program and its drain in
-section "Frame setup". The program's two matching constants lengthen that
-chain by 87 cycles, and the bound on ``EVENT_LEAD`` in section "Frame timing
-and latency" still holds with them. In auto, off and freeze the update ends
-and the first status message leaves at most 554 cycles after ``go``
-(``make match-test`` on the tree of the matching commit).
+The update lengthens the frame-start chain, because it runs inside the
+program at ``go`` and the lane start waits for the program to drain. The
+program has 4,544 operations in as many slots, 486 more than without the
+update, and the lane start follows ``go`` by 4,557 cycles when
+``swap_done`` is already in. The bound on ``EVENT_LEAD`` in section "Frame
+timing and latency" still holds with them. The slots of the update are those
+that the generator prints (``make fsetup-gen`` on the working tree that
+moved the update into the program):
+
+================================ ============
+Step                             Slots
+================================ ============
+loads of the table and inputs    9 to 314
+table clear (``LC_MATCH_CLEAR``) 490
+gain write (``LC_MATCH_GAINS``)  1,917
+17 status messages               1,883 to 2,527
+================================ ============
+
 The RTL asserts in simulation that the gains never change between a lane
 start and the next ``go`` and that every update has written its gains and
 cleared the table before the next lane start. The gains therefore change
 only while no lane renders.
 
-In manual mode the update also waits for the program's ``LC_GAIN_MANUAL``
-write, which comes before the end of the program and so before the lane
-start. The lanes take the gains straight from the update unit's registers,
-without a copy of their own, because those registers hold still from the
-lane start to the next ``go``. A lane that is still rendering when ``go``
-arrives (after a ``pix_clk`` reset, when the next frame event comes early)
-belongs to a frame whose ring contents the display has already dropped, so
-its pixels with mixed gains are never shown.
+The lanes take the gains straight from the update unit's registers, without
+a copy of their own, because those registers hold still from the lane start
+to the next ``go``. A lane that is still rendering when ``go`` arrives
+(after a ``pix_clk`` reset, when the next frame event comes early) belongs
+to a frame whose ring contents the display has already dropped, so its
+pixels with mixed gains are never shown.
 
-Two ``go`` pulses can come closer together than one update, because after a
-``pix_clk`` reset the next frame event can follow at once. A ``go`` that
-arrives while an update runs is not taken by the update unit. The running
-update finishes and leaves its gains, and measurement stays closed until the
-next lane start, so the next update sees an empty table, finds every valid
-camera without a pair and holds the gains.
+Two ``go`` pulses can come closer together than one program, because after a
+``pix_clk`` reset the next frame event can follow at once. A ``go`` during
+the program restarts it, and the update with it, with the mode of the new
+``go``. If the clear had been written, the restarted update finds an empty
+table, so in auto every valid camera is without a pair and the gains hold.
+If it had not, the restarted update repeats the same update on the same
+table and the same gains in use, because the gains change only from the gain
+write, which comes after the clear. Off, freeze and manual give their gains
+either way.
 
 Modes
 ~~~~~
@@ -1463,10 +1556,9 @@ Mode       Gains at each update
 
 Measurement, ``HELD`` and the status run in every mode, but ``HELD`` holds
 the gains only in auto. The manual gains are page registers, so they follow
-the page flip like a view change. ``frame_setup`` writes them as lane
-constant ``LC_GAIN_MANUAL`` (148, ``{g3, g2, g1, g0}`` of 10 bits each, g0
-in bits 9:0) during the setup of frame n+1, and the update unit takes them
-from that constant write. A manual gain is used as written, also outside the
+the page flip like a view change. The program reads the low 10 bits of each
+``MANUAL_GAIN`` register of the active page of frame n+1 and writes them
+with its one gain write. A manual gain is used as written, also outside the
 range of ``MATCH_GAIN_MIN`` to ``MATCH_GAIN_MAX``. Leaving manual for auto
 continues from the manual gains, and the first update in auto clamps a gain
 outside the range into it, which can move it by more than a step. Leaving off
@@ -1487,14 +1579,17 @@ camera rejoins at its first complete frame and starts from its held gain.
 =============== =============================================================
 Reset alone     Effect on the matching
 =============== =============================================================
-``warp_clk``    Every gain is set to 512, an update in progress is dropped,
-                and the table is cleared by a clear sequence after the reset.
+``warp_clk``    Every gain is set to 512 and every white level to 255, the
+                program and the update in it stop and start again at the
+                next ``go``, and the table is cleared by the update unit's
+                own clear sequence after the reset.
                 Measurement stays closed until the next lane start, so the
                 first update after the reset finds the table empty and no
                 gain moves in auto. In freeze the gains stay at 512, so the
-                frozen values are lost. Status messages not yet sent are lost,
-                so ``reg_clk`` can hold the gains and pair figures of two
-                updates until the next update completes.
+                frozen values are lost. A held message and the messages not
+                yet sent are lost, so ``reg_clk`` can hold the gains and pair
+                figures of two updates until the next update completes. The
+                update count is reset by ``por_n`` only.
 ``reg_clk``     The status keeps its values, because its memory is cleared
                 by no reset. Messages that arrive during the reset are
                 acknowledged and dropped, and the next update sends a whole
@@ -1575,8 +1670,9 @@ when it moves into fabric as shifted adds (section "Blend"). The colour
 conversion gives the same integer
 as before, so a lane keeps 9 multipliers: three vertical lerps, the
 weighting of Yg, U and V, the red and blue colour products and the gain. The
-product adds one stage, so ``blend`` takes 22 cycles. ``match_update`` uses
-at most one multiplier of its own for ``g * r`` and ``g * STEP``.
+product adds one stage, so ``blend`` takes 22 cycles. ``match_update`` has
+no multiplier, because the update's arithmetic runs in ``frame_setup``'s
+program.
 
 The requirements let the capture and blend units grow by a tenth at most.
 At release 1.2 the blend row (four ``blend`` and, from now on,
@@ -1585,20 +1681,42 @@ block RAM (``make unit-table`` at 82dd6c0), so it may reach 9,156 LUT4,
 7,832 flip-flops and 39 multipliers, still with no block RAM. ``capture``
 does not change.
 
-With the matching the row has 9,951 LUT4, 7,752 flip-flops, 37 multipliers
-and no block RAM (``make unit-table`` on the tree of the matching commit,
-``doc/units.rst``). The flip-flops, multipliers and block RAMs are within
-their limits, and the LUT4 figure is 795 over its limit. The four lanes add
-338 LUT4 and 148 flip-flops, of which the measuring lanes take 35 LUT4 each
-more than the others, and ``match_update`` takes 1,284 LUT4 and 484
-flip-flops. Its pair table and intake alone take about 381 LUT4 (79-bit
-entries in distributed RAM with their adders, and the footprint test), its
-status and sender about 157. We built the unit three ways: with a parallel
-datapath (1,482 LUT4), compacted with one divider and shared adders (1,284,
-the one in use), and digit-serial with an 8-bit adder (1,413, and too slow
-at 98 MHz out of context), because in a serial datapath the selection of
-the operand digits costs more than the adders it saves. ``regbank`` grows
-by 175 LUT4 and 100 flip-flops for the new registers and the status RAM.
+Release 2.1 missed the LUT4 limit with 10,081, of which ``match_update``
+took 1,417 with its sequencer, divider and multiplier. Release 2.2 closes
+the row in two steps.
+
+* ``match_update`` keeps the intake, the pair table with its footprint and
+  partner tests, the gains and the white levels, and adds the load select,
+  the decode of the constant writes, the table clear and one message
+  register. It falls to 764 LUT4 and 263 flip-flops. The load select takes
+  about 146 LUT4, and the program's copy of the pair table another 113,
+  which keeps an address select off both the read-modify-write and the load
+  path.
+* The two normalization dividers of every lane become non-restoring, as
+  ``project``'s are. A step keeps the signed remainder in [-W, W) and adds W
+  where it is negative instead of restoring it, so the 13-bit select after
+  each of the 24 subtractions goes, and the quotient bits stay exactly those
+  of restoring division. The carry cells are placed by hand in
+  ``blend_divide_step`` with the add or subtract choice on their C input.
+  This saves 262 LUT4 in a measuring lane and 268 in the others and costs 20
+  flip-flops a lane, because the partial remainder is 15 bits wide.
+
+Counted module by module (each synthesized alone with ``synth_ecp5`` on the
+working tree of release 2.2 before its commit), the row has 8,372 LUT4,
+7,611 flip-flops, 36 multipliers and no block RAM: 1,923 LUT4 in a measuring
+lane, 1,881 in the others and 764 in ``match_update``. The candidates that
+the plan names are smaller. The green product back on a multiplier in three
+lanes would save 109 LUT4 for three multipliers, so it is not used, and
+lanes 2 and 3 already carry no measuring logic (``MEASURE`` clear removes
+36 LUT4 and 58 flip-flops). The figures of ``make unit-table`` are in
+``doc/units.rst``.
+
+Simulation uses the plain expression of the step, which the unit tests of
+``make back-test`` and ``make match-test`` compare with the model. The
+hand-placed form was proved equal to it by a yosys miter with the cell
+models at the width in use, as ``project``'s steps are, and the same proof
+fails when the cells' LUT function is changed. That proof is not yet part
+of a make target.
 
 Departures from the architecture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1609,12 +1727,13 @@ The design differs from the architecture in five places.
   the architecture has one in each lane. The service order above shows that
   a single read-modify-write port keeps up with two lanes, and the six
   entries of 79 bits are held once.
-* The update runs from ``go`` of frame n+1, in parallel with
-  ``frame_setup``, where the architecture runs it between the end of the
-  last strip and the frame event. The window from ``go`` to the lane start
-  is always there, while the architecture's window depends on
-  ``EVENT_LEAD`` and on every lane having finished. Running at ``go`` also
-  gives the update the mode and manual gains of the frame it serves.
+* The update runs from ``go`` of frame n+1, inside the frame-setup
+  program, where the field upgrade of the architecture runs it between the
+  end of the last strip and the frame event. The window from ``go`` to the
+  lane start is always there, while that window depends on ``EVENT_LEAD``
+  and on every lane having finished. Running at ``go`` also gives the update
+  the mode and manual gains of the frame it serves, and it keeps the
+  outline bit and V with the measured frame.
 * Measurement runs in every mode, so the counts and differences can be
   read with the matching off or frozen.
 * The gain gets a multiplier by moving the green colour product into
@@ -1657,6 +1776,14 @@ Check                   Bar
 ``match_rejoin``        a camera invalid for some frames: its gain held
                         exactly, the others within the step, and after rejoin
                         it starts from its held gain
+``match_no_outline``    uneven exposures and ``OUTLINE_COUNT`` 0:
+                        ``NO_OUTLINE`` and ``HELD`` in every frame, no gain
+                        moves, and the same table with the outline bit set
+                        would move them
+``match_split``         front camera turned 30 degrees left and rear camera
+                        30 degrees right, so that only pairs (0,2) and (1,3)
+                        are used: ``SPLIT`` and ``HELD`` in every frame, no
+                        gain moves, and zone (0, 2) is off by more than 1%
 every run               no gain moves more than 1% of its value in a frame
 PSNR                    45 dB on every test view with gains applied
 ======================= =======================================================
@@ -1666,7 +1793,19 @@ On the tree of the matching commit (``runs/model/match.txt`` and
 below 1% (largest step after settling 0.999%), the largest move is 0.977%,
 the body scene stays within 4 steps of one, the reversing view holds in all
 260 frames, and the lost camera is held at its gain and rejoins from it. The
-PSNR with gains is 50.25 to 64.37 dB.
+PSNR with gains is 50.25 to 64.37 dB. With the update in the frame-setup
+program (``make model-full`` with ``MODEL_MATCH_THREADS=3`` on the working
+tree over 5061fa5) every line of those six checks is the same, and so are
+the PSNR figures with gains, because the rule is the same integer for
+integer and the six scenes trip neither new hold (``match_mixes`` and the
+scenes that include it take the machine's outline from the rig, and
+``match_reversing`` holds by ``NO_PAIR`` as before). ``match_no_outline``
+holds in all 260 frames where the same table with an outline would give
+gains 507, 517, 514 and 512, and ``match_split`` holds in all 260 frames
+with 83,190 and 81,614 pixels in its two zones and zone (0, 2) at -43.25%.
+``match_no_outline`` and ``match_split`` also run in ``make model-test``.
+``svm_match`` runs every update through the program and stops with an
+error where the C++ rule gives other gains or status bits.
 
 ``match_sunlit`` misses its bar. The gain ratio of its clipped pair should
 settle within 2% of the exposure ratio of 0.640, and every zone step below
@@ -1725,7 +1864,17 @@ lanes and the table and still misses the step bar.
 
 ``make model-test`` checks the update rule on hand-made tables: the full
 move that flips and the half move that settles, the shift before the clamp,
-and a held camera. ``make match-test`` runs the gain product and clip flag
+a held camera, ``NO_OUTLINE``, and ``SPLIT`` on each of the three pairings
+of opposite zones. Every one of these updates also runs through the
+generated program (``update_by_program`` of the model), and the two must
+agree on the gains, the white levels, every count and difference and the
+four status bits. 4,000 random cases do the same with random tables
+(empty, dark, saturating and rig-like entries and only two opposite zones),
+gains, V, modes, outline bits and setup registers. In the run on the working
+tree over 5061fa5 none of them differs, 798 move the gains, 473 hold by
+``NO_OUTLINE``, 499 by ``SPLIT`` and 2,169 by ``NO_PAIR``, 1,804 differences
+saturate and 84 have V empty. The comparison is seen failing on planted
+differences in every run. ``make match-test`` runs the gain product and clip flag
 of ``blend`` at each clip level, and the pair table and update of
 ``match_update`` against the model. The top-level cases are listed with the
 interface's "Requests that meet".
@@ -1748,11 +1897,20 @@ the unit waits restarts it with the new frame. The constants change between
 The program is generated by ``scripts/gen_fs_program.py``, which also writes
 the C++ description that the model interprets (``model/frame_setup.cpp``), so
 the RTL and the model run the same operations on the same integers. The
-program has 4,058 operations and no idle slots, and ``lane_start`` follows
-``go`` by 4,071 cycles (45 us at 90 MHz) when ``swap_done`` is already in.
-The two constants of the brightness matching (``LC_GAIN_MANUAL`` and
-``LC_FOOTPRINT``) added 86 operations and 87 cycles.
-The program must finish within 8,000 cycles of ``go``.
+program has 4,544 operations and no idle slots, and ``lane_start`` follows
+``go`` by 4,557 cycles (50.6 us at 90 MHz) when ``swap_done`` is already in.
+The brightness update (see "Brightness update" below) takes 486 of those
+operations, and ``LC_FOOTPRINT`` takes 86 more. The program must finish
+within 8,000 cycles of ``go``, and the bound on ``EVENT_LEAD`` in section
+"Frame timing and latency" allows at most 4,652 slots.
+
+The program is held in a ROM of 4,608 words of 36 bits, addressed by a
+13-bit program counter that stops at the last word. The generator fails,
+with a non-zero exit and no files written, when the program has more words
+than the ROM (option ``--rom-depth``, 4,608 by default), and the model
+interprets the same words. ``make fsetup-fit-check`` runs the generator on a
+ROM one word shorter than the program, which must fail, and on one of
+exactly its length, which must pass.
 
 Datapath
 ~~~~~~~~
@@ -1785,6 +1943,7 @@ DIVS       runs one quotient bit a cycle for ``qbits`` cycles on the low
 DIVR       the quotient
 WRC        lane constant write of ``(a * b) >> 11``
 WRO        overlay field write of a
+LDM        field of the update unit selected by the a field, zero-extended
 ========== ===============================================================
 
 There is no shifter. A left shift by n is a MUL by ``2**n`` with s = 0, and
@@ -1862,6 +2021,93 @@ The program finds it with a six-step binary search on products.
 zero-extended. ``LC_ENABLE`` holds bit 0 of each camera's ENABLE register,
 and the hatch and uncovered colours are ``RG << 8 | B[7:0]``.
 
+Brightness update
+~~~~~~~~~~~~~~~~~
+
+The update of section "Brightness matching" is part of the program, so it
+runs at every ``go`` and there is no second entry point. LDM (opcode 20)
+reads the inputs from ``match_update`` with the timing of LDP. The unit
+takes the select from ``frame_setup``'s ``page_addr`` output, which is the a
+field one cycle ahead of decode, registers the selected field every cycle on
+``load_data[47:0]``, and ``frame_setup`` registers it once more
+(``match_data``) before its operand select. Selects outside this map read 0.
+
+=============== ======================================================= ====
+Select          Field                                                   Bits
+=============== ======================================================= ====
+0x00 + p        n of pair p (p 0 to 5)                                  21
+0x08 + p        ``s_lo`` of pair p                                      29
+0x10 + p        ``s_hi`` of pair p                                      29
+0x18 + c        gain in use of camera c                                 10
+0x1C            V, the ``cam_valid`` of the lane start of frame n       4
+0x1D            mode of the last ``go``                                 2
+0x1E            outline bit of frame n                                  1
+0x20            ``MATCH_STEP``                                          8
+0x21            ``MATCH_MIN_COUNT``                                     16
+0x22            ``MATCH_GAIN_MIN``                                      10
+0x23            ``MATCH_GAIN_MAX``                                      10
+0x24            ``MATCH_CLIP_HIGH``                                     8
+=============== ======================================================= ====
+
+The results go out as WRC with lane mask 0, so no lane stores them, and
+``match_update`` decodes them by address:
+
+========= ==================== ================================================
+Address   Name                 Data
+========= ==================== ================================================
+150       ``LC_MATCH_OUTLINE`` bit 0 set when ``OUTLINE_COUNT`` > 0 on the page
+                               being set up. The unit holds it and copies it to
+                               the outline bit of the frame at its lane start.
+151       ``LC_MATCH_GAINS``   ``{g3, g2, g1, g0}``, 10 bits each, g0 in bits
+                               9:0, the gains in use from now on. Written
+                               exactly once a run, in every mode.
+152       ``LC_MATCH_WHITE``   ``{w3, w2, w1, w0}``, 8 bits each, the white
+                               levels of the new gains
+153       ``LC_MATCH_CLEAR``   data ignored; the unit clears the six entries
+154       ``LC_MATCH_MESSAGE`` bits 20:0 are ``{addr[4:0], value[15:0]}`` of
+                               one status message. For addr 0 the unit puts its
+                               update count into bits 15:8 and then counts up.
+========= ==================== ================================================
+
+The program reads the manual gains with LDP and writes no ``LC_GAIN_MANUAL``
+(148). The generator adds four kinds of ordering edge to its schedule and
+checks the slots it chose against them once more:
+
+* no LDM before slot 8, because events taken up to ``go`` reach the table
+  within two cycles of it
+* every LDM of the table before the clear, and the clear before the gain
+  write
+* every LDM of the gains in use before the gain write
+* consecutive messages at least 40 slots apart, in the order gains (addr 4
+  to 7), counts (8 to 13), differences (16 to 21) and ``MATCH_STATUS``
+  (addr 0) last
+
+The unit holds one message until its handshake is free, and 40 slots are
+more than one handshake takes while ``reg_clk`` runs. A message written while
+one is still held replaces it and the older one is lost.
+
+The rule is computed with the operations above. Flags are 0 or 1 and select
+through the sign of their negation with MSKN, and the mode selects among the
+moved gains, 512, the gains in use and the manual gains in the same way. The
+eleven divisions use the divider's saturation:
+
+========================= ============================ ===== ======
+Value                     Division                     sh    qbits
+========================= ============================ ===== ======
+``r[c]``, four            ``(A + B) << 15 / A``        15    17
+``DIFF[p]``, six, signed  ``(s_hi - s_lo) << 4 / n``   4     16
+``delta``, signed         ``D / |V|``                  0     21
+========================= ============================ ===== ======
+
+With 17 quotient bits the quotient saturates at ``2**17 - 1`` exactly when
+the rule limits ``r[c]``, also for A = 0. The difference saturates at 65,535,
+and the clamp to signed 16 bits then gives 32,767 or -32,768 as the rule
+does, and a mask on n gives 0 for an empty pair. ``|D|`` is at most
+4 x 523,775 - ``2**19`` = 1,570,812, below ``2**21``, so ``delta`` never
+saturates for a non-empty V, and with V empty it is not used. ``trunc(m / 256)`` is formed
+as the floor of ``|m| / 256`` with the sign of m put back, after the clamp
+to ``lim``, which gives the same step because the clamp is symmetric.
+
 Outline
 ~~~~~~~
 
@@ -1895,8 +2141,14 @@ up to 0.5 m and 20 degrees, pitch 25 to 65 degrees, K1 -0.35 to -0.2, K2
 0.02 to 0.08, K3 -0.006 to 0, R2MAX 2 to 7, bird's-eye scale 0.008 to 0.05
 m/pixel, eye height 1.5 to 12 m, backdrop 8 to 80 m, focal 350 to 1,400
 pixels, and up to 8 outline vertices within 10 m, at full size or at random
-short sizes. It fails on any range fault and on a program longer than 8,000
-slots. The second row of the table below is ``build/fsetup/fs_test 5000
+short sizes. It fails on any range fault, on a program longer than 8,000
+slots or than the 4,652 that the ``EVENT_LEAD`` bound allows, on a manual
+gain or outline bit that differs from the page, and on an update write that
+is missing, repeated, sent to a lane or out of the order above. Every run
+also plants a corruption for each write check and fails unless each one is
+caught. The update's
+values themselves are checked against the C++ rule by ``make model-test``
+(section "Brightness matching", "Verification"). The second row of the table below is ``build/fsetup/fs_test 5000
 20480``, which sets R2MAX to 5.0 on every camera of 5,000 random sets. It is
 not part of CI.
 
@@ -2217,8 +2469,9 @@ Fill                            the pop that a fill allows comes 18 lane
 Frame event                     ``EVENT_LEAD`` lines before line 0, with
                                 ``H_TOTAL`` from the frame's registers
 Lane start                      10.6 us after the frame event for the flip
-                                copy and two handshakes, then 4,071 lane
-                                cycles, plus 263 (lanes 0 and 1) or 536
+                                copy and two handshakes, then 4,557 lane
+                                cycles (the program's 4,544 slots and 13
+                                more), plus 263 (lanes 0 and 1) or 536
                                 (lanes 2 and 3) cycles for the setup and the
                                 seek to strip 0, and 43 from issue to C2
 Pixel pace                      a pixel of n samples takes max(2, n) lane
@@ -2234,10 +2487,16 @@ Ring slot                       strip s may start once strip s - 2 is on
 Deadline of strip s             column 0 of line 8s, less 0.2 us for the
                                 ``done`` message
 Late strip                      shown as fill; a lane still on strip s when
-                                s is on display (s + 1 for strip 0) drops it
-                                and seeks to the strip after the one on
-                                display (``--drop-seek 2`` seeks one further,
-                                see "Beyond the range")
+                                n >= s is on display (n >= 1 for strip 0)
+                                drops it and seeks to n + 2 or the last
+                                strip, and holds the done of that strip
+                                until need n + 1 has arrived (section "Strip
+                                sequencing"; ``--drop-seek 1`` gives the
+                                former seek to n + 1)
+Display                         at the deadline of strip n a lane's part is
+                                shown from the ring if its last done that
+                                has arrived is at least n, and is stale if
+                                the slot holds another strip
 =============================== ===============================================
 
 The latencies are counted from the stages and not measured. The model
@@ -2278,27 +2537,28 @@ of strips. Above 1 no read order meets the bar, whatever the lanes do.
 Case          Demand      Worst strip Floor     Ring load Late at Late at Late at
               (words)     (words)     (words)   at 83.3   83.3    65.6    111.1
 ============= =========== =========== ========= ========= ======= ======= =======
-bev_rear      1,492,496   24,192      14,255    1.021     21      42      0
-overview      2,175,024   60,016      36,108    2.370     128     152     88
+bev_rear      1,492,496   24,192      14,255    1.021     6       22      0
+overview      2,175,024   60,016      36,108    2.370     98      131     65
 corner_fold   555,472     9,568       7,628     0.417     0       0       0
 lost_camera   1,128,832   15,808      10,465    0.683     0       0       0
-bev_far       949,344     24,896      8,447     1.091     21      26      4
-lane_heavy    618,176     18,112      6,985     0.790     0       8       0
-event_lead    408,224     11,008      4,212     0.542     0       0       0
-one_lane      574,848     16,704      6,785     0.715     0       6       0
-one_lane_s0   439,920     12,912      4,438     0.632     0       6       0
-side_lead     181,584     12,736      6,888     0.608     0       0       0
-side_heavy    355,712     14,768      6,725     0.660     2       2       2
-lane_late     458,976     15,296      4,952     0.745     3       6       0
-shared_start  708,048     17,024      11,266    0.798     1       2       0
-due_pair      555,280     18,864      7,509     0.848     2       11      0
-three_overlap 1,297,312   18,240      14,473    0.802     0       14      0
-sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.614 to  0 to 21 0 to 42 0
+bev_far       949,344     24,896      8,447     1.091     8       14      2
+lane_heavy    618,176     18,112      6,985     0.790     0       4       0
+event_lead    408,224     11,008      4,212     0.546     0       0       0
+one_lane      574,848     16,704      6,785     0.715     0       2       0
+one_lane_s0   439,920     12,912      4,438     0.638     0       3       0
+side_lead     181,584     12,736      6,888     0.618     0       0       0
+side_heavy    355,712     14,768      6,725     0.660     2       2       3
+lane_late     458,976     15,296      4,952     0.754     3       3       0
+shared_start  708,048     17,024      11,266    0.825     1       3       0
+due_pair      555,280     18,864      7,509     0.852     2       6       0
+three_overlap 1,297,312   18,240      14,473    0.802     0       7       0
+sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.614 to  0 to 6  0 to 22 0
               1.49 M      24,192      14,255    1.021
 ============= =========== =========== ========= ========= ======= ======= =======
 
-These are the results of ``make model-full`` on the working tree after
-274e8ec. The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met
+These are the results of the ``svm_race`` commands of ``make model-full``,
+run alone on the working tree after 0f08749 with the program of 4,544 slots
+(``runs/model/race.txt``). No strip of any view is stale. The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met
 by every view inside the range of the next section: ``corner_fold``,
 ``event_lead``, ``one_lane_s0``, ``side_lead`` and ``sweep`` frames 5 and 6.
 Of the views outside it, ``lost_camera``, ``lane_heavy``, ``one_lane``,
@@ -2307,7 +2567,7 @@ missed by ``bev_rear`` (and ``sweep`` frame 0, the same view), ``bev_far``
 and ``overview``, and by the four views that are placed just outside one
 limit of the range to show that the limit is needed (``lane_late``,
 ``side_heavy``, ``shared_start`` and ``due_pair``). At 65.6 Mword/s
-``one_lane_s0``, inside the range, also misses, by 6 lane-strips.
+``one_lane_s0``, inside the range, also misses, by 3 lane-strips.
 
 The design choices below were made at 65.6 Mword/s, where the race is
 closest to its bound, and the table keeps that rate. There ``sweep`` frame
@@ -2315,9 +2575,10 @@ closest to its bound, and the table keeps that rate. There ``sweep`` frame
 few percent of the reads that the ring allows. Four choices of the design
 bring the race this close to the bound, and we changed one at a time to
 see what each gives (``svm_race --strip-lines 8 --read-mwords 65.6
-OPTIONS`` on the six cases, race model of b3e8f89; the race model of the
-working tree after 274e8ec gives 42, 29, 5, 0 and 0 on the five cases in
-the design's row).
+OPTIONS`` on the six cases, race model of b3e8f89 with the seek to n + 1).
+On the five cases of the design's row the race model of the working tree
+after 0f08749 gives 40, 29, 4, 0 and 0 with ``--drop-seek 1``, and 22, 10,
+3, 0 and 0 with its own seek to n + 2.
 
 ========================================================================== ============ ========= ========= ========= ========= =======
 Options                                                                    ``bev_rear`` ``sweep`` ``sweep`` ``sweep`` ``sweep`` All
@@ -2373,8 +2634,8 @@ only 39 to 2,199.
   ``sweep`` frames 0 and 1 miss in the same way at 65.6 Mword/s.
 * ``sweep`` frame 2 needs 18,432 words on its worst strip and has a ring
   load at 65.6 Mword/s of 1.091 over strips 55 to 73, so no read order can
-  meet that rate with this cache. ``sweep`` frame 3 loses a few lane-strips
-  on lane 1, on strips 73 to 75. At the bar's 83.3 Mword/s their ring loads
+  meet that rate with this cache. ``sweep`` frame 3 loses lane 1's strips 72
+  to 74. At the bar's 83.3 Mword/s their ring loads
   are 0.859 and 0.769 and neither loses a strip.
 * ``overview`` misses in every lane. Its bird's-eye lanes read the front
   camera at 3.2 and the corner cameras at 1.8 words a sample, and its
@@ -2384,24 +2645,24 @@ only 39 to 2,199.
 
 To find what limits ``bev_rear`` we changed one thing at a time in the race
 (``svm_race --strip-lines 8 [--read-mwords 80] OPTIONS
-tests/cases/bev_rear.txt``, race model of this section).
+tests/cases/bev_rear.txt``, race model of the working tree after 0f08749).
 
 =================================================== =========== ======= =======
 Options                                             Worst strip Late at Late at
                                                     (words)     65.6    80
 =================================================== =========== ======= =======
-none (the cache as built)                           24,192      42      28
-``--misses 16``                                     24,192      41      29
-``--misses 32``                                     24,192      42      27
-``--lane-mhz 90``                                   24,192      40      24
-``--sets 8192 --ways 16`` (no evictions)            18,816      27      0
-``--tile 2 4 --sets 64`` (1,024 tiles of 8 words)   19,176      30      0
+none (the cache as built)                           24,192      22      8
+``--misses 16``                                     24,192      24      8
+``--misses 32``                                     24,192      22      8
+``--lane-mhz 90``                                   24,192      24      6
+``--sets 8192 --ways 16`` (no evictions)            18,816      13      0
+``--tile 2 4 --sets 64`` (1,024 tiles of 8 words)   19,176      14      0
 ``--tile 1 1 --sets 64 --ways 32 --misses 64``      14,255      0       0
 =================================================== =========== ======= =======
 
 More miss slots do not help, because each one only waits longer in the read
 queue. Full-speed lanes change little. A cache that never evicts still needs
-18,816 words on the worst strip and loses 27 lane-strips, so capacity and
+18,816 words on the worst strip and loses 13 lane-strips, so capacity and
 set conflicts are not the main cost either. What costs the words is the
 tile. The samples of a strip need about 2 words each, spread over a band of
 the side camera, and the 16-word tiles that hold them bring 1.70 times the
@@ -2409,11 +2670,11 @@ floor. Only a cache of single words reaches the floor, and it needs 8,192
 tags and 64 miss slots a lane, far more than the distributed RAM of a lane
 can hold. The 8-word tiles need twice the tags and stamps of today (about
 130 more distributed RAMs, or 500 more logic cells, a lane) and still lose
-30 lane-strips at 65.6 Mword/s, so the 4 by 4-word tile stays. ``bev_rear``
+14 lane-strips at 65.6 Mword/s, so the 4 by 4-word tile stays. ``bev_rear``
 therefore lies outside the view range of the next section.
 
 At the full 111.1 Mword/s ``bev_rear``, ``sweep`` frame 0 and the views
-that read in lane 0 alone meet the bar, except ``bev_far``, which loses 3
+that read in lane 0 alone meet the bar, except ``bev_far``, which loses 2
 lane-strips. ``overview`` and ``side_heavy``, whose lane 2 keeps one fill
 word a cycle, still miss.
 The cache of 8 by 8-word tiles in 2 ways that came before lost 2,807
@@ -2421,8 +2682,8 @@ lane-strips over the 12 frames of the older cases at 65.6 Mword/s and 1,120
 at 90.9 Mword/s. This one loses 304 and 120 on the same frames.
 
 Two-line strips fetch between 5% fewer and 10% more words than 8-line
-strips with this cache. At 83.3 Mword/s they lose 0 to 548 of their 2,160
-lane-strips, 7 in ``sweep`` frame 3 where 8-line strips lose none, so the
+strips with this cache. At 83.3 Mword/s they lose 0 to 488 of their 2,160
+lane-strips, 2 in ``sweep`` frame 3 where 8-line strips lose none, so the
 8-line strip stands.
 
 Supported view range
@@ -2542,8 +2803,9 @@ against 12.96 at the bar, and by much more where several lanes read on the
 same strip, because it places every wait where it costs most.
 
 Each part of the term is needed. Four test views lie just outside one
-limit and inside the others, and each misses the bar (``make model-full``
-on the working tree after 274e8ec).
+limit and inside the others, and each misses the bar (the ``svm_race``
+commands of ``make model-full`` run alone on the working tree after
+0f08749).
 
 ============== ==================== =========== ============ =======
 Case           Over                 Worst strip Lane term    Late at
@@ -2586,7 +2848,7 @@ waits. ``one_lane`` (18,795 cycles) and ``lane_heavy`` (19,875) are outside
 and still meet the bar, because a few heavy strips in a row fit in the two
 strips of run-ahead. ``lost_camera`` (17,512), ``three_overlap`` (16,883)
 and ``sweep`` frames 2, 3, 4 and 7 (16,096 to 18,324) were inside the former
-term, are outside now and meet the bar with at least 214 us to spare. In
+term, are outside now and meet the bar with at least 215 us to spare. In
 these views several lanes read on the same strips, and in the race their
 heavy columns do not meet for long enough to cost a strip. The nearest late view outside one limit
 alone that we found is ``lane_late``, 8.6% over.
@@ -2611,8 +2873,8 @@ port's time on heavy columns and the pixel pace on light ones add up within
 a strip, and two views inside it, ``one_lane`` and ``one_lane_s0``, lost 5
 and 6 lane-strips at the bar in lane 0. The fill port of lanes 0 and 1 now
 takes two words a cycle (section "Requests and fills"), and both views meet
-the bar, ``one_lane_s0`` by 32.9 us and ``one_lane`` by 149.0 us (``make
-model-full`` on the working tree after 274e8ec). By the term above
+the bar, ``one_lane_s0`` by 24.4 us and ``one_lane`` by 149.0 us (same
+run as the table below). By the term above
 ``one_lane_s0`` is inside at 15,690 cycles and ``one_lane`` outside at
 18,795.
 
@@ -2640,35 +2902,36 @@ need four tiles of 16, and ``bev_far`` (``bev_rear`` seen from 35 m with
 ``BEV_SCALE`` 0.080) fetches 2.95 times its floor of 8,447 words, so a small
 floor does not put a view inside.
 
-The test views give the following (``make model-full`` on the working tree
-after 274e8ec, in ``runs/model/race.txt``).
+The test views give the following (the ``svm_race`` commands of ``make
+model-full`` run alone on the working tree after 0f08749, in
+``runs/model/race.txt``).
 
 ============= ========= =========== ========= ======== ========= ========= ======== ========
 Case          Floor     Worst strip Lane term Demand / Inside    Ring load Late at  Late at
               (words)   (words)     (cycles)  floor              at 83.3   83.3     65.6
 ============= ========= =========== ========= ======== ========= ========= ======== ========
 corner_fold   7,628     9,568       13,249    1.25     yes       0.417     0        0
-event_lead    4,212     11,008      14,137    2.61     yes       0.542     0        0
-side_lead     6,888     12,736      15,794    1.85     yes       0.608     0        0
-one_lane_s0   4,438     12,912      15,690    2.91     yes       0.632     0        6
+event_lead    4,212     11,008      14,137    2.61     yes       0.546     0        0
+side_lead     6,888     12,736      15,794    1.85     yes       0.618     0        0
+one_lane_s0   4,438     12,912      15,690    2.91     yes       0.638     0        3
 sweep 6       12,346    13,520      14,948    1.10     yes       0.614     0        0
 sweep 5       11,975    13,888      15,191    1.16     yes       0.629     0        0
 side_heavy    6,725     14,768      18,241    2.20     no        0.660     2        2
 sweep 4       12,408    15,216      16,096    1.23     no        0.695     0        0
-lane_late     4,952     15,296      17,377    3.09     no        0.745     3        6
+lane_late     4,952     15,296      17,377    3.09     no        0.754     3        3
 lost_camera   10,465    15,808      17,512    1.51     no        0.683     0        0
 sweep 7       12,448    15,840      16,599    1.27     no        0.729     0        0
-sweep 3       12,968    16,336      16,961    1.26     no        0.769     0        5
-one_lane      6,785     16,704      18,795    2.46     no        0.715     0        6
-shared_start  11,266    17,024      21,427    1.51     no        0.798     1        2
-lane_heavy    6,985     18,112      19,875    2.59     no        0.790     0        8
-three_overlap 14,473    18,240      16,883    1.26     no        0.802     0        14
-sweep 2       13,545    18,432      18,324    1.36     no        0.859     0        29
-due_pair      7,509     18,864      22,236    2.51     no        0.848     2        11
-sweep 1       13,972    20,320      20,376    1.45     no        0.947     0        37
-bev_rear      14,255    24,192      23,211    1.70     no        1.021     21       42
-bev_far       8,447     24,896      24,615    2.95     no        1.091     21       26
-overview      36,108    60,016      57,282    1.66     no, for   2.370     128      152
+sweep 3       12,968    16,336      16,961    1.26     no        0.769     0        3
+one_lane      6,785     16,704      18,795    2.46     no        0.715     0        2
+shared_start  11,266    17,024      21,427    1.51     no        0.825     1        3
+lane_heavy    6,985     18,112      19,875    2.59     no        0.790     0        4
+three_overlap 14,473    18,240      16,883    1.26     no        0.802     0        7
+sweep 2       13,545    18,432      18,324    1.36     no        0.859     0        10
+due_pair      7,509     18,864      22,236    2.51     no        0.852     2        6
+sweep 1       13,972    20,320      20,376    1.45     no        0.947     0        16
+bev_rear      14,255    24,192      23,211    1.70     no        1.021     6        22
+bev_far       8,447     24,896      24,615    2.95     no        1.091     8        14
+overview      36,108    60,016      57,282    1.66     no, for   2.370     98       131
                                                        any cache
 ============= ========= =========== ========= ======== ========= ========= ======== ========
 
@@ -2686,10 +2949,10 @@ view, or a limit on the view registers.
 ``bev_far`` is outside on both terms. Lane 0 fetches almost all of its
 bird's-eye half (623,200 words of the frame in the race against 3,264 in
 lane 1, race model of 81bb81a), and its lane term is 24,615 cycles, 1.5
-strip times. Its 21 late
-lane-strips at the bar are all in lane 0. With two fill words a cycle lane
-0 reads at the SRAM's rate on its heavy columns, so a faster SRAM helps it,
-and at 111.1 Mword/s it loses 4 lane-strips.
+strip times. Its 8 late lane-strips at the bar are all in lane 0, on
+strips 58 to 76. With two fill words a cycle lane 0 reads at the SRAM's
+rate on its heavy columns, so a faster SRAM helps it, and at 111.1 Mword/s
+it loses 2 lane-strips.
 
 For a bird's-eye view the floor grows with the camera words under each
 output pixel, up to 4 words a sample when neighbouring samples no longer
@@ -2697,7 +2960,7 @@ share words. A coarser ``BEV_SCALE`` (more ground a pixel) or a camera that
 sees the ground at a higher resolution therefore moves a view out of the
 range. With the test rig, ``bev_rear`` with only its ``BEV_SCALE`` changed
 gives the following (``svm_race --strip-lines 8``, race model of the working
-tree after 274e8ec). The view is inside the range up to 1.2 cm a pixel and
+tree after 274e8ec, with the seek to n + 1). The view is inside the range up to 1.2 cm a pixel and
 meets the bar up to 1.7 cm. From 1.4 cm on, lanes 0 and 1 read on the same
 strips near the machine and the waits put the lane term over the limit.
 
@@ -2724,47 +2987,87 @@ shows lane k's part of strip s from the ring if the lane has reported that
 strip done, and otherwise draws those 8 lines by 480 columns in the fill
 colour (``FILL_RG``, ``FILL_B``), counts one strip in ``UNDERFLOW_COUNT``
 and sets ``UNDERFLOW`` (section "Strips and underflow"). A lane that is
-still on a strip once the display shows it drops the rest of it and seeks to
-the strip after the one on display. A late lane therefore costs
-whole strips of its own stripe, and no strip is ever shifted, repeated or
-shown half done. The other lanes' parts of the strip, the outline and the
-display timing are not affected, and every strip that is shown is the exact
-picture. The next frame starts from strip 0 with an empty cache, so nothing
-carries over, and a view back inside the range is exact from its first
-frame.
+still on a strip once the display shows it drops the rest of it, seeks two
+strips past the one on display and holds the done of that strip until the
+skipped one has been drawn as fill (section "Strip sequencing"). A late
+lane therefore costs whole strips of its own stripe, and no strip is ever
+shifted, repeated, shown half done or taken from an older strip. The other
+lanes' parts of the strip, the outline and the display timing are not
+affected, and every strip that is shown is the exact picture. The next
+frame starts from strip 0 with an empty cache, so nothing carries over, and
+a view back inside the range is exact from its first frame.
 
-For ``overview`` the race gives 128 fill strips of 540 a frame at the bar's
-rates, and 82 at the real ones (lanes at 90 MHz, reads at the tile server's
-111.1 Mword/s). Lanes 0 and 1 lose strips 37 to 51, and lanes 2 and 3
-strips 38 to 63 (``svm_race --strip-lines 8 --lane-mhz 90 --read-mwords 111.1
-tests/cases/overview.txt``, race model of the working tree after 274e8ec).
+For ``overview`` the race gives 98 fill strips of 540 a frame at the bar's
+rates, and 56 at the real ones (lanes at 90 MHz, reads at the tile server's
+111.1 Mword/s). There lanes 0 and 1 lose 12 strips each between strips 37
+and 49, and lanes 2 and 3 lose 16 each between strips 39 and 61
+(``svm_race --strip-lines 8 --lane-mhz 90 --read-mwords 111.1
+tests/cases/overview.txt``, race model of the working tree after 0f08749).
 
-Once a lane has used up its run-ahead on a long overload, the seek to n + 1
-keeps it late. The strip it seeks to is due one strip time after the drop,
-less the seek, and needs more than that, so it is dropped in turn, and so on
-to the end of the overload. The ring would also allow a seek to n + 2,
-whose slot is that of strip n - 1, which is no longer shown. A drop then
-costs two strips, but the lane starts the next one with a strip time in
-hand. The RTL seeks to n + 1. The race model has the other seek as an
-option (``svm_race --drop-seek 2``), and at the bar (race model of the
-working tree after 274e8ec) it gives these late lane-strips.
+The seek to n + 2 replaced a seek to n + 1. Once a lane had used up its
+run-ahead on a long overload, the seek to n + 1 kept it late, because the
+strip it sought to was due one strip time after the drop, less the seek,
+and needed more than that, so it was dropped in turn, and so on to the end
+of the overload. The race model keeps the former seek as ``svm_race
+--drop-seek 1``. These are the late lane-strips of every view that loses
+any (``svm_race --strip-lines 8 [--drop-seek 1] [--lane-mhz 90 --read-mwords
+111.1]`` on every case of ``make model-full``, race model of the working
+tree after 0f08749). No other view loses a strip with either seek.
 
-============= ============ ============
-Case          Seek n + 1   Seek n + 2
-============= ============ ============
-overview      128          98
-bev_far       21           8
-bev_rear      21           6
-side_heavy    2            2
-lane_late     3            2
-lane_heavy    0            0
-due_pair      2            2
-three_overlap 0            0
-============= ============ ============
+================== ========== ========== ========== ==========
+Case               n + 1 at   n + 2 at   n + 1 at   n + 2 at
+                   the bar    the bar    real rates real rates
+================== ========== ========== ========== ==========
+overview           128        98         82         56
+bev_rear, sweep 0  23         6          0          0
+bev_far            21         8          0          0
+lane_late          4          3          0          0
+side_lead_short    2          3          0          0
+side_heavy         2          2          0          0
+due_pair           2          2          0          0
+shared_start       1          1          0          0
+================== ========== ========== ========== ==========
 
-At the real rates ``overview`` loses 57 lane-strips with a seek to n + 2
-against 82. The option helps only views outside the range, since a view
-inside never drops a strip, and it is not part of the design.
+The architecture expected 21 late lane-strips to fall to 8 for ``bev_far``,
+21 to 6 for ``bev_rear`` and 128 to 98 for ``overview`` at the bar, and no
+view to get worse. The seek to n + 2 gives exactly 8, 6 and 98. With the
+seek to n + 1 ``bev_rear`` now loses 23. Near a ring load of 1 the count
+moves by a few lane-strips with small changes. With the lanes started one
+cycle sooner (``--setup-cycles 4556``) ``bev_rear`` loses 21 and 8 with the
+two seeks.
+``side_lead_short`` is worse by one lane-strip. At ``EVENT_LEAD`` 10
+(outside the range) lane 2 ends strip 0 24 us late and is still on strip 1
+when it is shown, so it
+drops strip 1. The seek to n + 1 then rendered strip 2 in time, and the
+seek to n + 2 skips it. A seek to n + 2 costs one strip more wherever the
+overload ends on the dropped strip, and saves strips on every longer one.
+The same happens on a few views at the other rates. At 65.6 Mword/s
+``shared_start``, ``event_lead_short`` and ``side_lead_short`` lose 3
+lane-strips against 2, and at 111.1 Mword/s ``side_heavy`` and
+``side_lead_short`` lose 3 against 2, while ``overview`` falls from 152 to
+131 and from 87 to 65. Views inside the range never drop a strip, so they
+are not affected, and none of them is late at the bar with either seek.
+
+The hold of the done is needed on the test views as well. Without it
+(``svm_race --no-hold-report``) the race at the bar shows one stale strip
+in each of ``overview``, ``side_heavy`` and ``side_lead_short``, a lane's
+part of a strip taken from a slot that holds an older strip, with no
+underflow counted for it. With the hold none is stale, and ``svm_race``
+fails if any is. ``model-test`` also runs the race on a frame with no
+camera and 64-column lanes, with lane 2 held up at the start of one strip
+until that strip is on display, and checks which strips the display draws
+as fill.
+
+============================ ================= ===================== ===================
+Held-up strip                Seek to n + 2     Seek to n + 1         n + 2 without the
+                                                                     hold
+============================ ================= ===================== ===================
+40, still on it at n = 40    fill 40 and 41    fill 40               fill 40, 41 stale
+0, still on it at n = 1      fill 0, 1 and 2   fill 0 and 1          fill 0 and 1, 2
+                                                                     stale
+133 of 135, at n = 133       fill 133          fill 133              fill 133
+134 of 135, at n = 134       fill 134          fill 134              fill 134
+============================ ================= ===================== ===================
 
 Output latency
 ~~~~~~~~~~~~~~

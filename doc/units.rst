@@ -35,9 +35,9 @@ and multipliers are the same in both.
 Table
 -----
 
-The table is written by ``make unit-table``, which was run on the working
-tree of the partner test (the commit after 94898e1 that adds it, build
-``p11``).
+The table is written by the commands of ``make unit-table``, which were run
+on the working tree of release 2.2 after 0f08749 (build ``h2``), before its
+commit.
 
 .. unit-table: begin
 
@@ -68,7 +68,7 @@ tree of the partner test (the commit after 94898e1 that adds it, build
      - ``sram_ctrl`` x2, ``pingpong``, ``tile_server``, SRAM pads
      - 2
      - 3,000
-     - 1,261
+     - 1,270
      - 1,940
      - 4
      - 0
@@ -78,17 +78,17 @@ tree of the partner test (the commit after 94898e1 that adds it, build
      - ``ray_gen`` x4, ``frame_setup``
      - 4
      - 10,400
-     - 13,470
-     - 10,722
+     - 14,012
+     - 11,079
      - 8
-     - 23
+     - 31
      - 36
      - 24
    * - Projection: division and distortion polynomial
      - ``project`` x4
      - 4
      - 12,800
-     - 13,460
+     - 13,448
      - 12,916
      - 4
      - 0
@@ -98,7 +98,7 @@ tree of the partner test (the commit after 94898e1 that adds it, build
      - ``tile_cache`` x4, lane FIFOs x8
      - 4
      - 11,200
-     - 13,465
+     - 13,461
      - 8,144
      - 72
      - 90
@@ -108,17 +108,17 @@ tree of the partner test (the commit after 94898e1 that adds it, build
      - ``blend`` x4, ``match_update``
      - 4
      - 6,000
-     - 10,081
-     - 7,770
+     - 8,412
+     - 7,611
      - 0
      - 0
      - 24
-     - 37
+     - 36
    * - Reorder, overlay, video out
      - ``video_out``, video and trigger pads
      - 1
      - 2,400
-     - 2,751
+     - 2,745
      - 1,959
      - 10
      - 72
@@ -128,7 +128,7 @@ tree of the partner test (the commit after 94898e1 that adds it, build
      - ``regbank``
      - 1
      - 1,400
-     - 1,514
+     - 1,601
      - 750
      - 4
      - 2
@@ -138,7 +138,7 @@ tree of the partner test (the commit after 94898e1 that adds it, build
      - lane control and ring write in ``lane`` x4
      -
      - 0
-     - 1,554
+     - 1,549
      - 1,182
      - 0
      - 0
@@ -158,32 +158,32 @@ tree of the partner test (the commit after 94898e1 that adds it, build
      -
      -
      - 50,000
-     - 59,001
-     - 51,233
+     - 57,943
+     - 51,431
      - 118
-     - 191
+     - 199
      - 108
-     - 129
+     - 128
    * - Total, flattened
      -
      -
      -
-     - 56,055
-     - 47,944
+     - 54,522
+     - 47,893
      -
-     - 191
+     - 199
      -
-     - 129
+     - 128
    * - Share of the device
      -
      -
      -
-     - 67%
+     - 65%
      - 57%
      -
-     - 92%
+     - 96%
      -
-     - 83%
+     - 82%
 
 .. unit-table: end
 
@@ -211,14 +211,14 @@ SRAM controller, ping-pong arbiter and parity
   queues in flip-flops and distributed RAM.
 
 View direction, sine/cosine and camera select
-  30% over its share of LUT4 and three times its EBRs. ``ray_gen`` steps X,
+  35% over its share of LUT4 and four times its EBRs. ``ray_gen`` steps X,
   Y and Z of every camera exactly. The two cameras of a pair share one adder
   per coordinate and plane, and the steps sit in a distributed RAM per pair,
   so the perspective lanes, which step two planes, cost about a third more
   than the bird's-eye lanes. ``frame_setup`` computes sine
   and cosine once a frame for every lane instead of in each lane, so the row
-  uses 24 multipliers instead of 36, but it takes 15 EBRs for its program,
-  register file and table. Each ``ray_gen`` keeps its lane constants in 2
+  uses 24 multipliers instead of 36, but it takes 23 EBRs for its program
+  (16 for 4,608 words), register file (4) and table (3). Each ``ray_gen`` keeps its lane constants in 2
   EBRs.
 
 Projection
@@ -238,17 +238,14 @@ Tile cache and bank crossbar
   each set.
 
 Bilinear and inverse-distance blend
-  66% over in LUT4 and 13 multipliers over. The red and blue colour products
+  40% over in LUT4 and 12 multipliers over. The red and blue colour products
   and the gain product of the brightness matching sit on multipliers, and
-  the two restoring dividers, the six fabric interpolations and the delay
+  the two non-restoring dividers, the six fabric interpolations and the delay
   lines take most of the rest. The row includes the update unit of the
-  brightness matching, ``match_update`` (1,417 LUT4, 502 flip-flops and one
-  multiplier, with the partner test). The requirements let the field upgrade grow the row by a
-  tenth of release 1.2's 8,324 LUT4, 7,120 flip-flops and 36 multipliers.
-  The flip-flops (7,770 against 7,832) and multipliers (37 against 39) are
-  within that, the LUT4 (10,081 against 9,156) are not. The four lanes add
-  340 LUT4, and the rest is ``match_update``, whose pair table and intake
-  alone take about 381 (specification, "Brightness matching").
+  brightness matching, ``match_update``, with its pair table, partner test
+  and load select. The requirements let the field upgrade grow the row by a
+  tenth of release 1.2's 8,324 LUT4, 7,120 flip-flops and 36 multipliers,
+  and every column is within that (section "Blend row at release 2.2").
 
 Reorder, overlay and video out
   16% over its share of LUT4 and 62 EBRs over. Each lane has three 8-line
@@ -279,19 +276,114 @@ PLLs, reset synchronizers, crossings and top level
 
 The requirements' figures are not met for LUT4, EBRs and multipliers. The
 aim of the project, each of LUT4 and flip-flops at or below about 70% of the
-device, is met at this commit by the flattened synthesis (67% and 57%).
+device, is met by the flattened synthesis (65% and 57%). The program ROM of
+4,608 words maps to 16 EBRs instead of 9, which leaves 9 of the device's 208
+free.
 Between release 1.2 and 83ad844 the rows of ``project``, ``tile_cache``,
 ``ray_gen`` with ``frame_setup`` and ``video_out`` moved by -59 to +72 LUT4
 without a change to their RTL other than ``frame_setup``'s longer program.
 The hierarchical synthesis maps the same sources a little differently when
 other parts of the design change, so such moves are noise.
 
+Blend row at release 2.2
+------------------------
+
+The blend row (four ``blend`` and ``match_update``) may have at most 9,156
+LUT4, 7,832 flip-flops, 39 multipliers and no EBR, because the requirements
+let the field upgrade grow it by a tenth of release 1.2. Release 2.1 had
+10,081 LUT4, 7,770 flip-flops and 37 multipliers. We counted the new row
+from a synthesis of each module on its own
+(``read_slang`` and ``synth_ecp5`` of the module, LUT4 weighted as in the
+table above), which gives the release 2.1 row within 3 LUT4 of ``make
+unit-table``.
+
+The update moves into ``frame_setup``'s program, so ``match_update`` loses
+its sequencer, its divider and multiplier with their operand selection, the
+offset table, the status RAM and the white-level multiplier. It gains a
+registered load select for the program's LDM operation, the decode of the
+constant writes 150 to 154, the table clear on ``LC_MATCH_CLEAR``, one
+message register with the update count, and the outline bits of the page and
+of the measured frame. The white levels become 32 flip-flops written by the
+program. The unit falls from 1,416 to 653 LUT4. Of the 653, the load select
+takes about 146 (101 measured by leaving out every field but the table's) and
+the partner test 105 (measured by leaving it out). The select is then
+registered ahead of the table read, because it comes straight from the ROM's
+output mux, and the program gets its own read copy of the pair table, which
+keeps an address select off both read paths. That brings the unit to 764
+LUT4 and 263 flip-flops.
+
+The unit at 653 LUT4 leaves the row at 9,321, 165 over. The plan's candidates
+were measured on ``blend`` as follows.
+
+* The green colour product back on a multiplier saves 37 LUT4 in a
+  measuring lane and 35 in the others, for 7 flip-flops and one multiplier
+  each. Three lanes give 109 LUT4, so the row would still be 56 over.
+* ``blend`` with ``MEASURE`` cleared already has no measuring logic. It is
+  36 LUT4 and 58 flip-flops smaller than a measuring lane, and nothing of the
+  clip flag, the pairing or the event is left in it, so lanes 2 and 3 offer
+  nothing more.
+* ``match_update`` keeps no staging copy of the status. The program writes
+  each message, and the unit holds only the one that waits for the
+  handshake.
+
+What closes the row is the blend's normalization division. Its two dividers
+took 24 restoring steps a lane, each a 15-bit subtraction followed by a
+13-bit select of the remainder. They become non-restoring steps, whose carry
+cells are placed by hand with the add or subtract choice on each cell's C
+input, as ``project``'s dividers already are. The quotient bits are those
+of restoring division, so every output pixel is the same integer as before.
+Each step loses its select, which saves 262 LUT4 in a measuring lane and 268
+in the others, for 20 more flip-flops a lane (the partial remainder is two
+bits wider).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Release 2.1 LUT4
+     - Release 2.1 FF
+     - Release 2.2 LUT4
+     - Release 2.2 FF
+     - Release 2.2 MULT
+   * - ``blend``, ``MEASURE`` set, x2
+     - 4,370
+     - 3,692
+     - 3,846
+     - 3,732
+     - 18
+   * - ``blend``, ``MEASURE`` clear, x2
+     - 4,298
+     - 3,576
+     - 3,762
+     - 3,616
+     - 18
+   * - ``match_update``
+     - 1,416
+     - 502
+     - 764
+     - 263
+     - 0
+   * - Row
+     - 10,084
+     - 7,770
+     - 8,372
+     - 7,611
+     - 36
+
+The row closes with 784 LUT4, 221 flip-flops and 3 multipliers to spare, so
+the green product stays in fabric. These figures come from the working tree
+after 0f08749 with the module synthesized alone (yosys 0.69). The
+hierarchical synthesis of the whole design (table above) gives the row 8,412
+LUT4, 7,611 flip-flops, 36 multipliers and no EBR, which is 744 LUT4, 221
+flip-flops and 3 multipliers within its limits.
+
 What was run and what was not
 -----------------------------
 
-The table was made by ``make unit-table`` on the tree of the partner test: yosys
-0.69 with the hierarchy kept (about seven minutes on one core), and the
-flattened ``make synth`` of the same sources. Neither netlist was packed or
+The table was made by the yosys command of ``make unit-table`` and
+``scripts/unit_table.py`` on that working tree: yosys 0.69 with the hierarchy
+kept (about seven minutes on one core), and the flattened ``make synth`` of
+the same sources (about 15 minutes). Neither netlist was packed or
 placed for this table. nextpnr's packed TRELLIS_COMB count is higher than its
 LUT4 count before packing (71,557 against 67,030 on the routed run of
 d3a456b), because packing adds cells that the statistic cannot see, and that

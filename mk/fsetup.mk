@@ -3,10 +3,11 @@ FSETUP_BUILD := $(BUILD)/fsetup
 FSETUP_CXX := g++ -std=c++17 -O2 -Wall -Wextra
 FSETUP_GEN := rtl/fs_program_rom.sv rtl/fs_trig_rom.sv model/fs_program.hpp
 FSETUP_MODEL := model/frame_setup.cpp model/fs_reference.cpp
-FSETUP_HDR := model/svm_model.hpp model/fs_machine.hpp model/fs_program.hpp model/fs_reference.hpp \
-              tb/unit/frame_setup/fs_cases.hpp
+FSETUP_HDR := model/svm_model.hpp model/svm_match.hpp model/fs_machine.hpp model/fs_program.hpp \
+              model/fs_reference.hpp tb/unit/frame_setup/fs_cases.hpp
+FSETUP_GENERATOR ?= scripts/gen_fs_program.py
 
-.PHONY: fsetup-gen fsetup-gen-check fsetup-test
+.PHONY: fsetup-gen fsetup-gen-check fsetup-fit-check fsetup-test
 
 # regenerate the committed program files
 fsetup-gen: scripts/gen_fs_program.py
@@ -25,7 +26,22 @@ $(FSETUP_BUILD)/fs_test: tb/unit/frame_setup/fs_test.cpp $(FSETUP_MODEL) $(FSETU
 	@mkdir -p $(FSETUP_BUILD)
 	$(FSETUP_CXX) -Imodel -Itb/unit/frame_setup -o $@ tb/unit/frame_setup/fs_test.cpp $(FSETUP_MODEL)
 
-fsetup-test: fsetup-gen-check $(FSETUP_BUILD)/fs_test
+# The ROM fit check must refuse the program on a ROM one word short of it and take it on one of its
+# own length. FSETUP_GENERATOR can point at a generator without the check to see this target fail.
+fsetup-fit-check: $(FSETUP_GENERATOR) model/fs_program.hpp
+	@mkdir -p $(FSETUP_BUILD)/fit
+	@words=$$(sed -n 's/^constexpr int kProgramLength = \([0-9][0-9]*\);$$/\1/p' model/fs_program.hpp); \
+	test -n "$$words" || { echo "fsetup-fit-check: no kProgramLength in model/fs_program.hpp"; exit 1; }; \
+	out="--rom $(FSETUP_BUILD)/fit/rom.sv --trig $(FSETUP_BUILD)/fit/trig.sv --hpp $(FSETUP_BUILD)/fit/fs_program.hpp"; \
+	if python3 $(FSETUP_GENERATOR) $$out --rom-depth $$((words - 1)) > $(FSETUP_BUILD)/fit/short.txt 2>&1; then \
+	  echo "fsetup-fit-check: a program of $$words words was taken by a ROM of $$((words - 1))"; exit 1; fi; \
+	grep -q "program of $$words words does not fit the ROM of $$((words - 1))" $(FSETUP_BUILD)/fit/short.txt || \
+	  { echo "fsetup-fit-check: the generator failed for another reason:"; cat $(FSETUP_BUILD)/fit/short.txt; exit 1; }; \
+	python3 $(FSETUP_GENERATOR) $$out --rom-depth $$words > $(FSETUP_BUILD)/fit/exact.txt 2>&1 || \
+	  { echo "fsetup-fit-check: a ROM of exactly $$words words was refused"; cat $(FSETUP_BUILD)/fit/exact.txt; exit 1; }; \
+	echo "fsetup-fit-check: $$words words refused by a ROM of $$((words - 1)), taken by one of $$words"
+
+fsetup-test: fsetup-gen-check fsetup-fit-check $(FSETUP_BUILD)/fs_test
 	timeout 120 $(FSETUP_BUILD)/fs_test 300
 
 # RTL

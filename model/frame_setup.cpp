@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cstdint>
 #include <cstdio>
+#include <string>
 
 #include "fs_machine.hpp"
 #include "fs_program.hpp"
@@ -39,9 +40,11 @@ int msb(int64_t value) {
 
 class Machine {
  public:
-  explicit Machine(const RegisterFile& regs) : regs_(regs) {}
+  Machine(const RegisterFile& regs, const MatchInputs& match) : regs_(regs), match_(match) {}
 
   RunResult run() {
+    // the 13-bit program counter stops at the last word
+    static_assert(kProgramLength <= 8192, "program longer than the counter");
     for (int pc = 0; pc < kProgramLength; ++pc) step(kProgram[pc]);
     result_.enable = enable_;
     return std::move(result_);
@@ -83,10 +86,49 @@ class Machine {
 
   void write_const(unsigned lanes, unsigned addr, int64_t value) {
     const uint64_t data = static_cast<uint64_t>(value) & ((uint64_t{1} << 48) - 1);
-    result_.const_writes.push_back({lanes, addr, data});
+    result_.const_writes.push_back({lanes, addr, data, result_.slots});
     for (int lane = 0; lane < 4; ++lane)
       if (lanes & (1u << lane)) result_.constants.lane[lane][addr] = sign_extend(data, 48);
     if (addr == 140) enable_ = static_cast<unsigned>(data & 15);
+    if (addr >= kMatchOutline && addr <= kMatchMessage) write_match(addr, data);
+  }
+
+  void write_match(unsigned addr, uint64_t data) {
+    MatchWrites& m = result_.match;
+    switch (addr) {
+      case kMatchOutline:
+        ++m.outline_writes;
+        m.outline = (data & 1) != 0;
+        break;
+      case kMatchGains:
+        ++m.gains_writes;
+        m.gains_slot = result_.slots;
+        for (int c = 0; c < 4; ++c) m.gains[c] = static_cast<int>((data >> (10 * c)) & 0x3FF);
+        if (data >> 40) fault("gain word wider than 40 bits", static_cast<int64_t>(data));
+        break;
+      case kMatchWhite:
+        ++m.white_writes;
+        for (int c = 0; c < 4; ++c) m.white[c] = static_cast<int>((data >> (8 * c)) & 0xFF);
+        if (data >> 32) fault("white word wider than 32 bits", static_cast<int64_t>(data));
+        break;
+      case kMatchClear:
+        ++m.clears;
+        m.clear_slot = result_.slots;
+        break;
+      default:
+        if (data >> 21) fault("message wider than 21 bits", static_cast<int64_t>(data));
+        m.messages.push_back({static_cast<unsigned>((data >> 16) & 31), static_cast<unsigned>(data & 0xFFFF),
+                              result_.slots});
+        break;
+    }
+  }
+
+  uint64_t load(unsigned select) {
+    MatchWrites& m = result_.match;
+    if (m.first_load_slot < 0) m.first_load_slot = result_.slots;
+    m.last_load_slot = result_.slots;
+    if (select < 0x18) m.last_table_load_slot = result_.slots;
+    return match_field(match_, select);
   }
 
   void write_overlay(unsigned target, int64_t value) {
@@ -191,6 +233,7 @@ class Machine {
         write_overlay(dst, a);
         write = false;
         break;
+      case kLdm: v = static_cast<int64_t>(load(fa)); break;
       default:
         fault("unknown opcode", op);
         write = false;
@@ -204,6 +247,7 @@ class Machine {
   }
 
   const RegisterFile& regs_;
+  const MatchInputs& match_;
   int64_t reg_[256] = {};
   int64_t remainder_ = 0, divisor_ = 0, unit_ = 0;
   unsigned enable_ = 0;
@@ -231,7 +275,39 @@ int64_t trig(unsigned angle, bool cosine) {
   return negate ? -value : value;
 }
 
-RunResult run(const RegisterFile& regs) { return Machine(regs).run(); }
+uint64_t match_field(const MatchInputs& in, unsigned select) {
+  constexpr uint64_t kCount = (uint64_t{1} << 21) - 1, kSum = (uint64_t{1} << 29) - 1;
+  const unsigned index = select & 7;
+  switch (select >> 3) {
+    case 0: return index < 6 ? in.table.pair[index].n & kCount : 0;
+    case 1: return index < 6 ? in.table.pair[index].s_lo & kSum : 0;
+    case 2: return index < 6 ? in.table.pair[index].s_hi & kSum : 0;
+    case 3:
+      if (index < 4) return static_cast<uint64_t>(in.gains[index]) & 0x3FF;
+      if (index == 4) return in.valid & 15;
+      if (index == 5) return static_cast<unsigned>(in.mode) & 3;
+      if (index == 6) return in.outline ? 1 : 0;
+      return 0;
+    case 4:
+      switch (index) {
+        case 0: return static_cast<unsigned>(in.setup.step) & 0xFF;
+        case 1: return static_cast<unsigned>(in.setup.min_count) & 0xFFFF;
+        case 2: return static_cast<unsigned>(in.setup.gain_min) & 0x3FF;
+        case 3: return static_cast<unsigned>(in.setup.gain_max) & 0x3FF;
+        case 4: return static_cast<unsigned>(in.setup.clip_high) & 0xFF;
+        default: return 0;
+      }
+    default: return 0;
+  }
+}
+
+RunResult run(const RegisterFile& regs, const MatchInputs& match) { return Machine(regs, match).run(); }
+
+RunResult run(const RegisterFile& regs) {
+  MatchInputs idle;
+  idle.valid = 0;
+  return Machine(regs, idle).run();
+}
 
 }  // namespace svm::fs
 
@@ -314,6 +390,55 @@ Footprint outline_footprint(const RegisterFile& regs) {
   box.y0 = y_high < 0 ? 4095 : clamp(y_low);
   box.y1 = clamp(y_high);
   return box;
+}
+
+Update update_by_program(const RegisterFile& regs, const PairTable& table, unsigned valid, const Gains& gains,
+                         int mode, const Setup& setup, bool outline, fs::RunResult* run) {
+  fs::MatchInputs in;
+  in.table = table;
+  in.gains = gains;
+  in.valid = valid;
+  in.mode = mode;
+  in.outline = outline;
+  in.setup = setup;
+  fs::RunResult result = fs::run(regs, in);
+  const fs::MatchWrites& m = result.match;
+
+  Update out;
+  out.gains = m.gains;
+  out.white = m.white;
+  std::string problem = result.first_fault;
+  const auto complain = [&](const std::string& text) {
+    if (problem.empty()) problem = text;
+  };
+  if (m.gains_writes != 1 || m.white_writes != 1 || m.clears != 1 || m.outline_writes != 1)
+    complain("not exactly one write of each update constant");
+  if (m.messages.size() != 17 || m.messages.back().addr != 0) complain("not 17 messages with MATCH_STATUS last");
+  int seen = 0;
+  for (const fs::Message& message : m.messages) {
+    const unsigned a = message.addr;
+    if (a >= 4 && a < 8) {
+      if (static_cast<int>(message.value) != m.gains[a - 4]) complain("gain message differs from the gain write");
+    } else if (a >= 8 && a < 8 + kPairs) {
+      out.count[a - 8] = static_cast<int>(message.value);
+    } else if (a >= 16 && a < 16 + kPairs) {
+      out.diff[a - 16] = static_cast<int16_t>(message.value);
+    } else if (a == 0) {
+      out.held = message.value & 1;
+      out.no_pair = (message.value >> 1) & 1;
+      out.no_outline = (message.value >> 2) & 1;
+      out.split = (message.value >> 3) & 1;
+      if (((message.value >> 4) & 0xFFF) != (valid & 15)) complain("status message with another V");
+    } else {
+      complain("message to an unused address");
+      continue;
+    }
+    seen |= 1 << a;
+  }
+  if (seen != 0x3F3FF1) complain("a status address without its message");
+  out.fault = problem;
+  if (run) *run = std::move(result);
+  return out;
 }
 
 Footprint frame_footprint(const RegisterFile& regs, const FrameConstants& constants) {

@@ -145,7 +145,7 @@ PairTable measure_frame(const FrameConstants& constants, const std::array<const 
 }
 
 Update update(const PairTable& table, unsigned valid, const Gains& gains, int mode, const Setup& setup,
-              const Gains& manual) {
+              const Gains& manual, bool outline) {
   Update out;
   out.gains = gains;
 
@@ -158,28 +158,45 @@ Update update(const PairTable& table, unsigned valid, const Gains& gains, int mo
     out.diff[p] = static_cast<int>(clamp(trunc_divide(16 * difference, static_cast<int64_t>(e.n)), -32768, 32767));
   }
 
-  // used pairs and HELD
+  // used pairs and the holds
   bool used[kPairs] = {};
   bool has[4] = {};
+  int group[4] = {0, 1, 2, 3};
   for (int p = 0; p < kPairs; p++) {
     int i = kPairCameras[p][0], j = kPairCameras[p][1];
     used[p] = ((valid >> i) & 1) && ((valid >> j) & 1) && table.pair[p].n >= static_cast<uint64_t>(setup.min_count);
-    if (used[p]) has[i] = has[j] = true;
+    if (!used[p]) continue;
+    has[i] = has[j] = true;
+    int from = group[j], to = group[i];
+    for (int c = 0; c < 4; c++)
+      if (group[c] == from) group[c] = to;
   }
-  int members = 0;
+  int members = 0, first_group = -1;
   for (int c = 0; c < 4; c++) {
     if (((valid >> c) & 1) == 0) continue;
     members++;
-    if (!has[c]) out.held = true;
+    if (!has[c]) {
+      out.no_pair = true;
+      continue;
+    }
+    if (first_group < 0) first_group = group[c];
+    if (group[c] != first_group) out.split = true;
   }
+  out.no_outline = members > 0 && !outline;
+  out.held = out.no_pair || out.no_outline || out.split;
 
+  auto finish = [&](const Gains& chosen) {
+    out.gains = chosen;
+    for (int c = 0; c < 4; c++) out.white[c] = white_after_gain(setup, chosen[c]);
+    return out;
+  };
   switch (mode) {
-    case kOff: out.gains = {kOne, kOne, kOne, kOne}; return out;
-    case kFreeze: return out;
-    case kManual: out.gains = manual; return out;
+    case kOff: return finish({kOne, kOne, kOne, kOne});
+    case kFreeze: return finish(gains);
+    case kManual: return finish(manual);
     default: break;
   }
-  if (out.held || members == 0) return out;
+  if (out.held || members == 0) return finish(gains);
 
   // targets, half of the way toward the neighbours
   int64_t target[4] = {};
@@ -216,11 +233,12 @@ Update update(const PairTable& table, unsigned valid, const Gains& gains, int mo
     int64_t step = clamp(trunc_divide(move, 256), -limit, limit);
     out.gains[c] = static_cast<int>(clamp(gains[c] + step, setup.gain_min, setup.gain_max));
   }
-  return out;
+  return finish(out.gains);
 }
 
 uint16_t status_word(const Update& result, unsigned valid, int update_count) {
-  return static_cast<uint16_t>((result.held ? 1 : 0) | ((valid & 15) << 4) | ((update_count & 0xFF) << 8));
+  return static_cast<uint16_t>((result.held ? 1 : 0) | (result.no_pair ? 2 : 0) | (result.no_outline ? 4 : 0) |
+                               (result.split ? 8 : 0) | ((valid & 15) << 4) | ((update_count & 0xFF) << 8));
 }
 
 }  // namespace svm::match

@@ -77,6 +77,7 @@ struct LaneState {
   double pixel_issue = -1e30;  // the first sample of the current pixel left ray_gen
   double issue_last = -1e30;   // the previous sample left ray_gen
   bool restarted = true;       // ray_gen starts afresh at lane.now: a start, a seek or a held strip
+  double hold_until = 0;       // a done message leaves no sooner
   std::deque<double> entries;  // C2 entries of the samples still counted against the queue
   int allocations = 0;       // its allocations so far
   double now = 0;            // next event of this lane
@@ -507,16 +508,24 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         lane.now = slot_free + cache.front_cycles * cycle;
         lane.restarted = true;
       }
+      for (const StripStall& stall : clocks.stalls) {
+        if (stall.lane != next || stall.strip != lane.strip) continue;
+        lane.now += stall.cycles * cycle;
+        lane.restarted = true;
+      }
       record.lane = next;
       record.strip = lane.strip;
       record.start = lane.now;
       record.deadline = deadline_of(lane.strip) - clocks.message_seconds;
+      record.report = lane.hold_until;
       continue;
     }
 
     // A need with n > s, or n = s > 0, drops the rest of strip s and seeks
-    // to n + 1 (n + 2 with the seek option). Strip 0 is dropped only at n = 1, because the message with
-    // n = 0 comes at the frame event, before strip 0 is on display.
+    // to n + 2, or to the last strip, and stops only at n = last. Strip 0 is
+    // dropped only at n = 1, because the message with n = 0 comes at the
+    // frame event, before strip 0 is on display. The seek option 1 gives the
+    // former seek to n + 1.
     int shown = strip_on_display(lane.now);
     bool on_display = lane.now >= line0 + clocks.message_seconds;
     if (!lane.in_c2 &&
@@ -525,7 +534,8 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       record.done = lane.now;
       records.push_back(record);
       open.erase({next, lane.strip});
-      int target = shown + std::clamp(cache.drop_seek, 1, 2);
+      int target = shown + 1;
+      if (cache.drop_seek >= 2) target = shown >= strips - 1 ? strips : std::min(shown + 2, strips - 1);
       for (int skipped = lane.strip + 1; skipped < target && skipped < strips; skipped++) {
         StripRecord fill;
         fill.lane = next;
@@ -536,6 +546,12 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         records.push_back(fill);
       }
       lane.now += (2 * target + clocks.seek_cycles[next] + cache.front_cycles) * cycle;
+
+      // The slot of the skipped strip t - 1 holds strip t - 4, or a strip of
+      // the previous frame, so the display must have chosen fill for t - 1
+      // before it hears of t. The lane sends the done of t only once the need
+      // for t - 1 has arrived, which video_out sends after that choice.
+      if (cache.hold_report) lane.hold_until = deadline_of(target - 1) + clocks.message_seconds;
       lane.strip = target;
       lane.index = 0;
       lane.started = false;
@@ -697,7 +713,8 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       r.share_cycles = share_cycles[r.lane][r.strip];
       r.demand_words = strip_tiles[r.lane][r.strip] * tile_size;
     }
-    double margin = r.deadline - r.done;
+    r.report = r.dropped ? r.done : std::max(r.report, r.done);
+    double margin = r.deadline - r.report;
     result.worst_margin = std::min(result.worst_margin, margin);
     if (margin < 0 || r.dropped) result.late_strips++;
     result.total_tile_words += r.tile_words;
@@ -708,8 +725,42 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   std::sort(records.begin(), records.end(), [](const StripRecord& a, const StripRecord& b) {
     return a.strip != b.strip ? a.strip < b.strip : a.lane < b.lane;
   });
+
+  // The display at the start of each strip n: the ring if the lane's last
+  // done message that has arrived is at least n, else fill. The slot then
+  // holds the last strip rendered into it, or one of the previous frame.
+  // Every late strip must be fill or stale, and every other strip shown.
+  bool consistent = true;
+  for (int k = 0; k < 4; k++) {
+    std::vector<StripRecord*> lane_records;
+    for (StripRecord& r : records)
+      if (r.lane == k) lane_records.push_back(&r);
+    for (StripRecord* shown : lane_records) {
+      int reported = -1, in_slot = -1;
+      for (const StripRecord* r : lane_records) {
+        if (r->dropped) continue;
+        if (r->report <= shown->deadline) reported = std::max(reported, r->strip);
+        if (r->strip <= shown->strip && r->strip % 3 == shown->strip % 3) in_slot = std::max(in_slot, r->strip);
+      }
+      shown->fill = reported < shown->strip;
+      shown->stale = !shown->fill && in_slot != shown->strip;
+      result.stale_strips += shown->stale;
+      bool late = shown->dropped || shown->report > shown->deadline;
+      consistent = consistent && late == (shown->fill || shown->stale);
+    }
+  }
+  if (!consistent) throw std::runtime_error("race: the display's choice differs from the lane's late strips");
   result.strips = std::move(records);
   return result;
+}
+
+double strip0_spare(const CacheShape& cache, const RaceClocks& clocks, const ViewRange& range, int lane,
+                    int strip_lines) {
+  double line_time = clocks.h_total / clocks.pix_hz;
+  double limit_cycles = strip_lines * line_time * range.lane_hz;
+  double lane_cycles = clocks.table_cycles[lane] + cache.front_cycles + limit_cycles + cache.tail_cycles;
+  double used = clocks.flip_seconds + clocks.setup_seconds + lane_cycles / clocks.lane_hz + clocks.message_seconds;
+  return range.event_lead_min * line_time - used;
 }
 
 Latency output_latency(const RegisterFile& regs, double pix_hz) {

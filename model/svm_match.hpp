@@ -3,9 +3,14 @@
 #include <algorithm>
 #include <array>
 #include <cstdint>
+#include <string>
 #include <vector>
 
 #include "svm_model.hpp"
+
+namespace svm::fs {
+struct RunResult;
+}
 
 namespace svm::match {
 
@@ -17,8 +22,8 @@ enum Mode { kAuto = 0, kOff = 1, kFreeze = 2, kManual = 3 };
 constexpr int kControlAddress = 0x00A;
 constexpr int kStepAddress = 0x038, kMinCountAddress = 0x039, kClipLowAddress = 0x03A;
 constexpr int kClipHighAddress = 0x03B, kGainMinAddress = 0x03C, kGainMaxAddress = 0x03D;
-constexpr int kManualGainAddress = 0x198;
-constexpr int kGainManualConstant = 148, kFootprintConstant = 149;
+constexpr int kManualGainAddress = 0x198, kOutlineCountAddress = 0x19F;
+constexpr int kFootprintConstant = 149;
 
 struct Setup {
   int step = 10, min_count = 2048, clip_low = 20, clip_high = 240, gain_min = 320, gain_max = 819;
@@ -33,7 +38,7 @@ int mode_from_registers(const RegisterFile& regs);
 // MANUAL_GAIN page registers, 10 bits each
 Gains manual_gains(const RegisterFile& regs);
 
-// LC_GAIN_MANUAL word of four gains, g0 in bits 9:0
+// LC_MATCH_GAINS word of four gains, g0 in bits 9:0
 int64_t pack_gains(const Gains& gains);
 Gains unpack_gains(int64_t word);
 
@@ -125,16 +130,28 @@ PairTable measure_frame(const FrameConstants& constants, const std::array<const 
 
 struct Update {
   Gains gains{kOne, kOne, kOne, kOne};
-  bool held = false;
-  std::array<int, kPairs> count{};  // COUNT, saturated at 65535
-  std::array<int, kPairs> diff{};   // DIFF, 1/16 of a Y step, s16
+  bool held = false;                   // any of the three below
+  bool no_pair = false;                // a valid camera without a used pair
+  bool no_outline = false;             // cameras valid, and no outline in the measured frame
+  bool split = false;                  // the used pairs join the cameras in more than one group
+  std::array<int, kPairs> count{};     // COUNT, saturated at 65535
+  std::array<int, kPairs> diff{};      // DIFF, 1/16 of a Y step, s16
+  std::array<int, 4> white{};          // white levels of the new gains
+  std::string fault;                   // program path only: a range fault or a write out of order
 };
 
-// one update from the table of frame n, V of frame n, the gains in use and the mode of frame n+1
+// One update from the table of frame n, V and the outline bit of frame n, the gains in use and the
+// mode of frame n+1. Off, freeze and manual ignore the holds.
 Update update(const PairTable& table, unsigned valid, const Gains& gains, int mode, const Setup& setup,
-              const Gains& manual);
+              const Gains& manual, bool outline = true);
 
-// MATCH_STATUS after an update: HELD, V and the wrapping update count
+// The same update through the generated frame-setup program: regs is the register file of the frame
+// being set up (its page gives the manual gains), the rest are the fields that LDM reads. The whole
+// program runs, and run, when given, receives its result.
+Update update_by_program(const RegisterFile& regs, const PairTable& table, unsigned valid, const Gains& gains,
+                         int mode, const Setup& setup, bool outline, fs::RunResult* run = nullptr);
+
+// MATCH_STATUS after an update: HELD, NO_PAIR, NO_OUTLINE, SPLIT, V and the wrapping update count
 uint16_t status_word(const Update& result, unsigned valid, int update_count);
 
 }  // namespace svm::match

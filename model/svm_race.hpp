@@ -4,6 +4,7 @@
 #include <string>
 #include <vector>
 
+#include "fs_program.hpp"
 #include "svm_model.hpp"
 
 namespace svm {
@@ -29,7 +30,14 @@ struct CacheShape {
   bool set_rotation = true;    // a rotation for every set, else one for every class
   bool urgent_level = true;    // a lane's level makes its queued requests urgent too
   bool drop_shown = true;      // a lane drops a strip that is on display, else once it has passed
-  int drop_seek = 1;           // after a drop the lane seeks this many strips past the one on display
+  int drop_seek = 2;           // strips past the one on display that a drop seeks to, 2 stopping at the last
+  bool hold_report = true;     // the done of a seek's strip t waits for the need of t - 1
+};
+
+// lane cycles lost at the start of one lane-strip, to force a drop
+struct StripStall {
+  int lane = 0, strip = 0;
+  double cycles = 0;
 };
 
 struct RaceClocks {
@@ -39,7 +47,8 @@ struct RaceClocks {
   double tile_words_per_second = 0.75 * 125e6 * 16 / 18;  // shared by the four lanes
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;  // svm_race takes both from each frame's registers
-  double setup_seconds = 4071 / (0.75 * 90e6);  // go to lane_start in frame_setup
+  // go to lane_start: one slot a cycle and 13 cycles of drain and start
+  double setup_seconds = (fs::kProgramSlots + 13) / (0.75 * 90e6);
   // A pending flip copies the shadow page before go (256 reg_clk cycles), and
   // the event and go each cross one toggle handshake.
   double flip_seconds = 256 / 25e6 + 2 * 0.2e-6;
@@ -51,6 +60,7 @@ struct RaceClocks {
   std::array<int, 4> strip_change_cycles = {4, 4, 4, 4};
   std::array<int, 4> seek_cycles = {13, 13, 13, 13};
   int pixel_cycles = 2;  // ray_gen issues a pixel at most every this many cycles
+  std::vector<StripStall> stalls;
 };
 
 struct StripRecord {
@@ -60,13 +70,17 @@ struct StripRecord {
   double share_cycles = 0;                   // the part of it that waits for other lanes' tiles add
   long demand_words = 0;                     // tile words of the lane-strip with nothing dropped
   double start = 0, done = 0, deadline = 0;  // seconds from the frame event
-  bool dropped = false;                      // shown as fill
+  double report = 0;                         // the done message leaves the lane
+  bool dropped = false;                      // dropped or sought past by the lane
+  bool fill = false;                         // the display chose fill
+  bool stale = false;                        // the display showed a slot that holds another strip
 };
 
 struct RaceResult {
   int strip_lines = 8;
   std::vector<StripRecord> strips;
-  long late_strips = 0;            // dropped or done after the deadline
+  long late_strips = 0;            // dropped or reported after the deadline
+  long stale_strips = 0;           // shown from a slot that holds another strip
   double worst_margin = 0;        // seconds, smallest deadline - done
   double strip_seconds = 0;       // display time of one strip
   long total_passes = 0;          // pre-select passes of the whole frame, dropped strips included
@@ -97,6 +111,11 @@ struct ViewRange {
 
 RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const CacheShape& cache,
                     const RaceClocks& clocks, int strip_lines, const ViewRange& range = ViewRange());
+
+// Seconds to spare at line 0 for a strip 0 at the range's lane limit when
+// EVENT_LEAD is at its lower bound
+double strip0_spare(const CacheShape& cache, const RaceClocks& clocks, const ViewRange& range, int lane,
+                    int strip_lines = 8);
 
 // Tile row and column in tiles, camera
 struct TileKey {

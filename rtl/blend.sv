@@ -39,12 +39,12 @@ module blend
 );
 
   // An in-range sample has w <= 2**15, so wb <= 2**11 and W <= 2**13 with four
-  // samples. Every sum is below W * 2**12 and every remainder below 2**13.
+  // samples. Every sum is below W * 2**12 and every partial remainder lies in
+  // [-W, W).
   localparam int VALUE_BITS     = 12;
   localparam int QUOTIENT_BITS  = VALUE_BITS;
   localparam int WEIGHT_BITS    = 14;
   localparam int SUM_BITS       = 25;
-  localparam int REMAINDER_BITS = 13;
   localparam int DIVIDER_STAGES = QUOTIENT_BITS / 2;
   localparam int BYPASS_STAGES  = DIVIDER_STAGES + 2;
   localparam int COLOUR_STAGES  = 5;
@@ -526,58 +526,70 @@ module blend
       for (int c = 0; c < 3; c++) div_sum[c] <= next_sum[c];
     end
 
-  // restoring division, two quotient bits a stage
-  // Each word holds the partial remainder and the dividend bits that are still
-  // to come, which the quotient bits replace from the bottom.
-  typedef struct packed {
-    logic [REMAINDER_BITS-1:0] remainder;
-    logic [QUOTIENT_BITS-1:0]  bits;
-  } division_t;
+  // non-restoring division, two quotient bits a stage
+  // Each stage holds the signed partial remainder and the dividend bits that
+  // are still to come, which the quotient bits replace from the bottom. The
+  // remainder stays in [-W, W) instead of being restored, and each quotient
+  // bit is the complement of the new remainder's sign, which gives exactly
+  // the bits of restoring division.
+  localparam int PARTIAL_BITS = WEIGHT_BITS + 1;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic division_t divide_step(input division_t current, input logic [WEIGHT_BITS-1:0] divisor);
-    logic [REMAINDER_BITS:0]   trial;
-    logic [REMAINDER_BITS+1:0] difference;
-    logic                      fits;
-    division_t                 next;
-    trial      = {current.remainder, current.bits[QUOTIENT_BITS-1]};
-    difference = {1'b0, trial} - {1'b0, divisor};
-    fits       = !difference[REMAINDER_BITS+1];
-    next.remainder = fits ? difference[REMAINDER_BITS-1:0] : trial[REMAINDER_BITS-1:0];
-    next.bits      = {current.bits[QUOTIENT_BITS-2:0], fits};
-    return next;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SUM_BITS-1:0]      dividend_0;
+  logic [PARTIAL_BITS-1:0]  stage_remainder_0 [DIVIDER_STAGES];
+  logic [PARTIAL_BITS-1:0]  stage_remainder_1 [DIVIDER_STAGES];
+  logic [QUOTIENT_BITS-1:0] stage_bits_0      [DIVIDER_STAGES];
+  logic [QUOTIENT_BITS-1:0] stage_bits_1      [DIVIDER_STAGES];
+  logic [WEIGHT_BITS-1:0]   stage_divisor     [DIVIDER_STAGES];
+  logic [PARTIAL_BITS-1:0]  next_remainder_0  [DIVIDER_STAGES];
+  logic [PARTIAL_BITS-1:0]  next_remainder_1  [DIVIDER_STAGES];
+  logic [QUOTIENT_BITS-1:0] next_bits_0       [DIVIDER_STAGES];
+  logic [QUOTIENT_BITS-1:0] next_bits_1       [DIVIDER_STAGES];
+  logic [PARTIAL_BITS-1:0]  remainder_0       [DIVIDER_STAGES];
+  logic [PARTIAL_BITS-1:0]  remainder_1       [DIVIDER_STAGES];
+  logic [QUOTIENT_BITS-1:0] bits_0            [DIVIDER_STAGES];
+  logic [QUOTIENT_BITS-1:0] bits_1            [DIVIDER_STAGES];
+  logic [WEIGHT_BITS-1:0]   divisor           [DIVIDER_STAGES-1];
 
-  function automatic division_t divide_pair(input division_t current, input logic [WEIGHT_BITS-1:0] divisor);
-    return divide_step(divide_step(current, divisor), divisor);
-  endfunction
+  assign dividend_0 = v_turn ? div_sum[2] : div_sum[0];
 
-  division_t              divider_0 [DIVIDER_STAGES];
-  division_t              divider_1 [DIVIDER_STAGES];
-  logic [WEIGHT_BITS-1:0] divisor   [DIVIDER_STAGES-1];
+  for (genvar s = 0; s < DIVIDER_STAGES; s++) begin : g_divide
+    if (s == 0) begin : g_first
+      assign stage_remainder_0[s] = PARTIAL_BITS'(dividend_0[SUM_BITS-1:QUOTIENT_BITS]);
+      assign stage_remainder_1[s] = PARTIAL_BITS'(div_sum[1][SUM_BITS-1:QUOTIENT_BITS]);
+      assign stage_bits_0[s]      = dividend_0[QUOTIENT_BITS-1:0];
+      assign stage_bits_1[s]      = div_sum[1][QUOTIENT_BITS-1:0];
+      assign stage_divisor[s]     = div_w;
+    end else begin : g_next
+      assign stage_remainder_0[s] = remainder_0[s-1];
+      assign stage_remainder_1[s] = remainder_1[s-1];
+      assign stage_bits_0[s]      = bits_0[s-1];
+      assign stage_bits_1[s]      = bits_1[s-1];
+      assign stage_divisor[s]     = divisor[s-1];
+    end
+
+    blend_divide_pair #(.WIDTH(WEIGHT_BITS), .BITS(QUOTIENT_BITS)) pair_0 (
+      .remainder(stage_remainder_0[s]), .bits(stage_bits_0[s]), .divisor(stage_divisor[s]),
+      .next_remainder(next_remainder_0[s]), .next_bits(next_bits_0[s]));
+    blend_divide_pair #(.WIDTH(WEIGHT_BITS), .BITS(QUOTIENT_BITS)) pair_1 (
+      .remainder(stage_remainder_1[s]), .bits(stage_bits_1[s]), .divisor(stage_divisor[s]),
+      .next_remainder(next_remainder_1[s]), .next_bits(next_bits_1[s]));
+  end
 
   always_ff @(posedge clk) begin
-    divider_0[0] <= divide_pair(v_turn ? division_t'(div_sum[2]) : division_t'(div_sum[0]), div_w);
-    divider_1[0] <= divide_pair(division_t'(div_sum[1]), div_w);
-    divisor[0]   <= div_w;
-    for (int s = 1; s < DIVIDER_STAGES; s++) begin
-      divider_0[s] <= divide_pair(divider_0[s-1], divisor[s-1]);
-      divider_1[s] <= divide_pair(divider_1[s-1], divisor[s-1]);
+    for (int s = 0; s < DIVIDER_STAGES; s++) begin
+      remainder_0[s] <= next_remainder_0[s];
+      remainder_1[s] <= next_remainder_1[s];
+      bits_0[s]      <= next_bits_0[s];
+      bits_1[s]      <= next_bits_1[s];
     end
+    divisor[0] <= div_w;
     for (int s = 1; s < DIVIDER_STAGES - 1; s++) divisor[s] <= divisor[s-1];
   end
 
   // Y waits one cycle for U and V
-  /* verilator lint_off UNUSEDSIGNAL */
-  division_t                done_0, done_1;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [QUOTIENT_BITS-1:0] y_quotient;
 
-  assign done_0 = divider_0[DIVIDER_STAGES-1];
-  assign done_1 = divider_1[DIVIDER_STAGES-1];
-
-  always_ff @(posedge clk) y_quotient <= done_0.bits;
+  always_ff @(posedge clk) y_quotient <= bits_0[DIVIDER_STAGES-1];
 
   // pixel kind and single values alongside the dividers
   // Both are written in the cycle of the pixel end. The single values must not
@@ -617,8 +629,8 @@ module blend
   always_ff @(posedge clk)
     if (bypass_done.kind == PIXEL_DIVIDE) begin
       norm_y <= y_quotient;
-      norm_u <= done_1.bits;
-      norm_v <= done_0.bits;
+      norm_u <= bits_1[DIVIDER_STAGES-1];
+      norm_v <= bits_0[DIVIDER_STAGES-1];
     end else begin
       norm_y <= bypass_done.values[0];
       norm_u <= bypass_done.values[1];
@@ -740,3 +752,81 @@ module blend
   end
 
 endmodule
+
+// Two non-restoring steps, each taking the next dividend bit from the top of
+// bits and putting its quotient bit in at the bottom
+/* verilator lint_off DECLFILENAME */
+module blend_divide_pair #(
+  parameter int WIDTH = 14,
+  parameter int BITS  = 12
+) (
+  input  logic [WIDTH:0]   remainder,
+  input  logic [BITS-1:0]  bits,
+  input  logic [WIDTH-1:0] divisor,
+  output logic [WIDTH:0]   next_remainder,
+  output logic [BITS-1:0]  next_bits
+);
+
+  logic [WIDTH:0] middle;
+
+  blend_divide_step #(.WIDTH(WIDTH)) first (
+    .remainder(remainder), .dividend_bit(bits[BITS-1]), .divisor(divisor), .next(middle));
+  blend_divide_step #(.WIDTH(WIDTH)) second (
+    .remainder(middle), .dividend_bit(bits[BITS-2]), .divisor(divisor), .next(next_remainder));
+
+  assign next_bits = {bits[BITS-3:0], !middle[WIDTH], !next_remainder[WIDTH]};
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// One non-restoring step, 2 * remainder + dividend bit minus the divisor, or
+// plus it where the remainder is negative
+//
+// Synthesis would put a LUT for the add or subtract choice in front of every
+// carry cell, so the cells are placed by hand with the choice on each cell's
+// C input, as front_divide_step does. Simulation uses the plain expression.
+/* verilator lint_off DECLFILENAME */
+module blend_divide_step #(
+  parameter int WIDTH = 14
+) (
+  input  logic [WIDTH:0]   remainder,
+  input  logic             dividend_bit,
+  input  logic [WIDTH-1:0] divisor,
+  output logic [WIDTH:0]   next
+);
+
+  logic           subtract;
+  logic [WIDTH:0] shifted;
+
+  assign subtract = !remainder[WIDTH];
+  assign shifted  = {remainder[WIDTH-1:0], dividend_bit};
+
+`ifdef SYNTHESIS
+  // LUT inputs A shifted, B divisor, C subtract, D high
+  localparam logic [15:0] ADD_OR_SUBTRACT = 16'h96AA;
+  localparam int CELLS = (WIDTH + 2) / 2;
+
+  logic [2*CELLS-1:0] a_bits, b_bits, sum_bits;
+  logic [CELLS:0]     carry;
+
+  assign a_bits   = (2*CELLS)'(shifted);
+  assign b_bits   = (2*CELLS)'(divisor);
+  assign carry[0] = subtract;
+  assign next     = sum_bits[WIDTH:0];
+
+  for (genvar i = 0; i < CELLS; i++) begin : g_cell
+    CCU2C #(
+      .INIT0(ADD_OR_SUBTRACT), .INIT1(ADD_OR_SUBTRACT), .INJECT1_0("NO"), .INJECT1_1("NO")
+    ) carry_cell (
+      .CIN(carry[i]),
+      .A0(a_bits[2*i]),   .B0(b_bits[2*i]),   .C0(subtract), .D0(1'b1),
+      .A1(a_bits[2*i+1]), .B1(b_bits[2*i+1]), .C1(subtract), .D1(1'b1),
+      .S0(sum_bits[2*i]), .S1(sum_bits[2*i+1]), .COUT(carry[i+1])
+    );
+  end
+`else
+  assign next = subtract ? shifted - {1'b0, divisor} : shifted + {1'b0, divisor};
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */

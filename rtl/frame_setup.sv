@@ -13,6 +13,7 @@ module frame_setup
   input  setup_t       setup,
   output logic [7:0]   page_addr,
   input  logic [15:0]  page_data,
+  input  logic [47:0]  match_data,
 
   input  logic         go_valid,
   input  logic [7:0]   go_frame,
@@ -37,7 +38,7 @@ module frame_setup
   // opcodes, as numbered by the generator
   typedef enum logic [4:0] {
     OP_NOP, OP_LDI, OP_LDP, OP_LDS, OP_ADD, OP_SUB, OP_ABS, OP_MIN, OP_MAX, OP_MSKN,
-    OP_MSKP, OP_MUL, OP_SCL, OP_SIN, OP_COS, OP_DIVH, OP_DIVS, OP_DIVR, OP_WRC, OP_WRO
+    OP_MSKP, OP_MUL, OP_SCL, OP_SIN, OP_COS, OP_DIVH, OP_DIVS, OP_DIVR, OP_WRC, OP_WRO, OP_LDM
   } opcode_t;
 
   typedef struct packed {
@@ -72,7 +73,7 @@ module frame_setup
 
   // sequencing
   logic        running;
-  logic [11:0] pc;
+  logic [12:0] pc;
   logic        last_pc;
   logic        fetched, fetched_rom;
   logic [35:0] instr, rom_data;
@@ -224,17 +225,21 @@ module frame_setup
   // in regbank, and its clock-to-out followed by the select would not fit
   // once the two are placed apart. While a NOP run holds the fetch the early
   // address is the next instruction's, which is harmless because a NOP reads
-  // no page.
+  // no page. The same address is match_update's select for LDM, and that
+  // unit reads the field from its own select register as the page EBR does.
   logic [15:0] page_q;
+  logic [47:0] match_q;
 
   assign page_addr = rom_data[22:15];
 
-  always_ff @(posedge clk)
-    page_q <= page_data;
+  always_ff @(posedge clk) begin
+    page_q  <= page_data;
+    match_q <= match_data;
+  end
 
   // loads other than the page are known at issue
   logic [47:0] load_fixed;
-  logic        o_zero_a, o_zero_b, o_load, o_page;
+  logic        o_zero_a, o_zero_b, o_load, o_page, o_match;
 
   function automatic logic [10:0] setup_field(input logic [1:0] index);
     case (index)
@@ -246,10 +251,11 @@ module frame_setup
   endfunction
 
   always_ff @(posedge clk) begin
-    o_load   <= i_op inside {OP_LDI, OP_LDP, OP_LDS};
+    o_load   <= i_op inside {OP_LDI, OP_LDP, OP_LDS, OP_LDM};
     o_page   <= i_op == OP_LDP;
-    o_zero_a <= i_a == 8'd0 && !(i_op inside {OP_LDI, OP_LDP, OP_LDS});
-    o_zero_b <= i_b == 8'd0 || i_op inside {OP_LDI, OP_LDP, OP_LDS};
+    o_match  <= i_op == OP_LDM;
+    o_zero_a <= i_a == 8'd0 && !(i_op inside {OP_LDI, OP_LDP, OP_LDS, OP_LDM});
+    o_zero_b <= i_b == 8'd0 || i_op inside {OP_LDI, OP_LDP, OP_LDS, OP_LDM};
     if (i_op == OP_LDI)
       load_fixed <= 48'(signed'(i_count));
     else if (i_op == OP_LDS && i_a[7:2] == 6'd0)
@@ -258,7 +264,7 @@ module frame_setup
       load_fixed <= '0;
   end
 
-  logic [47:0] page_value;
+  logic [47:0] page_value, match_value;
 
   always_comb
     if (!o_page)
@@ -272,6 +278,8 @@ module frame_setup
     else
       page_value = 48'(page_q);
 
+  assign match_value = o_match ? match_q : '0;
+
   // operands, register 0 reads as zero
   logic [47:0] op_a, op_b;
 
@@ -279,7 +287,7 @@ module frame_setup
     if (o_zero_a)
       op_a <= '0;
     else
-      op_a <= o_load ? load_fixed | page_value : rf_a;
+      op_a <= o_load ? load_fixed | page_value | match_value : rf_a;
     if (o_zero_b)
       op_b <= '0;
     else
@@ -317,7 +325,7 @@ module frame_setup
         OP_MAX:                 {use_a, use_b} = {!x2_sum_neg, x2_sum_neg};
         OP_MSKN:                use_a = x2_b_neg;
         OP_MSKP:                use_a = !x2_b_neg;
-        OP_LDI, OP_LDP, OP_LDS, OP_WRO: use_a = 1'b1;
+        OP_LDI, OP_LDP, OP_LDS, OP_LDM, OP_WRO: use_a = 1'b1;
         default: ;
       endcase
   end

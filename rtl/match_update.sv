@@ -1,14 +1,11 @@
-// Brightness matching: pair table, frame update and status
+// Brightness matching: pair table, program interface and status sender
 //
 // While measurement is open (lane start to the next go) the matching pixels of
 // the two bird's-eye lanes are added into one distributed-RAM pair table, one
-// read-modify-write a cycle. At go a sequencer with one adder, one restoring
-// divider and one multiplier reads the table, forms each pair's count and
-// mean difference, moves the gains and clears the table, long before
-// frame_setup's program ends. The status then goes to reg_clk as one message a
-// register, MATCH_STATUS last. While the sequencer is idle its multiplier
-// keeps each camera's white level after its gain up to date, and an event
-// whose side reaches the other camera's level is left out.
+// read-modify-write a cycle. The update itself runs in frame_setup's program,
+// which reads the table, the gains and the inputs of the measured frame through
+// load_select and load_data, and writes the gains, the white levels, the table
+// clear and each status message as constant writes that this unit decodes.
 module match_update
   import svm_pkg::*;
 (
@@ -32,6 +29,9 @@ module match_update
   input  logic [7:0]         const_addr,
   input  logic [47:0]        const_data,
 
+  input  logic [7:0]         load_select,
+  output logic [47:0]        load_data,
+
   input  logic [1:0]         match_valid,
   input  match_event_t [1:0] match_event,
 
@@ -42,11 +42,11 @@ module match_update
   input  logic               status_busy
 );
 
-  localparam logic [1:0] MODE_AUTO = 2'd0, MODE_OFF = 2'd1, MODE_MANUAL = 2'd3;
+  localparam logic [1:0] MODE_AUTO = 2'd0;
   localparam logic [9:0] GAIN_ONE = 10'd512;
   localparam int PAIRS = 6;
 
-  // pair cameras and the pairs of each camera
+  // pair cameras
   function automatic logic [1:0] pair_low(input logic [2:0] p);
     case (p)
       3'd0, 3'd1, 3'd2: pair_low = 2'd0;
@@ -63,34 +63,20 @@ module match_update
     endcase
   endfunction
 
-  function automatic logic [2:0] camera_pair(input logic [1:0] c, input logic [1:0] k);
-    case ({c, k})
-      4'h0: camera_pair = 3'd0;
-      4'h1: camera_pair = 3'd1;
-      4'h2: camera_pair = 3'd2;
-      4'h4: camera_pair = 3'd0;
-      4'h5: camera_pair = 3'd3;
-      4'h6: camera_pair = 3'd4;
-      4'h8: camera_pair = 3'd1;
-      4'h9: camera_pair = 3'd3;
-      4'hA: camera_pair = 3'd5;
-      4'hC: camera_pair = 3'd2;
-      4'hD: camera_pair = 3'd4;
-      default: camera_pair = 3'd5;
-    endcase
-  endfunction
-
-  // constant bus snoop
+  // constant writes
   // The footprint and lane 1's base are written before the lane start and
   // hold through the measurement, because the program that writes the next
   // ones starts only after go has closed it.
   logic [11:0] box_x0, box_x1, box_y0, box_y1;
   logic [8:0]  lane1_base;
-  logic        manual_wanted;
 
-  wire manual_write    = const_we && const_addr == 8'(LC_GAIN_MANUAL);
   wire footprint_write = const_we && const_addr == 8'(LC_FOOTPRINT);
   wire base_write      = const_we && const_lanes[1] && const_addr == 8'(LC_LANE_BASE);
+  wire outline_write   = const_we && const_addr == 8'(LC_MATCH_OUTLINE);
+  wire gains_write     = const_we && const_addr == 8'(LC_MATCH_GAINS);
+  wire white_write     = const_we && const_addr == 8'(LC_MATCH_WHITE);
+  wire clear_write     = const_we && const_addr == 8'(LC_MATCH_CLEAR);
+  wire message_write   = const_we && const_addr == 8'(LC_MATCH_MESSAGE);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -106,13 +92,47 @@ module match_update
         lane1_base <= const_data[8:0];
     end
 
-  // measurement window
-  logic open;
+  // inputs of the measured frame
+  logic       open;
+  logic [1:0] mode;
+  logic       outline_next, outline_measured;
+  logic [3:0] valid_measured;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)          open <= 1'b0;
-    else if (go_valid)   open <= 1'b0;
-    else if (lane_start) open <= 1'b1;
+    if (!rst_n) begin
+      open             <= 1'b0;
+      mode             <= MODE_AUTO;
+      outline_next     <= 1'b0;
+      outline_measured <= 1'b0;
+      valid_measured   <= '0;
+    end else begin
+      if (go_valid)
+        open <= 1'b0;
+      else if (lane_start)
+        open <= 1'b1;
+      if (go_valid)
+        mode <= go_mode;
+      if (outline_write)
+        outline_next <= const_data[0];
+      if (lane_start) begin
+        outline_measured <= outline_next;
+        valid_measured   <= cam_valid;
+      end
+    end
+
+  // gains in use and white levels
+  logic [3:0][7:0] white_level;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      gains       <= {NUM_CAMS{GAIN_ONE}};
+      white_level <= '1;
+    end else begin
+      if (gains_write)
+        gains <= const_data[39:0];
+      if (white_write)
+        white_level <= const_data[31:0];
+    end
 
   // event intake
   // An event waits in its input register until it is served. A lane sends at
@@ -143,7 +163,6 @@ module match_update
   // after that camera's gain (specification, "Pair table"). The levels hold
   // through the measurement, so the test is made as the event is taken, to
   // keep it off the table's read-modify-write path.
-  (* ram_style = "distributed" *) logic [7:0] white_level [4];
   logic [1:0] event_past_white;
   logic [1:0] taken_past_white;
   logic       past_white;
@@ -200,568 +219,120 @@ module match_update
       pair_table[i] = '0;
 
   logic        clearing;
-  logic [3:0]  update_addr;
-  logic [3:0]  table_read, table_write;
+  logic [2:0]  clear_addr;
+  logic [3:0]  table_write;
   logic        table_we;
-  logic [28:0] table_lo, table_hi;
-  logic [20:0] table_n;
+  logic [28:0] table_lo, table_hi, load_lo, load_hi;
+  logic [20:0] table_n, load_n;
+  logic [7:0]  select;
 
-  assign table_write = clearing ? update_addr : {1'b0, served.pair};
+  // The measurement and the program each read their own copy of the table,
+  // which keeps an address select off both paths. Entries 6 to 15 are never
+  // written and read zero from configuration on. The clear reads entries 8
+  // to 15 and copies their zeros into the six pair entries through the
+  // adders, and a load of pair 6 or 7 reads zero as the select map wants.
+  assign table_write = clearing ? {1'b0, clear_addr} : {1'b0, served.pair};
   assign table_we    = clearing || add_enable;
 
-  assign {table_n, table_hi, table_lo} = pair_table[table_read];
+  assign {table_n, table_hi, table_lo} = pair_table[{clearing, served.pair}];
+  assign {load_n, load_hi, load_lo}    = pair_table[{1'b0, select[2:0]}];
 
   always_ff @(posedge clk)
     if (table_we)
       pair_table[table_write] <= {table_n + 21'(adding), table_hi + 29'(add_hi), table_lo + 29'(add_lo)};
 
-  // update sequence
-  typedef enum logic [4:0] {
-    S_IDLE, S_DRAIN, S_DRAIN_LAST, S_CLEAR,
-    S_PAIR_COUNT, S_PAIR_FIRST, S_PAIR_SECOND, S_PAIR_SIGN, S_PAIR_DIFF,
-    S_DECIDE, S_CAMERA, S_CAMERA_OWN, S_CAMERA_COPY, S_CAMERA_OTHER,
-    S_CAMERA_PRODUCT, S_CAMERA_MULTIPLY, S_CAMERA_TARGET, S_DELTA, S_DELTA_END,
-    S_MOVE, S_MOVE_SUM, S_MOVE_STEP, S_MOVE_ADD, S_MOVE_GAIN,
-    S_MANUAL, S_FINISH, S_DIVIDE
-  } state_t;
-
-  typedef enum logic [1:0] {DIV_DIFF, DIV_RATIO, DIV_DELTA} divide_t;
-
-  state_t      state;
-  divide_t     divide_kind;
-  logic        after_reset;
-  logic        go_pending;
-  logic [1:0]  go_pending_mode, mode;
-  logic [3:0]  valid_measured, valid_update;
-  logic [2:0]  pair;
-  logic [1:0]  camera, pair_slot;
-  logic        swapped;
-  logic [PAIRS-1:0] used;
-  logic [3:0]  has_pair;
-  logic        held;
-
-  // datapath registers
-  logic signed [31:0] sum_b;
-  logic [30:0]        sum_a;
-  logic [30:0]        remainder;
-  logic [21:0]        quotient;
-  logic               quotient_over;
-  logic [5:0]         divide_left;
-  logic [4:0]         bit_pointer;
-  logic               bits_done;
-  logic signed [23:0] shift_total;
-  logic               shift_negative, shift_round;
-  logic signed [23:0] move;
-  logic [7:0]         step_size;
-  logic               step_down;
-
-  // Each camera's target less its gain, in 2^-17, waits between the two
-  // camera passes.
-  (* ram_style = "distributed" *) logic signed [18:0] offset_table [4];
-
-  // table operand: the low or high sum of the entry, negated for a subtraction
-  logic        operand_high, operand_negate;
-  logic [31:0] operand;
-  logic signed [31:0] sum_next;
-
-  assign operand  = {3'b0, operand_high ? table_hi : table_lo} ^ {32{operand_negate}};
-  assign sum_next = sum_b + signed'(operand) + 32'(operand_negate);
-
-  // camera under work
-  logic [9:0] gain;
-  logic       camera_valid, camera_low;
-
-  assign gain         = gains[camera];
-  assign camera_valid = valid_update[camera];
-  assign camera_low   = pair_low(pair) == camera;
-
-  // The measurement owns the table while it is open, the sequencer otherwise.
-  // In the camera pass the pair register walks the camera's three pairs.
-  // Entries 8 to 15 are never written and read zero from configuration on, so
-  // the clear copies one of them into the six pair entries through the adders.
-  assign table_read = adding ? {1'b0, served.pair} : {clearing, pair};
-
-  // pair status values
-  logic [15:0] count_value, diff_value;
-  logic        diff_big;
-
-  assign count_value = |sum_a[20:16] ? 16'hFFFF : sum_a[15:0];
-  assign diff_big    = quotient_over || |quotient[21:15];
-
-  always_comb
-    if (sum_a == '0)
-      diff_value = '0;
-    else if (!swapped)
-      diff_value = diff_big ? 16'h7FFF : {1'b0, quotient[14:0]};
-    else
-      diff_value = diff_big ? 16'h8000 : -{1'b0, quotient[14:0]};
-
-  // divider: one quotient bit a cycle, dividend bits from the top of sum_b
-  // or of the shift total, then zeros
-  // Each dividend bit is fetched a cycle ahead to keep the bit select out of
-  // the subtractor's path. The top bit is always zero (sum_b stays below
-  // 2^31 and the shift total's top bit is its sign), so it needs no fetch.
-  logic [30:0] divisor;
-  logic        dividend_bit;
-  logic [31:0] shifted;
-  logic [32:0] trial;
-  logic        quotient_bit;
-  logic [2:0]  valid_count;
-
-  assign valid_count = 3'(valid_update[0]) + 3'(valid_update[1]) + 3'(valid_update[2]) + 3'(valid_update[3]);
-
-  assign divisor = divide_kind == DIV_DELTA ? 31'(valid_count) : sum_a;
-
-  assign shifted      = {remainder, dividend_bit};
-  assign trial        = {1'b0, shifted} - {2'b0, divisor};
-  assign quotient_bit = !trial[32];
-
-  // multiplier: g * r in the camera pass, g * STEP in the move pass and
-  // g * CLIP_HIGH for the white levels while idle
-  // An invalid camera takes a ratio of one, preset in the quotient, so that
-  // its target is 256 g. The product is registered to keep the multiplier and
-  // the shift total's carry chain apart. In the move pass the register holds
-  // g * STEP >> 8, and its bits 9:2 are the limit.
-  logic               moving;
-  logic               ratio_big;
-  logic [16:0]        ratio;
-  logic [16:0]        multiplicand;
-  logic               level_valid, write_valid;
-  logic [9:0]         multiplier_gain;
-  logic [1:0]         level_camera, write_camera;
-  logic [26:0]        product;
-  logic [18:0]        target;
-  logic signed [18:0] target_offset;
-  logic [7:0]         limit;
-
-  assign ratio         = ratio_big ? 17'h1FFFF : quotient[16:0];
-  assign moving        = state == S_MOVE || state == S_MOVE_SUM;
-  assign multiplicand  = level_valid ? 17'(clip_high) : moving ? 17'(match_step) : ratio;
-  assign product       = 27'(multiplier_gain) * 27'(multiplicand);
-  assign target_offset = signed'(target - {1'b0, gain, 8'd0});
-  assign limit         = target[9:2];
-
-  // The gain operand is registered. Every product is used two cycles after
-  // its camera is set, so the register always holds the right gain.
-  always_ff @(posedge clk) begin
-    ratio_big       <= quotient_over || |quotient[21:17];
-    multiplier_gain <= state == S_IDLE && gain < gain_min ? gain_min : gain;
-    target          <= 19'(product >> 8);
-  end
-
-  // white levels
-  // Each idle cycle takes one camera's gain, raised to GAIN_MIN, multiplies
-  // it by CLIP_HIGH a cycle later and writes min(255, product >> 9) a cycle
-  // after that. The gains change only outside the idle state, and the lanes
-  // start thousands of cycles after it is reached again. The raise keeps a
-  // manual gain near zero from dropping every event of its pairs, which
-  // would hold the gains in auto for good.
-  always_ff @(posedge clk) begin
-    level_valid  <= state == S_IDLE;
-    level_camera <= camera;
-    write_valid  <= level_valid;
-    write_camera <= level_camera;
-    if (write_valid)
-      white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];
-  end
-
-  // step and new gain
-  // The step is the move truncated toward zero. Below zero its size is
-  // ~m >> 8, plus one when the low byte of m is zero.
-  logic        move_negative;
-  logic [15:0] move_size;
-  logic [11:0] gain_moved;
-  logic [9:0]  gain_new;
-
-  assign move_negative = move[23];
-  assign move_size     = (move[23:8] ^ {16{move_negative}}) + 16'(move_negative && move[7:0] == 8'd0);
-  assign gain_new      = $signed(gain_moved) < $signed({2'b0, gain_min}) ? gain_min :
-                         $signed(gain_moved) > $signed({2'b0, gain_max}) ? gain_max : gain_moved[9:0];
-
-  // status RAM, COUNT at entry p and DIFF at entry 8 + p
-  (* ram_style = "distributed" *) logic [15:0] status_table [16];
-  logic        status_we;
-  logic [3:0]  status_write;
-  logic [15:0] status_value;
-
-  always_ff @(posedge clk)
-    if (status_we)
-      status_table[status_write] <= status_value;
-
-  // sequencer
+  // table clear, after a reset and on each clear write
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state           <= S_CLEAR;
-      after_reset     <= 1'b1;
-      clearing        <= 1'b1;
-      update_addr     <= '0;
-      mode            <= MODE_AUTO;
-      valid_measured  <= '0;
-      valid_update    <= '0;
-      manual_wanted   <= 1'b0;
-      go_pending      <= 1'b0;
-      go_pending_mode <= MODE_AUTO;
-      held            <= 1'b0;
-      pair            <= '0;
-      pair_slot       <= '0;
-      camera          <= '0;
-      divide_kind     <= DIV_DIFF;
-    end else begin
-      if (lane_start)
-        valid_measured <= cam_valid;
-
-      if (go_valid && go_mode == MODE_MANUAL && (state == S_IDLE || after_reset))
-        manual_wanted <= 1'b1;
-
-      // A go during the clear after a reset waits for it. Any other go that
-      // finds the sequencer busy is dropped.
-      if (go_valid && after_reset) begin
-        go_pending      <= 1'b1;
-        go_pending_mode <= go_mode;
-      end
-
-      if (manual_write && manual_wanted)
-        manual_wanted <= 1'b0;
-
-      case (state)
-        // Events taken up to the go are written within two cycles of it.
-        S_IDLE: begin
-          camera <= camera + 2'd1;
-          if (go_valid || go_pending) begin
-            go_pending   <= 1'b0;
-            mode         <= go_valid ? go_mode : go_pending_mode;
-            valid_update <= valid_measured;
-            pair         <= '0;
-            state        <= S_DRAIN;
-          end
-        end
-        S_DRAIN:      state <= S_DRAIN_LAST;
-        S_DRAIN_LAST: state <= S_PAIR_COUNT;
-
-        S_CLEAR: begin
-          update_addr <= update_addr + 4'd1;
-          if (update_addr == 4'(PAIRS - 1)) begin
-            clearing    <= 1'b0;
-            update_addr <= '0;
-            after_reset <= 1'b0;
-            state       <= after_reset ? S_IDLE : S_MANUAL;
-          end
-        end
-
-        // pair pass: COUNT, |s_hi - s_lo| into sum_b, then DIFF by division
-        S_PAIR_COUNT: state <= S_PAIR_FIRST;
-        S_PAIR_FIRST: state <= S_PAIR_SECOND;
-        S_PAIR_SECOND: state <= S_PAIR_SIGN;
-        S_PAIR_SIGN:
-          if (sum_b < 0 && !swapped)
-            state <= S_PAIR_FIRST;
-          else begin
-            divide_kind <= DIV_DIFF;
-            state       <= S_DIVIDE;
-          end
-        S_PAIR_DIFF: begin
-          pair  <= pair + 3'd1;
-          state <= pair == 3'(PAIRS - 1) ? S_DECIDE : S_PAIR_COUNT;
-        end
-
-        // mode and hold
-        S_DECIDE: begin
-          held   <= |(valid_update & ~has_pair);
-          camera <= '0;
-          if (mode == MODE_AUTO && !(|(valid_update & ~has_pair)) && valid_update != '0)
-            state <= S_CAMERA;
-          else begin
-            clearing    <= 1'b1;
-            update_addr <= '0;
-            state       <= S_CLEAR;
-          end
-        end
-
-        // first camera pass: A, then A + B, the ratio and the target
-        S_CAMERA: begin
-          pair_slot <= '0;
-          pair      <= camera_pair(camera, 2'd0);
-          state     <= camera_valid ? S_CAMERA_OWN : S_CAMERA_PRODUCT;
-        end
-        S_CAMERA_OWN: begin
-          pair_slot <= pair_slot + 2'd1;
-          pair      <= camera_pair(camera, pair_slot + 2'd1);
-          if (pair_slot == 2'd2) begin
-            pair_slot <= '0;
-            pair      <= camera_pair(camera, 2'd0);
-            state     <= S_CAMERA_COPY;
-          end
-        end
-        S_CAMERA_COPY: state <= S_CAMERA_OTHER;
-        S_CAMERA_OTHER: begin
-          pair_slot <= pair_slot + 2'd1;
-          pair      <= camera_pair(camera, pair_slot + 2'd1);
-          if (pair_slot == 2'd2) begin
-            divide_kind <= DIV_RATIO;
-            state       <= S_DIVIDE;
-          end
-        end
-        S_CAMERA_PRODUCT:  state <= S_CAMERA_MULTIPLY;
-        S_CAMERA_MULTIPLY: state <= S_CAMERA_TARGET;
-        S_CAMERA_TARGET: begin
-          camera <= camera + 2'd1;
-          state  <= camera == 2'd3 ? S_DELTA : S_CAMERA;
-        end
-
-        // shift so that the gains sum to four
-        S_DELTA: begin
-          divide_kind <= DIV_DELTA;
-          state       <= S_DIVIDE;
-        end
-        S_DELTA_END: state <= S_MOVE;
-
-        // second camera pass: move, step clamp and range clamp
-        S_MOVE:
-          if (!camera_valid) begin
-            camera <= camera + 2'd1;
-            if (camera == 2'd3) begin
-              clearing    <= 1'b1;
-              update_addr <= '0;
-              state       <= S_CLEAR;
-            end
-          end else
-            state <= S_MOVE_SUM;
-        S_MOVE_SUM:  state <= S_MOVE_STEP;
-        S_MOVE_STEP: state <= S_MOVE_ADD;
-        S_MOVE_ADD:  state <= S_MOVE_GAIN;
-        S_MOVE_GAIN: begin
-          camera <= camera + 2'd1;
-          if (camera == 2'd3) begin
-            clearing    <= 1'b1;
-            update_addr <= '0;
-            state       <= S_CLEAR;
-          end else
-            state <= S_MOVE;
-        end
-
-        S_MANUAL:
-          if (!manual_wanted || mode != MODE_MANUAL)
-            state <= S_FINISH;
-
-        S_FINISH: state <= S_IDLE;
-
-        S_DIVIDE:
-          if (divide_left == 6'd1)
-            case (divide_kind)
-              DIV_DIFF:  state <= S_PAIR_DIFF;
-              DIV_RATIO: state <= S_CAMERA_PRODUCT;
-              default:   state <= S_DELTA_END;
-            endcase
-
-        default: state <= S_IDLE;
-      endcase
+      clearing   <= 1'b1;
+      clear_addr <= '0;
+    end else if (clear_write) begin
+      clearing   <= 1'b1;
+      clear_addr <= '0;
+    end else if (clearing) begin
+      clear_addr <= clear_addr + 3'd1;
+      if (clear_addr == 3'(PAIRS - 1))
+        clearing <= 1'b0;
     end
 
-  // gains in use
-  // A new gain of the move pass wins over one, and one over the manual gains,
-  // should two arrive together.
-  logic gain_one, gain_manual;
+  // load select
+  // The select is registered and the field is read from the register, as an
+  // EBR reads its address register. The select comes straight from the ROM's
+  // output mux in frame_setup, which leaves no time for the table read and
+  // the field select in the same cycle.
+  logic [28:0] load_field;
 
-  assign gain_one    = state == S_DECIDE && mode == MODE_OFF;
-  assign gain_manual = manual_write && manual_wanted;
+  always_ff @(posedge clk)
+    select <= load_select;
+
+  always_comb begin
+    load_field = '0;
+    case (select[7:3])
+      5'h00: load_field = 29'(load_n);
+      5'h01: load_field = load_lo;
+      5'h02: load_field = load_hi;
+      5'h03:
+        case (select[2:0])
+          3'd0, 3'd1, 3'd2, 3'd3: load_field = 29'(gains[select[1:0]]);
+          3'd4:                   load_field = 29'(valid_measured);
+          3'd5:                   load_field = 29'(mode);
+          3'd6:                   load_field = 29'(outline_measured);
+          default: ;
+        endcase
+      5'h04:
+        case (select[2:0])
+          3'd0:    load_field = 29'(match_step);
+          3'd1:    load_field = 29'(min_count);
+          3'd2:    load_field = 29'(gain_min);
+          3'd3:    load_field = 29'(gain_max);
+          3'd4:    load_field = 29'(clip_high);
+          default: ;
+        endcase
+      default: ;
+    endcase
+  end
+
+  assign load_data = 48'(load_field);
+
+  // status message
+  // A message written while another is still held replaces it. The program
+  // spaces its messages so that this only happens while reg_clk is stopped.
+  logic        message_full;
+  logic [20:0] message;
+  logic [7:0]  update_count;
+  logic        status_message;
+
+  assign status_message = const_data[20:16] == 5'd0;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n)
+      update_count <= '0;
+    else if (message_write && status_message)
+      update_count <= update_count + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      for (int c = 0; c < NUM_CAMS; c++)
-        gains[c] <= GAIN_ONE;
-    else
-      for (int c = 0; c < NUM_CAMS; c++)
-        if (state == S_MOVE_GAIN && camera == 2'(c))
-          gains[c] <= gain_new;
-        else if (gain_one)
-          gains[c] <= GAIN_ONE;
-        else if (gain_manual)
-          gains[c] <= const_data[10*c +: 10];
+      message_full <= 1'b0;
+    else if (message_write)
+      message_full <= 1'b1;
+    else if (status_send)
+      message_full <= 1'b0;
 
-  // pair usage, from the count under the pair pass
   always_ff @(posedge clk)
-    if (state == S_PAIR_FIRST)
-      used[pair] <= valid_update[pair_low(pair)] && valid_update[pair_high(pair)] &&
-                    sum_a[20:0] >= 21'(min_count);
+    if (message_write)
+      message <= status_message ? {const_data[20:16], update_count, const_data[7:0]} : const_data[20:0];
 
-  always_comb
-    for (int c = 0; c < NUM_CAMS; c++) begin
-      has_pair[c] = 1'b0;
-      for (int k = 0; k < 3; k++)
-        has_pair[c] = has_pair[c] || used[camera_pair(2'(c), 2'(k))];
-    end
-
-  // table operand of each step
-  always_comb begin
-    operand_high   = 1'b0;
-    operand_negate = 1'b0;
-    case (state)
-      S_PAIR_FIRST:   operand_high = !swapped;
-      S_PAIR_SECOND:  {operand_high, operand_negate} = {swapped, 1'b1};
-      S_CAMERA_OWN:   operand_high = !camera_low;
-      S_CAMERA_OTHER: operand_high = camera_low;
-      default: ;
-    endcase
-  end
-
-  // sums and divider
-  always_ff @(posedge clk) begin
-    case (state)
-      S_PAIR_COUNT, S_CAMERA: sum_b <= '0;
-      S_PAIR_FIRST, S_PAIR_SECOND: sum_b <= sum_next;
-      S_PAIR_SIGN:
-        if (sum_b < 0 && !swapped)
-          sum_b <= '0;
-      S_CAMERA_OWN, S_CAMERA_OTHER:
-        if (used[pair])
-          sum_b <= sum_next;
-      default: ;
-    endcase
-
-    if (state == S_PAIR_COUNT)
-      swapped <= 1'b0;
-    else if (state == S_PAIR_SIGN && sum_b < 0)
-      swapped <= 1'b1;
-
-    // sum_a holds n in the pair pass, as the divisor and for the status, and A
-    // in the camera pass
-    if (state == S_PAIR_COUNT)
-      sum_a <= 31'(table_n);
-    else if (state == S_CAMERA_COPY)
-      sum_a <= sum_b[30:0];
-
-    case (state)
-      S_CAMERA:
-        if (!camera_valid) begin
-          quotient      <= 22'h10000;
-          quotient_over <= 1'b0;
-        end
-      S_PAIR_SIGN, S_CAMERA_OTHER, S_DELTA: begin
-        remainder     <= '0;
-        quotient      <= '0;
-        quotient_over <= 1'b0;
-        bits_done     <= 1'b0;
-        dividend_bit  <= 1'b0;
-      end
-      S_DIVIDE: begin
-        remainder     <= quotient_bit ? trial[30:0] : shifted[30:0];
-        quotient      <= {quotient[20:0], quotient_bit ^ (divide_kind == DIV_DELTA && shift_negative)};
-        quotient_over <= quotient_over || quotient[21];
-        dividend_bit  <= bits_done ? 1'b0 :
-                         divide_kind == DIV_DELTA ? shift_total[bit_pointer] ^ shift_negative :
-                         sum_b[bit_pointer];
-        if (bit_pointer == '0)
-          bits_done <= 1'b1;
-        bit_pointer <= bit_pointer - 5'd1;
-        divide_left <= divide_left - 6'd1;
-      end
-      default: ;
-    endcase
-
-    // dividend widths: |d| << 4 in 36 steps, (A + B) << 15 in 47, |D| in 24
-    case (state)
-      S_PAIR_SIGN: begin
-        bit_pointer <= 5'd30;
-        divide_left <= 6'd36;
-      end
-      S_CAMERA_OTHER: begin
-        bit_pointer <= 5'd30;
-        divide_left <= 6'd47;
-      end
-      S_DELTA: begin
-        bit_pointer <= 5'd22;
-        divide_left <= 6'd24;
-      end
-      default: ;
-    endcase
-  end
-
-  // shift total, move and step
-  // For a negative total we divide ~D = |D| - 1, shift in inverted quotient
-  // bits, and add back the one that a remainder of |V| - 1 leaves.
-  always_ff @(posedge clk) begin
-    if (state == S_DECIDE)
-      shift_total <= 24'sd524288;
-    if (state == S_CAMERA_TARGET) begin
-      offset_table[camera] <= target_offset;
-      shift_total          <= shift_total - 24'(target);
-    end
-    if (state == S_DELTA)
-      shift_negative <= shift_total < 0;
-    if (state == S_DELTA_END)
-      shift_round <= shift_negative && remainder[2:0] != valid_count - 3'd1;
-    if (state == S_MOVE_SUM)
-      move <= 24'(offset_table[camera]) + 24'($signed(quotient)) + 24'(shift_round);
-    if (state == S_MOVE_STEP) begin
-      step_down <= move_negative;
-      step_size <= move_size > 16'(limit) ? limit : move_size[7:0];
-    end
-    if (state == S_MOVE_ADD)
-      gain_moved <= step_down ? 12'(gain) - 12'(step_size) : 12'(gain) + 12'(step_size);
-  end
-
-  // status writes
-  always_comb begin
-    status_we    = state == S_PAIR_FIRST || state == S_PAIR_DIFF;
-    status_write = {state == S_PAIR_DIFF, 3'b0} | 4'(pair);
-    status_value = state == S_PAIR_DIFF ? diff_value : count_value;
-  end
-
-  // status messages: gains, COUNT, DIFF, then MATCH_STATUS
-  logic       sending;
-  logic [4:0] message;
-  logic [7:0] update_count;
-  logic [3:0] status_valid;
-  logic       status_held;
-  logic [4:0] message_addr;
-  logic [15:0] message_value;
-
-  always_ff @(posedge clk or negedge por_n)
-    if (!por_n) update_count <= '0;
-    else if (state == S_FINISH) update_count <= update_count + 8'd1;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      sending      <= 1'b0;
-      message      <= '0;
-      status_valid <= '0;
-      status_held  <= 1'b0;
-    end else if (state == S_FINISH) begin
-      sending      <= 1'b1;
-      message      <= '0;
-      status_valid <= valid_update;
-      status_held  <= held;
-    end else if (status_send) begin
-      message <= message + 5'd1;
-      if (message == 5'd16)
-        sending <= 1'b0;
-    end
-
-  always_comb
-    if (message < 5'd4) begin
-      message_addr  = 5'd4 + message;
-      message_value = 16'(gains[message[1:0]]);
-    end else if (message < 5'd10) begin
-      message_addr  = 5'd4 + message;
-      message_value = status_table[4'(message - 5'd4)];
-    end else if (message < 5'd16) begin
-      message_addr  = 5'd6 + message;
-      message_value = status_table[4'(message - 5'd2)];
-    end else begin
-      message_addr  = 5'd0;
-      message_value = {update_count, status_valid, 3'b0, status_held};
-    end
-
-  assign status_send = sending && !status_busy;
-  assign status_data = {message_addr, message_value};
+  assign status_send = message_full && !status_busy;
+  assign status_data = message;
 
   logic unused;
-  assign unused = ^{const_lanes[3:2], const_lanes[0], trial[31], above_x0[11:0], below_x1[11:0],
+  assign unused = ^{const_lanes[3:2], const_lanes[0], const_data[47:40], above_x0[11:0], below_x1[11:0],
                     above_y0[11:0], below_y1[11:0]};
 
 `ifdef VERILATOR
-  // rendering window and event spacing checks
+  // rendering window, event spacing and program order checks
   logic            rendering;
+  logic            cleared_since_go, gains_since_go;
   logic [3:0][9:0] gains_before;
 
   initial rendering = 1'b0;
@@ -776,17 +347,33 @@ module match_update
     gains_before <= gains;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      rendering <= 1'b0;
-    else begin
+    if (!rst_n) begin
+      rendering        <= 1'b0;
+      cleared_since_go <= 1'b0;
+      gains_since_go   <= 1'b0;
+    end else begin
       if (go_valid)
         rendering <= 1'b0;
       else if (lane_start)
         rendering <= 1'b1;
+      if (go_valid) begin
+        cleared_since_go <= 1'b0;
+        gains_since_go   <= 1'b0;
+      end else begin
+        if (clear_write)
+          cleared_since_go <= 1'b1;
+        if (gains_write)
+          gains_since_go <= 1'b1;
+      end
       if (rendering && gains != gains_before)
         $fatal(1, "match_update: gains changed while the lanes render");
-      if (lane_start && (state != S_IDLE || go_pending))
-        $fatal(1, "match_update: update not finished at the lane start");
+      if (gains_write && !go_valid && !cleared_since_go)
+        $fatal(1, "match_update: gains written before the table clear");
+      if (lane_start && (!cleared_since_go || !gains_since_go || clearing))
+        $fatal(1, "match_update: lane start before the table clear and the gains write (clear %0d, gains %0d)",
+               cleared_since_go, gains_since_go);
+      if (clearing && adding)
+        $fatal(1, "match_update: match event served during the table clear");
       if ((match_valid[0] && event0_full && !serve0) || (match_valid[1] && event1_full && !serve1))
         $fatal(1, "match_update: match event overwritten before it was served");
       if (rendering && (adding || (|match_valid && accept)))

@@ -37,8 +37,13 @@ package svm_pkg;
   localparam int LC_V_ACTIVE   = 145;
   localparam int LC_CAM_WIDTH  = 146;
   localparam int LC_CAM_HEIGHT = 147;
-  localparam int LC_GAIN_MANUAL = 148; // {g3, g2, g1, g0}, 10 bits each
   localparam int LC_FOOTPRINT  = 149;  // {y1, y0, x1, x0}, 12 bits each
+  // brightness matching, decoded by match_update alone (lanes mask 0)
+  localparam int LC_MATCH_OUTLINE = 150;  // bit 0: the page being set up has an outline
+  localparam int LC_MATCH_GAINS   = 151;  // {g3, g2, g1, g0}, 10 bits each
+  localparam int LC_MATCH_WHITE   = 152;  // {w3, w2, w1, w0}, 8 bits each
+  localparam int LC_MATCH_CLEAR   = 153;
+  localparam int LC_MATCH_MESSAGE = 154;  // {addr[4:0], value[15:0]}
   // camera c intrinsics at LC_INTRINSICS + c*8 + k, k: FX FY CX CY K1 K2 K3 R2MAX (16-bit)
   localparam int LC_INTRINSICS = 160;
 

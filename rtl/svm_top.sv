@@ -437,6 +437,7 @@ module svm_top
   // frame setup and lanes
   logic [7:0]  page_addr;
   logic [15:0] page_data;
+  logic [47:0] match_load_data;
   logic        go_send, go_busy, go_valid;
   logic [7:0]  go_frame, go_frame_warp;
   logic [1:0]  go_mode, go_mode_warp;
@@ -457,6 +458,7 @@ module svm_top
     .setup              (setup_warp),
     .page_addr          (page_addr),
     .page_data          (page_data),
+    .match_data         (match_load_data),
     .go_valid           (go_valid),
     .go_frame           (go_frame_warp),
     .swap_done_valid    (swap_done_valid),
@@ -625,6 +627,8 @@ module svm_top
     .const_lanes (const_lanes),
     .const_addr  (const_addr),
     .const_data  (const_data),
+    .load_select (page_addr),
+    .load_data   (match_load_data),
     .match_valid (match_valid[1:0]),
     .match_event (match_event[1:0]),
     .gains       (gains),

@@ -5,7 +5,7 @@ import math
 
 # opcodes
 OPS = ['NOP', 'LDI', 'LDP', 'LDS', 'ADD', 'SUB', 'ABS', 'MIN', 'MAX', 'MSKN',
-       'MSKP', 'MUL', 'SCL', 'SIN', 'COS', 'DIVH', 'DIVS', 'DIVR', 'WRC', 'WRO']
+       'MSKP', 'MUL', 'SCL', 'SIN', 'COS', 'DIVH', 'DIVS', 'DIVR', 'WRC', 'WRO', 'LDM']
 OPCODE = {name: i for i, name in enumerate(OPS)}
 
 # pipeline figures shared with rtl/frame_setup.sv
@@ -13,7 +13,7 @@ LATENCY = 7          # issue slots from a write to the first slot that reads it
 DIV_EXTRA = 1        # slots from DIVS to DIVR beyond the quotient bits
 QBITS_MAX = 34
 NUM_REGS = 256       # register 0 reads as zero
-ROM_DEPTH = 4096
+ROM_DEPTH = 4608
 WIDTH = 48           # register width
 MUL_B_BITS = 35      # signed width of the second multiplier operand
 MUL_SHIFTS = [0, 11, 14, 20, 22, 24, 26, 30]
@@ -31,10 +31,29 @@ LC_SEL_A, LC_SEL_B, LC_SEL_C = 128, 129, 130
 LC_SLOPE, LC_ENABLE, LC_HATCH, LC_UNCOVERED = 136, 140, 141, 142
 LC_LANE_BASE, LC_LANE_WIDTH, LC_V_ACTIVE = 143, 144, 145
 LC_CAM_WIDTH, LC_CAM_HEIGHT, LC_INTRINSICS = 146, 147, 160
-LC_GAIN_MANUAL, LC_FOOTPRINT = 148, 149
+LC_FOOTPRINT = 149
+LC_MATCH_OUTLINE, LC_MATCH_GAINS, LC_MATCH_WHITE, LC_MATCH_CLEAR, LC_MATCH_MESSAGE = range(150, 155)
 
-# the update unit snoops these on the constant bus, and the lanes ignore them
+# the update unit snoops LC_FOOTPRINT on the constant bus, and the lanes ignore it
 MATCH_LANES = 1
+# LC_MATCH_* go to no lane, the update unit decodes them by address
+MATCH_ONLY = 0
+
+# LDM selects of the update unit
+SEL_COUNT, SEL_SUM_LO, SEL_SUM_HI, SEL_GAIN = 0x00, 0x08, 0x10, 0x18
+SEL_VALID, SEL_MODE, SEL_OUTLINE = 0x1C, 0x1D, 0x1E
+SEL_STEP, SEL_MIN_COUNT, SEL_GAIN_MIN, SEL_GAIN_MAX, SEL_CLIP_HIGH = range(0x20, 0x25)
+TABLE_SELECTS = range(SEL_COUNT, SEL_GAIN)
+
+# update rule
+PAIR_CAMERAS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
+GAIN_ONE = 512
+MODE_AUTO, MODE_OFF, MODE_FREEZE, MODE_MANUAL = range(4)
+# status message addresses in the reg_clk status RAM
+MSG_STATUS, MSG_GAIN, MSG_COUNT, MSG_DIFF = 0, 4, 8, 16
+MESSAGE_SPACING = 40
+# events taken up to go are in the table two cycles after it
+LOAD_FIRST_SLOT = 8
 
 # overlay targets of WRO
 EDGE_EN, EDGE_YS, EDGE_YE, EDGE_X0, EDGE_DX = range(5)
@@ -121,6 +140,9 @@ class Program:
 
     def lds(self, index):
         return self.emit('LDS', a_field=index)
+
+    def ldm(self, select):
+        return self.emit('LDM', a_field=select)
 
     # arithmetic
     def add(self, a, b):
@@ -215,6 +237,8 @@ def build(p):
     L = p.lds(SETUP_LANE_WIDTH)
     V = p.lds(SETUP_V_ACTIVE)
     one = p.ldi(1)
+    # the update's chain of messages is the longest in the program, so it is written first
+    build_update(p, one)
 
     # shared sizes
     two_l = p.shl(L, 1)
@@ -304,14 +328,6 @@ def build(p):
     build_overlay(p, L, V, one, two_l, cr, sr, bx, by, bev_s,
                   f0v, rightv, downv, eye, focal)
 
-    # manual gains, the low 10 bits of each page register, g0 in bits 9:0
-    packed = ZERO
-    for c in range(4):
-        raw = p.ldp(MANUAL_GAIN + c)
-        gain = p.sub(raw, p.shl(p.sra(raw, 10), 10))
-        packed = gain if packed == ZERO else p.add(packed, p.shl(gain, 10 * c))
-    p.wrc(MATCH_LANES, LC_GAIN_MANUAL, packed)
-
     # cameras
     enable_bits = ZERO
     for c in range(4):
@@ -389,6 +405,136 @@ def build(p):
         en = p.ldp(base + CAM_ENABLE, bit=True)
         enable_bits = p.add(enable_bits, p.shl(en, c)) if enable_bits != ZERO else en
     p.wrc(15, LC_ENABLE, enable_bits)
+
+
+def build_update(p, one):
+    # The brightness update of release 2.1, integer for integer, with the holds on no outline and on
+    # used pairs that join the cameras in two groups. Flags are 0 or 1, and -f selects by its sign.
+    def pack(values, bits):
+        word = values[-1]
+        for value in reversed(values[:-1]):
+            word = p.add(p.shl(word, bits), value)
+        return word
+
+    # inputs
+    n = [p.ldm(SEL_COUNT + k) for k in range(6)]
+    s_lo = [p.ldm(SEL_SUM_LO + k) for k in range(6)]
+    s_hi = [p.ldm(SEL_SUM_HI + k) for k in range(6)]
+    gains = [p.ldm(SEL_GAIN + c) for c in range(4)]
+    valid_set = p.ldm(SEL_VALID)
+    mode = p.ldm(SEL_MODE)
+    outline = p.ldm(SEL_OUTLINE)
+    step_setting = p.ldm(SEL_STEP)
+    min_count = p.ldm(SEL_MIN_COUNT)
+    gain_min, gain_max = p.ldm(SEL_GAIN_MIN), p.ldm(SEL_GAIN_MAX)
+    clip_high = p.ldm(SEL_CLIP_HIGH)
+    manual = []
+    for c in range(4):
+        raw = p.ldp(MANUAL_GAIN + c)
+        manual.append(p.sub(raw, p.shl(p.sra(raw, 10), 10)))
+    p.wrc(MATCH_ONLY, LC_MATCH_OUTLINE, p.min_(p.ldp(OUTLINE_COUNT), one))
+
+    # valid bits
+    valid, upper = [], valid_set
+    for c in range(3):
+        rest = p.sra(upper, 1)
+        valid.append(p.sub(upper, p.shl(rest, 1)))
+        upper = rest
+    valid.append(upper)
+    members = p.add(p.add(valid[0], valid[1]), p.add(valid[2], valid[3]))
+
+    # status of each pair: COUNT, and DIFF = 16 (s_hi - s_lo) / n toward zero, s16, 0 when n = 0
+    count_top = p.sub(p.pow2(16), one)
+    counts = [p.min_(n[k], count_top) for k in range(6)]
+    diffs = []
+    for k in range(6):
+        quotient = p.sdiv(p.sub(s_hi[k], s_lo[k]), n[k], 4, 16)
+        diff = p.min_(p.max_(quotient, p.ldi(-32768)), p.ldi(32767))
+        diffs.append(p.mskn(diff, p.neg(n[k])))
+
+    # used pairs, and the holds
+    used = [p.min_(p.min_(valid[i], valid[j]), p.mskp(one, p.sub(n[k], min_count)))
+            for k, (i, j) in enumerate(PAIR_CAMERAS)]
+    unused = [p.neg(u) for u in used]
+    has = []
+    for c in range(4):
+        mine = [used[k] for k, pair in enumerate(PAIR_CAMERAS) if c in pair]
+        has.append(p.max_(p.max_(mine[0], mine[1]), mine[2]))
+    no_pair = p.max_(p.max_(p.sub(valid[0], has[0]), p.sub(valid[1], has[1])),
+                     p.max_(p.sub(valid[2], has[2]), p.sub(valid[3], has[3])))
+    no_outline = p.min_(p.min_(valid_set, one), p.sub(one, outline))
+    # on four cameras, two groups need exactly two used pairs without a camera in common
+    used_total = p.add(p.add(p.add(used[0], used[1]), p.add(used[2], used[3])), p.add(used[4], used[5]))
+    disjoint = p.max_(p.max_(p.min_(used[0], used[5]), p.min_(used[1], used[4])), p.min_(used[2], used[3]))
+    split = p.min_(disjoint, p.mskn(one, p.sub(used_total, p.ldi(3))))
+    held = p.max_(p.max_(no_pair, no_outline), split)
+
+    # targets, half of the way toward the neighbours, over the used pairs
+    lo_used = [p.mskn(s_lo[k], unused[k]) for k in range(6)]
+    hi_used = [p.mskn(s_hi[k], unused[k]) for k in range(6)]
+    gain256 = [p.shl(g, 8) for g in gains]
+    rest = p.pow2(19)
+    targets = []
+    for c in range(4):
+        own = [lo_used[k] if pair[0] == c else hi_used[k] for k, pair in enumerate(PAIR_CAMERAS) if c in pair]
+        other = [hi_used[k] if pair[0] == c else lo_used[k] for k, pair in enumerate(PAIR_CAMERAS) if c in pair]
+        own_sum = p.add(p.add(own[0], own[1]), own[2])
+        both = p.add(own_sum, p.add(p.add(other[0], other[1]), other[2]))
+        # min(2**17 - 1, (both << 15) / own), and 2**17 - 1 for own = 0, by the divider's saturation
+        ratio = p.div(both, own_sum, 15, 17)
+        target = p.mul(ratio, p.shl(gains[c], 3), 11)
+        targets.append(target)
+        # an invalid camera takes its share at its own gain
+        rest = p.sub(rest, p.sel_neg(p.neg(valid[c]), target, gain256[c]))
+
+    # shift to a sum of four, then the step and range clamps, the step toward zero
+    delta = p.sdiv(rest, members, 0, 21)
+    step2 = p.add(step_setting, step_setting)
+    moved = []
+    for c in range(4):
+        move = p.sub(p.add(targets[c], delta), gain256[c])
+        size = p.min_(p.sra(p.abs_(move), 8), p.mul(gains[c], step2, 11))
+        down = p.mskn(size, move)
+        gain = p.sub(p.sub(p.add(gains[c], size), down), down)
+        moved.append(p.min_(p.max_(gain, gain_min), gain_max))
+
+    # The mode carried by go picks moved gains only in auto with no hold on a valid camera, else ones,
+    # the gains in use or the manual gains of the page.
+    auto_miss = p.sub(mode, one)
+    off_miss = p.sub(p.abs_(auto_miss), one)
+    manual_miss = p.sub(mode, p.ldi(3))
+    unit = p.ldi(GAIN_ONE)
+    final = []
+    for c in range(4):
+        kept = p.sel_neg(manual_miss, p.sel_neg(off_miss, unit, gains[c]), manual[c])
+        keep = p.max_(held, p.sub(one, valid[c]))
+        final.append(p.sel_neg(p.add(auto_miss, keep), moved[c], kept))
+
+    # white levels of the new gains
+    clip4 = p.shl(clip_high, 2)
+    white = [p.min_(p.mul(p.max_(g, gain_min), clip4, 11), p.ldi(255)) for g in final]
+    p.wrc(MATCH_ONLY, LC_MATCH_WHITE, pack(white, 8))
+
+    # the table is read, so it can go; then the gains in use
+    p.wrc(MATCH_ONLY, LC_MATCH_CLEAR, 0)
+    p.match_clear = p.ops[-1]
+    p.wrc(MATCH_ONLY, LC_MATCH_GAINS, pack(final, 10))
+    p.match_gains = p.ops[-1]
+
+    # status messages {addr, value}, MATCH_STATUS last; the address fields step by one from a power of two
+    status = p.add(pack([held, no_pair, no_outline, split], 1), p.shl(valid_set, 4))
+    messages = ([(MSG_GAIN + c, final[c]) for c in range(4)] + [(MSG_COUNT + k, counts[k]) for k in range(6)] +
+                [(MSG_DIFF + k, p.add(diffs[k], p.mskn(p.pow2(16), diffs[k]))) for k in range(6)] +
+                [(MSG_STATUS, status)])
+    p.match_messages = []
+    field, last = None, None
+    for addr, value in messages:
+        if addr:
+            field = p.add(field, p.pow2(16)) if last == addr - 1 else p.pow2(addr.bit_length() - 1 + 16)
+            value = p.add(value, field)
+        last = addr
+        p.wrc(MATCH_ONLY, LC_MATCH_MESSAGE, value)
+        p.match_messages.append(p.ops[-1])
 
 
 def clip_edge(p, fa, fb, one):
@@ -548,6 +694,17 @@ def schedule(p, live_limit, release=None):
             for s in op.follower.srcs:
                 if s != 0:
                     edge(writer[s], op, LATENCY - 1)
+    # update order: the table is read before it is cleared, the gains in use before the new ones are
+    # written, and the status sender gets one message at a time
+    loads = [op for op in ops if op.name == 'LDM']
+    for op in loads:
+        if op.a_field in TABLE_SELECTS:
+            edge(op, p.match_clear, 1)
+        edge(op, p.match_gains, 1)
+    edge(p.match_clear, p.match_gains, 1)
+    for before, after in zip(p.match_messages, p.match_messages[1:]):
+        edge(before, after, MESSAGE_SPACING)
+
     for op in ops:
         op.npred = len(preds[id(op)])
 
@@ -559,6 +716,8 @@ def schedule(p, live_limit, release=None):
         op.prio = best + 1
 
     ready_at = {id(op): (release or {}).get(id(op), 0) for op in ops}
+    for op in loads:
+        ready_at[id(op)] = max(ready_at[id(op)], LOAD_FIRST_SLOT)
     remaining = {id(op): op.npred for op in ops}
     pending_reads = dict(readers)
     ready = [op for op in ops if op.npred == 0]
@@ -610,6 +769,27 @@ def schedule(p, live_limit, release=None):
                 ready.append(s)
         slot += 1
     return order, slot
+
+
+def check_update_order(p, order):
+    # the scheduler's edges, checked once more on the slots it chose
+    loads = [op for op in order if op.name == 'LDM']
+    table_last = max(op.slot for op in loads if op.a_field in TABLE_SELECTS)
+    messages = [op.slot for op in p.match_messages]
+    gains_writes = [op for op in order if op.name == 'WRC' and op.dst_field == LC_MATCH_GAINS]
+    problems = []
+    if min(op.slot for op in loads) < LOAD_FIRST_SLOT:
+        problems.append(f'a load before slot {LOAD_FIRST_SLOT}')
+    if not table_last < p.match_clear.slot < p.match_gains.slot:
+        problems.append('the table clear is not between the last table load and the gain write')
+    if max(op.slot for op in loads) > p.match_gains.slot:
+        problems.append('a load after the gain write')
+    if len(gains_writes) != 1:
+        problems.append(f'{len(gains_writes)} gain writes')
+    if any(b - a < MESSAGE_SPACING for a, b in zip(messages, messages[1:])):
+        problems.append(f'messages closer than {MESSAGE_SPACING} slots')
+    if problems:
+        raise SystemExit('update order: ' + ', '.join(problems))
 
 
 def releases(order, slack):
@@ -731,7 +911,10 @@ def write_hpp(path, words, cycles, regs_used):
 
 
 def write_rom(path, words, cycles):
+    # A 4,608-word case ROM maps to 8,192 words of EBR, so the words past 4,096 go to a block of
+    # their own, chosen by an address bit registered with the data.
     bits = (ROM_DEPTH - 1).bit_length()
+    low_words = min(len(words), 4096)
     out = ['// Generated by scripts/gen_fs_program.py, do not edit', '',
            'module fs_program_rom (',
            '  input  logic        clk,',
@@ -742,13 +925,26 @@ def write_rom(path, words, cycles):
            ');', '',
            f'  // {len(words)} words, {cycles} issue slots', '',
            f"  assign last = addr == {bits}'d{len(words) - 1};", '',
+           '  logic [35:0] low, high;',
+           '  logic        upper;', '',
            '  always_ff @(posedge clk)',
            '    if (en)',
-           '      case (addr)']
-    for i, w in enumerate(words):
-        out.append(f"        {bits}'d{i}: data <= 36'h{w:09x};")
-    out += [f"        default: data <= 36'h{nop(1):09x};",
-            '      endcase', '', 'endmodule']
+           f'      upper <= addr[{bits - 1}];', '',
+           '  always_ff @(posedge clk)',
+           '    if (en)',
+           '      case (addr[11:0])']
+    for i, w in enumerate(words[:low_words]):
+        out.append(f"        12'd{i}: low <= 36'h{w:09x};")
+    out += [f"        default: low <= 36'h{nop(1):09x};",
+            '      endcase', '',
+            '  always_ff @(posedge clk)',
+            '    if (en)',
+            f'      case (addr[{bits - 5}:0])']
+    for i, w in enumerate(words[low_words:]):
+        out.append(f"        {bits - 4}'d{i}: high <= 36'h{w:09x};")
+    out += [f"        default: high <= 36'h{nop(1):09x};",
+            '      endcase', '',
+            '  assign data = upper ? high : low;', '', 'endmodule']
     with open(path, 'w') as f:
         f.write('\n'.join(out) + '\n')
 
@@ -797,6 +993,7 @@ def main():
     parser.add_argument('--hpp', required=True)
     parser.add_argument('--live-limit', type=int, default=128)
     parser.add_argument('--slack', type=int, default=600)
+    parser.add_argument('--rom-depth', type=int, default=ROM_DEPTH)
     args = parser.parse_args()
 
     # a lower limit on live values trades a few slots for registers
@@ -810,9 +1007,10 @@ def main():
             break
     else:
         raise SystemExit('no schedule fits the register file')
+    check_update_order(p, order)
     words = assemble(order, phys)
-    if len(words) > ROM_DEPTH:
-        raise SystemExit(f'program of {len(words)} words does not fit {ROM_DEPTH}')
+    if len(words) > args.rom_depth:
+        raise SystemExit(f'program of {len(words)} words does not fit the ROM of {args.rom_depth}')
     regs_used = len(set(phys.values()))
     write_hpp(args.hpp, words, cycles, regs_used)
     write_rom(args.rom, words, cycles)
@@ -820,6 +1018,10 @@ def main():
     ndiv = sum(1 for op in order if op.name == 'DIVS')
     print(f'{len(order)} operations, {len(words)} words, {cycles} slots, '
           f'{ndiv} divisions, {regs_used} registers, live limit {limit}')
+    loads = [op.slot for op in order if op.name == 'LDM']
+    messages = [op.slot for op in p.match_messages]
+    print(f'update: loads in slots {min(loads)} to {max(loads)}, table clear at {p.match_clear.slot}, '
+          f'gain write at {p.match_gains.slot}, messages from {messages[0]} to {messages[-1]}')
 
 
 if __name__ == '__main__':

@@ -1,7 +1,9 @@
 // Unit tests of the bit-exact arithmetic, the case reader, the reference geometry and the race cache
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <fstream>
+#include <random>
 #include <stdexcept>
 #include <string>
 
@@ -374,6 +376,63 @@ void test_tile_store() {
   expect_eq(store.victim(keys[6], 0), 3, "allocation in another class leaves it");
 }
 
+// Display outcome in lane 2 of a frame with no camera, 64-column lanes and a
+// stall at the start of one strip: the strips drawn as fill and those shown
+// from a slot that held another strip.
+std::string drop_outcome(const CacheShape& cache, int strip, double stall_cycles) {
+  RegisterFile regs = default_registers();
+  regs.reg[reg::kLaneWidth] = 64;
+  RaceClocks clocks;
+  clocks.stalls.push_back(StripStall{2, strip, stall_cycles});
+  RaceResult result = run_race(frame_setup(regs), 0, cache, clocks, 8);
+  std::string fill, stale;
+  for (const StripRecord& record : result.strips) {
+    if (record.lane != 2) continue;
+    if (record.fill) fill += " " + std::to_string(record.strip);
+    if (record.stale) stale += " " + std::to_string(record.strip);
+  }
+  return "fill" + (fill.empty() ? " none" : fill) + ", stale" + (stale.empty() ? " none" : stale);
+}
+
+// seek after a drop and the held done message
+void test_drop_seek() {
+  // A stall of 2.5 strip times from the start of strip s, two strips ahead,
+  // ends while s is on display, and a stall from the start of strip 0 of
+  // 51,000 cycles ends while strip 1 is on display.
+  CacheShape seek;
+  CacheShape former;
+  former.drop_seek = 1;
+  CacheShape no_hold;
+  no_hold.hold_report = false;
+  const double late = 40000;
+
+  // drop of 40, then light strips
+  expect(drop_outcome(seek, 40, late) == "fill 40 41, stale none", "drop on 40 seeks to 42: " + drop_outcome(seek, 40, late));
+  expect(drop_outcome(former, 40, late) == "fill 40, stale none", "former seek to 41: " + drop_outcome(former, 40, late));
+  expect(drop_outcome(no_hold, 40, late) == "fill 40, stale 41",
+         "without the hold strip 41 shows strip 38: " + drop_outcome(no_hold, 40, late));
+
+  // drop of strip 0, whose skipped strip 2 holds the previous frame
+  expect(drop_outcome(seek, 0, 51000) == "fill 0 1 2, stale none", "drop of strip 0 seeks to 3: " + drop_outcome(seek, 0, 51000));
+  expect(drop_outcome(no_hold, 0, 51000) == "fill 0 1, stale 2",
+         "without the hold strip 2 shows the previous frame: " + drop_outcome(no_hold, 0, 51000));
+
+  // the last strips of 135
+  expect(drop_outcome(seek, 133, late) == "fill 133, stale none", "drop on 133 seeks to 134: " + drop_outcome(seek, 133, late));
+  expect(drop_outcome(seek, 134, late) == "fill 134, stale none", "drop on 134 stops: " + drop_outcome(seek, 134, late));
+}
+
+// the lower bound of EVENT_LEAD against the lane start of the race
+void test_strip0_bound() {
+  CacheShape cache;
+  RaceClocks clocks;
+  ViewRange range;
+  for (int lane = 0; lane < 4; lane++) {
+    double spare = strip0_spare(cache, clocks, range, lane);
+    expect(spare > 0, "strip 0 of lane " + std::to_string(lane) + " at the lane limit fits EVENT_LEAD " +
+                          std::to_string(range.event_lead_min) + ": " + std::to_string(spare * 1e6) + " us to spare");
+  }
+}
 
 // gain product and clip flag
 void test_gain_arithmetic() {
@@ -528,6 +587,51 @@ double zone_step(const match::PairTable& table, int p) {
   return e.n == 0 ? 0 : 2.0 * (double(e.s_hi) - double(e.s_lo)) / (double(e.s_hi) + double(e.s_lo));
 }
 
+// The update through the generated program against the C++ rule. The program runs on the
+// registers of bev_rear with the manual gains put into its page.
+const RegisterFile& program_registers() {
+  static const RegisterFile regs = read_case("tests/cases/bev_rear.txt")[0].first;
+  return regs;
+}
+
+std::string update_difference(const match::Update& want, const match::Update& got) {
+  if (!got.fault.empty()) return "program: " + got.fault;
+  std::string text;
+  auto field = [&](const std::string& name, int64_t a, int64_t b) {
+    if (a != b && text.empty()) text = name + " " + std::to_string(b) + ", want " + std::to_string(a);
+  };
+  for (int c = 0; c < 4; c++) {
+    field("gain " + std::to_string(c), want.gains[c], got.gains[c]);
+    field("white " + std::to_string(c), want.white[c], got.white[c]);
+  }
+  for (int p = 0; p < match::kPairs; p++) {
+    field("COUNT " + std::to_string(p), want.count[p], got.count[p]);
+    field("DIFF " + std::to_string(p), want.diff[p], got.diff[p]);
+  }
+  field("HELD", want.held, got.held);
+  field("NO_PAIR", want.no_pair, got.no_pair);
+  field("NO_OUTLINE", want.no_outline, got.no_outline);
+  field("SPLIT", want.split, got.split);
+  return text;
+}
+
+match::Update program_update(const match::PairTable& table, unsigned valid, const Gains& gains, int mode,
+                             const match::Setup& setup, const Gains& manual, bool outline) {
+  RegisterFile regs = program_registers();
+  for (int c = 0; c < 4; c++) regs.reg[match::kManualGainAddress + c] = static_cast<uint16_t>(manual[c]);
+  return match::update_by_program(regs, table, valid, gains, mode, setup, outline);
+}
+
+// the rule's result, checked against the program's
+match::Update both_paths(const match::PairTable& table, unsigned valid, const Gains& gains, int mode,
+                         const match::Setup& setup, const Gains& manual, bool outline = true) {
+  match::Update want = match::update(table, valid, gains, mode, setup, manual, outline);
+  std::string difference = update_difference(want, program_update(table, valid, gains, mode, setup, manual, outline));
+  expect(difference.empty(), "program path equals the rule (V " + std::to_string(valid) + ", mode " +
+                                 std::to_string(mode) + "): " + difference);
+  return want;
+}
+
 void test_update_rule() {
   match::Setup setup;
   const Gains unit = kUnitGains, manual{400, 500, 600, 700};
@@ -537,7 +641,7 @@ void test_update_rule() {
   table.pair[0] = {300, 100, 3};
   table.pair[1] = {0, 70000, 70000};
   table.pair[2] = {0, 1u << 28, 1};
-  match::Update result = match::update(table, 0xF, unit, match::kFreeze, setup, manual);
+  match::Update result = both_paths(table, 0xF, unit, match::kFreeze, setup, manual);
   expect_eq(result.diff[0], -1066, "DIFF truncates toward zero");
   expect_eq(result.count[1], 65535, "COUNT saturates");
   expect_eq(result.diff[2], 32767, "DIFF saturates");
@@ -545,7 +649,7 @@ void test_update_rule() {
 
   // front and rear 1% above left and right: the half move balances them in one frame
   std::array<int, 4> b1{1616, 1616, 1600, 1600};
-  result = match::update(pair_table(b1, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
+  result = both_paths(pair_table(b1, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
   expect(result.gains == Gains{510, 510, 514, 514} && !result.held, "half move of the alternating case");
   expect(zone_step(pair_table(b1, result.gains, kRingPairs), 1) < 0, "the zone keeps its sign");
 
@@ -579,7 +683,7 @@ void test_update_rule() {
   double last_full = zone_step(pair_table(b1, full, kRingPairs), 1), last_half = last_full;
   for (int frame = 0; frame < 40; frame++) {
     full = full_move(pair_table(b1, full, kRingPairs), full);
-    Gains next = match::update(pair_table(b1, half, kRingPairs), 0xF, half, match::kAuto, setup, manual).gains;
+    Gains next = both_paths(pair_table(b1, half, kRingPairs), 0xF, half, match::kAuto, setup, manual).gains;
     expect(moves_within_step(half, next, setup.step), "alternating case moves within the step");
     half = next;
     double step_full = zone_step(pair_table(b1, full, kRingPairs), 1);
@@ -595,50 +699,174 @@ void test_update_rule() {
 
   // B2: shift the targets first, then clamp the move
   std::array<int, 4> b2{2000, 1280, 2000, 2000};
-  result = match::update(pair_table(b2, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
+  result = both_paths(pair_table(b2, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
   expect(result.gains == Gains{507, 517, 507, 507}, "clamp after the shift, rear moves by the step");
   std::array<int, 4> b2b{2000, 1280, 1920, 1920};
-  result = match::update(pair_table(b2b, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
+  result = both_paths(pair_table(b2b, unit, kRingPairs), 0xF, unit, match::kAuto, setup, manual);
   expect(result.gains == Gains{507, 517, 507, 507}, "second case of the shift, within the step");
 
   // a camera outside V keeps its gain exactly and takes no part in the shift
   Gains start{512, 530, 500, 512};
-  result = match::update(pair_table(b2b, start, kRingPairs), 0xB, start, match::kAuto, setup, manual);
+  result = both_paths(pair_table(b2b, start, kRingPairs), 0xB, start, match::kAuto, setup, manual);
   expect(result.gains == Gains{507, 535, 500, 507} && !result.held, "held camera outside V");
   expect(moves_within_step(start, result.gains, setup.step), "held case within the step");
 
   // a valid camera without a used pair holds all four
-  result = match::update(pair_table({1600, 1280, 1600, 1600}, unit, 0x18), 0xF, unit, match::kAuto, setup, manual);
+  result = both_paths(pair_table({1600, 1280, 1600, 1600}, unit, 0x18), 0xF, unit, match::kAuto, setup, manual);
   expect(result.held && result.gains == unit, "rear zones only: HELD, no move");
   table = pair_table(b1, unit, kRingPairs, 2047);
-  expect(match::update(table, 0xF, unit, match::kAuto, setup, manual).held, "a pair below MIN_COUNT is not used");
+  expect(both_paths(table, 0xF, unit, match::kAuto, setup, manual).held, "a pair below MIN_COUNT is not used");
   table = pair_table(b1, unit, kRingPairs, 2048);
-  expect(!match::update(table, 0xF, unit, match::kAuto, setup, manual).held, "a pair at MIN_COUNT is used");
-  expect(!match::update(table, 0x0, unit, match::kAuto, setup, manual).held, "no valid camera: not held");
+  expect(!both_paths(table, 0xF, unit, match::kAuto, setup, manual).held, "a pair at MIN_COUNT is used");
+  expect(!both_paths(table, 0x0, unit, match::kAuto, setup, manual).held, "no valid camera: not held");
 
   // other modes
   table = pair_table(b2, unit, 0x18);
-  result = match::update(table, 0xF, start, match::kOff, setup, manual);
+  result = both_paths(table, 0xF, start, match::kOff, setup, manual);
   expect(result.gains == unit && result.held, "off sets one, HELD still reported");
-  expect(match::update(table, 0xF, start, match::kFreeze, setup, manual).gains == start, "freeze keeps the gains");
-  expect(match::update(table, 0xF, start, match::kManual, setup, manual).gains == manual, "manual takes the page");
+  expect(both_paths(table, 0xF, start, match::kFreeze, setup, manual).gains == start, "freeze keeps the gains");
+  expect(both_paths(table, 0xF, start, match::kManual, setup, manual).gains == manual, "manual takes the page");
 
   // range clamp and the ratio limit
   match::Setup narrow = setup;
   narrow.gain_min = 511;
   narrow.gain_max = 513;
-  result = match::update(pair_table(b1, unit, kRingPairs), 0xF, unit, match::kAuto, narrow, manual);
+  result = both_paths(pair_table(b1, unit, kRingPairs), 0xF, unit, match::kAuto, narrow, manual);
   expect(result.gains == Gains{511, 511, 513, 513}, "gains stop at GAIN_MIN and GAIN_MAX");
   match::PairTable dark;
   dark.pair[1] = {0, 5000, 2048};
   dark.pair[2] = {0, 5000, 2048};
   dark.pair[3] = {5000, 5000, 2048};
   dark.pair[4] = {5000, 5000, 2048};
-  expect(match::update(dark, 0xF, unit, match::kAuto, setup, manual).gains[0] == 517, "A = 0 takes the largest ratio");
+  expect(both_paths(dark, 0xF, unit, match::kAuto, setup, manual).gains[0] == 517, "A = 0 takes the largest ratio");
 
   expect_eq(match::status_word(result, 0xB, 300), 0x2CB0, "MATCH_STATUS fields");
   expect_eq(match::pack_gains({1, 2, 3, 1023}), (int64_t{1023} << 30) | (3 << 20) | (2 << 10) | 1, "LC_GAIN_MANUAL");
   expect(match::unpack_gains(match::pack_gains(manual)) == manual, "gains unpack");
+}
+
+// the holds of release 2.2 on both paths
+void test_update_holds() {
+  match::Setup setup;
+  const Gains unit = kUnitGains, manual{400, 500, 600, 700};
+  std::array<int, 4> b1{1616, 1616, 1600, 1600};
+  match::PairTable ring = pair_table(b1, unit, kRingPairs);
+
+  match::Update result = both_paths(ring, 0xF, unit, match::kAuto, setup, manual, false);
+  expect(result.held && result.no_outline && !result.no_pair && !result.split && result.gains == unit,
+         "no outline in the measured frame: NO_OUTLINE, gains hold");
+  expect_eq(match::status_word(result, 0xF, 3), 0x3F5, "MATCH_STATUS of NO_OUTLINE");
+  result = both_paths(ring, 0xF, unit, match::kManual, setup, manual, false);
+  expect(result.no_outline && result.gains == manual, "manual ignores NO_OUTLINE");
+  result = both_paths(ring, 0x0, unit, match::kAuto, setup, manual, false);
+  expect(!result.held && !result.no_outline, "no valid camera and no outline: not held");
+
+  // two opposite zones, each pair alone, and the same with a third pair that joins them
+  const unsigned opposite[3] = {0x21, 0x12, 0x0C};
+  for (unsigned pairs : opposite) {
+    result = both_paths(pair_table({1600, 1400, 1800, 1500}, unit, pairs), 0xF, unit, match::kAuto, setup, manual);
+    expect(result.held && result.split && !result.no_pair && !result.no_outline && result.gains == unit,
+           "pairs " + std::to_string(pairs) + " join two groups: SPLIT, gains hold");
+  }
+  result = both_paths(pair_table({1600, 1400, 1800, 1500}, unit, 0x23), 0xF, unit, match::kAuto, setup, manual);
+  expect(!result.held && !result.split && !(result.gains == unit), "a third pair joins the groups, gains move");
+  expect_eq(match::status_word(both_paths(pair_table({1600, 1400, 1800, 1500}, unit, 0x21), 0xF, unit,
+                                          match::kAuto, setup, manual), 0xF, 0), 0xF9, "MATCH_STATUS of SPLIT");
+  result = both_paths(pair_table({1600, 1400, 1800, 1500}, unit, 0x21), 0xF, unit, match::kOff, setup, manual);
+  expect(result.split && result.gains == unit, "off ignores SPLIT");
+
+  // a single camera has no pair, and two valid cameras with their pair move
+  result = both_paths(ring, 0x1, unit, match::kAuto, setup, manual);
+  expect(result.held && result.no_pair && !result.split, "single camera: NO_PAIR");
+  result = both_paths(pair_table({1600, 1400, 1800, 1500}, unit, 0x02), 0x5, unit, match::kAuto, setup, manual);
+  expect(!result.held && result.gains[0] != 512 && result.gains[1] == 512, "cameras 0 and 2 alone move");
+
+  // the comparison must see every planted difference
+  match::Update want = match::update(ring, 0xF, unit, match::kAuto, setup, manual);
+  match::Update bad = want;
+  bad.gains[2] += 1;
+  expect(!update_difference(want, bad).empty(), "comparison catches a planted gain");
+  bad = want;
+  bad.diff[5] -= 1;
+  expect(!update_difference(want, bad).empty(), "comparison catches a planted DIFF");
+  bad = want;
+  bad.split = true;
+  expect(!update_difference(want, bad).empty(), "comparison catches a planted SPLIT");
+  bad = want;
+  bad.no_outline = true;
+  expect(!update_difference(want, bad).empty(), "comparison catches a planted NO_OUTLINE");
+  bad = want;
+  bad.white[0] -= 1;
+  expect(!update_difference(want, bad).empty(), "comparison catches a planted white level");
+  bad = want;
+  bad.fault = "planted";
+  expect(!update_difference(want, bad).empty(), "comparison catches a program fault");
+}
+
+// random tables, gains, V, modes and setups on both paths
+void test_update_random(int cases) {
+  std::mt19937 rng(22);
+  auto pick = [&](int64_t low, int64_t high) { return std::uniform_int_distribution<int64_t>(low, high)(rng); };
+  int mismatches = 0, moved = 0, held[3] = {}, saturated = 0, empty_pairs = 0, dark = 0, single = 0, none = 0;
+  std::string first;
+  for (int i = 0; i < cases; i++) {
+    match::Setup setup;
+    if (pick(0, 3) == 0) {
+      setup.step = static_cast<int>(pick(0, 255));
+      setup.min_count = static_cast<int>(pick(0, 3) == 0 ? pick(0, 65535) : pick(0, 4096));
+      setup.gain_min = static_cast<int>(pick(0, 1023));
+      setup.gain_max = static_cast<int>(pick(0, 1023));
+      setup.clip_high = static_cast<int>(pick(0, 255));
+    }
+    Gains gains;
+    for (int c = 0; c < 4; c++) gains[c] = static_cast<int>(pick(0, 1) ? pick(300, 800) : pick(0, 1023));
+    const unsigned valid = pick(0, 2) ? 0xF : static_cast<unsigned>(pick(0, 15));
+    const int mode = pick(0, 2) ? match::kAuto : static_cast<int>(pick(0, 3));
+    const bool outline = pick(0, 7) != 0;
+    // mostly rig-like tables, with empty, dark, saturated, full-width and opposite-zone entries
+    const unsigned opposite[3] = {0x21, 0x12, 0x0C};
+    const unsigned present = pick(0, 4) == 0 ? opposite[pick(0, 2)] : static_cast<unsigned>(pick(0, 63));
+    match::PairTable table;
+    for (int p = 0; p < match::kPairs; p++) {
+      match::PairSums& e = table.pair[p];
+      if (((present >> p) & 1) == 0) continue;
+      switch (pick(0, 5)) {
+        case 0: e.n = pick(0, (1 << 21) - 1), e.s_lo = pick(0, (1 << 29) - 1), e.s_hi = pick(0, (1 << 29) - 1); break;
+        case 1: e.n = pick(1, 8), e.s_lo = pick(0, 255 * 8), e.s_hi = pick(0, (1 << 29) - 1); break;
+        case 2: e.n = pick(2048, 200000), e.s_lo = 0, e.s_hi = 0; break;
+        default: {
+          e.n = pick(1, 400000);
+          const int64_t lo = pick(10, 250), hi = std::clamp<int64_t>(lo + pick(-30, 30), 0, 255);
+          e.s_lo = (e.n * lo) & ((1 << 29) - 1);
+          e.s_hi = (e.n * hi) & ((1 << 29) - 1);
+        }
+      }
+    }
+    RegisterFile regs = program_registers();
+    for (int c = 0; c < 4; c++) regs.reg[match::kManualGainAddress + c] = static_cast<uint16_t>(rng());
+    const Gains manual = match::manual_gains(regs);
+    const match::Update want = match::update(table, valid, gains, mode, setup, manual, outline);
+    const match::Update got = match::update_by_program(regs, table, valid, gains, mode, setup, outline);
+    const std::string difference = update_difference(want, got);
+    if (!difference.empty() && mismatches++ == 0) first = "case " + std::to_string(i) + ": " + difference;
+
+    // coverage of the cases that the rule treats apart
+    moved += mode == match::kAuto && !want.held && want.gains != gains;
+    held[0] += want.no_pair, held[1] += want.no_outline, held[2] += want.split;
+    for (int p = 0; p < match::kPairs; p++) {
+      saturated += want.diff[p] == 32767 || want.diff[p] == -32768;
+      empty_pairs += table.pair[p].n == 0;
+      dark += table.pair[p].n >= static_cast<uint64_t>(setup.min_count) && table.pair[p].s_lo == 0;
+    }
+    single += __builtin_popcount(valid) == 1;
+    none += valid == 0;
+  }
+  std::printf("update on both paths: %d random cases, %d differ; %d moved, NO_PAIR %d, NO_OUTLINE %d, SPLIT %d, "
+              "%d saturated DIFF, %d empty pairs, %d pairs with a zero sum, %d single-camera V, %d empty V\n",
+              cases, mismatches, moved, held[0], held[1], held[2], saturated, empty_pairs, dark, single, none);
+  expect(mismatches == 0, "program path equals the rule on random cases, first difference " + first);
+  expect(moved > cases / 10 && held[1] > 0 && held[2] > 0 && saturated > 0 && dark > 0 && single > 0 && none > 0,
+         "random cases cover moves, holds, saturation, zero sums and small V");
 }
 
 // footprint of the outline against the double-precision positions
@@ -697,10 +925,14 @@ int main() {
   test_render_lane();
   test_shade_weights();
   test_tile_store();
+  test_drop_seek();
+  test_strip0_bound();
   test_gain_arithmetic();
   test_shade_gains();
   test_measurement();
   test_update_rule();
+  test_update_holds();
+  test_update_random(4000);
   test_footprint();
   std::printf("%d checks, %d failed\n", checks, failures);
   return failures ? 1 : 0;

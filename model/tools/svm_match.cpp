@@ -30,7 +30,8 @@ constexpr double kExposures[3] = {0.8, 1.0, 1.25};
 void usage() {
   std::fprintf(stderr,
                "usage: svm_match [--size CAM_W CAM_H LANE_W V_ACTIVE] [--cases DIR] [--threads N] [--unused-share N] CHECK...\n"
-               "checks: match_mixes match_alternating match_body match_sunlit match_reversing match_rejoin\n");
+               "checks: match_mixes match_alternating match_body match_sunlit match_reversing match_rejoin\n"
+               "        match_no_outline match_split\n");
   std::exit(2);
 }
 
@@ -177,7 +178,14 @@ Run run_loop(const Geometry& g, const std::function<const Lumas&(int)>& frame_lu
     match::PairTable used = table;
     for (int p = 0; p < match::kPairs; p++)
       if ((unused >> p) & 1) used.pair[p] = match::PairSums{};
-    match::Update result = match::update(used, valid, gains, mode, g.setup, match::manual_gains(g.regs));
+    // the update runs through the frame-setup program, and the C++ rule must agree with it
+    const bool outline = g.regs.reg[match::kOutlineCountAddress] > 0;
+    match::Update result = match::update_by_program(g.regs, used, valid, gains, mode, g.setup, outline);
+    if (!result.fault.empty()) throw std::runtime_error("frame " + std::to_string(n) + ": " + result.fault);
+    match::Update rule = match::update(used, valid, gains, mode, g.setup, match::manual_gains(g.regs), outline);
+    if (!(rule.gains == result.gains) || rule.held != result.held || rule.no_pair != result.no_pair ||
+        rule.no_outline != result.no_outline || rule.split != result.split)
+      throw std::runtime_error("frame " + std::to_string(n) + ": the program and the C++ rule differ");
     run.gains.push_back(gains);
     run.tables.push_back(table);
     run.updates.push_back(result);
@@ -519,6 +527,78 @@ Verdict check_reversing(const Context& context) {
   return v;
 }
 
+// frames in which the update set each status bit, and frames whose gains left 512
+struct Holds {
+  int held = 0, no_pair = 0, no_outline = 0, split = 0, moved = 0;
+};
+
+Holds count_holds(const Run& run) {
+  Holds h;
+  for (size_t n = 0; n < run.updates.size(); n++) {
+    const match::Update& u = run.updates[n];
+    h.held += u.held, h.no_pair += u.no_pair, h.no_outline += u.no_outline, h.split += u.split;
+    h.moved += !(u.gains == kUnitGains);
+  }
+  return h;
+}
+
+std::string holds_text(const Holds& h) {
+  return "HELD " + std::to_string(h.held) + ", NO_PAIR " + std::to_string(h.no_pair) + ", NO_OUTLINE " +
+         std::to_string(h.no_outline) + ", SPLIT " + std::to_string(h.split) + " of " + std::to_string(kFrames) +
+         " frames, gains moved in " + std::to_string(h.moved);
+}
+
+// Without an outline the body would count as ground, so the gains hold. The same table with the
+// outline bit set must move them, or the scene does not test the hold.
+Verdict check_no_outline(const Context& context) {
+  Verdict v;
+  CaseRun r = run_case(context, "match_no_outline");
+  const Holds h = count_holds(r.run);
+  const match::Update free = match::update(r.run.tables[0], r.run.valid[0], kUnitGains, match::kAuto,
+                                           r.geometry.setup, match::manual_gains(r.geometry.regs), true);
+  std::printf("  %s; with an outline frame 0 would give %s\n", holds_text(h).c_str(), gains_text(free.gains).c_str());
+  v.require(r.geometry.regs.reg[match::kOutlineCountAddress] == 0, "the scene has an outline");
+  v.require(h.no_outline == kFrames && h.held == kFrames, "NO_OUTLINE missing in " +
+                                                              std::to_string(kFrames - h.no_outline) + " frames");
+  v.require(h.no_pair == 0 && h.split == 0, "another hold is set");
+  v.require(h.moved == 0, "gains moved in " + std::to_string(h.moved) + " updates");
+  v.require(!free.held && !(free.gains == kUnitGains), "the scene would not move the gains with an outline");
+  if (v.pass) v.text = holds_text(h) + ", " + gains_text(free.gains) + " with an outline";
+  return v;
+}
+
+// Only the front-left and rear-right zones are in use, so the cameras fall into {0, 2} and
+// {1, 3} and the gains hold, although zone (0, 2) is off by far more than the bar.
+Verdict check_split(const Context& context) {
+  Verdict v;
+  CaseRun r = run_case(context, "match_split");
+  const Holds h = count_holds(r.run);
+  const match::PairTable& first = r.run.tables[0];
+  const uint64_t min_count = static_cast<uint64_t>(r.geometry.setup.min_count);
+  std::string counts;
+  unsigned used = 0;
+  for (int p = 0; p < match::kPairs; p++) {
+    counts += (p ? " " : "") + std::to_string(first.pair[p].n);
+    used |= (first.pair[p].n >= min_count ? 1u : 0u) << p;
+  }
+  const double step = zone_step(first.pair[match::pair_index(0, 2)]);
+  std::printf("  %s; frame 0 pair counts %s, zone (0, 2) step %+.2f%%\n", holds_text(h).c_str(), counts.c_str(),
+              100 * step);
+  v.require(used == ((1u << match::pair_index(0, 2)) | (1u << match::pair_index(1, 3))),
+            "the used pairs are not (0, 2) and (1, 3) alone");
+  v.require(h.split == kFrames && h.held == kFrames, "SPLIT missing in " + std::to_string(kFrames - h.split) +
+                                                         " frames");
+  v.require(h.no_pair == 0 && h.no_outline == 0, "another hold is set");
+  v.require(h.moved == 0, "gains moved in " + std::to_string(h.moved) + " updates");
+  v.require(std::fabs(step) >= kStepBar, "zone (0, 2) is within the bar, so the hold is not tested");
+  if (v.pass) {
+    char text[120];
+    std::snprintf(text, sizeof text, ", pair counts %s, zone (0, 2) at %+.2f%%", counts.c_str(), 100 * step);
+    v.text = holds_text(h) + text;
+  }
+  return v;
+}
+
 // A camera lost during matching keeps its gain exactly, and the pairs
 // with it measure nothing while it is out.
 Verdict check_rejoin(const Context& context) {
@@ -592,7 +672,8 @@ int main(int argc, char** argv) {
   const std::map<std::string, Verdict (*)(const Context&)> table = {
       {"match_mixes", check_mixes},     {"match_alternating", check_alternating},
       {"match_body", check_body},       {"match_sunlit", check_sunlit},
-      {"match_reversing", check_reversing}, {"match_rejoin", check_rejoin}};
+      {"match_reversing", check_reversing}, {"match_rejoin", check_rejoin},
+      {"match_no_outline", check_no_outline}, {"match_split", check_split}};
   std::vector<std::pair<std::string, Verdict>> results;
   for (const std::string& name : checks) {
     auto it = table.find(name);

@@ -56,7 +56,16 @@ int main(int argc, char** argv) {
     else if (arg == "--drop-passed") cache.drop_shown = false;
     else if (arg == "--no-urgent-level") cache.urgent_level = false;
     else if (arg == "--drop-seek") cache.drop_seek = number();
+    else if (arg == "--no-hold-report") cache.hold_report = false;
+    else if (arg == "--stall") {
+      StripStall stall;
+      stall.lane = number();
+      stall.strip = number();
+      stall.cycles = number();
+      clocks.stalls.push_back(stall);
+    }
     else if (arg == "--no-flip") clocks.flip_seconds = 0;
+    else if (arg == "--setup-cycles") clocks.setup_seconds = number() / RaceClocks().lane_hz;
     else if (arg == "--range-blocks" && i + 1 < argc) {
       std::string unit = argv[++i];
       if (unit != "samples" && unit != "pixels") {
@@ -97,7 +106,8 @@ int main(int argc, char** argv) {
       std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N]\n"
                            "                [--front-queue N] [--pixel-cycles N] [--fill-words W0 W1 W2 W3]\n"
                            "                [--read-order arrival|round-robin|urgent|strip] [--class-rotation] [--drop-passed]\n"
-                           "                [--no-urgent-level] [--drop-seek 1|2] [--no-flip]\n"
+                           "                [--no-urgent-level] [--drop-seek 1|2] [--no-hold-report] [--stall LANE STRIP CYCLES]\n"
+                           "                [--no-flip] [--setup-cycles N]\n"
                            "                [--range-blocks samples|pixels] [--range-share every|strip0]\n"
                            "                [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
                            "                [--csv FILE] CASE.txt...\n");
@@ -108,7 +118,7 @@ int main(int argc, char** argv) {
   std::ofstream csv;
   if (!strips_csv.empty()) {
     csv.open(strips_csv);
-    csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,demand_words,lane_cycles,share_cycles,stall_cycles,start_us,done_us,deadline_us\n";
+    csv << "case,frame,strip_lines,lane,strip,dropped,samples,passes,in_range,tile_words,demand_words,lane_cycles,share_cycles,stall_cycles,start_us,done_us,deadline_us,report_us,fill,stale\n";
   }
 
   // The supported view range is the requirements' 320 MB/s of tile reads on
@@ -120,16 +130,17 @@ int main(int argc, char** argv) {
     return 2;
   }
   int late = 0, late_inside = 0;
+  long stale = 0;
   std::vector<Latency> latencies;
   std::printf("cache: tiles of %d words by %d lines, 4 classes of %d sets by %d ways, %d miss slots, %d parked; "
               "lane %.1f MHz, reads %.1f Mword/s\n",
               cache.tile_words, cache.tile_lines, cache.sets, cache.ways, cache.misses_outstanding,
               cache.parked_samples, clocks.lane_hz / 1e6, clocks.tile_words_per_second / 1e6);
-  std::printf("%-12s %5s %5s %8s %9s %10s %8s %11s %10s %11s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s\n", "case",
+  std::printf("%-12s %5s %5s %8s %9s %10s %8s %11s %10s %11s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s %5s\n", "case",
               "frame", "lines", "passes", "demand", "demand_max", "lane_max", "lane_cycles", "worst_lane", "worst_strip",
               "floor_max",
               "strip_bdgt", "fetched", "busy_cycles",
-              "margin_us", "margin", "pin_stall", "slot_stall", "late", "inside", "ring_load", "strips");
+              "margin_us", "margin", "pin_stall", "slot_stall", "late", "inside", "ring_load", "strips", "stale");
   for (const std::string& path : cases) {
     std::vector<std::pair<RegisterFile, unsigned>> frames;
     try {
@@ -153,12 +164,13 @@ int main(int argc, char** argv) {
         bool inside = r.demand_worst_strip <= r.strip_seconds * range.words_per_second &&
                       r.lane_cycles_worst_strip <= lane_limit && clocks.event_lead >= range.event_lead_min;
         std::printf("%-12s %5zu %5d %8ld %9ld %10ld %8ld %11.0f %10d %11d %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld "
-                    "%5ld %6s %9.3f %3d-%-3d\n",
+                    "%5ld %6s %9.3f %3d-%-3d %5ld\n",
                     name.c_str(), f, lines, r.total_passes, r.demand_words, r.demand_worst_strip,
                     r.lane_demand_worst_strip, std::ceil(r.lane_cycles_worst_strip), r.lane_cycles_lane, r.lane_cycles_strip,
                     r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
                     100 * r.worst_margin / r.strip_seconds, r.victim_stalls, r.slot_stalls, r.late_strips,
-                    inside ? "yes" : "no", r.ring_load, r.ring_first, r.ring_last);
+                    inside ? "yes" : "no", r.ring_load, r.ring_first, r.ring_last, r.stale_strips);
+        stale += r.stale_strips;
         if (lines == strip_heights.front()) {
           late += static_cast<int>(r.late_strips);
           if (inside) late_inside += static_cast<int>(r.late_strips);
@@ -170,7 +182,8 @@ int main(int argc, char** argv) {
               << s.passes << ',' << s.in_range << ',' << s.tile_words << ',' << s.demand_words << ','
               << s.lane_cycles << ','
               << s.share_cycles << ',' << s.stall_cycles << ','
-              << s.start * 1e6 << ',' << s.done * 1e6 << ',' << s.deadline * 1e6 << '\n';
+              << s.start * 1e6 << ',' << s.done * 1e6 << ',' << s.deadline * 1e6 << ',' << s.report * 1e6 << ','
+              << s.fill << ',' << s.stale << '\n';
         }
       }
     }
@@ -185,6 +198,15 @@ int main(int argc, char** argv) {
   if (slow) std::fprintf(stderr, "svm_race: output latency over two frame periods\n");
   std::printf("late strips with %d-line strips: %d, %d of them on views inside the range\n", strip_heights.front(),
               late, late_inside);
+  RaceClocks bar;
+  bar.setup_seconds = clocks.setup_seconds;
+  bar.flip_seconds = clocks.flip_seconds;
+  std::printf("strip 0 at the lane limit and EVENT_LEAD %d at the bar's lane clock: %.1f us to spare in lanes 0 and "
+              "1, %.1f us in lanes 2 and 3\n",
+              range.event_lead_min, strip0_spare(cache, bar, range, 0) * 1e6, strip0_spare(cache, bar, range, 2) * 1e6);
+  // A stale strip is a wrong picture with no underflow, which only the comparison option allows.
+  if (stale && cache.hold_report) std::fprintf(stderr, "svm_race: %ld strip(s) shown from a slot that holds another strip\n", stale);
+  if (stale && cache.hold_report) return 1;
   if (late_inside)
     std::fprintf(stderr, "svm_race: %d late strip(s) on views inside the range\n", late_inside);
   // a missed bar exits 3, so that a run kept for the record can tell it from an error

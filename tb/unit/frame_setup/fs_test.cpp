@@ -16,19 +16,45 @@ namespace {
 constexpr double kPixelLimit = 0.01;
 constexpr double kMinVisibleZ = 1073741824.0;  // 2**30
 constexpr int kSlotLimit = 8000;
+// slots that keep the 11-line EVENT_LEAD bound, release 2.1's 4,058 and the 594-cycle spare
+constexpr int kLeadSlotLimit = 4652;
+constexpr int kFirstLoadSlot = 8, kMessageSpacing = 40;
 
 struct Totals {
   int cases = 0, failed = 0, samples = 0;
   double pixel = 0, relative = 0, edge = 0, min_z = INFINITY;
 };
 
-// LC_GAIN_MANUAL against the page, and LC_FOOTPRINT against a double-precision box of the outline
-// within one pixel; no outline or a box wholly left of or above the view is empty (4095, 0)
-std::string match_constants(const svm::RegisterFile& regs, const svm::FrameConstants& k) {
+// the update's writes in manual mode and their order
+std::string update_writes(const svm::RegisterFile& regs, const svm::fs::RunResult& run) {
   const auto page = [&](int offset) { return regs.reg[0x100 + offset]; };
-  int64_t gains = 0;
-  for (int c = 0; c < 4; ++c) gains |= int64_t{page(0x98 + c) & 0x3FF} << (10 * c);
-  if (k.lane[0][148] != gains) return "manual gain word";
+  const svm::fs::MatchWrites& m = run.match;
+  for (int c = 0; c < 4; ++c)
+    if (m.gains[c] != (page(0x98 + c) & 0x3FF)) return "manual gain " + std::to_string(c);
+  if (m.outline != (page(0x9F) > 0)) return "outline bit";
+  if (m.outline_writes != 1 || m.gains_writes != 1 || m.white_writes != 1 || m.clears != 1)
+    return "not one write of each update constant";
+  for (const svm::fs::ConstWrite& w : run.const_writes) {
+    if (w.addr == 148) return "LC_GAIN_MANUAL written";
+    if (w.addr >= svm::fs::kMatchOutline && w.addr <= svm::fs::kMatchMessage && w.lanes != 0)
+      return "update constant " + std::to_string(w.addr) + " to a lane";
+  }
+  if (m.first_load_slot < kFirstLoadSlot) return "LDM before slot 8";
+  if (!(m.last_table_load_slot < m.clear_slot && m.clear_slot < m.gains_slot && m.last_load_slot < m.gains_slot))
+    return "table loads, clear and gain write out of order";
+  if (m.messages.size() != 17 || m.messages.back().addr != 0) return "not 17 messages with MATCH_STATUS last";
+  for (size_t i = 1; i < m.messages.size(); ++i)
+    if (m.messages[i].slot - m.messages[i - 1].slot < kMessageSpacing) return "messages closer than 40 slots";
+  return "";
+}
+
+// the update's writes, and LC_FOOTPRINT against a double-precision box of the outline within one
+// pixel; no outline or a box wholly left of or above the view is empty (4095, 0)
+std::string match_constants(const svm::RegisterFile& regs, const svm::fs::RunResult& run) {
+  const auto page = [&](int offset) { return regs.reg[0x100 + offset]; };
+  const svm::FrameConstants& k = run.constants;
+  const std::string writes = update_writes(regs, run);
+  if (!writes.empty()) return writes;
 
   const int count = std::min<int>(page(0x9F), 8);
   const double scale = page(0x82) / 65536.0, angle = page(0x83) * 2 * M_PI / 65536;
@@ -61,7 +87,7 @@ std::string match_constants(const svm::RegisterFile& regs, const svm::FrameConst
 
 std::string verdict(const svm::RegisterFile& regs, const svm::fs::RunResult& run, const svm::fs::Precision& p) {
   if (run.faults) return "datapath range: " + run.first_fault;
-  const std::string match = match_constants(regs, run.constants);
+  const std::string match = match_constants(regs, run);
   if (!match.empty()) return match;
   if (p.max_pixel_error > kPixelLimit) return "source position error " + std::to_string(p.max_pixel_error);
   if (p.plane_mismatches || p.sign_mismatches || p.slope_errors || p.edge_errors) return p.first_error;
@@ -69,8 +95,15 @@ std::string verdict(const svm::RegisterFile& regs, const svm::fs::RunResult& run
   return "";
 }
 
+svm::fs::RunResult run_manual(const svm::RegisterFile& regs) {
+  svm::fs::MatchInputs inputs;
+  inputs.mode = svm::match::kManual;
+  inputs.valid = 0xF;
+  return svm::fs::run(regs, inputs);
+}
+
 bool check(const char* name, const svm::RegisterFile& regs, Totals* totals, int grid) {
-  const svm::fs::RunResult run = svm::fs::run(regs);
+  const svm::fs::RunResult run = run_manual(regs);
   const svm::fs::Precision p = svm::fs::compare_with_double(regs, run.constants, grid);
   const std::string problem = verdict(regs, run, p);
   ++totals->cases;
@@ -102,7 +135,7 @@ int main(int argc, char** argv) {
   // an optional R2MAX for every camera of the random sets, in the register's Q4.12
   const int r2max = argc > 2 ? std::atoi(argv[2]) : -1;
   bool ok = true;
-  if (svm::fs::kProgramSlots > kSlotLimit) {
+  if (svm::fs::kProgramSlots > kSlotLimit || svm::fs::kProgramSlots > kLeadSlotLimit) {
     std::printf("FAIL program takes %d slots\n", svm::fs::kProgramSlots);
     ok = false;
   }
@@ -128,7 +161,7 @@ int main(int argc, char** argv) {
 
   // corrupted constants
   const svm::RegisterFile regs = fs_cases::standard_view();
-  const svm::fs::RunResult good = svm::fs::run(regs);
+  const svm::fs::RunResult good = run_manual(regs);
   svm::fs::RunResult bad = good;
   bad.constants.lane[0][6] += bad.constants.lane[0][8] / 2000;
   ok &= detects("of a C.X constant by 1/2000 of Z", regs, bad);
@@ -145,8 +178,20 @@ int main(int argc, char** argv) {
   bad.constants.lane[0][149] += 2 << 12;
   ok &= detects("of the footprint's last column by 2 pixels", regs, bad);
   bad = good;
-  bad.constants.lane[0][148] ^= 1 << 10;
+  bad.match.gains[1] ^= 1;
   ok &= detects("of a manual gain", regs, bad);
+  bad = good;
+  bad.match.clear_slot = bad.match.gains_slot + 1;
+  ok &= detects("of the clear after the gain write", regs, bad);
+  bad = good;
+  bad.match.messages[9].slot = bad.match.messages[8].slot + kMessageSpacing - 1;
+  ok &= detects("of two messages 39 slots apart", regs, bad);
+  bad = good;
+  bad.match.first_load_slot = kFirstLoadSlot - 1;
+  ok &= detects("of a load before slot 8", regs, bad);
+  bad = good;
+  bad.const_writes[0].addr = 148;
+  ok &= detects("of a write to LC_GAIN_MANUAL", regs, bad);
   bad = good;
   bad.faults = 1;
   bad.first_fault = "planted";

@@ -1,4 +1,4 @@
-// frame_setup RTL against the model: constant bus, overlay and lane start
+// frame_setup RTL against the model: constant bus, overlay, lane start and the update unit's loads
 #include <cstdio>
 #include <cstdlib>
 #include <memory>
@@ -39,10 +39,58 @@ uint32_t get_bits(const Wide& w, int lsb, int width) {
 
 int32_t sext(uint32_t v, int bits) { return static_cast<int32_t>(v << (32 - bits)) >> (32 - bits); }
 
+// match_update's load select as the update interface maps it, a stand-in
+// that holds its fields still for the whole run
+uint64_t select_field(const svm::fs::MatchInputs& in, unsigned select) {
+  if (select < 0x18) {
+    const unsigned p = select & 7;
+    if (p > 5) return 0;
+    const svm::match::PairSums& e = in.table.pair[p];
+    return select < 0x08 ? e.n : select < 0x10 ? e.s_lo : e.s_hi;
+  }
+  if (select < 0x1C) return static_cast<uint64_t>(in.gains[select - 0x18]);
+  switch (select) {
+    case 0x1C: return in.valid;
+    case 0x1D: return static_cast<uint64_t>(in.mode);
+    case 0x1E: return in.outline ? 1 : 0;
+    case 0x20: return static_cast<uint64_t>(in.setup.step);
+    case 0x21: return static_cast<uint64_t>(in.setup.min_count);
+    case 0x22: return static_cast<uint64_t>(in.setup.gain_min);
+    case 0x23: return static_cast<uint64_t>(in.setup.gain_max);
+    case 0x24: return static_cast<uint64_t>(in.setup.clip_high);
+    default: return 0;
+  }
+}
+
+// inputs of an update at random, as the pair table can hold them: each
+// sum at most 254 times its count
+svm::fs::MatchInputs random_inputs(std::mt19937& rng) {
+  svm::fs::MatchInputs in;
+  for (auto& e : in.table.pair) {
+    const unsigned pick = rng() % 6;
+    e.n = pick == 0 ? 0 : pick == 1 ? 65536 + rng() % 200000 : rng() % 5000;
+    for (uint64_t* sum : {&e.s_lo, &e.s_hi}) {
+      const uint64_t mean = rng() % 255;
+      *sum = e.n ? e.n * mean + (mean < 254 ? rng() % e.n : 0) : 0;
+    }
+  }
+  for (int& g : in.gains) g = rng() % 4 ? 320 + rng() % 500 : rng() % 1024;
+  in.valid = rng() % 3 ? 0xF : rng() % 16;
+  in.mode = rng() % 4;
+  in.outline = rng() % 5 != 0;
+  in.setup.step = rng() % 3 ? 10 : rng() % 256;
+  in.setup.min_count = rng() % 3 ? 1 + rng() % 3000 : 2048;
+  in.setup.clip_high = rng() % 2 ? 240 : rng() % 256;
+  in.setup.gain_min = rng() % 2 ? 320 : rng() % 600;
+  in.setup.gain_max = in.setup.gain_min + rng() % (1024 - in.setup.gain_min);
+  return in;
+}
+
 struct Bench {
   std::unique_ptr<VerilatedContext> context{new VerilatedContext};
   std::unique_ptr<Vframe_setup> dut{new Vframe_setup{context.get()}};
   svm::RegisterFile regs;
+  svm::fs::MatchInputs match;
   std::vector<svm::fs::ConstWrite> writes;
   int overlay_sends = 0, lane_starts = 0;
   unsigned start_tag = 0, start_valid = 0;
@@ -65,6 +113,8 @@ struct Bench {
     dut->eval();
     ++cycle;
     dut->page_data = regs.reg[0x100 + page_addr];
+    // the update unit's load is registered like the page, from the same select
+    dut->match_data = select_field(match, page_addr);
     if (dut->const_we) writes.push_back({dut->const_lanes, dut->const_addr, dut->const_data});
     if (dut->overlay_send) ++overlay_sends;
     if (dut->lane_start) {
@@ -145,6 +195,10 @@ struct Bench {
     }
     if (overlay_sends != 1) fail(name, "overlay sent " + std::to_string(overlay_sends) + " times");
     if (lane_starts != 1) fail(name, "lanes started " + std::to_string(lane_starts) + " times");
+    if (want.faults != 0) fail(name, "model run with a range fault: " + want.first_fault);
+    const svm::fs::MatchWrites& m = want.match;
+    if (m.gains_writes != 1 || m.clears != 1 || m.white_writes != 1 || m.outline_writes != 1 || m.messages.size() != 17)
+      fail(name, "model run without one gains, clear, white and outline write and 17 messages");
     if (start_tag != (frame & 15) || start_valid != (complete & want.enable)) fail(name, "lane start tag or cam_valid");
   }
 
@@ -173,8 +227,9 @@ int main(int argc, char** argv) {
   for (size_t i = 0; i < sets.size(); ++i) {
     const std::string name = "register set " + std::to_string(i);
     b.regs = sets[i];
+    b.match = random_inputs(rng);
     b.apply_setup();
-    const svm::fs::RunResult want = svm::fs::run(b.regs);
+    const svm::fs::RunResult want = svm::fs::run(b.regs, b.match);
     const unsigned complete = rng() & 15;
     frame = (frame + 1) & 0xFF;
     const bool swap_first = i % 3 == 0;
@@ -198,18 +253,20 @@ int main(int argc, char** argv) {
     b.go(frame);
     for (int c = 0; c < 1700; ++c) b.tick();
     b.regs = sets[2];
+    b.match = random_inputs(rng);
     b.apply_setup();
     frame = (frame + 1) & 0xFF;
     b.go(frame);
     b.swap(frame, 0xF);
     b.wait_start(20000);
     for (int c = 0; c < 20; ++c) b.tick();
-    b.compare("restart in mid-run", svm::fs::run(b.regs), frame, 0xF);
+    b.compare("restart in mid-run", svm::fs::run(b.regs, b.match), frame, 0xF);
   }
 
   // swap_done of another frame does not start the lanes, a busy overlay port delays the send
   {
     b.regs = sets[3];
+    b.match = random_inputs(rng);
     b.apply_setup();
     frame = (frame + 1) & 0xFF;
     b.dut->overlay_busy = 1;
@@ -222,12 +279,13 @@ int main(int argc, char** argv) {
     b.swap(frame, 0x5);
     b.wait_start(100);
     for (int c = 0; c < 20; ++c) b.tick();
-    b.compare("late swap_done and busy overlay", svm::fs::run(b.regs), frame, 0x5);
+    b.compare("late swap_done and busy overlay", svm::fs::run(b.regs, b.match), frame, 0x5);
   }
 
   // a warp reset in mid-run stops everything, and the next go runs cleanly
   {
     b.regs = sets[4];
+    b.match = random_inputs(rng);
     b.apply_setup();
     frame = (frame + 1) & 0xFF;
     b.swap(frame, 0xF);
@@ -244,19 +302,33 @@ int main(int argc, char** argv) {
     b.go(frame);
     b.wait_start(20000);
     for (int c = 0; c < 20; ++c) b.tick();
-    b.compare("go after reset", svm::fs::run(b.regs), frame, 0x9);
+    b.compare("go after reset", svm::fs::run(b.regs, b.match), frame, 0x9);
   }
 
   // the comparison must notice one wrong data bit
   {
     const int before = b.failures;
-    const svm::fs::RunResult want = svm::fs::run(b.regs);
+    const svm::fs::RunResult want = svm::fs::run(b.regs, b.match);
     b.writes[b.writes.size() / 2].data ^= 1;
     b.failures = 1000;
     b.compare("planted", want, frame, 0x9);
     const bool caught = b.failures > 1000;
     b.failures = before + (caught ? 0 : 1);
     std::printf("%s planted bit error in a constant write\n", caught ? "caught" : "MISSED");
+  }
+
+  // and a load of the update unit read from another field
+  {
+    const int before = b.failures;
+    svm::fs::MatchInputs other = b.match;
+    other.table.pair[2].s_hi += 1000;
+    other.table.pair[2].n += 3;
+    const svm::fs::RunResult want = svm::fs::run(b.regs, other);
+    b.failures = 1000;
+    b.compare("planted", want, frame, 0x9);
+    const bool caught = b.failures > 1000;
+    b.failures = before + (caught ? 0 : 1);
+    std::printf("%s planted change of the update unit's fields\n", caught ? "caught" : "MISSED");
   }
 
   // the program budget is 8,000 cycles from go to lane start

@@ -195,7 +195,7 @@ inline void add_event(Table& table, int pair, int y_lo, int y_hi) {
 
 struct Result {
   Gains gains{kOne, kOne, kOne, kOne};
-  bool held = false;
+  bool held = false, no_pair = false, no_outline = false, split = false;
   std::array<int, kPairs> count{}, diff{};
   // for the cases that look at the arithmetic
   std::array<int64_t, 4> move{}, step{}, limit{};
@@ -207,7 +207,7 @@ inline int64_t round_move(int64_t m) { return m < 0 ? -((-m + 128) >> 8) : (m + 
 // The move may instead be rounded to the nearest step, as an earlier form of
 // the rule did. That form is only used to tell that miss from other misses.
 inline Result update(const Table& table, unsigned valid, const Gains& gains, int mode, const Setup& setup,
-                     const Gains& manual, bool round_instead = false) {
+                     const Gains& manual, bool outline, bool round_instead = false) {
   Result out;
   out.gains = gains;
   for (int p = 0; p < kPairs; p++) {
@@ -228,8 +228,25 @@ inline Result update(const Table& table, unsigned valid, const Gains& gains, int
   for (int c = 0; c < 4; c++)
     if ((valid >> c) & 1) {
       members++;
-      if (!has[c]) out.held = true;
+      if (!has[c]) out.no_pair = true;
     }
+  out.no_outline = members > 0 && !outline;
+
+  // groups of the cameras with a used pair, joined by used pairs
+  int group[4] = {0, 1, 2, 3};
+  for (int pass = 0; pass < 3; pass++)
+    for (int p = 0; p < kPairs; p++)
+      if (used[p]) {
+        int low = std::min(group[kPairCameras[p][0]], group[kPairCameras[p][1]]);
+        group[kPairCameras[p][0]] = group[kPairCameras[p][1]] = low;
+      }
+  int first_group = -1;
+  for (int c = 0; c < 4; c++) {
+    if (!has[c]) continue;
+    if (first_group < 0) first_group = group[c];
+    else if (group[c] != first_group) out.split = true;
+  }
+  out.held = out.no_pair || out.no_outline || out.split;
 
   if (mode == kOff) {
     out.gains = {kOne, kOne, kOne, kOne};
@@ -279,8 +296,10 @@ inline Result update(const Table& table, unsigned valid, const Gains& gains, int
   return out;
 }
 
-inline uint16_t status_word(bool held, unsigned valid, int update_count) {
-  return static_cast<uint16_t>((held ? 1 : 0) | (valid & 0xf) << 4 | (update_count & 0xff) << 8);
+// MATCH_STATUS: HELD, NO_PAIR, NO_OUTLINE, SPLIT, V and the update count
+inline uint16_t status_word(const Result& r, unsigned valid, int update_count) {
+  return static_cast<uint16_t>((r.held ? 1 : 0) | (r.no_pair ? 2 : 0) | (r.no_outline ? 4 : 0) | (r.split ? 8 : 0) |
+                               (valid & 0xf) << 4 | (update_count & 0xff) << 8);
 }
 
 // named checks

@@ -18,6 +18,8 @@ module match_update_tb
   input  logic [3:0]  const_lanes,
   input  logic [7:0]  const_addr,
   input  logic [47:0] const_data,
+  input  logic [7:0]  load_select,
+  output logic [47:0] load_data,
   input  logic        event0_valid,
   input  logic [2:0]  event0_pair,
   input  logic [7:0]  event0_y_lo,
@@ -46,7 +48,7 @@ module match_update_tb
   match_update dut (
     .clk, .por_n, .rst_n, .match_step, .clip_high, .min_count, .gain_min, .gain_max,
     .go_valid, .go_mode, .lane_start, .cam_valid,
-    .const_we, .const_lanes, .const_addr, .const_data,
+    .const_we, .const_lanes, .const_addr, .const_data, .load_select, .load_data,
     .match_valid({event1_valid, event0_valid}), .match_event(events),
     .gains(gain_words), .status_send, .status_data, .status_busy
   );

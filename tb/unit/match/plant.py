@@ -5,10 +5,13 @@ import shutil
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+
 # name: file, original text, faulty text, occurrences, run, check that must fail
 # A run is the harness and its arguments as in MATCH_RUNS of mk/match.mk.
 BLEND = "blend1/Vblend_tb+seed=1"
 UPDATE = "update/Vmatch_update_tb+seed=1+groups="
+PATH = "path/Vupdate_path_tb+seed=1+frames=600"
 
 FAULTS = {
     # gain product
@@ -73,8 +76,8 @@ FAULTS = {
         "event1_full   <= match_valid[1] && accept;", 1, UPDATE + "intake", "intake_same_cycle"),
     "update_window_kept_open": (
         "match_update.sv",
-        "else if (go_valid)   open <= 1'b0;",
-        "else if (1'b0)       open <= 1'b0;", 1, UPDATE + "intake", "intake_window"),
+        "if (go_valid)\n        open <= 1'b0;",
+        "if (1'b0)\n        open <= 1'b0;", 1, UPDATE + "intake", "intake_window"),
     "update_count_20_bits": (
         "match_update.sv",
         "{table_n + 21'(adding), table_hi + 29'(add_hi),",
@@ -85,80 +88,6 @@ FAULTS = {
         "table_hi + 29'(add_hi),",
         "29'(table_hi[27:0] + 28'(add_hi)),", 1, UPDATE + "intake",
         "intake_table_widths"),
-    # update rule
-    "update_full_move": (
-        "match_update.sv",
-        "divide_left <= 6'd47;",
-        "divide_left <= 6'd48;", 1, UPDATE + "rule", "update_b2_shift_before_clamp"),
-    "update_shift_dropped": (
-        "match_update.sv",
-        "move <= 24'(offset_table[camera]) + 24'($signed(quotient)) + 24'(shift_round);",
-        "move <= 24'(offset_table[camera]);", 1, UPDATE + "rule", "update_b2_shift_before_clamp"),
-    "update_invalid_camera_moves": (
-        "match_update.sv",
-        "S_MOVE:\n          if (!camera_valid) begin",
-        "S_MOVE:\n          if (1'b0) begin", 1, UPDATE + "rule", "update_b2_lost_camera"),
-    "update_held_ignored": (
-        "match_update.sv",
-        "if (mode == MODE_AUTO && !(|(valid_update & ~has_pair)) && valid_update != '0)",
-        "if (mode == MODE_AUTO && valid_update != '0)", 1, UPDATE + "rule", "update_held"),
-    "update_min_count_strict": (
-        "match_update.sv",
-        "sum_a[20:0] >= 21'(min_count);",
-        "sum_a[20:0] > 21'(min_count);", 1, UPDATE + "rule", "update_min_count"),
-    "update_no_upper_clamp": (
-        "match_update.sv",
-        "$signed(gain_moved) > $signed({2'b0, gain_max}) ? gain_max : gain_moved[9:0];",
-        "gain_moved[9:0];", 1, UPDATE + "rule", "update_gain_range"),
-    "update_ratio_wraps": (
-        "match_update.sv",
-        "assign ratio         = ratio_big ? 17'h1FFFF : quotient[16:0];",
-        "assign ratio         = quotient[16:0];", 1, UPDATE + "rule", "update_zero_a"),
-    # modes
-    "update_off_keeps_gains": (
-        "match_update.sv",
-        "assign gain_one    = state == S_DECIDE && mode == MODE_OFF;",
-        "assign gain_one    = 1'b0;", 1, UPDATE + "mode", "mode_off"),
-    "update_manual_reversed": (
-        "match_update.sv",
-        "gains[c] <= const_data[10*c +: 10];",
-        "gains[c] <= const_data[10*(3-c) +: 10];", 1, UPDATE + "mode", "mode_manual"),
-    "update_mode_not_from_go": (
-        "match_update.sv",
-        "state == S_DECIDE && mode == MODE_OFF;",
-        "state == S_DECIDE && go_mode == MODE_OFF;", 1, UPDATE + "mode", "mode_off"),
-    # status messages
-    "update_status_last_missing": (
-        "match_update.sv",
-        "if (message == 5'd16)",
-        "if (message == 5'd15)", 1, UPDATE + "status", "status_order"),
-    "update_diff_sign": (
-        "match_update.sv",
-        "diff_big ? 16'h8000 : -{1'b0, quotient[14:0]};",
-        "diff_big ? 16'h8000 : {1'b0, quotient[14:0]};", 1, UPDATE + "status", "status_values"),
-    "update_count_not_saturated": (
-        "match_update.sv",
-        "assign count_value = |sum_a[20:16] ? 16'hFFFF : sum_a[15:0];",
-        "assign count_value = sum_a[15:0];", 1, UPDATE + "intake", "intake_table_widths"),
-    # resets
-    "update_gains_kept_at_reset": (
-        "match_update.sv",
-        "always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n)\n      for (int c = 0; c < NUM_CAMS; c++)",
-        "always_ff @(posedge clk or negedge por_n)\n    if (!por_n)\n      for (int c = 0; c < NUM_CAMS; c++)", 1, UPDATE + "reset", "reset_mid_update"),
-    "update_no_clear_after_reset": (
-        "match_update.sv",
-        "state           <= S_CLEAR;\n      after_reset     <= 1'b1;\n      clearing        <= 1'b1;",
-        "state           <= S_IDLE;\n      after_reset     <= 1'b0;\n      clearing        <= 1'b0;", 1,
-        UPDATE + "reset", "reset_mid_frame"),
-    "update_open_after_reset": (
-        "match_update.sv",
-        "if (!rst_n)          open <= 1'b0;",
-        "if (!rst_n)          open <= 1'b1;", 1, UPDATE + "reset", "reset_mid_frame"),
-    "update_go_lost_while_clearing": (
-        "match_update.sv",
-        "if (go_valid && after_reset) begin",
-        "if (go_valid && after_reset && !clearing) begin", 1, UPDATE + "reset",
-        "reset_first_cycle_access"),
     # partner test
     "update_partner_own_level": (
         "match_update.sv",
@@ -166,56 +95,165 @@ FAULTS = {
         "                            match_event[k].y_hi >= white_level[pair_low(match_event[k].pair)];",
         "y_lo >= white_level[pair_low(match_event[k].pair)] ||\n"
         "                            match_event[k].y_hi >= white_level[pair_high(match_event[k].pair)];",
-        1, UPDATE + "intake", "partner_white"),
+        1, UPDATE + "write", "partner_white"),
     "update_partner_strict": (
         "match_update.sv",
         "y_lo >= white_level[pair_high(match_event[k].pair)] ||\n"
         "                            match_event[k].y_hi >= white_level[pair_low(match_event[k].pair)];",
         "y_lo > white_level[pair_high(match_event[k].pair)] ||\n"
         "                            match_event[k].y_hi > white_level[pair_low(match_event[k].pair)];",
-        1, UPDATE + "intake", "partner_white"),
-    "update_white_not_saturated": (
+        1, UPDATE + "write", "partner_white"),
+    # load select
+    "update_select_low_high": (
         "match_update.sv",
-        "white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];",
-        "white_level[write_camera] <= target[8:1];", 1, UPDATE + "intake", "partner_white"),
-    "update_white_product_bits": (
+        "5'h01: load_field = load_lo;",
+        "5'h01: load_field = load_hi;", 1, UPDATE + "load", "load_table"),
+    "update_select_gain_order": (
         "match_update.sv",
-        "white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];",
-        "white_level[write_camera] <= |target[18:8] ? 8'hFF : target[7:0];", 1, UPDATE + "intake",
+        "load_field = 29'(gains[select[1:0]]);",
+        "load_field = 29'(gains[{select[0], select[1]}]);", 1, UPDATE + "load", "load_gains"),
+    "update_select_aliased": (
+        "match_update.sv",
+        "case (select[7:3])",
+        "case ({2'b00, select[5:3]})", 1, UPDATE + "load", "load_unknown_zero"),
+    "update_select_unregistered": (
+        "match_update.sv",
+        "always_ff @(posedge clk)\n    select <= load_select;",
+        "always_comb\n    select = load_select;", 1, UPDATE + "load", "load_registered"),
+    "update_select_setup_swapped": (
+        "match_update.sv",
+        "3'd2:    load_field = 29'(gain_min);",
+        "3'd2:    load_field = 29'(gain_max);", 1, UPDATE + "load", "load_setup"),
+    "update_valid_every_cycle": (
+        "match_update.sv",
+        "if (lane_start) begin\n        outline_measured <= outline_next;\n        valid_measured   <= cam_valid;\n      end",
+        "valid_measured <= cam_valid;\n      if (lane_start)\n        outline_measured <= outline_next;", 1,
+        UPDATE + "load", "load_valid"),
+    "update_mode_not_latched": (
+        "match_update.sv",
+        "if (go_valid)\n        mode <= go_mode;",
+        "mode <= go_mode;", 1, UPDATE + "load", "load_mode"),
+    "update_outline_at_write": (
+        "match_update.sv",
+        "if (outline_write)\n        outline_next <= const_data[0];",
+        "if (outline_write) begin\n        outline_next <= const_data[0];\n"
+        "        outline_measured <= const_data[0];\n      end", 1, UPDATE + "load", "load_outline"),
+    # constant writes
+    "update_manual_reversed": (
+        "match_update.sv",
+        "gains <= const_data[39:0];",
+        "gains <= {const_data[9:0], const_data[19:10], const_data[29:20], const_data[39:30]};", 1,
+        UPDATE + "write", "write_gains"),
+    "update_gains_swapped": (
+        "match_update.sv",
+        "gains <= const_data[39:0];",
+        "gains <= {const_data[39:30], const_data[19:10], const_data[29:20], const_data[9:0]};", 1,
+        UPDATE + "write", "write_gains"),
+    "update_white_swapped": (
+        "match_update.sv",
+        "white_level <= const_data[31:0];",
+        "white_level <= {const_data[23:16], const_data[31:24], const_data[15:0]};", 1, UPDATE + "write",
         "partner_white"),
-    "update_white_without_gain": (
+    "update_gains_on_go": (
         "match_update.sv",
-        "white_level[write_camera] <= |target[18:9] ? 8'hFF : target[8:1];",
-        "white_level[write_camera] <= clip_high;", 1, UPDATE + "intake", "partner_white"),
-    "update_white_camera_early": (
+        "      if (gains_write)\n        gains <= const_data[39:0];",
+        "      if (gains_write || go_valid)\n        gains <= const_data[39:0];", 1, UPDATE + "write",
+        "write_gains_only"),
+    "update_gains_on_go_path": (
         "match_update.sv",
-        "white_level[write_camera] <=",
-        "white_level[camera] <=", 1, UPDATE + "intake", "partner_white"),
-    "update_white_camera_not_stepped": (
+        "      if (gains_write)\n        gains <= const_data[39:0];",
+        "      if (gains_write || go_valid)\n        gains <= const_data[39:0];", 1, PATH, "path_gains_only"),
+    "update_clear_address_bits": (
         "match_update.sv",
-        "S_IDLE: begin\n          camera <= camera + 2'd1;",
-        "S_IDLE: begin", 1, UPDATE + "intake", "partner_white"),
-    "update_white_raise_missing": (
+        "wire clear_write     = const_we && const_addr == 8'(LC_MATCH_CLEAR);",
+        "wire clear_write     = const_we && const_addr[6:0] == 7'(LC_MATCH_CLEAR);", 1, UPDATE + "write",
+        "write_other_addresses"),
+    "update_clear_short": (
         "match_update.sv",
-        "multiplier_gain <= state == S_IDLE && gain < gain_min ? gain_min : gain;",
-        "multiplier_gain <= gain;", 1, UPDATE + "intake", "partner_white_raise"),
-    "update_white_raise_reversed": (
+        "if (clear_addr == 3'(PAIRS - 1))",
+        "if (clear_addr == 3'(PAIRS - 2))", 1, UPDATE + "write", "write_clear"),
+    "update_clear_on_go": (
         "match_update.sv",
-        "multiplier_gain <= state == S_IDLE && gain < gain_min ? gain_min : gain;",
-        "multiplier_gain <= state == S_IDLE && gain > gain_min ? gain_min : gain;", 1, UPDATE + "intake",
-        "partner_white_raise"),
-    # timing of the update
-    "update_starts_at_lane_start": (
+        "end else if (clear_write) begin",
+        "end else if (clear_write || go_valid) begin", 1, UPDATE + "write", "write_clear_only"),
+    # status messages
+    "update_count_not_incremented": (
         "match_update.sv",
-        "if (go_valid || go_pending) begin",
-        "if (lane_start || go_pending) begin", 1, UPDATE + "intake", "update_before_lane_start"),
+        "update_count <= update_count + 8'd1;",
+        "update_count <= update_count;", 1, UPDATE + "message", "message_count"),
+    "update_status_address_bits": (
+        "match_update.sv",
+        "assign status_message = const_data[20:16] == 5'd0;",
+        "assign status_message = const_data[19:16] == 4'd0;", 1, UPDATE + "message", "message_data"),
+    "update_status_address_bits_path": (
+        "match_update.sv",
+        "assign status_message = const_data[20:16] == 5'd0;",
+        "assign status_message = const_data[19:16] == 4'd0;", 1, PATH, "path_sender"),
+    "update_message_not_replaced": (
+        "match_update.sv",
+        "    if (message_write)\n      message <= status_message",
+        "    if (message_write && !message_full)\n      message <= status_message", 1, UPDATE + "message",
+        "message_replace"),
+    "update_message_lost_when_busy": (
+        "match_update.sv",
+        "else if (message_write)\n      message_full <= 1'b1;",
+        "else if (message_write)\n      message_full <= !status_busy;", 1, UPDATE + "message", "message_busy"),
+    # resets
+    "update_gains_kept_at_reset": (
+        "match_update.sv",
+        "always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n) begin\n      gains       <= {NUM_CAMS{GAIN_ONE}};",
+        "always_ff @(posedge clk or negedge por_n)\n    if (!por_n) begin\n      gains       <= {NUM_CAMS{GAIN_ONE}};",
+        1, UPDATE + "reset", "reset_gains_one"),
+    "update_white_kept_at_reset": (
+        "match_update.sv",
+        "white_level <= '1;",
+        "white_level <= white_level;", 1, UPDATE + "reset", "reset_white_levels"),
+    "update_no_clear_after_reset": (
+        "match_update.sv",
+        "if (!rst_n) begin\n      clearing   <= 1'b1;",
+        "if (!rst_n) begin\n      clearing   <= 1'b0;", 1, UPDATE + "reset", "reset_table_cleared"),
+    "update_open_after_reset": (
+        "match_update.sv",
+        "open             <= 1'b0;",
+        "open             <= 1'b1;", 1, UPDATE + "reset", "reset_mid_frame"),
+    "update_count_on_warp_reset": (
+        "match_update.sv",
+        "always_ff @(posedge clk or negedge por_n)\n    if (!por_n)\n      update_count <= '0;",
+        "always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n)\n      update_count <= '0;", 1,
+        UPDATE + "reset", "reset_count_kept"),
+    "update_count_not_reset": (
+        "match_update.sv",
+        "if (!por_n)\n      update_count <= '0;",
+        "if (!por_n)\n      update_count <= update_count;", 1, UPDATE + "reset", "reset_por_count"),
+    "update_message_kept_at_reset": (
+        "match_update.sv",
+        "always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n)\n      message_full <= 1'b0;",
+        "always_ff @(posedge clk or negedge por_n)\n    if (!por_n)\n      message_full <= 1'b0;", 1,
+        UPDATE + "reset", "reset_message_lost"),
+    # frame_setup's load and counter
+    "fsetup_pc_12_bits": (
+        "frame_setup.sv",
+        "logic [12:0] pc;",
+        "logic [11:0] pc;", 1, PATH, "path_writes_before_start"),
+    "fsetup_match_not_registered": (
+        "frame_setup.sv",
+        "assign match_value = o_match ? match_q : '0;",
+        "assign match_value = o_match ? match_data : '0;", 1, PATH, "path_model_run"),
+    "fsetup_ldm_not_a_load": (
+        "frame_setup.sv",
+        "o_load   <= i_op inside {OP_LDI, OP_LDP, OP_LDS, OP_LDM};",
+        "o_load   <= i_op inside {OP_LDI, OP_LDP, OP_LDS};", 1, PATH, "path_gains"),
 }
+
 
 if len(sys.argv) == 2 and sys.argv[1] == "list":
     print(" ".join(FAULTS))
     sys.exit(0)
+if len(sys.argv) == 2 and sys.argv[1] == "runs":
+    print(" ".join(sorted({fault[4] for fault in FAULTS.values()})))
+    sys.exit(0)
 if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
-    sys.exit("usage: plant.py list | plant.py FAULT FOLDER")
+    sys.exit("usage: plant.py list | plant.py runs | plant.py FAULT FOLDER")
 
 name, folder = sys.argv[1], Path(sys.argv[2])
 file_name, original, faulty, count, run, check = FAULTS[name]

@@ -21,7 +21,7 @@ the stand-in, which computes the lane constants in double precision.
 | `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--min-folded N] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline), pre-select misses and folded samples, writes PPM and PGM files, fails below the bars |
 | `svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N] [--fill-words W0 W1 W2 W3] [--drop-seek 1\|2] [--no-flip] [--range-share every\|strip0] [--range-blocks samples\|pixels] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor, the lane term of the supported range and the race per strip with the cache and fill ports of the RTL unless told otherwise (two fill words a cycle in lanes 0 and 1, a seek to n + 1 after a drop, the flip copy on every frame), and the output latency; `--range-share strip0 --range-blocks pixels` gives the former lane term; exits 3 on a late strip of the first strip height (8 lines by default, then 2) on a view inside the range or a latency over the limit, 1 or 2 on an error |
 | `svm_psnr A.ppm B.ppm [MIN_DB]` | PSNR of two pictures, whole and per half, fails below the bar when one is given |
-| `model_test` | unit tests, including the race cache's set hash and victims and the matching update on hand-made tables |
+| `model_test` | unit tests, including the race cache's set hash and victims and the matching update on hand-made tables and 4,000 random cases, each through the C++ rule and the frame-setup program |
 | `svm_match [--size CW CH L V] [--cases DIR] [--threads N] CHECK...` | runs the matching loop on a static scene for 260 frames and judges it against the bars below, exits 1 on a miss or on a check that cannot be computed |
 
 `svm_case --gains G0 G1 G2 G3` renders with those gains in both renderers.
@@ -54,9 +54,29 @@ frame shows the same scene coarser.
 `model/svm_match.hpp` holds the matching arithmetic for the testbenches:
 the gain product and clip flag, the pair table of a frame
 (`match::measure_frame`, or `match::frame_events` for the events of lanes
-0 and 1 in order), the footprint, and `match::update`, which takes the
-table, V, the gains in use, the mode, the setup fields and the manual gains
-and returns the new gains, HELD, COUNT and DIFF. `render_frame` and
+0 and 1 in order), the footprint, and `match::update`, the C++ form of the
+rule, which takes the table, V, the gains in use, the mode, the setup
+fields, the manual gains and the outline bit of the measured frame (true
+when left out) and returns the new gains, their white levels, HELD with
+NO_PAIR, NO_OUTLINE and SPLIT, COUNT and DIFF. The design computes the
+update in the frame-setup program, and `match::update_by_program` gives the
+same `Update` from it:
+
+```
+Update update_by_program(const RegisterFile& regs, const PairTable& table, unsigned valid,
+                         const Gains& gains, int mode, const Setup& setup, bool outline,
+                         fs::RunResult* run = nullptr);
+```
+
+`regs` is the register file of the frame being set up, whose page gives the
+manual gains, and the other arguments are the fields that LDM reads. The
+whole program runs, `run` receives its result when given (constants,
+overlay and the `LC_MATCH_*` writes with their slots), and `Update::fault`
+names a range fault or a missing or repeated update write. `fs::run(regs,
+inputs)` in `fs_machine.hpp` is the interpreter underneath, and
+`fs::run(regs)` runs it with an empty table and no valid camera.
+`svm_match` and `model_test` use the program path and stop where it differs
+from `match::update`. `render_frame` and
 `render_reference` take the gains in use as a last argument (512 each by
 default). The model takes the footprint from `LC_FOOTPRINT` where the
 program writes it. `match::outline_footprint` computes the same box from
@@ -82,8 +102,10 @@ means over their average.
 | `match_sunlit` | front 1.25 and left 0.8, front saturated on a sunlit pad in their zone | `g0 / g2` within 2% of 0.64, settling as above |
 | `match_reversing` | rear zones only, rear at 0.8 | HELD in every frame, gains stay 512 |
 | `match_rejoin` | left camera lost in frames 20 to 59 | its gain held exactly and its pairs empty while lost, the others moving, every move within 1% |
+| `match_no_outline` | front 1.25, rear 0.8, `OUTLINE_COUNT` 0 | NO_OUTLINE and HELD in every frame, gains stay 512, and frame 0's table with an outline moves them |
+| `match_split` | front camera turned 30 degrees left, rear 30 degrees right, front 1.25 and left 0.8 | only pairs (0,2) and (1,3) used, SPLIT and HELD in every frame, gains stay 512, zone (0,2) off by 1% or more |
 
-The scenes use `rig_surround.txt`, the test rig with the cameras pitched
+`make model-test` runs the last two as well. The scenes use `rig_surround.txt`, the test rig with the cameras pitched
 35 degrees and the side cameras at mid-length, because the rig of
 `rig_machine.txt` has no rear zones, so its rear camera has no pair and
 every update in auto mode is held. The matching scenes also leave out the
@@ -91,21 +113,23 @@ paint marks (`GROUND_PAINT 0`). The marks are blurred with each camera's
 footprint, which widens them with distance, so two cameras would see a
 zone's mean differ by about 2% at equal exposures.
 
-The figures below are from `make model-full BUILD=build/h_model
-MODEL_RECORDS=build/h_model/records` on the working tree over c3730cd
-with the matching changes, at full size, in 6 min 40 s. The records at unit
-gains (`quality.txt`, `race.txt`) are the same as before the gains were
-added, line for line.
+The figures below are from `make model-full BUILD=build/h1
+MODEL_RECORDS=build/h1/records MODEL_MATCH_THREADS=3` on the working tree
+over 5061fa5 with the update in the frame-setup program, at full size, in
+5 min 9 s. `quality.txt`, `quality_gains.txt` and the first six checks of
+`match.txt` are the same as release 2.1's records line for line.
 
 | Check | Result | Figures |
 |---|---|---|
 | `match_mixes` | pass | latest settling frame 41, largest zone step after settling 0.999%, largest move 0.977% |
 | `match_alternating` | pass | settles at frame 1, zone steps 0.43% at most afterwards, no flips |
 | `match_body` | pass | gains within 4 of 512, body seen by 517 two-sample pixels inside the footprint and none outside |
-| `match_sunlit` | miss | `g0 / g2` = 0.683 against 0.64, zone steps of 2.1 to 2.8% remain after 260 frames |
+| `match_sunlit` | miss | `g0 / g2` = 0.6565 against 0.64, zone steps up to 1.20% remain after 260 frames |
 | `match_reversing` | pass | HELD in all 260 frames, gains stay 512 |
-| `match_rejoin` | pass | left camera held at 480 for 40 frames, rejoins from 480, settles from frame 34 |
-| views with gains 401 623 402 622 | pass | PSNR 50.06 to 64.37 dB over the 25 frames of the 18 test views and the five single-frame matching scenes |
+| `match_rejoin` | pass | camera 2 held at 480 for 40 frames, rejoins from 480, settles from frame 34 |
+| `match_no_outline` | pass | NO_OUTLINE in all 260 frames, gains stay 512, 507 517 514 512 with an outline |
+| `match_split` | pass | SPLIT in all 260 frames, gains stay 512, pairs (0,2) and (1,3) with 83,190 and 81,614 pixels, zone (0,2) at -43.25% |
+| views with gains 401 623 402 622 | pass | PSNR 50.25 to 64.37 dB over the 30 lines of `quality_gains.txt` |
 
 `match_sunlit` is a known miss. The front camera sees the sunlit pad
 through the compressed rim of its lens, where one pixel covers a long
@@ -113,7 +137,7 @@ stretch of ground, so the pad's edge is blurred far wider in the front
 camera than in the left one. The edge pixels that stay below `CLIP_HIGH`
 before the gain are therefore darker in the front camera than the exposure
 ratio says. They hold the front-left zone off the other three, so the ring
-of four zones cannot close, and the steps stay near 2.5% with alternate
+of four zones cannot close, and steps of about 1% remain with alternate
 signs. Without the pad (`SUN_RADIUS 0.0m` in a copy of the case) the same
 scene settles from frame 27 at 0.641. A copy of the tree with the clip test
 moved after the gain gave 0.640 on this scene (`svm_match match_sunlit`),

@@ -667,3 +667,56 @@ not have it. The term is an upper bound only within the race model's
 rules, and the race model is not proven against the RTL beyond the strip
 counts that the `ray_gen` test compares. Three of the review's shapes have
 no register set (above). Two-line strips are not part of the bar.
+
+## Update in the frame-setup program
+
+The brightness update moved from the sequencer of `match_update` into the
+generated frame-setup program. The rule is that of release 2.1 integer for
+integer, with two more holds (NO_OUTLINE and SPLIT). The first schedule of
+the update gave 4,589 operations and 5,283 slots at a live limit of 56,
+because the update was written last and starved under the register limit
+while its chain of 17 messages, 40 slots apart, waited at the end. Writing
+the update first, sharing the negated pair flags, forming the step as a
+clamped magnitude with its sign put back, and stepping the message address
+fields by adds brought it to 486 operations and no idle slot.
+
+| Program | Operations | Words | Slots | Divisions | Go to lane start |
+|---|---|---|---|---|---|
+| release 2.1 | 4,058 | 4,058 | 4,058 | 121 | 4,071 cycles |
+| with the update | 4,544 | 4,544 | 4,544 | 132 | 4,557 cycles |
+
+The go-to-lane-start time is that of the RTL testbench of `frame_setup`
+(the commands of `make fsetup-rtl-test` with `-j 3`, same tree): "62
+register sets and 3 sequences, 0 failures, go to lane start at most 4557
+cycles (swap_done already in), program 4544 slots". The other figures are
+the generator's output (`make fsetup-gen` on the working tree over
+5061fa5):
+
+```
+4544 operations, 4544 words, 4544 slots, 132 divisions, 256 registers, live limit 128
+update: loads in slots 9 to 314, table clear at 490, gain write at 1917, messages from 1883 to 2527
+```
+
+`make model-full BUILD=build/h1 MODEL_RECORDS=build/h1/records
+MODEL_MATCH_THREADS=3` on the same tree gave the first six matching checks
+of `match.txt` and the whole of `quality.txt` and `quality_gains.txt` line
+for line as release 2.1. There is no difference to explain: `match_mixes`
+and the scenes that include it already carry the rig's outline
+(`OUTLINE_COUNT` 6 from `rig_machine.txt`), so NO_OUTLINE is never set, and
+no scene's used pairs fall into two groups. `match_sunlit` misses as
+before (gain ratio 0.6565 against 0.64). `race.txt` of that run differs
+from the committed one, from race model changes in the same working tree,
+and is not judged here.
+
+| Check | Seen failing with |
+|---|---|
+| program path against the C++ rule in `model_test` | the generator with SPLIT left out of HELD: 6 checks failed, 440 of 4,000 random cases differ; the ratio with 18 quotient bits: 69 random cases differ |
+| `match_split`, `match_no_outline` in `svm_match` | the program of those generators: "the program and the C++ rule differ"; the scenes without the yaws or with the outline (`--cases` of a copy): "the used pairs are not (0, 2) and (1, 3) alone; SPLIT missing in 260 frames", "the scene has an outline; NO_OUTLINE missing in 260 frames" |
+| `fsetup-fit-check` | `FSETUP_GENERATOR` set to a copy without the fit check: "a program of 4544 words was taken by a ROM of 4543" |
+| `fs_test` slot bound of 4,652 | a copy of `fs_program.hpp` with 4,653 slots: "FAIL program takes 4653 slots" |
+| `fs_test` update writes | corruptions planted in every run (clear after the gain write, messages 39 slots apart, a load before slot 8, a write to `LC_GAIN_MANUAL`, a manual gain) |
+
+The planted copies were built in the build folder and are not in the
+repository. Not run here: `match_update` against the program (`make
+match-test` and the top-level cases), and the race model with the new
+go-to-lane-start time.
