@@ -65,14 +65,14 @@ $(FRONT_BUILD)/ooc/ray_gen_%/report.json: $(FRONT_RTL)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_slang $(FRONT_RTL) --top ray_gen -G PLANES=$*; \
 	  synth_ecp5 -top ray_gen -json $(@D)/ray_gen.json; tee -o $(@D)/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed 1 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed 1 --threads 1 \
 	  --json $(@D)/ray_gen.json --report $@ -l $(@D)/nextpnr.log
 
 $(FRONT_BUILD)/ooc/project/report.json: $(FRONT_RTL)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_slang $(FRONT_RTL) --top project; \
 	  synth_ecp5 -top project -json $(@D)/project.json; tee -o $(@D)/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed 1 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed 1 --threads 1 \
 	  --json $(@D)/project.json --report $@ -l $(@D)/nextpnr.log
 
 # Whole lanes with the real tile_cache and blend, one of each type, outside
@@ -86,7 +86,7 @@ $(FRONT_BUILD)/ooc/lane_%/report.json: $(FRONT_RTL) rtl/lane.sv rtl/tile_cache.s
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_slang $(FRONT_RTL) rtl/lane.sv rtl/tile_cache.sv rtl/blend.sv \
 	  --top lane -G LANE=$*; synth_ecp5 -top lane -json $(@D)/lane.json; tee -o $(@D)/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(LANE_FREQ) --seed 1 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(LANE_FREQ) --seed 1 --threads 1 \
 	  --json $(@D)/lane.json --report $@ -l $(@D)/nextpnr.log
 
 # ray_gen strip changes and seeks with their exact cycle counts, the proof of

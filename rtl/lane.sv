@@ -139,7 +139,7 @@ module lane
   tap_sample_t  taps;
   lane_pixel_t  pixel;
   ray_sample_t  ray_held;
-  logic         ray_valid, ray_ready, ray_busy;
+  logic         ray_valid, ray_ready, ray_busy, report_hold;
   logic         held_valid, held_ready;
   logic         proj_valid, proj_ready;
   logic         taps_valid;
@@ -151,7 +151,7 @@ module lane
     .const_we(const_hit), .const_addr(const_addr_q), .const_data(const_data_q),
     .start(start_rays_q), .need_known, .need_strip,
     .out_valid(ray_valid), .out_ready(ray_ready), .out_sample(ray),
-    .busy(ray_busy)
+    .busy(ray_busy), .report_hold
   );
 
   // two-entry buffer with a registered ready
@@ -310,9 +310,11 @@ module lane
     if (strip_end) done <= '{frame_tag: frame_tag_run, strip: write_strip};
 
   // done message, sent once the ring write has happened
+  // After a seek that skipped a strip, ray_gen holds the message back until
+  // the display has chosen fill for the skipped strip.
   logic done_pending;
 
-  assign done_send = done_pending && !done_busy;
+  assign done_send = done_pending && !done_busy && !report_hold;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)           done_pending <= 1'b0;

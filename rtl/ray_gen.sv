@@ -27,7 +27,8 @@ module ray_gen
   input  logic        out_ready,
   output ray_sample_t out_sample,
 
-  output logic        busy
+  output logic        busy,
+  output logic        report_hold
 );
 
   // With one plane there is no selector, and every pixel uses plane 0.
@@ -52,10 +53,12 @@ module ray_gen
   typedef enum logic [2:0] {IDLE, SETUP, CLEAR, APPLY, WAIT, RUN} state_t;
 
   // loaded constants
-  (* no_rw_check *) logic [47:0] store [512];
+  (* no_rw_check *) logic [47:0] store [256];
   logic [47:0] store_q;
-  logic [8:0]  store_addr;
-  logic        selector_write;
+  logic [7:0]  store_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        selector_write;  // zero with one plane
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]  slope_load [NUM_CAMS];
   logic [3:0]  enable_load;
   logic [8:0]  width_load;
@@ -63,18 +66,38 @@ module ray_gen
   logic [10:0] lines_load;  // a multiple of 8
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // With two planes the setup also writes the five selector steps into the
-  // upper half of the store, where the selector reads them while the lane
-  // runs. The lane constants are stable during the setup, and a constant
-  // write wins to avoid ever losing one.
-  logic [47:0] setup_sum;
-  logic [3:0]  table_address;
+  // The constant bus reaches the store through one more register stage,
+  // because the lane register that drives it also feeds project and the
+  // lane constants. A write lands one cycle later than the bus, which is
+  // still before start (frame_setup leaves three cycles), and the copy check
+  // below stops the simulation on any store write during the setup.
+  logic        store_we;
+  logic [7:0]  store_write_addr;
+  logic [47:0] store_write_data;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) store_we <= 1'b0;
+    else        store_we <= const_we;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    store_write_addr <= const_addr;
+    store_write_data <= const_data;
+  end
 
   always_ff @(posedge clk) begin
-    if (const_we)            store[{1'b0, const_addr}] <= const_data;
-    else if (selector_write) store[{6'b100000, table_address[3:1]}] <= setup_sum;
+    if (store_we) store[store_write_addr] <= store_write_data;
     store_q <= store[store_addr];
   end
+
+  // With two planes the setup also writes the five selector steps into a
+  // distributed RAM, where the selector reads them while the lane runs. It
+  // is read at kind, a register, so no walk logic reaches a block RAM
+  // address.
+  logic [47:0] setup_sum;
+  logic [3:0]  table_address;
+  logic [47:0] selector_step;
 
   always_ff @(posedge clk)
     if (const_we) begin
@@ -89,13 +112,15 @@ module ray_gen
   logic [3:0] enable;
   logic [8:0] last_col;
   logic [7:0] strips;
+  logic [7:0] last_strip;
 
   always_ff @(posedge clk)
     if (start) begin
-      slope    <= slope_load;
-      enable   <= enable_load;
-      last_col <= width_load - 9'd1;
-      strips   <= lines_load[10:3];
+      slope      <= slope_load;
+      enable     <= enable_load;
+      last_col   <= width_load - 9'd1;
+      strips     <= lines_load[10:3];
+      last_strip <= lines_load[10:3] - 8'd1;
     end
 
   // control state
@@ -119,15 +144,13 @@ module ray_gen
   logic        drop;
   logic        may_start;
   logic        watch_drop;
-  logic [8:0]  jump;
+  logic        report_hold_next;
 
   // issue registers read ahead of the issue stage
   logic        issue_valid, issue_valid_next;
   logic        issue_last, issue_last_next;
   logic [2:0]  issue_slot;
   logic [2:0]  slot_4;
-
-  assign jump = {1'b0, need_strip} + 9'd1;
 
   // The strip tests are registered and ignored for one cycle after the strip
   // changes, to keep the compare out of the emit path. A strip that should
@@ -148,6 +171,28 @@ module ray_gen
       drop_q      <= drop_q_next;
       may_start_q <= need_known ? ({1'b0, strip} <= {1'b0, need_strip} + 9'd2) : (strip <= 8'd1);
     end
+
+  // A drop seeks to n + 2, whose slot held strip n - 1, or to the last strip
+  // when n + 2 is past it. The lane stops only when n is the last strip.
+  // These are registered off need_strip in step with drop_q.
+  logic [8:0] seek_sum;
+  logic [7:0] seek_target;
+  logic       seek_stop, seek_skips;
+
+  assign seek_sum = {1'b0, need_strip} + 9'd2;
+
+  always_ff @(posedge clk) begin
+    seek_stop   <= need_strip >= last_strip;
+    seek_skips  <= seek_sum <= {1'b0, last_strip};
+    seek_target <= seek_sum <= {1'b0, last_strip} ? seek_sum[7:0] : last_strip;
+  end
+
+  // A seek that skips strip t - 1 holds back every done report until the
+  // need of t - 1 has come. The display chooses fill for t - 1 before it
+  // sends that message, and t - 1's slot still holds strip t - 3.
+  logic hold_release;
+
+  assign hold_release = need_known && {1'b0, need_strip} + 9'd1 >= {1'b0, target};
 
   // Drops are watched while a strip runs and while the next one waits. A
   // seek ignores them until it lands.
@@ -182,24 +227,33 @@ module ray_gen
                            5'({setup_group, 1'b0}) + 5'(setup_group) + 5'(setup_axis);
   assign setup_step_next = start || state != SETUP || setup_step == 5'd20 ? 5'd0 : setup_step + 5'd1;
 
-  // A, B or C at 0, 3 and 6 from the value, and the selector steps in the
-  // upper half. The offset stays below 16, so it needs no adder into the
-  // camera and plane bits.
+  // A, B or C at 0, 3 and 6 from the value. The offset stays below 16, so
+  // it needs no adder into the camera and plane bits.
   logic [3:0] setup_offset;
 
   always_comb begin
     setup_offset = 4'(setup_axis) + (operand_index == 2'd2 ? 4'd6 : operand_index == 2'd1 ? 4'd3 : 4'd0);
-    if (state != SETUP)
-      store_addr = {6'b100000, kind_next};
-    else if (setup_selector)
-      store_addr = {1'b0, 8'(LC_SEL_A) | 8'(operand_index)};
+    if (setup_selector)
+      store_addr = 8'(LC_SEL_A) | 8'(operand_index);
     else
-      store_addr = {2'b0, setup_cam, setup_plane, setup_offset};
+      store_addr = {1'b0, setup_cam, setup_plane, setup_offset};
   end
 
-  ray_setup setup (
+  // selector steps
+  if (PLANES > 1) begin : g_selector_steps
+    logic [47:0] steps [8];
+
+    always_ff @(posedge clk)
+      if (selector_write) steps[table_address[3:1]] <= setup_sum;
+
+    assign selector_step = steps[kind];
+  end else begin : g_no_selector_steps
+    assign selector_step = '0;
+  end
+
+  ray_setup #(.SELECTOR(PLANES > 1)) setup (
     .clk, .running(state == SETUP), .next_running(state_next == SETUP),
-    .step(setup_step), .step_next(setup_step_next), .last_col, .store_q,
+    .step(setup_step), .step_next(setup_step_next), .last_col, .store_q, .selector_step,
     .clear(selector_clear), .add(selector_add),
     .sum(setup_sum), .next(setup_next), .operand_index, .table_we, .table_kind
   );
@@ -372,10 +426,12 @@ module ray_gen
     col_last_next      = col_last;
     strip_fresh_next   = strip_fresh;
     col_step           = 1'b0;
+    report_hold_next   = report_hold && !hold_release;
 
     if (start) begin
-      state_next  = SETUP;
-      target_next = '0;
+      state_next       = SETUP;
+      target_next      = '0;
+      report_hold_next = 1'b0;
     end else begin
       strip_fresh_next = 1'b0;
 
@@ -404,8 +460,9 @@ module ray_gen
         WAIT:
           if (strip >= strips) state_next = IDLE;
           else if (drop) begin
-            target_next = jump[7:0];
-            state_next  = (jump >= {1'b0, strips}) ? IDLE : CLEAR;
+            target_next      = seek_target;
+            state_next       = seek_stop ? IDLE : CLEAR;
+            report_hold_next = !seek_stop && seek_skips;
           end else if (may_start) begin
             state_next         = RUN;
             col_next           = '0;
@@ -416,8 +473,9 @@ module ray_gen
           end
         RUN:
           if (drop) begin
-            target_next = jump[7:0];
-            state_next  = (jump >= {1'b0, strips}) ? IDLE : CLEAR;
+            target_next      = seek_target;
+            state_next       = seek_stop ? IDLE : CLEAR;
+            report_hold_next = !seek_stop && seek_skips;
           end else if (emit && phase) begin
             line_in_strip_next = line_in_strip + 3'd1;
             line_last_next     = line_ends;
@@ -451,6 +509,7 @@ module ray_gen
       line_last     <= 1'b0;
       col_last      <= 1'b0;
       strip_fresh   <= 1'b0;
+      report_hold   <= 1'b0;
     end else begin
       state         <= state_next;
       strip         <= strip_next;
@@ -463,6 +522,7 @@ module ray_gen
       line_last     <= line_last_next;
       col_last      <= col_last_next;
       strip_fresh   <= strip_fresh_next;
+      report_hold   <= report_hold_next;
     end
 
   // The next column is the last, registered because kind_next reaches the
@@ -487,11 +547,8 @@ module ray_gen
   localparam int PIPE_GROUPS = UNITS + 1;
   localparam int PIPE_REST   = UNITS;
 
-  logic [PIPE_GROUPS-1:0] pipe_valid, pipe_last, pipe_blocked, pipe_advance, pipe_run, pipe_phase;
+  logic [PIPE_GROUPS-1:0] pipe_valid, pipe_last, pipe_blocked, pipe_advance, pipe_phase;
   logic [2:0]             pipe_write_slot [PIPE_GROUPS];
-  logic                   run_next;
-
-  assign run_next = state_next == RUN && !(drop_q_next && !strip_fresh_next);
 
   for (genvar g = 0; g < PIPE_GROUPS; g++) begin : g_pipe_copies
     (* keep *)
@@ -499,13 +556,11 @@ module ray_gen
       if (!rst_n) begin
         pipe_valid[g]      <= 1'b0;
         pipe_blocked[g]    <= 1'b0;
-        pipe_run[g]        <= 1'b0;
         pipe_phase[g]      <= 1'b0;
         pipe_write_slot[g] <= '0;
       end else begin
         pipe_valid[g]      <= issue_valid_next;
         pipe_blocked[g]    <= blocked_next;
-        pipe_run[g]        <= run_next;
         pipe_phase[g]      <= phase_next;
         pipe_write_slot[g] <= write_slot_next;
       end
@@ -516,7 +571,11 @@ module ray_gen
     assign pipe_advance[g] = !pipe_blocked[g] || !pipe_valid[g] || (out_ready && pipe_last[g]);
   end
 
-  // Each coordinate half of each unit has its own slot memory.
+  // Each coordinate half of each unit has its own slot memory. It is written
+  // on every pipeline advance, not only on emit, to keep the walk state off
+  // its write enables. A write that is not an emit goes to the slot of the
+  // next pixel, which no pixel in flight uses, and the emit of that pixel
+  // writes it again (checked below).
   localparam int HALF = KEEP / 2;
 
   logic [UNITS-1:0][2:0][KEEP-1:0] kept;
@@ -772,7 +831,7 @@ module ray_gen
         logic [HIGH:LOW] memory [16];
 
         always_ff @(posedge clk)
-          if (pipe_run[u] && pipe_advance[u])
+          if (pipe_advance[u])
             memory[{pipe_phase[u], pipe_write_slot[u]}] <= kept[u][k][HIGH:LOW];
 
         assign read[u] = memory[{cam[0], slot}];
@@ -820,8 +879,7 @@ module ray_gen
           step_copy != {GROUPS{step_copy[0]}} || value_valid != {GROUPS{issue_valid}} ||
           value_last != {GROUPS{issue_last}} || value_blocked != {GROUPS{blocked}} ||
           pipe_valid != {PIPE_GROUPS{issue_valid}} || pipe_last != {PIPE_GROUPS{issue_last}} ||
-          pipe_blocked != {PIPE_GROUPS{blocked}} || pipe_run != {PIPE_GROUPS{pipe_run[0]}} ||
-          pipe_phase != {PIPE_GROUPS{phase}}))
+          pipe_blocked != {PIPE_GROUPS{blocked}} || pipe_phase != {PIPE_GROUPS{phase}}))
         $fatal(1, "ray_gen: step or issue copies disagree");
       for (int g = 0; g < GROUPS; g++)
         if (copy_check_armed && address_copy[g] != {kind, phase})
@@ -838,6 +896,28 @@ module ray_gen
                                    issue_copy_last[k][h] != issue_last))
             $fatal(1, "ray_gen: issue copy %0d.%0d disagrees", k, h);
     end
+
+  // slot check
+  // Every slot entry that a valid sample reads was last written by an emit.
+  logic [15:0] slot_emitted;
+  logic [2:0]  slot_read;
+
+  assign slot_read = next_from_pipe ? slot_4 : issue_slot;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) slot_emitted <= '0;
+    else begin
+      if (copy_check_armed && issue_valid_next && (load || fire) && !slot_emitted[{next_cam[0], slot_read}])
+        $fatal(1, "ray_gen: sample read from slot %0d half %0d, which an emit did not write last",
+               slot_read, next_cam[0]);
+      if (front_advance) slot_emitted[{phase, write_slot}] <= emit;
+    end
+
+  // The constant writes are one cycle behind the bus, and must never reach
+  // the store while the setup reads it.
+  always_ff @(posedge clk)
+    if (copy_check_armed && store_we && state == SETUP)
+      $fatal(1, "ray_gen: constant write during the setup");
 
   logic [2:0][1:0] issue_copy_valid, issue_copy_last;
 
@@ -856,7 +936,8 @@ endmodule
 // One adder derives the five steps of a value from its A, B and C, which the
 // constant store gives two steps ahead, and table_we marks each step whose
 // sum is an entry. Outside the setup the adder steps the selector with the
-// operands it is given. tb/unit/front/ray_step_equiv.ys proves the schedule.
+// step it is given a cycle ahead. tb/unit/front/ray_step_equiv.ys proves the
+// schedule.
 //
 //   step 2       sum = B                    line step
 //   steps 3-5    sum = 2 sum                eight-line step 8B
@@ -867,7 +948,8 @@ endmodule
 //   step 20      sum = sum + B              strip step B - (L-1)A
 /* verilator lint_off DECLFILENAME */
 module ray_setup #(
-  parameter int WIDTH = 48
+  parameter int WIDTH    = 48,
+  parameter bit SELECTOR = 1'b1
 ) (
   input  logic             clk,
   input  logic             running,
@@ -876,6 +958,7 @@ module ray_setup #(
   input  logic [4:0]       step_next,
   input  logic [8:0]       last_col,
   input  logic [WIDTH-1:0] store_q,
+  input  logic [WIDTH-1:0] selector_step,
   input  logic             clear,
   input  logic             add,
   output logic [WIDTH-1:0] sum,
@@ -941,19 +1024,28 @@ module ray_setup #(
   // The operand is gated and inverted a step ahead, into a register of its
   // own, because the constant store has no output register and its read
   // alone takes half the cycle.
+  // The store output goes straight into a flip-flop, because the store has
+  // no output register and its read alone takes half the cycle. Its gate
+  // and inversion, and outside the setup the selector step in its place,
+  // are applied in front of the adder beside the base select.
   control_t         operand_control;
   base_t            base;
-  logic             negate;
-  logic [WIDTH-1:0] operand, base_value;
+  logic             negate, use_operand, use_selector;
+  logic [WIDTH-1:0] operand, selector_operand, addend, base_value;
 
   assign operand_control = next_running ? control(step_next) :
                            '{base: BASE_SUM, use_operand: 1'b1, negate: 1'b0};
 
   always_ff @(posedge clk) begin
-    base    <= operand_control.base;
-    negate  <= operand_control.negate;
-    operand <= (operand_control.use_operand ? store_q : '0) ^ {WIDTH{operand_control.negate}};
+    base             <= operand_control.base;
+    negate           <= operand_control.negate;
+    use_operand      <= operand_control.use_operand;
+    operand          <= store_q;
+    selector_operand <= selector_step;
+    use_selector     <= SELECTOR && !next_running;
   end
+
+  assign addend = use_selector ? selector_operand : (use_operand ? operand : '0) ^ {WIDTH{negate}};
 
   always_comb
     case (base)
@@ -962,7 +1054,7 @@ module ray_setup #(
       default:   base_value = sum << 1;
     endcase
 
-  assign next = base_value + operand + WIDTH'(negate);
+  assign next = base_value + addend + WIDTH'(negate);
 
   always_ff @(posedge clk)
     if (clear)                sum <= '0;

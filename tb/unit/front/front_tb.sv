@@ -37,6 +37,7 @@ module front_tb
   output logic [47:0]  ray_y,
   output logic [47:0]  ray_z,
   output logic         ray_busy,
+  output logic         ray_hold,
 
   input  logic         proj_ready,
   output logic         proj_valid,
@@ -62,7 +63,7 @@ module front_tb
     .clk, .rst_n, .const_we, .const_addr, .const_data,
     .start, .need_known, .need_strip,
     .out_valid(ray_valid), .out_ready(ray_out_ready), .out_sample(ray),
-    .busy(ray_busy)
+    .busy(ray_busy), .report_hold(ray_hold)
   );
 
   always_comb begin

@@ -458,11 +458,26 @@ struct Event {
   bool restart;        // new start
   int need;            // need strip to force, or -1
   bool hold = false;   // display stops following the lane until the next event
+  int idle = 0;        // and then waits until no sample has come for this many cycles
 };
 
 // A strip on display is dropped too, except strip 0, whose message comes at
 // the frame event before it is shown.
 bool drops(int need, int strip) { return need >= strip && need > 0; }
+
+// strip that a drop at need n seeks to, or -1 when the lane stops
+int seek_strip(int need, int strips) {
+  int last = strips - 1;
+  if (need >= last) return -1;
+  return need + 2 <= last ? need + 2 : last;
+}
+
+// frame counts of the last test_chain run
+struct ChainStats {
+  long hold_cycles = 0, hold_checked = 0;
+  int last_strip_seen = -1;
+};
+ChainStats chain_stats;
 
 // chained run of one or more frames with optional drops and restarts
 void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const char* name) {
@@ -501,6 +516,12 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
   bool finished = false, pending_change = false, ended = false, follow = true;
   uint64_t limit = bench.cycle + 400000, idle = 0;
   int change_cycles = 0;
+  // A seek to t that skipped t - 1 holds the done reports until need >= t - 1.
+  int hold_target = -1;
+  bool hold_expected = false;
+  int hold_stable = 0;
+  int quiet = 0;
+  chain_stats = ChainStats{};
 
   while (bench.cycle < limit) {
     top->proj_ready = (bench.rng() % 4) != 0;
@@ -508,7 +529,7 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
     // the lane reacts to a need message within two cycles
     pending_change = change_cycles > 0;
     if (change_cycles > 0) change_cycles--;
-    if (event < events.size() && pixels >= events[event].at_pixel) {
+    if (event < events.size() && pixels >= events[event].at_pixel && quiet >= events[event].idle) {
       const Event& e = events[event++];
       if (e.restart) {
         top->start = 1;
@@ -517,16 +538,21 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
         jump_line = 0;
         ended = false;
         follow = true;
+        hold_target = -1;
       } else {
         need = e.need;
         follow = !e.hold;
-        jump_col = 0;
-        jump_line = 8 * (need + 1);
+        jump_col = jump_line = -1;
         // strip being rendered, or the next to begin
-        if (!drops(need, expect_line / 8)) jump_col = jump_line = -1;
-        else if (jump_line >= lane.lines) {
-          jump_col = jump_line = -1;
-          ended = true;
+        if (drops(need, expect_line / 8)) {
+          int target = seek_strip(need, strips);
+          hold_target = target == need + 2 ? target : -1;
+          if (target < 0) {
+            ended = true;
+          } else {
+            jump_col = 0;
+            jump_line = 8 * target;
+          }
         }
       }
       pending_change = true;
@@ -536,6 +562,18 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
     top->need_strip = need < 0 ? 0 : need;
     top->eval();
 
+    // the hold follows the model within a few cycles of every change
+    bool hold_now = hold_target >= 0 && need < hold_target - 1;
+    hold_stable = hold_now == hold_expected ? hold_stable + 1 : 0;
+    hold_expected = hold_now;
+    if (hold_stable > 5) {
+      CHECK(bool(top->ray_hold) == hold_expected, "%s: report hold %d, expected %d (need %d, seek %d)",
+            name, top->ray_hold, hold_expected, need, hold_target);
+      chain_stats.hold_checked++;
+    }
+    chain_stats.hold_cycles += top->ray_hold;
+
+    quiet = top->ray_valid ? 0 : quiet + 1;
     if (top->ray_valid && top->ray_ready) {
       RaySample s{top->ray_cam, bool(top->ray_first), bool(top->ray_last), bool(top->ray_none),
                   top->ray_col, top->ray_line,
@@ -557,6 +595,7 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
         current = pixel_samples(lane, s.col, s.line);
         sample_index = 0;
         pixels++;
+        chain_stats.last_strip_seen = s.line / 8;
         successor(s.col, s.line, expect_col, expect_line);
       }
       // project is checked on the exact closed-form coordinates
@@ -582,7 +621,10 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
       checker.accept(exact);
       // display follows one strip behind the lane
       int strip = s.line / 8;
-      if (follow && jump_col < 0 && !ended && strip - 1 > need) need = strip - 1;
+      if (follow && jump_col < 0 && !ended && strip - 1 > need) {
+        need = strip - 1;
+        hold_stable = 0;
+      }
     }
     if (top->proj_valid && top->proj_ready) checker.output(top);
 
@@ -602,7 +644,8 @@ void test_chain(Bench& bench, const Lane& lane, std::vector<Event> events, const
         "%s: stopped before col %d line %d", name, expect_col, expect_line);
   CHECK(jump_col < 0, "%s: jump to col %d line %d never seen", name, jump_col, jump_line);
   std::printf("%s: %" PRIu64 " pixels, %" PRIu64 " samples, %" PRIu64 " jumps, %ld projected, "
-              "%ld in range\n", name, pixels, samples, jumps, checker.checked, checker.in_range);
+              "%ld in range, %ld cycles held\n", name, pixels, samples, jumps, checker.checked,
+              checker.in_range, chain_stats.hold_cycles);
 }
 
 }  // namespace

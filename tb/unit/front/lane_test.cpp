@@ -55,13 +55,8 @@ struct Bench {
   }
 };
 
-// A strip on display is dropped too, except strip 0, whose message comes at
-// the frame event before it is shown.
-bool drops(int need, int strip) { return need >= strip && need > 0; }
-
 // runs one frame from start, returns the strips reported done
-std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& writes_seen,
-                           int drop_need = -1) {
+std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& writes_seen) {
   Vlane* top = b.top;
   top->start = 1;
   top->frame_tag = tag;
@@ -71,7 +66,7 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
 
   std::vector<int> done;
   std::set<int> written;
-  int need = -1, busy_count = 0, idle = 0, drop_writes = 0;
+  int need = -1, busy_count = 0, idle = 0;
   writes_seen = 0;
   for (int cycle = 0; cycle < 200000; cycle++) {
     if (restart_after_writes >= 0 && writes_seen == restart_after_writes) return done;
@@ -81,12 +76,6 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
     int want = done.empty() ? 0 : done.back();
     if (want > need && b.rng() % 8 == 0) {
       need = want;
-      top->need_valid = 1;
-      top->need = (tag << 8) | need;
-    }
-    // forced need once the lane has written two pixels of that strip
-    if (drop_need >= 0 && need < drop_need && drop_writes >= 2) {
-      need = drop_need;
       top->need_valid = 1;
       top->need = (tag << 8) | need;
     }
@@ -112,7 +101,6 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
       } else {
         CHECK(written.insert(line * kWidth + col).second, "pixel col %d line %d written twice",
               col, line);
-        drop_writes += line / 8 == drop_need;
         writes_seen++;
       }
     }
@@ -132,34 +120,143 @@ std::vector<int> run_frame(Bench& b, int tag, int restart_after_writes, int& wri
     idle = top->busy ? 0 : idle + 1;
     if (idle > 100 && busy_count == 0 && !top->done_send) break;
   }
-  if (drop_need < 0) {
-    CHECK(static_cast<int>(written.size()) == kWidth * kLines, "%zu pixels written",
-          written.size());
-    return done;
-  }
+  CHECK(static_cast<int>(written.size()) == kWidth * kLines, "%zu pixels written", written.size());
+  return done;
+}
 
-  // Pixels already in project finish, so the dropped strip keeps a prefix
-  // of its walk, column by column.
-  int strips = kLines / 8;
+// One frame against a model of the display. The display decides strip s
+// (picture or fill) before it sends need s, and shows the ring only if the
+// last done of this frame is at least s, so the ring must then hold all of
+// strip s. It follows the lane until the lane has written two pixels of
+// strip on_strip, then decides every strip up to need_strip at once and
+// sends that need. It then stays there until the lane has been quiet for a
+// while, so that a strip sought to is finished before the skipped strip is
+// decided. Returns the strips shown in fill.
+std::set<int> run_seek(Bench& b, int tag, int lines, int on_strip, int need_strip,
+                       std::set<int> expect_written_none, bool expect_stop) {
+  Vlane* top = b.top;
+  const int strips = lines / 8;
+  b.write(145, lines);
+  top->start = 1;
+  top->frame_tag = tag;
+  top->cam_valid = 0xF;
+  b.tick();
+  top->start = 0;
+
+  std::set<int> written, fill;
+  int decided = -1, last_done = -1, busy_count = 0, quiet = 0, on_strip_writes = 0;
+  bool forced = false, waiting = false, need_zero = true, finished = false;
+  int pending_need = -1;
+  std::vector<int> done;
+
+  auto decide = [&](int strip) {
+    bool shown = last_done >= strip;
+    if (shown) {
+      int count = 0;
+      for (int pixel = 8 * kWidth * strip; pixel < 8 * kWidth * (strip + 1); pixel++)
+        count += written.count(pixel);
+      CHECK(count == 8 * kWidth, "lines %d, seek: strip %d shown with %d of %d pixels in the ring "
+            "(last done %d)", lines, strip, count, 8 * kWidth, last_done);
+    } else {
+      fill.insert(strip);
+    }
+    decided = strip;
+    if (strip >= 1) pending_need = strip;
+  };
+
+  for (int cycle = 0; cycle < 400000; cycle++) {
+    top->need_valid = 0;
+    if (need_zero) {
+      top->need_valid = 1;
+      top->need = tag << 8;
+      need_zero = false;
+    } else if (pending_need >= 0) {
+      top->need_valid = 1;
+      top->need = (tag << 8) | pending_need;
+      pending_need = -1;
+    }
+    top->done_busy = busy_count > 0;
+    top->eval();
+
+    if (top->ring_we) {
+      int line = (top->ring_data >> 16) & 0xFF, col = (top->ring_data >> 8) & 0xFF;
+      // The stand-in blend carries line bits 7:0 only, and the lane writes
+      // within a few strips of the one on display.
+      while (line + 128 < 8 * (decided + 1)) line += 256;
+      int address = ((line / 8) % 3) * 3840 + (line % 8) * 480 + col;
+      CHECK(static_cast<int>(top->ring_addr) == address, "lines %d: ring address %d for col %d line %d", lines,
+            top->ring_addr, col, line);
+      if (cycle >= kWriteStages) {
+        CHECK(written.insert(line * kWidth + col).second, "lines %d, seek: col %d line %d written twice",
+              lines, col, line);
+        on_strip_writes += line / 8 == on_strip;
+      }
+      quiet = 0;
+    } else {
+      quiet++;
+    }
+    if (top->done_send) {
+      CHECK(busy_count == 0, "done sent while busy");
+      int strip = top->done & 0xFF;
+      CHECK(((top->done >> 8) & 0xF) == tag, "done tag");
+      CHECK(done.empty() || strip > done.back(), "done %d after %d", strip, done.empty() ? -1 : done.back());
+      done.push_back(strip);
+      last_done = strip;
+      busy_count = 3 + b.rng() % 12;
+    } else if (busy_count > 0) {
+      busy_count--;
+    }
+
+    // display
+    if (!forced && on_strip_writes >= 2) {
+      for (int strip = decided + 1; strip <= need_strip; strip++) decide(strip);
+      forced = waiting = true;
+    } else if (waiting) {
+      waiting = quiet < 1500;
+    } else if (decided + 1 < strips && pending_need < 0) {
+      int next = decided + 1;
+      if (last_done >= next && b.rng() % 8 == 0) {
+        decide(next);
+      } else if (quiet >= 1500) {
+        decide(next);
+        quiet = 0;
+      }
+    }
+
+    b.tick();
+    if (decided == strips - 1 && !top->busy && quiet > 100 && busy_count == 0) {
+      finished = true;
+      break;
+    }
+  }
+  CHECK(finished, "lines %d, seek: lane still busy at the end of the frame (display at strip %d)", lines,
+        decided);
+
+  // the dropped strip keeps a prefix of its walk, column by column
   int kept = 0;
   for (int col = 0; col < kWidth; col++)
-    for (int line = 8 * drop_need; line < 8 * drop_need + 8; line++) {
+    for (int line = 8 * on_strip; line < 8 * on_strip + 8; line++) {
       bool seen = written.count(line * kWidth + col);
       CHECK(!seen || kept == col * 8 + line % 8, "dropped strip %d: col %d line %d written after a gap",
-            drop_need, col, line);
+            on_strip, col, line);
       kept += seen;
     }
-  CHECK(kept > 0 && kept < 8 * kWidth, "dropped strip %d kept %d of %d pixels", drop_need, kept,
-        8 * kWidth);
+  CHECK(kept > 0 && kept < 8 * kWidth, "dropped strip %d kept %d of %d pixels", on_strip, kept, 8 * kWidth);
   for (int strip = 0; strip < strips; strip++) {
-    if (strip == drop_need) continue;
+    if (strip == on_strip) continue;
     int count = 0;
     for (int pixel = 8 * kWidth * strip; pixel < 8 * kWidth * (strip + 1); pixel++)
       count += written.count(pixel);
-    CHECK(count == 8 * kWidth, "strip %d: %d pixels written", strip, count);
+    bool none = expect_written_none.count(strip) || (expect_stop && strip > on_strip);
+    CHECK(count == (none ? 0 : 8 * kWidth), "lines %d, need %d on strip %d: strip %d has %d pixels in the ring",
+          lines, need_strip, on_strip, strip, count);
   }
-  std::printf("need %d: strip %d kept %d of %d pixels\n", drop_need, drop_need, kept, 8 * kWidth);
-  return done;
+  std::printf("lines %d, need %d on strip %d: %zu done, last %d, fill", lines, need_strip, on_strip,
+              done.size(), last_done);
+  for (int strip : fill) std::printf(" %d", strip);
+  std::printf("\n");
+  b.write(145, kLines);
+  return fill;
 }
 
 }  // namespace
@@ -212,17 +309,19 @@ int main(int argc, char** argv) {
   std::printf("after restart: %d ring writes, %zu done, %d writes of the cut frame after start\n",
               writes, done.size(), tail_writes);
 
-  // need equal to the strip being rendered drops it, and past the end stops
-  int tag = 8;
-  for (int strip : {2, kLines / 8 - 1}) {
-    done = run_frame(b, tag++, -1, writes, strip);
-    std::vector<int> expected;
-    for (int next = 0; next < kLines / 8; next++)
-      if (next != strip || !drops(strip, next)) expected.push_back(next);
-    CHECK(done == expected, "need %d: %zu done, no done expected for strip %d", strip, done.size(),
-          strip);
-    std::printf("need %d: %d ring writes, %zu done\n", strip, writes, done.size());
-  }
+  // Seeks after a drop, each with the fill that the display must show. A
+  // drop on strip n seeks to n + 2 and fills n and n + 1, a drop of strip 0
+  // (at need 1) fills strips 0 to 2, a drop on strip 133 of 135 still shows
+  // strip 134, and a drop on the last strip stops the lane.
+  std::set<int> fill;
+  fill = run_seek(b, 8, kLines, 2, 2, {3}, false);
+  CHECK(fill == std::set<int>({2, 3}), "drop on strip 2: fill not exactly strips 2 and 3");
+  fill = run_seek(b, 9, kLines, 0, 1, {1, 2}, false);
+  CHECK(fill == std::set<int>({0, 1, 2}), "drop of strip 0: fill not exactly strips 0 to 2");
+  fill = run_seek(b, 10, 1080, 133, 133, {}, false);
+  CHECK(fill == std::set<int>({133}), "drop on strip 133 of 135: fill not exactly strip 133");
+  fill = run_seek(b, 11, kLines, kLines / 8 - 1, kLines / 8 - 1, {}, true);
+  CHECK(fill == std::set<int>({kLines / 8 - 1}), "drop on the last strip: fill not exactly that strip");
 
   std::printf("ray samples %ld taken, %ld cycles waiting\n", ray_samples, ray_waits);
   CHECK(ray_samples > 0 && ray_waits > 0, "buffer check saw no traffic or no stall");

@@ -3,7 +3,7 @@ read_slang rtl/svm_pkg.sv rtl/front_delay.sv rtl/ray_gen.sv --top ray_gen -G PLA
 proc
 flatten
 opt_clean -purge
-select -set outputs o:out_valid o:out_sample %u
+select -set outputs o:out_valid o:out_sample o:report_hold %u %u
 select -set drivers @outputs %ci1 w:* %d
 select -assert-min 1 @drivers
 select -assert-none @drivers t:$*dff* %d
@@ -13,7 +13,7 @@ read_slang rtl/svm_pkg.sv rtl/front_delay.sv rtl/ray_gen.sv --top ray_gen -G PLA
 proc
 flatten
 opt_clean -purge
-select -set outputs o:out_valid o:out_sample %u
+select -set outputs o:out_valid o:out_sample o:report_hold %u %u
 select -set drivers @outputs %ci1 w:* %d
 select -assert-min 1 @drivers
 select -assert-none @drivers t:$*dff* %d

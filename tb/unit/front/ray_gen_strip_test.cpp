@@ -37,6 +37,7 @@ void test_step_cycles(Bench& bench) {
       if (previous_line < 0) {
       } else if (line == 32 && previous_line < 16) {
         seek_gap = gap;
+        top->need_strip = 3;
       } else if ((line & 7) == 0 && top->ray_col == 0) {
         (gap == 4 ? strip_changes : other_gaps)++;
       } else {
@@ -44,9 +45,9 @@ void test_step_cycles(Bench& bench) {
       }
       previous = bench.cycle;
       previous_line = line;
-      // need 3 in the middle of strip 1 drops strips 1 to 3
+      // need 2 in the middle of strip 1 drops strip 1 and seeks to strip 4
       if (!dropped && line == 12 && top->ray_col == 5) {
-        top->need_strip = 3;
+        top->need_strip = 2;
         dropped = true;
       }
     }
@@ -133,7 +134,7 @@ int main(int argc, char** argv) {
   // A strip of a 16-column frame has 128 pixels. The events land on both
   // sides of the first strip change and inside the reload that follows it.
   // Need 1 drops strip 0 before the change and strip 1 after it, so both
-  // sides seek to strip 2.
+  // sides seek to strip 3.
   char name[64];
   for (uint64_t at = 116; at <= 136; at += 2) {
     std::snprintf(name, sizeof name, "drop at pixel %" PRIu64, at);
@@ -145,6 +146,24 @@ int main(int argc, char** argv) {
     std::snprintf(name, sizeof name, "need 1 at pixel %" PRIu64, at);
     test_chain(bench, random_lane(bench, 16, 48, 0xF), {{at, false, 1}}, name);
   }
+
+  // Seeks after a drop. The display stops at the dropped strip until the
+  // lane has finished the strip it sought to and waits, so the hold must
+  // last through that strip and the wait.
+  test_chain(bench, random_lane(bench, 16, 64, 0xF), {{200, false, 3, true}, {250, false, 4, false, 100}},
+             "drop, light strip after");
+  CHECK(chain_stats.hold_cycles > 300, "drop, light strip after: held %ld cycles", chain_stats.hold_cycles);
+  test_chain(bench, random_lane(bench, 16, 48, 0xF), {{50, false, 1, true}, {100, false, 2, false, 100}},
+             "dropped strip 0");
+  CHECK(chain_stats.hold_cycles > 300, "dropped strip 0: held %ld cycles", chain_stats.hold_cycles);
+  test_chain(bench, random_lane(bench, 1, 1080, 0x3), {{133 * 8 + 3, false, 133}}, "drop on strip 133 of 135");
+  CHECK(chain_stats.last_strip_seen == 134 && chain_stats.hold_cycles == 0,
+        "drop on strip 133 of 135: last strip %d, held %ld cycles", chain_stats.last_strip_seen,
+        chain_stats.hold_cycles);
+  test_chain(bench, random_lane(bench, 16, 48, 0xF), {{5 * 128 + 10, false, 5}}, "drop on the last strip");
+  CHECK(chain_stats.last_strip_seen == 5 && chain_stats.hold_cycles == 0,
+        "drop on the last strip: last strip %d, held %ld cycles", chain_stats.last_strip_seen,
+        chain_stats.hold_cycles);
 
   test_chain(bench, random_lane(bench, 1, 32, 0xF), {}, "frame 1x32");
   test_chain(bench, random_lane(bench, 2, 24, 0x7), {}, "frame 2x24");

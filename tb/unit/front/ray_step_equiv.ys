@@ -23,7 +23,7 @@ module setup_check (input clk);
 
   ray_setup setup (
     .clk(clk), .running(1'b1), .next_running(1'b1), .step(step), .step_next(step_next),
-    .last_col(last_col), .store_q(store_q), .clear(1'b0), .add(1'b0),
+    .last_col(last_col), .store_q(store_q), .selector_step(48'd0), .clear(1'b0), .add(1'b0),
     .sum(sum), .next(next), .operand_index(operand_index), .table_we(table_we), .table_kind(table_kind)
   );
 
