@@ -150,9 +150,10 @@ module pingpong #(
     taken_word   <= near_data[pick];
   end
 
-  // The write decision uses registered per-camera flags only. The counts
-  // still go through one shared mux and adder, but nothing waits on a compare
-  // of the selected count.
+  // The write decision uses registered per-camera flags only, and each camera
+  // counts its own words and lines. The taken word arrives from the capture
+  // side of the die, so only the write address still goes through the mux on
+  // taken_camera, and no compare waits on a selected count.
   logic [3:0]       taken_select;
   logic [3:0]       active;
   logic [3:0]       line_open;     // line index in range and room in the line
@@ -181,7 +182,6 @@ module pingpong #(
   logic [1:0]  cam;
   logic [9:0]  line_index;
   logic [9:0]  count;
-  logic [9:0]  lines;
   logic [3:0]  frame_start, line_start, frame_end, write_word;
   logic        pixel_write;
 
@@ -189,7 +189,6 @@ module pingpong #(
   assign cam        = taken_camera;
   assign line_index = taken_word[9:0];
   assign count      = word_count[cam];
-  assign lines      = lines_done[cam];
 
   always_comb
     for (int c = 0; c < 4; c++) begin
@@ -241,11 +240,11 @@ module pingpong #(
         line_last[c]  <= half_width == 10'd1;
       end
       if (write_word[c]) begin
-        word_count[c] <= count + 10'd1;
-        line_last[c]  <= count == second_last_word;
+        word_count[c] <= word_count[c] + 10'd1;
+        line_last[c]  <= word_count[c] == second_last_word;
         if (line_last[c]) begin
-          lines_done[c] <= lines + 10'd1;
-          frame_full[c] <= lines == last_line;
+          lines_done[c] <= lines_done[c] + 10'd1;
+          frame_full[c] <= lines_done[c] == last_line;
         end
       end
     end

@@ -103,6 +103,16 @@ FAULTS = {
         "tile_cache.sv",
         "(!started || frame_start || restart_seen)",
         "(frame_start || restart_seen)", 1, "lane's own epoch after a warp reset"),
+    "cache_odd_kind_restart": (
+        "tile_cache.sv",
+        "assign restart_seen = fill_q && fill_word[35:34] == 2'b11;",
+        "assign restart_seen = fill_q && (fill_word[35:34] == 2'b11 || (FILL_PAIR && fill_word[71:70] == 2'b11));", 1,
+        "taken as a restart word"),
+    "cache_odd_kind_not_data": (
+        "tile_cache.sv",
+        "assign fill_write   = fill_q && fill_state == FILL_RECEIVE && !fill_word[35];",
+        "assign fill_write   = fill_q && fill_state == FILL_RECEIVE && !fill_word[35] && !(FILL_PAIR && fill_word[71]);", 1,
+        "not taken as data"),
 }
 
 if len(sys.argv) == 2 and sys.argv[1] == "list":

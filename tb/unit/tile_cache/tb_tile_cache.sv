@@ -93,7 +93,19 @@ module tb_tile_cache #(
       .rd_empty(fill_empty)
     );
 
-    assign fill_entry = fill_data[l];
+    // The server sends bits 71:70 of a pair only as 00 or 01 (odd word's
+    // parity error). Half the pairs of a paired lane get 10 or 11 here, which
+    // the lane must take as data like any other pair.
+    logic [1:0] odd_kind = 2'b00;
+
+    always @(posedge sram_clk)
+      odd_kind <= 2'($urandom_range(3));
+
+    always_comb begin
+      fill_entry = fill_data[l];
+      if (PAIR_LANES[l] && !fill_data[l][35] && odd_kind[1]) fill_entry[71:70] = odd_kind;
+    end
+
     if (FILL_WIDTH < 72) begin : narrow
       assign fill_rd_data[71:FILL_WIDTH] = '0;
     end
@@ -245,8 +257,9 @@ module tb_tile_cache #(
   // it made of the entry a cycle later.
   localparam logic [1:0] IDLE = 2'd0, RECEIVE = 2'd1;
 
-  int          fills_read_back [LANES], flagged_fills [LANES], flagged_entries [LANES];
-  int          flagged_written [LANES], headerless_after_reset [LANES], old_headers_after_reset [LANES];
+  int          fills_read_back [LANES], flagged_entries [LANES];
+  int          flagged_written [LANES][1:3], flagged_fills [LANES][1:3];
+  int          headerless_after_reset [LANES], old_headers_after_reset [LANES];
   logic [7:0]  busy_slots [LANES];
   logic [71:0] first_entry [LANES];
   bit          first_taken [LANES];
@@ -256,8 +269,10 @@ module tb_tile_cache #(
     logic [71:0] entry;
     logic [1:0]  state_before;
     logic [3:0]  count_before, epoch_before;
-    bit          check_flagged = 0, fill_flagged = 0;
-    bit          readback = 0, readback_flagged;
+    bit          check_flagged = 0;
+    logic [1:0]  kind_before;
+    logic [3:1]  fill_flagged = '0, readback_flagged;
+    bit          readback = 0;
     logic [8:0]  readback_slot;
     logic [20:0] readback_base;
     int unsigned readback_frame;
@@ -267,39 +282,43 @@ module tb_tile_cache #(
 
     initial begin
       fills_read_back[l] = 0;
-      flagged_fills[l] = 0;
       flagged_entries[l] = 0;
-      flagged_written[l] = 0;
+      for (int v = 1; v <= 3; v++) begin
+        flagged_fills[l][v] = 0;
+        flagged_written[l][v] = 0;
+      end
       headerless_after_reset[l] = 0;
       old_headers_after_reset[l] = 0;
       first_taken[l] = 0;
     end
 
     always @(posedge warp_clk) begin
-      // Lanes 0 and 1 decode only bits 35:34. Within the word formats bits
-      // 71:70 of an entry are nonzero only as 01, when the odd word of a pair
-      // has a parity error, and such a pair is data like any other.
+      // Lanes 0 and 1 decode only bits 35:34. A pair is data whatever its
+      // bits 71:70 hold: 01 from the server, 10 and 11 planted above.
       if (check_flagged && warp_rst_n) begin
         if (lane[l].cache.epoch != epoch_before)
-          fail($sformatf("lane %0d: pair with bits 71:70 set stepped the epoch", l));
+          fail($sformatf("lane %0d: pair with bits 71:70 at %b stepped the epoch", l, kind_before));
         if (state_before == RECEIVE) begin
           if (lane[l].cache.fill_count != count_before + 4'd2 ||
               lane[l].cache.fill_state != (count_before == 4'd14 ? IDLE : RECEIVE))
-            fail($sformatf("lane %0d: pair with bits 71:70 set not taken as data (count %0d to %0d, state %0d)",
-                           l, count_before, lane[l].cache.fill_count, lane[l].cache.fill_state));
+            fail($sformatf("lane %0d: pair with bits 71:70 at %b not taken as data (count %0d to %0d, state %0d)",
+                           l, kind_before, count_before, lane[l].cache.fill_count, lane[l].cache.fill_state));
         end else if (lane[l].cache.fill_state != state_before || lane[l].cache.fill_count != count_before)
-          fail($sformatf("lane %0d: pair with bits 71:70 set moved the fill state outside a fill", l));
+          fail($sformatf("lane %0d: pair with bits 71:70 at %b moved the fill state outside a fill", l, kind_before));
       end
       check_flagged = 0;
-      if (warp_rst_n && lane[l].cache.fill_q && !frame_start && PAIR_LANES[l] && entry[71:70] != 2'b00) begin
+      if (warp_rst_n && lane[l].cache.fill_q && !frame_start && PAIR_LANES[l] && !entry[35] && entry[71:70] != 2'b00) begin
         check_flagged = 1;
+        kind_before   = entry[71:70];
         state_before  = lane[l].cache.fill_state;
         count_before  = lane[l].cache.fill_count;
         epoch_before  = lane[l].cache.epoch;
         flagged_entries[l]++;
+        if (lane[l].cache.restart_seen)
+          fail($sformatf("lane %0d: pair with bits 71:70 at %b taken as a restart word", l, kind_before));
         if (state_before == RECEIVE) begin
-          flagged_written[l]++;
-          fill_flagged = 1;
+          flagged_written[l][kind_before]++;
+          fill_flagged[kind_before] = 1'b1;
         end
       end
 
@@ -322,7 +341,8 @@ module tb_tile_cache #(
         if (wrong)
           fail($sformatf("lane %0d: tile at %h read back wrong from slot %h", l, readback_base, readback_slot));
         fills_read_back[l]++;
-        if (readback_flagged) flagged_fills[l]++;
+        for (int v = 1; v <= 3; v++)
+          if (readback_flagged[v]) flagged_fills[l][v]++;
       end
       readback         = warp_rst_n && lane[l].cache.fill_done && !expired;
       readback_flagged = fill_flagged;
@@ -330,7 +350,7 @@ module tb_tile_cache #(
       readback_base    = lane[l].cache.miss_base[lane[l].cache.fill_id];
       readback_frame   = bank_frame;
       if (!warp_rst_n || lane[l].cache.fill_done || (lane[l].cache.fill_q && entry[35]))
-        fill_flagged = 0;
+        fill_flagged = '0;
 
       // From a warp reset to the next frame start the lane has no busy miss
       // slot, so whatever the server finishes into the cleared FIFO is dropped.
@@ -667,16 +687,18 @@ module tb_tile_cache #(
       $display("lane %0d: %0d fills read back, after warp resets %0d data entries without a header and %0d old headers dropped",
                l, fills_read_back[l], headerless_after_reset[l], old_headers_after_reset[l]);
       if (PAIR_LANES[l])
-        $display("lane %0d: %0d pairs with bits 71:70 set, %0d of them inside a fill, %0d such fills read back",
-                 l, flagged_entries[l], flagged_written[l], flagged_fills[l]);
+        $display("lane %0d: %0d pairs with bits 71:70 set; inside a fill at 01, 10, 11: %0d, %0d, %0d; fills read back with them: %0d, %0d, %0d",
+                 l, flagged_entries[l], flagged_written[l][1], flagged_written[l][2], flagged_written[l][3],
+                 flagged_fills[l][1], flagged_fills[l][2], flagged_fills[l][3]);
       if (PAIR_LANES[l] && pair_entries[l] == 0) begin
         $display("ERROR lane %0d: paired, but no pair entry was read", l);
         errors++;
       end
-      if (PAIR_LANES[l] && flagged_fills[l] == 0) begin
-        $display("ERROR lane %0d: paired, but no fill with bits 71:70 set was read back", l);
-        errors++;
-      end
+      for (int v = 1; v <= 3; v++)
+        if (PAIR_LANES[l] && flagged_fills[l][v] == 0) begin
+          $display("ERROR lane %0d: paired, but no fill with bits 71:70 at %b was read back", l, 2'(v));
+          errors++;
+        end
       if (fills_read_back[l] == 0) begin
         $display("ERROR lane %0d: no fill read back", l);
         errors++;
