@@ -592,14 +592,17 @@ commit at which each covering test was last run and what it showed.
        strip shows 118 fill strips of 133 this way, against 14 with a seek
        to n + 2.
      - medium
-     - Open. The race option ``--drop-seek 2`` measures the seek to n + 2
-       at the bar: ``bev_rear`` 21 late lane-strips to 6, ``bev_far`` 21 to
-       8, ``overview`` 128 to 98, and none of the eight views run gets
-       worse. The RTL still seeks to
-       n + 1, and the views inside the range never drop, so the bar does
-       not depend on it.
-     - ``runs/model/record.md`` (``svm_race --drop-seek 2``). No RTL test,
-       since the RTL does not have it.
+     - Since release 2.2 the lane seeks to n + 2, or to the last strip when
+       n + 2 is past it, and holds its done report until the display has
+       decided the skipped strip (rows U2 and U5). At the bar ``bev_rear``
+       goes from 23 late lane-strips to 6, ``bev_far`` from 21 to 8 and
+       ``overview`` from 128 to 98. ``side_lead_short``, outside the range,
+       loses one more lane-strip (2 to 3), because its lane drops strip 1
+       after a short overload and the seek skips strip 2, which a seek to
+       n + 1 would have rendered in time.
+     - ``runs/model/race.txt`` (``make model-full``); the drop cases of
+       ``make model-test``, ``make ray-gen-test`` and ``make
+       front-lane-test``; ``seek_*`` cases of ``make tb``.
    * - W39
      - The term cut a strip into blocks of 128 pixels, the depth of the
        latency FIFO, but the FIFO holds 128 samples. With three samples a
@@ -713,11 +716,13 @@ plain type are top-level testbench cases.
        gain near 558 and both front seams about 11% apart, and matching is
        on after reset.
      - medium
-     - None in hardware. The interface says that matching relies on the
-       outline drawn around the body as the cameras see it. Holding the
-       gains while the box is empty would cost a comparison in the update
-       unit, which is over its size budget already.
-     - Open. ``match_body`` covers the case with an outline only.
+     - Since release 2.2 the update holds the gains in auto when the
+       measured frame had no outline, and ``MATCH_STATUS`` bit 2
+       (NO_OUTLINE) says so. The outline bit is taken with the measurement
+       at the lane start, so a page flip cannot change it.
+     - ``match_no_outline`` (model scene, gains hold, bit set);
+       ``match_no_outline`` and ``match_outline_flip`` (top level);
+       NO_OUTLINE cases of ``make model-test`` and ``make match-test``.
    * - M2
      - The double-precision renderer multiplied Y by g/512 without a limit
        while the model saturates at 4095/16. A sample at Y 204 with gain 701
@@ -732,10 +737,12 @@ plain type are top-level testbench cases.
        1.25 settle at gains 497, 642, 497 and 411, and the hidden
        front-right seam goes from 0% to 19%.
      - low
-     - None. It needs a view or lighting that leaves exactly two opposite
-       zones. A reachability test over the six pair bits is the fix if such
-       views are supported.
-     - Open.
+     - Since release 2.2 the update holds the gains in auto when the
+       cameras with a used pair fall into more than one group joined by
+       used pairs, and ``MATCH_STATUS`` bit 3 (SPLIT) says so.
+     - ``match_split`` (model scene with only pairs (0,2) and (1,3) used,
+       gains hold, bit set); ``match_split`` (top level); SPLIT cases of
+       ``make model-test`` and ``make match-test``.
    * - M4
      - Moves rounded to the nearest step, which an interim form of the rule
        used, cycle by one step at 15 Hz in 3 of the 81 mixes.
@@ -804,3 +811,89 @@ moved into fabric to free a multiplier for the gain, and the partner test
 in the update unit. The specification gives
 the reasons (section "Brightness matching", "Departures from the
 architecture").
+
+Release 2.2
+-----------
+
+The plan of release 2.2 moves the brightness update into the frame-setup
+program, seeks to n + 2 after a drop and restores clock margin. It was
+reviewed in the same way, by a reviewer who had only the requirements and
+the plan and who worked cases through it by hand. Rows U1 to U5 are the
+faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The blend row is still over its limit. Taking out the update's
+       sequencer, divider and multiplier (about 750 LUT4) leaves the row
+       near 9,330 LUT4, 175 over 9,156, before the load select, the write
+       decode and the table clear are added.
+     - high
+     - The row was counted before the RTL. The plan's candidates saved too
+       little (the green product on a multiplier 109 LUT4 for three
+       multipliers, lanes 2 and 3 already without measuring logic, no
+       status copy left to remove), so the blend's two dividers became
+       non-restoring, which drops the select after each step and saves
+       about 265 LUT4 a lane. The row then has 8,412 LUT4, 7,611
+       flip-flops, 36 multipliers and no EBR.
+     - ``make unit-table`` (section "Blend row at release 2.2" of the unit
+       sizes document); the equivalence proof of the division step in
+       ``make back-test``; ``make back-test`` and ``make match-test``
+       against the model.
+   * - U2
+     - The seek to n + 2 can show an old strip without an underflow. Lane
+       2, late on strip 40 at line 320, drops it and renders 42 into strip
+       39's slot, and 42 is light and done by line 326. At line 328 the
+       display starts 41, sees the lane's done number past 41 and shows
+       slot 2, which still holds strip 38. A late strip 0 shows the previous
+       frame's strip in the same way.
+     - high
+     - After a seek to strip t the lane holds back every done report until
+       a need of the same frame with strip t - 1 or later has arrived, which
+       the display sends only after it has chosen fill for t - 1.
+     - ``seek_light_after_drop`` and ``seek_drop_strip0`` (top level, fill
+       for exactly the skipped strips, counted); the lane test's display
+       model in ``make front-lane-test``; the hold in the race model
+       (``make model-test``).
+   * - U3
+     - The program does not fit its counter. 4,058 of 4,096 words are used
+       and the update needs about 500, so the program would wrap after word
+       4,095 and never fetch the gain write or the lane start.
+     - medium
+     - The counter has 13 bits and the ROM 4,608 words (one more EBR, as a
+       4,096-word and a 512-word part). The generator fails when the
+       program does not fit its ROM, and the model interprets the same
+       width.
+     - ``fsetup-fit-check`` (the generator refuses 4,544 words in a ROM of
+       4,543); ``make fsetup-test``, ``make fsetup-rtl-test`` and the top
+       level on the program of 4,544 words; the 12-bit counter planted in
+       ``make match-faults``.
+   * - U4
+     - A second entry point before the frame event would apply a flip's
+       gain settings a frame late, because at line 1072 it sees only frame
+       n's mode and page. At ``go`` a hold on an empty footprint would read
+       the new page's outline count for sums taken under the old page.
+     - medium
+     - The update runs at ``go`` inside the program and uses the mode that
+       ``go`` carries and the new page's manual gains. V and the outline
+       bit are taken with the measurement at the lane start.
+     - ``match_manual_view`` and ``match_outline_flip`` (top level, the
+       flipped frame against the model); the outline timing cases of
+       ``make match-test``.
+   * - U5
+     - A drop on strip 133 also loses strip 134, because seeking to 135
+       stops the lane although it had a strip time for 134.
+     - low
+     - When n + 2 is past the last strip the lane seeks to the last strip,
+       and it stops only when n is the last strip.
+     - The drop on strip 133 of 135 in ``make ray-gen-test`` and ``make
+       model-test``; ``seek_drop_second_last`` (top level, on the second to
+       last of the short frame's strips); ``make tb-fullsize`` (drop on
+       strip 133, not run in CI).

@@ -353,10 +353,9 @@ their strip 1 tiles, since strips 0 and 1 are both urgent until line 8. A
 flip is pending only when the shadow page was written, but the race model
 charges the copy on every frame. A shorter lead is accepted by the hardware,
 and strip 0 of a heavy view then shows fill. For example, ``side_lead`` puts
-lane 2 at 15,794 cycles on strip 0. It is in time by 13.7 us at a lead of 11
+lane 2 at 15,794 cycles on strip 0. It is in time by 5.2 us at a lead of 11
 lines and late at 10 (``side_lead_short``, outside the range by its lead
-alone), in the range checks of ``make model-test`` (the working tree after
-274e8ec).
+alone), in the range checks of ``make model-test`` at 6af0be7.
 
 Resets
 ------
@@ -735,9 +734,13 @@ After every ``start`` the setup derives the steps of each value from the
 loaded A, B and C with one adder, in 21 cycles a value, and writes them into
 the step memories. The selector has no adder of its own. It is held in the
 setup adder, which is idle while the lane runs, and steps once a pixel, in
-the second half, on steps that the setup writes into the upper half of the
-constant store (512 by 48 bits in two EBRs). The constant store is read
-there two cycles ahead of the step.
+the second half, on steps that the setup writes into a distributed RAM of
+8 by 48 bits beside the constant store (256 by 48 bits in two EBRs). That RAM
+is read at the kind register, so that no walk logic drives a block RAM
+address, and the constant store's output goes straight into a flop. A
+constant write from the bus reaches the store one cycle after the bus,
+through a register stage, and the RTL asserts in simulation that no constant
+write lands during the setup.
 
 The last pixel of a strip steps straight into the next strip. A seek to
 strip t clears the values, adds the seed, and then adds the eight-line step
@@ -1056,9 +1059,11 @@ The requirements' table gives the blend 1,500 LUTs and 6 multipliers a lane.
 Before the brightness matching the unit used 9 multipliers, 2,379 logic
 cells and 1,780 flip-flops (run record ``runs/ooc/blend.txt``), so the LUT
 share is not met. The two
-dividers take about 880 cells (24 steps of a 14-bit subtraction and a 13-bit
+dividers took about 880 cells (24 steps of a 14-bit subtraction and a 13-bit
 select) and the six lerps about 760. nextpnr adds two carry cells at each
-end of every carry chain, which is 296 of the 2,379 cells.
+end of every carry chain, which is 296 of the 2,379 cells. The dividers are
+non-restoring since release 2.2, which drops the select and saves about 265
+LUT4 a lane (section "Blend resources").
 
 Display timing
 ~~~~~~~~~~~~~~
@@ -1705,11 +1710,11 @@ Counted module by module (each synthesized alone with ``synth_ecp5`` on the
 working tree of release 2.2 before its commit), the row has 8,372 LUT4,
 7,611 flip-flops, 36 multipliers and no block RAM: 1,923 LUT4 in a measuring
 lane, 1,881 in the others and 764 in ``match_update``. The candidates that
-the plan names are smaller. The green product back on a multiplier in three
+the architecture names are smaller. The green product back on a multiplier in three
 lanes would save 109 LUT4 for three multipliers, so it is not used, and
 lanes 2 and 3 already carry no measuring logic (``MEASURE`` clear removes
-36 LUT4 and 58 flip-flops). The figures of ``make unit-table`` are in
-``doc/units.rst``.
+36 LUT4 and 58 flip-flops). The figures of ``make unit-table`` are in the
+unit sizes document.
 
 Simulation uses the plain expression of the step, which the unit tests of
 ``make back-test`` and ``make match-test`` compare with the model. The
@@ -3344,8 +3349,17 @@ the drain. Every completed fill is read back from the data banks against
 the bank image. A pair whose odd word has a parity error (bits 71:70 at 01,
 the only nonzero value they take within the word formats) must be taken as
 data without stepping the epoch, and a run fails if the reset never met a
-held word or no such pair was read back. Bits 71:70 at 10 or 11 lie outside
-the formats and are not driven.
+held word or no such pair was read back.
+
+The lane decodes an entry by bits 35:34 alone and never reads bits 71:70. A
+pair with bits 71:70 at 10 or 11, which lie outside the word formats, is
+therefore data like any other. Both words are written, the fill count steps
+by two, and no header, restart or epoch step follows. The testbench sets bits
+71:70 of half the pairs of each paired lane to 10 or 11 on their way into the
+fill FIFO, and a run fails if a pair at 01, 10 or 11 is taken as anything but
+data, or if no fill with each of the three values is read back. Two planted
+faults of ``make server-faults`` take 11 as a restart and keep 10 out of the
+data.
 
 Memories and multipliers
 ------------------------
@@ -3420,11 +3434,13 @@ the block RAMs as built:
 * The lane request FIFOs, the fill FIFOs of lanes 2 and 3 and the capture
   FIFOs take one EBR each (512 by 36 bits). The fill FIFOs of lanes 0 and 1
   take two (512 by 72 bits).
-* ``frame_setup`` takes 15: 8 for its program (4,058 by 36 bits), 4 for its
-  register file (two read copies of 256 by 48 bits) and 3 for the
-  sine/cosine table pair (1,024 by 49 bits).
-* Each ``ray_gen`` keeps its lane constants and the selector steps (512 by
-  48 bits) in 2 EBRs.
+* ``frame_setup`` takes 16: 9 for its program (4,544 of 4,608 words of 36
+  bits, as a 4,096-word and a 512-word part, because a 4,608-word case ROM
+  maps to 8,192 words), 4 for its register file (two read copies of 256 by 48
+  bits) and 3 for the sine/cosine table pair (1,024 by 49 bits).
+* Each ``ray_gen`` keeps its lane constants (256 by 48 bits) in 2 EBRs. Its
+  five selector steps sit in a distributed RAM of 8 by 48 bits, so that no
+  walk logic drives a block RAM address.
 * ``regbank`` keeps the shadow and the active page in one EBR each.
 
 The reorder ring makes most of the difference from the requirements' table,
@@ -3514,9 +3530,10 @@ requirements' 40,400. The run records give these causes:
   windows, 450 on the reciprocal, 390 on the weight division and 290 on the
   square root (``runs/ooc/project.txt``, 3,587 cells in all since the
   non-restoring units).
-* ``blend`` spends about 880 logic cells on its two dividers and 760 on the
+* ``blend`` spent about 880 logic cells on its two dividers and 760 on the
   six fabric lerps (``runs/ooc/blend.txt``, 2,379 cells in all since the
-  values keep 4 fraction bits).
+  values keep 4 fraction bits). The non-restoring dividers of release 2.2
+  take about 265 LUT4 less a lane (section "Blend resources").
 * ``video_out`` spends about 800 LUTs on picking each of the 16 outline edges
   from the 1,296-bit overlay port, and 130 on the edge RAM
   (``runs/ooc/video_out.txt``).

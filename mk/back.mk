@@ -3,7 +3,7 @@ BACK_BUILD := $(BUILD)/back
 BACK_LINT_CONFIG := tb/unit/back/lint.vlt
 BACK_VERILATOR := verilator --cc --exe --build -O2 -Wall -CFLAGS "-O2 -std=c++17" -j 4
 
-BLEND_SRC := $(RTL_PKG) rtl/front_delay.sv rtl/blend.sv
+BLEND_SRC := $(RTL_PKG) rtl/ecp5_carry.sv rtl/front_delay.sv rtl/blend.sv
 VIDEO_OUT_SRC := $(RTL_PKG) rtl/reorder_ring.sv rtl/video_out.sv
 
 TEST_TARGETS += back-test
@@ -15,7 +15,7 @@ back-lint:
 	verilator --lint-only -Wall $(BACK_LINT_CONFIG) $(BLEND_SRC) --top-module blend -GMEASURE=1
 	verilator --lint-only -Wall $(BACK_LINT_CONFIG) $(VIDEO_OUT_SRC) --top-module video_out
 	mkdir -p $(BACK_BUILD)
-	iverilog -g2012 -o $(BACK_BUILD)/elaborate.vvp $(RTL_PKG) rtl/front_delay.sv rtl/blend.sv rtl/reorder_ring.sv rtl/video_out.sv \
+	iverilog -g2012 -o $(BACK_BUILD)/elaborate.vvp $(RTL_PKG) rtl/ecp5_carry.sv rtl/front_delay.sv rtl/blend.sv rtl/reorder_ring.sv rtl/video_out.sv \
 	  2> $(BACK_BUILD)/iverilog.log || { cat $(BACK_BUILD)/iverilog.log; exit 1; }
 
 back-test: back-lint
@@ -34,6 +34,7 @@ back-test: back-lint
 	$(BACK_BUILD)/blend/Vtb_blend +seed=7
 	$(BACK_BUILD)/blend_plain/Vtb_blend +seed=3
 	$(BACK_BUILD)/video_out/Vvideo_out
+	yosys -q -l $(BACK_BUILD)/blend_divide_step_equiv.log tb/unit/back/blend_divide_step_equiv.ys
 
 # Out-of-context place and route of each unit at one third above its clock,
 # outside CI. The timing-driven run fails if a clock misses its target.

@@ -44,27 +44,29 @@ $(TB_DIR)/cov/tb_sim: $(TB_DEPS)
 	  { tail -n 40 $(TB_DIR)/cov_build.log; exit 1; }
 
 tb: $(TB_DIR)/obj/tb_sim
-	$(call tb_run,$<,$(TB_DIR)/short,1200,$(TB_SHORT))
+	$(call tb_run,$<,$(TB_DIR)/short,1800,$(TB_SHORT))
 
 tb-full: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/large,7200,$(TB_LARGE))
 
 # 1920x1080 with 1280x800 cameras and the default 1080p30 timing, outside CI.
 # The second run matches cameras of exposures 0.8 to 1.25 at the default
-# matching setup.
+# matching setup, and the third drops strip 133 of 135 in its second frame.
 TB_FULLSIZE := +full_size +views=tests/cases/bev_rear.txt +frames=4
 TB_FULLSIZE_MATCH := +full_size +views=tests/cases/match_mixes.txt +frames=4 +exposures=0.8,1.0,1.25,1.0
+TB_FULLSIZE_SEEK := +full_size +views=tests/cases/bev_rear.txt +seek_last
 
-# The two runs go side by side, each on one core.
+# The three runs go side by side, each on one core.
 tb-fullsize: $(TB_DIR)/obj/tb_sim
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory tb-fullsize-run > $(TB_DIR)/fullsize.out 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory tb-fullsize-match-run > $(TB_DIR)/fullsize_match.out 2>&1 & second=$$!; \
-	wait $$first; status=$$?; wait $$second || status=1; \
-	cat $(TB_DIR)/fullsize.out $(TB_DIR)/fullsize_match.out; \
-	echo "tb-fullsize took $$(( $$(date +%s) - start )) s for both runs"; exit $$status
+	$(MAKE) --no-print-directory tb-fullsize-seek-run > $(TB_DIR)/fullsize_seek.out 2>&1 & third=$$!; \
+	wait $$first; status=$$?; wait $$second || status=1; wait $$third || status=1; \
+	cat $(TB_DIR)/fullsize.out $(TB_DIR)/fullsize_match.out $(TB_DIR)/fullsize_seek.out; \
+	echo "tb-fullsize took $$(( $$(date +%s) - start )) s for the three runs"; exit $$status
 
-.PHONY: tb-fullsize-run tb-fullsize-match-run
+.PHONY: tb-fullsize-run tb-fullsize-match-run tb-fullsize-seek-run
 tb-fullsize-run: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/fullsize,21600,$(TB_FULLSIZE))
 	@grep -E '^(lane [0-3]:|latency:)' $(TB_DIR)/fullsize/run.log
@@ -73,11 +75,15 @@ tb-fullsize-match-run: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/fullsize_match,21600,$(TB_FULLSIZE_MATCH))
 	@grep -q '^PASS full_size_match' $(TB_DIR)/fullsize_match/run.log || { echo "no full_size_match result"; exit 1; }
 
+tb-fullsize-seek-run: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/fullsize_seek,21600,$(TB_FULLSIZE_SEEK))
+	@grep -q '^PASS seek_drop_second_last' $(TB_DIR)/fullsize_seek/run.log || { echo "no seek_drop_second_last result"; exit 1; }
+
 # Coverage is reported whether or not the tests pass, and the target fails below the release bar.
 tb-cov: $(TB_DIR)/cov/tb_sim
 	@mkdir -p $(TB_DIR)/cov_run
 	rm -f $(TB_DIR)/cov_run/coverage.dat
-	timeout 1800 $< +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(TB_DIR)/cov_run \
+	timeout 2700 $< +verilator+seed+7 +verilator+rand+reset+2 +verilator+quiet +out=$(TB_DIR)/cov_run \
 	  +verilator+coverage+file+$(TB_DIR)/cov_run/coverage.dat $(TB_SHORT) > $(TB_DIR)/cov_run/run.log 2>&1; \
 	  tail -n 1 $(TB_DIR)/cov_run/run.log
 	python3 tb/top/coverage_report.py --data $(TB_DIR)/cov_run/coverage.dat --root $(CURDIR) \

@@ -208,6 +208,10 @@ module gate_probes
   logic [3:0] done_send;
   assign done_send = done_accept;
 
+  // The lane's fill FIFO flag has no net in the netlist, so the seek cases
+  // force this stand-in, which drives nothing.
+  logic [3:0] lane_fill_empty = '0;
+
   // gains in use, which the netlist does not name
   logic [3:0][9:0] match_gains;
 

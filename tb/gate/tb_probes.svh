@@ -61,4 +61,10 @@
 `define TB_PAIR_SUM_LO(p) 0
 `define TB_PAIR_SUM_HI(p) 0
 `define TB_PAIR_COUNT(p)  0
-`define TB_MATCH_UPDATING 1'b0
+`define TB_MATCH_GAINS_WRITE 1'b0
+
+// The seek cases need the lanes' fill flag and ring writes, which have no
+// nets. They run only at RTL, because the ring writes never show here.
+`define TB_LANE_FILL_EMPTY(k) probes.lane_fill_empty[k]
+`define TB_RING_WE(k)         1'b0
+`define TB_RING_ADDR(k)       0

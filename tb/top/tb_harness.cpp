@@ -11,6 +11,7 @@
 #include <tuple>
 #include <vector>
 
+#include "fs_machine.hpp"
 #include "svm_geometry.hpp"
 #include "svm_match.hpp"
 #include "svm_model.hpp"
@@ -46,6 +47,7 @@ struct Display {
   int event_frame = -1, start = -1, go = -1, match = -1;
   bool whole = false;  // in the reset mode, equal to one render in every pixel
   svm::Gains gains = svm::kUnitGains;
+  std::vector<int8_t> shown;  // per lane strip: 0 picture, 1 fill, -1 neither
 };
 
 // gains and valid cameras that the lanes took at a lane start
@@ -83,6 +85,12 @@ struct StripMessage {
   int lane = 0, tag = 0, strip = 0;
 };
 
+// last pixel of a strip slot written to a lane's part of the ring
+struct RingDone {
+  double time = 0;
+  int lane = 0, slot = 0;
+};
+
 // lane activity between two done messages, in warp cycles
 struct LaneStrip {
   int lane = 0, tag = 0, strip = 0;
@@ -100,6 +108,7 @@ struct Harness {
   std::vector<std::pair<double, int>> flips;
   std::vector<Display> displays;
   std::vector<StripMessage> done_messages;
+  std::vector<RingDone> ring_done;
   std::vector<std::pair<double, int>> events;
   std::vector<LaneStrip> lane_strips;
   std::map<int, std::vector<uint8_t>> outline_masks;
@@ -293,7 +302,7 @@ namespace {
 // a match, with the render's mask, the fill strips and the differing pixels.
 int frame_check(int number, int snapshot, const int ids[4], int must_valid, int either, int mode,
                 const svm::Gains& gains, const std::vector<StripExpectation>& expected, int* matched,
-                int* fill_strips, int* mismatches, bool* whole) {
+                int* fill_strips, int* mismatches, bool* whole, std::vector<int8_t>* strip_states) {
   Harness& h = harness();
   const svm::Image& got = h.captured;
   std::vector<unsigned> masks;
@@ -316,6 +325,7 @@ int frame_check(int number, int snapshot, const int ids[4], int must_valid, int 
   int strips = (first.height + 7) / 8;
   uint32_t fill = candidates[0]->fill;
   size_t best = 0;
+  strip_states->assign(static_cast<size_t>(4 * strips), -1);
 
   if (mode == 0) {
     const std::vector<uint8_t>& outline = outline_mask(snapshot);
@@ -323,6 +333,7 @@ int frame_check(int number, int snapshot, const int ids[4], int must_valid, int 
     for (size_t i = 0; i < candidates.size(); i++) {
       const svm::Image& want = candidates[i]->image;
       int differing = 0, filled = 0;
+      std::vector<int8_t> states(static_cast<size_t>(4 * strips), -1);
       for (int lane = 0; lane < 4; lane++) {
         for (int strip = 0; strip < strips; strip++) {
           int exact = 0, as_fill = 0, total = 0;
@@ -336,8 +347,13 @@ int frame_check(int number, int snapshot, const int ids[4], int must_valid, int 
             }
           }
           StripExpectation e = expected[static_cast<size_t>(lane * strips + strip)];
-          if (e != kFill && exact == total) continue;
+          int8_t& state = states[static_cast<size_t>(lane * strips + strip)];
+          if (e != kFill && exact == total) {
+            state = 0;
+            continue;
+          }
           if (e != kPicture && as_fill == total) {
+            state = 1;
             filled++;
             continue;
           }
@@ -347,6 +363,7 @@ int frame_check(int number, int snapshot, const int ids[4], int must_valid, int 
       if (differing < *mismatches) {
         *mismatches = differing;
         *fill_strips = filled;
+        *strip_states = states;
         best = i;
       }
     }
@@ -547,13 +564,21 @@ int match_check(int n) {
   }
   if (unsure) mode = g.mode;
 
-  svm::Gains manual = svm::match::manual_gains(h.snapshots.at(static_cast<size_t>(d.snapshot)));
-  svm::match::Update update = svm::match::update(table, before.valid, before.gains, mode, updated_with, manual);
+  // The hold on a missing outline reads the page of the measured frame, and
+  // the manual gains come from the page of the new one.
+  const svm::RegisterFile& page = h.snapshots.at(static_cast<size_t>(d.snapshot));
+  bool outline = regs.reg[svm::match::kOutlineCountAddress] != 0;
+  svm::match::Update update =
+      svm::match::update_by_program(page, table, before.valid, before.gains, mode, updated_with, outline);
   h.model_updates.push_back(ModelUpdate{go, before.valid, update});
+  if (!update.fault.empty()) {
+    std::fprintf(stderr, "frame %d: the model's program faults in the update: %s\n", n, update.fault.c_str());
+    ok = false;
+  }
   if (update.gains != d.gains) {
-    std::fprintf(stderr, "frame %d: gains %s, the model's update gives %s (frame before %s, valid %x, mode %d, step %d, minimum count %d, table",
+    std::fprintf(stderr, "frame %d: gains %s, the model's update gives %s (frame before %s, valid %x, outline %d, mode %d, step %d, minimum count %d, table",
                  n, gains_text(d.gains).c_str(), gains_text(update.gains).c_str(), gains_text(before.gains).c_str(),
-                 before.valid, mode, updated_with.step, updated_with.min_count);
+                 before.valid, outline, mode, updated_with.step, updated_with.min_count);
     for (const auto& e : table.pair)
       std::fprintf(stderr, " %llu/%llu/%llu", static_cast<unsigned long long>(e.s_lo),
                    static_cast<unsigned long long>(e.s_hi), static_cast<unsigned long long>(e.n));
@@ -601,6 +626,146 @@ std::vector<StripExpectation> strip_expectation(const Display& d, int strips, in
   return expected;
 }
 
+
+// A lane's strips in display frame n by the seek rule, from the strip
+// decisions, the lane start and the done messages. A strip k > 0 that is late
+// at its decision is dropped if the lane is still on it when the display's
+// message for k arrives, and the lane then seeks to k + 2, or to the last
+// strip when k + 2 is past it, so strip k + 1 is skipped. A lane that starts
+// after the message for k >= 1 drops strip 0 in the same way. Where ray_gen
+// had already moved on and only the pipeline was late, the next report is k
+// or k + 1 and nothing is skipped. Every skipped strip must show fill, no
+// report may pass it before its decision, and the lane must report the
+// strip it sought to.
+struct SeekResult {
+  int errors = 0, drops = 0, skipped = 0, first_drop = -1, light = 0, last_shown = 0, last_drops = 0, fill = 0;
+};
+
+// A lane start this close to a strip decision leaves open which message it saw.
+constexpr double kNeedArrival = 1000.0;
+
+SeekResult seek_check(int n, int lane) {
+  Harness& h = harness();
+  SeekResult r;
+  const Display& d = h.displays.at(static_cast<size_t>(n));
+  int strips = static_cast<int>(std::lround(h.active_time / h.line_time)) / 8, last = strips - 1;
+  std::string text;
+  auto fail = [&](const std::string& why) {
+    r.errors++;
+    text += "; " + why;
+  };
+  if (d.start < 0 || d.result != 1 || d.mode != 0 || static_cast<int>(d.shown.size()) != 4 * strips) {
+    fail("no lane start or no strip-by-strip check");
+    std::printf("seek: frame %d lane %d%s\n", n, lane, text.c_str());
+    return r;
+  }
+  double start = h.lane_starts[static_cast<size_t>(d.start)].time;
+  double event = -1;
+  int tag = -1;
+  for (auto& [time, frame] : h.events)
+    if (time < d.first_pixel) {
+      event = time;
+      tag = frame & 15;
+    }
+  std::vector<const StripMessage*> done;
+  for (const StripMessage& m : h.done_messages)
+    if (m.lane == lane && m.tag == tag && m.time > event && m.time < event + h.frame_time) done.push_back(&m);
+  auto done_before = [&](double t) {
+    int most = -1;
+    for (const StripMessage* m : done)
+      if (m->time < t) most = std::max(most, m->strip);
+    return most;
+  };
+  auto decision = [&](int k) { return d.first_pixel + 8.0 * k * h.line_time - 6.0 * h.pixel_time; };
+
+  // 1 where the seek skipped the strip
+  std::vector<int> skip(static_cast<size_t>(strips), 0);
+  std::vector<std::pair<int, int>> seeks;
+  auto drop = [&](int k) {
+    r.drops++;
+    if (r.first_drop < 0) r.first_drop = k;
+    char note[48];
+    std::snprintf(note, sizeof note, "; drop at %d", k);
+    text += note;
+    if (k >= last) return;
+    int target = std::min(k + 2, last);
+    if (target == k + 2) skip[static_cast<size_t>(k) + 1] = 1;
+    seeks.emplace_back(k, target);
+  };
+
+  bool started = false;
+  for (int k = 0; k <= last; k++) {
+    double at = decision(k);
+    if (!started && start < at) {
+      started = true;
+      if (k - 1 >= 1) {
+        if (start - decision(k - 1) < kNeedArrival) fail("lane start too close to a strip decision to tell");
+        drop(k - 1);
+      }
+    }
+    int8_t state = d.shown[static_cast<size_t>(lane * strips + k)];
+    if (state == 1) r.fill++;
+    if (!started) continue;
+    if (skip[static_cast<size_t>(k)] == 1) {
+      r.skipped++;
+      if (state != 1) fail("skipped strip " + std::to_string(k) + " shown from the ring");
+      if (done_before(at) >= k) fail("a done message past skipped strip " + std::to_string(k) + " before its decision");
+      continue;
+    }
+    if (done_before(at - 1.5 * h.pixel_time) >= k || k == 0) continue;
+    const StripMessage* next = nullptr;
+    for (const StripMessage* m : done)
+      if (m->time >= at - 1.5 * h.pixel_time) {
+        next = m;
+        break;
+      }
+    if (!next) {
+      if (k < last) fail("no report after late strip " + std::to_string(k));
+      continue;
+    }
+    if (next->strip == k || (next->strip == k + 1 && k + 1 < last)) continue;
+    drop(k);
+  }
+  if (!started) fail("lane started after the last strip decision");
+
+  for (auto [k, target] : seeks) {
+    bool reported = done_before(event + h.frame_time) >= target;
+    for (auto [later, unused] : seeks) reported = reported || later >= target;
+    if (!reported) fail("never reported strip " + std::to_string(target) + " after the drop at " + std::to_string(k));
+    if (target == last && k == last - 1) {
+      r.last_drops++;
+      if (d.shown[static_cast<size_t>(lane * strips + last)] == 0) r.last_shown++;
+    }
+    if (target != k + 2) continue;
+    for (const RingDone& w : h.ring_done) {
+      if (w.lane != lane || w.slot != target % 3 || w.time <= decision(k) || w.time >= decision(k + 1)) continue;
+      r.light++;
+      char note[96];
+      std::snprintf(note, sizeof note, ", strip %d in the ring %.1f us before the decision of strip %d", target,
+                    (decision(k + 1) - w.time) / 1000.0, k + 1);
+      text += note;
+      break;
+    }
+  }
+  std::string fills;
+  for (int k = 0; k <= last; k++)
+    if (d.shown[static_cast<size_t>(lane * strips + k)] == 1) fills += " " + std::to_string(k);
+  if (r.errors > 0) {
+    char head[96];
+    std::snprintf(head, sizeof head, "; done messages (strip@us from the first pixel, a strip every %.1f us)",
+                  8.0 * h.line_time / 1000.0);
+    text += head;
+    for (const StripMessage* m : done) {
+      char note[32];
+      std::snprintf(note, sizeof note, " %d@%.1f", m->strip, (m->time - d.first_pixel) / 1000.0);
+      text += note;
+    }
+  }
+  std::printf("seek: frame %d lane %d, fill strips%s%s\n", n, lane, fills.empty() ? " none" : fills.c_str(),
+              text.c_str());
+  return r;
+}
+
 }  // namespace
 
 extern "C" {
@@ -628,6 +793,24 @@ void tb_done(int lane, int tag, int strip, double time) {
 }
 
 void tb_event(int frame, double time) { harness().events.emplace_back(time, frame); }
+
+void tb_ring_done(int lane, int slot, double time) { harness().ring_done.push_back(RingDone{time, lane, slot}); }
+
+// seek rule of display frame n in one lane: 0 errors, 1 drops, 2 skipped
+// strips, 3 first dropped strip (-1 none), 4 seek targets in the ring before
+// the skipped strip's decision, 5 drops on the second-to-last strip whose
+// last strip shows the picture, 6 drops on the second-to-last strip, 7 fill strips
+int tb_seek(int n, int lane, int field) {
+  static std::map<std::pair<int, int>, SeekResult> results;
+  Harness& h = harness();
+  if (n < 0 || n >= static_cast<int>(h.displays.size()) || lane < 0 || lane > 3) return -2;
+  auto key = std::make_pair(n, lane);
+  auto it = results.find(key);
+  if (it == results.end()) it = results.emplace(key, seek_check(n, lane)).first;
+  const SeekResult& r = it->second;
+  const int values[] = {r.errors, r.drops, r.skipped, r.first_drop, r.light, r.last_shown, r.last_drops, r.fill};
+  return field >= 0 && field < 8 ? values[field] : -2;
+}
 
 void tb_lane_strip(int lane, int tag, int strip, long long busy, long long stall, long long idle, double start,
                    double done) {
@@ -1008,7 +1191,7 @@ int tb_display_frame(int n, double first_pixel, int broken) {
   std::vector<StripExpectation> expected = strip_expectation(d, strips, &d.late_strips, &d.unsure_strips);
   int matched = -1, fill = 0, mismatches = 0;
   d.result = frame_check(n, d.snapshot, ids, d.must, d.either, d.mode, d.gains, expected, &matched, &fill,
-                         &mismatches, &d.whole);
+                         &mismatches, &d.whole, &d.shown);
   d.matched = matched;
   d.fill_strips = fill;
   if (!d.result)

@@ -4,7 +4,8 @@
 // expectation, the lane statistics and the frame-start check. The handshakes
 // feed the message check, and the PLL locks are forced by the lock-loss test.
 // The matching probes give the gains each frame is rendered with and the pair
-// table that each update reads. Nothing else looks inside the top.
+// table that each update reads. The seek cases force a lane's fill FIFO to
+// read empty and watch its ring writes. Nothing else looks inside the top.
 `define TB_RST_SRAM   dut.sram_rst_n
 `define TB_RST_WARP   dut.warp_rst_n
 `define TB_RST_PIX    dut.pix_rst_n
@@ -53,8 +54,14 @@
 `define TB_FILL_DROPPING(k) (dut.lanes[k].lane.cache.fill_state == 2'd2)
 `define TB_FILL_SLOT_BUSY(k) (dut.lanes[k].lane.cache.miss_busy[dut.lanes[k].lane.cache.fill_word[27:25]])
 
+// a lane's view of its fill FIFO, forced empty to hold the lane back, and its ring writes
+`define TB_LANE_FILL_EMPTY(k) dut.lanes[k].lane.fill_empty
+`define TB_RING_WE(k)         dut.lanes[k].lane.ring_we
+`define TB_RING_ADDR(k)       dut.lanes[k].lane.ring_addr
+
 // brightness matching: the gains and valid cameras each lane start gives the
-// lanes, each go's frame and mode, and the pair table that the update reads
+// lanes, each go's frame and mode, the pair table that the update reads, and
+// the program's one write of the new gains
 `define TB_MATCH_GAINS    dut.gains
 `define TB_LANE_TAG       dut.lane_frame_tag
 `define TB_LANE_CAM_VALID dut.lane_cam_valid
@@ -65,4 +72,4 @@
 `define TB_PAIR_SUM_LO(p) dut.match_update.pair_table[p][28:0]
 `define TB_PAIR_SUM_HI(p) dut.match_update.pair_table[p][57:29]
 `define TB_PAIR_COUNT(p)  dut.match_update.pair_table[p][78:58]
-`define TB_MATCH_UPDATING (dut.match_update.state != 0)
+`define TB_MATCH_GAINS_WRITE (dut.const_we && dut.const_addr == 8'(svm_pkg::LC_MATCH_GAINS))

@@ -48,6 +48,8 @@ module tb_top;
   import "DPI-C" function int tb_match_counts(input int field);
   import "DPI-C" function int tb_go_count(input int n);
   import "DPI-C" function void tb_set_rig(input int view);
+  import "DPI-C" function void tb_ring_done(input int lane, input int slot, input real time_ns);
+  import "DPI-C" function int tb_seek(input int n, input int lane, input int field);
 
   // register addresses
   localparam int ID = 'h000, CONTROL = 'h001, STATUS = 'h002, STATUS_CLEAR = 'h003, IRQ_ENABLE = 'h004;
@@ -253,6 +255,7 @@ module tb_top;
     if (`TB_EVENT_SEND) begin
       tb_event(int'(`TB_EVENT_FRAME), $realtime);
       last_event_time = $realtime;
+      last_event_frame = int'(`TB_EVENT_FRAME);
     end
   end
 
@@ -270,6 +273,7 @@ module tb_top;
   int      swaps_with_misses = 0;
   realtime last_start_time = 0.0;
   realtime last_event_time = 0.0;
+  int      last_event_frame = 0;
 
   always @(negedge `TB_CLK_WARP) begin
     if (watch_resets && `TB_LANE_START) begin
@@ -359,9 +363,70 @@ module tb_top;
       $display("[%0t] swap with miss slots busy in lanes %b", $realtime, miss_pending);
     end
 
-  // whether a warp reset met an update of the matching
-  bit update_at_warp_reset = 1'b0;
-  always @(negedge rst_warp) update_at_warp_reset = `TB_MATCH_UPDATING;
+  // The update runs from a go to the program's write of the new gains. A warp
+  // reset records whether it met one, and how many cycles after the go.
+  bit      update_open = 1'b0;
+  bit      update_at_warp_reset = 1'b0;
+  int      cycles_after_go = 0;
+  int      reset_cycles_after_go = -1;
+  realtime last_gains_write_time = 0.0;
+  always @(negedge `TB_CLK_WARP) begin
+    cycles_after_go = `TB_GO_VALID ? 0 : cycles_after_go + 1;
+    if (`TB_GO_VALID) update_open = 1'b1;
+    if (`TB_MATCH_GAINS_WRITE) begin
+      update_open = 1'b0;
+      last_gains_write_time = $realtime;
+    end
+    if (!rst_warp) update_open = 1'b0;
+  end
+  always @(negedge rst_warp) begin
+    update_at_warp_reset = update_open;
+    reset_cycles_after_go = cycles_after_go;
+  end
+
+  // last pixel of each strip slot in a lane's part of the ring
+  for (genvar k = 0; k < 4; k++) begin : ring_watch
+    always @(negedge `TB_CLK_WARP)
+      if (watch_resets && `TB_RING_WE(k) && int'(`TB_RING_ADDR(k)) % 3840 == 7 * 480 + lane_width - 1)
+        tb_ring_done(k, int'(`TB_RING_ADDR(k)) / 3840, $realtime);
+  end
+
+  // Seek cases hold a lane back by forcing its fill FIFO to read empty, which
+  // delays its fills but loses none. The hold starts at the lane start of the
+  // frame tagged hold_tag (hold_from -2) or at the lane's done message of strip
+  // hold_from, and ends at hold_until.
+  int      hold_from [4] = '{-1, -1, -1, -1};
+  int      hold_tag = -1;
+  bit      hold_on [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  realtime hold_until = 0.0;
+  for (genvar k = 0; k < 4; k++) begin : lane_holds
+    always @(negedge `TB_CLK_WARP) begin
+      if (!hold_on[k] && hold_from[k] != -1 &&
+          ((hold_from[k] == -2 && `TB_LANE_START && int'(`TB_LANE_TAG) == hold_tag) ||
+           (`TB_LANE_DONE_SEND[k] && int'(`TB_LANE_DONE(k).frame_tag) == hold_tag &&
+            int'(`TB_LANE_DONE(k).strip) == hold_from[k]))) begin
+        force `TB_LANE_FILL_EMPTY(k) = 1'b1;
+        hold_on[k] = 1'b1;
+        hold_from[k] = -1;
+        $display("[%0t] lane %0d held", $realtime, k);
+      end
+      if (hold_on[k] && $realtime >= hold_until) begin
+        release `TB_LANE_FILL_EMPTY(k);
+        hold_on[k] = 1'b0;
+        $display("[%0t] lane %0d released", $realtime, k);
+      end
+    end
+  end
+
+  // last gain message of camera 0 that the update unit sent
+  int      last_gain_message = -1;
+  realtime last_gain_message_time = 0.0;
+  always @(negedge `TB_CLK_WARP)
+    if (`TB_HANDSHAKE(match_status_to_regbank).accept &&
+        `TB_HANDSHAKE(match_status_to_regbank).src_data[20:16] == 5'd4) begin
+      last_gain_message = int'(`TB_HANDSHAKE(match_status_to_regbank).src_data[15:0]);
+      last_gain_message_time = $realtime;
+    end
 
   // every handshake message against what its source sent
 `define TB_CHECK(instance, path, width) \
@@ -803,6 +868,72 @@ module tb_top;
            $sformatf("lead %0d again, STATUS %04x, irq_n %0d, UNDERFLOW_COUNT +%0d, %s", lead, status, irq_n,
                      count_after - count_before, frames_text(restored, frames_done - 1)));
     reg_write(IRQ_ENABLE, 0);
+  endtask
+
+  // Seek after a drop. In one frame every lane's fills are held back from the
+  // lane start (from -2) or from the lane's done message of strip from, to
+  // 2 us after the decision of strip held_strip, so that the lane is still on a
+  // strip when the display's message for held_strip arrives. The frame and the one
+  // after it are checked strip by strip, and the harness's seek check follows
+  // the drops of every lane.
+  function automatic realtime strip_decision(int n, int strip);
+    return sink.first_pixel[n % sink.LOG] + 8.0 * real'(strip) * line_ns - 6.0 * PIX_NS;
+  endfunction
+
+  task automatic held_frame(int from, int held_strip, output int shown, output int count_delta);
+    realtime at = last_event_time;
+    int count_before, count_after;
+    wait (last_event_time > at);
+    reg_read(UNDERFLOW_COUNT, count_before);
+    hold_until = 1.0e30;
+    hold_tag = last_event_frame & 15;
+    for (int k = 0; k < 4; k++) hold_from[k] = from;
+    wait_first_pixel();
+    shown = sink.frames - 1;
+    hold_until = strip_decision(shown, held_strip) + 2000.0;
+    wait ($realtime > hold_until + 100.0);
+    for (int k = 0; k < 4; k++) hold_from[k] = -1;
+    wait (frames_done > shown + 1);
+    #(2.0 * line_ns);
+    reg_read(UNDERFLOW_COUNT, count_after);
+    count_delta = count_after - count_before;
+  endtask
+
+  // kind 0: strip 0 dropped at the message for strip 1, kind 1: a strip
+  // dropped after strip 0 was shown and the strip after the skipped one
+  // rendered before the skipped one's decision, kind 2: a drop on the
+  // second-to-last strip, after which the last strip is shown
+  task automatic test_seek(string name, int kind, int from, int held_strip);
+    int shown, count_delta, errors = 0, fill = 0, pattern = 0, strips = v_active / 8;
+    string text = "";
+    held_frame(from, held_strip, shown, count_delta);
+    for (int k = 0; k < 4; k++) begin
+      int drops = tb_seek(shown, k, 1), skipped = tb_seek(shown, k, 2), first = tb_seek(shown, k, 3);
+      int light = tb_seek(shown, k, 4), last_shown = tb_seek(shown, k, 5), lane_fill = tb_seek(shown, k, 7);
+      bit seen;
+      errors += tb_seek(shown, k, 0) + tb_seek(shown + 1, k, 0) + tb_seek(shown + 1, k, 1);
+      fill += lane_fill;
+      case (kind)
+        0: seen = first == 1 && drops == 1 && skipped == 1 && lane_fill == 3;
+        1: seen = first == held_strip && drops == 1 && skipped == 1 && light >= 1 && lane_fill == 2;
+        default: seen = first == held_strip && drops == 1 && skipped == 0 && last_shown == 1 && lane_fill == 1;
+      endcase
+      pattern += seen;
+      text = {text, $sformatf(" lane %0d: %0d drops from %0d, %0d skipped, %0d fill, %0d ahead, last %0d%0s;", k, drops,
+                              first, skipped, lane_fill, light, last_shown, seen ? "" : " (not this case)")};
+    end
+    report(name, pattern >= 1 && errors == 0 && fill == tb_result(shown, 2) && count_delta == fill &&
+           frames_pass(shown, shown + 1) && tb_result(shown + 1, 2) == 0,
+           $sformatf("frame %0d of %0d strips, held from %0d to the decision of strip %0d, %0d lanes show the case, %0d seek errors, %0d fill strips, UNDERFLOW_COUNT +%0d;%0s %s",
+                     shown, strips, from, held_strip, pattern, errors, fill, count_delta, text, frames_text(shown, shown + 1)));
+  endtask
+
+  task automatic test_seeks();
+    int strips = v_active / 8;
+    int light = strips >= 8 ? 3 : 1;
+    test_seek("seek_drop_strip0", 0, -2, 1);
+    test_seek("seek_light_after_drop", 1, light - 1, light);
+    test_seek("seek_drop_second_last", 2, strips - 3, strips - 2);
   endtask
 
   // A frame event while the lanes still wait for tiles (R6). With the event on
@@ -1543,11 +1674,20 @@ module tb_top;
     int next_values [22];
     int next_errors;
     string next_text, neither = "";
-    realtime at, write_time, event_due, status_latency;
+    realtime at, write_time, go_before, status_latency;
     bit done = 1'b0;
+    realtime seen;
     wait_frames(2);
     first = frames_done;
     message_totals(errors_before, delivered, dropped_before);
+
+    // The program sends the status about 21 to 28 us after go, so the
+    // latency is taken once the last message of this go is in.
+    wait (last_match_message_time > last_go_time);
+    do begin
+      seen = last_match_message_time;
+      #(2000.0);
+    end while (last_match_message_time != seen);
     status_latency = last_match_message_time - last_go_time;
     at = $realtime;
     reg_read(ID, id);
@@ -1562,9 +1702,10 @@ module tb_top;
       end
     join_none
 
-    // aimed 1.5 us before the last of the 17 messages
-    event_due = last_event_time + real'(frame_ns);
-    wait ($realtime > event_due + (last_go_time - last_event_time) + status_latency - 1500.0 + 370.0 - write_time);
+    // aimed 1.5 us before the last of the 17 messages of the next go
+    go_before = last_go_time;
+    wait (last_go_time != go_before);
+    wait ($realtime > last_go_time + status_latency - 1500.0 + 370.0 - write_time);
     reg_write(SOFT_RESET, 'h80);
     wait (done);
     wait_first_pixel();
@@ -1632,6 +1773,202 @@ module tb_top;
            $sformatf("%0d whole reads of 17 registers in frames %0d and %0d, %0d differ from the model, update count %0d then %0d, PAIR_COUNT %0d %0d %0d %0d %0d %0d%0s",
                      whole, shown[0], shown[1], errors, counts[0], counts[1], values[1][8], values[1][9], values[1][10],
                      values[1][11], values[1][12], values[1][13], text));
+  endtask
+
+  // MATCH_STATUS of the frame now shown, read 20 us after its first pixel,
+  // when the messages of its update have arrived
+  task automatic status_now(output int n, output int value);
+    wait_first_pixel();
+    n = sink.frames - 1;
+    #(20000.0);
+    reg_read(MATCH_STATUS, value);
+  endtask
+
+  // MATCH_STATUS bits 7:0 as the model's update of display frame n gives them
+  function automatic bit status_is(int n, int value);
+    return tb_model_status(n, MATCH_STATUS) >= 0 && (value & 'hFF) == tb_model_status(n, MATCH_STATUS);
+  endfunction
+
+  function automatic string status_text(int n, int value);
+    return $sformatf(" %0d:%02x/%0d", n, value & 'hFF, tb_model_status(n, MATCH_STATUS));
+  endfunction
+
+  // Manual gains written with a new view reach the frame that the flip
+  // brings, and not the one after it.
+  task automatic test_match_manual_view();
+    int first = frames_done, shown, snapshot, last;
+    int manual [4] = '{580, 450, 530, 490};
+    bit seen, cleared;
+    reg_write(MATCH_CONTROL, 3);
+    wait_frames(2);
+    write_view(5, 1'b1);
+    for (int c = 0; c < 4; c++) reg_write(MANUAL_GAIN + c, manual[c]);
+    flip(5, snapshot);
+    shown = sink.frames - 1;
+    wait_flip(seen, cleared);
+    wait_frames(2);
+    last = frames_done - 1;
+    report("match_manual_view", tb_result(shown, 6) != snapshot && tb_result(shown + 1, 6) == snapshot &&
+           !gains_are(shown, manual[0], manual[1], manual[2], manual[3]) &&
+           gains_are(shown + 1, manual[0], manual[1], manual[2], manual[3]) && tb_match_result(shown + 1, 6) == 3 &&
+           gains_are(last, manual[0], manual[1], manual[2], manual[3]) && match_exact(first, last) &&
+           frames_pass(first, last),
+           $sformatf("view 5 and new manual gains flipped in frame %0d, page %0d then %0d, %s", shown,
+                     tb_result(shown, 6), tb_result(shown + 1, 6), gains_text(first, last)));
+    reg_write(MATCH_CONTROL, 0);
+    write_view(4, 1'b1);
+    flip(4, snapshot);
+    wait_flip(seen, cleared);
+  endtask
+
+  // Without an outline every update in auto holds the gains and sets
+  // NO_OUTLINE. The cameras go back to equal exposures first, so that gains
+  // that did not hold would move by their whole step. Swapped exposures
+  // would saturate camera 0 at its raised gain and leave it without a pair.
+  int view_no_outline;
+  task automatic test_match_no_outline();
+    int first, last, checked = 0, errors = 0, n, value;
+    bit seen, cleared;
+    string text = "";
+    set_exposures(1.0, 1.0, 1.0, 1.0);
+    write_view(6, 1'b1);
+    flip(6, view_no_outline);
+    wait_flip(seen, cleared);
+    first = frames_done;
+    for (int i = 0; i < 4; i++) begin
+      status_now(n, value);
+      wait (frames_done > n);
+      text = {text, status_text(n, value)};
+      if (tb_result(n - 1, 6) != view_no_outline) continue;
+      checked++;
+      if (!gains_equal(n, n - 1) || value[3:0] != 4'b0101 || value[7:4] != 4'hF || !status_is(n, value)) errors++;
+    end
+    last = frames_done - 1;
+    report("match_no_outline", checked >= 3 && errors == 0 && match_exact(first, last) &&
+           frames_pass(first, last, 'hF),
+           $sformatf("%0d frames measured without an outline, %0d with gains moved or another status, MATCH_STATUS and model%0s, %s",
+                     checked, errors, text, gains_text(first - 1, last)));
+  endtask
+
+  // The hold reads the outline of the frame measured, not of the page that a
+  // flip brings. A flip from no outline to an outline holds in the flipped
+  // frame and moves in the next, and a flip back moves and then holds.
+  task automatic test_match_outline_flip();
+    int first = frames_done, last, snapshot_outline, snapshot_none, ok = 0;
+    int n [4], value [4];
+    bit seen, cleared;
+    string text = "";
+    write_view(4, 1'b1);
+    flip(4, snapshot_outline);
+    wait_flip(seen, cleared);
+    n[0] = sink.frames - 1;
+    #(20000.0);
+    reg_read(MATCH_STATUS, value[0]);
+    status_now(n[1], value[1]);
+    write_view(6, 1'b1);
+    flip(6, snapshot_none);
+    wait_flip(seen, cleared);
+    n[2] = sink.frames - 1;
+    #(20000.0);
+    reg_read(MATCH_STATUS, value[2]);
+    status_now(n[3], value[3]);
+    wait (frames_done > n[3]);
+    last = frames_done - 1;
+    for (int i = 0; i < 4; i++) text = {text, status_text(n[i], value[i])};
+
+    // flipped to an outline: held, then moved
+    ok += tb_result(n[0], 6) == snapshot_outline && tb_result(n[0] - 1, 6) == view_no_outline &&
+          gains_equal(n[0], n[0] - 1) && value[0][2] && value[0][0] && status_is(n[0], value[0]);
+    ok += n[1] == n[0] + 1 && !gains_equal(n[1], n[0]) && !value[1][2] && !value[1][0] && status_is(n[1], value[1]);
+
+    // flipped to no outline: moved, then held
+    ok += tb_result(n[2], 6) == snapshot_none && tb_result(n[2] - 1, 6) == snapshot_outline &&
+          !gains_equal(n[2], n[2] - 1) && !value[2][2] && !value[2][0] && status_is(n[2], value[2]);
+    ok += n[3] == n[2] + 1 && gains_equal(n[3], n[2]) && value[3][2] && value[3][0] && status_is(n[3], value[3]);
+    report("match_outline_flip", ok == 4 && match_exact(first, last) && frames_pass(first, last, 'hF),
+           $sformatf("%0d of 4 frames as expected, flips shown in frames %0d and %0d, MATCH_STATUS and model%0s, %s", ok,
+                     n[0], n[2], text, gains_text(first, last)));
+  endtask
+
+  // Only the front-left and rear-right zones are used, so the four cameras
+  // fall into two groups, and every update in auto holds and sets SPLIT.
+  int view_split;
+  task automatic test_match_split();
+    int first, last, split = 0, errors = 0, n, value, snapshot;
+    bit seen, cleared;
+    string text = "";
+    set_exposures(0.8, 1.0, 1.25, 1.0);
+    tb_set_rig(7);
+    write_view(7, 1'b1);
+    flip(7, view_split);
+    wait_flip(seen, cleared);
+    first = frames_done;
+    for (int i = 0; i < 4; i++) begin
+      status_now(n, value);
+      wait (frames_done > n);
+      text = {text, status_text(n, value)};
+      if (!status_is(n, value)) errors++;
+      if (value[3:0] != 4'b1001) continue;
+      split++;
+      if (!gains_equal(n, n - 1) || value[7:4] != 4'hF) errors++;
+    end
+    last = frames_done - 1;
+    report("match_split", split >= 2 && errors == 0 && match_exact(first, last) && frames_pass(first, last, 'hF),
+           $sformatf("%0d updates with SPLIT alone, %0d errors, MATCH_STATUS and model%0s, %s", split, errors, text,
+                     gains_text(first - 1, last)));
+    tb_set_rig(4);
+    write_view(4, 1'b1);
+    flip(4, snapshot);
+    wait_flip(seen, cleared);
+  endtask
+
+  // A warp_clk reset late in the update, after the table clear and before
+  // the program writes the new gains. MATCH_GAIN is read in the first
+  // warp_clk cycle after the reset and must hold the last gain message sent.
+  // The frame after the reset renders at gains one with an empty table, and
+  // the loop then resumes against the model.
+  task automatic test_match_reset_warp_late();
+    int first, value, kept, id, reset_frame, last, expected;
+    realtime at, write_time, event_due, go_latency, gains_latency;
+    bit hit_update, done = 1'b0, ok;
+    wait_frames(2);
+    first = frames_done;
+    go_latency = last_go_time - last_event_time;
+    gains_latency = last_gains_write_time - last_go_time;
+    at = $realtime;
+    reg_read(ID, id);
+    write_time = $realtime - at;
+    wait_first_pixel();
+    #(real'(frame_ns) * 0.1);
+    reg_read(MATCH_GAIN, kept);
+    fork
+      begin
+        @(posedge rst_warp);
+        @(posedge `TB_CLK_WARP);
+        reg_read(MATCH_GAIN, value);
+        done = 1'b1;
+      end
+    join_none
+
+    // aimed 3 us before the gains write
+    event_due = last_event_time + real'(frame_ns);
+    wait ($realtime > event_due + go_latency + gains_latency - 3000.0 + 370.0 - write_time);
+    reg_write(SOFT_RESET, 'h20);
+    wait (done);
+    hit_update = update_at_warp_reset;
+    expected = last_gain_message >= 0 ? last_gain_message : kept;
+    wait_frames(4);
+    last = frames_done - 1;
+    reset_frame = frame_after(event_due - 1000.0, first);
+    ok = hit_update && value == expected && reset_frame >= 0 && tb_match_result(reset_frame, 5) < 0 &&
+         gains_are(reset_frame + 1, 512, 512, 512, 512) && tb_go_count(reset_frame + 1) == 0 &&
+         tb_result(reset_frame + 1, 0) == 1 && tb_result(reset_frame + 1, 3) == 0 &&
+         tb_match_result(reset_frame + 2, 0) == 1 && !gains_are(reset_frame + 2, 512, 512, 512, 512) &&
+         tb_match_result(reset_frame + 3, 0) == 1;
+    report("match_reset_warp_late", ok && frames_pass(first, last) && frames_pass(last, last, 'hF),
+           $sformatf("reset %0sin an update, %0d warp cycles after the go (gains written %.1f us after it), MATCH_GAIN[0] %0d in the first cycle after it (last message %0d, %0d before), frame %0d at gains one with %0d matching pixels in its table, %s, %s",
+                     hit_update ? "" : "not ", reset_cycles_after_go, gains_latency / 1000.0, value, expected, kept,
+                     reset_frame + 1, tb_go_count(reset_frame + 1), frames_text(first, last), gains_text(first, last)));
   endtask
 
   // a few frames of matching for the gate-level run
@@ -1756,7 +2093,13 @@ module tb_top;
     if ($value$plusargs("match_step=%d", match_value)) reg_write(MATCH_STEP, match_value);
     start_display();
     if (full_size) begin
-      test_full_size();
+      if ($test$plusargs("seek_last")) begin
+        wait_frames(1);
+        test_seek("seek_drop_second_last", 2, v_active / 8 - 3, v_active / 8 - 2);
+        final_checks();
+      end else begin
+        test_full_size();
+      end
       finish();
     end
     test_view_change();
@@ -1766,6 +2109,7 @@ module tb_top;
       test_camera_stop();
       test_vsync_drop();
       test_underflow();
+      test_seeks();
       test_frame_start_misses();
       test_reset_warp();
       for (int c = 0; c < 4; c++) test_reset_camera(c);
@@ -1784,6 +2128,11 @@ module tb_top;
       test_match_reset_warp();
       test_match_reset_reg();
       test_match_status_read();
+      test_match_manual_view();
+      test_match_no_outline();
+      test_match_outline_flip();
+      test_match_split();
+      test_match_reset_warp_late();
     end else begin
       test_match_smoke();
     end
