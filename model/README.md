@@ -19,7 +19,7 @@ the stand-in, which computes the lane constants in double precision.
 | Tool | Use |
 |---|---|
 | `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--min-folded N] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline), pre-select misses and folded samples, writes PPM and PGM files, fails below the bars |
-| `svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N] [--fill-words W0 W1 W2 W3] [--drop-seek 1\|2] [--no-flip] [--range-share every\|strip0] [--range-blocks samples\|pixels] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor, the lane term of the supported range and the race per strip with the cache and fill ports of the RTL unless told otherwise (two fill words a cycle in lanes 0 and 1, a seek to n + 1 after a drop, the flip copy on every frame), and the output latency; `--range-share strip0 --range-blocks pixels` gives the former lane term; exits 3 on a late strip of the first strip height (8 lines by default, then 2) on a view inside the range or a latency over the limit, 1 or 2 on an error |
+| `svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N] [--fill-words W0 W1 W2 W3] [--drop-seek 1\|2] [--no-hold-report] [--stall LANE STRIP CYCLES] [--setup-cycles N] [--no-flip] [--range-share every\|strip0] [--range-blocks samples\|pixels] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor, the lane term of the supported range and the race per strip with the cache and fill ports of the RTL unless told otherwise (two fill words a cycle in lanes 0 and 1, a seek to n + 2 after a drop with the done report held until the skipped strip is decided, the flip copy on every frame), and the output latency; `--range-share strip0 --range-blocks pixels` gives the former lane term; the `stale` column counts strips shown from a slot that holds an older strip; exits 1 on a stale strip, 3 on a late strip of the first strip height (8 lines by default, then 2) on a view inside the range or a latency over the limit, 1 or 2 on an error |
 | `svm_psnr A.ppm B.ppm [MIN_DB]` | PSNR of two pictures, whole and per half, fails below the bar when one is given |
 | `model_test` | unit tests, including the race cache's set hash and victims and the matching update on hand-made tables and 4,000 random cases, each through the C++ rule and the frame-setup program |
 | `svm_match [--size CW CH L V] [--cases DIR] [--threads N] CHECK...` | runs the matching loop on a static scene for 260 frames and judges it against the bars below, exits 1 on a miss or on a check that cannot be computed |
