@@ -1894,7 +1894,8 @@ module tb_top;
   // fall into two groups, and every update in auto holds and sets SPLIT.
   int view_split;
   task automatic test_match_split();
-    int first, last, split = 0, errors = 0, n, value, snapshot;
+    int first, last, split = 0, errors = 0, n, value, snapshot, used_least, unused_most, min_count;
+    int values [22];
     bit seen, cleared;
     string text = "";
     set_exposures(0.8, 1.0, 1.25, 1.0);
@@ -1902,6 +1903,18 @@ module tb_top;
     write_view(7, 1'b1);
     flip(7, view_split);
     wait_flip(seen, cleared);
+
+    // The rear-left zone keeps a few pixels beside the pad, and how many
+    // does not scale with the frame size, so the minimum count is set
+    // between the two unused zones and the two used ones of a frame
+    // measured with this view.
+    wait_frames(2);
+    read_match_status(values);
+    used_least = values[8 + 1] < values[8 + 4] ? values[8 + 1] : values[8 + 4];
+    unused_most = values[8 + 2] > values[8 + 3] ? values[8 + 2] : values[8 + 3];
+    min_count = (used_least + unused_most) / 2 + 1;
+    if (unused_most < min_count && min_count <= used_least) match_setup(min_count, MATCH_CASE_STEP);
+    else errors++;
     first = frames_done;
     for (int i = 0; i < 4; i++) begin
       status_now(n, value);
@@ -1914,8 +1927,10 @@ module tb_top;
     end
     last = frames_done - 1;
     report("match_split", split >= 2 && errors == 0 && match_exact(first, last) && frames_pass(first, last, 'hF),
-           $sformatf("%0d updates with SPLIT alone, %0d errors, MATCH_STATUS and model%0s, %s", split, errors, text,
+           $sformatf("PAIR_COUNT front-left %0d, front-right %0d, rear-left %0d, rear-right %0d, minimum count %0d, %0d updates with SPLIT alone, %0d errors, MATCH_STATUS and model%0s, %s",
+                     values[9], values[10], values[11], values[12], min_count, split, errors, text,
                      gains_text(first - 1, last)));
+    match_setup(MATCH_CASE_MIN_COUNT * (lane_width * v_active) / (16 * 32), MATCH_CASE_STEP);
     tb_set_rig(4);
     write_view(4, 1'b1);
     flip(4, snapshot);

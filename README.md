@@ -55,15 +55,17 @@ bird's-eye view, and once a frame it moves a gain per camera by at most about
 1% toward its neighbours. Matching is on after reset, so a vehicle controller
 needs no change. The outline of the machine must be drawn around the body as
 the cameras see it, because pixels inside the outline's box are left out of
-the measurement.
+the measurement. Without an outline (`OUTLINE_COUNT` 0) the gains hold in
+auto, because the body would then count as ground.
 
 | Register | Use |
 |---|---|
 | `MATCH_CONTROL` (0x00A) | 0 auto (reset), 1 off (gains one), 2 freeze, 3 manual; applies from the next frame event |
 | `MANUAL_GAIN[c]` (page 0x198+c) | manual gains, 512 is one; they follow the page flip |
 | `MATCH_STEP` to `MATCH_GAIN_MAX` (setup 0x038 to 0x03D) | step a frame, minimum pixels a pair, clip levels, gain range; written while RUN is 0 |
-| `MATCH_STATUS`, `MATCH_GAIN[c]`, `PAIR_COUNT[p]`, `PAIR_DIFF[p]` (0x040 to 0x055) | last update: held flag, valid cameras and count, gains in use, pixels and mean Y difference of each pair |
-| `STATUS` bit 14 `MATCH_HELD` | a valid camera had no pair with enough pixels, so the gains were held (normal in a view that hides some overlap zones) |
+| `MATCH_STATUS`, `MATCH_GAIN[c]`, `PAIR_COUNT[p]`, `PAIR_DIFF[p]` (0x040 to 0x055) | last update: held flag and its reason, valid cameras and count, gains in use, pixels and mean Y difference of each pair |
+| `MATCH_STATUS` bits 1 to 3 | why the gains were held: 1 a valid camera had no pair with enough pixels (normal in a view that hides some overlap zones), 2 the measured frame had no outline, 3 the used pairs do not join all valid cameras (two opposite zones alone) |
+| `STATUS` bit 14 `MATCH_HELD` | the last update held the gains, for any of the three reasons |
 
 `doc/interface.rst` ("Brightness matching" and "Requests that meet") gives
 every rule, and the specification derives the defaults.
