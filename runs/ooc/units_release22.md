@@ -15,7 +15,7 @@ commit. `fsetup-ooc` is the exception: it ran on f0a6707 itself.
 | `ray_gen`, two planes | `front-ooc` | b202a96 | 150.63 | 150.56 | 120 |
 | `project` | `front-ooc` | b202a96 | 133.71 | 133.71 | 120 |
 | `match_update`, seeds 1 and 2 | `match-ooc` | 6af0be7 | 127.63, 126.63 | 141.58, 142.86 | 120 |
-| `frame_setup` | `fsetup-ooc` | f0a6707 | 147.15 | see below | 120 |
+| `frame_setup` | `fsetup-ooc` | f0a6707 | 147.15 | 138.62 | 120 |
 | `pingpong` | `mem-ooc` | cc3c97b | 198.02 | 230.52 | 167 |
 
 Whole lane 2 meets its aim with no margin. Its worst path is no longer in
