@@ -841,7 +841,7 @@ faults found.
        multipliers, lanes 2 and 3 already without measuring logic, no
        status copy left to remove), so the blend's two dividers became
        non-restoring, which drops the select after each step and saves
-       about 265 LUT4 a lane. The row then has 8,412 LUT4, 7,611
+       about 265 LUT4 a lane. The row then has 8,434 LUT4, 7,611
        flip-flops, 36 multipliers and no EBR.
      - ``make unit-table`` (section "Blend row at release 2.2" of the unit
        sizes document); the equivalence proof of the division step in

@@ -35,9 +35,8 @@ and multipliers are the same in both.
 Table
 -----
 
-The table is written by the commands of ``make unit-table``, which were run
-on the working tree of release 2.2 after 0f08749 (build ``h2``), before its
-commit.
+The table is written by ``make unit-table``, which was run on a clean clone
+of f0a6707, the RTL of release 2.2.
 
 .. unit-table: begin
 
@@ -78,10 +77,10 @@ commit.
      - ``ray_gen`` x4, ``frame_setup``
      - 4
      - 10,400
-     - 14,012
-     - 11,079
+     - 13,785
+     - 11,169
      - 8
-     - 31
+     - 24
      - 36
      - 24
    * - Projection: division and distortion polynomial
@@ -98,7 +97,7 @@ commit.
      - ``tile_cache`` x4, lane FIFOs x8
      - 4
      - 11,200
-     - 13,461
+     - 13,640
      - 8,144
      - 72
      - 90
@@ -108,7 +107,7 @@ commit.
      - ``blend`` x4, ``match_update``
      - 4
      - 6,000
-     - 8,412
+     - 8,434
      - 7,611
      - 0
      - 0
@@ -158,20 +157,20 @@ commit.
      -
      -
      - 50,000
-     - 57,943
-     - 51,431
+     - 57,917
+     - 51,521
      - 118
-     - 199
+     - 192
      - 108
      - 128
    * - Total, flattened
      -
      -
      -
-     - 54,522
-     - 47,893
+     - 54,278
+     - 48,213
      -
-     - 199
+     - 192
      -
      - 128
    * - Share of the device
@@ -179,9 +178,9 @@ commit.
      -
      -
      - 65%
-     - 57%
+     - 58%
      -
-     - 96%
+     - 92%
      -
      - 82%
 
@@ -373,15 +372,16 @@ bits wider).
 The row closes with 784 LUT4, 221 flip-flops and 3 multipliers to spare, so
 the green product stays in fabric. These figures come from the working tree
 after 0f08749 with the module synthesized alone (yosys 0.69). The
-hierarchical synthesis of the whole design (table above) gives the row 8,412
-LUT4, 7,611 flip-flops, 36 multipliers and no EBR, which is 744 LUT4, 221
+hierarchical synthesis of the whole design gave the row 8,412 LUT4 on that
+tree, and 8,434 LUT4, 7,611 flip-flops, 36 multipliers and no EBR on the
+RTL of release 2.2 (table above, f0a6707), which is 722 LUT4, 221
 flip-flops and 3 multipliers within its limits.
 
 What was run and what was not
 -----------------------------
 
 The table was made by the yosys command of ``make unit-table`` and
-``scripts/unit_table.py`` on that working tree: yosys 0.69 with the hierarchy
+``scripts/unit_table.py`` on the clone of f0a6707: yosys 0.69 with the hierarchy
 kept (about seven minutes on one core), and the flattened ``make synth`` of
 the same sources (about 15 minutes). Neither netlist was packed or
 placed for this table. nextpnr's packed TRELLIS_COMB count is higher than its
