@@ -26,17 +26,17 @@ within 12 rows of an EBR row.
 ============ ======================================== ========= =========
 Resource     Sites                                    Design    Share
 ============ ======================================== ========= =========
-MULT18X18D   156: rows Y10, Y34 and Y58, X4 to X119   129       83%
-DP16KD       208: rows Y22, Y46, Y70 and Y82, X4-X120 191       92%
-TRELLIS_COMB 83,640: X2 to X124, Y2 to Y93            60,198    72%
-TRELLIS_FF   83,640, with the same tiles               47,721    57%
+MULT18X18D   156: rows Y10, Y34 and Y58, X4 to X119   128       82%
+DP16KD       208: rows Y22, Y46, Y70 and Y82, X4-X120 192       92%
+TRELLIS_COMB 83,640: X2 to X124, Y2 to Y93            58,425    70%
+TRELLIS_FF   83,640, with the same tiles               47,990    57%
 ============ ======================================== ========= =========
 
-The design counts are those of the release 2.1 netlist (RTL of 13f7fd0) as
-packed on the committed seed of ``make release`` at 46fb36b
-(``runs/release_2.1.md``). nextpnr prints the shares truncated (82% MULT,
-91% DP16KD, 71% COMB), and the table rounds them. The release 1.2 netlist
-had 128 multipliers, 58,503 logic cells and 46,798 flip-flops.
+The design counts are those of the release 2.2 netlist as packed on the
+committed seed of ``make release`` at 57592de (``runs/release_2.2.md``).
+nextpnr prints the shares truncated (82% MULT, 92% DP16KD, 69% COMB), and
+the table rounds them. The release 2.1 netlist had 129 multipliers, 191
+EBRs, 60,198 logic cells and 47,721 flip-flops.
 The pads that pull on the placement are the following (tile coordinates, Y0
 at the top):
 
@@ -63,7 +63,7 @@ lane 1       band X32-X59                     30/37, 43/47     X28-X63
 lane 2       band X60-X94                     30/36, 42/46     X56-X98
 lane 3       band X95-X126                    30/36, 42/46     X91-X126
 frame_setup  EBR X55-X78 on Y46 and Y70,      8/14 MULT,       X50-X82, Y28-Y86
-             MULT X49-X79 on Y58              15/20 EBR
+             MULT X49-X79 on Y58              16/20 EBR
 capture      EBR columns X4, X6 and X8        4/12 EBR         X2-X13, Y2-Y93
 regbank      EBR X114-X120 on Y70 and Y82     2/8 EBR          X96-X124, Y72-Y93
 SRAM side    EBR X105-X120 on Y22             0/8 EBR          X40-X124, Y2-Y20 and
@@ -309,17 +309,16 @@ so the K runs understate what the bands give.
    boxes, which this run did not use. ``scripts/placement_png.py`` drew it
    from the run's ``placed.json``.
 
-.. figure:: ../runs/pnr/placement_13f7fd0_seed1.png
+.. figure:: ../runs/pnr/placement_cc3c97b_seed1.png
 
-   Routed placement of the committed seed on the netlist of 13f7fd0, with
-   the brightness matching and its partner test, and the shared units
+   Routed placement of the committed seed of release 2.2 (the netlist of
+   cc3c97b, with the update on the frame-setup program), the shared units
    taking only the sites they need (every clock met), in the same colours.
    The lanes keep their bands, the worst distance from a lane multiplier to
    its nearest tile cache EBR is 18 tiles, and no hard block is outside its
-   region (``make placement-png`` in ``make release`` at 46fb36b, whose
-   picture is equal byte for byte to this one from the run before the
-   commit, ``runs/pnr/full_pnr_9.md``). The same picture of release 2.0 is
-   ``runs/pnr/placement_83ad844_seed1.png`` and of release 1.2
+   region (``make placement-png`` in ``make release`` at 57592de). The same
+   picture of release 2.1 is ``runs/pnr/placement_13f7fd0_seed1.png``, of
+   release 2.0 ``runs/pnr/placement_83ad844_seed1.png`` and of release 1.2
    ``runs/pnr/placement_1e6b00a_seed1.png``.
 
 Checks

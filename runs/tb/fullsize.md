@@ -151,3 +151,13 @@ same gains as in release 2.0 (522, 522, 503 and 503 in frame 3).
     13 passed, 0 failed
     PASS full_size_match: exposures 0.80 1.00 1.25 1.00, 3 frames with the model's gains and table, 4 cameras moved the right way, gains 0:~512.512.512.512 1: 512.512.512.512 2: 517.517.507.507 3: 522.522.503.503
     14 passed, 0 failed
+
+In `make release` at 57592de (release 2.2) `make tb-fullsize` ran three
+full-size runs side by side in 3,275 s. `bev_rear` passed 13 of 13 and the
+exposure run 14 of 14, both with the same figures as release 2.1 (latency
+65.802 ms, gains 522, 522, 503 and 503 in frame 3). The new third run
+drops strip 133 of 135 in every lane of its second frame by holding the
+lane's fill FIFO empty, and passed 10 of 10:
+
+    PASS seek_drop_second_last: frame 1 of 135 strips, held from 132 to the decision of strip 133, 4 lanes show the case, 0 seek errors, 4 fill strips, UNDERFLOW_COUNT +4; lane 0: 1 drops from 133, 0 skipped, 1 fill, 0 ahead
+    10 passed, 0 failed
