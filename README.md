@@ -72,80 +72,75 @@ every rule, and the specification derives the defaults.
 
 ## Status
 
-Release 2.1 is commit 46fb36b: release 2.0 with the partner test in the
-update unit (RTL of 13f7fd0; specification, "Pair table"), which moves
-`match_sunlit` from a gain ratio of 0.683 to 0.657. Its `make release` run,
-from a clean clone with an empty build folder, is recorded in
-`runs/release_2.1.md` with a before-and-after table against releases 1.2 and
-2.0. Every step passed except `model-full`, on its `match_sunlit` check,
-which is in "Open" below. The routed result of every seed is equal byte for
-byte to the preview on the same RTL (build `p11`, `runs/pnr/full_pnr_9.md`).
-A second run on 5224040, the same RTL with `make release` running the
-install step `make deps` first, gave the same result with the install step
-passed.
+Release 2.2 is commit 57592de. It moves the brightness update into the
+frame-setup program, which brings the blend row within its tenth, holds the
+gains without an outline and on split pairs, seeks to n + 2 after a drop and
+restores clock margin. Its `make release` run, from a clean clone with an
+empty build folder, is recorded in `runs/release_2.2.md` with a
+before-and-after table against release 2.1. Every step passed except
+`model-full`, on its `match_sunlit` check, and `pad-timing`, because the
+budget documents still held release 2.1's SPI figures. The documents were
+then written from the release's own run and `make pad-timing` passed on it.
+Both are in "Open" below.
 
-Release 2.0 is commit bb60101, release 1.2 (71e3eb3) with the field
-upgrade, brightness matching (`runs/release_2.0.md`, two runs). Releases 1.2
-(71e3eb3), 1.1 (9a986fd) and 1.0 (268381c) are in `runs/release_1.2.md`,
-`runs/release_1.1.md` and `runs/release_1.0.md`. Figures below come from the
-runs named with them, each at the commit given. The release rows are at
-release 2.1, and the out-of-context table is on its RTL. Rows of the unit
-tests name an earlier commit where they ran; the units they test may have
-changed since, and `make test` at 7682ee1 ran every one of them again.
+Releases 2.1 (46fb36b), 2.0 (bb60101), 1.2 (71e3eb3), 1.1 (9a986fd) and 1.0
+(268381c) are in `runs/release_2.1.md` to `runs/release_1.0.md`. Figures
+below come from the runs named with them, each at the commit given. The
+release rows are at release 2.2. Rows of the unit tests name the commit
+where they ran; `make test` at 5d06537 ran every one of them again.
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 95.94 MHz (90), sram_clk 131.87 MHz (125), pix_clk 116.86 MHz (74.25), cameras 89.17 to 112.63 MHz (40), clk25 101.54 MHz (25); seeds 2 to 4: warp_clk 93.21 to 96.37, sram_clk 133.16 to 146.84, pix_clk 112.60 to 117.73 MHz; 45 to 47 minutes each, four side by side | `make release` at 46fb36b (release 2.1) on the netlist of 13f7fd0, "committed seed and 3 of 3 others meet timing", `runs/release_2.1.md`, `runs/pnr/full_pnr_9.md` (the same routed result) |
-| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 0.688 ns) | `make release` at 46fb36b |
-| Clock crossings in the routed design | 2,391 crossing pins in 65 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 46fb36b |
-| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of seed 1, every assumed figure marked; 39 checks and none failing: 31 close, and 8 are cases that the design does not use (the falling-edge SRAM sample, and a write and a read back to back) | `make io-budget` on the routed preview of the partner test (build `p11`, seed 1), `doc/io_budget.rst`, `doc/sram_budget.rst`; `make pad-timing` in `make release` at 46fb36b found the documents equal to that release's run |
-| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 46fb36b |
-| Size | 60,198 logic cells (71%), 47,721 flip-flops (57%), 191 EBRs (91%) and 129 multipliers placed, 1,167 control sets, at the project's placeability aim of about 70% | `make release` at 46fb36b, `runs/release_2.1.md` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, three frames with the model's gains and pair table, 13 of 13 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit, three frames with the model's gains and pair table, every gain moving the right way, 14 of 14 checks | `make release` at 46fb36b (2,746 s for both runs side by side), `runs/tb/fullsize.md` |
-| Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB); the pre-select rejected no accepted sample on any pixel of any view | `make model-full` in `make release` at 46fb36b, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
-| Brightness matching in the model | every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames (largest step after settling 0.999%), largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain | `make model-full` in `make release` at 46fb36b, `runs/model/match.txt` |
-| Brightness matching in RTL | bit for bit with the model: `make match-test` (gain product and clip levels of `blend`, intake, footprint, partner test, table, update rule, modes, status and resets of `match_update`), 44 of 44 planted faults caught by `make match-faults`; nine top-level cases, every frame checked against the model's gains and pair table (`make tb` 43 passed, 0 failed; `make tb-full` 43 passed, 0 failed) | `make match-test`, `make match-faults` and `make tb` on the working tree of the partner test; `make test` through `.ci/run` on a clean clone of 13f7fd0 with an empty home folder (24 passed, 0 failed, 15 min 2 s); `make tb-full` in `make release` at 46fb36b |
-| Field upgrade within a tenth, except LUT4 | blend row 7,770 flip-flops (limit 7,832), 37 multipliers (limit 39), no EBR; capture unchanged; `regbank` +175 LUT4 and +100 flip-flops for the new registers | `make unit-table` on the tree of the partner test, `doc/units.rst` |
-| Race with the matching | 202 late lane-strips at the bar, 0 on views inside the range, with the 87 more cycles of `frame_setup` | `make model-full` in `make release` at 46fb36b, `runs/model/race.txt` |
-| Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads (18.00 cycles a tile measured by `server-test`), lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most the requirements' 320 MB/s (18,963 words), no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines. The lane term sums, over blocks of 128 samples, the larger of the fill port's tile cycles, the pixel pace and the waits for the other lanes. `corner_fold`, `event_lead`, `one_lane_s0`, `side_lead` and `sweep` frames 5 and 6 are inside and meet the bar; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit (`lane_late`, `side_heavy`, `shared_start`, `due_pair`, `side_lead_short`), each seen failing on a bad input | `make model-full` at ad74cee, and again in `make release` at 46fb36b with `runs/model/race.txt` equal byte for byte; `runs/model/record.md`, specification "Supported view range" |
-| Two-word fill port | lanes 0 and 1 fill a tile in 9 lane cycles instead of 17; `server-test` runs three pairings (about 28,000 tiles each), `cache-test` paired and single lanes, and 7 new planted faults on the pair path are caught (20 of 20 in all; 24 of 24 with four more cache faults since) | `make server-test`, `make cache-test` and `make server-faults` at 1e6b00a, and at 9f7fd84 for the four |
-| RTL against the model | `make tb`: 43 passed, 0 failed, 175 short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, a lane start with misses outstanding, capture overflow and its clear, pad release after reset, nine brightness matching cases, and a checker of every message on all 20 handshakes | `make test` through `.ci/run` at 7682ee1 |
-| `make tb-full` | 43 passed, 0 failed at the larger test size | `make release` at 46fb36b (`runs/release_2.1.md`) |
-| Tile read order and replacement | `server-test` checks `tile_server`'s pick (urgent by flag or lane level first, round robin), fill order and restart words; `cache-test` checks every victim way and urgent flag against the specification's rules | `make test` at 8c482d4 |
-| Protocol models | fill protocol and lookup pipeline without error, liveness proved, every planted protocol fault found; the fill model counts FIFO entries, which covers the word pairs | `make model` in `make release` at 46fb36b |
-| Planted faults | 4 of 4 caught (three RTL, one constraint); M04 sits in `match_update` and is caught by `make match-test` | `make mutants` on 83ad844 with the row, `runs/mutants.md` |
-| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` at 8c482d4, `doc/pins.rst` |
-| Registers | sticky STATUS bits, `CAPTURE_OVERFLOW` included, clear by a write of one; `UNDERFLOW_COUNT` adds every fill strip of a frame, 540 at 1080 lines; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at 8c482d4 |
-| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 16 passed, 0 failed with the brightness case `match_smoke`, the same with random data on the 104,877 same-edge collisions in 69 blocks; a planted stuck bit fails it | `make release` at 46fb36b, `runs/release_2.1.md`, `runs/tb/gate_smoke.md` |
-| SRAM read capture | rising-edge sample of the input DDR register, read latency 8; the testbench's SRAM model carries the routed pad figures | `make sram-test` and `make tb` at 8c482d4 |
-| Kept copies | control copies serve groups of loads, each with a simulation check that stops the run if it differs from its original | `make front-test` and `make tb` at 8c482d4 |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 46fb36b |
-| Line coverage | 97.5% of RTL lines (7,930 of 8,135, bar 90%) | `make release` at 46fb36b |
-| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan with the placement picture (`doc/floorplan.rst`), unit table beside the requirements' estimates (`doc/units.rst`, on the tree of the partner test) | - |
-| Units out of context at one third above their clocks | every unit, see the table below; the whole lane 2 misses by 1.0% (in "Open") | `runs/ooc/units_13f7fd0.md` on the RTL of release 2.1 |
+| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 100.59 MHz (90, 11.8% margin), sram_clk 155.28 MHz (125, 24.2%), pix_clk 100.44 MHz (74.25), cameras 96.64 to 110.63 MHz (40), clk25 96.76 MHz (25); seeds 2 to 4: warp_clk 92.38 to 99.68, sram_clk 144.38 to 149.54, pix_clk 100.29 to 106.56 MHz | `make release` at 57592de (release 2.2), "committed seed and 3 of 3 others meet timing", `runs/release_2.2.md` |
+| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 1.170 ns) | `make release` at 57592de |
+| Clock crossings in the routed design | 2,391 crossing pins in 65 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 57592de |
+| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of seed 1, every assumed figure marked; 39 checks and none failing: 31 close, and 8 are cases that the design does not use (the falling-edge SRAM sample, and a write and a read back to back) | `make io-budget` on the routed committed seed of the release run of 57592de (run name cc3c97b seed 1), `doc/io_budget.rst`, `doc/sram_budget.rst`; `make pad-timing` passed on that run after it (see "Open") |
+| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 57592de |
+| Size | 58,425 logic cells (69%), 47,990 flip-flops (57%), 192 EBRs (92%) and 128 multipliers placed, 1,132 control sets | `make release` at 57592de |
+| Field upgrade within a tenth | blend row 8,434 LUT4 (limit 9,156), 7,611 flip-flops (limit 7,832), 36 multipliers (limit 39), no EBR; capture unchanged. The update's arithmetic runs in the frame-setup program, and the blend's two dividers are non-restoring (same integers; the hand-placed step is proved equal to its behavioural form in `make back-test`) | `make unit-table` on a clean clone of f0a6707 (the RTL of release 2.2), `doc/units.rst` |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 13 of 13 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit with the model's gains and pair table, every gain moving the right way, 14 of 14; a drop on strip 133 of 135 in every lane: strip 134 shown, the skipped strips filled and counted, 10 of 10 | `make release` at 57592de (3,275 s for the three runs side by side) |
+| Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB) | `make model-full` in `make release` at 57592de, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
+| Brightness matching in the model | the update runs through the generated program, and model-test finds it equal to the C++ rule on every update case and 4,000 random ones; every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames, largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain; without an outline and with only two opposite zones the gains hold with NO_OUTLINE and SPLIT set in all 260 frames. The six checks of release 2.1 give the same figures | `make model-full` in `make release` at 57592de, `runs/model/match.txt` |
+| Brightness matching in RTL | bit for bit with the model: `make match-test` (load select, constant writes, table clear, messages, intake, footprint, partner test and resets of `match_update`; frame_setup with its ROM and `match_update` together against the reference on 1,501 random frames a seed), 50 of 50 planted faults caught by `make match-faults`; 14 top-level matching cases, every frame checked against the model's gains, pair table and status (`make tb` 51 passed; `make tb-full` 51 passed) | `make match-test` and `make match-faults` on the tree of 6af0be7; `make test` through `.ci/run` at 5d06537; `make tb-full` in `make release` at 57592de |
+| Frame-setup program | 4,544 operations in a 4,608-word ROM with a 13-bit counter, lane start 4,557 cycles after `go`; the generator refuses a program longer than its ROM (`fsetup-fit-check`); `EVENT_LEAD` of 11 lines still suffices, with 1.6 us to spare in lanes 2 and 3 | `make fsetup-test` and `make fsetup-rtl-test` at 5d06537, specification "Frame timing and latency" |
+| Seek after a drop | a late lane seeks to n + 2, or to the last strip, and holds its done report until the display has decided the skipped strip. At the bar `bev_rear` goes from 23 late lane-strips to 6, `bev_far` from 21 to 8 and `overview` from 128 to 98; 0 late inside the range. Top-level cases of a light strip after a drop, a dropped strip 0 and a drop on the second-to-last strip show fill for exactly the skipped strips, counted in `UNDERFLOW_COUNT`, and every other strip bit for bit | `make model-full` in `make release` at 57592de (`runs/model/race.txt`); `make tb` at 5d06537 |
+| Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads, lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most 18,963 words, no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit, each seen failing on a bad input | `make model-full` in `make release` at 57592de; specification "Supported view range" |
+| RTL against the model | `make tb`: 51 passed, 0 failed, short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, three seeks after a drop, capture overflow, pad release after reset, 14 brightness matching cases, and a checker of every message on all 20 handshakes | `make test` through `.ci/run` at 5d06537 |
+| `make tb-full` | 51 passed, 0 failed at the larger test size | `make release` at 57592de |
+| Tile read order, replacement and the pair port | `server-test` and `cache-test` as before; `cache-test` now also drives bits 71:70 of the pair port at 10 and 11 and checks that such a pair is data, and two planted faults of `make server-faults` on that decode are caught | `make cache-test` on the tree of cc3c97b, `make test` at 5d06537 |
+| Protocol models | fill protocol and lookup pipeline without error, liveness proved, every planted protocol fault found | `make model` in `make release` at 57592de |
+| Planted faults | 4 of 4 caught (three RTL, one constraint); M05 sits in the update unit's new table read and is caught by `make match-test` | `make mutants` in `make test` at f0a6707, `runs/mutants.md` |
+| Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` in `make test` at 5d06537, `doc/pins.rst` |
+| Registers | sticky STATUS bits, `UNDERFLOW_COUNT` adds every fill strip of a frame, `MATCH_STATUS` bits 1 to 3 give the reason of a hold; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at 5d06537 |
+| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 16 passed, 0 failed with the brightness case `match_smoke`, the same with random data on the 112,077 same-edge collisions in 77 blocks; a planted stuck bit fails it (12 passed, 4 failed) | `make release` at 57592de |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 57592de |
+| Line coverage | 99.3% of RTL lines (8,379 of 8,437, bar 90%) | `make release` at 57592de |
+| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan (`doc/floorplan.rst`) with the placement picture of this release (`runs/pnr/placement_cc3c97b_seed1.png`), unit table beside the requirements' estimates (`doc/units.rst`) | - |
+| Units out of context at one third above their clocks | every unit, see the table below | `runs/ooc/units_release22.md`, `runs/ooc/units_13f7fd0.md` |
 
 | Unit | Fmax out of context | Aim |
 |---|---|---|
-| ray_gen (one plane, two planes) | 133.62, 150.63 MHz | 120 MHz |
-| project | 133.71 MHz | 120 MHz |
-| tile_cache (single, paired fill port) | 140.61 MHz, and 137.17 MHz at 1e6b00a (not run again, unchanged since) | 120 MHz |
-| whole lane (lane 0, lane 2) | 129.87 MHz, **118.82 MHz** | 120 MHz |
-| blend (lanes 2 and 3, lanes 0 and 1 with measurement) | 140.29, 137.51 MHz | 120 MHz |
-| match_update | 127.63, 126.63 MHz (seeds 1 and 2, on 13f7fd0, `runs/ooc/match_update.txt`) | 120 MHz |
-| frame_setup | 147.15 MHz | 120 MHz |
+| ray_gen (one plane, two planes) | 160.10, 150.56 MHz (b202a96) | 120 MHz |
+| project | 133.71 MHz (b202a96) | 120 MHz |
+| tile_cache (single, paired fill port) | 140.61 MHz, and 137.17 MHz at 1e6b00a | 120 MHz |
+| whole lane (lane 0, lane 2) | 135.04 MHz, 120.00 MHz (b202a96) | 120 MHz |
+| blend (lanes 2 and 3, lanes 0 and 1 with measurement) | 140.29, 137.51 MHz at 13f7fd0, before the non-restoring dividers; not run alone since, and both whole lanes contain it | 120 MHz |
+| match_update | 141.58, 142.86 MHz (seeds 1 and 2, 6af0be7) | 120 MHz |
+| frame_setup | 138.62 MHz (f0a6707) | 120 MHz |
 | tile_server | 180.51 MHz | 167 MHz |
-| pingpong | 198.02 MHz | 167 MHz |
+| pingpong | 230.52 MHz (cc3c97b) | 167 MHz |
 | cdc_fifo (write, read) | 242.31, 192.53 MHz | 167 MHz |
 | sram_ctrl | 292.74 MHz | 167 MHz |
 | capture (pixel clock, sram_clk) | 200.04, 197.01 MHz | 53, 167 MHz |
 | video_out (pix_clk, warp_clk) | 120.57, 169.29 MHz | 99, 120 MHz |
 | regbank | 108.80 MHz | 33 MHz |
 
-The figures are seed 1 of every out-of-context target on the RTL of release
-2.1 (13f7fd0), `runs/ooc/units_13f7fd0.md`, except where a row names
-another run.
+The figures are seed 1 of the out-of-context targets. Rows with a commit
+are from `runs/ooc/units_release22.md`, the others from
+`runs/ooc/units_13f7fd0.md` on the RTL of release 2.1, whose units they
+name have not changed since.
 
 ### Open
 
@@ -153,21 +148,24 @@ Each item below is a known issue that lands with this release.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Blend row size with the matching | 10,081 LUT4 against the limit of 9,156 (a tenth over release 1.2's 8,324). The lanes add 340 LUT4 (gain product, clip flag, matching event, green product in fabric) and `match_update` 1,417 in the unit table, of which the partner test takes about 132 (1,416 in its own synthesis out of context). Three designs of the update unit were built before the partner test: a parallel datapath (1,482), a compacted one (1,284, in use) and a digit-serial one (1,413, and 98 MHz out of context). The pair table and its intake alone take about 381, and the operand selection of a serial datapath costs more than the adders it saves. `regbank` grows by 175 LUT4 and 100 flip-flops for the new registers. | `doc/units.rst`, `runs/ooc/match_update.txt` |
-| Sunlit zone (`model-full` fails) | `match_sunlit` misses its bar: the gain ratio of the clipped pair should settle within 2% of the exposure ratio 0.640 and every zone step below 1%. Five ways of choosing the pixels were tried: the clip flag alone (0.683, largest last step 2.76%, release 2.0), the flag on each of the four taps (0.678, a copy of the model not in the repository), the flag with the partner test (0.657, 1.20%, in the design, release 2.1), the partner test with a margin of 1 to 3 pixels inside the strip (0.658 to 0.660, a copy of the model not in the repository), and leaving the pair out of the update when more than a quarter of its candidates are left out (0.6476, within the ratio bar, `svm_match --unused-share 4`, the model alone). In the last the clipped zone's own step on its kept pixels stays at +2.37%, so the check still fails. Cause: the pixels are kept by their own values, and on a zone that clips, keeping a pixel because the front camera is below its level keeps the pixels where the front camera reads low against the left one; the kept pixels' step is biased even at the right gains. | `runs/release_2.1.md`, `runs/model/match.txt`, `runs/model/match_unused_share.txt`, specification "Verification" of the brightness matching |
-| Matching without an outline | With `OUTLINE_COUNT` 0 the body counts as ground and can pull a front or rear gain by several per cent (review M1). Matching connectivity (M3) and a status read across a `warp_clk` reset (M6) are open too. | `doc/design_review.rst` |
-| Seek after a drop | A lane that drops strip s seeks to n + 1, the strip after the one on display, which has less than one strip time left, so a small sustained overload beyond the range loses every later strip of the run (W38). In the race a seek to n + 2 (`svm_race --drop-seek 2`) cuts the late lane-strips at the bar from 21 to 6 on `bev_rear`, 21 to 8 on `bev_far` and 128 to 98 on `overview`, and none of the eight views run gets worse. The RTL does not have it; views inside the range never drop. | `runs/model/record.md`, design review W38 |
-| Width of the supported range | The lane term is conservative: it gives no credit for the two strips of run-ahead and charges the waits for every other lane that reads on the strip. Only six test views are inside; `lost_camera`, `one_lane`, `lane_heavy` and `sweep` frames 2, 3, 4 and 7 are outside although they meet the bar, and with `bev_rear`'s rig the range ends at 1.2 cm a pixel. The term is not proven sufficient. It holds on every test view and on a search of 550 register sets (103 inside, none late; the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", `runs/model/record.md`, design review W36 to W39 |
-| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). Against the plan's read figure of 20,700 words a strip that leaves 4.6%, not 25% (W30). At 65.6 Mword/s (15,550 words a strip, below the range's 18,963), `one_lane_s0` loses 6 lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
-| Views outside the range | `bev_rear` (24,192 words), `bev_far` (24,896), `overview` (60,016, floor 36,108 above every SRAM cycle) and the limit views show fill strips at the bar's rates, as the specification describes; at the real rates `bev_rear` is clean. | specification "Beyond the range" |
-| Whole lane 2 out of context | 118.82 MHz against the aim of 120 MHz on seed 1 (lane 0 129.87 MHz). The path runs from `ray_gen`'s strip flags through its setup unit and walk phase into its constant store's address, 6.20 ns of routing in 8.42 ns. A register on that address is the change we would try first; it was not made. The whole design meets warp_clk on all four seeds. | `runs/ooc/units_13f7fd0.md` |
-| warp_clk margin depends on the placement | The committed seed keeps 6.6% (95.94 MHz) and the others 3.6% to 7.1% in release 2.1, against 10.8% and 6.7% to 12.0% in release 2.0. A run of release 1.2's tree one `tile_server` change earlier reached 88.14 MHz on one seed. The worst paths of the seeds run through `ray_gen`'s walk control, mostly routing (8.41 ns of 10.42 ns on the committed seed of release 2.1, ending in its run flag; in release 2.0 the committed seed's path ended in its setup unit), and are the first to register if the margin is needed. | `runs/pnr/full_pnr_7.md`, `runs/pnr/full_pnr_8.md`, `runs/pnr/full_pnr_9.md`, `runs/release_2.1.md` |
-| Pair port decode outside the formats | `cache-test` now resets `warp_clk` while `tile_server` holds an even word (eight times a run) and drives pairs whose odd word has a parity error (bits 71:70 at 01), but bits 71:70 at 10 or 11 lie outside the word formats and are never driven, so a decoder that misreads only those codes would not be caught. | specification "Checking" |
+| Sunlit zone (`model-full` fails) | `match_sunlit` misses its bar: the gain ratio of the clipped pair should settle within 2% of the exposure ratio 0.640 and every zone step below 1%. Five ways of choosing the pixels were tried: the clip flag alone (0.683, release 2.0), the flag on each of the four taps (0.678, a copy of the model not in the repository), the flag with the partner test (0.657, in the design since release 2.1), the partner test with a margin of 1 to 3 pixels inside the strip (0.658 to 0.660, a copy of the model not in the repository), and leaving the pair out of the update when more than a quarter of its candidates are left out (0.6476, `svm_match --unused-share 4`, the model alone, with the clipped zone's own step still at +2.37%). Cause: the pixels are kept by their own values, so on a zone that clips the kept pixels' step is biased even at the right gains. | `runs/release_2.2.md`, `runs/model/match.txt`, `runs/model/match_unused_share.txt`, specification "Verification" of the brightness matching |
+| `pad-timing` in the release run | The budget documents named release 2.1's run, and the routed delays of the SPI pins moved by up to 0.54 ns, so the check found them different from the run and failed. They were written again from the release's committed seed, every budget closes, and `make pad-timing` passed on the same routed run; the release was not run a second time with them. | `runs/release_2.2.md` |
+| warp_clk margin on seeds 2 and 4 | The committed seed keeps 11.8% and seed 3 10.8%, but seeds 2 and 4 keep 3.0% and 2.6%. The committed seed's worst path runs from the registered `go` into `match_update`'s table write enable, 7.03 ns of routing in 9.94 ns. | `runs/release_2.2.md` |
+| Whole lane 2 out of context at no margin | 120.00 MHz against the aim of 120 MHz on seed 1, with the worst path now in `blend` (ride line read address into the weighting multiplier, 4.69 ns of routing in 8.33 ns). Two earlier forms of the same change gave 127.71 and 120.45 MHz. | `runs/ooc/units_release22.md` |
+| `EVENT_LEAD` spare | The update lengthened the program by 486 slots, so the 11-line bound keeps 1.6 us of its 8.8 us; the program may grow by about 105 slots before the bound must be derived again. | specification "Frame timing and latency" |
+| Views outside the range | `side_lead_short` (outside the range by its lead) loses one more lane-strip with the new seek (2 to 3 at the bar), because its lane drops strip 1 after a short overload and the seek skips strip 2, which a seek to n + 1 would have rendered in time; three views lose one strip in the same way at 65.6 Mword/s and two at 111.1 Mword/s. `bev_rear`, `bev_far` and `overview` still show fill strips at the bar's rates, as the specification describes. | `runs/model/race.txt`, specification "Beyond the range" |
+| Urgency of a sought strip | `tile_cache` marks a request urgent when its strip is at most n + 1, so after a seek to n + 2 the strip's requests become urgent only when the display's message for n + 1 arrives. Not changed and not measured in the race model. | specification "Tile access" |
+| Update count in `MATCH_STATUS` | Bits 15:8 now count the updates sent before this one, so the first `MATCH_STATUS` after power-up reads 0 where release 2.1 read 1 (`doc/interface.rst`). | `doc/interface.rst` |
+| Test weaknesses | `match_manual_view` also passes on release 2.1's RTL; it was seen failing only against a harness that takes the manual gains from the measured frame's page. `match_split` sets its minimum count between the counts of the unused and used zones it reads, because the leftover pixels of the sunlit zone do not scale with the frame size. | `tb/top/README.rst` |
+| Width of the supported range | The lane term is conservative and not proven sufficient; only six test views are inside. It holds on every test view and on a search of 550 register sets (the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", design review W36 to W39 |
+| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). At 65.6 Mword/s `one_lane_s0` loses lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
-| Size against the requirements' table | 191 EBRs (91%) and 129 multipliers against the requirements' 118 EBRs and 108 multipliers, and 59,001 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
-| Gate-level checks | The lock-loss cases cannot run on the netlist (the lock nets are aliases of the net the reset logic reads), and 11 crossings' receiving flops are rebuilt by stand-ins, so the message check does not cover them there; the smoke set does not depend on either. | `runs/tb/gate_smoke.md` |
+| Size against the requirements' table | 192 EBRs (92%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,917 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
+| Gate-level checks | The lock-loss and seek cases cannot run on the netlist (no lock or ring-write nets), and 11 crossings' receiving flops are rebuilt by stand-ins, so the message check does not cover them there; the smoke set does not depend on them. | `runs/tb/gate_smoke.md` |
+| Matching status across a reset | A status read across a `warp_clk` reset (M6) is open. | `doc/design_review.rst` |
 | Overflow message of a stopped camera | A word dropped just before a camera's clock stops is reported only when the camera rejoins (W17). | `doc/interface.rst` |
 | Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. | `runs/model_check.md` |
+| `video_out` out of context | 120.57 MHz on pix_clk (aim 99), down from 141.3 at 77e5a5b. Traced to placement: the ring EBR's unregistered output into `lane_word_c`; seeds 2 and 3 give 137.99 and 138.73 MHz. The cure, an EBR output register, was not made. | `runs/ooc/units_release22.md` |
 
 `make release` rebuilds every full-size result from committed files: the
 model at full size, the Murphi models, the full-size simulation, `tb-full`,
@@ -176,4 +174,7 @@ hold check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
-home folder) is given with the commit it ran on: 24 passed, 0 failed in 12 min 16 s at 8732fea and in 13 min 4 s at 7682ee1 (and 19 min 32 s at 83ad844, on a host that was also placing and routing four seeds).
+home folder) is given with the commit it ran on: 24 passed, 0 failed at
+8f127cf in 22 min 15 s, at 5d06537 in 26 min 0 s and at f0a6707 in 23 min
+21 s, each on a host that was also running the release. Later commits change
+records and documents only.

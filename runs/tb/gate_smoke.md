@@ -210,3 +210,11 @@ starts and 20 handshakes, the smoke run passed 16 and failed 0 with
 `match_smoke`, the run with random data on the same 104,877 read-write
 collisions in 69 DP16KD blocks passed 16, and the planted stuck bit gave 12
 passed and 4 failed, as required (3,439 s).
+
+In `make release` at 57592de (release 2.2) the probe check passed 51 with
+0 mismatches over 222 lane starts and 20 handshakes, the smoke run passed
+16 and failed 0 with `match_smoke`, the run with random data on the
+112,077 read-write collisions in 77 DP16KD blocks passed 16, and the
+planted stuck bit gave 12 passed and 4 failed, as required (6,415 s on a
+loaded host). The seek cases and the new macros of the top-level probes
+have stand-ins here (no ring-write nets), so those cases run at RTL only.
