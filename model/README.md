@@ -113,8 +113,8 @@ paint marks (`GROUND_PAINT 0`). The marks are blurred with each camera's
 footprint, which widens them with distance, so two cameras would see a
 zone's mean differ by about 2% at equal exposures.
 
-The figures below are from `make model-full BUILD=build/h1
-MODEL_RECORDS=build/h1/records MODEL_MATCH_THREADS=3` on the working tree
+The figures below are from `make model-full
+MODEL_RECORDS=<folder> MODEL_MATCH_THREADS=3` on the working tree
 over 5061fa5 with the update in the frame-setup program, at full size, in
 5 min 9 s. `quality.txt`, `quality_gains.txt` and the first six checks of
 `match.txt` are the same as release 2.1's records line for line.

@@ -697,7 +697,7 @@ the generator's output (`make fsetup-gen` on the working tree over
 update: loads in slots 9 to 314, table clear at 490, gain write at 1917, messages from 1883 to 2527
 ```
 
-`make model-full BUILD=build/h1 MODEL_RECORDS=build/h1/records
+`make model-full MODEL_RECORDS=<folder>
 MODEL_MATCH_THREADS=3` on the same tree gave the first six matching checks
 of `match.txt` and the whole of `quality.txt` and `quality_gains.txt` line
 for line as release 2.1. There is no difference to explain: `match_mixes`
