@@ -103,7 +103,7 @@ where they ran; `make test` at 5d06537 ran every one of them again.
 | Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 13 of 13 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit with the model's gains and pair table, every gain moving the right way, 14 of 14; a drop on strip 133 of 135 in every lane: strip 134 shown, the skipped strips filled and counted, 10 of 10 | `make release` at 57592de (3,275 s for the three runs side by side) |
 | Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB) | `make model-full` in `make release` at 57592de, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
 | Brightness matching in the model | the update runs through the generated program, and model-test finds it equal to the C++ rule on every update case and 4,000 random ones; every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames, largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain; without an outline and with only two opposite zones the gains hold with NO_OUTLINE and SPLIT set in all 260 frames. The six checks of release 2.1 give the same figures | `make model-full` in `make release` at 57592de, `runs/model/match.txt` |
-| Brightness matching in RTL | bit for bit with the model: `make match-test` (load select, constant writes, table clear, messages, intake, footprint, partner test and resets of `match_update`; frame_setup with its ROM and `match_update` together against the reference on 1,501 random frames a seed), 50 of 50 planted faults caught by `make match-faults`; 14 top-level matching cases, every frame checked against the model's gains, pair table and status (`make tb` 51 passed; `make tb-full` 51 passed) | `make match-test` and `make match-faults` on the tree of 6af0be7; `make test` through `.ci/run` at 5d06537; `make tb-full` in `make release` at 57592de |
+| Brightness matching in RTL | bit for bit with the model: `make match-test` (load select, constant writes, table clear, messages, intake, footprint, partner test and resets of `match_update`; frame_setup with its ROM and `match_update` together against the reference on 1,501 random frames a seed), 50 of 50 planted faults caught by `make match-faults`; 14 top-level matching cases, every frame checked against the model's gains, pair table and status (`make tb` 51 passed; `make tb-full` 51 passed) | `make match-faults` on the working tree that became 6af0be7, `make match-test` in `make test`; `make test` through `.ci/run` at 5d06537; `make tb-full` in `make release` at 57592de |
 | Frame-setup program | 4,544 operations in a 4,608-word ROM with a 13-bit counter, lane start 4,557 cycles after `go`; the generator refuses a program longer than its ROM (`fsetup-fit-check`); `EVENT_LEAD` of 11 lines still suffices, with 1.6 us to spare in lanes 2 and 3 | `make fsetup-test` and `make fsetup-rtl-test` at 5d06537, specification "Frame timing and latency" |
 | Seek after a drop | a late lane seeks to n + 2, or to the last strip, and holds its done report until the display has decided the skipped strip. At the bar `bev_rear` goes from 23 late lane-strips to 6, `bev_far` from 21 to 8 and `overview` from 128 to 98; 0 late inside the range. Top-level cases of a light strip after a drop, a dropped strip 0 and a drop on the second-to-last strip show fill for exactly the skipped strips, counted in `UNDERFLOW_COUNT`, and every other strip bit for bit | `make model-full` in `make release` at 57592de (`runs/model/race.txt`); `make tb` at 5d06537 |
 | Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads, lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most 18,963 words, no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit, each seen failing on a bad input | `make model-full` in `make release` at 57592de; specification "Supported view range" |
