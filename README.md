@@ -175,6 +175,7 @@ gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
 home folder) is given with the commit it ran on: 24 passed, 0 failed at
+21f21d4 in 20 min 57 s on an otherwise idle host (`make tb` alone 1,198 s), at
 8f127cf in 22 min 15 s, at 5d06537 in 26 min 0 s and at f0a6707 in 23 min
 21 s, each on a host that was also running the release. Later commits change
 records and documents only.
