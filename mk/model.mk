@@ -31,14 +31,14 @@ MODEL_FOLD := --min-folded 1000
 # supported view range at full size: worst strip in tile words, lane term in lane cycles
 MODEL_RANGE_WORDS := 18963
 MODEL_RANGE_CYCLES := 16000
-MODEL_INSIDE := event_lead one_lane_s0 side_lead
-MODEL_RANGE_CASES := $(MODEL_INSIDE) lane_late side_heavy shared_start due_pair
+MODEL_INSIDE := event_lead one_lane_s0 side_lead lane_late side_heavy
+MODEL_RANGE_CASES := $(MODEL_INSIDE) bev_far shared_start due_pair
 # the lane term before the shares of later strips and the 128-sample blocks
 MODEL_RANGE_FORMER := --range-share strip0 --range-blocks pixels
 # extra svm_race options for the range checks
 MODEL_RACE_FLAGS ?=
 
-.PHONY: model-lib model-test model-full match-unused-share
+.PHONY: model-lib model-test model-full model-race match-unused-share model-race-steps
 TEST_TARGETS += model-test
 TEST_PREREQS += $(MODEL_LIB)
 
@@ -66,74 +66,71 @@ model-test: model-lib
 	$(MODEL_DIR)/svm_race $(MODEL_SHORT) --read-mwords 3 tests/cases/bev_rear.txt > $(MODEL_DIR)/short/race_slow.txt; \
 	  test $$? -eq 3 || { echo "model-test: the race let a view inside the range pass at 3 Mword/s"; exit 1; }
 
-# Range checks at full size. The views inside must meet the bar, and each
-# view outside must be over exactly one limit and late.
+# Range checks at full size. The views inside must meet the bar. bev_far is
+# beyond the lane term by its own tiles, shared_start by the waits of strip
+# 0 and due_pair by the waits of later strips, each within the other limits,
+# and side_lead_short is beyond EVENT_LEAD alone.
 	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) --csv $(MODEL_DIR)/race/range.csv \
 	  $(MODEL_RANGE_CASES:%=tests/cases/%.txt) > $(MODEL_DIR)/race/range.txt 2>&1 || \
 	  { echo "model-test: svm_race exited $$? on the range views (see $(MODEL_DIR)/race/range.txt)"; exit 1; }
-	@awk -v words=$(MODEL_RANGE_WORDS) -v cycles=$(MODEL_RANGE_CYCLES) \
+	@awk -v words=$(MODEL_RANGE_WORDS) \
 	  '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; \
-	    if (!at["lines"] || !at["inside"] || !at["late"] || !at["demand_max"] || !at["lane_cycles"] || \
-	        !at["worst_lane"]) fail("a column is missing in the summary of svm_race"); next } \
+	    if (!at["lines"] || !at["inside"] || !at["late"] || !at["demand_max"] || !at["over"]) \
+	      fail("a column is missing in the summary of svm_race"); next } \
 	  at["lines"] && $$at["lines"] == 8 { inside[$$1] = $$at["inside"]; late[$$1] = $$at["late"]; \
-	    demand[$$1] = $$at["demand_max"]; lane[$$1] = $$at["lane_cycles"]; in_lane[$$1] = $$at["worst_lane"] } \
+	    demand[$$1] = $$at["demand_max"]; over[$$1] = $$at["over"] } \
 	  function fail(text) { print "model-test: " text; failed = 1 } \
-	  function over_lane_term(view, first, last) { \
+	  function lane_term_alone(view) { \
 	    if (!(view in inside)) fail("no summary line for " view); \
-	    else if (inside[view] != "no" || demand[view] > words || lane[view] <= cycles || late[view] == 0 || \
-	             in_lane[view] < first || in_lane[view] > last) \
-	      fail(view " is not a late view outside by the lane term alone in lanes " first " to " last \
-	           " (inside " inside[view] ", demand_max " demand[view] ", lane_cycles " lane[view] " in lane " \
-	           in_lane[view] ", late " late[view] ")") } \
+	    else if (inside[view] != "no" || over[view] != "lane" || demand[view] > words) \
+	      fail(view " is not beyond the lane term alone (inside " inside[view] ", over " over[view] \
+	           ", demand_max " demand[view] ")") } \
 	  END { n = split("$(MODEL_INSIDE)", views, " "); \
 	    for (i = 1; i <= n; i++) \
 	      if (inside[views[i]] != "yes" || late[views[i]] != 0) \
 	        fail(views[i] " is not an on-time view inside the range (inside " inside[views[i]] ", late " late[views[i]] ")"); \
-	    over_lane_term("lane_late", 0, 1); over_lane_term("side_heavy", 2, 3); \
-	    if (inside["shared_start"] != "no" || demand["shared_start"] > words || late["shared_start"] == 0) \
-	      fail("shared_start is not a late view outside the range (inside " inside["shared_start"] ", late " \
-	           late["shared_start"] ")"); \
+	    lane_term_alone("bev_far"); lane_term_alone("shared_start"); lane_term_alone("due_pair"); \
 	    exit failed }' $(MODEL_DIR)/race/range.txt
-	@awk -F, -v cycles=$(MODEL_RANGE_CYCLES) 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
-	  !at["share_cycles"] || $$at["case"] != "shared_start" { next } \
-	  { own = $$at["lane_cycles"] - $$at["share_cycles"]; if (own > worst_own) worst_own = own; \
-	    if ($$at["strip"] == 0 && $$at["lane_cycles"] > cycles && \
-	        ($$at["dropped"] == 1 || $$at["done_us"] > $$at["deadline_us"])) late_by_share++ } \
-	  END { if (!late_by_share || worst_own > cycles) { \
-	    print "model-test: shared_start is not late on strip 0 through the other lanes alone (lane term without them " \
-	      worst_own ", late lane-strips over the limit " late_by_share + 0 ")"; exit 1 } }' $(MODEL_DIR)/race/range.csv
-	@awk -F, -v cycles=$(MODEL_RANGE_CYCLES) 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
-	  !at["share_cycles"] || $$at["case"] != "due_pair" { next } \
-	  { own = $$at["lane_cycles"] - $$at["share_cycles"]; if (own > worst_own) worst_own = own; \
-	    if ($$at["strip"] > 0 && $$at["lane_cycles"] > cycles) over_later++; \
-	    if ($$at["dropped"] == 1 || $$at["done_us"] > $$at["deadline_us"]) late++ } \
-	  END { if (!late || !over_later || worst_own > cycles) { \
-	    print "model-test: due_pair is not a late view outside the range through the shares of later strips alone " \
-	      "(lane term without them " worst_own ", lane-strips over the limit after strip 0 " over_later + 0 \
-	      ", late lane-strips " late + 0 ")"; exit 1 } }' $(MODEL_DIR)/race/range.csv
+	@awk -F, -v cycles=$(MODEL_RANGE_CYCLES) 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; \
+	    if (!at["case"] || !at["lane"] || !at["strip"] || !at["lane_cycles"] || !at["share_cycles"]) { \
+	      print "model-test: a column is missing in the CSV of svm_race"; exit 1 } next } \
+	  { view = $$at["case"]; term = $$at["lane_cycles"]; own = term - $$at["share_cycles"]; rows[view]++; \
+	    if (own > worst_own[view]) worst_own[view] = own; \
+	    if (own > cycles && $$at["lane"] <= 1) own_over[view]++; \
+	    if (term > cycles && $$at["strip"] == 0) strip0_over[view]++; \
+	    if (term > cycles && $$at["strip"] > 0) later_over[view]++ } \
+	  function fail(text) { print "model-test: " text; failed = 1 } \
+	  END { if (!rows["bev_far"] || !own_over["bev_far"]) \
+	      fail("bev_far is not over the lane term by its own tiles in lanes 0 and 1"); \
+	    if (!rows["shared_start"] || worst_own["shared_start"] > cycles || !strip0_over["shared_start"]) \
+	      fail("shared_start is not over the lane term on strip 0 through the other lanes alone (lane term " \
+	        "without them " worst_own["shared_start"] ", lane-strips 0 over the limit " strip0_over["shared_start"] + 0 ")"); \
+	    if (!rows["due_pair"] || worst_own["due_pair"] > cycles || !later_over["due_pair"]) \
+	      fail("due_pair is not over the lane term through the waits of later strips alone (lane term " \
+	        "without them " worst_own["due_pair"] ", lane-strips over the limit after strip 0 " later_over["due_pair"] + 0 ")"); \
+	    exit failed }' $(MODEL_DIR)/race/range.csv
 	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) $(MODEL_RANGE_FORMER) tests/cases/due_pair.txt \
-	  > $(MODEL_DIR)/race/due_pair_former.txt 2>&1; \
-	  test $$? -eq 3 || { echo "model-test: due_pair is not inside the former lane term and late (see $(MODEL_DIR)/race/due_pair_former.txt)"; exit 1; }
-	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) --csv $(MODEL_DIR)/race/side_lead_short.csv \
-	  tests/cases/side_lead_short.txt > $(MODEL_DIR)/race/side_lead_short.txt 2>&1 || \
+	  > $(MODEL_DIR)/race/due_pair_former.txt 2>&1; code=$$?; \
+	  awk '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
+	    at["inside"] && $$1 == "due_pair" && $$at["lines"] == 8 { inside = $$at["inside"] } \
+	    END { exit inside != "yes" }' $(MODEL_DIR)/race/due_pair_former.txt && [ $$code -eq 0 -o $$code -eq 3 ] || \
+	  { echo "model-test: due_pair is not inside the former lane term (exit $$code, see $(MODEL_DIR)/race/due_pair_former.txt)"; exit 1; }
+	$(MODEL_DIR)/svm_race --strip-lines 8 $(MODEL_RACE_FLAGS) tests/cases/side_lead_short.txt \
+	  > $(MODEL_DIR)/race/side_lead_short.txt 2>&1 || \
 	  { echo "model-test: the race gave exit $$?, not 0, for side_lead at EVENT_LEAD 10 (outside the range)"; exit 1; }
 	@awk '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
-	  at["inside"] && $$1 == "side_lead_short" { inside = $$at["inside"] } \
-	  END { if (inside != "no") { print "model-test: side_lead at EVENT_LEAD 10 is not outside the range (inside: " \
-	    inside ")"; exit 1 } }' $(MODEL_DIR)/race/side_lead_short.txt
-	@awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
-	  at["strip"] && at["lane"] && at["dropped"] && at["done_us"] && at["deadline_us"] && $$at["strip"] == 0 && \
-	  $$at["lane"] >= 2 && ($$at["dropped"] == 1 || $$at["done_us"] > $$at["deadline_us"]) { late++ } \
-	  END { if (!late) { print "model-test: strip 0 of side_lead was in time at EVENT_LEAD 10"; exit 1 } }' \
-	  $(MODEL_DIR)/race/side_lead_short.csv
+	  at["over"] && $$1 == "side_lead_short" && $$at["lines"] == 8 { over = $$at["over"] } \
+	  END { if (over != "lead") { print "model-test: side_lead at EVENT_LEAD 10 is not beyond EVENT_LEAD alone (over: " \
+	    over ")"; exit 1 } }' $(MODEL_DIR)/race/side_lead_short.txt
 	$(MODEL_DIR)/svm_psnr $(MODEL_DIR)/short/bev_rear_f0_exact.ppm $(MODEL_DIR)/short/bev_rear_f0_reference.ppm 45
 
 # Full size, outside CI. Every record is written before the status is judged.
 # The race runs again for the record at the requirements' 70% SRAM
-# efficiency less the margin, and at the tile server's full rate. A late
-# strip (exit 3) is expected there, and only an error fails the target.
-# The matching loop and the views with gains run beside the rest.
-MODEL_RACE_RATES := 65.6 111.1
+# efficiency less the margin, and at the nominal rates (lanes at 90 MHz,
+# tile_server at 125 MHz). A late strip (exit 3) is expected there, and
+# only an error fails the target. The matching loop and the views with gains
+# run beside the rest.
+MODEL_RACE_RATES := 65.6 nominal
 MODEL_RECORDS ?= runs/model
 MODEL_MATCH_CHECKS := match_mixes match_alternating match_body match_sunlit match_reversing match_rejoin \
                       match_no_outline match_split
@@ -156,17 +153,88 @@ model-full: model-lib
 	  $(MODEL_DIR)/svm_case --out $(MODEL_DIR)/full $(MODEL_CASES:%=tests/cases/%.txt) 2>&1 || failed=1; \
 	  $(MODEL_DIR)/svm_case --out $(MODEL_DIR)/full $(MODEL_FOLD) tests/cases/corner_fold.txt 2>&1 || failed=1; \
 	  exit $$failed ) | tee $(MODEL_RECORDS)/quality.txt || status=1; \
-	( echo "# Generated by make model-full: svm_race at full size, frame_setup from $(MODEL_FS_SRC)"; \
-	  $(MODEL_DIR)/svm_race --csv $(MODEL_DIR)/full/race.csv $(MODEL_CASES:%=tests/cases/%.txt) \
-	    tests/cases/corner_fold.txt 2>&1; failed=$$?; \
-	  for rate in $(MODEL_RACE_RATES); do \
-	    echo; $(MODEL_DIR)/svm_race --strip-lines 8 --read-mwords $$rate --csv $(MODEL_DIR)/full/race_$$rate.csv \
-	      $(MODEL_CASES:%=tests/cases/%.txt) tests/cases/corner_fold.txt 2>&1; code=$$?; \
-	    if [ $$code -ne 0 ] && [ $$code -ne 3 ]; then echo "svm_race failed with $$code"; failed=1; fi; \
-	  done; exit $$failed ) | tee $(MODEL_RECORDS)/race.txt || status=1; \
+	$(MAKE) --no-print-directory model-race || status=1; \
 	wait $$gains || status=1; cat $(MODEL_RECORDS)/quality_gains.txt; \
 	wait $$match || status=1; cat $(MODEL_RECORDS)/match.txt; \
 	exit $$status
+
+# The race of model-full alone: 8- and 2-line strips at the bar, then the
+# other rates with 8-line strips
+model-race: model-lib
+	@mkdir -p $(MODEL_DIR)/full $(MODEL_RECORDS)
+	@set -o pipefail; \
+	( echo "# Generated by make model-race (in make model-full): svm_race at full size, frame_setup from $(MODEL_FS_SRC)"; \
+	  $(MODEL_DIR)/svm_race --csv $(MODEL_DIR)/full/race.csv $(MODEL_CASES:%=tests/cases/%.txt) \
+	    tests/cases/corner_fold.txt 2>&1; failed=$$?; \
+	  for rate in $(MODEL_RACE_RATES); do \
+	    clocks="--read-mwords $$rate"; [ $$rate = nominal ] && clocks="--lane-mhz 90 --sram-mhz 125"; \
+	    echo; $(MODEL_DIR)/svm_race --strip-lines 8 $$clocks --csv $(MODEL_DIR)/full/race_$$rate.csv \
+	      $(MODEL_CASES:%=tests/cases/%.txt) tests/cases/corner_fold.txt 2>&1; code=$$?; \
+	    if [ $$code -ne 0 ] && [ $$code -ne 3 ]; then echo "svm_race failed with $$code"; failed=1; fi; \
+	  done; exit $$failed ) | tee $(MODEL_RECORDS)/race.txt
+
+# Late lane-strips of release 2.2's organisation, the two steps between it
+# and release 2.3, and release 2.3's own, at the bar, at 65.6 Mword/s and at
+# the nominal rates, each with both urgency rules after a seek. Outside CI
+# and the release; writes race_steps.txt.
+MODEL_STEP_CACHES := release22 header16 header8 release23
+MODEL_STEP_RATES := bar 65.6 nominal
+MODEL_STEP_JOBS ?= 3
+model-race-steps: model-lib
+	@mkdir -p $(MODEL_DIR)/steps $(MODEL_RECORDS)
+	@rm -f $(MODEL_DIR)/steps/*.txt $(MODEL_DIR)/steps/runs
+	@for cache in $(MODEL_STEP_CACHES); do \
+	  case $$cache in \
+	    release22) shape="--release22";; \
+	    header16) shape="--release22 --server-extra 1";; \
+	    header8) shape="--tile 2 4 --sets 64 --server-extra 1 --fill-words 2 2 1 1";; \
+	    release23) shape="";; \
+	  esac; \
+	  for rate in $(MODEL_STEP_RATES); do \
+	    case $$rate in \
+	      bar) clocks="";; \
+	      65.6) clocks="--read-mwords 65.6";; \
+	      nominal) clocks="--lane-mhz 90 --sram-mhz 125";; \
+	    esac; \
+	    for rule in n+1 seek; do \
+	      urgency=$$([ $$rule = seek ] && echo --seek-urgent); \
+	      echo "$$cache $$rate $$rule svm_race --strip-lines 8 $$shape $$clocks $$urgency" >> $(MODEL_DIR)/steps/runs; \
+	    done; \
+	  done; \
+	done
+	@set -o pipefail; cut -d' ' -f1-3 $(MODEL_DIR)/steps/runs | tr ' ' '_' | paste -d' ' - $(MODEL_DIR)/steps/runs | \
+	  sed 's/  */ /g; s/ $$//' | \
+	  xargs -P $(MODEL_STEP_JOBS) -L 1 sh -c 'name=$$0; shift 4; \
+	    $(MODEL_DIR)/svm_race "$$@" $(MODEL_CASES:%=tests/cases/%.txt) > $(MODEL_DIR)/steps/$$name.txt 2>&1; \
+	    echo "svm_race exit $$?" >> $(MODEL_DIR)/steps/$$name.txt'
+	@( echo "# Generated by make model-race-steps on $$(git log -1 --format=%h)$$(git diff --quiet HEAD -- model mk || echo ' with uncommitted changes'): svm_race at full size, late lane-strips with 8-line strips"; \
+	  echo "# caches: release22 = --release22; header16 = --release22 --server-extra 1; header8 = --tile 2 4 --sets 64 --server-extra 1 --fill-words 2 2 1 1; release23 = the defaults"; \
+	  echo "# rates: bar = lanes 67.5 MHz, tile_server at 93.75 MHz; 65.6 = --read-mwords 65.6; nominal = --lane-mhz 90 --sram-mhz 125"; \
+	  echo "# rules: n+1 = a strip is urgent once it is at most n + 1 (default); seek = --seek-urgent"; \
+	  awk '$$1 == "case" { for (i = 1; i <= NF; i++) at[$$i] = i; next } \
+	    at["late"] && $$2 ~ /^[0-9]+$$/ && $$3 == 8 { \
+	      view = $$1 " " $$2; if (!(view in seen)) { seen[view] = 1; order[++views] = view } \
+	      name = FILENAME; sub(/.*\//, "", name); sub(/\.txt$$/, "", name); late[view, name] = $$at["late"] } \
+	    /^svm_race exit/ { name = FILENAME; sub(/.*\//, "", name); sub(/\.txt$$/, "", name); code[name] = $$3 } \
+	    END { n = split("$(MODEL_STEP_CACHES)", caches, " "); m = split("$(MODEL_STEP_RATES)", rates, " "); \
+	      printf "%-18s", "case frame"; \
+	      for (c = 1; c <= n; c++) for (r = 1; r <= m; r++) for (u = 1; u <= 2; u++) \
+	        printf " %s", caches[c] "_" rates[r] "_" (u == 1 ? "n+1" : "seek"); \
+	      printf "\n"; \
+	      for (v = 1; v <= views; v++) { printf "%-18s", order[v]; \
+	        for (c = 1; c <= n; c++) for (r = 1; r <= m; r++) for (u = 1; u <= 2; u++) { \
+	          name = caches[c] "_" rates[r] "_" (u == 1 ? "n+1" : "seek"); \
+	          printf(" %" length(name) "s", ((order[v], name) in late) ? late[order[v], name] : "-") } \
+	        printf "\n" } \
+	      for (c = 1; c <= n; c++) for (r = 1; r <= m; r++) for (u = 1; u <= 2; u++) { \
+	        name = caches[c] "_" rates[r] "_" (u == 1 ? "n+1" : "seek"); \
+	        if (code[name] != 0 && code[name] != 3) { print "model-race-steps: " name " ended with exit " code[name]; bad = 1 } } \
+	      exit bad }' $(MODEL_DIR)/steps/*.txt; status=$$?; \
+	  while read cache rate rule command; do \
+	    echo; echo "## $$cache $$rate $$rule: $$command"; \
+	    grep -E '^(cache:|late strips|svm_race)' $(MODEL_DIR)/steps/$${cache}_$${rate}_$$rule.txt; \
+	  done < $(MODEL_DIR)/steps/runs; exit $$status ) > $(MODEL_RECORDS)/race_steps.txt
+	@cat $(MODEL_RECORDS)/race_steps.txt
 
 # The matching loop with an option of the model alone (the specification,
 # "Verification"): a pair is left out of the update in a frame in which more

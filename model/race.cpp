@@ -51,6 +51,21 @@ void TileStore::install(const TileKey& key, int way) {
   else rotation_[class_of(key) * sets_] = (rotation_[class_of(key) * sets_] + 1) % ways_;
 }
 
+double read_rate(const CacheShape& cache, const RaceClocks& clocks) {
+  if (clocks.tile_words_per_second > 0) return clocks.tile_words_per_second;
+  double words = cache.tile_words * cache.tile_lines;
+  return clocks.sram_hz * words / (words + cache.server_extra_cycles);
+}
+
+CacheShape release22_shape() {
+  CacheShape shape;
+  shape.tile_words = 4;
+  shape.sets = 32;
+  shape.server_extra_cycles = 2;
+  shape.fill_words = {2, 2, 1, 1};
+  return shape;
+}
+
 namespace {
 
 struct Sample {
@@ -78,6 +93,7 @@ struct LaneState {
   double issue_last = -1e30;   // the previous sample left ray_gen
   bool restarted = true;       // ray_gen starts afresh at lane.now: a start, a seek or a held strip
   double hold_until = 0;       // a done message leaves no sooner
+  int sought = -1;             // the strip of the last seek after a drop
   std::deque<double> entries;  // C2 entries of the samples still counted against the queue
   int allocations = 0;       // its allocations so far
   double now = 0;            // next event of this lane
@@ -125,7 +141,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   result.strip_lines = strip_lines;
   const double cycle = 1 / clocks.lane_hz;
   const double eps = 0.01 * cycle;
-  const double word_time = 1 / clocks.tile_words_per_second;
+  const double word_time = 1 / read_rate(cache, clocks);
   const double line_time = clocks.h_total / clocks.pix_hz;
   const double line0 = clocks.event_lead * line_time;
   const int tile_size = cache.tile_words * cache.tile_lines;
@@ -307,7 +323,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     for (int b = a; b <= last_strip; b++) {
       auto it = demand_by_strip.find(b);
       words += it == demand_by_strip.end() ? 0 : it->second;
-      double reads = (deadline_of(b) - clocks.message_seconds - start) * clocks.tile_words_per_second;
+      double reads = (deadline_of(b) - clocks.message_seconds - start) * read_rate(cache, clocks);
       double load = words / reads;
       if (load > result.ring_load) {
         result.ring_load = load;
@@ -430,7 +446,8 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
         ready |= 1u << k;
         // the request's own flag, or the lane's level at the choice
         bool due = lanes[k].strip < static_cast<int>(lanes[k].strips.size()) &&
-                   lanes[k].strip <= strip_on_display(start) + 1;
+                   (lanes[k].strip <= strip_on_display(start) + 1 ||
+                    (cache.seek_urgent && lanes[k].strip == lanes[k].sought));
         if (read_queue[k].front().urgent || (cache.urgent_level && due)) urgent |= 1u << k;
       }
       int pick = -1;
@@ -524,12 +541,14 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
     // A need with n > s, or n = s > 0, drops the rest of strip s and seeks
     // to n + 2, or to the last strip, and stops only at n = last. Strip 0 is
     // dropped only at n = 1, because the message with n = 0 comes at the
-    // frame event, before strip 0 is on display. The seek option 1 gives the
-    // former seek to n + 1.
+    // frame event, before strip 0 is on display. The line-0 option adds a
+    // message there that drops it too. The seek option 1 gives the former
+    // seek to n + 1.
     int shown = strip_on_display(lane.now);
     bool on_display = lane.now >= line0 + clocks.message_seconds;
+    bool drop_on_display = lane.strip > 0 || cache.drop_strip0_at_line0;
     if (!lane.in_c2 &&
-        (shown > lane.strip || (cache.drop_shown && on_display && shown == lane.strip && lane.strip > 0))) {
+        (shown > lane.strip || (cache.drop_shown && on_display && shown == lane.strip && drop_on_display))) {
       record.dropped = true;
       record.done = lane.now;
       records.push_back(record);
@@ -553,6 +572,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       // for t - 1 has arrived, which video_out sends after that choice.
       if (cache.hold_report) lane.hold_until = deadline_of(target - 1) + clocks.message_seconds;
       lane.strip = target;
+      lane.sought = target;
       lane.index = 0;
       lane.started = false;
       lane.restarted = true;
@@ -639,7 +659,7 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
       // the request carries whether its strip is the next one on display
       ReadRequest request;
       request.arrival = at + cache.request_latency * cycle;
-      request.urgent = lane.strip <= strip_on_display(at) + 1;
+      request.urgent = lane.strip <= strip_on_display(at) + 1 || (cache.seek_urgent && lane.strip == lane.sought);
       request.strip = lane.strip;
       request.fill = static_cast<int>(lane.fill_done.size());
       lane.fill_done.push_back(-1);
@@ -752,6 +772,22 @@ RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const C
   if (!consistent) throw std::runtime_error("race: the display's choice differs from the lane's late strips");
   result.strips = std::move(records);
   return result;
+}
+
+unsigned range_excess(const RaceResult& result, const ViewRange& range, int event_lead) {
+  unsigned excess = 0;
+  if (result.demand_worst_strip > result.strip_seconds * range.words_per_second) excess |= kOverWords;
+  if (result.lane_cycles_worst_strip > result.strip_seconds * range.lane_hz) excess |= kOverLaneTerm;
+  if (event_lead < range.event_lead_min) excess |= kUnderEventLead;
+  return excess;
+}
+
+std::string range_excess_name(unsigned excess) {
+  std::string name;
+  if (excess & kOverWords) name += ",words";
+  if (excess & kOverLaneTerm) name += ",lane";
+  if (excess & kUnderEventLead) name += ",lead";
+  return name.empty() ? "-" : name.substr(1);
 }
 
 double strip0_spare(const CacheShape& cache, const RaceClocks& clocks, const ViewRange& range, int lane,

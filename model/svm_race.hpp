@@ -14,10 +14,14 @@ enum class ReadOrder { kArrival, kRoundRobin, kUrgentFirst, kEarliestStrip };
 
 // Defaults are the organisation of rtl/tile_cache.sv and the stages around it.
 struct CacheShape {
-  int tile_words = 4;          // words across a tile (8 pixels)
+  int tile_words = 2;          // words across a tile (4 pixels)
   int tile_lines = 4;
-  int sets = 32;               // in each of the 4 classes (tile row and column parity)
+  int sets = 64;               // in each of the 4 classes (tile row and column parity)
   int ways = 4;
+  // sram_clk cycles that tile_server spends on a tile beside its reads: 2 in
+  // release 2.2 (the pick and the header), 1 with reads back to back and the
+  // header as its own queue entry, 0 with the header beside the first word
+  int server_extra_cycles = 0;
   int misses_outstanding = 8;
   int parked_samples = 128;    // latency FIFO
   int request_latency = 9;     // lane cycles from allocation until the tile server can start the tile
@@ -25,13 +29,17 @@ struct CacheShape {
   int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
   int tail_cycles = 27;        // pop from the latency FIFO to the ring write
   int front_queue = 4;         // samples that project holds ahead of C2
-  std::array<int, 4> fill_words = {2, 2, 1, 1};  // fill words a lane writes in a cycle (FILL_PAIR_LANES)
+  std::array<int, 4> fill_words = {2, 2, 2, 2};  // fill words a lane writes in a cycle (FILL_PAIR_LANES)
   ReadOrder read_order = ReadOrder::kUrgentFirst;
   bool set_rotation = true;    // a rotation for every set, else one for every class
   bool urgent_level = true;    // a lane's level makes its queued requests urgent too
   bool drop_shown = true;      // a lane drops a strip that is on display, else once it has passed
   int drop_seek = 2;           // strips past the one on display that a drop seeks to, 2 stopping at the last
   bool hold_report = true;     // the done of a seek's strip t waits for the need of t - 1
+  bool seek_urgent = false;    // a strip sought to is urgent at once, else once it is at most n + 1
+  // A second need message at line 0 marks strip 0 on display, so a lane still
+  // on it drops it there instead of at n = 1 (line 8).
+  bool drop_strip0_at_line0 = false;
 };
 
 // lane cycles lost at the start of one lane-strip, to force a drop
@@ -42,9 +50,10 @@ struct StripStall {
 
 struct RaceClocks {
   double lane_hz = 0.75 * 90e6;
-  // The margin is taken on what tile_server reads, a 16-word tile in 18
-  // cycles of sram_clk, which server-test measures.
-  double tile_words_per_second = 0.75 * 125e6 * 16 / 18;  // shared by the four lanes
+  // The margin is taken on the sram_clk cycles of tile_server, which reads a
+  // tile in its words and server_extra_cycles more, as server-test measures.
+  double sram_hz = 0.75 * 125e6;
+  double tile_words_per_second = 0;  // shared by the four lanes; 0 takes it from sram_hz and the tile's cycles
   double pix_hz = 74.25e6;
   int h_total = 2200, event_lead = 16;  // svm_race takes both from each frame's registers
   // go to lane_start: one slot a cycle and 13 cycles of drain and start
@@ -109,8 +118,19 @@ struct ViewRange {
   bool share_every_strip = true;       // waits for the other lanes on every strip, else on strip 0 alone
 };
 
+// tile words a second that the read queue gives the four lanes
+double read_rate(const CacheShape& cache, const RaceClocks& clocks);
+
+// the organisation of release 2.2: 16-word tiles in 18 cycles, lanes 2 and 3 one fill word a cycle
+CacheShape release22_shape();
+
 RaceResult run_race(const FrameConstants& constants, unsigned cam_valid, const CacheShape& cache,
                     const RaceClocks& clocks, int strip_lines, const ViewRange& range = ViewRange());
+
+// limits of the supported view range that a view is beyond, 0 for a view inside
+enum RangeExcess : unsigned { kOverWords = 1, kOverLaneTerm = 2, kUnderEventLead = 4 };
+unsigned range_excess(const RaceResult& result, const ViewRange& range, int event_lead);
+std::string range_excess_name(unsigned excess);
 
 // Seconds to spare at line 0 for a strip 0 at the range's lane limit when
 // EVENT_LEAD is at its lower bound

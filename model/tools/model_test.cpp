@@ -351,11 +351,18 @@ void test_tile_store() {
   expect_eq(TileStore::class_of(lower), 2, "tile (3, 4) is in class 2");
   expect_eq(store.set_of(upper), 5, "set of tile (2, 4), camera 0");
   expect_eq(store.set_of(TileKey{1, 4, 3}), 16, "set of tile (3, 4), camera 1");
-  expect_eq(store.set_of(TileKey{3, 80, 1}), 9, "set hash wraps at 32");
+  expect_eq(store.set_of(TileKey{3, 80, 1}), 9, "set hash wraps at 64");
+  expect_eq(store.set_of(TileKey{0, 128, 0}), 0, "tile column 128 shares set 0 with column 0");
+
+  // ui 37, vi 11: word columns 18 and 19 of lines 11 and 12, tile column 9
+  TileKey top{2, 9, 2}, bottom{2, 9, 3};
+  expect_eq(TileStore::class_of(top), 1, "tile (9, 2) is in class 1");
+  expect_eq(TileStore::class_of(bottom), 3, "tile (9, 3) is in class 3");
+  expect_eq(store.set_of(top), 29, "set of tile (9, 2), camera 2");
 
   // five tiles on set 0 of class 0
   TileKey keys[7];
-  for (int i = 0; i < 7; i++) keys[i] = TileKey{0, 64 * i, 0};
+  for (int i = 0; i < 7; i++) keys[i] = TileKey{0, 128 * i, 0};
   for (int i = 0; i < 4; i++) {
     int way = store.victim(keys[i], 0);
     expect_eq(way, i, "an invalid way goes first, lowest number first");
@@ -432,6 +439,26 @@ void test_strip0_bound() {
     expect(spare > 0, "strip 0 of lane " + std::to_string(lane) + " at the lane limit fits EVENT_LEAD " +
                           std::to_string(range.event_lead_min) + ": " + std::to_string(spare * 1e6) + " us to spare");
   }
+}
+
+// each limit of the supported view range on both sides
+void test_range_limits() {
+  ViewRange range;
+  RaceResult view;
+  view.strip_seconds = 8 * 2200 / 74.25e6;
+  view.demand_worst_strip = 18960;
+  view.lane_cycles_worst_strip = 16000;
+  expect_eq(range_excess(view, range, 11), 0, "18,960 words, 16,000 lane cycles and EVENT_LEAD 11 are inside");
+
+  // one tile more than 18,960 words is over 237.0 us at 80 Mword/s
+  view.demand_worst_strip = 18968;
+  expect(range_excess(view, range, 11) == kOverWords, "18,968 words are over the words alone");
+  view.demand_worst_strip = 18960;
+  view.lane_cycles_worst_strip = 16000.5;
+  expect(range_excess(view, range, 11) == kOverLaneTerm, "16,000.5 lane cycles are over the lane term alone");
+  view.lane_cycles_worst_strip = 16000;
+  expect(range_excess(view, range, 10) == kUnderEventLead, "EVENT_LEAD 10 is under its bound alone");
+  expect(range_excess_name(kOverWords | kUnderEventLead) == "words,lead", "names of two limits");
 }
 
 // gain product and clip flag
@@ -927,6 +954,7 @@ int main() {
   test_tile_store();
   test_drop_seek();
   test_strip0_bound();
+  test_range_limits();
   test_gain_arithmetic();
   test_shade_gains();
   test_measurement();

@@ -57,6 +57,17 @@ int main(int argc, char** argv) {
     else if (arg == "--no-urgent-level") cache.urgent_level = false;
     else if (arg == "--drop-seek") cache.drop_seek = number();
     else if (arg == "--no-hold-report") cache.hold_report = false;
+    else if (arg == "--seek-urgent") cache.seek_urgent = true;
+    else if (arg == "--drop-strip0-line0") cache.drop_strip0_at_line0 = true;
+    else if (arg == "--server-extra") cache.server_extra_cycles = std::max(0, number());
+    else if (arg == "--release22") {
+      CacheShape former = release22_shape();
+      cache.tile_words = former.tile_words;
+      cache.tile_lines = former.tile_lines;
+      cache.sets = former.sets;
+      cache.server_extra_cycles = former.server_extra_cycles;
+      cache.fill_words = former.fill_words;
+    }
     else if (arg == "--stall") {
       StripStall stall;
       stall.lane = number();
@@ -97,19 +108,22 @@ int main(int argc, char** argv) {
     else if (arg == "--csv" && i + 1 < argc) strips_csv = argv[++i];
     else if (arg == "--lane-mhz") clocks.lane_hz = real() * 1e6;
     else if (arg == "--read-mwords") clocks.tile_words_per_second = real() * 1e6;
+    else if (arg == "--sram-mhz") clocks.sram_hz = real() * 1e6;
     else if (arg == "--size") {
       size.cam_width = number();
       size.cam_height = number();
       size.lane_width = number();
       size.v_active = number();
     } else if (!arg.empty() && arg[0] == '-') {
-      std::fprintf(stderr, "usage: svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N]\n"
-                           "                [--front-queue N] [--pixel-cycles N] [--fill-words W0 W1 W2 W3]\n"
-                           "                [--read-order arrival|round-robin|urgent|strip] [--class-rotation] [--drop-passed]\n"
-                           "                [--no-urgent-level] [--drop-seek 1|2] [--no-hold-report] [--stall LANE STRIP CYCLES]\n"
+      std::fprintf(stderr, "usage: svm_race [--release22] [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N]\n"
+                           "                [--parked N] [--front-queue N] [--pixel-cycles N] [--fill-words W0 W1 W2 W3]\n"
+                           "                [--server-extra CYCLES] [--read-order arrival|round-robin|urgent|strip]\n"
+                           "                [--class-rotation] [--drop-passed] [--no-urgent-level] [--drop-seek 1|2]\n"
+                           "                [--seek-urgent] [--drop-strip0-line0] [--no-hold-report]\n"
+                           "                [--stall LANE STRIP CYCLES]\n"
                            "                [--no-flip] [--setup-cycles N]\n"
                            "                [--range-blocks samples|pixels] [--range-share every|strip0]\n"
-                           "                [--strip-lines N] [--lane-mhz F] [--read-mwords F] [--size CW CH L V]\n"
+                           "                [--strip-lines N] [--lane-mhz F] [--sram-mhz F] [--read-mwords F] [--size CW CH L V]\n"
                            "                [--csv FILE] CASE.txt...\n");
       return 2;
     } else cases.push_back(arg);
@@ -132,15 +146,22 @@ int main(int argc, char** argv) {
   int late = 0, late_inside = 0;
   long stale = 0;
   std::vector<Latency> latencies;
+  const double read_words = read_rate(cache, clocks);
+  const int tile_size = cache.tile_words * cache.tile_lines;
   std::printf("cache: tiles of %d words by %d lines, 4 classes of %d sets by %d ways, %d miss slots, %d parked; "
-              "lane %.1f MHz, reads %.1f Mword/s\n",
+              "fill words a cycle %d %d %d %d; lane %.1f MHz, reads %.1f Mword/s",
               cache.tile_words, cache.tile_lines, cache.sets, cache.ways, cache.misses_outstanding,
-              cache.parked_samples, clocks.lane_hz / 1e6, clocks.tile_words_per_second / 1e6);
-  std::printf("%-12s %5s %5s %8s %9s %10s %8s %11s %10s %11s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s %5s\n", "case",
+              cache.parked_samples, cache.fill_words[0], cache.fill_words[1], cache.fill_words[2], cache.fill_words[3],
+              clocks.lane_hz / 1e6, read_words / 1e6);
+  if (clocks.tile_words_per_second > 0) std::printf(" (set)");
+  else std::printf(" (%d cycles a tile at %.2f MHz)", tile_size + cache.server_extra_cycles, clocks.sram_hz / 1e6);
+  std::printf("%s%s\n", cache.seek_urgent ? "; a strip sought to is urgent at once" : "",
+              cache.drop_strip0_at_line0 ? "; strip 0 dropped at line 0" : "");
+  std::printf("%-12s %5s %5s %8s %9s %10s %8s %11s %10s %11s %9s %10s %9s %11s %9s %7s %9s %10s %5s %6s %9s %7s %5s %s\n", "case",
               "frame", "lines", "passes", "demand", "demand_max", "lane_max", "lane_cycles", "worst_lane", "worst_strip",
               "floor_max",
               "strip_bdgt", "fetched", "busy_cycles",
-              "margin_us", "margin", "pin_stall", "slot_stall", "late", "inside", "ring_load", "strips", "stale");
+              "margin_us", "margin", "pin_stall", "slot_stall", "late", "inside", "ring_load", "strips", "stale", "over");
   for (const std::string& path : cases) {
     std::vector<std::pair<RegisterFile, unsigned>> frames;
     try {
@@ -159,17 +180,17 @@ int main(int argc, char** argv) {
       if (latencies.empty() || latency.seconds != latencies.back().seconds) latencies.push_back(latency);
       for (int lines : strip_heights) {
         RaceResult r = run_race(constants, frames[f].second, cache, clocks, lines, range);
-        double budget = r.strip_seconds * clocks.tile_words_per_second;
-        double lane_limit = r.strip_seconds * range.lane_hz;
-        bool inside = r.demand_worst_strip <= r.strip_seconds * range.words_per_second &&
-                      r.lane_cycles_worst_strip <= lane_limit && clocks.event_lead >= range.event_lead_min;
+        double budget = r.strip_seconds * read_words;
+        unsigned excess = range_excess(r, range, clocks.event_lead);
+        bool inside = excess == 0;
         std::printf("%-12s %5zu %5d %8ld %9ld %10ld %8ld %11.0f %10d %11d %9ld %10.0f %9ld %11.0f %9.1f %6.0f%% %9ld %10ld "
-                    "%5ld %6s %9.3f %3d-%-3d %5ld\n",
+                    "%5ld %6s %9.3f %3d-%-3d %5ld %s\n",
                     name.c_str(), f, lines, r.total_passes, r.demand_words, r.demand_worst_strip,
                     r.lane_demand_worst_strip, std::ceil(r.lane_cycles_worst_strip), r.lane_cycles_lane, r.lane_cycles_strip,
                     r.floor_worst_strip, budget, r.total_tile_words, r.worst_strip_busy, r.worst_margin * 1e6,
                     100 * r.worst_margin / r.strip_seconds, r.victim_stalls, r.slot_stalls, r.late_strips,
-                    inside ? "yes" : "no", r.ring_load, r.ring_first, r.ring_last, r.stale_strips);
+                    inside ? "yes" : "no", r.ring_load, r.ring_first, r.ring_last, r.stale_strips,
+                    range_excess_name(excess).c_str());
         stale += r.stale_strips;
         if (lines == strip_heights.front()) {
           late += static_cast<int>(r.late_strips);

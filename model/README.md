@@ -9,7 +9,9 @@ model and sizing".
 |---|---|
 | `make model-lib` | builds `build/model/libsvm_model.a` and the tools |
 | `make model-test` | unit tests, three cases at 320x200 cameras and 256x144 output against the 45 dB bar, the pre-select check and the fold count, one short race, and the full-size races that check the limits of the supported view range and of `EVENT_LEAD` (about 30 s with the build) |
-| `make model-full` | every case at full size, writes `runs/model/quality.txt` and `runs/model/race.txt`, with the race at the bar rates and again at 65.6 and 111.1 Mword/s, the matching loop in `runs/model/match.txt` and every view with gains in `runs/model/quality_gains.txt` (`MODEL_RECORDS=DIR` writes the records elsewhere) |
+| `make model-full` | every case at full size, writes `runs/model/quality.txt`, the race of `make model-race`, the matching loop in `runs/model/match.txt` and every view with gains in `runs/model/quality_gains.txt` (`MODEL_RECORDS=DIR` writes the records elsewhere) |
+| `make model-race` | the race alone, every case at full size with 8- and 2-line strips at the bar, then with 8-line strips at 65.6 Mword/s and at the nominal rates (lanes at 90 MHz, `tile_server` at 125 MHz), into `runs/model/race.txt`; the bar fails on a late strip of a view inside the range, the other rates only on an error |
+| `make model-race-steps` | late lane-strips of release 2.2's cache, the two steps between it and release 2.3 and release 2.3's own, at the three rates with both urgency rules after a seek, as a table in `runs/model/race_steps.txt` (24 runs, `MODEL_STEP_JOBS` side by side, 3 by default) |
 
 The library links the generated `frame_setup` once `model/frame_setup.cpp`
 and `model/fs_program.hpp` are both present, and the stand-in in
@@ -19,12 +21,56 @@ the stand-in, which computes the lane constants in double precision.
 | Tool | Use |
 |---|---|
 | `svm_case [--size CW CH L V] [--out DIR] [--min-psnr DB] [--min-folded N] [--no-images] CASE...` | renders both ways, prints PSNR (whole, halves, without outline), pre-select misses and folded samples, writes PPM and PGM files, fails below the bars |
-| `svm_race [--tile WORDS LINES] [--sets PER_CLASS] [--ways N] [--misses N] [--parked N] [--fill-words W0 W1 W2 W3] [--drop-seek 1\|2] [--no-hold-report] [--stall LANE STRIP CYCLES] [--setup-cycles N] [--no-flip] [--range-share every\|strip0] [--range-blocks samples\|pixels] [--strip-lines N] [--read-mwords F] [--lane-mhz F] [--csv FILE] CASE...` | tile demand, its floor, the lane term of the supported range and the race per strip with the cache and fill ports of the RTL unless told otherwise (two fill words a cycle in lanes 0 and 1, a seek to n + 2 after a drop with the done report held until the skipped strip is decided, the flip copy on every frame), and the output latency; `--range-share strip0 --range-blocks pixels` gives the former lane term; the `stale` column counts strips shown from a slot that holds an older strip; exits 1 on a stale strip, 3 on a late strip of the first strip height (8 lines by default, then 2) on a view inside the range or a latency over the limit, 1 or 2 on an error |
+| `svm_race [OPTION...] CASE...` | tile demand, its floor, the lane term of the supported range, the race per strip and the output latency, with the cache, fill ports and strip rules of the RTL unless an option below says otherwise; exits 1 on a stale strip, 3 on a late strip of the first strip height (8 lines by default, then 2) on a view inside the range or a latency over the limit, 1 or 2 on an error |
 | `svm_psnr A.ppm B.ppm [MIN_DB]` | PSNR of two pictures, whole and per half, fails below the bar when one is given |
 | `model_test` | unit tests, including the race cache's set hash and victims and the matching update on hand-made tables and 4,000 random cases, each through the C++ rule and the frame-setup program |
 | `svm_match [--size CW CH L V] [--cases DIR] [--threads N] CHECK...` | runs the matching loop on a static scene for 260 frames and judges it against the bars below, exits 1 on a miss or on a check that cannot be computed |
 
 `svm_case --gains G0 G1 G2 G3` renders with those gains in both renderers.
+
+## The race
+
+By default `svm_race` models release 2.3 at the bar: tiles of 2 words by 4
+lines in 4 classes of 64 sets by 4 ways, a fill port of two words a cycle in
+every lane, lanes at 67.5 MHz and `tile_server` at 93.75 MHz with 8 cycles a
+tile. A drop seeks to n + 2 and holds the done of that strip until the
+skipped strip is decided, and the flip copy comes on every frame.
+
+| Option | Effect |
+|---|---|
+| `--release22` | release 2.2's cache: tiles of 4 words by 4 lines in 32 sets, 2 server cycles a tile beside the reads, one fill word a cycle in lanes 2 and 3 |
+| `--tile WORDS LINES`, `--sets PER_CLASS`, `--ways N` | tile shape and cache size |
+| `--misses N`, `--parked N`, `--front-queue N`, `--pixel-cycles N` | miss slots, latency FIFO depth, samples that `project` holds ahead of C2, the pixel pace |
+| `--fill-words W0 W1 W2 W3` | fill words each lane writes in a cycle |
+| `--server-extra CYCLES` | `sram_clk` cycles that `tile_server` spends on a tile beside its reads (1 with the header as its own queue entry, 2 in release 2.2) |
+| `--sram-mhz F` | `tile_server` clock, so reads run at F x w / (w + e) Mword/s for tiles of w words and e extra cycles |
+| `--read-mwords F` | the shared read rate, whatever the server's cycles |
+| `--lane-mhz F` | lane clock |
+| `--read-order arrival\|round-robin\|urgent\|strip`, `--class-rotation`, `--drop-passed`, `--no-urgent-level` | the earlier choices of the options table in the specification |
+| `--drop-seek 1\|2` | a drop seeks to n + 1, or to n + 2 (default) |
+| `--seek-urgent` | a strip sought to after a drop is urgent at once, not once it is at most one past the strip on display |
+| `--drop-strip0-line0` | a lane still on strip 0 at line 0 drops it there, as if `video_out` sent a second need message at line 0 (the RTL drops it at need 1, line 8) |
+| `--no-hold-report` | the done of a strip sought to is not held |
+| `--stall LANE STRIP CYCLES` | the lane loses that many cycles before it starts that strip, to force a drop (repeatable) |
+| `--no-flip`, `--setup-cycles N` | no flip copy and handshakes before `go`, and `go` to the lane start in N lane cycles |
+| `--range-share every\|strip0`, `--range-blocks samples\|pixels` | how the lane term counts other lanes' tiles and the latency FIFO's blocks; `strip0` with `pixels` gives the former lane term |
+| `--strip-lines N` | one strip height instead of 8 and then 2 |
+| `--size CW CH L V` | camera and output size, 0 keeping the case's value |
+| `--csv FILE` | one line per lane-strip with its start, done, deadline and report times, and whether the display chose fill or showed a stale slot |
+
+The summary has a line per case, frame and strip height. `late` counts
+lane-strips shown as fill or stale, `stale` those shown from a slot that
+holds another strip, and `inside` says whether the view is inside the
+supported range. `over` names the limits that the view is beyond:
+
+| `over` | Limit |
+|---|---|
+| `words` | the worst strip's tile words exceed a strip time at 80 Mword/s |
+| `lane` | the lane term of the worst lane-strip exceeds a strip time at 67.5 MHz |
+| `lead` | `EVENT_LEAD` is below 11 |
+| `-` | none, the view is inside the range |
+
+Several limits are joined by commas (`words,lane`).
 
 ## Using the library
 
