@@ -139,7 +139,7 @@ when a request meets another one is listed in "Requests that meet" below.
 
 The power-up reset (``reset_n``) sets every register to the value in the
 tables. A reset of ``reg_clk`` alone (``SOFT_RESET`` bit 7) clears the SPI
-port, the STATUS bits other than ``MATCH_HELD``, ``FRAME_COUNT``, ``UNDERFLOW_COUNT`` and a requested
+port, the STATUS bits other than ``MATCH_HELD`` and ``MATCH_PARTIAL``, ``FRAME_COUNT``, ``UNDERFLOW_COUNT`` and a requested
 flip. ``CONTROL.RUN``, ``IRQ_ENABLE``, ``MATCH_CONTROL``, the setup
 registers and the parity counts are cleared only by the power-up reset. No
 reset clears the pages or the matching status.
@@ -192,6 +192,9 @@ Bits    Name                 Sticky Set when
 13      ``CAPTURE_OVERFLOW`` yes    a capture FIFO was full when a word arrived
 14      ``MATCH_HELD``       no     the last matching update held the gains in auto
                                     (``MATCH_STATUS`` bit 0)
+15      ``MATCH_PARTIAL``    no     the matching status registers do not hold one
+                                    whole update (see "Brightness matching"). It
+                                    drives no interrupt
 ======= ==================== ====== ===================================================
 
 ``CAM_LOST`` and ``CAM_VALID`` follow the complete flags that ``pingpong``
@@ -204,9 +207,15 @@ Each capture unit reports its dropped words as one overflow message to
 ``reg_clk``. Words dropped while a message is on its way are reported
 together by the next one, and a drop is followed by a message, also when
 the camera's domain is reset in between. The message needs the camera's
-own clock, so a drop in the last pixel clocks before that clock stops is
-reported only when the camera rejoins, and never if it does not. A clear
-therefore holds until a word is dropped again or such a camera returns. A
+own clock, so a drop in the last pixel clocks before that clock stops
+leaves its message waiting in the camera's domain. The health monitor
+therefore reads the camera's pending drop when it finds the clock lost, and
+sets ``CAPTURE_OVERFLOW`` within 3 us of the stop (64 ``reg_clk`` cycles of
+the time-out and the synchronizer). The waiting message, which arrives when
+the camera rejoins, is then dropped, so a clear made while the camera is
+away holds. A reset of ``reg_clk`` alone while the camera is away clears the
+bit with the others, and the drop is reported again when the monitor finds
+the clock lost after the reset. A
 reset of ``sram_clk`` blocks the capture FIFOs for the reset and the pointer
 handshake of each FIFO, and a camera that is sending a line then loses
 words, so such a reset normally sets ``CAPTURE_OVERFLOW``.
@@ -386,9 +395,10 @@ Address          Name                 Reset  Meaning
 0x040            ``MATCH_STATUS``     0x0000 [0] HELD, [1] NO_PAIR, [2]
                                              NO_OUTLINE, [3] SPLIT, [7:4] bit 4+c:
                                              camera c valid in the measured frame,
-                                             [15:8] updates sent before this one
-                                             since the power-up reset, wraps.
-                                             Written last in each update
+                                             [15:8] updates since the power-up
+                                             reset with this one, wraps, so the
+                                             first update reads 1. Written last
+                                             in each update
 0x044+c          ``MATCH_GAIN[c]``    0x0200 [9:0] gain in use of camera c, u16
                                              2**-9
 0x048+p          ``PAIR_COUNT[p]``    0x0000 matching pixels of pair p in the
@@ -410,11 +420,24 @@ least 40 ``warp_clk`` cycles apart and ``MATCH_STATUS`` last, and all of
 them arrive within 100 us of the event (the page copy, the program and the
 last handshake). A read that meets the
 messages can see some registers of the new update and some of the one
-before. To read one update whole, the controller waits for ``FRAME_COUNT``
-to step, waits 100 us, reads the status and then ``FRAME_COUNT`` again. If
-it has not stepped, every value belongs to the same update. Reading
-``MATCH_STATUS`` before and after the others only shows whether the last
-message of an update came in between.
+before. A reset can also cut an update's messages short. A ``warp_clk``
+reset stops the program after some of them, and a ``reg_clk`` reset drops
+those that arrive during it. ``STATUS.MATCH_PARTIAL`` shows this. Every
+message but ``MATCH_STATUS`` sets it, and a ``MATCH_STATUS`` clears it only
+if the other 16 registers have all been written since the ``MATCH_STATUS``
+before. Like the registers, it is cleared by no reset.
+
+To read one update whole, the controller waits for ``FRAME_COUNT`` to step,
+waits 100 us, reads the status, and then reads ``FRAME_COUNT`` and
+``STATUS``. If ``FRAME_COUNT`` has not stepped and ``MATCH_PARTIAL`` is 0,
+every value belongs to the same update. The update count in
+``MATCH_STATUS`` then tells whether it is a new one, because an update that
+a reset stops before its first message leaves the last whole update in
+place. For example, after a ``warp_clk`` reset between the gain messages
+and ``MATCH_STATUS``, the new gains stand beside the counts of the update
+before and ``MATCH_PARTIAL`` reads 1 until the next update has sent all 17.
+Reading ``MATCH_STATUS`` before and after the others only shows whether the
+last message of an update came in between.
 
 Requests that meet
 ------------------
@@ -462,6 +485,10 @@ in one cycle
 capture word                   word. A word dropped less than 0.5 us before  stays clear", ``make mem-test``
                                the clear can still set the bit after it,     (capture)
                                because its message is on its way.
+A camera's pixel clock stops   ``CAPTURE_OVERFLOW`` is set when the clock is ``make mem-test`` (capture_stop),
+right after a dropped word     found lost, within 3 us of the stop. The      "the waiting message of a
+                               message, which waits in the camera's domain,  reported drop is dropped"
+                               is dropped when the camera rejoins.
 ``WRITE_REJECTED`` and its     They cannot meet, because both are SPI
 clear                          writes.
 Read of a counter or of        The read returns the value before the         "UNDERFLOW_COUNT read in the
@@ -508,13 +535,15 @@ and rejoins during matching    its neighbours move only on their other
                                ``MATCH_HELD`` is set and all gains hold.
 A view that hides overlap      ``MATCH_HELD`` is set in each such frame and   match_reversing_hold
 zones in auto                  no gain moves.
-Reset of ``warp_clk`` alone    The update is dropped, every gain returns to  match_reset_warp
-during an update               one and the pair table is cleared.
-                               Measurement restarts at the next lane start.
+Reset of ``warp_clk`` alone    The update is dropped, every gain returns to  match_reset_warp, "MATCH_PARTIAL
+during an update               one and the pair table is cleared.            set by an update cut after its
+                               Measurement restarts at the next lane start.  gains"
                                Status messages of the dropped update that
                                were not sent are lost, so the status can
-                               mix two updates until the next one. The
-                               update count is kept.
+                               mix two updates until the next one, and
+                               ``MATCH_PARTIAL`` is set until then if any
+                               of them had arrived. The update count is
+                               kept.
 Frame event while the          The program restarts at the new ``go``. If    (not tested on its own)
 frame-setup program runs       the old run had cleared the pair table, the
                                restarted update finds it empty, so no gain
@@ -529,10 +558,12 @@ before still waits for its     which is lost. The 40 cycles between
 handshake                      messages are longer than a handshake, so
                                this happens only while ``reg_clk`` is
                                stopped.
-Reset of ``reg_clk`` alone     The status registers keep their values, and   match_reset_reg
-                               messages that arrive during the reset are
-                               dropped. ``MATCH_CONTROL`` keeps the mode.
-                               The next update sends a whole set.
+Reset of ``reg_clk`` alone     The status registers keep their values, and   match_reset_reg, "MATCH_PARTIAL
+                               messages that arrive during the reset are     after a reset of reg_clk that
+                               dropped. If that cuts an update short,        dropped messages"
+                               ``MATCH_PARTIAL`` is set until the next
+                               whole update. ``MATCH_CONTROL`` keeps the
+                               mode. The next update sends a whole set.
 Matching pixels of both        Lane 0's is added first and lane 1's in the   ``make match-test``
 bird's-eye lanes in one cycle  next cycle. None is lost, because a lane
                                sends at most one every two cycles.

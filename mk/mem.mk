@@ -7,7 +7,7 @@ MEM_TB_MODELS = $(wildcard tb/unit/mem/nobl_sram.sv)
 MEM_VERILATOR := verilator --binary --timing -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY --timescale 1ns/1ps -j 4
 
 # unit tests and their seeds
-MEM_TESTS := sync cdc_handshake cdc_fifo cdc_fifo_direct cdc_fifo_limit sram_ctrl capture pingpong
+MEM_TESTS := sync cdc_handshake cdc_fifo cdc_fifo_direct cdc_fifo_limit sram_ctrl capture capture_stop pingpong
 MEM_SEEDS_sync := 1
 MEM_SEEDS_cdc_handshake := 1 2 3 4 5
 MEM_SEEDS_cdc_fifo := 1 2 3 4 5 6
@@ -15,6 +15,7 @@ MEM_SEEDS_cdc_fifo_direct := 1 2 3
 MEM_SEEDS_cdc_fifo_limit := 1 2 3
 MEM_SEEDS_sram_ctrl := 1 2
 MEM_SEEDS_capture := 1 2 3
+MEM_SEEDS_capture_stop := 1 2 3
 MEM_SEEDS_pingpong := 1 2 3
 
 .PHONY: mem-test mem-lint mem-ooc mem-ooc-seeds
@@ -33,6 +34,14 @@ $(MEM_BUILD)/%.pass: $(MEM_BUILD)/tb_%/tb
 	  grep -q "^PASS" $(MEM_BUILD)/$*.$$seed.log || { echo "mem-test: $* seed $$seed gave no PASS"; exit 1; }; \
 	  grep -h -E "seed|^PASS" $(MEM_BUILD)/$*.$$seed.log | head -2; \
 	done; touch $@
+
+# capture with its overflow handshake and regbank's health monitor, as svm_top wires them
+MEM_STOP_RTL := rtl/spi_slave.sv rtl/regbank.sv
+
+$(MEM_BUILD)/tb_capture_stop/tb: tb/unit/mem/tb_capture_stop.sv $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_STOP_RTL)
+	@mkdir -p $(@D)
+	$(MEM_VERILATOR) --Mdir $(@D) --top-module tb_capture_stop $(RTL_PKG) $(MEM_RTL_HERE) $(MEM_STOP_RTL) $< -o tb > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
 
 # cdc_fifo variants: the direct write port that capture uses, a producer at
 # the limit of the early full (FULL_MARGIN = PRODUCER_DELAY + 2), and one cycle

@@ -151,7 +151,8 @@ Update update(const PairTable& table, unsigned valid, const Gains& gains, int mo
 Update update_by_program(const RegisterFile& regs, const PairTable& table, unsigned valid, const Gains& gains,
                          int mode, const Setup& setup, bool outline, fs::RunResult* run = nullptr);
 
-// MATCH_STATUS after an update: HELD, NO_PAIR, NO_OUTLINE, SPLIT, V and the wrapping update count
+// MATCH_STATUS after an update: HELD, NO_PAIR, NO_OUTLINE, SPLIT, V and the wrapping count of updates
+// since power-up, this one included
 uint16_t status_word(const Update& result, unsigned valid, int update_count);
 
 }  // namespace svm::match

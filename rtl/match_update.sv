@@ -297,18 +297,21 @@ module match_update
   // status message
   // A message written while another is still held replaces it. The program
   // spaces its messages so that this only happens while reg_clk is stopped.
+  // MATCH_STATUS carries the count with this update in it, so the first one
+  // after power-up reads 1, as controllers written for release 2.1 expect.
   logic        message_full;
   logic [20:0] message;
-  logic [7:0]  update_count;
+  logic [7:0]  update_count, count_next;
   logic        status_message;
 
   assign status_message = const_data[20:16] == 5'd0;
+  assign count_next     = update_count + 8'd1;
 
   always_ff @(posedge clk or negedge por_n)
     if (!por_n)
       update_count <= '0;
     else if (message_write && status_message)
-      update_count <= update_count + 8'd1;
+      update_count <= count_next;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -320,7 +323,7 @@ module match_update
 
   always_ff @(posedge clk)
     if (message_write)
-      message <= status_message ? {const_data[20:16], update_count, const_data[7:0]} : const_data[20:0];
+      message <= status_message ? {const_data[20:16], count_next, const_data[7:0]} : const_data[20:0];
 
   assign status_send = message_full && !status_busy;
   assign status_data = message;

@@ -42,6 +42,7 @@ module regbank
   input  logic        underflow_valid,
   input  logic [10:0] underflow_strips,
   input  logic [3:0]  overflow_valid,
+  input  logic [3:0]  overflow_pending,
 
   input  logic        match_valid,
   input  logic [4:0]  match_addr,
@@ -127,7 +128,7 @@ module regbank
   logic        flip_pending;
   logic [14:0] irq_enable;
   logic [1:0]  match_control;
-  logic        match_held;
+  logic        match_held, match_partial;
   logic [4:0]  sticky;
   logic [3:0]  clock_lost, frame_lost, cam_valid;
   logic [15:0] frame_count, underflow_count, parity_count_a, parity_count_b;
@@ -290,6 +291,32 @@ module regbank
     else if (match_valid && match_addr == 5'd0)
       match_held <= match_data[0];
 
+  // whole update
+  // MATCH_PARTIAL is set by every message but MATCH_STATUS, and a MATCH_STATUS
+  // clears it only when the other 16 have all come in since the one before.
+  // A warp_clk reset that cuts an update short, or a reset here that drops
+  // some of its messages, therefore leaves it set until the next whole update.
+  // Like the RAM it describes, it is cleared by no reset.
+  localparam logic [31:0] MATCH_MESSAGES = 32'h003F_3FF0;
+
+  logic [31:0] match_seen;
+
+  initial begin
+    match_seen    = '0;
+    match_partial = 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (match_valid) begin
+      if (match_addr == 5'd0) begin
+        match_seen    <= '0;
+        match_partial <= (match_seen & MATCH_MESSAGES) != MATCH_MESSAGES;
+      end else begin
+        match_seen[match_addr] <= 1'b1;
+        match_partial          <= 1'b1;
+      end
+    end
+
   // A divided camera clock above 12.5 MHz aliases when sampled in reg_clk,
   // but its edges still show every few cycles, far more often than the
   // 64-cycle time-out. Only a divided clock near 25 MHz (a 50 MHz camera
@@ -334,6 +361,22 @@ module regbank
 
   assign cam_clk_lost = clock_lost;
 
+  // overflow of a stopped camera
+  // A drop in the last pixel clocks before a camera stops leaves its message
+  // waiting in the camera domain. The pending flag then holds still, so it is
+  // read here through a synchronizer once the clock is declared lost, and
+  // the waiting message, which arrives when the camera rejoins, is dropped.
+  logic [3:0] overflow_pending_s, overflow_taken, overflow_lost, overflow_message;
+
+  cdc_sync #(.WIDTH(4), .STAGES(2)) overflow_sync (
+    .clk (clk),
+    .d   (overflow_pending),
+    .q   (overflow_pending_s)
+  );
+
+  assign overflow_lost    = clock_lost & overflow_pending_s & ~overflow_taken;
+  assign overflow_message = overflow_valid & ~overflow_taken;
+
   // frame health, status bits and counters
   wire clear_write = bus_wr & (bus_addr == A_STATUS_CLEAR);
 
@@ -360,6 +403,7 @@ module regbank
       frame_lost      <= '0;
       cam_valid       <= '0;
       sticky          <= '0;
+      overflow_taken  <= '0;
       frame_count     <= '0;
       underflow_count <= '0;
     end else begin
@@ -386,7 +430,8 @@ module regbank
 
       if (rejected)
         sticky[3] <= 1'b1;
-      if (|overflow_valid)
+      overflow_taken <= (overflow_taken | overflow_lost) & ~overflow_valid;
+      if (|overflow_message || |overflow_lost)
         sticky[4] <= 1'b1;
     end
   end
@@ -419,7 +464,7 @@ module regbank
         case (bus_addr)
           A_ID:            read_value <= ID_VALUE;
           A_CONTROL:       read_value <= {15'd0, control_run};
-          A_STATUS:        read_value <= {1'd0, status};
+          A_STATUS:        read_value <= {match_partial, status};
           A_IRQ_ENABLE:    read_value <= {1'd0, irq_enable};
           A_FRAME_COUNT:   read_value <= frame_count;
           A_UNDERFLOW:     read_value <= underflow_count;

@@ -867,6 +867,7 @@ module svm_top
     .underflow_valid  (underflow_valid),
     .underflow_strips (underflow_strips_reg),
     .overflow_valid   (overflow_valid),
+    .overflow_pending (overflow_send),
     .match_valid      (match_valid_reg),
     .match_addr       (match_addr_reg),
     .match_data       (match_data_reg),

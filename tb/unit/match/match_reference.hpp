@@ -296,7 +296,7 @@ inline Result update(const Table& table, unsigned valid, const Gains& gains, int
   return out;
 }
 
-// MATCH_STATUS: HELD, NO_PAIR, NO_OUTLINE, SPLIT, V and the update count
+// MATCH_STATUS: HELD, NO_PAIR, NO_OUTLINE, SPLIT, V and the update count, this update included
 inline uint16_t status_word(const Result& r, unsigned valid, int update_count) {
   return static_cast<uint16_t>((r.held ? 1 : 0) | (r.no_pair ? 2 : 0) | (r.no_outline ? 4 : 0) | (r.split ? 8 : 0) |
                                (valid & 0xf) << 4 | (update_count & 0xff) << 8);

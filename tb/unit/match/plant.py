@@ -179,8 +179,16 @@ FAULTS = {
     # status messages
     "update_count_not_incremented": (
         "match_update.sv",
-        "update_count <= update_count + 8'd1;",
+        "update_count <= count_next;",
         "update_count <= update_count;", 1, UPDATE + "message", "message_count"),
+    "update_count_before_this_one": (
+        "match_update.sv",
+        "{const_data[20:16], count_next, const_data[7:0]}",
+        "{const_data[20:16], update_count, const_data[7:0]}", 1, UPDATE + "message", "message_count"),
+    "update_count_before_this_one_path": (
+        "match_update.sv",
+        "{const_data[20:16], count_next, const_data[7:0]}",
+        "{const_data[20:16], update_count, const_data[7:0]}", 1, PATH, "path_status"),
     "update_status_address_bits": (
         "match_update.sv",
         "assign status_message = const_data[20:16] == 5'd0;",
@@ -239,6 +247,23 @@ FAULTS = {
         "frame_setup.sv",
         "assign match_value = o_match ? match_q : '0;",
         "assign match_value = o_match ? match_data : '0;", 1, PATH, "path_model_run"),
+    # The manual gains kept with the measurement, like the outline bit, so an
+    # update takes them from the page of the measured frame and not from the
+    # active page of the frame that it sets up.
+    "fsetup_manual_from_measured_page": (
+        "frame_setup.sv",
+        "  always_ff @(posedge clk) begin\n    page_q  <= page_data;\n    match_q <= match_data;\n  end",
+        "  logic [3:0][15:0] manual_next, manual_measured;\n"
+        "  logic [7:0]       page_addr_q;\n\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    page_addr_q <= page_addr;\n"
+        "    page_q      <= page_addr_q[7:2] == 6'h26 ? manual_measured[page_addr_q[1:0]] : page_data;\n"
+        "    match_q     <= match_data;\n"
+        "    if (page_addr_q[7:2] == 6'h26)\n"
+        "      manual_next[page_addr_q[1:0]] <= page_data;\n"
+        "    if (lane_start)\n"
+        "      manual_measured <= manual_next;\n"
+        "  end", 1, PATH, "path_gains"),
     "fsetup_ldm_not_a_load": (
         "frame_setup.sv",
         "o_load   <= i_op inside {OP_LDI, OP_LDP, OP_LDS, OP_LDM};",

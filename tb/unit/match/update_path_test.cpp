@@ -350,7 +350,7 @@ class Bench {
     for (const Sent& s : sent_since(go_cycle))
       if (s.address == 0) {
         status_sent = true;
-        int want_word = reference::status_word(want, in.valid, status_count_ - 1);
+        int want_word = reference::status_word(want, in.valid, status_count_);
         checks.expect("path_status", s.value == want_word,
                       "%s: MATCH_STATUS %04x, reference %04x (HELD %d NO_PAIR %d NO_OUTLINE %d SPLIT %d V %x)",
                       name.c_str(), s.value, want_word, want.held, want.no_pair, want.no_outline, want.split,
@@ -564,8 +564,8 @@ class Bench {
       writes_.push_back(w);
       if (w.addr == kMessageWrite) {
         pending_.push_back(w);
-        pending_count_.push_back(((w.data >> 16) & 31) == 0 ? status_count_ & 0xff : -1);
         if (((w.data >> 16) & 31) == 0) status_count_++;
+        pending_count_.push_back(((w.data >> 16) & 31) == 0 ? status_count_ & 0xff : -1);
       }
       // the update unit takes each write at the next edge
       switch (w.addr) {

@@ -311,8 +311,8 @@ class Bench {
         Message m{static_cast<int>((word >> 16) & 31), static_cast<int>(word & 0xffff), -1, cycle_};
         if (held_ && held_->address == 0) count_known_ = false;
         if (m.address == 0) {
-          m.count = count_known_ ? count_ : -1;
           count_ = (count_ + 1) & 0xff;
+          m.count = count_known_ ? count_ : -1;
         }
         held_ = m;
         break;
@@ -582,7 +582,7 @@ class Bench {
         if (count_check_ != "message_count")
           checks.expect("message_count", count == m.count, "update count %d, expected %d", count, m.count);
       } else {
-        count_ = (count + 1) & 0xff;
+        count_ = count;
         count_known_ = true;
       }
       count_check_ = "message_count";

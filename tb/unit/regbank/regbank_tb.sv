@@ -26,6 +26,7 @@ module regbank_tb;
   logic underflow_valid = 1'b0;
   logic [10:0] underflow_strips = '0;
   logic [3:0] overflow_valid = '0;
+  logic [3:0] overflow_pending = '0;
   logic match_valid = 1'b0;
   logic [4:0] match_addr = '0;
   logic [15:0] match_data = '0;
@@ -228,6 +229,157 @@ module regbank_tb;
   endtask
 
   logic [15:0] page_model [256];
+
+  // one matching status message as the warp_clk handshake delivers it
+  task automatic match_message(input logic [4:0] addr, input logic [15:0] data);
+    @(posedge clk);
+    match_addr  <= addr;
+    match_data  <= data;
+    match_valid <= 1'b1;
+    @(posedge clk);
+    match_valid <= 1'b0;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // messages of one update in program order, MATCH_STATUS last; first and
+  // last pick a run of them, so that a cut update can be sent
+  localparam logic [4:0] MATCH_ORDER [17] = '{5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13,
+                                              5'd16, 5'd17, 5'd18, 5'd19, 5'd20, 5'd21, 5'd0};
+
+  task automatic match_update_messages(input logic [15:0] tag, input int first = 0, input int last = 16);
+    for (int i = first; i <= last; i++)
+      match_message(MATCH_ORDER[i], tag + 16'(MATCH_ORDER[i]));
+  endtask
+
+  task automatic expect_partial(input string what, input logic want);
+    logic [15:0] value;
+    reg_read(15'h002, value);
+    check(what, {15'd0, value[15]}, {15'd0, want});
+  endtask
+
+  task automatic expect_overflow(input string what, input logic want);
+    logic [15:0] value;
+    reg_read(15'h002, value);
+    check(what, {15'd0, value[13]}, {15'd0, want});
+  endtask
+
+  // MATCH_PARTIAL: set by a cut update, cleared only by a whole one, kept by
+  // every reset, like the status RAM
+  task automatic match_partial_cases();
+    logic [15:0] value;
+
+    expect_partial("MATCH_PARTIAL clear after configuration", 1'b0);
+    match_update_messages(16'h1000);
+    expect_partial("MATCH_PARTIAL clear after a whole update", 1'b0);
+    expect_reg("MATCH_STATUS of the whole update", 15'h040, 16'h1000);
+
+    // a warp_clk reset after the gain messages
+    match_update_messages(16'h2000, 0, 3);
+    expect_partial("MATCH_PARTIAL set by an update cut after its gains", 1'b1);
+    expect_reg("MATCH_GAIN[0] of the cut update", 15'h044, 16'h2004);
+    expect_reg("MATCH_STATUS still of the update before", 15'h040, 16'h1000);
+    repeat (200) @(posedge clk);
+    expect_partial("MATCH_PARTIAL held until the next update", 1'b1);
+    match_update_messages(16'h3000);
+    expect_partial("MATCH_PARTIAL clear after the next whole update", 1'b0);
+
+    // messages lost on their way, MATCH_STATUS still arrives
+    match_update_messages(16'h4000, 0, 9);
+    match_message(5'd0, 16'h4000);
+    expect_partial("MATCH_PARTIAL kept by a MATCH_STATUS after lost messages", 1'b1);
+    expect_reg("MATCH_STATUS after lost messages", 15'h040, 16'h4000);
+    match_update_messages(16'h5000, 0, 4);
+    match_update_messages(16'h6000);
+    expect_partial("MATCH_PARTIAL clear after a whole update that follows a cut one", 1'b0);
+
+    // a reset of reg_clk alone that drops the middle of an update
+    match_update_messages(16'h7000, 0, 5);
+    hard_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    hard_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    match_update_messages(16'h7000, 10, 16);
+    expect_partial("MATCH_PARTIAL after a reset of reg_clk that dropped messages", 1'b1);
+    match_update_messages(16'h8000);
+    expect_partial("MATCH_PARTIAL clear after the update that follows the reset", 1'b0);
+    hard_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    hard_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    expect_partial("MATCH_PARTIAL stays clear through a reset between updates", 1'b0);
+
+    // no interrupt from it
+    reg_write(15'h004, 16'h7FFF);
+    match_update_messages(16'h9000, 0, 2);
+    repeat (3) @(posedge clk);
+    check("MATCH_PARTIAL raises no interrupt", {15'd0, irq_n}, 16'd1);
+    reg_write(15'h004, 16'h0000);
+    match_update_messages(16'hA000);
+    reg_read(15'h002, value);
+    check("MATCH_PARTIAL clear and MATCH_HELD from the last MATCH_STATUS", value & 16'hC000, 16'h0000);
+  endtask
+
+  // A camera whose clock stops right after a dropped word: the pending flag
+  // is reported once the clock is lost, and the waiting message is dropped
+  // when the camera rejoins.
+  task automatic overflow_stop_cases();
+    logic [15:0] value;
+
+    reg_write(15'h003, 16'h3E00);
+    expect_overflow("CAPTURE_OVERFLOW clear before the stopped camera", 1'b0);
+    // An SPI read takes about 200 cycles, longer than the time-out, so the
+    // status is looked at directly around the loss.
+    overflow_pending[1] = 1'b1;
+    cam_running[1] = 1'b0;
+    @(posedge cam_clk_lost[1]);
+    check("no report before the clock is lost", {15'd0, dut.status[13]}, 16'd0);
+    repeat (4) @(posedge clk);
+    check("report within 4 cycles of the loss", {15'd0, dut.status[13]}, 16'd1);
+    reg_read(15'h002, value);
+    check("camera 1 lost with its drop reported", value & 16'h200F, 16'h2002);
+    reg_write(15'h003, 16'h2000);
+    repeat (100) @(posedge clk);
+    expect_overflow("a clear holds while the camera is lost", 1'b0);
+
+    // rejoin: the waiting message arrives and is dropped
+    cam_running[1] = 1'b1;
+    repeat (40) @(posedge clk);
+    check("camera 1 clock back", {12'd0, cam_clk_lost}, 16'h0000);
+    overflow_pending[1] = 1'b0;
+    pulse_overflow(1);
+    expect_overflow("the waiting message of a reported drop is dropped", 1'b0);
+    pulse_overflow(1);
+    expect_overflow("the next drop after the rejoin is reported", 1'b1);
+    reg_write(15'h003, 16'h2000);
+
+    // a stop without a drop reports nothing
+    cam_running[3] = 1'b0;
+    repeat (100) @(posedge clk);
+    reg_read(15'h002, value);
+    check("camera 3 lost without a drop", value & 16'h200F, 16'h0008);
+    cam_running[3] = 1'b1;
+    repeat (40) @(posedge clk);
+
+    // A reset of reg_clk while the camera is lost clears the bit, and the
+    // drop is reported again once the clock is found lost again.
+    overflow_pending[0] = 1'b1;
+    cam_running[0] = 1'b0;
+    repeat (80) @(posedge clk);
+    expect_overflow("camera 0 drop reported at the loss", 1'b1);
+    hard_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    hard_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    check("CAPTURE_OVERFLOW cleared by the reset of reg_clk", {15'd0, dut.status[13]}, 16'd0);
+    repeat (80) @(posedge clk);
+    expect_overflow("camera 0 drop reported again after the reset", 1'b1);
+    reg_write(15'h003, 16'h2000);
+    cam_running[0] = 1'b1;
+    repeat (40) @(posedge clk);
+    overflow_pending[0] = 1'b0;
+    pulse_overflow(0);
+    expect_overflow("waiting message dropped after the reset as well", 1'b0);
+  endtask
 
   // flips, frame events and page writes that meet
   task automatic flip_meetings();
@@ -616,6 +768,10 @@ module regbank_tb;
     wait_go(frame);
     check("go without a copy after the cancelled flip", frame, 16'h0031);
 
+    match_partial_cases();
+    overflow_stop_cases();
+    match_update_messages(16'hB000, 0, 1);
+
     // the power-up reset restores the setup defaults and stops the display
     reg_write(15'h001, 16'h0001);
     por_n = 1'b0;
@@ -627,6 +783,7 @@ module regbank_tb;
     expect_reg("H_TOTAL after power-up reset", 15'h011, 16'd2200);
     expect_reg("CONTROL after power-up reset", 15'h001, 16'h0000);
     expect_reg("IRQ_ENABLE after power-up reset", 15'h004, 16'h0000);
+    expect_partial("MATCH_PARTIAL kept through the power-up reset", 1'b1);
 
     check("every planned meeting happened", 16'(meetings), 16'd7);
 
