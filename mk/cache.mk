@@ -16,16 +16,12 @@ cache-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/svm_pkg.sv rtl/tile_cache.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/svm_pkg.sv rtl/tile_server.sv rtl/fifo_bridge.sv --top-module tile_server
 
-# Builds are named by lane count, with _single for no paired lane. Two lanes
-# run three seeds with the package's pairing (both paired) and one with none,
-# and four lanes mix both. A build without a paired lane cannot hold an even
-# word, so only the others must report the directed warp reset.
-CACHE_RUNS := 2:1 2:2 2:3 2_single:1 4:4
+# lanes:seed, two lanes for three seeds and four lanes for one
+CACHE_RUNS := 2:1 2:2 2:3 4:4
 
 $(CACHE_BUILD)/tb%/Vtb_tile_cache: $(CACHE_RTL) $(CACHE_TB)
 	mkdir -p $(CACHE_BUILD)
-	verilator --binary --timing -O2 -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  -GLANES=$(firstword $(subst _, ,$*)) $(if $(findstring _single,$*),-GPAIR_LANES=4\'b0000) \
+	verilator --binary --timing -O2 -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style -GLANES=$* \
 	  --top-module tb_tile_cache -Mdir $(CACHE_BUILD)/tb$* $(CACHE_RTL) $(CACHE_TB) > $(CACHE_BUILD)/tb$*_build.log 2>&1 \
 	  || { tail -30 $(CACHE_BUILD)/tb$*_build.log; exit 1; }
 
@@ -33,39 +29,62 @@ cache-test: cache-lint $(foreach run,$(CACHE_RUNS),$(CACHE_BUILD)/tb$(firstword 
 	for run in $(CACHE_RUNS); do \
 	  build=$${run%:*}; seed=$${run#*:}; log=$(CACHE_BUILD)/tb_lanes$${build}_seed$$seed.log; \
 	  timeout 120 $(CACHE_BUILD)/tb$$build/Vtb_tile_cache +seed=$$seed > $$log 2>&1; rc=$$?; \
-	  grep -v '^- ' $$log | tail -26; \
+	  grep -v '^- ' $$log | tail -32; \
 	  test $$rc -eq 0 || { echo "cache-test: build tb$$build, seed $$seed failed ($$rc)"; exit 1; }; \
 	  grep -q '^PASS' $$log || { echo "cache-test: build tb$$build, seed $$seed gave no verdict"; exit 1; }; \
-	  case $$build in *_single) ;; *) grep -q '^warp resets on a held even word: [1-9]' $$log \
-	    || { echo "cache-test: build tb$$build, seed $$seed ran no warp reset on a held even word"; exit 1; };; esac; \
+	  grep -q '^warp resets on a held even word: [1-9]' $$log \
+	    || { echo "cache-test: build tb$$build, seed $$seed ran no warp reset on a held even word"; exit 1; }; \
+	  grep -q '^sram resets on a held even word: [0-9]*, first pair of the held lane checked after its restart word [1-9]' $$log \
+	    || { echo "cache-test: build tb$$build, seed $$seed checked no first pair after an sram reset on a held even word"; exit 1; }; \
+	  grep -q "^pending tag writes met by one tag in another set: $$((5 * build)) of $$((5 * build)) directed cases" $$log \
+	    || { echo "cache-test: build tb$$build, seed $$seed missed a pending tag write case"; exit 1; }; \
+	  grep -q '^tap alignments checked: 81 of 81' $$log \
+	    || { echo "cache-test: build tb$$build, seed $$seed left tap alignments unchecked"; exit 1; }; \
+	  grep -q '^placement checked on 256000 tiles' $$log \
+	    || { echo "cache-test: build tb$$build, seed $$seed checked the placement of too few tiles"; exit 1; }; \
 	done
 
-# Murphi models: each must pass, and each planted fault must be caught
-CACHE_MODELS := fill_protocol lookup_pipeline
-CACHE_FAULTS := fill_protocol:1 lookup_pipeline:1 lookup_pipeline:2 lookup_pipeline:4 lookup_pipeline:5
+# Murphi models: each must pass with every cover reached, and each planted
+# fault must be caught. A run may set constants of its model (+NAME=value).
+CACHE_MODELS := fill_protocol lookup_pipeline lookup_pipeline+SECOND_SET=1
+CACHE_FAULTS := fill_protocol:1 fill_protocol:2 fill_protocol:3 fill_protocol:4 fill_protocol:5 \
+                lookup_pipeline:1 lookup_pipeline:2 lookup_pipeline:4 lookup_pipeline:5 \
+                lookup_pipeline:6+SECOND_SET=1
+
+# 0 lets each checker take every hardware thread
+MODEL_THREADS ?= 0
+
+# model_copy <source> <copy> <NAME=value ...>
+model_copy = cp $(1) $(2).m; for c in $(3); do \
+	  sed -i "s/^\(  $${c%=*} *: \)[0-9]*;/\1$${c\#*=};/" $(2).m; \
+	  grep -q "^  $${c%=*} *: $${c\#*=};" $(2).m || { echo "$(2): constant $$c not set"; exit 1; }; \
+	done; \
+	rumur --deadlock-detection off --threads $(MODEL_THREADS) $(2).m -o $(2).c; \
+	cc -O2 -mcx16 -o $(2) $(2).c -lpthread
 
 model: cache-model
 
 cache-model:
 	@command -v rumur >/dev/null || { echo "rumur is not installed"; exit 1; }
 	mkdir -p $(CACHE_BUILD)/model
-	set -e; for m in $(CACHE_MODELS); do \
-	  rumur --deadlock-detection off formal/murphi/$$m.m -o $(CACHE_BUILD)/model/$$m.c; \
-	  cc -O2 -mcx16 -o $(CACHE_BUILD)/model/$$m $(CACHE_BUILD)/model/$$m.c -lpthread; \
-	  timeout 300 $(CACHE_BUILD)/model/$$m > $(CACHE_BUILD)/model/$$m.log 2>&1 \
-	    || { tail -40 $(CACHE_BUILD)/model/$$m.log; echo "model $$m failed"; exit 1; }; \
-	  grep -q "No error found" $(CACHE_BUILD)/model/$$m.log || { echo "model $$m: no verdict"; exit 1; }; \
-	  echo "model $$m: $$(grep 'rules fired in' $(CACHE_BUILD)/model/$$m.log | tail -1)"; \
+	set -e; for r in $(CACHE_MODELS); do \
+	  m=$${r%%+*}; consts=$$(echo "$$r+" | cut -d+ -f2- | tr + ' '); \
+	  v=$(CACHE_BUILD)/model/$$(echo $$r | tr -c 'A-Za-z0-9_\n' _); \
+	  $(call model_copy,formal/murphi/$$m.m,$$v,$$consts); \
+	  timeout 900 $$v > $$v.log 2>&1 || { tail -40 $$v.log; echo "model $$r failed"; exit 1; }; \
+	  grep -q "No error found" $$v.log || { echo "model $$r: no verdict"; exit 1; }; \
+	  echo "model $$r: $$(grep 'rules fired in' $$v.log | tail -1 | tr -d '\t')"; \
+	  grep 'cover ".*" hit' $$v.log || true; \
 	done
 	set -e; for f in $(CACHE_FAULTS); do \
-	  m=$${f%:*}; b=$${f#*:}; v=$(CACHE_BUILD)/model/$${m}_bug$$b; \
-	  sed "s/^  BUG        : 0;/  BUG        : $$b;/" formal/murphi/$$m.m > $$v.m; \
-	  grep -q "BUG        : $$b;" $$v.m || { echo "fault $$f not planted"; exit 1; }; \
-	  rumur --deadlock-detection off $$v.m -o $$v.c; \
-	  cc -O2 -mcx16 -o $$v $$v.c -lpthread; \
-	  if timeout 300 $$v > $$v.log 2>&1; then echo "fault $$f was not caught"; exit 1; fi; \
-	  grep -q "error trace for" $$v.log || { echo "fault $$f: no counterexample"; exit 1; }; \
-	  echo "fault $$f caught: $$(grep -A2 'error trace for' $$v.log | tail -1 | tr -d '\t')"; \
+	  m=$${f%%:*}; b=$$(echo $${f#*:} | cut -d+ -f1); consts="BUG=$$b $$(echo "$${f#*:}+" | cut -d+ -f2- | tr + ' ')"; \
+	  v=$(CACHE_BUILD)/model/$${m}_bug$$b; \
+	  $(call model_copy,formal/murphi/$$m.m,$$v,$$consts); \
+	  if timeout 900 $$v > $$v.log 2>&1; then echo "fault $$f was not caught"; exit 1; fi; \
+	  msg=$$(grep -m1 -A2 'error trace for' $$v.log | tail -1 | tr -d '\t'); \
+	  test -n "$$msg" || msg=$$(grep -m1 'property ".*" violated' $$v.log | tr -d '\t'); \
+	  test -n "$$msg" || { echo "fault $$f: no counterexample"; exit 1; }; \
+	  echo "fault $$f caught: $$msg ($$(grep 'rules fired in' $$v.log | tail -1 | tr -d '\t'))"; \
 	done
 
 # out-of-context timing, tile_cache in warp_clk and tile_server in sram_clk

@@ -29,7 +29,7 @@ struct CacheShape {
   int front_cycles = 43;       // ray_gen issue to C2 after a start, a seek or a held strip
   int tail_cycles = 27;        // pop from the latency FIFO to the ring write
   int front_queue = 4;         // samples that project holds ahead of C2
-  std::array<int, 4> fill_words = {2, 2, 2, 2};  // fill words a lane writes in a cycle (FILL_PAIR_LANES)
+  std::array<int, 4> fill_words = {2, 2, 2, 2};  // fill words a lane writes in a cycle
   ReadOrder read_order = ReadOrder::kUrgentFirst;
   bool set_rotation = true;    // a rotation for every set, else one for every class
   bool urgent_level = true;    // a lane's level makes its queued requests urgent too

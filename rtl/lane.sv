@@ -192,7 +192,7 @@ module lane
     .out_valid(proj_valid), .out_ready(proj_ready), .out_sample(projected)
   );
 
-  tile_cache #(.FILL_PAIR(FILL_PAIR_LANES[LANE])) cache (
+  tile_cache cache (
     .clk, .por_n, .rst_n,
     .frame_start(start_cache_q), .frame_tag(frame_tag_q), .cam_valid(cam_valid_q),
     .need_known, .need_strip,

@@ -12,11 +12,6 @@ package svm_pkg;
   localparam int CAM_H_MAX     = 800;
   localparam int ROW_STRIDE    = 640;
 
-  // Lanes whose fill port takes two data words a cycle (the bird's-eye lanes,
-  // whose reads can crowd into a few columns of a strip). Their fill FIFO
-  // entries are 72 bits wide, the others' 36.
-  localparam logic [NUM_LANES-1:0] FILL_PAIR_LANES = 4'b0011;
-
   // capture FIFO word kinds
   localparam logic [1:0] CAP_PIXELS      = 2'b00;
   localparam logic [1:0] CAP_LINE_START  = 2'b01;

@@ -544,30 +544,19 @@ module svm_top
       .rd_empty (req_empty[k])
     );
 
-    // a paired lane's entries hold two words, the others' one (bits 71:36 zero)
-    localparam int FILL_WIDTH = FILL_PAIR_LANES[k] ? 72 : 36;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [71:0] fill_entry;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    cdc_fifo #(.WIDTH(FILL_WIDTH), .ADDR_BITS(9)) fill_fifo (
+    // every lane's entries hold a pair of words (2 EBRs)
+    cdc_fifo #(.WIDTH(72), .ADDR_BITS(9)) fill_fifo (
       .wr_clk   (sram_clk),
       .wr_rst_n (sram_rst_n),
       .wr_en    (fill_wr_en[k]),
-      .wr_data  (fill_entry[FILL_WIDTH-1:0]),
+      .wr_data  (fill_data[k]),
       .wr_full  (fill_full[k]),
       .rd_clk   (warp_clk),
       .rd_rst_n (warp_rst_n),
       .rd_en    (fill_rd_en[k]),
-      .rd_data  (fill_rd_data[k][FILL_WIDTH-1:0]),
+      .rd_data  (fill_rd_data[k]),
       .rd_empty (fill_empty[k])
     );
-
-    assign fill_entry = fill_data[k];
-    if (FILL_WIDTH < 72) begin : g_fill_narrow
-      assign fill_rd_data[k][71:FILL_WIDTH] = '0;
-    end
 
     cdc_handshake #(.WIDTH($bits(strip_msg_t))) need_crossing (
       .src_clk   (pix_clk),

@@ -1,19 +1,16 @@
 // Tile cache of one warp lane. Tags are checked as soon as a sample arrives,
 // misses go out as tile requests, and every fetching sample is parked in an
-// in-order latency FIFO until its tiles have been filled. The up to four tiles
-// of a sample form a 2x2 block, so each falls in its own class (tile row and
-// column parity), and every class keeps its own tags and pin stamps for 32
-// sets by 4 ways. The four taps fall in four data banks (word-column and line
-// parity), so the crossbar only permutes the four bank words. An allocation
-// writes its tag a cycle after the decision, and C1 compares against that
-// pending write as well as the tag memories.
+// in-order latency FIFO until its tiles have been filled. A tile is 2 words by
+// 4 lines, and the up to four tiles of a sample form a 2x2 block, so each
+// falls in its own class (tile row and column parity), and every class keeps
+// its own tags and pin stamps for 64 sets by 4 ways. The four taps fall in
+// four data banks (line and word-column parity), so the crossbar only
+// permutes the four bank words. An allocation writes its tag a cycle after
+// the decision, and C1 compares against that pending write as well as the
+// tag memories.
 module tile_cache
   import svm_pkg::*;
-#(
-  // With FILL_PAIR set, a fill FIFO entry holds two data words (bits 35:0 and
-  // 71:36) and the port writes both into the two banks of their line parity.
-  parameter bit FILL_PAIR = 1'b0
-) (
+(
   input  logic         clk,
   input  logic         por_n,
   input  logic         rst_n,
@@ -46,7 +43,7 @@ module tile_cache
   localparam int BANKS      = 4;
   localparam int CLASSES    = 4;
   localparam int WAYS       = 4;
-  localparam int SET_BITS   = 5;
+  localparam int SET_BITS   = 6;
   localparam int SETS       = 2 ** SET_BITS;
   localparam int TAG_BITS   = 11;
   localparam int MISSES     = 8;
@@ -58,53 +55,65 @@ module tile_cache
   typedef logic [1:0]          way_t;
   typedef logic [FIFO_BITS:0]  seq_t;
   typedef logic [3:0]          stamp_t;
-  typedef logic [8:0]          slot_t;   // class, set, way
+  typedef logic [9:0]          slot_t;   // class, set, way
 
-  // one tile of a sample, 4 words by 4 lines
+  // one tile of a sample, 2 words by 4 lines
   typedef struct packed {
     logic       used;
     logic [7:0] row;
-    logic [7:0] column;
+    logic [8:0] column;
     set_t       set;
     tag_t       tag;
   } tile_t;
 
   typedef tile_t [CLASSES-1:0] block_t;
 
-  // tiles of a sample by class, with the set hash (column/2 + 3*row/2 + 11*cam) mod 32
+  // Tiles of a sample by class, with the set hash (tx/2 + 3*(ty/2) + 11*cam)
+  // mod 64 and the tag {cam, ty/2, (tx/2)/64}. Given the set, cam and ty/2
+  // fix (tx/2) mod 64, so the tag tells apart every tile of a camera frame.
+  // A class whose tile lies one row or column on can only move its ty/2 or
+  // tx/2 up by one, so every set is the hash of the sample's own tile plus
+  // 0, 1, 3 or 4, which keeps one short adder behind the shared hash.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic block_t block_of(input proj_sample_t s);
-    logic [9:0] word;
-    logic [7:0] row_next, column_next;
-    logic       row_cross, column_cross, odd_row, odd_column;
-    logic [6:0] half_row, half_column;
+    logic [7:0] row;
+    logic [8:0] column;
+    logic       row_cross, column_cross, odd_row, odd_column, row_step, column_step;
+    logic [6:0] half_row;
+    logic [7:0] half_column;
+    set_t       base_set;
+    logic [2:0] offset;
     block_t     block;
-    word         = s.ui[10:1];
-    row_next     = s.vi[9:2] + 8'd1;
-    column_next  = word[9:2] + 8'd1;
+    row          = s.vi[9:2];
+    column       = s.ui[10:2];
     row_cross    = s.vi[1:0] == 2'd3;
-    column_cross = word[1:0] == 2'd3;
+    column_cross = s.ui[1];
+    base_set     = column[6:1] + {row[5:1], 1'b0} + row[6:1] +
+                   {1'b0, s.cam, 3'b000} + {3'b000, s.cam, 1'b0} + {4'b0000, s.cam};
     for (int k = 0; k < CLASSES; k++) begin
-      odd_row    = k[1] != s.vi[2];
-      odd_column = k[0] != word[2];
-      block[k].row    = odd_row    ? row_next    : s.vi[9:2];
-      block[k].column = odd_column ? column_next : word[9:2];
+      odd_row     = k[1] != row[0];
+      odd_column  = k[0] != column[0];
+      row_step    = row[0] && !k[1];
+      column_step = column[0] && !k[0];
+      half_row    = row[7:1] + 7'(row_step);
+      half_column = column[8:1] + 8'(column_step);
+      block[k].row    = row + 8'(odd_row);
+      block[k].column = column + 9'(odd_column);
       block[k].used   = (!odd_row || row_cross) && (!odd_column || column_cross);
-      half_row        = block[k].row[7:1];
-      half_column     = block[k].column[7:1];
-      block[k].set    = half_column[4:0] + {half_row[3:0], 1'b0} + half_row[4:0] +
-                        {s.cam, 3'b000} + {2'b00, s.cam, 1'b0} + {3'b000, s.cam};
-      block[k].tag    = {s.cam, half_row, half_column[6:5]};
+      offset          = row_step ? (column_step ? 3'd4 : 3'd3) : {2'b00, column_step};
+      block[k].set    = base_set + {3'b000, offset};
+      block[k].tag    = {s.cam, half_row, half_column[7:6]};
     end
     return block;
   endfunction
 
-  // line and word bits 2:1 of one bank's tap
-  function automatic logic [3:0] bank_bits(input proj_sample_t s, input logic [1:0] line_next,
-                                           input logic [1:0] word_next, input int bank);
-    logic [1:0] line, column;
+  // line bits 2:1 and word bit 1 of one bank's tap
+  function automatic logic [2:0] bank_bits(input proj_sample_t s, input logic [1:0] line_next,
+                                           input logic word_next, input int bank);
+    logic [1:0] line;
+    logic       column;
     line   = s.vi[0] == bank[1] ? s.vi[2:1] : line_next;
-    column = s.ui[1] == bank[0] ? s.ui[3:2] : word_next;
+    column = s.ui[1] == bank[0] ? s.ui[2]   : word_next;
     return {line, column};
   endfunction
 
@@ -133,7 +142,7 @@ module tile_cache
   /* verilator lint_on SYNCASYNCNET */
 
   // The valid bits live in the tag memories, so after a frame start or a
-  // reset every set is cleared by a 32-cycle sweep while in_ready is low.
+  // reset every set is cleared by a 64-cycle sweep while in_ready is low.
   logic sweeping;
   set_t sweep_set;
 
@@ -169,7 +178,8 @@ module tile_cache
   logic         c1_fetch, c2_fetch, c2_fresh, c2_second;
   block_t       c1_block, c2_block;
   logic [CLASSES-1:0][WAYS-1:0] c1_hit, c1_present, c2_hit, c2_present;
-  logic [CLASSES-1:0]           cand_found, c2_missing;
+  logic [CLASSES-1:0][WAYS-1:0] c2_hit_q, c2_present_q, c2_granted;
+  logic [CLASSES-1:0]           cand_found, c2_missing, c2_missing_q, c2_allocated;
   way_t [CLASSES-1:0]           cand_way;
   way_t [CLASSES-1:0]           rotation;
 
@@ -181,6 +191,10 @@ module tile_cache
   set_t       pick_set;
   logic [20:0] pick_base;
   logic [CLASSES-1:0][20:0] c1_base, c2_base;
+
+  always_comb
+    for (int k = 0; k < CLASSES; k++)
+      c2_missing[k] = c2_fetch && c2_missing_q[k] && !c2_allocated[k];
 
   always_comb begin
     missing = c2_missing != '0;
@@ -281,26 +295,33 @@ module tile_cache
     end
 
     if (adv1) begin
-      c2         <= c1;
-      c2_fetch   <= c1_fetch && !frame_start;
-      c2_block   <= c1_block;
-      c2_base    <= c1_base;
-      c2_hit     <= c1_hit;
-      c2_present <= c1_present;
+      c2           <= c1;
+      c2_fetch     <= c1_fetch && !frame_start;
+      c2_block     <= c1_block;
+      c2_base      <= c1_base;
+      c2_hit_q     <= c1_hit;
+      c2_present_q <= c1_present;
       for (int k = 0; k < CLASSES; k++)
-        c2_missing[k] <= c1_fetch && !frame_start && c1_block[k].used && c1_hit[k] == '0;
-    end else begin
-      if (frame_start) begin
-        c2_fetch   <= 1'b0;
-        c2_missing <= '0;
-      end
-      if (allocate) begin
-        c2_hit[pick][pick_way]     <= 1'b1;
-        c2_present[pick][pick_way] <= 1'b1;
-        c2_missing[pick]           <= 1'b0;
-      end
+        c2_missing_q[k] <= c1_fetch && c1_block[k].used && c1_hit[k] == '0;
+    end else if (frame_start) begin
+      c2_fetch <= 1'b0;
     end
   end
+
+  // The ways that C2 allocates are kept apart from the lookup result, and a
+  // frame start clears only c2_fetch, so that the compare in C1 ends at
+  // registers with a plain enable.
+  always_ff @(posedge clk)
+    if (adv1) begin
+      c2_granted   <= '0;
+      c2_allocated <= '0;
+    end else if (allocate) begin
+      c2_granted[pick][pick_way] <= 1'b1;
+      c2_allocated[pick]         <= 1'b1;
+    end
+
+  assign c2_hit     = c2_hit_q | c2_granted;
+  assign c2_present = c2_present_q | c2_granted;
 
   // Tile base addresses of every class are formed in C1, so the request
   // word leaves C2 through a select only.
@@ -308,11 +329,11 @@ module tile_cache
     for (int k = 0; k < CLASSES; k++) begin
       logic [9:0] row5;
       row5       = {c1_block[k].row, 2'b00} + {2'b00, c1_block[k].row};
-      c1_base[k] = {c1.cam, 19'd0} + {2'b00, row5, 9'd0} + {11'd0, c1_block[k].column, 2'b00};
+      c1_base[k] = {c1.cam, 19'd0} + {2'b00, row5, 9'd0} + {11'd0, c1_block[k].column, 1'b0};
     end
 
   // C1 compare against the class tag memories, read afresh every cycle. Each
-  // way is kept as two 16-set halves that are compared before the choice.
+  // way is kept as four 16-set quarters that are compared before the choice.
   // While a write is pending, its way of its set reads as the written tag,
   // because the sample in C1 can move to C2 in that very cycle.
   set_t [CLASSES-1:0]              tag_set;
@@ -335,25 +356,27 @@ module tile_cache
 
   for (genvar k = 0; k < CLASSES; k++) begin : class_table
     for (genvar w = 0; w < WAYS; w++) begin : way
-      logic [1:0] match, present;
+      logic [3:0] match, present;
+      logic [1:0] quarter;
       logic       bypass;
 
-      for (genvar h = 0; h < 2; h++) begin : half
+      for (genvar q = 0; q < 4; q++) begin : part
         (* ram_style = "distributed" *)
-        logic [TAG_BITS:0] tags [SETS / 2];
+        logic [TAG_BITS:0] tags [SETS / 4];
         logic [TAG_BITS:0] entry;
 
         always_ff @(posedge clk)
-          if (tag_we[k][w] && tag_set[k][SET_BITS-1] == h[0]) tags[tag_set[k][SET_BITS-2:0]] <= tag_data[k];
+          if (tag_we[k][w] && tag_set[k][SET_BITS-1 -: 2] == 2'(q)) tags[tag_set[k][SET_BITS-3:0]] <= tag_data[k];
 
-        assign entry      = tags[c1_block[k].set[SET_BITS-2:0]];
-        assign present[h] = entry[TAG_BITS];
-        assign match[h]   = entry == {1'b1, c1_block[k].tag};
+        assign entry      = tags[c1_block[k].set[SET_BITS-3:0]];
+        assign present[q] = entry[TAG_BITS];
+        assign match[q]   = entry == {1'b1, c1_block[k].tag};
       end
 
-      assign bypass = pend_valid && pend_class == 2'(k) && pend_way == 2'(w) && pend_set == c1_block[k].set;
-      assign c1_present[k][w] = bypass || present[c1_block[k].set[SET_BITS-1]];
-      assign c1_hit[k][w]     = bypass ? pend_tag == c1_block[k].tag : match[c1_block[k].set[SET_BITS-1]];
+      assign quarter = c1_block[k].set[SET_BITS-1 -: 2];
+      assign bypass  = pend_valid && pend_class == 2'(k) && pend_way == 2'(w) && pend_set == c1_block[k].set;
+      assign c1_present[k][w] = bypass || present[quarter];
+      assign c1_hit[k][w]     = bypass ? pend_tag == c1_block[k].tag : match[quarter];
 
       (* ram_style = "distributed" *)
       stamp_t stamps [SETS];
@@ -453,28 +476,26 @@ module tile_cache
   park_t enter_entry;
 
   always_comb begin
-    logic [1:0] line_next, word_next;
-    logic [3:0] bits;
+    logic [1:0] line_next;
+    logic       word_next;
+    logic [2:0] bits;
     logic [1:0] class_id;
     line_next          = c2.vi[2:1] + 2'(c2.vi[0]);
-    word_next          = c2.ui[3:2] + 2'(c2.ui[1]);
+    word_next          = c2.ui[2] ^ c2.ui[1];
     enter_entry.sample = c2;
     enter_entry.fetch  = c2_fetch;
     enter_entry.need   = alloc_count;
     for (int b = 0; b < BANKS; b++) begin
       bits     = bank_bits(c2, line_next, word_next, b);
-      class_id = {bits[3], bits[1]};
-      enter_entry.address[b] = {class_id, c2_block[class_id].set, way_of(c2_hit[class_id]), bits[2], bits[0]};
+      class_id = {bits[2], bits[0]};
+      enter_entry.address[b] = {class_id, c2_block[class_id].set, way_of(c2_hit[class_id]), bits[1]};
     end
   end
 
   always_ff @(posedge clk)
     if (enter) park[wr_ptr[FIFO_BITS-1:0]] <= enter_entry;
 
-  // fill port: a header, then the 16 words of the tile one or two a cycle
-  localparam logic [3:0] FILL_STEP = FILL_PAIR ? 4'd2 : 4'd1;
-  localparam logic [3:0] FILL_LAST = 4'd0 - FILL_STEP;
-
+  // fill port: a header, then the 4 lines of the tile as pairs of words
   typedef enum logic [1:0] {FILL_IDLE, FILL_RECEIVE, FILL_DROP} fill_state_t;
 
   fill_state_t fill_state;
@@ -482,13 +503,13 @@ module tile_cache
   logic [71:0] fill_word;
   logic [2:0]  fill_id;
   slot_t       fill_slot;
-  logic [3:0]  fill_count;
+  logic [1:0]  fill_count;
   logic        fill_write, fill_done;
 
   assign fill_rd_en   = !fill_empty;
   assign restart_seen = fill_q && fill_word[35:34] == 2'b11;
   assign fill_write   = fill_q && fill_state == FILL_RECEIVE && !fill_word[35];
-  assign fill_done    = fill_write && fill_count == FILL_LAST && !frame_start;
+  assign fill_done    = fill_write && fill_count == 2'd3 && !frame_start;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fill_q <= 1'b0;
@@ -514,8 +535,8 @@ module tile_cache
           fill_state <= FILL_DROP;
         end
       end else if (fill_write) begin
-        fill_count <= fill_count + FILL_STEP;
-        if (fill_count == FILL_LAST) fill_state <= FILL_IDLE;
+        fill_count <= fill_count + 2'd1;
+        if (fill_count == 2'd3) fill_state <= FILL_IDLE;
       end
     end
 
@@ -590,11 +611,10 @@ module tile_cache
       end
     end
 
-  // Data banks, word k of a tile is line k/4, word column k%4. A slot being
-  // filled is pinned, so the head never uses a read that meets a fill write.
-  // The two words of a pair (k even and k + 1) share a line and differ in
-  // word-column parity, so they go to the two banks of that line parity at
-  // the same address.
+  // Data banks. Pair j of a fill is line j of the tile, and its two words
+  // differ in word-column parity, so they go to the two banks of line parity
+  // j%2 at the same address. A slot being filled is pinned, so the head never
+  // uses a read that meets a fill write.
   logic [BANKS-1:0][31:0] bank_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : data_bank
@@ -602,8 +622,8 @@ module tile_cache
     logic [31:0] memory [2 ** 11];
 
     always_ff @(posedge clk)
-      if (fill_write && fill_count[2] == b[1] && (FILL_PAIR || fill_count[0] == b[0]))
-        memory[{fill_slot, fill_count[3], fill_count[1]}] <= (FILL_PAIR && b[0]) ? fill_word[67:36] : fill_word[31:0];
+      if (fill_write && fill_count[0] == b[1])
+        memory[{fill_slot, fill_count[1]}] <= b[0] ? fill_word[67:36] : fill_word[31:0];
 
     always_ff @(posedge clk)
       bank_data[b] <= memory[b2_address[b]];

@@ -1,20 +1,14 @@
 // Tile server for the four lanes' caches. It takes tile requests round robin,
-// urgent ones first (from a strip that is next on display), reads the 16
-// words of each tile from the read bank through pingpong, and writes a
-// header and the words into the requesting lane's fill FIFO. Every
-// word in flight holds a place in a 32-entry queue, so responses always have
-// room while a fill FIFO is full. After its own reset the server first writes
-// a restart word to every lane, which makes the lanes re-send what was lost.
-// The lane FIFOs can be far away, so every signal to and from them starts and
-// ends at a register here (see fifo_bridge for the request side). A lane in
-// PAIR_LANES takes its data words two to an entry, word k (even) in bits 35:0
-// and word k + 1 in bits 71:36; its headers and restart words are entries of
-// their own with bits 71:36 zero, as are all entries of the other lanes.
+// urgent ones first, and reads the 8 words of each tile line by line from the
+// read bank through pingpong, one read a cycle while a lane waits, since the
+// next tile is picked while the last one's reads are in flight. Every word in
+// flight holds one of 32 queue entries, so responses always have room while a
+// fill FIFO is full, and a tile leaves as a header and 4 pairs of words. After
+// its own reset the server writes a restart word to every lane first, and
+// every signal to and from the lane FIFOs starts and ends at a register here.
 module tile_server
   import svm_pkg::*;
-#(
-  parameter logic [3:0] PAIR_LANES = FILL_PAIR_LANES
-) (
+(
   input  logic              clk,
   input  logic              por_n,
   input  logic              rst_n,
@@ -84,26 +78,27 @@ module tile_server
     if (!rst_n) restart_pending <= 4'b1111;
     else        restart_pending <= restart_pending & ~restart_write;
 
-  // queue of words in flight: headers, and reads waiting for their response
+  // queue of reads waiting for their response
   typedef struct packed {
     logic [1:0] lane;
-    logic       header;
+    logic       first;
+    logic       odd;
     logic [3:0] epoch;
     logic [2:0] id;
   } entry_t;
 
-  entry_t          queue [QUEUE_DEPTH];
+  entry_t              queue [QUEUE_DEPTH];
   logic [QUEUE_BITS:0] queue_wr, queue_rd, queue_used;
-  logic            queue_push, queue_pop;
-  logic            queue_nonempty, room;
-  entry_t          queue_in, head;
+  logic                queue_push, queue_pop;
+  logic                queue_nonempty, room;
+  entry_t              queue_in, head;
 
   assign head = queue[queue_rd[QUEUE_BITS-1:0]];
 
   always_ff @(posedge clk)
     if (queue_push) queue[queue_wr[QUEUE_BITS-1:0]] <= queue_in;
 
-  // read responses, at most one per queued read
+  // read responses, one per queued read
   logic [32:0]         response [QUEUE_DEPTH];
   logic [QUEUE_BITS:0] response_wr, response_rd;
   logic                response_ready;
@@ -113,14 +108,14 @@ module tile_server
   always_ff @(posedge clk)
     if (rsp_valid) response[response_wr[QUEUE_BITS-1:0]] <= {rsp_perr, rsp_data};
 
-  // issue: one request at a time, header first, then 4 lines of 4 words
-  logic        busy, header_done;
+  // pick of the next tile
+  logic        busy, load;
   logic [1:0]  lane, last_lane, pick;
   logic        pick_valid;
   logic [3:0]  epoch;
   logic [2:0]  id;
   logic [20:0] line_base;
-  logic [3:0]  word;
+  logic [2:0]  word;
   logic [3:0]  eligible, urgent, candidates;
 
   assign eligible = ~lane_empty & ~restart_pending;
@@ -141,104 +136,101 @@ module tile_server
       end
   end
 
-  // The choice is registered. It is used only while the server is idle, and
-  // it is never stale then, because a head changes only when the server
-  // reads it, which keeps the server busy for 17 cycles. A lane that becomes
-  // eligible meanwhile waits one cycle more.
+  // The choice is registered and dropped for one cycle after every load,
+  // because the lane that was read and last_lane have changed under it. A
+  // tile keeps the issue busy for 8 cycles, so the next load always sees a
+  // choice made after the last one. A lane that becomes eligible meanwhile
+  // waits one cycle more.
   logic [1:0] pick_q;
   logic       pick_valid_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) pick_valid_q <= 1'b0;
-    else        pick_valid_q <= pick_valid && !(!busy && pick_valid_q);
+    else        pick_valid_q <= pick_valid && !load;
 
   always_ff @(posedge clk)
     pick_q <= pick;
 
-  always_comb begin
-    lane_rd_en = '0;
-    if (!busy && pick_valid_q) lane_rd_en[pick_q] = 1'b1;
-  end
+  // issue: 4 lines of 2 words, and the next tile loaded with the last read
+  logic last_read;
 
   assign queue_push = busy && room;
-  assign rd_req     = queue_push && header_done;
-  assign rd_addr    = {line_base[20:2], word[1:0]};
+  assign rd_req     = queue_push;
+  assign rd_addr    = {line_base[20:1], word[0]};
+  assign last_read  = queue_push && word == 3'd7;
+  assign load       = pick_valid_q && (!busy || last_read);
 
   always_comb begin
-    queue_in.lane   = lane;
-    queue_in.header = !header_done;
-    queue_in.epoch  = epoch;
-    queue_in.id     = id;
+    lane_rd_en = '0;
+    if (load) lane_rd_en[pick_q] = 1'b1;
+  end
+
+  always_comb begin
+    queue_in.lane  = lane;
+    queue_in.first = word == 3'd0;
+    queue_in.odd   = word[0];
+    queue_in.epoch = epoch;
+    queue_in.id    = id;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       busy      <= 1'b0;
       last_lane <= 2'd3;
-    end else if (!busy) begin
-      if (pick_valid_q) begin
-        busy      <= 1'b1;
-        last_lane <= pick_q;
-      end
-    end else if (rd_req && word == 4'd15) begin
-      busy <= 1'b0;
+    end else if (load) begin
+      busy      <= 1'b1;
+      last_lane <= pick_q;
+    end else if (last_read) begin
+      busy      <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (!busy) begin
-      lane        <= pick_q;
-      epoch       <= lane_data[pick_q][35:32];
-      id          <= lane_data[pick_q][31:29];
-      line_base   <= lane_data[pick_q][20:0];
-      word        <= '0;
-      header_done <= 1'b0;
+    if (load) begin
+      lane      <= pick_q;
+      epoch     <= lane_data[pick_q][35:32];
+      id        <= lane_data[pick_q][31:29];
+      line_base <= lane_data[pick_q][20:0];
+      word      <= '0;
     end else if (queue_push) begin
-      header_done <= 1'b1;
-      if (rd_req) begin
-        word <= word + 1'b1;
-        if (word[1:0] == 2'd3) line_base <= line_base + 21'(ROW_STRIDE);
-      end
+      word <= word + 3'd1;
+      if (word[0]) line_base <= line_base + 21'(ROW_STRIDE);
     end
 
   // output: the queue head goes to its lane once its word is here
   logic        out_write;
   logic [35:0] out_word;
 
-  assign out_write = queue_nonempty && (head.header || response_ready) && !fill_full_q[head.lane];
+  assign out_write = queue_nonempty && response_ready && !fill_full_q[head.lane];
   assign queue_pop = out_write;
+  assign out_word  = {1'b0, response[response_rd[QUEUE_BITS-1:0]][32], 2'b00,
+                      response[response_rd[QUEUE_BITS-1:0]][31:0]};
 
-  always_comb
-    if (head.header)
-      out_word = {FILL_HEADER, 2'b00, head.epoch, head.id, 25'd0};
-    else
-      out_word = {1'b0, response[response_rd[QUEUE_BITS-1:0]][32], 2'b00,
-                  response[response_rd[QUEUE_BITS-1:0]][31:0]};
-
-  // The words of a tile leave the queue together, header first, so one
-  // parity flag pairs them: an even word waits in pair_low for the odd one.
-  logic        pair_odd;
+  // An even word waits in pair_low for its odd partner. pair_held is set
+  // only by a popped even word, and pair_low loads in every cycle in which it
+  // holds nothing, which keeps out_write off its enable.
+  logic        pair_held;
   logic [35:0] pair_low;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)         pair_odd <= 1'b0;
-    else if (out_write) pair_odd <= !head.header && !pair_odd;
+    if (!rst_n)         pair_held <= 1'b0;
+    else if (out_write) pair_held <= !head.odd;
 
-  // loads on every cycle until it holds a word, which keeps out_write off its enable
   always_ff @(posedge clk)
-    if (!pair_odd) pair_low <= out_word;
+    if (!pair_held) pair_low <= out_word;
 
+  // fill FIFO port: restart word, header beside word 0, or a pair
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fill_wr_en <= '0;
     else
       for (int l = 0; l < 4; l++)
         fill_wr_en[l] <= restart_write[l] ||
-                         (out_write && head.lane == 2'(l) && (!PAIR_LANES[l] || head.header || pair_odd));
+                         (out_write && head.lane == 2'(l) && (head.first || head.odd));
 
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++)
-      if (restart_write[l])                      fill_data[l] <= {36'd0, FILL_RESTART, 34'd0};
-      else if (PAIR_LANES[l] && !head.header)    fill_data[l] <= {out_word, pair_low};
-      else                                       fill_data[l] <= {36'd0, out_word};
+      if (restart_write[l]) fill_data[l] <= {36'd0, FILL_RESTART, 34'd0};
+      else if (head.first)  fill_data[l] <= {36'd0, FILL_HEADER, 2'b00, head.epoch, head.id, 25'd0};
+      else                  fill_data[l] <= {out_word, pair_low};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -247,10 +239,10 @@ module tile_server
       response_wr <= '0;
       response_rd <= '0;
     end else begin
-      if (queue_push) queue_wr <= queue_wr + 1'b1;
-      if (queue_pop)  queue_rd <= queue_rd + 1'b1;
+      if (queue_push) queue_wr    <= queue_wr + 1'b1;
+      if (queue_pop)  queue_rd    <= queue_rd + 1'b1;
       if (rsp_valid)  response_wr <= response_wr + 1'b1;
-      if (queue_pop && !head.header) response_rd <= response_rd + 1'b1;
+      if (queue_pop)  response_rd <= response_rd + 1'b1;
     end
 
   // queue level, with its two flags registered from the next level

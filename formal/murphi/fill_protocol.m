@@ -1,24 +1,30 @@
--- Tile fill protocol of one lane: cache, request and fill FIFOs, tile server,
--- bank swap, frame start and one-sided resets.
+-- Tile fill protocol of two lanes and the tile server, with bank swap,
+-- frame starts and one-sided resets.
 
 const
-  TILES      : 3;
-  SLOTS      : 2;
-  MISSES     : 2;
-  WORDS      : 2;
-  PARK_DEPTH : 2;
-  REQ_DEPTH  : 2;
-  FILL_DEPTH : 2;
-  MAX_EPOCH  : 3;   -- epoch steps are bounded, so the epoch never wraps here
-  MAX_FRAME  : 2;
-  BUG        : 0;   -- planted faults: 1 frame start keeps the epoch, 2 restart
-                    -- keeps the epoch, 3 restart re-issues nothing
+  LANES        : 2;
+  TILES        : 2;   -- lane 0
+  MISSES       : 2;
+  OTHER_TILES  : 1;   -- lane 1
+  OTHER_MISSES : 1;
+  OTHER_EVENTS : 0;   -- frame start and warp reset in lane 1 too
+  PAIRS        : 2;   -- pair entries a fill
+  REQ_DEPTH    : 1;
+  FILL_DEPTH   : 1;
+  QUEUE_DEPTH  : 2;
+  MAX_EPOCH    : 2;   -- epoch steps are bounded, so the epoch never wraps here
+  MAX_FRAME    : 1;
+  BUG          : 0;   -- planted faults: 1 frame start keeps the epoch, 2 restart
+                      -- keeps the epoch, 3 restart re-issues nothing, 4 next
+                      -- header queued ahead of the last read, 5 sram reset
+                      -- leaves the held even word
 
 type
+  lane_t  : 0..LANES-1;
   tile_t  : 0..TILES-1;
-  slot_t  : 0..SLOTS-1;
   miss_t  : 0..MISSES-1;
-  word_t  : 0..WORDS-1;
+  pair_t  : 0..PAIRS-1;
+  index_t : 0..2*PAIRS-1;
   epoch_t : 0..MAX_EPOCH;
   frame_t : 0..MAX_FRAME;
 
@@ -28,430 +34,496 @@ type
     tile  : tile_t;
   end;
 
-  kind_t : enum { HEADER, DATA, RESTART };
+  -- a data word carries the tile, place and frame it was read from
+  word_t : record
+    tile  : tile_t;
+    index : index_t;
+    frame : frame_t;
+  end;
 
-  -- data words carry the tile and frame they were read from
+  entry_t : record
+    lane   : lane_t;
+    header : boolean;   -- a header as an entry of its own, BUG 4 only
+    first  : boolean;
+    epoch  : epoch_t;
+    id     : miss_t;
+    word   : word_t;
+  end;
+
+  kind_t : enum { HEADER, PAIR, RESTART };
+
   fill_t : record
     kind  : kind_t;
     epoch : epoch_t;
     id    : miss_t;
-    tile  : tile_t;
-    frame : frame_t;
+    even  : word_t;
+    odd   : word_t;
   end;
 
-  content_t : record
-    tile  : tile_t;
-    frame : frame_t;
-  end;
-
+  -- each miss slot fills a cache slot of its own
   slot_state_t : enum { FREE, PENDING, READY };
 
-  slot_rec_t : record
-    state : slot_state_t;
-    tile  : tile_t;
-    data  : array [word_t] of content_t;
-  end;
-
-  miss_rec_t : record
-    busy    : boolean;
+  slot_t : record
+    state   : slot_state_t;
+    tile    : tile_t;
     reissue : boolean;
-    slot    : slot_t;
   end;
 
   parser_t : enum { IDLE, RECEIVE, DROP };
-  server_t : enum { WAIT, SEND };
+
+  lane_rec_t : record
+    running    : boolean;
+    epoch      : epoch_t;
+    frame      : frame_t;
+    expired    : boolean;
+    start      : boolean;   -- bank swapped, frame start still to come
+    slot       : array [miss_t] of slot_t;
+    parser     : parser_t;
+    parser_id  : miss_t;
+    parser_pair: pair_t;
+    resync     : boolean;
+    req        : array [0..REQ_DEPTH-1] of request_t;
+    req_count  : 0..REQ_DEPTH;
+    fill       : array [0..FILL_DEPTH-1] of fill_t;
+    fill_count : 0..FILL_DEPTH;
+  end;
 
 var
-  -- lane side (warp_clk)
-  running     : boolean;
-  epoch       : epoch_t;
-  frame       : frame_t;
-  expired     : boolean;
-  slot        : array [slot_t] of slot_rec_t;
-  miss        : array [miss_t] of miss_rec_t;
-  park        : array [0..PARK_DEPTH-1] of slot_t;
-  park_tile   : array [0..PARK_DEPTH-1] of tile_t;
-  park_count  : 0..PARK_DEPTH;
-  parser      : parser_t;
-  parser_id   : miss_t;
-  parser_word : word_t;
-  resync      : boolean;
-
-  -- crossing FIFOs
-  req         : array [0..REQ_DEPTH-1] of request_t;
-  req_count   : 0..REQ_DEPTH;
-  fill        : array [0..FILL_DEPTH-1] of fill_t;
-  fill_count  : 0..FILL_DEPTH;
+  lane         : array [lane_t] of lane_rec_t;
 
   -- tile server (sram_clk)
-  server      : server_t;
-  current     : request_t;
-  header_sent : boolean;
-  sent        : word_t;
-  restart     : boolean;
+  serving      : boolean;
+  current      : request_t;
+  current_lane : lane_t;
+  issued       : index_t;
+  queue        : array [0..QUEUE_DEPTH-1] of entry_t;
+  queue_count  : 0..QUEUE_DEPTH;
+  pair_held    : boolean;
+  pair_low     : word_t;
+  restart      : array [lane_t] of boolean;
+  next_valid   : boolean;   -- BUG 4 only
+  next         : request_t;
+  next_lane    : lane_t;
 
   -- bank swap and checking
-  read_frame    : frame_t;
-  start_pending : boolean;
-  drain         : boolean;
+  read_frame   : frame_t;
+  drain        : boolean;
 
 -- helpers
 
-function restarts_in_flight() : 0..FILL_DEPTH+1;
+function size(l : lane_t; first_lane : 0..8; other_lane : 0..8) : 0..8;
+begin
+  if l = 0 then return first_lane; else return other_lane; endif;
+end;
+
+function holds(l : lane_t; t : tile_t) : boolean;
+begin
+  return exists m : miss_t do lane[l].slot[m].state != FREE & lane[l].slot[m].tile = t endexists;
+end;
+
+function restarts_in_flight(l : lane_t) : 0..FILL_DEPTH+1;
 var n : 0..FILL_DEPTH+1;
 begin
   n := 0;
-  if restart then n := n + 1; endif;
+  if restart[l] then n := n + 1; endif;
   for i : 0..FILL_DEPTH-1 do
-    if i < fill_count then
-      if fill[i].kind = RESTART then n := n + 1; endif;
+    if i < lane[l].fill_count then
+      if lane[l].fill[i].kind = RESTART then n := n + 1; endif;
     endif;
   endfor;
   return n;
 end;
 
-function may_step() : boolean;
+function may_step(l : lane_t) : boolean;
 begin
-  return epoch + restarts_in_flight() < MAX_EPOCH;
+  return lane[l].epoch + restarts_in_flight(l) < MAX_EPOCH;
 end;
 
-function parked(s : slot_t) : boolean;
+procedure clear_requests(l : lane_t);
 begin
-  for i : 0..PARK_DEPTH-1 do
-    if i < park_count then
-      if park[i] = s then return true; endif;
+  lane[l].req_count := 0;
+  undefine lane[l].req;
+end;
+
+procedure clear_fills(l : lane_t);
+begin
+  lane[l].fill_count := 0;
+  undefine lane[l].fill;
+end;
+
+procedure push_request(l : lane_t; e : epoch_t; m : miss_t; t : tile_t);
+begin
+  assert lane[l].req_count < REQ_DEPTH "request FIFO overrun";
+  lane[l].req[lane[l].req_count].epoch := e;
+  lane[l].req[lane[l].req_count].id := m;
+  lane[l].req[lane[l].req_count].tile := t;
+  lane[l].req_count := lane[l].req_count + 1;
+end;
+
+procedure pop_request(l : lane_t);
+begin
+  for i : 0..REQ_DEPTH-1 do
+    if i + 1 < lane[l].req_count then
+      lane[l].req[i] := lane[l].req[i+1];
+    else
+      undefine lane[l].req[i];
     endif;
   endfor;
-  return false;
+  lane[l].req_count := lane[l].req_count - 1;
 end;
 
-procedure clear_requests();
+procedure push_fill(l : lane_t; f : fill_t);
 begin
-  req_count := 0;
-  undefine req;
+  assert lane[l].fill_count < FILL_DEPTH "fill FIFO overrun";
+  lane[l].fill[lane[l].fill_count] := f;
+  lane[l].fill_count := lane[l].fill_count + 1;
 end;
 
-procedure clear_fills();
+procedure pop_fill(l : lane_t);
 begin
-  fill_count := 0;
-  undefine fill;
-end;
-
-procedure push_fill(f : fill_t);
-begin
-  assert fill_count < FILL_DEPTH "fill FIFO overrun";
-  fill[fill_count] := f;
-  fill_count := fill_count + 1;
-end;
-
-procedure pop_fill();
-begin
-  for i : 0..FILL_DEPTH-2 do
-    if i + 1 < fill_count then fill[i] := fill[i+1]; else undefine fill[i]; endif;
+  for i : 0..FILL_DEPTH-1 do
+    if i + 1 < lane[l].fill_count then
+      lane[l].fill[i] := lane[l].fill[i+1];
+    else
+      undefine lane[l].fill[i];
+    endif;
   endfor;
-  undefine fill[FILL_DEPTH-1];
-  fill_count := fill_count - 1;
+  lane[l].fill_count := lane[l].fill_count - 1;
 end;
 
-procedure push_request(e : epoch_t; m : miss_t; t : tile_t);
+procedure push_entry(e : entry_t);
 begin
-  assert req_count < REQ_DEPTH "request FIFO overrun";
-  req[req_count].epoch := e;
-  req[req_count].id := m;
-  req[req_count].tile := t;
-  req_count := req_count + 1;
+  assert queue_count < QUEUE_DEPTH "queue overrun";
+  queue[queue_count] := e;
+  queue_count := queue_count + 1;
 end;
 
-procedure invalidate();
+procedure pop_entry();
 begin
-  for s : slot_t do
-    slot[s].state := FREE;
-    undefine slot[s].tile;
-    undefine slot[s].data;
+  for i : 0..QUEUE_DEPTH-1 do
+    if i + 1 < queue_count then queue[i] := queue[i+1]; else undefine queue[i]; endif;
   endfor;
+  queue_count := queue_count - 1;
+end;
+
+procedure invalidate(l : lane_t);
+begin
   for m : miss_t do
-    miss[m].busy := false;
-    miss[m].reissue := false;
-    undefine miss[m].slot;
+    lane[l].slot[m].state := FREE;
+    undefine lane[l].slot[m].tile;
+    lane[l].slot[m].reissue := false;
   endfor;
-  park_count := 0;
-  undefine park;
-  undefine park_tile;
 end;
 
-procedure parser_idle();
+procedure parser_idle(l : lane_t);
 begin
-  parser := IDLE;
-  undefine parser_id;
-  undefine parser_word;
+  lane[l].parser := IDLE;
+  undefine lane[l].parser_id;
+  undefine lane[l].parser_pair;
 end;
 
-procedure park_sample(s : slot_t; t : tile_t);
+procedure server_idle();
 begin
-  park[park_count] := s;
-  park_tile[park_count] := t;
-  park_count := park_count + 1;
+  serving := false;
+  undefine current;
+  undefine current_lane;
+  undefine issued;
 end;
 
 startstate
 begin
-  running := true;
-  epoch := 0;
-  frame := 0;
-  expired := false;
-  invalidate();
-  parser_idle();
-  resync := false;
-  clear_requests();
-  clear_fills();
-  server := WAIT;
-  undefine current;
-  header_sent := false;
-  undefine sent;
-  restart := false;
+  for l : lane_t do
+    lane[l].running := true;
+    lane[l].epoch := 0;
+    lane[l].frame := 0;
+    lane[l].expired := false;
+    lane[l].start := false;
+    invalidate(l);
+    parser_idle(l);
+    lane[l].resync := false;
+    clear_requests(l);
+    clear_fills(l);
+    restart[l] := false;
+  endfor;
+  server_idle();
+  undefine queue;
+  queue_count := 0;
+  pair_held := false;
+  undefine pair_low;
+  next_valid := false;
+  undefine next;
+  undefine next_lane;
   read_frame := 0;
-  start_pending := false;
   drain := false;
 end;
 
--- lane front: a sample needs tile t
+-- lane front: a sample misses tile t, and miss slot m takes it
 
-ruleset t : tile_t do
-  rule "sample hits"
-    !drain & running & park_count < PARK_DEPTH &
-    exists s : slot_t do slot[s].state != FREE & slot[s].tile = t endexists
+ruleset l : lane_t; t : tile_t; m : miss_t do
+  rule "tile missed"
+    !drain & lane[l].running & t < size(l, TILES, OTHER_TILES) & m < size(l, MISSES, OTHER_MISSES) &
+    !holds(l, t) & lane[l].slot[m].state != PENDING & lane[l].req_count < REQ_DEPTH
   ==>
   begin
-    for s : slot_t do
-      if slot[s].state != FREE then
-        if slot[s].tile = t then park_sample(s, t); endif;
-      endif;
-    endfor;
+    lane[l].slot[m].state := PENDING;
+    lane[l].slot[m].tile := t;
+    push_request(l, lane[l].epoch, m, t);
   end;
 endruleset;
-
-ruleset t : tile_t; s : slot_t; m : miss_t do
-  rule "sample misses"
-    !drain & running & park_count < PARK_DEPTH &
-    !(exists v : slot_t do slot[v].state != FREE & slot[v].tile = t endexists) &
-    (slot[s].state = FREE | (slot[s].state = READY & !parked(s))) &
-    !miss[m].busy & req_count < REQ_DEPTH
-  ==>
-  begin
-    slot[s].state := PENDING;
-    slot[s].tile := t;
-    undefine slot[s].data;
-    miss[m].busy := true;
-    miss[m].slot := s;
-    push_request(epoch, m, t);
-    park_sample(s, t);
-  end;
-endruleset;
-
--- lane back: the oldest sample leaves once its tile is ready
-
-rule "sample retires"
-  park_count > 0 & slot[park[0]].state = READY
-==>
-var s : slot_t;
-begin
-  s := park[0];
-  assert slot[s].tile = park_tile[0] "parked sample lost its tile";
-  for w : word_t do
-    assert slot[s].data[w].tile = park_tile[0] "tile holds another tile's words";
-    if !expired then
-      assert slot[s].data[w].frame = frame "tile holds another frame's words";
-    endif;
-  endfor;
-  for i : 0..PARK_DEPTH-2 do
-    if i + 1 < park_count then
-      park[i] := park[i+1];
-      park_tile[i] := park_tile[i+1];
-    else
-      undefine park[i];
-      undefine park_tile[i];
-    endif;
-  endfor;
-  undefine park[PARK_DEPTH-1];
-  undefine park_tile[PARK_DEPTH-1];
-  park_count := park_count - 1;
-end;
 
 -- re-issue after a tile server restart
 
-ruleset m : miss_t do
+ruleset l : lane_t; m : miss_t do
   rule "request re-issued"
-    miss[m].reissue & req_count < REQ_DEPTH
+    lane[l].slot[m].reissue & lane[l].req_count < REQ_DEPTH
   ==>
   begin
-    push_request(epoch, m, slot[miss[m].slot].tile);
-    miss[m].reissue := false;
+    push_request(l, lane[l].epoch, m, lane[l].slot[m].tile);
+    lane[l].slot[m].reissue := false;
   end;
 endruleset;
 
 -- lane fill port
 
-rule "fill word read"
-  fill_count > 0
-==>
-var f : fill_t;
-    s : slot_t;
-begin
-  f := fill[0];
-  pop_fill();
-  switch f.kind
-  case RESTART:
-    if BUG != 2 then epoch := epoch + 1; endif;
-    parser_idle();
-    resync := false;
-    for m : miss_t do
-      if miss[m].busy & BUG != 3 then miss[m].reissue := true; endif;
-    endfor;
-  case HEADER:
-    if parser = RECEIVE then error "header inside a tile"; endif;
-    resync := false;
-    if f.epoch = epoch then
-      if !miss[f.id].busy then error "fill for a free miss slot"; endif;
-      parser := RECEIVE;
-      parser_id := f.id;
-      parser_word := 0;
-    else
-      parser := DROP;
-      undefine parser_id;
-      undefine parser_word;
-    endif;
-  case DATA:
-    switch parser
-    case IDLE:
-      if !resync then error "data word without a header"; endif;
-    case DROP:
-    case RECEIVE:
-      assert miss[parser_id].busy "fill into a freed miss slot";
-      s := miss[parser_id].slot;
-      assert slot[s].state = PENDING "fill into a tile that is not pending";
-      assert f.tile = slot[s].tile "fill into another tile's slot";
-      slot[s].data[parser_word].tile := f.tile;
-      slot[s].data[parser_word].frame := f.frame;
-      if parser_word = WORDS-1 then
-        slot[s].state := READY;
-        miss[parser_id].busy := false;
-        miss[parser_id].reissue := false;
-        undefine miss[parser_id].slot;
-        parser_idle();
+ruleset l : lane_t do
+  rule "fill entry read"
+    lane[l].fill_count > 0
+  ==>
+  var f : fill_t;
+      m : miss_t;
+      j : pair_t;
+  begin
+    f := lane[l].fill[0];
+    pop_fill(l);
+    switch f.kind
+    case RESTART:
+      if BUG != 2 then lane[l].epoch := lane[l].epoch + 1; endif;
+      parser_idle(l);
+      lane[l].resync := false;
+      for k : miss_t do
+        if lane[l].slot[k].state = PENDING & BUG != 3 then lane[l].slot[k].reissue := true; endif;
+      endfor;
+    case HEADER:
+      if lane[l].parser = RECEIVE then error "header inside a tile"; endif;
+      lane[l].resync := false;
+      if f.epoch = lane[l].epoch then
+        if lane[l].slot[f.id].state != PENDING then error "fill for a free miss slot"; endif;
+        lane[l].parser := RECEIVE;
+        lane[l].parser_id := f.id;
+        lane[l].parser_pair := 0;
       else
-        parser_word := parser_word + 1;
+        lane[l].parser := DROP;
+        undefine lane[l].parser_id;
+        undefine lane[l].parser_pair;
       endif;
+    case PAIR:
+      switch lane[l].parser
+      case IDLE:
+        if !lane[l].resync then error "pair without a header"; endif;
+      case DROP:
+      case RECEIVE:
+        m := lane[l].parser_id;
+        j := lane[l].parser_pair;
+        assert lane[l].slot[m].state = PENDING "fill into a tile that is not pending";
+        assert f.even.tile = lane[l].slot[m].tile & f.odd.tile = lane[l].slot[m].tile
+          "fill into another tile's slot";
+        assert f.even.index = 2*j & f.odd.index = 2*j+1 "pair out of place";
+        if !lane[l].expired then
+          assert f.even.frame = lane[l].frame & f.odd.frame = lane[l].frame
+            "tile holds another frame's words";
+        endif;
+        if j = PAIRS-1 then
+          lane[l].slot[m].state := READY;
+          lane[l].slot[m].reissue := false;
+          parser_idle(l);
+        else
+          lane[l].parser_pair := j + 1;
+        endif;
+      endswitch;
     endswitch;
-  endswitch;
-end;
+  end;
+endruleset;
 
--- tile server
+-- tile server: the pick, then one read a step into the queue
 
-rule "request taken"
-  server = WAIT & !restart & req_count > 0
-==>
-begin
-  current := req[0];
-  for i : 0..REQ_DEPTH-2 do
-    if i + 1 < req_count then req[i] := req[i+1]; else undefine req[i]; endif;
-  endfor;
-  undefine req[REQ_DEPTH-1];
-  req_count := req_count - 1;
-  server := SEND;
-  header_sent := false;
-  sent := 0;
-end;
-
-rule "fill word written"
-  server = SEND & fill_count < FILL_DEPTH
-==>
-var f : fill_t;
-begin
-  undefine f;
-  if !header_sent then
-    f.kind := HEADER;
-    f.epoch := current.epoch;
-    f.id := current.id;
-    header_sent := true;
-  else
-    f.kind := DATA;
-    f.tile := current.tile;
-    f.frame := read_frame;
-    if sent = WORDS-1 then
-      server := WAIT;
-      undefine current;
-      header_sent := false;
-      undefine sent;
+ruleset l : lane_t do
+  rule "request taken"
+    !restart[l] & lane[l].req_count > 0 &
+    (!serving | (BUG = 4 & !next_valid & issued = 2*PAIRS-1)) &
+    (BUG != 4 | queue_count < QUEUE_DEPTH)
+  ==>
+  var e : entry_t;
+  begin
+    if BUG = 4 then
+      undefine e;
+      e.lane := l;
+      e.header := true;
+      e.first := false;
+      e.epoch := lane[l].req[0].epoch;
+      e.id := lane[l].req[0].id;
+      push_entry(e);
+    endif;
+    if serving then
+      next_valid := true;
+      next := lane[l].req[0];
+      next_lane := l;
     else
-      sent := sent + 1;
+      serving := true;
+      current := lane[l].req[0];
+      current_lane := l;
+      issued := 0;
+    endif;
+    pop_request(l);
+  end;
+endruleset;
+
+rule "read issued"
+  serving & queue_count < QUEUE_DEPTH
+==>
+var e : entry_t;
+begin
+  undefine e;
+  e.lane := current_lane;
+  e.header := false;
+  e.first := issued = 0 & BUG != 4;
+  if e.first then
+    e.epoch := current.epoch;
+    e.id := current.id;
+  endif;
+  e.word.tile := current.tile;
+  e.word.index := issued;
+  e.word.frame := read_frame;
+  push_entry(e);
+  if issued = 2*PAIRS-1 then
+    server_idle();
+    if next_valid then
+      serving := true;
+      current := next;
+      current_lane := next_lane;
+      issued := 0;
+      next_valid := false;
+      undefine next;
+      undefine next_lane;
+    endif;
+  else
+    issued := issued + 1;
+  endif;
+end;
+
+-- queue head to its lane: the header beside word 0, a pair with every odd
+-- word, which is paired by its own place in the tile
+
+rule "queue entry out"
+  queue_count > 0 & lane[queue[0].lane].fill_count < FILL_DEPTH
+==>
+var e : entry_t;
+    f : fill_t;
+begin
+  e := queue[0];
+  pop_entry();
+  undefine f;
+  if e.header | e.first then
+    f.kind := HEADER;
+    f.epoch := e.epoch;
+    f.id := e.id;
+    push_fill(e.lane, f);
+    undefine f;
+  endif;
+  if !e.header then
+    if e.word.index % 2 = 1 then
+      if !pair_held then error "odd word without its even word"; endif;
+      f.kind := PAIR;
+      f.even := pair_low;
+      f.odd := e.word;
+      push_fill(e.lane, f);
+      pair_held := false;
+      undefine pair_low;
+    else
+      if !pair_held then pair_low := e.word; endif;
+      pair_held := true;
     endif;
   endif;
-  push_fill(f);
 end;
 
-rule "restart written"
-  restart & fill_count < FILL_DEPTH
-==>
-var f : fill_t;
-begin
-  undefine f;
-  f.kind := RESTART;
-  push_fill(f);
-  restart := false;
-end;
+ruleset l : lane_t do
+  rule "restart written"
+    restart[l] & lane[l].fill_count < FILL_DEPTH
+  ==>
+  var f : fill_t;
+  begin
+    undefine f;
+    f.kind := RESTART;
+    push_fill(l, f);
+    restart[l] := false;
+  end;
+endruleset;
 
--- frame sequence: the bank swap always comes before the lane's frame start
+-- frame sequence: the bank swap always comes before the lanes' frame starts
 
 rule "bank swap"
-  !drain & !start_pending & read_frame < MAX_FRAME
+  !drain & read_frame < MAX_FRAME & !lane[0].start
 ==>
 begin
   read_frame := read_frame + 1;
-  start_pending := true;
-  expired := true;
+  for l : lane_t do
+    lane[l].start := true;
+    lane[l].expired := true;
+  endfor;
 end;
 
-rule "frame start"
-  !drain & start_pending & may_step()
-==>
-begin
-  if BUG != 1 then epoch := epoch + 1; endif;
-  frame := read_frame;
-  expired := false;
-  running := true;
-  start_pending := false;
-  invalidate();
-  if parser != IDLE then resync := true; endif;
-  parser_idle();
-end;
+ruleset l : lane_t do
+  rule "frame start"
+    !drain & lane[l].start & may_step(l) & (l = 0 | OTHER_EVENTS = 1)
+  ==>
+  begin
+    if BUG != 1 then lane[l].epoch := lane[l].epoch + 1; endif;
+    lane[l].frame := read_frame;
+    lane[l].expired := false;
+    lane[l].running := true;
+    lane[l].start := false;
+    invalidate(l);
+    if lane[l].parser != IDLE then lane[l].resync := true; endif;
+    parser_idle(l);
+  end;
+endruleset;
 
--- one-sided resets; either one clears both crossing FIFOs
+-- one-sided resets; either one clears the crossing FIFOs
 
-rule "warp reset"
-  !drain & may_step()
-==>
-begin
-  epoch := epoch + 1;
-  running := false;
-  invalidate();
-  parser_idle();
-  resync := true;
-  clear_requests();
-  clear_fills();
-end;
+ruleset l : lane_t do
+  rule "warp reset"
+    !drain & may_step(l) & (l = 0 | OTHER_EVENTS = 1)
+  ==>
+  begin
+    lane[l].epoch := lane[l].epoch + 1;
+    lane[l].running := false;
+    invalidate(l);
+    parser_idle(l);
+    lane[l].resync := true;
+    clear_requests(l);
+    clear_fills(l);
+  end;
+endruleset;
 
 rule "sram reset"
-  !drain & may_step()
+  !drain & forall l : lane_t do may_step(l) endforall
 ==>
 begin
-  server := WAIT;
-  undefine current;
-  header_sent := false;
-  undefine sent;
-  restart := true;
-  expired := true;
-  clear_requests();
-  clear_fills();
+  server_idle();
+  undefine queue;
+  queue_count := 0;
+  if BUG != 5 then
+    pair_held := false;
+    undefine pair_low;
+  endif;
+  next_valid := false;
+  undefine next;
+  undefine next_lane;
+  for l : lane_t do
+    restart[l] := true;
+    lane[l].expired := true;
+    clear_requests(l);
+    clear_fills(l);
+  endfor;
 end;
 
 -- stop the environment and new work, then everything must drain
@@ -464,16 +536,43 @@ begin
 end;
 
 invariant "one slot a tile"
-  forall a : slot_t do forall b : slot_t do
-    (a != b & slot[a].state != FREE & slot[b].state != FREE) -> slot[a].tile != slot[b].tile
-  endforall endforall;
-
-invariant "pending slots have their miss"
-  forall s : slot_t do
-    slot[s].state = PENDING & running & !drain ->
-      exists m : miss_t do miss[m].busy & miss[m].slot = s endexists
-  endforall;
+  forall l : lane_t do forall a : miss_t do forall b : miss_t do
+    (a != b & lane[l].slot[a].state != FREE & lane[l].slot[b].state != FREE) ->
+      lane[l].slot[a].tile != lane[l].slot[b].tile
+  endforall endforall endforall;
 
 liveness "everything drains"
-  drain & park_count = 0 & req_count = 0 & fill_count = 0 & server = WAIT & !restart &
-  forall m : miss_t do !miss[m].busy endforall;
+  drain -> (!serving & queue_count = 0 &
+    forall l : lane_t do
+      lane[l].req_count = 0 & lane[l].fill_count = 0 & !restart[l] &
+      forall m : miss_t do lane[l].slot[m].state != PENDING endforall
+    endforall);
+
+-- Every collision must be reached at this size: the tail of one tile and the
+-- head of the next in the queue with an even word held, and each epoch step
+-- or reset there. An unreached cover fails the run.
+
+function overlap() : boolean;
+begin
+  return queue_count = QUEUE_DEPTH & pair_held & !queue[0].first & !queue[0].header &
+         queue[QUEUE_DEPTH-1].first;
+end;
+
+cover "two tiles of one lane in the queue"
+  overlap() & queue[0].lane = queue[QUEUE_DEPTH-1].lane;
+
+cover "tiles of two lanes in the queue"
+  overlap() & queue[0].lane != queue[QUEUE_DEPTH-1].lane;
+
+cover "warp reset in the overlap"
+  overlap() & queue[0].lane = 0 & queue[QUEUE_DEPTH-1].lane = 0 & !lane[0].running & lane[0].resync;
+
+cover "frame start in the overlap"
+  overlap() & queue[QUEUE_DEPTH-1].lane = 0 & lane[0].frame = MAX_FRAME & !lane[0].expired &
+  queue[QUEUE_DEPTH-1].epoch < lane[0].epoch;
+
+cover "sram reset possible in the overlap"
+  overlap() & forall l : lane_t do may_step(l) endforall;
+
+cover "restart word waiting in the overlap"
+  overlap() & exists l : lane_t do lane[l].fill_count > 0 & lane[l].fill[0].kind = RESTART endexists;

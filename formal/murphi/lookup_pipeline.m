@@ -5,36 +5,43 @@
 -- writes its tag a cycle later, and C1 reads the pending write through a
 -- bypass, and the set's rotation a cycle later too. The head leaves once the
 -- fills counted at its entry have completed.
--- Fills complete in the order of their allocations, one in any cycle. Each
--- class has one set here.
+-- Fills complete in the order of their allocations, one in any cycle. Class
+-- 0 has one set. Class 1 has tile 3 in set 0 and, with SECOND_SET, tile 4 in
+-- set 1 under the same tag.
 
 const
   CLASSES    : 2;
+  SETS       : 2;
   WAYS       : 2;
   MISSES     : 2;
   FIFO_DEPTH : 2;
-  TILES      : 4;   -- tiles 0 to 2 are in class 0, tile 3 in class 1
+  TILES      : 5;   -- tiles 0 to 2 are in class 0, tiles 3 and 4 in class 1
   IDS        : 2;
+  SECOND_SET : 0;   -- 1 brings in tile 4 and drops the lone tile 1, so the
+                    -- run stays short
   BUG        : 0;   -- planted faults: 1 allocation in the second cycle in C2,
                     -- 2 head ignores the fill count, 3 generations turn over
                     -- only while the FIFO holds samples, 4 enter stamp ignores
                     -- a turnover in the same cycle, 5 C1 misses the pending
-                    -- tag write
+                    -- tag write, 6 the bypass ignores the set
 
 type
   class_t : 0..CLASSES-1;
+  set_t   : 0..SETS-1;
   way_t   : 0..WAYS-1;
   tile_t  : 0..TILES-1;
   seq_t   : 0..2*FIFO_DEPTH-1;
   id_t    : 0..IDS-1;
   age_t   : enum { NONE, PREV, CURR };   -- stamp against the pin generation
   count_t : 0..MISSES;
-  input_t : 0..3;   -- 0 none, 1 and 2 tile 0 or 1 alone, 3 tile 2 beside tile 3
+  input_t : 0..4;   -- 0 none, 1 and 2 tile 0 or 1 alone, 3 and 4 tile 2 beside
+                    -- tile 3 or 4
 
   sample_t : record
-    tile : tile_t;    -- class 0 tile
-    both : boolean;   -- class 1 tile 3 too
-    id   : id_t;
+    tile  : tile_t;    -- class 0 tile
+    both  : boolean;   -- a class 1 tile too
+    other : tile_t;
+    id    : id_t;
   end;
 
   hits_t : array [class_t] of array [way_t] of boolean;
@@ -47,22 +54,24 @@ type
 
   miss_t : record
     class : class_t;
+    set   : set_t;
     way   : way_t;
   end;
 
   write_t : record
     class : class_t;
+    set   : set_t;
     way   : way_t;
     tile  : tile_t;
   end;
 
 var
   -- class tables
-  tag      : array [class_t] of array [way_t] of tile_t;
-  present  : array [class_t] of array [way_t] of boolean;
-  rotation : array [class_t] of way_t;   -- the set's rotation memory
-  rot_q    : array [class_t] of way_t;   -- its registered read for C2
-  stamp    : array [class_t] of array [way_t] of age_t;
+  tag      : array [class_t] of array [set_t] of array [way_t] of tile_t;
+  present  : array [class_t] of array [set_t] of array [way_t] of boolean;
+  rotation : array [class_t] of array [set_t] of way_t;
+  rot_q    : array [class_t] of way_t;   -- registered read for C2
+  stamp    : array [class_t] of array [set_t] of array [way_t] of age_t;
   gen_start: seq_t;
 
   -- tag write a cycle after its allocation
@@ -98,11 +107,6 @@ var
   next_out : id_t;
   drain    : boolean;
 
-function class_of(t : tile_t) : class_t;
-begin
-  if t = TILES-1 then return 1; else return 0; endif;
-end;
-
 function used(s : sample_t; c : class_t) : boolean;
 begin
   return c = 0 | s.both;
@@ -110,7 +114,18 @@ end;
 
 function tile_in(s : sample_t; c : class_t) : tile_t;
 begin
-  if c = 0 then return s.tile; else return TILES-1; endif;
+  if c = 0 then return s.tile; else return s.other; endif;
+end;
+
+-- tile 4 sits in set 1 and carries the tag of tile 3
+function tag_of(t : tile_t) : tile_t;
+begin
+  if t = 4 then return 3; else return t; endif;
+end;
+
+function set_in(s : sample_t; c : class_t) : set_t;
+begin
+  if used(s, c) & tile_in(s, c) = 4 then return 1; else return 0; endif;
 end;
 
 function slot_of(s : seq_t) : 0..FIFO_DEPTH-1;
@@ -123,11 +138,11 @@ begin
   return (wr + 2*FIFO_DEPTH - rd) % (2*FIFO_DEPTH);
 end;
 
-function filling(c : class_t; w : way_t) : boolean;
+function filling(c : class_t; t : set_t; w : way_t) : boolean;
 begin
   for m : 0..MISSES-1 do
     if m < pending then
-      if misses[m].class = c & misses[m].way = w then return true; endif;
+      if misses[m].class = c & misses[m].set = t & misses[m].way = w then return true; endif;
     endif;
   endfor;
   return false;
@@ -136,17 +151,18 @@ end;
 -- Stamps are kept as their age against the generation count, so a stale
 -- stamp never aliases back into the count as the RTL's 4-bit stamps can.
 -- That only removes pins the RTL would keep, and allows more victims.
-function pinned_now(c : class_t; w : way_t) : boolean;
+function pinned_now(c : class_t; t : set_t; w : way_t) : boolean;
 begin
-  return stamp[c][w] != NONE;
+  return stamp[c][t][w] != NONE;
 end;
 
-function referenced(c : class_t; w : way_t) : boolean;
+function referenced(c : class_t; t : set_t; w : way_t) : boolean;
 var q : seq_t;
 begin
   q := rd;
   while q != wr do
-    if used(fifo[slot_of(q)].sample, c) & fifo[slot_of(q)].way[c] = w then
+    if used(fifo[slot_of(q)].sample, c) & set_in(fifo[slot_of(q)].sample, c) = t &
+       fifo[slot_of(q)].way[c] = w then
       return true;
     endif;
     q := (q + 1) % (2*FIFO_DEPTH);
@@ -164,15 +180,19 @@ begin
   wr := 0;  rd := 0;
   gen_start := 0;
   for c : class_t do
-    rotation[c] := 0;
     rot_q[c] := 0;
     found[c] := false;
     victim[c] := 0;
     for w : way_t do
-      undefine tag[c][w];
-      present[c][w] := false;
-      stamp[c][w] := NONE;
       pinned[c][w] := false;
+    endfor;
+    for t : set_t do
+      rotation[c][t] := 0;
+      for w : way_t do
+        undefine tag[c][t][w];
+        present[c][t][w] := false;
+        stamp[c][t][w] := NONE;
+      endfor;
     endfor;
   endfor;
   undefine misses;
@@ -191,7 +211,7 @@ end;
 
 ruleset i : input_t; fill : boolean; start : boolean do
   rule "cycle"
-    !(drain & (i != 0 | start))
+    !(drain & (i != 0 | start)) & (SECOND_SET = 1 | i != 4) & (SECOND_SET = 0 | i != 2)
   ==>
   var
     h1        : hits_t;
@@ -213,6 +233,7 @@ ruleset i : input_t; fill : boolean; start : boolean do
     new_vict  : array [class_t] of way_t;
     new_rot   : array [class_t] of way_t;
     w         : way_t;
+    t         : set_t;
     done      : boolean;
     settled   : boolean;
   begin
@@ -224,13 +245,14 @@ ruleset i : input_t; fill : boolean; start : boolean do
       -- C1 compare against the tables as they stand, and the pending write
       if c1_valid then
         for c : class_t do
+          t := set_in(c1, c);
           for x : way_t do
-            if pend_valid & pend.class = c & pend.way = x & BUG != 5 then
+            if pend_valid & pend.class = c & (pend.set = t | BUG = 6) & pend.way = x & BUG != 5 then
               p1[c][x] := true;
-              h1[c][x] := used(c1, c) & pend.tile = tile_in(c1, c);
+              h1[c][x] := used(c1, c) & tag_of(pend.tile) = tag_of(tile_in(c1, c));
             else
-              p1[c][x] := present[c][x];
-              h1[c][x] := present[c][x] & used(c1, c) & tag[c][x] = tile_in(c1, c);
+              p1[c][x] := present[c][t][x];
+              h1[c][x] := present[c][t][x] & used(c1, c) & tag_of(tag[c][t][x]) = tag_of(tile_in(c1, c));
             endif;
           endfor;
         endfor;
@@ -254,9 +276,10 @@ ruleset i : input_t; fill : boolean; start : boolean do
       -- victim choice, first stage: stamps against the generation, and the
       -- rotation as it stands before this cycle's write
       for c : class_t do
-        new_rot[c] := rotation[c];
+        if c2_valid then t := set_in(c2, c); else t := 0; endif;
+        new_rot[c] := rotation[c][t];
         for x : way_t do
-          new_pin[c][x] := pinned_now(c, x);
+          new_pin[c][x] := pinned_now(c, t, x);
         endfor;
       endfor;
 
@@ -298,8 +321,9 @@ ruleset i : input_t; fill : boolean; start : boolean do
 
       -- end of cycle: the oldest fill completes, then the allocation
       if allocate then
-        assert !referenced(pick, vw) "victim still needed by a parked sample";
-        assert !filling(pick, vw) "victim is still filling";
+        t := set_in(c2, pick);
+        assert !referenced(pick, t, vw) "victim still needed by a parked sample";
+        assert !filling(pick, t, vw) "victim is still filling";
       endif;
 
       done := fill & pending > 0;
@@ -318,19 +342,22 @@ ruleset i : input_t; fill : boolean; start : boolean do
 
       -- the tag write of the last cycle's allocation lands, and this one waits
       if pend_valid then
-        tag[pend.class][pend.way] := pend.tile;
-        present[pend.class][pend.way] := true;
-        rotation[pend.class] := (pend.way + 1) % WAYS;
+        tag[pend.class][pend.set][pend.way] := pend.tile;
+        present[pend.class][pend.set][pend.way] := true;
+        rotation[pend.class][pend.set] := (pend.way + 1) % WAYS;
       endif;
       pend_valid := allocate;
       undefine pend;
 
       if allocate then
+        t := set_in(c2, pick);
         pend.class := pick;
+        pend.set := t;
         pend.way := vw;
         pend.tile := tile_in(c2, pick);
-        stamp[pick][vw] := NONE;
+        stamp[pick][t][vw] := NONE;
         misses[pending].class := pick;
+        misses[pending].set := t;
         misses[pending].way := vw;
         pending := pending + 1;
         c2_hit[pick][vw] := true;
@@ -340,10 +367,12 @@ ruleset i : input_t; fill : boolean; start : boolean do
       -- a turnover ages every stamp by one generation
       if turn then
         for c : class_t do
-          for x : way_t do
-            if stamp[c][x] = CURR then stamp[c][x] := PREV;
-            elsif stamp[c][x] = PREV then stamp[c][x] := NONE;
-            endif;
+          for u : set_t do
+            for x : way_t do
+              if stamp[c][u][x] = CURR then stamp[c][u][x] := PREV;
+              elsif stamp[c][u][x] = PREV then stamp[c][u][x] := NONE;
+              endif;
+            endfor;
           endfor;
         endfor;
       endif;
@@ -354,9 +383,10 @@ ruleset i : input_t; fill : boolean; start : boolean do
         next_out := (next_out + 1) % IDS;
         for c : class_t do
           if used(head.sample, c) then
-            assert present[c][head.way[c]] "read from an invalid way";
-            assert tag[c][head.way[c]] = tile_in(head.sample, c) "read another tile";
-            assert !filling(c, head.way[c]) "read a tile still filling";
+            t := set_in(head.sample, c);
+            assert present[c][t][head.way[c]] "read from an invalid way";
+            assert tag[c][t][head.way[c]] = tile_in(head.sample, c) "read another tile";
+            assert !filling(c, t, head.way[c]) "read a tile still filling";
           endif;
         endfor;
         undefine fifo[slot_of(rd)];
@@ -370,12 +400,13 @@ ruleset i : input_t; fill : boolean; start : boolean do
           if used(c2, c) then
             if c2_hit[c][1] then e.way[c] := 1; else e.way[c] := 0; endif;
             assert !(c2_hit[c][0] & c2_hit[c][1]) "tile in both ways";
-            assert present[c][e.way[c]] "parked on an invalid way";
-            assert tag[c][e.way[c]] = tile_in(c2, c) "parked on another tile";
+            t := set_in(c2, c);
+            assert present[c][t][e.way[c]] "parked on an invalid way";
+            assert tag[c][t][e.way[c]] = tile_in(c2, c) "parked on another tile";
             if turn & BUG = 4 then
-              stamp[c][e.way[c]] := PREV;
+              stamp[c][t][e.way[c]] := PREV;
             else
-              stamp[c][e.way[c]] := CURR;
+              stamp[c][t][e.way[c]] := CURR;
             endif;
           else
             e.way[c] := 0;
@@ -423,10 +454,10 @@ ruleset i : input_t; fill : boolean; start : boolean do
         c0_valid := true;
         c0.id := next_in;
         next_in := (next_in + 1) % IDS;
-        if i = 3 then
-          c0.tile := 2;  c0.both := true;
+        if i >= 3 then
+          c0.tile := 2;  c0.both := true;  c0.other := i;
         else
-          c0.tile := i - 1;  c0.both := false;
+          c0.tile := i - 1;  c0.both := false;  undefine c0.other;
         endif;
       endif;
 
@@ -445,15 +476,15 @@ begin
 end;
 
 invariant "one way a tile"
-  forall c : class_t do
-    (present[c][0] & present[c][1]) -> tag[c][0] != tag[c][1]
-  endforall;
+  forall c : class_t do forall t : set_t do
+    (present[c][t][0] & present[c][t][1]) -> tag[c][t][0] != tag[c][t][1]
+  endforall endforall;
 
 invariant "parked samples are pinned"
   forall k : 0..FIFO_DEPTH-1 do
     forall c : class_t do
       (!isundefined(fifo[k].sample.id) & used(fifo[k].sample, c)) ->
-        pinned_now(c, fifo[k].way[c])
+        pinned_now(c, set_in(fifo[k].sample, c), fifo[k].way[c])
     endforall
   endforall;
 

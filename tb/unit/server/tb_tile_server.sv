@@ -1,10 +1,12 @@
 // tile_server alone, against a reference model of its pick rule and fill order
 `timescale 1ns / 1ps
-module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LANES);
+module tb_tile_server;
   import svm_pkg::*;
 
   localparam int TILES_MIN   = 20000;
   localparam int FULL_MARGIN = 8;
+  localparam int QUEUE_DEPTH = 32;
+  localparam real RATE_LIMIT = 8.1;
 
   logic clk = 0, por_n = 0, rst_n = 0;
 
@@ -19,7 +21,7 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
   logic             swap = 0;
   logic [7:0]       frame_no = 0;
 
-  tile_server #(.PAIR_LANES(PAIR_LANES)) dut (
+  tile_server dut (
     .clk, .por_n, .rst_n, .req_empty, .req_rd_en, .req_data, .lane_urgent,
     .fill_wr_en, .fill_data, .fill_full,
     .rd_req, .rd_addr, .rsp_valid, .rsp_data, .rsp_perr,
@@ -37,20 +39,15 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
     return {x[31:28] == 4'd0, x ^ (x >> 13)};
   endfunction
 
+  // word k of a tile is word k % 2 of tile line k / 2
   function automatic logic [20:0] word_address(input logic [20:0] base, input int k);
-    return base + 21'((k / 4) * ROW_STRIDE + k % 4);
+    return base + 21'((k / 2) * ROW_STRIDE + k % 2);
   endfunction
 
   function automatic logic [35:0] fill_word(input logic [20:0] base, input int k);
     logic [32:0] word;
     word = memory_word(word_address(base, k));
     return {1'b0, word[32], 2'b00, word[31:0]};
-  endfunction
-
-  // A paired lane takes words k and k + 1 (k even) in one entry, the others
-  // one word an entry. Headers and restart words are single in every lane.
-  function automatic int data_entries_per_fill(input int l);
-    return PAIR_LANES[l] ? 8 : 16;
   endfunction
 
   // The pick rule. A head counts as urgent by its own flag or by its lane's
@@ -71,10 +68,10 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
     return '0;
   endfunction
 
-  // model state, an expected entry's word is -1 for a header
+  // model state, an expected entry's pair is -1 for a header
   typedef struct {
     logic [71:0] entry;
-    int          word;
+    int          pair;
   } entry_t;
 
   logic [35:0] fifo [4][$];
@@ -89,20 +86,40 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
   int          read_due [$];
   logic [20:0] read_address [$];
 
-  bit          reading = 0, known_last = 0, decided = 0;
-  int          read_index = 0, last_lane = 0;
+  // tiles whose reads have started and whose last pair has not been written
+  int          open_tiles [4];
+
+  bit          reading = 0, known_last = 0;
+  int          read_index = 0, last_lane = 0, words_in_flight = 0;
   logic [20:0] read_base;
   logic [3:0]  allowed = '0;
-  heads_t      heads_before = '0, pick_heads = '0, pick_heads_before = '0;
+  bit          level_over_none_all [4], level_with_flagged_all [4];
+  heads_t      heads_before = '0;
 
-  int cycle = 0, errors = 0, tiles = 0, fills = 0, resets = 0, reads = 0;
-  int contested = 0, all_four = 0, urgent_first = 0, alone = 0;
-  int level_over_none = 0, level_with_flagged = 0;
-  int pair_entries = 0, single_entries = 0, parity_low = 0, parity_high = 0, parity_single = 0;
+  int cycle = 0, errors = 0, tiles = 0, fills = 0, resets = 0, reads = 0, last_start = 0;
+  int contested = 0, all_four = 0, urgent_first = 0, alone = 0, overlapped = 0, back_to_back = 0;
+  int level_over_none = 0, level_with_flagged = 0, overlap_resets = 0, in_flight_peak = 0;
+  int pair_entries = 0, parity_low = 0, parity_high = 0;
+
+  // A check can fire on every tile, so only the first errors of each are
+  // shown. The check is told by its message without the figures.
+  int shown [string];
+
+  function automatic string check_of(input string text);
+    /*verilator no_inline_task*/
+    string check;
+    check = "";
+    for (int i = 0; i < text.len() && check.len() < 24; i++)
+      if (text[i] < "0" || text[i] > "9") check = {check, text.substr(i, i)};
+    return check;
+  endfunction
 
   function automatic void fail(input string text);
+    string check;
+    check = check_of(text);
     errors++;
-    if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, text);
+    shown[check] = shown.exists(check) ? shown[check] + 1 : 1;
+    if (shown[check] <= 5) $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
   // traffic settings, changed by the phases
@@ -112,13 +129,13 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
   logic [3:0] unflagged = '0;
   bit         burst = 0;
 
+  // The tile column is lane modulo 4, so bits 2:1 of the first read name the lane.
   function automatic logic [35:0] new_request(input int l);
     logic [20:0] base;
     int tx, ty;
-    // the tile column is lane modulo 4, so the first read names its lane
-    tx   = 4 * $urandom_range(39) + l;
+    tx   = 4 * $urandom_range(79) + l;
     ty   = $urandom_range(199);
-    base = 21'($urandom_range(3) * 2 ** 19 + ty * 4 * ROW_STRIDE + tx * 4);
+    base = 21'($urandom_range(3) * 2 ** 19 + ty * 4 * ROW_STRIDE + tx * 2);
     return {4'($urandom), 3'($urandom), 7'd0, !unflagged[l] && $urandom_range(99) < urgent_percent, base};
   endfunction
 
@@ -128,18 +145,21 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
       held[l].delete();
       expected[l].delete();
       received[l].delete();
-      restart_due[l] = 1;
+      restart_due[l]  = 1;
       in_fill[l]      = 0;
       data_entries[l] = 0;
       resync[l]       = 0;
+      open_tiles[l]   = 0;
     end
     read_due.delete();
     read_address.delete();
-    reading      = 0;
-    known_last   = 0;
-    decided      = 0;
-    allowed      = '0;
-    heads_before = '0;
+    reading                = 0;
+    known_last             = 0;
+    allowed                = '0;
+    level_over_none_all    = '{default: 1};
+    level_with_flagged_all = '{default: 1};
+    heads_before           = '0;
+    words_in_flight        = 0;
   endfunction
 
   // a lane urgent by its level alone, against the other waiting lanes
@@ -152,12 +172,20 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
     return heads.waiting[l] && !heads.flagged[l] && heads.level[l] && others != '0;
   endfunction
 
+  function automatic int tiles_open();
+    int n = 0;
+    for (int l = 0; l < 4; l++) n += open_tiles[l];
+    return n;
+  endfunction
+
+  // The next tile may be chosen from the heads of any cycle since the
+  // current tile's first read, so every choice allowed in that window counts.
   function automatic void start_tile();
     int l;
     logic [3:0] waiting, urgent;
-    l       = int'(rd_addr[3:2]);
-    waiting = pick_heads.waiting;
-    urgent  = waiting & (pick_heads.flagged | pick_heads.level);
+    l       = int'(rd_addr[2:1]);
+    waiting = heads_before.waiting;
+    urgent  = waiting & (heads_before.flagged | heads_before.level);
     reading    = 1;
     read_index = 1;
     read_base  = rd_addr;
@@ -166,56 +194,66 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
       return;
     end
     if (!allowed[l])
-      fail($sformatf("lane %0d served, the rule allows %b (waiting %b, flagged %b, level %b; cycle before %b %b %b; last lane %0d)",
-                     l, allowed, pick_heads.waiting, pick_heads.flagged, pick_heads.level,
-                     pick_heads_before.waiting, pick_heads_before.flagged, pick_heads_before.level, last_lane));
+      fail($sformatf("lane %0d served, the rule allows %b (cycle before: waiting %b, flagged %b, level %b; last lane %0d)",
+                     l, allowed, heads_before.waiting, heads_before.flagged, heads_before.level, last_lane));
     if ($countones(waiting) > 1) contested++;
     if (waiting == 4'b1111) all_four++;
     if (urgent != '0 && urgent != waiting && urgent[l]) urgent_first++;
     if ($countones(waiting) == 1) alone++;
-    if (level_only(pick_heads, l, 0) && level_only(pick_heads_before, l, 0)) level_over_none++;
-    if (level_only(pick_heads, l, 1) && level_only(pick_heads_before, l, 1)) level_with_flagged++;
+    if (level_over_none_all[l] && level_only(heads_before, l, 0)) level_over_none++;
+    if (level_with_flagged_all[l] && level_only(heads_before, l, 1)) level_with_flagged++;
+    if (tiles_open() != 0) overlapped++;
+    if (last_start == cycle - 8) back_to_back++;
+    last_start = cycle;
 
     expected[l].push_back('{{36'd0, 2'b10, 2'b00, held[l][0][35:32], held[l][0][31:29], 25'd0}, -1});
-    for (int k = 0; k < 16; k += PAIR_LANES[l] ? 2 : 1)
-      expected[l].push_back('{{PAIR_LANES[l] ? fill_word(rd_addr, k + 1) : 36'd0, fill_word(rd_addr, k)}, k});
+    for (int j = 0; j < 4; j++)
+      expected[l].push_back('{{fill_word(rd_addr, 2 * j + 1), fill_word(rd_addr, 2 * j)}, j});
     void'(held[l].pop_front());
+    open_tiles[l]++;
     last_lane  = l;
     known_last = 1;
     tiles++;
   endfunction
 
-  // Entry shape, checked before the contents. A paired fill has exactly 8 data
-  // entries, so an even word written alone shows as a ninth.
+  // Entry shape, checked before the contents. A fill is a header and exactly
+  // 4 pairs, so a header inside a fill or a fifth pair is caught here.
   function automatic void check_shape(input int l, input logic [71:0] entry);
-    if (entry[35]) begin
-      if (in_fill[l] && data_entries[l] != data_entries_per_fill(l))
-        fail($sformatf("lane %0d: fill of %0d data entries, expected %0d", l, data_entries[l], data_entries_per_fill(l)));
+    if (entry[35:34] == 2'b10) begin
+      if (in_fill[l] && data_entries[l] != 4)
+        fail($sformatf("lane %0d: header between a tile's pairs, after %0d of 4", l, data_entries[l]));
+      if (entry[71:36] != '0)
+        fail($sformatf("lane %0d: bits 71:36 of a header are %h, not zero", l, entry[71:36]));
       in_fill[l]      = 1;
       data_entries[l] = 0;
+      words_in_flight--;
     end else begin
+      if (!in_fill[l]) fail($sformatf("lane %0d: pair entry %h without a header", l, entry));
       data_entries[l]++;
-      if (data_entries[l] == data_entries_per_fill(l) + 1)
-        fail($sformatf("lane %0d: fill of more than %0d data entries", l, data_entries_per_fill(l)));
+      if (data_entries[l] == 5)
+        fail($sformatf("lane %0d: fill of more than 4 pair entries", l));
+      words_in_flight -= data_entries[l] == 1 ? 1 : 2;
+      if (data_entries[l] == 4 && open_tiles[l] != 0) open_tiles[l]--;
     end
-    if ((entry[35] || !PAIR_LANES[l]) && entry[71:36] != '0)
-      fail($sformatf("lane %0d: bits 71:36 of a %s entry are %h, not zero", l,
-                     entry[35] ? "header" : "single", entry[71:36]));
   endfunction
 
   function automatic void mismatch(input int l, input logic [71:0] got, input entry_t want);
     logic [71:0] difference;
     difference = got ^ want.entry;
-    if (want.word >= 0 && PAIR_LANES[l] && got == {want.entry[35:0], want.entry[71:36]})
-      fail($sformatf("lane %0d: halves of words %0d and %0d swapped", l, want.word, want.word + 1));
-    else if (want.word >= 0 && PAIR_LANES[l] && got[71:36] == want.entry[35:0])
-      fail($sformatf("lane %0d: word %0d in bits 71:36, pairs out of step", l, want.word));
-    else if (want.word >= 0 && (difference == 72'd1 << 34 || difference == 72'd1 << 70))
-      fail($sformatf("lane %0d: parity bit of word %0d is %b", l, want.word + int'(difference[70]),
+    if (want.pair < 0 && got[35:34] != 2'b10 && expected[l].size() != 0 && got == expected[l][0].entry)
+      fail($sformatf("lane %0d: pair 0 of a tile written before its header, a header between a tile's pairs", l));
+    else if (want.pair >= 0 && got[35:34] == 2'b10)
+      fail($sformatf("lane %0d: header where pair %0d was due, a header between a tile's pairs", l, want.pair));
+    else if (want.pair >= 0 && got == {want.entry[35:0], want.entry[71:36]})
+      fail($sformatf("lane %0d: halves of words %0d and %0d swapped", l, 2 * want.pair, 2 * want.pair + 1));
+    else if (want.pair >= 0 && (got[71:36] == want.entry[35:0] || got[35:0] == want.entry[71:36]))
+      fail($sformatf("lane %0d: word %0d in the wrong half, pairs out of step", l, 2 * want.pair));
+    else if (want.pair >= 0 && (difference == 72'd1 << 34 || difference == 72'd1 << 70))
+      fail($sformatf("lane %0d: parity bit of word %0d is %b", l, 2 * want.pair + int'(difference[70]),
                      difference[70] ? got[70] : got[34]));
     else
       fail($sformatf("lane %0d: fill entry %h, expected %h (%s)", l, got, want.entry,
-                     want.word < 0 ? "header" : $sformatf("word %0d", want.word)));
+                     want.pair < 0 ? "header" : $sformatf("pair %0d", want.pair)));
   endfunction
 
   // After a mismatch both sides skip to their next header, so that one fault
@@ -226,9 +264,9 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
       entry_t      want;
       got  = received[l][0];
       want = expected[l][0];
-      if (resync[l] && !(got[35] && want.word < 0)) begin
-        if (!got[35]) void'(received[l].pop_front());
-        if (want.word >= 0) void'(expected[l].pop_front());
+      if (resync[l] && !(got[35:34] == 2'b10 && want.pair < 0)) begin
+        if (got[35:34] != 2'b10) void'(received[l].pop_front());
+        if (want.pair >= 0) void'(expected[l].pop_front());
         continue;
       end
       resync[l] = 0;
@@ -238,15 +276,12 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
       if (got != want.entry) begin
         mismatch(l, got, want);
         resync[l] = 1;
-      end else if (want.word < 0) begin
+      end else if (want.pair < 0) begin
         fills++;
-      end else if (PAIR_LANES[l]) begin
+      end else begin
         pair_entries++;
         parity_low  += int'(got[34]);
         parity_high += int'(got[70]);
-      end else begin
-        single_entries++;
-        parity_single += int'(got[34]);
       end
     end
   endfunction
@@ -289,9 +324,31 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
           end
         end
         compare_entries(l);
-        if (received[l].size() > 1 + data_entries_per_fill(l))
+        if (received[l].size() > 5)
           fail($sformatf("lane %0d: fill entry %h with no tile started", l, received[l].pop_front()));
       end
+
+      // tile reads, a tile's 8 words in line order
+      if (rd_req) begin
+        reads++;
+        words_in_flight++;
+        read_due.push_back(cycle + latency);
+        read_address.push_back(rd_addr);
+        if (!reading) begin
+          start_tile();
+          allowed                = '0;
+          level_over_none_all    = '{default: 1};
+          level_with_flagged_all = '{default: 1};
+        end else begin
+          if (rd_addr != word_address(read_base, read_index))
+            fail($sformatf("read %0d of tile %h at %h", read_index, read_base, rd_addr));
+          read_index++;
+        end
+        if (read_index == 8) reading = 0;
+      end
+      if (words_in_flight > in_flight_peak) in_flight_peak = words_in_flight;
+      if (words_in_flight > QUEUE_DEPTH + 2)
+        fail($sformatf("%0d words read and not written, more than %0d words in flight", words_in_flight, QUEUE_DEPTH));
 
       // A lane waits from the cycle its request leaves the FIFO model, and its
       // level is the one the server saw in the cycle that ends now.
@@ -301,35 +358,12 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
       end
       heads.level = lane_urgent;
 
-      // tile reads, one tile at a time, line by line
-      if (rd_req) begin
-        reads++;
-        read_due.push_back(cycle + latency);
-        read_address.push_back(rd_addr);
-        if (!reading) begin
-          start_tile();
-        end else begin
-          if (rd_addr != word_address(read_base, read_index))
-            fail($sformatf("read %0d of tile %h at %h", read_index, read_base, rd_addr));
-          read_index++;
-        end
-        if (read_index == 16) begin
-          reading = 0;
-          decided = 0;
-          allowed = '0;
-        end
+      allowed |= rule_pick(heads, known_last, last_lane);
+      for (int l = 0; l < 4; l++) begin
+        if (heads.waiting != '0 && !level_only(heads, l, 0)) level_over_none_all[l] = 0;
+        if (heads.waiting != '0 && !level_only(heads, l, 1)) level_with_flagged_all[l] = 0;
       end
-
-      // The server picks in the first cycle after a tile in which a lane is
-      // waiting. The pick is registered, so the heads and levels of the cycle
-      // before are allowed as well.
-      if (!reading && !decided) begin
-        allowed           = rule_pick(heads, known_last, last_lane) | rule_pick(heads_before, known_last, last_lane);
-        pick_heads        = heads;
-        pick_heads_before = heads_before;
-        decided           = heads.waiting != '0;
-      end
-      heads_before = heads;
+      heads_before  = heads;
     end
 
     // read port
@@ -407,11 +441,13 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
     $display("%s %s: %0d tiles", errors == first_error ? "PASS" : "FAIL", name, tiles - first_tile);
   endtask
 
-  // The race model reads at 75% of this rate, so the server must never
-  // spend more than 18 cycles on a tile while every lane has a request.
-  task automatic throughput(input int count);
-    int first_read, first_cycle, span;
-    active         = 4'b1111;
+  // Cycles a tile while the given lanes always have a request waiting, from
+  // the first read of one tile to the first read of the tile count later.
+  // The race model reads at 75% of this rate.
+  task automatic rate(input string name, input logic [3:0] lanes, input int count);
+    int first_tile, first_cycle, limit, span;
+    real per_tile;
+    active         = lanes;
     depth          = 3;
     burst          = 0;
     sparse         = 0;
@@ -419,15 +455,22 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
     full_percent   = 0;
     level_percent  = 30;
     cycles(100);
-    first_read  = reads;
-    first_cycle = cycle;
-    while (reads - first_read < 16 * count && cycle < first_cycle + 40 * count) cycles(1);
-    span = cycle - first_cycle;
-    if (reads - first_read < 16 * count || span > 18 * count + 2)
-      fail($sformatf("throughput: %0d reads in %0d cycles, %0.2f cycles a tile against 18",
-                     reads - first_read, span, 16.0 * span / (reads - first_read + 1)));
-    $display("%s throughput with every lane waiting: %0d tiles in %0d cycles, %0.2f cycles a tile",
-             span <= 18 * count + 2 ? "PASS" : "FAIL", count, span, real'(span) / count);
+    first_tile = tiles;
+    limit      = cycle + 1000;
+    while (tiles == first_tile && cycle < limit) cycles(1);
+    first_tile  = tiles;
+    first_cycle = last_start;
+    limit       = cycle + 20 * count;
+    while (tiles - first_tile < count && cycle < limit) cycles(1);
+    span     = last_start - first_cycle;
+    per_tile = real'(span) / (tiles - first_tile);
+    if (tiles - first_tile < count)
+      fail($sformatf("cycles a tile with %s: only %0d of %0d tiles in %0d cycles", name, tiles - first_tile, count, 20 * count));
+    else if (per_tile > RATE_LIMIT)
+      fail($sformatf("cycles a tile with %s: %0.3f, above %0.1f", name, per_tile, RATE_LIMIT));
+    $display("%s cycles a tile with %s: %0.3f (%0d tiles in %0d cycles, read latency %0d)",
+             tiles - first_tile >= count && per_tile <= RATE_LIMIT ? "PASS" : "FAIL",
+             name, per_tile, tiles - first_tile, span, latency);
   endtask
 
   task automatic drain();
@@ -448,6 +491,7 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
   task automatic server_reset(input int length);
     @(negedge clk) rst_n = 0;
     resets++;
+    if (tiles_open() >= 2) overlap_resets++;
     salt++;
     cycles(length);
     @(negedge clk) rst_n = 1;
@@ -458,7 +502,7 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("latency=%d", latency)) latency = 10;
     void'($urandom(seed));
-    $display("tile_server: seed %0d, read latency %0d, paired lanes %b", seed, latency, PAIR_LANES);
+    $display("tile_server: seed %0d, read latency %0d", seed, latency);
 
     #20 por_n = 1;
     #40 @(negedge clk) rst_n = 1;
@@ -474,7 +518,9 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
     unflagged = '0;
     phase("bursts on all lanes", 3000, 4'b1111, 0, 1, 0, 40, 20, 30);
     drain();
-    throughput(2000);
+    rate("every lane waiting", 4'b1111, 2000);
+    drain();
+    rate("lanes 2 and 3 alone", 4'b1100, 2000);
     drain();
     for (int l = 0; l < 4; l++) begin
       phase($sformatf("lane %0d alone", l), 600, 4'b0001 << l, 2, 0, 0, 50, 20, 50);
@@ -510,16 +556,18 @@ module tb_tile_server #(parameter logic [3:0] PAIR_LANES = svm_pkg::FILL_PAIR_LA
       fail("a pick case was never seen");
     if (level_over_none == 0 || level_with_flagged == 0)
       fail("a pick by level was never seen");
-    if (PAIR_LANES != '0 && (pair_entries == 0 || parity_low == 0 || parity_high == 0))
+    if (pair_entries == 0 || parity_low == 0 || parity_high == 0)
       fail("a pair entry with a parity error in each half was never seen");
-    if (PAIR_LANES != '1 && (single_entries == 0 || parity_single == 0))
-      fail("a single entry with a parity error was never seen");
-    $display("tiles %0d, fills checked %0d, resets %0d; picks with two or more lanes waiting %0d, four %0d, urgent over waiting %0d, one lane %0d",
-             tiles, fills, resets, contested, all_four, urgent_first, alone);
+    if (overlapped == 0 || overlap_resets == 0)
+      fail("no tile started, or no reset fell, while an earlier tile's pairs were still due");
+    $display("tiles %0d, fills checked %0d, resets %0d (%0d with two tiles open); picks with two or more lanes waiting %0d, four %0d, urgent over waiting %0d, one lane %0d",
+             tiles, fills, resets, overlap_resets, contested, all_four, urgent_first, alone);
     $display("picks of a lane urgent by level alone: over a lane with no urgency %0d, beside a flagged lane %0d",
              level_over_none, level_with_flagged);
-    $display("data entries: %0d pairs (parity errors %0d in bits 35:0, %0d in bits 71:36), %0d single (parity errors %0d)",
-             pair_entries, parity_low, parity_high, single_entries, parity_single);
+    $display("tiles started right after the last read of the one before %0d, while another tile's pairs were due %0d; most words in flight %0d",
+             back_to_back, overlapped, in_flight_peak);
+    $display("pair entries %0d, parity errors %0d in bits 35:0 and %0d in bits 71:36",
+             pair_entries, parity_low, parity_high);
     if (errors != 0) begin
       $display("FAIL tile_server: %0d errors", errors);
       $fatal(1);

@@ -1,5 +1,7 @@
-// Urgent flag of every tile request, the urgent level and victim way of every allocation of one tile_cache
-module rule_check (
+// Urgent flag of every tile request, the urgent level, victim way and placement of every allocation of one tile_cache
+module rule_check
+  import svm_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            frame_start,
@@ -14,9 +16,12 @@ module rule_check (
   input  logic            level,
   input  logic [1:0]      victim_way,
   input  logic [3:0][3:0] pinned,
+  input  logic            enter,
+  input  logic            enter_fetch,
+  input  proj_sample_t    enter_sample,
   input  logic            report,
   output int              errors,
-  output logic [12:0]     covered
+  output logic [14:0]     covered
 );
 
   // rule of the urgent flag on a new request
@@ -24,9 +29,23 @@ module rule_check (
     return known ? int'(line / 8) <= int'(strip) + 1 : int'(line / 8) <= 1;
   endfunction
 
-  // shadow valid bits and rotations of every class and set
-  logic [3:0] valid [4][32];
-  logic [1:0] rotation [4][32];
+  // class, set and tag of a tile, from the tile row and column
+  function automatic int class_of(input int tx, input int ty);
+    return 2 * (ty % 2) + tx % 2;
+  endfunction
+
+  function automatic int set_of(input int cam, input int tx, input int ty);
+    return (tx / 2 + 3 * (ty / 2) + 11 * cam) % 64;
+  endfunction
+
+  function automatic logic [10:0] tag_of(input int cam, input int tx, input int ty);
+    return {2'(cam), 7'(ty / 2), 2'(tx / 2 / 64)};
+  endfunction
+
+  // shadow valid bits, tags and rotations of every class and set
+  logic [3:0]  valid [4][64];
+  logic [10:0] tags [4][64][4];
+  logic [1:0]  rotation [4][64];
 
   logic            known_before = 0;
   logic [7:0]      strip_before = 0;
@@ -37,27 +56,40 @@ module rule_check (
   int requests = 0, urgent = 0, at_limit = 0, past_limit = 0, unknown = 0, unknown_limit = 0, unknown_past = 0;
   int aged = 0, resent = 0;
   int levels = 0, levels_set = 0, levels_aged = 0;
-  int shown = 0, level_errors = 0;
   int victims = 0, by_invalid = 0, by_rotation = 0, skipped = 0;
+  int parked_tiles = 0, evicted = 0, set_peak = 0;
+  int set_requests [4][64];
 
   initial errors = 0;
 
-  // The level is checked in every cycle, so its errors are shown apart to
-  // leave room for the others.
-  function automatic void fail(input string text, input bit level_check = 0);
+  // A check can fire on every tile, so only the first errors of each are
+  // shown. The check is told by its message without the figures.
+  int shown [string];
+
+  function automatic string check_of(input string text);
+    /*verilator no_inline_task*/
+    string check;
+    check = "";
+    for (int i = 0; i < text.len() && check.len() < 24; i++)
+      if (text[i] < "0" || text[i] > "9") check = {check, text.substr(i, i)};
+    return check;
+  endfunction
+
+  function automatic void fail(input string text);
+    string check;
+    check = check_of(text);
     errors++;
-    if (level_check) level_errors++;
-    else             shown++;
-    if ((level_check ? level_errors : shown) <= 10) $display("ERROR %m: %s", text);
+    shown[check] = shown.exists(check) ? shown[check] + 1 : 1;
+    if (shown[check] <= 5) $display("ERROR %m: %s", text);
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      foreach (valid[k, s]) begin
-        valid[k][s]    = '0;
-        rotation[k][s] = '0;
+    if (!rst_n || frame_start)
+      for (int i = 0; i < 4 * 64; i++) begin
+        valid[i / 64][i % 64]        = '0;
+        rotation[i / 64][i % 64]     = '0;
+        set_requests[i / 64][i % 64] = 0;
       end
-    end
 
     // The flag may use the need of this cycle or of the one before.
     if (rst_n && req_wr_en && allocate) begin
@@ -85,7 +117,7 @@ module rule_check (
       earlier = urgent_rule(line_before, known_before, strip_before);
       if (level != now && level != earlier)
         fail($sformatf("urgent level %b with line %0d in C2, need %b %0d (cycle before line %0d, need %b %0d)",
-                       level, sample_line, need_known, need_strip, line_before, known_before, strip_before), 1);
+                       level, sample_line, need_known, need_strip, line_before, known_before, strip_before));
       levels++;
       if (level) levels_set++;
       if (now != earlier) levels_aged++;
@@ -101,6 +133,7 @@ module rule_check (
     // victim: lowest invalid way, else the first unpinned way from the rotation
     if (rst_n && allocate) begin
       logic [18:0] offset;
+      logic [10:0] tag;
       int cam, ty, tx, class_id, set;
       logic [3:0] ways;
       int expect_way;
@@ -108,10 +141,17 @@ module rule_check (
       cam      = int'(req_wr_data[20:19]);
       offset   = req_wr_data[18:0];
       ty       = int'(offset) / (4 * 640);
-      tx       = (int'(offset) % (4 * 640)) / 4;
-      class_id = 2 * (ty % 2) + tx % 2;
-      set      = (tx / 2 + 3 * (ty / 2) + 11 * cam) % 32;
+      tx       = (int'(offset) % (4 * 640)) / 2;
+      class_id = class_of(tx, ty);
+      set      = set_of(cam, tx, ty);
+      tag      = tag_of(cam, tx, ty);
       ways     = valid[class_id][set];
+      if (offset[0] || tx >= 320)
+        fail($sformatf("request for %h is not the first word of a tile", req_wr_data[20:0]));
+      for (int w = 0; w < 4; w++)
+        if (ways[w] && tags[class_id][set][w] == tag)
+          fail($sformatf("allocation of tile (cam %0d, tx %0d, ty %0d), held in way %0d of class %0d set %0d",
+                         cam, tx, ty, w, class_id, set));
       expect_way = -1;
       for (int w = 3; w >= 0; w--)
         if (!ways[w]) expect_way = w;
@@ -130,9 +170,38 @@ module rule_check (
         fail($sformatf("victim way %0d in class %0d set %0d, expected %0d (valid %b, pinned %b, rotation %0d)",
                        victim_way, class_id, set, expect_way, ways, pinned_before[class_id],
                        rotation[class_id][set]));
-      valid[class_id][set][victim_way] = 1'b1;
-      rotation[class_id][set]          = victim_way + 2'd1;
+      if (ways[victim_way]) evicted++;
+      valid[class_id][set][victim_way]      = 1'b1;
+      tags[class_id][set][victim_way]       = tag;
+      rotation[class_id][set]               = victim_way + 2'd1;
+      set_requests[class_id][set]++;
+      if (set_requests[class_id][set] > set_peak) set_peak = set_requests[class_id][set];
       victims++;
+    end
+
+    // Every tile of a parked sample must be held, by a hit or by its own
+    // allocation, in the set and under the tag that the model gives it.
+    if (rst_n && enter && enter_fetch) begin
+      int cam, word, tx, ty, set, class_id;
+      logic [10:0] tag;
+      bit held;
+      cam  = int'(enter_sample.cam);
+      word = int'(enter_sample.ui) / 2;
+      for (int dl = 0; dl < 2; dl++)
+        for (int dw = 0; dw < 2; dw++) begin
+          tx       = (word + dw) / 2;
+          ty       = (int'(enter_sample.vi) + dl) / 4;
+          class_id = class_of(tx, ty);
+          set      = set_of(cam, tx, ty);
+          tag      = tag_of(cam, tx, ty);
+          held     = 0;
+          for (int w = 0; w < 4; w++)
+            if (valid[class_id][set][w] && tags[class_id][set][w] == tag) held = 1;
+          if (!held)
+            fail($sformatf("sample at ui %0d vi %0d cam %0d parked on tile (tx %0d, ty %0d), which the cache does not hold in class %0d set %0d",
+                           enter_sample.ui, enter_sample.vi, cam, tx, ty, class_id, set));
+          parked_tiles++;
+        end
     end
 
     known_before  = need_known;
@@ -145,11 +214,12 @@ module rule_check (
   end
 
   assign covered = {levels_set != 0, levels_set != levels, levels_aged != 0, urgent != 0, urgent != requests, at_limit != 0, past_limit != 0, unknown_limit != 0,
-                    unknown_past != 0, resent != 0, by_invalid != 0, by_rotation != 0, skipped != 0};
+                    unknown_past != 0, resent != 0, by_invalid != 0, by_rotation != 0, skipped != 0, parked_tiles != 0, evicted != 0};
 
   always @(posedge report)
-    $display("%m: %0d requests, %0d urgent, %0d and %0d at and one past the strip limit, %0d before a need (%0d and %0d at strips 1 and 2), %0d with a need change, %0d re-sent; %0d levels checked, %0d set, %0d with a change; %0d victims, %0d invalid ways, %0d by rotation, %0d past a pinned way; %0d errors",
+    $display("%m: %0d requests, %0d urgent, %0d and %0d at and one past the strip limit, %0d before a need (%0d and %0d at strips 1 and 2), %0d with a need change, %0d re-sent; %0d levels checked, %0d set, %0d with a change; %0d victims, %0d invalid ways, %0d by rotation, %0d past a pinned way, %0d evictions, at most %0d allocations in one set of a frame; %0d parked tiles held; %0d errors",
              requests, urgent, at_limit, past_limit, unknown, unknown_limit, unknown_past, aged, resent,
-             levels, levels_set, levels_aged, victims, by_invalid, by_rotation, skipped, errors);
+             levels, levels_set, levels_aged, victims, by_invalid, by_rotation, skipped, evicted, set_peak,
+             parked_tiles, errors);
 
 endmodule

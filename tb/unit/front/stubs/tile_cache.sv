@@ -1,11 +1,7 @@
 // Stand-in for tile_cache: in-order pass-through with zero taps and a random stall
 module tile_cache
   import svm_pkg::*;
-#(
-  /* verilator lint_off UNUSEDPARAM */
-  parameter bit FILL_PAIR = 1'b0
-  /* verilator lint_on UNUSEDPARAM */
-) (
+(
   input  logic         clk,
   input  logic         por_n,
   input  logic         rst_n,
