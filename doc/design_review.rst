@@ -16,8 +16,10 @@ requirements, the plan and the specification. The other W rows are faults
 that the work itself found, in the model runs, the unit tests, the top-level
 testbench or place and route. Rows B1 to B5, from the review of the
 brightness matching plan, and M1 to M9, from the review of its
-specification, are in their own section below. The README names the
-commit at which each covering test was last run and what it showed.
+specification, are in their own section below, followed by rows U1 to U5
+and V1 to V4 from the reviews of the plans of releases 2.2 and 2.3. The
+README names the commit at which each covering test was last run and what
+it showed.
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +339,14 @@ commit at which each covering test was last run and what it showed.
        overflow message waiting in the camera domain, so the bit sets when
        the camera rejoins, long after a clear, or never.
      - low
-     - None in the RTL, because the message needs the camera's clock. The
-       interface now says so.
-     - Not covered by a test; the capture unit test stops the clock only
-       between frames.
+     - Since release 2.3 the health monitor reads the capture unit's pending
+       flag through a synchronizer when it finds the clock lost, sets
+       ``CAPTURE_OVERFLOW`` then, within 3 us of the stop, and drops the
+       waiting message when the camera rejoins.
+     - ``make mem-test`` (``capture_stop``: capture, handshake and
+       ``regbank`` as ``svm_top`` wires them, the clock stopped right after
+       a dropped word and after a drop merged behind a busy handshake);
+       ``make regbank-test``.
    * - W18
      - yosys moved the clear condition of many single registers into their
        LSR pins, so 266 of 395 LSR nets drove fewer than eight flip-flops,
@@ -455,9 +461,18 @@ commit at which each covering test was last run and what it showed.
        urgent reads until line 8, although fill was chosen at line 0, and
        strip 1 can then be lost as well.
      - low
-     - Open. A second message at line 0 with a flag for strip 0 on display
-       would let the lane drop it there. No test view is late on strip 0.
-     - None; the race model drops strip 0 at n = 1 as the RTL does.
+     - Kept as built. The race model has the drop at a second message at
+       line 0 as ``svm_race --drop-strip0-line0``, which seeks to strip 2.
+       It saves no lane-strip on any test view at the bar, at 65.6 Mword/s
+       or at the nominal rates, and ``shared_start`` loses one more at 65.6
+       Mword/s, a strip 1 that lane 3 still ends in time after a late strip
+       0. With a lane held on strip 0 it saves strip 2 only where strips 0
+       and 1 cannot both end by line 8, and loses strip 1 where they can.
+     - ``runs/model/strip0_drop.md`` (``svm_race --strip-lines 8`` with and
+       without the option at the three rates of ``make model-race``, and
+       ``--stall 0 0 CYCLES`` on ``bev_rear``); ``seek_drop_strip0`` (top
+       level, every lane held past line 0, strip 0 dropped at n = 1 and
+       strips 0 to 2 shown as fill).
    * - W28
      - The ``bev_rear`` options table and the ``BEV_SCALE`` table still had
        the figures of the class rotation (23,520 words, 52 late
@@ -763,9 +778,14 @@ plain type are top-level testbench cases.
        the gain messages and ``MATCH_STATUS``, which leaves new gains beside
        old counts.
      - low
-     - None. The interface's procedure covers updates, not resets, and the
-       counts of such a frame are not used for anything.
-     - Open.
+     - Since release 2.3 ``STATUS.MATCH_PARTIAL`` (bit 15, in ``regbank``)
+       shows a cut update. Every status message but ``MATCH_STATUS`` sets
+       it, and a ``MATCH_STATUS`` clears it only after all 16 others, so it
+       stays set until the next whole update. The procedure reads it with
+       ``FRAME_COUNT`` after the status, and the update count shows whether
+       the whole update is a new one.
+     - ``make regbank-test`` (a cut update, lost messages, a ``reg_clk``
+       reset in mid-update, and every reset between updates).
    * - M7
      - The reset values contradicted each other: the status registers are
        kept by every reset, yet the power-up reset was said to set every
@@ -897,3 +917,96 @@ faults found.
        model-test``; ``seek_drop_second_last`` (top level, on the second to
        last of the short frame's strips); ``make tb-fullsize`` (drop on
        strip 133, not run in CI).
+
+Release 2.3
+-----------
+
+The plan of release 2.3 reads tiles back to back, moves to tiles of 2 words
+by 4 lines and restores clock margin on every seed. It was reviewed in the
+same way, by a reviewer who had only the requirements and the plan and who
+worked cases through the tile server's queue and through the race model in a
+scratch copy. Rows V1 to V4 are the faults found. The reviewer found no fault
+in the banks and tiles of the taps for every alignment, the shared bank
+address of a pair, the 64-set sweep, the fill FIFO bound or the 8 miss
+slots, and did not check the logic and timing cost of the doubled tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Reads back to back cannot reach one read a cycle. ``tile_server``
+       lets one queue entry out a cycle and a header is an entry of its
+       own, so with every lane waiting the queue gains an entry a tile, is
+       full by the 23rd tile and then runs at 9 cycles an 8-word tile (17
+       for 16 words). Pushing the next header ahead of the last read puts it
+       between a tile's words instead, and the parity flag of a paired lane
+       then sends {B0, A7} to lane B.
+     - high
+     - The header leaves the queue with word 0 of its tile and is written
+       while that word waits as the even word of its pair, so a tile takes
+       8 output cycles. Every lane's fill port is paired.
+     - ``make server-test`` measures 8.000 cycles a tile over 2,000 tiles
+       with every lane waiting and with lanes 2 and 3 alone, and fails above
+       8.1. In ``make server-faults`` a header written with word 2 of its
+       tile is caught as a header between a tile's pairs, and a next tile
+       loaded only when the server is idle by the cycles a tile (9.000). In
+       the fill protocol model of ``make model`` the header queued as an
+       entry of its own ahead of the last read (BUG 4) gives "header inside
+       a tile". All on the working tree of abb46dd.
+   * - V2
+     - Lanes 2 and 3 cannot take 8-word fills fast enough. Their port takes
+       one word a cycle, so a tile costs 9 lane cycles. ``side_heavy`` lane
+       2 needs 1,648 tiles on strip 56, which is 14,832 port cycles and a
+       lane term of 17,510 cycles against 16,000, at any read rate.
+     - high
+     - Every lane's fill port is paired and the single-word port is gone
+       (two more EBRs), so a tile takes 5 lane cycles.
+     - The race at the bar, ``side_heavy`` with no late lane-strip (2 with
+       release 2.2's cache and ports, ``make model-race-steps`` on the
+       working tree of abb46dd, ``runs/model/race_steps.txt``); the EBR
+       count of ``make unit-table`` and ``make synth`` on the working tree
+       of abb46dd, 92 in the tile cache row and 194 in the design (unit
+       sizes document, section "Tile cache row at release 2.3").
+   * - V3
+     - The range derived again would not take in the default view. Its word
+       limit, the requirements' 320 MB/s, gives 18,963 words a strip, and
+       the worst strip of ``bev_rear`` needs 19,176 words with 8-word tiles.
+       Its lane term is 17,498 cycles against 16,000, 7,626 of them waits.
+       Only dropping the margin and reading at 125 Mword/s brings it in,
+       and ``due_pair`` and ``side_heavy`` stay out even then.
+     - high
+     - The range keeps the external 320 MB/s. The target becomes no late
+       strip in the race at the bar on every test view but ``overview``.
+       The views that the rule admits are named, and the others are kept
+       outside it with the term that keeps them out.
+     - The race table and the range verdict of every test view from
+       ``make model-race``, the race of ``make model-full``, on the working
+       tree of abb46dd (``runs/model/race.txt``, specification, sections
+       "Lane and display race" and "Supported view range"). No view but
+       ``overview`` (80) has a late lane-strip at the bar, and ``bev_rear``
+       stays outside the rule by its words (19,176) and its lane term
+       (19,626 cycles in the model). The range checks of ``make
+       model-test`` keep a view on each side of every limit.
+   * - V4
+     - Making a strip sought to n + 2 urgent at once loses more strips. In
+       ``overview`` with 8-word tiles at 83.3 Mword/s, lanes 0 and 1 seek
+       to strip 36 and share the reads with lanes 2 and 3, which then drop
+       strip 35 and lose 36 as well. The frame goes from 94 to 102 late
+       lane-strips, and the totals rise in 7 of 9 pairs of read rate and
+       cache (``three_overlap`` at 65.6 Mword/s from 4 to 9).
+     - medium
+     - The rule stays, and a sought strip becomes urgent once it is at most
+       n + 1. The race model has the other rule as an option.
+     - The race model's record of both rules on every test view at three
+       read rates (``make model-race-steps`` on the working tree of
+       abb46dd). Over the 25 frames of the test views the other rule loses
+       more lane-strips in 10 of 12 pairs of cache and read rate. With
+       release 2.3's cache it gives 79 against 80 at the bar (one fewer in
+       ``overview``), 172 against 168 at 65.6 Mword/s and 40 against 39 at
+       125 Mword/s (``runs/model/race_steps.txt``).

@@ -232,7 +232,9 @@ Tile access
 
 An in-range sample of a valid camera reads four SRAM words of its camera:
 word column ``wc = ui >> 1`` and ``wc + 1`` of lines ``vi`` and ``vi + 1``,
-called d00, d01, d10 and d11 (first index line, second column).
+called d00, d01, d10 and d11 (first index line, second column). The lane's
+tile cache fetches them in tiles of 2 words by 4 lines (section "Tile cache
+and fill protocol").
 
 Blend (``blend``)
 ~~~~~~~~~~~~~~~~~
@@ -545,6 +547,7 @@ From                To                    Signal                       Through  
 ``reg_clk``         ``cam_pclk[c]``       camera size                  sync      25.0 ns
 ``cam_pclk[c]``     ``reg_clk``           clock monitor                sync      25.0 ns
 ``cam_pclk[c]``     ``reg_clk``           capture overflow             handshake 25.0 ns
+``cam_pclk[c]``     ``reg_clk``           capture overflow pending     sync      25.0 ns
 ``warp_clk``        ``sram_clk``          tile requests (4 lanes)      FIFO      8.0 ns
 ``sram_clk``        ``warp_clk``          tile fills (4 lanes)         FIFO      8.0 ns
 ``warp_clk``        ``pix_clk``           strip done (4 lanes)         handshake 11.1 ns
@@ -1454,8 +1457,9 @@ Bits    Field          Value in ``MATCH_STATUS`` (0x040)
 2       ``NO_OUTLINE`` V not empty and no outline in frame n
 3       ``SPLIT``      the used pairs join the cameras of V in two groups
 7:4     V              cameras valid in frame n
-15:8    count          updates since ``por_n``, wrapping, put in by the
-                       update unit
+15:8    count          updates since ``por_n`` with this one, wrapping,
+                       put in by the update unit. The first update
+                       after power-up reads 1, as in release 2.1
 ======= ============== ===================================================
 
 The status of an update reaches ``reg_clk`` within 100 us of its frame event.
@@ -2070,8 +2074,8 @@ Address   Name                 Data
                                levels of the new gains
 153       ``LC_MATCH_CLEAR``   data ignored; the unit clears the six entries
 154       ``LC_MATCH_MESSAGE`` bits 20:0 are ``{addr[4:0], value[15:0]}`` of
-                               one status message. For addr 0 the unit puts its
-                               update count into bits 15:8 and then counts up.
+                               one status message. For addr 0 the unit counts
+                               up and puts the new count into bits 15:8.
 ========= ==================== ================================================
 
 The program reads the manual gains with LDP and writes no ``LC_GAIN_MANUAL``
@@ -2198,7 +2202,10 @@ A word that finds the FIFO full is dropped and raises a pending overflow,
 which goes to ``reg_clk`` as one handshake message and sets
 ``STATUS.CAPTURE_OVERFLOW`` there. Drops while a message is in flight are
 merged into it. The pending flag is cleared by ``por_n`` only, so a drop just
-before a camera reset is still reported.
+before a camera reset is still reported. When the pixel clock stops with a
+drop pending, the health monitor reads the pending flag through a
+synchronizer once it finds the clock lost, sets ``STATUS.CAPTURE_OVERFLOW``
+then, and drops the waiting message when the camera rejoins.
 
 SRAM controller
 ~~~~~~~~~~~~~~~
@@ -2457,9 +2464,9 @@ the derated rates.
 Item                            Value
 =============================== ===============================================
 Lane clock                      67.5 MHz (75% of 90 MHz)
-Tile reads                      83.3 Mword/s shared (75% of what
-                                ``tile_server`` reads, see below), so a
-                                16-word tile holds the queue for 192 ns
+Tile reads                      93.75 Mword/s shared (75% of what
+                                ``tile_server`` reads, see below), so an
+                                8-word tile holds the queue for 85.3 ns
 Read order                      one tile at a time, urgent requests first
                                 (strip at most one after the strip on
                                 display), then the lanes round robin
@@ -2467,10 +2474,8 @@ Request                         the queue can start a tile 9 lane cycles
                                 after its allocation
 Fill                            the pop that a fill allows comes 18 lane
                                 cycles after its last word leaves the queue,
-                                and at least 9 lane cycles (lanes 0 and 1,
-                                two fill words a cycle) or 17 (lanes 2 and 3,
-                                one word a cycle) after the lane's previous
-                                fill
+                                and at least 5 lane cycles (a header and
+                                four pairs) after the lane's previous fill
 Frame event                     ``EVENT_LEAD`` lines before line 0, with
                                 ``H_TOTAL`` from the frame's registers
 Lane start                      10.6 us after the frame event for the flip
@@ -2512,24 +2517,29 @@ simplifies the RTL in these ways.
   then. The RTL registers the flag in C2 and its choice a cycle ahead.
 * The request and fill crossings are fixed latencies, and a strip drop acts
   between two samples.
-* Epochs, restart words, resets and the 32-cycle sweep are left out. The
+* Epochs, restart words, resets and the 64-cycle sweep are left out. The
   sweep ends before the first sample.
 
-``tile_server`` spends 18 cycles on a tile (the pick, the header and 16
-reads), so it reaches 111.1 Mword/s. ``server-test`` measures exactly 18.00
-cycles a tile over 2,000 tiles with every lane waiting, and fails if a tile
-takes longer. The bar takes its 25% margin on tile words from this rate,
-as it takes the margin on lane cycles from the 90 MHz that the lanes run
-at, so the race reads at 83.3 Mword/s. The requirements size the SRAM clock
-at 70% efficiency, and the same margin on that figure would give 65.6
-Mword/s. The model is also run there, and at the full 111.1 Mword/s, for
-the record.
+While a lane waits, ``tile_server`` issues a read in every ``sram_clk``
+cycle and sends a tile's header with its first word, so an 8-word tile
+takes 8 cycles and the server reaches 125 Mword/s (section "Requests and
+fills", measured in ``server-test``). The bar takes its 25% margin on the
+server's cycles, as it takes the margin on lane cycles from the 90 MHz that
+the lanes run at, so the race reads at 93.75 Mword/s. The requirements size
+the SRAM clock at 70% efficiency, and the same margin on that figure would
+give 65.6 Mword/s. The model is also run there, and at the nominal rates
+(lanes at 90 MHz, reads at 125 Mword/s), for the record. The server's
+cycles beside the reads are a parameter of the model (``--server-extra``),
+so the race reads at 93.75 MHz x w / (w + e) for tiles of w words and e
+extra cycles. ``--release22`` gives the organisation of release 2.2:
+16-word tiles in 32 sets, 18 cycles a tile, and one fill word a cycle in
+lanes 2 and 3.
 
 In the table, demand is the tile words of the whole frame with nothing
 dropped, and the floor is the largest number of tap words that any one
 strip index (four lanes) needs for the first time in the frame, which no
-cache can fetch in fewer words. One strip time of reads is 19,753 words at
-83.3 Mword/s, 15,550 at 65.6 and 26,335 at 111.1. Late counts are
+cache can fetch in fewer words. One strip time of reads is 22,222 words at
+93.75 Mword/s, 15,550 at 65.6 and 29,630 at 125. Late counts are
 lane-strips of 540.
 
 The ring load bounds every read order. The strips a to b of all four lanes
@@ -2539,43 +2549,86 @@ deadline of strip b, so their tile words must fit the reads of those b - a
 of strips. Above 1 no read order meets the bar, whatever the lanes do.
 
 ============= =========== =========== ========= ========= ======= ======= =======
-Case          Demand      Worst strip Floor     Ring load Late at Late at Late at
-              (words)     (words)     (words)   at 83.3   83.3    65.6    111.1
+Case          Demand      Worst strip Floor     Ring load Late at Late at Late,
+              (words)     (words)     (words)   at 93.75  93.75   65.6    nominal
 ============= =========== =========== ========= ========= ======= ======= =======
-bev_rear      1,492,496   24,192      14,255    1.021     6       22      0
-overview      2,175,024   60,016      36,108    2.370     98      131     65
-corner_fold   555,472     9,568       7,628     0.417     0       0       0
-lost_camera   1,128,832   15,808      10,465    0.683     0       0       0
-bev_far       949,344     24,896      8,447     1.091     8       14      2
-lane_heavy    618,176     18,112      6,985     0.790     0       4       0
-event_lead    408,224     11,008      4,212     0.546     0       0       0
-one_lane      574,848     16,704      6,785     0.715     0       2       0
-one_lane_s0   439,920     12,912      4,438     0.638     0       3       0
-side_lead     181,584     12,736      6,888     0.618     0       0       0
-side_heavy    355,712     14,768      6,725     0.660     2       2       3
-lane_late     458,976     15,296      4,952     0.754     3       3       0
-shared_start  708,048     17,024      11,266    0.825     1       3       0
-due_pair      555,280     18,864      7,509     0.852     2       6       0
-three_overlap 1,297,312   18,240      14,473    0.802     0       7       0
-sweep 0 to 7  1.20 M to   13,520 to   11,975 to 0.614 to  0 to 6  0 to 22 0
-              1.49 M      24,192      14,255    1.021
+bev_rear      1,354,768   19,176      14,255    0.768     0       12      0
+overview      2,067,168   53,536      36,108    1.980     80      122     39
+corner_fold   567,016     9,288       7,628     0.368     0       0       0
+lost_camera   1,058,176   15,496      10,465    0.595     0       0       0
+bev_far       802,120     18,016      8,447     0.706     0       8       0
+lane_heavy    569,896     13,808      6,985     0.544     0       0       0
+event_lead    412,488     8,688       4,212     0.378     0       0       0
+one_lane      540,128     12,856      6,785     0.504     0       0       0
+one_lane_s0   436,888     9,624       4,438     0.425     0       0       0
+side_lead     159,024     11,136      6,888     0.481     0       0       0
+side_heavy    315,208     13,184      6,725     0.523     0       0       0
+lane_late     450,080     11,432      4,952     0.499     0       0       0
+shared_start  684,544     14,568      11,266    0.628     0       1       0
+due_pair      538,352     15,624      7,509     0.577     0       2       0
+three_overlap 1,316,352   18,080      14,473    0.699     0       4       0
+sweep 0 to 7  1.19 M to   12,408 to   11,975 to 0.505 to  0       0 to 12 0
+              1.35 M      19,176      14,255    0.768
 ============= =========== =========== ========= ========= ======= ======= =======
 
-These are the results of the ``svm_race`` commands of ``make model-full``,
-run alone on the working tree after 0f08749 with the program of 4,544 slots
-(``runs/model/race.txt``). No strip of any view is stale. The bar (every strip in time at 83.3 Mword/s and 67.5 MHz) is met
-by every view inside the range of the next section: ``corner_fold``,
-``event_lead``, ``one_lane_s0``, ``side_lead`` and ``sweep`` frames 5 and 6.
-Of the views outside it, ``lost_camera``, ``lane_heavy``, ``one_lane``,
-``three_overlap`` and ``sweep`` frames 1 to 4 and 7 meet it too. It is
-missed by ``bev_rear`` (and ``sweep`` frame 0, the same view), ``bev_far``
-and ``overview``, and by the four views that are placed just outside one
-limit of the range to show that the limit is needed (``lane_late``,
-``side_heavy``, ``shared_start`` and ``due_pair``). At 65.6 Mword/s
-``one_lane_s0``, inside the range, also misses, by 3 lane-strips.
+These are the results of ``make model-race`` (the race of ``make
+model-full``) on the working tree of abb46dd with the model of this release
+(``runs/model/race.txt``). No strip of any view is stale. The bar (every
+strip in time at 93.75 Mword/s and 67.5 MHz) is met by every test view but
+``overview``, which includes every view inside the range of the next
+section. At 65.6 Mword/s ``bev_rear`` (and ``sweep`` frame 0, the same
+view), ``sweep`` frame 1, ``bev_far``, ``three_overlap``, ``due_pair`` and
+``shared_start`` miss as well, all of them outside the range. At the
+nominal rates only ``overview`` misses.
 
-The design choices below were made at 65.6 Mword/s, where the race is
-closest to its bound, and the table keeps that rate. There ``sweep`` frame
+The organisation of release 2.2 and the two steps between it and this one
+give the following at the three rates (``make model-race-steps``, same
+tree, ``runs/model/race_steps.txt``). Each row's bar reads at 75% of its
+own server's rate, and its nominal rate is the server's full rate. The
+late counts are totals over the 25 frames of the test views, and views
+that are not named lose no strip at the bar.
+
+================================= ======== ======== ======== ===========================
+Cache and reads                   Late at  Late at  Late,    Late at the bar, by view
+                                  the bar  65.6     nominal
+================================= ======== ======== ======== ===========================
+16-word tiles, 18 cycles a tile,  129      254      57       ``bev_rear`` 6, ``sweep``
+lanes 2 and 3 one word a cycle    (83.3)            (111.1)  0: 6, ``bev_far`` 8,
+(release 2.2, ``--release22``)                               ``lane_late`` 3,
+                                                             ``side_heavy`` 2,
+                                                             ``due_pair`` 2,
+                                                             ``shared_start`` 1,
+                                                             ``side_lead_short`` 3,
+                                                             ``overview`` 98
+16-word tiles, 17 cycles, header  118      254      53       ``bev_rear`` 2, ``sweep``
+as its own entry                  (88.2)            (117.6)  0: 2, ``bev_far`` 8,
+                                                             ``side_heavy`` 2,
+                                                             ``due_pair`` 2,
+                                                             ``shared_start`` 1,
+                                                             ``side_lead_short`` 3,
+                                                             ``overview`` 98
+8-word tiles, 9 cycles, header as 96       174      52       ``shared_start`` 1,
+its own entry, lanes 2 and 3 one  (83.3)            (111.1)  ``side_lead_short`` 1,
+word a cycle                                                 ``overview`` 94
+8-word tiles, 8 cycles, every     80       168      39       ``overview`` 80
+lane paired (release 2.3)         (93.75)           (125)
+================================= ======== ======== ======== ===========================
+
+The second and third rows are ``svm_race --release22 --server-extra 1`` and
+``svm_race --tile 2 4 --sets 64 --server-extra 1 --fill-words 2 2 1 1``.
+The read rates are in brackets, in Mword/s. At 65.6 Mword/s both 16-word
+rows read at the same rate and give the same figures. At the nominal rates
+every row loses strips in ``overview`` alone. The 8-word tiles need both
+the read in every cycle and the paired port in every lane, and only
+together do they bring every view but ``overview`` to no late strip at the
+bar. ``bev_far`` keeps its 8 late lane-strips with either 16-word row,
+because lane 0 reads almost alone there and its 16-word tiles fetch 2.95
+times the floor. Release 2.2's row repeats the figures of ``make
+model-full`` at 57592de.
+
+The design choices below were made with the 16-word tiles of release 2.2
+at 65.6 Mword/s, where the race is closest to its bound, and the table
+keeps that cache and rate. The 8-word tiles keep every choice. There ``sweep`` frame
 3 has a ring load of 0.977 and loses a few lane-strips, so the lanes lose a
 few percent of the reads that the ring allows. Four choices of the design
 bring the race this close to the bound, and we changed one at a time to
@@ -2622,35 +2675,47 @@ none (the design)                                                          43   
   requests count as urgent once it falls due. Strict order by strip
   (``--read-order strip``) is no better.
 
-More miss slots (``--misses 16``), a deeper queue ahead of C2
-(``--front-queue 64``) or a one-cycle pixel pace (``--pixel-cycles 1``) each
-move ``sweep`` frame 3 by a few lane-strips either way (0, 5 and 0). Near a
-ring load of 1 the count of late strips is that sensitive to small changes.
-Samples wait for a free miss slot, which means for the read queue, 0.12 M
-to 2.06 M lane cycles a frame over the four lanes, while pinned ways cost
-only 39 to 2,199.
+With that cache, more miss slots (``--misses 16``), a deeper queue ahead
+of C2 (``--front-queue 64``) or a one-cycle pixel pace (``--pixel-cycles
+1``) each moved ``sweep`` frame 3 by a few lane-strips either way (0, 5 and
+0). Near a ring load of 1 the count of late strips is that sensitive to
+small changes.
 
-* ``bev_rear`` misses in its bird's-eye lanes 0 and 1 on strips 56 to 80
-  beside the machine. There the side cameras see the ground at about
-  0.5 cm a camera pixel, so the 1.85 cm output pixels need 2.0 words a
-  sample. The cache fetches 1.70 times the floor on the worst strip, 24,192
-  words against 15,550 at 65.6 Mword/s, and its ring load over strips 56 to
-  71 is 1.297 there and 1.021 at the bar.
-  ``sweep`` frames 0 and 1 miss in the same way at 65.6 Mword/s.
-* ``sweep`` frame 2 needs 18,432 words on its worst strip and has a ring
-  load at 65.6 Mword/s of 1.091 over strips 55 to 73, so no read order can
-  meet that rate with this cache. ``sweep`` frame 3 loses lane 1's strips 72
-  to 74. At the bar's 83.3 Mword/s their ring loads
-  are 0.859 and 0.769 and neither loses a strip.
+The 8 miss slots and the 128-sample latency FIFO still suffice with 8-word
+tiles. A fill's round trip at the bar is 9 lane cycles of request, 8 server
+cycles and 18 lane cycles of fill latency, 485 ns, so 8 slots carry 8 x 8
+words / 485 ns = 132 Mword/s a lane, more than the 93.75 Mword/s that the
+four lanes share. With 16 slots (``--misses 16``) the bar loses 79
+lane-strips against 80, one fewer in ``overview``, and with a 256-sample
+FIFO (``--parked 256``) it loses 80. No other view changes, and the margins
+move by 3.1 us at most. At 65.6 Mword/s either change moves a few views by
+one or two lane-strips either way, and the totals rise from 168 to 173 and
+171 (``runs/model/race_release23.md``). Samples wait for a free miss slot,
+which means for the read queue, 17,610 to 1.55 M lane cycles a frame over
+the four lanes at the bar, while pinned ways cost only 15 to 8,724.
+
+These views miss at 65.6 Mword/s with 8-word tiles.
+
+* ``bev_rear`` misses in its bird's-eye lanes beside the machine. There the
+  side cameras see the ground at about 0.5 cm a camera pixel, so the
+  1.85 cm output pixels need 2.0 words a sample. The cache fetches 1.35
+  times the floor on the worst strip, 19,176 words against 15,550 at 65.6
+  Mword/s, and its ring load over strips 58 to 71 is 1.098 there and 0.768
+  at the bar. ``sweep`` frames 0 and 1 miss in the same way (ring load
+  1.016 for frame 1).
+* ``bev_far`` and ``three_overlap`` have ring loads of 1.009 and 0.999 at
+  65.6 Mword/s, and ``due_pair`` and ``shared_start`` lose strips where
+  two lanes fall due together (section "Supported view range").
 * ``overview`` misses in every lane. Its bird's-eye lanes read the front
   camera at 3.2 and the corner cameras at 1.8 words a sample, and its
   perspective lanes at 1.4 to 1.6. The floor of 36,108 words a strip is
   above what the SRAM delivers at its full 125 MHz (29,630 words a strip),
   so no cache meets it.
 
-To find what limits ``bev_rear`` we changed one thing at a time in the race
-(``svm_race --strip-lines 8 [--read-mwords 80] OPTIONS
-tests/cases/bev_rear.txt``, race model of the working tree after 0f08749).
+At release 2.2, to find what limited ``bev_rear``, we changed one thing at
+a time in the race (``svm_race --strip-lines 8 [--read-mwords 80] OPTIONS
+tests/cases/bev_rear.txt``, race model of the working tree after 0f08749,
+16-word tiles in 32 sets).
 
 =================================================== =========== ======= =======
 Options                                             Worst strip Late at Late at
@@ -2673,42 +2738,39 @@ tile. The samples of a strip need about 2 words each, spread over a band of
 the side camera, and the 16-word tiles that hold them bring 1.70 times the
 floor. Only a cache of single words reaches the floor, and it needs 8,192
 tags and 64 miss slots a lane, far more than the distributed RAM of a lane
-can hold. The 8-word tiles need twice the tags and stamps of today (about
-130 more distributed RAMs, or 500 more logic cells, a lane) and still lose
-14 lane-strips at 65.6 Mword/s, so the 4 by 4-word tile stays. ``bev_rear``
-therefore lies outside the view range of the next section.
+can hold. The 8-word tiles need twice the tags and stamps and, with the
+reads of release 2.2, still lost 14 lane-strips at 65.6 Mword/s, so release
+2.2 kept the 16-word tile. This release takes the 8-word tiles together
+with a read in every cycle and the paired port in every lane, and the table
+of release steps above shows that neither alone brings the views in.
 
-At the full 111.1 Mword/s ``bev_rear``, ``sweep`` frame 0 and the views
-that read in lane 0 alone meet the bar, except ``bev_far``, which loses 2
-lane-strips. ``overview`` and ``side_heavy``, whose lane 2 keeps one fill
-word a cycle, still miss.
-The cache of 8 by 8-word tiles in 2 ways that came before lost 2,807
-lane-strips over the 12 frames of the older cases at 65.6 Mword/s and 1,120
-at 90.9 Mword/s. This one loses 304 and 120 on the same frames.
+The cache of 8 by 8-word tiles in 2 ways that came before release 2.2's
+lost 2,807 lane-strips over the 12 frames of the older cases at 65.6
+Mword/s and 1,120 at 90.9 Mword/s. Release 2.2's cache lost 304 and 120 on
+the same frames.
 
-Two-line strips fetch between 5% fewer and 10% more words than 8-line
-strips with this cache. At 83.3 Mword/s they lose 0 to 488 of their 2,160
-lane-strips, 2 in ``sweep`` frame 3 where 8-line strips lose none, so the
-8-line strip stands.
+Two-line strips fetch between 5% fewer and 17% more words than 8-line
+strips with 8-word tiles. At the bar they lose no lane-strip on any view but
+``overview``, which loses 408 of its 2,160, so the 8-line strip stands.
 
 Supported view range
 ~~~~~~~~~~~~~~~~~~~~
 
 The requirements allow 320 MB/s of tile reads, which is 80 Mword/s of 32-bit
 words. At 70% efficiency that needs 114 MHz, and the SRAM runs at 125 MHz.
-``tile_server`` reads a 16-word tile in 18 cycles, an efficiency of 88.9%.
-One 8-line strip lasts 8 x 2,200 / 74.25 MHz = 237.0 us, and in that time
-the four lanes together can read the following.
+``tile_server`` reads an 8-word tile in 8 cycles while a lane waits, a
+word every cycle. One 8-line strip lasts 8 x 2,200 / 74.25 MHz = 237.0 us,
+and in that time the four lanes together can read the following.
 
 ========================================== ========= ==============
 Rate                                       Mword/s   Words a strip
 ========================================== ========= ==============
 Requirements' tile reads (320 MB/s)        80.0      18,963
-``tile_server`` at 125 MHz                 111.1     26,335
-The same less the race's 25% margin (bar)  83.3      19,753
+``tile_server`` and SRAM at 125 MHz, a     125.0     29,630
+word every cycle
+The same less the race's 25% margin (bar)  93.75     22,222
 SRAM at 70% efficiency                     87.5      20,741
 The same less the 25% margin               65.6      15,550
-SRAM at 125 MHz, a word every cycle        125.0     29,630
 ========================================== ========= ==============
 
 A lane also needs time of its own for each strip, and that is the second
@@ -2724,11 +2786,11 @@ sample, and about 5 where three cameras pass the pre-select. Each block
 costs the largest of three figures:
 
 * its tile misses times the cost of a tile. That is the fill port's header
-  and data cycles, but never less than 16 words at the range's 80 Mword/s,
-  which is 13.5 lane cycles at 67.5 MHz. A tile therefore costs 13.5 cycles
-  in lanes 0 and 1, whose port takes 9, and 17 cycles in lanes 2 and 3.
+  and four pairs, 5 cycles, but never less than 8 words at the range's 80
+  Mword/s, which is 6.75 lane cycles at 67.5 MHz. A tile therefore costs
+  6.75 cycles in every lane.
 * its pixel pace, max(2, n) lane cycles for a pixel of n samples.
-* its tile misses and the tiles of other lanes that it waits for, 13.5
+* its tile misses and the tiles of other lanes that it waits for, 6.75
   cycles each.
 
 The waits come from the read order. A lane whose strip is due shares the
@@ -2745,26 +2807,21 @@ the other lanes' tiles of both strips, min(T_j(0) + T_j(1), T_k(0)).
 The term cannot tell where in a strip the lanes meet, so it places the
 waits where they cost most. A block with t misses holds at most t waits for
 each other lane that reads on the strip. A wait costs nothing while the
-third figure stays below the larger of the other two, and 13.5 cycles after
+third figure stays below the larger of the other two, and 6.75 cycles after
 that. We fill the blocks in the order of their cost per wait (the cost of
 the block's full room of waits, divided by that room) until the waits run
 out, and count the last block pro rata. This gives an upper bound of the
 worst placement, and ``svm_race`` prints it as ``share_cycles`` in the CSV.
 
-Two examples show the size of the share. Lanes 0 and 1 that each read 500
-tiles in the first 10 blocks of a strip and none in the other 20 have own
-terms of 10 x 675 + 20 x 256 = 11,870 cycles. Their tiles cost 13.5 cycles
-already, so every wait counts in full and the term is 11,870 + 500 x 13.5
-= 18,620. In lane 3 a block of 30 misses costs 30 x 17 = 510 cycles, and its
-room of 90 waits raises it to 120 x 13.5 = 1,620, which is 12.33 cycles a
-wait. Lane 3 with 900 such misses on strip 0 (15,300 cycles), beside three
-lanes with nothing on strip 0 and 395 tiles each on strip 1, waits 3 x 395
-= 1,185 times, so its term is 15,300 + 1,185 x 12.33 = 29,910. Both views
-are outside the range. With three samples a pixel a 128-sample block is
-42.7 pixels. A lane 3 that hits on 96 of every 128 pixels and then needs 22
-tiles for the last 32 has two blocks of 128 cycles and one of 22 x 17 = 374
-in every 128 pixels, which is 18,900 cycles a strip. Blocks of 128 pixels
-gave max(374, 384) a block and 11,520 a strip, below the limit.
+Two examples show the size of the share. Lanes 0 and 1 that each read
+1,000 tiles in the first 10 blocks of a strip and none in the other 20 have
+own terms of 10 x 675 + 20 x 256 = 11,870 cycles. Their tiles cost 6.75
+cycles already, so every wait counts in full and the term is 11,870 + 1,000
+x 6.75 = 18,620, outside the range. A block of one-sample pixels with 20
+misses costs max(135, 256) = 256 cycles, because the pixel pace hides its
+tiles. Beside three other lanes its room of 60 waits raises it to 80 x 6.75
+= 540, which is 4.73 cycles a wait, so a light block absorbs part of the
+waits that a heavy one would pay in full.
 
 The lane term of a strip is the sum over its blocks, and it depends on the
 view registers only. A view is inside the supported range if its worst
@@ -2775,8 +2832,9 @@ bar's lane clock, 237.0 us x 67.5 MHz = 16,000 lane cycles, and
 ``svm_race``
 prints the two as ``demand_max`` and ``lane_cycles``, with the lane and
 strip of the largest lane term (``worst_lane``, ``worst_strip``). It prints
-``inside`` for a view inside the range and fails only if such a view misses
-the bar. Its CSV gives the term of every lane-strip, its share and the
+``inside`` for a view inside the range, the limits that a view outside is
+beyond in ``over`` (``words``, ``lane`` or ``lead``), and fails only if a
+view inside misses the bar. Its CSV gives the term of every lane-strip, its share and the
 lane-strip's tile words with nothing dropped (``demand_words``). The former
 term (waits on strip 0 alone, for the others' strip 0 tiles, counted in
 full, and blocks of 128 pixels) is still available as ``--range-share
@@ -2788,52 +2846,62 @@ dropped strip s - 1, and it must end it one strip time later. The term
 holds everything that the lane can wait for in that time, so a lane whose
 every strip takes at most one strip time never falls behind, and the time
 it gains while it runs ahead is left as margin. For example, a lane that
-only fetched tiles would reach the limit at 16,000 / 17 = 941 tiles (15,059
-words) a strip in lanes 2 and 3, and at 16,000 / 13.5 = 1,185 tiles (18,963
-words, the shared limit) in lanes 0 and 1. A strip that fetches nothing
-costs 3,840 x 2 = 7,680 cycles. Strip 0 starts at the frame's setup and ends
+only fetched tiles would reach the limit at 16,000 / 6.75 = 2,370 tiles
+(18,963 words, the shared limit) a strip in any lane. A strip that fetches
+nothing costs 3,840 x 2 = 7,680 cycles. Strip 0 starts at the frame's setup and ends
 at line 0, and the bound on ``EVENT_LEAD`` (section "Frame timing and
 latency") gives it at least one strip time.
 
-The bar reads at 83.3 Mword/s, so a strip of the range's 18,963 words fits
-the shared reads of one strip time with 4% to spare. Where one lane reads
-alone, the term follows the race closely. In the race model of 81bb81a,
-with one fill word a cycle in every lane (``svm_race --fill-words 1 1 1
-1``), lane 0 of ``one_lane_s0`` had a term of 17,617 cycles on strip 0 and
-took 17,580 in the race, and lane 0 of ``one_lane`` had 19,792 on strip 66
-and took 19,652. With the port as built, lane 2 of ``side_lead`` has 15,794
-on strip 0 and takes 15,783. The term is high by a few percent where lanes
-0 and 1 read at the SRAM's rate, because it charges 13.5 cycles a tile
-against 12.96 at the bar, and by much more where several lanes read on the
-same strip, because it places every wait where it costs most.
+The bar reads at 93.75 Mword/s, so a strip of the range's 18,963 words fits
+the shared reads of one strip time with 15% to spare. Where one lane reads
+alone, the term follows the race closely but stays above it, because it
+charges 6.75 cycles a tile against 5.76 at the bar. Lane 2 of ``side_lead``
+has a term of 12,424 cycles on strip 0 and takes 11,433 in the race, lane 0
+of ``one_lane_s0`` has 13,030 on strip 0 and takes 12,083, and lane 0 of
+``one_lane`` has 15,683 on strip 66 and takes 14,405. Where several lanes
+read on the same strip the term is higher by much more, because it places
+every wait where it costs most.
 
-Each part of the term is needed. Four test views lie just outside one
-limit and inside the others, and each misses the bar (the ``svm_race``
-commands of ``make model-full`` run alone on the working tree after
-0f08749).
+The race of the test views now meets the bar on every view that is beyond
+one limit alone, so the views that ``model-test`` keeps on the far side of
+each limit show that the rule keeps them out, and no longer that the limit
+is needed. With the 16-word tiles of release 2.2, ``lane_late``,
+``side_heavy``, ``shared_start`` and ``due_pair``, each just beyond one part
+of the lane term, lost 1 to 3 lane-strips at the bar, and
+``side_lead_short`` lost 3. These are the views of ``model-test`` beside
+the five views inside (``event_lead``, ``one_lane_s0``, ``side_lead``,
+``lane_late`` and ``side_heavy``), from ``runs/model/race.txt``.
 
-============== ==================== =========== ============ =======
-Case           Over                 Worst strip Lane term    Late at
-                                    (words)     (cycles)     83.3
-============== ==================== =========== ============ =======
-lane_late      lane term, lane 0    15,296      17,377       3
-side_heavy     lane term, lane 2    14,768      18,241       2
-shared_start   strip 0 waits,       17,024      21,427, of   1
-               lane 3                           which 10,619
-                                                are waits
-due_pair       waits on strip 3,    18,864      22,236, of   2
-               lane 1                           which 7,277
-                                                are waits
-============== ==================== =========== ============ =======
+=============== ==================== =========== ============ =======
+Case            Beyond               Worst strip Lane term    Late at
+                                     (words)     (cycles)     93.75
+=============== ==================== =========== ============ =======
+bev_far         lane term, lane 0,   18,016      18,857, of   0
+                own tiles                        which 1,580
+                                                 are waits
+shared_start    strip 0 waits,       14,568      19,505, of   0
+                lane 3                           which 10,692
+                                                 are waits
+due_pair        waits on strip 5,    15,624      19,381, of   0
+                lane 1                           which 6,129
+                                                 are waits
+side_lead_short ``EVENT_LEAD`` 10    11,136      12,424       0
+=============== ==================== =========== ============ =======
+
+``model-test`` also checks each limit on both sides with made-up figures
+(18,960 and 18,968 words, 16,000 and 16,000.5 lane cycles, ``EVENT_LEAD``
+11 and 10), since no test view is beyond the word limit alone.
 
 ``due_pair`` shows the waits on later strips. The front camera alone feeds
 a bird's-eye view turned by 180 degrees, so lanes 0 and 1 read the same
-columns of the same strips, 449 to 637 tiles each on strips 1 to 6. Their
-own terms stay below 14,973 cycles, and the former term put the view inside
-at 15,890. In the race both lanes fall due together on strip 1 and share
-the reads from then on, and lane 1 loses strips 4 and 5.
+columns of the same strips, 594 to 1,045 tiles each on strips 1 to 7.
+Their own terms stay below 13,252 cycles, and the former term puts the view
+inside at 13,252. In the race both lanes fall due together on strip 1 and
+share the reads from then on. They keep up at the bar and lose 2
+lane-strips at 65.6 Mword/s.
 
-We also looked for a view that is inside the range and late. A script drew
+With release 2.2's cache we also looked for a view that is inside the range
+and late. A script drew
 550 register sets in five shapes: heavy strips 0 in lane 2 or 3 with the
 other lanes reading on strips 0 and 1, bird's-eye views turned by 180
 degrees that read nothing on strip 0 and most on strips 1 and 2 (front
@@ -2846,20 +2914,23 @@ the current term 103 are inside and none is late. The 84 that moved out all
 meet the bar, and 8 moved in, where the former term counted waits on strip
 0 in full that the pixel pace of a light lane absorbs. A hill climb on the register values towards late views
 inside the former term found ``due_pair``. It did not find the review's
-other shapes (below). The script is not part of the repository.
+other shapes (below). The script is not part of the repository, and the
+search was not repeated with 8-word tiles.
 
 The range is conservative by the run-ahead and by the placement of the
-waits. ``one_lane`` (18,795 cycles) and ``lane_heavy`` (19,875) are outside
-and still meet the bar, because a few heavy strips in a row fit in the two
-strips of run-ahead. ``lost_camera`` (17,512), ``three_overlap`` (16,883)
-and ``sweep`` frames 2, 3, 4 and 7 (16,096 to 18,324) were inside the former
-term, are outside now and meet the bar with at least 215 us to spare. In
-these views several lanes read on the same strips, and in the race their
-heavy columns do not meet for long enough to cost a strip. The nearest late view outside one limit
-alone that we found is ``lane_late``, 8.6% over.
+waits. ``lane_heavy`` (16,351 cycles), ``sweep`` frames 1 and 2 (18,486
+and 16,980), ``three_overlap`` (17,288) and ``lost_camera`` (17,729) are
+beyond the lane term alone and meet the bar with at least 242 us to spare.
+A few heavy strips in a row fit in the two strips of run-ahead, and where
+several lanes read on the same strips their heavy columns do not meet for
+long enough to cost a strip. The architecture's section "Release 2.3:
+reads back to back, tiles of 8 words, and margin on every seed" expected
+``lane_heavy``, ``three_overlap``, ``lost_camera`` and ``sweep`` frame 2
+inside the range with 8-word tiles, and a lane term of 17,498 cycles for
+``bev_rear``. The model gives the terms above and keeps these views out.
 
-Three of the review's shapes could not be built from the view registers
-with the test rig. A lane 3 near the limit on strip 0 beside three lanes
+With release 2.2's cache, three of the review's shapes could not be built
+from the view registers with the test rig. A lane 3 near the limit on strip 0 beside three lanes
 that read nothing on strip 0 and about 400 tiles on strip 1 needs a
 coverage edge at line 8 in three lanes and not in the fourth, and the
 camera cones meet the ground in curves, so the search came no closer than
@@ -2876,112 +2947,116 @@ The term replaces one that bounded a lane's tile words by its fill port
 alone (15,059 words, 16 words in 17 cycles). That bound missed that the
 port's time on heavy columns and the pixel pace on light ones add up within
 a strip, and two views inside it, ``one_lane`` and ``one_lane_s0``, lost 5
-and 6 lane-strips at the bar in lane 0. The fill port of lanes 0 and 1 now
-takes two words a cycle (section "Requests and fills"), and both views meet
-the bar, ``one_lane_s0`` by 24.4 us and ``one_lane`` by 149.0 us (same
-run as the table below). By the term above
-``one_lane_s0`` is inside at 15,690 cycles and ``one_lane`` outside at
-18,795.
+and 6 lane-strips at the bar in lane 0. With the paired port and 8-word
+tiles both are inside the range now, at 15,683 and 13,030 cycles, and meet
+the bar by 259.6 us and 64.0 us.
 
 With the requirements' 70% efficiency the margin would leave 15,550 words a
 strip, below the range itself, and a view between the two figures would
 meet the bar only where the lanes' two strips of run ahead absorb its heavy
-strips. ``sweep`` frames 2 and 3 lie there and miss at 65.6 Mword/s. The
-requirements' 320 MB/s and 70% and the plan's 25% margin on tile words
-cannot all hold, since 75% of 20,741 words is 15,550, below 18,963. We keep
-the requirements' 320 MB/s, the external figure, as the range, and take the
-margin on the rate that ``server-test`` measures, as the lane margin is
-taken on the lanes' own clock. Measured against the plan's read figure of
-20,700 words a strip (70% of the SRAM cycles), the bar's 19,753 words leave
-a margin of 4.6%, not 25%. Any change that makes ``tile_server`` slower
-than 18 cycles a tile fails ``server-test``, and the bar must then be rerun
-at the new rate.
+strips. ``three_overlap``, ``bev_far`` and ``sweep`` frame 1 lie there and
+miss at 65.6 Mword/s. The requirements' 320 MB/s and 70% and the plan's 25%
+margin on tile words cannot all hold, since 75% of 20,741 words is 15,550,
+below 18,963. We keep the requirements' 320 MB/s, the external figure, as
+the range, and take the margin on the rate that ``server-test`` measures,
+as the lane margin is taken on the lanes' own clock. Because the server
+now reads in every cycle, the bar's 22,222 words a strip are 7% above the
+plan's read figure of 20,700 (70% of the SRAM cycles), and the range's
+18,963 words use 85% of them. Any change that makes ``tile_server`` slower
+than 8.1 cycles a tile fails ``server-test``, and the bar must then be
+rerun at the new rate.
 
 The floor gives no bound from below. ``floor_max`` counts the camera words
 that the taps of one strip need for the first time in the frame, which is
 what any cache must read, so a view whose floor is above 18,963 words is
 outside the range for any cache, and one above 29,630 cannot be read even
-with every SRAM cycle. Our 16-word tiles fetch 1.10 to 1.70 times the floor
-on the worst strip of the test views, but a sample that needs four words can
-need four tiles of 16, and ``bev_far`` (``bev_rear`` seen from 35 m with
-``BEV_SCALE`` 0.080) fetches 2.95 times its floor of 8,447 words, so a small
-floor does not put a view inside.
+with every SRAM cycle. Our 8-word tiles fetch 1.04 to 2.31 times the floor
+on the worst strip of the test views, because a sample that needs four
+words can need four tiles, and ``bev_far``
+(``bev_rear`` seen from 35 m with ``BEV_SCALE`` 0.080) fetches 2.13 times
+its floor of 8,447 words (2.95 with 16-word tiles), so a small floor does
+not put a view inside.
 
-The test views give the following (the ``svm_race`` commands of ``make
-model-full`` run alone on the working tree after 0f08749, in
-``runs/model/race.txt``).
+The test views give the following (``make model-race`` on the working tree
+of abb46dd, in ``runs/model/race.txt``). ``event_lead_short`` and
+``side_lead_short`` repeat ``event_lead`` and ``side_lead`` at
+``EVENT_LEAD`` 10 and are beyond that limit alone.
 
-============= ========= =========== ========= ======== ========= ========= ======== ========
-Case          Floor     Worst strip Lane term Demand / Inside    Ring load Late at  Late at
-              (words)   (words)     (cycles)  floor              at 83.3   83.3     65.6
-============= ========= =========== ========= ======== ========= ========= ======== ========
-corner_fold   7,628     9,568       13,249    1.25     yes       0.417     0        0
-event_lead    4,212     11,008      14,137    2.61     yes       0.546     0        0
-side_lead     6,888     12,736      15,794    1.85     yes       0.618     0        0
-one_lane_s0   4,438     12,912      15,690    2.91     yes       0.638     0        3
-sweep 6       12,346    13,520      14,948    1.10     yes       0.614     0        0
-sweep 5       11,975    13,888      15,191    1.16     yes       0.629     0        0
-side_heavy    6,725     14,768      18,241    2.20     no        0.660     2        2
-sweep 4       12,408    15,216      16,096    1.23     no        0.695     0        0
-lane_late     4,952     15,296      17,377    3.09     no        0.754     3        3
-lost_camera   10,465    15,808      17,512    1.51     no        0.683     0        0
-sweep 7       12,448    15,840      16,599    1.27     no        0.729     0        0
-sweep 3       12,968    16,336      16,961    1.26     no        0.769     0        3
-one_lane      6,785     16,704      18,795    2.46     no        0.715     0        2
-shared_start  11,266    17,024      21,427    1.51     no        0.825     1        3
-lane_heavy    6,985     18,112      19,875    2.59     no        0.790     0        4
-three_overlap 14,473    18,240      16,883    1.26     no        0.802     0        7
-sweep 2       13,545    18,432      18,324    1.36     no        0.859     0        10
-due_pair      7,509     18,864      22,236    2.51     no        0.852     2        6
-sweep 1       13,972    20,320      20,376    1.45     no        0.947     0        16
-bev_rear      14,255    24,192      23,211    1.70     no        1.021     6        22
-bev_far       8,447     24,896      24,615    2.95     no        1.091     8        14
-overview      36,108    60,016      57,282    1.66     no, for   2.370     98       131
-                                                       any cache
-============= ========= =========== ========= ======== ========= ========= ======== ========
+============= ========= =========== ========= ======== ========== ========= ======== ========
+Case          Floor     Worst strip Lane term Demand / Beyond     Ring load Late at  Late at
+              (words)   (words)     (cycles)  floor    the range  at 93.75  93.75    65.6
+============= ========= =========== ========= ======== ========== ========= ======== ========
+event_lead    4,212     8,688       12,442    2.06     inside     0.378     0        0
+corner_fold   7,628     9,288       11,850    1.22     inside     0.368     0        0
+one_lane_s0   4,438     9,624       13,030    2.17     inside     0.425     0        0
+side_lead     6,888     11,136      12,424    1.62     inside     0.481     0        0
+lane_late     4,952     11,432      14,326    2.31     inside     0.499     0        0
+sweep 5       11,975    12,408      14,400    1.04     inside     0.505     0        0
+one_lane      6,785     12,856      15,683    1.89     inside     0.504     0        0
+side_heavy    6,725     13,184      14,281    1.96     inside     0.523     0        0
+sweep 6       12,346    13,272      15,117    1.08     inside     0.546     0        0
+sweep 4       12,408    13,768      14,860    1.11     inside     0.539     0        0
+lane_heavy    6,985     13,808      16,351    1.98     lane term  0.544     0        0
+sweep 3       12,968    14,408      15,758    1.11     inside     0.592     0        0
+shared_start  11,266    14,568      19,505    1.29     lane term  0.628     0        1
+lost_camera   10,465    15,496      17,729    1.48     lane term  0.595     0        0
+sweep 7       12,448    15,536      15,528    1.25     inside     0.630     0        0
+due_pair      7,509     15,624      19,381    2.08     lane term  0.577     0        2
+sweep 2       13,545    15,888      16,980    1.17     lane term  0.652     0        0
+sweep 1       13,972    17,840      18,486    1.28     lane term  0.711     0        6
+bev_far       8,447     18,016      18,857    2.13     lane term  0.706     0        8
+three_overlap 14,473    18,080      17,288    1.25     lane term  0.699     0        4
+bev_rear      14,255    19,176      19,626    1.35     words,     0.768     0        12
+                                                       lane term
+overview      36,108    53,536      47,708    1.48     words,     1.980     80       122
+                                                       lane term,
+                                                       for any
+                                                       cache
+============= ========= =========== ========= ======== ========== ========= ======== ========
 
-``bev_rear`` (and ``sweep`` frame 0, the same view) is outside the range. Its
-worst strip needs 24,192 words, which is 102.1 Mword/s or 408 MB/s and above
-the requirements' 320 MB/s, although its source words (14,255 a strip, 60.1
-Mword/s) are well within them. At the real rates it keeps up. The race has
-no late strip at 111.1 Mword/s, and the full-size testbench run of this view
-(``make tb-fullsize`` at 3858c3a) showed no fill. ``overview`` is outside the
-range for any cache, since its floor alone needs 1.22 times every SRAM
-cycle. Bringing it inside would take fewer camera words per output pixel,
-for example a camera frame decimated by two for the minified parts of a
-view, or a limit on the view registers.
+``bev_rear`` (and ``sweep`` frame 0, the same view) is outside the range,
+by 213 words on its worst strip and by 3,626 cycles on the lane term of lane
+1 on strip 65, 8,937 of them waits. Its worst strip needs 19,176 words,
+which is 80.9 Mword/s or 324 MB/s and just above the requirements' 320
+MB/s, although its source words (14,255 a strip, 60.1 Mword/s) are well
+within them. It meets the bar with 231.0 us to spare, and at the nominal
+rates too. ``overview`` is outside the range for any cache, since its floor
+alone needs 1.22 times every SRAM cycle. Bringing it inside would take
+fewer camera words per output pixel, for example a camera frame decimated
+by two for the minified parts of a view, or a limit on the view registers.
 
-``bev_far`` is outside on both terms. Lane 0 fetches almost all of its
-bird's-eye half (623,200 words of the frame in the race against 3,264 in
-lane 1, race model of 81bb81a), and its lane term is 24,615 cycles, 1.5
-strip times. Its 8 late lane-strips at the bar are all in lane 0, on
-strips 58 to 76. With two fill words a cycle lane 0 reads at the SRAM's
-rate on its heavy columns, so a faster SRAM helps it, and at 111.1 Mword/s
-it loses 2 lane-strips.
+``bev_far`` is beyond the lane term by lane 0's own tiles. Lane 0 fetches
+almost all of its bird's-eye half, and its lane term is 18,857 cycles, 1.18
+strip times, of which 1,580 are waits. It meets the bar with 207.6 us to
+spare and loses 8 lane-strips at 65.6 Mword/s.
 
 For a bird's-eye view the floor grows with the camera words under each
 output pixel, up to 4 words a sample when neighbouring samples no longer
 share words. A coarser ``BEV_SCALE`` (more ground a pixel) or a camera that
 sees the ground at a higher resolution therefore moves a view out of the
 range. With the test rig, ``bev_rear`` with only its ``BEV_SCALE`` changed
-gives the following (``svm_race --strip-lines 8``, race model of the working
-tree after 274e8ec, with the seek to n + 1). The view is inside the range up to 1.2 cm a pixel and
-meets the bar up to 1.7 cm. From 1.4 cm on, lanes 0 and 1 read on the same
-strips near the machine and the waits put the lane term over the limit.
+gives the following (``svm_race --strip-lines 8`` on the working tree of
+abb46dd with the model of this release). The view is inside the range up
+to 1.4 cm a pixel and meets the bar up to 1.85 cm. From 1.5 cm on, lanes 0
+and 1 read on the same strips near the machine and the waits put the lane
+term over the limit. With 16-word tiles it was inside up to 1.2 cm and met
+the bar up to 1.7 cm.
 
-============ =========== ========= ========= ========= ======== ======
-BEV_SCALE    Worst strip Floor     Lane term Ring load Late at  Inside
-(cm/pixel)   (words)     (words)   (cycles)  at 83.3   83.3
-============ =========== ========= ========= ========= ======== ======
-1.0          9,856       8,817     13,116    0.440     0        yes
-1.2          12,160      10,929    14,415    0.547     0        yes
-1.4          15,312      12,311    16,379    0.666     0        no
-1.5          15,808      12,836    16,608    0.731     0        no
-1.6          17,696      13,299    17,877    0.812     0        no
-1.7          20,080      13,709    20,106    0.905     0        no
-1.85         24,192      14,255    23,211    1.021     21       no
-3.0          33,856      15,546    31,703    1.500     50       no
-============ =========== ========= ========= ========= ======== ======
+============ =========== ========= ========= ========= ======== ===========
+BEV_SCALE    Worst strip Floor     Lane term Ring load Late at  Beyond the
+(cm/pixel)   (words)     (words)   (cycles)  at 93.75  93.75    range
+============ =========== ========= ========= ========= ======== ===========
+1.0          9,592       8,817     12,597    0.384     0        inside
+1.2          11,240      10,929    13,956    0.467     0        inside
+1.4          13,936      12,311    15,400    0.556     0        inside
+1.5          14,744      12,836    16,055    0.598     0        lane term
+1.6          15,672      13,299    16,824    0.643     0        lane term
+1.7          17,144      13,709    17,858    0.693     0        lane term
+1.85         19,176      14,255    19,626    0.768     0        words, lane
+                                                                term
+3.0          29,752      15,546    28,456    1.193     13       words, lane
+                                                                term
+============ =========== ========= ========= ========= ======== ===========
 
 Beyond the range
 ~~~~~~~~~~~~~~~~
@@ -3002,22 +3077,25 @@ affected, and every strip that is shown is the exact picture. The next
 frame starts from strip 0 with an empty cache, so nothing carries over, and
 a view back inside the range is exact from its first frame.
 
-For ``overview`` the race gives 98 fill strips of 540 a frame at the bar's
-rates, and 56 at the real ones (lanes at 90 MHz, reads at the tile server's
-111.1 Mword/s). There lanes 0 and 1 lose 12 strips each between strips 37
-and 49, and lanes 2 and 3 lose 16 each between strips 39 and 61
-(``svm_race --strip-lines 8 --lane-mhz 90 --read-mwords 111.1
-tests/cases/overview.txt``, race model of the working tree after 0f08749).
+For ``overview`` the race gives 80 fill strips of 540 a frame at the bar's
+rates, and 39 at the nominal ones (lanes at 90 MHz, reads at the tile
+server's 125 Mword/s). At the nominal rates lanes 0 and 1 lose 8 strips
+each between strips 39 and 48, and lanes 2 and 3 lose 11 and 12 between
+strips 41 and 61 (``make model-race`` on the working tree of abb46dd).
 
-The seek to n + 2 replaced a seek to n + 1. Once a lane had used up its
-run-ahead on a long overload, the seek to n + 1 kept it late, because the
-strip it sought to was due one strip time after the drop, less the seek,
-and needed more than that, so it was dropped in turn, and so on to the end
-of the overload. The race model keeps the former seek as ``svm_race
---drop-seek 1``. These are the late lane-strips of every view that loses
-any (``svm_race --strip-lines 8 [--drop-seek 1] [--lane-mhz 90 --read-mwords
-111.1]`` on every case of ``make model-full``, race model of the working
-tree after 0f08749). No other view loses a strip with either seek.
+The seek to n + 2 replaced a seek to n + 1 in release 2.2. Once a lane had
+used up its run-ahead on a long overload, the seek to n + 1 kept it late,
+because the strip it sought to was due one strip time after the drop, less
+the seek, and needed more than that, so it was dropped in turn, and so on
+to the end of the overload. The race model keeps the former seek as
+``svm_race --drop-seek 1``. With this release's cache only ``overview``
+loses strips with either seek: 110 with the seek to n + 1 against 80 at the
+bar, and 70 against 39 at the nominal rates (``svm_race --strip-lines 8
+[--drop-seek 1] [--lane-mhz 90 --sram-mhz 125]`` on every case of ``make
+model-full``, working tree of abb46dd). With the 16-word tiles of release
+2.2 the late lane-strips of every view that lost any were these
+(``--read-mwords 111.1`` for the real rates, race model of the working
+tree after 0f08749). No other view lost a strip with either seek.
 
 ================== ========== ========== ========== ==========
 Case               n + 1 at   n + 2 at   n + 1 at   n + 2 at
@@ -3035,16 +3113,14 @@ shared_start       1          1          0          0
 
 The architecture expected 21 late lane-strips to fall to 8 for ``bev_far``,
 21 to 6 for ``bev_rear`` and 128 to 98 for ``overview`` at the bar, and no
-view to get worse. The seek to n + 2 gives exactly 8, 6 and 98. With the
-seek to n + 1 ``bev_rear`` now loses 23. Near a ring load of 1 the count
-moves by a few lane-strips with small changes. With the lanes started one
-cycle sooner (``--setup-cycles 4556``) ``bev_rear`` loses 21 and 8 with the
-two seeks.
-``side_lead_short`` is worse by one lane-strip. At ``EVENT_LEAD`` 10
-(outside the range) lane 2 ends strip 0 24 us late and is still on strip 1
-when it is shown, so it
-drops strip 1. The seek to n + 1 then rendered strip 2 in time, and the
-seek to n + 2 skips it. A seek to n + 2 costs one strip more wherever the
+view to get worse. The seek to n + 2 gave exactly 8, 6 and 98. With the
+seek to n + 1 ``bev_rear`` lost 23. Near a ring load of 1 the count moves
+by a few lane-strips with small changes. With the lanes started one cycle
+sooner (``--setup-cycles 4556``) ``bev_rear`` lost 21 and 8 with the two
+seeks. ``side_lead_short`` was worse by one lane-strip. At ``EVENT_LEAD``
+10 (outside the range) lane 2 ended strip 0 24 us late and was still on
+strip 1 when it was shown, so it dropped strip 1. The seek to n + 1 then
+rendered strip 2 in time, and the seek to n + 2 skipped it. A seek to n + 2 costs one strip more wherever the
 overload ends on the dropped strip, and saves strips on every longer one.
 The same happens on a few views at the other rates. At 65.6 Mword/s
 ``shared_start``, ``event_lead_short`` and ``side_lead_short`` lose 3
@@ -3053,12 +3129,52 @@ lane-strips against 2, and at 111.1 Mword/s ``side_heavy`` and
 131 and from 87 to 65. Views inside the range never drop a strip, so they
 are not affected, and none of them is late at the bar with either seek.
 
-The hold of the done is needed on the test views as well. Without it
-(``svm_race --no-hold-report``) the race at the bar shows one stale strip
-in each of ``overview``, ``side_heavy`` and ``side_lead_short``, a lane's
-part of a strip taken from a slot that holds an older strip, with no
-underflow counted for it. With the hold none is stale, and ``svm_race``
-fails if any is. ``model-test`` also runs the race on a frame with no
+A strip sought to n + 2 becomes urgent like any other, once it is at most
+one strip past the one on display. Making it urgent at once (``svm_race
+--seek-urgent``) takes reads from lanes that can still finish their own
+strips. In ``overview`` with 8-word tiles and the header as its own entry,
+lanes 0 and 1 seek to strip 36 and share the reads with lanes 2 and 3,
+which then drop strip 35 and lose 36 as well. Over the 25 frames of the
+test views the other rule loses more lane-strips than it saves in 10 of
+these 12 pairs of cache and rate (``make model-race-steps`` on the working
+tree of abb46dd, ``runs/model/race_steps.txt``).
+
+============================================= ========== ========== ==========
+Cache and reads                               Bar        65.6       Nominal
+============================================= ========== ========== ==========
+16-word tiles, 18 cycles (release 2.2)        129, 135   254, 267   57, 58
+16-word tiles, 17 cycles                      118, 119   254, 267   53, 52
+8-word tiles, 9 cycles, lanes 2 and 3 single  96, 103    174, 179   52, 54
+8-word tiles, 8 cycles, every lane paired     80, 79     168, 172   39, 40
+============================================= ========== ========== ==========
+
+The first figure of each pair is the rule as built (urgent once at most
+n + 1), the second the strip urgent at once. With this release's cache the
+other rule changes only ``overview`` (80 and 79 at the bar, 122 and 126 at
+65.6 Mword/s, 39 and 40 at the nominal rates), ``sweep`` frame 1 at 65.6
+Mword/s (6 and 8) and ``three_overlap`` at 65.6 Mword/s (4 and 2). It
+gains one lane-strip at the bar and loses four at 65.6, so the rule stays.
+
+A lane still on strip 0 at line 0 keeps it until need 1 (line 8), although
+the display has chosen fill for it. A second need message at line 0 would
+let the lane drop it there and seek to strip 2 (``svm_race
+--drop-strip0-line0``). That saves no lane-strip on any test view at the
+bar, at 65.6 Mword/s or at the nominal rates. At 65.6 Mword/s
+``shared_start`` loses one more, because its lane 3 ends strip 0 88 us late
+and still ends strip 1 in time, and the drop at line 0 gives up strip 1.
+With lane 0 of ``bev_rear`` held on strip 0 at the bar (``--stall 0 0
+CYCLES``), the drop at line 0 saves strip 2 where strips 0 and 1 cannot
+both end by line 8, and loses strip 1 where they can. The rule therefore
+stays (``runs/model/strip0_drop.md``, working tree of abb46dd).
+
+The hold of the done was needed on the test views as well with the 16-word
+tiles of release 2.2. Without it (``svm_race --no-hold-report``) the race at
+the bar showed one stale strip in each of ``overview``, ``side_heavy`` and
+``side_lead_short``, a lane's part of a strip taken from a slot that holds
+an older strip, with no underflow counted for it. With 8-word tiles only
+``overview`` drops strips at the bar, and it shows no stale strip without
+the hold either. With the hold none is stale, and ``svm_race`` fails if any
+is. ``model-test`` also runs the race on a frame with no
 camera and 64-column lanes, with lane 2 held up at the start of one strip
 until that strip is on display, and checks which strips the display draws
 as fill.
@@ -3103,24 +3219,46 @@ taps. Hits cost no stall, and one sample leaves per cycle.
 Organisation
 ~~~~~~~~~~~~
 
-A tile is 4 words by 4 lines (8 by 4 pixels), 16 words, at tile row
-``ty = line / 4`` and tile column ``tx = word / 4``. The four taps of a sample
-lie in four different banks, chosen by the line parity and the word-column
-parity, so bank ``2*(line % 2) + (word % 2)`` holds 4 words of every tile and
-each bank is read once per sample. The taps also lie in at most a 2 by 2
-block of tiles, and each tile of the block has its own class
-``2*(ty % 2) + (tx % 2)``. Every class therefore keeps its own tags and flags
-and is looked up once per sample, without copies. For example, a sample at
-``ui`` 37, ``vi`` 11 reads word columns 18 and 19 of lines 11 and 12. Its
-tiles are (2, 4) in class 0, (3, 4) in class 2, and d00 (line 11, word 18)
-is in bank 2, d01 in bank 3, d10 in bank 0 and d11 in bank 1.
+A tile is 2 words by 4 lines (4 by 4 pixels), 8 words, at tile row
+``ty = line / 4`` and tile column ``tx = word / 2``. Here ``word`` is the
+word column of the camera frame (0 to 639) and ``line`` its line (0 to 799),
+so a frame has 200 tile rows of 320 tiles. Each tile has a class,
+``2*(ty % 2) + (tx % 2)``. The taps of a sample lie in at most a 2 by 2 block
+of tiles, one in each class, so every class keeps its own tags and flags and
+is looked up once per sample, without copies. The two word columns of a
+sample share a tile column when ``wc`` is even, and its two lines share a
+tile row unless ``vi % 4`` is 3, so a sample needs one, two or four tiles.
+
+The data of a lane sit in four banks, and a word goes to bank
+``2*(line % 2) + (word % 2)``. Each bank holds 2 words of every tile, those
+of the two tile lines of its line parity at its word parity. The four taps of
+a sample are therefore in four different banks for every alignment, and each
+bank is read once per sample.
+
+========== ========== ====== ====== ====== ======
+``vi % 2`` ``wc % 2`` d00    d01    d10    d11
+========== ========== ====== ====== ====== ======
+0          0          bank 0 bank 1 bank 2 bank 3
+0          1          bank 1 bank 0 bank 3 bank 2
+1          0          bank 2 bank 3 bank 0 bank 1
+1          1          bank 3 bank 2 bank 1 bank 0
+========== ========== ====== ====== ====== ======
+
+The slot of a tile is ``{class, set, way}`` (10 bits), and a word's bank
+address is ``{class, set, way, (line % 4) / 2}`` (11 bits).
+
+For example, a sample of camera 0 at ``ui`` 37, ``vi`` 11 reads word columns
+18 and 19 of lines 11 and 12. Both words lie in tile column 9, so the sample
+needs two tiles, (tx 9, ty 2) in class 1 and (tx 9, ty 3) in class 3, each
+in set 7 of its class with tag {0, 1, 0}. d00 (line 11, word 18) is in bank
+2, d01 in bank 3, d10 (line 12) in bank 0 and d11 in bank 1.
 
 ================== ============================================================
 Item               Value
 ================== ============================================================
-Slots              512 tiles (8,192 words), 4 classes of 32 sets by 4 ways
-Set in the class   ``(tx/2 + 3*(ty/2) + 11*cam) % 32``
-Tag                ``{cam, ty/2, (tx/2) / 32}`` (11 bits)
+Slots              1,024 tiles (8,192 words), 4 classes of 64 sets by 4 ways
+Set in the class   ``(tx/2 + 3*(ty/2) + 11*cam) % 64``
+Tag                ``{cam, ty/2, (tx/2) / 64}`` (2 + 7 + 2 = 11 bits)
 Victim             the lowest-numbered invalid way, else the first way that
                    is not pinned, counting from the set's 2-bit rotation,
                    which is set to the way after the one last allocated in
@@ -3133,6 +3271,14 @@ Hit latency        10 cycles from acceptance to ``out_valid``, counted from
                    the stages and not measured
 ================== ============================================================
 
+The tag carries what the set leaves open. In one class of one camera
+a tile is named by ``tx/2`` (0 to 159) and ``ty/2`` (0 to 99). For a given set,
+``(tx/2) % 64`` is ``(set - 3*(ty/2) - 11*cam) mod 64``, which the camera and
+``ty/2`` of the tag fix, and ``(tx/2) / 64`` (0 to 2) gives the rest. No two
+tiles of one camera frame therefore share a tag in a set. Note that a 2-bit
+field taken from bits 6:5 of ``tx/2`` would wrap at ``tx/2`` = 128 and alias
+word columns 512 to 639 onto 0 to 127.
+
 Lookup pipeline
 ~~~~~~~~~~~~~~~
 
@@ -3143,6 +3289,19 @@ allocates one tile per cycle or parks the sample. C1 reads the memories
 afresh in every cycle it holds a sample, and C2 sets its own hit and valid
 bits when it allocates. A sample never moves from C1 to C2 in a cycle with an
 allocation, because only the sample in C2 allocates and it stays there.
+
+A distributed RAM is 16 entries deep, so each class and way keeps its 64
+tags and valid bits as four quarters of 16 sets, each quarter three blocks of
+16 by 4 bits. C1 compares every quarter with the sample's tag, and bits 5:4
+of the set then choose the result. A lane has 192 such blocks for its tags,
+twice as many as with 32 sets. The pin stamps (4 bits for every class, way
+and set) and the rotations (2 bits for every class and set) are in
+distributed RAM as well.
+
+The set hash is formed once, for the sample's own tile, and each class
+takes it plus 0, 1, 3 or 4. A tile of another class lies at most one step
+on in ``tx/2`` and in ``ty/2``, and such a step adds 1 or 3 to the set, so
+only one short adder sits behind the shared hash on the way into C1.
 
 The allocate decision (the miss flags, a free miss slot, request FIFO full
 and the restart word) only loads a set of pending-write registers. The tag
@@ -3191,12 +3350,12 @@ Frame start and sweep
 ~~~~~~~~~~~~~~~~~~~~~
 
 The valid bits are kept in the tag memories. On ``frame_start`` and when a
-``warp_clk`` reset is released, the cache clears all 32 sets of every class
-in a sweep of 32 cycles. ``in_ready`` is low in the ``frame_start`` cycle and
+``warp_clk`` reset is released, the cache clears all 64 sets of every class
+in a sweep of 64 cycles. ``in_ready`` is low in the ``frame_start`` cycle and
 during the sweep. A lane needs more than 200 cycles after ``start`` before its
 first sample, so the sweep costs no time.
 
-The sweep also sets every rotation to way 0. On ``frame_start`` the cache
+The sweep also sets every rotation of the 64 sets to way 0. On ``frame_start`` the cache
 frees every miss slot, clears both counts and steps the epoch, so every fill in flight
 is dropped. Samples it already holds still come out in order, because the lane
 counts one output for every sample it hands over. They come out with zero
@@ -3216,7 +3375,7 @@ Bits        Request word
 28:22       zero
 21          urgent
 20:0        word address of the tile's first word,
-            ``cam * 2**19 + ty * 2560 + tx * 4``
+            ``cam * 2**19 + ty * 2560 + tx * 2``
 =========== ====================================================================
 
 A request is urgent if the strip of the sample that makes it is at most one
@@ -3226,51 +3385,105 @@ registered from the sample in C2 and can therefore be one cycle old. A
 re-sent request is always urgent. Each lane also passes the flag of its
 sample in C2 to ``sram_clk`` as a level through a two-flop synchronizer
 (while C2 is empty, the flag of its last sample against the current need),
-and
-a lane's next request counts as urgent if its own flag or the lane's level
-is set. A lane whose older requests were sent ahead of the display therefore
-does not wait behind the other lanes once it falls due. ``tile_server``
-takes one request at a time, round robin among the lanes whose next request
-is urgent, and round robin among all waiting lanes when none is. The choice is registered, so it
-sees the request heads of the cycle before the tile starts. It reads the 16
-words line by line from pingpong's tile read port, and writes the fill into the
-lane's fill FIFO. A fill is a header followed by 16 data words in the same
-order. Every word in flight holds one of 32 queue entries, so read responses
-always have room while a fill FIFO is full. A lane's 8 fills of 17 entries
-never fill its 512-entry fill FIFO.
+and a lane's next request counts as urgent if its own flag or the lane's
+level is set. A lane whose older requests were sent ahead of the display
+therefore does not wait behind the other lanes once it falls due.
 
-The fill port of the bird's-eye lanes 0 and 1 takes two data words a cycle
-(``FILL_PAIR_LANES`` in ``svm_pkg``). Their fill FIFO entries are 72 bits
-wide: a header or restart word is an entry of its own with bits 71:36 zero,
-and data words k and k + 1 (k even) share an entry, word k in bits 35:0 and
-word k + 1 in bits 71:36, both in the word format below. A fill is then a
-header and 8 data entries, and the lane writes a tile in 9 cycles instead of
-17. The two words of an entry lie on one line of the tile and differ in
-word-column parity, so they go to the two data banks of that line parity at
-the same address, and the banks keep one write port each. ``tile_server``
-holds an even word until the odd word leaves its queue, and writes the entry
-then. The words of a tile leave the queue together, header first, so one
-parity flag does this for every lane. The entries of lanes 2 and 3 are 36
-bits wide, one word each, as before. The wider FIFOs take two EBRs each.
+After a drop the lane seeks to strip n + 2 (section "Strip sequencing"), and
+by the same rule the requests of that strip become urgent only when the
+display's message for n + 1 arrives. Making them urgent at once takes reads
+from lanes that can still finish their strips, and in the race model it
+loses more lane-strips than it saves at most read rates (section "Lane and
+display race", design review V4).
+
+``tile_server`` takes one request at a time, round robin among the lanes
+whose next request is urgent, and round robin among all waiting lanes when
+none is. A lane takes part once its restart word has been written. The
+choice is registered, so it sees the request heads of the cycle before the
+tile starts. The choice made in the cycle in which a tile is loaded is
+dropped, because the lane just served and the round-robin position change
+under it. A tile keeps the reads busy for 8 cycles, so every load still uses
+a choice made after the previous load, and a lane that becomes eligible or
+urgent in that cycle waits one cycle more.
+
+The server reads the 8 words of a tile line by line through pingpong's tile
+read port, word k (0 to 7) at ``base + (k/2)*640 + k%2``, and the responses
+return in order. It picks the next tile while the reads of the current one
+are in flight, so the first read of the next tile issues in the cycle after
+the last read of the current one. While any lane waits and the queue has
+room, a read therefore issues in every ``sram_clk`` cycle, 8 cycles a tile or
+125 Mword/s (measured in ``server-test``, section "Checking"). From idle, the
+first read issues 2 cycles after a request appears at the server's near port
+(section "Crossing rules"). A near port passes at most one request every 3
+cycles, which is enough for a lane alone.
+
+Every word in flight holds one of 32 queue entries from its read until it
+leaves, so read responses always have room while a fill FIFO is full, and a
+full fill FIFO slows the reads instead of losing words. A tile has no queue
+entry for its header. The entry of word 0 carries a first flag with the
+lane, epoch and miss slot instead. The queue lets one entry out a cycle, once
+its read response is there and the lane's registered full flag is low, and
+writes the lane's fill FIFO as follows. The full flag holds every entry of
+its lane, including an even word that writes nothing.
+
+====================== ========================================================
+Entry that leaves      Fill FIFO write
+====================== ========================================================
+word 0 (first flag)    the header entry, and word 0 is held as the even word
+word 2, 4 or 6         nothing, and the word is held as the even word
+word 1, 3, 5 or 7      the pair entry of the word and the held even word
+====================== ========================================================
+
+A tile therefore leaves in 8 cycles, as fast as it is read, and takes 5 fill
+FIFO entries, the header and 4 pairs. The header always precedes its own
+pairs, with no other entry of that lane between them. The queue can hold the
+tail of one tile and the head of the next, for the same lane or another, but
+its entries still leave tile by tile. A pair never spans two tiles, because a
+tile has an even number of words.
+
+Every lane's fill port is paired, two words an entry, and its fill FIFO holds
+512 entries of 72 bits.
+
+=============== ========================================== ====================
+Entry           Bits 35:0                                  Bits 71:36
+=============== ========================================== ====================
+header          35:34 = 10, 31:28 epoch, 27:25 miss slot,  zero
+                others zero
+restart         35:34 = 11, others zero                    zero
+pair j          tile word 2j (line j, word 0)              tile word 2j + 1
+(j = 0 to 3)                                               (line j, word 1)
+=============== ========================================== ====================
+
+Both words of a pair are in the word format.
 
 =========== ============== =====================================================
 Bits 35:34  Kind           Other bits
 =========== ============== =====================================================
 00          data           31:0 SRAM data word, 33:32 zero
-01          data, parity   as data; the word is used as read and the error is
-            error          counted by ``pingpong``
-10          header         31:28 epoch, 27:25 miss slot, others zero
-11          restart        zero
+01          data, parity   as data, and the word is used as read and the error
+            error          is counted by ``pingpong``
 =========== ============== =====================================================
 
+The lane decodes an entry by bits 35:34 alone. A fill is the header and then
+pairs 0 to 3. The words of pair j lie on tile line j and differ in
+word-column parity, so they go to banks ``2*(j % 2)`` (bits 35:0) and
+``2*(j % 2) + 1`` (bits 71:36) at the same bank address ``{slot, j / 2}``,
+and each bank keeps one write port. The port takes one entry a lane cycle, so
+a tile takes 5 lane cycles, and the fill is complete after pair 3. A port of
+one word an entry would take 9 lane cycles a tile, more than the perspective
+lanes can spend on heavy strips (design review V2), and its header would need
+an output cycle of its own.
+
 The lane accepts a header only if its epoch is the lane's own and its miss
-slot is busy. Otherwise it drops the header and the data words after it, and
-the miss slot is not freed. Data words that arrive without a header are
-dropped, which happens after a lane reset when the server finishes a tile.
-In lanes 0 and 1 only bits 35:34 of an entry are decoded. A partly sent fill
-that an ``sram_clk`` reset cuts off can end on an even word, which the
-server then never writes. The lane abandons such a fill at the restart word
-in any case.
+slot is busy. Otherwise it drops the header and the pairs after it, and the
+miss slot is not freed. Pairs that arrive without a header are dropped, which
+happens after a lane reset when the server finishes a tile.
+
+A lane's 8 miss slots allow at most 8 fills of 5 entries in its fill FIFO,
+41 of its 512 entries with a restart word. The fill FIFO does not back up
+either, because the lane reads an entry in every cycle in which it is not
+empty, and the server writes at most 5 entries in 8 ``sram_clk`` cycles to
+one lane (78 M entries/s against the lane's 90 M).
 
 Epochs and resets
 ~~~~~~~~~~~~~~~~~
@@ -3288,78 +3501,276 @@ line, and the next ``frame_start`` invalidates the tile. ``tile_server``
 therefore takes no action on ``swap`` and ignores ``frame_no``.
 
 A ``warp_clk`` reset clears the cache and both crossing FIFOs of every lane.
-The tile server may still finish a tile into the cleared fill FIFO. Its data
-words have no header and its later headers carry the old epoch, so the lane
-drops them. The lanes then wait for the next ``frame_start``.
+The tile server does not see it beyond the blocked FIFO ports, and it goes on
+with the tiles in its queue once they reopen. The cleared fill FIFO can then
+receive the pairs of a tile whose header went out before the reset, and
+these are dropped as pairs without a header. It can also receive whole fills
+of requests made before the reset, and their headers carry the old epoch, so
+the lane drops them with their pairs. An even word that the server held at
+the reset is written with its odd word as the first entry of the cleared
+FIFO and dropped in the same way. The lanes then wait for the next
+``frame_start``.
 
-An ``sram_clk`` reset clears the server, pingpong and both crossing FIFOs, so
-queued requests and partly sent fills are lost. After the reset the server
-writes one restart word into every lane's fill FIFO before it serves that
-lane. A lane that reads it steps its epoch, abandons a partly received fill
-and sends every busy miss slot again, with the new epoch, before it allocates
-anything new. A request sent between the reset and the restart word is then
-served twice, and the copy with the old epoch is dropped. The lane keeps
-rendering its frame, with the data that pingpong serves after its reset. A
-miss is not allocated in the cycle of a restart word, because it would carry
-the old epoch.
+An ``sram_clk`` reset clears the server's queue, its choice and its held even
+word, the reads in flight in pingpong and ``sram_ctrl``, and both crossing
+FIFOs of every lane, so queued requests and partly sent fills are lost. A fill cut off after its
+header ends at its last complete pair, and a pair whose even word was held
+at the reset is never written. After the reset the server writes one restart
+word into every lane's fill FIFO before it serves that lane. A lane that
+reads it steps its epoch, abandons a partly received fill and sends every
+busy miss slot again, with the new epoch, before it allocates anything new.
+A request sent between the reset and the restart word is then served twice,
+and the copy with the old epoch is dropped. The lane keeps rendering its
+frame, with the data that pingpong serves after its reset. A miss is not
+allocated in the cycle of a restart word, because it would carry the old
+epoch.
+
+An epoch step at the lane, on ``frame_start`` or a restart word, can fall
+while the server has begun the reads of the next tile before the last one's
+data left. The step sets the lane's fill state to idle, so the rest of a
+fill that it cuts is dropped as pairs without a header. Each tile's header
+carries the epoch of its own request, and the lane restarts its fill state
+at every header. A header of the old epoch that arrives after the step is
+therefore dropped with its pairs, whether its tile's reads began before or
+after the step, and the next header of the current epoch is taken as usual.
+This covers a request that the lane wrote before it read a restart word and
+that the server serves after writing it. No pair can arrive ahead of its
+header, because the header leaves the queue with word 0.
 
 Checking
 ~~~~~~~~
 
 The fill protocol and the lookup pipeline are model-checked with ``make
-model`` (record in ``runs/model_check.md``). The pipeline model follows the
-RTL cycle by cycle with 2 classes of one set by 2 ways, 2 miss slots and a
-FIFO of 2, including the pending tag write and its bypass. The fill protocol
-model counts fill FIFO entries, so its data words stand for the word pairs
-of lanes 0 and 1 as well as for the single words of lanes 2 and 3. It takes the completion of fills in request order as given, which
-the fill protocol model does not check. The epoch does not wrap in the models.
-In the RTL an old fill would be accepted only after 16 epoch steps while the
-tile server holds it, and the server holds a tile only while a fill FIFO is
-blocked by one reset.
+model`` (record in ``runs/model_check.md``). Every model run must end with
+no error and its liveness property proved, and every planted fault must give
+a counterexample.
 
-The unit testbench (``make cache-test``) runs two lanes for four seeds and
-four lanes for one, with their crossing FIFOs and the tile server, on a bank
-model with a read latency of 7 cycles and a parity error on every 97th word.
-It checks the order of every sample and the taps of every fetching sample
-against the bank image, with local, tight, scattered, whole-image and
-single-set streams (24 tiles on one set), frame starts with fills in flight,
-``warp_clk`` and ``sram_clk`` resets in mid-traffic, and traffic in the first
-cycles after both resets. It also flags a sample that parks with two hits in
-one class, which is how a tile held in two ways shows.
+The fill protocol model has two lanes and the tile server with its read
+queue and pairing register. Lane 0 has two miss slots and two tiles, lane 1
+one of each. A fill is a header and 2 pair entries, the queue holds 2 words,
+the request and fill FIFOs hold 1 entry each, and each lane can step its
+epoch twice. This is the smallest size at which the tail of one tile and the
+head of the next are in the queue together while an even word is held, both
+for two tiles of one lane and for tiles of two lanes. The model names these
+collisions as covers, and the run fails if one is never reached:
 
-We check the two-word fill port in both unit testbenches. ``make
-server-test`` runs the ``tile_server`` testbench with the package's pairing
-at read latencies of 10 and 3 cycles, and once each with lanes 0 and 2 and
-with lanes 1 and 3 paired, so that every lane is run both ways. Its
-reference model expects a header and 8 pair entries from a paired lane and
-17 single entries from the others. It fails a fill with a ninth data entry,
-a header, restart word or single entry whose bits 71:36 are not zero, a
-write past the full flag, and a wrong parity bit in either word of a pair.
-``make cache-test`` builds the fill FIFOs as ``svm_top`` does and runs two
-lanes for three seeds with both lanes paired and for one seed with neither,
-and four lanes with lanes 0 and 1 paired. Seven planted faults on the pair
-path (``make server-faults``) are each caught by their own check.
+* two tiles of one lane in the queue, and tiles of two lanes
+* a ``warp_clk`` reset of the lane at that point
+* a frame start of the lane, with the next tile's word 0 still carrying the
+  old epoch
+* an ``sram_clk`` reset at that point, which cuts off a pair after its even
+  word
+* a restart word waiting in a fill FIFO at that point
 
-A directed case in ``make cache-test`` asserts the ``warp_clk`` reset while
-``tile_server`` holds the even word of a pair for lane 0 or 1, eight times a
-run. It checks that the held pair is the first entry of the cleared fill
-FIFO. Until the next ``frame_start`` the lane must write nothing and must
-drop the headers of the old epoch, and every miss slot must be free after
-the drain. Every completed fill is read back from the data banks against
-the bank image. A pair whose odd word has a parity error (bits 71:70 at 01,
-the only nonzero value they take within the word formats) must be taken as
-data without stepping the epoch, and a run fails if the reset never met a
-held word or no such pair was read back.
+With a queue of 1 word none of them is reached. A fill of 4 pairs only adds
+more words of the same kinds, because the server's three cases (word 0 with
+its header, an odd word with its pair, an even word held) all occur with 2.
+
+The model checks that every pair is written into the slot of its own miss,
+holds words 2j and 2j + 1 of that tile and, between a frame start and the
+next swap, words of the frame on display. A header that arrives inside a
+tile is an error, and so is a pair without a header unless a reset or frame
+start cut off its fill. No tile may sit in two slots. Once new misses, swaps
+and resets stop, every state must be able to serve every request and empty
+every queue and FIFO.
+
+The model settled three points of the server, which the RTL follows:
+
+* A word is paired by its place in the tile (the ``odd`` bit of its queue
+  entry), not by a flag that toggles, so the header beside word 0 cannot
+  shift the pairing of a later tile.
+* ``pair_low`` loads only while no even word is held, so the ``sram_clk``
+  reset must clear ``pair_held``. Otherwise the next tile's word 0 is never
+  loaded and its pair 0 carries a word of the tile that was cut off.
+* The next tile's header must not be queued as an entry of its own ahead of
+  the current tile's last read, because it then lands between that tile's
+  pairs (design review V1).
+
+The server in the model takes any lane with a waiting request whose restart
+word has been written. That includes every order that the round robin and
+the urgent level can give, so the checks hold for each of them, but the
+fairness of the round robin is measured by ``server-test`` and not here. A
+``warp_clk`` reset takes every lane at once in the RTL. In the model only
+lane 0 has resets and frame starts of its own, because lane 0 can hold
+either tile of an overlap, and a run with both lanes resetting (each with
+one epoch step) is in the record.
+
+The pipeline model follows the RTL cycle by cycle with 2 classes by 2 ways,
+2 miss slots and a FIFO of 2, including the pending tag write and its
+bypass. Class 0 has one set and three tiles, so its ways are evicted. Class
+1 has a second set whose tile carries the same tag as the tile in its first
+set. We run the model once without that tile, and once with it and without
+the lone tile 1 to keep the run short. The second run checks that the bypass
+compares the set as well as the class and way, which a model with one set
+per class cannot see. The move to 64 sets changes nothing in the pipeline,
+because sets are separate tables and a sample reads one set of each class,
+so two sets in one class are enough.
+
+Both models leave things out. The fill model has no latency FIFO and checks
+the data of a tile as each pair is written, since a ready slot is never
+written again. The pipeline model takes it as given that fills complete in
+the order of their allocations, one in any cycle, which the fill model does
+not check either, and it has no restart. The epoch does not wrap in the
+models. In the RTL an old fill would be accepted only after 16 epoch steps
+while the tile server holds it, and the server holds a tile only while a
+fill FIFO is blocked by one reset.
+
+``make server-test`` builds the ``tile_server`` testbench once and runs it
+for four seeds, at read latencies of 10 cycles (pingpong's) and 3 cycles,
+each twice. A run serves about 31,000 tiles and resets the server 40 times
+in mid-traffic, and the fill FIFOs are randomly full in most phases. The
+reference model keeps each lane's request FIFO, the pick rule and the
+expected fill entries. The next tile may be picked from the request heads
+and levels of any cycle since the current tile's first read, so a pick
+counts as right if the rule allows it in one of those cycles. Every tile
+must start with a read of the head request of its lane, its 8 reads must
+follow in line order, and its fill must be a header and then pairs 0 to 3
+with exactly those words. A header whose fill has fewer than 4 pairs, or a
+pair 0 written before its header, is reported as a header between a tile's
+pairs. The testbench also fails a pair without a header, a fifth pair, a
+header whose bits 71:36 are not zero, a write more than 6 cycles after the
+full flag rose, a fill entry before the
+lane's restart word, and more than 32 words read and not yet written (two
+words of slack for the held even word and the output register).
+
+Every run measures the cycles a tile twice, over 2,000 tiles from the first
+read of one tile to the first read of the tile 2,000 later, with the request
+FIFOs kept non-empty and the fill FIFOs never full. The lanes waiting are
+all four the first time and lanes 2 and 3 alone the second. A run fails
+above 8.1 cycles a tile, a slack that covers only the start of the run.
+These are the figures of ``make server-test`` on the working tree of abb46dd.
+
+============== ============ ===================================
+Lanes waiting  Read latency Cycles a tile over 2,000 tiles
+============== ============ ===================================
+0 to 3         10 and 3     8.000 (16,000 cycles) in every run
+2 and 3        10 and 3     8.000 (16,000 cycles) in every run
+============== ============ ===================================
+
+``make cache-test`` runs two lanes for three seeds and four lanes for one,
+each lane with its crossing FIFOs, all lanes on one ``tile_server`` and a
+bank model with a read latency of 7 cycles and a parity error on every 97th
+word. It checks the order of every sample and the taps of every fetching
+sample against the bank image (about 82,000 samples a run, 12,500 of them
+with taps), with local, tight, scattered, whole-image and single-set
+streams. The single-set stream holds about 40 tiles of class 0 in one set,
+some of them in word columns 512 to 639, so replacement runs on every
+allocation.
+
+Three scripted passes follow. The first sends fetching samples in blocks of
+8 by 8 positions, so that ``ui`` and ``vi`` take every residue modulo 8
+around tile edges, also along the frame's last word column, its last line
+and at its corner. A run fails unless all 81 of these cases had the right
+taps. The second sends one sample at the corner of every 2 by 2 block of
+tiles of every camera frame, without a fetch, so that all 256,000 tiles
+pass C2. For every tile the testbench compares the set and tag that C2
+holds with the formulas of section "Organisation", and it fails a (class,
+set, tag) that two tiles share. The third caches one tile in each of the 64
+sets of each class, finds all 256 again, and must then miss on all 256
+after a ``frame_start`` and again after a ``warp_clk`` reset alone.
+
+Beside the victim rule, each lane's checker keeps a shadow of the valid bits
+and tags, built from the request addresses and the formulas. A request for a
+tile that the shadow holds fails, and so does a parking sample with a tile
+that the shadow does not hold, which is how a wrong hit shows.
+
+Eight frame starts, four ``warp_clk`` resets and four ``sram_clk`` resets
+each fall while the server has begun the reads of one tile before the last
+tile's data left its queue, as seen at the server's ports, and a run fails
+if none of them met that case. A directed case asserts the ``warp_clk``
+reset while ``tile_server`` holds an even word, eight times a run, and 5 to
+7 of the 8 resets meet the word still held. It checks that the held pair is
+the first entry of the cleared fill FIFO. Until the lane's next allocation
+the lane must write nothing and must drop the headers of the old epoch, and
+every miss slot must be free after the drain. Every completed fill is read
+back from the data banks against the bank image.
+
+A second directed case asserts the ``sram_clk`` reset while ``tile_server``
+holds an even word, eight times a run, and the lanes keep their frame.
+After every ``sram_clk`` reset the testbench checks the first pair that the
+server writes to each lane after its restart word. The pair must hold words
+0 and 1 of the tile whose header came just before it, where the tile's base
+is taken from the read of its word 0. Note that the lane re-sends the miss
+that the reset cut off, so the first tile after the restart word is always
+that re-sent tile and never a new miss. A run fails unless the held lane's
+first pair was checked after at least one of the eight resets, and in every
+run of ``make cache-test`` on the working tree of 70b211d it was checked
+after all eight.
+
+A directed case also checks the pending tag write against a sample of the
+same tag in another set. After a frame start, two samples go in on
+consecutive cycles, each on a single class 0 tile with the tag
+``{cam, 0, 0}``, in sets 0 and 1 (for camera 0, ``ui`` 0 and 8 on line 0).
+The first misses into way w of set 0 while the second waits in C1. Five
+cases cover w from 0 to 3, with way w of set 1 either invalid or holding
+another tile. The second sample must miss, so the lane allocates exactly 2
+tiles, and its taps must match the bank image. A run fails unless the second
+sample was in C1 during the pending write in every case. These two cases
+follow the traces of the planted faults BUG 5 of the fill protocol model and
+BUG 6 of the lookup pipeline model.
 
 The lane decodes an entry by bits 35:34 alone and never reads bits 71:70. A
 pair with bits 71:70 at 10 or 11, which lie outside the word formats, is
-therefore data like any other. Both words are written, the fill count steps
-by two, and no header, restart or epoch step follows. The testbench sets bits
-71:70 of half the pairs of each paired lane to 10 or 11 on their way into the
-fill FIFO, and a run fails if a pair at 01, 10 or 11 is taken as anything but
-data, or if no fill with each of the three values is read back. Two planted
-faults of ``make server-faults`` take 11 as a restart and keep 10 out of the
-data.
+therefore data like any other. The testbench sets bits 71:70 of half the
+pairs to 10 or 11 on their way into the fill FIFO, and a run fails if a pair
+at 01, 10 or 11 is taken as anything but data, or if no fill with each of
+the three values is read back.
+
+The testbenches read some state inside the RTL: the C2 sample, its blocks
+and hit bits, the victim and pin state for the lane checker, the fill port's
+state and the data banks, and the held even word of the server for the
+directed reset. A renamed signal fails the build, not the run.
+
+``make server-faults`` (outside CI) plants each fault below in a copy of the
+RTL and runs the ``tile_server`` testbench (seed 1, latency 10) or the
+two-lane ``cache-test`` build (seed 1). It fails unless every copy fails
+with the message of the check named. The first 35 were caught on the
+working tree of abb46dd and the last two, which also fail older checks of
+``make cache-test`` (the read-back of completed fills, and the sweep counts
+and taps), on the working tree of 70b211d.
+
+=================================== ==========================================
+Fault                               Check that catches it
+=================================== ==========================================
+urgent flag ignored                 pick rule
+lane's urgent level ignored         pick rule
+round robin from lane 0             pick rule
+no restart word                     entry before the restart word
+wrong miss slot in the header       fill entry against the model
+word 0 in bits 71:36 of a header    bits 71:36 of a header not zero
+row stride 642                      read order of a tile
+full flag ignored                   write after the full flag rose
+next tile loaded only when idle     cycles a tile (9.000)
+header with word 2 instead of 0     header between a tile's pairs
+even word written                   fifth pair of a fill
+pair halves swapped                 swapped halves
+word 0 not held                     pairs out of step
+parity bit of the even word lost    parity bit of a pair's word
+held flag on the unregistered full  pairs out of step
+queue room flag a cycle late        more than 32 words in flight
+urgent strip limit one late         urgent flag of a request
+tile base at an odd word            request not at the first word of a tile
+column crossing never seen          class use of a sample
+no bypass of the pending tag write  request for a tile that the lane holds
+re-sent request not urgent          urgent flag of a re-sent request
+urgent level two cycles old         urgent level
+rotation not written                victim way
+highest invalid way first           victim way
+set hash without bit 5 of tx/2      set of a tile
+tag with bits 6:5 of tx/2           (class, set, tag) shared by two tiles
+sweep of 32 sets                    misses after a frame start
+bank address bit of the pair write  fill read back from the banks
+pair banks crossed                  taps
+fill done after pair 2              taps
+restart on a parity error           no output for 3,000 cycles
+fill state receive after reset      fill entry written after a warp reset
+epoch kept at a warp reset          header of the lane's own epoch after a
+                                    warp reset
+bits 71:70 at 11 as restart         pair taken as a restart word
+bit 71 kept out of the data         pair not taken as data
+held word cleared by ``por_n`` only first pair after the restart word
+bypass without the set compare      hit beside the pending write
+=================================== ==========================================
 
 Memories and multipliers
 ------------------------
@@ -3392,8 +3803,12 @@ Block RAMs and multipliers
 The table breaks the block RAMs (EBR) and multipliers down by the rows of
 the requirements' unit table, with the architecture's memory plan beside
 them. The built counts are from the RTL and the out-of-context run records
-in ``runs/ooc/``, and they add up to the 191 EBRs of the synthesis at
-274e8ec (``make release``) and the 132 multipliers of the pack of eafa312.
+in ``runs/ooc/``. The EBRs add up to 194, the 192 of the synthesis of
+release 2.2 (``make release`` at 57592de) and two more for the paired fill
+FIFOs of lanes 2 and 3. ``make synth`` on the working tree of abb46dd with
+the cache and server of release 2.3 maps the design to 194 DP16KD (unit
+sizes document, section "Tile cache row at release 2.3"). The multipliers
+add up to the 132 of the pack of eafa312.
 
 ================================ ===================== ===== ===== ======== ===== ========
 Requirements' unit               Built as              RAMs  Plan  EBRs     Mult. Mult.
@@ -3404,10 +3819,10 @@ packing
 SRAM controller, ping-pong       ``sram_ctrl`` x2,     4     0     0        0     0
 arbiter, parity                  ``pingpong``,
                                  ``tile_server``
-View direction, sine/cosine,     ``ray_gen`` x4,       8     2     8 + 15   36    16 + 8
+View direction, sine/cosine,     ``ray_gen`` x4,       8     2     8 + 16   36    16 + 8
 camera select                    ``frame_setup``
 Projection                       ``project`` x4        4     8     0        48    68
-Tile cache and bank crossbar     ``tile_cache`` x4,    72    88    80 + 10  0     0
+Tile cache and bank crossbar     ``tile_cache`` x4,    72    88    80 + 12  0     0
                                  lane FIFOs x8
 Bilinear and inverse-distance    ``blend`` x4          0     0     0        24    36
 blend
@@ -3416,7 +3831,7 @@ Register bus, calibration,       ``regbank``           4     2     2        0   
 health monitor
 (none)                           ring address in       0     0     0        0     4
                                  ``lane`` x4
-Total                                                  118   176   191      108   132
+Total                                                  118   176   194      108   132
 ================================ ===================== ===== ===== ======== ===== ========
 
 The plan column takes the upper end of the architecture's reorder ring
@@ -3428,12 +3843,13 @@ the block RAMs as built:
   4K by 4 mode, as three blocks of 4,096 words by six nibbles, so each
   3,840-word strip sits in 4,096 words. The unread blocks hold their outputs
   at zero, which lets the read combine the twelve blocks with an OR.
-* Each ``tile_cache`` has 16 EBRs of data (4 banks of 2,048 words, 512 tiles
-  of 16 words) and 4 for its 128-sample latency FIFO. Its tags, valid bits
-  and pin stamps are in distributed RAM (134 TRELLIS_RAMW a lane).
-* The lane request FIFOs, the fill FIFOs of lanes 2 and 3 and the capture
-  FIFOs take one EBR each (512 by 36 bits). The fill FIFOs of lanes 0 and 1
-  take two (512 by 72 bits).
+* Each ``tile_cache`` has 16 EBRs of data (4 banks of 2,048 words, 1,024
+  tiles of 8 words) and 4 for its 128-sample latency FIFO. Its tags, valid
+  bits, pin stamps and rotations for 64 sets are in distributed RAM, 278
+  blocks of 16 by 4 bits a lane with the miss bases (unit sizes document,
+  section "Tile cache row at release 2.3").
+* The lane request FIFOs and the capture FIFOs take one EBR each (512 by 36
+  bits). Every lane's fill FIFO takes two (512 by 72 bits).
 * ``frame_setup`` takes 16: 9 for its program (4,544 of 4,608 words of 36
   bits, as a 4,096-word and a 512-word part, because a 4,608-word case ROM
   maps to 8,192 words), 4 for its register file (two read copies of 256 by 48
@@ -3458,9 +3874,9 @@ The other differences from the plan are smaller. The tile tags moved into
 distributed RAM, which freed 16 EBRs, and the latency FIFOs took them back.
 ``project`` and ``blend`` use pipelined dividers instead of seed tables (8
 fewer), while the program and register file of ``frame_setup`` with a third
-EBR for its table (13 more) and the ``ray_gen`` constant stores (8) were not
-in the plan, and the word pairs of the fill port of lanes 0 and 1 take 2
-more. 17 EBRs remain free.
+EBR for its table (14 more) and the ``ray_gen`` constant stores (8) were not
+in the plan, and the word pairs of every lane's fill port take 4 more. 14
+EBRs remain free.
 
 Each lane used 31 multipliers at eafa312: 4 in ``ray_gen`` (Zh*M of the
 pre-select, one per camera), 17 in ``project``, 9 in ``blend`` and one for the

@@ -231,10 +231,12 @@ Projection
 Tile cache and bank crossbar
   19% over in LUT4 and 16 EBRs over. Each lane has 16 EBRs of tile data and
   4 for the 128-sample latency FIFO that lets the cache keep several misses
-  outstanding (design review, row R2), and the eight lane FIFOs take one EBR
-  each. The tags, valid bits and pin stamps sit in distributed RAM, which
+  outstanding (design review, row R2). Each request FIFO takes one EBR, and
+  each fill FIFO, whose entries are 72 bits wide in a paired lane, takes
+  two. The tags, valid bits and pin stamps sit in distributed RAM, which
   counts six LUT4 per 16 by 4 block, and so do the replacement rotations of
-  each set.
+  each set. Release 2.3 doubles all of them (section "Tile cache row at
+  release 2.3").
 
 Bilinear and inverse-distance blend
   40% over in LUT4 and 12 multipliers over. The red and blue colour products
@@ -276,8 +278,8 @@ PLLs, reset synchronizers, crossings and top level
 The requirements' figures are not met for LUT4, EBRs and multipliers. The
 aim of the project, each of LUT4 and flip-flops at or below about 70% of the
 device, is met by the flattened synthesis (65% and 57%). The program ROM of
-4,608 words maps to 16 EBRs instead of 9, which leaves 9 of the device's 208
-free.
+4,608 words maps to 16 EBRs instead of 9. Release 2.2 uses 192 of the
+device's 208 EBRs, and release 2.3 194.
 Between release 1.2 and 83ad844 the rows of ``project``, ``tile_cache``,
 ``ray_gen`` with ``frame_setup`` and ``video_out`` moved by -59 to +72 LUT4
 without a change to their RTL other than ``frame_setup``'s longer program.
@@ -376,6 +378,116 @@ hierarchical synthesis of the whole design gave the row 8,412 LUT4 on that
 tree, and 8,434 LUT4, 7,611 flip-flops, 36 multipliers and no EBR on the
 RTL of release 2.2 (table above, f0a6707), which is 722 LUT4, 221
 flip-flops and 3 multipliers within its limits.
+
+Tile cache row at release 2.3
+-----------------------------
+
+Release 2.3 stores tiles of 2 words by 4 lines in 4 classes of 64 sets by 4
+ways. The data banks keep 8,192 words a lane in the same 16 EBRs, but each
+class now has twice as many sets to tag, stamp and rotate. We counted the row
+before the RTL was written, from release 2.2's ``tile_cache`` synthesized
+alone with its paired fill port (``read_slang`` and ``synth_ecp5`` of the
+module, LUT4 weighted as in the table above). That gives 2,962 LUT4 a lane,
+and its 142 distributed RAMs of 16 by 4 bits take 852 of them.
+
+Distributed RAM in the ECP5 is 16 words deep, so every memory of the lookup
+grows by whole blocks. Each way keeps its tags as four quarters of 16 sets
+and compares every quarter before the quarter is chosen, as release 2.2 did
+with two halves, because the compare sits on the lookup's critical path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory of one lane
+     - Width
+     - 16 by 4 blocks, 32 sets
+     - 16 by 4 blocks, 64 sets
+     - LUT4 added
+   * - Tags with valid bit, 16 ways
+     - 12
+     - 96
+     - 192
+     - 576
+   * - Pin stamps, 16 ways
+     - 4
+     - 32
+     - 64
+     - 192
+   * - Rotations, 4 classes
+     - 2
+     - 8
+     - 16
+     - 48
+   * - Miss bases, 8 slots
+     - 21
+     - 6
+     - 6
+     - 0
+
+Beside the memories, two more 12-bit compares a way add about 16 LUT4 (256
+a lane), and the wider read selects and write enables of the stamps,
+rotations and tags about 100. Lanes 2 and 3 lose their single-word fill port
+(about 37 LUT4 each). The estimate is therefore about 1,170 LUT4 more a
+lane. The row grows from 13,640 to about 18,250 LUT4, and from 8,144 to
+about 8,400 flip-flops (the wider slot and set fields, and the upper words of
+the fill port of lanes 2 and 3). The fill FIFOs of lanes 2 and 3 become 72
+bits wide and take two EBRs each, so the row has 92 EBRs instead of 90.
+``tile_server`` picks its next tile while reads are in flight and holds the
+even word of a pair for every lane, about 30 LUT4 and 72 flip-flops more in
+the SRAM row.
+
+The flattened design would then hold about 58,900 LUT4, 70% of the device,
+and 194 of its 208 EBRs, which leaves 14 free. The tags cannot move into
+block RAM. A lookup reads all 16 ways of a lane at once, 192 bits, and an
+EBR is at most 36 bits wide, so the tags would take 6 EBRs a lane with one
+eighth of each used, 24 in all.
+
+The RTL was then measured with the synthesis of ``make unit-table`` and
+``make synth`` on the working tree of 70b211d with the release 2.3 cache and
+server. The other rows of that tree were within 60 LUT4 of release 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Estimate
+     - Measured
+   * - Tile cache row, LUT4
+     - 13,640
+     - 18,250
+     - 20,902
+   * - Tile cache row, flip-flops
+     - 8,144
+     - 8,400
+     - 8,548
+   * - Tile cache row, EBR
+     - 90
+     - 92
+     - 92
+   * - ``tile_cache`` alone with a paired port, LUT4
+     - 2,962
+     - 4,130
+     - 4,879
+   * - SRAM row, LUT4
+     - 1,270
+     - 1,300
+     - 1,302
+   * - Flattened design, LUT4
+     - 54,278 (65%)
+     - 58,900 (70%)
+     - 60,440 (72%)
+   * - Flattened design, EBR
+     - 192
+     - 194
+     - 194
+
+The estimate was low by 650 to 750 LUT4 a lane. Its memories are exact (278
+blocks of 16 by 4 a lane, 1,668 LUT4), so the difference lies in the
+compares, selects and write enables around them, and in the registers that
+keep the lookup's compare off the allocation path. The flattened design
+uses 72% of the device's LUT4, above the project's aim of about 70%, and
+58% of its flip-flops.
 
 What was run and what was not
 -----------------------------
