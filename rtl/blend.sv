@@ -241,10 +241,19 @@ module blend
     for (int i = 0; i < LERPS; i++) lerp_c[i] <= lerp_sum[i][13:0];
 
   // flags, weight and position ride in distributed RAM to the gain stage
+  // The weight rides in a line of its own, with its own address registers,
+  // because it feeds the multipliers and the flags do not. With one shared
+  // read address the RAM columns spread apart, and out of context the address
+  // crossed the lane on the worst path.
   sample_ride_t gained_ride;
 
-  front_delay #(.WIDTH($bits(sample_ride_t)), .DEPTH(RIDE_STAGES)) ride_line (
-    .clk(clk), .en(1'b1), .d(ride_in), .q(gained_ride));
+  if (1) begin : ride_line
+    front_delay #(.WIDTH($bits(sample_info_t)), .DEPTH(RIDE_STAGES)) info (
+      .clk(clk), .en(1'b1), .d(ride_in.info), .q(gained_ride.info));
+
+    front_delay #(.WIDTH($bits(ride_in.wb)), .DEPTH(RIDE_STAGES)) weight (
+      .clk(clk), .en(1'b1), .d(ride_in.wb), .q(gained_ride.wb));
+  end
 
   // vertical step times fy on a multiplier
   logic               vertical_valid;

@@ -172,35 +172,48 @@ module match_update
       taken_past_white[k] = match_event[k].y_lo >= white_level[pair_high(match_event[k].pair)] ||
                             match_event[k].y_hi >= white_level[pair_low(match_event[k].pair)];
 
+  // footprint test
+  // The box and lane 1's base also hold through the measurement, so this
+  // test is made as the event is taken too. Made on the served event, its
+  // carry chains sat between the intake flags and the table's write enable.
+  // The bounds are tested by subtraction, because yosys maps a compare to a
+  // carry chain and about a LUT a bit, but a subtraction to the chain alone.
+  logic [1:0]  event_in_footprint;
+  logic [1:0]  taken_in_footprint;
+  logic [9:0]  column [2];
+  logic [12:0] above_x0 [2], below_x1 [2], above_y0 [2], below_y1 [2];
+
+  always_comb
+    for (int k = 0; k < 2; k++) begin
+      column[k]   = 10'(match_event[k].col) + (k == 1 ? 10'(lane1_base) : 10'd0);
+      above_x0[k] = 13'(column[k]) - {1'b0, box_x0};
+      below_x1[k] = {1'b0, box_x1} - 13'(column[k]);
+      above_y0[k] = 13'(match_event[k].line) - {1'b0, box_y0};
+      below_y1[k] = {1'b0, box_y1} - 13'(match_event[k].line);
+      taken_in_footprint[k] = !above_x0[k][12] && !below_x1[k][12] && !above_y0[k][12] && !below_y1[k][12];
+    end
+
   always_ff @(posedge clk) begin
     if (match_valid[0]) begin
-      event0              <= match_event[0];
-      event_past_white[0] <= taken_past_white[0];
+      event0                <= match_event[0];
+      event_past_white[0]   <= taken_past_white[0];
+      event_in_footprint[0] <= taken_in_footprint[0];
     end
     if (match_valid[1]) begin
-      event1              <= match_event[1];
-      event_past_white[1] <= taken_past_white[1];
+      event1                <= match_event[1];
+      event_past_white[1]   <= taken_past_white[1];
+      event_in_footprint[1] <= taken_in_footprint[1];
     end
   end
 
-  // footprint test
-  // The bounds are tested by subtraction, because yosys maps a compare to a
-  // carry chain and about a LUT a bit, but a subtraction to the chain alone.
+  // served event
   match_event_t served;
-  logic [9:0]   column;
-  logic [12:0]  above_x0, below_x1, above_y0, below_y1;
   logic         in_footprint;
   logic         adding, add_enable;
   logic [7:0]   add_lo, add_hi;
 
-  assign served = serve1 ? event1 : event0;
-  assign column = 10'(served.col) + (serve1 ? 10'(lane1_base) : 10'd0);
-
-  assign above_x0 = 13'(column) - {1'b0, box_x0};
-  assign below_x1 = {1'b0, box_x1} - 13'(column);
-  assign above_y0 = 13'(served.line) - {1'b0, box_y0};
-  assign below_y1 = {1'b0, box_y1} - 13'(served.line);
-  assign in_footprint = !above_x0[12] && !below_x1[12] && !above_y0[12] && !below_y1[12];
+  assign served       = serve1 ? event1 : event0;
+  assign in_footprint = serve1 ? event_in_footprint[1] : event_in_footprint[0];
 
   // The served event goes straight into the table. Its sums are gated with
   // adding, which costs nothing beside the lane mux.
@@ -329,8 +342,9 @@ module match_update
   assign status_data = message;
 
   logic unused;
-  assign unused = ^{const_lanes[3:2], const_lanes[0], const_data[47:40], above_x0[11:0], below_x1[11:0],
-                    above_y0[11:0], below_y1[11:0]};
+  assign unused = ^{const_lanes[3:2], const_lanes[0], const_data[47:40], served.col, served.line,
+                    above_x0[0][11:0], below_x1[0][11:0], above_y0[0][11:0], below_y1[0][11:0],
+                    above_x0[1][11:0], below_x1[1][11:0], above_y0[1][11:0], below_y1[1][11:0]};
 
 `ifdef VERILATOR
   // rendering window, event spacing and program order checks
@@ -339,6 +353,10 @@ module match_update
   logic [3:0][9:0] gains_before;
 
   initial rendering = 1'b0;
+
+  function automatic logic in_box(input logic [9:0] x, input logic [10:0] y);
+    return 12'(x) >= box_x0 && 12'(x) <= box_x1 && 12'(y) >= box_y0 && 12'(y) <= box_y1;
+  endfunction
 
   function automatic logic [7:0] white_expected(input logic [9:0] gain_in_use);
     logic [17:0] level;
@@ -377,6 +395,8 @@ module match_update
                cleared_since_go, gains_since_go);
       if (clearing && adding)
         $fatal(1, "match_update: match event served during the table clear");
+      if (adding && in_footprint != in_box(10'(served.col) + 10'(serve1 ? lane1_base : 9'd0), served.line))
+        $fatal(1, "match_update: footprint test of the taken event differs from the box at its serve");
       if ((match_valid[0] && event0_full && !serve0) || (match_valid[1] && event1_full && !serve1))
         $fatal(1, "match_update: match event overwritten before it was served");
       if (rendering && (adding || (|match_valid && accept)))

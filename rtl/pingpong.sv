@@ -263,7 +263,7 @@ module pingpong #(
     camera_data <= taken_word[31:0];
   end
 
-  // tile read request
+  // tile read request, up to one a cycle
   logic        tile_valid;
   logic [20:0] tile_addr;
 

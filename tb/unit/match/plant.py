@@ -60,11 +60,11 @@ FAULTS = {
     # event intake
     "update_footprint_right_edge": (
         "match_update.sv",
-        "assign below_x1 = {1'b0, box_x1} - 13'(column);",
-        "assign below_x1 = {1'b0, box_x1} + ~13'(column);", 1, UPDATE + "intake", "intake_footprint_edges"),
+        "below_x1[k] = {1'b0, box_x1} - 13'(column[k]);",
+        "below_x1[k] = {1'b0, box_x1} + ~13'(column[k]);", 1, UPDATE + "intake", "intake_footprint_edges"),
     "update_base_on_both_lanes": (
         "match_update.sv",
-        "(serve1 ? 10'(lane1_base) : 10'd0)",
+        "(k == 1 ? 10'(lane1_base) : 10'd0)",
         "10'(lane1_base)", 1, UPDATE + "intake", "intake_lane1_offset"),
     "update_base_from_lane0": (
         "match_update.sv",
