@@ -5,8 +5,9 @@ Every EBR and multiplier of the design has a region on the LFE5U-85F. Each
 of the four warp lanes owns a full-height band of columns that holds its
 multipliers and its EBRs (tile cache, ray tables, request and fill FIFOs and
 its part of the reorder ring). frame_setup sits between the lane bands in the
-middle of the die, the capture FIFOs along the left edge by the camera pads,
-and the register bank's EBRs in the bottom right corner by the SPI pins.
+middle of the die, together with the register bank's active page, which it
+reads. The capture FIFOs lie along the left edge by the camera pads, and the
+register bank's shadow page in the bottom right corner by the SPI pins.
 Before placement each hard block is seated on a site of its region, so the
 placer starts from a legal arrangement of the hard blocks and pulls each
 unit's logic towards them. ``scripts/floorplan.py`` works the plan out from
@@ -63,14 +64,19 @@ lane 1       band X32-X59                     30/37, 43/47     X28-X63
 lane 2       band X60-X94                     30/36, 42/46     X56-X98
 lane 3       band X95-X126                    30/36, 42/46     X91-X126
 frame_setup  EBR X55-X78 on Y46 and Y70,      8/14 MULT,       X50-X82, Y28-Y86
-             MULT X49-X79 on Y58              16/20 EBR
+             MULT X49-X79 on Y58              17/20 EBR
 capture      EBR columns X4, X6 and X8        4/12 EBR         X2-X13, Y2-Y93
-regbank      EBR X114-X120 on Y70 and Y82     2/8 EBR          X96-X124, Y72-Y93
+regbank      EBR X114-X120 on Y70 and Y82     1/8 EBR          X96-X124, Y72-Y93
 SRAM side    EBR X105-X120 on Y22             0/8 EBR          X40-X124, Y2-Y20 and
                                                                X106-X124, Y2-Y93
 video_out    none                             -                X48-X100, Y2-Y26 and
                                                                X108-X124, Y2-Y24
 ============ ================================ ================ =====================
+
+The lane figures are those of the release 2.2 netlist, with the active page
+still by the SPI pins. On the netlist of the release 2.3 working tree (194
+EBRs, every fill FIFO paired) the planner gives the lanes 43 of 48, 46, 45
+and 47 EBR sites, frame_setup 17 of its 20 and the register bank 1 of its 8.
 
 A lane band holds every EBR and multiplier site between its edges except the
 sites that the shared units take. The logic boxes are only used
@@ -119,6 +125,18 @@ SRAM side X120/Y22 and frame_setup nine multipliers from X58 to X78 on Y58.
 A unit that outgrows its box still stops the planner, for example
 "capture needs 13 DP16KD, its boxes hold 12".
 
+The register bank's active page is an EBR that the page copy writes on
+``reg_clk`` and frame_setup reads on ``warp_clk``. frame_setup addresses it
+straight from its program ROM, an EBR without an output register, so the
+read address has little time left to travel. Seated with the register bank
+by the SPI pins, the page was about 50 tiles from the ROM. On the netlist
+with the paired fill FIFOs this path was the worst of seed 1, at 96.61 MHz
+with 4.15 ns of routing from X71/Y48 to X118/Y82, and with the page seated
+by the ROM it no longer shows below 105 MHz (``runs/pnr/margin_release23.md``).
+The active page therefore goes with frame_setup and takes one more site of
+its box. The long route is now on the write port, at the 33 MHz of
+``reg_clk``, and the shadow page stays by the SPI pins.
+
 Units and cells
 ~~~~~~~~~~~~~~~
 
@@ -129,9 +147,10 @@ under ``lanes[N]`` belongs to lane N, including its request and fill FIFOs
 and its crossings. The shared units are found by instance name:
 
 * frame_setup: ``frame_setup``, ``go_to_frame_setup``,
-  ``swap_done_to_frame_setup``, ``setup_to_warp``, ``match_update``
+  ``swap_done_to_frame_setup``, ``setup_to_warp``, ``match_update``, and
+  the register bank's active page ``regbank.active``
 * capture: ``cam[N]``, ``trigger_pads``
-* regbank: ``regbank``, the crossings into it and
+* regbank: the rest of ``regbank``, the crossings into it and
   ``match_status_to_regbank``
 * SRAM side: ``sram_a``, ``sram_b``, ``sram_reset``, ``pingpong``,
   ``tile_server``, ``cam_size_to_sram``, ``event_to_pingpong``
@@ -167,7 +186,10 @@ on. Cuts often tie on the fullest band alone, and without the second rule a
 site freed by a shared unit could move a band edge for nothing. The plan is
 48, 47, 46 and 46 EBR sites (90% to 91% full) and 39, 37, 36 and 36
 multiplier sites (77% to 83%). It refuses a plan in which a lane needs more
-than 95% of its band's sites (``FLOORPLAN_FILL``).
+than 96% of its band's sites (``FLOORPLAN_FILL``). The limit was 95% until
+release 2.3, whose paired fill FIFOs and active page leave lane 2 with 43 EBRs
+in a band of 45 sites (95.6%). Seed 1 of that plan placed and routed without
+trouble, and the other seeds have not been run with it.
 
 Placement
 ---------
@@ -333,9 +355,10 @@ with each block on the site given above. Every accepted plan must give every
 hard block a region and every site exactly one region, give each shared unit
 exactly its demand inside its boxes, and print boxes that hold exactly each
 shared unit's sites, because ``lane_distance.py`` reads them back. The check
-also sends FIFO and crossing cells to the unit of their clock, seats blocks
-in data path order, and must refuse nine bad designs, each for its own
-reason: a hard block in no unit, ring EBRs with no lane pattern, frame_setup
+also sends FIFO and crossing cells to the unit of their clock, puts the
+active page with frame_setup and the shadow page with the register bank,
+seats blocks in data path order, and must refuse nine bad designs, each for
+its own reason: a hard block in no unit, ring EBRs with no lane pattern, frame_setup
 over its box, capture over its box, full bands, a low fill limit, more
 multipliers than the device, a ring of a lane that does not exist, and no
 lane array.

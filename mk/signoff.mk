@@ -181,23 +181,37 @@ release:
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; echo "release: every step passed"
 
 # Pad timing and interface budgets of the release run. The crossing check
-# writes its pads.txt, and the budget documents must already hold its figures.
-.PHONY: pad-timing io-budget io-budget-selftest unit-table
+# writes its pads.txt. Every budget is judged on this run's own pad and clock
+# delays, and the budget documents are written from it, so a release whose
+# pads moved fails only on a budget that does not close.
+.PHONY: pad-timing io-budget io-budget-check io-budget-selftest unit-table
 
 # The run is named by the last commit that changed what place and route
-# reads, so that a commit of the documents alone keeps the name.
-PNR_INPUTS = $(SYNTH_INPUTS) $(LPF) scripts/pnr.sh scripts/floorplan.py scripts/lsr_invert.py
+# reads, so that a commit of the documents alone keeps the name. Inputs that
+# differ from HEAD make it the working tree of HEAD.
+PNR_INPUTS = $(SYNTH_INPUTS) $(LPF) scripts/pnr.sh scripts/floorplan.py scripts/lsr_invert.py mk/flow.mk
+PNR_COMMIT = $(shell git log -1 --format=%h -- $(PNR_INPUTS) 2> /dev/null)
+PNR_CHANGED = $(shell git status --porcelain -- $(PNR_INPUTS) 2> /dev/null)
+PNR_RUN_NAME = $(if $(PNR_CHANGED),working tree of $(shell git rev-parse --short HEAD),$(PNR_COMMIT)) seed $(PNR_SEED)
+SIGNOFF_RUN_NAME = $(or $(RUN_NAME),$(if $(PNR_COMMIT),$(PNR_RUN_NAME)))
 
 pad-timing:
+	$(MAKE) --no-print-directory io-budget RUN=$(SIGNOFF_PNR) IO_PADS=$(SIGNOFF_BUILD)/pads.txt \
+		RUN_NAME="$(SIGNOFF_RUN_NAME)"
+
+# The committed budget documents against the run that they name: every
+# generated block, the run's name among them, must equal this run's. It is
+# not a release step, because pad-timing has just written the documents there.
+io-budget-check:
 	$(MAKE) --no-print-directory io-budget RUN=$(SIGNOFF_PNR) IO_PADS=$(SIGNOFF_BUILD)/pads.txt IO_CHECK=1 \
-		RUN_NAME="$$(git log -1 --format=%h -- $(PNR_INPUTS)) seed $(PNR_SEED)"
+		RUN_NAME="$(SIGNOFF_RUN_NAME)"
 
 # Timing budgets of every external interface from a routed run of the whole
 # design: RUN is its folder (timing.sdf, and pads.txt unless IO_PADS names
 # it) and RUN_NAME its commit and seed as the documents give them. The
 # generated tables of the two budget documents are rewritten, and the target
-# fails when a budget in use does not close. IO_CHECK=1 only compares the
-# documents with the run.
+# fails when a budget in use does not close or a figure cannot be read.
+# IO_CHECK=1 only compares the documents with the run.
 RUN ?= $(SIGNOFF_PNR)
 RUN_NAME ?=
 IO_PADS ?= $(RUN)/pads.txt

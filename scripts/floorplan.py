@@ -21,8 +21,12 @@ LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 # from the middle of the camera pads. The register bank and the SRAM side
 # fill their bottom and top EBR rows from the right, by the SPI pins and by
 # the SRAM A data and SRAM B address pads.
+# The register bank's active page goes with frame_setup, because its read
+# address comes straight from the program ROM on warp_clk. Only the page copy
+# on reg_clk writes it, and that port has time to cross the die.
 SHARED = (
-    ("frame_setup", r"frame_setup\.|go_to_frame_setup\.|swap_done_to_frame_setup\.|setup_to_warp\.|match_update\.",
+    ("frame_setup", r"frame_setup\.|go_to_frame_setup\.|swap_done_to_frame_setup\.|setup_to_warp\.|match_update\."
+     r"|regbank\.active\.",
      {"pix_clk": "video", "sram_clk": "sram"}, [(54, 40, 79, 76, "DP16KD"), (49, 52, 79, 64, "MULT18X18D")],
      (67, 47.5, "x"), [(50, 28, 82, 86)]),
     ("capture", r"cam\[\d+\]\.|trigger_pads\.",
@@ -343,7 +347,7 @@ def apply(ctx):
     # lane's logic box around its band, and the units whose logic cells are
     # placed in their boxes too.
     attach = os.environ.get("FLOORPLAN_ATTACH", RING).split()
-    fill = float(os.environ.get("FLOORPLAN_FILL", "0.95"))
+    fill = float(os.environ.get("FLOORPLAN_FILL", "0.96"))
     margin = int(os.environ.get("FLOORPLAN_MARGIN", "4"))
     logic = {"0": (), "1": ("lane", "shared"), "shared": ("shared",)}[os.environ.get("FLOORPLAN_LOGIC", "0")]
     try:
@@ -515,7 +519,10 @@ def self_test():
     tile_server = [("tile_server.fill.r0", "DP16KD")]
     match_update = [("match_update.gain.m0", "MULT18X18D")]
     multipliers = row(58, (58, 59, 62, 63, 69, 70, 73, 74, 78))
+    pages = [("regbank.active.0.0", "DP16KD"), ("regbank.shadow.0.0", "DP16KD")]
     grown = (("capture 5", design(capture=5), (("capture", "DP16KD", capture),)),
+             ("pages", [cell for cell in design() if not cell[0].startswith("regbank.")] + pages,
+              (("frame_setup", "DP16KD", row(46, middle) + row(70, middle)), ("regbank", "DP16KD", [(120, 82)]))),
              ("tile_server", design(extra=tile_server), (("sram", "DP16KD", [(120, 22)]),)),
              ("match_update", design(extra=match_update), (("frame_setup", "MULT18X18D", multipliers),)),
              ("upgrade", design(capture=5, extra=tile_server + match_update),
@@ -543,6 +550,8 @@ def self_test():
               ("cam[0].fifo.wr", "TRELLIS_COMB", "$glbnet$cam_pclk[0]$TRELLIS_IO_IN", "capture"),
               ("overlay_to_video.src_hold_TRELLIS_FF_Q", "TRELLIS_FF", "$glbnet$warp_clk", "frame_setup"),
               ("match_update.gain.m0", "MULT18X18D", None, "frame_setup"),
+              ("regbank.active.0.0", "DP16KD", None, "frame_setup"),
+              ("regbank.shadow.0.0", "DP16KD", None, "regbank"),
               ("match_update.gain_TRELLIS_FF_Q", "TRELLIS_FF", "$glbnet$warp_clk", "frame_setup"),
               ("match_status_to_regbank.src_hold_TRELLIS_FF_Q", "TRELLIS_FF", "$glbnet$warp_clk", "frame_setup"),
               ("match_status_to_regbank.dst_data_TRELLIS_FF_Q", "TRELLIS_FF", "reg_clk", "regbank"),

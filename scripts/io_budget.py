@@ -690,9 +690,9 @@ def all_checks(pads, phase):
     return checks
 
 
-def update_docs(paths, generated, check_only):
+def update_docs(paths, generated, check_only, run_name):
     begin = re.compile(r"^\.\. io-budget: (\w+)$")
-    placed, stale = set(), []
+    placed, stale, named = set(), [], []
     for path in paths:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -714,9 +714,11 @@ def update_docs(paths, generated, check_only):
             if end == len(lines):
                 raise BudgetError("%s:%d: block %s has no end marker" % (path, index, name))
             block = [""] + generated[name]
-            # the run's name changes with every commit of the documents
-            if check_only and name != "run" and lines[index:end] != block:
-                stale.append("%s (%s)" % (name, path))
+            if check_only and lines[index:end] != block:
+                if name == "run":
+                    named.append(path)
+                else:
+                    stale.append("%s (%s)" % (name, path))
             result.extend(block)
             result.append(".. io-budget: end")
             placed.add(name)
@@ -727,8 +729,13 @@ def update_docs(paths, generated, check_only):
     missing = sorted(set(generated) - placed)
     if missing:
         raise BudgetError("no document holds the block %s" % ", ".join(missing))
+    problems = []
+    if named:
+        problems.append("these documents name another run than %s: %s" % (run_name, ", ".join(named)))
     if stale:
-        raise BudgetError("these generated blocks differ from the run: %s" % ", ".join(stale))
+        problems.append("these generated blocks differ from the run: %s" % ", ".join(stale))
+    if problems:
+        raise BudgetError("; ".join(problems))
 
 
 def main():
@@ -741,7 +748,8 @@ def main():
     parser.add_argument("--out", help="report file")
     parser.add_argument("--pads", help="pad register list of the run, if not in its folder")
     parser.add_argument("--doc", action="append", default=[], help="document whose generated blocks to rewrite")
-    parser.add_argument("--check", action="store_true", help="only compare the documents' blocks with the run")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare the documents' blocks, the run's name among them, with the run")
     args = parser.parse_args()
 
     try:
@@ -751,7 +759,7 @@ def main():
         generated = blocks(pads, args.run_name, args.phase)
         checks = all_checks(pads, args.phase)
         if args.doc:
-            update_docs(args.doc, generated, args.check)
+            update_docs(args.doc, generated, args.check, args.run_name)
     except (BudgetError, OSError, ValueError) as error:
         sys.exit("io_budget: %s" % error)
 

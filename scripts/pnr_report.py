@@ -11,6 +11,9 @@ import sys
 CLOCKS = ["clk25", "sram_clk", "warp_clk", "pix_clk",
           "cam_pclk[0]", "cam_pclk[1]", "cam_pclk[2]", "cam_pclk[3]"]
 
+# clocks that aim at a margin above their target, in percent, and are reported against it
+MARGIN_AIM = {"warp_clk": 10.0, "sram_clk": 10.0}
+
 # ports without an I/O register: clock inputs, the reset and the slow reg_clk pins
 UNREGISTERED = re.compile(r"^(clk25|clk27|reset_n|cam_pclk\[\d\]|spi_\w+|irq_n|led\[\d\])$")
 
@@ -127,6 +130,21 @@ def route_result(log, report, placed_only=False):
     return rows, problems
 
 
+def worst_path(text, name):
+    """First source and last sink of the last critical path report of a clock, with its logic and routing"""
+    pattern = re.compile(r"Critical path report for clock '(?:\$glbnet\$)?%s(?:\$TRELLIS_IO_IN)?' "
+                         r"\(posedge -> posedge\):\n(.*?)\n(?:Info: )?([\d.]+) ns logic, ([\d.]+) ns routing"
+                         % re.escape(name), re.S)
+    found = pattern.findall(text)
+    if not found:
+        return None
+    body, logic, routing = found[-1]
+    cells = re.findall(r"(?:Source|Sink) (\S+)", body)
+    if not cells:
+        return None
+    return cells[0], cells[-1], float(logic), float(routing)
+
+
 def crossings(text):
     """Last reported worst delay of every pair of clocks, for the crossing check"""
     pairs = {}
@@ -177,6 +195,20 @@ def seeds(args):
             line += "%14s" % ("%.2f%s" % (match[0][1], "" if match[0][3] else " F") if match else "..")
         print(line)
     print("%-12s" % "seconds" + "".join("%14s" % r[3] for r in results))
+    for name, aim in MARGIN_AIM.items():
+        short = []
+        for folder, rows, _, _ in results:
+            match = [r for r in rows if r[0] == name]
+            if match and match[0][1] < match[0][2] * (1 + aim / 100):
+                short.append("%s %.1f%%" % (os.path.basename(folder), 100 * (match[0][1] / match[0][2] - 1)))
+        print("%s below its %.0f%% margin aim: %s" % (name, aim, ", ".join(short) or "none"))
+    for folder, _, _, _ in results:
+        text = read(os.path.join(folder, "pnr.log"))
+        for name in MARGIN_AIM:
+            path = worst_path(text, name)
+            if path:
+                print("worst %s path of %s: %s -> %s, %.2f ns logic, %.2f ns routing"
+                      % (name, os.path.basename(folder), path[0], path[1], path[2], path[3]))
     passed = [not r[2] for r in results]
     for folder, _, problems, _ in results:
         for p in problems:

@@ -140,8 +140,8 @@ def edit(path, old, new):
         handle.write(text.replace(old, new, 1))
 
 
-def run(folder, lpf, extra=()):
-    command = [sys.executable, SCRIPT, folder, "--lpf", lpf, "--run-name", "self-test",
+def run(folder, lpf, extra=(), name="self-test"):
+    command = [sys.executable, SCRIPT, folder, "--lpf", lpf, "--run-name", name,
                "--out", os.path.join(folder, "report.txt")] + list(extra)
     return subprocess.run(command, capture_output=True, text=True)
 
@@ -225,6 +225,13 @@ def main():
         failures.append("rewriting the documents did not bring them in line:\n" + result.stderr + check.stderr)
     else:
         print("io_budget_test: stale document caught and rewritten")
+
+    # the same figures under the name of another run fail the check as well
+    result = run(good, args.lpf, ["--doc", document, "--doc", others, "--check"], "another run")
+    if result.returncode == 0 or "name another run than another run" not in result.stderr:
+        failures.append("a document that names another run was not caught:\n" + result.stderr)
+    else:
+        print("io_budget_test: document of another run caught")
 
     if failures:
         print("\n".join("FAIL " + failure for failure in failures))
