@@ -12,6 +12,12 @@ TB_SOURCES = $(RTL_SRC) sim/ecp5_cells.sv $(TB_SV) tb/top/tb_harness.cpp
 TB_SHORT := +lane_width=16 +v_active=32 +cam_width=64 +cam_height=40
 TB_LARGE := +lane_width=64 +v_active=64 +cam_width=128 +cam_height=80
 
+# The bar's rates stretch the PLLs on the 25 MHz reference by 4/3, so that
+# sram_clk runs at 93.75 MHz and warp_clk at 67.5 MHz. The slowed case has
+# cameras of 88x55, the smallest at which release 2.2 loses lane-strips there.
+TB_BAR := +pll_stretch=1.3333333333
+TB_SLOW := +lane_width=16 +v_active=32 +cam_width=88 +cam_height=55 +tests=slow_reads +slow_view=8 +frames=4 $(TB_BAR)
+
 # a run passes only if its last line is the summary with no failure
 define tb_run
 	@mkdir -p $(2)
@@ -43,30 +49,47 @@ $(TB_DIR)/cov/tb_sim: $(TB_DEPS)
 	$(TB_VERILATOR) --coverage-line -Mdir $(TB_DIR)/cov -o tb_sim $(TB_SOURCES) > $(TB_DIR)/cov_build.log 2>&1 || \
 	  { tail -n 40 $(TB_DIR)/cov_build.log; exit 1; }
 
+# The slowed case runs beside the main set, on its own core.
 tb: $(TB_DIR)/obj/tb_sim
-	$(call tb_run,$<,$(TB_DIR)/short,1800,$(TB_SHORT))
+	@$(MAKE) --no-print-directory tb-slow > $(TB_DIR)/slow.out 2>&1 & slow=$$!; \
+	$(MAKE) --no-print-directory tb-short; status=$$?; wait $$slow || status=1; cat $(TB_DIR)/slow.out; exit $$status
 
 tb-full: $(TB_DIR)/obj/tb_sim
+	@$(MAKE) --no-print-directory tb-slow > $(TB_DIR)/slow.out 2>&1 & slow=$$!; \
+	$(MAKE) --no-print-directory tb-large; status=$$?; wait $$slow || status=1; cat $(TB_DIR)/slow.out; exit $$status
+
+.PHONY: tb-short tb-large tb-slow
+tb-short: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/short,1800,$(TB_SHORT))
+
+tb-large: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/large,7200,$(TB_LARGE))
+
+tb-slow: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/slow,900,$(TB_SLOW))
+	@grep -q '^PASS slow_reads' $(TB_DIR)/slow/run.log || { echo "no slow_reads result"; exit 1; }
 
 # 1920x1080 with 1280x800 cameras and the default 1080p30 timing, outside CI.
 # The second run matches cameras of exposures 0.8 to 1.25 at the default
-# matching setup, and the third drops strip 133 of 135 in its second frame.
+# matching setup, the third drops strip 133 of 135 in its second frame, and
+# the fourth is the first at the bar's rates.
 TB_FULLSIZE := +full_size +views=tests/cases/bev_rear.txt +frames=4
 TB_FULLSIZE_MATCH := +full_size +views=tests/cases/match_mixes.txt +frames=4 +exposures=0.8,1.0,1.25,1.0
 TB_FULLSIZE_SEEK := +full_size +views=tests/cases/bev_rear.txt +seek_last
+TB_FULLSIZE_SLOW := $(TB_FULLSIZE) $(TB_BAR)
 
-# The three runs go side by side, each on one core.
+# The four runs go side by side, each on one core.
 tb-fullsize: $(TB_DIR)/obj/tb_sim
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory tb-fullsize-run > $(TB_DIR)/fullsize.out 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory tb-fullsize-match-run > $(TB_DIR)/fullsize_match.out 2>&1 & second=$$!; \
 	$(MAKE) --no-print-directory tb-fullsize-seek-run > $(TB_DIR)/fullsize_seek.out 2>&1 & third=$$!; \
-	wait $$first; status=$$?; wait $$second || status=1; wait $$third || status=1; \
-	cat $(TB_DIR)/fullsize.out $(TB_DIR)/fullsize_match.out $(TB_DIR)/fullsize_seek.out; \
-	echo "tb-fullsize took $$(( $$(date +%s) - start )) s for the three runs"; exit $$status
+	$(MAKE) --no-print-directory tb-fullsize-slow-run > $(TB_DIR)/fullsize_slow.out 2>&1 & fourth=$$!; \
+	wait $$first; status=$$?; wait $$second || status=1; wait $$third || status=1; wait $$fourth || status=1; \
+	cat $(TB_DIR)/fullsize.out $(TB_DIR)/fullsize_match.out $(TB_DIR)/fullsize_seek.out $(TB_DIR)/fullsize_slow.out; \
+	echo "tb-fullsize took $$(( $$(date +%s) - start )) s for the four runs"; exit $$status
 
-.PHONY: tb-fullsize-run tb-fullsize-match-run tb-fullsize-seek-run
+.PHONY: tb-fullsize-run tb-fullsize-match-run tb-fullsize-seek-run tb-fullsize-slow-run
 tb-fullsize-run: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/fullsize,21600,$(TB_FULLSIZE))
 	@grep -E '^(lane [0-3]:|latency:)' $(TB_DIR)/fullsize/run.log
@@ -78,6 +101,11 @@ tb-fullsize-match-run: $(TB_DIR)/obj/tb_sim
 tb-fullsize-seek-run: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/fullsize_seek,21600,$(TB_FULLSIZE_SEEK))
 	@grep -q '^PASS seek_drop_second_last' $(TB_DIR)/fullsize_seek/run.log || { echo "no seek_drop_second_last result"; exit 1; }
+
+tb-fullsize-slow-run: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/fullsize_slow,21600,$(TB_FULLSIZE_SLOW))
+	@grep -E '^(PASS|FAIL) bar_clocks' $(TB_DIR)/fullsize_slow/run.log | grep -q '^PASS' || { echo "clocks not at the bar's rates"; exit 1; }
+	@grep -E '^(lane [0-3]:|latency:)' $(TB_DIR)/fullsize_slow/run.log
 
 # Coverage is reported whether or not the tests pass, and the target fails below the release bar.
 tb-cov: $(TB_DIR)/cov/tb_sim

@@ -97,10 +97,18 @@ module EHXPLLL #(
   // outputs start together once the reference is known
   logic running = 1'b0;
 
+  // A testbench run with +pll_stretch=F runs the PLLs on the 25 MHz reference
+  // F times slower, as if that reference were slow. reg_clk takes the same pin
+  // and stays at 25 MHz, because the health monitor's sampling of a divided
+  // camera clock aliases at a slower reg_clk.
+  real stretch = 1.0;
+
   initial begin
     wait (reference_edges >= 3);
     @(posedge CLKI);
     vco_period = reference_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+    if ($value$plusargs("pll_stretch=%f", stretch) && reference_period > 39.0 && reference_period < 41.0)
+      vco_period = vco_period * stretch;
     running = 1'b1;
   end
 

@@ -697,11 +697,13 @@ module tb_top;
     report("spi_port", errors == 0 && spi.idle_errors == 0, $sformatf("%0d read-back errors", errors));
   endtask
 
+  int first_view = 0;
+
   task automatic start_display();
     int snapshot;
     bit seen, cleared;
-    write_view(0, 1'b0);
-    flip(0, view_a);
+    write_view(first_view, 1'b0);
+    flip(first_view, view_a);
     tb_run_started($realtime);
     watch_resets = 1'b1;
     reg_write(CONTROL, 1);
@@ -1089,6 +1091,56 @@ module tb_top;
                        exposures[0], exposures[1], exposures[2], exposures[3], checked, right_way, gains_text(0, last)));
     end
     final_checks();
+  endtask
+
+  // Clock rates of a run with +pll_stretch, measured over 1,000 cycles each.
+  // sram_clk and warp_clk must run at 75% of 125 and 90 MHz, and reg_clk at
+  // 25 MHz.
+  real pll_stretch = 1.0;
+
+  function automatic bit near(real value, real target);
+    return value > target * 0.999 && value < target * 1.001;
+  endfunction
+
+  task automatic check_bar_clocks();
+    real sram_mhz, warp_mhz, reg_mhz;
+    realtime start;
+    @(posedge `TB_CLK_SRAM);
+    start = $realtime;
+    repeat (1000) @(posedge `TB_CLK_SRAM);
+    sram_mhz = 1.0e6 / ($realtime - start);
+    @(posedge `TB_CLK_WARP);
+    start = $realtime;
+    repeat (1000) @(posedge `TB_CLK_WARP);
+    warp_mhz = 1.0e6 / ($realtime - start);
+    @(posedge `TB_CLK_REG);
+    start = $realtime;
+    repeat (1000) @(posedge `TB_CLK_REG);
+    reg_mhz = 1.0e6 / ($realtime - start);
+    report("bar_clocks", near(sram_mhz, 125.0 / pll_stretch) && near(warp_mhz, 90.0 / pll_stretch) &&
+           near(reg_mhz, 25.0) && near(pll_stretch, 4.0 / 3.0),
+           $sformatf("sram_clk %.3f MHz, warp_clk %.3f MHz, reg_clk %.3f MHz with +pll_stretch=%.4f", sram_mhz,
+                     warp_mhz, reg_mhz, pll_stretch));
+  endtask
+
+  // Reads and lanes at the bar's rates in a heavy bird's-eye view, shown from
+  // the start so that no page flip delays a lane start. Frame 0 has no camera
+  // frame, and every frame after it must be exact with all cameras and no fill
+  // strip.
+  task automatic test_slow_reads();
+    int frames = 4, count_before, count_after, fill = 0, late = 0;
+    void'($value$plusargs("frames=%d", frames));
+    reg_read(UNDERFLOW_COUNT, count_before);
+    wait (frames_done > frames);
+    #(2.0 * line_ns);
+    reg_read(UNDERFLOW_COUNT, count_after);
+    for (int n = 1; n <= frames; n++) begin
+      fill += tb_result(n, 2) > 0 ? tb_result(n, 2) : 0;
+      late += tb_strip_counts(n, 0) > 0 ? tb_strip_counts(n, 0) : 0;
+    end
+    report("slow_reads", frames_pass(1, frames, 'hF) && fill == 0 && count_after == count_before,
+           $sformatf("view %0d, %0d fill strips, %0d lane-strips late by the done messages, UNDERFLOW_COUNT +%0d, %s",
+                     first_view, fill, late, count_after - count_before, frames_text(1, frames)));
   endtask
 
   // SOFT_RESET bits, mid-frame
@@ -2037,6 +2089,7 @@ module tb_top;
     void'($value$plusargs("tests=%s", tests));
 
     full_size = $test$plusargs("full_size");
+    void'($value$plusargs("pll_stretch=%f", pll_stretch));
     lane_log = $test$plusargs("lane_log");
     if (full_size) begin
       // the default 1080p30 timing of the setup registers
@@ -2104,9 +2157,16 @@ module tb_top;
     #(20000.0);
 
     test_spi_port();
+    if (tests == "slow_reads" && $value$plusargs("slow_view=%d", first_view)) tb_set_rig(first_view);
     if ($value$plusargs("match_min_count=%d", match_value)) reg_write(MATCH_MIN_COUNT, match_value);
     if ($value$plusargs("match_step=%d", match_value)) reg_write(MATCH_STEP, match_value);
     start_display();
+    if (pll_stretch != 1.0 || tests == "slow_reads") check_bar_clocks();
+    if (tests == "slow_reads") begin
+      test_slow_reads();
+      final_checks();
+      finish();
+    end
     if (full_size) begin
       if ($test$plusargs("seek_last")) begin
         wait_frames(1);

@@ -74,6 +74,13 @@ and pix_clk's runs from `run_pix` into `video_out`, 8.11 ns of routing in
 9.96 ns. These are from the critical path reports in nextpnr's log of the
 committed seed.
 
+Correction, from a later reading of the same routed netlists
+(`runs/pnr/margin_release23.md`): the first flop of that warp_clk path is
+named after `go_to_frame_setup`'s net because that net feeds its D input, but
+its source is `match_update`'s event intake (`event1_full` and
+`event1_waited`). The path runs through the footprint test into the table
+write enable, and `go` is not on it.
+
 ## Before and after
 
 | Figure | Release 2.1 (46fb36b) | Release 2.2 (57592de) |
