@@ -391,10 +391,13 @@ module project
       else                               poly_29 <= poly_raw[17:0];
     end
 
-  logic signed [20:0] xc_29, yc_29;
+  logic signed [20:0] xc_28, yc_28, xc_29, yc_29;
 
-  front_delay #(.WIDTH(42), .DEPTH(13)) xc_delay (
-    .clk, .en(advance_copy[E_XC]), .d({xc_16, yc_16}), .q({xc_29, yc_29})
+  front_delay #(.WIDTH(42), .DEPTH(12)) xc_delay (
+    .clk, .en(advance_copy[E_XC]), .d({xc_16, yc_16}), .q({xc_28, yc_28})
+  );
+  front_delay #(.WIDTH(42), .DEPTH(1)) xc_delay_29 (
+    .clk, .en(advance_copy[E_XC]), .d({xc_28, yc_28}), .q({xc_29, yc_29})
   );
 
   // stages 30 to 32: xd = xn * p >> 16, the top bit of p as a term at 2**17

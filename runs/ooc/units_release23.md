@@ -122,3 +122,88 @@ compare) on seed 1, and was not kept.
 The intermediate forms were run on seed 1 only, with the lane's seeds 2 and
 3 added for the last two. Lanes 1 and 3 were not run, since they are built
 as lanes 0 and 2. Nothing here was placed in the whole design.
+
+## Lanes 0 and 2 after the `project` delay fix
+
+The whole lanes were run again on the working tree of 4303f2b, whose lane
+files are those of the final RTL above, so the first row of the table below
+repeats its figures. Each form was synthesized once per lane with the
+commands of `front-lane-ooc`, and seeds 1, 2 and 3 were placed and routed
+side by side from that netlist with `--threads 1`. The figures are MHz.
+
+`project` kept the 13-stage `xc_delay` line of `xc` and `yc` in distributed
+RAM up to its last stage, so one read address register drove all of its RAM
+columns straight into `xd_mul` and `yd_mul`. The `xm` line already ends in a
+flip-flop stage for the same reason. The `xc` line now holds 12 stages in
+RAM and its last stage in flip-flops (`xc_delay_29`), on the same enable.
+The delay is still 13 enables, so the unit's latency and every output bit
+are unchanged. Synthesized lane 0 has 40 flip-flops more and 44 LUT4 fewer
+than at 4303f2b (8,084 and 5,421).
+
+| Form | Lane 0, seeds 1, 2, 3 | Lane 2, seeds 1, 2, 3 |
+|---|---|---|
+| 4303f2b | 123.85, 122.16, 119.39 | 120.93, 119.50, 118.88 |
+| `xc` line ends in flip-flops, camera constants in read registers, `blend`'s vertical step registered | 127.26, 110.16, 124.25 | 124.81, 120.53, 124.08 |
+| as above with the `blend` of 4303f2b | 118.62, 130.65, 122.09 | not run |
+| final: only the `xc` line ends in flip-flops | 122.14, 124.41, 127.11 | 120.90, 121.54, 124.50 |
+
+Two more changes were tried and taken out again.
+
+`blend` took the vertical step `bottom - top` in the stage of the
+horizontal lerps, so that the vertical multiplier started from a register.
+That removed the path from `lerp_c` into `vertical_product`, and `make
+back-test` and `make match-test` passed with it, but seed 2 of lane 0 then
+ended at 110.16 MHz in the cache, from the registered fill word through
+`allocate` into the enable of `miss_slot`. That path has 1.60 ns of logic
+and 7.48 ns of routing across the lane:
+
+    Info:   clk-to-q  0.40  0.40 Source cache.fill_word_TRELLIS_FF_Q_39.Q
+    Info:      logic  0.18  5.52 Source cache.allocate_LUT4_Z.F
+    Info:    routing  1.71  7.23 Net req_full_LUT4_C_Z_LUT4_Z_A_LUT4_A_Z[4] (48,27) -> (34,16)
+    Info:    routing  1.67  9.08 Net cache.miss_slot_TRELLIS_FF_Q_7_CE (34,16) -> (51,28)
+    Info: 1.60 ns logic, 7.48 ns routing
+
+The same netlist with the `blend` of 4303f2b gave 130.65 MHz on that seed,
+so the `blend` change was not kept.
+
+The camera constants FX, FY and K3 were read into registers with a bypass
+for a write to the entry being read, so that `u_mul`, `v_mul` and the K3
+product would start from flip-flops. Yosys takes such a register as a
+transparent synchronous read port, and since distributed RAM reads
+asynchronously it moves the register onto the RAM address, where it merged
+with `cam_32`. The path stayed as it was (lane 0 seed 1, 118.62 MHz), so
+the change was taken out. A read register without the bypass stays behind
+the RAM, but it would give the old constant for one cycle after a write to
+that camera's entry.
+
+## Worst paths of the final form
+
+The final form meets 120 MHz on all six runs, with 0.90 MHz to spare at
+worst (lane 2, seed 1). None of the worst paths is the `xc` line any more.
+Three kinds remain, each the worst on two runs:
+
+| Worst path | Runs |
+|---|---|
+| `blend`, `lerp_c` through the vertical step into `vertical_product` | lane 0 seed 1 (8.19 ns), lane 2 seed 1 (8.27 ns) |
+| `tile_cache`, C1 tag read and compare into `c2_missing_q` | lane 0 seed 2 (8.04 ns), lane 2 seed 3 (8.03 ns) |
+| `project`, `cam_32` through the FX or FY table into `u_mul` or `v_mul` | lane 0 seed 3 (7.87 ns), lane 2 seed 2 (8.23 ns) |
+
+    Info:   clk-to-q  0.40  0.40 Source projection.cam_delay_32.g_regs.stage[0]_TRELLIS_FF_Q_1.Q
+    Info:      logic  0.18  1.50 Source projection.g_intrinsic[1].table_cam.0.0$DPRAM_COMB3.F
+    Info:    routing  1.86  3.36 Net projection.intrinsic[99] (28,15) -> (27,34)
+    Info:      setup  0.00  8.23 Source projection.v_mul.g_high_dsp.high_1_TRELLIS_FF_Q_18.M
+    Info: 3.64 ns logic, 4.59 ns routing
+
+The C1 compare of `tile_cache` was left as it is, since it is not the
+worst path on more runs than the other two and every run meets the aim.
+
+## Tests and what was not run
+
+On the final form `make front-test front-lane-test back-test match-test
+lint` passed. `make tb` passed all 51 short cases and all 11 slow cases on
+the first form of the table, which also held the `blend` and constant
+register changes that were taken out. It was not run on the final form.
+
+Lanes 1 and 3 and the whole design were not placed. The lane 2 runs of the
+third form were stopped before they finished, once the constant registers
+were found to have no effect.
