@@ -106,7 +106,8 @@ def draw(args):
                 if (path, text) not in taken and Path(path).read_text().splitlines().count(text) == 1:
                     by_kind[kind].append((path, text, operator))
     wanted = [("rtl", args.rtl), ("lpf", args.lpf)]
-    next_id = len(rows) + 1
+    # a row that left the table keeps its number
+    next_id = max((int(row["id"][1:]) for row in rows), default=0) + 1
     for kind, count in wanted:
         pool = sorted(set(by_kind[kind]))
         if len(pool) < count:

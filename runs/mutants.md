@@ -46,3 +46,14 @@ the draw took the program's read of the pair table. `make test` through
 `.ci/run` on a clean clone of f0a6707 killed all four rows (`make mutants` 4
 passed, 0 failed; M01 and M02 by 38 and 37 testbench cases, M05 by 24 checks
 of `match-test` in 320 s).
+
+The tile path of release 2.3 rewrote `tile_cache` and `tile_server`. M06
+was drawn into the new cache by `scripts/mutants.py draw --seed 20261224
+--rtl 1 --lpf 0 --file rtl/tile_cache.sv --check cache-test`, and the draw
+took the pending tag write's bypass (`pend_class == 2'(k)` to `!=`). The
+first draw gave it the number M05 again, because the script numbered a new
+row by the length of the table and M04 had left it; the script now numbers
+it one past the highest row, and the draw was repeated. `make mutants` on a
+clone of 6175479 with the row added killed all five rows (5 passed, 0
+failed in 1,196 s on a loaded host). M06 fails `cache-test` in its first
+run with 791 errors, among them the taps after an `sram_clk` reset.
