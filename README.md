@@ -35,11 +35,14 @@ Runs outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | Murphi models of the fill protocol and lookup pipeline (needs the Debian package `rumur`) |
-| `make model-full` | bit-exact model against the double-precision renderer at full size, and the lane/display race |
+| `make model-full` | bit-exact model against the double-precision renderer at full size, and the lane/display race (`make model-race` alone: the race at the bar, at 65.6 Mword/s and at the nominal rates) |
+| `make model-race-steps` | the race of release 2.2's tile path, of each step to the present one and of the present one, at three rates and under both urgency rules; writes `runs/model/race_steps.txt` |
 | `make tb-full`, `make tb-cov` | longer testbench run, line coverage |
+| `make tb-fullsize` | four runs at 1920x1080 side by side: `bev_rear`, brightness matching, a drop on strip 133, and `bev_rear` at the bar's rates (about 50 minutes) |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, and on three more seeds side by side |
 | `make pnr-place` | placement alone, with every failing path from the estimated delays (`scripts/sta.py`), the lane distances and a picture |
 | `make sta`, `make crossings` | setup and hold of a routed run from its SDF, and the routed clock-crossing check |
+| `make pad-timing`, `make io-budget-check` | every interface budget on a routed run's pad and clock delays, writing both budget documents with the run's name; and the committed documents compared with the run that they name |
 | `make release` | every full-size result from a clean checkout, in four groups side by side after `make deps` (about 75 minutes on 15 cores; the install step needs root or sudo) |
 | `make server-faults` | planted faults in copies of `tile_server` and `tile_cache`, each caught by its own check |
 | `make match-faults` | planted faults in copies of `match_update` and `blend`, each caught by its own check of `make match-test` |
@@ -66,28 +69,38 @@ auto, because the body would then count as ground.
 | `MATCH_STATUS`, `MATCH_GAIN[c]`, `PAIR_COUNT[p]`, `PAIR_DIFF[p]` (0x040 to 0x055) | last update: held flag and its reason, valid cameras and count, gains in use, pixels and mean Y difference of each pair |
 | `MATCH_STATUS` bits 1 to 3 | why the gains were held: 1 a valid camera had no pair with enough pixels (normal in a view that hides some overlap zones), 2 the measured frame had no outline, 3 the used pairs do not join all valid cameras (two opposite zones alone) |
 | `STATUS` bit 14 `MATCH_HELD` | the last update held the gains, for any of the three reasons |
+| `STATUS` bit 15 `MATCH_PARTIAL` | the status registers do not hold one whole update, for example after a `warp_clk` reset between its messages; read `STATUS` after the matching registers |
+| `MATCH_STATUS` bits 15:8 | updates since power-up with this one, so the first reads 1, as in release 2.1 |
 
 `doc/interface.rst` ("Brightness matching" and "Requests that meet") gives
 every rule, and the specification derives the defaults.
 
 ## Status
 
-Release 2.2 is commit 57592de. It moves the brightness update into the
-frame-setup program, which brings the blend row within its tenth, holds the
-gains without an outline and on split pairs, seeks to n + 2 after a drop and
-restores clock margin. Its `make release` run, from a clean clone with an
-empty build folder, is recorded in `runs/release_2.2.md` with a
-before-and-after table against release 2.1. Every step passed except
-`model-full`, on its `match_sunlit` check, and `pad-timing`, because the
-budget documents still held release 2.1's SPI figures. The documents were
-then written from the release's own run and `make pad-timing` passed on it.
-Both are in "Open" below.
+Release 2.2 is commit 57592de, and its `make release` run, from a clean
+clone with an empty build folder, is recorded in `runs/release_2.2.md`.
+Every step of it passed except `model-full`, on its `match_sunlit` check, and
+`pad-timing`, because the budget documents still held release 2.1's SPI
+figures.
+
+Main has moved on to the tile path of release 2.3, which has no recorded
+release run yet. `tile_server` reads back to back, a tile's header leaves
+with its first word, tiles are 2 words by 4 lines in 4 classes of 64 sets by
+4 ways, and every lane's fill port takes a pair of words. At the bar every
+test view but `overview` now renders with no late lane-strip, where release
+2.2 lost 6 in `bev_rear` and 8 in `bev_far`, and the full-size `bev_rear` at
+the bar's rates shows no fill strip in the RTL, where release 2.2's RTL
+showed 22. Main also restores release 2.1's meaning of the update count in
+`MATCH_STATUS`, adds `STATUS.MATCH_PARTIAL` for a status torn by a reset,
+reports a drop before a camera's clock stops at the loss, makes the
+footprint test at the event intake, and lets `pad-timing` judge the budgets
+on the release's own run.
 
 Releases 2.1 (46fb36b), 2.0 (bb60101), 1.2 (71e3eb3), 1.1 (9a986fd) and 1.0
 (268381c) are in `runs/release_2.1.md` to `runs/release_1.0.md`. Figures
-below come from the runs named with them, each at the commit given. The
-release rows are at release 2.2. Rows of the unit tests name the commit
-where they ran; `make test` at 5d06537 ran every one of them again.
+below come from the runs named with them, each at the commit or working
+tree given. Rows that name `make release` at 57592de are release 2.2's and
+have not been run again on main's tile path unless the row says so.
 
 ### Met
 
@@ -100,36 +113,37 @@ where they ran; `make test` at 5d06537 ran every one of them again.
 | Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 57592de |
 | Size | 58,425 logic cells (69%), 47,990 flip-flops (57%), 192 EBRs (92%) and 128 multipliers placed, 1,132 control sets | `make release` at 57592de |
 | Field upgrade within a tenth | blend row 8,434 LUT4 (limit 9,156), 7,611 flip-flops (limit 7,832), 36 multipliers (limit 39), no EBR; capture unchanged. The update's arithmetic runs in the frame-setup program, and the blend's two dividers are non-restoring (same integers; the hand-placed step is proved equal to its behavioural form in `make back-test`) | `make unit-table` on a clean clone of f0a6707 (the RTL of release 2.2), `doc/units.rst` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 13 of 13 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit with the model's gains and pair table, every gain moving the right way, 14 of 14; a drop on strip 133 of 135 in every lane: strip 134 shown, the skipped strips filled and counted, 10 of 10 | `make release` at 57592de (3,275 s for the three runs side by side) |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 13 of 13 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit with the model's gains and pair table, every gain moving the right way, 14 of 14; a drop on strip 133 of 135 in every lane: strip 134 shown, the skipped strips filled and counted, 10 of 10. On main's tile path the same three pass with the same lines, and `bev_rear` at the bar's rates (`sram_clk` 93.75 MHz, `warp_clk` 67.5 MHz) shows no fill strip (14 of 14; release 2.2's RTL shows 22) | `make release` at 57592de (3,275 s for the three runs side by side); main's tile path: `make tb-fullsize` runs on the working trees of abb46dd and 70b211d with the tile RTL of 611047e, `runs/tb/fullsize_release23.md` |
 | Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB) | `make model-full` in `make release` at 57592de, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
 | Brightness matching in the model | the update runs through the generated program, and model-test finds it equal to the C++ rule on every update case and 4,000 random ones; every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames, largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain; without an outline and with only two opposite zones the gains hold with NO_OUTLINE and SPLIT set in all 260 frames. The six checks of release 2.1 give the same figures | `make model-full` in `make release` at 57592de, `runs/model/match.txt` |
-| Brightness matching in RTL | bit for bit with the model: `make match-test` (load select, constant writes, table clear, messages, intake, footprint, partner test and resets of `match_update`; frame_setup with its ROM and `match_update` together against the reference on 1,501 random frames a seed), 50 of 50 planted faults caught by `make match-faults`; 14 top-level matching cases, every frame checked against the model's gains, pair table and status (`make tb` 51 passed; `make tb-full` 51 passed) | `make match-faults` on the working tree that became 6af0be7, `make match-test` in `make test`; `make test` through `.ci/run` at 5d06537; `make tb-full` in `make release` at 57592de |
+| Brightness matching in RTL | bit for bit with the model: `make match-test` (load select, constant writes, table clear, messages, intake, footprint, partner test and resets of `match_update`; frame_setup with its ROM and `match_update` together against the reference on 1,501 random frames a seed), 53 of 53 planted faults caught by `make match-faults`, among them release 2.2's update count and manual gains taken from the measured frame's page; 14 top-level matching cases, every frame checked against the model's gains, pair table and status | `make match-faults` on the working tree of 70b211d with the footprint change of 4303f2b; `make match-test` and `make tb` in `make test` through `.ci/run` at 235f19d; `make tb-full` in `make release` at 57592de |
 | Frame-setup program | 4,544 operations in a 4,608-word ROM with a 13-bit counter, lane start 4,557 cycles after `go`; the generator refuses a program longer than its ROM (`fsetup-fit-check`); `EVENT_LEAD` of 11 lines still suffices, with 1.6 us to spare in lanes 2 and 3 | `make fsetup-test` and `make fsetup-rtl-test` at 5d06537, specification "Frame timing and latency" |
 | Seek after a drop | a late lane seeks to n + 2, or to the last strip, and holds its done report until the display has decided the skipped strip. At the bar `bev_rear` goes from 23 late lane-strips to 6, `bev_far` from 21 to 8 and `overview` from 128 to 98; 0 late inside the range. Top-level cases of a light strip after a drop, a dropped strip 0 and a drop on the second-to-last strip show fill for exactly the skipped strips, counted in `UNDERFLOW_COUNT`, and every other strip bit for bit | `make model-full` in `make release` at 57592de (`runs/model/race.txt`); `make tb` at 5d06537 |
-| Lane and display race on every test view inside the supported range | the bar reads at 83.3 Mword/s, 75% of the 111.1 Mword/s that `tile_server` reads, lanes at 67.5 MHz. A view is inside the range if its worst strip needs at most 18,963 words, no lane term exceeds one strip time (16,000 lane cycles), and `EVENT_LEAD` is at least 11 lines; 0 late lane-strips inside the range. `model-test` checks a view on each side of every limit, each seen failing on a bad input | `make model-full` in `make release` at 57592de; specification "Supported view range" |
-| RTL against the model | `make tb`: 51 passed, 0 failed, short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, three seeks after a drop, capture overflow, pad release after reset, 14 brightness matching cases, and a checker of every message on all 20 handshakes | `make test` through `.ci/run` at 5d06537 |
-| `make tb-full` | 51 passed, 0 failed at the larger test size | `make release` at 57592de |
-| Tile read order, replacement and the pair port | `server-test` and `cache-test` as before; `cache-test` now also drives bits 71:70 of the pair port at 10 and 11 and checks that such a pair is data, and two planted faults of `make server-faults` on that decode are caught | `make cache-test` on the tree of cc3c97b, `make test` at 5d06537 |
-| Protocol models | fill protocol and lookup pipeline without error, liveness proved, every planted protocol fault found | `make model` in `make release` at 57592de |
+| Lane and display race | the bar reads at 93.75 Mword/s, 75% of what `tile_server` reads at 125 MHz (8 cycles an 8-word tile), lanes at 67.5 MHz: 0 late lane-strips on every test view but `overview` (80), where release 2.2's tile path lost 129 in all. `overview` needs 36,108 words in its worst strip that no cache can avoid, above the 29,630 that one read every SRAM cycle gives. At the nominal rates only `overview` loses strips (39); at 65.6 Mword/s, the requirements' 70% SRAM efficiency less the margin, 168 in all and none inside the range | `make model-race` on the working tree of abb46dd with the model of 8d7f1fa, `runs/model/race.txt`, `runs/model/race_steps.txt`, `runs/model/race_release23.md` |
+| Supported view range | a view is inside if its worst strip needs at most 18,963 words (the requirements' 320 MB/s), no lane term exceeds one strip time (16,000 lane cycles, a tile costing 6.75 of them) and `EVENT_LEAD` is at least 11 lines; 0 late lane-strips inside. Inside and on time: `corner_fold`, `event_lead`, `side_lead`, `one_lane`, `one_lane_s0`, `side_heavy`, `lane_late` and `sweep` frames 3 to 7. Outside by the lane term with no late strip: `lane_heavy`, `three_overlap`, `lost_camera`, `bev_far`, `due_pair`, `shared_start` and `sweep` frames 1 and 2; by the words and the lane term with no late strip: `bev_rear` and `sweep` frame 0 (19,176 words); by `EVENT_LEAD` 10 alone: `event_lead_short` and `side_lead_short`; beyond any cache: `overview`. `model-test` checks a view on each side of every limit, each check seen failing on a bad input | `make model-race` and `make model-test` on the working tree of abb46dd with the model of 8d7f1fa; specification "Supported view range" |
+| RTL against the model | `make tb`: 51 passed, 0 failed, short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, three seeks after a drop, capture overflow, pad release after reset, 14 brightness matching cases, and a checker of every message on all 20 handshakes; beside it `slow_reads`, `bev_rear` at the bar's rates with cameras of 88x55, 11 passed (release 2.2's RTL shows 8 fill strips there) | `make test` through `.ci/run` at 235f19d |
+| `make tb-full` | 51 passed, 0 failed at the larger test size, and `slow_reads` | `make release` at 57592de; on main's tile path on the working tree of 70b211d (`runs/tb/fullsize_release23.md`) |
+| Tile server and tile cache | `server-test`: 8.000 `sram_clk` cycles a tile over 2,000 tiles with every lane waiting and with lanes 2 and 3 alone, at read latencies 10 and 3 (limit 8.1), fill entries a header and four pairs; `cache-test`: every tap alignment (81 cases), the set and tag of all 256,000 tiles of four camera frames, the 64-set sweep after a frame start and a `warp_clk` reset, resets with two tiles in the server, the two traces that the protocol models found; 37 of 37 planted faults of `make server-faults` caught, among them a header between a tile's pairs and a read gap | `make server-test` and `make cache-test` in `make test` through `.ci/run` at 235f19d; `make server-faults` on the working tree of 4303f2b |
+| Protocol models | fill protocol with the overlapped server (two lanes, 6 collision covers reached) and lookup pipeline (one set, and two sets for the bypass) without error, liveness proved, 10 planted faults found, among them a header queued between a tile's words | `make model` on the working tree of abb46dd with the models of 611047e, `runs/model_check.md` |
 | Planted faults | 4 of 4 caught (three RTL, one constraint); M05 sits in the update unit's new table read and is caught by `make match-test` | `make mutants` in `make test` at f0a6707, `runs/mutants.md` |
 | Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` in `make test` at 5d06537, `doc/pins.rst` |
-| Registers | sticky STATUS bits, `UNDERFLOW_COUNT` adds every fill strip of a frame, `MATCH_STATUS` bits 1 to 3 give the reason of a hold; every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test`, `make back-test` and `make tb` at 5d06537 |
+| Registers | sticky STATUS bits, `UNDERFLOW_COUNT` adds every fill strip of a frame, `MATCH_STATUS` bits 1 to 3 give the reason of a hold and bits 15:8 count this update, `MATCH_PARTIAL` shows a status torn by a `warp_clk` reset, and a drop before a camera's clock stops sets `CAPTURE_OVERFLOW` 2.64 to 2.72 us after the stop (bound 3 us); every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test` (137 passed), `make mem-test` (`capture_stop`), `make back-test` and `make tb` through `.ci/run` at 235f19d |
 | Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 16 passed, 0 failed with the brightness case `match_smoke`, the same with random data on the 112,077 same-edge collisions in 77 blocks; a planted stuck bit fails it (12 passed, 4 failed) | `make release` at 57592de |
 | Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 57592de |
 | Line coverage | 99.3% of RTL lines (8,379 of 8,437, bar 90%) | `make release` at 57592de |
 | Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan (`doc/floorplan.rst`) with the placement picture of this release (`runs/pnr/placement_cc3c97b_seed1.png`), unit table beside the requirements' estimates (`doc/units.rst`) | - |
-| Units out of context at one third above their clocks | every unit, see the table below | `runs/ooc/units_release22.md`, `runs/ooc/units_13f7fd0.md` |
+| Units out of context at one third above their clocks | every unit, see the table below; the whole lanes with less than 1 MHz to spare on lane 2 seed 1 | `runs/ooc/units_release23.md`, `runs/ooc/units_release22.md`, `runs/ooc/units_13f7fd0.md` |
 
 | Unit | Fmax out of context | Aim |
 |---|---|---|
 | ray_gen (one plane, two planes) | 160.10, 150.56 MHz (b202a96) | 120 MHz |
 | project | 133.71 MHz (b202a96) | 120 MHz |
-| tile_cache (single, paired fill port) | 140.61 MHz, and 137.17 MHz at 1e6b00a | 120 MHz |
-| whole lane (lane 0, lane 2) | 135.04 MHz, 120.00 MHz (b202a96) | 120 MHz |
+| tile_cache (8-word tiles, 64 sets, paired fill port) | 127.55, 131.08, 138.14 MHz (seeds 1 to 3, working tree of 4303f2b) | 120 MHz |
+| whole lane (lane 0, lane 2) | 122.14, 124.41, 127.11 MHz and 120.90, 121.54, 124.50 MHz (seeds 1 to 3, 56a1f35) | 120 MHz |
 | blend (lanes 2 and 3, lanes 0 and 1 with measurement) | 140.29, 137.51 MHz at 13f7fd0, before the non-restoring dividers; not run alone since, and both whole lanes contain it | 120 MHz |
 | match_update | 141.58, 142.86 MHz (seeds 1 and 2, 6af0be7) | 120 MHz |
 | frame_setup | 138.62 MHz (f0a6707) | 120 MHz |
-| tile_server | 180.51 MHz | 167 MHz |
+| tile_server (reads back to back) | 185.01, 202.10, 198.26 MHz (seeds 1 to 3, working tree of 4303f2b) | 167 MHz |
 | pingpong | 230.52 MHz (cc3c97b) | 167 MHz |
 | cdc_fifo (write, read) | 242.31, 192.53 MHz | 167 MHz |
 | sram_ctrl | 292.74 MHz | 167 MHz |
@@ -137,34 +151,33 @@ where they ran; `make test` at 5d06537 ran every one of them again.
 | video_out (pix_clk, warp_clk) | 120.57, 169.29 MHz | 99, 120 MHz |
 | regbank | 108.80 MHz | 33 MHz |
 
-The figures are seed 1 of the out-of-context targets. Rows with a commit
-are from `runs/ooc/units_release22.md`, the others from
-`runs/ooc/units_13f7fd0.md` on the RTL of release 2.1, whose units they
-name have not changed since.
+The figures are seed 1 of the out-of-context targets unless three seeds are
+given. The tile cache, tile server and whole-lane rows are from
+`runs/ooc/units_release23.md`, other rows with a commit from
+`runs/ooc/units_release22.md`, and the rest from `runs/ooc/units_13f7fd0.md`
+on the RTL of release 2.1, whose units they name have not changed since.
 
 ### Open
 
-Each item below is a known issue that lands with this release.
+Each item below is a known issue of main as it stands.
 
 | Item | State and cause | Record |
 |---|---|---|
 | Sunlit zone (`model-full` fails) | `match_sunlit` misses its bar: the gain ratio of the clipped pair should settle within 2% of the exposure ratio 0.640 and every zone step below 1%. Five ways of choosing the pixels were tried: the clip flag alone (0.683, release 2.0), the flag on each of the four taps (0.678, a copy of the model not in the repository), the flag with the partner test (0.657, in the design since release 2.1), the partner test with a margin of 1 to 3 pixels inside the strip (0.658 to 0.660, a copy of the model not in the repository), and leaving the pair out of the update when more than a quarter of its candidates are left out (0.6476, `svm_match --unused-share 4`, the model alone, with the clipped zone's own step still at +2.37%). Cause: the pixels are kept by their own values, so on a zone that clips the kept pixels' step is biased even at the right gains. | `runs/release_2.2.md`, `runs/model/match.txt`, `runs/model/match_unused_share.txt`, specification "Verification" of the brightness matching |
-| `pad-timing` in the release run | The budget documents named release 2.1's run, and the routed delays of the SPI pins moved by up to 0.54 ns, so the check found them different from the run and failed. They were written again from the release's committed seed, every budget closes, and `make pad-timing` passed on the same routed run; the release was not run a second time with them. | `runs/release_2.2.md` |
-| warp_clk margin on seeds 2 and 4 | The committed seed keeps 11.8% and seed 3 10.8%, but seeds 2 and 4 keep 3.0% and 2.6%. The committed seed's worst path runs from the registered `go` into `match_update`'s table write enable, 7.03 ns of routing in 9.94 ns. | `runs/release_2.2.md` |
-| Whole lane 2 out of context at no margin | 120.00 MHz against the aim of 120 MHz on seed 1, with the worst path now in `blend` (ride line read address into the weighting multiplier, 4.69 ns of routing in 8.33 ns). Two earlier forms of the same change gave 127.71 and 120.45 MHz. | `runs/ooc/units_release22.md` |
+| No release run of main's tile path | `make release` has not run on main. The budget documents still name release 2.2's run (cc3c97b seed 1); the release's `pad-timing` step now writes them from its own run and fails only on a budget that does not close, and `make io-budget-check` compares committed documents with the run they name. | `runs/pnr/margin_release23.md` |
+| warp_clk margin on every seed | On 7cd6f87 (the tile path without `project`'s delay fix of 56a1f35), seeds 1, 2 and 4 meet every clock: warp_clk 94.08, 100.59 and 96.41 MHz (aim 99), sram_clk 137.19, 155.88 and 140.65 MHz (aim 137.5). Seed 3 had not finished routing when this landed. Only seed 2 reaches 10% on warp_clk, and seed 1 misses it on sram_clk by 0.3 MHz. The worst warp_clk paths carry 7.7 to 8.5 ns of routing; with the tile RTL as it stood earlier they were `tile_cache`'s C1 tag compare on three seeds. Release 2.2's worst path of every seed, `match_update`'s event intake into the pair table's write enable, is fixed (126.0 to 136.6 MHz). | `runs/pnr/margin_release23.md` |
+| Whole lanes out of context | Both meet 120 MHz on seeds 1 to 3, but lane 2 seed 1 keeps only 0.90 MHz, and whole-lane figures move by up to 20 MHz between netlists that differ in a few registers. The worst paths are `blend`'s interpolation adder into the vertical multiplier, `tile_cache`'s C1 tag compare and `project`'s camera table into `u_mul`, each about 8 ns. A register after the FX and FY tables is exact only if constants are never written while a sample is in flight, which was not checked. | `runs/ooc/units_release23.md` |
+| Size of the tile path | The tile cache row measures 20,902 LUT4, against 18,250 counted before the RTL and 13,640 at release 2.2, because each way compares four quarters of 16 sets; the flattened design has 60,440 LUT4, 72% of the device, above the project's aim of about 70%, and 194 of 208 EBRs. The tags cannot move into block RAM, which would take 24 EBRs with 14 free. Placed on 7cd6f87 seed 1: 64,609 logic cells (77%), 48,463 flip-flops (57%), 194 EBRs (93%). | `doc/units.rst` ("Tile cache row at release 2.3"), `runs/ooc/units_release23.md` |
 | `EVENT_LEAD` spare | The update lengthened the program by 486 slots, so the 11-line bound keeps 1.6 us of its 8.8 us; the program may grow by about 105 slots before the bound must be derived again. | specification "Frame timing and latency" |
-| Views outside the range | `side_lead_short` (outside the range by its lead) loses one more lane-strip with the new seek (2 to 3 at the bar), because its lane drops strip 1 after a short overload and the seek skips strip 2, which a seek to n + 1 would have rendered in time; three views lose one strip in the same way at 65.6 Mword/s and two at 111.1 Mword/s. `bev_rear`, `bev_far` and `overview` still show fill strips at the bar's rates, as the specification describes. | `runs/model/race.txt`, specification "Beyond the range" |
-| Urgency of a sought strip | `tile_cache` marks a request urgent when its strip is at most n + 1, so after a seek to n + 2 the strip's requests become urgent only when the display's message for n + 1 arrives. Not changed and not measured in the race model. | specification "Tile access" |
-| Update count in `MATCH_STATUS` | Bits 15:8 now count the updates sent before this one, so the first `MATCH_STATUS` after power-up reads 0 where release 2.1 read 1 (`doc/interface.rst`). | `doc/interface.rst` |
-| Test weaknesses | `match_manual_view` also passes on release 2.1's RTL; it was seen failing only against a harness that takes the manual gains from the measured frame's page. `match_split` sets its minimum count between the counts of the unused and used zones it reads, because the leftover pixels of the sunlit zone do not scale with the frame size. | `tb/top/README.rst` |
-| Width of the supported range | The lane term is conservative and not proven sufficient; only six test views are inside. It holds on every test view and on a search of 550 register sets (the script is not kept), and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", design review W36 to W39 |
-| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (83.3 Mword/s). At 65.6 Mword/s `one_lane_s0` loses lane-strips inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
-| Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). | `doc/design_review.rst` |
-| Size against the requirements' table | 192 EBRs (92%) and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and 57,917 LUT4 in the unit table against 50,000. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
+| Views outside the range | `overview` loses 80 lane-strips at the bar, 39 at the nominal rates, because its worst strip needs 36,108 words that no cache avoids, above one read every SRAM cycle (29,630). Ten other test views are outside the range's rule and show no late strip at the bar; the rule is conservative (below). | `runs/model/race.txt`, specification "Beyond the range" |
+| Urgency of a sought strip | `tile_cache` marks a request urgent when its strip is at most n + 1, so a strip sought to n + 2 becomes urgent only when the display's message for n + 1 arrives. The other rule, urgent at once, was run in the race model on every test view at three rates and loses more in 10 of 12 rate and cache pairs; on main's tile path it gives 79 late lane-strips at the bar against 80 (one fewer in `overview`), 172 against 168 at 65.6 Mword/s and 40 against 39 at the nominal rates, so the rule stays. | `runs/model/race_steps.txt`, specification "Beyond the range" |
+| Test weaknesses | `match_split` sets its minimum count between the counts of the unused and used zones it reads, because the leftover pixels of the sunlit zone do not scale with the frame size. `cache-test` and `server-test` read signals inside the RTL, so a renamed signal breaks their build, not their run. The short `slow_reads` case turns on the cold strip 0 of the bird's-eye lanes; the full-size run at the bar's rates is the measure. The fill FIFO bound (41 of 512 entries) is derived and not checked by a test. The exact fault of design review V1 (a header queued ahead of the last read) is planted in the fill protocol model; `server-faults` plants a header written with word 2. | `tb/top/README.rst`, `runs/model_check.md` |
+| Width of the supported range | The lane term is conservative and not proven sufficient. Ten test views with no late strip at the bar are outside it, among them the default `bev_rear` (19,176 words against 18,963, lane term 19,626 cycles against 16,000) and `lane_heavy`, `three_overlap`, `lost_camera` and `sweep` frame 2, which the plan expected inside. The search of 550 register sets was not repeated with the new cache, and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", design review W36 to W39, V3 |
+| Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (93.75 Mword/s). At 65.6 Mword/s 168 lane-strips are late in all, none of them inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
+| Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). A drop at line 0, run in the race model, saves no lane-strip on the test views and loses one in `shared_start` at 65.6 Mword/s, so the rule stays; `seek_drop_strip0` covers it at the top level. | `runs/model/strip0_drop.md` |
+| Size against the requirements' table | 194 EBRs and 128 multipliers against the requirements' 118 EBRs and 108 multipliers, and the tile cache row alone above its unit's LUT4. The causes per unit are in `doc/units.rst`. | `doc/units.rst` |
 | Gate-level checks | The lock-loss and seek cases cannot run on the netlist (no lock or ring-write nets), and 11 crossings' receiving flops are rebuilt by stand-ins, so the message check does not cover them there; the smoke set does not depend on them. | `runs/tb/gate_smoke.md` |
-| Matching status across a reset | A status read across a `warp_clk` reset (M6) is open. | `doc/design_review.rst` |
-| Overflow message of a stopped camera | A word dropped just before a camera's clock stops is reported only when the camera rejoins (W17). | `doc/interface.rst` |
-| Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. | `runs/model_check.md` |
+| Protocol model limits | The lookup pipeline model does not catch a stuck pin generation at a latency FIFO of 2, and it assumes that fills complete in request order. The fill protocol model lets the server pick any waiting lane (fairness is not checked), and in its main run only lane 0 has resets and frame starts of its own. | `runs/model_check.md` |
 | `video_out` out of context | 120.57 MHz on pix_clk (aim 99), down from 141.3 at 77e5a5b. Traced to placement: the ring EBR's unregistered output into `lane_word_c`; seeds 2 and 3 give 137.99 and 138.73 MHz. The cure, an EBR output register, was not made. | `runs/ooc/units_release22.md` |
 
 `make release` rebuilds every full-size result from committed files: the
@@ -175,7 +188,7 @@ gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
 home folder) is given with the commit it ran on: 24 passed, 0 failed at
-21f21d4 in 20 min 57 s on an otherwise idle host (`make tb` alone 1,198 s), at
-8f127cf in 22 min 15 s, at 5d06537 in 26 min 0 s and at f0a6707 in 23 min
-21 s, each on a host that was also running the release. Later commits change
-records and documents only.
+235f19d in 21 min 5 s on a host that was also running place and route of
+four seeds (`make tb` 1,204 s, `make mutants` 1,244 s beside it). Release
+2.2's commits passed in 20 min 57 s (21f21d4, idle host) to 26 min 0 s. Later
+commits change records and documents only.

@@ -224,3 +224,22 @@ The top-level testbench, `tb-full` and the gate-level smoke test were not
 run with these changes. The four seeds were not run again once the tile
 changes were finished, so the `tile_cache` figures above are of an
 unfinished form. Lane 0 out of context was not run again.
+
+## Seeds on the finished tile path
+
+`make pnr-seeds PNR_SEEDS="1 2 3 4" PNR_THREADS=3` on a clean clone of
+7cd6f87 (the finished tile RTL, the footprint change and the active page by
+the ROM, without `project`'s delay fix of 56a1f35), on a loaded host. Seeds 1,
+2 and 4 finished and meet every clock. Seed 3 was still routing after 4,100
+s of routing and is not reported. Seed 1 places 64,609 logic cells (77%),
+48,463 flip-flops and 194 EBRs. The paths behind these figures were not
+traced, and `sta`, `crossings` and `pad-timing` were not run on them.
+
+| Seed | warp_clk (MHz) | sram_clk (MHz) | pix_clk (MHz) | Worst warp_clk path, logic and routing (ns) |
+|---|---|---|---|---|
+| 1 | 94.08 | 137.19 | 114.13 | 2.10, 8.53 |
+| 2 | 100.59 | 155.88 | 108.61 | 2.21, 7.73 |
+| 4 | 96.41 | 140.65 | 108.70 | 2.19, 8.18 |
+
+Only seed 2 keeps 10% on warp_clk, and seed 1 is 0.3 MHz short of it on
+sram_clk.
