@@ -862,12 +862,19 @@ module ray_gen
 `ifdef VERILATOR
   // copy check
   // The copies above carry keep and must never differ from the flops they
-  // stand for. The check is armed by the first reset, after which flops
-  // without a reset have been loaded too.
+  // stand for. The check is armed by the first reset. Copies without a reset
+  // that load every cycle have been loaded by then. The plane copies load
+  // only at a clear or a selector step, so they are compared once one of
+  // those has loaded them all, which a reset does not undo.
   logic copy_check_armed;
+  logic planes_loaded;
   logic blocked;
 
   initial copy_check_armed = 1'b0;
+  initial planes_loaded = 1'b0;
+
+  always_ff @(posedge clk)
+    if (selector_clear || selector_add) planes_loaded <= 1'b1;
 
   assign blocked = valid[4] && odd[4];
 
@@ -888,7 +895,7 @@ module ray_gen
         if (copy_check_armed && pipe_write_slot[g] != write_slot)
           $fatal(1, "ray_gen: slot address copy %0d disagrees", g);
       for (int p = 1; p < UNITS * 3; p++)
-        if (copy_check_armed && plane[p] != plane[0])
+        if (copy_check_armed && planes_loaded && plane[p] != plane[0])
           $fatal(1, "ray_gen: plane copy %0d disagrees", p);
       for (int k = 0; k < 3; k++)
         for (int h = 0; h < 2; h++)
