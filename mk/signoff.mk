@@ -18,7 +18,8 @@ TEST_TARGETS += signoff-selftest
 # The crossing check must pass a design whose crossings all go through the
 # library, and fail the same design with one unsynchronized path and with
 # clocks too fast for its routed delays. The setup and hold check must agree
-# with nextpnr's Fmax and fail a clock that is too fast, and the LSR inverter
+# with nextpnr's Fmax and fail a clock that is too fast, the seed table must
+# fail a seed with a hold miss or without the check, and the LSR inverter
 # folding must find the reset inverters and fail when it finds too few. The floorplan must keep the lanes of
 # a small design apart, and the distance check must fail a tight limit.
 SELFTEST := $(SIGNOFF_BUILD)/selftest
@@ -49,6 +50,17 @@ signoff-selftest:
 		--report $(SELFTEST)/good/report.json --hold-margin 1.0 --out $(SELFTEST)/good/sta_hold.txt > /dev/null; \
 		then echo "signoff-selftest: a hold miss was not caught"; exit 1; fi
 	grep -Eq "^clk_a +8.000 .* -[0-9.]+ +[1-9][0-9]*$$" $(SELFTEST)/good/sta_hold.txt
+	for seed in met hold unchecked; do mkdir -p $(SELFTEST)/seeds/$$seed; \
+		cp tb/signoff/seed_pnr.log $(SELFTEST)/seeds/$$seed/pnr.log; echo '{"fmax": {}}' > $(SELFTEST)/seeds/$$seed/report.json; done
+	cp $(SELFTEST)/good/sta.txt $(SELFTEST)/seeds/met/sta.txt; echo 0 > $(SELFTEST)/seeds/met/sta_status
+	cp $(SELFTEST)/good/sta_hold.txt $(SELFTEST)/seeds/hold/sta.txt; echo 1 > $(SELFTEST)/seeds/hold/sta_status
+	python3 scripts/pnr_report.py seeds $(SELFTEST)/seeds/met $(SELFTEST)/seeds/hold $(SELFTEST)/seeds/met > $(SELFTEST)/seeds/met.txt
+	if python3 scripts/pnr_report.py seeds $(SELFTEST)/seeds/hold $(SELFTEST)/seeds/met > $(SELFTEST)/seeds/hold.txt; \
+		then echo "signoff-selftest: a seed with a hold miss was counted as met"; exit 1; fi
+	grep -q "hold: .* hold endpoints of clk_a fail" $(SELFTEST)/seeds/hold.txt
+	if python3 scripts/pnr_report.py seeds $(SELFTEST)/seeds/met $(SELFTEST)/seeds/unchecked > $(SELFTEST)/seeds/unchecked.txt; \
+		then echo "signoff-selftest: a seed without its setup and hold check was counted as met"; exit 1; fi
+	grep -q "unchecked: no setup and hold check" $(SELFTEST)/seeds/unchecked.txt
 	python3 scripts/crossings.py $(SELFTEST)/good --sources $(SELFTEST)/sources.f --top two_clocks \
 		--netlist $(SELFTEST)/good/synth.json --clock clk_a=125 --clock clk_b=90 --out $(SELFTEST)/good/crossings.txt
 	if python3 scripts/crossings.py $(SELFTEST)/bad --sources $(SELFTEST)/sources.f --top two_clocks \

@@ -8,6 +8,7 @@ placer=$4
 router=$5
 out=$6
 mkdir -p "$out"
+rm -f "$out/sta.txt" "$out/sta_status"
 python3 scripts/pnr_report.py sets "$json" > "$out/control_sets.txt"
 
 # Regions of every unit's hard blocks, unless PNR_FLOORPLAN=0. The
@@ -69,6 +70,15 @@ if [ "${PNR_STAGE:-route}" = place ]; then
 fi
 
 cat "$out/stdout.txt"
+if [ "$status" -eq 0 ]; then
+  # setup and hold of the routed SDF; pnr_report.py seeds judges every seed on it
+  set +e
+  python3 scripts/sta.py --sdf "$out/timing.sdf" --routed "$out/routed.json" --report "$out/report.json" \
+    --lpf "$lpf" --related sram_clk_ph=sram_clk:4.0 --compare-log "$out/pnr.log" --out "$out/sta.txt" \
+    > "$out/sta_stdout.txt" 2>&1
+  echo "$?" > "$out/sta_status"
+  set -e
+fi
 python3 scripts/pnr_report.py route "$out/pnr.log" --report "$out/report.json" | tee "$out/summary.txt"
 if [ "$status" -ne 0 ]; then
   echo "pnr.sh: nextpnr exited with $status for seed $seed"

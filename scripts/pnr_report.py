@@ -181,12 +181,51 @@ def place(args):
     sys.exit(1 if problems else 0)
 
 
+STA_EMPTY = re.compile(r"^\S+\s+[\d.]+\s+0(\s+-){5}$")
+STA_ROW = re.compile(r"^(\S+)\s+([\d.]+)\s+(\d+)\s+(-?[\d.]+)\s+(\d+)\s+([\d.]+|inf)\s+(-?[\d.]+)\s+(\d+)$")
+
+
+def sta_result(folder):
+    """Worst hold slack per clock of a seed's SDF check, and its problems"""
+    path, status_path = os.path.join(folder, "sta.txt"), os.path.join(folder, "sta_status")
+    if not os.path.exists(path) or not os.path.exists(status_path):
+        return {}, ["no setup and hold check (sta.txt or sta_status missing)"]
+    holds, problems = {}, []
+    lines = read(path).splitlines()
+    if not lines or not lines[0].startswith("Setup and hold per clock"):
+        return {}, ["sta.txt has no setup and hold table"]
+    for line in lines[3:]:
+        if not line.strip():
+            break
+        m = STA_ROW.match(line)
+        if not m and STA_EMPTY.match(line):
+            holds[line.split()[0]] = None
+            continue
+        if not m:
+            return {}, ["unparsed line in sta.txt: %s" % line]
+        clock, setup_failing, hold, hold_failing = m.group(1), int(m.group(5)), float(m.group(7)), int(m.group(8))
+        holds[clock] = hold
+        if setup_failing:
+            problems.append("%d setup endpoints of %s fail in the SDF check" % (setup_failing, clock))
+        if hold_failing:
+            problems.append("%d hold endpoints of %s fail, worst %.3f ns" % (hold_failing, clock, hold))
+    if not any(h is not None for h in holds.values()):
+        problems.append("sta.txt has no clock with a checked path")
+    status = read(status_path).strip()
+    if status != "0":
+        problems.append("setup and hold check exited with %s" % status)
+    return holds, problems
+
+
 def seeds(args):
-    results = []
+    results, holds = [], []
     for folder in args.folders:
         rows, problems = route_result(os.path.join(folder, "pnr.log"), os.path.join(folder, "report.json"))
         seconds = read(os.path.join(folder, "seconds")).strip() if os.path.exists(os.path.join(folder, "seconds")) else "?"
-        results.append((folder, rows or [], problems if rows is not None else [problems], seconds))
+        problems = problems if rows is not None else [problems]
+        hold, sta_problems = sta_result(folder)
+        holds.append(hold)
+        results.append((folder, rows or [], problems + sta_problems, seconds))
     print("%-12s" % "clock" + "".join("%14s" % os.path.basename(r[0]) for r in results))
     for name in CLOCKS:
         line = "%-12s" % name
@@ -194,7 +233,11 @@ def seeds(args):
             match = [r for r in rows if r[0] == name]
             line += "%14s" % ("%.2f%s" % (match[0][1], "" if match[0][3] else " F") if match else "..")
         print(line)
+    print("worst hold slack (ns) from the SDF check, after its margin:")
+    for clock in sorted(set().union(*holds)):
+        print("%-12s" % clock + "".join("%14s" % ("%.3f" % h[clock] if h.get(clock) is not None else "none" if clock in h else "..") for h in holds))
     print("%-12s" % "seconds" + "".join("%14s" % r[3] for r in results))
+    print("%-12s" % "verdict" + "".join("%14s" % ("missed" if r[2] else "met") for r in results))
     for name, aim in MARGIN_AIM.items():
         short = []
         for folder, rows, _, _ in results:
@@ -214,10 +257,10 @@ def seeds(args):
         for p in problems:
             print("pnr_report: %s: %s" % (os.path.basename(folder), p))
     if not passed[0]:
-        fail("the committed seed does not meet timing")
+        fail("the committed seed does not meet setup and hold")
     if not any(passed[1:]):
-        fail("none of the other seeds meets timing")
-    print("pnr_report: committed seed and %d of %d others meet timing" % (sum(passed[1:]), len(passed) - 1))
+        fail("none of the other seeds meets setup and hold")
+    print("pnr_report: committed seed and %d of %d others meet setup and hold" % (sum(passed[1:]), len(passed) - 1))
 
 
 def unit_of(cell):
