@@ -46,14 +46,16 @@ Port                Dir    Width Clock        Use
 ``led``             out    4     reg_clk      status lamps, active high
 =================== ====== ===== ============ =====================================
 
-While the power-up reset of its domain is asserted, every registered output
-is low, except ``sram_*_ce_n`` and ``sram_*_we_n``, which are high, and
-``sram_*_dq``, which is released. Note that
-the video syncs and the triggers are then low whatever ``SYNC_POLARITY`` and
-``TRIGGER_POLARITY`` say. Once the reset has ended, each sync and trigger
-rests at its inactive level until ``CONTROL.RUN`` is set. While ``reg_clk`` is
-in reset, ``spi_miso`` is released, ``irq_n`` is high and the lamps are off.
-The forwarded clocks run whenever their PLL runs.
+While the power-up reset of its domain is asserted, every registered output is
+low, except ``sram_*_ce_n`` and ``sram_*_we_n``, which are high, and
+``sram_*_dq``, which is released. Note that the video syncs and the triggers
+are then low whatever ``SYNC_POLARITY`` and ``TRIGGER_POLARITY`` say. Once the
+reset has ended, each sync and trigger rests at its inactive level until
+``CONTROL.RUN`` is set. While ``reg_clk`` is in reset, ``spi_miso`` is
+released, ``irq_n`` is high and the lamps are off. While ``pix_clk`` alone is
+in reset, the syncs and triggers rest at their inactive levels, ``vid_de`` is
+low and the colour outputs are 0. The forwarded clocks run whenever their PLL
+runs.
 
 Status lamps
 ~~~~~~~~~~~~
@@ -74,10 +76,10 @@ The port is SPI mode 0 (data sampled on the rising edge of SCK, changed on the
 falling edge), MSB first, with 16-bit words. A transfer starts with
 ``spi_cs_n`` falling. Its first word is a header, with bit 15 set for a read
 and bits 14:0 the register address. Every following word is a data word for
-the address, which then steps by one. In a write transfer each data word is
-written. In a read transfer MISO carries the register's value during each
-data word, and MOSI is ignored. A transfer ends when ``spi_cs_n`` rises, and
-a partly shifted word is then discarded.
+the address, which then steps by one and wraps from 0x7FFF to 0x0000. In a
+write transfer each data word is written. In a read transfer MISO carries the
+register's value during each data word, and MOSI is ignored. A transfer ends
+when ``spi_cs_n`` rises, and a partly shifted word is then discarded.
 
 SCK, CS# and MOSI are sampled in ``reg_clk`` (25 MHz, 40 ns) through two-flop
 synchronizers, and the port sees an SCK edge one to three ``reg_clk``
@@ -139,14 +141,15 @@ when a request meets another one is listed in "Requests that meet" below.
 
 The power-up reset (``reset_n``) sets every register to the value in the
 tables. A reset of ``reg_clk`` alone (``SOFT_RESET`` bit 7) clears the SPI
-port, the STATUS bits other than ``MATCH_HELD`` and ``MATCH_PARTIAL``, ``FRAME_COUNT``, ``UNDERFLOW_COUNT`` and a requested
-flip. ``CONTROL.RUN``, ``IRQ_ENABLE``, ``MATCH_CONTROL``, the setup
-registers and the parity counts are cleared only by the power-up reset. No
-reset clears the pages or the matching status.
-Both hold zeros after configuration. The page copy and ``go`` run on the
-power-up reset alone, so a copy that a frame event has already started runs
-to its end through a reset of ``reg_clk`` alone, a frame event that arrives
-during such a reset is still taken, and the picture keeps running.
+port, the STATUS bits other than ``MATCH_HELD`` and ``MATCH_PARTIAL``,
+``FRAME_COUNT``, ``UNDERFLOW_COUNT`` and a requested flip. ``CONTROL.RUN``,
+``IRQ_ENABLE``, ``MATCH_CONTROL``, the setup registers and the parity counts
+are cleared only by the power-up reset. No reset clears the pages or the
+matching status. The pages hold zeros after configuration, and the matching
+status holds the values of its reset column. The page copy and ``go`` run on
+the power-up reset alone, so a copy that a frame event has already started
+runs to its end through a reset of ``reg_clk`` alone, a frame event that
+arrives during such a reset is still taken, and the picture keeps running.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -197,6 +200,8 @@ Bits    Name                 Sticky Set when
                                     drives no interrupt
 ======= ==================== ====== ===================================================
 
+Bits that a row does not list read 0 and ignore writes.
+
 ``CAM_LOST`` and ``CAM_VALID`` follow the complete flags that ``pingpong``
 reports at each swap, and these do not depend on ``ENABLE``. A camera that
 is not triggered therefore reads lost. A sticky bit is set by an event and
@@ -234,7 +239,9 @@ a parity error, saturates at 0xFFFF and clears only at the power-up reset of
 ``sram_clk``. ``regbank`` copies both counts at every swap and sets
 ``PARITY_A`` or ``PARITY_B`` when a copy changes. The copies are cleared by
 the power-up reset only, so they keep their values through a reset of
-``reg_clk`` alone.
+``reg_clk`` alone. Unless ``CAM_WIDTH`` and ``CAM_HEIGHT`` are multiples of
+4, the lanes also read words just past the frame's right and bottom edges,
+which are never written, so the counts can grow on an SRAM without a fault.
 
 Setup
 ~~~~~
@@ -398,7 +405,11 @@ Address          Name                 Reset  Meaning
                                              [15:8] updates since the power-up
                                              reset with this one, wraps, so the
                                              first update reads 1. Written last
-                                             in each update
+                                             in each update. A ``warp_clk``
+                                             reset can lose an update's
+                                             ``MATCH_STATUS`` after the update
+                                             was counted, so the count can then
+                                             step by two
 0x044+c          ``MATCH_GAIN[c]``    0x0200 [9:0] gain in use of camera c, u16
                                              2**-9
 0x048+p          ``PAIR_COUNT[p]``    0x0000 matching pixels of pair p in the

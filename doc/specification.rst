@@ -381,7 +381,9 @@ Domain reset     Effect
                  and lane FIFO is cleared,
                  and fills in flight are lost. The lanes' epochs step, so old
                  fills are dropped. One or two frames show the hatch, never
-                 old data.
+                 old data. A reset that meets the frame event drops it, so
+                 the frame of that event shows the fill colour in every strip
+                 and counts as underflow.
 ``warp_clk``     ``frame_setup`` and the lanes stop, the lane FIFOs clear. The
                  display shows the fill colour where strips are missing until
                  the next frame event restarts the lanes. The matching gains
@@ -631,9 +633,8 @@ Underflow
 The display shows strip s of lane k only if lane k has reported it done in
 this frame. Otherwise it shows the fill colour over that lane's part of the
 8 lines, sets ``STATUS.UNDERFLOW`` and counts the strip. A lane whose current
-strip the display has reached drops it and starts the strip after the one on
-display, so a late lane catches up within one strip and never stalls the
-display.
+strip the display has reached drops it and seeks two strips past the one on
+display, or to the last strip, so that it never stalls the display.
 
 Unit boundaries
 ---------------
@@ -1396,11 +1397,12 @@ The update runs once a frame in ``warp_clk`` as part of the frame-setup
 program, which starts at ``go`` of frame n+1 (section "Frame setup"). Its
 inputs are the table of frame n, the set V of cameras valid in frame n (the
 ``cam_valid`` bits that the lanes got at the lane start of frame n), the
-outline bit of frame n (``OUTLINE_COUNT`` > 0 on the page that frame n was
-set up with), the mode carried by this ``go`` and the gains g[c] in use
-during frame n. All arithmetic is on
-integers, ``/`` is a floor division of non-negative values unless the text
-says otherwise, and ``trunc`` rounds toward zero.
+outline bit of frame n (``OUTLINE_COUNT`` > 0 on the page that frame n was set
+up with), the mode carried by this ``go`` and the gains g[c] in use during
+frame n. A frame without a lane start keeps the V of the last lane start, and
+a ``warp_clk`` reset sets V to 0. All arithmetic is on integers, ``/`` is a
+floor division of non-negative values unless the text says otherwise, and
+``trunc`` rounds toward zero.
 
 #. Status of pair p with cameras i < j. ``COUNT[p] = min(n, 65535)`` and
    ``DIFF[p] = trunc(16 * (s_hi - s_lo) / n)``, saturated to signed 16 bits,

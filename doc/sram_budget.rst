@@ -394,15 +394,6 @@ to the clock pin, 1.0 ns of trace, 3.0 ns of tCO and 1.18 ns of input setup
 must then fit in one period, and 8.37 ns do not fit in 8.0 ns. Keeping Q1 would
 need an SRAM with a tCO of at most 2.14 ns.
 
-Note that the routed run still samples Q1. It was built at d3a456b, before the
-design moved to the rising-edge sample with a read latency of 8 (cadb675), and
-the budget script finds which IDDRX1F output drives the fabric in the run. The
-read capture of that run therefore fails its budget on both banks. The
-current RTL uses Q0, which closes on the same pad figures, because the pad
-cells, the pad clocks and the pins did not change between the two commits.
-This holds only until a routed run of the current RTL confirms it, and
-``make io-budget`` on that run must then show Q0 in use.
-
 Read capture in simulation
 --------------------------
 
