@@ -5,7 +5,7 @@ TB_SV := tb/models/cam_model.sv tb/models/nobl_sram.sv tb/models/spi_master.sv t
 TB_DEPS := $(RTL_SRC) sim/ecp5_cells.sv $(TB_SV) tb/top/tb_probes.svh tb/top/tb_harness.cpp $(MODEL_HDR) $(MODEL_LIB)
 TB_VERILATOR = verilator --binary --timing --top-module tb_top -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	--x-assign unique --x-initial unique +incdir+tb/top \
-	-CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" -LDFLAGS "$(CURDIR)/$(MODEL_LIB)"
+	-CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" -LDFLAGS "$(abspath $(MODEL_LIB))"
 TB_SOURCES = $(RTL_SRC) sim/ecp5_cells.sv $(TB_SV) tb/top/tb_harness.cpp
 
 # short frames for CI, and a larger size for tb-full
@@ -49,16 +49,20 @@ $(TB_DIR)/cov/tb_sim: $(TB_DEPS)
 	$(TB_VERILATOR) --coverage-line -Mdir $(TB_DIR)/cov -o tb_sim $(TB_SOURCES) > $(TB_DIR)/cov_build.log 2>&1 || \
 	  { tail -n 40 $(TB_DIR)/cov_build.log; exit 1; }
 
-# The slowed case runs beside the main set, on its own core.
+# The slowed case and the reset edge case run beside the main set, each on its own core.
 tb: $(TB_DIR)/obj/tb_sim
 	@$(MAKE) --no-print-directory tb-slow > $(TB_DIR)/slow.out 2>&1 & slow=$$!; \
-	$(MAKE) --no-print-directory tb-short; status=$$?; wait $$slow || status=1; cat $(TB_DIR)/slow.out; exit $$status
+	$(MAKE) --no-print-directory tb-reset-edge > $(TB_DIR)/reset_edge.out 2>&1 & edge=$$!; \
+	$(MAKE) --no-print-directory tb-short; status=$$?; wait $$slow || status=1; wait $$edge || status=1; \
+	cat $(TB_DIR)/slow.out $(TB_DIR)/reset_edge.out; exit $$status
 
 tb-full: $(TB_DIR)/obj/tb_sim
 	@$(MAKE) --no-print-directory tb-slow > $(TB_DIR)/slow.out 2>&1 & slow=$$!; \
-	$(MAKE) --no-print-directory tb-large; status=$$?; wait $$slow || status=1; cat $(TB_DIR)/slow.out; exit $$status
+	$(MAKE) --no-print-directory tb-reset-edge > $(TB_DIR)/reset_edge.out 2>&1 & edge=$$!; \
+	$(MAKE) --no-print-directory tb-large; status=$$?; wait $$slow || status=1; wait $$edge || status=1; \
+	cat $(TB_DIR)/slow.out $(TB_DIR)/reset_edge.out; exit $$status
 
-.PHONY: tb-short tb-large tb-slow
+.PHONY: tb-short tb-large tb-slow tb-reset-edge
 tb-short: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/short,1800,$(TB_SHORT))
 
@@ -68,6 +72,26 @@ tb-large: $(TB_DIR)/obj/tb_sim
 tb-slow: $(TB_DIR)/obj/tb_sim
 	$(call tb_run,$<,$(TB_DIR)/slow,900,$(TB_SLOW))
 	@grep -q '^PASS slow_reads' $(TB_DIR)/slow/run.log || { echo "no slow_reads result"; exit 1; }
+
+# The power-up reset falls after time 0 here, and warp_clk runs out of reset before any lane start.
+# Whether a flop without a reset still holds a random start value when the
+# checks are armed depends on the start state, so the quiet spell alone runs
+# again on eight more seeds.
+TB_EDGE_SEEDS := 1 2 3 4 5 6 8 9
+
+tb-reset-edge: $(TB_DIR)/obj/tb_sim
+	$(call tb_run,$<,$(TB_DIR)/reset_edge,900,$(TB_SHORT) +tests=reset_edge)
+	@grep -q '^PASS reset_edge_quiet' $(TB_DIR)/reset_edge/run.log || { echo "no reset_edge_quiet result"; exit 1; }
+	@grep -q '^PASS reset_edge_frames' $(TB_DIR)/reset_edge/run.log || { echo "no reset_edge_frames result"; exit 1; }
+	@status=0; for seed in $(TB_EDGE_SEEDS); do \
+	  out=$(TB_DIR)/reset_edge_seed$$seed; mkdir -p $$out; \
+	  timeout 300 $< +verilator+seed+$$seed +verilator+rand+reset+2 +verilator+quiet +out=$$out $(TB_SHORT) \
+	    +tests=reset_edge_window > $$out/run.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$out/run.log)" = "1 passed, 0 failed" ] && \
+	     grep -q '^PASS reset_edge_quiet' $$out/run.log; then echo "seed $$seed: quiet spell passed"; \
+	  else echo "seed $$seed: quiet spell failed (exit $$code), log $$out/run.log"; \
+	    grep -m 1 -E 'Fatal|^FAIL' $$out/run.log; status=1; fi; \
+	done; exit $$status
 
 # 1920x1080 with 1280x800 cameras and the default 1080p30 timing, outside CI.
 # The second run matches cameras of exposures 0.8 to 1.25 at the default

@@ -357,6 +357,13 @@ module tb_top;
                     int'(`TB_MATCH_GAINS[1]), int'(`TB_MATCH_GAINS[2]), int'(`TB_MATCH_GAINS[3]));
   end
 
+  // warp reset release and lane starts after a power-up reset
+  realtime warp_release_time = -1.0;
+  bit      count_quiet_starts = 1'b0;
+  int      quiet_lane_starts = 0;
+  always @(posedge rst_warp) warp_release_time = $realtime;
+  always @(negedge `TB_CLK_WARP) if (count_quiet_starts && rst_warp && `TB_LANE_START) quiet_lane_starts++;
+
   always @(negedge `TB_CLK_SRAM)
     if (watch_resets && `TB_SWAP && miss_pending != 0) begin
       swaps_with_misses++;
@@ -1141,6 +1148,34 @@ module tb_top;
     report("slow_reads", frames_pass(1, frames, 'hF) && fill == 0 && count_after == count_before,
            $sformatf("view %0d, %0d fill strips, %0d lane-strips late by the done messages, UNDERFLOW_COUNT +%0d, %s",
                      first_view, fill, late, count_after - count_before, frames_text(1, frames)));
+  endtask
+
+  // A power-up reset that falls after time 0 arms the simulation checks while
+  // flops without a reset may still hold their random start values. warp_clk
+  // must then run 20 us out of reset with no SPI access and no lane start, or
+  // the case has not covered that spell.
+  task automatic test_reset_edge_quiet(realtime fall, realtime rise);
+    realtime limit = $realtime + 60000.0;
+    realtime quiet_ns;
+    int least_cycles = int'(15.0 * 90.0 / pll_stretch);
+    while (!(warp_release_time > rise && $realtime - warp_release_time >= 20000.0) && $realtime < limit)
+      #(100.0);
+    quiet_ns = warp_release_time > rise ? $realtime - warp_release_time : 0.0;
+    count_quiet_starts = 1'b0;
+    report("reset_edge_quiet", warp_release_time > rise && rst_warp === 1'b1 && quiet_ns >= 15000.0 &&
+           warp_edges_after_reset >= least_cycles && quiet_lane_starts == 0,
+           {$sformatf("reset_n fell at %.1f ns and rose at %.1f ns, warp_rst_n released at %.1f ns, ", fall, rise,
+                      warp_release_time),
+            $sformatf("then %.1f us and %0d warp_clk cycles (at least %0d) with %0d lane starts", quiet_ns / 1000.0,
+                      warp_edges_after_reset, least_cycles, quiet_lane_starts)});
+  endtask
+
+  // After that reset the design must render like after any other. Frame 0
+  // has no camera frame.
+  task automatic test_reset_edge_frames();
+    int frames = 2;
+    wait (frames_done > frames);
+    report("reset_edge_frames", frames_pass(1, frames, 'hF), frames_text(0, frames));
   endtask
 
   // SOFT_RESET bits, mid-frame
@@ -2151,10 +2186,25 @@ module tb_top;
       set_exposures(exposures[0], exposures[1], exposures[2], exposures[3]);
     end
 
-    reset_n = 1'b0;
-    #(1000.0);
-    reset_n = 1'b1;
-    #(20000.0);
+    // power-up reset
+    if (tests == "reset_edge" || tests == "reset_edge_window") begin
+      realtime fall, rise;
+      reset_n = 1'b1;
+      #(0.5);
+      fall = $realtime;
+      reset_n = 1'b0;
+      count_quiet_starts = 1'b1;
+      #(1000.0);
+      rise = $realtime;
+      reset_n = 1'b1;
+      test_reset_edge_quiet(fall, rise);
+      if (tests == "reset_edge_window") finish();
+    end else begin
+      reset_n = 1'b0;
+      #(1000.0);
+      reset_n = 1'b1;
+      #(20000.0);
+    end
 
     test_spi_port();
     if (tests == "slow_reads" && $value$plusargs("slow_view=%d", first_view)) tb_set_rig(first_view);
@@ -2164,6 +2214,11 @@ module tb_top;
     if (pll_stretch != 1.0 || tests == "slow_reads") check_bar_clocks();
     if (tests == "slow_reads") begin
       test_slow_reads();
+      final_checks();
+      finish();
+    end
+    if (tests == "reset_edge") begin
+      test_reset_edge_frames();
       final_checks();
       finish();
     end
@@ -2274,9 +2329,14 @@ module handshake_check #(
       sent++;
     end
 
-  // armed by the power-up reset, before which the flops hold random values
+  // Armed by the power-up reset once a rising edge has applied it. A por_n
+  // that is low from time 0 clears the receiver's flops only at that edge,
+  // and until then they hold their random start values.
+  bit por_applied = 1'b0;
+  always @(posedge dst_clk) if (!dst_por_n) por_applied = 1'b1;
+
   always @(negedge dst_clk) begin
-    if (!dst_por_n) armed = 1'b1;
+    if (por_applied) armed = 1'b1;
 
     if (armed && delivering) begin
       delivering = 1'b0;
