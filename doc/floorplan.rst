@@ -331,16 +331,17 @@ so the K runs understate what the bands give.
    boxes, which this run did not use. ``scripts/placement_png.py`` drew it
    from the run's ``placed.json``.
 
-.. figure:: ../runs/pnr/placement_cc3c97b_seed1.png
+.. figure:: ../runs/pnr/placement_511349f_seed1.png
 
-   Routed placement of the committed seed of release 2.2 (the netlist of
-   cc3c97b, with the update on the frame-setup program), the shared units
-   taking only the sites they need (every clock met), in the same colours.
-   The lanes keep their bands, the worst distance from a lane multiplier to
-   its nearest tile cache EBR is 18 tiles, and no hard block is outside its
-   region (``make placement-png`` in ``make release`` at 57592de). The same
-   picture of release 2.1 is ``runs/pnr/placement_13f7fd0_seed1.png``, of
-   release 2.0 ``runs/pnr/placement_83ad844_seed1.png`` and of release 1.2
+   Routed placement of the committed seed of release 2.3 (the netlist of
+   511349f, with 8-word tiles in 64 sets), the shared units taking only the
+   sites they need (every clock met, hold too), in the same colours. The
+   lanes keep their bands, the worst distance from a lane multiplier to its
+   nearest tile cache EBR is 18 tiles, and no hard block is outside its
+   region (``make placement-png`` in ``make release`` at d1287e1). The same
+   picture of release 2.2 is ``runs/pnr/placement_cc3c97b_seed1.png``, of
+   release 2.1 ``runs/pnr/placement_13f7fd0_seed1.png``, of release 2.0
+   ``runs/pnr/placement_83ad844_seed1.png`` and of release 1.2
    ``runs/pnr/placement_1e6b00a_seed1.png``.
 
 Checks

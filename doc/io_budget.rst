@@ -18,7 +18,7 @@ FPGA figures
 
 .. io-budget: run
 
-The FPGA figures come from the routed run cc3c97b seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
+The FPGA figures come from the routed run 511349f seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
 
 .. io-budget: end
 
@@ -484,33 +484,33 @@ The figures below are assumed. They stand for a microcontroller SPI master in mo
      - Result
    * - MOSI setup
      - low time - skew + SCK min - MOSI max - 2 window
-     - 120.00 - 11.00 + 2.28 - 2.06 - 0.46
-     - 108.76
+     - 120.00 - 11.00 + 3.14 - 1.97 - 0.46
+     - 109.71
      - closes
    * - MOSI hold
      - high time - cycle - skew + MOSI min - SCK max - 2 window
-     - 120.00 - 40.00 - 11.00 + 1.88 - 2.55 - 0.46
-     - 67.87
+     - 120.00 - 40.00 - 11.00 + 1.79 - 3.40 - 0.46
+     - 66.92
      - closes
    * - CS# falling to first SCK
      - CS# lead - 2 cycles - skew + SCK min - CS# max - 2 window
-     - 120.00 - 80.00 - 11.00 + 2.28 - 2.07 - 0.46
-     - 28.75
+     - 120.00 - 80.00 - 11.00 + 3.14 - 3.12 - 0.46
+     - 28.56
      - closes
    * - last SCK to CS# rising
      - CS# lag - 2 cycles - skew + CS# min - SCK max - 2 window
-     - 240.00 - 80.00 - 11.00 + 1.88 - 2.55 - 0.46
-     - 147.87
+     - 240.00 - 80.00 - 11.00 + 2.88 - 3.40 - 0.46
+     - 148.02
      - closes
    * - MISO setup at the master
      - SCK period - 4 cycles - SCK max - window - MISO max - 2 traces - master setup
-     - 240.00 - 160.00 - 2.55 - 0.23 - 3.66 - 2.00 - 10.00
-     - 61.56
+     - 240.00 - 160.00 - 3.40 - 0.23 - 6.54 - 2.00 - 10.00
+     - 57.83
      - closes
    * - MISO hold at the master
      - 2 cycles + SCK min - window + MISO min + 2 traces - master hold
-     - 80.00 + 2.28 - 0.23 + 3.02 + 2.00 - 5.00
-     - 82.07
+     - 80.00 + 3.14 - 0.23 + 5.58 + 2.00 - 5.00
+     - 85.49
      - closes
 
 .. list-table::
@@ -519,17 +519,17 @@ The figures below are assumed. They stand for a microcontroller SPI master in mo
    * - Routed path
      - Delay (ns)
    * - SCK pin to its synchronizer
-     - 2.28 to 2.55
+     - 3.14 to 3.40
    * - MOSI pin to its synchronizer
-     - 1.88 to 2.06
+     - 1.79 to 1.97
    * - CS# pin to its synchronizer
-     - 1.88 to 2.07
+     - 2.88 to 3.12
    * - setup or hold window of a synchronizer flop
      - 0.23
    * - MISO flop clock to pin
-     - 3.02 to 3.66
+     - 5.58 to 6.54
    * - MISO released after CS# rises at the pin, at most
-     - 127.2
+     - 129.4
 
 .. io-budget: end
 

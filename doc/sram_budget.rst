@@ -48,7 +48,7 @@ FPGA figures
 
 .. io-budget: run
 
-The FPGA figures come from the routed run cc3c97b seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
+The FPGA figures come from the routed run 511349f seed 1. ``make io-budget RUN=<run folder>`` reads its ``pads.txt`` and ``timing.sdf`` with ``scripts/io_budget.py``, adds the speed-8 pad cells of the Trellis database, and writes the tables marked as generated.
 
 .. io-budget: end
 
