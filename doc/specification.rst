@@ -592,14 +592,16 @@ flip-flop, block RAM, multiplier, distributed RAM or I/O register, adds the
 SDF's cell and net delays, and checks the latest arrival against the setup
 time and the earliest against the hold time of every SETUPHOLD entry of the
 SDF. Clocks are ideal, as in nextpnr's own timer, and each hold time gets a
-project margin of 0.10 ns for the skew that neither tool models. ``sram_clk_ph``
-is timed as ``sram_clk`` shifted by 4.0 ns, and an inverted-clock register as
-the opposite edge of its clock. The check reports every failing endpoint
-grouped by the units at its two ends, which is how the paths to fix are
-found, and it compares its own Fmax of every clock with nextpnr's, so that a
-misread SDF shows as a disagreement instead of a pass. On a placed design that
-is not routed the SDF carries nextpnr's estimated net delays, so a placement
-alone gives the whole list in about 25 minutes.
+project margin of 0.10 ns for the skew that neither tool models.
+``sram_clk_ph`` is timed as ``sram_clk`` shifted by 4.0 ns, and an
+inverted-clock register as the opposite edge of its clock. The check reports
+every failing endpoint grouped by the units at its two ends, which is how the
+paths to fix are found, and it compares its own Fmax of every clock with
+nextpnr's, so that a misread SDF shows as a disagreement instead of a pass. It
+runs on every routed seed, and a seed meets timing only when nextpnr's setup
+and this check's setup and hold all close. On a placed design that is not
+routed the SDF carries nextpnr's estimated net delays, so a placement alone
+gives the whole list in about 25 minutes.
 
 A distributed RAM read after a write in the same clock is started at the
 write clock with 0.717 ns, the Trellis speed-8 figure, because the SDF has no

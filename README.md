@@ -39,11 +39,11 @@ Runs outside CI:
 | `make model-race-steps` | the race of release 2.2's tile path, of each step to the present one and of the present one, at three rates and under both urgency rules; writes `runs/model/race_steps.txt` |
 | `make tb-full`, `make tb-cov` | longer testbench run, line coverage |
 | `make tb-fullsize` | four runs at 1920x1080 side by side: `bev_rear`, brightness matching, a drop on strip 133, and `bev_rear` at the bar's rates (about 50 minutes) |
-| `make pnr`, `make pnr-seeds` | place and route on the committed seed, and on three more seeds side by side |
+| `make pnr`, `make pnr-seeds` | place and route on the committed seed, and on three more seeds side by side, each followed by the setup and hold check of its SDF; the seed table fails unless the committed seed and one other meet both |
 | `make pnr-place` | placement alone, with every failing path from the estimated delays (`scripts/sta.py`), the lane distances and a picture |
 | `make sta`, `make crossings` | setup and hold of a routed run from its SDF, and the routed clock-crossing check |
 | `make pad-timing`, `make io-budget-check` | every interface budget on a routed run's pad and clock delays, writing both budget documents with the run's name; and the committed documents compared with the run that they name |
-| `make release` | every full-size result from a clean checkout, in four groups side by side after `make deps` (about 75 minutes on 15 cores; the install step needs root or sudo) |
+| `make release` | every full-size result from a clean checkout, in four groups side by side after `make deps` (66 minutes on 15 cores for release 2.3; the install step needs root or sudo) |
 | `make server-faults` | planted faults in copies of `tile_server` and `tile_cache`, each caught by its own check |
 | `make match-faults` | planted faults in copies of `match_update` and `blend`, each caught by its own check of `make match-test` |
 | `make match-unused-share` | the matching loop with an option of the model alone that leaves a mostly left-out pair out of the update (specification, "Verification" of the brightness matching); writes `runs/model/match_unused_share.txt` |
@@ -77,61 +77,62 @@ every rule, and the specification derives the defaults.
 
 ## Status
 
-Release 2.2 is commit 57592de, and its `make release` run, from a clean
-clone with an empty build folder, is recorded in `runs/release_2.2.md`.
-Every step of it passed except `model-full`, on its `match_sunlit` check, and
-`pad-timing`, because the budget documents still held release 2.1's SPI
-figures.
+Release 2.3 is commit d1287e1, and its `make release` run, from a clean
+clone with an empty build folder, is recorded in `runs/release_2.3.md`.
+Every step of it passed except `model-full`, on its `match_sunlit` check. All
+four seeds meet every clock, setup and hold, and each seed's hold is checked
+on its own SDF.
 
-Main has moved on to the tile path of release 2.3, which has no recorded
-release run yet. `tile_server` reads back to back, a tile's header leaves
-with its first word, tiles are 2 words by 4 lines in 4 classes of 64 sets by
-4 ways, and every lane's fill port takes a pair of words. At the bar every
-test view but `overview` now renders with no late lane-strip, where release
-2.2 lost 6 in `bev_rear` and 8 in `bev_far`, and the full-size `bev_rear` at
-the bar's rates shows no fill strip in the RTL, where release 2.2's RTL
-showed 22. Main also restores release 2.1's meaning of the update count in
-`MATCH_STATUS`, adds `STATUS.MATCH_PARTIAL` for a status torn by a reset,
-reports a drop before a camera's clock stops at the loss, makes the
-footprint test at the event intake, and lets `pad-timing` judge the budgets
-on the release's own run.
+Release 2.3 carries the new tile path. `tile_server` reads back to back, a
+tile's header leaves with its first word, tiles are 2 words by 4 lines in 4
+classes of 64 sets by 4 ways, and every lane's fill port takes a pair of
+words. At the bar every test view but `overview` renders with no late
+lane-strip, where release 2.2 lost 6 in `bev_rear` and 8 in `bev_far`, and
+the full-size `bev_rear` at the bar's rates shows no fill strip, where
+release 2.2's RTL showed 22. It also restores release 2.1's meaning of the
+update count in `MATCH_STATUS`, adds `STATUS.MATCH_PARTIAL` for a status torn
+by a reset, reports a drop before a camera's clock stops at the loss, makes
+the footprint test at the event intake, and lets `pad-timing` judge the
+budgets on the release's own run. Main at 1a2cafd adds the top-level case
+with the power-up reset falling after time 0 (`make tb-reset-edge`), which
+the release's `tb-full` did not run.
 
-Releases 2.1 (46fb36b), 2.0 (bb60101), 1.2 (71e3eb3), 1.1 (9a986fd) and 1.0
-(268381c) are in `runs/release_2.1.md` to `runs/release_1.0.md`. Figures
-below come from the runs named with them, each at the commit or working
-tree given. Rows that name `make release` at 57592de are release 2.2's and
-have not been run again on main's tile path unless the row says so.
+Releases 2.2 (57592de), 2.1 (46fb36b), 2.0 (bb60101), 1.2 (71e3eb3), 1.1
+(9a986fd) and 1.0 (268381c) are in `runs/release_2.2.md` to
+`runs/release_1.0.md`. Figures below come from the runs named with them, each
+at the commit or working tree given. Rows that name `make release` at
+57592de are release 2.2's and were not repeated by release 2.3.
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 100.59 MHz (90, 11.8% margin), sram_clk 155.28 MHz (125, 24.2%), pix_clk 100.44 MHz (74.25), cameras 96.64 to 110.63 MHz (40), clk25 96.76 MHz (25); seeds 2 to 4: warp_clk 92.38 to 99.68, sram_clk 144.38 to 149.54, pix_clk 100.29 to 106.56 MHz | `make release` at 57592de (release 2.2), "committed seed and 3 of 3 others meet timing", `runs/release_2.2.md` |
-| Hold | met on every clock of the committed seed, 0.217 ns or more after a 0.10 ns project margin; nextpnr has no hold check, `scripts/sta.py` reads the SDF and agrees with nextpnr's Fmax on every clock (warp_clk setup slack 1.170 ns) | `make release` at 57592de |
-| Clock crossings in the routed design | 2,391 crossing pins in 65 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at 57592de |
-| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of seed 1, every assumed figure marked; 39 checks and none failing: 31 close, and 8 are cases that the design does not use (the falling-edge SRAM sample, and a write and a read back to back) | `make io-budget` on the routed committed seed of the release run of 57592de (run name cc3c97b seed 1), `doc/io_budget.rst`, `doc/sram_budget.rst`; `make pad-timing` passed on that run after it (see "Open") |
-| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at 57592de |
-| Size | 58,425 logic cells (69%), 47,990 flip-flops (57%), 192 EBRs (92%) and 128 multipliers placed, 1,132 control sets | `make release` at 57592de |
+| Every clock in the routed whole design, on all four seeds | with the floorplan, committed seed 1: warp_clk 105.45 MHz (90, 17.2% margin), sram_clk 149.10 MHz (125, 19.3%), pix_clk 117.98 MHz (74.25), cameras 89.09 to 111.53 MHz (40), clk25 75.54 MHz (25); seeds 2 to 4: warp_clk 96.39 to 97.65, sram_clk 143.39 to 151.63, pix_clk 109.60 to 115.23 MHz | `make release` at d1287e1 (release 2.3, netlist of 511349f), "committed seed and 3 of 3 others meet setup and hold", `runs/release_2.3.md` |
+| Hold, on all four seeds | met on every clock of every seed after a 0.10 ns project margin, 0 failing endpoints; worst slack 0.217 ns on each seed: seed 1 on warp_clk, seed 2 on sram_clk, seed 3 on warp_clk, sram_clk and pix_clk, seed 4 on sram_clk. nextpnr has no hold check; `scripts/sta.py` reads each seed's SDF and agrees with nextpnr's Fmax on every clock, and a seed counts as meeting timing only when its setup and hold both close | `make release` at d1287e1 (`pnr-seeds` and `sta`), `runs/release_2.3.md` |
+| Clock crossings in the routed design | 2,397 crossing pins in 65 groups and 53 asynchronous input pins, every one through a listed synchronizer and within its bound | `make release` at d1287e1 |
+| Interface budgets | camera, video, trigger, SPI and SRAM (each bank) budgets from the routed pad and clock delays of seed 1, every assumed figure marked; 39 checks and none failing: 31 close, and 8 are cases that the design does not use (the falling-edge SRAM sample, and a write and a read back to back) | `make pad-timing` in `make release` at d1287e1 (run name 511349f seed 1), `doc/io_budget.rst`, `doc/sram_budget.rst` |
+| Bitstream | ecppack writes it from the routed committed seed (not committed) | `make release` at d1287e1 |
+| Size | 64,583 logic cells (77%), 48,623 flip-flops (58%), 194 EBRs (93%) and 128 multipliers placed, 1,131 control sets | `make release` at d1287e1 |
 | Field upgrade within a tenth | blend row 8,434 LUT4 (limit 9,156), 7,611 flip-flops (limit 7,832), 36 multipliers (limit 39), no EBR; capture unchanged. The update's arithmetic runs in the frame-setup program, and the blend's two dividers are non-restoring (same integers; the hand-placed step is proved equal to its behavioural form in `make back-test`) | `make unit-table` on a clean clone of f0a6707 (the RTL of release 2.2), `doc/units.rst` |
-| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 13 of 13 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit with the model's gains and pair table, every gain moving the right way, 14 of 14; a drop on strip 133 of 135 in every lane: strip 134 shown, the skipped strips filled and counted, 10 of 10. On main's tile path the same three pass with the same lines, and `bev_rear` at the bar's rates (`sram_clk` 93.75 MHz, `warp_clk` 67.5 MHz) shows no fill strip (14 of 14; release 2.2's RTL shows 22) | `make release` at 57592de (3,275 s for the three runs side by side); main's tile path: `make tb-fullsize` runs on the working trees of abb46dd and 70b211d with the tile RTL of 611047e, `runs/tb/fullsize_release23.md` |
-| Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB) | `make model-full` in `make release` at 57592de, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
-| Brightness matching in the model | the update runs through the generated program, and model-test finds it equal to the C++ rule on every update case and 4,000 random ones; every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames, largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain; without an outline and with only two opposite zones the gains hold with NO_OUTLINE and SPLIT set in all 260 frames. The six checks of release 2.1 give the same figures | `make model-full` in `make release` at 57592de, `runs/model/match.txt` |
-| Brightness matching in RTL | bit for bit with the model: `make match-test` (load select, constant writes, table clear, messages, intake, footprint, partner test and resets of `match_update`; frame_setup with its ROM and `match_update` together against the reference on 1,501 random frames a seed), 53 of 53 planted faults caught by `make match-faults`, among them release 2.2's update count and manual gains taken from the measured frame's page; 14 top-level matching cases, every frame checked against the model's gains, pair table and status | `make match-faults` on the working tree of 70b211d with the footprint change of 4303f2b; `make match-test` and `make tb` in `make test` through `.ci/run` at 235f19d; `make tb-full` in `make release` at 57592de |
+| Full-size simulation | 1920x1080 from 1280x800 cameras, `bev_rear`: frames bit for bit, no underflow at the real rates, latency 65.80 ms against 66.67 ms, 13 of 13 checks; cameras at exposures 0.8, 1.0, 1.25 and 1.0: frames bit for bit with the model's gains and pair table, every gain moving the right way, 14 of 14; a drop on strip 133 of 135 in every lane: strip 134 shown, the skipped strips filled and counted, 10 of 10; `bev_rear` at the bar's rates (`sram_clk` 93.75 MHz, `warp_clk` 67.5 MHz): no fill strip, 14 of 14 (release 2.2's RTL shows 22) | `make tb-fullsize` in `make release` at d1287e1 (2,021 s for the four runs side by side), `runs/release_2.3.md`, `runs/tb/fullsize_release23.md` |
+| Bit-exact model against double precision | 52.10 to 63.57 dB PSNR on every test view at full size at unit gains, and 50.25 to 64.37 dB with gains applied (bar 45 dB) | `make model-full` in `make release` at d1287e1, `runs/model/quality.txt`, `runs/model/quality_gains.txt` |
+| Brightness matching in the model | the update runs through the generated program, and model-test finds it equal to the C++ rule on every update case and 4,000 random ones; every mix of exposures 0.8, 1.0 and 1.25 (81) settles by frame 41 (bar 60) and stays below 1% for 200 more frames, largest move 0.977% a frame (bar 1%); B1's alternating case settles at frame 1; a matched rig with the body in view stays within 4 steps of one (bar 5); a reversing view holds in every frame; a lost camera is held exactly and rejoins from its gain; without an outline and with only two opposite zones the gains hold with NO_OUTLINE and SPLIT set in all 260 frames. The six checks of release 2.1 give the same figures | `make model-full` in `make release` at d1287e1, `runs/model/match.txt` |
+| Brightness matching in RTL | bit for bit with the model: `make match-test` (load select, constant writes, table clear, messages, intake, footprint, partner test and resets of `match_update`; frame_setup with its ROM and `match_update` together against the reference on 1,501 random frames a seed), 53 of 53 planted faults caught by `make match-faults`, among them release 2.2's update count and manual gains taken from the measured frame's page; 14 top-level matching cases, every frame checked against the model's gains, pair table and status | `make match-faults` on the working tree of 70b211d with the footprint change of 4303f2b; `make match-test` and `make tb` in `make test` through `.ci/run` at 1a2cafd; `make tb-full` in `make release` at d1287e1 |
 | Frame-setup program | 4,544 operations in a 4,608-word ROM with a 13-bit counter, lane start 4,557 cycles after `go`; the generator refuses a program longer than its ROM (`fsetup-fit-check`); `EVENT_LEAD` of 11 lines still suffices, with 1.6 us to spare in lanes 2 and 3 | `make fsetup-test` and `make fsetup-rtl-test` at 5d06537, specification "Frame timing and latency" |
 | Seek after a drop | a late lane seeks to n + 2, or to the last strip, and holds its done report until the display has decided the skipped strip. At the bar `bev_rear` goes from 23 late lane-strips to 6, `bev_far` from 21 to 8 and `overview` from 128 to 98; 0 late inside the range. Top-level cases of a light strip after a drop, a dropped strip 0 and a drop on the second-to-last strip show fill for exactly the skipped strips, counted in `UNDERFLOW_COUNT`, and every other strip bit for bit | `make model-full` in `make release` at 57592de (`runs/model/race.txt`); `make tb` at 5d06537 |
 | Lane and display race | the bar reads at 93.75 Mword/s, 75% of what `tile_server` reads at 125 MHz (8 cycles an 8-word tile), lanes at 67.5 MHz: 0 late lane-strips on every test view but `overview` (80), where release 2.2's tile path lost 129 in all. `overview` needs 36,108 words in its worst strip that no cache can avoid, above the 29,630 that one read every SRAM cycle gives. At the nominal rates only `overview` loses strips (39); at 65.6 Mword/s, the requirements' 70% SRAM efficiency less the margin, 168 in all and none inside the range | `make model-race` on the working tree of abb46dd with the model of 8d7f1fa, `runs/model/race.txt`, `runs/model/race_steps.txt`, `runs/model/race_release23.md` |
 | Supported view range | a view is inside if its worst strip needs at most 18,963 words (the requirements' 320 MB/s), no lane term exceeds one strip time (16,000 lane cycles, a tile costing 6.75 of them) and `EVENT_LEAD` is at least 11 lines; 0 late lane-strips inside. Inside and on time: `corner_fold`, `event_lead`, `side_lead`, `one_lane`, `one_lane_s0`, `side_heavy`, `lane_late` and `sweep` frames 3 to 7. Outside by the lane term with no late strip: `lane_heavy`, `three_overlap`, `lost_camera`, `bev_far`, `due_pair`, `shared_start` and `sweep` frames 1 and 2; by the words and the lane term with no late strip: `bev_rear` and `sweep` frame 0 (19,176 words); by `EVENT_LEAD` 10 alone: `event_lead_short` and `side_lead_short`; beyond any cache: `overview`. `model-test` checks a view on each side of every limit, each check seen failing on a bad input | `make model-race` and `make model-test` on the working tree of abb46dd with the model of 8d7f1fa; specification "Supported view range" |
-| RTL against the model | `make tb`: 51 passed, 0 failed, short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, three seeks after a drop, capture overflow, pad release after reset, 14 brightness matching cases, and a checker of every message on all 20 handshakes; beside it `slow_reads`, `bev_rear` at the bar's rates with cameras of 88x55, 11 passed (release 2.2's RTL shows 8 fill strips there) | `make test` through `.ci/run` at 235f19d |
-| `make tb-full` | 51 passed, 0 failed at the larger test size, and `slow_reads` | `make release` at 57592de; on main's tile path on the working tree of 70b211d (`runs/tb/fullsize_release23.md`) |
+| RTL against the model | `make tb`: 51 passed, 0 failed, short frames bit for bit with view changes, resets of each domain alone, loss of lock of each PLL alone, camera loss and rejoin, underflow and recovery, three seeks after a drop, capture overflow, pad release after reset, 14 brightness matching cases, and a checker of every message on all 20 handshakes; beside it `slow_reads`, `bev_rear` at the bar's rates with cameras of 88x55, 11 passed (release 2.2's RTL shows 8 fill strips there), and `reset_edge`, the power-up reset falling after time 0 with `warp_clk` 20 us out of reset before any lane start and two frames bit for bit after it, 11 passed, with its quiet spell passing on eight more seeds (the RTL of 5a32280 fails the spell on every seed) | `make test` through `.ci/run` at 1a2cafd |
+| `make tb-full` | 51 passed, 0 failed at the larger test size, and `slow_reads` 11 passed | `make release` at d1287e1 |
 | Tile server and tile cache | `server-test`: 8.000 `sram_clk` cycles a tile over 2,000 tiles with every lane waiting and with lanes 2 and 3 alone, at read latencies 10 and 3 (limit 8.1), fill entries a header and four pairs; `cache-test`: every tap alignment (81 cases), the set and tag of all 256,000 tiles of four camera frames, the 64-set sweep after a frame start and a `warp_clk` reset, resets with two tiles in the server, the two traces that the protocol models found; 37 of 37 planted faults of `make server-faults` caught, among them a header between a tile's pairs and a read gap | `make server-test` and `make cache-test` in `make test` through `.ci/run` at 235f19d; `make server-faults` on the working tree of 4303f2b |
 | Protocol models | fill protocol with the overlapped server (two lanes, 6 collision covers reached) and lookup pipeline (one set, and two sets for the bypass) without error, liveness proved, 10 planted faults found, among them a header queued between a tile's words | `make model` on the working tree of abb46dd with the models of 611047e, `runs/model_check.md` |
 | Planted faults | 4 of 4 caught (three RTL, one constraint); M05 sits in the update unit's new table read and is caught by `make match-test` | `make mutants` in `make test` at f0a6707, `runs/mutants.md` |
 | Pins | 242 ports with pin and I/O standard from the Trellis database, cameras at 1.8 V on banks 6 and 7 | `make pins-check` in `make test` at 5d06537, `doc/pins.rst` |
 | Registers | sticky STATUS bits, `UNDERFLOW_COUNT` adds every fill strip of a frame, `MATCH_STATUS` bits 1 to 3 give the reason of a hold and bits 15:8 count this update, `MATCH_PARTIAL` shows a status torn by a `warp_clk` reset, and a drop before a camera's clock stops sets `CAPTURE_OVERFLOW` 2.64 to 2.72 us after the stop (bound 3 us); every case where requests meet on one register or resource has its outcome and test in `doc/interface.rst` | `make regbank-test` (137 passed), `make mem-test` (`capture_stop`), `make back-test` and `make tb` through `.ci/run` at 235f19d |
-| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 16 passed, 0 failed with the brightness case `match_smoke`, the same with random data on the 112,077 same-edge collisions in 77 blocks; a planted stuck bit fails it (12 passed, 4 failed) | `make release` at 57592de |
-| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at 57592de |
-| Line coverage | 99.3% of RTL lines (8,379 of 8,437, bar 90%) | `make release` at 57592de |
-| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan (`doc/floorplan.rst`) with the placement picture of this release (`runs/pnr/placement_cc3c97b_seed1.png`), unit table beside the requirements' estimates (`doc/units.rst`) | - |
+| Gate-level smoke test | the synthesized netlist in the top-level testbench with DP16KD and MULT18X18D models for the modes the netlist uses: 16 passed, 0 failed with the brightness case `match_smoke`, the same with random data on the 134,385 same-edge collisions in 77 blocks; a planted stuck bit fails it (12 passed, 4 failed) | `make release` at d1287e1 |
+| Four-state run | no unknown control output in 134.8 us after reset (Icarus); a planted unknown is caught | `make release` at d1287e1 |
+| Line coverage | 99.3% of RTL lines (8,412 of 8,472, bar 90%) | `make release` at d1287e1 |
+| Hand-off documents | pin and bank plan (`doc/pins.rst`), clock and reset plan (specification), floorplan (`doc/floorplan.rst`) with the placement picture of release 2.3 (`runs/pnr/placement_511349f_seed1.png`), unit table beside the requirements' estimates (`doc/units.rst`) | - |
 | Units out of context at one third above their clocks | every unit, see the table below; the whole lanes with less than 1 MHz to spare on lane 2 seed 1 | `runs/ooc/units_release23.md`, `runs/ooc/units_release22.md`, `runs/ooc/units_13f7fd0.md` |
 
 | Unit | Fmax out of context | Aim |
@@ -163,15 +164,14 @@ Each item below is a known issue of main as it stands.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Sunlit zone (`model-full` fails) | `match_sunlit` misses its bar: the gain ratio of the clipped pair should settle within 2% of the exposure ratio 0.640 and every zone step below 1%. Five ways of choosing the pixels were tried: the clip flag alone (0.683, release 2.0), the flag on each of the four taps (0.678, a copy of the model not in the repository), the flag with the partner test (0.657, in the design since release 2.1), the partner test with a margin of 1 to 3 pixels inside the strip (0.658 to 0.660, a copy of the model not in the repository), and leaving the pair out of the update when more than a quarter of its candidates are left out (0.6476, `svm_match --unused-share 4`, the model alone, with the clipped zone's own step still at +2.37%). Cause: the pixels are kept by their own values, so on a zone that clips the kept pixels' step is biased even at the right gains. | `runs/release_2.2.md`, `runs/model/match.txt`, `runs/model/match_unused_share.txt`, specification "Verification" of the brightness matching |
-| No release run of main's tile path | `make release` has not run on main. The budget documents still name release 2.2's run (cc3c97b seed 1); the release's `pad-timing` step now writes them from its own run and fails only on a budget that does not close, and `make io-budget-check` compares committed documents with the run they name. | `runs/pnr/margin_release23.md` |
-| warp_clk margin on every seed | On 7cd6f87 (the tile path without `project`'s delay fix of 56a1f35), seeds 1, 2 and 4 meet every clock: warp_clk 94.08, 100.59 and 96.41 MHz (aim 99), sram_clk 137.19, 155.88 and 140.65 MHz (aim 137.5). Seed 3 had not finished routing when this landed. Only seed 2 reaches 10% on warp_clk, and seed 1 misses it on sram_clk by 0.3 MHz. The worst warp_clk paths carry 7.7 to 8.5 ns of routing; with the tile RTL as it stood earlier they were `tile_cache`'s C1 tag compare on three seeds. Release 2.2's worst path of every seed, `match_update`'s event intake into the pair table's write enable, is fixed (126.0 to 136.6 MHz). | `runs/pnr/margin_release23.md` |
+| Sunlit zone (`model-full` fails) | `match_sunlit` misses its bar: the gain ratio of the clipped pair should settle within 2% of the exposure ratio 0.640 and every zone step below 1%. Five ways of choosing the pixels were tried: the clip flag alone (0.683, release 2.0), the flag on each of the four taps (0.678, a copy of the model not in the repository), the flag with the partner test (0.657, in the design since release 2.1), the partner test with a margin of 1 to 3 pixels inside the strip (0.658 to 0.660, a copy of the model not in the repository), and leaving the pair out of the update when more than a quarter of its candidates are left out (0.6476, `svm_match --unused-share 4`, the model alone, with the clipped zone's own step still at +2.37%). Cause: the pixels are kept by their own values, so on a zone that clips the kept pixels' step is biased even at the right gains. | `runs/release_2.3.md`, `runs/model/match.txt`, `runs/model/match_unused_share.txt`, specification "Verification" of the brightness matching |
+| warp_clk margin on every seed | Release 2.3 meets every clock on all four seeds, but only the committed seed reaches the project's 10% aim on warp_clk (105.45 MHz, 17.2%); seeds 2 to 4 give 97.56, 97.65 and 96.39 MHz (8.4%, 8.5% and 7.1%). On every seed the worst warp_clk path is `tile_cache`'s C1 tag compare (`c1_block`) into the registered miss (`c2_missing_q`), with 7.09 to 8.17 ns of routing. sram_clk keeps 14.7% to 21.3% on all four. | `runs/release_2.3.md` |
 | Whole lanes out of context | Both meet 120 MHz on seeds 1 to 3, but lane 2 seed 1 keeps only 0.90 MHz, and whole-lane figures move by up to 20 MHz between netlists that differ in a few registers. The worst paths are `blend`'s interpolation adder into the vertical multiplier, `tile_cache`'s C1 tag compare and `project`'s camera table into `u_mul`, each about 8 ns. A register after the FX and FY tables is exact only if constants are never written while a sample is in flight, which was not checked. | `runs/ooc/units_release23.md` |
-| Size of the tile path | The tile cache row measures 20,902 LUT4, against 18,250 counted before the RTL and 13,640 at release 2.2, because each way compares four quarters of 16 sets; the flattened design has 60,440 LUT4, 72% of the device, above the project's aim of about 70%, and 194 of 208 EBRs. The tags cannot move into block RAM, which would take 24 EBRs with 14 free. Placed on 7cd6f87 seed 1: 64,609 logic cells (77%), 48,463 flip-flops (57%), 194 EBRs (93%). | `doc/units.rst` ("Tile cache row at release 2.3"), `runs/ooc/units_release23.md` |
+| Size of the tile path | The tile cache row measures 20,902 LUT4, against 18,250 counted before the RTL and 13,640 at release 2.2, because each way compares four quarters of 16 sets; the flattened design has 60,440 LUT4, 72% of the device, above the project's aim of about 70%, and 194 of 208 EBRs. The tags cannot move into block RAM, which would take 24 EBRs with 14 free. Placed in release 2.3 (committed seed): 64,583 logic cells (77%), 48,623 flip-flops (58%), 194 EBRs (93%). | `doc/units.rst` ("Tile cache row at release 2.3"), `runs/ooc/units_release23.md`, `runs/release_2.3.md` |
 | `EVENT_LEAD` spare | The update lengthened the program by 486 slots, so the 11-line bound keeps 1.6 us of its 8.8 us; the program may grow by about 105 slots before the bound must be derived again. | specification "Frame timing and latency" |
 | Views outside the range | `overview` loses 80 lane-strips at the bar, 39 at the nominal rates, because its worst strip needs 36,108 words that no cache avoids, above one read every SRAM cycle (29,630). Ten other test views are outside the range's rule and show no late strip at the bar; the rule is conservative (below). | `runs/model/race.txt`, specification "Beyond the range" |
 | Urgency of a sought strip | `tile_cache` marks a request urgent when its strip is at most n + 1, so a strip sought to n + 2 becomes urgent only when the display's message for n + 1 arrives. The other rule, urgent at once, was run in the race model on every test view at three rates and loses more in 10 of 12 rate and cache pairs; on main's tile path it gives 79 late lane-strips at the bar against 80 (one fewer in `overview`), 172 against 168 at 65.6 Mword/s and 40 against 39 at the nominal rates, so the rule stays. | `runs/model/race_steps.txt`, specification "Beyond the range" |
-| Test weaknesses | `match_split` sets its minimum count between the counts of the unused and used zones it reads, because the leftover pixels of the sunlit zone do not scale with the frame size. `cache-test` and `server-test` read signals inside the RTL, so a renamed signal breaks their build, not their run. The short `slow_reads` case turns on the cold strip 0 of the bird's-eye lanes; the full-size run at the bar's rates is the measure. The fill FIFO bound (41 of 512 entries) is derived and not checked by a test. The exact fault of design review V1 (a header queued ahead of the last read) is planted in the fill protocol model; `server-faults` plants a header written with word 2. | `tb/top/README.rst`, `runs/model_check.md` |
+| Test weaknesses | `match_split` sets its minimum count between the counts of the unused and used zones it reads, because the leftover pixels of the sunlit zone do not scale with the frame size. `cache-test` and `server-test` read signals inside the RTL, so a renamed signal breaks their build, not their run. The short `slow_reads` case turns on the cold strip 0 of the bird's-eye lanes; the full-size run at the bar's rates is the measure. The fill FIFO bound (41 of 512 entries) is derived and not checked by a test. The exact fault of design review V1 (a header queued ahead of the last read) is planted in the fill protocol model; `server-faults` plants a header written with word 2. Whether a flop without a reset still holds its start value when the checks are armed depends on the random start state, so `tb-reset-edge` finds a check armed too early only through its nine fixed seeds, and it compares two frames after the reset. | `tb/top/README.rst`, `runs/model_check.md` |
 | Width of the supported range | The lane term is conservative and not proven sufficient. Ten test views with no late strip at the bar are outside it, among them the default `bev_rear` (19,176 words against 18,963, lane term 19,626 cycles against 16,000) and `lane_heavy`, `three_overlap`, `lost_camera` and `sweep` frame 2, which the plan expected inside. The search of 550 register sets was not repeated with the new cache, and three of the review's shapes (W36, W37 (a), W39) could not be built from view registers. | specification "Supported view range", design review W36 to W39, V3 |
 | Race at the requirements' SRAM efficiency | The bar takes its 25% margin on the tile server's measured rate (93.75 Mword/s). At 65.6 Mword/s 168 lane-strips are late in all, none of them inside the range. `make model-full` records that run and does not fail on it. | `runs/model/race.txt`, design review W13, W30 |
 | Strip 0 drop | A lane still on strip 0 at line 0 keeps it until line 8, because the need message for strip 0 comes at the frame event (design review W27). A drop at line 0, run in the race model, saves no lane-strip on the test views and loses one in `shared_start` at 65.6 Mword/s, so the rule stays; `seek_drop_strip0` covers it at the top level. | `runs/model/strip0_drop.md` |
@@ -182,8 +182,8 @@ Each item below is a known issue of main as it stands.
 
 `make release` rebuilds every full-size result from committed files: the
 model at full size, the Murphi models, the full-size simulation, `tb-full`,
-`tb-cov`, place and route on four seeds, the crossing check, the setup and
-hold check, the placement picture, the pad timing, the four-state run, the
+`tb-cov`, place and route on four seeds with the setup and hold check of
+each, the crossing check, the placement picture, the pad timing, the four-state run, the
 gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
