@@ -188,7 +188,6 @@ gate-level smoke test and the bitstream.
 
 The CI result (`make test` through `.ci/run` on a clean clone with an empty
 home folder) is given with the commit it ran on: 24 passed, 0 failed at
-235f19d in 21 min 5 s on a host that was also running place and route of
-four seeds (`make tb` 1,204 s, `make mutants` 1,244 s beside it). Release
-2.2's commits passed in 20 min 57 s (21f21d4, idle host) to 26 min 0 s. Later
-commits change records and documents only.
+93ea501 in 13 min 10 s on an idle host (`make tb` 770 s), and at 1a2cafd in
+14 min 43 s while `make release` ran beside it. Later commits change records
+and documents only.
